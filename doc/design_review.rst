@@ -1,0 +1,149 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and their coverage
+.. ============================================================================
+
+====================
+Design Review Record
+====================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The table below keeps every finding that could be shown with a
+failing case, its severity, the fix taken into the specification, and the
+test or run that covers it. A row whose test does not pass yet is listed in
+the known issues of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bank activation at one ``t0`` switches the weights of four events in
+       flight at a clock-phase-dependent cycle, and a write to the new shadow
+       bank lands in weights still being read.
+     - serious
+     - Every event latches its bank and threshold at ``t0``, every engine
+       stage selects weights by that tag, and a write to a bank in use is
+       refused as busy (specification section 8).
+     - top-level test ``r1_bank_switch``
+   * - R2
+     - The lane's next event resets the labels of an event still being
+       decided, so two duplicates of slots 19 and 20 are both kept.
+     - serious
+     - Labels, counts, track words, flags and the bank tag form a per-event
+       record that travels with the event or is double-buffered by event
+       (specification section 9).
+     - top-level test ``r2_back_to_back`` and the core unit test
+   * - R3
+     - Re-taking ``t0`` from whichever source aligns first after a relock
+       moves the output by up to 400 ns and marks the earliest source late
+       for good.
+     - serious
+     - ``t0`` is always a source's start of frame less its nominal offset,
+       held in host registers that survive relocks (specification section
+       4.1). An output event that would overlap the previous one is dropped
+       and counted.
+     - top-level tests ``r3_reference_loss`` and ``r3_link_reset``
+   * - R4
+     - A core reset in mid-event leaves stub entries and partial sums that
+       create a phantom edge in the lane's next event.
+     - serious
+     - Stub tables are swept by the core reset with the record input closed,
+       and the accumulator is cleared at event start (specification section
+       11).
+     - top-level test ``r4_core_reset`` and the core unit test
+   * - R5
+     - Five of six stub IDs of every candidate in one bank give 320 lookups
+       in that bank, so the builder's time depends on the data and the cut of
+       the kept list on the clock phase.
+     - serious
+     - Each bank accepts 96 lookups per event, counted in slot and stub
+       order, and the excess is dropped and flagged (specification section
+       5.2). The latency budget starts from the real arrival with worst skew.
+     - model test of the one-bank event, top-level test ``r5_one_bank`` and
+       ``r5_worst_skew``
+   * - R6
+     - Four private accumulators per lane need about 19,000 LUTs against a
+       6,000-LUT row, or 64 more EBRs than the device has.
+     - serious
+     - One banked accumulator per lane takes only the messages to the
+       earlier end, at most six per node. Messages to the later end are
+       summed as a stream.
+     - out-of-context run of one engine with its crossbar
+   * - R7
+     - An engine with 176 multipliers needs at least 6,850 LUTs and about 24
+       EBRs, more than its row.
+     - serious for LUTs, minor for EBRs
+     - The specification gives the unit estimates and the memory port plan,
+       and the synthesized figures are recorded against them.
+     - out-of-context engine run and the first full place and route
+   * - R8
+     - A core reset while an event is being sent cuts the tracks that its
+       header already announced.
+     - minor
+     - The formatter sends only from a complete copy in its own ``tx_clk``
+       buffer, and an incomplete copy gives a flagged empty header.
+     - top-level test ``r8_reset_while_sending``
+   * - R9
+     - The count the table can see differs from the true number of shared
+       stubs in a three-way duplicate.
+     - minor
+     - The count is defined as what the table sees, in the specification
+       (section 5.3) and the model.
+     - model test of the three-way duplicate, top-level test
+       ``r9_three_way``
+   * - P1
+     - The PLL lock time against the 100 µs recovery budget was not shown
+       either way.
+     - open
+     - The specification states the lock time it assumes and marks it as
+       assumed (section 12).
+     - top-level test ``r3_reference_loss`` with the simulation PLL set to
+       the assumed lock time
+   * - S1
+     - A source that starts before the others but comes up late finds no
+       window, and ``t0`` has no stored offset for it.
+     - serious
+     - Nominal offsets for all eight sources are host registers written
+       before the sources are enabled, and every ``t0`` is derived from them
+       (specification section 4.1).
+     - top-level test ``r3_reference_loss`` with a different source first
+   * - S2
+     - Independent bank queues release lookups out of slot order, so an
+       edge is stored twice and the cap keeps a skew-dependent set.
+     - serious
+     - The six lookup results of a candidate are collected and released in
+       slot order, then stub order, before edges are numbered
+       (specification section 5.3).
+     - core unit test with one bank loaded and another idle
+   * - S3
+     - A divided clock can restart in either phase, so the transmit handoff
+       and the output time move by 5 ns or one cycle after a relock.
+     - serious
+     - After every lock each CLKDIVF output is compared with the reference
+       and restarted until it has the one fixed phase (specification section
+       12).
+     - clocking unit test with a random-start divider model, and
+       ``r3_reference_loss``
+   * - S4
+     - A Gray pointer bus whose bits have routed delays that differ by more
+       than the source period can be sampled as an older value.
+     - serious
+     - The routed delay of every Gray bus is limited to the shorter of its
+       two clock periods less 1.5 ns (specification section 12).
+     - crossing check on the routed design
+   * - S5
+     - The RGMII transmit clock is delayed twice, by a 90° copy and by the
+       PHY, so the PHY samples at the next data transition.
+     - serious
+     - TXC is driven in phase with the data from ``host_clk``, and the
+       PHY's delay is part of the RGMII budget and of the testbench PHY.
+     - RGMII timing budget in the interface document (the host MAC is not
+       built yet)

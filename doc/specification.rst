@@ -1,0 +1,662 @@
+.. ============================================================================
+.. specification.rst : rouen-gnn functional specification
+.. ============================================================================
+
+=====================================
+rouen-gnn Track-Candidate Cleaner
+=====================================
+
+1 Function
+==========
+
+The board takes one event every 2 µs from eight track-finder sources. Each
+source sends at most 8 candidates of 144 bits per event over three LVDS
+lanes. The board builds a graph whose nodes are candidates and whose edges
+are shared stubs, scores every candidate with a quantized interaction
+network, keeps the best candidate of every connected group whose score
+reaches a programmable threshold, and sends the kept tracks to the
+correlator on eight LVDS lanes. The header of event k leaves the output
+pins exactly 1,200 ``link_clk`` cycles (12.00 µs) after the event's
+``t0``.
+
+Events are dealt in turn to four lanes, so each lane has 8 µs per event.
+A lane holds one graph builder, one message-passing engine with its
+aggregation crossbar, and one arbitration unit. Lane ``n`` takes every
+event whose event number is ``n`` modulo 4.
+
+The Python model in ``model/`` is the reference. It is bit-exact at the
+output words, the flags and the counts that this document defines.
+
+The main sizes are listed in the following table.
+
+=============================  =========  ==============================
+Quantity                       Value      Derivation
+=============================  =========  ==============================
+Event period                   2.00 µs    200 ``link_clk`` cycles
+Sources                        8          3 lanes each, 24 lanes
+Candidates per source          8          per event, more is truncated
+Candidates per event (nodes)   64         8 × 8
+Edge cap                       128        140 in a later release
+Candidate width                144 bits   6 × 14 stub bits, 56, 4
+Output word                    64 bits    one symbol on each of 8 lanes
+Latency                        1,200      ``link_clk`` cycles from ``t0``
+Lanes                          4          8 µs per event and lane
+=============================  =========  ==============================
+
+2 Input Link
+============
+
+2.1 Lane Coding
+---------------
+
+Each lane runs at 400 Mb/s with 8b/10b coding, which is 40 M symbols/s and
+80 symbols per event period per lane. A ``link_clk`` cycle (10 ns) carries
+4 bits, so one symbol takes 2.5 cycles. The lanes are mesochronous to the
+100 MHz crate reference. Symbols are sent with the usual running disparity,
+and a code error is a 10-bit group that is not a valid code for the
+current disparity.
+
+The control symbols in use are listed below. Any other K symbol is a code
+error.
+
+=====  =========  ====================================
+Name   Symbol     Use
+=====  =========  ====================================
+IDLE   K28.5      idle comma, between frames
+SOF    K27.7      start of frame
+EOF    K29.7      end of frame
+=====  =========  ====================================
+
+2.2 Frame
+---------
+
+A source sends one frame per event on its three lanes at once. The lanes
+of one source may be skewed by up to 2 symbols at the pins. The frame on
+every lane is the SOF symbol, two header symbols, 6 data symbols per
+candidate and the EOF symbol.
+
+======  ==================  ==========================================
+Symbol  Content             Rule
+======  ==================  ==========================================
+0       SOF                 K27.7
+1       H0                  source event number, low 8 bits, not checked
+2       H1                  announced candidate count, 0 to 255
+3+6p+j  candidate p, j      data byte j (0 to 5) of candidate p
+3+6n    EOF                 n candidates sent
+======  ==================  ==========================================
+
+H0 and H1 are identical on the three lanes. A frame whose lanes disagree
+on H1 is dropped whole and sets the source's error bit (section 4.4).
+A frame that announces more than 8 candidates is cut to its first 8, the
+rest of its data is discarded, and the event's truncation flag is set.
+The largest legal frame is 3 + 48 + 1 = 52 symbols per lane, which fills
+52 / 80 = 65.0% of the input.
+
+The EOF is expected at symbol ``3 + 6 × H1`` even when H1 is above 8. A
+frame whose number of candidates sent differs from H1 sets the error bit,
+and the candidates kept are the first ``min(sent, H1, 8)`` that arrive
+complete. A code error on H1 counts as a disagreement between the lanes,
+so the frame is dropped with its present and error bits set. A code error
+on H0 sets only the error bit.
+
+Candidate p is striped over the three lanes as 48 bits per lane. Data
+byte j of lane l carries candidate bits ``[48l + 8j + 7 : 48l + 8j]``.
+
+2.3 Candidate Fields
+--------------------
+
+The 144-bit candidate is laid out as follows.
+
+==========  =====  ==================================================
+Bits        Width  Field
+==========  =====  ==================================================
+13:0        14     stub 0 ID
+27:14       14     stub 1 ID
+41:28       14     stub 2 ID
+55:42       14     stub 3 ID
+69:56       14     stub 4 ID
+83:70       14     stub 5 ID
+139:84      56     track word T, forwarded unchanged to the output
+143:140     4      reserved, ignored and not forwarded
+==========  =====  ==================================================
+
+The stub ID ``14'h3FFF`` means no stub. It is never looked up or entered.
+
+The 56-bit track word T holds the track parameters and flags.
+
+========  =====  ==========  ========================================
+T bits    Width  Name        Coding
+========  =====  ==========  ========================================
+11:0      12     ``invpt``   q/pT, two's complement
+23:12     12     ``phi0``    azimuth, unsigned, 4,096 counts per turn
+35:24     12     ``tanl``    tan λ, two's complement
+47:36     12     ``z0``      z0, two's complement
+51:48     4      ``chi2``    χ² bin, unsigned
+55:52     4      ``quality`` track-finder flags, unsigned
+========  =====  ==========  ========================================
+
+3 Output Link
+=============
+
+The eight output lanes use the same coding and rate as the inputs. A
+64-bit output word occupies one symbol slot on all eight lanes at once,
+and lane l carries bits ``[8l + 7 : 8l]`` as a data symbol. An event
+period holds 80 word slots.
+
+Event k occupies the 80 slots that start at ``t0 + 1,200`` cycles. Slot 0
+holds the header word and slots 1 to n hold the n kept tracks in slot
+order. Every other slot carries IDLE on all lanes. An event uses at most
+65 slots, which is 65 / 80 = 81.25% of the output. The correlator finds
+the header by its time and by its marker.
+
+The header word is laid out as follows.
+
+======  =====  ===========================================================
+Bits    Width  Field
+======  =====  ===========================================================
+15:0    16     event number
+22:16   7      track count n, 0 to 64
+23      1      weight bank used by the event
+31:24   8      present mask, source sent a frame that started in the window
+39:32   8      late mask, source lost data at the window close
+47:40   8      lost mask, source not aligned at ``t0``
+55:48   8      error mask, source had a code or frame error in the event
+56      1      edge overflow, more than 128 edges were found
+57      1      truncation, a source announced more than 8 candidates
+58      1      lookup cut, a stub bank exceeded its lookup budget
+59      1      incomplete, the result missed the deadline and no track follows
+63:60   4      marker ``4'hA``
+======  =====  ===========================================================
+
+A track word holds the candidate's track word T in bits 55:0 and its
+8-bit score in bits 63:56.
+
+4 Event Timebase and Collection
+===============================
+
+4.1 Timebase
+------------
+
+The event timebase is a 200-cycle counter in ``link_clk``. Its zero is
+``t0``. The event number is a 16-bit counter that steps at every ``t0``.
+
+Every source s has a nominal offset ``o[s]`` in ``link_clk`` cycles, 0 to
+40 (0 to 16 symbols), held in a host register that keeps its value across
+reference loss and link resets. The reset value is 0. The offsets must be
+written before the sources are enabled, and the earliest source must have
+offset 0, so that ``t0`` is the nominal arrival of the event's first
+input word.
+
+The timebase is acquired at the first start of frame from any aligned
+source s, and ``t0`` is then that start of frame less ``o[s]``. The event
+of that first frame is event 0. Every later acquisition, after a lost
+reference or a link-domain reset, uses the same rule with whichever source
+aligns first, so ``t0`` never depends on which sources are present. A
+source that comes up late is measured against the same offsets and is
+never discarded for good.
+
+4.2 Collection Window
+---------------------
+
+``t0`` is the instant at which the first bit of the reference start of
+frame reaches the pins. The collection stage sees a start of frame when
+the SOF symbol has been decoded, one symbol later plus the fixed receive
+pipeline, which is the same for every source. All window times below are
+counted at the collection stage input from the cycle in which it sees
+``t0``, so the receive pipeline cancels.
+
+A frame belongs to event k when its SOF is seen less than 171 cycles
+after ``t0``. A frame whose SOF is seen later belongs to no event. It is
+discarded and counted in the source's window-error counter.
+
+The collection window closes 171 cycles (68.4 symbols) after ``t0`` is
+seen. A candidate is accepted when its last data symbol on all three
+lanes has been decoded by then. A source whose frame started in the
+window but still owed announced candidates (at most 8) at the close, or
+an aligned and enabled source whose frame did not start in the window,
+has its late bit set. Faults seen after the close do not set the error
+bit, because the END record is written at the close.
+
+The model works in whole symbols measured at the pins. Lane l of a source
+that starts d symbols after ``t0`` ends candidate p at symbol
+``d + skew[l] + 9 + 6p``, and the candidate is accepted when this value
+is at most 69 on all three lanes. Its frame is present when ``d`` is at
+most 68. At value 69 the candidate is decoded 1 cycle before the close,
+and at 70 it is decoded 1.5 cycles after it, which leaves margin on both
+sides for the receive gearbox phase.
+
+With a full frame the latest start that still delivers all 8 candidates
+is 18 symbols. The offsets allow 16 and the lane skew 2, so every legal
+configuration delivers every candidate.
+
+4.3 Slots
+---------
+
+Candidate p of source s takes slot ``8p + s``. A slot depends only on the
+frame contents, and every rule that needs an order uses slot order, so no
+result depends on link skew.
+
+4.4 Source Status
+-----------------
+
+A source is declared lost when a lane sees no IDLE for 160 symbols or 8
+code errors within one event period. Its candidates are dropped and its
+lost bit is set in every header until it rejoins. It relocks by itself
+through the delay scan, comma alignment, lane deskew and one good frame,
+and it rejoins at the next ``t0``. The lost mask of a header is the
+state of the sources at the event's ``t0``. A disabled source sets no bit
+in any mask. A candidate containing a code error in
+any of its 18 symbols is dropped and sets the source's error bit. A frame
+that ends early, or whose EOF is missing, keeps the candidates completed
+before the fault and sets the error bit.
+
+5 Graph Construction
+====================
+
+5.1 Stub Table
+--------------
+
+The stub table has 16,384 entries in 8 banks. The bank of stub ID ``id``
+is ``id[2:0] ^ id[5:3] ^ id[8:6] ^ id[11:9] ^ {1'b0, id[13:12]}`` and the
+address inside the bank is ``id[13:3]``. Each entry holds the owner slot
+of the stub, and an entry not written by the current event is empty.
+Lanes 0 and 2 share one table and lanes 1 and 3 the other.
+
+5.2 Lookup Order and Budget
+---------------------------
+
+Candidates are taken in slot order and their stubs in stub order (0 to
+5). Every stub ID other than ``14'h3FFF`` is a lookup, a repeat inside one
+candidate included. Each bank accepts at most 96 lookups per event. A lookup past the
+budget is dropped, which means that it neither reads nor writes the
+table, and the event's lookup-cut flag is set. Because the count runs in
+slot order and then stub order, the cut depends on the data alone.
+
+A lookup of stub ``id`` by candidate X reads the owner L and writes X as
+the new owner. When the entry was empty, or L equals X (a stub repeated
+inside one candidate), the lookup makes no edge.
+
+5.3 Edges
+---------
+
+The lookups of candidate X that found owners are grouped by owner. Each
+distinct owner L gives one edge (L, X) whose count is the number of X's
+lookups that found L. The edges of X are numbered in order of the stub
+index at which each owner was first found, after all edges of earlier
+slots. Edges with numbers 0 to 127 are kept. Every later edge is dropped
+and sets the edge-overflow flag, and a dropped edge takes no part in the
+network or in the grouping.
+
+Under this chain rule a node is the later end of at most 6 edges and the
+earlier end of at most 6, so no node has more than 12 edges.
+
+The count is what the table can see, not the true number of shared stubs.
+For example, when A (slot 2) and C (slot 10) share six stubs and B (slot
+3) shares five of them, C finds B on five stubs and A on one, so edge
+(A, C) has count 1.
+
+5.4 Components
+--------------
+
+Connected components are formed over the kept edges. The label of a
+candidate is the lowest slot in its component, and a candidate without
+kept edges is its own component.
+
+6 Interaction Network
+=====================
+
+6.1 Inputs
+----------
+
+Every node has eight inputs and every edge four, each a 12-bit two's
+complement number. The node inputs are derived from the candidate as
+follows, where ``nstub`` is the number of stub IDs other than ``14'h3FFF``.
+
+=====  ==========================================
+Input  Value
+=====  ==========================================
+x0     ``invpt``
+x1     ``phi0 - 2048``
+x2     ``tanl``
+x3     ``z0``
+x4     ``chi2 × 128``
+x5     ``nstub × 256``
+x6     ``min(|invpt|, 2047)``
+x7     ``quality × 128``
+=====  ==========================================
+
+The edge inputs for edge (L, X) are given below. The azimuth difference
+wraps modulo 4,096 into -2,048 to 2,047 before the magnitude is taken.
+
+=====  ===================================================
+Input  Value
+=====  ===================================================
+f0     ``count × 256``
+f1     ``min(|wrap(phi0[X] - phi0[L])|, 2047)``
+f2     ``min(|tanl[X] - tanl[L]|, 2047)``
+f3     ``min(|z0[X] - z0[L]|, 2047)``
+=====  ===================================================
+
+6.2 Layers
+----------
+
+Every shift is arithmetic, so it rounds toward minus infinity, and
+``clamp`` limits to 0 to 255. Hidden activations are 8-bit unsigned.
+Weights are signed, 6 bits in the encoders and in the decoder's output
+layer and 4 bits elsewhere. Biases are signed 8-bit.
+
+============  =============================================================
+Layer         Rule, for output k
+============  =============================================================
+Node encoder  ``h[k] = clamp((Σj Wn[k][j]·x[j] >> 9) + bn[k])``
+Edge encoder  ``e[k] = clamp((Σj We[k][j]·f[j] >> 8) + be[k])``
+Edge update   ``e'[k] = clamp((Σj A[t][k][j]·e[j] >> 3) + ((h[L][k] + h[X][k]) >> 1) + bA[t][k])``
+Aggregation   ``m[i][k] = Σ e'[k]`` over the kept edges at i, 14 bits, then ``m8[i][k] = min(m[i][k] >> 2, 255)``
+Node update   ``h'[k] = min(h[k] + clamp((Σj C[t][k][j]·h[j] + Σj C[t][k][8+j]·m8[j] >> 4) + bC[t][k]), 255)``
+Decoder       ``d[k] = clamp((Σj D[k][j]·h[j] >> 4) + bD[k])``
+Score         ``s = clamp((Σk w[k]·d[k] >> 5) + b)``
+============  =============================================================
+
+Three iterations (t = 0, 1, 2) follow the encoders, each an edge update of
+every kept edge, then the aggregation and the node update of every
+present node. Each iteration has its own A, C and bias sets, and the
+edge update of iteration t reads the node state before that iteration's
+node update, and the edge state written by iteration t - 1 (by the edge
+encoder for t = 0). The aggregate fits in 14 bits, because 12 × 255 = 3,060.
+
+6.3 Arithmetic Load
+-------------------
+
+The multiply-accumulates per event at the caps are counted below.
+
+================  ====================  ======
+Layer             Count                 MACs
+================  ====================  ======
+Node encoder      64 × 8 × 8            4,096
+Edge encoder      128 × 8 × 4           4,096
+Edge update       3 × 128 × 8 × 8       24,576
+Node update       3 × 64 × 8 × 16       24,576
+Decoder           64 × (8 × 8 + 8)      4,608
+Total                                   61,952
+================  ====================  ======
+
+The requirement's figure of about 72,000 is 120 MACs in each of the 600
+``core_clk`` cycles of one 8 µs turn. The network needs 61,952, which is
+below that figure. The main array cannot reach full use because each
+iteration's node phase waits for its edge phase, so it is built with 128
+multipliers and the encoder datapath with 32.
+
+6.4 Engine Schedule
+-------------------
+
+The main array takes two edges or one node per cycle, and the output unit
+two nodes per cycle. For E kept edges and N present nodes, the main array
+runs for ``8 + 3 × (⌈E/2⌉ + 8 + N + 8) + ⌈N/2⌉ + 8`` cycles. That is 480
+cycles (6.40 µs) at 128 edges and 64 nodes, and 498 cycles (6.64 µs) at
+140 edges. The encoder datapath takes 2 cycles per node and 1 per edge,
+256 cycles (3.41 µs) at 128 edges.
+
+7 Grouping and Output
+=====================
+
+The arbitration unit keeps, for every label, the best score and its slot.
+Ties go to the lower slot. A candidate is kept when it is the best of its
+component and its score is at least the event's threshold. Kept
+candidates are sent in slot order.
+
+8 Weights
+=========
+
+Each engine holds two weight banks. A bank is an image of 1,024 entries,
+each a signed value in the low bits of an 8-bit field. The entries are
+laid out as follows. Unused entries are zero.
+
+=======  =====  ========================================  ====
+Entry    Count  Content                                   Bits
+=======  =====  ========================================  ====
+0x000    64     ``Wn[k][j]`` at ``8k + j``                6
+0x040    8      ``bn[k]``                                 8
+0x048    32     ``We[k][j]`` at ``4k + j``                6
+0x068    8      ``be[k]``                                 8
+0x080    192    ``A[t][k][j]`` at ``64t + 8k + j``        4
+0x140    24     ``bA[t][k]`` at ``8t + k``                8
+0x180    384    ``C[t][k][j]`` at ``128t + 16k + j``      4
+0x300    24     ``bC[t][k]`` at ``8t + k``                8
+0x320    64     ``D[k][j]`` at ``8k + j``                 4
+0x360    8      ``bD[k]``                                 8
+0x368    8      ``w[k]``                                  6
+0x370    1      ``b``                                     8
+=======  =====  ========================================  ====
+
+A bank file is a ``$readmemh`` image of 1,024 lines of two hex digits, the
+8-bit two's complement of each entry.
+
+The host writes a named bank in all four engines at once. An activation
+names the bank for events from the next ``t0`` on. Every event latches the
+bank number and the threshold at its ``t0``, and every part of the engine
+selects weights by the bank tag of the event it is working on. A host
+write to a bank that an event in flight still uses is refused with a busy
+status.
+
+9 Internal Interfaces
+=====================
+
+9.1 Event Records
+-----------------
+
+The collection stage sends each event to the core as a stream of records
+through one asynchronous FIFO from ``link_clk`` to ``core_clk``. A record
+is a 2-bit type and 150 bits of data. The dispatcher sends the records of
+event k to lane ``k mod 4``.
+
+=====  ======  ===========================================================
+Type   Name    Data
+=====  ======  ===========================================================
+0      START   [15:0] event number, [16] bank, [24:17] threshold, latched at ``t0``
+1      CAND    [143:0] candidate, [149:144] slot
+2      END     [7:0] present, [15:8] late, [23:16] lost, [31:24] error, [32] truncation
+=====  ======  ===========================================================
+
+START is written at ``t0`` and END at the window close. CAND records
+arrive in between in arrival order, not in slot order.
+
+9.2 Lane Buses
+--------------
+
+Inside a lane the units are joined by the buses below. All run on
+``core_clk`` with valid and ready handshakes, and vectors pack element 0
+in the low bits.
+
+=================  ===========  ================================================
+Bus                From, to     Content
+=================  ===========  ================================================
+node               builder,     slot [5:0], inputs x0 to x7 [95:0]
+                   engine
+edge               builder,     number [6:0], earlier end L [5:0], later end X
+                   engine       [5:0], inputs f0 to f3 [47:0]
+graph done         builder,     event info, edge count [7:0], node mask [63:0],
+                   engine       labels [383:0]
+score              engine,      two lanes of valid, slot [5:0] and score [7:0]
+                   arbitration
+score done         engine,      event info, node mask, labels
+                   arbitration
+record read        arbitration, buffer, slot [5:0] in, track word [55:0] out
+                   builder      after one cycle
+result write       arbitration, word index [6:0], word [63:0], commit with event
+                   formatter    number
+=================  ===========  ================================================
+
+The event info bundle carries the event number, bank, threshold, the four
+source masks and the truncation, overflow and lookup-cut flags. It
+travels with the event from START to the result buffer, so no unit holds
+a single copy that the next event of the lane could overwrite.
+
+10 Test Vectors
+===============
+
+10.1 Case Folder
+----------------
+
+A test case is a folder under ``tests/cases/`` written by the vector
+writer from the model. It holds the three files below, all plain text
+with one item per line and ``#`` starting a comment.
+
+=================  ===========================================================
+File               Content
+=================  ===========================================================
+``config.txt``     settings and actions of the run, one keyword a line
+``lanes.txt``      the symbols of the 24 receive lanes, one symbol time a line
+``expected.txt``   the expected output words, one word a line
+=================  ===========================================================
+
+10.2 Settings
+-------------
+
+The keywords of ``config.txt`` are listed below.
+
+==============================  ==============================================
+Line                            Meaning
+==============================  ==============================================
+``preamble N``                  ``t0`` of event 0 is at symbol time N of ``lanes.txt``
+``events N``                    the case covers events 0 to N-1
+``offset S C``                  nominal offset of source S is C ``link_clk`` cycles
+``enable M``                    source enable mask, hex
+``threshold T``                 threshold register, decimal
+``weights B FILE``              load bank file FILE (relative to the case) into bank B
+``activate B K``                activate bank B so that it applies from event K on
+``ignore K``                    event K is not compared, because an action hits it
+``reset DOMAIN N``              reset DOMAIN (link, tx, core, host) at symbol time N
+==============================  ==============================================
+
+The testbench writes weights and registers before the preamble ends and
+performs an activation for event K in the middle of the period of event
+K-1, so that the bank a window-edge write reaches is never in question.
+
+10.3 Lane Symbols
+-----------------
+
+Every line of ``lanes.txt`` holds 24 fields of three hex digits, lane
+``3s + l`` in field ``3s + l``. Bits 7:0 are the byte and bit 8 marks a K
+symbol. Bit 9 asks the testbench to send a 10-bit group that is not a
+valid code, and bit 10 asks it to hold the line still for that symbol.
+Offsets and lane skew are already in the stream. Phase, drift and
+jitter are added by the testbench.
+
+10.4 Expected Words
+-------------------
+
+Every line of ``expected.txt`` is ``K N WORD``, the event number K in
+decimal, the word slot N in decimal (0 for the header) and the 64-bit
+word in 16 hex digits. Every event from 0 to N-1 is listed with its
+header, and no IDLE slot is listed.
+
+11 Resets and Per-Event State
+=============================
+
+11.1 Domain Resets
+------------------
+
+Each clock domain has its own reset, synchronized to its clock. The
+power-up reset clears everything. A reset of one domain alone has the
+effect given below, and no port accepts a transfer while the logic behind
+it is in reset.
+
+=======  ==================================================================
+Domain   Effect of its reset alone
+=======  ==================================================================
+link     Receivers relock and the timebase is acquired again with the same
+         nominal offsets. The event number and the offsets are kept. The
+         event being collected gets no END and is sent as an incomplete
+         header.
+core     Every lane drops its events. The record FIFO is flushed on both
+         sides, and the collection stage writes records again from the next
+         START after the core is up. Both stub tables are swept with the
+         record input closed. Events that miss their deadline are sent as
+         incomplete headers.
+tx       The formatter and encoders restart and take the send time from the
+         next ``t0``. An event whose copy was committed is sent if its
+         deadline comes after the restart.
+host     The bus and the MAC restart. Configuration registers (offsets,
+         enable, threshold, active bank) and the weights are kept.
+=======  ==================================================================
+
+A host access to a domain in reset is answered with an error status.
+
+11.2 Per-Event State
+--------------------
+
+Every state that one event needs travels with it or is double-buffered by
+event. The table below gives the lifetime of each.
+
+==================  ===================================  ==================
+State               Kept from, to                        Cleared by
+==================  ===================================  ==================
+bank, threshold     ``t0``, result commit                latched in START
+source masks        window close, result commit          END record
+stub entries        lookup, end of the event's lookups   per-event clear,
+                                                         core reset sweep
+candidate store     CAND record, graph done              event start
+labels, node mask   graph done, result commit            event start
+track words         CAND record, result commit           double buffer
+node and edge       encoder, last score                  double buffer
+features
+accumulator         edge phase, node phase               node phase read
+result copy         commit, end of sending               overwrite
+==================  ===================================  ==================
+
+12 Clocks and Crossings
+=======================
+
+12.1 Clocks
+-----------
+
+The clocks are listed below.
+
+=================  =========  ============================================
+Clock              Frequency  Source
+=================  =========  ============================================
+``ref_clk``        100 MHz    LVDS pair on the upper-left PLL input
+``rx_eclk``        200 MHz    PLL_LINK, ECLKSYNCB in banks 6 and 7
+``link_clk``       100 MHz    CLKDIVF of ``rx_eclk``
+``tx_eclk``        200 MHz    PLL_TX, ECLKSYNCB in bank 3
+``tx_clk``         100 MHz    CLKDIVF of ``tx_eclk``
+``core_clk``       75 MHz     PLL_LOCAL from the oscillator
+``host_clk``       125 MHz    PLL_LOCAL, drives RGMII TXC in phase
+``rgmii_rx_clk``   125 MHz    PHY receive clock
+``osc_clk``        25 MHz     local oscillator
+=================  =========  ============================================
+
+After every lock, each CLKDIVF output is compared with the reference and
+its divider is restarted until it has the one intended phase. Only then
+is the handoff from ``link_clk`` to ``tx_clk``, which assumes that phase,
+released. The core runs from the local oscillator, so a lost reference
+leaves the weights and the host port untouched.
+
+The PLL lock time assumed for recovery is 10 µs. This figure is assumed,
+not taken from a device datasheet, and the recovery budget of 100 µs is
+checked in simulation with that value.
+
+12.2 Crossings
+--------------
+
+Unrelated clocks meet only through the crossings below.
+
+====  ===================  ===================  ============================
+No.   From                 To                   Method
+====  ===================  ===================  ============================
+C1    ``link_clk``         ``core_clk``         record FIFO, Gray pointers
+C2    ``host_clk``         ``link_clk``         offsets, enable, threshold
+                                                levels, activation pulse
+C3    ``host_clk``         ``core_clk``         weight FIFO, Gray pointers
+C4    ``core_clk``         ``host_clk``         bank-in-use levels
+C5    ``core_clk``         ``tx_clk``           result buffer, commit pulse
+C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
+                                                ``t0`` pulse and event number
+C7    ``link_clk``         ``host_clk``         status levels and counters
+C8    ``osc_clk``          every domain         reset synchronizers
+====  ===================  ===================  ============================
+
+The routed delay of every Gray-coded bus is limited to the shorter of its
+two clock periods less 1.5 ns, which covers clock-to-output and setup.
+A longer bit could be sampled after a later bit has already changed, which
+would show a pointer older than its start.

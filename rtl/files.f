@@ -1,0 +1,4 @@
+rtl/rouen_pkg.sv
+rtl/common/sync_bit.sv
+rtl/common/sync_pulse.sv
+rtl/common/async_fifo.sv

@@ -1,0 +1,188 @@
+// ============================================================================
+// link_lane.sv : one receive lane, pin to decoded symbols
+// ============================================================================
+
+module link_lane (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       eclk,
+  input  logic       pin,
+
+  input  logic       delay_load,
+  input  logic       delay_move,
+
+  input  logic       hunt,
+  input  logic       monitor,
+  input  logic       period,
+
+  output logic       symbol_valid,
+  output logic [7:0] symbol_data,
+  output logic       symbol_control,
+  output logic       symbol_error,
+  output logic       aligned,
+  output logic       lost
+);
+
+  // ==========================================================================
+  // Input delay and deserializer
+  // ==========================================================================
+  logic delayed;
+  logic q0;
+  logic q1;
+  logic q2;
+  logic q3;
+
+  DELAYF #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (0)
+  ) input_delay (
+    .A         (pin),
+    .LOADN     (!delay_load),
+    .MOVE      (delay_move),
+    .DIRECTION (1'b0),
+    .Z         (delayed),
+    .CFLAG     ()
+  );
+
+  IDDRX2F deserializer (
+    .D       (delayed),
+    .SCLK    (clk),
+    .ECLK    (eclk),
+    .RST     (rst),
+    .ALIGNWD (1'b0),
+    .Q0      (q0),
+    .Q1      (q1),
+    .Q2      (q2),
+    .Q3      (q3)
+  );
+
+  // Q0 is the oldest bit, so it goes to the top of the word
+  logic [3:0] word;
+
+  always_ff @(posedge clk) word <= {q0, q1, q2, q3};
+
+  // ==========================================================================
+  // Gearbox, 4 bits in and 10 bits out
+  // ==========================================================================
+  logic [8:0]  buffer;
+  logic [12:0] shifted;
+  logic [3:0]  fill;
+  logic [3:0]  available;
+  logic        slip;
+  logic [9:0]  code;
+  logic        code_valid;
+
+  assign shifted   = {buffer[8:0], word};
+  assign available = fill + 4'd4 - {3'd0, slip};
+
+  always_ff @(posedge clk) begin
+    buffer <= shifted[8:0];
+    if (rst) begin
+      fill       <= 4'd0;
+      code_valid <= 1'b0;
+    end else if (available >= 4'd10) begin
+      fill       <= available - 4'd10;
+      code_valid <= 1'b1;
+    end else begin
+      fill       <= available;
+      code_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (available)
+      4'd10:   code <= shifted[9:0];
+      4'd11:   code <= shifted[10:1];
+      4'd12:   code <= shifted[11:2];
+      default: code <= shifted[12:3];
+    endcase
+  end
+
+  // ==========================================================================
+  // Decoder
+  // ==========================================================================
+  logic [7:0] decoded_data;
+  logic       decoded_control;
+  logic       decoded_error;
+  logic       rd;
+  logic       rd_next;
+
+  link_decoder decoder (
+    .code    (code),
+    .rd_in   (rd),
+    .data    (decoded_data),
+    .control (decoded_control),
+    .error   (decoded_error),
+    .rd_out  (rd_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_valid <= 1'b0;
+      rd           <= 1'b0;
+    end else begin
+      symbol_valid <= code_valid;
+      if (code_valid) rd <= rd_next;
+    end
+    symbol_data    <= decoded_data;
+    symbol_control <= decoded_control;
+    symbol_error   <= decoded_error;
+  end
+
+  logic comma;
+
+  assign comma = symbol_valid && symbol_control && (symbol_data == 8'hBC);
+
+  // ==========================================================================
+  // Comma alignment
+  // ==========================================================================
+  // While hunting, a code error or 64 symbols without a comma slip the word
+  // boundary by one bit. Two symbols are ignored after each slip, because
+  // they were framed before it took effect.
+  logic [1:0] holdoff;
+  logic [5:0] comma_gap;
+
+  always_ff @(posedge clk) begin
+    slip <= 1'b0;
+    if (rst || hunt) begin
+      aligned   <= 1'b0;
+      holdoff   <= 2'd0;
+      comma_gap <= 6'd0;
+    end else if (!aligned && symbol_valid) begin
+      if (comma) begin
+        aligned <= 1'b1;
+      end else if (holdoff != 2'd0) begin
+        holdoff <= holdoff - 2'd1;
+      end else if (symbol_error || (comma_gap == 6'd63)) begin
+        slip      <= 1'b1;
+        holdoff   <= 2'd2;
+        comma_gap <= 6'd0;
+      end else begin
+        comma_gap <= comma_gap + 6'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Loss detection
+  // ==========================================================================
+  logic [7:0] idle_gap;
+  logic [3:0] error_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || !monitor) begin
+      idle_gap    <= 8'd0;
+      error_count <= 4'd0;
+      lost        <= 1'b0;
+    end else begin
+      if (comma) idle_gap <= 8'd0;
+      else if (symbol_valid && (idle_gap != 8'd160)) idle_gap <= idle_gap + 8'd1;
+
+      if (period) error_count <= 4'd0;
+      else if (symbol_valid && symbol_error && (error_count != 4'd8)) error_count <= error_count + 4'd1;
+
+      if ((idle_gap == 8'd160) || (error_count == 4'd8)) lost <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,593 @@
+// ============================================================================
+// link_source.sv : three lanes of one source, scan, deskew and frames
+// ============================================================================
+
+module link_source #(
+  parameter int SOURCE = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         eclk,
+  input  logic [2:0]   pins,
+
+  input  logic         enable,
+  input  logic         period,
+
+  // Timebase
+  input  logic         t0,
+  input  logic         sof_open,
+  input  logic         window_open,
+  input  logic         close,
+  input  logic         record_block,
+
+  // Frame events at the collection input
+  output logic         ready,
+  output logic         sof,
+
+  // Event flags
+  output logic         present,
+  output logic         late,
+  output logic         lost,
+  output logic         error,
+  output logic         truncation,
+
+  // Status
+  output logic         aligned,
+  output logic         lost_next,
+  output logic         window_error_pulse,
+  output logic         frame_error_pulse,
+
+  // Candidate holding register
+  output logic         hold_valid,
+  output logic [149:0] hold_record,
+  input  logic         hold_taken
+);
+
+  import rouen_pkg::*;
+
+  localparam int HUNT_CYCLES   = 400;
+  localparam int WINDOW_CYCLES = 200;
+  localparam int STEP_CYCLES   = 32;
+  localparam int SET_CYCLES    = 256;
+  localparam int WAIT_CYCLES   = 1023;
+
+  localparam logic [7:0] K_IDLE = 8'hBC;
+  localparam logic [7:0] K_SOF  = 8'hFB;
+  localparam logic [7:0] K_EOF  = 8'hFD;
+
+  typedef enum logic [3:0] {
+    S_OFF,
+    S_LOAD,
+    S_HUNT,
+    S_WINDOW,
+    S_MOVE,
+    S_DECIDE,
+    S_SET_LOAD,
+    S_SET_MOVE,
+    S_FINAL,
+    S_DESKEW,
+    S_PROVE,
+    S_READY,
+    S_JOINED
+  } state_t;
+
+  state_t     state;
+  logic [9:0] timer;
+  logic [2:0] step;
+  logic       delay_load;
+  logic [2:0] delay_move;
+  logic       hunt;
+  logic       monitor;
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+  logic [2:0] symbol_valid;
+  logic [7:0] symbol_data [3];
+  logic [2:0] symbol_control;
+  logic [2:0] symbol_error;
+  logic [2:0] lane_aligned;
+  logic [2:0] lane_lost;
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane
+    link_lane lane (
+      .clk            (clk),
+      .rst            (rst),
+      .eclk           (eclk),
+      .pin            (pins[l]),
+      .delay_load     (delay_load),
+      .delay_move     (delay_move[l]),
+      .hunt           (hunt),
+      .monitor        (monitor),
+      .period         (period),
+      .symbol_valid   (symbol_valid[l]),
+      .symbol_data    (symbol_data[l]),
+      .symbol_control (symbol_control[l]),
+      .symbol_error   (symbol_error[l]),
+      .aligned        (lane_aligned[l]),
+      .lost           (lane_lost[l])
+    );
+  end
+
+  // ==========================================================================
+  // Delay scan bookkeeping
+  // ==========================================================================
+  // Each lane keeps the longest run of good steps. The centre of the run is
+  // 16 * start + 8 * (length - 1) taps.
+  logic [2:0] window_bad;
+  logic [2:0] window_idle;
+  logic [2:0] run_start  [3];
+  logic [3:0] run_length [3];
+  logic [2:0] best_start [3];
+  logic [3:0] best_length[3];
+  logic [6:0] centre     [3];
+  logic       scan_failed;
+
+  logic [2:0] scan_failed_lane;
+
+  for (genvar l = 0; l < 3; l++) begin : g_centre
+    assign centre[l]           = {best_start[l], 4'd0} + {best_length[l][2:0] - 3'd1, 3'd0};
+    assign scan_failed_lane[l] = (best_length[l] == 4'd0);
+  end
+
+  assign scan_failed = |scan_failed_lane;
+
+  // ==========================================================================
+  // Deskew queues
+  // ==========================================================================
+  logic       queue_flush;
+  logic [2:0] queue_pop;
+  logic [2:0] queue_filled;
+  logic [9:0] queue_head [3];
+  logic [2:0] queue_overflow;
+  logic [2:0] head_sof;
+  logic       heads_sof;
+  logic       all_filled;
+  logic       pop;
+
+  for (genvar l = 0; l < 3; l++) begin : g_queue
+    link_deskew queue (
+      .clk          (clk),
+      .flush        (queue_flush),
+      .write        (symbol_valid[l]),
+      .write_symbol ({symbol_error[l], symbol_control[l], symbol_data[l]}),
+      .pop          (queue_pop[l]),
+      .filled       (queue_filled[l]),
+      .head         (queue_head[l]),
+      .overflow     (queue_overflow[l])
+    );
+
+    assign head_sof[l] = queue_filled[l] && (queue_head[l] == {2'b01, K_SOF});
+  end
+
+  assign all_filled = &queue_filled;
+  assign heads_sof  = &head_sof;
+
+  always_comb begin
+    queue_flush = 1'b1;
+    pop         = 1'b0;
+    queue_pop   = 3'b000;
+    case (state)
+      S_DESKEW: begin
+        queue_flush = |queue_overflow;
+        pop         = heads_sof;
+        queue_pop   = heads_sof ? 3'b111 : (queue_filled & ~head_sof);
+      end
+      S_PROVE, S_READY, S_JOINED: begin
+        queue_flush = 1'b0;
+        pop         = all_filled;
+        queue_pop   = {3{all_filled}};
+      end
+      default: ;
+    endcase
+  end
+
+  logic       popped;
+  logic [9:0] popped_symbol [3];
+
+  always_ff @(posedge clk) begin
+    popped <= !rst && pop;
+    for (int l = 0; l < 3; l++) popped_symbol[l] <= queue_head[l];
+  end
+
+  // ==========================================================================
+  // Frame parser
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    P_IDLE,
+    P_HEAD0,
+    P_HEAD1,
+    P_DATA,
+    P_TAIL,
+    P_SKIP
+  } parse_t;
+
+  parse_t     parse;
+  logic [7:0] count;
+  logic [2:0] position;
+  logic [2:0] byte_index;
+  logic       candidate_bad;
+  logic       frame_bad;
+  logic [47:0] lane_bits [3];
+
+  logic       any_error;
+  logic       is_data;
+  logic       is_sof;
+  logic       is_eof;
+  logic       is_idle;
+  logic       headers_agree;
+  logic [3:0] limit;
+
+  logic [2:0] control_clean;
+  logic [2:0] lane_sof;
+  logic [2:0] lane_eof;
+  logic [2:0] lane_idle;
+  logic [2:0] lane_error;
+
+  for (genvar l = 0; l < 3; l++) begin : g_class
+    assign lane_error[l]    = popped_symbol[l][9];
+    assign control_clean[l] = popped_symbol[l][8] && !popped_symbol[l][9];
+    assign lane_sof[l]      = control_clean[l] && (popped_symbol[l][7:0] == K_SOF);
+    assign lane_eof[l]      = control_clean[l] && (popped_symbol[l][7:0] == K_EOF);
+    assign lane_idle[l]     = control_clean[l] && (popped_symbol[l][7:0] == K_IDLE);
+  end
+
+  assign any_error     = |lane_error;
+  assign is_data       = any_error || (control_clean == 3'b000);
+  assign is_sof        = !any_error && (&lane_sof);
+  assign is_eof        = !any_error && (&lane_eof);
+  assign is_idle       = !any_error && (&lane_idle);
+  assign headers_agree = (popped_symbol[0][7:0] == popped_symbol[1][7:0]) &&
+                         (popped_symbol[0][7:0] == popped_symbol[2][7:0]);
+  assign limit         = (count > 8'd8) ? 4'd8 : count[3:0];
+
+  // Registered parser events form the collection input
+  logic sof_event;
+  logic candidate_event;
+  logic frame_error_event;
+  logic code_error_event;
+  logic truncation_event;
+  logic good_frame_event;
+  logic deskew_fault;
+  logic [2:0] candidate_position;
+  logic owes;
+
+  always_ff @(posedge clk) begin
+    sof_event         <= 1'b0;
+    candidate_event   <= 1'b0;
+    frame_error_event <= 1'b0;
+    code_error_event  <= 1'b0;
+    truncation_event  <= 1'b0;
+    good_frame_event  <= 1'b0;
+    deskew_fault      <= 1'b0;
+
+    if (rst || !monitor) begin
+      parse <= P_IDLE;
+    end else if (popped) begin
+      code_error_event <= any_error;
+
+      if (is_sof) begin
+        if (parse != P_IDLE) frame_error_event <= 1'b1;
+        sof_event <= 1'b1;
+        frame_bad <= 1'b0;
+        parse     <= P_HEAD0;
+      end else if (!is_data && !is_eof && !is_idle) begin
+        deskew_fault <= 1'b1;
+        parse        <= P_IDLE;
+      end else begin
+        case (parse)
+          P_HEAD0: begin
+            if (is_data) begin
+              if (any_error) begin
+                frame_error_event <= 1'b1;
+                frame_bad         <= 1'b1;
+              end
+              parse <= P_HEAD1;
+            end else begin
+              frame_error_event <= 1'b1;
+              parse             <= P_IDLE;
+            end
+          end
+
+          P_HEAD1: begin
+            if (!is_data) begin
+              frame_error_event <= 1'b1;
+              parse             <= P_IDLE;
+            end else if (any_error || !headers_agree) begin
+              frame_error_event <= 1'b1;
+              frame_bad         <= 1'b1;
+              parse             <= P_SKIP;
+            end else begin
+              count            <= popped_symbol[0][7:0];
+              truncation_event <= (popped_symbol[0][7:0] > 8'd8);
+              position         <= 3'd0;
+              byte_index       <= 3'd0;
+              candidate_bad    <= 1'b0;
+              if (popped_symbol[0][7:0] == 8'd0) parse <= P_TAIL;
+              else parse <= P_DATA;
+            end
+          end
+
+          P_DATA: begin
+            if (is_data) begin
+              if (byte_index == 3'd5) begin
+                if (candidate_bad || any_error) begin
+                  frame_error_event <= 1'b1;
+                  frame_bad         <= 1'b1;
+                end else begin
+                  candidate_event <= 1'b1;
+                end
+                candidate_position <= position;
+                position           <= position + 3'd1;
+                byte_index         <= 3'd0;
+                candidate_bad      <= 1'b0;
+                if ({1'b0, position} + 4'd1 == limit) begin
+                  if (count > 8'd8) parse <= P_SKIP;
+                  else parse <= P_TAIL;
+                end
+              end else begin
+                candidate_bad <= candidate_bad || any_error;
+                byte_index    <= byte_index + 3'd1;
+              end
+            end else begin
+              frame_error_event <= 1'b1;
+              parse             <= P_IDLE;
+            end
+          end
+
+          P_TAIL: begin
+            if (is_eof) good_frame_event <= !frame_bad;
+            else frame_error_event <= 1'b1;
+            parse <= P_IDLE;
+          end
+
+          P_SKIP: begin
+            if (is_eof) begin
+              good_frame_event <= !frame_bad;
+              parse            <= P_IDLE;
+            end else if (!is_data) begin
+              frame_error_event <= 1'b1;
+              parse             <= P_IDLE;
+            end
+          end
+
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (popped && is_data && (parse == P_DATA)) begin
+      for (int l = 0; l < 3; l++) lane_bits[l] <= {popped_symbol[l][7:0], lane_bits[l][47:8]};
+    end
+  end
+
+  assign owes = (parse == P_HEAD0) || (parse == P_HEAD1) || (parse == P_DATA);
+
+  // ==========================================================================
+  // Link state
+  // ==========================================================================
+  logic all_aligned;
+  logic fault;
+
+  assign all_aligned = &lane_aligned;
+  assign fault       = (|lane_lost) || deskew_fault ||
+                       (((state == S_PROVE) || (state == S_READY) || (state == S_JOINED)) &&
+                        (|queue_overflow));
+
+  always_ff @(posedge clk) begin
+    delay_load <= 1'b0;
+    delay_move <= 3'b000;
+    hunt       <= 1'b0;
+
+    if (rst || !enable) begin
+      state <= S_OFF;
+      timer <= 10'd0;
+    end else if (monitor && fault) begin
+      state <= S_LOAD;
+    end else begin
+      timer <= timer + 10'd1;
+      case (state)
+        S_OFF: state <= S_LOAD;
+
+        S_LOAD: begin
+          delay_load <= 1'b1;
+          hunt       <= 1'b1;
+          step       <= 3'd0;
+          timer      <= 10'd0;
+          state      <= S_HUNT;
+          for (int l = 0; l < 3; l++) begin
+            run_length[l]  <= 4'd0;
+            best_length[l] <= 4'd0;
+          end
+        end
+
+        S_HUNT: begin
+          if ((all_aligned && (timer >= 10'd16)) || (timer == 10'(HUNT_CYCLES - 1))) begin
+            window_bad  <= ~lane_aligned;
+            window_idle <= 3'b000;
+            timer       <= 10'd0;
+            state       <= S_WINDOW;
+          end
+        end
+
+        S_WINDOW: begin
+          for (int l = 0; l < 3; l++) begin
+            if (!lane_aligned[l] || (symbol_valid[l] && symbol_error[l])) window_bad[l] <= 1'b1;
+            if (symbol_valid[l] && symbol_control[l] && (symbol_data[l] == K_IDLE)) window_idle[l] <= 1'b1;
+          end
+          if (timer == 10'(WINDOW_CYCLES - 1)) begin
+            for (int l = 0; l < 3; l++) begin
+              if (!window_bad[l] && window_idle[l]) begin
+                run_length[l] <= run_length[l] + 4'd1;
+                if (run_length[l] == 4'd0) run_start[l] <= step;
+                if (run_length[l] + 4'd1 > best_length[l]) begin
+                  best_length[l] <= run_length[l] + 4'd1;
+                  best_start[l]  <= (run_length[l] == 4'd0) ? step : run_start[l];
+                end
+              end else begin
+                run_length[l] <= 4'd0;
+              end
+            end
+            timer <= 10'd0;
+            if (step == 3'd7) state <= S_DECIDE;
+            else state <= S_MOVE;
+          end
+        end
+
+        S_MOVE: begin
+          delay_move <= {3{timer[0]}};
+          if (timer == 10'(STEP_CYCLES - 1)) begin
+            hunt  <= 1'b1;
+            step  <= step + 3'd1;
+            timer <= 10'd0;
+            state <= S_HUNT;
+          end
+        end
+
+        S_DECIDE: begin
+          if (scan_failed) state <= S_LOAD;
+          else state <= S_SET_LOAD;
+        end
+
+        S_SET_LOAD: begin
+          delay_load <= 1'b1;
+          timer      <= 10'd0;
+          state      <= S_SET_MOVE;
+        end
+
+        S_SET_MOVE: begin
+          for (int l = 0; l < 3; l++) delay_move[l] <= timer[0] && (timer[7:1] < centre[l]);
+          if (timer == 10'(SET_CYCLES - 1)) begin
+            hunt  <= 1'b1;
+            timer <= 10'd0;
+            state <= S_FINAL;
+          end
+        end
+
+        S_FINAL: begin
+          if (all_aligned && (timer >= 10'd16)) begin
+            timer <= 10'd0;
+            state <= S_DESKEW;
+          end else if (timer == 10'(HUNT_CYCLES - 1)) begin
+            state <= S_LOAD;
+          end
+        end
+
+        S_DESKEW: begin
+          if (heads_sof) begin
+            timer <= 10'd0;
+            state <= S_PROVE;
+          end else if (timer == 10'(WAIT_CYCLES)) begin
+            state <= S_LOAD;
+          end
+        end
+
+        S_PROVE: begin
+          if (good_frame_event) state <= S_READY;
+          else if (timer == 10'(WAIT_CYCLES)) state <= S_LOAD;
+        end
+
+        S_READY: if (t0) state <= S_JOINED;
+
+        default: ;
+      endcase
+    end
+  end
+
+  assign monitor   = (state == S_DESKEW) || (state == S_PROVE) || (state == S_READY) ||
+                     (state == S_JOINED);
+  assign ready     = (state == S_READY);
+  assign aligned   = (state == S_PROVE) || (state == S_READY) || (state == S_JOINED);
+  assign lost_next = enable && !((state == S_READY) || (state == S_JOINED));
+  assign sof       = sof_event;
+
+  // ==========================================================================
+  // Event collection
+  // ==========================================================================
+  logic member;
+  logic joined;
+  logic frame_taken;
+  logic frame_current;
+  logic window_error_taken;
+  logic sof_accept;
+  logic candidate_accept;
+  logic error_set;
+
+  assign joined     = (state == S_JOINED);
+  assign member     = joined || ((state == S_READY) && t0);
+  assign sof_accept = sof_event && member && sof_open && (t0 || !frame_taken);
+
+  assign candidate_accept = candidate_event && frame_current && window_open && joined &&
+                            !record_block;
+
+  assign error_set = member && window_open &&
+                     (code_error_event ||
+                      (frame_current && frame_error_event) ||
+                      (frame_current && candidate_event && (record_block || (hold_valid && !hold_taken))));
+
+  assign late = enable && joined && (!frame_taken || (frame_current && owes));
+
+  always_ff @(posedge clk) begin
+    window_error_pulse <= 1'b0;
+    frame_error_pulse  <= 1'b0;
+
+    if (rst) begin
+      present            <= 1'b0;
+      lost               <= 1'b0;
+      error              <= 1'b0;
+      truncation         <= 1'b0;
+      frame_taken        <= 1'b0;
+      frame_current      <= 1'b0;
+      window_error_taken <= 1'b0;
+    end else begin
+      if (t0) begin
+        present            <= 1'b0;
+        error              <= 1'b0;
+        truncation         <= 1'b0;
+        frame_taken        <= 1'b0;
+        window_error_taken <= 1'b0;
+        lost               <= enable && !member;
+      end else if (window_open && enable && !joined) begin
+        lost <= 1'b1;
+      end
+
+      if (close || !joined) frame_current <= 1'b0;
+
+      if (sof_accept) begin
+        present       <= 1'b1;
+        frame_taken   <= 1'b1;
+        frame_current <= 1'b1;
+      end else if (sof_event) begin
+        frame_current <= 1'b0;
+        if (member && (t0 || !window_error_taken)) begin
+          window_error_pulse <= 1'b1;
+          window_error_taken <= 1'b1;
+        end
+      end
+
+      if (truncation_event && frame_current && window_open) truncation <= 1'b1;
+
+      if (error_set) begin
+        error             <= 1'b1;
+        frame_error_pulse <= t0 || !error;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Candidate holding register
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (candidate_accept && !(hold_valid && !hold_taken)) begin
+      hold_valid  <= 1'b1;
+      hold_record <= {3'(candidate_position), 3'(SOURCE), lane_bits[2], lane_bits[1], lane_bits[0]};
+    end else if (hold_taken) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+endmodule

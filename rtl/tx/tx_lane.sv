@@ -1,0 +1,81 @@
+// ============================================================================
+// tx_lane.sv : one output lane, encoder, 10:4 gearbox and ODDRX2F
+// ============================================================================
+
+module tx_lane (
+  input  logic       tx_clk,
+  input  logic       tx_eclk,
+  input  logic       tx_rst,
+  input  logic       tx_io_rst,
+  input  logic [2:0] phase,
+  input  logic [7:0] slot_byte,
+  input  logic       slot_idle,
+  output logic       pin
+);
+
+  localparam logic [7:0] K28_5 = 8'hBC;
+
+  // ==========================================================================
+  // Encoder
+  // ==========================================================================
+  // The slot decided at phase 3 becomes symbol A at phase 4, the slot
+  // decided at phase 0 becomes symbol B at phase 1.
+  logic [9:0] code;
+  logic       disparity;
+  logic       disparity_next;
+  logic [9:0] symbol_a;
+  logic [9:0] symbol_b;
+
+  encoder_8b10b encoder (
+    .data          (slot_idle ? K28_5 : slot_byte),
+    .control       (slot_idle),
+    .disparity_in  (disparity),
+    .symbol        (code),
+    .disparity_out (disparity_next)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      disparity <= 1'b0;
+      symbol_a  <= '0;
+      symbol_b  <= '0;
+    end else if (phase == 3'd4) begin
+      disparity <= disparity_next;
+      symbol_a  <= code;
+    end else if (phase == 3'd1) begin
+      disparity <= disparity_next;
+      symbol_b  <= code;
+    end
+  end
+
+  // ==========================================================================
+  // Gearbox, two symbols in five cycles
+  // ==========================================================================
+  logic [3:0] nibble;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      nibble <= '0;
+    end else begin
+      case (phase)
+        3'd0:    nibble <= symbol_a[3:0];
+        3'd1:    nibble <= symbol_a[7:4];
+        3'd2:    nibble <= {symbol_b[1:0], symbol_a[9:8]};
+        3'd3:    nibble <= symbol_b[5:2];
+        default: nibble <= symbol_b[9:6];
+      endcase
+    end
+  end
+
+  ODDRX2F serializer (
+    .SCLK (tx_clk),
+    .ECLK (tx_eclk),
+    .RST  (tx_io_rst),
+    .D0   (nibble[0]),
+    .D1   (nibble[1]),
+    .D2   (nibble[2]),
+    .D3   (nibble[3]),
+    .Q    (pin)
+  );
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// ECLKSYNCB.v : simulation model of the ECP5 edge clock gate
+// ============================================================================
+//
+// STOP is taken on the falling edge of ECLKI, so the gated clock never
+// produces a short pulse.
+
+`timescale 1ps / 1ps
+
+module ECLKSYNCB (
+  input  ECLKI,
+  input  STOP,
+  output ECLKO
+);
+
+  reg stopped;
+
+  initial stopped = 1'b0;
+
+  always @(negedge ECLKI) stopped <= STOP;
+
+  assign ECLKO = ECLKI & ~stopped;
+
+endmodule

@@ -1,0 +1,376 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run.py : builds and runs the top-level testbench on the test cases
+# ============================================================================
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT  = Path(__file__).resolve().parents[2]
+TB    = ROOT / "tb" / "top"
+CASES = ROOT / "tests" / "cases"
+BUILD = ROOT / "build" / "tb"
+
+SYMBOLS_PER_EVENT = 80
+REFERENCE_WINDOW  = 20
+SOF               = 0x1FB
+
+SETUP_KIND  = dict(offset=1, enable=2, threshold=3, weight=4, activate=5)
+ACTION_KIND = dict(activate=5, reset=16, reference=32)
+DOMAINS     = dict(link=0, tx=1, core=2, host=3)
+
+# ============================================================================
+# Tests
+# ============================================================================
+# Reference loss is not a case keyword, so its symbol times live here, next
+# to the case that leaves those events out of the comparison.
+TESTS = {
+    "smoke":                  dict(case="smoke"),
+    "r1_bank_switch":         dict(case="r1_bank_switch", plusargs=["+busy_probe"]),
+    "r2_back_to_back":        dict(case="r2_back_to_back"),
+    "r3_reference_loss":      dict(case="r3_reference_loss", reference=[(2920, False), (3000, True)]),
+    "r3_link_reset":          dict(case="r3_link_reset"),
+    "r4_core_reset":          dict(case="r4_core_reset"),
+    "r5_one_bank":            dict(case="r5_one_bank"),
+    "r5_worst_skew":          dict(case="r5_worst_skew"),
+    "r8_reset_while_sending": dict(case="r8_reset_while_sending"),
+    "r9_three_way":           dict(case="r9_three_way"),
+}
+
+# Checks of the testbench itself, on a stand-in that echoes the expected words.
+SELF_TESTS = {
+    "tb_loopback":        dict(case="smoke"),
+    "tb_loopback_faults": dict(case="smoke", plusargs=["+loopback_corrupt=1", "+loopback_late=2",
+                                                       "+loopback_drop=3"],
+                               must_fail=[r"event 1 slot \d+: got", r"event 2: latency",
+                                          r"event 3 slot 0: not seen"]),
+}
+
+SHORT_TESTS = ["smoke"]
+
+
+class CaseError(Exception):
+    pass
+
+
+# ============================================================================
+# Case reading
+# ============================================================================
+def case_lines(path):
+    if not path.is_file():
+        raise CaseError(f"{path} is missing")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.split("#", 1)[0].strip()
+        if text:
+            yield number, text
+
+
+def read_config(path):
+    config = dict(preamble=None, events=None, offsets={}, enable=None, threshold=None,
+                  weights={}, activations=[], ignore=set(), resets=[])
+    for number, text in case_lines(path):
+        words = text.split()
+        key, values = words[0], words[1:]
+        try:
+            if key in ("preamble", "events") and len(values) == 1:
+                config[key] = int(values[0])
+            elif key == "offset" and len(values) == 2:
+                source, cycles = int(values[0]), int(values[1])
+                if not (0 <= source < 8 and 0 <= cycles <= 40):
+                    raise ValueError
+                config["offsets"][source] = cycles
+            elif key == "enable" and len(values) == 1:
+                config["enable"] = int(values[0], 16)
+            elif key == "threshold" and len(values) == 1:
+                config["threshold"] = int(values[0])
+            elif key == "weights" and len(values) == 2:
+                config["weights"][int(values[0])] = path.parent / values[1]
+            elif key == "activate" and len(values) == 2:
+                config["activations"].append((int(values[0]), int(values[1])))
+            elif key == "ignore" and len(values) == 1:
+                config["ignore"].add(int(values[0]))
+            elif key == "reset" and len(values) == 2 and values[0] in DOMAINS:
+                config["resets"].append((values[0], int(values[1])))
+            else:
+                raise ValueError
+        except ValueError:
+            raise CaseError(f"{path}:{number}: cannot read '{text}'") from None
+    for key in ("preamble", "events"):
+        if config[key] is None:
+            raise CaseError(f"{path}: no '{key}' line")
+    return config
+
+
+def read_lanes(path):
+    rows = []
+    for number, text in case_lines(path):
+        fields = text.split()
+        if len(fields) != 24 or any(not re.fullmatch(r"[0-9a-fA-F]{3}", f) for f in fields):
+            raise CaseError(f"{path}:{number}: expected 24 fields of three hex digits")
+        rows.append([int(f, 16) for f in fields])
+    return rows
+
+
+def read_expected(path, events):
+    words = {}
+    for number, text in case_lines(path):
+        fields = text.split()
+        if len(fields) != 3 or not re.fullmatch(r"[0-9a-fA-F]{16}", fields[2]):
+            raise CaseError(f"{path}:{number}: expected 'K N WORD'")
+        words.setdefault(int(fields[0]), {})[int(fields[1])] = int(fields[2], 16)
+    for k in range(events):
+        slots = words.get(k)
+        if not slots or sorted(slots) != list(range(len(slots))):
+            raise CaseError(f"{path}: event {k} is not listed as slots 0 to n")
+    return {k: [words[k][n] for n in range(len(words[k]))] for k in range(events)}
+
+
+def read_bank(path):
+    entries = [int(text, 16) for _, text in case_lines_slashes(path)]
+    if len(entries) != 1024 or any(not 0 <= e <= 0xFF for e in entries):
+        raise CaseError(f"{path}: expected 1024 entries of two hex digits")
+    return entries
+
+
+def case_lines_slashes(path):
+    for number, text in case_lines(path):
+        text = text.split("//", 1)[0].strip()
+        if text:
+            yield number, text
+
+
+# ============================================================================
+# Memory images for the testbench
+# ============================================================================
+def prepare(case_dir, work, reference=()):
+    config   = read_config(case_dir / "config.txt")
+    rows     = read_lanes(case_dir / "lanes.txt")
+    expected = read_expected(case_dir / "expected.txt", config["events"])
+    preamble, events = config["preamble"], config["events"]
+    if len(rows) < preamble + SYMBOLS_PER_EVENT * events:
+        raise CaseError(f"{case_dir}: lanes.txt ends before the last event")
+
+    work.mkdir(parents=True, exist_ok=True)
+    with open(work / "lanes.mem", "w") as out:
+        for row in rows:
+            out.write("".join(f"{value:03x}" for value in reversed(row)) + "\n")
+
+    first = 0
+    with open(work / "events.mem", "w") as table, open(work / "expected.mem", "w") as words:
+        for k in range(events):
+            ignore = 1 if k in config["ignore"] else 0
+            table.write(f"{ignore:01x}{len(expected[k]):03x}{first:08x}\n")
+            for word in expected[k]:
+                words.write(f"{word:016x}\n")
+            first += len(expected[k])
+
+    with open(work / "sof.mem", "w") as out:
+        for k in range(events):
+            start = preamble + SYMBOLS_PER_EVENT * k
+            found = []
+            for source in range(8):
+                symbol = 0xFFFFFFFF
+                for n in range(start, min(start + REFERENCE_WINDOW, len(rows))):
+                    if any(rows[n][3 * source + l] & 0x7FF == SOF for l in range(3)):
+                        symbol = n
+                        break
+                found.append(symbol)
+            out.write("".join(f"{symbol:08x}" for symbol in reversed(found)) + "\n")
+
+    setup = []
+    for source, cycles in sorted(config["offsets"].items()):
+        setup.append((SETUP_KIND["offset"], source, cycles))
+    if config["threshold"] is not None:
+        setup.append((SETUP_KIND["threshold"], 0, config["threshold"]))
+    for bank, path in sorted(config["weights"].items()):
+        for entry, value in enumerate(read_bank(path)):
+            setup.append((SETUP_KIND["weight"], bank << 10 | entry, value))
+    actions = []
+    for bank, k in config["activations"]:
+        if k <= 0:
+            setup.append((SETUP_KIND["activate"], 0, bank))
+        else:
+            actions.append((preamble + SYMBOLS_PER_EVENT * (k - 1) + SYMBOLS_PER_EVENT // 2,
+                            ACTION_KIND["activate"], bank))
+    if config["enable"] is not None:
+        setup.append((SETUP_KIND["enable"], 0, config["enable"]))
+    for domain, symbol in config["resets"]:
+        actions.append((symbol, ACTION_KIND["reset"] + DOMAINS[domain], 0))
+    for symbol, on in reference:
+        actions.append((symbol, ACTION_KIND["reference"], int(on)))
+    actions.sort(key=lambda action: action[0])
+
+    with open(work / "setup.mem", "w") as out:
+        for kind, index, value in setup:
+            out.write(f"{kind:02x}{index:06x}{value:08x}\n")
+    with open(work / "actions.mem", "w") as out:
+        for symbol, kind, argument in actions:
+            out.write(f"{kind:02x}{argument:06x}{symbol:08x}\n")
+
+    return [f"+case={work}", f"+symbols={len(rows)}", f"+events={events}", f"+preamble={preamble}",
+            f"+words={first}", f"+setup={len(setup)}", f"+actions={len(actions)}"]
+
+
+# ============================================================================
+# Builds
+# ============================================================================
+def design_sources():
+    files = sorted((ROOT / "rtl").rglob("*.sv")) + sorted((ROOT / "rtl").rglob("*.v"))
+    files += sorted((ROOT / "sim" / "ecp5").glob("*.sv")) + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+    packages = [f for f in files if f.name.endswith("_pkg.sv")]
+    packages.sort(key=lambda f: f.name != "rouen_pkg.sv")
+    return packages + [f for f in files if f not in packages]
+
+
+def testbench_sources(loopback):
+    files = [TB / "tb_line_code_pkg.sv"]
+    if loopback:
+        files.append(TB / "tb_loopback.sv")
+    return files + [TB / "tb_top.sv"]
+
+
+def run_command(command, log, timeout):
+    with open(log, "w") as out:
+        out.write(" ".join(str(c) for c in command) + "\n")
+        out.flush()
+        try:
+            result = subprocess.run([str(c) for c in command], stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=timeout, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            return None
+    return result.returncode
+
+
+def build(simulator, loopback):
+    name = f"{simulator}_loopback" if loopback else simulator
+    folder = BUILD / name
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = ([] if loopback else design_sources()) + testbench_sources(loopback)
+    defines = ["TB_LOOPBACK"] if loopback else []
+    log = folder / "build.log"
+    started = time.time()
+    if simulator == "verilator":
+        binary = folder / "obj" / "tb_top"
+        command = ["verilator", "--binary", "--timing", "-O2", "--top-module", "tb_top",
+                   "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   f"-I{TB}", "-Mdir", folder / "obj", "-j", "2", "-o", "tb_top",
+                   "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
+        command += [f"+define+{d}" for d in defines] + sources
+        run = [binary]
+    else:
+        binary = folder / "tb_top.vvp"
+        command = ["iverilog", "-g2012", "-s", "tb_top", f"-I{TB}", "-o", binary]
+        command += [f"-D{d}" for d in defines] + sources
+        run = ["vvp", "-n", binary]
+    code = run_command(command, log, 3600)
+    elapsed = time.time() - started
+    if code != 0 or not binary.exists():
+        tail = "".join(log.read_text().splitlines(True)[-30:])
+        print(f"build {name}: FAILED after {elapsed:.0f} s, see {log}\n{tail}")
+        return None
+    print(f"build {name}: {elapsed:.0f} s")
+    return run
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+SUMMARY = re.compile(r"^tb_top: (\d+) passed, (\d+) failed$", re.M)
+
+
+def run_test(name, test, simulator, runner, timeout, extra, cases):
+    folder = BUILD / simulator / name
+    case_dir = cases / test["case"]
+    started = time.time()
+    try:
+        plusargs = prepare(case_dir, folder, test.get("reference", ()))
+    except CaseError as error:
+        print(f"test {name}: FAILED, case cannot run: {error}")
+        return 0, 1
+    log = folder / "run.log"
+    code = run_command(runner + plusargs + test.get("plusargs", []) + extra, log, timeout)
+    elapsed = time.time() - started
+    text = log.read_text()
+    found = SUMMARY.findall(text)
+
+    if code is None:
+        print(f"test {name}: FAILED, timed out after {timeout} s, see {log}")
+        return 0, 1
+    if not found:
+        tail = "".join(text.splitlines(True)[-20:])
+        print(f"test {name}: FAILED, no summary (exit {code}), see {log}\n{tail}")
+        return 0, 1
+
+    passed, failed = (int(v) for v in found[-1])
+    failures = [line for line in text.splitlines() if line.startswith("FAIL")]
+    if "must_fail" in test:
+        missed = [p for p in test["must_fail"] if not any(re.search(p, f) for f in failures)]
+        for pattern in missed:
+            print(f"test {name}: planted fault '{pattern}' not reported")
+        ok = not missed
+        print(f"test {name}: {'passed' if ok else 'FAILED'}, {failed} failures reported for "
+              f"{len(test['must_fail'])} planted faults, {elapsed:.0f} s")
+        return (1, 0) if ok else (0, 1)
+
+    notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
+             re.search(r"latency over|relock|busy status|slack|first access", line)]
+    for line in notes:
+        print(f"  {line}")
+    for line in failures[:12]:
+        print(f"  {line}")
+    if len(failures) > 12:
+        print(f"  ... {len(failures) - 12} more in {log}")
+    status = "passed" if failed == 0 and code == 0 else "FAILED"
+    print(f"test {name}: {status}, {passed} passed, {failed} failed, {elapsed:.0f} s")
+    return passed, failed + (1 if code != 0 and failed == 0 else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="top-level testbench runner")
+    parser.add_argument("tests", nargs="*", help="test names (default: all)")
+    parser.add_argument("--sim", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--short", action="store_true", help="the short four-state set")
+    parser.add_argument("--self", dest="self_check", action="store_true",
+                        help="check the testbench on its loopback stand-in")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg")
+    parser.add_argument("--cases", type=Path, default=CASES, help="case folder")
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+
+    table = SELF_TESTS if args.self_check else TESTS
+    if args.list:
+        print("\n".join(list(TESTS) + list(SELF_TESTS)))
+        return 0
+    names = args.tests or (SHORT_TESTS if args.short else list(table))
+    unknown = [n for n in names if n not in table]
+    if unknown:
+        print(f"unknown tests: {' '.join(unknown)}")
+        return 2
+
+    started = time.time()
+    runner = build(args.sim, args.self_check)
+    if runner is None:
+        print(f"0 passed, {len(names)} failed")
+        return 1
+
+    simulator = f"{args.sim}_loopback" if args.self_check else args.sim
+    total_passed = total_failed = 0
+    for name in names:
+        passed, failed = run_test(name, table[name], simulator, runner, args.timeout, args.plusarg,
+                                  args.cases.resolve())
+        total_passed += passed
+        total_failed += failed
+    print(f"wall time {time.time() - started:.0f} s")
+    print(f"{total_passed} passed, {total_failed} failed")
+    return 1 if total_failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

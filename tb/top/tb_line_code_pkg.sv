@@ -1,0 +1,135 @@
+// ============================================================================
+// tb_line_code_pkg.sv : 8b/10b coding for the top-level testbench
+// ============================================================================
+
+package tb_line_code_pkg;
+
+  // ==========================================================================
+  // Control symbols in use
+  // ==========================================================================
+  localparam logic [8:0] SYMBOL_IDLE = 9'h1BC;   // K28.5
+  localparam logic [8:0] SYMBOL_SOF  = 9'h1FB;   // K27.7
+  localparam logic [8:0] SYMBOL_EOF  = 9'h1FD;   // K29.7
+
+  // A group that is no code in either disparity and has no comma at any
+  // shift, even joined to its neighbours, so a receiver keeps its alignment.
+  localparam logic [9:0] INVALID_GROUP = 10'b0010001111;
+
+  // ==========================================================================
+  // Sub-block tables, written with a (or f) as the leftmost digit
+  // ==========================================================================
+  function automatic logic [5:0] table_6b(input logic [4:0] value);
+    case (value)
+      5'd0:  table_6b = 6'b100111;
+      5'd1:  table_6b = 6'b011101;
+      5'd2:  table_6b = 6'b101101;
+      5'd3:  table_6b = 6'b110001;
+      5'd4:  table_6b = 6'b110101;
+      5'd5:  table_6b = 6'b101001;
+      5'd6:  table_6b = 6'b011001;
+      5'd7:  table_6b = 6'b111000;
+      5'd8:  table_6b = 6'b111001;
+      5'd9:  table_6b = 6'b100101;
+      5'd10: table_6b = 6'b010101;
+      5'd11: table_6b = 6'b110100;
+      5'd12: table_6b = 6'b001101;
+      5'd13: table_6b = 6'b101100;
+      5'd14: table_6b = 6'b011100;
+      5'd15: table_6b = 6'b010111;
+      5'd16: table_6b = 6'b011011;
+      5'd17: table_6b = 6'b100011;
+      5'd18: table_6b = 6'b010011;
+      5'd19: table_6b = 6'b110010;
+      5'd20: table_6b = 6'b001011;
+      5'd21: table_6b = 6'b101010;
+      5'd22: table_6b = 6'b011010;
+      5'd23: table_6b = 6'b111010;
+      5'd24: table_6b = 6'b110011;
+      5'd25: table_6b = 6'b100110;
+      5'd26: table_6b = 6'b010110;
+      5'd27: table_6b = 6'b110110;
+      5'd28: table_6b = 6'b001110;
+      5'd29: table_6b = 6'b101110;
+      5'd30: table_6b = 6'b011110;
+      default: table_6b = 6'b101011;
+    endcase
+  endfunction
+
+  // Entry for a negative disparity at the 4-bit point.
+  function automatic logic [3:0] table_4b(input logic [2:0] value, input logic control,
+                                          input logic alternate);
+    if (control) begin
+      case (value)
+        3'd0:    table_4b = 4'b1011;
+        3'd1:    table_4b = 4'b0110;
+        3'd2:    table_4b = 4'b1010;
+        3'd3:    table_4b = 4'b1100;
+        3'd4:    table_4b = 4'b1101;
+        3'd5:    table_4b = 4'b0101;
+        3'd6:    table_4b = 4'b1001;
+        default: table_4b = 4'b0111;
+      endcase
+    end else begin
+      case (value)
+        3'd0:    table_4b = 4'b1011;
+        3'd1:    table_4b = 4'b1001;
+        3'd2:    table_4b = 4'b0101;
+        3'd3:    table_4b = 4'b1100;
+        3'd4:    table_4b = 4'b1101;
+        3'd5:    table_4b = 4'b1010;
+        3'd6:    table_4b = 4'b0110;
+        default: table_4b = alternate ? 4'b0111 : 4'b1110;
+      endcase
+    end
+  endfunction
+
+  function automatic int ones(input logic [9:0] value, input int width);
+    ones = 0;
+    for (int i = 0; i < width; i++) ones += value[i];
+  endfunction
+
+  // ==========================================================================
+  // Encoder
+  // ==========================================================================
+  // Returns {disparity after, code} with bit a of the code in bit 0, the bit
+  // sent first. A disparity of 1 is positive.
+  function automatic logic [10:0] encode(input logic [8:0] symbol, input logic disparity);
+    logic [4:0] low;
+    logic [2:0] high;
+    logic       control;
+    logic [5:0] block_6b;
+    logic [3:0] block_4b;
+    logic       alternate;
+    logic       running;
+    logic [9:0] code;
+
+    low     = symbol[4:0];
+    high    = symbol[7:5];
+    control = symbol[8];
+    running = disparity;
+
+    block_6b = (control && low == 5'd28) ? 6'b001111 : table_6b(low);
+    if (running && (ones({4'b0, block_6b}, 6) != 3 || low == 5'd7)) block_6b = ~block_6b;
+    if (ones({4'b0, block_6b}, 6) != 3) running = ~running;
+
+    alternate = running ? (low == 5'd11 || low == 5'd13 || low == 5'd14)
+                        : (low == 5'd17 || low == 5'd18 || low == 5'd20);
+    block_4b = table_4b(high, control, alternate);
+    if (running && (ones({6'b0, block_4b}, 4) != 2 || high == 3'd3 || control)) begin
+      block_4b = ~block_4b;
+    end
+    if (ones({6'b0, block_4b}, 4) != 2) running = ~running;
+
+    for (int i = 0; i < 6; i++) code[i] = block_6b[5 - i];
+    for (int i = 0; i < 4; i++) code[6 + i] = block_4b[3 - i];
+    encode = {running, code};
+  endfunction
+
+  // ==========================================================================
+  // Comma
+  // ==========================================================================
+  function automatic logic is_comma(input logic [9:0] code);
+    is_comma = (code[6:0] == 7'b1111100) || (code[6:0] == 7'b0000011);
+  endfunction
+
+endpackage

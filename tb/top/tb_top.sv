@@ -1,0 +1,931 @@
+// ============================================================================
+// tb_top.sv : self-checking top-level testbench of rouen_top
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module tb_top;
+
+  import tb_line_code_pkg::*;
+
+  `include "tb_paths.svh"
+
+  // ==========================================================================
+  // Limits and timing, in ps
+  // ==========================================================================
+  localparam int     MAX_SYMBOLS       = 1 << 17;
+  localparam int     MAX_EVENTS        = 4096;
+  localparam int     MAX_WORDS         = 1 << 18;
+  localparam int     MAX_SETUP         = 4096;
+  localparam int     MAX_ACTIONS       = 1024;
+  localparam int     HISTORY           = 4096;
+  localparam int     MAX_SHOWN         = 60;
+
+  localparam longint BIT_PS            = 2500;
+  localparam longint SYMBOL_PS         = 25000;
+  localparam longint CYCLE_PS          = 10000;
+  localparam longint EVENT_PS          = 2000000;
+  localparam longint LATENCY_PS        = 12000000;
+  localparam longint ORIGIN_PS         = 5000;
+  localparam longint RELOCK_LIMIT_PS   = 100000000;
+  localparam longint ACCESS_TIMEOUT_PS = 4000000;
+  localparam longint CONFIG_MARGIN_PS  = 1000000;
+
+  // Setup and action codes written by run.py
+  localparam int SETUP_OFFSET        = 1;
+  localparam int SETUP_ENABLE        = 2;
+  localparam int SETUP_THRESHOLD     = 3;
+  localparam int SETUP_WEIGHT        = 4;
+  localparam int SETUP_ACTIVATE      = 5;
+  localparam int ACTION_ACTIVATE     = 5;
+  localparam int ACTION_RESET        = 16;
+  localparam int ACTION_REFERENCE    = 32;
+
+  localparam int DOMAIN_LINK         = 0;
+  localparam int DOMAIN_TX           = 1;
+  localparam int DOMAIN_CORE         = 2;
+  localparam int DOMAIN_HOST         = 3;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic [23:0] rx_lane;
+  logic        ref_clk;
+  logic        osc_clk;
+  wire  [7:0]  tx_lane;
+  logic        rgmii_rxc;
+  logic [3:0]  rgmii_rxd;
+  logic        rgmii_rx_ctl;
+  wire         rgmii_txc;
+  wire  [3:0]  rgmii_txd;
+  wire         rgmii_tx_ctl;
+  wire         mdc;
+  tri1         mdio;
+  wire         phy_reset_n;
+
+  `include "tb_dut.svh"
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+  logic [287:0] lane_symbols   [MAX_SYMBOLS];
+  logic [63:0]  expected_words [MAX_WORDS];
+  logic [47:0]  event_table    [MAX_EVENTS];
+  logic [255:0] sof_table      [MAX_EVENTS];
+  logic [63:0]  setup_list     [MAX_SETUP];
+  logic [63:0]  action_list    [MAX_ACTIONS];
+
+  string  case_path;
+  int     symbol_count;
+  int     event_count;
+  int     preamble;
+  int     word_count;
+  int     setup_count;
+  int     action_count;
+  logic   case_loaded = 1'b0;
+
+  int     phase_base_ps   = 300;
+  int     phase_step_ps   = 97;
+  int     wander_ps       = 150;
+  int     drift_ppm       = 20;
+  int     osc_period_ps   = 39999;
+  int     rgmii_period_ps = 8000;
+  int     reset_hold_ps   = 200000;
+  logic   busy_probe      = 1'b0;
+  logic   four_state;
+
+  int     offset_cycles [8];
+  logic [7:0] weight_image [2][1024];
+  logic   active_bank = 1'b0;
+  logic [7:0] threshold_value = 8'd0;
+
+  function automatic int parse_count(input string name);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      $display("tb_top: FATAL missing +%s", name);
+      $fatal(1);
+    end
+    return value;
+  endfunction
+
+  initial begin
+    logic probe;
+    probe = 1'bx;
+    four_state = (probe === 1'bx);
+
+    if (!$value$plusargs("case=%s", case_path)) begin
+      $display("tb_top: FATAL missing +case");
+      $fatal(1);
+    end
+    symbol_count = parse_count("symbols");
+    event_count  = parse_count("events");
+    preamble     = parse_count("preamble");
+    word_count   = parse_count("words");
+    setup_count  = parse_count("setup");
+    action_count = parse_count("actions");
+    void'($value$plusargs("phase_base=%d", phase_base_ps));
+    void'($value$plusargs("phase_step=%d", phase_step_ps));
+    void'($value$plusargs("wander=%d", wander_ps));
+    void'($value$plusargs("drift=%d", drift_ppm));
+    void'($value$plusargs("osc_period=%d", osc_period_ps));
+    void'($value$plusargs("rgmii_period=%d", rgmii_period_ps));
+    void'($value$plusargs("reset_hold=%d", reset_hold_ps));
+    busy_probe = $test$plusargs("busy_probe");
+
+    if (symbol_count > MAX_SYMBOLS || event_count > MAX_EVENTS || word_count > MAX_WORDS ||
+        setup_count > MAX_SETUP || action_count > MAX_ACTIONS || event_count < 1) begin
+      $display("tb_top: FATAL case exceeds the testbench limits");
+      $fatal(1);
+    end
+
+    $readmemh({case_path, "/lanes.mem"}, lane_symbols, 0, symbol_count - 1);
+    $readmemh({case_path, "/events.mem"}, event_table, 0, event_count - 1);
+    $readmemh({case_path, "/sof.mem"}, sof_table, 0, event_count - 1);
+    if (word_count > 0)   $readmemh({case_path, "/expected.mem"}, expected_words, 0, word_count - 1);
+    if (setup_count > 0)  $readmemh({case_path, "/setup.mem"}, setup_list, 0, setup_count - 1);
+    if (action_count > 0) $readmemh({case_path, "/actions.mem"}, action_list, 0, action_count - 1);
+
+    for (int s = 0; s < 8; s++) offset_cycles[s] = 0;
+    for (int b = 0; b < 2; b++) for (int e = 0; e < 1024; e++) weight_image[b][e] = 8'd0;
+
+    $display("tb_top: case %s, %0d symbols, %0d events, preamble %0d, %0s simulator",
+             case_path, symbol_count, event_count, preamble, four_state ? "four-state" : "two-state");
+    $display("tb_top: source phase %0d + %0d*s ps, wander %0d ps at %0d ppm",
+             phase_base_ps, phase_step_ps, wander_ps, drift_ppm);
+    case_loaded = 1'b1;
+  end
+
+  function automatic longint symbol_time(input longint symbol);
+    return ORIGIN_PS + symbol * SYMBOL_PS;
+  endfunction
+
+  function automatic longint event_grid(input longint k);
+    return symbol_time(preamble + 80 * k);
+  endfunction
+
+  function automatic logic event_ignored(input int k);
+    return (k >= 0 && k < event_count) ? event_table[k][44] : 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Check bookkeeping
+  // ==========================================================================
+  int checks_passed = 0;
+  int checks_failed = 0;
+  int failures_shown = 0;
+
+  task automatic check(input logic ok, input string what);
+    if (ok) begin
+      checks_passed++;
+    end else begin
+      checks_failed++;
+      if (failures_shown < MAX_SHOWN) $display("FAIL %0t ps: %s", $time, what);
+      else if (failures_shown == MAX_SHOWN) $display("FAIL further failures not shown");
+      failures_shown++;
+    end
+  endtask
+
+  task automatic note(input string what);
+    $display("tb_top: %0t ps: %s", $time, what);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic reference_running = 1'b0;
+  logic reference_on      = 1'b1;
+
+  initial begin
+    reference_running = 1'b0;
+    forever begin
+      #(CYCLE_PS / 2);
+      reference_running = ~reference_running;
+    end
+  end
+
+  // The gate changes only while the reference is low, so no runt pulse.
+  assign ref_clk = reference_running & reference_on;
+
+  initial begin
+    osc_clk = 1'b0;
+    wait (case_loaded);
+    #1234;
+    forever begin
+      #(osc_period_ps / 2);
+      osc_clk = 1'b1;
+      #(osc_period_ps - osc_period_ps / 2);
+      osc_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    rgmii_rxc    = 1'b0;
+    rgmii_rxd    = 4'd0;
+    rgmii_rx_ctl = 1'b0;
+    wait (case_loaded);
+    #777;
+    forever begin
+      #(rgmii_period_ps / 2);
+      rgmii_rxc = 1'b1;
+      #(rgmii_period_ps - rgmii_period_ps / 2);
+      rgmii_rxc = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Receive lanes
+  // ==========================================================================
+  // Bit a of symbol n of every source, for the latency reference.
+  longint symbol_start [8][HISTORY];
+
+  initial rx_lane = 24'd0;
+
+  for (genvar s = 0; s < 8; s++) begin : source
+    initial begin
+      logic [35:0] fields;
+      logic [9:0]  code [3];
+      logic        hold [3];
+      logic [2:0]  disparity;
+      logic [10:0] coded;
+      real         wander;
+      real         step;
+      real         limit;
+      longint      base;
+      longint      when;
+
+      wait (case_loaded);
+      disparity = 3'b000;
+      base      = ORIGIN_PS + phase_base_ps + s * phase_step_ps;
+      limit     = wander_ps;
+      step      = drift_ppm * 1.0e-6 * BIT_PS;
+      wander    = limit * ((s * 5) % 9 - 4) / 4.0;
+      if (s % 2 == 1) step = -step;
+
+      for (longint n = 0; ; n++) begin
+        fields = (n < symbol_count) ? lane_symbols[n][36 * s +: 36] : {3{12'h1BC}};
+
+        for (int l = 0; l < 3; l++) begin
+          hold[l] = fields[12 * l + 10];
+          if (hold[l]) begin
+            code[l] = 10'd0;
+          end else if (fields[12 * l + 9]) begin
+            code[l] = INVALID_GROUP;
+          end else begin
+            coded        = encode(fields[12 * l +: 9], disparity[l]);
+            disparity[l] = coded[10];
+            code[l]      = coded[9:0];
+          end
+        end
+
+        symbol_start[s][n % HISTORY] = base + n * SYMBOL_PS + $rtoi(wander);
+
+        for (int b = 0; b < 10; b++) begin
+          when = base + n * SYMBOL_PS + b * BIT_PS + $rtoi(wander);
+          if (when > $time) #(when - $time);
+          for (int l = 0; l < 3; l++) if (!hold[l]) rx_lane[3 * s + l] = code[l][b];
+
+          // Bounded phase wander, a triangle of slope drift_ppm.
+          wander = wander + step;
+          if (wander > limit || wander < -limit) step = -step;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register bus
+  // ==========================================================================
+  logic        host_valid = 1'b0;
+  logic        host_write = 1'b0;
+  logic [19:0] host_addr  = 20'd0;
+  logic [31:0] host_wdata = 32'd0;
+
+  initial begin
+    force `TB_REG_VALID = host_valid;
+    force `TB_REG_WRITE = host_write;
+    force `TB_REG_ADDR  = host_addr;
+    force `TB_REG_WDATA = host_wdata;
+  end
+
+  // Requests are driven on the falling edge and the handshake is looked at
+  // just after it, so the bus is stable around every rising edge.
+  task automatic register_access(input logic write, input logic [19:0] address,
+                                 input logic [31:0] data, output logic [1:0] status,
+                                 output logic [31:0] read_data, output logic answered);
+    longint limit;
+    logic   accepted;
+
+    limit     = $time + ACCESS_TIMEOUT_PS;
+    answered  = 1'b0;
+    accepted  = 1'b0;
+    status    = 2'd3;
+    read_data = 32'd0;
+
+    @(negedge `TB_HOST_CLK);
+    host_valid = 1'b1;
+    host_write = write;
+    host_addr  = address;
+    host_wdata = data;
+
+    while (!accepted && $time < limit) begin
+      #1;
+      if (`TB_REG_READY === 1'b1) accepted = 1'b1;
+      @(negedge `TB_HOST_CLK);
+      if (accepted) host_valid = 1'b0;
+    end
+    host_valid = 1'b0;
+
+    while (accepted && !answered && $time < limit) begin
+      #1;
+      if (`TB_REG_RESP_VALID === 1'b1) begin
+        answered  = 1'b1;
+        status    = `TB_REG_RESP_STATUS;
+        read_data = `TB_REG_RESP_DATA;
+      end else begin
+        @(negedge `TB_HOST_CLK);
+      end
+    end
+  endtask
+
+  task automatic register_write(input logic [19:0] address, input logic [31:0] data,
+                                output logic [1:0] status, output logic answered);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, status, unused, answered);
+  endtask
+
+  function automatic logic [19:0] weight_address(input logic bank, input int entry);
+    return REG_WEIGHT_BASE + bank * 20'h1000 + entry * 4;
+  endfunction
+
+  // ==========================================================================
+  // Configuration and timed actions
+  // ==========================================================================
+  longint configured_at = -1;
+  longint disruption_at [MAX_ACTIONS];
+  int     disruptions = 0;
+
+  task automatic wait_until(input longint when);
+    if (when > $time) #(when - $time);
+  endtask
+
+  task automatic run_setup();
+    logic [63:0] item;
+    logic [1:0]  status;
+    logic        answered;
+    int          kind;
+    int          index;
+    logic [31:0] value;
+    int          refused;
+    int          silent;
+
+    refused = 0;
+    silent  = 0;
+    for (int i = 0; i < setup_count; i++) begin
+      item  = setup_list[i];
+      kind  = item[63:56];
+      index = item[55:32];
+      value = item[31:0];
+      case (kind)
+        SETUP_OFFSET: begin
+          offset_cycles[index] = value;
+          register_write(REG_OFFSET_BASE + index * 4, value, status, answered);
+        end
+        SETUP_ENABLE:    register_write(REG_ENABLE, value, status, answered);
+        SETUP_THRESHOLD: begin
+          threshold_value = value[7:0];
+          register_write(REG_THRESHOLD, value, status, answered);
+        end
+        SETUP_WEIGHT: begin
+          weight_image[index[10]][index[9:0]] = value[7:0];
+          register_write(weight_address(index[10], index[9:0]), value, status, answered);
+        end
+        SETUP_ACTIVATE: begin
+          active_bank = value[0];
+          register_write(REG_ACTIVATE, value, status, answered);
+        end
+        default: begin
+          check(1'b0, $sformatf("setup item %0d has unknown kind %0d", i, kind));
+          answered = 1'b1;
+          status   = 2'd0;
+        end
+      endcase
+      if (!answered) silent++;
+      else if (status != 2'd0) refused++;
+    end
+    check(silent == 0 && refused == 0,
+          $sformatf("setup: %0d writes, %0d unanswered, %0d not ok", setup_count, silent, refused));
+  endtask
+
+  task automatic after_reset_access(input int domain);
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic        answered;
+
+    if (domain == DOMAIN_CORE) begin
+      register_write(weight_address(active_bank, 12'h370), weight_image[active_bank][12'h370],
+                     status, answered);
+      check(answered && status != 2'd1,
+            $sformatf("weight write in the first cycle after the core reset: answered %0d status %0d",
+                      answered, status));
+      if (answered) note($sformatf("first access after the core reset answered with status %0d", status));
+    end
+
+    register_access(1'b0, REG_THRESHOLD, 32'd0, status, data, answered);
+    check(answered && status == 2'd0 && data[7:0] == threshold_value,
+          $sformatf("threshold read after the %0s reset: answered %0d status %0d data %0d, expected %0d",
+                    domain_name(domain), answered, status, data[7:0], threshold_value));
+  endtask
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      DOMAIN_LINK: return "link";
+      DOMAIN_TX:   return "tx";
+      DOMAIN_CORE: return "core";
+      default:     return "host";
+    endcase
+  endfunction
+
+  task automatic force_reset(input int domain, input logic value);
+    case (domain)
+      DOMAIN_LINK: if (value) force `TB_LINK_RESET_REQUEST = 1'b1; else release `TB_LINK_RESET_REQUEST;
+      DOMAIN_TX:   if (value) force `TB_TX_RESET_REQUEST   = 1'b1; else release `TB_TX_RESET_REQUEST;
+      DOMAIN_CORE: if (value) force `TB_CORE_RESET_REQUEST = 1'b1; else release `TB_CORE_RESET_REQUEST;
+      default:     if (value) force `TB_HOST_RESET_REQUEST = 1'b1; else release `TB_HOST_RESET_REQUEST;
+    endcase
+  endtask
+
+  function automatic logic domain_in_reset(input int domain);
+    case (domain)
+      DOMAIN_LINK: return `TB_LINK_RST;
+      DOMAIN_TX:   return `TB_TX_RST;
+      DOMAIN_CORE: return `TB_CORE_RST;
+      default:     return `TB_HOST_RST;
+    endcase
+  endfunction
+
+  task automatic domain_reset(input int domain);
+    longint limit;
+
+    note($sformatf("%0s domain reset", domain_name(domain)));
+    force_reset(domain, 1'b1);
+    #(reset_hold_ps);
+    force_reset(domain, 1'b0);
+
+    limit = $time + ACCESS_TIMEOUT_PS;
+    while (domain_in_reset(domain) !== 1'b0 && $time < limit) #(CYCLE_PS);
+    if (domain_in_reset(domain) !== 1'b0) begin
+      check(1'b0, $sformatf("%0s reset still asserted %0t ps after its release",
+                            domain_name(domain), ACCESS_TIMEOUT_PS));
+      return;
+    end
+    if (domain == DOMAIN_LINK) disruption_at[disruptions++] = $time;
+    after_reset_access(domain);
+  endtask
+
+  task automatic activate_bank(input logic bank);
+    logic [1:0] status;
+    logic       answered;
+    logic       old_bank;
+    logic [7:0] changed;
+
+    old_bank = active_bank;
+    register_write(REG_ACTIVATE, {31'd0, bank}, status, answered);
+    check(answered && status == 2'd0,
+          $sformatf("activation of bank %0d: answered %0d status %0d", bank, answered, status));
+    active_bank = bank;
+
+    // A refused write must leave the old bank as it was, so the value is
+    // changed enough to spoil every score should it be taken.
+    if (busy_probe && old_bank != bank) begin
+      changed = weight_image[old_bank][12'h370] ^ 8'h40;
+      register_write(weight_address(old_bank, 12'h370), {24'd0, changed}, status, answered);
+      check(answered && status == 2'd1,
+            $sformatf("write to the old bank %0d after the activation: answered %0d status %0d, expected busy",
+                      old_bank, answered, status));
+      if (answered && status == 2'd1) note($sformatf("busy status seen on a write to bank %0d", old_bank));
+    end
+  endtask
+
+  initial begin : configuration
+    longint limit;
+    logic [63:0] item;
+    int kind;
+
+    wait (case_loaded);
+
+    // Power-up: the host domain must come out of reset by itself.
+    limit = symbol_time(preamble);
+    while (`TB_HOST_RST !== 1'b1 && $time < limit) #(CYCLE_PS);
+    while (`TB_HOST_RST !== 1'b0 && $time < limit) #(CYCLE_PS);
+    if (`TB_HOST_RST !== 1'b0) begin
+      check(1'b0, "host domain still in reset at the end of the preamble");
+    end else begin
+      note("host domain out of reset");
+      run_setup();
+      configured_at = $time;
+      note("configuration written");
+      check(configured_at + CONFIG_MARGIN_PS <= event_grid(0),
+            $sformatf("configuration done %0t ps before t0 of event 0, need %0t ps",
+                      event_grid(0) - configured_at, CONFIG_MARGIN_PS));
+
+      for (int i = 0; i < action_count; i++) begin
+        item = action_list[i];
+        kind = item[63:56];
+        wait_until(symbol_time(item[31:0]));
+        if (kind == ACTION_ACTIVATE) begin
+          activate_bank(item[32]);
+        end else if (kind >= ACTION_RESET && kind < ACTION_RESET + 4) begin
+          domain_reset(kind - ACTION_RESET);
+        end else if (kind == ACTION_REFERENCE) begin
+          // Gate only while the reference is low.
+          wait_until(($time / CYCLE_PS + 1) * CYCLE_PS + CYCLE_PS / 4);
+          reference_on = item[32];
+          note($sformatf("reference %0s", item[32] ? "restored" : "removed"));
+          if (item[32]) disruption_at[disruptions++] = $time;
+        end else begin
+          check(1'b0, $sformatf("action %0d has unknown kind %0d", i, kind));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output lanes: bit recovery
+  // ==========================================================================
+  logic [11:0] decode_table [2048];
+
+  initial begin
+    logic [10:0] coded;
+    logic [8:0]  symbol;
+    for (int i = 0; i < 2048; i++) decode_table[i] = 12'd0;
+    for (int rd = 0; rd < 2; rd++) begin
+      for (int v = 0; v < 268; v++) begin
+        if (v < 256) symbol = {1'b0, v[7:0]};
+        else if (v < 264) symbol = {1'b1, v[2:0], 5'd28};
+        else case (v)
+          264:     symbol = 9'h1F7;
+          265:     symbol = 9'h1FB;
+          266:     symbol = 9'h1FD;
+          default: symbol = 9'h1FE;
+        endcase
+        coded = encode(symbol, rd[0]);
+        decode_table[{rd[0], coded[9:0]}] = {1'b1, coded[10], 1'b0, symbol};
+      end
+    end
+  end
+
+  longint last_edge_ps = -1;
+
+  // An event wait inside a process, because Verilator reduces an always
+  // block that never reads its sensitivity list to combinational logic.
+  initial forever begin
+    @(tx_lane);
+    last_edge_ps = $time;
+  end
+
+  logic [9:0] window [8];
+  int         since  [8];
+  logic       aligned [8];
+  logic       disparity_known [8];
+  logic       disparity [8];
+  int         realignments = 0;
+  int         code_errors = 0;
+  int         tolerated_errors = 0;
+  int         misaligned_slots = 0;
+
+  initial begin : output_sampler
+    longint phase;
+    longint next;
+
+    for (int l = 0; l < 8; l++) begin
+      window[l] = 10'd0;
+      since[l] = 0;
+      aligned[l] = 1'b0;
+      disparity_known[l] = 1'b0;
+      disparity[l] = 1'b0;
+    end
+    wait (case_loaded);
+    wait (last_edge_ps >= 0);
+    // The sample point follows the latest edge, but never comes within half
+    // a bit of the previous sample, so a phase step cannot take a bit twice.
+    forever begin
+      phase = (last_edge_ps + BIT_PS / 2) % BIT_PS;
+      next  = ($time / BIT_PS) * BIT_PS + phase;
+      while (next <= $time + BIT_PS / 2) next += BIT_PS;
+      #(next - $time);
+      take_bits(tx_lane, $time - BIT_PS / 2);
+    end
+  end
+
+  task automatic take_bits(input logic [7:0] bits, input longint bit_start);
+    logic [7:0]  complete;
+    logic [7:0]  valid;
+    logic [7:0]  control;
+    logic [63:0] data;
+    logic [11:0] entry;
+    logic [11:0] other;
+
+    complete = 8'd0;
+    valid    = 8'd0;
+    control  = 8'd0;
+    data     = 64'd0;
+
+    for (int l = 0; l < 8; l++) begin
+      window[l] = {bits[l] === 1'b1, window[l][9:1]};
+      since[l]++;
+      if (is_comma(window[l]) && (!aligned[l] || since[l] != 10)) begin
+        if (aligned[l]) realignments++;
+        aligned[l] = 1'b1;
+        disparity_known[l] = 1'b0;
+        since[l] = 10;
+      end
+      if (aligned[l] && since[l] == 10) begin
+        since[l] = 0;
+        complete[l] = 1'b1;
+        entry = decode_table[{disparity[l], window[l]}];
+        other = decode_table[{~disparity[l], window[l]}];
+        if (!entry[11] && !disparity_known[l]) entry = other;
+        if (entry[11]) begin
+          disparity[l] = entry[10];
+          disparity_known[l] = 1'b1;
+          valid[l] = 1'b1;
+        end else if (other[11]) begin
+          disparity[l] = other[10];
+        end else begin
+          disparity[l] = ones(window[l], 10) > 5 ? 1'b1 :
+                         ones(window[l], 10) < 5 ? 1'b0 : disparity[l];
+        end
+        control[l] = entry[8];
+        data[8 * l +: 8] = entry[7:0];
+      end
+    end
+
+    if (complete[0]) begin
+      if (complete != 8'hFF) begin
+        misaligned_slots++;
+        take_slot(8'd0, 8'd0, 64'd0, bit_start - 9 * BIT_PS, 1'b1);
+      end else begin
+        take_slot(valid, control, data, bit_start - 9 * BIT_PS, 1'b0);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Output lanes: slots and events
+  // ==========================================================================
+  logic        in_event = 1'b0;
+  longint      event_start;
+  logic [63:0] event_words [80];
+  int          event_length;
+  logic        event_damaged;
+  logic        event_seen [MAX_EVENTS];
+  longint      header_time [MAX_EVENTS];
+  int          events_seen = 0;
+  int          idle_slots = 0;
+
+  longint      latency_min_ps = 64'h7FFFFFFFFFFFFFFF;
+  longint      latency_max_ps = 0;
+  longint      cycles_min = 64'h7FFFFFFFFFFFFFFF;
+  longint      cycles_max = 0;
+  int          latency_events = 0;
+
+  initial for (int k = 0; k < MAX_EVENTS; k++) event_seen[k] = 1'b0;
+
+  function automatic logic tolerated(input longint when);
+    longint k;
+    if (when < event_grid(0) + LATENCY_PS - SYMBOL_PS) return 1'b1;
+    k = (when - event_grid(0) - LATENCY_PS) / EVENT_PS;
+    return event_ignored(k) || k >= event_count;
+  endfunction
+
+  task automatic take_slot(input logic [7:0] valid, input logic [7:0] control,
+                           input logic [63:0] data, input longint when, input logic misaligned);
+    logic idle;
+    logic word;
+
+    idle = (valid == 8'hFF) && (control == 8'hFF) && (data == {8{8'hBC}});
+    word = (valid == 8'hFF) && (control == 8'h00);
+
+    if (idle) begin
+      idle_slots++;
+      if (in_event) finish_event();
+    end else if (word) begin
+      if (in_event) begin
+        if (event_length < 80) event_words[event_length] = data;
+        event_length++;
+      end else if (data[63:60] == 4'hA) begin
+        in_event      = 1'b1;
+        event_start   = when;
+        event_words[0] = data;
+        event_length  = 1;
+        event_damaged = 1'b0;
+      end else if (tolerated(when)) begin
+        tolerated_errors++;
+      end else begin
+        check(1'b0, $sformatf("data word %016h without a header before it", data));
+      end
+    end else begin
+      if (in_event) event_damaged = 1'b1;
+      if (tolerated(when)) begin
+        tolerated_errors++;
+      end else begin
+        code_errors++;
+        if (misaligned) check(1'b0, "output lanes not aligned to one symbol boundary");
+        else check(1'b0, $sformatf("output slot with a code error or stray control: valid %02h control %02h data %016h",
+                                   valid, control, data));
+      end
+    end
+  endtask
+
+  function automatic string header_difference(input logic [63:0] got, input logic [63:0] want);
+    string text;
+    text = "";
+    if (got[15:0]  != want[15:0])  text = {text, $sformatf(" event %0d/%0d", got[15:0], want[15:0])};
+    if (got[22:16] != want[22:16]) text = {text, $sformatf(" count %0d/%0d", got[22:16], want[22:16])};
+    if (got[23]    != want[23])    text = {text, $sformatf(" bank %0d/%0d", got[23], want[23])};
+    if (got[31:24] != want[31:24]) text = {text, $sformatf(" present %02h/%02h", got[31:24], want[31:24])};
+    if (got[39:32] != want[39:32]) text = {text, $sformatf(" late %02h/%02h", got[39:32], want[39:32])};
+    if (got[47:40] != want[47:40]) text = {text, $sformatf(" lost %02h/%02h", got[47:40], want[47:40])};
+    if (got[55:48] != want[55:48]) text = {text, $sformatf(" error %02h/%02h", got[55:48], want[55:48])};
+    if (got[59:56] != want[59:56]) text = {text, $sformatf(" flags %01h/%01h", got[59:56], want[59:56])};
+    if (got[63:60] != want[63:60]) text = {text, $sformatf(" marker %01h/%01h", got[63:60], want[63:60])};
+    return text;
+  endfunction
+
+  function automatic longint reference_time(input int k);
+    logic [31:0] symbol;
+    longint      best;
+    longint      candidate;
+    best = -1;
+    for (int s = 0; s < 8; s++) begin
+      symbol = sof_table[k][32 * s +: 32];
+      if (symbol != 32'hFFFFFFFF) begin
+        candidate = symbol_start[s][symbol % HISTORY] - offset_cycles[s] * CYCLE_PS;
+        if (best < 0 || candidate < best) best = candidate;
+      end
+    end
+    return best < 0 ? event_grid(k) : best;
+  endfunction
+
+  task automatic finish_event();
+    longint k;
+    longint latency;
+    longint cycles;
+    int     promised;
+    int     first;
+    int     count;
+    int     length;
+
+    in_event = 1'b0;
+    k = (event_start - event_grid(0) - LATENCY_PS + EVENT_PS / 2);
+    k = k < 0 ? -1 : k / EVENT_PS;
+    promised = event_words[0][59] ? 0 : event_words[0][22:16];
+    length   = event_length;
+
+    if (k < 0) begin
+      check(1'b0, $sformatf("output event %016h before event 0 could have left", event_words[0]));
+      return;
+    end
+    if (k >= event_count) return;
+
+    if (event_seen[k]) begin
+      check(1'b0, $sformatf("event %0d sent twice", k));
+      return;
+    end
+    event_seen[k]  = 1'b1;
+    header_time[k] = event_start;
+    events_seen++;
+
+    latency = event_start - reference_time(k);
+    cycles  = (event_start - event_grid(k)) / CYCLE_PS;
+
+    if (event_ignored(k)) begin
+      note($sformatf("event %0d not compared, header %016h, %0d words, latency %0d ps",
+                     k, event_words[0], length, latency));
+      return;
+    end
+
+    check(!event_damaged && length == promised + 1,
+          $sformatf("event %0d: header promises %0d tracks, %0d words followed%s",
+                    k, promised, length - 1, event_damaged ? " before a code error" : ""));
+
+    check(latency > LATENCY_PS - CYCLE_PS && latency < LATENCY_PS + CYCLE_PS,
+          $sformatf("event %0d: latency %0d ps, expected 12000000 ps within one cycle", k, latency));
+    if (latency < latency_min_ps) latency_min_ps = latency;
+    if (latency > latency_max_ps) latency_max_ps = latency;
+    if (cycles < cycles_min) cycles_min = cycles;
+    if (cycles > cycles_max) cycles_max = cycles;
+    latency_events++;
+
+    first = event_table[k][31:0];
+    count = event_table[k][43:32];
+    for (int i = 0; i < count; i++) begin
+      if (i >= length) begin
+        check(1'b0, $sformatf("event %0d slot %0d: missing, expected %016h", k, i, expected_words[first + i]));
+      end else if (i == 0) begin
+        check(event_words[0] === expected_words[first],
+              $sformatf("event %0d header: got %016h expected %016h, fields got/expected:%s",
+                        k, event_words[0], expected_words[first],
+                        header_difference(event_words[0], expected_words[first])));
+      end else begin
+        check(event_words[i] === expected_words[first + i],
+              $sformatf("event %0d slot %0d: got %016h expected %016h (differing bits %016h)",
+                        k, i, event_words[i], expected_words[first + i],
+                        event_words[i] ^ expected_words[first + i]));
+      end
+    end
+    if (length > count) begin
+      check(1'b0, $sformatf("event %0d: %0d words beyond the %0d expected", k, length - count, count));
+    end
+  endtask
+
+  // ==========================================================================
+  // Four-state outputs
+  // ==========================================================================
+  logic unknown_seen = 1'b0;
+  logic x_watch      = 1'b0;
+  longint unknown_at = 0;
+
+  initial forever begin
+    @(tx_lane or rgmii_txc or rgmii_txd or rgmii_tx_ctl or mdc or mdio or phy_reset_n or x_watch);
+    if (x_watch && !unknown_seen &&
+        (^{tx_lane, rgmii_txc, rgmii_txd, rgmii_tx_ctl, mdc, mdio, phy_reset_n}) === 1'bx) begin
+      unknown_seen = 1'b1;
+      unknown_at   = $time;
+      $display("tb_top: %0t ps: unknown output tx_lane %b rgmii_txc %b rgmii_txd %b rgmii_tx_ctl %b mdc %b mdio %b phy_reset_n %b",
+               $time, tx_lane, rgmii_txc, rgmii_txd, rgmii_tx_ctl, mdc, mdio, phy_reset_n);
+    end
+  end
+
+  // Outputs are watched once every domain has left its power-up reset.
+  initial begin
+    wait (case_loaded);
+    while (!(`TB_LINK_RST === 1'b0 && `TB_TX_RST === 1'b0 && `TB_CORE_RST === 1'b0 &&
+             `TB_HOST_RST === 1'b0) && $time < event_grid(0)) #(CYCLE_PS);
+    x_watch = 1'b1;
+    note("outputs watched for unknown values");
+  end
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  initial begin : finish
+    longint first_after;
+    int     missing;
+
+    wait (case_loaded);
+    wait_until(event_grid(event_count - 1) + LATENCY_PS + EVENT_PS + EVENT_PS / 2);
+    if (in_event) finish_event();
+
+    missing = 0;
+    for (int k = 0; k < event_count; k++) begin
+      if (!event_ignored(k) && !event_seen[k]) begin
+        missing++;
+        for (int i = 0; i < event_table[k][43:32]; i++) begin
+          check(1'b0, $sformatf("event %0d slot %0d: not seen, expected %016h",
+                                k, i, expected_words[event_table[k][31:0] + i]));
+        end
+      end
+    end
+    check(missing == 0, $sformatf("%0d of %0d compared events not seen at the output", missing,
+                                  event_count));
+
+    if (latency_events > 0) begin
+      note($sformatf("latency over %0d events: %0d to %0d ps from the reference, %0d to %0d cycles from the nominal t0",
+                     latency_events, latency_min_ps, latency_max_ps, cycles_min, cycles_max));
+      check(cycles_min == cycles_max,
+            $sformatf("latency in cycles varies from %0d to %0d", cycles_min, cycles_max));
+    end
+
+    for (int d = 0; d < disruptions; d++) begin
+      first_after = -1;
+      for (int k = 0; k < event_count && first_after < 0; k++) begin
+        if (event_seen[k] && event_grid(k) >= disruption_at[d] &&
+            header_time[k] - event_grid(k) > LATENCY_PS - CYCLE_PS &&
+            header_time[k] - event_grid(k) < LATENCY_PS + 2 * CYCLE_PS) begin
+          first_after = event_grid(k);
+        end
+      end
+      if (first_after >= 0) note($sformatf("relock %0d: first event on time %0d ns after the restore",
+                                           d, (first_after - disruption_at[d]) / 1000));
+      check(first_after >= 0 && first_after - disruption_at[d] <= RELOCK_LIMIT_PS,
+            $sformatf("relock %0d: no event on time within 100 us of the restore", d));
+    end
+
+`ifdef TB_LOOPBACK
+    check(dut.input_checked > 0 && dut.input_bad == 0,
+          $sformatf("loopback: %0d of %0d input symbols differ from the file", dut.input_bad,
+                    dut.input_checked));
+`endif
+
+    if (four_state) begin
+      check(!unknown_seen, $sformatf("unknown value on an output at %0t ps", unknown_at));
+    end
+
+    note($sformatf("%0d events seen, %0d idle slots, %0d realignments, %0d code errors, %0d tolerated",
+                   events_seen, idle_slots, realignments, code_errors, tolerated_errors));
+    $display("tb_top: %0d passed, %0d failed", checks_passed, checks_failed);
+    $finish;
+  end
+
+endmodule
