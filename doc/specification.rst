@@ -93,11 +93,14 @@ The largest legal frame is 3 + 48 + 1 = 52 symbols per lane, which fills
 52 / 80 = 65.0% of the input.
 
 The EOF is expected at symbol ``3 + 6 × H1`` even when H1 is above 8. A
-frame whose number of candidates sent differs from H1 sets the error bit,
+frame whose number of candidates sent differs from H1 sets the error bit
+(and the truncation flag when H1 is above 8),
 and the candidates kept are the first ``min(sent, H1, 8)`` that arrive
 complete. A code error on H1 counts as a disagreement between the lanes,
-so the frame is dropped with its present and error bits set. A code error
-on H0 sets only the error bit.
+so the frame is dropped with its present and error bits set and its late
+bit clear. A code error on H0 sets only the error bit, and one on the EOF
+counts as a missing EOF. A code error on the SOF hides the frame, which
+then counts as missing. A code error between frames is only counted.
 
 Candidate p is striped over the three lanes as 48 bits per lane. Data
 byte j of lane l carries candidate bits ``[48l + 8j + 7 : 48l + 8j]``.
@@ -214,14 +217,16 @@ seen. A candidate is accepted when its last data symbol on all three
 lanes has been decoded by then. A source whose frame started in the
 window but still owed announced candidates (at most 8) at the close, or
 an aligned and enabled source whose frame did not start in the window,
-has its late bit set. Faults seen after the close do not set the error
-bit, because the END record is written at the close.
+has its late bit set, and so has a frame whose H1 is decoded after the
+close. A frame that ends early before the close sets the error bit and not
+the late bit. Faults seen after the close do not set the error bit,
+because the END record is written at the close.
 
 The model works in whole symbols measured at the pins. Lane l of a source
 that starts d symbols after ``t0`` ends candidate p at symbol
 ``d + skew[l] + 9 + 6p``, and the candidate is accepted when this value
-is at most 69 on all three lanes. Its frame is present when ``d`` is at
-most 68. At value 69 the candidate is decoded 1 cycle before the close,
+is at most 69 on all three lanes. Its frame is present when ``d`` plus the
+largest lane skew is at most 68. At value 69 the candidate is decoded 1 cycle before the close,
 and at 70 it is decoded 1.5 cycles after it, which leaves margin on both
 sides for the receive gearbox phase.
 
@@ -244,8 +249,12 @@ code errors within one event period. Its candidates are dropped and its
 lost bit is set in every header until it rejoins. It relocks by itself
 through the delay scan, comma alignment, lane deskew and one good frame,
 and it rejoins at the next ``t0``. The lost mask of a header is the
-state of the sources at the event's ``t0``. A disabled source sets no bit
-in any mask. A candidate containing a code error in
+state of the sources at the event's ``t0``, and a lost source sets no
+present bit. A disabled source sets no bit in any mask. Candidates of a
+source that is declared lost in mid-frame are dropped from the symbol that
+declares it. The events around a loss and a relock depend on the
+receiver's timing, which the model does not follow, so test cases leave
+them out of the comparison. A candidate containing a code error in
 any of its 18 symbols is dropped and sets the source's error bit. A frame
 that ends early, or whose EOF is missing, keeps the candidates completed
 before the fault and sets the error bit.
@@ -352,7 +361,7 @@ Node encoder  ``h[k] = clamp((Σj Wn[k][j]·x[j] >> 9) + bn[k])``
 Edge encoder  ``e[k] = clamp((Σj We[k][j]·f[j] >> 8) + be[k])``
 Edge update   ``e'[k] = clamp((Σj A[t][k][j]·e[j] >> 3) + ((h[L][k] + h[X][k]) >> 1) + bA[t][k])``
 Aggregation   ``m[i][k] = Σ e'[k]`` over the kept edges at i, 14 bits, then ``m8[i][k] = min(m[i][k] >> 2, 255)``
-Node update   ``h'[k] = min(h[k] + clamp((Σj C[t][k][j]·h[j] + Σj C[t][k][8+j]·m8[j] >> 4) + bC[t][k]), 255)``
+Node update   ``h'[k] = min(h[k] + clamp(((Σj C[t][k][j]·h[j] + Σj C[t][k][8+j]·m8[j]) >> 4) + bC[t][k]), 255)``
 Decoder       ``d[k] = clamp((Σj D[k][j]·h[j] >> 4) + bD[k])``
 Score         ``s = clamp((Σk w[k]·d[k] >> 5) + b)``
 ============  =============================================================
@@ -362,7 +371,8 @@ every kept edge, then the aggregation and the node update of every
 present node. Each iteration has its own A, C and bias sets, and the
 edge update of iteration t reads the node state before that iteration's
 node update, and the edge state written by iteration t - 1 (by the edge
-encoder for t = 0). The aggregate fits in 14 bits, because 12 × 255 = 3,060.
+encoder for t = 0). The decoder reads the node state after the third
+iteration. The aggregate fits in 14 bits, because 12 × 255 = 3,060.
 
 6.3 Arithmetic Load
 -------------------
@@ -429,7 +439,9 @@ Entry    Count  Content                                   Bits
 =======  =====  ========================================  ====
 
 A bank file is a ``$readmemh`` image of 1,024 lines of two hex digits, the
-8-bit two's complement of each entry.
+8-bit two's complement of each entry, after one ``//`` line naming its
+generator. A value outside its field's width, or a non-zero unused entry,
+makes the file invalid.
 
 The host writes a named bank in all four engines at once. An activation
 names the bank for events from the next ``t0`` on. Every event latches the

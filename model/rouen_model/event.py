@@ -70,9 +70,6 @@ class SourceFrame:
                 raise ValueError(f"code error on lane {lane}")
             if not 1 <= index < self.length:
                 raise ValueError(f"code error at frame symbol {index} is not modelled")
-        for lane in range(LANES_PER_SOURCE):
-            if sum(1 for l, _ in self.code_errors if l == lane) >= CODE_ERRORS_LOST:
-                raise ValueError(f"{CODE_ERRORS_LOST} code errors on lane {lane} declare the source lost")
 
 
 @dataclass
@@ -144,11 +141,21 @@ def collect_source(frame):
         done = delivered(start, FRAME_HEADER + 6 * sent)
     late = not in_window(done)
 
+    # Declared lost at the eighth code error of a lane
+    lost_at = None
+    for lane in range(LANES_PER_SOURCE):
+        indices = sorted(index for l, index in frame.code_errors if l == lane)
+        if len(indices) >= CODE_ERRORS_LOST:
+            time = delivered(start, indices[CODE_ERRORS_LOST - 1])
+            lost_at = time if lost_at is None else min(lost_at, time)
+
     # Accepted candidates
     positions = []
     for p in range(min(expected, sent)):
         first = FRAME_HEADER + 6 * p
         if not in_window(delivered(start, first + 5)):
+            break
+        if lost_at is not None and delivered(start, first + 5) >= lost_at:
             break
         if any(first <= index < first + 6 for index in errors_at):
             continue

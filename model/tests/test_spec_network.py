@@ -249,8 +249,6 @@ def test_edge_update_reads_node_state_before_node_update():
     assert trace["h3"][0][0] == 70
 
 
-@pytest.mark.xfail(strict=False, reason="spec 6.2 does not say whether the edge update of iteration "
-                                        "t + 1 reads the encoder output e or the e' of iteration t")
 def test_edge_state_carried_between_iterations():
     bank = weights(bA={(0, 0): 80}, A={(1, 1, 0): 4})
     _, trace = trace_of({0: ZERO_X, 1: ZERO_X}, [(0, 1, ZERO_F)], bank)
