@@ -7,33 +7,37 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .event import EventInput, RunSettings, SourceFrame
-from .formats import make_track, pack_candidate
+from .formats import NO_STUB, make_track, pack_candidate
+from .graph import build_graph, stub_bank
 from .vectors import nominal_offset
 
 # ----------------------------------------------------------------------------
 # Detector and track finders
 # ----------------------------------------------------------------------------
 
-LAYER_RADII    = np.array([25.0, 35.0, 50.0, 68.0, 88.0, 108.0])
+LAYER_RADII    = np.array([25.0, 35.0, 50.0, 68.0, 88.0, 108.0])    # cm
 LAYERS         = 6
-PHI_BINS       = 2048
-FINE_BINS      = 1 << 14
-NO_STUB        = 0x3FFF
+LAYER_IDS      = 2048                                               # stub IDs per layer
+PHI_BINS       = 1 << 14                                            # per turn
+MODULE_LENGTH  = 5.0                                                # cm
+Z_MODULES      = 128
+Z_HALF         = 270.0                                              # cm
+BEND           = 0.0057                                             # rad per cm at 1/pT = 1 per GeV
 SOURCES        = 8
 SOURCE_CAP     = 8
-SOURCE_STARTS  = (0, 2, 5, 7, 10, 12, 14, 16)
+SOURCE_STARTS  = (0, 2, 5, 7, 10, 12, 14, 16)                       # symbols after t0
 SECTOR_WIDTH   = 2.0 * np.pi / SOURCES
-SECTOR_OVERLAP = 0.20
-BEND           = 0.0057
+SECTOR_OVERLAP = 0.20                                               # rad on each side
 MIN_STUBS      = 4
 
 LAYER_EFFICIENCY  = 0.985
 FINDER_EFFICIENCY = 0.98
 STUB_DROP         = 0.03
 STUB_SWAP         = 0.04
+SWAP_NEIGHBOUR    = 0.03
 GHOST_RATE        = 0.08
 FAKE_BORROW       = 0.6
-JET_SPREAD        = 0.01
+JET_SPREAD        = 0.01                                            # rad
 
 # ----------------------------------------------------------------------------
 # Field codings
@@ -73,11 +77,6 @@ def stub_phi(phi0, invpt):
     return wrap_turn(phi0 - BEND * LAYER_RADII * invpt)
 
 
-def stub_bank(stub):
-    return ((stub & 7) ^ ((stub >> 3) & 7) ^ ((stub >> 6) & 7)
-            ^ ((stub >> 9) & 7) ^ ((stub >> 12) & 3))
-
-
 def sector_center(source):
     return (source + 0.5) * SECTOR_WIDTH
 
@@ -114,24 +113,26 @@ class GeneratedEvent:
     sources: list
     particles: int = 0
     starts: list = field(default_factory=lambda: list(SOURCE_STARTS))
+    skews: list = field(default_factory=lambda: [(0, 0, 0)] * SOURCES)
 
     def slots(self):
         """Candidates by slot as sent, before the collection window."""
         table = {}
         for source, candidates in enumerate(self.sources):
-            for position, candidate in enumerate(candidates[:SOURCE_CAP]):
+            for position, candidate in enumerate((candidates or [])[:SOURCE_CAP]):
                 table[8 * position + source] = candidate
         return table
 
     def count(self):
-        return sum(min(len(candidates), SOURCE_CAP) for candidates in self.sources)
+        return sum(min(len(candidates or []), SOURCE_CAP) for candidates in self.sources)
 
     def event_input(self):
-        frames = [SourceFrame(start, [candidate.packed() for candidate in candidates])
-                  for start, candidates in zip(self.starts, self.sources)]
+        frames = [None if candidates is None else
+                  SourceFrame(start, [candidate.packed() for candidate in candidates], lane_skew=skew)
+                  for start, skew, candidates in zip(self.starts, self.skews, self.sources)]
         truth = {(source, position): candidate.particle
                  for source, candidates in enumerate(self.sources)
-                 for position, candidate in enumerate(candidates)}
+                 for position, candidate in enumerate(candidates or [])}
         return EventInput(sources=frames, truth=truth)
 
     def origin(self, source, position):
@@ -156,13 +157,14 @@ class Particle:
     tanl: float
     z0: float
     phis: np.ndarray
+    zs: np.ndarray
     present: np.ndarray
     stubs: np.ndarray = None
 
 
 def make_particle(rng, invpt, phi0, tanl, z0):
     return Particle(invpt, wrap_turn(phi0), tanl, z0, stub_phi(phi0, invpt),
-                    rng.random(LAYERS) < LAYER_EFFICIENCY)
+                    z0 + LAYER_RADII * tanl, rng.random(LAYERS) < LAYER_EFFICIENCY)
 
 
 def draw_particles(rng, count):
@@ -190,45 +192,52 @@ def draw_jet(rng, size):
     return particles
 
 
-def fine_bin(phi):
-    return np.floor(wrap_turn(phi) / (2.0 * np.pi) * FINE_BINS).astype(np.int64) % FINE_BINS
+def position_key(phi, z):
+    """Stub position as phi bin and module number along z."""
+    phi_bin = int(np.floor(wrap_turn(phi) / (2.0 * np.pi) * PHI_BINS)) % PHI_BINS
+    module = int(np.clip(np.floor(z / MODULE_LENGTH), -Z_MODULES // 2, Z_MODULES // 2 - 1))
+    return phi_bin * Z_MODULES + module + Z_MODULES // 2
 
 
 class StubCatalogue:
-    """Stubs of one event. A stub ID is its layer and its index in the layer's phi order."""
+    """Stubs of one event by layer and position.
+
+    Candidates are built on position keys, and finish() turns them into stub
+    IDs, the layer and the stub's index in the layer's position order.
+    """
 
     def __init__(self, rng, particles, noise_mean):
-        self.hits = []
-        self.noise = []
-        for layer in range(LAYERS):
-            own = [fine_bin(particle.phis[layer]) for particle in particles if particle.present[layer]]
-            noise = rng.integers(0, FINE_BINS, int(rng.poisson(noise_mean)))
-            self.hits.append(np.unique(np.concatenate([np.array(own, dtype=np.int64), noise])))
-            self.noise.append(np.unique(noise))
-
+        self.hits = [set() for _ in range(LAYERS)]
         for particle in particles:
-            particle.stubs = np.array([self.stub_at(layer, particle.phis[layer])
-                                       for layer in range(LAYERS)])
+            particle.stubs = np.array([position_key(phi, z) for phi, z in zip(particle.phis, particle.zs)])
+            for layer in np.flatnonzero(particle.present):
+                self.hits[layer].add(int(particle.stubs[layer]))
+        for layer in range(LAYERS):
+            for _ in range(int(rng.poisson(noise_mean))):
+                self.hits[layer].add(position_key(rng.uniform(0.0, 2.0 * np.pi),
+                                                  rng.uniform(-Z_HALF, Z_HALF)))
+        self.initial = [np.array(sorted(hits), dtype=np.int64) for hits in self.hits]
 
-    def stub(self, layer, index):
-        return layer * PHI_BINS + index % len(self.hits[layer])
+    def add(self, layer, phi, z):
+        key = position_key(phi, z)
+        self.hits[layer].add(key)
+        return key
 
-    def stub_at(self, layer, phi):
-        return self.stub(layer, int(np.searchsorted(self.hits[layer], fine_bin(phi))))
+    def neighbour(self, layer, key, shift):
+        hits = self.initial[layer]
+        return int(hits[(int(np.searchsorted(hits, key)) + shift) % len(hits)])
 
-    def neighbour(self, stub, shift):
-        layer, index = divmod(int(stub), PHI_BINS)
-        return self.stub(layer, index + shift)
+    def finish(self, candidates):
+        order = [{key: index for index, key in enumerate(sorted(hits))} for hits in self.hits]
+        if max(len(hits) for hits in self.hits) > LAYER_IDS:
+            raise ValueError("more stubs on one layer than stub IDs")
 
-    def noise_near(self, layer, phi):
-        """Nearest noise stub, or the nearest stub of any kind when the layer has no noise."""
-        noise = self.noise[layer]
-        if len(noise) == 0:
-            return self.stub_at(layer, phi)
-        target = fine_bin(phi)
-        distance = np.abs((noise - target + FINE_BINS // 2) % FINE_BINS - FINE_BINS // 2)
-        nearest = noise[int(np.argmin(distance))]
-        return self.stub(layer, int(np.searchsorted(self.hits[layer], nearest)))
+        def ids(keys):
+            return tuple(NO_STUB if key < 0 else layer * LAYER_IDS + order[layer][int(key)]
+                         for layer, key in enumerate(keys))
+
+        for candidate in candidates:
+            candidate.stubs = ids(candidate.stubs)
 
 
 # ----------------------------------------------------------------------------
@@ -240,10 +249,9 @@ def in_sector(phis, source):
 
 
 def fitted_candidate(rng, particle, index, stubs, errors):
-    nstub = sum(1 for stub in stubs if stub != NO_STUB)
+    nstub = int(np.count_nonzero(stubs >= 0))
     spread = np.sqrt(LAYERS / nstub) * (1.0 + 1.5 * errors)
-    true_stubs = sum(1 for layer, stub in enumerate(stubs)
-                     if stub != NO_STUB and stub == particle.stubs[layer])
+    true_stubs = int(np.count_nonzero((stubs >= 0) & (stubs == particle.stubs) & particle.present))
 
     chi2 = int(rng.exponential(1.5)) + sum(int(rng.integers(2, 6)) for _ in range(errors))
     quality = int(np.rint(rng.normal(8.0 + true_stubs - 4, 2.0)))
@@ -262,18 +270,22 @@ def fitted_candidate(rng, particle, index, stubs, errors):
 
 
 def finder_stubs(rng, catalogue, particle, layers):
-    stubs = np.full(LAYERS, NO_STUB, dtype=np.int64)
+    stubs = np.full(LAYERS, -1, dtype=np.int64)
     stubs[layers] = particle.stubs[layers]
     errors = 0
 
     # missed and swapped stubs
     for layer in layers:
-        if rng.random() < STUB_DROP and np.count_nonzero(stubs != NO_STUB) > MIN_STUBS:
-            stubs[layer] = NO_STUB
+        if rng.random() < STUB_DROP and np.count_nonzero(stubs >= 0) > MIN_STUBS:
+            stubs[layer] = -1
             errors += 1
         elif rng.random() < STUB_SWAP:
-            shift = int(rng.integers(1, 3)) * (1 if rng.random() < 0.5 else -1)
-            stubs[layer] = catalogue.neighbour(stubs[layer], shift)
+            if rng.random() < SWAP_NEIGHBOUR:
+                shift = 1 if rng.random() < 0.5 else -1
+                stubs[layer] = catalogue.neighbour(layer, stubs[layer], shift)
+            else:
+                offset = rng.uniform(0.0005, 0.005) * (1 if rng.random() < 0.5 else -1)
+                stubs[layer] = catalogue.add(layer, particle.phis[layer] + offset, particle.zs[layer])
             errors += 1
 
     return stubs, errors
@@ -302,9 +314,10 @@ def fake_candidate(rng, catalogue, particles, source):
     center = sector_center(source) + rng.uniform(-0.5, 0.5) * SECTOR_WIDTH
     invpt = rng.uniform(-0.5, 0.5)
     phis = stub_phi(center, invpt) + rng.normal(0.0, 0.01, LAYERS)
-    stubs = np.full(LAYERS, NO_STUB, dtype=np.int64)
+    zs = rng.uniform(-15.0, 15.0) + LAYER_RADII * rng.uniform(-2.5, 2.5)
+    stubs = np.full(LAYERS, -1, dtype=np.int64)
     for layer in layers:
-        stubs[layer] = catalogue.noise_near(layer, phis[layer])
+        stubs[layer] = catalogue.add(layer, phis[layer], zs[layer])
 
     # stubs borrowed from one real track
     nearby = [particle for particle in particles
@@ -358,9 +371,235 @@ def generate_event(seed):
                        for _ in range(int(rng.poisson(fake_rate)))]
         candidates.sort(key=lambda candidate: sector_order(candidate, source))
         sources.append(candidates[:SOURCE_CAP])
+    catalogue.finish([candidate for candidates in sources for candidate in candidates])
 
     return GeneratedEvent(seed=seed, sources=sources, particles=len(particles))
 
 
-def generate_events(first_seed, count):
-    return [generate_event(seed) for seed in range(first_seed, first_seed + count)]
+# ----------------------------------------------------------------------------
+# Planted cases
+# ----------------------------------------------------------------------------
+
+PLANTED_SEED    = 3_000_000
+FULL_SKEW       = (0, 16, 16, 16, 16, 16, 16, 16)
+LATE_SOURCE     = 7
+LAST_FULL_START = 18
+
+
+def full_event(first_seed, skip=0):
+    """The first generated event from first_seed on with 64 candidates."""
+    seed = first_seed
+    while True:
+        event = generate_event(seed)
+        if event.count() == SOURCES * SOURCE_CAP:
+            if skip == 0:
+                return event
+            skip -= 1
+        seed += 1
+
+
+def event_from_slots(candidates, starts=SOURCE_STARTS, seed=-1):
+    """Generated event from candidates by slot."""
+    sources = [[] for _ in range(SOURCES)]
+    for slot in sorted(candidates):
+        source, position = slot % SOURCES, slot // SOURCES
+        if position != len(sources[source]):
+            raise ValueError(f"slot {slot} leaves a gap in source {source}")
+        sources[source].append(candidates[slot])
+    return GeneratedEvent(seed=seed, sources=sources, starts=list(starts))
+
+
+def layer_ids(layer, bank=None, exclude=None):
+    """Stub IDs of one layer, optionally only those of one stub bank or not of another."""
+    ids = np.arange(layer * LAYER_IDS, (layer + 1) * LAYER_IDS)
+    banks = stub_bank(ids)
+    keep = np.ones(len(ids), dtype=bool)
+    if bank is not None:
+        keep &= banks == bank
+    if exclude is not None:
+        keep &= banks != exclude
+    return [int(stub) for stub in ids[keep]]
+
+
+def with_stubs(candidate, stubs, particle=None):
+    return Candidate(stubs=tuple(int(stub) for stub in stubs), invpt=candidate.invpt,
+                     phi0=candidate.phi0, tanl=candidate.tanl, z0=candidate.z0,
+                     chi2=candidate.chi2, quality=candidate.quality,
+                     particle=candidate.particle if particle is None else particle,
+                     true_stubs=candidate.true_stubs)
+
+
+def balanced_ids(groups):
+    """One stub ID per (layer, key, load) group, spreading the loads over the stub banks."""
+    loads = [0] * 8
+    chosen = {}
+    for layer, key, load in sorted(groups, key=lambda group: -group[2]):
+        bank = int(np.argmin(loads))
+        free = [stub for stub in layer_ids(layer, bank) if stub not in chosen.values()]
+        chosen[layer, key] = free[0]
+        loads[bank] += load
+    return chosen
+
+
+def chained_event(base, layers, limit=None):
+    """Candidates of base whose stub on layer L is shared with the candidate L + 2 places
+    earlier in slot order.
+
+    Every candidate then finds one new owner per chained layer. With a limit,
+    stubs are chained one at a time in slot order only while the edges found stay
+    at or below it, and the rest of the stubs are unique.
+    """
+    slots = base.slots()
+    order = sorted(slots)
+    loads = {}
+    for layer in layers:
+        for index in range(len(order)):
+            key = (layer, index % (layer + 2))
+            loads[key] = loads.get(key, 0) + 1
+    shared = balanced_ids([(layer, key, load) for (layer, key), load in loads.items()])
+
+    taken = set(shared.values())
+    spare = {layer: iter(stub for stub in layer_ids(layer) if stub not in taken) for layer in range(LAYERS)}
+    unique = {slot: [next(spare[layer]) for layer in range(LAYERS)] for slot in order}
+
+    candidates = {}
+    for index, slot in enumerate(order):
+        stubs = list(unique[slot])
+        for layer in layers:
+            trial = list(stubs)
+            trial[layer] = shared[layer, index % (layer + 2)]
+            if limit is not None:
+                packed = {key: value.packed() for key, value in candidates.items()}
+                packed[slot] = with_stubs(slots[slot], trial, -1).packed()
+                if build_graph(packed).found_edges > limit:
+                    continue
+            stubs = trial
+        candidates[slot] = with_stubs(slots[slot], stubs, -1)
+    return event_from_slots(candidates, base.starts)
+
+
+def planted_overflow():
+    """Edges past the cap of 128, from a full and from a half-full event."""
+    full = chained_event(full_event(PLANTED_SEED), range(LAYERS))
+    half = generate_event(PLANTED_SEED + 1)
+    while half.count() < 40:
+        half = generate_event(half.seed + 1)
+    return [generate_event(PLANTED_SEED + 2), full, chained_event(half, (0, 1, 2, 3)),
+            generate_event(PLANTED_SEED + 3)]
+
+
+def planted_announced_nine():
+    """One source announces and sends nine candidates, so the ninth is cut."""
+    event = full_event(PLANTED_SEED + 10)
+    extra = generate_event(PLANTED_SEED + 11).sources[3][0]
+    event.sources[3] = event.sources[3] + [extra]
+    return [generate_event(PLANTED_SEED + 12), event, generate_event(PLANTED_SEED + 13)]
+
+
+def planted_window_edge():
+    """The late source's full frame ends on the window close, then one symbol after it.
+
+    Lane skew counts as a later start, so the last two events repeat the edge
+    with the legal offset of 16 symbols and skew on one lane.
+    """
+    events = [generate_event(PLANTED_SEED + 20)]
+    edges = ((LAST_FULL_START, (0, 0, 0)), (LAST_FULL_START + 1, (0, 0, 0)),
+             (16, (0, LAST_FULL_START - 16, 0)), (17, (0, 0, LAST_FULL_START - 16)))
+    for index, (start, skew) in enumerate(edges):
+        event = full_event(PLANTED_SEED + 21, index)
+        event.starts[LATE_SOURCE] = start
+        event.skews[LATE_SOURCE] = skew
+        events.append(event)
+    return events
+
+
+def planted_one_bank():
+    """Five of the six stub IDs of every candidate lie in stub bank 0."""
+    base = full_event(PLANTED_SEED + 30)
+    mapping = {}
+    spare = {layer: iter(layer_ids(layer, 0)) for layer in range(LAYERS - 1)}
+    other = iter(layer_ids(LAYERS - 1, exclude=0))
+
+    def remap(layer, stub):
+        if (layer, stub) not in mapping:
+            mapping[layer, stub] = next(spare[layer]) if layer < LAYERS - 1 else next(other)
+        return mapping[layer, stub]
+
+    candidates = {}
+    for slot, candidate in base.slots().items():
+        stubs = [remap(layer, stub if stub != NO_STUB else ("fresh", slot))
+                 for layer, stub in enumerate(candidate.stubs)]
+        candidates[slot] = with_stubs(candidate, stubs)
+    return [generate_event(PLANTED_SEED + 31), event_from_slots(candidates, base.starts),
+            generate_event(PLANTED_SEED + 32)]
+
+
+def planted_empty():
+    """Frames without candidates from every source, then no frames at all."""
+    empty = GeneratedEvent(seed=-1, sources=[[] for _ in range(SOURCES)])
+    silent = GeneratedEvent(seed=-1, sources=[None] * SOURCES)
+    return [generate_event(PLANTED_SEED + 40), empty, silent, generate_event(PLANTED_SEED + 41)]
+
+
+def three_way(rng):
+    """Candidates A (slot 2), B (slot 3) and C (slot 10) of one particle.
+
+    A and C carry the same six stubs and B five of them, so C finds B on five
+    stubs and A on the sixth only.
+    """
+    particle = make_particle(rng, 0.12, sector_center(2) + SECTOR_WIDTH / 2 + 0.05, 0.4, 1.0)
+    particle.present[:] = True
+    stubs = [layer * LAYER_IDS + 700 + 3 * layer for layer in range(LAYERS)]
+    particle.stubs = np.array(stubs)
+    first = fitted_candidate(rng, particle, 0, np.array(stubs), 0)
+    swapped = list(stubs)
+    swapped[LAYERS - 1] = stubs[LAYERS - 1] + 1
+    second = fitted_candidate(rng, particle, 0, np.array(swapped), 1)
+    third = fitted_candidate(rng, particle, 0, np.array(stubs), 0)
+    return {2: first, 3: second, 10: third}
+
+
+def planted_three_way():
+    """The three-way duplicate alone and among isolated candidates."""
+    rng = np.random.default_rng(PLANTED_SEED + 50)
+    alone = event_from_slots(three_way(rng))
+    crowd = three_way(rng)
+    for slot in (0, 1, 4, 5, 6, 7, 8, 9, 11):
+        stubs = [layer * LAYER_IDS + 1200 + 40 * slot + layer for layer in range(LAYERS)]
+        particle = make_particle(rng, rng.uniform(-0.4, 0.4), rng.uniform(0, 2 * np.pi),
+                                 rng.uniform(-2, 2), rng.normal(0, 5))
+        particle.stubs = np.array(stubs)
+        crowd[slot] = fitted_candidate(rng, particle, slot, np.array(stubs), 0)
+    return [generate_event(PLANTED_SEED + 51), alone, event_from_slots(crowd),
+            generate_event(PLANTED_SEED + 52)]
+
+
+def planted_full_skew():
+    """Full events with source 0 at t0 and the others 16 symbols later, one at the edge cap."""
+    events = [full_event(PLANTED_SEED + 60, skip) for skip in range(2)]
+    events.append(chained_event(full_event(PLANTED_SEED + 60, 2), range(LAYERS), limit=128))
+    for event in events:
+        event.starts = list(FULL_SKEW)
+    return events
+
+
+def planted_generated():
+    return [generate_event(PLANTED_SEED + 70 + index) for index in range(6)]
+
+
+PLANTED = {
+    "generated":      (planted_generated, SOURCE_STARTS),
+    "edge_overflow":  (planted_overflow, SOURCE_STARTS),
+    "announced_nine": (planted_announced_nine, SOURCE_STARTS),
+    "window_edge":    (planted_window_edge, SOURCE_STARTS),
+    "one_bank":       (planted_one_bank, SOURCE_STARTS),
+    "empty":          (planted_empty, SOURCE_STARTS),
+    "three_way":      (planted_three_way, SOURCE_STARTS),
+    "full_skew":      (planted_full_skew, FULL_SKEW),
+}
+
+
+def planted_inputs(name):
+    """EventInputs and nominal source starts of a planted case."""
+    build, starts = PLANTED[name]
+    return [event.event_input() for event in build()], starts

@@ -4,8 +4,6 @@
 
 from dataclasses import dataclass, field
 
-import numpy as np
-
 from .event import select
 from .network import pack_batch, run_network_batch
 from .train import designated_slots, prepare
@@ -69,27 +67,36 @@ class Tally:
         }
 
 
-def kept_slots(prepared, weights, threshold):
-    """Kept slots of every event by the bit-exact network and the grouping rule."""
+def network_scores(prepared, weights):
+    """Scores by the bit-exact batch network, one dict per event."""
     arrays = pack_batch([(item.node_x, item.edges) for item in prepared])
     scores = run_network_batch(**arrays, weights=weights)
-    kept = []
-    for b, item in enumerate(prepared):
-        by_slot = {slot: int(scores[b, slot]) for slot in item.node_x}
-        kept.append(select(by_slot, item.graph.labels, threshold))
-    return kept, scores
+    return [{slot: int(scores[b, slot]) for slot in item.node_x} for b, item in enumerate(prepared)]
 
 
-def oracle_slots(prepared):
+def oracle_slots(item):
     """Kept slots if every component kept exactly its designated candidate."""
-    return [designated_slots(item.candidates, item.graph.labels) for item in prepared]
+    return designated_slots(item.candidates, item.graph.labels)
 
 
-def measure(events, weights, threshold, chunk=500, oracle=False):
-    tally = Tally()
+def sweep(events, weights, thresholds, chunk=500):
+    """Tally per threshold, by the network scores and the board's grouping rule."""
+    tallies = {threshold: Tally() for threshold in thresholds}
     for start in range(0, len(events), chunk):
         prepared = [prepare(event) for event in events[start:start + chunk]]
-        kept = oracle_slots(prepared) if oracle else kept_slots(prepared, weights, threshold)[0]
-        for item, slots in zip(prepared, kept):
-            tally.add(item, slots)
+        for item, scores in zip(prepared, network_scores(prepared, weights)):
+            for threshold, tally in tallies.items():
+                tally.add(item, select(scores, item.graph.labels, threshold))
+    return tallies
+
+
+def measure(events, weights, threshold, chunk=500):
+    return sweep(events, weights, [threshold], chunk)[threshold]
+
+
+def measure_oracle(events):
+    tally = Tally()
+    for event in events:
+        item = prepare(event)
+        tally.add(item, oracle_slots(item))
     return tally

@@ -70,6 +70,24 @@ def lane_stream(events, preamble=PREAMBLE, tail=TAIL):
                     rows[time][3 * s + lane] = HOLD_FLAG
                     written[time][3 * s + lane] = True
 
+    # Training frames in the preamble, empty, at each source's own offset and skew
+    for s in range(SOURCES):
+        model_frame = next((event.sources[s] for event in events
+                            if s < len(event.sources) and event.sources[s] is not None
+                            and not event.lost >> s & 1), None)
+        if model_frame is None or events[0].lost >> s & 1:
+            continue
+        training = SourceFrame(model_frame.offset, [], lane_skew=model_frame.lane_skew)
+        for j in range(1, preamble // EVENT_SYMBOLS + 1):
+            base = preamble - EVENT_SYMBOLS * j
+            for lane, symbols in enumerate(frame_symbols(training, -j)):
+                column = 3 * s + lane
+                start = base + training.offset + training.lane_skew[lane]
+                for index, symbol in enumerate(symbols):
+                    if 0 <= start + index < total:
+                        rows[start + index][column] = symbol
+                        written[start + index][column] = True
+
     # Frames
     for k, event in enumerate(events):
         base = preamble + EVENT_SYMBOLS * k
