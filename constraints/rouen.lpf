@@ -120,12 +120,12 @@ LOCATE COMP "rgmii_txd[3]"  SITE "A22";
 LOCATE COMP "mdc"           SITE "B22";
 LOCATE COMP "mdio"          SITE "C22";
 LOCATE COMP "phy_reset_n"   SITE "D22";
-IOBUF  PORT "rgmii_txc"     IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF  PORT "rgmii_tx_ctl"  IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF  PORT "rgmii_txd[0]"  IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF  PORT "rgmii_txd[1]"  IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF  PORT "rgmii_txd[2]"  IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF  PORT "rgmii_txd[3]"  IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-IOBUF  PORT "mdc"           IO_TYPE=LVCMOS25 DRIVE=8;
-IOBUF  PORT "mdio"          IO_TYPE=LVCMOS25 DRIVE=8 PULLMODE=UP;
-IOBUF  PORT "phy_reset_n"   IO_TYPE=LVCMOS25 DRIVE=8;
+IOBUF  PORT "rgmii_txc"     IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "rgmii_tx_ctl"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "rgmii_txd[0]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "rgmii_txd[1]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "rgmii_txd[2]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "rgmii_txd[3]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "mdc"           IO_TYPE=LVCMOS25;
+IOBUF  PORT "mdio"          IO_TYPE=LVCMOS25 PULLMODE=UP;
+IOBUF  PORT "phy_reset_n"   IO_TYPE=LVCMOS25;

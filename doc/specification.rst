@@ -540,6 +540,13 @@ Line                            Meaning
 ``reset DOMAIN N``              reset DOMAIN (link, tx, core, host) at symbol time N
 ==============================  ==============================================
 
+The preamble carries an empty frame from every source in every period
+before event 0, at the source's own offset and lane skew, so that the
+receivers align and deskew before the case begins. Case event 0 is
+therefore not the board's event 0. The testbench matches output events to
+case events by their time, takes the board's number of case event 0 from
+its header, and expects case event K to carry that number plus K.
+
 The testbench writes weights and registers before the preamble ends and
 performs an activation for event K in the middle of the period of event
 K-1, so that the bank a window-edge write reaches is never in question.
@@ -560,7 +567,8 @@ jitter are added by the testbench.
 Every line of ``expected.txt`` is ``K N WORD``, the event number K in
 decimal, the word slot N in decimal (0 for the header) and the 64-bit
 word in 16 hex digits. Every event from 0 to N-1 is listed with its
-header, and no IDLE slot is listed.
+header, and no IDLE slot is listed. The event number field of a header
+holds K, which the testbench offsets as described in section 10.2.
 
 11 Resets and Per-Event State
 =============================
@@ -672,3 +680,29 @@ The routed delay of every Gray-coded bus is limited to the shorter of its
 two clock periods less 1.5 ns, which covers clock-to-output and setup.
 A longer bit could be sampled after a later bit has already changed, which
 would show a pointer older than its start.
+
+13 Physics Figures
+==================
+
+The physics figures are measured by the model on generated events with the
+fitted bank at its threshold. A particle counts when at least one of its
+candidates is accepted by the collection stage. The figures are defined
+below.
+
+=========================  ==================================================
+Figure                     Definition
+=========================  ==================================================
+Duplicate-removal rate     Fraction of duplicate candidates not kept. A
+                           particle with k accepted candidates has k - 1
+                           duplicates, and every kept candidate of a particle
+                           beyond the first is a duplicate not removed.
+True-candidate-loss rate   Fraction of counted particles of which no
+                           candidate is kept.
+Fake-rejection rate        Fraction of accepted fake candidates that are not
+                           kept.
+=========================  ==================================================
+
+The fitting aims to keep, in each group that holds a true candidate, the
+one with the most stubs of its particle, then the lowest χ² bin, then the
+most stubs, then the lowest slot. The threshold is the highest value whose
+true-candidate-loss rate on the threshold events is at most 2%.

@@ -218,8 +218,8 @@ FAULTS = [
     ("receive lane in bank 3",    'SITE "K1"',  'SITE "P31"'),
     ("missing termination",       'IOBUF  PORT "rx_lane[5]"  IO_TYPE=LVDS DIFFRESISTOR=100;',
                                   'IOBUF  PORT "rx_lane[5]"  IO_TYPE=LVDS;'),
-    ("missing IO_TYPE",           'IOBUF  PORT "mdc"           IO_TYPE=LVCMOS25 DRIVE=8;',
-                                  'IOBUF  PORT "mdc"           DRIVE=8;'),
+    ("missing IO_TYPE",           'IOBUF  PORT "mdc"           IO_TYPE=LVCMOS25;',
+                                  'IOBUF  PORT "mdc"           PULLMODE=UP;'),
     ("unknown pin",               'SITE "B29"', 'SITE "B2"'),
 ]
 

@@ -9,16 +9,19 @@ module clock_reset (
 
   output logic [1:0] rx_eclk,           // [0] bank 7, [1] bank 6
   output logic       link_clk,
-  output logic       link_rst,
   output logic       link_io_rst,       // IDDRX2F RST, follows the divider reset
   output logic       tx_eclk,
   output logic       tx_clk,
-  output logic       tx_rst,
   output logic       tx_io_rst,         // ODDRX2F RST, follows the divider reset
   output logic       core_clk,
-  output logic       core_rst,
   output logic       host_clk,
-  output logic       host_rst,
+
+  // Domain reset requests, osc_clk, to one reset_sync per domain
+  output logic       osc_rst,
+  output logic       link_reset_request,
+  output logic       tx_reset_request,
+  output logic       core_reset_request,
+  output logic       host_reset_request,
 
   output logic [6:0] clock_status,      // osc_clk levels
   output logic       reference_lost     // osc_clk, one cycle
@@ -28,18 +31,23 @@ module clock_reset (
   // Power-on reset, osc_clk
   // ==========================================================================
   /* verilator lint_off PROCASSINIT */
-  logic [3:0] power_on = '0;
-  logic       osc_rst  = 1'b1;
+  logic [3:0] power_on      = '0;
+  logic       power_on_hold = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge osc_clk) begin
     if (power_on != 4'hF) power_on <= power_on + 1'b1;
-    osc_rst <= (power_on != 4'hF);
+    power_on_hold <= (power_on != 4'hF);
   end
+
+  assign osc_rst = power_on_hold;
 
   // ==========================================================================
   // PLL_LINK and PLL_TX
   // ==========================================================================
+  // PLL_LINK and PLL_LOCAL are placed at the PLLs whose dedicated inputs take
+  // the reference and the oscillator. PLL_TX takes the lower-right PLL, next
+  // to bank 3, and gets the reference through the fabric.
   // VCO 600 MHz. CLKOS (100 MHz) is the feedback, so it is aligned to the
   // reference. CLKOP (200 MHz) is set 1.5 VCO cycles (2.5 ns) off it, which
   // puts every edge clock edge half-way between two CLKOS edges and gives
@@ -53,7 +61,7 @@ module clock_reset (
   logic tx_pll_lock;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  EHXPLLL #(
+  (* BEL = "X1/Y4/EHXPLL_UL" *) EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (1),
     .CLKOP_DIV     (3),
@@ -90,7 +98,7 @@ module clock_reset (
     .CLKINTFB      ()
   );
 
-  EHXPLLL #(
+  (* BEL = "X124/Y94/EHXPLL_LR" *) EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (1),
     .CLKOP_DIV     (3),
@@ -134,7 +142,7 @@ module clock_reset (
   logic local_pll_rst;
   logic local_pll_lock;
 
-  EHXPLLL #(
+  (* BEL = "X125/Y4/EHXPLL_UR" *) EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (3),
     .CLKOP_DIV     (10),
@@ -332,13 +340,8 @@ module clock_reset (
   end
 
   // ==========================================================================
-  // Sequencer and domain resets
+  // Sequencer
   // ==========================================================================
-  logic link_reset_request;
-  logic tx_reset_request;
-  logic core_reset_request;
-  logic host_reset_request;
-
   clock_sequencer sequencer (
     .osc_clk            (osc_clk),
     .osc_rst            (osc_rst),
@@ -358,30 +361,6 @@ module clock_reset (
     .tx_reset_request   (tx_reset_request),
     .core_reset_request (core_reset_request),
     .host_reset_request (host_reset_request)
-  );
-
-  reset_sync link_reset_sync (
-    .clk           (link_clk),
-    .reset_request (link_reset_request),
-    .rst           (link_rst)
-  );
-
-  reset_sync tx_reset_sync (
-    .clk           (tx_clk),
-    .reset_request (tx_reset_request),
-    .rst           (tx_rst)
-  );
-
-  reset_sync core_reset_sync (
-    .clk           (core_clk),
-    .reset_request (core_reset_request),
-    .rst           (core_rst)
-  );
-
-  reset_sync host_reset_sync (
-    .clk           (host_clk),
-    .reset_request (host_reset_request),
-    .rst           (host_rst)
   );
 
   assign clock_status = {link_failed || tx_failed, tx_aligned, link_aligned,

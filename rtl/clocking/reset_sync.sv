@@ -12,7 +12,10 @@ module reset_sync #(
 
   // Assertion must not wait for a clock edge, because the clock of the
   // domain is stopped while its PLL relocks. Only the release is synchronous.
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // The chain powers up asserted, before the sequencer has run.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge reset_request) begin
     if (reset_request) chain <= '1;

@@ -10,7 +10,9 @@ module output_formatter #(
 
   // Timebase, already in tx_clk
   input  logic        t0,
+  input  logic [5:0]  t0_age,           // cycles the t0 pulse comes after the true t0
   input  logic [15:0] event_number,
+  input  logic        timebase_valid,
 
   // Commits from the result buffer
   input  logic        commit_valid,
@@ -41,19 +43,26 @@ module output_formatter #(
   // ==========================================================================
   // Deadlines are taken at t0 arrival and come out in arrival order, so a
   // FIFO head compare is enough. A pending event is never older than the
-  // prefetch delay, far below the counter wrap.
+  // prefetch delay, far below the counter wrap. The compare is made one cycle
+  // ahead and registered, because the head is read from LUT RAM. A head
+  // whose deadline has passed, which only a restart can cause, is removed.
   logic [15:0] now;
+  logic [2:0]  now_grid;                // now modulo 5
   logic [15:0] schedule_event    [SCHEDULE];
   logic [15:0] schedule_deadline [SCHEDULE];
+  logic [2:0]  schedule_grid     [SCHEDULE];
   logic [4:0]  schedule_write;
   logic [4:0]  schedule_read;
+  logic        schedule_valid;
   logic        schedule_full;
   logic        schedule_due;
+  logic        schedule_late;
+  logic [15:0] head_deadline;
 
-  assign schedule_full = (schedule_write[3:0] == schedule_read[3:0]) &&
-                         (schedule_write[4] != schedule_read[4]);
-  assign schedule_due  = (schedule_write != schedule_read) &&
-                         (schedule_deadline[schedule_read[3:0]] == now);
+  assign schedule_valid = (schedule_write != schedule_read);
+  assign schedule_full  = (schedule_write[3:0] == schedule_read[3:0]) &&
+                          (schedule_write[4] != schedule_read[4]);
+  assign head_deadline  = schedule_deadline[schedule_read[3:0]];
 
   // ==========================================================================
   // Buffer state, one entry per buffer {event[2], lane}
@@ -80,9 +89,44 @@ module output_formatter #(
   logic        last_decision;
   logic        start;
   logic        overlap;
+  logic        push;
+  logic [15:0] push_event;
+  logic [15:0] push_deadline;
+  logic [2:0]  push_grid;
   logic [2:0]  arm_buffer;
   logic        arm_busy;
   logic [2:0]  commit_buffer;
+  logic        commit_taken;
+  logic [15:0] commit_number;
+
+  // ==========================================================================
+  // Symbol grid
+  // ==========================================================================
+  // The header must start a symbol at phase 0 of the prefetch cycle. Events
+  // of one timebase share the grid, since 200 cycles hold exactly 80 symbols.
+  // After a new timebase the grid is moved as soon as no event is being
+  // sent, which cuts one idle symbol and leaves the correlator many commas
+  // to realign on before the next header.
+  localparam logic [2:0] GRID_OFFSET = 3'(PREFETCH_DELAY % 5);
+
+  logic [2:0] age_grid;
+  logic [3:0] grid_sum;
+  logic [2:0] arm_grid;
+  logic [2:0] head_grid;
+  logic [2:0] target_phase;
+  logic       regrid;
+
+  function automatic logic [2:0] next_phase(input logic [2:0] value);
+    return (value == 3'd4) ? 3'd0 : value + 1'b1;
+  endfunction
+
+  assign age_grid     = 3'(t0_age % 6'd5);
+  assign grid_sum     = {1'b0, now_grid} + {1'b0, GRID_OFFSET} + 4'd5 - {1'b0, age_grid};
+  assign arm_grid     = (grid_sum >= 4'd10) ? 3'(grid_sum - 4'd10) :
+                        (grid_sum >= 4'd5)  ? 3'(grid_sum - 4'd5)  : grid_sum[2:0];
+  assign head_grid    = schedule_grid[schedule_read[3:0]];
+  assign target_phase = (now_grid >= head_grid) ? now_grid - head_grid : now_grid + 3'd5 - head_grid;
+  assign regrid       = schedule_valid && !sending && (phase != target_phase);
 
   assign due_event     = schedule_event[schedule_read[3:0]];
   assign due_buffer    = due_event[2:0];
@@ -93,14 +137,54 @@ module output_formatter #(
   assign overlap = sending && !last_decision;
   assign start   = schedule_due && !overlap;
 
-  assign arm_buffer    = event_number[2:0];
+  assign arm_buffer    = push_event[2:0];
   assign arm_busy      = armed[arm_buffer] || (sending && send_buffer == arm_buffer) ||
                          schedule_full;
-  assign commit_buffer = commit_event[2:0];
+  assign commit_buffer = commit_number[2:0];
+
+  // ==========================================================================
+  // Events already under way at a restart
+  // ==========================================================================
+  // After a reset of this domain alone the timebase keeps running, and the
+  // send times of the five events before the first t0 seen follow from it,
+  // 200 cycles apart. They are scheduled ahead of that t0's own event, so the
+  // schedule stays in deadline order. Their copies are sent if committed.
+  localparam int BACKFILL = rouen_pkg::LATENCY_CYCLES / rouen_pkg::EVENT_CYCLES - 1;
+
+  logic        first_t0;
+  logic        tracking;
+  logic [1:0]  settle;
+  logic        backfill_start;
+  logic [2:0]  backfill_left;
+  logic [15:0] backfill_event;
+  logic [15:0] backfill_deadline;
+  logic [2:0]  backfill_grid;
+
+  assign backfill_start = t0 && first_t0 && tracking;
+
+  always_comb begin
+    push          = 1'b0;
+    push_event    = event_number;
+    push_deadline = now + 16'(PREFETCH_DELAY) - 16'(t0_age);
+    push_grid     = arm_grid;
+    if (backfill_left != 3'd0) begin
+      push          = 1'b1;
+      push_event    = backfill_event;
+      push_deadline = backfill_deadline;
+      push_grid     = backfill_grid;
+    end else if (t0 && !backfill_start) begin
+      push = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       now             <= '0;
+      now_grid        <= '0;
+      commit_taken    <= 1'b0;
+      commit_number   <= '0;
+      schedule_due    <= 1'b0;
+      schedule_late   <= 1'b0;
       schedule_write  <= '0;
       schedule_read   <= '0;
       armed           <= '0;
@@ -119,16 +203,30 @@ module output_formatter #(
       sent_complete   <= 1'b0;
       sent_incomplete <= 1'b0;
       dropped         <= 1'b0;
+      first_t0        <= 1'b1;
+      tracking        <= 1'b1;
+      settle          <= '0;
+      backfill_left   <= '0;
     end else begin
       now             <= now + 1'b1;
-      phase           <= (phase == 3'd4) ? 3'd0 : phase + 1'b1;
+      now_grid        <= next_phase(now_grid);
+
+      // due next cycle, or already past; never for the entry leaving now
+      schedule_due    <= schedule_valid && !schedule_due && !schedule_late &&
+                         (head_deadline == now + 16'd1);
+      schedule_late   <= schedule_valid && !schedule_due && !schedule_late &&
+                         (16'(now - head_deadline) < 16'h8000);
+      phase           <= next_phase(regrid ? target_phase : phase);
       header_fetch    <= 1'b0;
       sent_complete   <= 1'b0;
       sent_incomplete <= 1'b0;
       dropped         <= 1'b0;
 
-      // commit of a finished result
-      if (commit_valid && armed[commit_buffer] && armed_event[commit_buffer] == commit_event) begin
+      // commit of a finished result, registered first to cut the path from
+      // the FIFO's LUT RAM
+      commit_taken  <= commit_valid;
+      commit_number <= commit_event;
+      if (commit_taken && armed[commit_buffer] && armed_event[commit_buffer] == commit_number) begin
         complete[commit_buffer] <= 1'b1;
       end
 
@@ -149,6 +247,12 @@ module output_formatter #(
       end
 
       // header prefetch, three cycles ahead of the header decision
+      if (schedule_late) begin
+        schedule_read     <= schedule_read + 1'b1;
+        armed[due_buffer] <= 1'b0;
+        dropped           <= 1'b1;
+      end
+
       if (schedule_due) begin
         schedule_read        <= schedule_read + 1'b1;
         armed[due_buffer]    <= 1'b0;
@@ -177,16 +281,34 @@ module output_formatter #(
         end
       end
 
-      // arming at t0
-      if (t0) begin
+      // backfill after a restart, only while the timebase has not changed;
+      // the first cycles are skipped because the handoff is still refilling
+      if (settle != 2'd3) settle <= settle + 1'b1;
+      else tracking <= tracking && timebase_valid;
+      if (t0) first_t0 <= 1'b0;
+      if (backfill_start) begin
+        backfill_left     <= 3'(BACKFILL + 1);
+        backfill_event    <= event_number - 16'(BACKFILL);
+        backfill_deadline <= now + 16'(PREFETCH_DELAY - BACKFILL * rouen_pkg::EVENT_CYCLES) -
+                             16'(t0_age);
+        backfill_grid     <= arm_grid;
+      end else if (backfill_left != 3'd0) begin
+        backfill_left     <= backfill_left - 1'b1;
+        backfill_event    <= backfill_event + 1'b1;
+        backfill_deadline <= backfill_deadline + 16'(rouen_pkg::EVENT_CYCLES);
+      end
+
+      // arming
+      if (push) begin
         if (arm_busy) begin
           dropped <= 1'b1;
         end else begin
           armed[arm_buffer]       <= 1'b1;
           complete[arm_buffer]    <= 1'b0;
-          armed_event[arm_buffer] <= event_number;
-          schedule_event[schedule_write[3:0]]    <= event_number;
-          schedule_deadline[schedule_write[3:0]] <= now + 16'(PREFETCH_DELAY);
+          armed_event[arm_buffer] <= push_event;
+          schedule_event[schedule_write[3:0]]    <= push_event;
+          schedule_deadline[schedule_write[3:0]] <= push_deadline;
+          schedule_grid[schedule_write[3:0]]     <= push_grid;
           schedule_write <= schedule_write + 1'b1;
         end
       end

@@ -1,12 +1,6 @@
 // ============================================================================
 // CLKDIVF.v : simulation model of the ECP5 edge clock divider
 // ============================================================================
-//
-// Only DIV "2.0" is modelled. After RST falls the first rising edge of CDIVX
-// comes on the first or on the second rising edge of CLKI, which is what the
-// hardware leaves open. The choice is made again at every release of RST:
-// +clkdivf_phase=0 or 1 forces it for every instance, otherwise it is
-// random. A rising edge on ALIGNWD holds CDIVX for one more CLKI cycle.
 
 `timescale 1ps / 1ps
 
@@ -19,6 +13,12 @@ module CLKDIVF (
 
   parameter GSR = "DISABLED";
   parameter DIV = "2.0";
+
+  // Only DIV "2.0" is modelled. After RST falls the first rising edge of CDIVX
+  // comes on the first or on the second rising edge of CLKI, which is what the
+  // hardware leaves open. The choice is made again at every release of RST:
+  // +clkdivf_phase=0 or 1 forces it for every instance, otherwise it is
+  // random. A rising edge on ALIGNWD holds CDIVX for one more CLKI cycle.
 
   integer forced_phase;
   integer draw;

@@ -1,11 +1,6 @@
 // ============================================================================
 // DELAYF.v : simulation model of the ECP5 dynamic input delay
 // ============================================================================
-//
-// The delay is the tap count times 25 ps, 0 to 127 taps. LOADN low loads
-// DEL_VALUE. A rising edge on MOVE steps one tap, up when DIRECTION is 0 and
-// down when it is 1. CFLAG is high while the count sits at either end and a
-// further step in that direction would be lost.
 
 `timescale 1ps / 1ps
 
@@ -20,6 +15,11 @@ module DELAYF (
 
   parameter DEL_MODE  = "USER_DEFINED";
   parameter DEL_VALUE = 0;
+
+  // The delay is the tap count times 25 ps, 0 to 127 taps. LOADN low loads
+  // DEL_VALUE. A rising edge on MOVE steps one tap, up when DIRECTION is 0 and
+  // down when it is 1. CFLAG is high while the count sits at either end and a
+  // further step in that direction would be lost.
 
   localparam real STEP_PS = 25.0;
 

@@ -1,9 +1,6 @@
 // ============================================================================
 // ECLKSYNCB.v : simulation model of the ECP5 edge clock gate
 // ============================================================================
-//
-// STOP is taken on the falling edge of ECLKI, so the gated clock never
-// produces a short pulse.
 
 `timescale 1ps / 1ps
 
@@ -12,6 +9,9 @@ module ECLKSYNCB (
   input  STOP,
   output ECLKO
 );
+
+  // STOP is taken on the falling edge of ECLKI, so the gated clock never
+  // produces a short pulse.
 
   reg stopped;
 

@@ -1,16 +1,6 @@
 // ============================================================================
 // EHXPLLL.v : simulation model of the ECP5 general-purpose PLL
 // ============================================================================
-//
-// The feedback output named by FEEDBK_PATH is aligned to CLKI, and the other
-// outputs keep a fixed phase to it, taken from CPHASE and FPHASE counted in
-// VCO cycles from a common origin. CLKFB is not used. Dynamic phase
-// stepping, standby and the clock enables are not modelled.
-//
-// The lock time is an assumed figure (50 us). It can be changed with the
-// LOCK_TIME_US parameter or for every instance with +pll_lock_us=<value>.
-// Outputs stay low until LOCK rises and drop with it when RST is asserted or
-// CLKI stops or leaves its period by more than 2 %.
 
 `timescale 1ps / 1ps
 
@@ -76,7 +66,18 @@ module EHXPLLL (
   parameter PLLRST_ENA       = "DISABLED";
   parameter INTFB_WAKE       = "DISABLED";
 
-  parameter real LOCK_TIME_US = 50.0;
+  // The feedback output named by FEEDBK_PATH is aligned to CLKI, and the other
+  // outputs keep a fixed phase to it, taken from CPHASE and FPHASE counted in
+  // VCO cycles from a common origin. CLKFB is not used. Dynamic phase
+  // stepping, standby and the clock enables are not modelled.
+  //
+  // The lock time is an assumed figure (10 us), not a datasheet value. It can
+  // be changed with the LOCK_TIME_US parameter or for every instance with
+  // +pll_lock_us=<value>.
+  // Outputs stay low until LOCK rises and drop with it when RST is asserted or
+  // CLKI stops or leaves its period by more than 2 %.
+
+  parameter real LOCK_TIME_US = 10.0;
 
   // ==========================================================================
   // Divider and phase set-up
@@ -198,45 +199,61 @@ module EHXPLLL (
   // ==========================================================================
   // Output edges
   // ==========================================================================
+  // Every CLKI edge moves the anchor of each output: its time and the output
+  // phase there, counted in output cycles without wrapping. A generator per
+  // output sleeps until the next half cycle at the last measured period, so
+  // the outputs follow a slowly drifting input.
   reg  [3:0] raw;
-  real       theta [0:3];
+  real       anchor_time;
+  real       anchor_period;
+  real       anchor_phase [0:3];
   integer    i;
 
-  initial raw = 4'b0;
+  initial begin
+    raw           = 4'b0;
+    anchor_time   = 0.0;
+    anchor_period = 1.0;
+    for (i = 0; i < 4; i = i + 1) anchor_phase[i] = 0.0;
+  end
 
   task restart_phase;
     begin
-      for (i = 0; i < 4; i = i + 1) begin
-        theta[i] = -offset[i] - $floor(-offset[i]);
-      end
+      for (i = 0; i < 4; i = i + 1) anchor_phase[i] = -offset[i] - ratio[i];
     end
   endtask
 
-  // Every CLKI edge schedules the output edges of the next input period at
-  // the last measured period, so the outputs follow a slowly drifting input.
   task schedule_period;
-    integer h;
-    integer h_first;
-    integer h_last;
-    real    when;
     begin
-      for (i = 0; i < 4; i = i + 1) begin
-        if (enabled[i]) begin
-          raw[i] <= (theta[i] - $floor(theta[i]) < 0.5);
-          h_first = $rtoi($ceil(2.0 * theta[i] - 1.0e-6));
-          h_last  = $rtoi($ceil(2.0 * (theta[i] + ratio[i]) - 1.0e-6)) - 1;
-          for (h = h_first; h <= h_last; h = h + 1) begin
-            when = (h / 2.0 - theta[i]) / ratio[i] * period;
-            if (when < 0.0) when = 0.0;
-            raw[i] <= #(when) ((h % 2) == 0);
-          end
-          theta[i] = theta[i] + ratio[i];
-          theta[i] = theta[i] - $floor(theta[i]);
-        end
-      end
-      running = 1'b1;
+      for (i = 0; i < 4; i = i + 1) anchor_phase[i] = anchor_phase[i] + ratio[i];
+      anchor_time   = $realtime;
+      anchor_period = period;
+      running       = 1'b1;
     end
   endtask
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : outputs
+      real    now_phase;
+      real    edge_time;
+      integer half;
+      integer last_half;
+
+      initial last_half = -2147483647;
+
+      always begin
+        wait (running && enabled[g]);
+        now_phase = anchor_phase[g] + ($realtime - anchor_time) * ratio[g] / anchor_period;
+        half      = $rtoi($floor(2.0 * now_phase + 1.0e-6)) + 1;
+        if (half <= last_half && half > last_half - 4) half = last_half + 1;
+        edge_time = anchor_time + (half / 2.0 - anchor_phase[g]) * anchor_period / ratio[g];
+        if (edge_time - $realtime < 1.0) edge_time = $realtime + 1.0;
+        #(edge_time - $realtime);
+        if (running) raw[g] = ((half % 2) == 0);
+        last_half = half;
+      end
+    end
+  endgenerate
 
   assign CLKOP    = raw[0] & running;
   assign CLKOS    = raw[1] & running;

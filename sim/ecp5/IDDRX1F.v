@@ -1,9 +1,6 @@
 // ============================================================================
 // IDDRX1F.v : simulation model of the ECP5 1:2 input register
 // ============================================================================
-//
-// Q0 holds the bit sampled on the rising SCLK edge and Q1 the bit sampled
-// on the falling edge after it. Both are presented on the next rising edge.
 
 `timescale 1ps / 1ps
 
@@ -16,6 +13,9 @@ module IDDRX1F (
 );
 
   parameter GSR = "ENABLED";
+
+  // Q0 holds the bit sampled on the rising SCLK edge and Q1 the bit sampled
+  // on the falling edge after it. Both are presented on the next rising edge.
 
   reg rise;
   reg fall;

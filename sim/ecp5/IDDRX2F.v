@@ -1,12 +1,6 @@
 // ============================================================================
 // IDDRX2F.v : simulation model of the ECP5 1:4 input gearbox
 // ============================================================================
-//
-// D is sampled on both edges of ECLK. Every rising SCLK edge presents four
-// bits, Q0 the earliest; without a slip they are the four sampled in the
-// SCLK cycle before the edge. Every rising edge on ALIGNWD moves the word
-// boundary one bit later (modulo four bits). This is the model's reading of
-// the port and has not been compared with the device.
 
 `timescale 1ps / 1ps
 
@@ -23,6 +17,12 @@ module IDDRX2F (
 );
 
   parameter GSR = "ENABLED";
+
+  // D is sampled on both edges of ECLK. Every rising SCLK edge presents four
+  // bits, Q0 the earliest; without a slip they are the four sampled in the
+  // SCLK cycle before the edge. Every rising edge on ALIGNWD moves the word
+  // boundary one bit later (modulo four bits). This is the model's reading of
+  // the port and has not been compared with the device.
 
   reg [7:0] history;
   reg [1:0] slip;

@@ -1,9 +1,6 @@
 // ============================================================================
 // ODDRX1F.v : simulation model of the ECP5 2:1 output register
 // ============================================================================
-//
-// D0 and D1 are taken on a rising SCLK edge. D0 leaves while SCLK is high
-// and D1 while it is low, in the cycle that begins at that edge.
 
 `timescale 1ps / 1ps
 
@@ -16,6 +13,9 @@ module ODDRX1F (
 );
 
   parameter GSR = "ENABLED";
+
+  // D0 and D1 are taken on a rising SCLK edge. D0 leaves while SCLK is high
+  // and D1 while it is low, in the cycle that begins at that edge.
 
   reg first;
   reg second;

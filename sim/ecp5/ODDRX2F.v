@@ -1,11 +1,6 @@
 // ============================================================================
 // ODDRX2F.v : simulation model of the ECP5 4:1 output gearbox
 // ============================================================================
-//
-// D0 to D3 are taken on a rising SCLK edge and leave on Q at the next rising
-// SCLK edge, D0 first, one bit per half ECLK period. The one-cycle latency
-// is an assumed figure. The bit times are placed from the measured SCLK
-// period, so the model needs two SCLK edges before Q starts.
 
 `timescale 1ps / 1ps
 
@@ -21,6 +16,11 @@ module ODDRX2F (
 );
 
   parameter GSR = "ENABLED";
+
+  // D0 to D3 are taken on a rising SCLK edge and leave on Q at the next rising
+  // SCLK edge, D0 first, one bit per half ECLK period. The one-cycle latency
+  // is an assumed figure. The bit times are placed from the measured SCLK
+  // period, so the model needs two SCLK edges before Q starts.
 
   reg [3:0] captured;
   reg [3:0] leaving;

@@ -1,0 +1,177 @@
+.. ============================================================================
+.. interface.rst : host-visible registers and bus of the register block
+.. ============================================================================
+
+=====================
+Host Interface
+=====================
+
+1 Register Bus
+==============
+
+The register block serves one bus in ``host_clk``. Addresses are byte
+addresses of 32-bit words. A request is taken on a rising edge at which
+``reg_valid`` and ``reg_ready`` are both high, and its response comes on the
+next rising edge with ``reg_resp_valid`` high for one cycle. Requests may
+follow each other on every cycle, and responses come in request order.
+``reg_ready`` is low while the host domain is in reset and while the weight
+FIFO is full, so a burst of weight writes is held on the bus rather than
+refused. Sustained weight writes run at one per ``core_clk`` cycle
+(13.3 ns).
+
+The bus signals are listed below.
+
+===================  ====  =========  =========================================
+Signal               Dir   Width      Meaning
+===================  ====  =========  =========================================
+``reg_valid``        in    1          request present
+``reg_write``        in    1          1 write, 0 read
+``reg_addr``         in    20         byte address, word aligned
+``reg_wdata``        in    32         write data
+``reg_ready``        out   1          request taken when high with reg_valid
+``reg_resp_valid``   out   1          response present, one cycle
+``reg_resp_data``    out   32         read data, 0 for writes
+``reg_resp_status``  out   2          0 ok, 1 busy, 2 error
+===================  ====  =========  =========================================
+
+A request with status busy or error changes nothing and may be repeated.
+
+2 Register Map
+==============
+
+The registers are listed below. Configuration registers keep their values
+across a reset of any domain alone, including the host domain. Only the
+power-up reset sets them to the reset values given here. Counters are 32
+bits, wrap around and are cleared by a host reset and by CONTROL bit 8.
+
+========  ======================  ======  ===========  ==========================================
+Address   Name                    Access  Reset        Content
+========  ======================  ======  ===========  ==========================================
+0x00000   ID                      R       0x524F0001   identity and version
+0x00004   CONTROL                 RW      0x00000000   domain reset holds, counter clear
+0x00008   STATUS                  R       \-           clocks, domain resets, banks
+0x0000C   SOURCE_ENABLE           RW      0x000000FF   [7:0] enable of source s in bit s
+0x00010   THRESHOLD               RW      0x00000080   [7:0] score threshold, latched at t0
+0x00014   ACTIVE_BANK             RW      0x00000000   [0] bank for events from the next t0
+0x00018   SOURCE_STATUS           R       \-           [7:0] aligned, [15:8] lost
+0x00020   OFFSET0 to OFFSET7      RW      0x00000000   [5:0] nominal offset o[s], 0 to 40,
+ to                                                    at 0x00020 + 4s
+0x0003C
+0x00040   EVENTS_SENT             R       0            headers sent with a complete copy
+0x00044   EVENTS_INCOMPLETE       R       0            incomplete headers sent
+0x00048   EVENTS_DROPPED          R       0            events not sent, see section 5
+0x0004C   REFERENCE_LOSSES        R       0            reference declared lost by the watchdog
+0x00050   WINDOW_ERRORS0 to 7     R       0            SOF after the window close, source s,
+ to                                                    at 0x00050 + 4s
+0x0006C
+0x00070   FRAME_ERRORS0 to 7      R       0            events with the error bit, source s,
+ to                                                    at 0x00070 + 4s
+0x0008C
+0x00090   CODE_ERRORS0 to 7       R       0            [7:0] code errors of source s, wraps,
+ to                                                    at 0x00090 + 4s, cleared by a link reset
+0x000AC
+0x10000   WEIGHTS                 W       \-           weight window, section 4
+ to
+0x11FFC
+========  ======================  ======  ===========  ==========================================
+
+Every other address answers error.
+
+3 Fields
+========
+
+The CONTROL bits are listed below. A hold bit keeps its domain in reset for
+as long as it is set, which resets that domain alone.
+
+=====  ==================  ====================================================
+Bit    Name                Meaning
+=====  ==================  ====================================================
+0      HOLD_LINK           hold the link domain in reset
+1      HOLD_TX             hold the transmit domain in reset
+2      HOLD_CORE           hold the core domain in reset
+8      CLEAR_COUNTERS      write 1 to clear every counter, reads 0
+=====  ==================  ====================================================
+
+The STATUS bits are listed below.
+
+=====  ==================  ====================================================
+Bit    Name                Meaning
+=====  ==================  ====================================================
+0      REFERENCE_OK        the watchdog sees the reference in range
+1      LINK_PLL_LOCK       PLL_LINK locked
+2      TX_PLL_LOCK         PLL_TX locked
+3      LOCAL_PLL_LOCK      PLL_LOCAL locked
+4      LINK_ALIGNED        link_clk divider has its fixed phase
+5      TX_ALIGNED          tx_clk divider has its fixed phase
+6      ALIGN_FAILED        a divider missed its phase 200 times, PLLs restart
+8      LINK_IN_RESET       link domain in reset
+9      TX_IN_RESET         transmit domain in reset
+10     CORE_IN_RESET       core domain in reset
+11     TIMEBASE_VALID      the event timebase is acquired
+13:12  BANK_IN_USE         banks held by events in the core
+15:14  BANK_BUSY           banks that refuse weight writes now
+16     APPLIED_BANK        bank taken at the last t0
+=====  ==================  ====================================================
+
+4 Weight Window
+===============
+
+Entry ``e`` of bank ``b`` is written at byte address ``0x10000 + b × 0x1000 +
+e × 4`` with the entry's 8-bit two's complement value in data bits 7:0. The
+write reaches the same entry of all four engines. The window cannot be read,
+and a read answers error.
+
+A weight write is answered as follows, in this order of precedence.
+
+=======  ===================================================================
+Status   Condition
+=======  ===================================================================
+error    the core domain is in reset, or the request is a read
+busy     the bank is busy (section 5)
+ok       the write is queued and reaches the engines within 0.5 µs
+=======  ===================================================================
+
+5 Requests That Meet
+====================
+
+The outcome of requests that meet on one resource is fixed as listed below.
+
+===================================  ===========================================
+Case                                 Outcome
+===================================  ===========================================
+weight write to the bank named in    busy while the timebase is valid, taken
+ACTIVE_BANK                          while no timebase runs
+weight write to a bank that an       busy while any of the last 7 events took
+event took                           it at its t0, and while an event in the
+                                     core holds it
+weight write after an ACTIVE_BANK    busy for both banks during 64 host_clk
+write                                cycles (0.51 µs), so the new bank reaches
+                                     the link domain before writes resume
+weight write while or after the      busy for both banks until 64 host_clk
+link domain is in reset              cycles after the link domain leaves reset
+ACTIVE_BANK write while the link     error, the bank is not changed
+domain is in reset
+ACTIVE_BANK write                    the bank applies to every event whose t0
+                                     comes at least 0.2 µs after the response
+SOURCE_STATUS or CODE_ERRORS read    error
+while the link domain is in reset
+OFFSET write above 40                error, the offset is not changed
+write to a read-only register        error
+two events whose output windows      the later one is not sent and counts in
+would overlap after a new timebase   EVENTS_DROPPED
+===================================  ===========================================
+
+The offsets, the enable mask and the threshold reach the link domain within
+0.2 µs of the response, and again after every link-domain reset. The weights
+of the first bank are written while no timebase runs, before the sources
+send frames. A write to the active bank in the few cycles after the
+timebase is acquired can still be taken, so loading must be finished before
+the first frame.
+
+6 Host Protocol
+===============
+
+The RGMII MAC and the register protocol over UDP are not part of this
+release. The register bus is present in ``rouen_top`` and is driven by the
+testbench. The RGMII transmit pins idle low, MDIO is not driven, and the PHY
+is held in reset with the host domain.

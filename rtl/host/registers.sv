@@ -1,0 +1,438 @@
+// ============================================================================
+// registers.sv : host register block and configuration crossings
+// ============================================================================
+
+module registers (
+  input  logic        host_clk,
+  input  logic        host_rst,
+
+  // Register bus
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [19:0] reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,        // bits 31:9 are not used by any register
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_ready,
+  output logic        reg_resp_valid,
+  output logic [31:0] reg_resp_data,
+  output logic [1:0]  reg_resp_status,
+
+  // Link domain
+  input  logic        link_clk,
+  input  logic        link_rst,
+  input  logic        t0,
+  input  logic        timebase_valid,
+  input  logic [7:0]  source_aligned,
+  input  logic [7:0]  source_lost,
+  input  logic [7:0]  window_error,
+  input  logic [7:0]  frame_error,
+  input  logic [63:0] code_errors,      // Gray-coded count of source s in [8s+7:8s]
+  output logic [47:0] nominal_offset,
+  output logic [7:0]  source_enable,
+  output logic        active_bank,
+  output logic [7:0]  threshold,
+
+  // Core domain
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic [1:0]  bank_in_use,
+  output logic        weight_valid,
+  output logic        weight_bank,
+  output logic [9:0]  weight_entry,
+  output logic [7:0]  weight_data,
+
+  // Transmit domain
+  input  logic        tx_clk,
+  input  logic        tx_rst,
+  input  logic        sent_complete,
+  input  logic        sent_incomplete,
+  input  logic        tx_dropped,
+
+  // Oscillator domain
+  input  logic        osc_clk,
+  input  logic        osc_rst,
+  input  logic [6:0]  clock_status,
+  input  logic        reference_lost,
+  output logic [2:0]  hold_reset        // host_clk levels: link, tx, core
+);
+
+  localparam logic [1:0] STATUS_OK    = 2'd0;
+  localparam logic [1:0] STATUS_BUSY  = 2'd1;
+  localparam logic [1:0] STATUS_ERROR = 2'd2;
+
+  localparam logic [31:0] IDENTITY    = 32'h524F_0001;
+  localparam int          MAX_OFFSET  = rouen_pkg::MAX_OFFSET;
+  localparam int          BANK_HOLD   = 7;      // t0s a bank stays busy after its last use
+  localparam int          SETTLE      = 64;     // host_clk cycles, see bank busy
+
+  // ==========================================================================
+  // Configuration, host_clk
+  // ==========================================================================
+  // Kept across a host reset, so only the power-up values apply.
+  /* verilator lint_off PROCASSINIT */
+  logic [47:0] offset_value    = '0;
+  logic [7:0]  enable_value    = 8'hFF;
+  logic [7:0]  threshold_value = 8'h80;
+  logic        bank_command    = 1'b0;
+  logic [2:0]  hold_value      = 3'b000;
+  /* verilator lint_on PROCASSINIT */
+
+  assign hold_reset = hold_value;
+
+  // ==========================================================================
+  // Domain reset state, seen in host_clk
+  // ==========================================================================
+  logic link_down;
+  logic tx_down;
+  logic core_down;
+
+  sync_bit #(.WIDTH(3), .RESET_VALUE(3'b111)) reset_state_sync (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   ({link_rst, tx_rst, core_rst}),
+    .q   ({link_down, tx_down, core_down})
+  );
+
+  // ==========================================================================
+  // Configuration mirror, host_clk to link_clk
+  // ==========================================================================
+  // Two-phase handshake running all the time. The bundle is loaded only when
+  // the last transfer has been acknowledged and is held until the next
+  // acknowledge, so the link side always takes a settled copy. Both toggles
+  // restart together when the link domain is reset.
+  localparam int BUNDLE = 48 + 8 + 8 + 1;
+
+  logic [BUNDLE-1:0] bundle_host;
+  logic [BUNDLE-1:0] bundle_hold;
+  logic              request_toggle;
+  logic              acknowledge_toggle;
+  logic              acknowledge_at_host;
+  logic              request_at_link;
+
+  assign bundle_host = {offset_value, enable_value, threshold_value, bank_command};
+
+  sync_bit acknowledge_sync (
+    .clk (host_clk),
+    .rst (host_rst || link_down),
+    .d   (acknowledge_toggle),
+    .q   (acknowledge_at_host)
+  );
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst || link_down) begin
+      request_toggle <= 1'b0;
+    end else if (request_toggle == acknowledge_at_host) begin
+      bundle_hold    <= bundle_host;
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  sync_bit request_sync (
+    .clk (link_clk),
+    .rst (link_rst),
+    .d   (request_toggle),
+    .q   (request_at_link)
+  );
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst) begin
+      acknowledge_toggle <= 1'b0;
+      nominal_offset     <= '0;
+      source_enable      <= '0;
+      threshold          <= 8'h80;
+      active_bank        <= 1'b0;
+    end else if (request_at_link != acknowledge_toggle) begin
+      acknowledge_toggle <= request_at_link;
+      {nominal_offset, source_enable, threshold, active_bank} <= bundle_hold;
+    end
+  end
+
+  // ==========================================================================
+  // Bank use by the link side, link_clk
+  // ==========================================================================
+  // A bank stays busy for BANK_HOLD t0s after the last event that took it,
+  // which covers the event's whole life up to its send time.
+  logic       applied_bank;
+  logic [2:0] bank_hold [2];
+  logic [1:0] link_busy;
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst) begin
+      applied_bank <= 1'b0;
+      bank_hold[0] <= '0;
+      bank_hold[1] <= '0;
+    end else if (t0) begin
+      applied_bank <= active_bank;
+      for (int b = 0; b < 2; b++) begin
+        if (active_bank == b[0]) bank_hold[b] <= 3'(BANK_HOLD);
+        else if (bank_hold[b] != 3'd0) bank_hold[b] <= bank_hold[b] - 1'b1;
+      end
+    end
+  end
+
+  assign link_busy = {bank_hold[1] != 3'd0, bank_hold[0] != 3'd0};
+
+  // ==========================================================================
+  // Status levels into host_clk
+  // ==========================================================================
+  logic [1:0]  link_busy_host;
+  logic [1:0]  in_use_host;
+  logic        timebase_host;
+  logic        applied_host;
+  logic [15:0] source_host;
+  logic [6:0]  clock_host;
+
+  sync_bit #(.WIDTH(20)) link_status_sync (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   ({link_busy, timebase_valid, applied_bank, source_lost, source_aligned}),
+    .q   ({link_busy_host, timebase_host, applied_host, source_host})
+  );
+
+  // one Gray step at most between two host_clk edges, so each count crosses whole
+  logic [63:0] code_gray_host;
+  logic [63:0] code_count_host;
+
+  sync_bit #(.WIDTH(64)) code_error_sync (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   (code_errors),
+    .q   (code_gray_host)
+  );
+
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int b = 6; b >= 0; b--) binary[b] = binary[b + 1] ^ gray[b];
+    return binary;
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) code_count_host[8 * s +: 8] = gray_to_binary(code_gray_host[8 * s +: 8]);
+  end
+
+  sync_bit #(.WIDTH(2)) in_use_sync (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   (bank_in_use),
+    .q   (in_use_host)
+  );
+
+  sync_bit #(.WIDTH(7)) clock_status_sync (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   (clock_status),
+    .q   (clock_host)
+  );
+
+  // ==========================================================================
+  // Bank busy
+  // ==========================================================================
+  // The active bank is busy once a timebase runs, because every t0 takes it.
+  // After an activation, and while and after the link domain is in reset,
+  // every weight write is refused for SETTLE cycles, so the link-side hold
+  // has crossed before writes resume.
+  logic [6:0] settle;
+  logic [1:0] bank_busy;
+  logic       activation;
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst || link_down || activation) settle <= 7'(SETTLE);
+    else if (settle != 7'd0) settle <= settle - 1'b1;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_busy[b] = (timebase_host && bank_command == b[0]) || link_busy_host[b] ||
+                     in_use_host[b] || (settle != 7'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Weight FIFO, host_clk to core_clk
+  // ==========================================================================
+  logic host_at_core;
+  logic weight_push;
+  logic weight_ready;
+  logic weight_pop;
+
+  sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) host_reset_at_core (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (host_rst),
+    .q   (host_at_core)
+  );
+
+  async_fifo #(
+    .WIDTH       (19),
+    .DEPTH_LOG2  (4)
+  ) weight_fifo (
+    .write_clk   (host_clk),
+    .write_rst   (host_rst || core_down),
+    .write_valid (weight_push),
+    .write_ready (weight_ready),
+    .write_data  ({reg_addr[12], reg_addr[11:2], reg_wdata[7:0]}),
+    .read_clk    (core_clk),
+    .read_rst    (core_rst || host_at_core),
+    .read_valid  (weight_pop),
+    .read_ready  (1'b1),
+    .read_data   ({weight_bank, weight_entry, weight_data})
+  );
+
+  assign weight_valid = weight_pop;
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  localparam int COUNTERS = 20;
+
+  logic [COUNTERS-1:0] count_pulse;
+  logic [31:0]         counter [COUNTERS];
+  logic                clear_counters;
+
+  sync_pulse sent_sync (
+    .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (sent_complete),
+    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[0]));
+
+  sync_pulse incomplete_sync (
+    .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (sent_incomplete),
+    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[1]));
+
+  sync_pulse dropped_sync (
+    .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (tx_dropped),
+    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[2]));
+
+  sync_pulse reference_sync (
+    .src_clk (osc_clk), .src_rst (osc_rst), .src_pulse (reference_lost),
+    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[3]));
+
+  for (genvar s = 0; s < 8; s++) begin : source_counts
+    sync_pulse window_sync (
+      .src_clk (link_clk), .src_rst (link_rst), .src_pulse (window_error[s]),
+      .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[4 + s]));
+
+    sync_pulse frame_sync (
+      .src_clk (link_clk), .src_rst (link_rst), .src_pulse (frame_error[s]),
+      .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[12 + s]));
+  end
+
+  always_ff @(posedge host_clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (host_rst || clear_counters) counter[i] <= '0;
+      else if (count_pulse[i]) counter[i] <= counter[i] + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Bus decode
+  // ==========================================================================
+  logic       accept;
+  logic       weight_window;
+  logic [9:0] word;
+  logic [1:0] status;
+  logic [31:0] data;
+
+  // a full weight FIFO holds the bus rather than refusing the write
+  assign reg_ready     = !host_rst && (weight_ready || core_down);
+  assign accept        = reg_valid && reg_ready;
+  assign weight_window = (reg_addr[19:16] == 4'h1) && (reg_addr[15:13] == 3'd0);
+  assign word          = reg_addr[11:2];
+
+  assign weight_push = accept && reg_write && weight_window && !core_down &&
+                       !bank_busy[reg_addr[12]] && weight_ready;
+
+  always_comb begin
+    status         = STATUS_OK;
+    data           = '0;
+    activation     = 1'b0;
+    clear_counters = 1'b0;
+
+    if (weight_window) begin
+      if (!reg_write || reg_addr[1:0] != 2'd0) status = STATUS_ERROR;
+      else if (core_down) status = STATUS_ERROR;
+      else if (bank_busy[reg_addr[12]]) status = STATUS_BUSY;
+    end else if (reg_addr[19:12] != 8'd0 || reg_addr[1:0] != 2'd0) begin
+      status = STATUS_ERROR;
+    end else begin
+      case (word)
+        10'h000: begin
+          data = IDENTITY;
+          if (reg_write) status = STATUS_ERROR;
+        end
+
+        10'h001: begin
+          data = {29'd0, hold_value};
+          clear_counters = accept && reg_write && reg_wdata[8];
+        end
+
+        10'h002: begin
+          data = {15'd0, applied_host, bank_busy, in_use_host, timebase_host,
+                  core_down, tx_down, link_down, 1'b0, clock_host};
+          if (reg_write) status = STATUS_ERROR;
+        end
+
+        10'h003: data = {24'd0, enable_value};
+        10'h004: data = {24'd0, threshold_value};
+
+        10'h005: begin
+          data = {31'd0, bank_command};
+          if (reg_write && link_down) status = STATUS_ERROR;
+          else activation = accept && reg_write;
+        end
+
+        10'h006: begin
+          data = {16'd0, source_host};
+          if (reg_write || link_down) status = STATUS_ERROR;
+        end
+
+        10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F: begin
+          data = {26'd0, offset_value[6 * word[2:0] +: 6]};
+          if (reg_write && reg_wdata[5:0] > 6'(MAX_OFFSET)) status = STATUS_ERROR;
+        end
+
+        default: begin
+          if (word >= 10'h010 && word < 10'(16 + COUNTERS)) begin
+            data = counter[5'(word - 10'h010)];
+            if (reg_write) status = STATUS_ERROR;
+          end else if (word >= 10'h024 && word < 10'h02C) begin
+            data = {24'd0, code_count_host[8 * 3'(word - 10'h024) +: 8]};
+            if (reg_write || link_down) status = STATUS_ERROR;
+          end else begin
+            status = STATUS_ERROR;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Register writes and response
+  // ==========================================================================
+  always_ff @(posedge host_clk) begin
+    if (accept && reg_write && status == STATUS_OK && !weight_window) begin
+      case (word)
+        10'h001: hold_value      <= reg_wdata[2:0];
+        10'h003: enable_value    <= reg_wdata[7:0];
+        10'h004: threshold_value <= reg_wdata[7:0];
+        10'h005: bank_command    <= reg_wdata[0];
+        10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F:
+                 offset_value[6 * word[2:0] +: 6] <= reg_wdata[5:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst) begin
+      reg_resp_valid  <= 1'b0;
+      reg_resp_data   <= '0;
+      reg_resp_status <= STATUS_OK;
+    end else begin
+      reg_resp_valid  <= accept;
+      reg_resp_data   <= (accept && !reg_write) ? data : 32'd0;
+      reg_resp_status <= status;
+    end
+  end
+
+endmodule
