@@ -2,3 +2,39 @@ rtl/rouen_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/sync_pulse.sv
 rtl/common/async_fifo.sv
+rtl/clocking/reset_sync.sv
+rtl/clocking/divider_phase.sv
+rtl/clocking/divider_align.sv
+rtl/clocking/reference_watchdog.sv
+rtl/clocking/clock_sequencer.sv
+rtl/clocking/clock_reset.sv
+rtl/link/link_decoder.sv
+rtl/link/link_deskew.sv
+rtl/link/link_lane.sv
+rtl/link/link_source.sv
+rtl/link/link_side.sv
+rtl/engine/engine_pkg.sv
+rtl/engine/engine_memory.sv
+rtl/engine/engine_array.sv
+rtl/engine/engine_crossbar.sv
+rtl/engine/engine_output.sv
+rtl/engine/engine_encoder.sv
+rtl/engine/engine_sequencer.sv
+rtl/engine/engine.sv
+rtl/core/lutram_fifo.sv
+rtl/core/node_features.sv
+rtl/core/edge_features.sv
+rtl/core/stub_table.sv
+rtl/core/graph_builder.sv
+rtl/core/builder_pair.sv
+rtl/core/record_dispatch.sv
+rtl/core/arbitration.sv
+rtl/core/core.sv
+rtl/tx/encoder_8b10b.sv
+rtl/tx/result_buffer.sv
+rtl/tx/output_formatter.sv
+rtl/tx/tx_lane.sv
+rtl/tx/tx_side.sv
+rtl/host/registers.sv
+rtl/host/host_bridge.sv
+rtl/rouen_top.sv

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rouen_top #(
-  parameter int RECEIVE_LATENCY = 0     // link_clk cycles, pins to the collection stage t0 pulse
+  parameter int RECEIVE_LATENCY = 14    // link_clk cycles, pins to the collection stage t0 pulse
 ) (
   input  logic [23:0] rx_lane,
   input  logic        ref_clk,
@@ -28,7 +28,7 @@ module rouen_top #(
   logic [1:0] rx_eclk;
   logic       link_clk;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic       link_io_rst;              // IDDRX2F reset, not taken by link_side yet
+  logic       link_io_rst;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       tx_eclk;
   logic       tx_clk;
@@ -119,6 +119,7 @@ module rouen_top #(
     .rx_eclk        (rx_eclk),
     .link_clk       (link_clk),
     .link_rst       (link_rst),
+    .rx_io_rst      (link_io_rst),
     .nominal_offset (nominal_offset),
     .source_enable  (source_enable),
     .active_bank    (active_bank),

@@ -25,6 +25,14 @@ def file_list():
     return files
 
 
+def cells_bb():
+    share = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    path = pathlib.Path(share) / "ecp5" / "cells_bb.v"
+    if not path.exists():
+        sys.exit(f"lint: primitive blackboxes not found at {path}")
+    return str(path)
+
+
 def run(name, command):
     print(f"lint: {name}", flush=True)
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -46,7 +54,8 @@ def main():
                        "-Isim/ecp5"] + models + files),
         ("icarus", ["iverilog", "-g2012", "-o", str(BUILD / "lint.vvp"), "-s", top] + models + files),
         ("yosys", ["yosys", "-q", "-p",
-                   f"read_slang --top {top} " + " ".join(files) + "; hierarchy -check -top " + top]),
+                   f"read_slang --top {top} --empty-blackboxes {cells_bb()} " + " ".join(files)
+                   + "; hierarchy -check -top " + top]),
     ]
     failed = [name for name, command in checks if not run(name, command)]
     if failed:

@@ -15,22 +15,27 @@ module link_deskew (
   output logic       overflow
 );
 
-  // Entries shift in at index 0, so the oldest one sits at level - 1
-  logic [9:0] entry [4];
+  logic [9:0] storage [4];
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
   logic [2:0] level;
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      entry[0] <= write_symbol;
-      for (int i = 1; i < 4; i++) entry[i] <= entry[i-1];
-    end
+    if (write) storage[write_pointer] <= write_symbol;
   end
+
+  assign head   = storage[read_pointer];
+  assign filled = (level != 3'd0);
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      level    <= 3'd0;
-      overflow <= 1'b0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      level         <= 3'd0;
+      overflow      <= 1'b0;
     end else begin
+      if (write) write_pointer <= write_pointer + 2'd1;
+      if (pop && filled) read_pointer <= read_pointer + 2'd1;
       if (write && !(pop && filled)) begin
         if (level == 3'd4) overflow <= 1'b1;
         else level <= level + 3'd1;
@@ -38,17 +43,6 @@ module link_deskew (
         level <= level - 3'd1;
       end
     end
-  end
-
-  assign filled = (level != 3'd0);
-
-  always_comb begin
-    case (level)
-      3'd2:    head = entry[1];
-      3'd3:    head = entry[2];
-      3'd4:    head = entry[3];
-      default: head = entry[0];
-    endcase
   end
 
 endmodule

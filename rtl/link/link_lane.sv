@@ -5,6 +5,7 @@
 module link_lane (
   input  logic       clk,
   input  logic       rst,
+  input  logic       io_rst,
   input  logic       eclk,
   input  logic       pin,
 
@@ -15,10 +16,13 @@ module link_lane (
   input  logic       monitor,
   input  logic       period,
 
-  output logic       symbol_valid,
-  output logic [7:0] symbol_data,
-  output logic       symbol_control,
-  output logic       symbol_error,
+  output logic       code_valid,
+  output logic [9:0] code,
+
+  input  logic       symbol_valid,
+  input  logic [7:0] symbol_data,
+  input  logic       symbol_control,
+  input  logic       symbol_error,
   output logic       aligned,
   output logic       lost
 );
@@ -48,7 +52,7 @@ module link_lane (
     .D       (delayed),
     .SCLK    (clk),
     .ECLK    (eclk),
-    .RST     (rst),
+    .RST     (io_rst),
     .ALIGNWD (1'b0),
     .Q0      (q0),
     .Q1      (q1),
@@ -69,8 +73,6 @@ module link_lane (
   logic [3:0]  fill;
   logic [3:0]  available;
   logic        slip;
-  logic [9:0]  code;
-  logic        code_valid;
 
   assign shifted   = {buffer[8:0], word};
   assign available = fill + 4'd4 - {3'd0, slip};
@@ -89,44 +91,17 @@ module link_lane (
     end
   end
 
+  // The group is held until the next one, because the decoder may read it
+  // in the cycle after code_valid
   always_ff @(posedge clk) begin
-    case (available)
-      4'd10:   code <= shifted[9:0];
-      4'd11:   code <= shifted[10:1];
-      4'd12:   code <= shifted[11:2];
-      default: code <= shifted[12:3];
-    endcase
-  end
-
-  // ==========================================================================
-  // Decoder
-  // ==========================================================================
-  logic [7:0] decoded_data;
-  logic       decoded_control;
-  logic       decoded_error;
-  logic       rd;
-  logic       rd_next;
-
-  link_decoder decoder (
-    .code    (code),
-    .rd_in   (rd),
-    .data    (decoded_data),
-    .control (decoded_control),
-    .error   (decoded_error),
-    .rd_out  (rd_next)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      symbol_valid <= 1'b0;
-      rd           <= 1'b0;
-    end else begin
-      symbol_valid <= code_valid;
-      if (code_valid) rd <= rd_next;
+    if (available >= 4'd10) begin
+      case (available)
+        4'd10:   code <= shifted[9:0];
+        4'd11:   code <= shifted[10:1];
+        4'd12:   code <= shifted[11:2];
+        default: code <= shifted[12:3];
+      endcase
     end
-    symbol_data    <= decoded_data;
-    symbol_control <= decoded_control;
-    symbol_error   <= decoded_error;
   end
 
   logic comma;
@@ -137,8 +112,8 @@ module link_lane (
   // Comma alignment
   // ==========================================================================
   // While hunting, a code error or 64 symbols without a comma slip the word
-  // boundary by one bit. Two symbols are ignored after each slip, because
-  // they were framed before it took effect.
+  // boundary by one bit. Three symbols are ignored after each slip, because
+  // the decoder delay lets up to two more be framed before it takes effect.
   logic [1:0] holdoff;
   logic [5:0] comma_gap;
 
@@ -155,7 +130,7 @@ module link_lane (
         holdoff <= holdoff - 2'd1;
       end else if (symbol_error || (comma_gap == 6'd63)) begin
         slip      <= 1'b1;
-        holdoff   <= 2'd2;
+        holdoff   <= 2'd3;
         comma_gap <= 6'd0;
       end else begin
         comma_gap <= comma_gap + 6'd1;

@@ -8,6 +8,7 @@ module link_side (
   input  logic [1:0]   rx_eclk,
   input  logic         link_clk,
   input  logic         link_rst,
+  input  logic         rx_io_rst,
 
   // Configuration
   input  logic [47:0]  nominal_offset,
@@ -26,6 +27,7 @@ module link_side (
   output logic [7:0]   source_lost,
   output logic [7:0]   window_error,
   output logic [7:0]   frame_error,
+  output logic [63:0]  code_errors,
 
   // Event records
   input  logic         core_clk,
@@ -43,7 +45,9 @@ module link_side (
   // ==========================================================================
   logic         period;
   logic         t0_now;
+  logic         acquire;
   logic         sof_open;
+  logic         sof_early;
   logic         window_open;
   logic         close;
   logic         record_block;
@@ -63,12 +67,15 @@ module link_side (
     link_source #(.SOURCE(s)) source (
       .clk                (link_clk),
       .rst                (link_rst),
+      .io_rst             (rx_io_rst),
       .eclk               (rx_eclk[s / 4]),
       .pins               (rx_lane[3*s +: 3]),
       .enable             (source_enable[s]),
       .period             (period),
       .t0                 (t0_now),
+      .acquire            (acquire),
       .sof_open           (sof_open),
+      .sof_early          (sof_early),
       .window_open        (window_open),
       .close              (close),
       .record_block       (record_block),
@@ -83,6 +90,7 @@ module link_side (
       .lost_next          (source_lost[s]),
       .window_error_pulse (window_error[s]),
       .frame_error_pulse  (frame_error[s]),
+      .code_error_gray    (code_errors[8*s +: 8]),
       .hold_valid         (hold_valid[s]),
       .hold_record        (hold_record[s]),
       .hold_taken         (hold_taken[s])
@@ -92,48 +100,82 @@ module link_side (
   // ==========================================================================
   // Timebase
   // ==========================================================================
-  // The SOF event comes one cycle after its symbol has been popped, which is
-  // taken as two cycles after the symbol began, so a frame of offset o[s]
-  // puts the counter at o[s] + 2.
+  // t0 is counted at the collection input, where a SOF of offset o[s] finds
+  // the counter at o[s]. A SOF seen up to two cycles before t0 is held for
+  // the coming event, because the gearbox phase can show a source of offset
+  // 0 one cycle ahead of the reference.
+  localparam logic [7:0] CLOSE_PHASE = 8'(WINDOW_CLOSE);
+
   logic [7:0]  phase;
   logic        valid;
   logic [15:0] number;
-  logic        acquire;
+  logic        first_sof;
+  logic [5:0]  first_offset;
   logic [5:0]  acquire_offset;
 
   always_comb begin
-    acquire        = 1'b0;
-    acquire_offset = 6'd0;
+    first_sof    = 1'b0;
+    first_offset = 6'd0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (sof[s] && ready[s]) begin
-        acquire        = !valid;
-        acquire_offset = nominal_offset[6*s +: 6];
+        first_sof    = !valid && !acquire;
+        first_offset = nominal_offset[6*s +: 6];
       end
     end
+  end
+
+  // The timebase is taken one cycle after the first SOF, when the counter
+  // stands at o[s] + 1
+  always_ff @(posedge link_clk) begin
+    if (link_rst) acquire <= 1'b0;
+    else acquire <= first_sof;
+    acquire_offset <= first_offset;
+  end
+
+  // The window decodes are registered from the next phase, so that no
+  // comparator sits between the counter and the eight sources
+  logic [7:0]  phase_next;
+  logic        at_zero;
+  logic        in_early;
+  logic        in_window;
+  logic        at_close;
+
+  always_comb begin
+    if (acquire) phase_next = {2'b00, acquire_offset} + 8'd2;
+    else if (phase == 8'(EVENT_CYCLES - 1)) phase_next = 8'd0;
+    else phase_next = phase + 8'd1;
   end
 
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
-      phase  <= 8'd0;
-      valid  <= 1'b0;
-      number <= 16'd0;
+      phase     <= 8'd0;
+      valid     <= 1'b0;
+      number    <= 16'd0;
+      at_zero   <= 1'b1;
+      in_early  <= 1'b0;
+      in_window <= 1'b1;
+      at_close  <= 1'b0;
     end else begin
+      phase     <= phase_next;
+      at_zero   <= (phase_next == 8'd0);
+      in_early  <= (phase_next >= 8'(EVENT_CYCLES - 2));
+      in_window <= (phase_next < CLOSE_PHASE);
+      at_close  <= (phase_next == CLOSE_PHASE);
       if (acquire) begin
-        phase  <= {2'b00, acquire_offset} + 8'd3;
         valid  <= 1'b1;
         number <= 16'd0;
-      end else begin
-        phase <= (phase == 8'(EVENT_CYCLES - 1)) ? 8'd0 : phase + 8'd1;
-        if (t0_now) number <= number + 16'd1;
+      end else if (t0_now) begin
+        number <= number + 16'd1;
       end
     end
   end
 
-  assign period      = (phase == 8'd0);
-  assign t0_now      = (valid && period) || acquire;
-  assign sof_open    = (valid && (phase >= 8'd2) && (phase < 8'(WINDOW_CLOSE + 2))) || acquire;
-  assign window_open = (valid && (phase < 8'(WINDOW_CLOSE))) || acquire;
-  assign close       = valid && (phase == 8'(WINDOW_CLOSE));
+  assign period      = at_zero;
+  assign t0_now      = (valid && at_zero) || acquire;
+  assign sof_open    = (valid && in_window) || acquire;
+  assign sof_early   = valid && in_early;
+  assign window_open = valid && in_window;
+  assign close       = valid && at_close;
 
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
@@ -143,7 +185,7 @@ module link_side (
       timebase_valid <= 1'b0;
     end else begin
       t0             <= t0_now;
-      t0_age         <= acquire ? acquire_offset + 6'd2 : 6'd0;
+      t0_age         <= acquire ? acquire_offset + 6'd1 : 6'd0;
       timebase_valid <= valid || acquire;
       if (acquire) event_number <= 16'd0;
       else if (t0_now) event_number <= number + 16'd1;
@@ -153,6 +195,8 @@ module link_side (
   // ==========================================================================
   // Record staging
   // ==========================================================================
+  logic         resync;
+  logic         record_rst;
   logic         select_start;
   logic         select_end;
   logic         select_candidate;
@@ -160,10 +204,10 @@ module link_side (
   logic         write_ready;
   logic         write_valid;
   logic [151:0] write_data;
-  logic        start_pending;
-  logic [24:0] start_data;
-  logic        end_pending;
-  logic [32:0] end_data;
+  logic         start_pending;
+  logic [24:0]  start_data;
+  logic         end_pending;
+  logic [32:0]  end_data;
 
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
@@ -180,7 +224,7 @@ module link_side (
       if (close) begin
         end_pending <= 1'b1;
         end_data    <= {|truncation, error, lost, late, present};
-      end else if (select_end && write_ready) begin
+      end else if (select_end && (write_ready || resync)) begin
         end_pending <= 1'b0;
       end
     end
@@ -192,19 +236,37 @@ module link_side (
   // Record arbitration
   // ==========================================================================
   // END waits for every held candidate of its event. START waits for the END
-  // before it, and no candidate is taken while either is pending.
+  // before it, and no candidate is taken while either is pending. The next
+  // candidate is chosen a cycle ahead, so the 150-bit multiplexer is driven
+  // from a register; a candidate just loaded waits one cycle more.
+  logic       granted;
+  logic       next_granted;
+  logic [2:0] next_source;
+  logic [7:0] still_held;
+
+  assign still_held = hold_valid & ~hold_taken;
 
   always_comb begin
-    candidate_source = 3'd0;
+    next_granted = 1'b0;
+    next_source  = 3'd0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (hold_valid[s]) candidate_source = 3'(s);
+      if (still_held[s]) begin
+        next_granted = 1'b1;
+        next_source  = 3'(s);
+      end
     end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst) granted <= 1'b0;
+    else granted <= next_granted;
+    candidate_source <= next_source;
   end
 
   assign select_end       = end_pending && (hold_valid == 8'd0);
   assign select_start     = start_pending && !end_pending;
-  assign select_candidate = !select_end && !select_start && (hold_valid != 8'd0);
-  assign write_valid      = select_end || select_start || select_candidate;
+  assign select_candidate = !select_end && !select_start && granted;
+  assign write_valid      = (select_end || select_candidate) ? !resync : select_start;
 
   always_comb begin
     if (select_candidate)  write_data = {REC_CAND, hold_record[candidate_source]};
@@ -214,25 +276,54 @@ module link_side (
 
   always_comb begin
     hold_taken = 8'd0;
-    hold_taken[candidate_source] = select_candidate && write_ready;
+    hold_taken[candidate_source] = select_candidate && (write_ready || resync);
+  end
+
+  // After a reset of either side the stream restarts at a START, so records
+  // of the event that met the reset are dropped here
+  always_ff @(posedge link_clk) begin
+    if (record_rst) resync <= 1'b1;
+    else if (select_start && write_ready) resync <= 1'b0;
   end
 
   // ==========================================================================
   // Record crossing to core_clk
   // ==========================================================================
+  // Both sides of the record queue are reset together, so a reset of one
+  // domain alone leaves no stale pointer on the other side
+  logic         core_rst_seen;
+  logic         link_rst_seen;
+  logic         read_rst;
   logic [151:0] read_data;
+
+  sync_bit core_reset_sync (
+    .clk (link_clk),
+    .rst (1'b0),
+    .d   (core_rst),
+    .q   (core_rst_seen)
+  );
+
+  sync_bit link_reset_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (link_rst),
+    .q   (link_rst_seen)
+  );
+
+  assign record_rst = link_rst || core_rst_seen;
+  assign read_rst   = core_rst || link_rst_seen;
 
   async_fifo #(
     .WIDTH      (152),
     .DEPTH_LOG2 (4)
   ) record_fifo (
     .write_clk   (link_clk),
-    .write_rst   (link_rst),
+    .write_rst   (record_rst),
     .write_valid (write_valid),
     .write_ready (write_ready),
     .write_data  (write_data),
     .read_clk    (core_clk),
-    .read_rst    (core_rst),
+    .read_rst    (read_rst),
     .read_valid  (rec_valid),
     .read_ready  (rec_ready),
     .read_data   (read_data)

@@ -7,6 +7,7 @@ module link_source #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         io_rst,
   input  logic         eclk,
   input  logic [2:0]   pins,
 
@@ -15,7 +16,9 @@ module link_source #(
 
   // Timebase
   input  logic         t0,
+  input  logic         acquire,
   input  logic         sof_open,
+  input  logic         sof_early,
   input  logic         window_open,
   input  logic         close,
   input  logic         record_block,
@@ -36,6 +39,7 @@ module link_source #(
   output logic         lost_next,
   output logic         window_error_pulse,
   output logic         frame_error_pulse,
+  output logic [7:0]   code_error_gray,
 
   // Candidate holding register
   output logic         hold_valid,
@@ -82,17 +86,20 @@ module link_source #(
   // ==========================================================================
   // Lanes
   // ==========================================================================
-  logic [2:0] symbol_valid;
-  logic [7:0] symbol_data [3];
-  logic [2:0] symbol_control;
-  logic [2:0] symbol_error;
-  logic [2:0] lane_aligned;
-  logic [2:0] lane_lost;
+  logic [2:0]  code_valid;
+  logic [29:0] code;
+  logic [2:0]  symbol_valid;
+  logic [23:0] symbol_data;
+  logic [2:0]  symbol_control;
+  logic [2:0]  symbol_error;
+  logic [2:0]  lane_aligned;
+  logic [2:0]  lane_lost;
 
   for (genvar l = 0; l < 3; l++) begin : g_lane
     link_lane lane (
       .clk            (clk),
       .rst            (rst),
+      .io_rst         (io_rst),
       .eclk           (eclk),
       .pin            (pins[l]),
       .delay_load     (delay_load),
@@ -100,14 +107,27 @@ module link_source #(
       .hunt           (hunt),
       .monitor        (monitor),
       .period         (period),
+      .code_valid     (code_valid[l]),
+      .code           (code[10*l +: 10]),
       .symbol_valid   (symbol_valid[l]),
-      .symbol_data    (symbol_data[l]),
+      .symbol_data    (symbol_data[8*l +: 8]),
       .symbol_control (symbol_control[l]),
       .symbol_error   (symbol_error[l]),
       .aligned        (lane_aligned[l]),
       .lost           (lane_lost[l])
     );
   end
+
+  link_decoder decoder (
+    .clk            (clk),
+    .rst            (rst),
+    .code_valid     (code_valid),
+    .code           (code),
+    .symbol_valid   (symbol_valid),
+    .symbol_data    (symbol_data),
+    .symbol_control (symbol_control),
+    .symbol_error   (symbol_error)
+  );
 
   // ==========================================================================
   // Delay scan bookkeeping
@@ -150,7 +170,7 @@ module link_source #(
       .clk          (clk),
       .flush        (queue_flush),
       .write        (symbol_valid[l]),
-      .write_symbol ({symbol_error[l], symbol_control[l], symbol_data[l]}),
+      .write_symbol ({symbol_error[l], symbol_control[l], symbol_data[8*l +: 8]}),
       .pop          (queue_pop[l]),
       .filled       (queue_filled[l]),
       .head         (queue_head[l]),
@@ -163,6 +183,24 @@ module link_source #(
   assign all_filled = &queue_filled;
   assign heads_sof  = &head_sof;
 
+  // While deskewing, the queue heads are judged in one cycle and popped in
+  // the next, on alternate cycles, so the heads cannot change in between
+  logic       deskew_turn;
+  logic       deskew_align;
+  logic [2:0] deskew_drop;
+
+  always_ff @(posedge clk) begin
+    if (state != S_DESKEW || (|queue_overflow)) begin
+      deskew_turn  <= 1'b0;
+      deskew_align <= 1'b0;
+      deskew_drop  <= 3'b000;
+    end else begin
+      deskew_turn  <= !deskew_turn;
+      deskew_align <= !deskew_turn && heads_sof;
+      deskew_drop  <= {3{!deskew_turn}} & queue_filled & ~head_sof;
+    end
+  end
+
   always_comb begin
     queue_flush = 1'b1;
     pop         = 1'b0;
@@ -170,8 +208,8 @@ module link_source #(
     case (state)
       S_DESKEW: begin
         queue_flush = |queue_overflow;
-        pop         = heads_sof;
-        queue_pop   = heads_sof ? 3'b111 : (queue_filled & ~head_sof);
+        pop         = deskew_align;
+        queue_pop   = deskew_align ? 3'b111 : deskew_drop;
       end
       S_PROVE, S_READY, S_JOINED: begin
         queue_flush = 1'b0;
@@ -193,36 +231,39 @@ module link_source #(
   // ==========================================================================
   // Frame parser
   // ==========================================================================
+  // The EOF is expected after H1 candidates even when H1 is above 8, and
+  // candidates past the eighth are read and discarded. A frame whose H1
+  // is not clean on all lanes is dropped up to its EOF.
   typedef enum logic [2:0] {
     P_IDLE,
     P_HEAD0,
     P_HEAD1,
     P_DATA,
     P_TAIL,
-    P_SKIP
+    P_DROP
   } parse_t;
 
-  parse_t     parse;
-  logic [7:0] count;
-  logic [2:0] position;
-  logic [2:0] byte_index;
-  logic       candidate_bad;
-  logic       frame_bad;
+  parse_t      parse;
+  logic [7:0]  count;
+  logic [7:0]  position;
+  logic [2:0]  byte_index;
+  logic        candidate_bad;
+  logic        frame_bad;
   logic [47:0] lane_bits [3];
 
-  logic       any_error;
-  logic       is_data;
-  logic       is_sof;
-  logic       is_eof;
-  logic       is_idle;
-  logic       headers_agree;
-  logic [3:0] limit;
+  logic        any_error;
+  logic        is_data;
+  logic        is_sof;
+  logic        is_eof;
+  logic        is_idle;
+  logic        headers_agree;
+  logic        last_candidate;
 
-  logic [2:0] control_clean;
-  logic [2:0] lane_sof;
-  logic [2:0] lane_eof;
-  logic [2:0] lane_idle;
-  logic [2:0] lane_error;
+  logic [2:0]  control_clean;
+  logic [2:0]  lane_sof;
+  logic [2:0]  lane_eof;
+  logic [2:0]  lane_idle;
+  logic [2:0]  lane_error;
 
   for (genvar l = 0; l < 3; l++) begin : g_class
     assign lane_error[l]    = popped_symbol[l][9];
@@ -232,31 +273,29 @@ module link_source #(
     assign lane_idle[l]     = control_clean[l] && (popped_symbol[l][7:0] == K_IDLE);
   end
 
-  assign any_error     = |lane_error;
-  assign is_data       = any_error || (control_clean == 3'b000);
-  assign is_sof        = !any_error && (&lane_sof);
-  assign is_eof        = !any_error && (&lane_eof);
-  assign is_idle       = !any_error && (&lane_idle);
-  assign headers_agree = (popped_symbol[0][7:0] == popped_symbol[1][7:0]) &&
-                         (popped_symbol[0][7:0] == popped_symbol[2][7:0]);
-  assign limit         = (count > 8'd8) ? 4'd8 : count[3:0];
+  assign any_error      = |lane_error;
+  assign is_data        = any_error || (control_clean == 3'b000);
+  assign is_sof         = !any_error && (&lane_sof);
+  assign is_eof         = !any_error && (&lane_eof);
+  assign is_idle        = !any_error && (&lane_idle);
+  assign headers_agree  = (popped_symbol[0][7:0] == popped_symbol[1][7:0]) &&
+                          (popped_symbol[0][7:0] == popped_symbol[2][7:0]);
+  assign last_candidate = (position + 8'd1 == count);
 
   // Registered parser events form the collection input
-  logic sof_event;
-  logic candidate_event;
-  logic frame_error_event;
-  logic code_error_event;
-  logic truncation_event;
-  logic good_frame_event;
-  logic deskew_fault;
+  logic       sof_event;
+  logic       candidate_event;
+  logic       frame_error_event;
+  logic       truncation_event;
+  logic       good_frame_event;
+  logic       deskew_fault;
   logic [2:0] candidate_position;
-  logic owes;
+  logic       owes;
 
   always_ff @(posedge clk) begin
     sof_event         <= 1'b0;
     candidate_event   <= 1'b0;
     frame_error_event <= 1'b0;
-    code_error_event  <= 1'b0;
     truncation_event  <= 1'b0;
     good_frame_event  <= 1'b0;
     deskew_fault      <= 1'b0;
@@ -264,7 +303,11 @@ module link_source #(
     if (rst || !monitor) begin
       parse <= P_IDLE;
     end else if (popped) begin
-      code_error_event <= any_error;
+      // every code error inside a frame sets the error bit
+      if (any_error && (parse != P_IDLE)) begin
+        frame_error_event <= 1'b1;
+        frame_bad         <= 1'b1;
+      end
 
       if (is_sof) begin
         if (parse != P_IDLE) frame_error_event <= 1'b1;
@@ -278,10 +321,6 @@ module link_source #(
         case (parse)
           P_HEAD0: begin
             if (is_data) begin
-              if (any_error) begin
-                frame_error_event <= 1'b1;
-                frame_bad         <= 1'b1;
-              end
               parse <= P_HEAD1;
             end else begin
               frame_error_event <= 1'b1;
@@ -296,11 +335,11 @@ module link_source #(
             end else if (any_error || !headers_agree) begin
               frame_error_event <= 1'b1;
               frame_bad         <= 1'b1;
-              parse             <= P_SKIP;
+              parse             <= P_DROP;
             end else begin
               count            <= popped_symbol[0][7:0];
               truncation_event <= (popped_symbol[0][7:0] > 8'd8);
-              position         <= 3'd0;
+              position         <= 8'd0;
               byte_index       <= 3'd0;
               candidate_bad    <= 1'b0;
               if (popped_symbol[0][7:0] == 8'd0) parse <= P_TAIL;
@@ -309,29 +348,22 @@ module link_source #(
           end
 
           P_DATA: begin
-            if (is_data) begin
-              if (byte_index == 3'd5) begin
-                if (candidate_bad || any_error) begin
-                  frame_error_event <= 1'b1;
-                  frame_bad         <= 1'b1;
-                end else begin
-                  candidate_event <= 1'b1;
-                end
-                candidate_position <= position;
-                position           <= position + 3'd1;
-                byte_index         <= 3'd0;
-                candidate_bad      <= 1'b0;
-                if ({1'b0, position} + 4'd1 == limit) begin
-                  if (count > 8'd8) parse <= P_SKIP;
-                  else parse <= P_TAIL;
-                end
-              end else begin
-                candidate_bad <= candidate_bad || any_error;
-                byte_index    <= byte_index + 3'd1;
-              end
-            end else begin
+            if (!is_data) begin
               frame_error_event <= 1'b1;
               parse             <= P_IDLE;
+            end else if (byte_index == 3'd5) begin
+              if (position < 8'd8) begin
+                if (candidate_bad || any_error) frame_error_event <= 1'b1;
+                else candidate_event <= 1'b1;
+              end
+              candidate_position <= position[2:0];
+              position           <= position + 8'd1;
+              byte_index         <= 3'd0;
+              candidate_bad      <= 1'b0;
+              if (last_candidate) parse <= P_TAIL;
+            end else begin
+              candidate_bad <= candidate_bad || any_error;
+              byte_index    <= byte_index + 3'd1;
             end
           end
 
@@ -341,14 +373,8 @@ module link_source #(
             parse <= P_IDLE;
           end
 
-          P_SKIP: begin
-            if (is_eof) begin
-              good_frame_event <= !frame_bad;
-              parse            <= P_IDLE;
-            end else if (!is_data) begin
-              frame_error_event <= 1'b1;
-              parse             <= P_IDLE;
-            end
+          P_DROP: begin
+            if (!is_data) parse <= P_IDLE;
           end
 
           default: ;
@@ -358,12 +384,13 @@ module link_source #(
   end
 
   always_ff @(posedge clk) begin
-    if (popped && is_data && (parse == P_DATA)) begin
+    if (popped && is_data && (parse == P_DATA) && (position < 8'd8)) begin
       for (int l = 0; l < 3; l++) lane_bits[l] <= {popped_symbol[l][7:0], lane_bits[l][47:8]};
     end
   end
 
-  assign owes = (parse == P_HEAD0) || (parse == P_HEAD1) || (parse == P_DATA);
+  // Announced candidates up to 8 still due
+  assign owes = (parse == P_HEAD0) || (parse == P_HEAD1) || ((parse == P_DATA) && (position < 8'd8));
 
   // ==========================================================================
   // Link state
@@ -415,7 +442,7 @@ module link_source #(
         S_WINDOW: begin
           for (int l = 0; l < 3; l++) begin
             if (!lane_aligned[l] || (symbol_valid[l] && symbol_error[l])) window_bad[l] <= 1'b1;
-            if (symbol_valid[l] && symbol_control[l] && (symbol_data[l] == K_IDLE)) window_idle[l] <= 1'b1;
+            if (symbol_valid[l] && symbol_control[l] && (symbol_data[8*l +: 8] == K_IDLE)) window_idle[l] <= 1'b1;
           end
           if (timer == 10'(WINDOW_CYCLES - 1)) begin
             for (int l = 0; l < 3; l++) begin
@@ -476,7 +503,7 @@ module link_source #(
         end
 
         S_DESKEW: begin
-          if (heads_sof) begin
+          if (deskew_align) begin
             timer <= 10'd0;
             state <= S_PROVE;
           end else if (timer == 10'(WAIT_CYCLES)) begin
@@ -515,17 +542,25 @@ module link_source #(
   logic candidate_accept;
   logic error_set;
 
-  assign joined     = (state == S_JOINED);
-  assign member     = joined || ((state == S_READY) && t0);
-  assign sof_accept = sof_event && member && sof_open && (t0 || !frame_taken);
+  logic sof_last;
+  logic early_pending;
+
+  assign joined = (state == S_JOINED);
+  assign member = joined || ((state == S_READY) && t0);
+
+  // The timebase is taken one cycle after the SOF that starts it, so that
+  // SOF is accepted from its delayed copy. A SOF seen just before t0 waits
+  // for it in early_pending.
+  always_ff @(posedge clk) sof_last <= sof_event;
+
+  assign sof_accept = member && ((sof_event && sof_open && (t0 || !frame_taken)) ||
+                                 (acquire && sof_last) || (t0 && early_pending));
 
   assign candidate_accept = candidate_event && frame_current && window_open && joined &&
                             !record_block;
 
-  assign error_set = member && window_open &&
-                     (code_error_event ||
-                      (frame_current && frame_error_event) ||
-                      (frame_current && candidate_event && (record_block || (hold_valid && !hold_taken))));
+  assign error_set = member && window_open && frame_current &&
+                     (frame_error_event || (candidate_event && (record_block || hold_valid)));
 
   assign late = enable && joined && (!frame_taken || (frame_current && owes));
 
@@ -541,7 +576,10 @@ module link_source #(
       frame_taken        <= 1'b0;
       frame_current      <= 1'b0;
       window_error_taken <= 1'b0;
+      early_pending      <= 1'b0;
     end else begin
+      if (t0 || !(joined || ready)) early_pending <= 1'b0;
+
       if (t0) begin
         present            <= 1'b0;
         error              <= 1'b0;
@@ -549,8 +587,6 @@ module link_source #(
         frame_taken        <= 1'b0;
         window_error_taken <= 1'b0;
         lost               <= enable && !member;
-      end else if (window_open && enable && !joined) begin
-        lost <= 1'b1;
       end
 
       if (close || !joined) frame_current <= 1'b0;
@@ -559,6 +595,9 @@ module link_source #(
         present       <= 1'b1;
         frame_taken   <= 1'b1;
         frame_current <= 1'b1;
+      end else if (sof_event && sof_early && (joined || ready)) begin
+        frame_current <= 1'b0;
+        early_pending <= 1'b1;
       end else if (sof_event) begin
         frame_current <= 1'b0;
         if (member && (t0 || !window_error_taken)) begin
@@ -577,17 +616,42 @@ module link_source #(
   end
 
   // ==========================================================================
-  // Candidate holding register
+  // Code error count
   // ==========================================================================
+  // Symbols with a code error on any lane, at most one a cycle, counted
+  // from the deskew on. The count wraps and leaves in Gray code, so the
+  // register block can sample it with a plain synchronizer.
+  logic [7:0] code_error_count;
+  logic [7:0] code_error_next;
+
+  assign code_error_next = code_error_count + 8'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_valid <= 1'b0;
-    end else if (candidate_accept && !(hold_valid && !hold_taken)) begin
-      hold_valid  <= 1'b1;
-      hold_record <= {3'(candidate_position), 3'(SOURCE), lane_bits[2], lane_bits[1], lane_bits[0]};
-    end else if (hold_taken) begin
-      hold_valid <= 1'b0;
+      code_error_count <= 8'd0;
+      code_error_gray  <= 8'd0;
+    end else if (monitor && (|(symbol_valid & symbol_error))) begin
+      code_error_count <= code_error_next;
+      code_error_gray  <= code_error_next ^ (code_error_next >> 1);
     end
+  end
+
+  // ==========================================================================
+  // Candidate holding register
+  // ==========================================================================
+  // Candidates of one source are 15 cycles apart and the queue takes a held
+  // one within 10, so a candidate that finds the register full is dropped
+  // and flagged. The load does not wait for the queue, which keeps the
+  // arbitration out of the 144-bit load enable.
+  always_ff @(posedge clk) begin
+    if (rst) hold_valid <= 1'b0;
+    else if (candidate_accept && !hold_valid) hold_valid <= 1'b1;
+    else if (hold_taken) hold_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_accept && !hold_valid)
+      hold_record <= {3'(candidate_position), 3'(SOURCE), lane_bits[2], lane_bits[1], lane_bits[0]};
   end
 
 endmodule

@@ -4,9 +4,7 @@
 # ============================================================================
 
 import argparse
-import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -28,31 +26,46 @@ DOMAINS     = dict(link=0, tx=1, core=2, host=3)
 # ============================================================================
 # Tests
 # ============================================================================
-# Reference loss is not a case keyword, so its symbol times live here, next
-# to the case that leaves those events out of the comparison.
+# Reference loss is not a case keyword, so it is given here as the event, the
+# symbol within its period and the symbols without reference, as in
+# make_cases.reference_times.
 TESTS = {
     "smoke":                  dict(case="smoke"),
     "r1_bank_switch":         dict(case="r1_bank_switch", plusargs=["+busy_probe"]),
     "r2_back_to_back":        dict(case="r2_back_to_back"),
-    "r3_reference_loss":      dict(case="r3_reference_loss", reference=[(2920, False), (3000, True)]),
+    "r3_reference_loss":      dict(case="r3_reference_loss", reference=(8, 20, 160)),
     "r3_link_reset":          dict(case="r3_link_reset"),
     "r4_core_reset":          dict(case="r4_core_reset"),
     "r5_one_bank":            dict(case="r5_one_bank"),
     "r5_worst_skew":          dict(case="r5_worst_skew"),
     "r8_reset_while_sending": dict(case="r8_reset_while_sending"),
     "r9_three_way":           dict(case="r9_three_way"),
+    "reset_tx":               dict(case="reset_tx"),
+    "reset_host":             dict(case="reset_host"),
+    "link_faults":            dict(case="link_faults"),
 }
 
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {
     "tb_loopback":        dict(case="smoke"),
-    "tb_loopback_faults": dict(case="smoke", plusargs=["+loopback_corrupt=1", "+loopback_late=2",
-                                                       "+loopback_drop=3"],
+    "tb_loopback_held":   dict(case="r3_reference_loss", reference=(8, 20, 160)),
+    "tb_loopback_errors": dict(case="link_faults"),
+    "tb_loopback_busy":   dict(case="r1_bank_switch", plusargs=["+busy_probe", "+loopback_never_busy"],
+                               must_fail=[r"old bank 0 after the activation: answered 1 status 0"]),
+    "tb_loopback_faults": dict(case="smoke",
+                               plusargs=["+loopback_corrupt=1", "+loopback_late=2", "+loopback_drop=3",
+                                         "+loopback_short=4", "+loopback_code=5",
+                                         "+loopback_unknown=60000000"],
                                must_fail=[r"event 1 slot \d+: got", r"event 2: latency",
-                                          r"event 3 slot 0: not seen"]),
+                                          r"event 3 slot 0: not seen", r"event 4: header \w+ promises",
+                                          r"code error"],
+                               must_fail_four_state=[r"unknown value on an output"]),
 }
 
 SHORT_TESTS = ["smoke"]
+
+# The PLL models lock in the time the specification assumes for recovery.
+RUN_PLUSARGS = ["+pll_lock_us=10"]
 
 
 class CaseError(Exception):
@@ -132,23 +145,20 @@ def read_expected(path, events):
 
 
 def read_bank(path):
-    entries = [int(text, 16) for _, text in case_lines_slashes(path)]
+    entries = []
+    for _, text in case_lines(path):
+        text = text.split("//", 1)[0].strip()
+        if text:
+            entries.append(int(text, 16))
     if len(entries) != 1024 or any(not 0 <= e <= 0xFF for e in entries):
         raise CaseError(f"{path}: expected 1024 entries of two hex digits")
     return entries
 
 
-def case_lines_slashes(path):
-    for number, text in case_lines(path):
-        text = text.split("//", 1)[0].strip()
-        if text:
-            yield number, text
-
-
 # ============================================================================
 # Memory images for the testbench
 # ============================================================================
-def prepare(case_dir, work, reference=()):
+def prepare(case_dir, work, reference=None):
     config   = read_config(case_dir / "config.txt")
     rows     = read_lanes(case_dir / "lanes.txt")
     expected = read_expected(case_dir / "expected.txt", config["events"])
@@ -170,17 +180,20 @@ def prepare(case_dir, work, reference=()):
                 words.write(f"{word:016x}\n")
             first += len(expected[k])
 
+    # The reference SOF of a source is that of its latest lane, the one the
+    # deskew waits for and the offset register counts from.
     with open(work / "sof.mem", "w") as out:
         for k in range(events):
             start = preamble + SYMBOLS_PER_EVENT * k
             found = []
             for source in range(8):
-                symbol = 0xFFFFFFFF
-                for n in range(start, min(start + REFERENCE_WINDOW, len(rows))):
-                    if any(rows[n][3 * source + l] & 0x7FF == SOF for l in range(3)):
-                        symbol = n
-                        break
-                found.append(symbol)
+                lanes = []
+                for lane in range(3):
+                    column = 3 * source + lane
+                    times = [n for n in range(start, min(start + REFERENCE_WINDOW, len(rows)))
+                             if rows[n][column] & 0x7FF == SOF]
+                    lanes.append(times[0] if times else None)
+                found.append(max(lanes) if None not in lanes else 0xFFFFFFFF)
             out.write("".join(f"{symbol:08x}" for symbol in reversed(found)) + "\n")
 
     setup = []
@@ -202,8 +215,19 @@ def prepare(case_dir, work, reference=()):
         setup.append((SETUP_KIND["enable"], 0, config["enable"]))
     for domain, symbol in config["resets"]:
         actions.append((symbol, ACTION_KIND["reset"] + DOMAINS[domain], 0))
-    for symbol, on in reference:
+    changes = []
+    if reference:
+        event, within, down = reference
+        loss = preamble + SYMBOLS_PER_EVENT * event + within
+        changes = [(loss, False), (loss + down, True)]
+    for symbol, on in changes:
         actions.append((symbol, ACTION_KIND["reference"], int(on)))
+        in_flight = symbol - SYMBOLS_PER_EVENT * 7
+        for k in range(events):
+            start = preamble + SYMBOLS_PER_EVENT * k
+            if in_flight <= start <= symbol and k not in config["ignore"]:
+                raise CaseError(f"{case_dir}: event {k} meets the reference change at symbol "
+                                f"{symbol} but is compared")
     actions.sort(key=lambda action: action[0])
 
     with open(work / "setup.mem", "w") as out:
@@ -220,9 +244,15 @@ def prepare(case_dir, work, reference=()):
 # ============================================================================
 # Builds
 # ============================================================================
-def design_sources():
-    files = sorted((ROOT / "rtl").rglob("*.sv")) + sorted((ROOT / "rtl").rglob("*.v"))
-    files += sorted((ROOT / "sim" / "ecp5").glob("*.sv")) + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+def design_sources(design):
+    # rtl/files.f is taken once it names the top level, every source otherwise.
+    listed = design / "rtl" / "files.f"
+    if listed.is_file() and "rtl/rouen_top.sv" in listed.read_text():
+        lines = [line.split("#", 1)[0].strip() for line in listed.read_text().splitlines()]
+        files = [design / line for line in lines if line]
+        return files + sorted((design / "sim" / "ecp5").glob("*.v"))
+    files = sorted((design / "rtl").rglob("*.sv")) + sorted((design / "rtl").rglob("*.v"))
+    files += sorted((design / "sim" / "ecp5").glob("*.sv")) + sorted((design / "sim" / "ecp5").glob("*.v"))
     packages = [f for f in files if f.name.endswith("_pkg.sv")]
     packages.sort(key=lambda f: f.name != "rouen_pkg.sv")
     return packages + [f for f in files if f not in packages]
@@ -247,11 +277,11 @@ def run_command(command, log, timeout):
     return result.returncode
 
 
-def build(simulator, loopback):
+def build(simulator, loopback, design=ROOT):
     name = f"{simulator}_loopback" if loopback else simulator
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
-    sources = ([] if loopback else design_sources()) + testbench_sources(loopback)
+    sources = ([] if loopback else design_sources(design)) + testbench_sources(loopback)
     defines = ["TB_LOOPBACK"] if loopback else []
     log = folder / "build.log"
     started = time.time()
@@ -261,6 +291,7 @@ def build(simulator, loopback):
                    "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    f"-I{TB}", "-Mdir", folder / "obj", "-j", "2", "-o", "tb_top",
                    "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
+        command += sorted((design / "sim" / "ecp5").glob("*.vlt"))
         command += [f"+define+{d}" for d in defines] + sources
         run = [binary]
     else:
@@ -278,6 +309,33 @@ def build(simulator, loopback):
     return run
 
 
+def run_line_code_check(simulator):
+    folder = BUILD / f"{simulator}_line_code"
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = [TB / "tb_line_code_pkg.sv", TB / "tb_line_code_check.sv"]
+    if simulator == "verilator":
+        build_command = ["verilator", "--binary", "--timing", "--top-module", "tb_line_code_check",
+                         "-Wno-fatal", "-Wno-lint", "-Mdir", folder / "obj", "-o", "check"] + sources
+        run = [folder / "obj" / "check"]
+    else:
+        build_command = ["iverilog", "-g2012", "-s", "tb_line_code_check", "-o",
+                         folder / "check.vvp"] + sources
+        run = ["vvp", "-n", folder / "check.vvp"]
+    started = time.time()
+    log = folder / "run.log"
+    if run_command(build_command, folder / "build.log", 600) != 0 or run_command(run, log, 600) != 0:
+        print(f"test tb_line_code: FAILED, see {folder}")
+        return 0, 1
+    found = re.findall(r"^tb_line_code_check: (\d+) passed, (\d+) failed$", log.read_text(), re.M)
+    if not found:
+        print(f"test tb_line_code: FAILED, no summary in {log}")
+        return 0, 1
+    passed, failed = (int(v) for v in found[-1])
+    print(f"test tb_line_code: {'passed' if failed == 0 else 'FAILED'}, {passed} passed, "
+          f"{failed} failed, {time.time() - started:.0f} s")
+    return passed, failed
+
+
 # ============================================================================
 # Runs
 # ============================================================================
@@ -289,12 +347,13 @@ def run_test(name, test, simulator, runner, timeout, extra, cases):
     case_dir = cases / test["case"]
     started = time.time()
     try:
-        plusargs = prepare(case_dir, folder, test.get("reference", ()))
+        plusargs = prepare(case_dir, folder, test.get("reference"))
     except CaseError as error:
         print(f"test {name}: FAILED, case cannot run: {error}")
         return 0, 1
     log = folder / "run.log"
-    code = run_command(runner + plusargs + test.get("plusargs", []) + extra, log, timeout)
+    code = run_command(runner + plusargs + RUN_PLUSARGS + test.get("plusargs", []) + extra, log,
+                       timeout)
     elapsed = time.time() - started
     text = log.read_text()
     found = SUMMARY.findall(text)
@@ -310,12 +369,14 @@ def run_test(name, test, simulator, runner, timeout, extra, cases):
     passed, failed = (int(v) for v in found[-1])
     failures = [line for line in text.splitlines() if line.startswith("FAIL")]
     if "must_fail" in test:
-        missed = [p for p in test["must_fail"] if not any(re.search(p, f) for f in failures)]
+        patterns = test["must_fail"] + (test.get("must_fail_four_state", [])
+                                        if simulator.startswith("icarus") else [])
+        missed = [p for p in patterns if not any(re.search(p, f) for f in failures)]
         for pattern in missed:
             print(f"test {name}: planted fault '{pattern}' not reported")
         ok = not missed
         print(f"test {name}: {'passed' if ok else 'FAILED'}, {failed} failures reported for "
-              f"{len(test['must_fail'])} planted faults, {elapsed:.0f} s")
+              f"{len(patterns)} planted faults, {elapsed:.0f} s")
         return (1, 0) if ok else (0, 1)
 
     notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
@@ -341,8 +402,18 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg")
     parser.add_argument("--cases", type=Path, default=CASES, help="case folder")
+    parser.add_argument("--design", type=Path, default=ROOT,
+                        help="folder holding the rtl/ and sim/ecp5/ to test")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--known-misses", type=Path,
+                        help="file of tests that are expected to fail, one name and its reason a line")
     args = parser.parse_args()
+    known = {}
+    if args.known_misses:
+        for line in args.known_misses.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, _, reason = line.partition(" ")
+                known[name] = reason.strip()
 
     table = SELF_TESTS if args.self_check else TESTS
     if args.list:
@@ -355,18 +426,30 @@ def main():
         return 2
 
     started = time.time()
-    runner = build(args.sim, args.self_check)
+    runner = build(args.sim, args.self_check, args.design.resolve())
     if runner is None:
         print(f"0 passed, {len(names)} failed")
         return 1
 
     simulator = f"{args.sim}_loopback" if args.self_check else args.sim
     total_passed = total_failed = 0
+    if args.self_check and not args.tests:
+        total_passed, total_failed = run_line_code_check(args.sim)
+    misses = []
     for name in names:
         passed, failed = run_test(name, table[name], simulator, runner, args.timeout, args.plusarg,
                                   args.cases.resolve())
+        if name in known and failed:
+            misses.append(name)
+            total_passed += passed
+            continue
+        if name in known:
+            print(f"test {name}: listed as a known miss but passed, the list must be updated")
+            failed = 1
         total_passed += passed
         total_failed += failed
+    for name in misses:
+        print(f"known miss {name}: {known[name]}")
     print(f"wall time {time.time() - started:.0f} s")
     print(f"{total_passed} passed, {total_failed} failed")
     return 1 if total_failed else 0

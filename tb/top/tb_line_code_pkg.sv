@@ -5,11 +5,9 @@
 package tb_line_code_pkg;
 
   // ==========================================================================
-  // Control symbols in use
+  // Idle comma and the invalid group
   // ==========================================================================
   localparam logic [8:0] SYMBOL_IDLE = 9'h1BC;   // K28.5
-  localparam logic [8:0] SYMBOL_SOF  = 9'h1FB;   // K27.7
-  localparam logic [8:0] SYMBOL_EOF  = 9'h1FD;   // K29.7
 
   // A group that is no code in either disparity and has no comma at any
   // shift, even joined to its neighbours, so a receiver keeps its alignment.

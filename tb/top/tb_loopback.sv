@@ -26,7 +26,7 @@ module tb_loopback (
   localparam longint SYMBOL_PS  = 25000;
   localparam longint ORIGIN_PS  = 5000;
   localparam longint TX_PHASE   = 700;
-  localparam longint BUSY_PS    = 14000000;
+  localparam longint BUSY_PS    = 1000000;
 
   assign rgmii_txc    = 1'b0;
   assign rgmii_txd    = 4'd0;
@@ -39,13 +39,16 @@ module tb_loopback (
   // Clocks and resets
   // ==========================================================================
   logic host_clk = 1'b0;
-  logic link_clk;
   logic power_up = 1'b1;
 
   always #4000 host_clk = ~host_clk;
-  assign link_clk = ref_clk;
 
   initial #2000000 power_up = 1'b0;
+
+  // Status shown by the trace
+  logic [6:0] clock_status   = 7'h3F;
+  logic [7:0] source_aligned = 8'hFF;
+  logic       timebase_valid = 1'b1;
 
   logic link_reset_request = 1'b0;
   logic tx_reset_request   = 1'b0;
@@ -76,6 +79,14 @@ module tb_loopback (
   logic [1:0]  reg_resp_status;
 
   logic [31:0] registers [256];
+  logic        never_busy;
+
+  initial never_busy = $test$plusargs("loopback_never_busy");
+
+  initial begin
+    for (int i = 0; i < 256; i++) registers[i] = 32'd0;
+    registers[0] = 32'h524F_0001;
+  end
   logic        active_bank = 1'b0;
   longint      activated_at = -BUSY_PS;
 
@@ -88,10 +99,12 @@ module tb_loopback (
       reg_resp_valid <= 1'b1;
       reg_resp_data  <= registers[reg_addr[9:2]];
       if (reg_write && reg_addr >= 20'h10000) begin
-        if (reg_addr[12] != active_bank && $time - activated_at < BUSY_PS) reg_resp_status <= 2'd1;
+        if (!never_busy && (reg_addr[12] == active_bank || $time - activated_at < BUSY_PS)) begin
+          reg_resp_status <= 2'd1;
+        end
       end else if (reg_write) begin
         registers[reg_addr[9:2]] <= reg_wdata;
-        if (reg_addr == 20'h00018) begin
+        if (reg_addr == 20'h00014) begin
           active_bank  <= reg_wdata[0];
           activated_at <= $time;
         end
@@ -173,16 +186,45 @@ module tb_loopback (
   end
 
   // ==========================================================================
+  // Commits, 1 us ahead of each event's header
+  // ==========================================================================
+  logic        tx_clk;
+  logic        commit_pulse = 1'b0;
+  logic [15:0] commit_number = 16'd0;
+
+  assign tx_clk = ref_clk;
+
+  initial begin
+    wait (tb_top.case_loaded);
+    for (int k = 0; k < tb_top.event_count; k++) begin
+      @(posedge tx_clk);
+      while ($time < tb_top.event_grid(k) + 11000000) @(posedge tx_clk);
+      #1;
+      commit_pulse  = 1'b1;
+      commit_number = k[15:0];
+      @(posedge tx_clk);
+      #1;
+      commit_pulse  = 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Transmit the expected words
   // ==========================================================================
-  int corrupt_event = -1;
-  int late_event    = -1;
-  int drop_event    = -1;
+  int     corrupt_event = -1;
+  int     late_event    = -1;
+  int     drop_event    = -1;
+  int     short_event   = -1;
+  int     code_event    = -1;
+  longint unknown_at    = -1;
 
   initial begin
     void'($value$plusargs("loopback_corrupt=%d", corrupt_event));
     void'($value$plusargs("loopback_late=%d", late_event));
     void'($value$plusargs("loopback_drop=%d", drop_event));
+    void'($value$plusargs("loopback_short=%d", short_event));
+    void'($value$plusargs("loopback_code=%d", code_event));
+    void'($value$plusargs("loopback_unknown=%d", unknown_at));
   end
 
   initial begin
@@ -212,6 +254,7 @@ module tb_loopback (
         if (k < tb_top.event_count && k != drop_event && slot >= 0) begin
           first = tb_top.event_table[k][31:0];
           count = tb_top.event_table[k][43:32];
+          if (k == short_event) count = count - 1;
           if (slot < count) begin
             idle = 1'b0;
             word = tb_top.expected_words[first + slot];
@@ -224,10 +267,12 @@ module tb_loopback (
         disparity[l] = coded[10];
         code[l] = coded[9:0];
       end
+      if (relative >= 0 && k == code_event && slot == 1) code[3] = INVALID_GROUP;
       for (int b = 0; b < 10; b++) begin
         when = ORIGIN_PS + TX_PHASE + m * SYMBOL_PS + b * BIT_PS;
         if (when > $time) #(when - $time);
         for (int l = 0; l < 8; l++) tx_lane[l] = code[l][b];
+        if (unknown_at >= 0 && $time >= unknown_at && $time < unknown_at + BIT_PS) tx_lane[7] = 1'bx;
       end
     end
   end

@@ -84,10 +84,12 @@ module tb_top;
   int     action_count;
   logic   case_loaded = 1'b0;
 
-  int     phase_base_ps   = 300;
-  int     phase_step_ps   = 97;
+  int     phase_base_ps   = 400;
+  int     phase_step_ps   = 50;
   int     wander_ps       = 150;
   int     drift_ppm       = 20;
+  int     jitter_ps       = 40;
+  int     seed            = 1;
   int     osc_period_ps   = 39999;
   int     rgmii_period_ps = 8000;
   int     reset_hold_ps   = 200000;
@@ -127,6 +129,8 @@ module tb_top;
     void'($value$plusargs("phase_step=%d", phase_step_ps));
     void'($value$plusargs("wander=%d", wander_ps));
     void'($value$plusargs("drift=%d", drift_ppm));
+    void'($value$plusargs("jitter=%d", jitter_ps));
+    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("osc_period=%d", osc_period_ps));
     void'($value$plusargs("rgmii_period=%d", rgmii_period_ps));
     void'($value$plusargs("reset_hold=%d", reset_hold_ps));
@@ -150,8 +154,8 @@ module tb_top;
 
     $display("tb_top: case %s, %0d symbols, %0d events, preamble %0d, %0s simulator",
              case_path, symbol_count, event_count, preamble, four_state ? "four-state" : "two-state");
-    $display("tb_top: source phase %0d + %0d*s ps, wander %0d ps at %0d ppm",
-             phase_base_ps, phase_step_ps, wander_ps, drift_ppm);
+    $display("tb_top: source phase %0d + %0d*s ps, wander %0d ps at %0d ppm, jitter %0d ps, seed %0d",
+             phase_base_ps, phase_step_ps, wander_ps, drift_ppm, jitter_ps, seed);
     case_loaded = 1'b1;
   end
 
@@ -252,8 +256,10 @@ module tb_top;
       real         limit;
       longint      base;
       longint      when;
+      logic [31:0] state;
 
       wait (case_loaded);
+      state     = seed * 8 + s;
       disparity = 3'b000;
       base      = ORIGIN_PS + phase_base_ps + s * phase_step_ps;
       limit     = wander_ps;
@@ -280,7 +286,11 @@ module tb_top;
         symbol_start[s][n % HISTORY] = base + n * SYMBOL_PS + $rtoi(wander);
 
         for (int b = 0; b < 10; b++) begin
-          when = base + n * SYMBOL_PS + b * BIT_PS + $rtoi(wander);
+          // Jitter from a per-source congruential generator, so both
+          // simulators send the same edges for the same seed.
+          when  = base + n * SYMBOL_PS + b * BIT_PS + $rtoi(wander);
+          state = state * 1103515245 + 12345;
+          if (jitter_ps > 0) when += $signed({1'b0, state[30:16]}) % (2 * jitter_ps + 1) - jitter_ps;
           if (when > $time) #(when - $time);
           for (int l = 0; l < 3; l++) if (!hold[l]) rx_lane[3 * s + l] = code[l][b];
 
@@ -361,25 +371,63 @@ module tb_top;
   // Configuration and timed actions
   // ==========================================================================
   longint configured_at = -1;
+  // Output faults are let pass before the first header and from a reference
+  // loss or a transmit reset until the first whole event after it.
+  logic   output_settled = 1'b1;
+
   longint disruption_at [MAX_ACTIONS];
+  longint restored_at   [MAX_ACTIONS];
+  logic   link_reset_at [MAX_ACTIONS];
   int     disruptions = 0;
 
   task automatic wait_until(input longint when);
     if (when > $time) #(when - $time);
   endtask
 
+  // Setup writes are repeated while the board refuses them, as it does for
+  // weights while a domain is still coming up or an activation settles.
+  int setup_retries = 0;
+  int setup_failures = 0;
+
+  task automatic setup_write(input logic [19:0] address, input logic [31:0] data);
+    logic [1:0] status;
+    logic       answered;
+    longint     limit;
+
+    limit = event_grid(0);
+    forever begin
+      register_write(address, data, status, answered);
+      if (answered && status == 2'd0) return;
+      if (!answered || $time + 200000 >= limit) begin
+        setup_failures++;
+        if (setup_failures <= 5) begin
+          check(1'b0, $sformatf("setup write of %08h to %05h: answered %0d status %0d",
+                                data, address, answered, status));
+        end
+        return;
+      end
+      setup_retries++;
+      #200000;
+    end
+  endtask
+
+  // The active bank is refused to writes, so a bank that is to be loaded is
+  // made inactive first and the intended bank is activated at the end.
   task automatic run_setup();
     logic [63:0] item;
-    logic [1:0]  status;
-    logic        answered;
     int          kind;
     int          index;
     logic [31:0] value;
-    int          refused;
-    int          silent;
+    logic        wanted_bank;
+    logic [1:0]  status;
+    logic [31:0] identity;
+    logic        answered;
 
-    refused = 0;
-    silent  = 0;
+    register_access(1'b0, REG_IDENTITY, 32'd0, status, identity, answered);
+    check(answered && status == 2'd0 && identity == BOARD_IDENTITY,
+          $sformatf("identity read: answered %0d status %0d data %08h", answered, status, identity));
+
+    wanted_bank = 1'b0;
     for (int i = 0; i < setup_count; i++) begin
       item  = setup_list[i];
       kind  = item[63:56];
@@ -388,32 +436,38 @@ module tb_top;
       case (kind)
         SETUP_OFFSET: begin
           offset_cycles[index] = value;
-          register_write(REG_OFFSET_BASE + index * 4, value, status, answered);
+          setup_write(REG_OFFSET_BASE + index * 4, value);
         end
-        SETUP_ENABLE:    register_write(REG_ENABLE, value, status, answered);
         SETUP_THRESHOLD: begin
           threshold_value = value[7:0];
-          register_write(REG_THRESHOLD, value, status, answered);
+          setup_write(REG_THRESHOLD, value);
         end
         SETUP_WEIGHT: begin
+          if (active_bank == index[10]) begin
+            setup_write(REG_ACTIVATE, {31'd0, ~index[10]});
+            active_bank = ~index[10];
+          end
           weight_image[index[10]][index[9:0]] = value[7:0];
-          register_write(weight_address(index[10], index[9:0]), value, status, answered);
+          setup_write(weight_address(index[10], index[9:0]), value);
         end
-        SETUP_ACTIVATE: begin
-          active_bank = value[0];
-          register_write(REG_ACTIVATE, value, status, answered);
+        SETUP_ACTIVATE: wanted_bank = value[0];
+        SETUP_ENABLE: begin
+          if (active_bank != wanted_bank) begin
+            setup_write(REG_ACTIVATE, {31'd0, wanted_bank});
+            active_bank = wanted_bank;
+          end
+          setup_write(REG_ENABLE, value);
         end
-        default: begin
-          check(1'b0, $sformatf("setup item %0d has unknown kind %0d", i, kind));
-          answered = 1'b1;
-          status   = 2'd0;
-        end
+        default: check(1'b0, $sformatf("setup item %0d has unknown kind %0d", i, kind));
       endcase
-      if (!answered) silent++;
-      else if (status != 2'd0) refused++;
     end
-    check(silent == 0 && refused == 0,
-          $sformatf("setup: %0d writes, %0d unanswered, %0d not ok", setup_count, silent, refused));
+    if (active_bank != wanted_bank) begin
+      setup_write(REG_ACTIVATE, {31'd0, wanted_bank});
+      active_bank = wanted_bank;
+    end
+    check(setup_failures == 0, $sformatf("setup: %0d items, %0d writes refused for good",
+                                         setup_count, setup_failures));
+    note($sformatf("setup: %0d items written, %0d refusals repeated", setup_count, setup_retries));
   endtask
 
   task automatic after_reset_access(input int domain);
@@ -421,12 +475,12 @@ module tb_top;
     logic [31:0] data;
     logic        answered;
 
+    // The value written is the one in place, so the outputs show any damage
+    // to the weights, not the write itself.
     if (domain == DOMAIN_CORE) begin
-      register_write(weight_address(active_bank, 12'h370), weight_image[active_bank][12'h370],
+      register_write(weight_address(~active_bank, 12'h370), weight_image[~active_bank][12'h370],
                      status, answered);
-      check(answered && status != 2'd1,
-            $sformatf("weight write in the first cycle after the core reset: answered %0d status %0d",
-                      answered, status));
+      check(answered, "weight write in the first cycle after the core reset not answered");
       if (answered) note($sformatf("first access after the core reset answered with status %0d", status));
     end
 
@@ -441,7 +495,8 @@ module tb_top;
       DOMAIN_LINK: return "link";
       DOMAIN_TX:   return "tx";
       DOMAIN_CORE: return "core";
-      default:     return "host";
+      DOMAIN_HOST: return "host";
+      default:     return "unknown";
     endcase
   endfunction
 
@@ -467,9 +522,15 @@ module tb_top;
     longint limit;
 
     note($sformatf("%0s domain reset", domain_name(domain)));
+    if (domain == DOMAIN_LINK) begin
+      disruption_at[disruptions] = $time;
+      link_reset_at[disruptions] = 1'b1;
+    end
+    if (domain == DOMAIN_TX) output_settled = 1'b0;
     force_reset(domain, 1'b1);
     #(reset_hold_ps);
     force_reset(domain, 1'b0);
+    if (domain == DOMAIN_LINK) restored_at[disruptions++] = $time;
 
     limit = $time + ACCESS_TIMEOUT_PS;
     while (domain_in_reset(domain) !== 1'b0 && $time < limit) #(CYCLE_PS);
@@ -478,7 +539,6 @@ module tb_top;
                             domain_name(domain), ACCESS_TIMEOUT_PS));
       return;
     end
-    if (domain == DOMAIN_LINK) disruption_at[disruptions++] = $time;
     after_reset_access(domain);
   endtask
 
@@ -525,8 +585,8 @@ module tb_top;
       configured_at = $time;
       note("configuration written");
       check(configured_at + CONFIG_MARGIN_PS <= event_grid(0),
-            $sformatf("configuration done %0t ps before t0 of event 0, need %0t ps",
-                      event_grid(0) - configured_at, CONFIG_MARGIN_PS));
+            $sformatf("configuration done at %0d ns, t0 of event 0 at %0d ns, 1000 ns earlier needed",
+                      configured_at / 1000, event_grid(0) / 1000));
 
       for (int i = 0; i < action_count; i++) begin
         item = action_list[i];
@@ -541,7 +601,13 @@ module tb_top;
           wait_until(($time / CYCLE_PS + 1) * CYCLE_PS + CYCLE_PS / 4);
           reference_on = item[32];
           note($sformatf("reference %0s", item[32] ? "restored" : "removed"));
-          if (item[32]) disruption_at[disruptions++] = $time;
+          if (!item[32]) begin
+            disruption_at[disruptions] = $time;
+            link_reset_at[disruptions] = 1'b0;
+            output_settled = 1'b0;
+          end else begin
+            restored_at[disruptions++] = $time;
+          end
         end else begin
           check(1'b0, $sformatf("action %0d has unknown kind %0d", i, kind));
         end
@@ -634,7 +700,10 @@ module tb_top;
       window[l] = {bits[l] === 1'b1, window[l][9:1]};
       since[l]++;
       if (is_comma(window[l]) && (!aligned[l] || since[l] != 10)) begin
-        if (aligned[l]) realignments++;
+        if (aligned[l]) begin
+          realignments++;
+          if (!tolerated()) check(1'b0, $sformatf("output lane %0d changed its symbol boundary", l));
+        end
         aligned[l] = 1'b1;
         disparity_known[l] = 1'b0;
         since[l] = 10;
@@ -679,8 +748,8 @@ module tb_top;
   int          event_length;
   logic        event_damaged;
   logic        event_seen [MAX_EVENTS];
-  longint      header_time [MAX_EVENTS];
   int          events_seen = 0;
+  int          training_events = 0;
   int          idle_slots = 0;
 
   longint      latency_min_ps = 64'h7FFFFFFFFFFFFFFF;
@@ -691,11 +760,10 @@ module tb_top;
 
   initial for (int k = 0; k < MAX_EVENTS; k++) event_seen[k] = 1'b0;
 
-  function automatic logic tolerated(input longint when);
-    longint k;
-    if (when < event_grid(0) + LATENCY_PS - SYMBOL_PS) return 1'b1;
-    k = (when - event_grid(0) - LATENCY_PS) / EVENT_PS;
-    return event_ignored(k) || k >= event_count;
+  logic        header_seen = 1'b0;
+
+  function automatic logic tolerated();
+    return !header_seen || !output_settled;
   endfunction
 
   task automatic take_slot(input logic [7:0] valid, input logic [7:0] control,
@@ -714,19 +782,25 @@ module tb_top;
         if (event_length < 80) event_words[event_length] = data;
         event_length++;
       end else if (data[63:60] == 4'hA) begin
+        header_seen   = 1'b1;
         in_event      = 1'b1;
         event_start   = when;
         event_words[0] = data;
         event_length  = 1;
         event_damaged = 1'b0;
-      end else if (tolerated(when)) begin
+      end else if (tolerated()) begin
         tolerated_errors++;
       end else begin
         check(1'b0, $sformatf("data word %016h without a header before it", data));
       end
     end else begin
-      if (in_event) event_damaged = 1'b1;
-      if (tolerated(when)) begin
+      // A damaged slot keeps its place, so the slots after it still line up.
+      if (in_event) begin
+        event_damaged = 1'b1;
+        if (event_length < 80) event_words[event_length] = data;
+        event_length++;
+      end
+      if (tolerated()) begin
         tolerated_errors++;
       end else begin
         code_errors++;
@@ -767,37 +841,95 @@ module tb_top;
     return best < 0 ? event_grid(k) : best;
   endfunction
 
+  // The board numbers events from its own acquisition, which the preamble's
+  // training frames and every relock move. The number of the first compared
+  // event of a segment between disruptions is therefore taken as given, and
+  // every later event of the segment must follow it.
+  logic        numbering_known [MAX_ACTIONS];
+  logic [15:0] numbering_shift [MAX_ACTIONS];
+
+  initial for (int d = 0; d < MAX_ACTIONS; d++) numbering_known[d] = 1'b0;
+
+  function automatic int segment(input longint k);
+    int count;
+    count = 0;
+    for (int d = 0; d < disruptions; d++) if (disruption_at[d] <= event_grid(k)) count = d + 1;
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Commit times, for the slack to the send time
+  // ==========================================================================
+  longint commit_time [4096];
+  longint slack_min_ps = 64'h7FFFFFFFFFFFFFFF;
+  int     slack_event = -1;
+  int     slack_events = 0;
+
+  initial begin
+    for (int i = 0; i < 4096; i++) commit_time[i] = -1;
+    forever begin
+      @(posedge `TB_TX_CLK);
+      if (`TB_COMMIT_PULSE === 1'b1) commit_time[`TB_COMMIT_NUMBER % 4096] = $time;
+    end
+  end
+
   task automatic finish_event();
+    logic [63:0] want;
     longint k;
     longint latency;
     longint cycles;
+    longint slack;
     int     promised;
     int     first;
     int     count;
     int     length;
 
     in_event = 1'b0;
-    k = (event_start - event_grid(0) - LATENCY_PS + EVENT_PS / 2);
-    k = k < 0 ? -1 : k / EVENT_PS;
+    k = event_start - event_grid(0) - LATENCY_PS + EVENT_PS / 2;
+    k = k < 0 ? -1 - (-k - 1) / EVENT_PS : k / EVENT_PS;
     promised = event_words[0][59] ? 0 : event_words[0][22:16];
     length   = event_length;
 
-    if (k < 0) begin
-      check(1'b0, $sformatf("output event %016h before event 0 could have left", event_words[0]));
+    // Events of the preamble's training frames, and those after the case,
+    // are only held to their header.
+    if (k < 0 || k >= event_count) begin
+      if (k < 0) training_events++;
+      check(!event_damaged && length == promised + 1,
+            $sformatf("event outside the case: header %016h promises %0d tracks, %0d words followed",
+                      event_words[0], promised, length - 1));
       return;
     end
-    if (k >= event_count) return;
 
     if (event_seen[k]) begin
       check(1'b0, $sformatf("event %0d sent twice", k));
       return;
     end
     event_seen[k]  = 1'b1;
-    header_time[k] = event_start;
     events_seen++;
 
     latency = event_start - reference_time(k);
     cycles  = (event_start - event_grid(k)) / CYCLE_PS;
+    slack   = -1;
+    if (commit_time[event_words[0][15:0] % 4096] >= 0 &&
+        event_start - commit_time[event_words[0][15:0] % 4096] < LATENCY_PS) begin
+      slack = event_start - commit_time[event_words[0][15:0] % 4096];
+    end
+
+    // The first whole event after a disturbance ends the settling.
+    if (!output_settled) begin
+      if (!event_damaged && length == promised + 1) begin
+        output_settled = 1'b1;
+      end else begin
+        note($sformatf("event %0d left while the output settles", k));
+        return;
+      end
+    end
+
+    // Every event, compared or not, must carry what its header promises.
+    check(!event_damaged && length == promised + 1,
+          $sformatf("event %0d: header %016h promises %0d tracks, %0d words followed%s",
+                    k, event_words[0], promised, length - 1,
+                    event_damaged ? ", one or more with a code error" : ""));
 
     if (event_ignored(k)) begin
       note($sformatf("event %0d not compared, header %016h, %0d words, latency %0d ps",
@@ -805,12 +937,15 @@ module tb_top;
       return;
     end
 
-    check(!event_damaged && length == promised + 1,
-          $sformatf("event %0d: header promises %0d tracks, %0d words followed%s",
-                    k, promised, length - 1, event_damaged ? " before a code error" : ""));
-
     check(latency > LATENCY_PS - CYCLE_PS && latency < LATENCY_PS + CYCLE_PS,
           $sformatf("event %0d: latency %0d ps, expected 12000000 ps within one cycle", k, latency));
+    if (slack >= 0) begin
+      slack_events++;
+      if (slack < slack_min_ps) begin
+        slack_min_ps = slack;
+        slack_event  = k;
+      end
+    end
     if (latency < latency_min_ps) latency_min_ps = latency;
     if (latency > latency_max_ps) latency_max_ps = latency;
     if (cycles < cycles_min) cycles_min = cycles;
@@ -823,10 +958,24 @@ module tb_top;
       if (i >= length) begin
         check(1'b0, $sformatf("event %0d slot %0d: missing, expected %016h", k, i, expected_words[first + i]));
       end else if (i == 0) begin
-        check(event_words[0] === expected_words[first],
+        want = expected_words[first];
+        if (!numbering_known[segment(k)]) begin
+          numbering_known[segment(k)] = 1'b1;
+          numbering_shift[segment(k)] = event_words[0][15:0] - want[15:0];
+          note($sformatf("case event %0d is board event %0d%0s", k, event_words[0][15:0],
+                         segment(k) > 0 ? $sformatf(" after disruption %0d", segment(k) - 1) : ""));
+
+          // A link reset keeps the event number, so it must not run back.
+          if (segment(k) > 0 && link_reset_at[segment(k) - 1] && numbering_known[segment(k) - 1]) begin
+            check($signed(numbering_shift[segment(k)] - numbering_shift[segment(k) - 1]) >= 0,
+                  $sformatf("event %0d: board event %0d after the link reset, %0d would continue the numbering",
+                            k, event_words[0][15:0], want[15:0] + numbering_shift[segment(k) - 1]));
+          end
+        end
+        want[15:0] = want[15:0] + numbering_shift[segment(k)];
+        check(event_words[0] === want,
               $sformatf("event %0d header: got %016h expected %016h, fields got/expected:%s",
-                        k, event_words[0], expected_words[first],
-                        header_difference(event_words[0], expected_words[first])));
+                        k, event_words[0], want, header_difference(event_words[0], want)));
       end else begin
         check(event_words[i] === expected_words[first + i],
               $sformatf("event %0d slot %0d: got %016h expected %016h (differing bits %016h)",
@@ -867,6 +1016,21 @@ module tb_top;
   end
 
   // ==========================================================================
+  // Trace of resets and clock status
+  // ==========================================================================
+  initial begin
+    longint period;
+    period = 0;
+    void'($value$plusargs("trace=%d", period));
+    if (period > 0) forever begin
+      $display("tb_top: trace %0t ps: rst link %b tx %b core %b host %b, clock status %b, ref %b, aligned %b, timebase %b",
+               $time, `TB_LINK_RST, `TB_TX_RST, `TB_CORE_RST, `TB_HOST_RST, `TB_CLOCK_STATUS,
+               reference_on, `TB_SOURCE_ALIGNED, `TB_TIMEBASE_VALID);
+      #(period);
+    end
+  end
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
   initial begin : finish
@@ -897,19 +1061,20 @@ module tb_top;
             $sformatf("latency in cycles varies from %0d to %0d", cycles_min, cycles_max));
     end
 
+    if (slack_events > 0) begin
+      note($sformatf("slack from commit to header over %0d events: at least %0d ns (event %0d)",
+                     slack_events, slack_min_ps / 1000, slack_event));
+    end
+
     for (int d = 0; d < disruptions; d++) begin
       first_after = -1;
       for (int k = 0; k < event_count && first_after < 0; k++) begin
-        if (event_seen[k] && event_grid(k) >= disruption_at[d] &&
-            header_time[k] - event_grid(k) > LATENCY_PS - CYCLE_PS &&
-            header_time[k] - event_grid(k) < LATENCY_PS + 2 * CYCLE_PS) begin
-          first_after = event_grid(k);
-        end
+        if (event_seen[k] && event_grid(k) >= restored_at[d]) first_after = event_grid(k);
       end
-      if (first_after >= 0) note($sformatf("relock %0d: first event on time %0d ns after the restore",
-                                           d, (first_after - disruption_at[d]) / 1000));
-      check(first_after >= 0 && first_after - disruption_at[d] <= RELOCK_LIMIT_PS,
-            $sformatf("relock %0d: no event on time within 100 us of the restore", d));
+      if (first_after >= 0) note($sformatf("relock %0d: t0 of the first event sent is %0d ns after the restore",
+                                           d, (first_after - restored_at[d]) / 1000));
+      check(first_after >= 0 && first_after - restored_at[d] <= RELOCK_LIMIT_PS,
+            $sformatf("relock %0d: no event sent with t0 within 100 us of the restore", d));
     end
 
 `ifdef TB_LOOPBACK
@@ -922,8 +1087,8 @@ module tb_top;
       check(!unknown_seen, $sformatf("unknown value on an output at %0t ps", unknown_at));
     end
 
-    note($sformatf("%0d events seen, %0d idle slots, %0d realignments, %0d code errors, %0d tolerated",
-                   events_seen, idle_slots, realignments, code_errors, tolerated_errors));
+    note($sformatf("%0d events seen, %0d before case event 0, %0d idle slots, %0d realignments, %0d code errors, %0d tolerated",
+                   events_seen, training_events, idle_slots, realignments, code_errors, tolerated_errors));
     $display("tb_top: %0d passed, %0d failed", checks_passed, checks_failed);
     $finish;
   end

@@ -1,0 +1,38 @@
+#!/bin/sh
+# ============================================================================
+# ooc_engine.sh : out-of-context synthesis and place and route of one engine
+# ============================================================================
+# usage: flow/ooc_engine.sh [build folder] [target MHz] [seed]
+set -e
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${1:-$root/build/engine/ooc}
+freq=${2:-100}
+seed=${3:-1}
+mkdir -p "$build"
+
+sources="
+  $root/rtl/engine/engine_pkg.sv
+  $root/rtl/engine/engine_memory.sv
+  $root/rtl/engine/engine_array.sv
+  $root/rtl/engine/engine_crossbar.sv
+  $root/rtl/engine/engine_output.sv
+  $root/rtl/engine/engine_encoder.sv
+  $root/rtl/engine/engine_sequencer.sv
+  $root/rtl/engine/engine.sv
+"
+
+# synthesis
+yosys -l "$build/yosys.log" -p "
+  read_slang $(echo $sources) --top engine;
+  synth_ecp5 -top engine -json $build/engine.json;
+  tee -o $build/utilization.txt stat
+" > /dev/null
+
+# place and route, core_clk constrained at the target frequency
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+  --json "$build/engine.json" --freq "$freq" --seed "$seed" \
+  --placer static --report "$build/report.json" \
+  --log "$build/nextpnr.log" > /dev/null 2>&1
+
+grep -E "Max frequency|Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW" "$build/nextpnr.log" | head -20

@@ -1,0 +1,103 @@
+// ============================================================================
+// engine_pkg.sv : message-passing engine codes and arithmetic helpers
+// ============================================================================
+
+package engine_pkg;
+
+  // ==========================================================================
+  // Main array modes and weight layers
+  // ==========================================================================
+  localparam logic [1:0] MODE_EDGE    = 2'd0;
+  localparam logic [1:0] MODE_NODE    = 2'd1;
+  localparam logic [1:0] MODE_DECODE  = 2'd2;
+
+  // layer t of the edge update is t, of the node update 3 + t
+  localparam logic [2:0] LAYER_NODE0  = 3'd3;
+  localparam logic [2:0] LAYER_DECODE = 3'd6;
+
+  // ==========================================================================
+  // Weight image entries
+  // ==========================================================================
+  localparam int ENTRY_WN   = 'h000;
+  localparam int ENTRY_BN   = 'h040;
+  localparam int ENTRY_WE   = 'h048;
+  localparam int ENTRY_BE   = 'h068;
+  localparam int ENTRY_A    = 'h080;
+  localparam int ENTRY_BA   = 'h140;
+  localparam int ENTRY_C    = 'h180;
+  localparam int ENTRY_BC   = 'h300;
+  localparam int ENTRY_D    = 'h320;
+  localparam int ENTRY_BD   = 'h360;
+  localparam int ENTRY_W    = 'h368;
+  localparam int ENTRY_B    = 'h370;
+
+  // ==========================================================================
+  // Arithmetic
+  // ==========================================================================
+  // 4-bit signed weight times 8-bit unsigned activation, a3 = 3 * a.
+  // The low weight pair selects 0, a, 2a or 3a and the high pair 0, a, -2a
+  // or -a; the negative high terms are ones' complement, completed by the
+  // two fill bits and the +1 below.
+  function automatic logic [11:0] product4x8(input logic [3:0] w, input logic [7:0] a,
+                                             input logic [9:0] a3);
+    logic [9:0] low;
+    logic [9:0] high;
+    logic       negative;
+    case (w[1:0])
+      2'd0:    low = '0;
+      2'd1:    low = {2'b0, a};
+      2'd2:    low = {1'b0, a, 1'b0};
+      default: low = a3;
+    endcase
+    negative = w[3];
+    case (w[3:2])
+      2'd0:    high = '0;
+      2'd1:    high = {2'b0, a};
+      2'd2:    high = ~{1'b0, a, 1'b0};
+      default: high = ~{2'b0, a};
+    endcase
+    product4x8 = {2'b0, low} + {high, negative, negative} + {11'b0, negative};
+  endfunction
+
+  // One radix-4 Booth partial product of an 8-bit unsigned value, in ones'
+  // complement: the +1 of a negative digit is left to the caller.
+  function automatic logic [9:0] booth_partial(input logic [2:0] triplet, input logic [7:0] d);
+    logic [8:0] magnitude;
+    case (triplet)
+      3'b001, 3'b010, 3'b101, 3'b110: magnitude = {1'b0, d};
+      3'b011, 3'b100:                 magnitude = {d, 1'b0};
+      default:                        magnitude = '0;
+    endcase
+    booth_partial = triplet[2] ? ~{1'b0, magnitude} : {1'b0, magnitude};
+  endfunction
+
+  // 6-bit signed weight times 4-bit signed value, w3 = 3 * w
+  function automatic logic [9:0] product6x4(input logic [5:0] w, input logic [3:0] x,
+                                            input logic [7:0] w3);
+    logic [9:0] low;
+    logic [9:0] high;
+    logic       negative;
+    case (x[1:0])
+      2'd0:    low = '0;
+      2'd1:    low = {{4{w[5]}}, w};
+      2'd2:    low = {{3{w[5]}}, w, 1'b0};
+      default: low = {{2{w3[7]}}, w3};
+    endcase
+    case (x[3:2])
+      2'd0:    high = '0;
+      2'd1:    high = {{2{w[5]}}, w, 2'b0};
+      2'd2:    high = ~{{1{w[5]}}, w, 3'b0};
+      default: high = ~{{2{w[5]}}, w, 2'b0};
+    endcase
+    negative = x[3];
+    product6x4 = low + high + {9'b0, negative};
+  endfunction
+
+  // Limit a signed value to 0..255
+  function automatic logic [7:0] clamp13(input logic signed [12:0] v);
+    if (v < 0)        clamp13 = 8'd0;
+    else if (v > 255) clamp13 = 8'd255;
+    else              clamp13 = v[7:0];
+  endfunction
+
+endpackage

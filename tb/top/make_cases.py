@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py : writes the top-level test cases from the model
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from rouen_model.event import EVENT_SYMBOLS, SOURCES                      # noqa: E402
+from rouen_model.formats import NO_STUB                                   # noqa: E402
+from rouen_model.graph import stub_bank                                   # noqa: E402
+from rouen_model.vectors import CaseBuilder, case_settings, write_case    # noqa: E402
+from rouen_model.weights import Weights                                   # noqa: E402
+
+GENERATOR = "tb/top/make_cases.py"
+CASES     = ROOT / "tests" / "cases"
+
+# The link domain is up 20 to 28 us after power-up. Weights are refused until
+# then and take 16.4 us per bank, and the receivers need about 30 us of
+# training frames to align, so the preamble ends 70 us in.
+PREAMBLE = 2800
+
+# Starts in symbols after t0. Every start is even, so its offset register
+# holds the start exactly and any source can take the timebase to the cycle.
+STARTS = [0, 2, 4, 6, 8, 10, 12, 16]
+
+# Events in flight when a domain goes down, and the events whose output
+# window still overlaps the recovery, are left out of the comparison.
+IN_FLIGHT = 6
+
+
+def symbol_of(preamble, event, within):
+    return preamble + EVENT_SYMBOLS * event + within
+
+
+def ignore_lines(first, last):
+    return [f"ignore {k}" for k in range(first, last + 1)]
+
+
+def ordinary(builder, count, per_source=None):
+    return [builder.event(STARTS, per_source or [builder.rng.randint(0, 8) for _ in range(SOURCES)])
+            for _ in range(count)]
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+def smoke():
+    builder = CaseBuilder(21)
+    events = ordinary(builder, 6)
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+def r1_bank_switch():
+    # Bank 1 applies from event 6, written at mid-period of event 5 while
+    # events 0 to 5 still use bank 0.
+    builder = CaseBuilder(22)
+    events = ordinary(builder, 14, [8] * SOURCES)
+    banks = {0: Weights.random(0), 1: Weights.random(4)}
+    return events, case_settings(events, banks, activations={6: 1}), PREAMBLE, []
+
+
+def r2_back_to_back():
+    # Events 0-3 and 8-11 carry duplicates in slots 19 and 20, events 4-7
+    # fresh candidates everywhere, so lane n sees a grouping and then none
+    # on the same slots in its next event.
+    builder = CaseBuilder(28)
+    events = ordinary(builder, 12, [6] * SOURCES)
+    for k, event in enumerate(events):
+        if k % 8 < 4:
+            first = builder.candidate()
+            event.sources[3].candidates[2] = first
+            event.sources[4].candidates[2] = builder.duplicate(first, 5)
+        else:
+            for frame in event.sources:
+                frame.candidates = [builder.candidate() for _ in frame.candidates]
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+def r5_one_bank():
+    # Five of the six stubs of every candidate fall in stub bank 6, which is
+    # offered 320 lookups against its budget of 96.
+    builder = CaseBuilder(29)
+    pool = builder.rng.sample([stub for stub in range(NO_STUB) if stub_bank(stub) == 6], 80)
+    events = ordinary(builder, 4, [8] * SOURCES)
+    for event in events[1:3]:
+        for frame in event.sources:
+            frame.candidates = [builder.candidate([builder.rng.choice(pool) for _ in range(5)]
+                                                  + [builder.stub()])
+                                for _ in frame.candidates]
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+def r5_worst_skew():
+    # Source 0 starts at t0 and the others at the latest offset, 16 symbols,
+    # every frame full and the edges at the cap of 128.
+    builder = CaseBuilder(30)
+    events = [builder.dense_event([0] + [16] * 7, [8] * SOURCES, target=128) for _ in range(4)]
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+def r3_reference_loss(loss_event=8, down_events=2, held_events=20, recovery_events=38, compared=6):
+    # Source 0 holds its lanes for 40 us after the restore, so it cannot
+    # align before the others and another source takes the timebase. It
+    # then relocks and rejoins, which the recovery window covers. The
+    # reference goes at t0 + 0.5 us.
+    builder = CaseBuilder(23)
+    restore_event = loss_event + down_events
+    first_compared = restore_event + recovery_events
+    events = ordinary(builder, first_compared + compared, [6] * SOURCES)
+    for k in range(restore_event, restore_event + held_events):
+        events[k].lost |= 0x01
+    settings = case_settings(events, {0: Weights.random(0)})
+    extra = ignore_lines(loss_event - IN_FLIGHT, first_compared - 1)
+    return events, settings, PREAMBLE, extra
+
+
+def reference_times(preamble=PREAMBLE, loss_event=8, down_events=2):
+    loss = symbol_of(preamble, loss_event, 20)
+    return [(loss, False), (loss + EVENT_SYMBOLS * down_events, True)]
+
+
+def r3_link_reset(reset_event=8, recovery_events=20, compared=6):
+    builder = CaseBuilder(24)
+    events = ordinary(builder, reset_event + recovery_events + compared, [6] * SOURCES)
+    settings = case_settings(events, {0: Weights.random(0)})
+    extra = [f"reset link {symbol_of(PREAMBLE, reset_event, 40)}"]
+    extra += ignore_lines(reset_event - IN_FLIGHT + 1, reset_event + recovery_events - 1)
+    return events, settings, PREAMBLE, extra
+
+
+def r4_core_reset(reset_event=8, recovery_events=12, compared=6):
+    # The reset comes 1.2 us after t0, while the stub tables are being filled.
+    builder = CaseBuilder(25)
+    events = ordinary(builder, reset_event + recovery_events + compared, [8] * SOURCES)
+    settings = case_settings(events, {0: Weights.random(0)})
+    extra = [f"reset core {symbol_of(PREAMBLE, reset_event, 48)}"]
+    extra += ignore_lines(reset_event - IN_FLIGHT + 1, reset_event + recovery_events - 1)
+    return events, settings, PREAMBLE, extra
+
+
+def r8_reset_while_sending(sent_event=2, recovery_events=12, compared=6):
+    # Event 2 has 64 distinct candidates and threshold 0, so all 64 are kept
+    # and its 65 words leave from t0(8) to t0(8) + 1.6 us. The core reset
+    # comes 0.8 us into that.
+    builder = CaseBuilder(26)
+    reset_event = sent_event + IN_FLIGHT
+    events = ordinary(builder, reset_event + recovery_events + compared, [6] * SOURCES)
+    events[sent_event] = builder.event(STARTS, [8] * SOURCES)
+    for frame in events[sent_event].sources:
+        frame.candidates = [builder.candidate() for _ in frame.candidates]
+    settings = case_settings(events, {0: Weights.random(0)})
+    settings.threshold = 0
+    extra = [f"reset core {symbol_of(PREAMBLE, reset_event, 32)}"]
+    extra += ignore_lines(sent_event + 1, reset_event + recovery_events - 1)
+    return events, settings, PREAMBLE, extra
+
+
+def r9_three_way():
+    # A in slot 2 and C in slot 10 share six stubs, B in slot 3 five of them,
+    # so C finds B on five stubs and A on one.
+    builder = CaseBuilder(27)
+    events = ordinary(builder, 6, [4] * SOURCES)
+    for k in range(0, 6, 2):
+        stubs = [builder.stub() for _ in range(6)]
+        a = builder.candidate(stubs)
+        b = builder.candidate(stubs[:5] + [builder.stub()])
+        c = builder.candidate(list(stubs))
+        events[k].sources[2].candidates[0] = a
+        events[k].sources[2].candidates[1] = c
+        events[k].sources[3].candidates[0] = b
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+def reset_tx(reset_event=8, compared=6):
+    # The event on the pins and the next two, whose send times fall around
+    # the restart, are left out.
+    builder = CaseBuilder(32)
+    events = ordinary(builder, reset_event + compared, [6] * SOURCES)
+    settings = case_settings(events, {0: Weights.random(0)})
+    extra = [f"reset tx {symbol_of(PREAMBLE, reset_event, 40)}"]
+    extra += ignore_lines(reset_event - IN_FLIGHT, reset_event - IN_FLIGHT + 2)
+    return events, settings, PREAMBLE, extra
+
+
+def reset_host(reset_event=6, compared=6):
+    # A host reset leaves the data path alone, so every event is compared.
+    builder = CaseBuilder(33)
+    events = ordinary(builder, reset_event + compared, [6] * SOURCES)
+    settings = case_settings(events, {0: Weights.random(0)})
+    extra = [f"reset host {symbol_of(PREAMBLE, reset_event, 40)}"]
+    return events, settings, PREAMBLE, extra
+
+
+def link_faults():
+    # Code errors in data, H0 and H1, an H1 disagreement and lane skew up to
+    # the two symbols the link allows. The skew of a lane is a property of
+    # its cable, so it stays the same from event to event.
+    builder = CaseBuilder(31)
+    events = ordinary(builder, 4, [6] * SOURCES)
+    for k, event in enumerate(events):
+        event.sources[1].code_errors = [(0, 3 + 6 * 2 + 1)]
+        event.sources[2].code_errors = [(2, 1)]
+        event.sources[3].h1_mismatch = True
+        event.sources[4].code_errors = [(1, 2)]
+        event.sources[5].code_errors = [(1, 3 + 6 * 5)]
+        event.sources[6].lane_skew = (0, 1, 2)
+        event.sources[0].lane_skew = (2, 0, 1)
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+CASE_WRITERS = {
+    "smoke":                  smoke,
+    "r1_bank_switch":         r1_bank_switch,
+    "r2_back_to_back":        r2_back_to_back,
+    "r3_reference_loss":      r3_reference_loss,
+    "r3_link_reset":          r3_link_reset,
+    "r4_core_reset":          r4_core_reset,
+    "r5_one_bank":            r5_one_bank,
+    "r5_worst_skew":          r5_worst_skew,
+    "r8_reset_while_sending": r8_reset_while_sending,
+    "r9_three_way":           r9_three_way,
+    "reset_tx":               reset_tx,
+    "reset_host":             reset_host,
+    "link_faults":            link_faults,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the top-level test cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: the missing ones)")
+    parser.add_argument("--folder", type=Path, default=CASES)
+    parser.add_argument("--force", action="store_true", help="rewrite cases that exist")
+    args = parser.parse_args()
+
+    names = args.names or list(CASE_WRITERS)
+    for name in names:
+        folder = args.folder / name
+        if (folder / "config.txt").exists() and not (args.force or args.names):
+            continue
+        events, settings, preamble, extra = CASE_WRITERS[name]()
+        outputs = write_case(str(folder), events, settings, preamble, extra_config_lines=extra,
+                             generator=GENERATOR)
+        tracks = sum(len(words) - 1 for words in outputs)
+        print(f"{name:24s} {len(events):3d} events {tracks:4d} tracks  threshold {settings.threshold}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_tests.py : build and run the core unit test on one simulator
+# ============================================================================
+
+import argparse
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+HERE = pathlib.Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "core"
+
+RTL = [
+    "rtl/rouen_pkg.sv",
+    "rtl/core/lutram_fifo.sv",
+    "rtl/core/node_features.sv",
+    "rtl/core/edge_features.sv",
+    "rtl/core/stub_table.sv",
+    "rtl/core/graph_builder.sv",
+    "rtl/core/builder_pair.sv",
+    "rtl/core/arbitration.sv",
+    "rtl/core/record_dispatch.sv",
+    "rtl/core/core.sv",
+]
+TB = ["tb/unit/core/engine_stub.sv", "tb/unit/core/tb_core.sv"]
+CASES = ["graph", "lookup", "arbitration", "back_to_back", "reset", "stream", "late"]
+STALLS = [0, 3]
+TIMEOUT = 1800
+
+
+def run(command, log):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=TIMEOUT)
+    log.write_text(result.stdout + result.stderr)
+    return result
+
+
+def build(simulator):
+    out = BUILD / simulator
+    out.mkdir(parents=True, exist_ok=True)
+    if simulator == "icarus":
+        binary = out / "tb_core.vvp"
+        command = ["iverilog", "-g2012", "-o", str(binary), "-s", "tb_core"] + RTL + TB
+    else:
+        binary = out / "obj" / "tb_core"
+        command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--top-module", "tb_core", "-Mdir", str(out / "obj"), "-o", "tb_core"] + RTL + TB
+    result = run(command, out / "build.log")
+    if result.returncode != 0:
+        print((result.stdout + result.stderr)[-4000:])
+        sys.exit(f"run_tests: {simulator} build failed")
+    return binary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("simulator", choices=["icarus", "verilator"])
+    parser.add_argument("cases", nargs="*", default=CASES)
+    args = parser.parse_args()
+
+    vectors = BUILD / "vectors"
+    subprocess.run([sys.executable, str(HERE / "gen_vectors.py"), str(vectors)] + args.cases,
+                   cwd=ROOT, check=True)
+    binary = build(args.simulator)
+
+    failed = []
+    for case in args.cases:
+        for stall in STALLS:
+            extra = [line for line in (vectors / case / "plusargs.txt").read_text().splitlines()
+                     if line and not line.startswith("#")]
+            plusargs = [f"+vectors={vectors / case}", f"+stall_every={stall}"] + extra
+            command = (["vvp", "-n", str(binary)] if args.simulator == "icarus" else [str(binary)]) + plusargs
+            log = BUILD / args.simulator / f"{case}_stall{stall}.log"
+            result = run(command, log)
+            lines = [line for line in result.stdout.splitlines() if line.startswith("tb_core: ")]
+            verdict = [line for line in lines if line.startswith(("tb_core: PASS", "tb_core: FAIL"))]
+            if result.returncode != 0 or len(verdict) != 1 or not verdict[0].startswith("tb_core: PASS"):
+                failed.append(f"{case} stall {stall}")
+                print("\n".join(line for line in lines if "cycles after END" not in line
+                                and "table released" not in line)[-3000:])
+            print(verdict[0] if verdict else f"tb_core: FAIL {case}: no verdict, see {log}")
+
+    if failed:
+        sys.exit(f"run_tests: {args.simulator}: failed: {', '.join(failed)}")
+    print(f"run_tests: {args.simulator}: all {len(args.cases) * len(STALLS)} runs passed")
+
+
+if __name__ == "__main__":
+    main()

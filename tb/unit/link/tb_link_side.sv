@@ -1,0 +1,779 @@
+// ============================================================================
+// tb_link_side.sv : bit-level receive-side testbench
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_link_side;
+
+  import rouen_pkg::*;
+  import tb_link_code_pkg::*;
+
+  localparam int  UI_PS        = 2500;
+  localparam int  PERIODS      = 400;
+  localparam int  EVENTS       = 1024;
+  localparam int  SYMBOLS      = 80;
+  localparam int  REFERENCE    = 4;
+  localparam real RELOCK_LIMIT = 100.0e6;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic eclk     = 1'b0;
+  logic link_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic link_rst = 1'b1;
+  logic core_rst = 1'b1;
+
+  // link_clk rises with rx_eclk, as the edge clock divider gives it
+  initial forever #2500 eclk = ~eclk;
+  initial begin
+    #2500;
+    forever begin
+      link_clk = 1'b1;
+      #5000;
+      link_clk = 1'b0;
+      #5000;
+    end
+  end
+  initial forever #6667 core_clk = ~core_clk;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic [23:0]  rx_lane;
+  logic [47:0]  nominal_offset;
+  logic [7:0]   source_enable;
+  logic         active_bank;
+  logic [7:0]   threshold;
+  logic         t0;
+  logic [5:0]   t0_age;
+  logic [15:0]  event_number;
+  logic         timebase_valid;
+  logic [7:0]   source_aligned;
+  logic [7:0]   source_lost;
+  logic [7:0]   window_error;
+  logic [7:0]   frame_error;
+  logic [63:0]  code_errors;
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [1:0]   rec_type;
+  logic [149:0] rec_data;
+
+  link_side dut (
+    .rx_lane        (rx_lane),
+    .rx_eclk        ({eclk, eclk}),
+    .link_clk       (link_clk),
+    .link_rst       (link_rst),
+    .rx_io_rst      (link_rst),
+    .nominal_offset (nominal_offset),
+    .source_enable  (source_enable),
+    .active_bank    (active_bank),
+    .threshold      (threshold),
+    .t0             (t0),
+    .t0_age         (t0_age),
+    .event_number   (event_number),
+    .timebase_valid (timebase_valid),
+    .source_aligned (source_aligned),
+    .source_lost    (source_lost),
+    .window_error   (window_error),
+    .frame_error    (frame_error),
+    .code_errors    (code_errors),
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_type       (rec_type),
+    .rec_data       (rec_data)
+  );
+
+  // ==========================================================================
+  // Checker state
+  // ==========================================================================
+  int failures = 0;
+
+  task automatic fail(input string text);
+    failures++;
+    $display("%0t ps ERROR %s", $time, text);
+  endtask
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [31:0] mix(input logic [31:0] value);
+    logic [31:0] x;
+    x = value * 32'h9E37_79B1;
+    x = x ^ (x >> 15);
+    x = x * 32'h85EB_CA6B;
+    x = x ^ (x >> 13);
+    return x;
+  endfunction
+
+  // ==========================================================================
+  // Frame program, per source and period
+  // ==========================================================================
+  logic         frame_on      [8][PERIODS];
+  int           frame_start   [8][PERIODS];
+  int           frame_count   [8][PERIODS];
+  int           frame_sent    [8][PERIODS];
+  logic         eof_missing   [8][PERIODS];
+  logic         h1_mismatch   [8][PERIODS];
+  int           error_lane    [8][PERIODS];
+  int           error_symbol  [8][PERIODS];
+  int           burst         [8][PERIODS];
+  int           idle_error    [8][PERIODS];
+  logic         jam           [8][PERIODS];
+
+  real          phase_ps      [8];
+  real          skew_ps       [8][3];
+  int           skew_symbols  [8];
+  real          wander_ps     [8];
+  real          jitter_ps     [8];
+  logic         driven        [8];
+
+  function automatic logic [143:0] candidate(input int period, input int source, input int position);
+    logic [143:0] value;
+    for (int i = 0; i < 5; i++) value[32*i +: 32] = mix(32'(period * 64 + source * 8 + position) ^ (32'(i) << 24));
+    value[15:0]  = 16'(period);
+    value[18:16] = 3'(source);
+    value[21:19] = 3'(position);
+    return value;
+  endfunction
+
+  function automatic int frame_length(input int source, input int period);
+    return 4 + 6 * frame_sent[source][period];
+  endfunction
+
+  // Default program: one frame per period at the reference start plus a
+  // per-source delay, with counts that run through 0 to 8
+  int extra_start [8];
+
+  task automatic program_default();
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < PERIODS; k++) begin
+        frame_on[s][k]     = 1'b1;
+        frame_start[s][k]  = REFERENCE + extra_start[s];
+        frame_count[s][k]  = (k * 5 + s * 3) % 9;
+        frame_sent[s][k]   = frame_count[s][k];
+        eof_missing[s][k]  = 1'b0;
+        h1_mismatch[s][k]  = 1'b0;
+        error_lane[s][k]   = 0;
+        error_symbol[s][k] = -1;
+        burst[s][k]        = 0;
+        idle_error[s][k]   = -1;
+        jam[s][k]          = 1'b0;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Symbol source
+  // ==========================================================================
+  // Returns {invalid, control, byte} of symbol i of period k on one lane
+  function automatic logic [9:0] symbol_at(input int source, input int lane, input int symbol);
+    int k;
+    int i;
+    int j;
+    int p;
+    logic [143:0] value;
+    k = symbol / SYMBOLS;
+    i = symbol % SYMBOLS;
+    if (k >= PERIODS) return {2'b01, 8'hBC};
+    if (jam[source][k]) return {2'b00, 8'hB5};
+    if (frame_on[source][k] && i >= frame_start[source][k] &&
+        i < frame_start[source][k] + frame_length(source, k)) begin
+      j = i - frame_start[source][k];
+      if (error_symbol[source][k] == j && error_lane[source][k] == lane) return {2'b10, 8'h00};
+      if (j == 0) return {2'b01, 8'hFB};
+      if (j == 1) return {2'b00, 8'(k)};
+      if (j == 2) return {2'b00, 8'(frame_count[source][k] + ((h1_mismatch[source][k] && lane == 2) ? 1 : 0))};
+      if (j < 3 + 6 * frame_sent[source][k]) begin
+        p     = (j - 3) / 6;
+        value = candidate(k, source, p);
+        return {2'b00, value[48 * lane + 8 * ((j - 3) % 6) +: 8]};
+      end
+      return eof_missing[source][k] ? {2'b01, 8'hBC} : {2'b01, 8'hFD};
+    end
+    if (lane == 0 && i >= SYMBOLS - burst[source][k]) return {2'b10, 8'h00};
+    if (lane == 1 && i == idle_error[source][k]) return {2'b10, 8'h00};
+    return {2'b01, 8'hBC};
+  endfunction
+
+  // Nominal time of bit n of a source, before lane skew and jitter
+  function automatic real bit_time(input int source, input longint n);
+    return real'(n) * UI_PS + phase_ps[source] +
+           wander_ps[source] * $sin(6.283185307 * real'(n) / 40000.0);
+  endfunction
+
+  for (genvar s = 0; s < 8; s++) begin : g_source
+    for (genvar l = 0; l < 3; l++) begin : g_lane
+      initial begin : drive
+        logic       rd;
+        logic [9:0] symbol;
+        logic [9:0] group;
+        real        at;
+        rx_lane[3*s + l] = 1'b0;
+        rd = 1'b0;
+        wait (driven[s]);
+        for (int m = 0; m < PERIODS * SYMBOLS; m++) begin
+          symbol = symbol_at(s, l, m);
+          if (symbol[9]) group = INVALID_GROUP;
+          else {rd, group} = encode(symbol[7:0], symbol[8], rd);
+          for (int b = 9; b >= 0; b--) begin
+            at = bit_time(s, 64'(m) * 10 + 64'(9 - b)) + skew_ps[s][l] +
+                 jitter_ps[s] * (real'(next_random() % 2001) / 1000.0 - 1.0);
+            if (at > $realtime) #(at - $realtime);
+            rx_lane[3*s + l] = group[b];
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Record monitor
+  // ==========================================================================
+  logic [63:0] got_mask      [EVENTS];
+  logic [7:0]  enable_at_t0  [EVENTS];
+  int          current_event = -1;
+  int          period_offset = 0;
+  logic        offset_known  = 1'b0;
+  int          checked       [8];
+  int          lost_events   [8];
+  int          checked_total = 0;
+  int          window_error_count [8];
+  int          frame_error_count  [8];
+
+  logic [7:0] ready_pattern = 8'h5B;
+
+  always @(posedge core_clk) begin
+    ready_pattern <= {ready_pattern[6:0], ready_pattern[7] ^ ready_pattern[5] ^ ready_pattern[4] ^ ready_pattern[3]};
+    rec_ready     <= ready_pattern[2:0] != 3'd0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst && rec_valid && rec_ready) handle_record(rec_type, rec_data);
+  end
+
+  task automatic handle_record(input logic [1:0] kind, input logic [149:0] data);
+    int event_index;
+    int slot;
+    int k;
+    case (kind)
+      REC_START: begin
+        event_index = int'(data[15:0]);
+        if (current_event >= 0 && event_index != ((current_event + 1) & 16'hFFFF) && event_index != 0)
+          fail($sformatf("START %0d after %0d", event_index, current_event));
+        if (data[16] !== active_bank || data[24:17] !== threshold)
+          fail($sformatf("START %0d bank or threshold wrong", event_index));
+        current_event = event_index;
+        got_mask[event_index % EVENTS] = 64'd0;
+      end
+
+      REC_CAND: begin
+        slot = int'(data[149:144]);
+        k    = int'(data[15:0]);
+        if (current_event < 0) fail("CAND before START");
+        if (data[143:0] !== candidate(k, slot % 8, slot / 8))
+          fail($sformatf("CAND slot %0d of event %0d carries wrong data", slot, current_event));
+        if (!offset_known) begin
+          period_offset = k - current_event;
+          offset_known  = 1'b1;
+        end else if (k - current_event != period_offset) begin
+          fail($sformatf("CAND of period %0d in event %0d", k, current_event));
+        end
+        if (got_mask[current_event % EVENTS][slot])
+          fail($sformatf("slot %0d twice in event %0d", slot, current_event));
+        got_mask[current_event % EVENTS][slot] = 1'b1;
+      end
+
+      REC_END: begin
+        if (current_event < 0) fail("END before START");
+        else check_event(current_event, data[32:0], got_mask[current_event % EVENTS]);
+      end
+
+      default: fail("unknown record type");
+    endcase
+  endtask
+
+  // Expected outcome of one source in one event, in whole symbols from t0 at
+  // the pins: the frame is present when d is at most 68 and candidate p is
+  // kept when d + 9 + 6p is at most 69, d taken on the latest lane
+  task automatic check_event(input int event_index, input logic [32:0] masks, input logic [63:0] slots);
+    logic [7:0] present;
+    logic [7:0] late;
+    logic [7:0] lost;
+    logic [7:0] error;
+    logic       truncation_expected;
+    logic       any_lost;
+    int         k;
+    present  = masks[7:0];
+    late     = masks[15:8];
+    lost     = masks[23:16];
+    error    = masks[31:24];
+    any_lost = 1'b0;
+    truncation_expected = 1'b0;
+    if (!offset_known) return;
+    k = event_index + period_offset;
+    if (k < 1 || k >= PERIODS) return;
+
+    for (int s = 0; s < 8; s++) begin
+      logic       in_window;
+      logic       frame_fault;
+      logic       owes;
+      logic       hidden;
+      logic       coded;
+      logic       h1_known;
+      logic [7:0] expected_slots;
+      int         d;
+      int         limit;
+      int         sent;
+      int         announced;
+
+      if (!enable_at_t0[event_index % EVENTS][s]) begin
+        for (int p = 0; p < 8; p++) if (slots[8 * p + s]) fail($sformatf("event %0d: disabled source %0d sent", event_index, s));
+        if (present[s] || late[s] || lost[s] || error[s])
+          fail($sformatf("event %0d: disabled source %0d flagged", event_index, s));
+        continue;
+      end
+      if (lost[s]) begin
+        if ($test$plusargs("verbose")) $display("%0t ps event %0d: source %0d lost", $time, event_index, s);
+        lost_events[s]++;
+        any_lost = 1'b1;
+        continue;
+      end
+      if (burst[s][k] != 0 || burst[s][k-1] != 0 || jam[s][k] || jam[s][k-1]) continue;
+
+      // Collection rules of the reference model, in pin symbols from t0, where
+      // frame symbol i has arrived at d + i + 1 and the window ends at 69
+      d         = frame_start[s][k] + skew_symbols[s] - frame_start[0][k] - skew_symbols[0];
+      sent      = frame_sent[s][k];
+      announced = frame_count[s][k];
+      limit     = (announced > 8) ? 8 : announced;
+      hidden    = error_symbol[s][k] == 0;
+      in_window = frame_on[s][k] && !hidden && d >= 0 && d + 1 <= 69;
+      coded     = error_symbol[s][k] >= 1 && error_symbol[s][k] < frame_length(s, k) &&
+                  d + error_symbol[s][k] + 1 <= 69;
+      h1_known  = d + 3 <= 69;
+      expected_slots = 8'd0;
+      if (!in_window) begin
+        owes        = 1'b0;
+        frame_fault = 1'b0;
+      end else if (h1_mismatch[s][k] || error_symbol[s][k] == 2) begin
+        owes        = !h1_known;
+        frame_fault = coded || h1_known;
+      end else begin
+        frame_fault = coded;
+        if (h1_known && announced > 8) truncation_expected = 1'b1;
+        if ((sent != announced || eof_missing[s][k]) &&
+            d + 3 + 6 * ((sent < announced) ? sent : announced) + 1 <= 69) frame_fault = 1'b1;
+        if (sent >= limit) owes = (limit > 0) ? (d + 3 + 6 * limit - 1 + 1 > 69) : !h1_known;
+        else owes = d + 3 + 6 * sent + 1 > 69;
+        for (int p = 0; p < limit && p < sent; p++) begin
+          if (d + 3 + 6 * p + 5 + 1 <= 69 &&
+              !(coded && error_symbol[s][k] >= 3 + 6 * p && error_symbol[s][k] < 9 + 6 * p))
+            expected_slots[p] = 1'b1;
+        end
+      end
+
+      if (present[s] !== in_window)
+        fail($sformatf("event %0d source %0d: present %0b", event_index, s, present[s]));
+      if (late[s] !== (!in_window || owes))
+        fail($sformatf("event %0d source %0d: late %0b", event_index, s, late[s]));
+      if (error[s] !== (in_window && frame_fault))
+        fail($sformatf("event %0d source %0d: error %0b", event_index, s, error[s]));
+      for (int p = 0; p < 8; p++) begin
+        if (slots[8 * p + s] !== expected_slots[p])
+          fail($sformatf("event %0d source %0d: candidate %0d %s", event_index, s, p,
+                         expected_slots[p] ? "missing" : "unexpected"));
+      end
+      checked[s]++;
+      checked_total++;
+    end
+
+    if (!any_lost && masks[32] !== truncation_expected)
+      fail($sformatf("event %0d: truncation %0b", event_index, masks[32]));
+  endtask
+
+  // ==========================================================================
+  // Timebase monitor
+  // ==========================================================================
+  real    last_t0_time = -1.0;
+  int     last_age     = 0;
+  real    acquire_time = -1.0;
+  int     acquisitions = 0;
+  int     last_number  = -1;
+
+  always @(posedge link_clk) begin
+    if (!link_rst && t0) begin
+      if (t0_age != 6'd0) begin
+        acquisitions++;
+        last_age = int'(t0_age);
+        acquire_time = $realtime - real'(t0_age) * 10000.0;
+        if (event_number != 16'd0) fail("acquisition with event number other than 0");
+        $display("%0t ps timebase acquired, t0 age %0d", $time, t0_age);
+        last_t0_time = acquire_time;
+      end else begin
+        if (last_t0_time >= 0.0 && ($realtime - last_t0_time) != 2.0e6)
+          fail($sformatf("t0 spacing %0.0f ps", $realtime - last_t0_time));
+        if (last_number >= 0 && int'(event_number) != ((last_number + 1) & 16'hFFFF))
+          fail($sformatf("event number %0d after %0d", event_number, last_number));
+        last_t0_time = $realtime;
+      end
+      last_number = int'(event_number);
+      enable_at_t0[int'(event_number) % EVENTS] = source_enable;
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (window_error[s]) window_error_count[s]++;
+      if (frame_error[s]) frame_error_count[s]++;
+    end
+  end
+
+  int early_cycles = 0;
+
+  always @(posedge link_clk) if (dut.g_source[2].source.early_pending) early_cycles++;
+
+  function automatic int gray_to_binary(input logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int i = 6; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return int'(value);
+  endfunction
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+  string test_name;
+
+  task automatic wait_periods(input int count);
+    repeat (count * 200) @(posedge link_clk);
+  endtask
+
+  // Resets change on falling edges, away from the sampling edge
+  task automatic release_resets();
+    repeat (20) @(negedge link_clk);
+    link_rst = 1'b0;
+    core_rst = 1'b0;
+  endtask
+
+  task automatic wait_joined(input logic [7:0] sources, input real since, input string what);
+    @(posedge link_clk);
+    while ((~source_lost & sources) != sources) begin
+      @(posedge link_clk);
+      if ($realtime - since > RELOCK_LIMIT) begin
+        fail($sformatf("%s: sources %02h not joined after 100 us", what, sources));
+        return;
+      end
+    end
+    $display("%0t ps %s: sources %02h ready after %0.1f us", $time, what, sources,
+             ($realtime - since) / 1.0e6);
+  endtask
+
+  // Lane skews of 0, 1 and 2 symbols in a random order, plus up to 1.5 ns
+  task automatic setup_source(input int s, input int seed);
+    int order;
+    order         = int'(mix(32'(seed)) % 3);
+    phase_ps[s]   = real'(mix(32'(seed + 1)) % 2500);
+    for (int l = 0; l < 3; l++)
+      skew_ps[s][l] = real'((l + order) % 3) * 25000.0 + real'(mix(32'(seed + 2 + l)) % 1500);
+    if ($value$plusargs("phase=%d", order)) phase_ps[s] = real'(order);
+    skew_symbols[s] = 2;
+    wander_ps[s]  = 150.0;
+    jitter_ps[s]  = 250.0;
+    driven[s]     = 1'b1;
+  endtask
+
+  initial begin
+    for (int s = 0; s < 8; s++) begin
+      driven[s]             = 1'b0;
+      extra_start[s]        = 0;
+      checked[s]            = 0;
+      lost_events[s]        = 0;
+      window_error_count[s] = 0;
+      frame_error_count[s]  = 0;
+      phase_ps[s]           = 0.0;
+      wander_ps[s]          = 0.0;
+      jitter_ps[s]          = 0.0;
+      for (int l = 0; l < 3; l++) skew_ps[s][l] = 0.0;
+    end
+    nominal_offset = 48'd0;
+    source_enable  = 8'd0;
+    active_bank    = 1'b1;
+    threshold      = 8'd77;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+
+    if (test_name == "basic") run_basic();
+    else if (test_name == "errors") run_errors();
+    else if (test_name == "window") run_window();
+    else if (test_name == "loss") run_loss();
+    else if (test_name == "reset") run_reset();
+    else fail({"unknown test ", test_name});
+
+    if (failures == 0) $display("PASS %s", test_name);
+    else $display("FAIL %s with %0d errors", test_name, failures);
+    $finish;
+  end
+
+  // Lock, parse, striping and slots with two sources, the later one 4
+  // symbols (10 cycles) late and acquiring the timebase through its offset
+  task automatic run_basic();
+    real since;
+    extra_start[3] = 4;
+    program_default();
+    setup_source(0, 11);
+    setup_source(3, 23);
+    nominal_offset[6*3 +: 6] = 6'd10;
+    source_enable = 8'b0000_1001;
+    release_resets();
+    since = $realtime;
+    wait_joined(8'b0000_1001, since, "lock");
+    wait_periods(60);
+    if (acquisitions != 1) fail($sformatf("%0d acquisitions", acquisitions));
+    if (checked[0] < 50 || checked[3] < 50)
+      fail($sformatf("only %0d and %0d events checked", checked[0], checked[3]));
+    for (int s = 0; s < 8; s++) begin
+      if (window_error_count[s] != 0) fail($sformatf("source %0d window errors", s));
+      if (frame_error_count[s] != 0) fail($sformatf("source %0d frame errors", s));
+    end
+    report_latency();
+  endtask
+
+  // Receive latency, from the first bit of the reference source's
+  // SOF on its latest lane to the t0 pulse
+  task automatic report_latency();
+    int   k;
+    real  sof_time;
+    real  latency;
+    real  latest;
+    if (!offset_known) return;
+    @(posedge link_clk);
+    while (!(t0 && t0_age == 6'd0)) @(posedge link_clk);
+    k = int'(event_number) + period_offset;
+    latest = skew_ps[0][0];
+    if (skew_ps[0][1] > latest) latest = skew_ps[0][1];
+    if (skew_ps[0][2] > latest) latest = skew_ps[0][2];
+    sof_time = bit_time(0, 64'(k * SYMBOLS + frame_start[0][k]) * 10) + latest;
+    latency  = ($realtime - sof_time) / 10000.0;
+    $display("receive latency %0.2f link_clk cycles", latency);
+  endtask
+
+  // Candidate, header, length and coding faults after both sources have
+  // joined, one case every fourth period
+  task automatic run_errors();
+    real since;
+    int  k;
+    extra_start[1] = 8;
+    program_default();
+    for (int n = 0; n < 13; n++) begin
+      k = 80 + 4 * n;
+      case (n)
+        0: begin
+          frame_count[1][k] = 5; frame_sent[1][k] = 5;
+          error_lane[1][k] = 1; error_symbol[1][k] = 3 + 6 * 2 + 3;
+        end
+        1: begin
+          frame_count[0][k] = 9; frame_sent[0][k] = 9;
+        end
+        2: begin
+          frame_count[1][k] = 6; frame_sent[1][k] = 6; h1_mismatch[1][k] = 1'b1;
+        end
+        3: begin
+          frame_count[0][k] = 6; frame_sent[0][k] = 3;
+        end
+        4: begin
+          frame_count[1][k] = 4; frame_sent[1][k] = 4; eof_missing[1][k] = 1'b1;
+        end
+        5: begin
+          frame_count[0][k] = 8; frame_sent[0][k] = 8;
+          error_lane[0][k] = 2; error_symbol[0][k] = 1;
+        end
+        6: begin
+          frame_count[0][k] = 10; frame_sent[0][k] = 10;
+        end
+        7: begin
+          frame_count[1][k] = 10; frame_sent[1][k] = 9;
+        end
+        8: begin
+          frame_count[0][k] = 3; frame_sent[0][k] = 4;
+        end
+        9: begin
+          frame_count[1][k] = 5; frame_sent[1][k] = 5;
+          error_lane[1][k] = 0; error_symbol[1][k] = 2;
+        end
+        10: begin
+          frame_count[0][k] = 9; frame_sent[0][k] = 9;
+          error_lane[0][k] = 1; error_symbol[0][k] = 3 + 6 * 8 + 2;
+        end
+        11: begin
+          frame_count[1][k] = 5; frame_sent[1][k] = 5;
+          error_lane[1][k] = 2; error_symbol[1][k] = 0;
+        end
+        default: begin
+          frame_count[0][k] = 2; frame_sent[0][k] = 2; idle_error[0][k] = 40;
+        end
+      endcase
+    end
+    setup_source(0, 31);
+    setup_source(1, 47);
+    nominal_offset[6*1 +: 6] = 6'd20;
+    source_enable = 8'b0000_0011;
+    release_resets();
+    since = $realtime;
+    wait_joined(8'b0000_0011, since, "lock");
+    while (int'(event_number) + period_offset < 131 || !offset_known) wait_periods(1);
+    wait_periods(3);
+    if (frame_error_count[0] != 4 || frame_error_count[1] != 5)
+      fail($sformatf("frame error pulses %0d and %0d", frame_error_count[0], frame_error_count[1]));
+    if (checked[0] < 20 || checked[1] < 20) fail("too few events checked");
+  endtask
+
+  // Window close at start offsets 18 and 19 symbols, a SOF after the close,
+  // and a source of offset 0 whose SOF is seen one cycle before t0
+  task automatic run_window();
+    real since;
+    program_default();
+    for (int k = 0; k < PERIODS; k++) begin
+      frame_count[1][k] = 8;
+      frame_sent[1][k]  = 8;
+      case (k % 4)
+        0: frame_start[1][k] = REFERENCE + 18;
+        1: frame_start[1][k] = REFERENCE + 19;
+        2: frame_start[1][k] = REFERENCE + 17;
+        default: frame_start[1][k] = REFERENCE;
+      endcase
+    end
+    frame_start[1][120] = REFERENCE + 70;
+    frame_count[1][120] = 0;
+    frame_sent[1][120]  = 0;
+    setup_source(0, 51);
+    setup_source(1, 67);
+    setup_source(2, 51);
+    phase_ps[2] = phase_ps[0] - 7500.0;
+    nominal_offset[6*1 +: 6] = 6'd40;
+    source_enable = 8'b0000_0001;
+    release_resets();
+    since = $realtime;
+    wait_joined(8'b0000_0001, since, "lock");
+    wait_periods(2);
+    source_enable = 8'b0000_0111;
+    since = $realtime;
+    wait_joined(8'b0000_0111, since, "second source");
+    while (int'(event_number) + period_offset < 124 || !offset_known) wait_periods(1);
+    if (window_error_count[1] != 1) fail($sformatf("%0d window errors", window_error_count[1]));
+    if (window_error_count[2] != 0) fail("early SOF taken as a window error");
+    if (early_cycles == 0) fail("no SOF seen before t0");
+    if (checked[2] < 40) fail("too few events checked for the early source");
+    if (checked[1] < 40) fail("too few events checked");
+  endtask
+
+  // Loss by 8 code errors in one period and by exactly 160 symbols without a
+  // comma, relock, and rejoin while the other source runs on
+  task automatic run_loss();
+    real since;
+    int  k;
+    program_default();
+    setup_source(0, 71);
+    setup_source(2, 83);
+    source_enable = 8'b0000_0101;
+    release_resets();
+    since = $realtime;
+    wait_joined(8'b0000_0101, since, "lock");
+    wait_periods(3);
+    lost_events[0] = 0;
+    lost_events[2] = 0;
+
+    k = int'(event_number) + period_offset + 3;
+    burst[2][k] = 8;
+    while (source_lost[2] == 1'b0) begin
+      @(posedge link_clk);
+      if (int'(event_number) + period_offset > k + 2) begin
+        fail("8 code errors did not lose the source");
+        break;
+      end
+    end
+    since = $realtime;
+    wait_joined(8'b0000_0101, since, "relock after code errors");
+    wait_periods(4);
+
+    k = int'(event_number) + period_offset + 2;
+    jam[2][k]     = 1'b1;
+    jam[2][k + 1] = 1'b1;
+    while (source_lost[2] == 1'b0) begin
+      @(posedge link_clk);
+      if (int'(event_number) + period_offset > k + 4) begin
+        fail("missing comma did not lose the source");
+        break;
+      end
+    end
+    while (int'(event_number) + period_offset < k + 2) @(posedge link_clk);
+    since = $realtime;
+    wait_joined(8'b0000_0101, since, "relock after missing comma");
+    wait_periods(6);
+
+    if (acquisitions != 1) fail($sformatf("%0d acquisitions", acquisitions));
+    if (gray_to_binary(code_errors[7:0]) != 0) fail("code errors counted on source 0");
+    if (gray_to_binary(code_errors[23:16]) < 8) fail("code errors of source 2 not counted");
+    if (lost_events[0] != 0) fail("source 0 reported lost");
+    if (lost_events[2] < 2) fail("source 2 never reported lost");
+    if (checked[0] < 30 || checked[2] < 10) fail("too few events checked");
+  endtask
+
+  // A core reset alone, then a link reset alone. The new timebase is taken
+  // from a source with offset 15 cycles (6 symbols), and the source of
+  // offset 0 joins later and must still fall into the window. The second
+  // source sits in the other edge clock bank.
+  task automatic run_reset();
+    real since;
+    int  checked_earlier;
+    extra_start[5] = 6;
+    program_default();
+    setup_source(0, 91);
+    setup_source(5, 97);
+    nominal_offset[6*5 +: 6] = 6'd15;
+    source_enable = 8'b0010_0001;
+    release_resets();
+    since = $realtime;
+    wait_joined(8'b0010_0001, since, "lock");
+    wait_periods(5);
+
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    repeat (30) @(negedge core_clk);
+    current_event = -1;
+    core_rst = 1'b0;
+    checked_earlier = checked_total;
+    wait_periods(5);
+    if (checked_total - checked_earlier < 6) fail("records did not resume after the core reset");
+
+    @(negedge link_clk);
+    link_rst = 1'b1;
+    source_enable = 8'b0010_0000;
+    repeat (50) @(negedge link_clk);
+    offset_known  = 1'b0;
+    current_event = -1;
+    last_t0_time  = -1.0;
+    last_number   = -1;
+    link_rst = 1'b0;
+    since = $realtime;
+    wait_joined(8'b0010_0000, since, "relock after link reset");
+    while (acquisitions < 2 && $realtime - since < RELOCK_LIMIT) @(posedge link_clk);
+    if (acquisitions != 2) fail($sformatf("%0d acquisitions", acquisitions));
+    if (last_age != 16) fail($sformatf("t0 age %0d at the acquisition by offset 15", last_age));
+    source_enable = 8'b0010_0001;
+    since = $realtime;
+    wait_joined(8'b0010_0001, since, "offset 0 source after the new acquisition");
+    checked_earlier = checked_total;
+    wait_periods(8);
+    if (checked_total - checked_earlier < 12) fail("records did not resume after the link reset");
+  endtask
+
+endmodule
