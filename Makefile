@@ -3,24 +3,66 @@
 # ============================================================================
 
 PYTHON      ?= python3
-BUILD       ?= build
 MODEL_PATH  := PYTHONPATH=model
+SEED        ?= 1
+GRADE       ?= 8
+SEEDS       ?= 1 2 3 4
 
-.PHONY: test model-test lint
+.PHONY: test model-test lint constraints units tb tb-four-state synth-check mutants \
+        full release cases weights physics
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model-test lint
+test: model-test lint constraints units tb tb-four-state synth-check mutants
 
-# ============================================================================
-# Model
-# ============================================================================
 model-test:
 	$(MODEL_PATH) $(PYTHON) -m pytest -q model/tests
 
-# ============================================================================
-# Lint
-# ============================================================================
 lint:
 	$(PYTHON) scripts/lint.py
+
+constraints:
+	$(PYTHON) scripts/check_pins.py
+	$(PYTHON) scripts/check_pins.py --self-test
+	$(PYTHON) scripts/check_clocks.py
+
+units:
+	$(PYTHON) scripts/run_units.py
+
+tb:
+	$(PYTHON) tb/top/run.py --known-misses tb/top/known_misses.txt
+
+tb-four-state:
+	$(PYTHON) tb/top/run.py --sim icarus --short
+
+synth-check:
+	flow/synth.sh build/synth
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json build/synth/rouen.json \
+	  --lpf constraints/rouen.lpf --pack-only --log build/synth/pack.log > /dev/null
+
+mutants:
+	$(PYTHON) scripts/mutants.py check
+
+# ============================================================================
+# Full-size runs, outside continuous integration
+# ============================================================================
+full:
+	flow/full.sh $(SEED) $(GRADE) build/full
+
+release:
+	flow/synth.sh build/full
+	for seed in $(SEEDS); do flow/full.sh $$seed $(GRADE) build/full & done; wait
+
+# ============================================================================
+# Model products
+# ============================================================================
+weights:
+	$(PYTHON) model/scripts/fit_weights.py
+
+physics:
+	$(PYTHON) model/scripts/physics_figures.py
+
+cases:
+	$(PYTHON) model/scripts/write_cases.py
+	$(PYTHON) tb/top/make_cases.py

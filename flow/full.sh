@@ -12,16 +12,7 @@ build=${3:-$root/build/full}
 mkdir -p "$build"
 cd "$root"
 
-# synthesis, redone only when a source changes
-sources=$(grep -v '^\s*#' rtl/files.f | sed 's/#.*//' | tr '\n' ' ')
-stamp=$(cat rtl/files.f $sources | sha256sum | cut -c1-16)
-if [ "$(cat "$build/synth.stamp" 2>/dev/null)" != "$stamp" ]; then
-  yosys -l "$build/synth.log" -q -p "
-    read_slang --top rouen_top --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $sources
-    synth_ecp5 -top rouen_top -json $build/rouen.json
-    tee -q -o $build/synth_stat.txt stat"
-  echo "$stamp" > "$build/synth.stamp"
-fi
+flow/synth.sh "$build"
 
 # place and route
 run=$build/grade${speed}_seed${seed}

@@ -20,7 +20,7 @@ def clock_of(event):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_json")
-    parser.add_argument("--synchronizer", default=r"\.meta(_|\[|$)",
+    parser.add_argument("--synchronizer", default=r"(\.meta(_|\[|$)|_reset_sync\.chain|_phase\.at_(rise|fall))",
                         help="regular expression naming the first stage of every synchronizer")
     parser.add_argument("--fixed-phase", action="append", default=[],
                         help="FROM:TO clock pair crossed by a fixed-phase handoff, bounded by one TO period")

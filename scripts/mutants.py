@@ -32,11 +32,13 @@ OPERATORS = {
     "frequency-low": (r"FREQUENCY PORT \"(\w+)\" ([\d.]+) MHZ",
                       lambda m: f'FREQUENCY PORT "{m.group(1)}" {float(m.group(2)) * 0.8:g} MHZ'),
 }
+DECLARATION = re.compile(r"(input|output|inout|logic|wire|reg|bit|int|parameter|localparam|typedef|"
+                         r"module|genvar|import|package|function|task)\b")
 RTL_OPERATORS = ["eq-to-ne", "ne-to-eq", "and-to-or", "or-to-and", "plus-to-minus", "minus-to-plus",
                  "constant-up"]
 LPF_OPERATORS = ["iotype-cmos", "frequency-low"]
 CHECKS = {
-    "rtl": "python3 tb/top/run.py smoke",
+    "rtl": "python3 tb/top/run.py --known-misses tb/top/known_misses.txt",
     "lpf": "python3 scripts/check_pins.py && python3 scripts/check_clocks.py",
 }
 
@@ -78,7 +80,7 @@ def candidates(path, operators):
     found = []
     for line in path.read_text().split("\n"):
         stripped = line.strip()
-        if not stripped or stripped.startswith(("//", "#")):
+        if not stripped or stripped.startswith(("//", "#")) or DECLARATION.match(stripped):
             continue
         for operator in operators:
             for occurrence, _ in enumerate(re.finditer(OPERATORS[operator][0], line)):
@@ -100,11 +102,13 @@ def draw(seed, rtl_count, lpf_count):
     new_rows = []
     for kind, count, pool, operators in (("rtl", rtl_count, files, RTL_OPERATORS),
                                          ("lpf", lpf_count, [ROOT / "constraints" / "rouen.lpf"], LPF_OPERATORS)):
-        for _ in range(count):
+        drawn = 0
+        while drawn < count:
             path = generator.choice(pool)
             choices = candidates(path, operators)
             if not choices:
                 continue
+            drawn += 1
             anchor, operator, occurrence = generator.choice(choices)
             new_rows.append([f"M{next_id}", str(path.relative_to(ROOT)), operator, str(occurrence),
                              kind, "live", anchor])

@@ -1,0 +1,24 @@
+#!/bin/sh
+# ============================================================================
+# synth.sh : synthesis of rouen_top for the LFE5U-85F
+# ============================================================================
+# usage: flow/synth.sh [build folder]
+set -e
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${1:-$root/build/full}
+mkdir -p "$build"
+cd "$root"
+
+# redone only when a source changes
+sources=$(grep -v '^\s*#' rtl/files.f | sed 's/#.*//' | tr '\n' ' ')
+stamp=$(cat rtl/files.f $sources flow/synth.sh | sha256sum | cut -c1-16)
+if [ "$(cat "$build/synth.stamp" 2>/dev/null)" = "$stamp" ] && [ -f "$build/rouen.json" ]; then
+  exit 0
+fi
+rm -f "$build/synth.stamp"
+yosys -l "$build/synth.log" -q -p "
+  read_slang --top rouen_top --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $sources
+  synth_ecp5 -top rouen_top -json $build/rouen.json
+  tee -q -o $build/synth_stat.txt stat"
+echo "$stamp" > "$build/synth.stamp"

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_units.py : run every unit testbench and summarise
+# ============================================================================
+
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+ROOT  = pathlib.Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "unit"
+COMMON = "rtl/rouen_pkg.sv rtl/common/sync_bit.sv rtl/common/sync_pulse.sv rtl/common/async_fifo.sv"
+REFERENCE = "tb/unit/tx/code_8b10b_reference.sv"
+
+# ============================================================================
+# Units
+# ============================================================================
+# Each unit is a shell command and the line that its log must hold to pass.
+UNITS = {
+    "engine":   (f"tb/unit/engine/run.sh {BUILD}/engine", r"^PASS "),
+    "link":     ("python3 tb/unit/link/run.py", r"^PASS reset"),
+    "core":     ("python3 tb/unit/core/run_tests.py verilator", r"all \d+ runs passed"),
+    "tx_side":  (f"iverilog -g2012 -o {BUILD}/tx.vvp -s tb_tx_side {COMMON} {REFERENCE} rtl/tx/*.sv "
+                 f"tb/unit/tx/tb_tx_side.sv sim/ecp5/*.v && vvp -n {BUILD}/tx.vvp", r"^PASS tb_tx_side"),
+    "encoder":  (f"iverilog -g2012 -o {BUILD}/encoder.vvp -s tb_encoder_8b10b {REFERENCE} "
+                 f"rtl/tx/encoder_8b10b.sv tb/unit/tx/tb_encoder_8b10b.sv && vvp -n {BUILD}/encoder.vvp",
+                 r"^PASS tb_encoder_8b10b"),
+    "clocking": (f"iverilog -g2012 -o {BUILD}/clocking.vvp -s tb_clock_reset {COMMON} rtl/clocking/*.sv "
+                 f"tb/unit/clocking/tb_clock_reset.sv sim/ecp5/*.v && vvp -n {BUILD}/clocking.vvp",
+                 r"^PASS tb_clock_reset"),
+}
+
+
+def main():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    names = sys.argv[1:] or list(UNITS)
+    passed = failed = 0
+    for name in names:
+        command, pattern = UNITS[name]
+        started = time.time()
+        result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True)
+        log = result.stdout + result.stderr
+        (BUILD / f"{name}.log").write_text(log)
+        ok = result.returncode == 0 and re.search(pattern, log, re.M) and not re.search(r"^FAIL", log, re.M)
+        print(f"unit {name}: {'passed' if ok else 'FAILED'} in {time.time() - started:.0f} s", flush=True)
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+            print(log[-3000:])
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
