@@ -204,6 +204,19 @@ def awkward(maker):
     }
 
 
+def label_chains(maker):
+    """Back-to-back merges: X takes two components, the next slot's first edge reaches the second."""
+    cands = {}
+    for base in (0, 16, 32, 48):
+        a, b, c = maker.fresh_stub(), maker.fresh_stub(), maker.fresh_stub()
+        fresh = [maker.fresh_stub() for _ in range(12)]
+        cands[base + 2] = maker.candidate([a] + fresh[0:5])
+        cands[base + 5] = maker.candidate([b, c] + fresh[5:9])
+        cands[base + 9] = maker.candidate([a, b] + [maker.fresh_stub() for _ in range(4)])
+        cands[base + 10] = maker.candidate([c] + fresh[9:12] + [maker.fresh_stub() for _ in range(2)])
+    return cands
+
+
 def one_bank(maker):
     """Every stub in bank 0; chains of shared stubs so that edges form before the cut."""
     cands, pool = {}, [maker.fresh_stub(bank=0) for _ in range(40)]
@@ -231,6 +244,14 @@ def stretches(maker, banks=(0, 1, 2, 3), length=16):
     for run, bank in enumerate(banks):
         for slot in range(run * length, (run + 1) * length):
             cands[slot] = maker.candidate([maker.fresh_stub(bank=bank) for _ in range(6)])
+    return cands
+
+
+def backlog(maker):
+    """A slow bank at the low slots while the other banks finish the rest far ahead."""
+    cands = {slot: maker.candidate([maker.fresh_stub(bank=0) for _ in range(6)]) for slot in range(16)}
+    for slot in range(16, 64):
+        cands[slot] = maker.candidate([maker.fresh_stub(bank=1 + (slot + k) % 7) for k in range(6)])
     return cands
 
 
@@ -374,7 +395,8 @@ def case_graph():
     maker = Maker(101)
     bodies = [three_way(maker), realistic(7), edge_target(maker, 128), edge_target(maker, 129),
               awkward(maker), {}, {21: maker.candidate([maker.fresh_stub() for _ in range(6)])},
-              maker.with_edges([6] * 64, range(64)), realistic(8), edge_target(maker, 127)]
+              maker.with_edges([6] * 64, range(64)), realistic(8), edge_target(maker, 127),
+              label_chains(maker)]
     events = [Event(number=k, cands=body) for k, body in enumerate(bodies)]
     schedule(events, first=SWEEP_CYCLES + 20)
     for event in events:
@@ -387,7 +409,7 @@ def case_lookup():
     case = Case("lookup", 12)
     maker = Maker(102)
     bodies = [one_bank(maker), stretches(maker), rotating(maker), stretches(maker, banks=(5, 6), length=32),
-              budget_edge(maker)]
+              budget_edge(maker), backlog(maker)]
     events = [Event(number=100 + k, cands=body) for k, body in enumerate(bodies)]
     schedule(events, first=SWEEP_CYCLES + 20)
     for event in events:
