@@ -198,6 +198,21 @@ aligns first, so ``t0`` never depends on which sources are present. A
 source that comes up late is measured against the same offsets and is
 never discarded for good.
 
+Only a source that has finished its relock, including one good frame, can
+acquire the timebase or join it. When two sources show a start of frame in
+the same cycle, the lower source number is used. A start of frame seen up
+to 2 cycles before ``t0`` belongs to the coming event, so that the receive
+gearbox phase cannot window-error a source at offset 0.
+
+``t0`` is quantized to the ``link_clk`` cycle in which the collection stage
+sees it. The receive pipeline from the pins to that stage is 14 cycles for
+every lane (9 registers after the IDDRX2F, the gearbox and the deskew, with
+a spread of 13.7 to 14.5 cycles over the bit phase). The header of event k
+leaves the output pins 1,200 cycles after ``t0``, so the latency from the
+first input word is 12.00 µs within one ``link_clk`` cycle. It is the same
+for every event, and it stays the same across a relock while the sources'
+phases stay clear of the capture boundary of the cycle.
+
 4.2 Collection Window
 ---------------------
 
@@ -248,7 +263,12 @@ A source is declared lost when a lane sees no IDLE for 160 symbols or 8
 code errors within one event period. Its candidates are dropped and its
 lost bit is set in every header until it rejoins. It relocks by itself
 through the delay scan, comma alignment, lane deskew and one good frame,
-and it rejoins at the next ``t0``. The lost mask of a header is the
+and it rejoins at the next ``t0``. The delay scan takes 8 steps of 16
+taps. A step is good when the lane stayed aligned, saw an IDLE and had no
+code error in a 200-cycle window, and the delay is set to the middle of the
+longest good run. A deskew overflow, or lanes that disagree on a control
+symbol, also declare the source lost. A second start of frame from one
+source in one window is a window error. The lost mask of a header is the
 state of the sources at the event's ``t0``, and a lost source sets no
 present bit. A disabled source sets no bit in any mask. Candidates of a
 source that is declared lost in mid-frame are dropped from the symbol that
@@ -280,6 +300,15 @@ candidate included. Each bank accepts at most 96 lookups per event. A lookup pas
 budget is dropped, which means that it neither reads nor writes the
 table, and the event's lookup-cut flag is set. Because the count runs in
 slot order and then stub order, the cut depends on the data alone.
+
+The builder stores candidates by slot as they arrive and starts its
+lookups when the END record arrives. Each bank has its own queue and serves
+one read-before-write lookup per cycle, and the results of each candidate
+are released in slot order, so the bank queues can never reorder edges.
+The entries written by an event are cleared behind its lookups with the
+same addresses and budget decisions. A full event with 128 edges finishes
+in at most 184 ``core_clk`` cycles after END and frees its table within
+267 cycles, before the partner lane's END 300 cycles later.
 
 A lookup of stub ``id`` by candidate X reads the owner L and writes X as
 the new owner. When the entry was empty, or L equals X (a stub repeated
@@ -403,8 +432,32 @@ The main array takes two edges or one node per cycle, and the output unit
 two nodes per cycle. For E kept edges and N present nodes, the main array
 runs for ``8 + 3 × (⌈E/2⌉ + 8 + N + 8) + ⌈N/2⌉ + 8`` cycles. That is 480
 cycles (6.40 µs) at 128 edges and 64 nodes, and 498 cycles (6.64 µs) at
-140 edges. The encoder datapath takes 2 cycles per node and 1 per edge,
-256 cycles (3.41 µs) at 128 edges.
+140 edges. The count runs from the first edge-store read to the done
+cycle, and the start decision comes 2 cycles earlier. The encoder datapath
+takes 2 cycles per node and 1 per edge, 256 cycles (3.41 µs) at 128 edges.
+
+The memory plan of one engine is given below.
+
+=============================  ========================  ===============
+Store                          Organisation              Primitive
+=============================  ========================  ===============
+encoder node store, h0         4 copies of 128 × 64      8 EBR
+working node store, h1 to h3   8 words of 128 × 36       8 EBR
+encoder edge store, e0         2 lanes of 128 × 64       4 EBR
+working edge store             2 lanes of 64 × 64        4 EBR
+edge ends                      128 × 24                  1 EBR
+earlier-end accumulators       2 lanes of 64 × 88        6 EBR
+main-array weights             16 × 4 per tap            144 DPR16X4
+encoder weights                16 × 4 per multiplier     80 DPR16X4
+present-slot list              32 × 6, two read ports    16 DPR16X4
+=============================  ========================  ===============
+
+Each node keeps four partial sums, for the earlier and the later end of
+each of the two edge lanes. Each is 10 bits with a sticky bit at 1,024, and
+``m8`` is 255 when a sticky bit is set or the sum reaches 1,024, which
+gives the 14-bit rule of section 6.2 for any graph. The sums are cleared
+by presence bits at the start of each edge phase, so no memory sweep is
+needed.
 
 7 Grouping and Output
 =====================
@@ -413,6 +466,14 @@ The arbitration unit keeps, for every label, the best score and its slot.
 Ties go to the lower slot. A candidate is kept when it is the best of its
 component and its score is at least the event's threshold. Kept
 candidates are sent in slot order.
+
+The labels come from the lane's own record. The header is written 10
+cycles after the engine's last score and the kept track words follow at
+one word per cycle, so the commit comes 13 + n cycles after the last
+score, 77 cycles (1.03 µs) for 64 tracks. An event whose commit would come
+more than 880 ``core_clk`` cycles after its START is dropped without a
+write, so that a late commit can never land in the buffer of a newer
+event with the same lane.
 
 8 Weights
 =========
@@ -706,3 +767,56 @@ The fitting aims to keep, in each group that holds a true candidate, the
 one with the most stubs of its particle, then the lowest χ² bin, then the
 most stubs, then the lowest slot. The threshold is the highest value whose
 true-candidate-loss rate on the threshold events is at most 2%.
+
+14 Latency Budget
+=================
+
+The budget below follows the worst event, a full frame from every source
+with source 0 at ``t0`` and the others 16 symbols later, 64 candidates and
+128 edges. Times are from ``t0`` at the input pins.
+
+========================================  ===========  ===========
+Step                                      128 edges    140 edges
+========================================  ===========  ===========
+Window close seen by the collection       1.85 µs      1.85 µs
+stage, 14 + 171 cycles
+END record in the core, FIFO crossing     1.92 µs      1.92 µs
+Graph done, 184 cycles after END          4.37 µs      4.53 µs
+Encoder done, last edge 9 cycles later    4.49 µs      4.65 µs
+Main array, 482 and 500 cycles            10.92 µs     11.32 µs
+Commit of 64 tracks, 77 cycles            11.95 µs     12.35 µs
+Latest commit taken by the formatter       11.89 µs     11.89 µs
+========================================  ===========  ===========
+
+The latest commit is 11 cycles before the header leaves, 3 cycles of
+crossing and prefetch and 8 of formatter, encoder and ODDRX2F. The figures
+take the builder's longest measured time on adversarial lookup patterns
+and assume that the stages run back to back, so at 128 edges this order
+misses by 60 ns. The worst-skew event of the test set, with 64 candidates
+and 128 edges, leaves 630 ns between the commit and the header in the
+top-level testbench. Closing the budget for every legal event, and for the
+edge cap of 140, needs the kept list copied at two words per cycle (saving
+0.43 µs) and the builder's bound proven rather than measured. Both are
+listed as known issues.
+
+15 Unit Budget
+==============
+
+The table below sets the requirement's estimate of each unit against the
+figures placed out of context on grade 8, for all instances of the unit.
+The run of each figure is named in the last column.
+
+=============================  =============  ===========  ======  ======  ===========
+Unit                           Requirement    Placed LUT4  EBR     MULT18  Run
+                               LUT4 / EBR
+=============================  =============  ===========  ======  ======  ===========
+Link receivers, 8              5,600 / 8      6,684        8       0       link-ooc
+Graph builders, 4              6,000 / 16     13,076       26      0       core-ooc
+Engines with crossbars, 4      30,000 / 72    77,624       124     112     engine-ooc
+Arbitration, 4                 4,800 / 16     8,872        0       0       core-ooc
+=============================  =============  ===========  ======  ======  ===========
+
+The engine needs 128 products of 4 by 8 bits in LUTs, and one such product
+costs about 38 LUTs, so its main array alone is above the requirement's
+row. The departures are listed as known issues, and the reductions under
+way are recorded in the run records.
