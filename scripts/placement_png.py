@@ -21,8 +21,9 @@ BACKGROUND = (24, 24, 24)
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 
-def block_of(name, depth):
-    parts = re.split(r"[./]", name.lstrip("\\"))
+def block_of(name, depth, split):
+    parts = re.split(r"\.(?![^\[]*\])", name.lstrip("\\"))
+    depth = split.get(parts[0], depth)
     return ".".join(parts[:depth]) if len(parts) > depth else "top"
 
 
@@ -46,16 +47,19 @@ def main():
     parser.add_argument("routed_json")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4)
-    parser.add_argument("--depth", type=int, default=2)
+    parser.add_argument("--depth", type=int, default=1)
+    parser.add_argument("--split", action="append", default=["lanes:3"],
+                        help="INSTANCE:DEPTH, a deeper grouping under one top-level instance")
     args = parser.parse_args()
 
+    split = {item.split(":")[0]: int(item.split(":")[1]) for item in args.split}
     design = json.load(open(args.routed_json))
     module = next(m for m in design["modules"].values() if m.get("cells"))
     placed = []
     for name, cell in module["cells"].items():
         match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), block_of(name, args.depth)))
+            placed.append((int(match.group(1)), int(match.group(2)), block_of(name, args.depth, split)))
     if not placed:
         raise SystemExit("placement_png: no placed cells in the routed netlist")
 
