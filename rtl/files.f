@@ -2,6 +2,8 @@ rtl/rouen_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/sync_pulse.sv
 rtl/common/async_fifo.sv
+rtl/spy/spy_ring.sv
+rtl/spy/spy_buffer.sv
 rtl/clocking/reset_sync.sv
 rtl/clocking/divider_phase.sv
 rtl/clocking/divider_align.sv

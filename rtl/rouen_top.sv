@@ -188,6 +188,9 @@ module rouen_top #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic        commit_pulse;
   logic [15:0] commit_number;
+  logic [2:0]  slot_phase;
+  logic [63:0] slot_word;
+  logic        slot_idle;
   /* verilator lint_on UNUSEDSIGNAL */
 
   tx_side #(
@@ -217,7 +220,10 @@ module rouen_top #(
     .sent_incomplete (sent_incomplete),
     .dropped         (tx_dropped),
     .commit_pulse    (commit_pulse),
-    .commit_number   (commit_number)
+    .commit_number   (commit_number),
+    .slot_phase      (slot_phase),
+    .slot_word       (slot_word),
+    .slot_idle       (slot_idle)
   );
 
   // ==========================================================================
@@ -254,17 +260,60 @@ module rouen_top #(
     .reg_resp_status (reg_resp_status)
   );
 
-  registers control (
+  // ==========================================================================
+  // Register bus split, spy window at 0x20000 to 0x3FFFF
+  // ==========================================================================
+  logic        spy_select;
+  logic        control_ready;
+  logic        control_resp_valid;
+  logic [31:0] control_resp_data;
+  logic [1:0]  control_resp_status;
+  logic        spy_ready;
+  logic        spy_resp_valid;
+  logic [31:0] spy_resp_data;
+  logic [1:0]  spy_resp_status;
+
+  assign spy_select      = (reg_addr[19:17] == 3'b001);
+  assign reg_ready       = spy_select ? spy_ready : control_ready;
+  assign reg_resp_valid  = control_resp_valid || spy_resp_valid;
+  assign reg_resp_data   = spy_resp_valid ? spy_resp_data : control_resp_data;
+  assign reg_resp_status = spy_resp_valid ? spy_resp_status : control_resp_status;
+
+  spy_buffer spy (
     .host_clk        (host_clk),
     .host_rst        (host_rst),
-    .reg_valid       (reg_valid),
+    .reg_valid       (reg_valid && spy_select),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),
-    .reg_ready       (reg_ready),
-    .reg_resp_valid  (reg_resp_valid),
-    .reg_resp_data   (reg_resp_data),
-    .reg_resp_status (reg_resp_status),
+    .reg_ready       (spy_ready),
+    .reg_resp_valid  (spy_resp_valid),
+    .reg_resp_data   (spy_resp_data),
+    .reg_resp_status (spy_resp_status),
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
+    .rec_type        (rec_type),
+    .rec_data        (rec_data),
+    .tx_clk          (tx_clk),
+    .tx_rst          (tx_rst),
+    .slot_phase      (slot_phase),
+    .slot_word       (slot_word),
+    .slot_idle       (slot_idle)
+  );
+
+  registers control (
+    .host_clk        (host_clk),
+    .host_rst        (host_rst),
+    .reg_valid       (reg_valid && !spy_select),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ready       (control_ready),
+    .reg_resp_valid  (control_resp_valid),
+    .reg_resp_data   (control_resp_data),
+    .reg_resp_status (control_resp_status),
     .link_clk        (link_clk),
     .link_rst        (link_rst),
     .t0              (t0),

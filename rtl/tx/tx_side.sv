@@ -38,7 +38,12 @@ module tx_side #(
   output logic        sent_incomplete,
   output logic        dropped,
   output logic        commit_pulse,     // a commit reached tx_clk
-  output logic [15:0] commit_number
+  output logic [15:0] commit_number,
+
+  // Output slots for the spy buffer
+  output logic [2:0]  slot_phase,
+  output logic [63:0] slot_word,
+  output logic        slot_idle
 );
 
   // ==========================================================================
@@ -126,9 +131,6 @@ module tx_side #(
   // ==========================================================================
   // Formatter
   // ==========================================================================
-  logic [2:0]  phase;
-  logic [63:0] slot_word;
-  logic        slot_idle;
 
   output_formatter #(
     .PREFETCH_DELAY  (PREFETCH_DELAY)
@@ -144,7 +146,7 @@ module tx_side #(
     .read_enable     (read_enable),
     .read_address    (read_address),
     .read_data       (read_data),
-    .phase           (phase),
+    .phase           (slot_phase),
     .slot_word       (slot_word),
     .slot_idle       (slot_idle),
     .sent_complete   (sent_complete),
@@ -161,7 +163,7 @@ module tx_side #(
       .tx_eclk   (tx_eclk),
       .tx_rst    (tx_rst),
       .tx_io_rst (tx_io_rst),
-      .phase     (phase),
+      .phase     (slot_phase),
       .slot_byte (slot_word[8 * lane +: 8]),
       .slot_idle (slot_idle),
       .pin       (tx_lane[lane])
