@@ -27,6 +27,7 @@ UNITS = {
     "encoder":  (f"iverilog -g2012 -o {BUILD}/encoder.vvp -s tb_encoder_8b10b {REFERENCE} "
                  f"rtl/tx/encoder_8b10b.sv tb/unit/tx/tb_encoder_8b10b.sv && vvp -n {BUILD}/encoder.vvp",
                  r"^PASS tb_encoder_8b10b"),
+    "spy":      ("python3 tb/unit/spy/run.py", r"^run: passed"),
     "clocking": (f"iverilog -g2012 -o {BUILD}/clocking.vvp -s tb_clock_reset {COMMON} rtl/clocking/*.sv "
                  f"tb/unit/clocking/tb_clock_reset.sv sim/ecp5/*.v && vvp -n {BUILD}/clocking.vvp",
                  r"^PASS tb_clock_reset"),
