@@ -70,6 +70,11 @@ Address   Name                    Access  Reset        Content
 0x00090   CODE_ERRORS0 to 7       R       0            [7:0] code errors of source s, wraps,
  to                                                    at 0x00090 + 4s, cleared by a link reset
 0x000AC
+0x000C0   HOST_FRAMES             R       0            frames received with a good FCS
+0x000C4   HOST_FCS_ERRORS         R       0            frames dropped for a bad FCS or RX_ER
+0x000C8   HOST_REQUESTS           R       0            register requests answered
+0x000CC   HOST_FRAMES_SENT        R       0            responses and ARP replies sent
+0x000D0   HOST_DROPPED            R       0            requests dropped, section 6.5
 0x10000   WEIGHTS                 W       \-           weight window, section 4
  to
 0x11FFC
@@ -171,117 +176,236 @@ the first frame.
 6 Host Protocol
 ===============
 
-The RGMII MAC and the register protocol over UDP are not part of this
-release. The register bus is present in ``rouen_top`` and is driven by the
-testbench. The RGMII transmit pins idle low, MDIO is not driven, and the PHY
-is held in reset with the host domain.
+The registers are reached over a gigabit Ethernet port. A 1000BASE-T PHY is
+connected by RGMII, and the board answers ARP requests for its IPv4 address
+and register requests sent as UDP datagrams to its register port. Each
+request carries a list of commands that run in order on the register bus of
+section 1, and the response goes back to the MAC address, IPv4 address and
+UDP port that the request came from. The port runs at 1000 Mb/s only, so
+the PHY must not settle on 10 or 100 Mb/s.
 
-7 Spy Buffer
-============
+6.1 Addresses
+-------------
 
-The spy buffer keeps the event records of the last eight events as the core
-takes them and the output words of the last eight events as the lanes send
-them, so that the host can read both after it has frozen the two rings.
+The board's addresses are parameters of ``host_bridge``, listed below with
+their values in this release. The MAC address is locally administered.
 
-========  ======================  ======  ===========  ==========================================
-Address   Name                    Access  Reset        Content
-========  ======================  ======  ===========  ==========================================
-0x20000   SPY_CONTROL             RW      0x00000000   [0] FREEZE, stop both rings after their
-                                                       current event
-0x20004   SPY_STATUS              R       0x00000000   frozen, domain resets, write slots and
-                                                       held slots, see below
-0x20008   SPY_INPUT_NEWEST        R       0x00000000   [15:0] newest input event, [16] ring holds
-                                                       an event
-0x2000C   SPY_OUTPUT_NEWEST       R       0x00000000   [15:0] newest output event, [16] ring holds
-                                                       an event
-0x20040   SPY_INPUT_EVENT0 to 7   R       0x00000000   descriptor of input slot s, at
- to                                                    0x20040 + 4s
-0x2005C
-0x20060   SPY_OUTPUT_EVENT0 to 7  R       0x00000000   descriptor of output slot s, at
- to                                                    0x20060 + 4s
-0x2007C
-0x24000   SPY_OUTPUT              R       \-           word n of output slot s, bits 31:0 at
- to                                                    0x24000 + 0x400 × s + 8 × n, bits 63:32
-0x25FFC                                                4 bytes higher
-0x28000   SPY_INPUT               R       \-           record r of input slot s, bits
- to                                                    32w + 31 : 32w at 0x28000 + 0x1000 × s +
-0x2FFFC                                                0x20 × r + 4w, w from 0 to 4
-========  ======================  ======  ===========  ==========================================
+==============  ===================  =========================================
+Parameter       Value                Use
+==============  ===================  =========================================
+``BOARD_MAC``   02:00:00:52:47:4E    Ethernet destination of every request
+``BOARD_IP``    192.168.1.50         ARP target and IPv4 destination
+``BOARD_PORT``  0x5247 (21063)       UDP destination port of requests
+==============  ===================  =========================================
 
-Every other address from 0x20000 to 0x3FFFF answers error, and so do writes
-to every register but SPY_CONTROL.
+6.2 Frames
+----------
 
-7.1 Rings
----------
+A received frame is taken only if its FCS is good and RX_ER stayed low
+throughout. It is then checked as listed below, and a frame that is neither
+an ARP request nor a register request is ignored and counted only in
+HOST_FRAMES.
 
-Each ring has eight slots of 128 entries, and each event takes the next
-slot in turn. The input ring keeps a record when the core takes it from the
-record queue, so it never holds the queue back. A START record opens an
-event, an END record closes it, and records outside an event are not kept.
-An entry is the 2-bit type above the 150 data bits, so word 4 holds the
-type in bits 23:22 and data bits 149:128 in bits 21:0. The output ring
-keeps a word when the lanes take it. The header opens an event and the
-first idle slot after it closes the event. Entries past 128 in one event
-are dropped and set the overflow bit.
+==================  ==========================================================
+Frame               Conditions
+==================  ==========================================================
+ARP request         destination ``BOARD_MAC`` or broadcast, EtherType 0x0806,
+                    hardware type 1, protocol 0x0800, sizes 6 and 4,
+                    operation 1, target protocol address ``BOARD_IP``
+register request    destination ``BOARD_MAC``, EtherType 0x0800, IPv4
+                    destination ``BOARD_IP``, protocol 17, UDP destination
+                    port ``BOARD_PORT``
+==================  ==========================================================
 
-A START that finds an event still open closes that event, which then counts
-as incomplete. A core reset empties the input ring and a transmit reset the
-output ring. A host reset clears FREEZE and forgets the contents of both
-rings, so both read as empty until they have closed new events.
+A register request is answered only if the following also hold, and is
+dropped and counted in HOST_DROPPED otherwise: the IPv4 header has no
+options (0x45), is not a fragment and has a correct checksum, the UDP
+checksum is zero or correct, the IPv4 total length is the UDP length plus
+20, the frame holds the whole datagram, and the UDP payload is a multiple
+of 4 bytes from 4 to 976 bytes long.
 
-The SPY_STATUS bits are listed below.
+An ARP reply goes to the Ethernet source of the request. It carries
+``BOARD_MAC`` and ``BOARD_IP`` as sender, and the request's sender hardware
+and protocol addresses as target. A response to a register request has the
+request's source MAC, IPv4 address and UDP port as destination, its own
+source port is ``BOARD_PORT``, and its IPv4 header has identification 0,
+don't-fragment set and time to live 64. Both UDP and IPv4 checksums are
+sent. ICMP is not answered. Frames shorter than 60 bytes are padded with
+zeros, and at least 12 idle bytes separate two frames sent.
 
-=====  ==================  ====================================================
-Bit    Name                Meaning
-=====  ==================  ====================================================
-0      INPUT_FROZEN        the input ring has stopped, its words can be read
-1      OUTPUT_FROZEN       the output ring has stopped, its words can be read
-2      CORE_IN_RESET       core domain in reset, the input ring is empty
-3      TX_IN_RESET         transmit domain in reset, the output ring is empty
-10:8   INPUT_SLOT          slot of the next input event, the newest is one below
-14:12  OUTPUT_SLOT         slot of the next output event
-23:16  INPUT_HELD          input slot s holds an event in bit s
-31:24  OUTPUT_HELD         output slot s holds an event in bit s
-=====  ==================  ====================================================
+6.3 Request
+-----------
 
-The descriptor bits are listed below.
+All fields are big-endian. A request is a 4-byte header followed by the
+commands, and every command is an 8-byte header followed, for writes, by
+its data words.
 
-=====  ==================  ====================================================
-Bit    Name                Meaning
-=====  ==================  ====================================================
-15:0   EVENT               event number from the START record or the header
-23:16  COUNT               entries kept, 1 to 128
-24     COMPLETE            the event was closed by its END record or by an
-                           idle slot
-25     OVERFLOW            entries past 128 were dropped
-31     HELD                the slot holds an event, all other bits are 0 if not
-=====  ==================  ====================================================
+======  =====  ============  ================================================
+Offset  Bytes  Field         Content
+======  =====  ============  ================================================
+0       2      tag           any value, returned in the response
+2       1      version       1
+3       1      reserved      ignored
+4       ...    commands      zero or more, up to the end of the payload
+======  =====  ============  ================================================
 
-7.2 Freeze and Reads
---------------------
+The command header is listed below.
 
-When FREEZE is set, each ring stops at the end of the event it is writing
-and then sets its frozen bit. A ring that waits for an input event whose
-END never comes closes that event as incomplete after 4,095 ``core_clk``
-cycles (54.6 µs) without a record. While frozen, a ring keeps no entry and
-its descriptors match its contents exactly. Clearing FREEZE clears both
-frozen bits at once, and the rings start again at the next START record or
-header.
+======  =====  ============  ================================================
+Offset  Bytes  Field         Content
+======  =====  ============  ================================================
+0       1      operation     1 read, 2 write, 3 block read, 4 block write
+1       1      count         words of a block command, 1 to 64, ignored and
+                             taken as 1 for read and write
+2       2      reserved      ignored
+4       4      address       byte address of the first word
+8       4 n    data          block write: n = count words, write: one word,
+                             reads: none
+======  =====  ============  ================================================
 
-A read of a ring word is answered as follows, in this order of precedence.
+A block command reaches the words at address, address + 4 and so on. An
+address whose bits 31:20 are not zero is answered with error, and the
+alignment and existence of every word are checked by the register block as
+in section 2. A request with no command is answered with the header alone.
 
-=======  ===================================================================
-Status   Condition
-=======  ===================================================================
-error    the request is a write, the ring's domain is in reset, or the
-         slot holds no event
-busy     the ring is not frozen
-ok       the word as it was written, from a frozen ring
-=======  ===================================================================
+6.4 Response
+------------
 
-A ring word read keeps ``reg_ready`` low for three ``host_clk`` cycles while
-the word is fetched, and a read that is refused is taken at once. The other
-spy registers can be read at any time and always show one consistent state.
-While a ring runs, the slot at its write slot can be refilled at any moment,
-so its descriptor may describe an event that is being overwritten. Entries
-of a slot beyond its COUNT hold older data.
+The response payload has the same 4-byte header, with the request's tag,
+version 1 and a zero reserved byte. One answer follows for each command, in
+order.
+
+======  =====  ============  ================================================
+Offset  Bytes  Field         Content
+======  =====  ============  ================================================
+0       1      operation     as in the command
+1       1      count         words of the command, 1 for read and write
+2       1      status        see below
+3       1      done          words answered ok, 0 to count
+4       4      address       as in the command
+8       4 n    data          reads: n = count words, words not answered ok
+                             read as 0; writes: none
+======  =====  ============  ================================================
+
+The status values are listed below.
+
+======  ============  ========================================================
+Status  Name          Meaning
+======  ============  ========================================================
+0       ok            every word was answered ok
+1       busy          word ``done`` was answered busy, nothing after it ran
+2       error         word ``done`` was answered error, nothing after it ran
+3       not executed  an earlier command of the request failed
+======  ============  ========================================================
+
+The commands run in order, one bus access per word. A command stops at the
+first word that is not answered ok, and the commands after it do not run,
+so a weight write that meets a busy bank never lets a later activation in
+the same request through. A response that reports busy or error can be
+answered again by repeating the whole request, because every command in
+the map only sets a value or reads one. A repeated CONTROL write with bit 8
+set clears the counters again.
+
+6.5 Limits and Dropped Requests
+-------------------------------
+
+Every command of a request is checked before the first one runs, so a
+request that is dropped has no effect. The cases below are dropped without
+a response and counted in HOST_DROPPED.
+
+=======================================  =====================================
+Case                                     Note
+=======================================  =====================================
+version other than 1                     \-
+operation other than 1 to 4              \-
+block count 0 or above 64                \-
+commands that do not end exactly at      a command header or data cut short
+the end of the payload
+payload above 976 bytes or not a         checked with the IPv4 and UDP
+multiple of 4                            headers, section 6.2
+response payload above 1,472 bytes       for example six block reads of 64
+                                         words
+IPv4 or UDP header fault                 section 6.2
+both receive buffers full                a third request that arrives while
+                                         one runs and one waits
+=======================================  =====================================
+
+A request of 976 bytes fits a 1,024-byte receive buffer with its headers and
+FCS, and a response of 1,472 bytes fills one standard frame. Two requests
+can be held, one running and one waiting, and they are answered in order.
+An ARP request that finds both buffers full is dropped and counted in the
+same way. A host that gets no response repeats the request.
+
+6.6 Counters
+------------
+
+The port counters are listed in section 2. They are 32 bits, wrap around,
+are read-only (a write answers error), and are cleared by a host reset and
+by CONTROL bit 8 like every other counter. HOST_FRAMES counts every frame
+with a good FCS, including those that are ignored. HOST_REQUESTS counts a
+request when its response is sent, and a request reads the count before
+its own. HOST_FRAMES_SENT counts responses and ARP replies.
+
+6.7 Resets and Management
+-------------------------
+
+A host-domain reset restarts the MAC, the receive path and the protocol
+engine and clears the port counters, while the configuration registers and
+the weights are kept (specification, section 11.1). A frame in progress is
+lost, and a request that was waiting is dropped without a count. The PHY
+reset output ``phy_reset_n`` is held low while the host domain is in reset
+and for 10 ms after, which covers the reset pulse that gigabit PHYs ask
+for. MDC runs at 2.5 MHz and MDIO is never driven, so the PHY keeps the
+settings of its strapping pins.
+
+7 RGMII Timing Budget
+=====================
+
+The receive side expects the PHY to delay RXC inside itself, so clock and
+data arrive centred at the FPGA pins. Each data input passes the
+``SCLK_CENTERED`` delay of its DELAYF, which matches the injection delay of
+the primary clock pin, into an IDDRX1F on ``rgmii_rxc``. The transmit side
+drives TXC from an ODDRX1F in phase with the data, and the PHY delays TXC by
+its internal delay before sampling. A 90° copy of TXC must not be used,
+because the PHY's delay would then move its sampling point onto the next
+edge. One unit interval is 4.0 ns. Figures marked assumed are board or PHY
+settings that the data sheets of the chosen parts must confirm.
+
+The receive budget at the FPGA pins is listed below.
+
+=============================================  =========  =========  ========
+Item                                           Setup ns   Hold ns    Source
+=============================================  =========  =========  ========
+PHY output, delay on (RGMII v2.0 TsetupT,      1.2        1.2        assumed
+TholdT)
+board skew, clock against data                 -0.2       -0.2       assumed
+window at the FPGA pins                        1.0        1.0
+FPGA requirement, GDDRX1 centred input with    0.6        0.6        assumed
+``SCLK_CENTERED`` delay
+margin                                         0.4        0.4
+=============================================  =========  =========  ========
+
+The transmit budget at the PHY is listed below. Data leave within the
+output skew of the TXC edge and stay for one unit interval, and the PHY
+samples at that edge plus its internal delay.
+
+=============================================  =========  =========  ========
+Item                                           Setup ns   Hold ns    Source
+=============================================  =========  =========  ========
+sampling point after the TXC edge, PHY delay   1.5        2.0        assumed
+1.5 to 2.0 ns (setup at 1.5, hold at 2.0)
+less output skew, TXC against data, ODDRX1F    -0.2       -0.2       assumed
+in one bank
+less board skew, clock against data            -0.2       -0.2       assumed
+window at the PHY, setup as delay less skew,   1.1        1.6
+hold as 4.0 ns less delay less skew
+PHY requirement (RGMII v2.0 TsetupR, TholdR)   1.0        1.0        assumed
+margin                                         0.1        0.6
+=============================================  =========  =========  ========
+
+The transmit setup margin is small at the shortest PHY delay, so a PHY
+whose delay can be set is best set towards 2.0 ns. nextpnr-ecp5 takes no
+input setup or clock-to-output constraint and ignores such lines in the
+LPF, so these paths are not checked by the flow. They rest on the fixed
+I/O register placement (IDDRX1F and ODDRX1F sit in the pin's I/O logic)
+and on the figures above, and the constraint file names them in a comment.

@@ -37,6 +37,14 @@ rtl/tx/result_buffer.sv
 rtl/tx/output_formatter.sv
 rtl/tx/tx_lane.sv
 rtl/tx/tx_side.sv
+rtl/host/host_pkg.sv
+rtl/host/rgmii_rx.sv
+rtl/host/rgmii_tx.sv
+rtl/host/mac_rx.sv
+rtl/host/mac_tx.sv
+rtl/host/packet_filter.sv
+rtl/host/port_counters.sv
+rtl/host/host_protocol.sv
 rtl/host/registers.sv
 rtl/host/host_bridge.sv
 rtl/rouen_top.sv

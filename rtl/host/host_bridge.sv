@@ -1,17 +1,20 @@
 // ============================================================================
-// host_bridge.sv : register bus master and RGMII pins, without a MAC
+// host_bridge.sv : RGMII port, register protocol and bus master
 // ============================================================================
 
-module host_bridge (
+module host_bridge #(
+  parameter logic [47:0] BOARD_MAC        = 48'h02_00_00_52_47_4E,
+  parameter logic [31:0] BOARD_IP         = 32'hC0_A8_01_32,     // 192.168.1.50
+  parameter logic [15:0] BOARD_PORT       = 16'h5247,
+  parameter int          PHY_RESET_CYCLES = 1_250_000           // 10 ms of host_clk
+) (
   input  logic        host_clk,
   input  logic        host_rst,
 
   // RGMII and management pins
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        rgmii_rxc,
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
   output logic        rgmii_tx_ctl,
@@ -28,28 +31,191 @@ module host_bridge (
   output logic        reg_write,
   output logic [19:0] reg_addr,
   output logic [31:0] reg_wdata,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        reg_ready,
   input  logic        reg_resp_valid,
   input  logic [31:0] reg_resp_data,
   input  logic [1:0]  reg_resp_status
-  /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // The MAC is not part of this release. The transmit pins idle, the PHY is
-  // held in reset with the host domain, and the bus is quiet. MDIO is left
-  // undriven rather than assigned z, which the synthesis front end would
-  // turn into a driven level.
-  assign rgmii_txc    = 1'b0;
-  assign rgmii_txd    = 4'h0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign mdc          = 1'b0;
+  // ==========================================================================
+  // Receive clock domain
+  // ==========================================================================
+  logic       rx_reset_request;
+  logic       rx_rst;
+  logic       rx_valid;
+  logic       rx_error;
+  logic [7:0] rx_data;
 
-  always_ff @(posedge host_clk) phy_reset_n <= !host_rst;
+  always_ff @(posedge host_clk) rx_reset_request <= host_rst;
 
-  assign reg_valid = 1'b0;
-  assign reg_write = 1'b0;
-  assign reg_addr  = '0;
-  assign reg_wdata = '0;
+  reset_sync rx_reset_sync (
+    .clk           (rgmii_rxc),
+    .reset_request (rx_reset_request),
+    .rst           (rx_rst)
+  );
+
+  rgmii_rx receive_pins (
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rx_valid     (rx_valid),
+    .rx_error     (rx_error),
+    .rx_data      (rx_data)
+  );
+
+  // ==========================================================================
+  // Receive MAC and frame checks
+  // ==========================================================================
+  logic       byte_valid;
+  logic [7:0] byte_data;
+  logic       frame_end;
+  logic       frame_good;
+
+  mac_rx receive_mac (
+    .rx_clk     (rgmii_rxc),
+    .rx_rst     (rx_rst),
+    .rx_valid   (rx_valid),
+    .rx_error   (rx_error),
+    .rx_data    (rx_data),
+    .clk        (host_clk),
+    .rst        (host_rst),
+    .byte_valid (byte_valid),
+    .byte_data  (byte_data),
+    .frame_end  (frame_end),
+    .frame_good (frame_good)
+  );
+
+  logic       request_valid;
+  logic       request_arp;
+  logic [9:0] request_length;
+  logic       request_done;
+  logic [9:0] read_address;
+  logic [7:0] read_data;
+  logic       frame_received;
+  logic       frame_rejected;
+  logic       request_dropped;
+
+  packet_filter #(
+    .BOARD_MAC  (BOARD_MAC),
+    .BOARD_IP   (BOARD_IP),
+    .BOARD_PORT (BOARD_PORT)
+  ) filter (
+    .clk             (host_clk),
+    .rst             (host_rst),
+    .byte_valid      (byte_valid),
+    .byte_data       (byte_data),
+    .frame_end       (frame_end),
+    .frame_good      (frame_good),
+    .request_valid   (request_valid),
+    .request_arp     (request_arp),
+    .request_length  (request_length),
+    .request_done    (request_done),
+    .read_address    (read_address),
+    .read_data       (read_data),
+    .frame_received  (frame_received),
+    .frame_rejected  (frame_rejected),
+    .request_dropped (request_dropped)
+  );
+
+  // ==========================================================================
+  // Protocol engine
+  // ==========================================================================
+  logic        send;
+  logic [10:0] send_start;
+  logic [10:0] send_length;
+  logic        send_busy;
+  logic [10:0] frame_address;
+  logic [7:0]  frame_data;
+
+  host_protocol #(
+    .BOARD_MAC  (BOARD_MAC),
+    .BOARD_IP   (BOARD_IP),
+    .BOARD_PORT (BOARD_PORT)
+  ) protocol (
+    .clk             (host_clk),
+    .rst             (host_rst),
+    .request_valid   (request_valid),
+    .request_arp     (request_arp),
+    .request_length  (request_length),
+    .request_done    (request_done),
+    .read_address    (read_address),
+    .read_data       (read_data),
+    .send            (send),
+    .send_start      (send_start),
+    .send_length     (send_length),
+    .send_busy       (send_busy),
+    .frame_address   (frame_address),
+    .frame_data      (frame_data),
+    .frame_received  (frame_received),
+    .frame_rejected  (frame_rejected),
+    .request_dropped (request_dropped),
+    .reg_valid       (reg_valid),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ready       (reg_ready),
+    .reg_resp_valid  (reg_resp_valid),
+    .reg_resp_data   (reg_resp_data),
+    .reg_resp_status (reg_resp_status)
+  );
+
+  // ==========================================================================
+  // Transmit MAC and pins
+  // ==========================================================================
+  logic       tx_valid;
+  logic [7:0] tx_data;
+
+  mac_tx transmit_mac (
+    .clk          (host_clk),
+    .rst          (host_rst),
+    .send         (send),
+    .send_start   (send_start),
+    .send_length  (send_length),
+    .busy         (send_busy),
+    .read_address (frame_address),
+    .read_data    (frame_data),
+    .tx_valid     (tx_valid),
+    .tx_data      (tx_data)
+  );
+
+  rgmii_tx transmit_pins (
+    .clk          (host_clk),
+    .tx_valid     (tx_valid),
+    .tx_data      (tx_data),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_tx_ctl (rgmii_tx_ctl)
+  );
+
+  // ==========================================================================
+  // PHY reset and management clock
+  // ==========================================================================
+  // The PHY stays in reset for PHY_RESET_CYCLES after the host domain leaves
+  // reset, which covers the 10 ms pulse that gigabit PHYs ask for.
+  logic [20:0] reset_count;
+  logic [4:0]  mdc_count;
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst) begin
+      reset_count <= 21'(PHY_RESET_CYCLES - 1);
+      phy_reset_n <= 1'b0;
+    end else if (!phy_reset_n) begin
+      reset_count <= reset_count - 1'b1;
+      phy_reset_n <= (reset_count == 21'd0);
+    end
+  end
+
+  // 2.5 MHz, host_clk divided by 50
+  always_ff @(posedge host_clk) begin
+    if (host_rst) begin
+      mdc_count <= '0;
+      mdc       <= 1'b0;
+    end else if (mdc_count == 5'd24) begin
+      mdc_count <= '0;
+      mdc       <= !mdc;
+    end else begin
+      mdc_count <= mdc_count + 1'b1;
+    end
+  end
 
 endmodule

@@ -1,0 +1,843 @@
+// ============================================================================
+// tb_host.sv : host port testbench with an RGMII PHY model
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_host;
+
+  localparam logic [47:0] BOARD_MAC  = 48'h02_00_00_52_47_4E;
+  localparam logic [31:0] BOARD_IP   = 32'hC0_A8_01_32;
+  localparam logic [15:0] BOARD_PORT = 16'h5247;
+  localparam logic [47:0] HOST_MAC   = 48'h00_1B_21_3A_4C_5D;
+  localparam logic [31:0] HOST_IP    = 32'hC0_A8_01_0A;
+  localparam logic [15:0] HOST_PORT  = 16'hC351;
+  localparam logic [47:0] OTHER_MAC  = 48'h00_1B_21_77_00_01;
+  localparam logic [31:0] OTHER_IP   = 32'hC0_A8_01_0B;
+  localparam logic [15:0] OTHER_PORT = 16'h1F90;
+
+  localparam int PHY_DELAY_PS   = 2000;
+  localparam int RESPONSE_LIMIT = 40_000_000;     // ps
+  localparam int SILENCE_LIMIT  = 10_000_000;
+
+  // register map
+  localparam logic [31:0] REG_ID          = 32'h00000;
+  localparam logic [31:0] REG_CONTROL     = 32'h00004;
+  localparam logic [31:0] REG_THRESHOLD   = 32'h00010;
+  localparam logic [31:0] REG_ACTIVE_BANK = 32'h00014;
+  localparam logic [31:0] REG_OFFSET      = 32'h00020;
+  localparam logic [31:0] REG_WEIGHTS     = 32'h10000;
+  localparam logic [31:0] REG_FRAMES      = 32'h000C0;
+  localparam logic [31:0] REG_FCS_ERRORS  = 32'h000C4;
+  localparam logic [31:0] REG_REQUESTS    = 32'h000C8;
+  localparam logic [31:0] REG_SENT        = 32'h000CC;
+  localparam logic [31:0] REG_DROPPED     = 32'h000D0;
+
+  localparam logic [7:0] READ        = 8'h01;
+  localparam logic [7:0] WRITE       = 8'h02;
+  localparam logic [7:0] BLOCK_READ  = 8'h03;
+  localparam logic [7:0] BLOCK_WRITE = 8'h04;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic host_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic tx_clk   = 1'b0;
+  logic core_clk = 1'b0;
+  logic osc_clk  = 1'b0;
+  logic phy_clk  = 1'b0;
+  logic host_rst = 1'b1;
+  logic link_rst = 1'b1;
+  logic tx_rst   = 1'b1;
+  logic core_rst = 1'b1;
+  logic osc_rst  = 1'b1;
+  int   phy_high_ps = 3999;
+  int   phy_low_ps  = 4000;
+
+  initial forever #4000 host_clk = ~host_clk;
+  initial forever #5000 link_clk = ~link_clk;
+  initial begin #1300; forever #5000 tx_clk = ~tx_clk; end
+  initial forever #6667 core_clk = ~core_clk;
+  initial forever #20000 osc_clk = ~osc_clk;
+
+  // the PHY's own clock runs a little off host_clk, +125 ppm unless told
+  initial begin
+    if ($test$plusargs("phy_slow")) begin
+      phy_high_ps = 4000;
+      phy_low_ps  = 4001;
+    end
+    #777;
+    forever begin
+      phy_clk = 1'b1;
+      #(phy_high_ps);
+      phy_clk = 1'b0;
+      #(phy_low_ps);
+    end
+  end
+
+  // ==========================================================================
+  // Device under test and the real register block
+  // ==========================================================================
+  logic        rgmii_rxc = 1'b0;
+  logic [3:0]  rgmii_rxd = 4'h0;
+  logic        rgmii_rx_ctl = 1'b0;
+  wire         rgmii_txc;
+  wire  [3:0]  rgmii_txd;
+  wire         rgmii_tx_ctl;
+  wire         mdc;
+  tri1         mdio;
+  wire         phy_reset_n;
+
+  logic        reg_valid;
+  logic        reg_write;
+  logic [19:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ready;
+  logic        reg_resp_valid;
+  logic [31:0] reg_resp_data;
+  logic [1:0]  reg_resp_status;
+
+  host_bridge #(
+    .PHY_RESET_CYCLES (100)
+  ) dut (
+    .host_clk        (host_clk),
+    .host_rst        (host_rst),
+    .rgmii_rxc       (rgmii_rxc),
+    .rgmii_rxd       (rgmii_rxd),
+    .rgmii_rx_ctl    (rgmii_rx_ctl),
+    .rgmii_txc       (rgmii_txc),
+    .rgmii_txd       (rgmii_txd),
+    .rgmii_tx_ctl    (rgmii_tx_ctl),
+    .mdc             (mdc),
+    .mdio            (mdio),
+    .phy_reset_n     (phy_reset_n),
+    .reg_valid       (reg_valid),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ready       (reg_ready),
+    .reg_resp_valid  (reg_resp_valid),
+    .reg_resp_data   (reg_resp_data),
+    .reg_resp_status (reg_resp_status)
+  );
+
+  logic [47:0] nominal_offset;
+  logic [7:0]  source_enable;
+  logic        active_bank;
+  logic [7:0]  threshold;
+  logic        weight_valid;
+  logic        weight_bank;
+  logic [9:0]  weight_entry;
+  logic [7:0]  weight_data;
+  logic [2:0]  hold_reset;
+
+  registers control (
+    .host_clk        (host_clk),
+    .host_rst        (host_rst),
+    .reg_valid       (reg_valid),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ready       (reg_ready),
+    .reg_resp_valid  (reg_resp_valid),
+    .reg_resp_data   (reg_resp_data),
+    .reg_resp_status (reg_resp_status),
+    .link_clk        (link_clk),
+    .link_rst        (link_rst),
+    .t0              (1'b0),
+    .timebase_valid  (1'b0),
+    .source_aligned  (8'h00),
+    .source_lost     (8'h00),
+    .window_error    (8'h00),
+    .frame_error     (8'h00),
+    .code_errors     (64'd0),
+    .nominal_offset  (nominal_offset),
+    .source_enable   (source_enable),
+    .active_bank     (active_bank),
+    .threshold       (threshold),
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .bank_in_use     (2'b00),
+    .weight_valid    (weight_valid),
+    .weight_bank     (weight_bank),
+    .weight_entry    (weight_entry),
+    .weight_data     (weight_data),
+    .tx_clk          (tx_clk),
+    .tx_rst          (tx_rst),
+    .sent_complete   (1'b0),
+    .sent_incomplete (1'b0),
+    .tx_dropped      (1'b0),
+    .osc_clk         (osc_clk),
+    .osc_rst         (osc_rst),
+    .clock_status    (7'd0),
+    .reference_lost  (1'b0),
+    .hold_reset      (hold_reset)
+  );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  int failures = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("tb_host: %0t ps: FAIL %s", $time, message);
+  endtask
+
+  // weights seen by the core
+  int         weight_count = 0;
+  logic [7:0] weight_seen [2048];
+
+  always @(posedge core_clk) begin
+    if (weight_valid) begin
+      weight_seen[{weight_bank, weight_entry}] = weight_data;
+      weight_count++;
+    end
+  end
+
+  // ==========================================================================
+  // Reference arithmetic
+  // ==========================================================================
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] value);
+    logic [31:0] c;
+    c = crc;
+    for (int b = 0; b < 8; b++) begin
+      if (c[0] ^ value[b]) c = (c >> 1) ^ 32'hEDB88320;
+      else c = c >> 1;
+    end
+    return c;
+  endfunction
+
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] s;
+    s = {1'b0, a} + {1'b0, b};
+    return s[15:0] + {15'd0, s[16]};
+  endfunction
+
+  // ==========================================================================
+  // Frame assembly
+  // ==========================================================================
+  // payload[] holds a UDP payload, frame[] the frame being assembled
+  logic [7:0] payload [$];
+  logic [7:0] frame [$];
+
+  task automatic put16(input logic [15:0] value);
+    frame.push_back(value[15:8]);
+    frame.push_back(value[7:0]);
+  endtask
+
+  task automatic put32(input logic [31:0] value);
+    put16(value[31:16]);
+    put16(value[15:0]);
+  endtask
+
+  task automatic put48(input logic [47:0] value);
+    put16(value[47:32]);
+    put32(value[31:0]);
+  endtask
+
+  function automatic logic [15:0] frame_word(input int at);
+    return {frame[at], (at + 1 < frame.size()) ? frame[at + 1] : 8'h00};
+  endfunction
+
+  // IPv4 and UDP around payload[]; a zero udp_sum_mode sends no UDP checksum
+  task automatic build_udp(input logic [47:0] destination_mac, input logic [47:0] source_mac,
+                           input logic [31:0] source_ip, input logic [31:0] destination_ip,
+                           input logic [15:0] source_port, input logic [15:0] destination_port,
+                           input logic [15:0] identification, input logic [15:0] flags,
+                           input int udp_sum_mode, input logic [15:0] ip_sum_error);
+    logic [15:0] sum;
+    int          udp_bytes;
+    frame.delete();
+    put48(destination_mac);
+    put48(source_mac);
+    put16(16'h0800);
+    udp_bytes = 8 + payload.size();
+    put16(16'h4500);
+    put16(16'(20 + udp_bytes));
+    put16(identification);
+    put16(flags);
+    put16(16'h4011);
+    put16(16'h0000);
+    put32(source_ip);
+    put32(destination_ip);
+    sum = 16'h0000;
+    for (int i = 14; i < 34; i += 2) sum = ones_add(sum, frame_word(i));
+    sum = ~sum ^ ip_sum_error;
+    frame[24] = sum[15:8];
+    frame[25] = sum[7:0];
+    put16(source_port);
+    put16(destination_port);
+    put16(16'(udp_bytes));
+    put16(16'h0000);
+    foreach (payload[i]) frame.push_back(payload[i]);
+    if (udp_sum_mode != 0) begin
+      sum = ones_add(16'h0011, 16'(udp_bytes));
+      for (int i = 26; i < 34; i += 2) sum = ones_add(sum, frame_word(i));
+      for (int i = 34; i < 34 + udp_bytes; i += 2) sum = ones_add(sum, frame_word(i));
+      sum = ~sum;
+      if (sum == 16'h0000) sum = 16'hFFFF;
+      if (udp_sum_mode == 2) sum = sum ^ 16'h0100;
+      frame[40] = sum[15:8];
+      frame[41] = sum[7:0];
+    end
+  endtask
+
+  task automatic build_arp(input logic [47:0] destination_mac, input logic [47:0] source_mac,
+                           input logic [15:0] operation, input logic [47:0] sender_mac,
+                           input logic [31:0] sender_ip, input logic [47:0] target_mac,
+                           input logic [31:0] target_ip);
+    frame.delete();
+    put48(destination_mac);
+    put48(source_mac);
+    put16(16'h0806);
+    put16(16'h0001);
+    put16(16'h0800);
+    put16(16'h0604);
+    put16(operation);
+    put48(sender_mac);
+    put32(sender_ip);
+    put48(target_mac);
+    put32(target_ip);
+  endtask
+
+  // padding to 60 bytes and the FCS
+  task automatic finish_frame(input logic [31:0] fcs_error);
+    logic [31:0] crc;
+    while (frame.size() < 60) frame.push_back(8'h00);
+    crc = 32'hFFFFFFFF;
+    foreach (frame[i]) crc = crc_step(crc, frame[i]);
+    crc = ~crc ^ fcs_error;
+    frame.push_back(crc[7:0]);
+    frame.push_back(crc[15:8]);
+    frame.push_back(crc[23:16]);
+    frame.push_back(crc[31:24]);
+  endtask
+
+  // ==========================================================================
+  // PHY receive side: data change with the PHY clock, RXC 2 ns later
+  // ==========================================================================
+  always @(phy_clk) rgmii_rxc <= #(PHY_DELAY_PS) phy_clk;
+
+  task automatic phy_send(input int error_at);
+    logic [7:0] value;
+    for (int i = 0; i < 8 + frame.size(); i++) begin
+      value = (i < 7) ? 8'h55 : (i == 7) ? 8'hD5 : frame[i - 8];
+      @(posedge phy_clk);
+      rgmii_rxd    = value[3:0];
+      rgmii_rx_ctl = 1'b1;
+      @(negedge phy_clk);
+      rgmii_rxd    = value[7:4];
+      rgmii_rx_ctl = (i - 8 == error_at) ? 1'b0 : 1'b1;
+    end
+    @(posedge phy_clk);
+    rgmii_rxd    = 4'h0;
+    rgmii_rx_ctl = 1'b0;
+    repeat (12) @(posedge phy_clk);
+  endtask
+
+  // ==========================================================================
+  // PHY transmit side: TXC delayed 2 ns inside the PHY
+  // ==========================================================================
+  logic       txc_delayed = 1'b0;
+  logic [3:0] low_nibble;
+  logic       tx_enable;
+  logic       tx_error;
+  logic [7:0] captured [$];
+  int         frame_start [$];
+  int         frame_bytes [$];
+  int         gap_bytes [$];
+  int         preamble_errors = 0;
+  int         idle_count = 1000;
+  logic [7:0] current [$];
+  logic       in_frame = 1'b0;
+
+  always @(rgmii_txc) txc_delayed <= #(PHY_DELAY_PS) rgmii_txc;
+
+  always @(posedge txc_delayed) begin
+    low_nibble = rgmii_txd;
+    tx_enable  = rgmii_tx_ctl;
+  end
+
+  always @(negedge txc_delayed) begin
+    tx_error = rgmii_tx_ctl ^ tx_enable;
+    if (tx_error) preamble_errors++;
+    if (tx_enable) begin
+      if (!in_frame) begin
+        gap_bytes.push_back(idle_count);
+        current.delete();
+      end
+      in_frame = 1'b1;
+      current.push_back({rgmii_txd, low_nibble});
+    end else begin
+      if (in_frame) begin
+        in_frame = 1'b0;
+        idle_count = 0;
+        for (int i = 0; i < 8 && i < current.size(); i++) begin
+          if (current[i] != ((i == 7) ? 8'hD5 : 8'h55)) preamble_errors++;
+        end
+        frame_start.push_back(captured.size());
+        frame_bytes.push_back(current.size() - 8);
+        for (int i = 8; i < current.size(); i++) captured.push_back(current[i]);
+        if ($test$plusargs("trace")) begin
+          $write("tb_host: %0t ps: frame of %0d bytes:", $time, current.size() - 8);
+          for (int i = 8; i < current.size() && i < 8 + 64; i++) $write(" %02h", current[i]);
+          $write("\n");
+        end
+      end
+      idle_count++;
+    end
+  end
+
+  // ==========================================================================
+  // Register protocol
+  // ==========================================================================
+  logic [7:0] expected_payload [$];
+  logic [7:0] expected [$];
+
+  task automatic request_begin(input logic [15:0] tag);
+    payload.delete();
+    expected_payload.delete();
+    payload.push_back(tag[15:8]);
+    payload.push_back(tag[7:0]);
+    payload.push_back(8'h01);
+    payload.push_back(8'h00);
+    expected_payload.push_back(tag[15:8]);
+    expected_payload.push_back(tag[7:0]);
+    expected_payload.push_back(8'h01);
+    expected_payload.push_back(8'h00);
+  endtask
+
+  task automatic request_command(input logic [7:0] operation, input logic [7:0] count,
+                                 input logic [31:0] address);
+    payload.push_back(operation);
+    payload.push_back(count);
+    payload.push_back(8'h00);
+    payload.push_back(8'h00);
+    for (int i = 3; i >= 0; i--) payload.push_back(address[8 * i +: 8]);
+  endtask
+
+  task automatic request_word(input logic [31:0] value);
+    for (int i = 3; i >= 0; i--) payload.push_back(value[8 * i +: 8]);
+  endtask
+
+  task automatic answer_command(input logic [7:0] operation, input logic [7:0] count,
+                                input logic [7:0] status, input logic [7:0] done,
+                                input logic [31:0] address);
+    expected_payload.push_back(operation);
+    expected_payload.push_back(count);
+    expected_payload.push_back(status);
+    expected_payload.push_back(done);
+    for (int i = 3; i >= 0; i--) expected_payload.push_back(address[8 * i +: 8]);
+  endtask
+
+  task automatic answer_word(input logic [31:0] value);
+    for (int i = 3; i >= 0; i--) expected_payload.push_back(value[8 * i +: 8]);
+  endtask
+
+  // Sends payload[] and checks the answer to expected_payload[] bit for bit.
+  task automatic transact(input string name, input logic answered);
+    int   seen;
+    logic [7:0] swap [$];
+    seen = frame_start.size();
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000,
+              1, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(-1);
+
+    // expected response
+    foreach (payload[i]) swap.push_back(payload[i]);
+    payload.delete();
+    foreach (expected_payload[i]) payload.push_back(expected_payload[i]);
+    build_udp(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, BOARD_PORT, HOST_PORT, 16'h0000, 16'h4000,
+              1, 16'h0000);
+    finish_frame(32'd0);
+    payload.delete();
+    foreach (swap[i]) payload.push_back(swap[i]);
+    expect_frame(name, seen, answered);
+  endtask
+
+  // compares frame[] with the next frame sent after frame number seen
+  task automatic expect_frame(input string name, input int seen, input logic answered);
+    longint limit;
+    int     start;
+    limit = $time + (answered ? RESPONSE_LIMIT : SILENCE_LIMIT);
+    while (frame_start.size() == seen && $time < limit) @(posedge host_clk);
+    if (!answered) begin
+      if (frame_start.size() != seen) fail($sformatf("%s: unexpected frame", name));
+      return;
+    end
+    if (frame_start.size() == seen) begin
+      fail($sformatf("%s: no response", name));
+      return;
+    end
+    start = frame_start[seen];
+    if (frame_bytes[seen] != frame.size()) begin
+      fail($sformatf("%s: %0d bytes, expected %0d", name, frame_bytes[seen], frame.size()));
+      return;
+    end
+    for (int i = 0; i < frame.size(); i++) begin
+      if (captured[start + i] !== frame[i]) begin
+        fail($sformatf("%s: byte %0d is %02h, expected %02h", name, i, captured[start + i], frame[i]));
+        return;
+      end
+    end
+    if (gap_bytes[seen] < 12) fail($sformatf("%s: gap of %0d bytes", name, gap_bytes[seen]));
+    $display("tb_host: %0t ps: %s answered, %0d bytes", $time, name, frame.size());
+  endtask
+
+  // read of one register, value checked by the caller's expectation
+  task automatic check_register(input string name, input logic [31:0] address, input logic [31:0] value);
+    request_begin(16'h0100);
+    request_command(READ, 8'd1, address);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, address);
+    answer_word(value);
+    transact(name, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  int   frames_received = 0;
+  int   fcs_errors      = 0;
+  int   requests        = 0;
+  int   sent            = 0;
+  int   dropped         = 0;
+  int   seen;
+  logic [31:0] value;
+
+  initial begin
+    #100_000;
+    osc_rst = 1'b0;
+    link_rst = 1'b0;
+    tx_rst = 1'b0;
+    core_rst = 1'b0;
+    #50_000;
+    @(posedge host_clk) host_rst <= 1'b0;
+
+    // PHY released after its reset time, and the bank settle time over
+    wait (phy_reset_n === 1'b1);
+    #2_000_000;
+
+    // ------------------------------------------------------------------------
+    // ARP
+    // ------------------------------------------------------------------------
+    seen = frame_start.size();
+    build_arp(48'hFFFF_FFFF_FFFF, HOST_MAC, 16'h0001, HOST_MAC, HOST_IP, 48'h0, BOARD_IP);
+    finish_frame(32'd0);
+    phy_send(-1);
+    build_arp(HOST_MAC, BOARD_MAC, 16'h0002, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP);
+    finish_frame(32'd0);
+    expect_frame("arp request", seen, 1'b1);
+    frames_received++;
+    sent++;
+
+    seen = frame_start.size();
+    build_arp(48'hFFFF_FFFF_FFFF, OTHER_MAC, 16'h0001, OTHER_MAC, OTHER_IP, 48'h0, 32'hC0A80133);
+    finish_frame(32'd0);
+    phy_send(-1);
+    expect_frame("arp for another address", seen, 1'b0);
+    frames_received++;
+
+    // ------------------------------------------------------------------------
+    // Single write and read
+    // ------------------------------------------------------------------------
+    request_begin(16'hA001);
+    request_command(WRITE, 8'd1, REG_THRESHOLD);
+    request_word(32'h0000_005A);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_THRESHOLD);
+    transact("write", 1'b1);
+    frames_received++; requests++; sent++;
+
+    request_begin(16'hA002);
+    request_command(READ, 8'd1, REG_THRESHOLD);
+    request_command(READ, 8'd1, REG_ID);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_THRESHOLD);
+    answer_word(32'h0000_005A);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_ID);
+    answer_word(32'h524F_0001);
+    transact("read", 1'b1);
+    frames_received++; requests++; sent++;
+    if (threshold !== 8'h5A) fail($sformatf("threshold at the link side is %02h", threshold));
+
+    // ------------------------------------------------------------------------
+    // Block write and read of the offsets
+    // ------------------------------------------------------------------------
+    request_begin(16'hA003);
+    request_command(BLOCK_WRITE, 8'd8, REG_OFFSET);
+    for (int s = 0; s < 8; s++) request_word(32'(5 * s + 1));
+    request_command(BLOCK_READ, 8'd8, REG_OFFSET);
+    answer_command(BLOCK_WRITE, 8'd8, 8'd0, 8'd8, REG_OFFSET);
+    answer_command(BLOCK_READ, 8'd8, 8'd0, 8'd8, REG_OFFSET);
+    for (int s = 0; s < 8; s++) answer_word(32'(5 * s + 1));
+    transact("block write and read", 1'b1);
+    frames_received++; requests++; sent++;
+
+    // ------------------------------------------------------------------------
+    // Weights: two full blocks into bank 1, seen at the core side
+    // ------------------------------------------------------------------------
+    request_begin(16'hA004);
+    for (int b = 0; b < 2; b++) begin
+      request_command(BLOCK_WRITE, 8'd64, REG_WEIGHTS + 32'h1000 + 32'(256 * b));
+      for (int e = 0; e < 64; e++) request_word(32'((64 * b + e) * 7 & 8'hFF));
+      answer_command(BLOCK_WRITE, 8'd64, 8'd0, 8'd64, REG_WEIGHTS + 32'h1000 + 32'(256 * b));
+    end
+    transact("weight blocks", 1'b1);
+    frames_received++; requests++; sent++;
+    #2_000_000;
+    if (weight_count != 128) fail($sformatf("%0d weights reached the core, expected 128", weight_count));
+    for (int e = 0; e < 128; e++) begin
+      if (weight_seen[1024 + e] !== 8'((e * 7) & 8'hFF)) begin
+        fail($sformatf("weight entry %0d of bank 1 is %02h", e, weight_seen[1024 + e]));
+        break;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Error, busy and skipped commands
+    // ------------------------------------------------------------------------
+    request_begin(16'hA005);
+    request_command(BLOCK_READ, 8'd3, REG_ACTIVE_BANK);
+    request_command(WRITE, 8'd1, REG_THRESHOLD);
+    request_word(32'h0000_0011);
+    answer_command(BLOCK_READ, 8'd3, 8'd2, 8'd2, REG_ACTIVE_BANK);
+    answer_word(32'd0);
+    answer_word(32'd0);
+    answer_word(32'd0);
+    answer_command(WRITE, 8'd1, 8'd3, 8'd0, REG_THRESHOLD);
+    transact("read past the map", 1'b1);
+    frames_received++; requests++; sent++;
+
+    // an activation makes both banks busy for 64 cycles
+    request_begin(16'hA006);
+    request_command(WRITE, 8'd1, REG_ACTIVE_BANK);
+    request_word(32'd1);
+    request_command(BLOCK_WRITE, 8'd2, REG_WEIGHTS);
+    request_word(32'd1);
+    request_word(32'd2);
+    request_command(READ, 8'd1, REG_ID);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
+    answer_command(BLOCK_WRITE, 8'd2, 8'd1, 8'd0, REG_WEIGHTS);
+    answer_command(READ, 8'd1, 8'd3, 8'd0, REG_ID);
+    answer_word(32'd0);
+    transact("busy after activation", 1'b1);
+    frames_received++; requests++; sent++;
+
+    request_begin(16'hA007);
+    request_command(READ, 8'd1, 32'h0010_0000);
+    answer_command(READ, 8'd1, 8'd2, 8'd0, 32'h0010_0000);
+    answer_word(32'd0);
+    transact("address above the bus", 1'b1);
+    frames_received++; requests++; sent++;
+
+    // ------------------------------------------------------------------------
+    // Frames that are dropped
+    // ------------------------------------------------------------------------
+    seen = frame_start.size();
+    request_begin(16'hB001);
+    request_command(READ, 8'd1, REG_ID);
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000, 1, 16'h0000);
+    finish_frame(32'h0000_0100);
+    phy_send(-1);
+    expect_frame("bad FCS", seen, 1'b0);
+    fcs_errors++;
+
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000, 1, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(20);
+    expect_frame("receive error", seen, 1'b0);
+    fcs_errors++;
+
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000, 1, 16'h0040);
+    finish_frame(32'd0);
+    phy_send(-1);
+    expect_frame("bad IPv4 checksum", seen, 1'b0);
+    frames_received++; dropped++;
+
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000, 2, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(-1);
+    expect_frame("bad UDP checksum", seen, 1'b0);
+    frames_received++; dropped++;
+
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h2000, 1, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(-1);
+    expect_frame("fragment", seen, 1'b0);
+    frames_received++; dropped++;
+
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h5248, 16'h1234, 16'h0000, 1, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(-1);
+    expect_frame("other port", seen, 1'b0);
+    frames_received++;
+
+    request_begin(16'hB002);
+    request_command(8'h05, 8'd1, REG_ID);
+    transact("unknown operation", 1'b0);
+    frames_received++; dropped++;
+
+    request_begin(16'hB003);
+    request_command(BLOCK_READ, 8'd65, REG_OFFSET);
+    transact("block of 65 words", 1'b0);
+    frames_received++; dropped++;
+
+    request_begin(16'hB004);
+    request_command(BLOCK_WRITE, 8'd4, REG_OFFSET);
+    request_word(32'd1);
+    request_word(32'd2);
+    request_word(32'd3);
+    transact("short block write", 1'b0);
+    frames_received++; dropped++;
+
+    request_begin(16'hB005);
+    payload[2] = 8'h02;
+    request_command(READ, 8'd1, REG_ID);
+    transact("unknown version", 1'b0);
+    frames_received++; dropped++;
+
+    // six block reads of 64 words would answer with 1,588 bytes
+    request_begin(16'hB006);
+    for (int i = 0; i < 6; i++) request_command(BLOCK_READ, 8'd64, REG_OFFSET);
+    transact("response too long", 1'b0);
+    frames_received++; dropped++;
+
+    // ------------------------------------------------------------------------
+    // Largest response, an empty request, UDP without checksum
+    // ------------------------------------------------------------------------
+    // the first block stops at 0x0001C, the first address without a register
+    request_begin(16'hC001);
+    for (int i = 0; i < 5; i++) begin
+      request_command(BLOCK_READ, 8'd64, REG_ID);
+      if (i == 0) begin
+        answer_command(BLOCK_READ, 8'd64, 8'd2, 8'd7, REG_ID);
+        answer_word(32'h524F_0001);
+        answer_word(32'h0000_0000);
+        answer_word(32'h0000_0000);
+        answer_word(32'h0000_00FF);
+        answer_word(32'h0000_005A);
+        answer_word(32'h0000_0001);
+        answer_word(32'h0000_0000);
+        for (int w = 7; w < 64; w++) answer_word(32'd0);
+      end else begin
+        answer_command(BLOCK_READ, 8'd64, 8'd3, 8'd0, REG_ID);
+        for (int w = 0; w < 64; w++) answer_word(32'd0);
+      end
+    end
+    transact("largest response", 1'b1);
+    frames_received++; requests++; sent++;
+
+    request_begin(16'hC002);
+    transact("empty request", 1'b1);
+    frames_received++; requests++; sent++;
+
+    // ------------------------------------------------------------------------
+    // Two requests back to back
+    // ------------------------------------------------------------------------
+    seen = frame_start.size();
+    request_begin(16'hC003);
+    request_command(READ, 8'd1, REG_THRESHOLD);
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000, 0, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(-1);
+    request_begin(16'hC004);
+    request_command(READ, 8'd1, REG_ID);
+    build_udp(BOARD_MAC, OTHER_MAC, OTHER_IP, BOARD_IP, OTHER_PORT, BOARD_PORT, 16'h1234, 16'h0000, 1, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(-1);
+    frames_received += 2; requests += 2; sent += 2;
+
+    request_begin(16'hC003);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_THRESHOLD);
+    answer_word(32'h0000_005A);
+    payload.delete();
+    foreach (expected_payload[i]) payload.push_back(expected_payload[i]);
+    build_udp(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, BOARD_PORT, HOST_PORT, 16'h0000, 16'h4000, 1, 16'h0000);
+    finish_frame(32'd0);
+    expect_frame("first of two", seen, 1'b1);
+    request_begin(16'hC004);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_ID);
+    answer_word(32'h524F_0001);
+    payload.delete();
+    foreach (expected_payload[i]) payload.push_back(expected_payload[i]);
+    build_udp(OTHER_MAC, BOARD_MAC, BOARD_IP, OTHER_IP, BOARD_PORT, OTHER_PORT, 16'h0000, 16'h4000, 1, 16'h0000);
+    finish_frame(32'd0);
+    expect_frame("second of two", seen + 1, 1'b1);
+
+    // ------------------------------------------------------------------------
+    // Port counters, then cleared through CONTROL
+    // ------------------------------------------------------------------------
+    request_begin(16'hD001);
+    request_command(BLOCK_READ, 8'd5, REG_FRAMES);
+    request_command(WRITE, 8'd1, REG_FRAMES);
+    request_word(32'd0);
+    frames_received++;
+    answer_command(BLOCK_READ, 8'd5, 8'd0, 8'd5, REG_FRAMES);
+    answer_word(32'(frames_received));
+    answer_word(32'(fcs_errors));
+    answer_word(32'(requests));
+    answer_word(32'(sent));
+    answer_word(32'(dropped));
+    answer_command(WRITE, 8'd1, 8'd2, 8'd0, REG_FRAMES);
+    transact("port counters", 1'b1);
+
+    request_begin(16'hD002);
+    request_command(WRITE, 8'd1, REG_CONTROL);
+    request_word(32'h0000_0100);
+    request_command(BLOCK_READ, 8'd5, REG_FRAMES);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_CONTROL);
+    answer_command(BLOCK_READ, 8'd5, 8'd0, 8'd5, REG_FRAMES);
+    for (int i = 0; i < 5; i++) answer_word(32'd0);
+    transact("counters cleared", 1'b1);
+
+    // ------------------------------------------------------------------------
+    // Host reset in mid-frame keeps the configuration
+    // ------------------------------------------------------------------------
+    request_begin(16'hE001);
+    request_command(READ, 8'd1, REG_ID);
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000, 1, 16'h0000);
+    finish_frame(32'd0);
+    seen = frame_start.size();
+    fork
+      phy_send(-1);
+      begin
+        repeat (30) @(posedge phy_clk);
+        @(posedge host_clk) host_rst <= 1'b1;
+        repeat (4) @(posedge host_clk);
+        host_rst <= 1'b0;
+      end
+    join
+    expect_frame("frame cut by a host reset", seen, 1'b0);
+    wait (phy_reset_n === 1'b1);
+    #1_000_000;
+
+    request_begin(16'hE002);
+    request_command(READ, 8'd1, REG_THRESHOLD);
+    request_command(BLOCK_READ, 8'd2, REG_OFFSET);
+    request_command(READ, 8'd1, REG_FRAMES);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_THRESHOLD);
+    answer_word(32'h0000_005A);
+    answer_command(BLOCK_READ, 8'd2, 8'd0, 8'd2, REG_OFFSET);
+    answer_word(32'd1);
+    answer_word(32'd6);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_FRAMES);
+    answer_word(32'd1);
+    transact("after a host reset", 1'b1);
+
+    // ------------------------------------------------------------------------
+    // End
+    // ------------------------------------------------------------------------
+    if (preamble_errors != 0) fail($sformatf("%0d preamble or TX_ER errors", preamble_errors));
+    if (failures == 0) $display("PASS host");
+    else $display("FAIL host with %0d errors", failures);
+    $finish;
+  end
+
+  initial begin
+    #2_000_000_000;
+    $display("FAIL host: time limit");
+    $finish;
+  end
+
+endmodule
