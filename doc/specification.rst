@@ -735,6 +735,12 @@ C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
                                                 ``t0`` pulse and event number
 C7    ``link_clk``         ``host_clk``         status levels and counters
 C8    ``osc_clk``          every domain         reset synchronizers
+C9    ``rgmii_rx_clk``     ``host_clk``         receive byte FIFO, Gray
+                                                pointers
+C10   ``core_clk``,        ``host_clk``         spy rings in dual-clock EBR,
+      ``tx_clk``                                event FIFO, Gray pointers
+C11   ``host_clk``         ``core_clk``,        spy freeze level
+                           ``tx_clk``
 ====  ===================  ===================  ============================
 
 The routed delay of every Gray-coded bus is limited to the shorter of its
