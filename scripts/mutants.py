@@ -38,7 +38,7 @@ RTL_OPERATORS = ["eq-to-ne", "ne-to-eq", "and-to-or", "or-to-and", "plus-to-minu
                  "constant-up"]
 LPF_OPERATORS = ["iotype-cmos", "frequency-low"]
 CHECKS = {
-    "rtl": "python3 tb/top/run.py --known-misses tb/top/known_misses.txt",
+    "rtl": "python3 tb/top/run.py --known-misses tb/top/known_misses.txt && python3 tb/top/run.py --sim icarus --short",
     "lpf": "python3 scripts/check_pins.py && python3 scripts/check_clocks.py",
 }
 
@@ -146,6 +146,9 @@ def check(selected):
             sys.exit(f"mutants: {row['id']} cannot be planted: {error}")
         result = subprocess.run(CHECKS[row["check"]], shell=True, cwd=folder,
                                 capture_output=True, text=True)
+        (folder / "check.log").write_text(result.stdout + result.stderr)
+        if re.search(r"^build \w+: failed|does not elaborate|syntax error", result.stdout + result.stderr, re.M):
+            sys.exit(f"mutants: {row['id']} does not build, so its row leaves the table")
         verdict = "caught" if result.returncode != 0 else "MISSED"
         print(f"mutants: {row['id']} {row['file']} {row['operator']}: {verdict}", flush=True)
         if result.returncode != 0:
