@@ -36,6 +36,7 @@ module rouen_top #(
   logic       core_clk;
   logic       host_clk;
   logic       osc_rst;
+  logic       power_reset_request;
   logic       link_reset_request;
   logic       tx_reset_request;
   logic       core_reset_request;
@@ -49,30 +50,41 @@ module rouen_top #(
   logic       reference_lost;
 
   clock_reset clocks (
-    .ref_clk            (ref_clk),
-    .osc_clk            (osc_clk),
-    .hold_reset         (hold_reset),
-    .rx_eclk            (rx_eclk),
-    .link_clk           (link_clk),
-    .link_io_rst        (link_io_rst),
-    .tx_eclk            (tx_eclk),
-    .tx_clk             (tx_clk),
-    .tx_io_rst          (tx_io_rst),
-    .core_clk           (core_clk),
-    .host_clk           (host_clk),
-    .osc_rst            (osc_rst),
-    .link_reset_request (link_reset_request),
-    .tx_reset_request   (tx_reset_request),
-    .core_reset_request (core_reset_request),
-    .host_reset_request (host_reset_request),
-    .clock_status       (clock_status),
-    .reference_lost     (reference_lost)
+    .ref_clk             (ref_clk),
+    .osc_clk             (osc_clk),
+    .hold_reset          (hold_reset),
+    .rx_eclk             (rx_eclk),
+    .link_clk            (link_clk),
+    .link_io_rst         (link_io_rst),
+    .tx_eclk             (tx_eclk),
+    .tx_clk              (tx_clk),
+    .tx_io_rst           (tx_io_rst),
+    .core_clk            (core_clk),
+    .host_clk            (host_clk),
+    .osc_rst             (osc_rst),
+    .power_reset_request (power_reset_request),
+    .link_reset_request  (link_reset_request),
+    .tx_reset_request    (tx_reset_request),
+    .core_reset_request  (core_reset_request),
+    .host_reset_request  (host_reset_request),
+    .clock_status        (clock_status),
+    .reference_lost      (reference_lost)
   );
 
   reset_sync link_reset_sync (
     .clk           (link_clk),
     .reset_request (link_reset_request),
     .rst           (link_rst)
+  );
+
+  // The power-up reset of the link domain clears only what a link reset
+  // keeps, the event number
+  logic link_power_rst;
+
+  reset_sync link_power_reset_sync (
+    .clk           (link_clk),
+    .reset_request (power_reset_request),
+    .rst           (link_power_rst)
   );
 
   reset_sync tx_reset_sync (
@@ -119,6 +131,7 @@ module rouen_top #(
     .rx_eclk        (rx_eclk),
     .link_clk       (link_clk),
     .link_rst       (link_rst),
+    .power_rst      (link_power_rst),
     .rx_io_rst      (link_io_rst),
     .nominal_offset (nominal_offset),
     .source_enable  (source_enable),

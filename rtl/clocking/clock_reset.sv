@@ -18,6 +18,7 @@ module clock_reset (
 
   // Domain reset requests, osc_clk, to one reset_sync per domain
   output logic       osc_rst,
+  output logic       power_reset_request,  // power-up only, for state that domain resets keep
   output logic       link_reset_request,
   output logic       tx_reset_request,
   output logic       core_reset_request,
@@ -41,6 +42,15 @@ module clock_reset (
   end
 
   assign osc_rst = power_on_hold;
+
+  // A copy of its own, as osc_rst is a synchronous reset elsewhere
+  /* verilator lint_off PROCASSINIT */
+  logic power_request = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge osc_clk) power_request <= power_on_hold;
+
+  assign power_reset_request = power_request;
 
   // ==========================================================================
   // PLL_LINK and PLL_TX

@@ -8,6 +8,7 @@ module link_side (
   input  logic [1:0]   rx_eclk,
   input  logic         link_clk,
   input  logic         link_rst,
+  input  logic         power_rst,
   input  logic         rx_io_rst,
 
   // Configuration
@@ -51,6 +52,7 @@ module link_side (
   logic         window_open;
   logic         close;
   logic         record_block;
+  logic         collecting;
 
   logic [7:0]   ready;
   logic [7:0]   sof;
@@ -79,6 +81,7 @@ module link_side (
       .window_open        (window_open),
       .close              (close),
       .record_block       (record_block),
+      .record_open        (collecting),
       .ready              (ready[s]),
       .sof                (sof[s]),
       .present            (present[s]),
@@ -105,20 +108,37 @@ module link_side (
   // the coming event, because the gearbox phase can show a source of offset
   // 0 one cycle ahead of the reference.
   localparam logic [7:0] CLOSE_PHASE = 8'(WINDOW_CLOSE);
+  localparam int HOLD_OFF_CYCLES = 1400;
 
   logic [7:0]  phase;
   logic        valid;
   logic [15:0] number;
+  logic [15:0] next_number;
+  logic [15:0] t0_number;
   logic        first_sof;
   logic [5:0]  first_offset;
   logic [5:0]  acquire_offset;
+  logic [10:0] hold_off;
+  logic        held_off;
+
+  // No timebase is taken within 14 us of a link reset, so every event that
+  // the reset cut has passed its deadline before the next event starts
+  always_ff @(posedge link_clk) begin
+    if (link_rst) begin
+      hold_off <= 11'(HOLD_OFF_CYCLES - 1);
+      held_off <= 1'b1;
+    end else begin
+      if (hold_off != 11'd0) hold_off <= hold_off - 11'd1;
+      held_off <= (hold_off != 11'd0);
+    end
+  end
 
   always_comb begin
     first_sof    = 1'b0;
     first_offset = 6'd0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (sof[s] && ready[s]) begin
-        first_sof    = !valid && !acquire;
+        first_sof    = !valid && !acquire && !held_off;
         first_offset = nominal_offset[6*s +: 6];
       end
     end
@@ -161,13 +181,18 @@ module link_side (
       in_early  <= (phase_next >= 8'(EVENT_CYCLES - 2));
       in_window <= (phase_next < CLOSE_PHASE);
       at_close  <= (phase_next == CLOSE_PHASE);
-      if (acquire) begin
-        valid  <= 1'b1;
-        number <= 16'd0;
-      end else if (t0_now) begin
-        number <= number + 16'd1;
-      end
+      if (acquire) valid <= 1'b1;
+      if (t0_now) number <= t0_number;
     end
+  end
+
+  // A new timebase continues the numbering from the last t0 before the link
+  // reset or the reference loss, so next_number has the power-up reset only
+  assign t0_number = acquire ? next_number : number + 16'd1;
+
+  always_ff @(posedge link_clk) begin
+    if (power_rst) next_number <= 16'd0;
+    else if (t0_now) next_number <= t0_number + 16'd1;
   end
 
   assign period      = at_zero;
@@ -187,16 +212,30 @@ module link_side (
       t0             <= t0_now;
       t0_age         <= acquire ? acquire_offset + 6'd1 : 6'd0;
       timebase_valid <= valid || acquire;
-      if (acquire) event_number <= 16'd0;
-      else if (t0_now) event_number <= number + 16'd1;
+      if (t0_now) event_number <= t0_number;
     end
   end
 
   // ==========================================================================
-  // Record staging
+  // Record path state
   // ==========================================================================
-  logic         resync;
+  // After a reset of either side the path is closed. One FILL record is
+  // written, which the core discards once its record input is open, and the
+  // path opens when the read side has seen it go. An event is written only
+  // if its START can go at its t0 behind the END of the event before, so
+  // every event reaches the core whole or not at all. A skipped event is
+  // sent as an incomplete header.
+  localparam logic [1:0] REC_FILL = 2'd3;
+
   logic         record_rst;
+  logic         core_open;
+  logic         path_open;
+  logic         fill_pending;
+  logic         start_pending;
+  logic [24:0]  start_data;
+  logic         end_pending;
+  logic [32:0]  end_data;
+  logic         select_fill;
   logic         select_start;
   logic         select_end;
   logic         select_candidate;
@@ -204,27 +243,35 @@ module link_side (
   logic         write_ready;
   logic         write_valid;
   logic [151:0] write_data;
-  logic         start_pending;
-  logic [24:0]  start_data;
-  logic         end_pending;
-  logic [32:0]  end_data;
+
+  sync_bit core_open_sync (
+    .clk (link_clk),
+    .rst (record_rst),
+    .d   (core_open),
+    .q   (path_open)
+  );
 
   always_ff @(posedge link_clk) begin
-    if (link_rst) begin
+    if (record_rst) begin
+      fill_pending  <= 1'b1;
       start_pending <= 1'b0;
       end_pending   <= 1'b0;
+      collecting    <= 1'b0;
     end else begin
+      if (select_fill && write_ready) fill_pending <= 1'b0;
+
       if (t0_now) begin
-        start_pending <= 1'b1;
-        start_data    <= {threshold, active_bank, acquire ? 16'd0 : number + 16'd1};
+        collecting    <= path_open && !end_pending && !start_pending && write_ready;
+        start_pending <= path_open && !end_pending && !start_pending && write_ready;
+        start_data    <= {threshold, active_bank, t0_number};
       end else if (select_start && write_ready) begin
         start_pending <= 1'b0;
       end
 
-      if (close) begin
+      if (close && collecting) begin
         end_pending <= 1'b1;
         end_data    <= {|truncation, error, lost, late, present};
-      end else if (select_end && (write_ready || resync)) begin
+      end else if (select_end && write_ready) begin
         end_pending <= 1'b0;
       end
     end
@@ -235,10 +282,11 @@ module link_side (
   // ==========================================================================
   // Record arbitration
   // ==========================================================================
-  // END waits for every held candidate of its event. START waits for the END
-  // before it, and no candidate is taken while either is pending. The next
-  // candidate is chosen a cycle ahead, so the 150-bit multiplexer is driven
-  // from a register; a candidate just loaded waits one cycle more.
+  // END waits for every held candidate of its event, and no candidate is
+  // taken while a START or END is pending. The next candidate is chosen a
+  // cycle ahead, so the 150-bit multiplexer is driven from a register; a
+  // candidate just loaded waits one cycle more. Candidates still held when
+  // the path closes are dropped.
   logic       granted;
   logic       next_granted;
   logic [2:0] next_source;
@@ -263,37 +311,37 @@ module link_side (
     candidate_source <= next_source;
   end
 
-  assign select_end       = end_pending && (hold_valid == 8'd0);
-  assign select_start     = start_pending && !end_pending;
-  assign select_candidate = !select_end && !select_start && granted;
-  assign write_valid      = (select_end || select_candidate) ? !resync : select_start;
+  assign select_fill      = fill_pending;
+  assign select_end       = !fill_pending && end_pending && (hold_valid == 8'd0);
+  assign select_start     = !fill_pending && start_pending && !end_pending;
+  assign select_candidate = !fill_pending && !select_end && !select_start && granted;
+  assign write_valid      = select_fill || select_end || select_start || (select_candidate && collecting);
 
   always_comb begin
-    if (select_candidate)  write_data = {REC_CAND, hold_record[candidate_source]};
-    else if (select_start) write_data = {REC_START, 125'd0, start_data};
-    else                   write_data = {REC_END, 117'd0, end_data};
+    if (select_fill)           write_data = {REC_FILL, 150'd0};
+    else if (select_candidate) write_data = {REC_CAND, hold_record[candidate_source]};
+    else if (select_start)     write_data = {REC_START, 125'd0, start_data};
+    else                       write_data = {REC_END, 117'd0, end_data};
   end
 
   always_comb begin
     hold_taken = 8'd0;
-    hold_taken[candidate_source] = select_candidate && (write_ready || resync);
-  end
-
-  // After a reset of either side the stream restarts at a START, so records
-  // of the event that met the reset are dropped here
-  always_ff @(posedge link_clk) begin
-    if (record_rst) resync <= 1'b1;
-    else if (select_start && write_ready) resync <= 1'b0;
+    hold_taken[candidate_source] = select_candidate && (write_ready || !collecting);
   end
 
   // ==========================================================================
   // Record crossing to core_clk
   // ==========================================================================
   // Both sides of the record queue are reset together, so a reset of one
-  // domain alone leaves no stale pointer on the other side
+  // domain alone leaves no stale pointer on the other side.
+  // The core takes a candidate every 2 core_clk cycles, 0.375 a link_clk
+  // cycle, while eight sources in step deliver 8 every 15 cycles, so up to
+  // 22 records queue by the last candidate. The queue is 32 deep for that.
   logic         core_rst_seen;
   logic         link_rst_seen;
   logic         read_rst;
+  logic         read_valid;
+  logic         read_ready;
   logic [151:0] read_data;
 
   sync_bit core_reset_sync (
@@ -315,7 +363,7 @@ module link_side (
 
   async_fifo #(
     .WIDTH      (152),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2 (5)
   ) record_fifo (
     .write_clk   (link_clk),
     .write_rst   (record_rst),
@@ -324,12 +372,41 @@ module link_side (
     .write_data  (write_data),
     .read_clk    (core_clk),
     .read_rst    (read_rst),
-    .read_valid  (rec_valid),
-    .read_ready  (rec_ready),
+    .read_valid  (read_valid),
+    .read_ready  (read_ready),
     .read_data   (read_data)
   );
 
-  assign rec_type = read_data[151:150];
-  assign rec_data = read_data[149:0];
+  // ==========================================================================
+  // Read side, core_clk
+  // ==========================================================================
+  // A link reset flushes the queue, which can leave the core with a START
+  // whose END never comes. The core waits for that END, so an empty one is
+  // given ahead of the next START. It comes after the event's deadline, as
+  // the next START follows the 14 us hold-off of the new timebase, so the
+  // event still leaves as an incomplete header.
+  logic event_open;
+  logic close_event;
+
+  assign close_event = read_valid && (read_data[151:150] == REC_START) && event_open;
+
+  assign rec_valid  = read_valid;
+  assign rec_type   = close_event ? REC_END : read_data[151:150];
+  assign rec_data   = {read_data[149:33], close_event ? 33'd0 : read_data[32:0]};
+  assign read_ready = rec_ready && !close_event;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      event_open <= 1'b0;
+    end else if (rec_valid && rec_ready) begin
+      if (rec_type == REC_START) event_open <= 1'b1;
+      else if (rec_type == REC_END) event_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_rst) core_open <= 1'b0;
+    else if (rec_valid && rec_ready && rec_type == REC_FILL) core_open <= 1'b1;
+  end
 
 endmodule

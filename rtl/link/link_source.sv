@@ -22,6 +22,7 @@ module link_source #(
   input  logic         window_open,
   input  logic         close,
   input  logic         record_block,
+  input  logic         record_open,
 
   // Frame events at the collection input
   output logic         ready,
@@ -556,11 +557,14 @@ module link_source #(
   assign sof_accept = member && ((sof_event && sof_open && (t0 || !frame_taken)) ||
                                  (acquire && sof_last) || (t0 && early_pending));
 
+  // Candidates of an event that is not written to the core are not taken,
+  // and do not set the error bit
   assign candidate_accept = candidate_event && frame_current && window_open && joined &&
-                            !record_block;
+                            record_open && !record_block;
 
   assign error_set = member && window_open && frame_current &&
-                     (frame_error_event || (candidate_event && (record_block || hold_valid)));
+                     (frame_error_event ||
+                      (candidate_event && record_open && (record_block || hold_valid)));
 
   assign late = enable && joined && (!frame_taken || (frame_current && owes));
 

@@ -44,8 +44,9 @@ module output_formatter #(
   // Deadlines are taken at t0 arrival and come out in arrival order, so a
   // FIFO head compare is enough. A pending event is never older than the
   // prefetch delay, far below the counter wrap. The compare is made one cycle
-  // ahead and registered, because the head is read from LUT RAM. A head
-  // whose deadline has passed, which only a restart can cause, is removed.
+  // ahead and registered, because the head is read from LUT RAM, and so is
+  // the head's commit state. A head whose deadline has passed, which only a
+  // restart can cause, is removed.
   logic [15:0] now;
   logic [2:0]  now_grid;                // now modulo 5
   logic [15:0] schedule_event    [SCHEDULE];
@@ -67,9 +68,13 @@ module output_formatter #(
   // ==========================================================================
   // Buffer state, one entry per buffer {event[2], lane}
   // ==========================================================================
+  // A commit is kept with its event number until the event is decided or the
+  // buffer is armed for another event, so a commit repeated after a restart
+  // may arrive before its event is scheduled again.
   logic [7:0]  armed;
-  logic [7:0]  complete;
-  logic [15:0] armed_event [8];
+  logic [7:0]  committed;
+  logic [15:0] committed_event [8];
+  logic        head_committed;
 
   // ==========================================================================
   // Sending state
@@ -188,7 +193,8 @@ module output_formatter #(
       schedule_write  <= '0;
       schedule_read   <= '0;
       armed           <= '0;
-      complete        <= '0;
+      committed       <= '0;
+      head_committed  <= 1'b0;
       sending         <= 1'b0;
       slot            <= '0;
       send_buffer     <= '0;
@@ -216,6 +222,7 @@ module output_formatter #(
                          (head_deadline == now + 16'd1);
       schedule_late   <= schedule_valid && !schedule_due && !schedule_late &&
                          (16'(now - head_deadline) < 16'h8000);
+      head_committed  <= committed[due_buffer] && (committed_event[due_buffer] == due_event);
       phase           <= next_phase(regrid ? target_phase : phase);
       header_fetch    <= 1'b0;
       sent_complete   <= 1'b0;
@@ -226,9 +233,6 @@ module output_formatter #(
       // the FIFO's LUT RAM
       commit_taken  <= commit_valid;
       commit_number <= commit_event;
-      if (commit_taken && armed[commit_buffer] && armed_event[commit_buffer] == commit_number) begin
-        complete[commit_buffer] <= 1'b1;
-      end
 
       // slot decision
       if (deciding) begin
@@ -256,12 +260,13 @@ module output_formatter #(
       if (schedule_due) begin
         schedule_read        <= schedule_read + 1'b1;
         armed[due_buffer]    <= 1'b0;
+        committed[due_buffer] <= 1'b0;
         if (start) begin
           sending         <= 1'b1;
           slot            <= '0;
           send_buffer     <= due_buffer;
           header_fetch    <= 1'b1;
-          header_complete <= complete[due_buffer];
+          header_complete <= head_committed;
           header_event    <= due_event;
           phase           <= 3'd1;
         end else begin
@@ -303,16 +308,23 @@ module output_formatter #(
         if (arm_busy) begin
           dropped <= 1'b1;
         end else begin
-          armed[arm_buffer]       <= 1'b1;
-          complete[arm_buffer]    <= 1'b0;
-          armed_event[arm_buffer] <= push_event;
+          armed[arm_buffer] <= 1'b1;
+          if (committed_event[arm_buffer] != push_event) committed[arm_buffer] <= 1'b0;
           schedule_event[schedule_write[3:0]]    <= push_event;
           schedule_deadline[schedule_write[3:0]] <= push_deadline;
           schedule_grid[schedule_write[3:0]]     <= push_grid;
           schedule_write <= schedule_write + 1'b1;
         end
       end
+
+      // commit, after the clears above, since the decision compares the
+      // event number anyway
+      if (commit_taken) committed[commit_buffer] <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_taken) committed_event[commit_buffer] <= commit_number;
   end
 
   // ==========================================================================

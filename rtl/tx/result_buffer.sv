@@ -65,19 +65,80 @@ module result_buffer (
   end
 
   // ==========================================================================
+  // Commits kept for a transmit restart
+  // ==========================================================================
+  // The last commit of every buffer is kept here, where a transmit reset does
+  // not reach it, and is sent again once the transmit side is back. The
+  // formatter keeps those whose events it schedules after the restart.
+  // Repeats leave at most one every 4 cycles and never beside a new commit,
+  // so the commit queue cannot fill and hold off the core.
+  logic        commit_taken;
+  logic [2:0]  commit_buffer;
+  logic [15:0] kept_event [8];
+  logic [7:0]  kept;
+  logic        tx_was_in_reset;
+  logic [7:0]  repeat_left;
+  logic [1:0]  repeat_gap;
+  logic [2:0]  repeat_buffer;
+  logic        repeat_valid;
+  logic        commit_write_ready;
+  logic        commit_write_valid;
+  logic [15:0] commit_write_event;
+
+  assign commit_taken  = result_commit && result_ready;
+  assign commit_buffer = {result_event[2], result_lane};
+
+  always_comb begin
+    repeat_buffer = 3'd0;
+    for (int b = 7; b >= 0; b--) if (repeat_left[b]) repeat_buffer = 3'(b);
+  end
+
+  assign repeat_valid = (repeat_left != 8'd0) && (repeat_gap == 2'd0) && !result_commit;
+
+  always_ff @(posedge core_clk) begin
+    if (commit_taken) kept_event[commit_buffer] <= result_event;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      kept            <= 8'd0;
+      tx_was_in_reset <= 1'b1;
+      repeat_left     <= 8'd0;
+      repeat_gap      <= 2'd0;
+    end else begin
+      tx_was_in_reset <= tx_in_reset;
+      if (commit_taken) kept[commit_buffer] <= 1'b1;
+
+      if (tx_in_reset) begin
+        repeat_left <= 8'd0;
+      end else if (tx_was_in_reset) begin
+        repeat_left <= kept;
+        repeat_gap  <= 2'd0;
+      end else begin
+        if (repeat_gap != 2'd0) repeat_gap <= repeat_gap - 1'b1;
+        if (repeat_valid && commit_write_ready) begin
+          repeat_left[repeat_buffer] <= 1'b0;
+          repeat_gap                 <= 2'd3;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Commit crossing
   // ==========================================================================
-  logic commit_write_ready;
+  assign commit_write_valid = commit_taken || repeat_valid;
+  assign commit_write_event = result_commit ? result_event : kept_event[repeat_buffer];
 
   async_fifo #(
     .WIDTH       (16),
-    .DEPTH_LOG2  (2)
+    .DEPTH_LOG2  (3)
   ) commit_fifo (
     .write_clk   (core_clk),
     .write_rst   (core_rst || tx_in_reset),
-    .write_valid (result_commit && result_ready),
+    .write_valid (commit_write_valid),
     .write_ready (commit_write_ready),
-    .write_data  (result_event),
+    .write_data  (commit_write_event),
     .read_clk    (tx_clk),
     .read_rst    (tx_rst || core_in_reset),
     .read_valid  (commit_valid),

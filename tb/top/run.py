@@ -380,7 +380,7 @@ def run_test(name, test, simulator, runner, timeout, extra, cases):
         return (1, 0) if ok else (0, 1)
 
     notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
-             re.search(r"latency over|relock|busy status|slack|first access", line)]
+             re.search(r"latency over|relock|busy status|slack|first access|resumes", line)]
     for line in notes:
         print(f"  {line}")
     for line in failures[:12]:

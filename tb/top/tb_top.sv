@@ -848,7 +848,58 @@ module tb_top;
   logic        numbering_known [MAX_ACTIONS];
   logic [15:0] numbering_shift [MAX_ACTIONS];
 
-  initial for (int d = 0; d < MAX_ACTIONS; d++) numbering_known[d] = 1'b0;
+  // After a link reset or a reference loss the board resumes the numbering
+  // with the number after that of the last t0 it gave before the disruption.
+  // The first header after the disruption, compared or not, shows where it
+  // resumed. The board gives the t0 of event k 10 to 20 cycles after its
+  // nominal t0, behind the receive pipeline, and while the reference is
+  // missing its clocks may run on for a while and give more.
+  localparam longint T0_SEEN_MIN_PS = 10 * CYCLE_PS;
+  localparam longint T0_SEEN_MAX_PS = 20 * CYCLE_PS;
+
+  logic        resumed_known  [MAX_ACTIONS];
+  longint      resumed_event  [MAX_ACTIONS];
+  logic [15:0] resumed_number [MAX_ACTIONS];
+
+  initial begin
+    for (int d = 0; d < MAX_ACTIONS; d++) begin
+      numbering_known[d] = 1'b0;
+      resumed_known[d]   = 1'b0;
+    end
+  end
+
+  // the last case event whose t0 lies at least `seen` before `when`
+  function automatic longint last_event_before(input longint when, input longint seen);
+    longint k;
+    k = when - seen - event_grid(0);
+    return k < 0 ? -1 - (-k - 1) / EVENT_PS : k / EVENT_PS;
+  endfunction
+
+  task automatic check_resumed_numbering(input int d, input longint k, input logic [15:0] number);
+    longint      first_last;
+    longint      final_last;
+    logic [15:0] lowest;
+    logic [15:0] highest;
+
+    // the first header and this compared event must be in one numbering
+    check(number - resumed_number[d] == 16'(k - resumed_event[d]),
+          $sformatf("event %0d: board event %0d, but event %0d, the first after disruption %0d, was board event %0d",
+                    k, number, resumed_event[d], d, resumed_number[d]));
+
+    // the last t0 before a link reset is known to a few cycles; before a
+    // reference loss, only up to the restore
+    first_last = last_event_before(disruption_at[d], T0_SEEN_MAX_PS);
+    final_last = last_event_before(link_reset_at[d] ? disruption_at[d] : restored_at[d], T0_SEEN_MIN_PS);
+    lowest     = 16'(first_last + 1) + numbering_shift[d];
+    highest    = 16'(final_last + 1) + numbering_shift[d];
+    note($sformatf("numbering after disruption %0d resumes at board event %0d (case event %0d), %0d%0s expected",
+                   d, resumed_number[d], resumed_event[d], lowest,
+                   highest != lowest ? $sformatf(" to %0d", highest) : ""));
+    check(resumed_number[d] - lowest <= highest - lowest,
+          $sformatf("event %0d: the numbering resumes at board event %0d after disruption %0d, expected %0d%0s",
+                    resumed_event[d], resumed_number[d], d, lowest,
+                    highest != lowest ? $sformatf(" to %0d", highest) : ""));
+  endtask
 
   function automatic int segment(input longint k);
     int count;
@@ -889,6 +940,12 @@ module tb_top;
     k = k < 0 ? -1 - (-k - 1) / EVENT_PS : k / EVENT_PS;
     promised = event_words[0][59] ? 0 : event_words[0][22:16];
     length   = event_length;
+
+    if (k >= 0 && k < event_count && segment(k) > 0 && !resumed_known[segment(k) - 1] && !event_damaged) begin
+      resumed_known[segment(k) - 1]  = 1'b1;
+      resumed_event[segment(k) - 1]  = k;
+      resumed_number[segment(k) - 1] = event_words[0][15:0];
+    end
 
     // Events of the preamble's training frames, and those after the case,
     // are only held to their header.
@@ -965,11 +1022,12 @@ module tb_top;
           note($sformatf("case event %0d is board event %0d%0s", k, event_words[0][15:0],
                          segment(k) > 0 ? $sformatf(" after disruption %0d", segment(k) - 1) : ""));
 
-          // A link reset keeps the event number, so it must not run back.
-          if (segment(k) > 0 && link_reset_at[segment(k) - 1] && numbering_known[segment(k) - 1]) begin
-            check($signed(numbering_shift[segment(k)] - numbering_shift[segment(k) - 1]) >= 0,
-                  $sformatf("event %0d: board event %0d after the link reset, %0d would continue the numbering",
-                            k, event_words[0][15:0], want[15:0] + numbering_shift[segment(k) - 1]));
+          if (segment(k) > 0 && numbering_known[segment(k) - 1]) begin
+            check(resumed_known[segment(k) - 1],
+                  $sformatf("event %0d: no whole header seen since disruption %0d", k, segment(k) - 1));
+            if (resumed_known[segment(k) - 1]) begin
+              check_resumed_numbering(segment(k) - 1, k, event_words[0][15:0]);
+            end
           end
         end
         want[15:0] = want[15:0] + numbering_shift[segment(k)];

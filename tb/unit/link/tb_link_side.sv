@@ -23,6 +23,7 @@ module tb_link_side;
   logic link_clk = 1'b0;
   logic core_clk = 1'b0;
   logic link_rst = 1'b1;
+  logic power_rst = 1'b1;
   logic core_rst = 1'b1;
 
   // link_clk rises with rx_eclk, as the edge clock divider gives it
@@ -65,6 +66,7 @@ module tb_link_side;
     .rx_eclk        ({eclk, eclk}),
     .link_clk       (link_clk),
     .link_rst       (link_rst),
+    .power_rst      (power_rst),
     .rx_io_rst      (link_rst),
     .nominal_offset (nominal_offset),
     .source_enable  (source_enable),
@@ -245,6 +247,8 @@ module tb_link_side;
   logic [63:0] got_mask      [EVENTS];
   logic [7:0]  enable_at_t0  [EVENTS];
   int          current_event = -1;
+  logic        event_open    = 1'b0;
+  logic        cut_owed      = 1'b0;
   int          period_offset = 0;
   logic        offset_known  = 1'b0;
   int          checked       [8];
@@ -275,7 +279,9 @@ module tb_link_side;
           fail($sformatf("START %0d after %0d", event_index, current_event));
         if (data[16] !== active_bank || data[24:17] !== threshold)
           fail($sformatf("START %0d bank or threshold wrong", event_index));
+        if (cut_owed) fail($sformatf("START %0d before the END of the event cut by the link reset", event_index));
         current_event = event_index;
+        event_open    = 1'b1;
         got_mask[event_index % EVENTS] = 64'd0;
       end
 
@@ -296,10 +302,23 @@ module tb_link_side;
         got_mask[current_event % EVENTS][slot] = 1'b1;
       end
 
+      // The event cut by a link reset is closed with an empty END ahead of
+      // the next START
       REC_END: begin
-        if (current_event < 0) fail("END before START");
-        else check_event(current_event, data[32:0], got_mask[current_event % EVENTS]);
+        if (cut_owed) begin
+          if (data[32:0] !== 33'd0) fail("END of the cut event not empty");
+          $display("%0t ps END of the event cut by the link reset", $time);
+          cut_owed = 1'b0;
+        end else if (current_event < 0) begin
+          fail("END before START");
+        end else begin
+          check_event(current_event, data[32:0], got_mask[current_event % EVENTS]);
+        end
+        event_open = 1'b0;
       end
+
+      // FILL records tell the link side that the record input is open
+      2'd3: ;
 
       default: fail("unknown record type");
     endcase
@@ -412,6 +431,7 @@ module tb_link_side;
   real    acquire_time = -1.0;
   int     acquisitions = 0;
   int     last_number  = -1;
+  int     resume_number = 0;
 
   always @(posedge link_clk) begin
     if (!link_rst && t0) begin
@@ -419,8 +439,9 @@ module tb_link_side;
         acquisitions++;
         last_age = int'(t0_age);
         acquire_time = $realtime - real'(t0_age) * 10000.0;
-        if (event_number != 16'd0) fail("acquisition with event number other than 0");
-        $display("%0t ps timebase acquired, t0 age %0d", $time, t0_age);
+        if (int'(event_number) != resume_number)
+          fail($sformatf("acquisition with event number %0d, expected %0d", event_number, resume_number));
+        $display("%0t ps timebase acquired, t0 age %0d, event %0d", $time, t0_age, event_number);
         last_t0_time = acquire_time;
       end else begin
         if (last_t0_time >= 0.0 && ($realtime - last_t0_time) != 2.0e6)
@@ -461,8 +482,9 @@ module tb_link_side;
   // Resets change on falling edges, away from the sampling edge
   task automatic release_resets();
     repeat (20) @(negedge link_clk);
-    link_rst = 1'b0;
-    core_rst = 1'b0;
+    power_rst = 1'b0;
+    link_rst  = 1'b0;
+    core_rst  = 1'b0;
   endtask
 
   task automatic wait_joined(input logic [7:0] sources, input real since, input string what);
@@ -749,6 +771,7 @@ module tb_link_side;
     core_rst = 1'b1;
     repeat (30) @(negedge core_clk);
     current_event = -1;
+    event_open    = 1'b0;
     core_rst = 1'b0;
     checked_earlier = checked_total;
     wait_periods(5);
@@ -758,9 +781,14 @@ module tb_link_side;
     link_rst = 1'b1;
     source_enable = 8'b0010_0000;
     repeat (50) @(negedge link_clk);
+    // The numbering goes on from the last t0, and the event the reset cut
+    // is closed with an empty END
     offset_known  = 1'b0;
+    cut_owed      = event_open;
+    event_open    = 1'b0;
     current_event = -1;
     last_t0_time  = -1.0;
+    resume_number = (last_number + 1) & 16'hFFFF;
     last_number   = -1;
     link_rst = 1'b0;
     since = $realtime;

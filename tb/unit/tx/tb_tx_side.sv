@@ -203,9 +203,10 @@ module tb_tx_side;
     @(negedge tx_clk) tx_rst = 1'b0;
   end
 
-  // events 21 to 25 are under way at the restart and commit after it
+  // events 21 to 25 are under way at the restart; 21 and 22 commit before
+  // the reset, and their copies must still be sent, 23 to 25 after it
   function automatic int commit_floor(input int k);
-    if (k >= 21 && k <= 25) return pulse_cycle[24] + 450;
+    if (k >= 23 && k <= 25) return pulse_cycle[24] + 450;
     return 0;
   endfunction
 
