@@ -204,6 +204,11 @@ the same cycle, the lower source number is used. A start of frame seen up
 to 2 cycles before ``t0`` belongs to the coming event, so that the receive
 gearbox phase cannot window-error a source at offset 0.
 
+After a link reset or a reference loss the event number continues from
+the number of the last ``t0`` before it, plus 1, and event 0 comes only
+after power-up. No timebase is taken within 1,400 cycles of a link reset,
+so that every event of the old timebase has left or been dropped first.
+
 ``t0`` is quantized to the ``link_clk`` cycle in which the collection stage
 sees it. The receive pipeline from the pins to that stage is 14 cycles for
 every lane (9 registers after the IDDRX2F, the gearbox and the deskew, with
@@ -528,10 +533,20 @@ Type   Name    Data
 0      START   [15:0] event number, [16] bank, [24:17] threshold, latched at ``t0``
 1      CAND    [143:0] candidate, [149:144] slot
 2      END     [7:0] present, [15:8] late, [23:16] lost, [31:24] error, [32] truncation
+3      FILL    none, written once after a reset of either side
 =====  ======  ===========================================================
 
 START is written at ``t0`` and END at the window close. CAND records
-arrive in between in arrival order, not in slot order.
+arrive in between in arrival order, not in slot order. The FIFO is 32
+records deep, because the core takes one candidate every 2 cycles and
+eight sources in step queue up to 22 records.
+
+After a reset of either side the collection stage writes one FILL record
+and writes events again only when the core has taken it, from a START at
+the event's own ``t0``. An event therefore reaches the core whole or not
+at all, and a skipped event is sent as an incomplete header. After a link
+reset, the lane that holds the cut event gets an empty END ahead of the
+next START.
 
 9.2 Lane Buses
 --------------
@@ -647,16 +662,18 @@ Domain   Effect of its reset alone
 =======  ==================================================================
 link     Receivers relock and the timebase is acquired again with the same
          nominal offsets. The event number and the offsets are kept. The
-         event being collected gets no END and is sent as an incomplete
-         header.
+         event being collected is sent as an incomplete header. Events
+         whose ``t0`` came before a reference loss are not sent at all.
 core     Every lane drops its events. The record FIFO is flushed on both
          sides, and the collection stage writes records again from the next
          START after the core is up. Both stub tables are swept with the
          record input closed. Events that miss their deadline are sent as
          incomplete headers.
 tx       The formatter and encoders restart and take the send time from the
-         next ``t0``. An event whose copy was committed is sent if its
-         deadline comes after the restart.
+         next ``t0``. An event whose copy was committed is sent whole if
+         its deadline comes after that ``t0``, and an event whose deadline
+         comes before it is not sent. The core side keeps the last commit
+         of each buffer and repeats it after the restart.
 host     The bus and the MAC restart. Configuration registers (offsets,
          enable, threshold, active bank) and the weights are kept.
 =======  ==================================================================
