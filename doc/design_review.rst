@@ -122,7 +122,8 @@ the known issues of the README.
      - The six lookup results of a candidate are collected and released in
        slot order, then stub order, before edges are numbered
        (specification section 5.3).
-     - core unit test with one bank loaded and another idle
+     - core unit test and top-level test ``r5_one_bank``, where one bank
+       holds a backlog while the others are idle
    * - S3
      - A divided clock can restart in either phase, so the transmit handoff
        and the output time move by 5 ns or one cycle after a relock.
@@ -138,12 +139,23 @@ the known issues of the README.
      - serious
      - The routed delay of every Gray bus is limited to the shorter of its
        two clock periods less 1.5 ns (specification section 12).
-     - crossing check on the routed design
+     - ``scripts/check_crossings.py`` on every routed run
    * - S5
      - The RGMII transmit clock is delayed twice, by a 90° copy and by the
        PHY, so the PHY samples at the next data transition.
      - serious
      - TXC is driven in phase with the data from ``host_clk``, and the
        PHY's delay is part of the RGMII budget and of the testbench PHY.
-     - RGMII timing budget in the interface document (the host MAC is not
-       built yet)
+     - host unit test with a PHY model that adds 2 ns in both directions,
+       and the RGMII timing budget in the interface document
+   * - R10
+     - The whole netlist packs into 119,430 LUT sites, 142% of the device.
+       Each engine has 128 products of 4 by 8 bits at about 38 LUTs, and the
+       builders and arbitration units take twice their rows.
+     - serious
+     - The engine and the core side are being reduced. The larger step,
+       4-bit hidden activations, is supported by the reference paper
+       (Online track reconstruction with graph neural networks on FPGAs
+       for the ATLAS experiment, section 4) but changes the network and
+       needs its own review.
+     - full runs 2 and 3 in ``runs/``
