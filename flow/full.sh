@@ -14,9 +14,17 @@ cd "$root"
 
 flow/synth.sh "$build"
 
-# place and route
+# capacity, because the static placer never gives up on a design that does not fit
 run=$build/grade${speed}_seed${seed}
 mkdir -p "$run"
+nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" \
+  --json "$build/rouen.json" --lpf constraints/rouen.lpf --pack-only \
+  --log "$run/pack.log" > /dev/null 2>&1
+python3 scripts/check_capacity.py "$run/pack.log" > "$run/capacity.txt" 2>&1 || fits=no
+cat "$run/capacity.txt"
+[ "${fits:-yes}" = yes ] || exit 1
+
+# place and route
 nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" \
   --json "$build/rouen.json" --lpf constraints/rouen.lpf \
   --placer static --seed "$seed" \

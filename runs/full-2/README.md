@@ -26,6 +26,15 @@ Info:           MULT18X18D:     113/    156    72%
 Info: overlap: COMB=30.0%, FF=4.3%, RAM=0.0%, MUL=0.0%
 ```
 
+The same netlist was then placed with nextpnr's default heap placer,
+which stops by itself when the logic does not fit. It failed after 4
+minutes.
+
+```
+ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_288$CCU2_COMB0' of type
+'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
+```
+
 ## Figures
 
 The synthesized cells are shared out by block below, counting a LUT4 as
