@@ -760,6 +760,12 @@ C11   ``host_clk``         ``core_clk``,        spy freeze level
                            ``tx_clk``
 ====  ===================  ===================  ============================
 
+Every domain reset is asserted asynchronously, because a domain's clock
+stops while its PLL relocks, and released through a three-stage
+synchronizer in the domain. Paths from a reset request into the set and
+reset pins of flip-flops and I/O registers are therefore assertions only,
+and the crossing check counts them apart.
+
 The routed delay of every Gray-coded bus is limited to the shorter of its
 two clock periods less 1.5 ns, which covers clock-to-output and setup.
 A longer bit could be sampled after a later bit has already changed, which

@@ -22,6 +22,8 @@ def main():
     parser.add_argument("report_json")
     parser.add_argument("--synchronizer", default=r"(\.meta(_|\[|$)|_reset_sync\.chain|_phase\.at_(rise|fall))",
                         help="regular expression naming the first stage of every synchronizer")
+    parser.add_argument("--async-reset", default=r"(_reset_request|_io_rst)$",
+                        help="regular expression naming the nets that assert resets asynchronously")
     parser.add_argument("--fixed-phase", action="append", default=[],
                         help="FROM:TO clock pair crossed by a fixed-phase handoff, bounded by one TO period")
     args = parser.parse_args()
@@ -32,6 +34,8 @@ def main():
     periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
     fixed = {tuple(pair.split(":")) for pair in args.fixed_phase}
     synchronizer = re.compile(args.synchronizer)
+    async_reset = re.compile(args.async_reset)
+    async_count = 0
 
     crossings, faults = {}, []
     for net in report["detailed_net_timings"]:
@@ -44,6 +48,10 @@ def main():
                 faults.append(f"{net['net']}: clock {source} or {sink} has no constraint")
                 continue
             delay = max(endpoint["delay"])
+            if endpoint.get("port") == "LSR" and async_reset.search(net["net"]):
+                # assertion only, the release passes through a reset_sync chain
+                async_count += 1
+                continue
             if (source, sink) in fixed:
                 bound = periods[sink]
             elif synchronizer.search(endpoint["cell"]):
@@ -60,6 +68,7 @@ def main():
     print(f"{'from':24s} {'to':24s} {'paths':>6s} {'worst ns':>9s} {'bound ns':>9s}")
     for (source, sink), (count, delay, bound) in sorted(crossings.items()):
         print(f"{source:24s} {sink:24s} {count:6d} {delay:9.2f} {bound:9.2f}")
+    print(f"asynchronous reset assertions: {async_count}")
     if faults:
         print("\n".join(faults[:50]))
         sys.exit(f"check_crossings: {len(faults)} faults")

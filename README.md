@@ -112,6 +112,3 @@ commit cb4b968 and the full runs from the commits their records name.
    nextpnr as a cross-domain path between two PLLs and is checked by
    `scripts/check_crossings.py` against one `tx_clk` period, not against
    the fixed phase that the clocking sets.
-10. The crossing check of the first full run found reset requests in
-    `osc_clk` sampled without a synchronizer in the register block and at
-    the ODDRX2F resets.

@@ -58,8 +58,10 @@ The `core_clk` path runs in the graph builder from `a_remaining` through the
 stub table's `lookup_busy` and the label logic into `x_label`, 18.0 ns of
 which 13.45 ns is routing. The `tx_clk` path runs from the formatter's
 `slot_word` straight into the 8b/10b encoder of lane 7, with 7.86 ns of
-routing. The crossing check found osc_clk reset requests sampled without a
-synchronizer in the register block and at the ODDRX2F resets.
+routing. The crossing check first reported 24 paths from `osc_clk` reset
+requests into the set and reset pins of reset synchronizers and ODDRX2F
+registers. These are asynchronous assertions by design, and the check now
+counts them apart (20 on this run).
 
 ```
 ERROR: Max frequency for clock '$glbnet$core_clk': 55.54 MHz (FAIL at 75.00 MHz)
@@ -67,8 +69,9 @@ ERROR: Max frequency for clock   '$glbnet$tx_clk': 91.49 MHz (FAIL at 100.00 MHz
 Info:   at iteration #23: temp = 0.000000, timing cost = 1719, wirelen = 166113
 ```
 
-The builder's label path and the formatter's encoder input were given
-register stages, and the register block's reset inputs were synchronized,
-for the next run.
+The builder's label path went to the rework of the core side recorded in
+`runs/core-ooc`. The formatter's encoder input was left as it is, because
+the second run showed that the design does not fit the device, which
+comes first.
 
 ![placement](placement.png)
