@@ -78,6 +78,9 @@ Address   Name                    Access  Reset        Content
 0x10000   WEIGHTS                 W       \-           weight window, section 4
  to
 0x11FFC
+0x20000   SPY                     RW      \-           spy buffer window, section 8
+ to
+0x3FFFF
 ========  ======================  ======  ===========  ==========================================
 
 Every other address answers error.
@@ -409,3 +412,113 @@ input setup or clock-to-output constraint and ignores such lines in the
 LPF, so these paths are not checked by the flow. They rest on the fixed
 I/O register placement (IDDRX1F and ODDRX1F sit in the pin's I/O logic)
 and on the figures above, and the constraint file names them in a comment.
+
+8 Spy Buffer
+============
+
+The spy buffer keeps the event records of the last eight events as the core
+takes them and the output words of the last eight events as the lanes send
+them, so that the host can read both after it has frozen the two rings.
+
+========  ======================  ======  ===========  ==========================================
+Address   Name                    Access  Reset        Content
+========  ======================  ======  ===========  ==========================================
+0x20000   SPY_CONTROL             RW      0x00000000   [0] FREEZE, stop both rings after their
+                                                       current event
+0x20004   SPY_STATUS              R       0x00000000   frozen, domain resets, write slots and
+                                                       held slots, see below
+0x20008   SPY_INPUT_NEWEST        R       0x00000000   [15:0] newest input event, [16] ring holds
+                                                       an event
+0x2000C   SPY_OUTPUT_NEWEST       R       0x00000000   [15:0] newest output event, [16] ring holds
+                                                       an event
+0x20040   SPY_INPUT_EVENT0 to 7   R       0x00000000   descriptor of input slot s, at
+ to                                                    0x20040 + 4s
+0x2005C
+0x20060   SPY_OUTPUT_EVENT0 to 7  R       0x00000000   descriptor of output slot s, at
+ to                                                    0x20060 + 4s
+0x2007C
+0x24000   SPY_OUTPUT              R       \-           word n of output slot s, bits 31:0 at
+ to                                                    0x24000 + 0x400 × s + 8 × n, bits 63:32
+0x25FFC                                                4 bytes higher
+0x28000   SPY_INPUT               R       \-           record r of input slot s, bits
+ to                                                    32w + 31 : 32w at 0x28000 + 0x1000 × s +
+0x2FFFC                                                0x20 × r + 4w, w from 0 to 4
+========  ======================  ======  ===========  ==========================================
+
+Every other address from 0x20000 to 0x3FFFF answers error, and so do writes
+to every register but SPY_CONTROL.
+
+7.1 Rings
+---------
+
+Each ring has eight slots of 128 entries, and each event takes the next
+slot in turn. The input ring keeps a record when the core takes it from the
+record queue, so it never holds the queue back. A START record opens an
+event, an END record closes it, and records outside an event are not kept.
+An entry is the 2-bit type above the 150 data bits, so word 4 holds the
+type in bits 23:22 and data bits 149:128 in bits 21:0. The output ring
+keeps a word when the lanes take it. The header opens an event and the
+first idle slot after it closes the event. Entries past 128 in one event
+are dropped and set the overflow bit.
+
+A START that finds an event still open closes that event, which then counts
+as incomplete. A core reset empties the input ring and a transmit reset the
+output ring. A host reset clears FREEZE and forgets the contents of both
+rings, so both read as empty until they have closed new events.
+
+The SPY_STATUS bits are listed below.
+
+=====  ==================  ====================================================
+Bit    Name                Meaning
+=====  ==================  ====================================================
+0      INPUT_FROZEN        the input ring has stopped, its words can be read
+1      OUTPUT_FROZEN       the output ring has stopped, its words can be read
+2      CORE_IN_RESET       core domain in reset, the input ring is empty
+3      TX_IN_RESET         transmit domain in reset, the output ring is empty
+10:8   INPUT_SLOT          slot of the next input event, the newest is one below
+14:12  OUTPUT_SLOT         slot of the next output event
+23:16  INPUT_HELD          input slot s holds an event in bit s
+31:24  OUTPUT_HELD         output slot s holds an event in bit s
+=====  ==================  ====================================================
+
+The descriptor bits are listed below.
+
+=====  ==================  ====================================================
+Bit    Name                Meaning
+=====  ==================  ====================================================
+15:0   EVENT               event number from the START record or the header
+23:16  COUNT               entries kept, 1 to 128
+24     COMPLETE            the event was closed by its END record or by an
+                           idle slot
+25     OVERFLOW            entries past 128 were dropped
+31     HELD                the slot holds an event, all other bits are 0 if not
+=====  ==================  ====================================================
+
+7.2 Freeze and Reads
+--------------------
+
+When FREEZE is set, each ring stops at the end of the event it is writing
+and then sets its frozen bit. A ring that waits for an input event whose
+END never comes closes that event as incomplete after 4,095 ``core_clk``
+cycles (54.6 µs) without a record. While frozen, a ring keeps no entry and
+its descriptors match its contents exactly. Clearing FREEZE clears both
+frozen bits at once, and the rings start again at the next START record or
+header.
+
+A read of a ring word is answered as follows, in this order of precedence.
+
+=======  ===================================================================
+Status   Condition
+=======  ===================================================================
+error    the request is a write, the ring's domain is in reset, or the
+         slot holds no event
+busy     the ring is not frozen
+ok       the word as it was written, from a frozen ring
+=======  ===================================================================
+
+A ring word read keeps ``reg_ready`` low for three ``host_clk`` cycles while
+the word is fetched, and a read that is refused is taken at once. The other
+spy registers can be read at any time and always show one consistent state.
+While a ring runs, the slot at its write slot can be refilled at any moment,
+so its descriptor may describe an event that is being overwritten. Entries
+of a slot beyond its COUNT hold older data.
