@@ -9,7 +9,7 @@ GRADE       ?= 8
 SEEDS       ?= 1 2 3 4
 
 .PHONY: test model-test lint constraints units tb tb-four-state synth-check mutants \
-        full release cases weights physics
+        full release coverage cases weights physics
 
 # ============================================================================
 # Continuous integration
@@ -49,6 +49,10 @@ mutants:
 # ============================================================================
 full:
 	flow/full.sh $(SEED) $(GRADE) build/full
+
+coverage:
+	$(PYTHON) tb/top/run.py --coverage --build build/coverage --known-misses tb/top/known_misses.txt
+	$(PYTHON) scripts/coverage.py build/coverage/verilator_coverage/*/coverage.dat --annotate build/coverage/annotated
 
 release:
 	flow/synth.sh build/full

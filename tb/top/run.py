@@ -277,8 +277,10 @@ def run_command(command, log, timeout):
     return result.returncode
 
 
-def build(simulator, loopback, design=ROOT):
+def build(simulator, loopback, design=ROOT, coverage=False):
     name = f"{simulator}_loopback" if loopback else simulator
+    if coverage:
+        name = f"{simulator}_coverage"
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     sources = ([] if loopback else design_sources(design)) + testbench_sources(loopback)
@@ -291,6 +293,7 @@ def build(simulator, loopback, design=ROOT):
                    "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    f"-I{TB}", "-Mdir", folder / "obj", "-j", "2", "-o", "tb_top",
                    "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
+        command += ["--coverage-line"] if coverage else []
         command += sorted((design / "sim" / "ecp5").glob("*.vlt"))
         command += [f"+define+{d}" for d in defines] + sources
         run = [binary]
@@ -342,7 +345,7 @@ def run_line_code_check(simulator):
 SUMMARY = re.compile(r"^tb_top: (\d+) passed, (\d+) failed$", re.M)
 
 
-def run_test(name, test, simulator, runner, timeout, extra, cases):
+def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=False):
     folder = BUILD / simulator / name
     case_dir = cases / test["case"]
     started = time.time()
@@ -352,6 +355,12 @@ def run_test(name, test, simulator, runner, timeout, extra, cases):
         print(f"test {name}: FAILED, case cannot run: {error}")
         return 0, 1
     log = folder / "run.log"
+
+    # Coverage data of an earlier run must not stand in for this one.
+    counts = folder / "coverage.dat"
+    if coverage:
+        counts.unlink(missing_ok=True)
+        extra = extra + [f"+verilator+coverage+file+{counts}"]
     code = run_command(runner + plusargs + RUN_PLUSARGS + test.get("plusargs", []) + extra, log,
                        timeout)
     elapsed = time.time() - started
@@ -364,6 +373,9 @@ def run_test(name, test, simulator, runner, timeout, extra, cases):
     if not found:
         tail = "".join(text.splitlines(True)[-20:])
         print(f"test {name}: FAILED, no summary (exit {code}), see {log}\n{tail}")
+        return 0, 1
+    if coverage and (not counts.is_file() or counts.stat().st_size == 0):
+        print(f"test {name}: FAILED, no coverage data written to {counts}")
         return 0, 1
 
     passed, failed = (int(v) for v in found[-1])
@@ -393,6 +405,7 @@ def run_test(name, test, simulator, runner, timeout, extra, cases):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="top-level testbench runner")
     parser.add_argument("tests", nargs="*", help="test names (default: all)")
     parser.add_argument("--sim", choices=("verilator", "icarus"), default="verilator")
@@ -407,7 +420,14 @@ def main():
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--known-misses", type=Path,
                         help="file of tests that are expected to fail, one name and its reason a line")
+    parser.add_argument("--coverage", action="store_true",
+                        help="separate Verilator build with line coverage, coverage.dat for each test")
+    parser.add_argument("--build", type=Path, default=BUILD, help="folder for builds and runs")
     args = parser.parse_args()
+    if args.coverage and (args.sim != "verilator" or args.self_check):
+        print("--coverage needs the Verilator build of the design")
+        return 2
+    BUILD = args.build.absolute()
     known = {}
     if args.known_misses:
         for line in args.known_misses.read_text().splitlines():
@@ -426,19 +446,21 @@ def main():
         return 2
 
     started = time.time()
-    runner = build(args.sim, args.self_check, args.design.resolve())
+    runner = build(args.sim, args.self_check, args.design.resolve(), args.coverage)
     if runner is None:
         print(f"0 passed, {len(names)} failed")
         return 1
 
     simulator = f"{args.sim}_loopback" if args.self_check else args.sim
+    if args.coverage:
+        simulator = f"{args.sim}_coverage"
     total_passed = total_failed = 0
     if args.self_check and not args.tests:
         total_passed, total_failed = run_line_code_check(args.sim)
     misses = []
     for name in names:
         passed, failed = run_test(name, table[name], simulator, runner, args.timeout, args.plusarg,
-                                  args.cases.resolve())
+                                  args.cases.resolve(), args.coverage)
         if name in known and failed:
             misses.append(name)
             total_passed += passed
