@@ -472,6 +472,7 @@ module engine
   end
 
   logic        array_valid;
+  logic        array_second;
   logic [1:0]  array_mode;
   logic [2:0]  array_layer;
   logic [63:0] array_act_a;
@@ -481,24 +482,27 @@ module engine
   logic [63:0] aux_l_a;
 
   always_comb begin
-    array_valid = edge_stage_valid[0];
-    array_mode  = MODE_EDGE;
-    array_layer = {1'b0, edge_layer_1};
-    array_act_a = edge_stage_first[0] ? encoded_edge[0] : work_edge[0];
-    array_act_b = edge_stage_first[0] ? encoded_edge[1] : work_edge[1];
+    array_valid  = edge_stage_valid[0];
+    array_second = edge_stage_lanes[0][1];
+    array_mode   = MODE_EDGE;
+    array_layer  = {1'b0, edge_layer_1};
+    array_act_a  = edge_stage_first[0] ? encoded_edge[0] : work_edge[0];
+    array_act_b  = edge_stage_first[0] ? encoded_edge[1] : work_edge[1];
     if (node_stage_valid[1]) begin
-      array_valid = 1'b1;
-      array_mode  = MODE_NODE;
-      array_layer = LAYER_NODE0 + {1'b0, node_layer_2};
-      array_act_a = node_state_1;
-      array_act_b = rescaled;
+      array_valid  = 1'b1;
+      array_second = 1'b1;
+      array_mode   = MODE_NODE;
+      array_layer  = LAYER_NODE0 + {1'b0, node_layer_2};
+      array_act_a  = node_state_1;
+      array_act_b  = rescaled;
     end
     if (decode_stage_valid[0][0]) begin
-      array_valid = 1'b1;
-      array_mode  = MODE_DECODE;
-      array_layer = LAYER_DECODE;
-      array_act_a = {work_read_data[3][27:0], work_read_data[7]};
-      array_act_b = {work_read_data[1][27:0], work_read_data[0]};
+      array_valid  = 1'b1;
+      array_second = decode_stage_valid[0][1];
+      array_mode   = MODE_DECODE;
+      array_layer  = LAYER_DECODE;
+      array_act_a  = {work_read_data[3][27:0], work_read_data[7]};
+      array_act_b  = {work_read_data[1][27:0], work_read_data[0]};
     end
   end
 
@@ -541,6 +545,7 @@ module engine
     .in_mode       (array_mode),
     .in_layer      (array_layer),
     .in_bank       (active_bank),
+    .in_second     (array_second),
     .in_act_a      (array_act_a),
     .in_act_b      (array_act_b),
     .aux_l_a       (aux_l_a),
@@ -561,17 +566,22 @@ module engine
   // ==========================================================================
   // Crossbar
   // ==========================================================================
-  // later end of each lane against the item one cycle ahead, a cycle early
+  // later end of each lane against the item one cycle ahead, a cycle early,
+  // and against the item one cycle behind, for the base of the next sum
   logic [1:0] later_same;
+  logic [1:0] later_next;
   logic [1:0] early_valid;
 
   // earlier ends are looked up a cycle before the accumulators are read
   assign early_valid = edge_stage_valid[4] ? edge_stage_lanes[4] : 2'b00;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++)
+    for (int lane = 0; lane < 2; lane++) begin
       later_same[lane] <= edge_stage_valid[7] && edge_stage_lanes[7][lane]
                           && ends_stage[5][12*lane + 6 +: 6] == ends_stage[4][12*lane + 6 +: 6];
+      later_next[lane] <= edge_stage_valid[5] && edge_stage_lanes[5][lane]
+                          && ends_stage[4][12*lane + 6 +: 6] == ends_stage[3][12*lane + 6 +: 6];
+    end
   end
 
   engine_crossbar u_crossbar (
@@ -582,6 +592,7 @@ module engine
     .early_slot     ({ends_stage[2][17:12], ends_stage[2][5:0]}),
     .message_valid  (edge_stage_valid[7] ? edge_stage_lanes[7] : 2'b00),
     .message_same   (later_same),
+    .message_next   (later_next),
     .message_later  ({ends_stage[5][23:18], ends_stage[5][11:6]}),
     .message        ({out_b, out_a}),
     .flush          (edge_stage_last[8]),

@@ -66,8 +66,11 @@ module engine_encoder
   logic [7:0]  write_column;
   logic [1:0]  write_half;
 
+  // The ranges are decoded from the bits above bit 3, so that no comparator
+  // carry chain is built. The edge weights start at 0x048, so the row of an
+  // entry is one less than its bits 4:3.
   always_ff @(posedge clk) begin
-    logic [9:0] relative;
+    logic [4:0] relative;
     logic       hit;
     logic       bias;
     logic [1:0] layer;
@@ -75,7 +78,7 @@ module engine_encoder
     logic [2:0] column;
     logic       half;
 
-    relative = '0;
+    relative = {weight_entry[4] ^ !weight_entry[3], !weight_entry[3], weight_entry[2:0]};
     hit      = 1'b0;
     bias     = 1'b0;
     layer    = '0;
@@ -83,32 +86,35 @@ module engine_encoder
     column   = '0;
     half     = 1'b0;
 
-    if (weight_entry < 10'(ENTRY_BN)) begin
-      relative = weight_entry - 10'(ENTRY_WN);
-      hit      = 1'b1;
-      layer    = {1'b0, relative[5]};
-      row      = relative[4:3];
-      column   = relative[2:0];
-    end else if (weight_entry < 10'(ENTRY_WE)) begin
-      relative = weight_entry - 10'(ENTRY_BN);
-      hit      = 1'b1;
-      bias     = 1'b1;
-      layer    = {1'b0, relative[2]};
-      row      = relative[1:0];
-    end else if (weight_entry < 10'(ENTRY_BE)) begin
-      relative = weight_entry - 10'(ENTRY_WE);
-      hit      = 1'b1;
-      layer    = 2'd2;
-      row      = relative[3:2];
-      column   = {relative[4], relative[1], relative[0] ^ ~relative[1]};
-    end else if (weight_entry < 10'(ENTRY_A)) begin
-      relative = weight_entry - 10'(ENTRY_BE);
-      hit      = relative < 10'd8;
-      bias     = 1'b1;
-      layer    = 2'd2;
-      row      = relative[1:0];
-      half     = relative[2];
-    end
+    case (weight_entry[9:3])
+      7'(ENTRY_WN / 8),     7'(ENTRY_WN / 8 + 1), 7'(ENTRY_WN / 8 + 2), 7'(ENTRY_WN / 8 + 3),
+      7'(ENTRY_WN / 8 + 4), 7'(ENTRY_WN / 8 + 5), 7'(ENTRY_WN / 8 + 6), 7'(ENTRY_WN / 8 + 7): begin
+        hit      = 1'b1;
+        layer    = {1'b0, weight_entry[5]};
+        row      = weight_entry[4:3];
+        column   = weight_entry[2:0];
+      end
+      7'(ENTRY_BN / 8): begin
+        hit      = 1'b1;
+        bias     = 1'b1;
+        layer    = {1'b0, weight_entry[2]};
+        row      = weight_entry[1:0];
+      end
+      7'(ENTRY_WE / 8), 7'(ENTRY_WE / 8 + 1), 7'(ENTRY_WE / 8 + 2), 7'(ENTRY_WE / 8 + 3): begin
+        hit      = 1'b1;
+        layer    = 2'd2;
+        row      = relative[3:2];
+        column   = {relative[4], relative[1], relative[0] ^ ~relative[1]};
+      end
+      7'(ENTRY_BE / 8): begin
+        hit      = 1'b1;
+        bias     = 1'b1;
+        layer    = 2'd2;
+        row      = weight_entry[1:0];
+        half     = weight_entry[2];
+      end
+      default: ;
+    endcase
 
     write_valid   <= weight_valid && hit && !rst;
     write_bias    <= bias;
@@ -147,7 +153,7 @@ module engine_encoder
       in_beat  <= 1'b0;
       in_bank  <= take_edge ? edge_bank : node_bank;
       in_id    <= take_edge ? edge_number : {1'b0, node_slot};
-      in_data  <= take_edge ? {48'b0, edge_f} : node_x;
+      in_data  <= take_edge ? {2{edge_f[47:24], edge_f[11:0], edge_f[23:12]}} : node_x;
       in_buffer <= buffer;
     end else begin
       in_beat <= 1'b1;
@@ -195,19 +201,9 @@ module engine_encoder
 
   assign in_address = {in_bank, in_kind == KIND_EDGE ? 2'd2 : {1'b0, in_beat}};
 
+  // edge inputs are taken in already in column order, f1, f0, f2, f3 twice
   always_ff @(posedge clk) begin
-    for (int j = 0; j < COLUMNS; j++) begin
-      if (in_kind == KIND_NODE) begin
-        column_in[j] <= in_data[12*j +: 12];
-      end else begin
-        case (j % 4)
-          0:       column_in[j] <= in_data[12 +: 12];
-          1:       column_in[j] <= in_data[0 +: 12];
-          2:       column_in[j] <= in_data[24 +: 12];
-          default: column_in[j] <= in_data[36 +: 12];
-        endcase
-      end
-    end
+    column_in <= in_data;
   end
 
   // ==========================================================================
@@ -270,11 +266,28 @@ module engine_encoder
     logic [3:0][18:0] level1;
     logic [1:0][19:0] level2;
 
+    // The sums of one level share a carry chain. The column between two
+    // fields holds the inverse of the stage's valid bit in both operands:
+    // zero whenever the sums count, it stops the carry, and it is not a
+    // constant, at which synthesis would split the chain.
     always_ff @(posedge clk) begin
-      for (int h = 0; h < 4; h++)
-        level1[h] <= 19'($signed(products[36*h +: 18])) + 19'($signed(products[36*h + 18 +: 18]));
-      for (int h = 0; h < 2; h++)
-        level2[h] <= 20'($signed(level1[2*h])) + 20'($signed(level1[2*h + 1]));
+      logic [79:0] left1;
+      logic [79:0] right1;
+      logic [79:0] sum1;
+      logic [40:0] left2;
+      logic [40:0] right2;
+      logic [40:0] sum2;
+      for (int h = 0; h < 4; h++) begin
+        left1[20*h +: 20]  = {!stage_valid[1], 19'($signed(products[36*h +: 18]))};
+        right1[20*h +: 20] = {!stage_valid[1], 19'($signed(products[36*h + 18 +: 18]))};
+      end
+      sum1 = left1 + right1;
+      for (int h = 0; h < 4; h++) level1[h] <= sum1[20*h +: 19];
+      left2  = {20'($signed(level1[2])), !stage_valid[2], 20'($signed(level1[0]))};
+      right2 = {20'($signed(level1[3])), !stage_valid[2], 20'($signed(level1[1]))};
+      sum2   = left2 + right2;
+      level2[0] <= sum2[19:0];
+      level2[1] <= 20'(sum2 >> 21);
       if (stage_kind[3] == KIND_NODE)
         total_q[r] <= 21'($signed(level2[0])) + 21'($signed(level2[1]));
       else
@@ -290,17 +303,24 @@ module engine_encoder
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      logic signed [12:0] low;
-      logic signed [12:0] high;
+      logic [26:0] left;
+      logic [26:0] right;
+      logic [26:0] sum;
       if (stage_kind[4] == KIND_NODE)
-        low = 13'($signed(total_q[r]) >>> 9) + 13'($signed(bias_low[r]));
+        left[12:0] = 13'($signed(total_q[r]) >>> 9);
       else
-        low = 13'($signed(total_q[r]) >>> 8) + 13'($signed(bias_low[r]));
-      high = 13'($signed(upper_q[r]) >>> 8) + 13'($signed(bias_high[r]));
-      value[8*r +: 8]      <= clamp13(low);
-      value[8*r + 32 +: 8] <= clamp13(high);
+        left[12:0] = 13'($signed(total_q[r]) >>> 8);
+      right[12:0] = 13'($signed(bias_low[r]));
+      left[13]    = !stage_valid[4];
+      right[13]   = !stage_valid[4];
+      left[26:14]  = 13'($signed(upper_q[r]) >>> 8);
+      right[26:14] = 13'($signed(bias_high[r]));
+      sum = left + right;
+      value[8*r +: 8]      <= clamp13(sum[12:0]);
+      value[8*r + 32 +: 8] <= clamp13(13'(sum >> 14));
     end
   end
+
 
   // ==========================================================================
   // Store writes

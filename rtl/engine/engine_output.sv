@@ -44,7 +44,7 @@ module engine_output
   logic [7:0]           write_data;
 
   always_ff @(posedge clk) begin
-    write_weight <= weight_valid && weight_entry >= 10'(ENTRY_W) && weight_entry < 10'(ENTRY_B);
+    write_weight <= weight_valid && weight_entry[9:3] == 7'(ENTRY_W >> 3);
     write_bias   <= weight_valid && weight_entry == 10'(ENTRY_B);
     write_index  <= {weight_bank, weight_entry[2:0]};
     write_data   <= weight_data;
@@ -107,28 +107,85 @@ module engine_output
 
     assign d = (n == 0) ? in_a : in_b;
 
+    // partial products; the low bits below the shifted terms pass by, and
+    // four sums share a carry chain. The column between two fields holds
+    // the inverse of the valid bit in both operands, which stops the carry
+    // and keeps synthesis from splitting the chain at a constant column.
     always_ff @(posedge clk) begin
+      logic [47:0] left;
+      logic [47:0] right;
+      logic [47:0] sum;
+      logic [7:0]  below;
+      for (int h = 0; h < 2; h++) begin
+        left  = '0;
+        right = '0;
+        for (int i = 0; i < 4; i++) begin
+          logic [3:0]  w;
+          logic [12:0] first;
+          w     = 4'(active_weight[4*h + i]);
+          first = 13'($signed(booth_partial({w[1:0], 1'b0}, d[8*(4*h + i) +: 8])));
+          left[12*i +: 12]  = {!in_valid[n], first[12:2]};
+          right[12*i +: 12] = {!in_valid[n],
+                               11'($signed(booth_partial(w[3:1], d[8*(4*h + i) +: 8])))};
+          below[2*i +: 2]   = first[1:0];
+        end
+        sum = left + right;
+        for (int i = 0; i < 4; i++) partial[4*h + i] <= {sum[12*i +: 11], below[2*i +: 2]};
+      end
       for (int k = 0; k < 8; k++) begin
-        logic [5:0] w;
-        logic [7:0] value;
-        w     = active_weight[k];
-        value = d[8*k +: 8];
-        partial[k] <= 13'($signed(booth_partial({w[1:0], 1'b0}, value)))
-                    + 13'($signed({booth_partial(w[3:1], value), 2'b00}));
         if (k == 0)
-          upper[k] <= 15'($signed({booth_partial(w[5:3], value), 4'b0000})) + 15'($signed(active_offset));
+          upper[k] <= 15'($signed({booth_partial(3'(active_weight[k] >> 3), d[8*k +: 8]), 4'b0}))
+                    + 15'($signed(active_offset));
         else
-          upper[k] <= 15'($signed({booth_partial(w[5:3], value), 4'b0000}));
+          upper[k] <= 15'($signed({booth_partial(3'(active_weight[k] >> 3), d[8*k +: 8]), 4'b0}));
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int k = 0; k < 8; k++)
-        product[k] <= 15'($signed(partial[k])) + 15'($signed(upper[k]));
-      for (int h = 0; h < 4; h++)
-        level1[h] <= 16'($signed(product[2*h])) + 16'($signed(product[2*h + 1]));
-      for (int h = 0; h < 2; h++)
-        level2[h] <= 17'($signed(level1[2*h])) + 17'($signed(level1[2*h + 1]));
+      logic [47:0] left;
+      logic [47:0] right;
+      logic [47:0] sum;
+      for (int h = 0; h < 2; h++) begin
+        left  = '0;
+        right = '0;
+        for (int i = 0; i < 4; i++) begin
+          if (h != 0 || i != 0) begin
+            left[12*i +: 12]  = {!stage_valid[0][n], 11'($signed(partial[4*h + i]) >>> 4)};
+            right[12*i +: 12] = {!stage_valid[0][n], 11'(upper[4*h + i] >> 4)};
+          end
+        end
+        sum = left + right;
+        for (int i = 0; i < 4; i++)
+          if (h != 0 || i != 0) product[4*h + i] <= {sum[12*i +: 11], 4'(partial[4*h + i])};
+      end
+      // the first product carries the offset in all its bits
+      product[0] <= 15'($signed(partial[0])) + upper[0];
+    end
+
+    always_ff @(posedge clk) begin
+      logic [66:0] left;
+      logic [66:0] right;
+      logic [66:0] sum;
+      left  = '0;
+      right = '0;
+      for (int h = 0; h < 4; h++) begin
+        left[17*h +: 17]  = {!stage_valid[1][n], 16'($signed(product[2*h]))};
+        right[17*h +: 17] = {!stage_valid[1][n], 16'($signed(product[2*h + 1]))};
+      end
+      sum = left + right;
+      for (int h = 0; h < 4; h++) level1[h] <= sum[17*h +: 16];
+    end
+
+    always_ff @(posedge clk) begin
+      logic [35:0] left;
+      logic [35:0] right;
+      logic [35:0] sum;
+      left  = {18'($signed(level1[2])), 18'($signed(level1[0]))};
+      right = {18'($signed(level1[3])), 18'($signed(level1[1]))};
+      left[17]  = !stage_valid[2][n];
+      right[17] = !stage_valid[2][n];
+      sum   = left + right;
+      for (int h = 0; h < 2; h++) level2[h] <= sum[18*h +: 17];
     end
 
     always_ff @(posedge clk) begin

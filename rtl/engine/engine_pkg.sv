@@ -34,29 +34,41 @@ package engine_pkg;
   // ==========================================================================
   // Arithmetic
   // ==========================================================================
-  // 4-bit signed weight times 8-bit unsigned activation, a3 = 3 * a.
-  // The low weight pair selects 0, a, 2a or 3a and the high pair 0, a, -2a
-  // or -a; the negative high terms are ones' complement, completed by the
-  // two fill bits and the +1 below.
-  function automatic logic [11:0] product4x8(input logic [3:0] w, input logic [7:0] a,
-                                             input logic [9:0] a3);
-    logic [9:0] low;
-    logic [9:0] high;
-    logic       negative;
-    case (w[1:0])
-      2'd0:    low = '0;
-      2'd1:    low = {2'b0, a};
-      2'd2:    low = {1'b0, a, 1'b0};
-      default: low = a3;
+  // A 4-bit main array weight is held as W = 2 * high + low, with high in
+  // {-3, -1, 1, 3} and low in {-2, -1, 0, 1}. Each digit then takes one of
+  // four values of a, 2a or 3a, and every bit of its partial product is a
+  // function of four signals. Code bits: [3] high < 0, [2] |high| = 3,
+  // [1:0] low as 0, 1, -1, -2.
+  function automatic logic [3:0] weight_code(input logic [3:0] w);
+    logic [1:0]        low_code;
+    logic signed [4:0] low;
+    logic signed [4:0] high;
+    case (2'(w + 4'd2))
+      2'd0:    begin low = 5'sd0;  low_code = 2'd0; end
+      2'd1:    begin low = 5'sd1;  low_code = 2'd1; end
+      2'd2:    begin low = -5'sd2; low_code = 2'd3; end
+      default: begin low = -5'sd1; low_code = 2'd2; end
     endcase
-    negative = w[3];
-    case (w[3:2])
-      2'd0:    high = '0;
-      2'd1:    high = {2'b0, a};
-      2'd2:    high = ~{1'b0, a, 1'b0};
-      default: high = ~{2'b0, a};
+    high        = (5'($signed(w)) - low) >>> 1;
+    weight_code = {high < 0, high == 5'sd3 || high == -5'sd3, low_code};
+  endfunction
+
+  // Low digit times a, negative values in ones' complement
+  function automatic logic [11:0] row_low(input logic [1:0] low_code, input logic [7:0] a);
+    case (low_code)
+      2'd0:    row_low = '0;
+      2'd1:    row_low = {4'b0, a};
+      2'd2:    row_low = ~{4'b0, a};
+      default: row_low = ~{3'b0, a, 1'b0};
     endcase
-    product4x8 = {2'b0, low} + {high, negative, negative} + {11'b0, negative};
+  endfunction
+
+  // Twice the high digit times a, negative values in ones' complement, a3 = 3 * a
+  function automatic logic [11:0] row_high(input logic [1:0] high_code, input logic [7:0] a,
+                                           input logic [9:0] a3);
+    logic [9:0] magnitude;
+    magnitude = high_code[0] ? a3 : {2'b0, a};
+    row_high  = {1'b0, magnitude, 1'b0} ^ {12{high_code[1]}};
   endfunction
 
   // One radix-4 Booth partial product of an 8-bit unsigned value, in ones'
@@ -93,11 +105,12 @@ package engine_pkg;
     product6x4 = low + high + {9'b0, negative};
   endfunction
 
-  // Limit a signed value to 0..255
+  // Limit a signed value to 0..255, on the bits so that no comparator
+  // carry chain is built
   function automatic logic [7:0] clamp13(input logic signed [12:0] v);
-    if (v < 0)        clamp13 = 8'd0;
-    else if (v > 255) clamp13 = 8'd255;
-    else              clamp13 = v[7:0];
+    if (v[12])          clamp13 = 8'd0;
+    else if (|v[11:8])  clamp13 = 8'd255;
+    else                clamp13 = v[7:0];
   endfunction
 
 endpackage
