@@ -841,11 +841,17 @@ Unit                           Requirement    Placed LUT4  EBR     MULT18  Run
 =============================  =============  ===========  ======  ======  ===========
 Link receivers, 8              5,600 / 8      6,684        8       0       link-ooc
 Graph builders, 4              6,000 / 16     13,076       26      0       core-ooc
-Engines with crossbars, 4      30,000 / 72    77,624       124     112     engine-ooc
+Engines with crossbars, 4      30,000 / 72    61,080       124     156     engine-ooc
 Arbitration, 4                 4,800 / 16     8,872        0       0       core-ooc
 =============================  =============  ===========  ======  ======  ===========
 
-The engine needs 128 products of 4 by 8 bits in LUTs, and one such product
-costs about 38 LUTs, so its main array alone is above the requirement's
-row. The departures are listed as known issues, and the reductions under
-way are recorded in the run records.
+The engine needs 128 products of 4 by 8 bits per cycle. Each engine uses
+39 MULT18X18D blocks, 28 in the encoder and 11 in the main array, where
+each block forms two products that share an activation, so all 156 blocks
+of the device are in use. The other 106 products are built in LUTs with
+the weights recoded into two digits, about 31 LUT4 each. With the adder
+trees, the bias and clamp arithmetic and the weight stores, an engine
+takes 15,270 LUT sites, and the main array alone is above the
+requirement's row. The weights stay in LUT RAM. An EBR weight store was
+rejected, because loading a layer between phases takes about 20 cycles
+where the schedule leaves 18. The departures are listed as known issues.
