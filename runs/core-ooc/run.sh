@@ -3,7 +3,7 @@
 # run.sh : out-of-context synthesis and placement of the core units
 # ============================================================================
 # Usage: runs/core-ooc/run.sh [builder_pair|arbitration ...]   (default both)
-# Products go to build/core/ooc/<unit>/.
+# Products go to build/core/ooc/<unit>/, or to $OUT/<unit>/ when OUT is set.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -11,9 +11,10 @@ cd "$(dirname "$0")/../.."
 RTL="rtl/rouen_pkg.sv rtl/core/lutram_fifo.sv rtl/core/node_features.sv rtl/core/edge_features.sv \
      rtl/core/stub_table.sv rtl/core/graph_builder.sv rtl/core/builder_pair.sv rtl/core/arbitration.sv"
 UNITS="${*:-builder_pair arbitration}"
+OUT="${OUT:-build/core/ooc}"
 
 for unit in $UNITS; do
-  out=build/core/ooc/$unit
+  out=$OUT/$unit
   mkdir -p "$out"
 
   # Synthesis
@@ -26,7 +27,7 @@ done
 wait
 
 for unit in $UNITS; do
-  out=build/core/ooc/$unit
+  out=$OUT/$unit
   echo "== $unit"
   grep -E "^ +[0-9]+ +(LUT4|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD|CCU2C|PFUMX|L6MUX21)$" "$out/yosys.log" | tail -7
   grep -E "Max frequency for clock|TRELLIS_COMB|TRELLIS_RAMW|DP16KD:|TRELLIS_FF:" "$out/nextpnr.log" | tail -6
