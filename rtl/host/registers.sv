@@ -339,6 +339,11 @@ module registers (
   assign weight_window = (reg_addr[19:16] == 4'h1) && (reg_addr[15:13] == 3'd0);
   assign word          = reg_addr[11:2];
 
+  // Six times the offset index as shift and add, so that synthesis takes no
+  // MULT18X18D away from the engines
+  logic [5:0] offset_base;
+  assign offset_base = {word[2:0], 2'b00} + {1'b0, word[2:0], 1'b0};
+
   assign weight_push = accept && reg_write && weight_window && !core_down &&
                        !bank_busy[reg_addr[12]] && weight_ready;
 
@@ -387,7 +392,7 @@ module registers (
         end
 
         10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F: begin
-          data = {26'd0, offset_value[6 * word[2:0] +: 6]};
+          data = {26'd0, offset_value[offset_base +: 6]};
           if (reg_write && reg_wdata[5:0] > 6'(MAX_OFFSET)) status = STATUS_ERROR;
         end
 
@@ -417,7 +422,7 @@ module registers (
         10'h004: threshold_value <= reg_wdata[7:0];
         10'h005: bank_command    <= reg_wdata[0];
         10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F:
-                 offset_value[6 * word[2:0] +: 6] <= reg_wdata[5:0];
+                 offset_value[offset_base +: 6] <= reg_wdata[5:0];
         default: ;
       endcase
     end
