@@ -10,14 +10,16 @@ import sys
 import time
 from pathlib import Path
 
-ROOT  = Path(__file__).resolve().parents[2]
-TB    = ROOT / "tb" / "top"
-CASES = ROOT / "tests" / "cases"
-BUILD = ROOT / "build" / "tb"
+ROOT   = Path(__file__).resolve().parents[2]
+TB     = ROOT / "tb" / "top"
+COMMON = ROOT / "tb" / "common"
+CASES  = ROOT / "tests" / "cases"
+BUILD  = ROOT / "build" / "tb"
 
 SYMBOLS_PER_EVENT = 80
 REFERENCE_WINDOW  = 20
 SOF               = 0x1FB
+IDLE_FIELD        = 0x1BC
 
 SETUP_KIND  = dict(offset=1, enable=2, threshold=3, weight=4, activate=5)
 ACTION_KIND = dict(activate=5, reset=16, reference=32)
@@ -28,7 +30,8 @@ DOMAINS     = dict(link=0, tx=1, core=2, host=3)
 # ============================================================================
 # Reference loss is not a case keyword, so it is given here as the event, the
 # symbol within its period and the symbols without reference, as in
-# make_cases.reference_times.
+# make_cases.reference_times. A lead-in adds idle symbols ahead of the case,
+# for a setup that needs more time than the case's preamble gives.
 TESTS = {
     "smoke":                  dict(case="smoke"),
     "r1_bank_switch":         dict(case="r1_bank_switch", plusargs=["+busy_probe"]),
@@ -43,6 +46,7 @@ TESTS = {
     "reset_tx":               dict(case="reset_tx"),
     "reset_host":             dict(case="reset_host"),
     "link_faults":            dict(case="link_faults"),
+    "host_path":              dict(case="smoke", plusargs=["+host_path"], lead_in=3600),
 }
 
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
@@ -158,10 +162,13 @@ def read_bank(path):
 # ============================================================================
 # Memory images for the testbench
 # ============================================================================
-def prepare(case_dir, work, reference=None):
+def prepare(case_dir, work, reference=None, lead_in=0):
     config   = read_config(case_dir / "config.txt")
     rows     = read_lanes(case_dir / "lanes.txt")
     expected = read_expected(case_dir / "expected.txt", config["events"])
+    rows     = [[IDLE_FIELD] * 24 for _ in range(lead_in)] + rows
+    config["preamble"] += lead_in
+    config["resets"] = [(domain, symbol + lead_in) for domain, symbol in config["resets"]]
     preamble, events = config["preamble"], config["events"]
     if len(rows) < preamble + SYMBOLS_PER_EVENT * events:
         raise CaseError(f"{case_dir}: lanes.txt ends before the last event")
@@ -291,7 +298,7 @@ def build(simulator, loopback, design=ROOT, coverage=False):
         binary = folder / "obj" / "tb_top"
         command = ["verilator", "--binary", "--timing", "-O2", "--top-module", "tb_top",
                    "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   f"-I{TB}", "-Mdir", folder / "obj", "-j", "2", "-o", "tb_top",
+                   f"-I{TB}", f"-I{COMMON}", "-Mdir", folder / "obj", "-j", "2", "-o", "tb_top",
                    "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
         command += ["--coverage-line"] if coverage else []
         command += sorted((design / "sim" / "ecp5").glob("*.vlt"))
@@ -299,7 +306,7 @@ def build(simulator, loopback, design=ROOT, coverage=False):
         run = [binary]
     else:
         binary = folder / "tb_top.vvp"
-        command = ["iverilog", "-g2012", "-s", "tb_top", f"-I{TB}", "-o", binary]
+        command = ["iverilog", "-g2012", "-s", "tb_top", f"-I{TB}", f"-I{COMMON}", "-o", binary]
         command += [f"-D{d}" for d in defines] + sources
         run = ["vvp", "-n", binary]
     code = run_command(command, log, 3600)
@@ -350,7 +357,7 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
     case_dir = cases / test["case"]
     started = time.time()
     try:
-        plusargs = prepare(case_dir, folder, test.get("reference"))
+        plusargs = prepare(case_dir, folder, test.get("reference"), test.get("lead_in", 0))
     except CaseError as error:
         print(f"test {name}: FAILED, case cannot run: {error}")
         return 0, 1

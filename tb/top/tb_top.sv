@@ -30,6 +30,7 @@ module tb_top;
   localparam longint RELOCK_LIMIT_PS   = 100000000;
   localparam longint ACCESS_TIMEOUT_PS = 4000000;
   localparam longint CONFIG_MARGIN_PS  = 1000000;
+  localparam int     PHY_DELAY_PS      = 2000;
 
   // Setup and action codes written by run.py
   localparam int SETUP_OFFSET        = 1;
@@ -53,9 +54,9 @@ module tb_top;
   logic        ref_clk;
   logic        osc_clk;
   wire  [7:0]  tx_lane;
-  logic        rgmii_rxc;
-  logic [3:0]  rgmii_rxd;
-  logic        rgmii_rx_ctl;
+  logic        rgmii_rxc    = 1'b0;
+  logic [3:0]  rgmii_rxd    = 4'd0;
+  logic        rgmii_rx_ctl = 1'b0;
   wire         rgmii_txc;
   wire  [3:0]  rgmii_txd;
   wire         rgmii_tx_ctl;
@@ -94,6 +95,7 @@ module tb_top;
   int     rgmii_period_ps = 8000;
   int     reset_hold_ps   = 200000;
   logic   busy_probe      = 1'b0;
+  logic   host_path       = 1'b0;
   logic   four_state;
 
   int     offset_cycles [8];
@@ -135,6 +137,7 @@ module tb_top;
     void'($value$plusargs("rgmii_period=%d", rgmii_period_ps));
     void'($value$plusargs("reset_hold=%d", reset_hold_ps));
     busy_probe = $test$plusargs("busy_probe");
+    host_path  = $test$plusargs("host_path");
 
     if (symbol_count > MAX_SYMBOLS || event_count > MAX_EVENTS || word_count > MAX_WORDS ||
         setup_count > MAX_SETUP || action_count > MAX_ACTIONS || event_count < 1) begin
@@ -222,19 +225,21 @@ module tb_top;
     end
   end
 
+  // The PHY's clock, which reaches rgmii_rxc through the PHY model's delay
+  logic phy_clk = 1'b0;
+
   initial begin
-    rgmii_rxc    = 1'b0;
-    rgmii_rxd    = 4'd0;
-    rgmii_rx_ctl = 1'b0;
     wait (case_loaded);
     #777;
     forever begin
       #(rgmii_period_ps / 2);
-      rgmii_rxc = 1'b1;
+      phy_clk = 1'b1;
       #(rgmii_period_ps - rgmii_period_ps / 2);
-      rgmii_rxc = 1'b0;
+      phy_clk = 1'b0;
     end
   end
+
+  `include "tb_ethernet.svh"
 
   // ==========================================================================
   // Receive lanes
@@ -310,11 +315,15 @@ module tb_top;
   logic [19:0] host_addr  = 20'd0;
   logic [31:0] host_wdata = 32'd0;
 
+  // The bus is left to the host bridge when the setup goes over RGMII.
   initial begin
-    force `TB_REG_VALID = host_valid;
-    force `TB_REG_WRITE = host_write;
-    force `TB_REG_ADDR  = host_addr;
-    force `TB_REG_WDATA = host_wdata;
+    wait (case_loaded);
+    if (!host_path) begin
+      force `TB_REG_VALID = host_valid;
+      force `TB_REG_WRITE = host_write;
+      force `TB_REG_ADDR  = host_addr;
+      force `TB_REG_WDATA = host_wdata;
+    end
   end
 
   // Requests are driven on the falling edge and the handshake is looked at
@@ -581,7 +590,8 @@ module tb_top;
       check(1'b0, "host domain still in reset at the end of the preamble");
     end else begin
       note("host domain out of reset");
-      run_setup();
+      if (host_path) host_setup();
+      else run_setup();
       configured_at = $time;
       note("configuration written");
       check(configured_at + CONFIG_MARGIN_PS <= event_grid(0),
@@ -612,6 +622,7 @@ module tb_top;
           check(1'b0, $sformatf("action %0d has unknown kind %0d", i, kind));
         end
       end
+      if (host_path) host_during_case();
     end
   end
 
@@ -1088,15 +1099,23 @@ module tb_top;
     end
   end
 
+  `include "tb_host_path.svh"
+
   // ==========================================================================
   // End of run
   // ==========================================================================
   initial begin : finish
     longint first_after;
     int     missing;
+    longint limit;
 
     wait (case_loaded);
     wait_until(event_grid(event_count - 1) + LATENCY_PS + EVENT_PS + EVENT_PS / 2);
+    if (host_path) begin
+      limit = $time + HOST_FINISH_LIMIT_PS;
+      while (!host_done && $time < limit) #(CYCLE_PS);
+      check(host_done, "host port sequence not finished at the end of the run");
+    end
     if (in_event) finish_event();
 
     missing = 0;

@@ -11,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
+COMMON = ROOT / "tb" / "common"
 BUILD = ROOT / "build" / "host" / "unit"
 
 RTL = [
@@ -91,13 +92,14 @@ def build(simulator, folder, replaced):
     log = folder / "build.log"
     if simulator == "icarus":
         image = folder / f"{TOP}.vvp"
-        command = ["iverilog", "-g2012", "-o", str(image), "-s", TOP] + sources(replaced)
+        command = ["iverilog", "-g2012", "-I", str(COMMON), "-o", str(image), "-s", TOP] + sources(replaced)
         run = ["vvp", "-n", str(image)]
     else:
         objects = folder / "obj"
         command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ps/1ps",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "--top-module", TOP,
-                   "--Mdir", str(objects), "-o", TOP, str(ROOT / "sim/ecp5/models.vlt")] + sources(replaced)
+                   "-I" + str(COMMON), "--Mdir", str(objects), "-o", TOP,
+                   str(ROOT / "sim/ecp5/models.vlt")] + sources(replaced)
         run = [str(objects / TOP)]
     with open(log, "w") as output:
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
