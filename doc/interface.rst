@@ -361,6 +361,12 @@ and for 10 ms after, which covers the reset pulse that gigabit PHYs ask
 for. MDC runs at 2.5 MHz and MDIO is never driven, so the PHY keeps the
 settings of its strapping pins.
 
+A weight write over the port takes about 12 ``host_clk`` cycles (97 ns)
+per word in block writes of 64 words, so a bank of 1,024 entries is loaded
+in about 100 µs. The first frame may be sent 1 µs after the host domain
+leaves reset, and an activation is answered with error until the link
+domain is out of reset.
+
 7 RGMII Timing Budget
 =====================
 
