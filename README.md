@@ -53,62 +53,84 @@ they lie, and a missing tool fails the run. The steps are listed below.
 | `synth-check` | synthesis of the whole top level and nextpnr packing |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
-Synthesis of the whole design takes about 28 minutes, so the CI run takes
-about 50 minutes against an aim of 20.
+Synthesis of the whole design takes about 28 minutes, so a CI run from a
+clean clone took 40 minutes (commit 5863493) against an aim of 20.
 
 The full-size runs are outside CI. `make full SEED=n GRADE=8` synthesizes,
 places and routes, packs the bitstream and writes the clock, hold,
 utilization and crossing reports and a placement picture under
-`build/full/`. `make release` runs seeds 1 to 4 side by side.
+`build/full/`, and stops with a capacity report when the packed design
+does not fit. `make release` runs seeds 1 to 4 side by side, and `make
+coverage` measures the line coverage of the top-level testbench.
 
 ## Status
 
-The figures below name their run record in `runs/`.
+The figures below name their run record in `runs/` or the commit that
+gave them.
 
-| Item | State | Run |
+| Item | State | Run or commit |
 |---|---|---|
 | Specification, interface, pinout, review table | written | |
 | Bit-exact model, generator, fitted bank | model tests pass | |
-| Duplicate-removal rate | 1.0000 on 10,000 events | `runs/physics` |
-| True-candidate-loss rate | 0.0194 at threshold 101 | `runs/physics` |
-| Fake-rejection rate | 0.7959 | `runs/physics` |
+| Duplicate-removal rate | 1.0000 on 10,000 events | `runs/physics`, fa1b79d |
+| True-candidate-loss rate | 0.0194 at threshold 101 | `runs/physics`, fa1b79d |
+| Fake-rejection rate | 0.7959 | `runs/physics`, fa1b79d |
 | Full-width RTL of every unit | in the top level, under the testbench | |
-| Top-level testbench | see the known issues for the failing tests | |
+| Top-level testbench | 12 of 14 tests pass, 2 listed misses | 61ebb88 |
+| Line coverage of the RTL by the top-level testbench | 96.65% of 3,196 lines, branches 90.8% | 61ebb88 |
+| Planted faults | 3 live rows caught, 1 equivalent row listed | `tests/mutants.tsv` |
 | Edge-clock topology and LVDS pair types | accepted by nextpnr and ecppack | `runs/full-1` |
-| Engine out of context | 122.68 MHz against 75 MHz, 19,406 LUT sites | `runs/engine-ooc` |
-| Fit in the device | not met, 142% of the LUT sites | `runs/full-2` |
-| Timing of the full chip | not met, not reached with the whole netlist | `runs/full-1` |
+| Engine out of context | 117.54 MHz against 75 MHz, 15,270 LUT sites | `runs/engine-ooc` |
+| Fit in the device | not met | `runs/full-2`, `runs/full-3` |
+| Timing of the full chip, every clock and hold | not met, the whole netlist could not be placed | `runs/full-1` |
 | Grade 7 | not started | |
-
-The physics figures come from commit fa1b79d. The engine figure comes from
-commit cb4b968 and the full runs from the commits their records name.
 
 ## Known Issues
 
-1. The design does not fit the LFE5U-85F. The second full run packs into
-   142% of the LUT sites. Four engines take about 64,000 sites, because a
-   4 by 8 product costs about 38 LUTs and each engine has 128 of them, and
-   the builders and arbitration units take about twice their rows of the
-   requirement's table. Reductions of the engine and of the core side are
-   recorded in `runs/engine-ooc` and `runs/core-ooc`.
-2. No full-chip timing figure exists for the whole netlist, because the
-   design could not be placed. The first full run, whose network was
-   removed by synthesis, failed `core_clk` at 55.54 MHz and `tx_clk` at
-   91.49 MHz.
+1. The design does not fit the LFE5U-85F. The third full run packs into
+   123.6% of the LUT sites (103,406 of 83,640). Each engine takes 15,270 sites out of context,
+   because it forms 128 products of 4 by 8 bits per cycle and 106 of them
+   sit in LUTs once all 156 MULT18X18D blocks are used. The builders and
+   arbitration units take about twice their rows of the requirement's
+   table. The reductions tried are recorded in `runs/engine-ooc` and
+   `runs/core-ooc`. Fitting needs a change of the network, such as 4-bit
+   hidden activations, which the reference paper supports (Online track
+   reconstruction with graph neural networks on FPGAs for the ATLAS
+   experiment, section 4) and which needs its own review.
+2. No full-chip timing figure exists for the whole netlist, because it could
+   not be placed. The first full run, whose network was removed by
+   synthesis, failed `core_clk` at 55.54 MHz on the builder's label path
+   and `tx_clk` at 91.49 MHz on the formatter's encoder input.
 3. Grade 7 has not been run.
-4. Top-level tests listed in `tb/top/known_misses.txt` fail, each for the
-   cause given there.
+4. `r4_core_reset` and `r8_reset_while_sending` fail, because the core's
+   reset sweep of the stub tables takes 2,048 cycles (27.3 µs) where the
+   plan allows about 14 µs, so events up to 27 µs after the reset leave as
+   incomplete headers.
 5. The latency budget of the specification (section 14) closes on the
-   measured worst-skew event with 630 ns to spare, but not in the
+   worst-skew event of the test set with 630 ns to spare, but not in the
    back-to-back order with the builder's longest measured time, and not at
-   the edge cap of 140. The kept list is copied at one word per cycle.
+   the edge cap of 140. The builder's time bound is measured, not proven.
 6. The PLL lock time of 10 µs used in the recovery budget is assumed, not
-   taken from a device figure.
+   taken from a device figure. The DELAYF tap of 25 ps, the ODDRX2F latency
+   of one SCLK cycle and the PLL phase settings are also taken from the
+   primitives' documentation without a board check.
 7. The RGMII pin timing is a budget with assumed PHY and board figures, and
    nextpnr does not check it. MDIO is never driven.
-8. The line coverage of the testbench, the netlist smoke test and the
-   four-seed release runs have not been made.
-9. The routed delay of the `link_clk` to `tx_clk` handoff is reported by
-   nextpnr as a cross-domain path between two PLLs and is checked by
+8. The netlist smoke test and the four-seed release runs have not been
+   made.
+9. The `link_clk` to `tx_clk` handoff is checked by
    `scripts/check_crossings.py` against one `tx_clk` period, not against
    the fixed phase that the clocking sets.
+10. A CI run takes about 40 minutes against an aim of 20, most of it the
+    synthesis of the whole design.
+11. Under Icarus, `r3_reference_loss` shows source 4 relocking 75.7 µs
+    after the restore, inside the 100 µs budget but after the case starts
+    comparing. CI runs this test under Verilator only.
+12. The duplicate-removal rate of 1.0 follows from the generator, in which
+    every duplicate shares a stub with another candidate of its particle.
+    The fake-rejection rate moves between about 64% and 80% between fits.
+13. The host port and the register block take about 3,700 LUT sites
+    against a row of 2,500.
+14. A host reset clears the spy buffer's freeze and its view of both
+    rings, and records dropped between an END and the next START are not
+    counted.
