@@ -88,15 +88,16 @@ gave them.
 ## Known Issues
 
 1. The design does not fit the LFE5U-85F. The third full run packs into
-   123.6% of the LUT sites (103,406 of 83,640). Each engine takes 15,270 sites out of context,
-   because it forms 128 products of 4 by 8 bits per cycle and 106 of them
-   sit in LUTs once all 156 MULT18X18D blocks are used. The builders and
-   arbitration units take about twice their rows of the requirement's
-   table. The reductions tried are recorded in `runs/engine-ooc` and
-   `runs/core-ooc`. Fitting needs a change of the network, such as 4-bit
-   hidden activations, which the reference paper supports (Online track
-   reconstruction with graph neural networks on FPGAs for the ATLAS
-   experiment, section 4) and which needs its own review.
+   123.6% of the LUT sites (103,406 of 83,640). Each engine takes 15,270
+   sites out of context, because it forms 128 products of 4 by 8 bits per
+   cycle and 106 of them sit in LUTs once all 156 MULT18X18D blocks are
+   used. The builders and arbitration units take about twice their rows of
+   the requirement's table. The reductions tried are recorded in
+   `runs/engine-ooc` and `runs/core-ooc`. Fitting needs a change of the
+   network, such as 4-bit hidden activations, which the reference paper
+   supports (Online track reconstruction with graph neural networks on
+   FPGAs for the ATLAS experiment, section 4) and which needs its own
+   review.
 2. No full-chip timing figure exists for the whole netlist, because it could
    not be placed. The first full run, whose network was removed by
    synthesis, failed `core_clk` at 55.54 MHz on the builder's label path
