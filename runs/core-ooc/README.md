@@ -2,6 +2,8 @@
 
 ## Run
 
+The figures of the first version come from the units of commit cb4b968.
+
 The builder pair (one stub table with its two graph builders, `builder_pair`) and one arbitration
 unit (`arbitration`) were synthesized with `yosys read_slang; synth_ecp5` and placed and routed
 out of context with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 100

@@ -8,7 +8,8 @@ CABGA756, speed grade 8, with the core clock constrained at 100 MHz. The lane
 runs at 75 MHz, and the 100 MHz target leaves the margin that a full device
 takes back. The ports are left unplaced (`--out-of-context`).
 
-Commit: added at integration.
+The first figures below come from the engine of commit cb4b968, and the
+section on area reduction from the engine of commit 8cb75d1.
 
 ## Commands
 

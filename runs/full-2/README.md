@@ -6,8 +6,8 @@
 
 ## What was run
 
-The committed tree of the host-port commit (the RGMII host port, ARP and
-the register protocol, see `git log`) was exported and run with
+Commit 400183e, which added the RGMII host port, ARP and the register
+protocol, was exported and run with
 `flow/full.sh 1 8`. With a host port that can write weights, the whole
 network is in the netlist for the first time. Synthesis took 28 minutes.
 

@@ -1,5 +1,7 @@
 # host-ooc : host port out of context
 
+The figures come from the host port of commit 400183e.
+
 `host_bridge` (RGMII pins, receive MAC and clock crossing, frame checks, protocol engine,
 port counters, transmit MAC) was synthesized with `yosys` (`read_slang`, `synth_ecp5`) and
 placed and routed alone with `nextpnr-ecp5 --85k --package CABGA756 --speed 8

@@ -1,5 +1,8 @@
 # link-ooc : receive side out of context
 
+The figures come from the receive side of commit cb4b968, before the record FIFO was deepened
+to 32 entries in commit cd75c2b.
+
 `link_side` (8 sources of 3 lanes, timebase, collection and the record queue) was synthesized
 with `yosys` (`read_slang`, `synth_ecp5`) and placed and routed alone with `nextpnr-ecp5 --85k
 --package CABGA756 --speed 8 --out-of-context`, link_clk constrained to 133 MHz and core_clk
