@@ -384,20 +384,24 @@ f3     ``min(|z0[X] - z0[L]|, 2047)``
 ----------
 
 Every shift is arithmetic, so it rounds toward minus infinity, and
-``clamp`` limits to 0 to 255. Hidden activations are 8-bit unsigned.
-Weights are signed, 6 bits in the encoders and in the decoder's output
-layer and 4 bits elsewhere. Biases are signed 8-bit.
+``sat4`` limits to 0 to 15. Hidden activations are 4-bit unsigned, as in
+the reference design (Online track reconstruction with graph neural
+networks on FPGAs for the ATLAS experiment, section 4). Weights are
+signed, 6 bits in the encoders and in the decoder's output layer and 4
+bits elsewhere. Biases are signed 8-bit and are added at a scale 16 times
+finer than the activation, so every hidden layer forms a pre-activation
+``p`` and outputs ``sat4(p >> 4)``.
 
 ============  =============================================================
 Layer         Rule, for output k
 ============  =============================================================
-Node encoder  ``h[k] = clamp((Σj Wn[k][j]·x[j] >> 9) + bn[k])``
-Edge encoder  ``e[k] = clamp((Σj We[k][j]·f[j] >> 8) + be[k])``
-Edge update   ``e'[k] = clamp((Σj A[t][k][j]·e[j] >> 3) + ((h[L][k] + h[X][k]) >> 1) + bA[t][k])``
-Aggregation   ``m[i][k] = Σ e'[k]`` over the kept edges at i, 14 bits, then ``m8[i][k] = min(m[i][k] >> 2, 255)``
-Node update   ``h'[k] = min(h[k] + clamp(((Σj C[t][k][j]·h[j] + Σj C[t][k][8+j]·m8[j]) >> 4) + bC[t][k]), 255)``
-Decoder       ``d[k] = clamp((Σj D[k][j]·h[j] >> 4) + bD[k])``
-Score         ``s = clamp((Σk w[k]·d[k] >> 5) + b)``
+Node encoder  ``h[k] = sat4(((Σj Wn[k][j]·x[j] >> 9) + bn[k]) >> 4)``
+Edge encoder  ``e[k] = sat4(((Σj We[k][j]·f[j] >> 8) + be[k]) >> 4)``
+Edge update   ``e'[k] = sat4((2·Σj A[t][k][j]·e[j] + 8·(h[L][k] + h[X][k]) + bA[t][k]) >> 4)``
+Aggregation   ``m[i][k] = Σ e'[k]`` over the kept edges at i, then ``m4[i][k] = min(m[i][k] >> 1, 15)``
+Node update   ``h'[k] = min(h[k] + sat4((Σj C[t][k][j]·h[j] + Σj C[t][k][8+j]·m4[j] + bC[t][k]) >> 4), 15)``
+Decoder       ``d[k] = sat4((Σj D[k][j]·h[j] + bD[k]) >> 4)``
+Score         ``s = clamp((Σk w[k]·d[k] >> 1) + b)``, with ``clamp`` limiting to 0 to 255
 ============  =============================================================
 
 Three iterations (t = 0, 1, 2) follow the encoders, each an edge update of
@@ -406,7 +410,21 @@ present node. Each iteration has its own A, C and bias sets, and the
 edge update of iteration t reads the node state before that iteration's
 node update, and the edge state written by iteration t - 1 (by the edge
 encoder for t = 0). The decoder reads the node state after the third
-iteration. The aggregate fits in 14 bits, because 12 × 255 = 3,060.
+iteration. A node has at most 12 kept edges, so the aggregate is at most
+12 × 15 = 180 and fits in 8 bits.
+
+The widest sums are given below. A product of a 4-bit weight and a 4-bit
+activation lies in -120 to 105, and every main-array pre-activation fits
+in 12 signed bits.
+
+=============  ===================================  ===============
+Sum            Range                                Width
+=============  ===================================  ===============
+Edge update    -2,048 to 2,047                      12 bits signed
+Node update    -2,048 to 1,807                      12 bits signed
+Decoder        -1,088 to 967                        12 bits signed
+Score sum      -3,840 to 3,720                      13 bits signed
+=============  ===================================  ===============
 
 6.3 Arithmetic Load
 -------------------
