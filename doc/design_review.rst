@@ -159,3 +159,69 @@ the known issues of the README.
        for the ATLAS experiment, section 4) but changes the network and
        needs its own review.
      - full runs 2 and 3 in ``runs/``
+
+2 Revision Round
+================
+
+The first full runs placed the design at 124% of the device's LUT sites,
+so the plan was revised: 4-bit hidden activations, weights in block RAM,
+event-tagged stub entries, slot-order lookups through a row buffer, a
+labelling that runs behind the edge stream, and a budget in packed sites
+for every unit. The revised plan was reviewed in the same way, and the
+table below continues the row numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Slots 0, 1 and 8 share one stub. With source 1 seven symbols late the
+       lookups run 0, 8, 1 and give the edges (0, 8) and (8, 1) instead of
+       (0, 1) and (1, 8), so the scores depend on link skew.
+     - serious
+     - Lookups are issued in slot order through a row buffer that releases
+       position row p once every present source has delivered it or the
+       window has closed (specification section 5.2).
+     - top-level test ``r11_offsets`` (one event repeated with the sources
+       at different legal positions), ``r12_worst_bank``
+   * - R12
+     - With every source at offset 16 the encoder starts late, and a last
+       position row released at the builder's bound with 48 edges leaves
+       0.21 µs of slack at 140 edges instead of the budgeted figure.
+     - serious
+     - The graph is complete within 150 ``core_clk`` cycles after END and
+       the last released edge is encoded within 180, both proven in the
+       specification (section 5.2). The latency budget takes the later of
+       the encoder's work and the builder's last release (section 14).
+     - top-level tests ``r12_offsets16`` and ``r12_worst_bank`` with the
+       bounds and the slack measured by the testbench
+   * - R13
+     - Thirty-one chained merges, each rewriting the larger label across 64
+       entries at two labels a cycle, take 992 cycles, longer than a turn.
+     - serious
+     - Labelling runs on the edge stream at one edge a cycle, pipelined
+       with forwarding, and ends a fixed depth after the last edge.
+     - top-level test ``r13_chained_merge``, with the label finish time
+       checked against the event's first score
+   * - R14
+     - An activation of bank 1 followed by a block write to it lets the
+       write run into events that already use bank 1.
+     - serious
+     - A bank is busy from the moment an activation names it, and an
+       activation of a bank with a write in progress is refused (interface
+       document, section 5).
+     - top-level tests ``r14_activate_then_write`` and
+       ``r14_activate_during_write``
+   * - R15
+     - The first-version column of the unit budget summed to 106,436 sites,
+       not the 103,406 of the full run, because its figures were placed out
+       of context.
+     - minor
+     - The unit budget names the run of every figure and gives the full
+       run's total beside the out-of-context sum (specification section 15).
+     - unit budget table of the specification
