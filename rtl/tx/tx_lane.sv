@@ -16,10 +16,33 @@ module tx_lane (
   localparam logic [7:0] K28_5 = 8'hBC;
 
   // ==========================================================================
+  // Lane input register
+  // ==========================================================================
+  // The slot word fans out from the formatter to all eight lanes, so each
+  // lane takes it into a register of its own first. The whole lane runs one
+  // cycle later for it, and the formatter starts one cycle earlier.
+  logic [2:0] lane_phase;
+  logic [7:0] lane_byte;
+  logic       lane_idle;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      lane_phase <= '0;
+      lane_byte  <= '0;
+      lane_idle  <= 1'b1;
+    end else begin
+      lane_phase <= phase;
+      lane_byte  <= slot_byte;
+      lane_idle  <= slot_idle;
+    end
+  end
+
+  // ==========================================================================
   // Encoder
   // ==========================================================================
   // The slot decided at phase 3 becomes symbol A at phase 4, the slot
-  // decided at phase 0 becomes symbol B at phase 1.
+  // decided at phase 0 becomes symbol B at phase 1, both counted in the
+  // lane's delayed phase.
   logic [9:0] code;
   logic       disparity;
   logic       disparity_next;
@@ -27,8 +50,8 @@ module tx_lane (
   logic [9:0] symbol_b;
 
   encoder_8b10b encoder (
-    .data          (slot_idle ? K28_5 : slot_byte),
-    .control       (slot_idle),
+    .data          (lane_idle ? K28_5 : lane_byte),
+    .control       (lane_idle),
     .disparity_in  (disparity),
     .symbol        (code),
     .disparity_out (disparity_next)
@@ -39,10 +62,10 @@ module tx_lane (
       disparity <= 1'b0;
       symbol_a  <= '0;
       symbol_b  <= '0;
-    end else if (phase == 3'd4) begin
+    end else if (lane_phase == 3'd4) begin
       disparity <= disparity_next;
       symbol_a  <= code;
-    end else if (phase == 3'd1) begin
+    end else if (lane_phase == 3'd1) begin
       disparity <= disparity_next;
       symbol_b  <= code;
     end
@@ -57,7 +80,7 @@ module tx_lane (
     if (tx_rst) begin
       nibble <= '0;
     end else begin
-      case (phase)
+      case (lane_phase)
         3'd0:    nibble <= symbol_a[3:0];
         3'd1:    nibble <= symbol_a[7:4];
         3'd2:    nibble <= {symbol_b[1:0], symbol_a[9:8]};

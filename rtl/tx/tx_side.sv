@@ -49,16 +49,17 @@ module tx_side #(
   // ==========================================================================
   // Send time
   // ==========================================================================
-  // The header of an event leaves PREFETCH_DELAY + 10.5 cycles after its t0
+  // The header of an event leaves PREFETCH_DELAY + 11.5 cycles after its t0
   // pulse, less the pulse's t0_age:
   //   link launch register                 1
   //   handoff to tx_clk                    1.5, tx_clk runs 5 ns behind link_clk
   //   prefetch to header decision          3
-  //   decision, encoder, gearbox, ODDRX2F  5
+  //   decision, lane register, encoder,
+  //   gearbox, ODDRX2F                     6
   // so the first bit reaches the pins 5 ns after link_clk cycle 1200 less
   // RECEIVE_LATENCY, counted from the true t0.
   localparam int HANDOFF_CYCLES  = 2;
-  localparam int PIPELINE_CYCLES = 3 + 5;
+  localparam int PIPELINE_CYCLES = 3 + 6;
   localparam int PREFETCH_DELAY  = rouen_pkg::LATENCY_CYCLES - RECEIVE_LATENCY -
                                    HANDOFF_CYCLES - PIPELINE_CYCLES;
 
