@@ -2,6 +2,7 @@ rtl/rouen_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/sync_pulse.sv
 rtl/common/async_fifo.sv
+rtl/common/async_fifo_block.sv
 rtl/spy/spy_ring.sv
 rtl/spy/spy_buffer.sv
 rtl/clocking/reset_sync.sv

@@ -336,7 +336,8 @@ module link_side (
   // domain alone leaves no stale pointer on the other side.
   // The core takes a candidate every 2 core_clk cycles, 0.375 a link_clk
   // cycle, while eight sources in step deliver 8 every 15 cycles, so up to
-  // 22 records queue by the last candidate. The queue is 32 deep for that.
+  // 22 records queue by the last candidate. The queue is 32 deep for that,
+  // in block RAM.
   logic         core_rst_seen;
   logic         link_rst_seen;
   logic         read_rst;
@@ -361,7 +362,7 @@ module link_side (
   assign record_rst = link_rst || core_rst_seen;
   assign read_rst   = core_rst || link_rst_seen;
 
-  async_fifo #(
+  async_fifo_block #(
     .WIDTH      (152),
     .DEPTH_LOG2 (5)
   ) record_fifo (

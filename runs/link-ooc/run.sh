@@ -11,7 +11,7 @@ mkdir -p $OUT
 
 if [ "$2" != "--place-only" ]; then
   yosys -q -l $OUT/synth.log -p "
-    read_slang runs/link-ooc/io_standins.sv rtl/rouen_pkg.sv rtl/common/async_fifo.sv rtl/common/sync_bit.sv \
+    read_slang runs/link-ooc/io_standins.sv rtl/rouen_pkg.sv rtl/common/async_fifo.sv rtl/common/async_fifo_block.sv rtl/common/sync_bit.sv \
       rtl/link/link_decoder.sv rtl/link/link_deskew.sv rtl/link/link_lane.sv rtl/link/link_source.sv \
       rtl/link/link_side.sv --top link_side
     synth_ecp5 $SYNTH_FLAGS -top link_side -json $OUT/link_side.json
