@@ -75,6 +75,9 @@ Address   Name                    Access  Reset        Content
 0x000C8   HOST_REQUESTS           R       0            register requests answered
 0x000CC   HOST_FRAMES_SENT        R       0            responses and ARP replies sent
 0x000D0   HOST_DROPPED            R       0            requests dropped, section 6.5
+0x000E0   MDIO_COMMAND            RW      0x00000000   PHY management frame, section 9
+0x000E4   MDIO_STATUS             R       \-           PHY management results, section 9
+0x000E8   MDIO_POLL               RW      0x00000100   link poll of one PHY, section 9
 0x10000   WEIGHTS                 W       \-           weight window, section 4
  to
 0x11FFC
@@ -157,8 +160,14 @@ write                                cycles (0.51 µs), so the new bank reaches
                                      the link domain before writes resume
 weight write while or after the      busy for both banks until 64 host_clk
 link domain is in reset              cycles after the link domain leaves reset
+weight write to a bank after an      busy from the response to that write
+ACTIVE_BANK write named it           for as long as one of the three rows
+                                     above holds, which lasts until no event
+                                     in flight uses the bank
 ACTIVE_BANK write while the link     error, the bank is not changed
 domain is in reset
+ACTIVE_BANK write naming a bank      busy, the bank is not changed
+with a write in progress
 ACTIVE_BANK write                    the bank applies to every event whose t0
                                      comes at least 0.2 µs after the response
 SOURCE_STATUS or CODE_ERRORS read    error
@@ -168,6 +177,13 @@ write to a read-only register        error
 two events whose output windows      the later one is not sent and counts in
 would overlap after a new timebase   EVENTS_DROPPED
 ===================================  ===========================================
+
+A bank has a write in progress for 64 ``host_clk`` cycles (0.51 µs) after a
+weight write to it is taken. This covers a running block write, whose words
+follow each other by far less, and the words still in the weight FIFO,
+which reach the engines within 0.5 µs (section 4). An activation placed in
+the same request right after the last word of a load must therefore name
+the other bank, and otherwise is answered busy and repeated.
 
 The offsets, the enable mask and the threshold reach the link domain within
 0.2 µs of the response, and again after every link-domain reset. The weights
@@ -358,8 +374,8 @@ the weights are kept (specification, section 11.1). A frame in progress is
 lost, and a request that was waiting is dropped without a count. The PHY
 reset output ``phy_reset_n`` is held low while the host domain is in reset
 and for 10 ms after, which covers the reset pulse that gigabit PHYs ask
-for. MDC runs at 2.5 MHz and MDIO is never driven, so the PHY keeps the
-settings of its strapping pins.
+for. The PHY keeps the settings of its strapping pins unless the host
+changes them through the management registers of section 9.
 
 A weight write over the port takes about 12 ``host_clk`` cycles (97 ns)
 per word in block writes of 64 words, so a bank of 1,024 entries is loaded
@@ -437,6 +453,8 @@ Address   Name                    Access  Reset        Content
                                                        an event
 0x2000C   SPY_OUTPUT_NEWEST       R       0x00000000   [15:0] newest output event, [16] ring holds
                                                        an event
+0x20010   SPY_INPUT_DROPPED       R       0            records taken by the core and not kept
+0x20014   SPY_OUTPUT_DROPPED      R       0            words taken by the lanes and not kept
 0x20040   SPY_INPUT_EVENT0 to 7   R       0x00000000   descriptor of input slot s, at
  to                                                    0x20040 + 4s
 0x2005C
@@ -454,7 +472,7 @@ Address   Name                    Access  Reset        Content
 Every other address from 0x20000 to 0x3FFFF answers error, and so do writes
 to every register but SPY_CONTROL.
 
-7.1 Rings
+8.1 Rings
 ---------
 
 Each ring has eight slots of 128 entries, and each event takes the next
@@ -469,8 +487,23 @@ are dropped and set the overflow bit.
 
 A START that finds an event still open closes that event, which then counts
 as incomplete. A core reset empties the input ring and a transmit reset the
-output ring. A host reset clears FREEZE and forgets the contents of both
-rings, so both read as empty until they have closed new events.
+output ring.
+
+A host reset leaves both rings as they were. FREEZE keeps its value, a
+frozen ring stays frozen with its contents and descriptors, and a running
+ring goes on. Only the power-up reset clears FREEZE. While the host domain
+is in reset, a ring opens no new event, and the records of an event that
+starts then are not kept. A frozen capture can therefore be read after the
+host port has been restarted.
+
+Every record that the core takes and the input ring does not keep counts
+in SPY_INPUT_DROPPED. These are the records outside an event (between an
+END and the next START), the records past 128 in one event, and the
+records taken while the ring is stopped or frozen. SPY_OUTPUT_DROPPED
+counts the output words that are not kept in the same way. A count is at
+most 0.1 µs behind its ring. Both counts are cleared by a host reset and by
+CONTROL bit 8 like every other counter, so the records dropped while the
+host domain is in reset are not counted.
 
 The SPY_STATUS bits are listed below.
 
@@ -500,7 +533,7 @@ Bit    Name                Meaning
 31     HELD                the slot holds an event, all other bits are 0 if not
 =====  ==================  ====================================================
 
-7.2 Freeze and Reads
+8.2 Freeze and Reads
 --------------------
 
 When FREEZE is set, each ring stops at the end of the event it is writing
@@ -528,3 +561,63 @@ spy registers can be read at any time and always show one consistent state.
 While a ring runs, the slot at its write slot can be refilled at any moment,
 so its descriptor may describe an event that is being overwritten. Entries
 of a slot beyond its COUNT hold older data.
+
+9 PHY Management
+================
+
+The PHY is managed over MDC and MDIO with clause 22 frames. MDC is
+``host_clk`` divided by 64 (1.953 MHz) and idles low between frames. Every
+frame has a preamble of 32 ones, the start bits 01, the operation (10 read,
+01 write), the 5-bit PHY address, the 5-bit register address, two
+turnaround bits and 16 data bits, each field sent most significant bit
+first. The master changes MDIO on the falling edge of MDC and samples it
+at the rising edge. The sample is taken two ``host_clk`` cycles (16 ns)
+before the rising edge, so the PHY may change MDIO from the edge on. For a write the master sends the turnaround as 1 then
+0. For a read the master releases MDIO for both turnaround bits and the
+data, and the PHY drives the second turnaround bit low and then the data.
+Between frames MDIO is released and held high by the pull-up of the pad. A
+frame starts within one MDC period of its command and takes 64 MDC periods
+(32.8 µs).
+
+The registers are listed below.
+
+========  ============  ======  ===========  ====================================
+Address   Name          Access  Reset        Content
+========  ============  ======  ===========  ====================================
+0x000E0   MDIO_COMMAND  RW      0x00000000   [15:0] write data, [20:16] register,
+                                             [25:21] PHY address, [26] 1 read,
+                                             0 write
+0x000E4   MDIO_STATUS   R       \-           [15:0] data of the last read,
+                                             [16] BUSY, [17] NO_ANSWER,
+                                             [18] LINK_UP, [19] POLL_VALID
+0x000E8   MDIO_POLL     RW      0x00000100   [4:0] PHY address polled,
+                                             [8] poll enable
+========  ============  ======  ===========  ====================================
+
+A write of MDIO_COMMAND starts a frame. A write while a frame is running,
+including a poll frame, is answered busy and changes nothing, and the host
+repeats it. A read of MDIO_COMMAND returns the last command that was
+taken. The MDIO_STATUS bits are listed below.
+
+=====  ==============  ========================================================
+Bit    Name            Meaning
+=====  ==============  ========================================================
+15:0   READ_DATA       data of the last read command
+16     BUSY            a frame is running, from the cycle after the command
+                       is taken until the end of its last MDC period
+17     NO_ANSWER       the last read command found its second turnaround bit
+                       high, and READ_DATA is then 0xFFFF
+18     LINK_UP         bit 2 (link status) of register 1 from the last poll
+19     POLL_VALID      a poll has completed since the host reset
+=====  ==============  ========================================================
+
+While the poll is enabled, register 1 of the PHY named in MDIO_POLL is read
+every 2\ :sup:`20` ``host_clk`` cycles (8.4 ms). A poll that is due while a
+command frame runs starts after that frame. A poll frame changes only
+LINK_UP and POLL_VALID, and a poll whose second turnaround bit is high
+clears LINK_UP.
+
+A host reset cuts a frame in progress, releases MDIO, and clears
+MDIO_COMMAND and MDIO_STATUS. MDIO_POLL is a configuration register and
+keeps its value. Note that the PHY is held in reset for 10 ms after a host
+reset (section 6.7), so a frame sent in that time is not answered.

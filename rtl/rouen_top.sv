@@ -250,6 +250,8 @@ module rouen_top #(
   logic        reg_resp_valid;
   logic [31:0] reg_resp_data;
   logic [1:0]  reg_resp_status;
+  logic        mdio_out;
+  logic        mdio_oe;
 
   host_bridge bridge (
     .host_clk        (host_clk),
@@ -260,8 +262,6 @@ module rouen_top #(
     .rgmii_txc       (rgmii_txc),
     .rgmii_txd       (rgmii_txd),
     .rgmii_tx_ctl    (rgmii_tx_ctl),
-    .mdc             (mdc),
-    .mdio            (mdio),
     .phy_reset_n     (phy_reset_n),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
@@ -303,6 +303,7 @@ module rouen_top #(
     .reg_resp_valid  (spy_resp_valid),
     .reg_resp_data   (spy_resp_data),
     .reg_resp_status (spy_resp_status),
+    .clear_counters  (reg_valid && reg_ready && reg_write && reg_addr == 20'h00004 && reg_wdata[8]),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
     .rec_valid       (rec_valid),
@@ -356,7 +357,14 @@ module rouen_top #(
     .osc_rst         (osc_rst),
     .clock_status    (clock_status),
     .reference_lost  (reference_lost),
-    .hold_reset      (hold_reset)
+    .hold_reset      (hold_reset),
+    .mdc             (mdc),
+    .mdio_out        (mdio_out),
+    .mdio_oe         (mdio_oe),
+    .mdio_in         (mdio)
   );
+
+  // Synthesis folds this buffer into the pad's tristate control
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
 
 endmodule

@@ -11,19 +11,13 @@ module host_bridge #(
   input  logic        host_clk,
   input  logic        host_rst,
 
-  // RGMII and management pins
+  // RGMII pins and PHY reset
   input  logic        rgmii_rxc,
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
   output logic        rgmii_tx_ctl,
-  output logic        mdc,
-  /* verilator lint_off UNUSEDSIGNAL */
-  /* verilator lint_off UNDRIVEN */
-  inout  wire         mdio,
-  /* verilator lint_on UNDRIVEN */
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        phy_reset_n,
 
   // Register bus
@@ -188,12 +182,11 @@ module host_bridge #(
   );
 
   // ==========================================================================
-  // PHY reset and management clock
+  // PHY reset
   // ==========================================================================
   // The PHY stays in reset for PHY_RESET_CYCLES after the host domain leaves
   // reset, which covers the 10 ms pulse that gigabit PHYs ask for.
   logic [20:0] reset_count;
-  logic [4:0]  mdc_count;
 
   always_ff @(posedge host_clk) begin
     if (host_rst) begin
@@ -202,19 +195,6 @@ module host_bridge #(
     end else if (!phy_reset_n) begin
       reset_count <= reset_count - 1'b1;
       phy_reset_n <= (reset_count == 21'd0);
-    end
-  end
-
-  // 2.5 MHz, host_clk divided by 50
-  always_ff @(posedge host_clk) begin
-    if (host_rst) begin
-      mdc_count <= '0;
-      mdc       <= 1'b0;
-    end else if (mdc_count == 5'd24) begin
-      mdc_count <= '0;
-      mdc       <= !mdc;
-    end else begin
-      mdc_count <= mdc_count + 1'b1;
     end
   end
 

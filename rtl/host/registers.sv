@@ -11,7 +11,7 @@ module registers (
   input  logic        reg_write,
   input  logic [19:0] reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] reg_wdata,        // bits 31:9 are not used by any register
+  input  logic [31:0] reg_wdata,        // bits 31:27 are not used by any register
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ready,
   output logic        reg_resp_valid,
@@ -54,7 +54,13 @@ module registers (
   input  logic        osc_rst,
   input  logic [6:0]  clock_status,
   input  logic        reference_lost,
-  output logic [2:0]  hold_reset        // host_clk levels: link, tx, core
+  output logic [2:0]  hold_reset,       // host_clk levels: link, tx, core
+
+  // PHY management, host_clk
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  input  logic        mdio_in
 );
 
   localparam logic [1:0] STATUS_OK    = 2'd0;
@@ -65,6 +71,7 @@ module registers (
   localparam int          MAX_OFFSET  = rouen_pkg::MAX_OFFSET;
   localparam int          BANK_HOLD   = 7;      // t0s a bank stays busy after its last use
   localparam int          SETTLE      = 64;     // host_clk cycles, see bank busy
+  localparam int          DRAIN       = 64;     // host_clk cycles, weight FIFO to the engines
 
   // ==========================================================================
   // Configuration, host_clk
@@ -76,6 +83,8 @@ module registers (
   logic [7:0]  threshold_value = 8'h80;
   logic        bank_command    = 1'b0;
   logic [2:0]  hold_value      = 3'b000;
+  logic        poll_enable     = 1'b1;
+  logic [4:0]  poll_address    = 5'd0;
   /* verilator lint_on PROCASSINIT */
 
   assign hold_reset = hold_value;
@@ -192,7 +201,6 @@ module registers (
 
   // one Gray step at most between two host_clk edges, so each count crosses whole
   logic [63:0] code_gray_host;
-  logic [63:0] code_count_host;
 
   sync_bit #(.WIDTH(64)) code_error_sync (
     .clk (host_clk),
@@ -207,10 +215,6 @@ module registers (
     for (int b = 6; b >= 0; b--) binary[b] = binary[b + 1] ^ gray[b];
     return binary;
   endfunction
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) code_count_host[8 * s +: 8] = gray_to_binary(code_gray_host[8 * s +: 8]);
-  end
 
   sync_bit #(.WIDTH(2)) in_use_sync (
     .clk (host_clk),
@@ -282,13 +286,29 @@ module registers (
 
   assign weight_valid = weight_pop;
 
+  // An activation is refused while words of its bank may still be on their
+  // way to the engines. The weight FIFO is drained at one word per core_clk
+  // cycle, so its 16 words are gone well within DRAIN cycles of the last push.
+  logic [6:0] drain [2];
+  logic [1:0] bank_writing;
+
+  always_ff @(posedge host_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (host_rst) drain[b] <= '0;
+      else if (weight_push && reg_addr[12] == b[0]) drain[b] <= 7'(DRAIN);
+      else if (drain[b] != 7'd0) drain[b] <= drain[b] - 1'b1;
+    end
+  end
+
+  assign bank_writing = {drain[1] != 7'd0, drain[0] != 7'd0};
+
   // ==========================================================================
   // Counters
   // ==========================================================================
   localparam int COUNTERS = 20;
 
   logic [COUNTERS-1:0] count_pulse;
-  logic [31:0]         counter [COUNTERS];
+  logic [31:0]         counter [32];
   logic                clear_counters;
 
   sync_pulse sent_sync (
@@ -317,11 +337,75 @@ module registers (
       .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[12 + s]));
   end
 
+  // The counts live in distributed RAM and one incrementer visits the
+  // entries in turn, so an event waits at most 32 cycles in pending. Events
+  // of one source come at least 200 cycles apart. A clear sweeps every entry
+  // with the same address, and reads answer 0 until the sweep is over.
+  logic [COUNTERS-1:0] pending;
+  logic [4:0]          visit;
+  logic                sweeping;
+  logic [31:0]         pending_entry;
+  logic                visit_pending;
+  logic [31:0]         visit_count;
+
+  assign pending_entry = 32'(pending);
+  assign visit_pending = pending_entry[visit];
+  assign visit_count   = counter[visit];
+
   always_ff @(posedge host_clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (host_rst || clear_counters) counter[i] <= '0;
-      else if (count_pulse[i]) counter[i] <= counter[i] + 1'b1;
+    if (host_rst || clear_counters) begin
+      pending  <= '0;
+      visit    <= '0;
+      sweeping <= 1'b1;
+    end else begin
+      visit <= visit + 1'b1;
+      if (visit == 5'd31) sweeping <= 1'b0;
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (count_pulse[i]) pending[i] <= 1'b1;
+        else if (!sweeping && visit == 5'(i)) pending[i] <= 1'b0;
+      end
     end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (sweeping) counter[visit] <= '0;
+    else if (visit_pending) counter[visit] <= visit_count + 1'b1;
+  end
+
+  // ==========================================================================
+  // PHY management
+  // ==========================================================================
+  logic        mdio_write;
+  logic        mdio_refused;
+  logic [26:0] mdio_command;
+  logic [15:0] mdio_data;
+  logic        mdio_busy;
+  logic        mdio_no_answer;
+  logic        mdio_link_up;
+  logic        mdio_poll_valid;
+
+  mdio_master phy_management (
+    .clk             (host_clk),
+    .rst             (host_rst),
+    .command_valid   (mdio_write),
+    .command         (reg_wdata[26:0]),
+    .command_refused (mdio_refused),
+    .poll_enable     (poll_enable),
+    .poll_address    (poll_address),
+    .read_data       (mdio_data),
+    .busy            (mdio_busy),
+    .no_answer       (mdio_no_answer),
+    .link_up         (mdio_link_up),
+    .poll_valid      (mdio_poll_valid),
+    .mdc             (mdc),
+    .mdio_out        (mdio_out),
+    .mdio_oe         (mdio_oe),
+    .mdio_in         (mdio_in)
+  );
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst) mdio_command <= '0;
+    else if (mdio_write && !mdio_refused) mdio_command <= reg_wdata[26:0];
   end
 
   // ==========================================================================
@@ -352,6 +436,7 @@ module registers (
     data           = '0;
     activation     = 1'b0;
     clear_counters = 1'b0;
+    mdio_write     = 1'b0;
 
     if (weight_window) begin
       if (!reg_write || reg_addr[1:0] != 2'd0) status = STATUS_ERROR;
@@ -383,6 +468,7 @@ module registers (
         10'h005: begin
           data = {31'd0, bank_command};
           if (reg_write && link_down) status = STATUS_ERROR;
+          else if (reg_write && bank_writing[reg_wdata[0]]) status = STATUS_BUSY;
           else activation = accept && reg_write;
         end
 
@@ -398,11 +484,20 @@ module registers (
 
         default: begin
           if (word >= 10'h010 && word < 10'(16 + COUNTERS)) begin
-            data = counter[5'(word - 10'h010)];
+            data = sweeping ? 32'd0 : counter[5'(word - 10'h010)];
             if (reg_write) status = STATUS_ERROR;
           end else if (word >= 10'h024 && word < 10'h02C) begin
-            data = {24'd0, code_count_host[8 * 3'(word - 10'h024) +: 8]};
+            data = {24'd0, gray_to_binary(code_gray_host[8 * 3'(word - 10'h024) +: 8])};
             if (reg_write || link_down) status = STATUS_ERROR;
+          end else if (word == 10'h038) begin
+            data = {5'd0, mdio_command};
+            if (reg_write && mdio_busy) status = STATUS_BUSY;
+            else mdio_write = accept && reg_write;
+          end else if (word == 10'h039) begin
+            data = {12'd0, mdio_poll_valid, mdio_link_up, mdio_no_answer, mdio_busy, mdio_data};
+            if (reg_write) status = STATUS_ERROR;
+          end else if (word == 10'h03A) begin
+            data = {23'd0, poll_enable, 3'd0, poll_address};
           end else begin
             status = STATUS_ERROR;
           end
@@ -421,6 +516,7 @@ module registers (
         10'h003: enable_value    <= reg_wdata[7:0];
         10'h004: threshold_value <= reg_wdata[7:0];
         10'h005: bank_command    <= reg_wdata[0];
+        10'h03A: {poll_enable, poll_address} <= {reg_wdata[8], reg_wdata[4:0]};
         10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h00F:
                  offset_value[offset_base +: 6] <= reg_wdata[5:0];
         default: ;

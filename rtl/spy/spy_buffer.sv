@@ -16,6 +16,7 @@ module spy_buffer (
   output logic         reg_resp_valid,
   output logic [31:0]  reg_resp_data,
   output logic [1:0]   reg_resp_status,
+  input  logic         clear_counters,  // CONTROL bit 8 written
 
   // Event records taken by the core, core_clk
   input  logic         core_clk,
@@ -39,7 +40,10 @@ module spy_buffer (
   localparam logic [1:0] STATUS_BUSY  = 2'd1;
   localparam logic [1:0] STATUS_ERROR = 2'd2;
 
-  logic freeze;
+  // kept across a host reset, so that a frozen capture survives it
+  /* verilator lint_off PROCASSINIT */
+  logic freeze = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // ==========================================================================
   // Address decode
@@ -83,6 +87,7 @@ module spy_buffer (
   logic [15:0]  input_newest;
   logic [25:0]  input_descriptor;
   logic [151:0] input_data;
+  logic [31:0]  input_dropped;
 
   assign record_taken = rec_valid && rec_ready;
   assign record_start = (rec_type == REC_START);
@@ -109,7 +114,9 @@ module spy_buffer (
     .descriptor_slot (event_slot),
     .descriptor      (input_descriptor),
     .read_address    (input_address),
-    .read_data       (input_data)
+    .read_data       (input_data),
+    .clear_dropped   (clear_counters),
+    .dropped         (input_dropped)
   );
 
   // ==========================================================================
@@ -126,6 +133,7 @@ module spy_buffer (
   logic [15:0]  output_newest;
   logic [25:0]  output_descriptor;
   logic [63:0]  output_data;
+  logic [31:0]  output_dropped;
 
   assign slot_taken = (slot_phase == 3'd4) || (slot_phase == 3'd1);
 
@@ -155,7 +163,9 @@ module spy_buffer (
     .descriptor_slot (event_slot),
     .descriptor      (output_descriptor),
     .read_address    (output_address),
-    .read_data       (output_data)
+    .read_data       (output_data),
+    .clear_dropped   (clear_counters),
+    .dropped         (output_dropped)
   );
 
   // ==========================================================================
@@ -251,6 +261,16 @@ module spy_buffer (
           if (reg_write) status = STATUS_ERROR;
         end
 
+        10'h004: begin
+          data = input_dropped;
+          if (reg_write) status = STATUS_ERROR;
+        end
+
+        10'h005: begin
+          data = output_dropped;
+          if (reg_write) status = STATUS_ERROR;
+        end
+
         10'h010, 10'h011, 10'h012, 10'h013, 10'h014, 10'h015, 10'h016, 10'h017: begin
           data = {input_valid[event_slot], 5'd0, input_descriptor};
           if (reg_write) status = STATUS_ERROR;
@@ -273,8 +293,7 @@ module spy_buffer (
   end
 
   always_ff @(posedge host_clk) begin
-    if (host_rst) freeze <= 1'b0;
-    else if (accept && freeze_write) freeze <= reg_wdata[0];
+    if (accept && freeze_write) freeze <= reg_wdata[0];
   end
 
   always_ff @(posedge host_clk) begin

@@ -27,7 +27,9 @@ module spy_ring #(
   input  logic [2:0]       descriptor_slot,
   output logic [25:0]      descriptor,      // overflow, complete, count [23:16], number [15:0]
   input  logic [9:0]       read_address,    // slot [9:7], entry [6:0]
-  output logic [WIDTH-1:0] read_data        // two host_clk cycles after the address
+  output logic [WIDTH-1:0] read_data,       // two host_clk cycles after the address
+  input  logic             clear_dropped,
+  output logic [31:0]      dropped
 );
 
   localparam int ENTRIES = 128;
@@ -58,7 +60,9 @@ module spy_ring #(
   // ==========================================================================
   // Host state seen in write_clk
   // ==========================================================================
-  logic freeze_sent;
+  /* verilator lint_off PROCASSINIT */
+  logic freeze_sent = 1'b0;             // power-up value only, kept by a host reset
+  /* verilator lint_on PROCASSINIT */
   logic freeze_seen;
   logic host_down;
 
@@ -123,7 +127,9 @@ module spy_ring #(
     end
   end
 
-  assign open_new  = taken_first && !stopped_next;
+  // no event opens while the host is down, so at most one notice is made
+  // while host_clk may be stopped and the queue cannot overflow
+  assign open_new  = taken_first && !stopped_next && !host_down;
   assign slot_next = close_now ? slot + 3'd1 : slot;
   assign notice    = notice_ready && (close_now || acknowledged_next != acknowledged ||
                                       stopped_next != stopped);
@@ -133,7 +139,7 @@ module spy_ring #(
                         overflow || drop_more, close_complete, count + 8'(write_more), number};
 
   always_ff @(posedge write_clk) begin
-    if (write_rst || host_down) begin
+    if (write_rst) begin
       acknowledged <= 1'b0;
       stopped      <= 1'b0;
     end else begin
@@ -198,14 +204,14 @@ module spy_ring #(
   // ==========================================================================
   // Notice queue, write_clk to host_clk
   // ==========================================================================
-  // Both ends restart while either domain is in reset, as for the record
-  // queue, so no stale pointer survives on the other side.
+  // Both ends restart while the writer is in reset. A host reset leaves the
+  // queue and the host view alone, so a frozen capture survives it.
   logic        notice_valid;
   logic [31:0] notice_read;
 
   sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) writer_reset_sync (
     .clk (host_clk),
-    .rst (host_rst),
+    .rst (1'b0),
     .d   (write_rst),
     .q   (writer_down)
   );
@@ -215,12 +221,12 @@ module spy_ring #(
     .DEPTH_LOG2  (3)
   ) notice_fifo (
     .write_clk   (write_clk),
-    .write_rst   (write_rst || host_down),
+    .write_rst   (write_rst),
     .write_valid (notice),
     .write_ready (notice_ready),
     .write_data  (notice_data),
     .read_clk    (host_clk),
-    .read_rst    (host_rst || writer_down),
+    .read_rst    (writer_down),
     .read_valid  (notice_valid),
     .read_ready  (1'b1),
     .read_data   (notice_read)
@@ -237,7 +243,7 @@ module spy_ring #(
   assign closed_slot = notice_read[28:26] - 3'd1;
 
   always_ff @(posedge host_clk) begin
-    if (host_rst || writer_down) begin
+    if (writer_down) begin
       view_acknowledged <= 1'b0;
       view_stopped      <= 1'b0;
       slot_valid        <= 8'd0;
@@ -267,10 +273,46 @@ module spy_ring #(
   // acknowledged the previous level, so a stop notice in flight can never be
   // taken for the answer to a later freeze.
   always_ff @(posedge host_clk) begin
-    if (host_rst) freeze_sent <= 1'b0;
-    else if (freeze_sent == view_acknowledged) freeze_sent <= freeze;
+    if (freeze_sent == view_acknowledged) freeze_sent <= freeze;
   end
 
   assign frozen = freeze && freeze_sent && view_acknowledged && view_stopped && !writer_down;
+
+  // ==========================================================================
+  // Dropped entries
+  // ==========================================================================
+  // Every entry that is not stored counts. The writer keeps a short Gray
+  // count, never reset so that it has no jump to cross, and the host adds
+  // its steps into the full count.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] drop_binary = '0;
+  logic [3:0] drop_gray   = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0] drop_seen;
+  logic [3:0] drop_seen_binary;
+  logic [3:0] drop_last;
+
+  always_ff @(posedge write_clk) begin
+    if (taken_valid && !storage_write) begin
+      drop_binary <= drop_binary + 1'b1;
+      drop_gray   <= (drop_binary + 1'b1) ^ ((drop_binary + 1'b1) >> 1);
+    end
+  end
+
+  sync_bit #(.WIDTH(4)) drop_sync (
+    .clk (host_clk),
+    .rst (1'b0),
+    .d   (drop_gray),
+    .q   (drop_seen)
+  );
+
+  assign drop_seen_binary = {drop_seen[3], drop_seen[3] ^ drop_seen[2],
+                             ^drop_seen[3:1], ^drop_seen[3:0]};
+
+  always_ff @(posedge host_clk) begin
+    drop_last <= drop_seen_binary;
+    if (host_rst || clear_dropped) dropped <= '0;
+    else dropped <= dropped + 32'(4'(drop_seen_binary - drop_last));
+  end
 
 endmodule

@@ -29,6 +29,7 @@ RTL = [
     "rtl/host/port_counters.sv",
     "rtl/host/host_protocol.sv",
     "rtl/host/host_bridge.sv",
+    "rtl/host/mdio_master.sv",
     "rtl/host/registers.sv",
 ]
 MODELS = ["sim/ecp5/DELAYF.v", "sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v"]
@@ -64,6 +65,18 @@ PLANTS = {
         "rtl/host/host_protocol.sv",
         "word_address == CONTROL && write_data[8]",
         "word_address == CONTROL && write_data[9]"),
+    "activation_during_write": (
+        "rtl/host/registers.sv",
+        "          else if (reg_write && bank_writing[reg_wdata[0]]) status = STATUS_BUSY;\n",
+        ""),
+    "mdio_write_while_busy": (
+        "rtl/host/registers.sv",
+        "            if (reg_write && mdio_busy) status = STATUS_BUSY;\n            else mdio_write",
+        "            mdio_write"),
+    "counter_entry_skipped": (
+        "rtl/host/registers.sv",
+        "else if (visit_pending) counter[visit] <= visit_count + 1'b1;",
+        "else if (visit_pending && visit != 5'd3) counter[visit] <= visit_count + 1'b1;"),
     "nibble_order": (
         "rtl/host/rgmii_tx.sv",
         "      .D0   (tx_data[i]),\n      .D1   (tx_data[i + 4]),",
@@ -124,7 +137,8 @@ def simulate(executable, folder, arguments):
 
 def lint():
     """Verilator -Wall, Icarus and read_slang on host_bridge; any message fails."""
-    files = [str(ROOT / f) for f in RTL if f not in ("rtl/host/registers.sv", "rtl/rouen_pkg.sv")]
+    files = [str(ROOT / f) for f in RTL
+             if f not in ("rtl/host/registers.sv", "rtl/host/mdio_master.sv", "rtl/rouen_pkg.sv")]
     models = [str(ROOT / f) for f in MODELS]
     library = subprocess.run(["yosys-config", "--datdir"], stdout=subprocess.PIPE,
                              text=True, check=True).stdout.strip() + "/ecp5/cells_bb.v"

@@ -32,6 +32,10 @@ module tb_host;
   localparam logic [31:0] REG_REQUESTS    = 32'h000C8;
   localparam logic [31:0] REG_SENT        = 32'h000CC;
   localparam logic [31:0] REG_DROPPED     = 32'h000D0;
+  localparam logic [31:0] REG_EVENTS_SENT  = 32'h00040;
+  localparam logic [31:0] REG_MDIO_COMMAND = 32'h000E0;
+  localparam logic [31:0] REG_MDIO_STATUS  = 32'h000E4;
+  localparam logic [31:0] REG_MDIO_POLL    = 32'h000E8;
 
   localparam logic [7:0] READ        = 8'h01;
   localparam logic [7:0] WRITE       = 8'h02;
@@ -87,6 +91,8 @@ module tb_host;
   wire         rgmii_tx_ctl;
   wire         mdc;
   tri1         mdio;
+  wire         mdio_out;
+  wire         mdio_oe;
   wire         phy_reset_n;
 
   logic        reg_valid;
@@ -109,8 +115,6 @@ module tb_host;
     .rgmii_txc       (rgmii_txc),
     .rgmii_txd       (rgmii_txd),
     .rgmii_tx_ctl    (rgmii_tx_ctl),
-    .mdc             (mdc),
-    .mdio            (mdio),
     .phy_reset_n     (phy_reset_n),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
@@ -131,6 +135,12 @@ module tb_host;
   logic [9:0]  weight_entry;
   logic [7:0]  weight_data;
   logic [2:0]  hold_reset;
+  logic [7:0]  window_error    = 8'h00;
+  logic [7:0]  frame_error     = 8'h00;
+  logic        sent_complete   = 1'b0;
+  logic        sent_incomplete = 1'b0;
+  logic        tx_dropped      = 1'b0;
+  logic        reference_lost  = 1'b0;
 
   registers control (
     .host_clk        (host_clk),
@@ -149,8 +159,8 @@ module tb_host;
     .timebase_valid  (1'b0),
     .source_aligned  (8'h00),
     .source_lost     (8'h00),
-    .window_error    (8'h00),
-    .frame_error     (8'h00),
+    .window_error    (window_error),
+    .frame_error     (frame_error),
     .code_errors     (64'd0),
     .nominal_offset  (nominal_offset),
     .source_enable   (source_enable),
@@ -165,15 +175,21 @@ module tb_host;
     .weight_data     (weight_data),
     .tx_clk          (tx_clk),
     .tx_rst          (tx_rst),
-    .sent_complete   (1'b0),
-    .sent_incomplete (1'b0),
-    .tx_dropped      (1'b0),
+    .sent_complete   (sent_complete),
+    .sent_incomplete (sent_incomplete),
+    .tx_dropped      (tx_dropped),
     .osc_clk         (osc_clk),
     .osc_rst         (osc_rst),
     .clock_status    (7'd0),
-    .reference_lost  (1'b0),
-    .hold_reset      (hold_reset)
+    .reference_lost  (reference_lost),
+    .hold_reset      (hold_reset),
+    .mdc             (mdc),
+    .mdio_out        (mdio_out),
+    .mdio_oe         (mdio_oe),
+    .mdio_in         (mdio)
   );
+
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
 
   // ==========================================================================
   // Checks
@@ -393,6 +409,59 @@ module tb_host;
     transact("address above the bus", 1'b1);
     frames_received++; requests++; sent++;
 
+    // an activation of a bank whose words are still on their way is refused
+    // and leaves ACTIVE_BANK as it was
+    #1_000_000;
+    request_begin(16'hA008);
+    request_command(BLOCK_WRITE, 8'd4, REG_WEIGHTS + 32'h100);
+    for (int e = 0; e < 4; e++) request_word(32'(e + 1));
+    request_command(WRITE, 8'd1, REG_ACTIVE_BANK);
+    request_word(32'd0);
+    request_command(READ, 8'd1, REG_ACTIVE_BANK);
+    answer_command(BLOCK_WRITE, 8'd4, 8'd0, 8'd4, REG_WEIGHTS + 32'h100);
+    answer_command(WRITE, 8'd1, 8'd1, 8'd0, REG_ACTIVE_BANK);
+    answer_command(READ, 8'd1, 8'd3, 8'd0, REG_ACTIVE_BANK);
+    answer_word(32'd0);
+    transact("activation during a write", 1'b1);
+    frames_received++; requests++; sent++;
+
+    request_begin(16'hA009);
+    request_command(READ, 8'd1, REG_ACTIVE_BANK);
+    request_command(WRITE, 8'd1, REG_ACTIVE_BANK);
+    request_word(32'd1);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
+    answer_word(32'd1);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
+    transact("activation after the write", 1'b1);
+    frames_received++; requests++; sent++;
+
+    // ------------------------------------------------------------------------
+    // PHY management registers
+    // ------------------------------------------------------------------------
+    // A read of register 2 of PHY 3 with no PHY on the pin, the second
+    // command of the request finds the frame running.
+    request_begin(16'hA00A);
+    request_command(READ, 8'd1, REG_MDIO_POLL);
+    request_command(WRITE, 8'd1, REG_MDIO_COMMAND);
+    request_word(32'h0462_0000);
+    request_command(WRITE, 8'd1, REG_MDIO_COMMAND);
+    request_word(32'h0000_1234);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_MDIO_POLL);
+    answer_word(32'h0000_0100);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_MDIO_COMMAND);
+    answer_command(WRITE, 8'd1, 8'd1, 8'd0, REG_MDIO_COMMAND);
+    transact("management command while busy", 1'b1);
+    frames_received++; requests++; sent++;
+
+    #40_000_000;
+    request_begin(16'hA00B);
+    request_command(BLOCK_READ, 8'd2, REG_MDIO_COMMAND);
+    answer_command(BLOCK_READ, 8'd2, 8'd0, 8'd2, REG_MDIO_COMMAND);
+    answer_word(32'h0462_0000);
+    answer_word(32'h0002_FFFF);
+    transact("management read without a PHY", 1'b1);
+    frames_received++; requests++; sent++;
+
     // ------------------------------------------------------------------------
     // Frames that are dropped
     // ------------------------------------------------------------------------
@@ -552,6 +621,57 @@ module tb_host;
     answer_command(BLOCK_READ, 8'd5, 8'd0, 8'd5, REG_FRAMES);
     for (int i = 0; i < 5; i++) answer_word(32'd0);
     transact("counters cleared", 1'b1);
+
+    // ------------------------------------------------------------------------
+    // Event counters of the register block, then cleared through CONTROL
+    // ------------------------------------------------------------------------
+    // Event n pulses every source whose expected count is above n, so that
+    // many entries are pending at once. Pulses of one source are 0.4 us apart.
+    for (int n = 0; n < 8; n++) begin
+      fork
+        @(posedge tx_clk) begin
+          sent_complete   <= (n < 5);
+          sent_incomplete <= (n < 2);
+          tx_dropped      <= (n < 1);
+          @(posedge tx_clk) {sent_complete, sent_incomplete, tx_dropped} <= 3'b000;
+        end
+        @(posedge osc_clk) begin
+          reference_lost <= (n < 3);
+          @(posedge osc_clk) reference_lost <= 1'b0;
+        end
+        @(posedge link_clk) begin
+          for (int i = 0; i < 8; i++) window_error[i] <= (n < i + 1);
+          for (int i = 0; i < 8; i++) frame_error[i] <= (n < 8 - i);
+          @(posedge link_clk) {window_error, frame_error} <= '0;
+        end
+      join
+      #400_000;
+    end
+
+    request_begin(16'hD000);
+    request_command(BLOCK_READ, 8'd20, REG_EVENTS_SENT);
+    answer_command(BLOCK_READ, 8'd20, 8'd0, 8'd20, REG_EVENTS_SENT);
+    answer_word(32'd5);
+    answer_word(32'd2);
+    answer_word(32'd1);
+    answer_word(32'd3);
+    for (int i = 0; i < 8; i++) answer_word(32'(i + 1));
+    for (int i = 0; i < 8; i++) answer_word(32'(8 - i));
+    transact("event counters", 1'b1);
+    frames_received++; requests++; sent++;
+
+    request_begin(16'hD003);
+    request_command(WRITE, 8'd1, REG_CONTROL);
+    request_word(32'h0000_0100);
+    request_command(BLOCK_READ, 8'd20, REG_EVENTS_SENT);
+    request_command(READ, 8'd1, REG_EVENTS_SENT + 32'h10);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_CONTROL);
+    answer_command(BLOCK_READ, 8'd20, 8'd0, 8'd20, REG_EVENTS_SENT);
+    for (int i = 0; i < 20; i++) answer_word(32'd0);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_EVENTS_SENT + 32'h10);
+    answer_word(32'd0);
+    transact("event counters cleared", 1'b1);
+    frames_received++; requests++; sent++;
 
     // ------------------------------------------------------------------------
     // Host reset in mid-frame keeps the configuration

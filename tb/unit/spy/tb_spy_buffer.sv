@@ -22,6 +22,8 @@ module tb_spy_buffer;
   localparam logic [19:0] STATUS        = 20'h20004;
   localparam logic [19:0] INPUT_NEWEST  = 20'h20008;
   localparam logic [19:0] OUTPUT_NEWEST = 20'h2000C;
+  localparam logic [19:0] INPUT_DROPPED = 20'h20010;
+  localparam logic [19:0] OUTPUT_DROPPED = 20'h20014;
   localparam logic [19:0] INPUT_EVENT   = 20'h20040;
   localparam logic [19:0] OUTPUT_EVENT  = 20'h20060;
   localparam logic [19:0] OUTPUT_RING   = 20'h24000;
@@ -67,6 +69,7 @@ module tb_spy_buffer;
   logic [2:0]   slot_phase = '0;
   logic [63:0]  slot_word  = '0;
   logic         slot_idle  = 1'b1;
+  logic         clear_counters = 1'b0;
 
   spy_buffer dut (
     .host_clk        (host_clk),
@@ -79,6 +82,7 @@ module tb_spy_buffer;
     .reg_resp_valid  (reg_resp_valid),
     .reg_resp_data   (reg_resp_data),
     .reg_resp_status (reg_resp_status),
+    .clear_counters  (clear_counters),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
     .rec_valid       (rec_valid),
@@ -519,6 +523,11 @@ module tb_spy_buffer;
     int          rounds;
     bit          toggled;
     int          consecutive;
+    logic [31:0] status_before;
+    logic [31:0] descriptors [16];
+    int          input_dropped;
+    int          output_dropped;
+    int          candidates;
 
     if ($value$plusargs("seed=%d", seed)) data = $urandom(seed);
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 6;
@@ -545,7 +554,8 @@ module tb_spy_buffer;
     if (data !== 32'd0) fail("input newest valid after reset");
     expect_read(INPUT_RING, ERROR, data);
     expect_read(OUTPUT_RING + 20'h8, ERROR, data);
-    expect_read(20'h20010, ERROR, data);
+    expect_read(20'h20018, ERROR, data);
+    expect_write(INPUT_DROPPED, 32'h1, ERROR);
     expect_read(20'h20080, ERROR, data);
     expect_read(20'h20041, ERROR, data);
     expect_read(INPUT_RING + 20'h14, ERROR, data);
@@ -746,26 +756,104 @@ module tb_spy_buffer;
     check_input_ring(input_events - 1, 3, 3);
 
     // ------------------------------------------------------------------------
-    // Reset of the host domain releases the freeze and clears the view
+    // Reset of the host domain keeps the frozen capture
     // ------------------------------------------------------------------------
-    $display("host reset");
+    $display("host reset while frozen");
+    expect_read(STATUS, OK, status_before);
+    for (int k = 0; k < 16; k++) expect_read(INPUT_EVENT + 20'(4 * k), OK, descriptors[k]);
     @(negedge host_clk) host_rst = 1'b1;
     repeat (10) @(negedge host_clk);
     host_rst = 1'b0;
     repeat (10) @(negedge host_clk);
     expect_read(CONTROL, OK, data);
-    if (data !== 32'd0) fail("freeze kept across a host reset");
+    if (data !== 32'd1) fail("freeze lost in a host reset");
     expect_read(STATUS, OK, data);
-    if (data !== 32'd0) fail($sformatf("STATUS %08h after host reset", data));
+    if (data !== status_before) fail($sformatf("STATUS %08h after host reset, %08h before", data, status_before));
+    for (int k = 0; k < 16; k++) begin
+      expect_read(INPUT_EVENT + 20'(4 * k), OK, data);
+      if (data !== descriptors[k]) fail($sformatf("descriptor %0d changed in a host reset", k));
+    end
+    check_output_ring(output_events - 1, 8, 8);
+    check_input_ring(input_events - 1, 3, 3);
+
+    // a running ring goes on across a host reset
+    set_freeze(1'b0);
     for (int k = 0; k < 2; k++) begin
       queue_input_event($urandom % 64, 0);
       queue_output_event($urandom % 64, 1);
     end
     drain();
+    @(negedge host_clk) host_rst = 1'b1;
+    repeat (10) @(negedge host_clk);
+    host_rst = 1'b0;
+    repeat (10) @(negedge host_clk);
     set_freeze(1'b1);
     wait_frozen(2'b11, 5);
-    check_input_ring(input_events - 1, 2, 2);
-    check_output_ring(output_events - 1, 2, 2);
+    check_input_ring(input_events - 1, 5, 5);
+    check_output_ring(output_events - 1, 8, 8);
+
+    // ------------------------------------------------------------------------
+    // Dropped records and words
+    // ------------------------------------------------------------------------
+    // The counts are cleared, then every record sent to a frozen ring, the
+    // records past 128 and the records between an END and a START must count.
+    $display("dropped counts");
+    @(negedge host_clk) clear_counters = 1'b1;
+    @(negedge host_clk) clear_counters = 1'b0;
+    repeat (4) @(negedge host_clk);
+    expect_read(INPUT_DROPPED, OK, data);
+    if (data !== 32'd0) fail($sformatf("input dropped count %0d after a clear", data));
+    expect_read(OUTPUT_DROPPED, OK, data);
+    if (data !== 32'd0) fail($sformatf("output dropped count %0d after a clear", data));
+
+    input_dropped  = 0;
+    output_dropped = 0;
+    for (int k = 0; k < 3; k++) begin
+      candidates = $urandom % 64;
+      queue_input_event(candidates, 0);
+      input_dropped += candidates + 2;
+      candidates = $urandom % 64;
+      queue_output_event(candidates, 1);
+      output_dropped += candidates + 1;
+    end
+    drain();
+    repeat (10) @(negedge host_clk);
+    expect_read(INPUT_DROPPED, OK, data);
+    if (data !== 32'(input_dropped)) fail($sformatf("input dropped count %0d while frozen, expected %0d", data, input_dropped));
+    expect_read(OUTPUT_DROPPED, OK, data);
+    if (data !== 32'(output_dropped)) fail($sformatf("output dropped count %0d while frozen, expected %0d", data, output_dropped));
+
+    set_freeze(1'b0);
+    repeat (20) @(negedge host_clk);
+    queue_input_event(140, 2);
+    input_dropped += 140 + 2 - 128 + 2;
+    queue_input_event($urandom % 64, 2);
+    input_dropped += 2;
+    drain();
+    repeat (10) @(negedge host_clk);
+    expect_read(INPUT_DROPPED, OK, data);
+    if (data !== 32'(input_dropped)) fail($sformatf("input dropped count %0d while running, expected %0d", data, input_dropped));
+    expect_read(OUTPUT_DROPPED, OK, data);
+    if (data !== 32'(output_dropped)) fail($sformatf("output dropped count %0d while running, expected %0d", data, output_dropped));
+
+    @(negedge host_clk) clear_counters = 1'b1;
+    @(negedge host_clk) clear_counters = 1'b0;
+    expect_read(INPUT_DROPPED, OK, data);
+    if (data !== 32'd0) fail($sformatf("input dropped count %0d after a clear", data));
+    expect_read(OUTPUT_DROPPED, OK, data);
+    if (data !== 32'd0) fail($sformatf("output dropped count %0d after a clear", data));
+
+    queue_input_event($urandom % 64, 2);
+    drain();
+    repeat (10) @(negedge host_clk);
+    expect_read(INPUT_DROPPED, OK, data);
+    if (data !== 32'd2) fail($sformatf("input dropped count %0d, expected 2", data));
+    @(negedge host_clk) host_rst = 1'b1;
+    repeat (10) @(negedge host_clk);
+    host_rst = 1'b0;
+    repeat (10) @(negedge host_clk);
+    expect_read(INPUT_DROPPED, OK, data);
+    if (data !== 32'd0) fail($sformatf("input dropped count %0d after a host reset", data));
 
     if (errors == 0) $display("PASS: %0d input and %0d output events", input_events, output_events);
     else $display("FAIL: %0d errors", errors);

@@ -79,3 +79,54 @@ shorten.
 The I/O primitives, the RGMII pin timing (section 7 of the interface document) and hold
 times were not checked, and only two seeds were run. The design was not placed next to its
 bank 1 pins.
+
+# Area of host port, registers and spy buffer
+
+The host port and the register block, now with the PHY management master, were placed
+together as `host_registers.sv`, and the spy buffer alone, with every clock at its own rate
+(`area_clocks.py`, `host_clk` and `rgmii_rxc` at 125 MHz, `core_clk` at 75 MHz, `tx_clk`
+and `link_clk` at 100 MHz). The commands are in `area.sh` (`runs/host-ooc/area.sh [seed
+...]`), with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static`. The figure is the packed TRELLIS_COMB count, which holds
+the carry cells and the LUTs taken by distributed RAM. The script fails when nextpnr fails,
+which it does when a clock misses its target, and when a unit is above its budget
+(`HOST_BUDGET`, `SPY_BUDGET`). With `SPY_BUDGET=900` it stops with
+`FAIL spy_buffer seed 1: 969 sites against 900`.
+
+The budget is 3,300 sites for the host port and registers and 1,000 for the spy buffer.
+Before the change the two units came to 3,877 and 807 sites.
+
+| Unit                     | Seed | TRELLIS_COMB | RAMW | FFs   | EBR | host_clk Fmax | Before |
+|--------------------------|-----:|-------------:|-----:|------:|----:|--------------:|-------:|
+| host port and registers  | 1    | 3,151        | 56   | 1,789 | 2   | 145.73 MHz    | 3,877  |
+| host port and registers  | 2    | 3,151        | 56   | 1,789 | 2   | 147.30 MHz    | \-     |
+| spy buffer               | 1    | 969          | 30   | 875   | 13  | 156.74 MHz    | 807    |
+| spy buffer               | 2    | 969          | 30   | 875   | 13  | 152.60 MHz    | \-     |
+
+```
+Info: 	        TRELLIS_COMB:    3151/  83640     3%
+Info: Max frequency for clock  'host_clk': 145.73 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'rgmii_rxc': 238.78 MHz (PASS at 125.00 MHz)
+Info: 	        TRELLIS_COMB:     969/  83640     1%
+Info: Max frequency for clock 'core_clk': 141.42 MHz (PASS at 75.00 MHz)
+Info: Max frequency for clock   'tx_clk': 152.72 MHz (PASS at 100.00 MHz)
+```
+
+Most of the saving comes from the twenty 32-bit event counters of the register block, which
+had their own incrementers and a 20-way read multiplexer. They now sit in distributed RAM,
+and one incrementer visits the entries in turn while a pending bit per source holds an
+event until its visit (at most 32 cycles). A clear sweeps the entries with the same address,
+and reads answer 0 until the sweep ends. The code error counts are converted from Gray code
+after the read selection rather than all eight at once. The PHY management master placed
+alone takes 150 sites.
+
+The spy buffer grew by 162 sites for its two dropped-entry counts, each a 4-bit Gray count
+in the writing clock and a 32-bit accumulator in `host_clk`. It is 31 sites under its
+budget, so any further spy feature needs room made elsewhere first.
+
+## Not checked
+
+Only two seeds were run, and the paths through the I/O primitives are not timed out of
+context (section 7 of the interface document). The MDIO pin was checked to map to the pad's
+tristate (a bidirectional TRELLIS_IO with its T input driven) in a small placed design with
+the board constraints, not in the full chip.
