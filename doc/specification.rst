@@ -530,9 +530,12 @@ makes the file invalid.
 The host writes a named bank in all four engines at once. An activation
 names the bank for events from the next ``t0`` on. Every event latches the
 bank number and the threshold at its ``t0``, and every part of the engine
-selects weights by the bank tag of the event it is working on. A host
-write to a bank that an event in flight still uses is refused with a busy
-status.
+selects weights by the bank tag of the event it is working on. A bank is
+busy from the response to the activation that names it until no event in
+flight uses it, and a host write to a busy bank is refused with a busy
+status. An activation that names a bank with a write in progress, up to
+0.51 µs after the last weight write to it was taken, is refused with a
+busy status and the active bank is not changed (Host Interface, section 5).
 
 9 Internal Interfaces
 =====================
@@ -692,8 +695,11 @@ tx       The formatter and encoders restart and take the send time from the
          its deadline comes after that ``t0``, and an event whose deadline
          comes before it is not sent. The core side keeps the last commit
          of each buffer and repeats it after the restart.
-host     The bus and the MAC restart. Configuration registers (offsets,
-         enable, threshold, active bank) and the weights are kept.
+host     The bus, the MAC and the PHY management master restart, and a
+         management frame in progress is cut. Configuration registers
+         (offsets, enable, threshold, active bank, link poll) and the
+         weights are kept. The spy buffer keeps FREEZE and both rings,
+         so a frozen capture can be read after the reset.
 =======  ==================================================================
 
 A host access to a domain in reset is answered with an error status.
@@ -740,6 +746,7 @@ Clock              Frequency  Source
 ``host_clk``       125 MHz    PLL_LOCAL, drives RGMII TXC in phase
 ``rgmii_rx_clk``   125 MHz    PHY receive clock
 ``osc_clk``        25 MHz     local oscillator
+``mdc``            1.953 MHz  ``host_clk`` divided by 64, PHY management
 =================  =========  ============================================
 
 After every lock, each CLKDIVF output is compared with the reference and
