@@ -176,6 +176,11 @@ OFFSET write above 40                error, the offset is not changed
 write to a read-only register        error
 two events whose output windows      the later one is not sent and counts in
 would overlap after a new timebase   EVENTS_DROPPED
+weight write just after the end of   error while the register block still sees
+a core reset                         the core domain in reset, at most four
+                                     writes in a row, nothing changes
+register request in the first        taken at that edge and answered as usual
+host_clk cycle after a host reset
 ===================================  ===========================================
 
 A bank has a write in progress for 64 ``host_clk`` cycles (0.51 µs) after a

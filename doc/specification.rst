@@ -704,6 +704,43 @@ host     The bus, the MAC and the PHY management master restart, and a
 
 A host access to a domain in reset is answered with an error status.
 
+A domain's reset ends at the rising edge of its own clock at which the
+synchronized reset is first low. The first access that each domain can meet
+after that edge has the outcome given below.
+
+=======  ===================================  ==================================
+Domain   Access in the first cycle            Outcome
+=======  ===================================  ==================================
+link     a candidate byte at the receive      not collected, because the
+         pins                                 receivers are not aligned again.
+                                              No CAND record of its event
+                                              reaches the core, and the event
+                                              is sent as an incomplete header
+                                              with no tracks
+core     a weight write on the register bus   error while the register block
+                                              still sees the reset through its
+                                              synchronizer. Such a write
+                                              changes nothing, and at most
+                                              four writes in a row are
+                                              answered so. A write answered ok
+                                              reaches the engines within 0.5 µs
+tx       the output slot formed in the        IDLE on every lane. Every slot is
+         first ``tx_clk`` cycle               IDLE until the header of the
+                                              first event sent. The slots that
+                                              leave the pins within 0.1 µs of
+                                              the end of the reset are not
+                                              defined
+host     a register read or write             taken at that edge, because
+                                              ``reg_ready`` is high from the
+                                              first cycle, and answered as
+                                              usual with the configuration
+                                              kept
+=======  ===================================  ==================================
+
+The symbol boundary of the output lanes may change once at a transmit
+reset, so the correlator's receiver must align again on the first IDLE
+slot after it. A second change before the next header is a fault.
+
 11.2 Per-Event State
 --------------------
 
