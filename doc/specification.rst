@@ -632,7 +632,11 @@ Line                            Meaning
 ``enable M``                    source enable mask, hex
 ``threshold T``                 threshold register, decimal
 ``weights B FILE``              load bank file FILE (relative to the case) into bank B
-``activate B K``                activate bank B so that it applies from event K on
+``activate B K [STATUS]``       activate bank B so that it applies from event K on,
+                                STATUS ``ok`` (the default) or ``refused``
+``write B FILE K STATUS``       block-write bank file FILE into bank B, starting in
+                                the middle of the period of event K-1, STATUS
+                                ``ok`` or ``busy``
 ``ignore K``                    event K is not compared, because an action hits it
 ``reset DOMAIN N``              reset DOMAIN (link, tx, core, host) at symbol time N
 ==============================  ==============================================
@@ -647,6 +651,24 @@ its header, and expects case event K to carry that number plus K.
 The testbench writes weights and registers before the preamble ends and
 performs an activation for event K in the middle of the period of event
 K-1, so that the bank a window-edge write reaches is never in question.
+
+A block write for event K starts after any accepted activation for the
+same event, so a write to the bank just activated is refused with the busy
+status, and the bank keeps the image loaded in the preamble. The testbench
+presents one weight write on every ``host_clk`` cycle that ``reg_ready``
+allows, as the host port does for a block write, and checks the status of
+each of the 1,024 answers. A refused activation is paired with the block
+write of its bank for the same event and is issued after the first 512
+writes have been answered. It must be answered busy and changes no bank.
+An accepted write takes effect for the events that select its bank after
+the write has finished, and a case activates that bank no earlier than ten
+periods after the write starts, because a block write of one bank takes
+16.4 µs. An activation for event K must be answered at least 0.2 µs before
+the ``t0`` of event K.
+
+A case with a reference loss compares no event whose ``t0`` comes within
+100 µs after the reference returns, because every source may take that long
+to relock. The testbench refuses to run a case that does.
 
 10.3 Lane Symbols
 -----------------
@@ -858,6 +880,30 @@ The fitting aims to keep, in each group that holds a true candidate, the
 one with the most stubs of its particle, then the lowest χ² bin, then the
 most stubs, then the lowest slot. The threshold is the highest value whose
 true-candidate-loss rate on the threshold events is at most 2%.
+
+13.1 Duplicates in the Generated Events
+---------------------------------------
+
+A particle can give more than one candidate in two ways. The track finder
+of a sector finds a second candidate of the same particle with probability
+0.08, and a particle in the 0.20 rad overlap of two sectors is found by
+both sources. Every candidate of a particle after the first one found, in
+source order, is a duplicate.
+
+Each duplicate misses stubs of its particle with probability 0.10. Such a
+duplicate loses each of its stubs with probability 0.70. A missed stub is
+dropped while the candidate holds more than 4 stubs, and otherwise it is
+replaced by a new stub in the same layer, 0.5 to 5 mrad away in azimuth
+from the particle's crossing. The χ² bin of the duplicate is not raised,
+because the replacement stubs lie close to the particle's path, and its
+track resolution follows its stub count as for any other candidate.
+
+A duplicate that missed stubs can therefore share few or no stubs with its
+sibling and fall into another component. In 1,000 generated events, 2.2%
+of the candidate pairs of one particle share no stub and 3.9% share one,
+where every pair shared at least one stub before the rule was added. Such
+a duplicate can only be removed by the threshold, so a duplicate-removal
+rate of 1.0 is not a property of the generator.
 
 14 Latency Budget
 =================

@@ -80,12 +80,32 @@ class EventInput:
 
 
 @dataclass
+class BankWrite:
+    bank: int
+    event: int                                        # starts in the middle of the period before
+    weights: object
+    status: str = "ok"                                # ok, or busy when refused
+
+
+@dataclass
 class RunSettings:
     threshold: int = 128
     offsets: list = field(default_factory=lambda: [0] * SOURCES)
     enable: int = 0xFF
     banks: dict = field(default_factory=dict)         # bank -> Weights
     activations: dict = field(default_factory=dict)   # event -> bank from that event on
+    refused: dict = field(default_factory=dict)       # event -> bank of a refused activation
+    writes: list = field(default_factory=list)        # BankWrite, in order
+
+    def bank_weights(self, bank, event_number):
+        """Image of a bank for an event, after the accepted writes that start before it."""
+        if bank not in self.banks:
+            raise KeyError(f"weight bank {bank} is not loaded")
+        weights = self.banks[bank]
+        for write in self.writes:
+            if write.status == "ok" and write.bank == bank and write.event <= event_number:
+                weights = write.weights
+        return weights
 
 
 # ============================================================================
@@ -220,12 +240,11 @@ class EventResult:
 def evaluate_event(event_number, event_input, settings, bank=0):
     if not 0 <= settings.threshold <= 255:
         raise ValueError(f"threshold {settings.threshold} outside 0..255")
-    if bank not in settings.banks:
-        raise KeyError(f"weight bank {bank} is not loaded")
+    weights = settings.bank_weights(bank, event_number)
     collected = collect(event_input, settings)
     graph = build_graph(collected.cands)
     node_x, edges = graph_inputs(collected.cands, graph)
-    scores = run_network(node_x, edges, settings.banks[bank])
+    scores = run_network(node_x, edges, weights)
     kept = select(scores, graph.labels, settings.threshold)
 
     header = header_word(event_number, len(kept), bank=bank,

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .event import EventInput, RunSettings, SourceFrame
+from .event import BankWrite, EventInput, RunSettings, SourceFrame
 from .formats import NO_STUB, make_track, pack_candidate
 from .graph import build_graph, stub_bank
 from .vectors import nominal_offset
@@ -38,6 +38,8 @@ SWAP_NEIGHBOUR    = 0.03
 GHOST_RATE        = 0.08
 FAKE_BORROW       = 0.6
 JET_SPREAD        = 0.01                                            # rad
+DUPLICATE_MISS    = 0.10
+STUB_MISS         = 0.70
 
 # ----------------------------------------------------------------------------
 # Field codings
@@ -291,18 +293,51 @@ def finder_stubs(rng, catalogue, particle, layers):
     return stubs, errors
 
 
-def find_tracks(rng, catalogue, particles, source):
+def missed_stubs(rng, catalogue, particle, stubs):
+    """Stubs of a duplicate that missed some of its particle's stubs.
+
+    Each stub is missed with probability STUB_MISS. A missed stub is dropped
+    while more than MIN_STUBS remain, and otherwise replaced by a stub near the
+    particle's position, so the duplicate can share no stub with its sibling.
+    The fit quality is left as it was, because the replacement lies on the
+    particle's own path within a few milliradians.
+    """
+    stubs = stubs.copy()
+    for layer in np.flatnonzero(stubs >= 0):
+        if rng.random() >= STUB_MISS:
+            continue
+        if np.count_nonzero(stubs >= 0) > MIN_STUBS:
+            stubs[layer] = -1
+        else:
+            offset = rng.uniform(0.0005, 0.005) * (1 if rng.random() < 0.5 else -1)
+            stubs[layer] = catalogue.add(layer, particle.phis[layer] + offset, particle.zs[layer])
+    return stubs
+
+
+def find_tracks(rng, catalogue, particles, source, seen=None, miss_rng=None):
+    """Candidates of one source. A candidate of a particle in seen is a duplicate."""
+    seen = set() if seen is None else seen
     found = []
+
+    def duplicate(particle, stubs, errors):
+        if miss_rng is not None and miss_rng.random() < DUPLICATE_MISS:
+            return missed_stubs(miss_rng, catalogue, particle, stubs), errors
+        return stubs, errors
+
     for index, particle in enumerate(particles):
         layers = np.flatnonzero(particle.present & in_sector(particle.phis, source))
         if len(layers) < MIN_STUBS or rng.random() > FINDER_EFFICIENCY:
             continue
 
         stubs, errors = finder_stubs(rng, catalogue, particle, layers)
+        if index in seen:
+            stubs, errors = duplicate(particle, stubs, errors)
         found.append(fitted_candidate(rng, particle, index, stubs, errors))
+        seen.add(index)
 
         if rng.random() < GHOST_RATE:
             stubs, errors = finder_stubs(rng, catalogue, particle, layers)
+            stubs, errors = duplicate(particle, stubs, errors)
             found.append(fitted_candidate(rng, particle, index, stubs, errors + 1))
 
     return found
@@ -364,9 +399,14 @@ def generate_event(seed):
     catalogue = StubCatalogue(rng, particles, rng.uniform(20.0, 60.0))
     fake_rate = rng.uniform(0.3, 1.0)
 
+    # Missed stubs of duplicates are drawn from a stream of their own, so that
+    # every other draw of the event stays the same as without them.
+    miss_rng = np.random.default_rng([seed, 1])
+    seen = set()
+
     sources = []
     for source in range(SOURCES):
-        candidates = find_tracks(rng, catalogue, particles, source)
+        candidates = find_tracks(rng, catalogue, particles, source, seen, miss_rng)
         candidates += [fake_candidate(rng, catalogue, particles, source)
                        for _ in range(int(rng.poisson(fake_rate)))]
         candidates.sort(key=lambda candidate: sector_order(candidate, source))
@@ -380,10 +420,15 @@ def generate_event(seed):
 # Planted cases
 # ----------------------------------------------------------------------------
 
-PLANTED_SEED    = 3_000_000
-FULL_SKEW       = (0, 16, 16, 16, 16, 16, 16, 16)
-LATE_SOURCE     = 7
-LAST_FULL_START = 18
+PLANTED_SEED     = 3_000_000
+FULL_SKEW        = (0, 16, 16, 16, 16, 16, 16, 16)
+ALL_LATE         = (16,) * SOURCES
+LATE_SOURCE      = 7
+LAST_FULL_START  = 18           # latest start that still delivers a full frame, lane skew included
+MAX_LANE_SKEW    = 2
+BANK_CASE_EVENTS = 18
+ACTION_EVENT     = 4
+LATER_ACTIVATION = 14           # a block write takes 16.4 us, about eight event periods
 
 
 def full_event(first_seed, skip=0):
@@ -587,15 +632,154 @@ def planted_generated():
     return [generate_event(PLANTED_SEED + 70 + index) for index in range(6)]
 
 
+def planted_offsets():
+    """One full event repeated with the frame starts moved around the legal window.
+
+    Slots 0, 1 and 8 share a stub and the other stubs are chained across
+    sources, so a lookup order that followed arrival would change the edges.
+    The lane skews stay with their sources, because a link keeps its skew.
+    """
+    base = chained_event(full_event(PLANTED_SEED + 80), (0, 1, 2), limit=100)
+    slots = base.slots()
+    for slot in (1, 8):
+        stubs = list(slots[slot].stubs)
+        stubs[LAYERS - 1] = slots[0].stubs[LAYERS - 1]
+        slots[slot] = with_stubs(slots[slot], stubs)
+    base = event_from_slots(slots)
+
+    skews = [(0, 0, 0)] * SOURCES
+    skews[2], skews[5] = (2, 0, 1), (0, 1, 2)
+    latest = LAST_FULL_START - MAX_LANE_SKEW
+    patterns = [
+        list(SOURCE_STARTS),
+        [0] * SOURCES,
+        [latest] * SOURCES,
+        [latest - 2 * source for source in range(SOURCES - 1)] + [0],
+        [latest, 3, 9, 0, 12, 1, 7, 15],
+        [0, 7, 0, 0, 0, 0, 0, 0],
+        [7, 0, 7, 7, 7, 7, 7, 7],
+    ]
+    events = []
+    for starts in patterns:
+        events.append(GeneratedEvent(seed=base.seed, sources=base.sources, starts=list(starts),
+                                     skews=list(skews)))
+    return events
+
+
+def planted_offsets16():
+    """Every source at the largest nominal offset, full frames at and near the edge cap."""
+    events = [full_event(PLANTED_SEED + 90),
+              chained_event(full_event(PLANTED_SEED + 90, 1), range(LAYERS), limit=128),
+              chained_event(full_event(PLANTED_SEED + 90, 2), range(LAYERS), limit=120),
+              full_event(PLANTED_SEED + 90, 3)]
+    for event in events:
+        event.starts = list(ALL_LATE)
+    return events
+
+
+def bank_ids(bank):
+    """Stub IDs of one stub bank by layer, in ID order."""
+    return {layer: iter(layer_ids(layer, bank)) for layer in range(LAYERS)}
+
+
+def planted_worst_bank():
+    """Every stub in one stub bank, so the lookup budget cuts the event.
+
+    The stubs are shared as in the edge-overflow case, so the event would pass
+    the edge cap without the budget. The last two events sit at the budget,
+    with 96 lookups in one bank and then 97.
+    """
+    base = chained_event(full_event(PLANTED_SEED + 100), range(LAYERS))
+    spare = bank_ids(0)
+    mapping = {}
+    candidates = {}
+    for slot, candidate in base.slots().items():
+        stubs = []
+        for layer, stub in enumerate(candidate.stubs):
+            if (layer, stub) not in mapping:
+                mapping[layer, stub] = next(spare[layer])
+            stubs.append(mapping[layer, stub])
+        candidates[slot] = with_stubs(candidate, stubs)
+    worst = event_from_slots(candidates, base.starts)
+
+    edges = []
+    for extra in (0, 1):
+        spare = bank_ids(5)
+        other = {layer: iter(layer_ids(layer, exclude=5)) for layer in range(LAYERS)}
+        source = generate_event(PLANTED_SEED + 101 + extra).slots()
+        cands = {}
+        for slot in range(16 + extra):
+            layers_in_bank = LAYERS if slot < 16 else 1
+            stubs = [next(spare[layer]) if layer < layers_in_bank else next(other[layer])
+                     for layer in range(LAYERS)]
+            cands[slot] = with_stubs(source[min(source)], stubs, -1)
+        edges.append(event_from_slots(cands))
+    return [generate_event(PLANTED_SEED + 102), worst] + edges
+
+
+def planted_chained_merge():
+    """Slots 0 to 31 share no stubs, and slot 32 + k shares one stub with slot k and
+    one with slot k + 1, so 62 edges join slots 0 to 62 into one component."""
+    base = full_event(PLANTED_SEED + 110)
+    ids = {}
+    for layer in range(LAYERS):
+        pools = [iter(layer_ids(layer, bank)) for bank in range(8)]
+        ids[layer] = [next(pools[(slot + layer) % 8]) for slot in range(SOURCES * SOURCE_CAP)]
+    candidates = {}
+    for slot, candidate in base.slots().items():
+        stubs = [ids[layer][slot] for layer in range(LAYERS)]
+        if 32 <= slot < 63:
+            stubs[0] = ids[0][slot - 32]
+            stubs[1] = ids[1][slot - 31]
+        candidates[slot] = with_stubs(candidate, stubs, -1)
+    return [generate_event(PLANTED_SEED + 111), event_from_slots(candidates),
+            generate_event(PLANTED_SEED + 112)]
+
+
+def planted_bank_traffic():
+    return [generate_event(PLANTED_SEED + 120 + index) for index in range(BANK_CASE_EVENTS)]
+
+
+# ----------------------------------------------------------------------------
+# Bank actions of the planted cases
+# ----------------------------------------------------------------------------
+
+def activate_then_write(settings, spares):
+    """Bank 1 is activated for an event and then written, so the write is refused busy."""
+    settings.banks[1] = spares[0]
+    settings.activations[ACTION_EVENT] = 1
+    settings.writes.append(BankWrite(1, ACTION_EVENT, spares[1], "busy"))
+
+
+def activate_during_write(settings, spares):
+    """Bank 1 is written while bank 0 is active, an activation inside the write is
+    refused, and a later one brings in the written image."""
+    settings.banks[1] = spares[0]
+    settings.writes.append(BankWrite(1, ACTION_EVENT, spares[1], "ok"))
+    settings.refused[ACTION_EVENT] = 1
+    settings.activations[LATER_ACTIVATION] = 1
+
+
 PLANTED = {
-    "generated":      (planted_generated, SOURCE_STARTS),
-    "edge_overflow":  (planted_overflow, SOURCE_STARTS),
-    "announced_nine": (planted_announced_nine, SOURCE_STARTS),
-    "window_edge":    (planted_window_edge, SOURCE_STARTS),
-    "one_bank":       (planted_one_bank, SOURCE_STARTS),
-    "empty":          (planted_empty, SOURCE_STARTS),
-    "three_way":      (planted_three_way, SOURCE_STARTS),
-    "full_skew":      (planted_full_skew, FULL_SKEW),
+    "generated":                 (planted_generated, SOURCE_STARTS),
+    "edge_overflow":             (planted_overflow, SOURCE_STARTS),
+    "announced_nine":            (planted_announced_nine, SOURCE_STARTS),
+    "window_edge":               (planted_window_edge, SOURCE_STARTS),
+    "one_bank":                  (planted_one_bank, SOURCE_STARTS),
+    "empty":                     (planted_empty, SOURCE_STARTS),
+    "three_way":                 (planted_three_way, SOURCE_STARTS),
+    "full_skew":                 (planted_full_skew, FULL_SKEW),
+    "r11_offsets":               (planted_offsets, SOURCE_STARTS),
+    "r12_offsets16":             (planted_offsets16, ALL_LATE),
+    "r12_worst_bank":            (planted_worst_bank, SOURCE_STARTS),
+    "r13_chained_merge":         (planted_chained_merge, SOURCE_STARTS),
+    "r14_activate_then_write":   (planted_bank_traffic, SOURCE_STARTS),
+    "r14_activate_during_write": (planted_bank_traffic, SOURCE_STARTS),
+}
+
+BANK_ACTIONS = {
+    "r14_activate_then_write":   activate_then_write,
+    "r14_activate_during_write": activate_during_write,
 }
 
 
@@ -603,3 +787,14 @@ def planted_inputs(name):
     """EventInputs and nominal source starts of a planted case."""
     build, starts = PLANTED[name]
     return [event.event_input() for event in build()], starts
+
+
+def planted_settings(name, weights, threshold, spares=()):
+    """Settings of a planted case. Cases with bank actions need two spare bank images."""
+    _, starts = PLANTED[name]
+    settings = run_settings(weights, threshold, starts)
+    if name in BANK_ACTIONS:
+        if len(spares) < 2:
+            raise ValueError(f"{name} needs two spare bank images")
+        BANK_ACTIONS[name](settings, spares)
+    return settings

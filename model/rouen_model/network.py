@@ -13,9 +13,26 @@ HIDDEN      = 8
 NODE_INPUTS = 8
 EDGE_INPUTS = 4
 
+# ============================================================================
+# Fixed-point constants
+# ============================================================================
+ACTIVATION_MAX  = 15
+SCORE_MAX       = 255
+NODE_SHIFT      = 9
+EDGE_SHIFT      = 8
+LAYER_SHIFT     = 4
+MESSAGE_GAIN    = 2
+PAIR_GAIN       = 8
+AGGREGATE_SHIFT = 1
+SCORE_SHIFT     = 1
+
 
 def clamp(value):
-    return 0 if value < 0 else 255 if value > 255 else value
+    return 0 if value < 0 else SCORE_MAX if value > SCORE_MAX else value
+
+
+def sat4(value):
+    return 0 if value < 0 else ACTIVATION_MAX if value > ACTIVATION_MAX else value
 
 
 def wrap12(value):
@@ -72,9 +89,11 @@ def run_network(node_x, edges, weights, trace=None):
     slots = sorted(node_x)
 
     # Encoders
-    h = {i: [clamp((_dot(W.Wn[k], node_x[i]) >> 9) + int(W.bn[k])) for k in range(HIDDEN)]
+    h = {i: [sat4(((_dot(W.Wn[k], node_x[i]) >> NODE_SHIFT) + int(W.bn[k])) >> LAYER_SHIFT)
+             for k in range(HIDDEN)]
          for i in slots}
-    e = [[clamp((_dot(W.We[k], f) >> 8) + int(W.be[k])) for k in range(HIDDEN)]
+    e = [[sat4(((_dot(W.We[k], f) >> EDGE_SHIFT) + int(W.be[k])) >> LAYER_SHIFT)
+          for k in range(HIDDEN)]
          for _, _, f in edges]
     if trace is not None:
         trace["h0"], trace["e0"] = {i: list(v) for i, v in h.items()}, [list(v) for v in e]
@@ -83,8 +102,9 @@ def run_network(node_x, edges, weights, trace=None):
         # Edge update
         updated = []
         for (low, high, _), state in zip(edges, e):
-            updated.append([clamp((_dot(W.A[t][k], state) >> 3)
-                                  + ((h[low][k] + h[high][k]) >> 1) + int(W.bA[t][k]))
+            updated.append([sat4((MESSAGE_GAIN * _dot(W.A[t][k], state)
+                                  + PAIR_GAIN * (h[low][k] + h[high][k])
+                                  + int(W.bA[t][k])) >> LAYER_SHIFT)
                             for k in range(HIDDEN)])
         e = updated
 
@@ -94,23 +114,25 @@ def run_network(node_x, edges, weights, trace=None):
             for k in range(HIDDEN):
                 m[low][k] += message[k]
                 m[high][k] += message[k]
-        m8 = {i: [min((m[i][k] & 0x3FFF) >> 2, 255) for k in range(HIDDEN)] for i in slots}
+        m4 = {i: [min(m[i][k] >> AGGREGATE_SHIFT, ACTIVATION_MAX) for k in range(HIDDEN)]
+              for i in slots}
 
         # Node update
-        h = {i: [min(h[i][k] + clamp(((_dot(W.C[t][k][:8], h[i]) + _dot(W.C[t][k][8:], m8[i])) >> 4)
-                                     + int(W.bC[t][k])), 255)
+        h = {i: [min(h[i][k] + sat4((_dot(W.C[t][k][:HIDDEN], h[i])
+                                     + _dot(W.C[t][k][HIDDEN:], m4[i])
+                                     + int(W.bC[t][k])) >> LAYER_SHIFT), ACTIVATION_MAX)
                  for k in range(HIDDEN)]
              for i in slots}
         if trace is not None:
             trace[f"e{t + 1}"] = [list(v) for v in e]
-            trace[f"m{t + 1}"] = {i: list(v) for i, v in m8.items()}
+            trace[f"m{t + 1}"] = {i: list(v) for i, v in m4.items()}
             trace[f"h{t + 1}"] = {i: list(v) for i, v in h.items()}
 
     # Decoder and score
     scores = {}
     for i in slots:
-        d = [clamp((_dot(W.D[k], h[i]) >> 4) + int(W.bD[k])) for k in range(HIDDEN)]
-        scores[i] = clamp((_dot(W.w, d) >> 5) + int(W.b))
+        d = [sat4((_dot(W.D[k], h[i]) + int(W.bD[k])) >> LAYER_SHIFT) for k in range(HIDDEN)]
+        scores[i] = clamp((_dot(W.w, d) >> SCORE_SHIFT) + int(W.b))
     return scores
 
 
@@ -145,8 +167,8 @@ def pack_batch(events, nodes=NODES, edge_cap=EDGE_CAP):
     return arrays
 
 
-def _layer(inputs, matrix, shift, bias):
-    return np.clip((np.einsum("...j,kj->...k", inputs, matrix) >> shift) + bias, 0, 255)
+def _sat4(values):
+    return np.clip(values, 0, ACTIVATION_MAX)
 
 
 def run_network_batch(node_x, node_mask, edge_low, edge_high, edge_f, edge_mask, weights):
@@ -161,8 +183,10 @@ def run_network_batch(node_x, node_mask, edge_low, edge_high, edge_f, edge_mask,
     batch, nodes = node_mask.shape
 
     # Encoders
-    h = _layer(node_x, W.Wn, 9, W.bn) * node_mask[..., None]
-    e = _layer(edge_f, W.We, 8, W.be) * edge_mask[..., None]
+    node_sum = (np.einsum("...j,kj->...k", node_x, W.Wn) >> NODE_SHIFT) + W.bn
+    edge_sum = (np.einsum("...j,kj->...k", edge_f, W.We) >> EDGE_SHIFT) + W.be
+    h = _sat4(node_sum >> LAYER_SHIFT) * node_mask[..., None]
+    e = _sat4(edge_sum >> LAYER_SHIFT) * edge_mask[..., None]
 
     rows = np.arange(batch)[:, None]
     flat_low = (rows * nodes + edge_low)[edge_mask]
@@ -170,25 +194,25 @@ def run_network_batch(node_x, node_mask, edge_low, edge_high, edge_f, edge_mask,
 
     for t in range(ITERATIONS):
         # Edge update
-        pair = (h[rows, edge_low] + h[rows, edge_high]) >> 1
-        e = np.clip((np.einsum("bnj,kj->bnk", e, W.A[t]) >> 3) + pair + W.bA[t], 0, 255)
-        e = e * edge_mask[..., None]
+        pair = PAIR_GAIN * (h[rows, edge_low] + h[rows, edge_high])
+        message = MESSAGE_GAIN * np.einsum("bnj,kj->bnk", e, W.A[t])
+        e = _sat4((message + pair + W.bA[t]) >> LAYER_SHIFT) * edge_mask[..., None]
 
         # Aggregation
         m = np.zeros((batch * nodes, HIDDEN), dtype=np.int64)
         messages = e[edge_mask]
         np.add.at(m, flat_low, messages)
         np.add.at(m, flat_high, messages)
-        m8 = np.minimum((m.reshape(batch, nodes, HIDDEN) & 0x3FFF) >> 2, 255)
+        m4 = np.minimum(m.reshape(batch, nodes, HIDDEN) >> AGGREGATE_SHIFT, ACTIVATION_MAX)
 
         # Node update
-        joined = np.concatenate([h, m8], axis=-1)
-        delta = np.clip((np.einsum("bij,kj->bik", joined, W.C[t]) >> 4) + W.bC[t], 0, 255)
-        h = np.minimum(h + delta, 255) * node_mask[..., None]
+        joined = np.concatenate([h, m4], axis=-1)
+        delta = _sat4((np.einsum("bij,kj->bik", joined, W.C[t]) + W.bC[t]) >> LAYER_SHIFT)
+        h = np.minimum(h + delta, ACTIVATION_MAX) * node_mask[..., None]
 
     # Decoder and score
-    d = _layer(h, W.D, 4, W.bD)
-    scores = np.clip((np.einsum("bik,k->bi", d, W.w) >> 5) + W.b, 0, 255)
+    d = _sat4((np.einsum("bij,kj->bik", h, W.D) + W.bD) >> LAYER_SHIFT)
+    scores = np.clip((np.einsum("bik,k->bi", d, W.w) >> SCORE_SHIFT) + W.b, 0, SCORE_MAX)
     return scores * node_mask
 
 

@@ -67,10 +67,10 @@ class Tally:
         }
 
 
-def network_scores(prepared, weights):
+def network_scores(prepared, weights, network=run_network_batch):
     """Scores by the bit-exact batch network, one dict per event."""
     arrays = pack_batch([(item.node_x, item.edges) for item in prepared])
-    scores = run_network_batch(**arrays, weights=weights)
+    scores = network(**arrays, weights=weights)
     return [{slot: int(scores[b, slot]) for slot in item.node_x} for b, item in enumerate(prepared)]
 
 
@@ -79,19 +79,19 @@ def oracle_slots(item):
     return designated_slots(item.candidates, item.graph.labels)
 
 
-def sweep(events, weights, thresholds, chunk=500):
+def sweep(events, weights, thresholds, chunk=500, network=run_network_batch):
     """Tally per threshold, by the network scores and the board's grouping rule."""
     tallies = {threshold: Tally() for threshold in thresholds}
     for start in range(0, len(events), chunk):
         prepared = [prepare(event) for event in events[start:start + chunk]]
-        for item, scores in zip(prepared, network_scores(prepared, weights)):
+        for item, scores in zip(prepared, network_scores(prepared, weights, network)):
             for threshold, tally in tallies.items():
                 tally.add(item, select(scores, item.graph.labels, threshold))
     return tallies
 
 
-def measure(events, weights, threshold, chunk=500):
-    return sweep(events, weights, [threshold], chunk)[threshold]
+def measure(events, weights, threshold, chunk=500, network=run_network_batch):
+    return sweep(events, weights, [threshold], chunk, network)[threshold]
 
 
 def measure_oracle(events):

@@ -10,12 +10,15 @@ from . import generator
 from . import weights as weight_bank
 from .event import collect
 from .graph import build_graph
-from .network import graph_inputs, pack_batch
+from .network import (ACTIVATION_MAX, AGGREGATE_SHIFT, EDGE_SHIFT, LAYER_SHIFT, MESSAGE_GAIN,
+                      NODE_SHIFT, PAIR_GAIN, SCORE_MAX, SCORE_SHIFT, graph_inputs, pack_batch)
 
 NODES      = 64
 EDGES      = 128
 ITERATIONS = 3
-TOP        = 255.0
+TOP        = float(SCORE_MAX)
+LEVELS     = float(ACTIVATION_MAX)
+STEP       = float(1 << LAYER_SHIFT)
 
 NAMES  = weight_bank.NAMES
 SHAPES = weight_bank.SHAPES
@@ -114,8 +117,14 @@ def clamp(value):
     return np.clip(value, 0.0, TOP)
 
 
-def passing(value):
-    return ((value > 0.0) & (value < TOP)).astype(np.float64)
+def activation(pre, floor):
+    return np.clip(floor(pre / STEP), 0.0, LEVELS)
+
+
+def active(pre, leak=0.0):
+    """Straight-through slope of activation, per unit of pre-activation."""
+    inside = (pre > 0.0) & (pre < STEP * LEVELS)
+    return np.where(inside, 1.0, leak) / STEP
 
 
 def incidence(batch):
@@ -142,10 +151,10 @@ def forward(weights, batch, floor=np.floor):
     cache = {"earlier": earlier, "later": later, "edge_mask": edge_mask, "node_mask": node_mask}
 
     # encoders
-    node_sum = floor(batch.node_x @ weights["Wn"].T / 512.0) + weights["bn"]
-    h = clamp(node_sum) * node_mask
-    edge_sum = floor(batch.edge_f @ weights["We"].T / 256.0) + weights["be"]
-    e = clamp(edge_sum) * edge_mask
+    node_sum = floor(batch.node_x @ weights["Wn"].T / 2.0 ** NODE_SHIFT) + weights["bn"]
+    h = activation(node_sum, floor) * node_mask
+    edge_sum = floor(batch.edge_f @ weights["We"].T / 2.0 ** EDGE_SHIFT) + weights["be"]
+    e = activation(edge_sum, floor) * edge_mask
     cache["node_sum"], cache["edge_sum"] = node_sum, edge_sum
 
     # message passing
@@ -153,46 +162,51 @@ def forward(weights, batch, floor=np.floor):
     for t in range(ITERATIONS):
         h_low = earlier @ h
         h_high = later @ h
-        update = (floor(e @ weights["A"][t].T / 8.0) + floor((h_low + h_high) / 2.0)
+        update = (MESSAGE_GAIN * (e @ weights["A"][t].T) + PAIR_GAIN * (h_low + h_high)
                   + weights["bA"][t])
-        e_new = clamp(update) * edge_mask
+        e_new = activation(update, floor) * edge_mask
 
         message = np.swapaxes(earlier, 1, 2) @ e_new + np.swapaxes(later, 1, 2) @ e_new
-        m8 = np.minimum(floor(message / 4.0), TOP)
+        m4 = np.minimum(floor(message / 2.0 ** AGGREGATE_SHIFT), LEVELS)
 
-        node_update = (floor((h @ weights["C"][t][:, :8].T + m8 @ weights["C"][t][:, 8:].T)
-                           / 16.0) + weights["bC"][t])
-        residual = clamp(node_update)
-        total = h + residual
-        h_new = np.minimum(total, TOP) * node_mask
+        node_update = (h @ weights["C"][t][:, :8].T + m4 @ weights["C"][t][:, 8:].T
+                       + weights["bC"][t])
+        total = h + activation(node_update, floor)
+        h_new = np.minimum(total, LEVELS) * node_mask
 
-        steps.append(dict(h=h, e=e, update=update, message=message, m8=m8,
+        steps.append(dict(h=h, e=e, update=update, message=message, m4=m4,
                           node_update=node_update, total=total))
         h, e = h_new, e_new
     cache["steps"] = steps
 
     # decoder
-    decode = floor(h @ weights["D"].T / 16.0) + weights["bD"]
-    d = clamp(decode)
-    raw = floor(d @ weights["w"] / 32.0) + weights["b"]
+    decode = h @ weights["D"].T + weights["bD"]
+    d = activation(decode, floor)
+    raw = floor(d @ weights["w"] / 2.0 ** SCORE_SHIFT) + weights["b"]
     cache.update(h=h, decode=decode, d=d, raw=raw)
     return clamp(raw), cache
 
 
-def backward(weights, batch, cache, grad_raw):
-    """Straight-through gradients of the pre-clamp score."""
+def backward(weights, batch, cache, grad_raw, leak=0.0):
+    """Straight-through gradients of the pre-clamp score.
+
+    With a leak, a saturated activation passes that fraction of the gradient,
+    so that a unit stuck at 0 for every candidate can still recover.
+    """
     grads = {name: np.zeros(SHAPES[name]) for name in NAMES}
     earlier, later = cache["earlier"], cache["later"]
     edge_mask, node_mask = cache["edge_mask"], cache["node_mask"]
+    score_scale = 2.0 ** -SCORE_SHIFT
+    aggregate_scale = 2.0 ** -AGGREGATE_SHIFT
 
     # decoder
     d, h = cache["d"], cache["h"]
-    grads["w"] = np.einsum("bn,bnk->k", grad_raw, d) / 32.0
+    grads["w"] = np.einsum("bn,bnk->k", grad_raw, d) * score_scale
     grads["b"] = np.array(grad_raw.sum())
-    grad_decode = grad_raw[..., None] * weights["w"] / 32.0 * passing(cache["decode"])
-    grads["D"] = np.einsum("bnk,bnj->kj", grad_decode, h) / 16.0
+    grad_decode = grad_raw[..., None] * weights["w"] * score_scale * active(cache["decode"], leak)
+    grads["D"] = np.einsum("bnk,bnj->kj", grad_decode, h)
     grads["bD"] = grad_decode.sum(axis=(0, 1))
-    grad_h = grad_decode @ weights["D"] / 16.0 * node_mask
+    grad_h = grad_decode @ weights["D"] * node_mask
     grad_e = np.zeros_like(cache["steps"][0]["e"])
 
     # message passing, last iteration first
@@ -200,31 +214,31 @@ def backward(weights, batch, cache, grad_raw):
         step = cache["steps"][t]
         h, e = step["h"], step["e"]
 
-        grad_total = grad_h * (step["total"] < TOP)
-        grad_node = grad_total * passing(step["node_update"]) / 16.0
+        grad_total = grad_h * (step["total"] < LEVELS)
+        grad_node = grad_total * active(step["node_update"], leak)
         grads["C"][t][:, :8] = np.einsum("bnk,bnj->kj", grad_node, h)
-        grads["C"][t][:, 8:] = np.einsum("bnk,bnj->kj", grad_node, step["m8"])
-        grads["bC"][t] = grad_node.sum(axis=(0, 1)) * 16.0
+        grads["C"][t][:, 8:] = np.einsum("bnk,bnj->kj", grad_node, step["m4"])
+        grads["bC"][t] = grad_node.sum(axis=(0, 1))
         grad_h_prev = grad_total + grad_node @ weights["C"][t][:, :8]
-        grad_m8 = grad_node @ weights["C"][t][:, 8:]
+        grad_m4 = grad_node @ weights["C"][t][:, 8:]
 
-        grad_message = grad_m8 * (step["message"] < 4.0 * TOP) / 4.0
+        grad_message = grad_m4 * (step["message"] * aggregate_scale < LEVELS) * aggregate_scale
         grad_e_new = (earlier @ grad_message + later @ grad_message + grad_e) * edge_mask
 
-        grad_update = grad_e_new * passing(step["update"])
-        grads["A"][t] = np.einsum("bek,bej->kj", grad_update, e) / 8.0
+        grad_update = grad_e_new * active(step["update"], leak)
+        grads["A"][t] = MESSAGE_GAIN * np.einsum("bek,bej->kj", grad_update, e)
         grads["bA"][t] = grad_update.sum(axis=(0, 1))
-        grad_e = grad_update @ weights["A"][t] / 8.0
-        half = grad_update / 2.0
-        grad_h_prev = grad_h_prev + np.swapaxes(earlier, 1, 2) @ half + np.swapaxes(later, 1, 2) @ half
+        grad_e = MESSAGE_GAIN * (grad_update @ weights["A"][t])
+        pair = PAIR_GAIN * grad_update
+        grad_h_prev = grad_h_prev + np.swapaxes(earlier, 1, 2) @ pair + np.swapaxes(later, 1, 2) @ pair
         grad_h = grad_h_prev * node_mask
 
     # encoders
-    grad_node = grad_h * passing(cache["node_sum"])
-    grads["Wn"] = np.einsum("bnk,bnj->kj", grad_node, batch.node_x) / 512.0
+    grad_node = grad_h * active(cache["node_sum"], leak)
+    grads["Wn"] = np.einsum("bnk,bnj->kj", grad_node, batch.node_x) / 2.0 ** NODE_SHIFT
     grads["bn"] = grad_node.sum(axis=(0, 1))
-    grad_edge = grad_e * passing(cache["edge_sum"]) * edge_mask
-    grads["We"] = np.einsum("bek,bej->kj", grad_edge, batch.edge_f) / 256.0
+    grad_edge = grad_e * active(cache["edge_sum"], leak) * edge_mask
+    grads["We"] = np.einsum("bek,bej->kj", grad_edge, batch.edge_f) / 2.0 ** EDGE_SHIFT
     grads["be"] = grad_edge.sum(axis=(0, 1))
     return grads
 
@@ -283,7 +297,7 @@ def initial_parameters(seed):
     for name in NAMES:
         low, high = limits(name)
         if name.startswith("b"):
-            parameters[name] = np.full(SHAPES[name], 16.0)
+            parameters[name] = np.zeros(SHAPES[name])
         else:
             parameters[name] = rng.uniform(low / 2, high / 2, SHAPES[name])
     parameters["b"] = np.array(0.0)
@@ -333,7 +347,7 @@ class Adam:
             parameters[name] = np.clip(parameters[name], low - 0.49, high + 0.49)
 
 
-def fit(events, epochs, batch_size, seed, threshold, margin, rate=0.01, log=print):
+def fit(events, epochs, batch_size, seed, threshold, margin, rate=0.01, leak=0.0, log=print):
     rng = np.random.default_rng(seed)
     parameters = initial_parameters(seed)
     settle_biases(parameters, events.take(np.arange(min(512, len(events)))))
@@ -354,7 +368,7 @@ def fit(events, epochs, batch_size, seed, threshold, margin, rate=0.01, log=prin
             integer = quantized(parameters)
             _, cache = forward(integer, batch)
             loss, grad_raw = loss_and_grad(cache["raw"], batch, threshold, margin)
-            grads = backward(integer, batch, cache, grad_raw)
+            grads = backward(integer, batch, cache, grad_raw, leak)
             scale = 0.5 * (1.0 + np.cos(np.pi * step / steps))
             optimizer.step(parameters, grads, scale)
             losses.append(loss)

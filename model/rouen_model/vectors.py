@@ -6,27 +6,29 @@ import argparse
 import os
 import random
 
-from .event import (EVENT_SYMBOLS, LANES_PER_SOURCE, SOURCES, EventInput, RunSettings,
+from .event import (EVENT_SYMBOLS, LANES_PER_SOURCE, SOURCES, BankWrite, EventInput, RunSettings,
                     SourceFrame, bank_schedule, evaluate_event, run)
 from .formats import (NO_STUB, candidate_from_lane_bytes, candidate_lane_bytes, make_track,
                       pack_candidate, track_fields, unpack_candidate)
 from .graph import build_graph, stub_bank
-from .weights import Weights, save_bank
+from .weights import Weights, load_bank, save_bank
 
 # ============================================================================
 # Lane symbols
 # ============================================================================
-K_FLAG        = 0x100
-ERROR_FLAG    = 0x200
-HOLD_FLAG     = 0x400
-IDLE          = K_FLAG | 0xBC
-SOF           = K_FLAG | 0xFB
-EOF           = K_FLAG | 0xFD
-RX_LANES      = SOURCES * LANES_PER_SOURCE
-NO_IDLE_LOST  = 160
-PREAMBLE      = 1000
-TAIL          = 640     # 1,200 cycles of latency is 480 symbols, plus one event period and margin
-GENERATOR     = "rouen_model.vectors"
+K_FLAG          = 0x100
+ERROR_FLAG      = 0x200
+HOLD_FLAG       = 0x400
+IDLE            = K_FLAG | 0xBC
+SOF             = K_FLAG | 0xFB
+EOF             = K_FLAG | 0xFD
+RX_LANES        = SOURCES * LANES_PER_SOURCE
+NO_IDLE_LOST    = 160
+PREAMBLE        = 1000
+TAIL            = 640     # 1,200 cycles of latency is 480 symbols, plus one event period and margin
+GENERATOR       = "rouen_model.vectors"
+WRITE_STATUS    = ("ok", "busy")
+ACTIVATE_STATUS = ("ok", "refused")
 
 
 def nominal_offset(start):
@@ -150,8 +152,16 @@ def write_case(folder, events, settings, preamble=PREAMBLE, tail=TAIL, extra_con
         name = f"bank{bank}.mem"
         save_bank(settings.banks[bank], os.path.join(folder, name), generator)
         config.append(f"weights {bank} {name}")
-    for k in sorted(settings.activations):
-        config.append(f"activate {settings.activations[k]} {k}")
+    # Host actions by event, an activation ahead of a write for the same event
+    actions = [(k, 0, f"activate {bank} {k}") for k, bank in settings.activations.items()]
+    actions += [(k, 0, f"activate {bank} {k} refused") for k, bank in settings.refused.items()]
+    for write in settings.writes:
+        if write.bank not in settings.banks or write.status not in WRITE_STATUS:
+            raise ValueError(f"write to bank {write.bank} with status {write.status!r}")
+        name = f"bank{write.bank}_event{write.event}.mem"
+        save_bank(write.weights, os.path.join(folder, name), generator)
+        actions.append((write.event, 1, f"write {write.bank} {name} {write.event} {write.status}"))
+    config += [line for _, _, line in sorted(actions)]
     config += list(extra_config_lines)
     _write_lines(os.path.join(folder, "config.txt"), config)
 
@@ -196,7 +206,8 @@ def read_lanes(path):
 
 
 def read_config(path):
-    config = {"offsets": [0] * SOURCES, "weights": {}, "activations": {}, "ignore": [], "reset": []}
+    config = {"offsets": [0] * SOURCES, "weights": {}, "activations": {}, "refused": {}, "writes": [],
+              "ignore": [], "reset": []}
     for text in _content_lines(path):
         key, *values = text.split()
         if key in ("preamble", "events", "threshold"):
@@ -208,7 +219,15 @@ def read_config(path):
         elif key == "weights":
             config["weights"][int(values[0])] = values[1]
         elif key == "activate":
-            config["activations"][int(values[1])] = int(values[0])
+            status = values[2] if len(values) > 2 else "ok"
+            if status not in ACTIVATE_STATUS:
+                raise ValueError(f"{path}: activation status {status!r}")
+            target = "activations" if status == "ok" else "refused"
+            config[target][int(values[1])] = int(values[0])
+        elif key == "write":
+            if len(values) != 4 or values[3] not in WRITE_STATUS:
+                raise ValueError(f"{path}: bad write line {text!r}")
+            config["writes"].append((int(values[0]), values[1], int(values[2]), values[3]))
         elif key == "ignore":
             config["ignore"].append(int(values[0]))
         elif key == "reset":
@@ -279,6 +298,16 @@ def parse_events(rows, preamble, count):
             event.sources[s] = _parse_frame(rows, s, base)
         events.append(event)
     return events
+
+
+def case_settings_from_config(folder, config):
+    """RunSettings of a read case folder, with its banks and host actions."""
+    banks = {bank: load_bank(os.path.join(folder, path)) for bank, path in config["weights"].items()}
+    writes = [BankWrite(bank, event, load_bank(os.path.join(folder, path)), status)
+              for bank, path, event, status in config["writes"]]
+    return RunSettings(threshold=config["threshold"], offsets=config["offsets"], enable=config["enable"],
+                       banks=banks, activations=config["activations"], refused=config["refused"],
+                       writes=writes)
 
 
 def read_case(folder):

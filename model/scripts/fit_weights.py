@@ -30,6 +30,8 @@ def parse_arguments():
     parser.add_argument("--seed", type=int, default=1, help="initialisation and shuffling")
     parser.add_argument("--margin", type=float, default=32.0)
     parser.add_argument("--rate", type=float, default=0.01, help="step size per unit of weight range")
+    parser.add_argument("--leak", type=float, default=0.1,
+                        help="gradient share passed by a saturated activation")
     parser.add_argument("--loss-limit", type=float, default=0.02,
                         help="highest true-candidate loss rate accepted at the chosen threshold")
     parser.add_argument("--output", default=BANK)
@@ -52,7 +54,7 @@ def main():
 
     # quantization-aware fit
     parameters = train.fit(batch, epochs=args.epochs, batch_size=args.batch, seed=args.seed,
-                           threshold=128.0, margin=args.margin, rate=args.rate, log=log)
+                           threshold=128.0, margin=args.margin, rate=args.rate, leak=args.leak, log=log)
     weights = train.to_weights(parameters)
 
     # float network against the exact one

@@ -71,10 +71,54 @@ def test_trace_and_saturation():
     edges = [(0, 1, [1536, 2047, 2047, 2047])]
     trace = {}
     scores = run_network(node_x, edges, weights, trace)
-    assert all(v == 255 for v in trace["h0"][0])
-    assert all(0 <= v <= 255 for v in trace["e3"][0])
-    assert max(trace["m1"][0]) <= 255
+    assert all(v == 15 for v in trace["h0"][0])
+    assert all(0 <= v <= 15 for v in trace["e3"][0])
+    assert max(trace["m1"][0]) <= 15
     assert scores == {0: 255, 1: 255}
+
+
+def test_worked_example():
+    weights = Weights()
+    weights.Wn[0, 5] = 31
+    weights.bn[:] = [-8, 8, 24, 40, 56, 72, 88, 120]
+    weights.We[0, 0] = 31
+    weights.be[0] = 100
+    weights.A[0, 0, 0] = 7
+    weights.bA[0, 1] = -1
+    weights.C[0, range(8), range(8, 16)] = 7
+    weights.bC[2, 7] = 127
+    weights.D[0, 0] = 7
+    weights.D[1, 7] = 7
+    weights.bD[0] = -20
+    weights.w[:2] = [31, -3]
+    weights.b = np.array(100)
+    node_x = {0: [0, 0, 0, 0, 0, 1536, 0, 0], 1: [0, 0, 0, 0, 0, 512, 0, 0]}
+    edges = [(0, 1, [256, 0, 0, 0])]
+    trace = {}
+    scores = run_network(node_x, edges, weights, trace)
+    assert trace["h0"] == {0: [5, 0, 1, 2, 3, 4, 5, 7], 1: [1, 0, 1, 2, 3, 4, 5, 7]}
+    assert trace["e0"] == [[8, 0, 0, 0, 0, 0, 0, 0]]
+    assert trace["e1"] == [[10, 0, 1, 2, 3, 4, 5, 7]]
+    assert trace["m1"][0] == [5, 0, 0, 1, 1, 2, 2, 3]
+    assert trace["h1"] == {0: [7, 0, 1, 2, 3, 4, 5, 8], 1: [3, 0, 1, 2, 3, 4, 5, 8]}
+    assert trace["e3"] == [[5, 0, 1, 2, 3, 4, 5, 8]]
+    assert trace["h3"] == {0: [7, 0, 1, 2, 3, 4, 5, 15], 1: [3, 0, 1, 2, 3, 4, 5, 15]}
+    assert scores == {0: 106, 1: 91}
+    assert run_network_batch(**pack_batch([(node_x, edges)]), weights=weights)[0, :2].tolist() == [106, 91]
+
+
+def test_aggregate_limit():
+    weights = Weights()
+    weights.bA[0, :] = 127
+    node_x = {slot: [0] * 8 for slot in range(7)}
+    edges = [(0, x, [0] * 4) for x in (1, 2, 3, 4)] + [(5, x, [0] * 4) for x in (1, 2, 3, 4, 6)]
+    trace = {}
+    run_network(node_x, edges, weights, trace)
+    assert trace["e1"][0] == [7] * 8
+    assert trace["m1"][0] == [14] * 8
+    assert trace["m1"][5] == [15] * 8
+    assert trace["m1"][1] == [7] * 8
+    assert trace["m1"][6] == [3] * 8
 
 
 def test_no_edges_and_empty():

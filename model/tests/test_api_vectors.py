@@ -5,8 +5,8 @@
 import pytest
 
 from rouen_model.event import EventInput, RunSettings, SourceFrame, collect, run
-from rouen_model.vectors import (EVENT_SYMBOLS, HOLD_FLAG, IDLE, SOF, read_case, read_lanes,
-                                 standard_cases, write_case)
+from rouen_model.vectors import (EVENT_SYMBOLS, HOLD_FLAG, IDLE, SOF, read_case, read_config,
+                                 read_lanes, standard_cases, write_case)
 from rouen_model.weights import Weights, load_bank
 from test_api_event import cands
 
@@ -69,3 +69,15 @@ def test_writer_refusals(tmp_path):
         write_case(tmp_path, [EventInput(sources=[SourceFrame(4, cands(1))] + [None] * 7)], settings)
     with pytest.raises(ValueError, match="t0"):
         write_case(tmp_path, [EventInput()], settings)
+
+
+def test_host_action_lines(tmp_path):
+    path = tmp_path / "config.txt"
+    path.write_text("events 2\nactivate 1 3\nactivate 0 5 refused\nwrite 1 image.mem 5 busy\n")
+    config = read_config(path)
+    assert config["activations"] == {3: 1} and config["refused"] == {5: 0}
+    assert config["writes"] == [(1, "image.mem", 5, "busy")]
+    for line in ("activate 1 3 maybe", "write 1 image.mem 5 later", "write 1 image.mem 5"):
+        path.write_text(f"events 2\n{line}\n")
+        with pytest.raises(ValueError):
+            read_config(path)

@@ -71,7 +71,9 @@ def test_duplicates_share_stubs(events):
     shared = np.array(shared)
     assert multiplicity.get(2, 0) > 0.2 * multiplicity[1]
     assert multiplicity.get(3, 0) > 0
-    assert np.mean((shared >= 3) & (shared <= 6)) > 0.95
+    assert np.mean((shared >= 3) & (shared <= 6)) > 0.85
+    assert 0.005 < np.mean(shared == 0) < 0.05
+    assert np.mean((shared >= 1) & (shared <= 2)) > 0.02
 
 
 def test_fakes(events):

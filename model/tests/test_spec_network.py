@@ -2,6 +2,9 @@
 # test_spec_network.py : network inputs, fixed-point layers and schedule
 # ============================================================================
 
+import math
+
+import numpy
 import pytest
 
 from rouen_model import graph, network
@@ -9,31 +12,7 @@ from rouen_model.weights import Weights
 
 from spec_helpers import NO_STUB, candidate_bits, track_word
 
-
-def weights(**values):
-    bank = Weights()
-    for name, settings in values.items():
-        array = getattr(bank, name)
-        if name == "b":
-            array[()] = settings
-            continue
-        for index, value in settings.items():
-            array[index] = value
-    return bank
-
-
-def trace_of(node_x, edges, bank):
-    trace = {}
-    scores = network.run_network(node_x, edges, bank, trace=trace)
-    return scores, trace
-
-
-def column(values, k):
-    return [row[k] for row in values]
-
-
 ZERO_X = [0] * 8
-ZERO_F = [0] * 4
 
 
 # ----------------------------------------------------------------------------
@@ -107,201 +86,575 @@ def test_graph_inputs_three_way_duplicate():
     ]
 
 
+# ============================================================================
+# Layer rules
+# ============================================================================
+
+def sat4(value):
+    return min(max(value, 0), 15)
+
+
+def clamp(value):
+    return min(max(value, 0), 255)
+
+
+def dot(row, vector):
+    return sum(int(a) * int(b) for a, b in zip(row, vector))
+
+
+class Sums:
+    def __init__(self):
+        self.low = {}
+        self.high = {}
+
+    def note(self, name, value):
+        self.low[name] = min(self.low.get(name, value), value)
+        self.high[name] = max(self.high.get(name, value), value)
+
+
+def reference_scores(node_x, edges, bank, sums=None):
+    sums = sums or Sums()
+    h = {}
+    for i, x in node_x.items():
+        h[i] = [sat4(((dot(bank.Wn[k], x) >> 9) + int(bank.bn[k])) >> 4) for k in range(8)]
+    e = [[sat4(((dot(bank.We[k], f) >> 8) + int(bank.be[k])) >> 4) for k in range(8)]
+         for _, _, f in edges]
+
+    for t in range(3):
+        updated = []
+        for (low, high, _), state in zip(edges, e):
+            row = []
+            for k in range(8):
+                p = 2 * dot(bank.A[t][k], state) + 8 * (h[low][k] + h[high][k]) + int(bank.bA[t][k])
+                sums.note("edge update", p)
+                row.append(sat4(p >> 4))
+            updated.append(row)
+        e = updated
+
+        m = {i: [0] * 8 for i in node_x}
+        for (low, high, _), state in zip(edges, e):
+            for i in (low, high):
+                m[i] = [a + b for a, b in zip(m[i], state)]
+        for i in node_x:
+            for value in m[i]:
+                sums.note("aggregate", value)
+        m4 = {i: [min(value >> 1, 15) for value in m[i]] for i in node_x}
+
+        new_h = {}
+        for i in node_x:
+            row = []
+            for k in range(8):
+                p = dot(bank.C[t][k][:8], h[i]) + dot(bank.C[t][k][8:], m4[i]) + int(bank.bC[t][k])
+                sums.note("node update", p)
+                row.append(min(h[i][k] + sat4(p >> 4), 15))
+            new_h[i] = row
+        h = new_h
+
+    scores = {}
+    for i in node_x:
+        d = []
+        for k in range(8):
+            p = dot(bank.D[k], h[i]) + int(bank.bD[k])
+            sums.note("decoder", p)
+            d.append(sat4(p >> 4))
+        total = dot(bank.w, d)
+        sums.note("score sum", total)
+        scores[i] = clamp((total >> 1) + int(bank.b))
+    return scores
+
+
+def model_scores(node_x, edges, bank):
+    return {int(slot): int(score) for slot, score in network.run_network(node_x, edges, bank).items()}
+
+
+def check(node_x, edges, bank, expected=None):
+    reference = reference_scores(node_x, edges, bank)
+    if expected is not None:
+        assert {slot: reference[slot] for slot in expected} == expected, "reference"
+    assert model_scores(node_x, edges, bank) == reference
+
+
+# ----------------------------------------------------------------------------
+# Read-out settings
+# ----------------------------------------------------------------------------
+# Eight channels that each add floor((v + k) / 8) sum to v exactly, which lets
+# one score show a single hidden value without the loss of a 4-bit shift.
+
+def read_node_sum(bank):
+    bank.D[:, :] = 2
+    bank.bD[:] = [2 * k for k in range(8)]
+    bank.w[:] = 2
+    bank.b[()] = 0
+
+
+def pass_messages(bank, t, channels=range(8)):
+    for j in channels:
+        bank.C[t, :, 8 + j] = 2
+    bank.bC[t] = [2 * k for k in range(8)]
+
+
+def pass_edge_channel(bank, t, j):
+    bank.A[t, :, j] = 1
+    bank.bA[t] = [2 * k for k in range(8)]
+
+
+def encode(bank):
+    bank.Wn[0, 0] = 31
+    bank.Wn[0, 1] = 31
+
+
+def encoded(value):
+    x = math.ceil(8192 * value / 62)
+    return [x, x] + [0] * 6
+
+
+def hub_event(f, leaves=(encoded(0), encoded(0))):
+    node_x = {0: ZERO_X}
+    edges = []
+    for slot, x in enumerate(leaves, start=1):
+        node_x[slot] = x
+        edges.append((0, slot, list(f)))
+    return node_x, edges
+
+
+def star_event(count, leaf_x):
+    node_x = {6: ZERO_X}
+    edges = []
+    for n in range(count):
+        leaf = n if n < 6 else n + 1
+        node_x[leaf] = leaf_x
+        edges.append((min(leaf, 6), max(leaf, 6), [0] * 4))
+    return node_x, edges
+
+
+# ----------------------------------------------------------------------------
+# Read-out check
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("value", range(16))
+def test_encoded_value_read_back(value):
+    bank = Weights()
+    encode(bank)
+    read_node_sum(bank)
+    check({0: encoded(value)}, [], bank, {0: value})
+
+
 # ----------------------------------------------------------------------------
 # Encoders
 # ----------------------------------------------------------------------------
 
-def test_node_encoder_shift_floor_and_clamp():
-    bank = weights(
-        Wn={(0, 0): 1, (2, 0): -32, (3, 0): -1},
-        bn={0: 5, 2: 127, 3: 10, 4: -5, 5: 127},
-    )
-    bank.Wn[1, :] = 31
-    node_x = {0: [2047] * 8, 1: [-1] + [0] * 7, 2: [511] + [0] * 7}
-    _, trace = trace_of(node_x, [], bank)
+def test_node_encoder_shift_rounds_down():
+    bank = Weights()
+    bank.Wn[0, 0] = 1
+    bank.bn[0] = 32
+    read_node_sum(bank)
+    inputs = [0, -1, -512, -513, 511, 512, -2048]
+    node_x = {slot: [x] + [0] * 7 for slot, x in enumerate(inputs)}
 
-    # -2047 >> 9 is -4, -1 >> 9 is -1 and -16352 >> 9 is -32
-    assert list(trace["h0"][0]) == [8, 255, 0, 6, 0, 127, 0, 0]
-    assert list(trace["h0"][1]) == [4, 0, 127, 10, 0, 127, 0, 0]
-    assert list(trace["h0"][2]) == [5, 30, 95, 9, 0, 127, 0, 0]
+    # -1 >> 9 is -1, so x0 = -1 gives 31 >> 4 = 1
+    check(node_x, [], bank, {0: 2, 1: 1, 2: 1, 3: 1, 4: 2, 5: 2, 6: 1})
 
 
-def test_edge_encoder_shift_floor_and_clamp():
-    bank = weights(
-        We={(0, 0): 1, (1, 1): -1, (2, 2): 31, (2, 3): 31, (3, 3): -32},
-        be={1: 5, 3: 127, 4: 127},
-    )
-    node_x = {0: ZERO_X, 1: ZERO_X}
-    _, trace = trace_of(node_x, [(0, 1, [768, 1, 2047, 2047])], bank)
-    assert list(trace["e0"][0]) == [3, 4, 255, 0, 127, 0, 0, 0]
+@pytest.mark.parametrize("bias, total, value", [
+    (127,  4096,  15),
+    (127,  4128,  15),
+    (127,  6141,  15),
+    (127,  3616,  15),
+    (127,  3615,  14),
+    (127,  3584,  14),
+    (-128, 4608,  1),
+    (-128, 4607,  0),
+    (-128, 4096,  0),
+    (-128, 4095,  0),
+    (-128, -6144, 0),
+])
+def test_node_encoder_sat4(bias, total, value):
+    bank = Weights()
+    bank.Wn[0, :3] = 16
+    bank.bn[0] = bias
+    read_node_sum(bank)
+    x = [min(max(total, -2048), 2047)]
+    x.append(min(max(total - x[0], -2048), 2047))
+    x.append(total - x[0] - x[1])
+    assert -2048 <= x[2] <= 2047
+    check({0: x + [0] * 5}, [], bank, {0: value})
+
+
+@pytest.mark.parametrize("f, value", [
+    ([0, 0,    0,    0], 2),
+    ([0, 1,    0,    0], 1),
+    ([0, 256,  0,    0], 1),
+    ([0, 257,  0,    0], 1),
+    ([0, 2047, 0,    0], 1),
+    ([0, 0,    264,  0], 3),
+    ([0, 0,    2047, 0], 15),
+])
+def test_edge_encoder_shift_and_sat4(f, value):
+    bank = Weights()
+    bank.We[0, 1] = -1
+    bank.We[0, 2] = 31
+    bank.be[0] = 32
+    pass_edge_channel(bank, 0, 0)
+    pass_messages(bank, 0)
+    read_node_sum(bank)
+
+    # The hub has two equal edges, so its m4 equals e'
+    node_x, edges = hub_event(f)
+    check(node_x, edges, bank, {0: value})
 
 
 # ----------------------------------------------------------------------------
 # Edge update
 # ----------------------------------------------------------------------------
 
-def test_edge_update():
-    bank = weights(
-        Wn={(0, 0): 2},
-        bn={1: 100},
-        be={0: 1, 2: 127},
-        A={(0, 0, 0): -1, (0, 1, 2): 7, (0, 3, 0): 7},
-        bA={(0, 1): 127, (0, 2): -10},
-    )
-    node_x = {4: [1536] + [0] * 7, 9: [2047] + [0] * 7}
-    _, trace = trace_of(node_x, [(4, 9, ZERO_F)], bank)
-    assert trace["h0"][4][0] == 6
-    assert trace["h0"][9][0] == 7
-    assert list(trace["e0"][0]) == [1, 0, 127, 0, 0, 0, 0, 0]
-
-    # Channel 0 is -1 >> 3 plus (6 + 7) >> 1, channel 1 saturates, channel 2 clamps at 0
-    assert list(trace["e1"][0]) == [5, 255, 0, 0, 0, 0, 0, 0]
+@pytest.mark.parametrize("edge_bias, weight, leaf, bias, value", [
+    (112, 1,  0,  2,    1),
+    (112, 1,  0,  1,    0),
+    (112, 7,  0,  0,    6),
+    (112, -8, 15, 127,  8),
+    (112, -1, 0,  13,   0),
+    (0,   0,  1,  8,    1),
+    (0,   0,  1,  7,    0),
+    (0,   0,  15, 127,  15),
+    (0,   0,  15, -128, 0),
+    (127, 7,  15, 127,  15),
+])
+def test_edge_update(edge_bias, weight, leaf, bias, value):
+    bank = Weights()
+    encode(bank)
+    bank.be[0] = edge_bias
+    bank.A[0, 0, 0] = weight
+    bank.bA[0, 0] = bias
+    pass_messages(bank, 0)
+    read_node_sum(bank)
+    node_x, edges = hub_event([0] * 4, [encoded(leaf)] * 2)
+    check(node_x, edges, bank, {0: value})
 
 
 # ----------------------------------------------------------------------------
 # Aggregation
 # ----------------------------------------------------------------------------
 
-def test_aggregation_over_both_ends():
-    bank = weights(bn={0: 100, 1: 3})
-    node_x = {0: ZERO_X, 1: ZERO_X, 2: ZERO_X, 3: ZERO_X}
-    _, trace = trace_of(node_x, [(0, 1, ZERO_F), (1, 2, ZERO_F)], bank)
-    assert [list(row) for row in trace["e1"]] == [[100, 3, 0, 0, 0, 0, 0, 0]] * 2
+@pytest.mark.parametrize("count, leaf, bias, value", [
+    (12, 15, 127, 15),
+    (12, 0,  16,  6),
+    (12, 0,  32,  12),
+    (12, 0,  48,  15),
+    (1,  0,  112, 3),
+    (3,  0,  112, 10),
+    (4,  0,  112, 14),
+    (5,  0,  112, 15),
+    (2,  2,  0,   1),
+    (7,  1,  8,   3),
+])
+def test_aggregate_halved_and_limited(count, leaf, bias, value):
+    bank = Weights()
+    encode(bank)
+    bank.bA[0, 0] = bias
+    pass_messages(bank, 0, [0])
+    read_node_sum(bank)
 
-    # Node 1 sums both messages before the shift
-    assert list(trace["m1"][0]) == [25, 0, 0, 0, 0, 0, 0, 0]
-    assert list(trace["m1"][1]) == [50, 1, 0, 0, 0, 0, 0, 0]
-    assert list(trace["m1"][2]) == [25, 0, 0, 0, 0, 0, 0, 0]
-    assert list(trace["m1"][3]) == [0] * 8
-
-
-def test_aggregation_saturates_at_255():
-    bank = weights(bn={0: 127}, be={0: 127}, A={(0, 0, 0): 7}, bA={(0, 0): 127})
-    node_x = {slot: ZERO_X for slot in range(7)}
-    edges = [(0, leaf, ZERO_F) for leaf in range(1, 7)]
-    _, trace = trace_of(node_x, edges, bank)
-    assert column(trace["e1"], 0) == [255] * 6
-    assert trace["m1"][0][0] == 255
-    assert [trace["m1"][leaf][0] for leaf in range(1, 7)] == [63] * 6
+    # e' is sat4((8 * leaf + bias) >> 4) on every edge, and the hub reads m4
+    node_x, edges = star_event(count, encoded(leaf))
+    check(node_x, edges, bank, {6: value})
 
 
 # ----------------------------------------------------------------------------
 # Node update
 # ----------------------------------------------------------------------------
 
-def test_node_update():
-    bank = weights(
-        Wn={(2, 0): 25},
-        bn={0: 100, 1: 8, 2: 101, 3: 50},
-        bA={(0, 1): 24},
-        C={(0, 0, 0): -1, (0, 1, 1): 1, (0, 1, 9): 1},
-        bC={(0, 0): 10, (0, 2): 100, (0, 3): -50},
-    )
-    node_x = {0: [2047] + [0] * 7, 1: [2047] + [0] * 7}
-    _, trace = trace_of(node_x, [(0, 1, ZERO_F)], bank)
-    assert list(trace["h0"][0]) == [100, 8, 200, 50, 0, 0, 0, 0]
-    assert list(trace["e1"][0])[:2] == [100, 32]
-    assert list(trace["m1"][0])[:2] == [25, 8]
+@pytest.mark.parametrize("start, bias, value", [
+    (10, 127,  15),
+    (8,  112,  15),
+    (8,  111,  14),
+    (15, 127,  15),
+    (15, 0,    15),
+    (5,  -128, 5),
+    (5,  -1,   5),
+    (0,  127,  7),
+    (3,  16,   4),
+    (3,  15,   3),
+])
+def test_node_update_residual(start, bias, value):
+    bank = Weights()
+    encode(bank)
+    bank.bC[0, 0] = bias
+    read_node_sum(bank)
+    check({0: encoded(start)}, [], bank, {0: value})
 
-    # Channel 0 floors -100 >> 4 to -7, channel 1 shifts the sum of both terms once,
-    # channel 2 stops at 255 and channel 3 never falls
-    assert list(trace["h1"][0]) == [103, 9, 255, 50, 0, 0, 0, 0]
-    assert list(trace["h1"][1]) == [103, 9, 255, 50, 0, 0, 0, 0]
 
-
-def test_node_without_edges_is_updated():
-    bank = weights(bn={0: 20}, bC={(0, 0): 5, (1, 0): 5, (2, 0): 5})
-    _, trace = trace_of({33: ZERO_X}, [], bank)
-    assert [trace[f"h{t}"][33][0] for t in range(4)] == [20, 25, 30, 35]
-    assert list(trace["m1"][33]) == [0] * 8
+@pytest.mark.parametrize("start, weight, bias, value", [
+    (15, 7,  0,    15),
+    (15, -8, 127,  15),
+    (4,  7,  0,    5),
+    (4,  4,  -17,  4),
+    (4,  -8, 127,  9),
+])
+def test_node_update_reads_own_state(start, weight, bias, value):
+    bank = Weights()
+    encode(bank)
+    bank.C[0, 0, 0] = weight
+    bank.bC[0, 0] = bias
+    read_node_sum(bank)
+    check({0: encoded(start)}, [], bank, {0: value})
 
 
 # ----------------------------------------------------------------------------
 # Iterations
 # ----------------------------------------------------------------------------
 
-def test_node_weights_per_iteration():
-    bank = weights(
-        bn={0: 100},
-        C={(1, 0, 0): 4},
-        bC={(0, 2): 1, (1, 2): 2, (2, 2): 4},
-    )
-    _, trace = trace_of({0: ZERO_X}, [], bank)
-    assert [trace[f"h{t}"][0][0] for t in range(4)] == [100, 100, 125, 125]
-    assert [trace[f"h{t}"][0][2] for t in range(4)] == [0, 1, 3, 7]
+@pytest.mark.parametrize("biases, value", [
+    ((127, 127, 127), 15),
+    ((16, 32, 48),    6),
+    ((0, 80, 0),      5),
+    ((0, 0, 32),      2),
+    ((-128, 0, 16),   1),
+])
+def test_node_weights_per_iteration(biases, value):
+    bank = Weights()
+    bank.bC[:, 0] = biases
+    read_node_sum(bank)
+    check({0: ZERO_X, 9: ZERO_X}, [], bank, {0: value, 9: value})
 
 
-def test_edge_weights_per_iteration():
-    bank = weights(
-        be={0: 64},
-        A={(1, 3, 0): 1},
-        bA={(0, 0): 64, (2, 1): 40},
-    )
-    _, trace = trace_of({0: ZERO_X, 1: ZERO_X}, [(0, 1, ZERO_F)], bank)
-    assert [trace[f"e{t}"][0][1] for t in range(1, 4)] == [0, 0, 40]
-    assert [trace[f"e{t}"][0][3] for t in range(1, 4)] == [0, 8, 0]
+def test_edge_update_reads_state_before_node_update():
+    bank = Weights()
+    encode(bank)
+    bank.bC[0, 0] = 48
+    pass_messages(bank, 1, [0])
+    read_node_sum(bank)
 
-
-def test_edge_update_reads_node_state_before_node_update():
-    bank = weights(bn={0: 10}, bC={(0, 0): 20, (1, 0): 20, (2, 0): 20})
-    _, trace = trace_of({0: ZERO_X, 1: ZERO_X}, [(0, 1, ZERO_F)], bank)
-    assert [trace[f"e{t}"][0][0] for t in range(1, 4)] == [10, 30, 50]
-    assert trace["h3"][0][0] == 70
+    # Every node holds 2 + 3 after iteration 0, and iteration 1 passes on (5 + 5) >> 1
+    node_x, edges = hub_event([0] * 4, [encoded(2)] * 2)
+    node_x[0] = encoded(2)
+    check(node_x, edges, bank, {0: 10})
 
 
 def test_edge_state_carried_between_iterations():
-    bank = weights(bA={(0, 0): 80}, A={(1, 1, 0): 4})
-    _, trace = trace_of({0: ZERO_X, 1: ZERO_X}, [(0, 1, ZERO_F)], bank)
-    assert trace["e1"][0][0] == 80
-    assert trace["e2"][0][1] == 40
+    bank = Weights()
+    bank.be[0] = 112
+    bank.A[0, 0, 0] = 7
+    pass_edge_channel(bank, 1, 0)
+    pass_messages(bank, 1)
+    read_node_sum(bank)
+
+    # e0 is 7, iteration 0 gives 98 >> 4 = 6, iteration 1 copies it to the hub
+    node_x, edges = hub_event([0] * 4)
+    check(node_x, edges, bank, {0: 6})
 
 
 # ----------------------------------------------------------------------------
 # Decoder and score
 # ----------------------------------------------------------------------------
 
-@pytest.mark.parametrize("values, score", [
-    ({"bD": {0: 64}, "w": {0: 1}}, 2),
-    ({"bD": {0: 1}, "w": {0: -1}, "b": 3}, 2),
-    ({"b": -128}, 0),
-    ({"b": 127}, 127),
-    ({"D": {(0, 0): 1}, "w": {0: 16}}, 3),
-    ({"D": {(0, 0): -1}, "bD": {0: 10}, "w": {0: 31}}, 2),
-    ({"D": {(0, 0): -8}, "w": {0: 31}, "b": 5}, 5),
+@pytest.mark.parametrize("start, weights, bias, value", [
+    (15, (7,),      127,  14),
+    (15, (7, 7),    127,  15),
+    (15, (-8,),     -128, 0),
+    (1,  (-1,),     16,   0),
+    (1,  (-1,),     17,   1),
+    (0,  (),        -1,   0),
 ])
-def test_decoder_and_score(values, score):
-    bank = weights(bn={0: 100}, **values)
-    scores, _ = trace_of({5: ZERO_X}, [], bank)
-    assert scores == {5: score}
+def test_decoder(start, weights, bias, value):
+    bank = Weights()
+    bank.Wn[:2, :2] = 31
+    bank.D[0, :len(weights)] = weights
+    bank.bD[0] = bias
+    bank.w[0] = 2
+    x = encoded(start)
+    check({0: x}, [], bank, {0: value})
 
 
-def test_decoder_clamps_at_255():
-    bank = weights(w={0: 4})
-    bank.bn[:] = 127
-    bank.D[0, :] = 7
-    scores, _ = trace_of({5: ZERO_X}, [], bank)
-    assert scores == {5: 31}
+@pytest.mark.parametrize("decoder_biases, weights, bias, value", [
+    ([127] * 8,  [31] * 8,  0,    255),
+    ([127] * 8,  [-32] * 8, 127,  0),
+    ([16],       [-1],      10,   9),
+    ([16],       [1],       10,   10),
+    ([16],       [-1],      1,    0),
+    ([],         [],        -128, 0),
+    ([],         [],        127,  127),
+    ([127, 48],  [31, 13],  127,  255),
+    ([127, 48],  [31, 12],  127,  253),
+    ([127, 48],  [31, 14],  127,  255),
+    ([127, 48],  [-32, -1], 127,  13),
+])
+def test_score_shift_and_clamp(decoder_biases, weights, bias, value):
+    bank = Weights()
+    bank.bD[:len(decoder_biases)] = decoder_biases
+    bank.w[:len(weights)] = weights
+    bank.b[()] = bias
+    check({3: ZERO_X}, [], bank, {3: value})
 
 
-def test_score_clamps_at_255():
-    bank = weights()
-    bank.bD[:] = 127
-    bank.w[:] = 31
-    scores, _ = trace_of({5: ZERO_X}, [], bank)
-    assert scores == {5: 255}
+# ----------------------------------------------------------------------------
+# Random events
+# ----------------------------------------------------------------------------
+
+LIMITS = {
+    "Wn": 32, "We": 32, "w": 32,
+    "A": 8, "C": 8, "D": 8,
+    "bn": 128, "be": 128, "bA": 128, "bC": 128, "bD": 128, "b": 128,
+}
 
 
-def test_scores_through_all_layers():
-    bank = weights(bn={0: 100}, C={(0, 0, 8): 7}, D={(0, 0): 4}, w={0: 31})
-    node_x = {0: ZERO_X, 1: ZERO_X, 2: ZERO_X}
-    edges = [(0, 1, ZERO_F)]
-    scores, trace = trace_of(node_x, edges, bank)
-    assert trace["h3"][0][0] == 110
-    assert scores == {0: 26, 1: 26, 2: 24}
+# Biases lean positive so that most hidden values stay off zero.
+SETTINGS = [
+    (1.0, -128, 1.0),
+    (1.0, 0,    1.0),
+    (1.0, 0,    0.25),
+    (1.0, -32,  0.25),
+    (0.5, 0,    0.25),
+]
 
-    packed = network.pack_batch([(node_x, edges)])
-    batch = network.run_network_batch(**packed, weights=bank)
-    assert [int(value) for value in batch[0][:3]] == [26, 26, 24]
+
+def random_bank(rng, scale, bias_low=-128, score_scale=None):
+    bank = Weights()
+    for name, limit in LIMITS.items():
+        array = getattr(bank, name)
+        if name.startswith("b"):
+            array[...] = rng.integers(bias_low, 128, size=array.shape)
+            continue
+        reach = max(1, round(limit * (score_scale if name == "w" and score_scale else scale)))
+        array[...] = rng.integers(max(-reach, -limit), min(reach, limit - 1) + 1, size=array.shape)
+    return bank
+
+
+def random_event(rng):
+    slots = sorted(rng.choice(64, size=int(rng.integers(1, 65)), replace=False).tolist())
+    node_x = {slot: rng.integers(-2048, 2048, size=8).tolist() for slot in slots}
+    earlier = dict.fromkeys(slots, 0)
+    later = dict.fromkeys(slots, 0)
+    edges = []
+    pairs = set()
+    for _ in range(int(rng.integers(0, 200))):
+        if len(edges) == 128 or len(slots) < 2:
+            break
+        low, high = sorted(rng.choice(slots, size=2, replace=False).tolist())
+        if (low, high) in pairs or earlier[low] == 6 or later[high] == 6:
+            continue
+        pairs.add((low, high))
+        earlier[low] += 1
+        later[high] += 1
+        f = [256 * int(rng.integers(1, 7))] + rng.integers(0, 2048, size=3).tolist()
+        edges.append((low, high, f))
+    return node_x, edges
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_random_events(seed):
+    rng = numpy.random.default_rng(seed)
+    bank = random_bank(rng, *SETTINGS[seed % len(SETTINGS)])
+    for _ in range(3):
+        node_x, edges = random_event(rng)
+        assert model_scores(node_x, edges, bank) == reference_scores(node_x, edges, bank)
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_random_events_batch(seed):
+    rng = numpy.random.default_rng(50 + seed)
+    bank = random_bank(rng, *SETTINGS[1 + seed])
+    events = [random_event(rng) for _ in range(6)]
+    scores = network.run_network_batch(**network.pack_batch(events), weights=bank)
+    for b, (node_x, edges) in enumerate(events):
+        assert {slot: int(scores[b][slot]) for slot in node_x} == reference_scores(node_x, edges, bank)
+
+
+def test_random_events_are_not_flat():
+    rng = numpy.random.default_rng(100)
+    spread = []
+    for seed in range(20):
+        bank = random_bank(rng, *SETTINGS[1 + seed % 4])
+        node_x, edges = random_event(rng)
+        scores = list(reference_scores(node_x, edges, bank).values())
+        spread.append(len(set(scores)))
+    assert sum(spread) > 120
+    assert sum(1 for count in spread if count > 1) >= 15
+
+
+# ----------------------------------------------------------------------------
+# Sum ranges
+# ----------------------------------------------------------------------------
+
+RANGES = {
+    "edge update": (-2048, 2047, 12),
+    "node update": (-2048, 1807, 12),
+    "decoder":     (-1088, 967,  12),
+    "score sum":   (-3840, 3720, 13),
+}
+
+
+def full_bank(edge, node, decoder, score, bias, encoder_high):
+    bank = Weights()
+    bank.Wn[:, 0] = 31 if encoder_high else 0
+    bank.bn[:] = 127 if encoder_high else 0
+    bank.We[:, 0] = 31
+    bank.be[:] = 127
+    bank.A[...] = edge
+    bank.C[...] = node
+    bank.D[...] = decoder
+    bank.w[:] = score
+    for name in ("bA", "bC", "bD", "b"):
+        getattr(bank, name)[...] = bias
+    return bank
+
+
+def extreme_runs():
+    node_x, edges = star_event(12, [2047] + [0] * 7)
+    node_x[6] = [2047] + [0] * 7
+    edges = [(low, high, [2047, 0, 0, 0]) for low, high, _ in edges]
+    settings = [
+        (7,  7,  7,  31,  127,  True),
+        (7,  -8, -8, -32, -128, True),
+        (7,  7,  7,  -32, 127,  True),
+        (-8, 0,  0,  0,   -128, False),
+    ]
+    return [(node_x, edges, full_bank(*values)) for values in settings]
+
+
+def test_products_of_four_bit_terms():
+    products = [a * v for a in range(-8, 8) for v in range(16)]
+    assert (min(products), max(products)) == (-120, 105)
+
+
+@pytest.mark.parametrize("name", sorted(RANGES))
+def test_sum_range_bounds(name):
+    low, high, width = RANGES[name]
+    product_low, product_high = -8 * 15, 7 * 15
+    bounds = {
+        "edge update": (2 * 8 * product_low - 128, 2 * 8 * product_high + 8 * 30 + 127),
+        "node update": (16 * product_low - 128, 16 * product_high + 127),
+        "decoder":     (8 * product_low - 128, 8 * product_high + 127),
+        "score sum":   (8 * -32 * 15, 8 * 31 * 15),
+    }
+    assert bounds[name] == (low, high)
+    assert -(1 << (width - 1)) <= low and high < (1 << (width - 1))
+    assert not (-(1 << (width - 2)) <= low and high < (1 << (width - 2)))
+
+
+@pytest.mark.parametrize("name", sorted(RANGES))
+def test_sum_range_reached(name):
+    sums = Sums()
+    for node_x, edges, bank in extreme_runs():
+        reference_scores(node_x, edges, bank, sums)
+    assert (sums.low[name], sums.high[name]) == RANGES[name][:2]
+    assert sums.high["aggregate"] == 180
+
+
+def test_extreme_events_agree():
+    for node_x, edges, bank in extreme_runs():
+        assert model_scores(node_x, edges, bank) == reference_scores(node_x, edges, bank)
+
+
+def test_random_sums_inside_ranges():
+    rng = numpy.random.default_rng(7)
+    sums = Sums()
+    for seed in range(24):
+        bank = random_bank(rng, *SETTINGS[seed % len(SETTINGS)])
+        node_x, edges = random_event(rng)
+        reference_scores(node_x, edges, bank, sums)
+    for name, (low, high, _) in RANGES.items():
+        assert low <= sums.low[name] and sums.high[name] <= high
+    assert sums.high["aggregate"] <= 180
 
 
 # ----------------------------------------------------------------------------

@@ -103,11 +103,12 @@ def r5_worst_skew():
     return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
 
 
-def r3_reference_loss(loss_event=8, down_events=2, held_events=20, recovery_events=38, compared=6):
+def r3_reference_loss(loss_event=8, down_events=2, held_events=20, recovery_events=51, compared=6):
     # Source 0 holds its lanes for 40 us after the restore, so it cannot
     # align before the others and another source takes the timebase. It
-    # then relocks and rejoins, which the recovery window covers. The
-    # reference goes at t0 + 0.5 us.
+    # then relocks and rejoins. The reference goes at t0 + 0.5 us, and
+    # comparison starts with the first t0 after the 100 us that every source
+    # is given to relock.
     builder = CaseBuilder(23)
     restore_event = loss_event + down_events
     first_compared = restore_event + recovery_events
