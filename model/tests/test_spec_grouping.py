@@ -12,9 +12,16 @@ from spec_helpers import (candidate_bits, chain_pairs, header_word, output_track
 
 
 def quality_bank(bias=3):
-    # Score is 32 * quality + bias, because h = 4q, d = 8q and 8 * 16 * 8q >> 5 = 32q
+    # Score is 64 * s + bias with s = 1, 2, 3, 7 for quality 1, 2, 3, 8
     bank = Weights()
-    bank.Wn[:, 7] = 16
+    bank.Wn[:, 7] = 31
+
+    # Encoder sum is 31 * 128q >> 9 = 7, 15, 23, 62, and the two biases split it
+    # into h = 0, 1, 1, 3 (even k) and h = 1, 1, 2, 4 (odd k), so a pair adds to s
+    bank.bn[0::2] = 1
+    bank.bn[1::2] = 9
+
+    # Node state passes the three iterations unchanged, then d = 4 * 4s * 2 >> 4 = s
     bank.D[:, :] = 4
     bank.w[:] = 16
     bank.b[()] = bias
@@ -96,38 +103,40 @@ def grouping_event():
 
 
 def test_event_scores_and_labels():
-    settings = event.RunSettings(threshold=35, enable=0x07, banks={0: quality_bank()})
+    settings = event.RunSettings(threshold=67, enable=0x07, banks={0: quality_bank()})
     result = event.evaluate_event(9, grouping_event(), settings)
-    assert result.scores == {0: 67, 1: 99, 2: 35, 8: 99, 9: 35, 10: 255}
+
+    # Quality 8 gives 64 * 7 + 3 = 451, clamped
+    assert result.scores == {0: 131, 1: 195, 2: 67, 8: 195, 9: 67, 10: 255}
     assert result.graph.labels == {0: 0, 1: 0, 2: 2, 8: 8, 9: 2, 10: 10}
     assert list(result.kept) == [1, 2, 8, 10]
 
 
 def test_event_words_at_threshold():
-    settings = event.RunSettings(threshold=35, enable=0x07, banks={0: quality_bank()})
+    settings = event.RunSettings(threshold=67, enable=0x07, banks={0: quality_bank()})
     words = event.process_event(9, grouping_event(), settings)
     assert words == [
         0xA000_0000_0704_0009,
-        0x6330_0000_0000_0001,
-        0x2310_0000_0000_0002,
-        0x6330_0000_0000_0008,
+        0xC330_0000_0000_0001,
+        0x4310_0000_0000_0002,
+        0xC330_0000_0000_0008,
         0xFF80_0000_0000_000A,
     ]
 
 
 def test_event_words_one_above_threshold():
-    settings = event.RunSettings(threshold=36, enable=0x07, banks={0: quality_bank()})
+    settings = event.RunSettings(threshold=68, enable=0x07, banks={0: quality_bank()})
     words = event.process_event(9, grouping_event(), settings)
     assert words == [
         header_word(event=9, count=3, present=0x07),
-        output_track_word(track_word(invpt=1, quality=3), 99),
-        output_track_word(track_word(invpt=8, quality=3), 99),
+        output_track_word(track_word(invpt=1, quality=3), 195),
+        output_track_word(track_word(invpt=8, quality=3), 195),
         output_track_word(track_word(invpt=10, quality=8), 255),
     ]
 
 
 def test_bank_bit_and_bank_choice():
-    settings = event.RunSettings(threshold=35, enable=0x07, banks={0: bias_bank(0), 1: quality_bank()})
+    settings = event.RunSettings(threshold=67, enable=0x07, banks={0: bias_bank(0), 1: quality_bank()})
     words = event.process_event(9, grouping_event(), settings, bank=1)
     assert words[0] == 0xA000_0000_0784_0009
     assert len(words) == 5
@@ -156,16 +165,22 @@ def test_dropped_edge_takes_no_part_in_grouping():
 
 
 def test_dropped_edge_takes_no_part_in_network():
+    # Every node starts at h = 100 >> 4 = 6 and every kept edge carries 8 * 12 >> 4 = 6
     bank = Weights()
     bank.bn[0] = 100
     bank.C[0, 0, 8] = 7
-    bank.D[0, 0] = 4
+    bank.D[0, 0] = 7
     bank.w[0] = 31
     settings = event.RunSettings(threshold=0, banks={0: bank})
     result = event.evaluate_event(0, overflow_event(), settings)
     assert result.graph.overflow
-    assert result.scores[63] == 24
-    assert all(result.scores[slot] > 24 for slot in range(63))
+
+    # Slot 63 has no kept edge, so h stays 6, d = 42 >> 4 = 2 and s = 62 >> 1
+    assert result.scores[63] == 31
+
+    # Slot 0 keeps three edges, so m4 = 9, h = 6 + (63 >> 4) = 9, d = 3 and s = 93 >> 1
+    assert result.scores[0] == 46
+    assert all(result.scores[slot] > 31 for slot in range(63))
 
 
 def test_lookup_cut_flag_in_header():

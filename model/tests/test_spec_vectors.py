@@ -14,21 +14,22 @@ from spec_helpers import EOF, IDLE, SOF, candidate_bits, track_word
 PREAMBLE = 20
 KEYWORDS = {"preamble", "events", "offset", "enable", "threshold", "weights", "activate", "ignore", "reset"}
 
+# Qualities 1, 7 and 8 score 3, 131 and 255 in the bank below
 SHARED = [1001, 1002, 1003, 1004, 1005, 1006]
 SLOT_0 = candidate_bits(SHARED, track_word(invpt=0, quality=1))
-SLOT_8 = candidate_bits(SHARED, track_word(invpt=8, quality=3))
-SLOT_2 = candidate_bits([3001, 3002, 3003], track_word(invpt=2, quality=2))
+SLOT_8 = candidate_bits(SHARED, track_word(invpt=8, quality=7))
+SLOT_2 = candidate_bits([3001, 3002, 3003], track_word(invpt=2, quality=8))
 
 EXPECTED_WORDS = {
     (0, 0): 0xA000_0000_0502_0000,
-    (0, 1): 0x4320_0000_0000_0002,
-    (0, 2): 0x6330_0000_0000_0008,
+    (0, 1): 0xFF80_0000_0000_0002,
+    (0, 2): 0x8370_0000_0000_0008,
     (1, 0): 0xA000_0004_0100_0001,
 }
 
 
 def quality_bank():
-    # Score is 32 * quality + 3
+    # Score is 128 * (quality >> 2) + 3, clamped, because h = 4q >> 4 and d = 2h
     bank = Weights()
     bank.Wn[:, 7] = 16
     bank.D[:, :] = 4
