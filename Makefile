@@ -8,13 +8,15 @@ SEED        ?= 1
 GRADE       ?= 8
 SEEDS       ?= 1 2 3 4
 
-.PHONY: test model-test lint constraints units tb tb-four-state synth-check mutants \
+.PHONY: test model-test lint constraints units tb tb-four-state synth-check handoff mutants \
         full release coverage cases weights physics
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model-test lint constraints units tb tb-four-state synth-check mutants
+# The targets are independent, so make -j runs them side by side. Synthesis
+# is listed first because it takes longest and must start at once.
+test: synth-check model-test lint constraints units tb tb-four-state handoff mutants
 
 model-test:
 	$(MODEL_PATH) $(PYTHON) -m pytest -q model/tests
@@ -40,6 +42,9 @@ synth-check:
 	flow/synth.sh build/synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json build/synth/rouen.json \
 	  --lpf constraints/rouen.lpf --pack-only --log build/synth/pack.log > /dev/null
+
+handoff:
+	flow/handoff.sh build/handoff
 
 mutants:
 	$(PYTHON) scripts/mutants.py check

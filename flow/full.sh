@@ -11,13 +11,14 @@ speed=${2:-8}
 build=${3:-$root/build/full}
 mkdir -p "$build"
 cd "$root"
+. flow/settings.sh
 
 flow/synth.sh "$build"
 
 # capacity, because the static placer never gives up on a design that does not fit
 run=$build/grade${speed}_seed${seed}
 mkdir -p "$run"
-nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" \
+nextpnr-ecp5 $device --speed "$speed" \
   --json "$build/rouen.json" --lpf constraints/rouen.lpf --pack-only \
   --log "$run/pack.log" > /dev/null 2>&1
 python3 scripts/check_capacity.py "$run/pack.log" > "$run/capacity.txt" 2>&1 || fits=no
@@ -25,18 +26,25 @@ cat "$run/capacity.txt"
 [ "${fits:-yes}" = yes ] || exit 1
 
 # place and route
-nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" \
+CLOCK_PATHS_OUT="$run/clock_paths.json" \
+nextpnr-ecp5 $device --speed "$speed" \
   --json "$build/rouen.json" --lpf constraints/rouen.lpf \
-  --placer static --seed "$seed" \
+  $placer --seed "$seed" \
   --report "$run/report.json" --detailed-timing-report \
+  --post-route scripts/clock_paths.py \
   --write "$run/routed.json" --textcfg "$run/rouen.config" \
   --log "$run/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 # reports
+# A pipe into tee would hide the exit status of a check, so each writes its
+# file first and the file is shown after.
 python3 scripts/pnr_summary.py "$run/report.json" "$run/nextpnr.log" \
-  --expect-clocks "$(cat flow/clocks.txt)" | tee "$run/summary.txt" || status=${status:-1}
-python3 scripts/check_crossings.py "$run/report.json" \
-  --fixed-phase "$(cat flow/fixed_phase.txt)" | tee "$run/crossings.txt" || status=${status:-1}
+  --expect-clocks "$(cat flow/clocks.txt)" > "$run/summary.txt" 2>&1 || status=${status:-1}
+cat "$run/summary.txt"
+python3 scripts/check_crossings.py "$run/report.json" --clock-paths "$run/clock_paths.json" \
+  --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt \
+  > "$run/crossings.txt" 2>&1 || status=${status:-1}
+cat "$run/crossings.txt"
 python3 scripts/placement_png.py "$run/routed.json" "$run/placement.png" > "$run/placement.txt" || true
 
 # packing

@@ -163,10 +163,10 @@ module rouen_top #(
   logic [7:0]  weight_data;
   logic [1:0]  bank_in_use;
   logic        result_ready;
-  logic        result_valid;
+  logic [1:0]  result_valid;
   logic [1:0]  result_lane;
-  logic [6:0]  result_index;
-  logic [63:0] result_word;
+  logic [13:0] result_index;
+  logic [127:0] result_word;
   logic        result_commit;
   logic [15:0] result_event;
 

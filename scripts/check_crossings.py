@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 
@@ -14,9 +15,106 @@ EDGE = re.compile(r"(posedge|negedge) (.+)")
 
 def clock_of(event):
     match = EDGE.match(event or "")
-    return match.group(2) if match else None
+    return plain(match.group(2)) if match else None
 
 
+def plain(clock):
+    """Clock net name with the prefix of global promotion taken off."""
+    return clock[len("$glbnet$"):] if clock.startswith("$glbnet$") else clock
+
+
+def read_rows(path, width):
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        fields = text.split(None, width - 1)
+        if len(fields) != width:
+            sys.exit(f"check_crossings: {path}:{number}: expected {width} fields")
+        rows.append(fields)
+    return rows
+
+
+# ============================================================================
+# Fixed-phase handoffs
+# ============================================================================
+def setup_time(report, source, sink):
+    """Setup time of the capture register on the pair's worst path, as the report gives it."""
+    for path in report.get("critical_paths", []):
+        if clock_of(path.get("from")) == source and clock_of(path.get("to")) == sink:
+            for step in path["path"]:
+                if step["type"] == "setup":
+                    return step["delay"]
+    return None
+
+
+def check_handoff(handoff, nets, report, clock_paths, known, faults, notes):
+    source, sink = handoff["from"], handoff["to"]
+    period, phase, uncertainty = handoff["period"], handoff["phase"], handoff["uncertainty"]
+    listed = known.pop((source, sink), None)
+    setup = setup_time(report, source, sink)
+    if setup is None:
+        faults.append(f"{source} to {sink}: no critical path in the report, so the setup time is unknown")
+        return None
+    roots = {}
+    for clock in (source, sink):
+        if clock not in clock_paths:
+            faults.append(f"{clock}: no routed clock path, the handoff cannot be checked")
+            return None
+        roots[clock] = clock_paths[clock]
+    routed_phase = phase + roots[sink]["offset"] - roots[source]["offset"]
+
+    # A listed fault moves the capture to the edge the routed phase gives.
+    edge = routed_phase
+    if listed is not None:
+        low, high, cause = listed
+        if low <= routed_phase <= high:
+            edge = routed_phase - period * math.floor(routed_phase / period)
+            notes.append(f"known fault {source} to {sink}: routed phase {routed_phase:.2f} ns, "
+                         f"captured at {edge:.2f} ns, {cause}")
+        else:
+            faults.append(f"{source} to {sink}: routed phase {routed_phase:.2f} ns is outside the "
+                          f"listed {low:.2f} to {high:.2f} ns")
+
+    summary = dict(paths=0, earliest=math.inf, latest=-math.inf, hold=-math.inf, setup=math.inf)
+    for net, endpoint in nets:
+        launch, capture = net["driver"], endpoint["cell"]
+        if launch not in roots[source]["arrivals"] or net.get("port") != "Q":
+            faults.append(f"{net['net']} -> {capture}: handoff not driven straight from a {source} register")
+            continue
+        if capture not in roots[sink]["arrivals"]:
+            faults.append(f"{net['net']} -> {capture}: handoff does not end on a {sink} register")
+            continue
+        # The report gives arrival times, from the launch clock at its root
+        # through clock-to-output and routing, so only the capture clock's
+        # own routed delay is added here.
+        capture_delay = roots[sink]["arrivals"][capture]
+        earliest = min(endpoint["delay"])
+        latest = max(endpoint["delay"]) + setup
+        hold_bound = edge + capture_delay - period + uncertainty
+        setup_bound = edge + capture_delay - uncertainty
+        summary["paths"] += 1
+        summary["earliest"] = min(summary["earliest"], earliest)
+        summary["latest"] = max(summary["latest"], latest)
+        summary["hold"] = max(summary["hold"], hold_bound)
+        summary["setup"] = min(summary["setup"], setup_bound)
+        if earliest < hold_bound:
+            faults.append(f"{net['net']} -> {capture}: arrives at {earliest:.2f} ns, before the "
+                          f"{hold_bound:.2f} ns hold bound")
+        if latest > setup_bound:
+            faults.append(f"{net['net']} -> {capture}: settles at {latest:.2f} ns, after the "
+                          f"{setup_bound:.2f} ns setup bound")
+    if summary["paths"] == 0:
+        faults.append(f"{source} to {sink}: no handoff path found in the report")
+    summary["phase"] = routed_phase
+    summary["edge"] = edge
+    return summary
+
+
+# ============================================================================
+# Main
+# ============================================================================
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_json")
@@ -24,20 +122,36 @@ def main():
                         help="regular expression naming the first stage of every synchronizer")
     parser.add_argument("--async-reset", default=r"(_reset_request|_io_rst)$",
                         help="regular expression naming the nets that assert resets asynchronously")
-    parser.add_argument("--fixed-phase", action="append", default=[],
-                        help="FROM:TO clock pair crossed by a fixed-phase handoff, bounded by one TO period")
+    parser.add_argument("--fixed-phase", required=True,
+                        help="file of fixed-phase handoffs: from, to, period, phase and uncertainty in ns")
+    parser.add_argument("--clock-paths", required=True,
+                        help="routed clock paths written by scripts/clock_paths.py")
+    parser.add_argument("--known-faults",
+                        help="file of handoffs whose routed phase is a known fault: from, to, low, high, cause")
     args = parser.parse_args()
 
     report = json.load(open(args.report_json))
     if "detailed_net_timings" not in report:
         sys.exit("check_crossings: report lacks detailed_net_timings (run nextpnr with --detailed-timing-report)")
-    periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
-    fixed = {tuple(pair.split(":")) for pair in args.fixed_phase}
+    clock_paths = {plain(clock): path for clock, path in json.load(open(args.clock_paths)).items()}
+    periods = {plain(clock): 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
+    handoffs = {}
+    for source, sink, period, phase, uncertainty in read_rows(args.fixed_phase, 5):
+        handoffs[(source, sink)] = dict(zip(["from", "to", "period", "phase", "uncertainty"],
+                                            [source, sink, float(period), float(phase), float(uncertainty)]))
+    if not handoffs:
+        sys.exit(f"check_crossings: {args.fixed_phase} lists no handoff")
+    known = {}
+    if args.known_faults:
+        for source, sink, low, high, cause in read_rows(args.known_faults, 5):
+            known[(source, sink)] = (float(low), float(high), cause)
     synchronizer = re.compile(args.synchronizer)
     async_reset = re.compile(args.async_reset)
     async_count = 0
 
-    crossings, faults = {}, []
+    # Clock crossings
+    crossings, faults, notes = {}, [], []
+    handoff_nets = {pair: [] for pair in handoffs}
     for net in report["detailed_net_timings"]:
         source = clock_of(net.get("event"))
         for endpoint in net.get("endpoints", []):
@@ -52,9 +166,10 @@ def main():
                 # assertion only, the release passes through a reset_sync chain
                 async_count += 1
                 continue
-            if (source, sink) in fixed:
-                bound = periods[sink]
-            elif synchronizer.search(endpoint["cell"]):
+            if (source, sink) in handoffs:
+                handoff_nets[(source, sink)].append((net, endpoint))
+                continue
+            if synchronizer.search(endpoint["cell"]):
                 bound = min(periods[source], periods[sink]) - SETUP_MARGIN_NS
             else:
                 faults.append(f"{net['net']} -> {endpoint['cell']}: {source} to {sink} without a synchronizer")
@@ -69,6 +184,21 @@ def main():
     for (source, sink), (count, delay, bound) in sorted(crossings.items()):
         print(f"{source:24s} {sink:24s} {count:6d} {delay:9.2f} {bound:9.2f}")
     print(f"asynchronous reset assertions: {async_count}")
+
+    # Fixed-phase handoffs
+    print()
+    print(f"{'from':24s} {'to':24s} {'paths':>6s} {'phase ns':>9s} {'edge ns':>8s} "
+          f"{'hold ns':>8s} {'earliest':>9s} {'latest':>8s} {'setup ns':>9s}")
+    for pair, handoff in sorted(handoffs.items()):
+        summary = check_handoff(handoff, handoff_nets[pair], report, clock_paths, known, faults, notes)
+        if summary and summary["paths"]:
+            print(f"{pair[0]:24s} {pair[1]:24s} {summary['paths']:6d} {summary['phase']:9.2f} "
+                  f"{summary['edge']:8.2f} {summary['hold']:8.2f} {summary['earliest']:9.2f} "
+                  f"{summary['latest']:8.2f} {summary['setup']:9.2f}")
+    for (source, sink) in known:
+        faults.append(f"{source} to {sink}: listed as a known fault but not a fixed-phase handoff")
+    for note in notes:
+        print(note)
     if faults:
         print("\n".join(faults[:50]))
         sys.exit(f"check_crossings: {len(faults)} faults")

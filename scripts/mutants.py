@@ -31,6 +31,7 @@ OPERATORS = {
     "iotype-cmos":   (r"IO_TYPE=LVDS",        "IO_TYPE=LVCMOS25"),
     "frequency-low": (r"FREQUENCY PORT \"(\w+)\" ([\d.]+) MHZ",
                       lambda m: f'FREQUENCY PORT "{m.group(1)}" {float(m.group(2)) * 0.8:g} MHZ'),
+    "global-clocks-off": (r"--placer static", "--placer static --no-promote-globals"),
 }
 DECLARATION = re.compile(r"(input|output|inout|logic|wire|reg|bit|int|parameter|localparam|typedef|"
                          r"module|genvar|import|package|function|task)\b")
@@ -40,6 +41,12 @@ LPF_OPERATORS = ["iotype-cmos", "frequency-low"]
 CHECKS = {
     "rtl": "python3 tb/top/run.py --known-misses tb/top/known_misses.txt && python3 tb/top/run.py --sim icarus --short",
     "lpf": "python3 scripts/check_pins.py && python3 scripts/check_clocks.py",
+    "handoff": "sh flow/handoff.sh build/handoff",
+}
+# A failure counts as a catch only with the check's own verdict in the log,
+# because a tool that stops on the fault would fail the run just as well.
+VERDICTS = {
+    "handoff": r"^check_crossings: \d+ faults$",
 }
 
 
@@ -149,6 +156,9 @@ def check(selected):
         (folder / "check.log").write_text(result.stdout + result.stderr)
         if re.search(r"^build \w+: failed|does not elaborate|syntax error", result.stdout + result.stderr, re.M):
             sys.exit(f"mutants: {row['id']} does not build, so its row leaves the table")
+        wanted = VERDICTS.get(row["check"])
+        if result.returncode != 0 and wanted and not re.search(wanted, result.stdout + result.stderr, re.M):
+            sys.exit(f"mutants: {row['id']} failed without a verdict of its check, see {folder / 'check.log'}")
         verdict = "caught" if result.returncode != 0 else "MISSED"
         print(f"mutants: {row['id']} {row['file']} {row['operator']}: {verdict}", flush=True)
         if result.returncode != 0:

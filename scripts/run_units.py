@@ -11,8 +11,8 @@ import time
 
 ROOT  = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "unit"
-COMMON = "rtl/rouen_pkg.sv rtl/common/sync_bit.sv rtl/common/sync_pulse.sv rtl/common/async_fifo.sv"
-REFERENCE = "tb/unit/tx/code_8b10b_reference.sv"
+COMMON = "rtl/rouen_pkg.sv rtl/common/sync_bit.sv rtl/common/sync_pulse.sv rtl/common/async_fifo.sv rtl/common/async_fifo_block.sv"
+LINE_CODE = "tb/common/tb_line_code_pkg.sv"
 
 # ============================================================================
 # Units
@@ -22,12 +22,20 @@ UNITS = {
     "engine":   (f"tb/unit/engine/run.sh {BUILD}/engine", r"^PASS "),
     "link":     ("python3 tb/unit/link/run.py", r"^PASS reset"),
     "core":     ("python3 tb/unit/core/run_tests.py verilator", r"all \d+ runs passed"),
-    "tx_side":  (f"iverilog -g2012 -o {BUILD}/tx.vvp -s tb_tx_side {COMMON} {REFERENCE} rtl/tx/*.sv "
+    "arbitration": (f"verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_arbitration "
+                    f"-Mdir {BUILD}/arbitration -o tb_arbitration rtl/rouen_pkg.sv rtl/core/arbitration.sv "
+                    f"tb/unit/arbitration/tb_arbitration.sv && {BUILD}/arbitration/tb_arbitration",
+                    r"^PASS tb_arbitration"),
+    "tx_side":  (f"iverilog -g2012 -o {BUILD}/tx.vvp -s tb_tx_side {COMMON} {LINE_CODE} rtl/tx/*.sv "
                  f"tb/unit/tx/tb_tx_side.sv sim/ecp5/*.v && vvp -n {BUILD}/tx.vvp", r"^PASS tb_tx_side"),
-    "encoder":  (f"iverilog -g2012 -o {BUILD}/encoder.vvp -s tb_encoder_8b10b {REFERENCE} "
+    "line_code": (f"iverilog -g2012 -o {BUILD}/line_code.vvp -s tb_line_code_check {LINE_CODE} "
+                  f"tb/common/tb_line_code_check.sv && vvp -n {BUILD}/line_code.vvp",
+                  r"^tb_line_code_check: \d+ passed, 0 failed$"),
+    "encoder":  (f"iverilog -g2012 -o {BUILD}/encoder.vvp -s tb_encoder_8b10b {LINE_CODE} "
                  f"rtl/tx/encoder_8b10b.sv tb/unit/tx/tb_encoder_8b10b.sv && vvp -n {BUILD}/encoder.vvp",
                  r"^PASS tb_encoder_8b10b"),
     "spy":      ("python3 tb/unit/spy/run.py", r"^run: passed"),
+    "mdio":     ("python3 tb/unit/mdio/run.py", r"^PASS tb_mdio_master"),
     "clocking": (f"iverilog -g2012 -o {BUILD}/clocking.vvp -s tb_clock_reset {COMMON} rtl/clocking/*.sv "
                  f"tb/unit/clocking/tb_clock_reset.sv sim/ecp5/*.v && vvp -n {BUILD}/clocking.vvp",
                  r"^PASS tb_clock_reset"),

@@ -1,5 +1,5 @@
 // ============================================================================
-// arbitration.sv : best candidate per component and kept-track output
+// arbitration.sv : best candidate per component and kept-list copy
 // ============================================================================
 
 module arbitration (
@@ -22,240 +22,308 @@ module arbitration (
   output logic         record_release,
   output logic         record_release_buffer,
 
-  // Track words, one cycle after the read
-  output logic         track_read,
-  output logic         track_read_buffer,
-  output logic [5:0]   track_read_slot,
-  input  logic [55:0]  track_word,
-
-  // Result port, held from the grant to the commit
+  // Kept-list beats on two word lanes, held from the grant to the commit
   output logic         result_request,
   input  logic         result_grant,
   input  logic         result_ready,
-  output logic         result_valid,
-  output logic [6:0]   result_index,
-  output logic [63:0]  result_word,
+  output logic [1:0]   result_valid,
+  output logic         result_header,
+  output logic [13:0]  result_index,
+  output logic [11:0]  result_slot,
+  output logic [15:0]  result_score,
+  output logic         result_buffer,
   output logic         result_commit,
-  output logic [15:0]  result_event
+  output logic [15:0]  result_event,
+  output logic [63:0]  header_word
 );
 
-  // An event is sent only if its commit leaves the core within COMMIT_LIMIT
-  // cycles of its START; the send takes one cycle per track plus SEND_MARGIN.
+  // The commit leaves the core at most COPY_CYCLES + 32 cycles after the
+  // grant. The check uses the age of the cycle before the grant and keeps one
+  // cycle in hand, hence AGE_MARGIN.
   localparam int COMMIT_LIMIT = 880;
-  localparam int SEND_MARGIN  = 8;
-
-  function automatic logic beats(input logic [13:0] a, input logic [13:0] b);
-    beats = a[13:6] > b[13:6] || (a[13:6] == b[13:6] && a[5:0] < b[5:0]);
-  endfunction
+  localparam int COPY_CYCLES  = 2;
+  localparam int AGE_MARGIN   = 2;
 
   // ==========================================================================
   // S stage: scores with their labels
   // ==========================================================================
   // Score lane i occupies bits [6i +: 6] of slots and labels and [8i +: 8] of
-  // values; a best entry is {score, slot}, 14 bits.
+  // scores. A candidate's key is {1, score, ~slot}, so a tie goes to the
+  // lower slot and every candidate beats an entry whose top bit is clear.
   logic [1:0]  s_valid;
   logic [11:0] s_slot;
-  logic [15:0] s_value;
+  logic [15:0] s_score;
   logic [11:0] s_label;
   logic [1:0]  s_above;
-  logic [27:0] s_incoming;
+  logic [29:0] s_key;
   logic [7:0]  threshold;
+  logic        capture;
 
   assign threshold       = score_buffer ? record_threshold[15:8] : record_threshold[7:0];
   assign label_read_slot = score_slot;
 
   always_ff @(posedge clk) begin
+    s_valid <= rst ? 2'b00 : score_valid;
+    s_slot  <= score_slot;
+    s_score <= score_value;
+    s_label <= label_read_label;
+    s_above <= {!(score_value[15:8] < threshold), !(score_value[7:0] < threshold)};
+  end
+
+  assign s_key = {1'b1, s_score[15:8], ~s_slot[11:6], 1'b1, s_score[7:0], ~s_slot[5:0]};
+
+  // ==========================================================================
+  // Best candidate per label
+  // ==========================================================================
+  // Table t holds the last winner of score lane t for each label, one copy
+  // per reading lane, in block RAM by event buffer. An entry is {above, key}.
+  // The best of a label is the better of its two entries, and a newcomer
+  // must beat both.
+  logic [1:0]       d_valid;
+  logic [11:0]      d_slot;
+  logic [11:0]      d_label;
+  logic [1:0]       d_above;
+  logic [29:0]      d_key;
+  logic [63:0]      table_read;
+  logic [1:0]       win;
+  logic [1:0]       write_ok;
+  logic             sweeping;
+  logic             sweep_all;
+  logic             sweep_step;
+  logic [6:0]       sweep_address;
+
+  // The sweep clears the idle buffer in cycles without a decision
+  assign sweep_step = sweeping && d_valid == 2'b00;
+
+  for (genvar t = 0; t < 2; t++) begin : table_gen
+    logic        write_enable;
+    logic [6:0]  write_address;
+    logic [15:0] write_entry;
+
+    assign write_enable  = write_ok[t];
+    assign write_address = d_valid[t] ? {score_buffer, d_label[6*t +: 6]} : sweep_address;
+    assign write_entry   = {d_above[t], d_valid[t], d_key[15*t +: 14]};
+
+    for (genvar r = 0; r < 2; r++) begin : copy_gen
+      (* ram_style = "block" *) logic [15:0] best [128];
+      logic [6:0] read_address;
+
+      assign read_address = {score_buffer, s_label[6*r +: 6]};
+
+      // A read that meets the write of the same entry is undefined, and the
+      // D stage then takes the forwarded comparison instead
+      always_ff @(posedge clk) begin
+        if (write_enable) best[write_address] <= write_entry;
+        table_read[16*(2*t + r) +: 16] <= write_enable && write_address == read_address ? 'x : best[read_address];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      s_valid <= '0;
-    end else begin
-      s_valid <= score_valid;
-      s_slot  <= score_slot;
-      s_value <= score_value;
-      s_label <= label_read_label;
-      s_above <= {score_value[15:8] >= threshold, score_value[7:0] >= threshold};
+      sweeping      <= 1'b1;
+      sweep_all     <= 1'b1;
+      sweep_address <= '0;
+    end else if (capture) begin
+      sweeping      <= 1'b1;
+      sweep_all     <= 1'b0;
+      sweep_address <= {score_buffer, 6'd0};
+    end else if (sweep_step) begin
+      sweep_address <= sweep_address + 1'b1;
+      if (sweep_all ? sweep_address == 7'd127 : sweep_address[5:0] == 6'd63) sweeping <= 1'b0;
     end
   end
 
-  assign s_incoming = {s_value[15:8], s_slot[11:6], s_value[7:0], s_slot[5:0]};
-
   // ==========================================================================
-  // Best score and slot per label
+  // D stage: decision
   // ==========================================================================
-  // Table t holds the best of score lane t, with one copy per reading lane,
-  // and the best of a label is the better of the two tables. The tables are
-  // read in the S stage and written from the D stage, so a D-stage winner of
-  // the same label is forwarded to the next D stage.
-  logic [13:0] best_0_for_0 [64];
-  logic [13:0] best_0_for_1 [64];
-  logic [13:0] best_1_for_0 [64];
-  logic [13:0] best_1_for_1 [64];
-  logic [63:0] best_valid_0;
-  logic [63:0] best_valid_1;
-  logic [63:0] best_slots;
-  logic [63:0] above;
-  logic [63:0] scored_by_1;
-  logic        scores_clear;
-
-  // Stored best of each lane's label
-  logic [27:0] read_0;
-  logic [27:0] read_1;
-  logic [1:0]  read_valid_0;
-  logic [1:0]  read_valid_1;
-  logic [27:0] stored;
-  logic [1:0]  stored_valid;
-
-  assign read_0[13:0]  = best_0_for_0[s_label[5:0]];
-  assign read_1[13:0]  = best_1_for_0[s_label[5:0]];
-  assign read_0[27:14] = best_0_for_1[s_label[11:6]];
-  assign read_1[27:14] = best_1_for_1[s_label[11:6]];
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      read_valid_0[i] = best_valid_0[s_label[6*i +: 6]];
-      read_valid_1[i] = best_valid_1[s_label[6*i +: 6]];
-      stored_valid[i] = read_valid_0[i] || read_valid_1[i];
-      if (read_valid_0[i] && (!read_valid_1[i] || beats(read_0[14*i +: 14], read_1[14*i +: 14])))
-        stored[14*i +: 14] = read_0[14*i +: 14];
-      else
-        stored[14*i +: 14] = read_1[14*i +: 14];
-    end
-  end
-
-  // D stage: decision against the stored best or the forwarded winner
-  logic [1:0]  d_valid;
-  logic [11:0] d_label;
-  logic [27:0] d_incoming;
-  logic [27:0] d_stored;
-  logic [1:0]  d_stored_valid;
+  // An entry read in the S stage misses the write of the candidate then in
+  // the D stage. That candidate is compared one stage early, and if it won
+  // with the same label the comparison replaces the read of its table. Two
+  // candidates of one label in one cycle are settled between themselves.
   logic        d_same_label;
   logic        d_first_beats_second;
   logic [3:0]  d_match;
+  logic [3:0]  d_loses;
   logic [1:0]  last_win;
-  logic [27:0] last_winner;
-  logic [27:0] current;
-  logic [1:0]  current_valid;
-  logic [1:0]  beats_current;
-  logic [1:0]  win;
+  logic [11:0] last_slot;
+  logic [1:0]  last_above;
+  logic [3:0]  forwarded;
+  logic [1:0]  eligible;
+  logic [1:0]  beats_0;
+  logic [1:0]  beats_1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      d_valid  <= '0;
-      last_win <= '0;
-    end else begin
-      d_valid              <= s_valid;
-      d_label              <= s_label;
-      d_incoming           <= s_incoming;
-      d_stored             <= stored;
-      d_stored_valid       <= stored_valid;
-      d_same_label         <= s_valid[0] && s_valid[1] && s_label[5:0] == s_label[11:6];
-      d_first_beats_second <= beats(s_incoming[13:0], s_incoming[27:14]);
-      d_match              <= {s_label[11:6] == d_label[11:6], s_label[11:6] == d_label[5:0],
-                               s_label[5:0] == d_label[11:6],  s_label[5:0] == d_label[5:0]};
-      last_win             <= win;
-      last_winner          <= d_incoming;
+    d_valid              <= rst ? 2'b00 : s_valid;
+    d_slot               <= s_slot;
+    d_label              <= s_label;
+    d_above              <= s_above;
+    d_key                <= s_key;
+    d_same_label         <= s_valid == 2'b11 && s_label[5:0] == s_label[11:6];
+    d_first_beats_second <= s_key[29:15] < s_key[14:0];
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        d_match[2*i + j] <= s_label[6*i +: 6] == d_label[6*j +: 6];
+        d_loses[2*i + j] <= s_label[6*i +: 6] == d_label[6*j +: 6] && !(d_key[15*j +: 15] < s_key[15*i +: 15]);
+      end
+    end
+    last_win   <= rst ? 2'b00 : win;
+    last_slot  <= d_slot;
+    last_above <= d_above;
+  end
+
+  // Everything but the table compares comes from registers
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      forwarded[2*i]     = last_win[0] && d_match[2*i];
+      forwarded[2*i + 1] = last_win[1] && d_match[2*i + 1];
+      eligible[i]        = d_valid[i] && !(last_win[0] && d_loses[2*i]) && !(last_win[1] && d_loses[2*i + 1]);
+    end
+    eligible[0] = eligible[0] && (!d_same_label || d_first_beats_second);
+    eligible[1] = eligible[1] && (!d_same_label || !d_first_beats_second);
+
+    // A sweep step passes as a win, which keeps the write enable one LUT
+    // behind the table compares
+    for (int i = 0; i < 2; i++) begin
+      beats_0[i]  = table_read[16*i +: 15] < d_key[15*i +: 15];
+      beats_1[i]  = table_read[16*(2 + i) +: 15] < d_key[15*i +: 15];
+      write_ok[i] = (eligible[i] || sweep_step) && (beats_0[i] || forwarded[2*i] || sweep_step) &&
+                    (beats_1[i] || forwarded[2*i + 1] || sweep_step);
+      win[i]      = write_ok[i] && d_valid[i];
+    end
+  end
+
+  // Previous best of each lane's label, whose kept mark a winner removes
+  logic [1:0]  previous_valid;
+  logic [1:0]  previous_above;
+  logic [11:0] previous_slot;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [15:0] entry_0;
+      logic [15:0] entry_1;
+      logic [15:0] better;
+
+      entry_0 = table_read[16*i +: 16];
+      entry_1 = table_read[16*(2 + i) +: 16];
+      better  = entry_1[14:0] < entry_0[14:0] ? entry_0 : entry_1;
+      if (forwarded[2*i]) begin
+        previous_valid[i]       = 1'b1;
+        previous_above[i]       = last_above[0];
+        previous_slot[6*i +: 6] = last_slot[5:0];
+      end else if (forwarded[2*i + 1]) begin
+        previous_valid[i]       = 1'b1;
+        previous_above[i]       = last_above[1];
+        previous_slot[6*i +: 6] = last_slot[11:6];
+      end else begin
+        previous_valid[i]       = better[14];
+        previous_above[i]       = better[15];
+        previous_slot[6*i +: 6] = ~better[5:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // M stage: kept marks and track count
+  // ==========================================================================
+  // A slot is kept when it won on arrival at or above the threshold and was
+  // never beaten later. A winner scores at least its previous best, so the
+  // count only grows when an entry below the threshold is replaced.
+  logic [1:0]  m_win;
+  logic [11:0] m_slot;
+  logic [1:0]  m_above;
+  logic [1:0]  m_previous_valid;
+  logic [1:0]  m_previous_above;
+  logic [11:0] m_previous_slot;
+  logic [7:0]  won_high [2];
+  logic [7:0]  won_low [2];
+  logic [7:0]  beaten_high [2];
+  logic [7:0]  beaten_low [2];
+  logic [63:0] won_above;
+  logic [63:0] beaten;
+  logic [63:0] by_1;
+  logic [6:0]  kept_count;
+  logic [1:0]  count_step;
+
+  always_ff @(posedge clk) begin
+    m_win            <= rst ? 2'b00 : win;
+    m_slot           <= d_slot;
+    m_above          <= d_above;
+    m_previous_valid <= previous_valid;
+    m_previous_above <= previous_above;
+    m_previous_slot  <= previous_slot;
+  end
+
+  // Slot decoders in two halves, which keeps each mark bit to one LUT
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      won_high[i]    = m_win[i] && m_above[i] ? 8'd1 << m_slot[6*i+3 +: 3] : 8'd0;
+      won_low[i]     = 8'd1 << m_slot[6*i +: 3];
+      beaten_high[i] = m_win[i] && m_previous_valid[i] ? 8'd1 << m_previous_slot[6*i+3 +: 3] : 8'd0;
+      beaten_low[i]  = 8'd1 << m_previous_slot[6*i +: 3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 64; s++) begin
+      if (rst || capture) begin
+        won_above[s] <= 1'b0;
+        beaten[s]    <= 1'b0;
+        by_1[s]      <= 1'b0;
+      end else begin
+        if ((won_high[0][s/8] && won_low[0][s%8]) || (won_high[1][s/8] && won_low[1][s%8]))
+          won_above[s] <= 1'b1;
+        if ((beaten_high[0][s/8] && beaten_low[0][s%8]) || (beaten_high[1][s/8] && beaten_low[1][s%8]))
+          beaten[s] <= 1'b1;
+        if (won_high[1][s/8] && won_low[1][s%8])
+          by_1[s] <= 1'b1;
+      end
     end
   end
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      if (d_match[2*i] && last_win[0]) begin
-        current[14*i +: 14] = last_winner[13:0];
-        current_valid[i]    = 1'b1;
-      end else if (d_match[2*i + 1] && last_win[1]) begin
-        current[14*i +: 14] = last_winner[27:14];
-        current_valid[i]    = 1'b1;
-      end else begin
-        current[14*i +: 14] = d_stored[14*i +: 14];
-        current_valid[i]    = d_stored_valid[i];
+      count_step[i] = m_win[i] && m_above[i] && !(m_previous_valid[i] && m_previous_above[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || capture) kept_count <= '0;
+    else                kept_count <= kept_count + 7'(count_step[0]) + 7'(count_step[1]);
+  end
+
+  // ==========================================================================
+  // Score stores by score lane and slot parity
+  // ==========================================================================
+  logic [4:0]  copy_pair;
+  logic        send_buffer;
+  logic [31:0] stored_score;
+
+  for (genvar t = 0; t < 2; t++) begin : score_gen
+    for (genvar p = 0; p < 2; p++) begin : parity_gen
+      (* ram_style = "distributed" *) logic [7:0] scores [64];
+
+      always_ff @(posedge clk) begin
+        if (s_valid[t] && s_slot[6*t] == 1'(p)) scores[{score_buffer, s_slot[6*t+1 +: 5]}] <= s_score[8*t +: 8];
       end
-      beats_current[i] = d_valid[i] && (!current_valid[i] || beats(d_incoming[14*i +: 14], current[14*i +: 14]));
-    end
-    win[0] = beats_current[0] && (!d_same_label || d_first_beats_second);
-    win[1] = beats_current[1] && (!d_same_label || !d_first_beats_second);
-  end
 
-  always_ff @(posedge clk) begin
-    if (win[0]) begin
-      best_0_for_0[d_label[5:0]] <= d_incoming[13:0];
-      best_0_for_1[d_label[5:0]] <= d_incoming[13:0];
-    end
-    if (win[1]) begin
-      best_1_for_0[d_label[11:6]] <= d_incoming[27:14];
-      best_1_for_1[d_label[11:6]] <= d_incoming[27:14];
-    end
-  end
-
-  // Best-slot marks follow one cycle after the decision
-  logic [1:0]  mark_set;
-  logic [11:0] mark_set_slot;
-  logic [1:0]  mark_clear;
-  logic [11:0] mark_clear_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mark_set   <= '0;
-      mark_clear <= '0;
-    end else begin
-      mark_set        <= win;
-      mark_set_slot   <= {d_incoming[19:14], d_incoming[5:0]};
-      mark_clear      <= win & current_valid;
-      mark_clear_slot <= {current[19:14], current[5:0]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || scores_clear) begin
-      best_valid_0 <= '0;
-      best_valid_1 <= '0;
-      best_slots   <= '0;
-      above        <= '0;
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (mark_clear[i]) best_slots[mark_clear_slot[6*i +: 6]] <= 1'b0;
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (mark_set[i])              best_slots[mark_set_slot[6*i +: 6]] <= 1'b1;
-        if (s_valid[i] && s_above[i]) above[s_slot[6*i +: 6]]             <= 1'b1;
-      end
-      if (win[0]) best_valid_0[d_label[5:0]]  <= 1'b1;
-      if (win[1]) best_valid_1[d_label[11:6]] <= 1'b1;
+      assign stored_score[8*(2*t + p) +: 8] = scores[{send_buffer, copy_pair}];
     end
   end
 
   // ==========================================================================
-  // Score store by event buffer, one per score lane
+  // Event end
   // ==========================================================================
-  logic [7:0] scores_0 [128];
-  logic [7:0] scores_1 [128];
+  // The last marks land three cycles after the last score, which comes no
+  // later than the done pulse.
+  typedef enum logic [1:0] {IDLE, PREPARE, WAITING, SENDING} send_state_t;
 
-  always_ff @(posedge clk) begin
-    if (s_valid[0]) scores_0[{score_buffer, s_slot[5:0]}]  <= s_value[7:0];
-    if (s_valid[1]) scores_1[{score_buffer, s_slot[11:6]}] <= s_value[15:8];
-  end
-
-  always_ff @(posedge clk) begin
-    if (s_valid[0]) scored_by_1[s_slot[5:0]]  <= 1'b0;
-    if (s_valid[1]) scored_by_1[s_slot[11:6]] <= 1'b1;
-  end
-
-  // ==========================================================================
-  // Event end: kept mask handed to the sender
-  // ==========================================================================
+  send_state_t send_state;
   logic [3:0]  done_delayed;
   logic        done_pending;
   logic [59:0] done_info_held;
 
-  logic        send_pending;
-  logic [63:0] send_kept;
-  logic [63:0] send_scored_by_1;
-  logic [59:0] send_info;
-  logic        send_buffer;
-  logic [6:0]  send_count;
-  logic        send_counted;
-  logic        sending;
-
-  // The done pulse waits until a last score in its own cycle has its best-slot mark
-  assign scores_clear = done_pending && !send_pending;
+  assign capture = (done_delayed[3] || done_pending) && send_state == IDLE && !sweeping;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -264,157 +332,156 @@ module arbitration (
       score_buffer <= 1'b0;
     end else begin
       done_delayed <= {done_delayed[2:0], done_valid};
-      if (done_valid) done_info_held <= done_info;
-      if (done_delayed[3]) begin
-        done_pending <= 1'b1;
-      end else if (scores_clear) begin
+      if (capture) begin
         done_pending <= 1'b0;
         score_buffer <= !score_buffer;
+      end else if (done_delayed[3]) begin
+        done_pending <= 1'b1;
       end
     end
-  end
-
-  // Track count as an adder tree
-  logic [6:0] kept_count;
-  logic [1:0] count_2 [32];
-  logic [2:0] count_4 [16];
-  logic [3:0] count_8 [8];
-  logic [4:0] count_16 [4];
-  logic [5:0] count_32 [2];
-
-  always_comb begin
-    for (int k = 0; k < 32; k++) count_2[k]  = {1'b0, send_kept[2*k]} + {1'b0, send_kept[2*k+1]};
-    for (int k = 0; k < 16; k++) count_4[k]  = {1'b0, count_2[2*k]} + {1'b0, count_2[2*k+1]};
-    for (int k = 0; k < 8; k++)  count_8[k]  = {1'b0, count_4[2*k]} + {1'b0, count_4[2*k+1]};
-    for (int k = 0; k < 4; k++)  count_16[k] = {1'b0, count_8[2*k]} + {1'b0, count_8[2*k+1]};
-    for (int k = 0; k < 2; k++)  count_32[k] = {1'b0, count_16[2*k]} + {1'b0, count_16[2*k+1]};
-    kept_count = {1'b0, count_32[0]} + {1'b0, count_32[1]};
+    if (done_valid) done_info_held <= done_info;
   end
 
   // ==========================================================================
-  // Sender: header, kept tracks in slot order, commit
+  // Kept-list copy
   // ==========================================================================
-  logic [63:0] send_remaining;
-  logic [6:0]  send_index;
-  logic        start_allowed;
+  // The header takes the first beat and each further beat one slot pair in
+  // slot order, up to the last pair with a kept slot. Word index i goes on
+  // word lane i mod 2, so a full event takes 33 beats. The check before the
+  // grant assumes all 32 pairs.
+  logic [63:0] send_kept;
+  logic [63:0] send_by_1;
+  logic [6:0]  send_count;
+  logic [59:0] send_info;
+  logic [6:0]  next_index;
   logic [9:0]  send_age;
-  logic [7:0]  group_any;
-  logic [2:0]  group_low [8];
-  logic [2:0]  first_group;
-  logic [5:0]  lowest;
+  logic        in_time;
+  logic        go;
+  logic        drop;
+  logic        active;
+  logic        advance;
+  logic        finish;
+  logic        abort;
 
-  logic        pick_valid;
-  logic [5:0]  pick_slot;
-  logic [6:0]  pick_index;
-  logic        word_valid;
-  logic [7:0]  word_score;
-  logic [6:0]  word_index;
+  logic [1:0]  beat_valid;
+  logic        beat_header;
+  logic [13:0] beat_index;
+  logic [11:0] beat_slot;
+  logic [15:0] beat_score;
+  logic        beat_commit;
 
-  // Lowest kept slot left, found in groups of eight
+  // Next beat from the current pair
+  logic [1:0]  kept_bits;
+  logic [1:0]  lane_bits;
+  logic [7:0]  even_score;
+  logic [7:0]  odd_score;
+  logic [5:0]  first_slot;
+  logic [7:0]  first_score;
+  logic [1:0]  next_valid;
+  logic [11:0] next_slot;
+  logic [15:0] next_score;
+
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = send_remaining[8*g +: 8] != '0;
-      group_low[g] = '0;
-      for (int k = 7; k >= 0; k--) begin
-        if (send_remaining[8*g + k]) group_low[g] = 3'(k);
-      end
+    kept_bits   = send_kept[1:0];
+    lane_bits   = send_by_1[1:0];
+    even_score  = lane_bits[0] ? stored_score[23:16] : stored_score[7:0];
+    odd_score   = lane_bits[1] ? stored_score[31:24] : stored_score[15:8];
+    first_slot  = {copy_pair, !kept_bits[0]};
+    first_score = kept_bits[0] ? even_score : odd_score;
+    if (kept_bits == 2'b11) begin
+      next_valid = 2'b11;
+      next_slot  = next_index[0] ? {copy_pair, 1'b0, copy_pair, 1'b1} : {copy_pair, 1'b1, copy_pair, 1'b0};
+      next_score = next_index[0] ? {even_score, odd_score} : {odd_score, even_score};
+    end else begin
+      next_valid = kept_bits == 2'b00 ? 2'b00 : next_index[0] ? 2'b10 : 2'b01;
+      next_slot  = {first_slot, first_slot};
+      next_score = {first_score, first_score};
     end
-    first_group = '0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) first_group = 3'(g);
-    end
-    lowest = {first_group, group_low[first_group]};
   end
 
-  assign send_age      = send_buffer ? record_age[19:10] : record_age[9:0];
-  assign start_allowed = {1'b0, send_age} + {4'd0, send_count} + 11'(SEND_MARGIN) <= 11'(COMMIT_LIMIT);
+  assign send_age = send_buffer ? record_age[19:10] : record_age[9:0];
 
-  assign track_read        = sending && pick_valid;
-  assign track_read_buffer = send_buffer;
-  assign track_read_slot   = pick_slot;
+  assign go      = send_state == WAITING && result_grant && result_ready && in_time;
+  assign drop    = send_state == WAITING && result_grant && !(result_ready && in_time);
+  assign active  = go || (send_state == SENDING && result_ready);
+  assign finish  = active && beat_commit;
+  assign abort   = send_state == SENDING && !result_ready;
+  assign advance = active && !beat_commit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      send_pending   <= 1'b0;
-      send_counted   <= 1'b0;
-      sending        <= 1'b0;
+      send_state     <= IDLE;
       result_request <= 1'b0;
-      result_valid   <= 1'b0;
-      result_commit  <= 1'b0;
       record_release <= 1'b0;
-      pick_valid     <= 1'b0;
-      word_valid     <= 1'b0;
     end else begin
-      result_valid   <= 1'b0;
-      result_commit  <= 1'b0;
-      record_release <= 1'b0;
+      record_release <= finish || abort || drop;
 
-      if (scores_clear) begin
-        send_pending     <= 1'b1;
-        send_counted     <= 1'b0;
-        send_kept        <= best_slots & above;
-        send_scored_by_1 <= scored_by_1;
-        send_info        <= done_info_held;
-        send_buffer      <= score_buffer;
-      end else if (send_pending && !send_counted) begin
-        send_counted   <= 1'b1;
-        send_count     <= kept_count;
-        send_remaining <= send_kept;
-        result_request <= 1'b1;
-      end else if (send_pending && result_request && result_grant && !sending) begin
-        // An event that would commit too late is dropped without a write
-        if (result_ready && start_allowed) begin
-          sending      <= 1'b1;
-          send_index   <= 7'd1;
-          result_valid <= 1'b1;
-          result_index <= '0;
-          result_word  <= rouen_pkg::header_word(send_info, send_count, 1'b0);
-          result_event <= send_info[15:0];
-        end else begin
-          send_pending          <= 1'b0;
-          result_request        <= 1'b0;
-          record_release        <= 1'b1;
-          record_release_buffer <= send_buffer;
+      case (send_state)
+        IDLE: begin
+          if (capture) begin
+            send_state     <= PREPARE;
+            result_request <= 1'b1;
+          end
         end
-      end else if (sending) begin
-        // Pick a slot, read its score and track word, then write the word
-        pick_valid <= send_remaining != '0;
-        if (send_remaining != '0) begin
-          send_remaining[lowest] <= 1'b0;
-          pick_slot              <= lowest;
-          pick_index             <= send_index;
-          send_index             <= send_index + 1'b1;
+        PREPARE: begin
+          send_state <= WAITING;
         end
-        word_valid <= pick_valid;
-        word_index <= pick_index;
-        word_score <= send_scored_by_1[pick_slot] ? scores_1[{send_buffer, pick_slot}]
-                                                  : scores_0[{send_buffer, pick_slot}];
-        if (word_valid) begin
-          result_valid <= 1'b1;
-          result_index <= word_index;
-          result_word  <= {word_score, track_word};
+        WAITING: begin
+          if (go && !finish) begin
+            send_state <= SENDING;
+          end else if (finish || drop) begin
+            send_state     <= IDLE;
+            result_request <= 1'b0;
+          end
         end
-
-        // A transmit-side reset discards the rest of the event, so it is not committed
-        if (!result_ready) begin
-          sending               <= 1'b0;
-          send_pending          <= 1'b0;
-          result_request        <= 1'b0;
-          result_valid          <= 1'b0;
-          pick_valid            <= 1'b0;
-          word_valid            <= 1'b0;
-          record_release        <= 1'b1;
-          record_release_buffer <= send_buffer;
-        end else if (send_remaining == '0 && !pick_valid && !word_valid) begin
-          sending               <= 1'b0;
-          send_pending          <= 1'b0;
-          result_request        <= 1'b0;
-          result_commit         <= 1'b1;
-          record_release        <= 1'b1;
-          record_release_buffer <= send_buffer;
+        default: begin
+          if (finish || abort) begin
+            send_state     <= IDLE;
+            result_request <= 1'b0;
+          end
         end
-      end
+      endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    record_release_buffer <= send_buffer;
+    in_time <= send_age <= 10'(COMMIT_LIMIT - 32 - COPY_CYCLES - AGE_MARGIN);
+
+    if (capture) begin
+      send_kept   <= won_above & ~beaten;
+      send_by_1   <= by_1;
+      copy_pair   <= '0;
+      send_count  <= kept_count;
+      send_info   <= done_info_held;
+      send_buffer <= score_buffer;
+      next_index  <= 7'd1;
+      beat_valid  <= 2'b01;
+      beat_header <= 1'b1;
+      beat_index  <= '0;
+      beat_commit <= kept_count == 7'd0;
+    end else if (advance) begin
+      beat_valid  <= next_valid;
+      beat_header <= 1'b0;
+      beat_index  <= {next_index[6:1], 1'b1, next_index[6:1] + 6'(next_index[0]), 1'b0};
+      beat_slot   <= next_slot;
+      beat_score  <= next_score;
+      beat_commit <= send_kept[63:2] == '0;
+      next_index  <= next_index + 7'(kept_bits[0]) + 7'(kept_bits[1]);
+      send_kept   <= send_kept >> 2;
+      send_by_1   <= send_by_1 >> 2;
+      copy_pair   <= copy_pair + 1'b1;
+    end
+  end
+
+  assign result_valid  = active ? beat_valid : 2'b00;
+  assign result_commit = finish;
+  assign result_header = beat_header;
+  assign result_index  = beat_index;
+  assign result_slot   = beat_slot;
+  assign result_score  = beat_score;
+  assign result_buffer = send_buffer;
+  assign result_event  = send_info[15:0];
+  assign header_word   = rouen_pkg::header_word(send_info, send_count, 1'b0);
 
 endmodule

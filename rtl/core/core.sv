@@ -19,12 +19,12 @@ module core (
   input  logic [7:0]   weight_data,
   output logic [1:0]   bank_in_use,
 
-  // Result buffer write port
+  // Result buffer write port, two word lanes
   input  logic         result_ready,
-  output logic         result_valid,
+  output logic [1:0]   result_valid,
   output logic [1:0]   result_lane,
-  output logic [6:0]   result_index,
-  output logic [63:0]  result_word,
+  output logic [13:0]  result_index,
+  output logic [127:0] result_word,
   output logic         result_commit,
   output logic [15:0]  result_event
 );
@@ -187,14 +187,15 @@ module core (
   // ==========================================================================
   // Track store of all lanes, rows by lane, event buffer and slot
   // ==========================================================================
-  // Only one candidate enters per cycle and only the lane holding the result
-  // port reads, so one write and one read port serve the four lanes.
-  logic [55:0]      track_store [512];
+  // One candidate enters per cycle and only the lane holding the result port
+  // reads, two slots a cycle, so one copy per word lane serves the four lanes.
   logic [1:0]       write_lane;
-  logic [LANES-1:0] track_read;
-  logic [LANES-1:0] track_read_buffer;
-  logic [5:0]       track_read_slot [LANES];
-  logic [55:0]      track_word;
+  logic [LANES-1:0] result_request;
+  logic [LANES-1:0] result_buffer;
+  logic [11:0]      result_slot [LANES];
+  logic             granted;
+  logic [1:0]       granted_lane;
+  logic [1:0][55:0] track_word;
 
   always_comb begin
     write_lane = '0;
@@ -203,9 +204,19 @@ module core (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (candidate_write != '0) begin
-      track_store[{write_lane, fill_buffer[write_lane], rec_data[149:144]}] <= rec_data[139:84];
+  // Candidates are written only into a free record buffer, never into the
+  // one being copied, so a read never meets a write and is left undefined.
+  for (genvar l = 0; l < 2; l++) begin : track_gen
+    logic [55:0] track_store [512];
+    logic [8:0]  write_address;
+    logic [8:0]  read_address;
+
+    assign write_address = {write_lane, fill_buffer[write_lane], rec_data[149:144]};
+    assign read_address  = {granted_lane, result_buffer[granted_lane], result_slot[granted_lane][6*l +: 6]};
+
+    always_ff @(posedge clk) begin
+      if (candidate_write != '0) track_store[write_address] <= rec_data[139:84];
+      track_word[l] <= candidate_write != '0 && write_address == read_address ? 'x : track_store[read_address];
     end
   end
 
@@ -213,14 +224,13 @@ module core (
   // Engines and arbitration units
   // ==========================================================================
   logic [1:0]       engine_bank_in_use [LANES];
-  logic [LANES-1:0] result_request;
-  logic [LANES-1:0] lane_result_valid;
-  logic [6:0]       lane_result_index [LANES];
-  logic [63:0]      lane_result_word [LANES];
+  logic [1:0]       lane_result_valid [LANES];
+  logic [LANES-1:0] lane_result_header;
+  logic [13:0]      lane_result_index [LANES];
+  logic [15:0]      lane_result_score [LANES];
   logic [LANES-1:0] lane_result_commit;
   logic [15:0]      lane_result_event [LANES];
-  logic             granted;
-  logic [1:0]       granted_lane;
+  logic [63:0]      lane_header_word [LANES];
 
   for (genvar n = 0; n < LANES; n++) begin : lane_gen
     logic [1:0]   score_valid;
@@ -281,30 +291,35 @@ module core (
       .label_read_label      (label_read_label[n]),
       .record_release        (record_release[n]),
       .record_release_buffer (record_release_buffer[n]),
-      .track_read            (track_read[n]),
-      .track_read_buffer     (track_read_buffer[n]),
-      .track_read_slot       (track_read_slot[n]),
-      .track_word            (track_word),
       .result_request        (result_request[n]),
       .result_grant          (granted && granted_lane == 2'(n)),
       .result_ready          (result_ready),
       .result_valid          (lane_result_valid[n]),
+      .result_header         (lane_result_header[n]),
       .result_index          (lane_result_index[n]),
-      .result_word           (lane_result_word[n]),
+      .result_slot           (result_slot[n]),
+      .result_score          (lane_result_score[n]),
+      .result_buffer         (result_buffer[n]),
       .result_commit         (lane_result_commit[n]),
-      .result_event          (lane_result_event[n])
+      .result_event          (lane_result_event[n]),
+      .header_word           (lane_header_word[n])
     );
-  end
-
-  always_ff @(posedge clk) begin
-    if (track_read[granted_lane]) begin
-      track_word <= track_store[{granted_lane, track_read_buffer[granted_lane], track_read_slot[granted_lane]}];
-    end
   end
 
   // ==========================================================================
   // Result port, one lane from its header to its commit
   // ==========================================================================
+  // The beat of the granted lane reads its track words in the first stage,
+  // and the words are formed in the second.
+  logic [1:0]  beat_valid;
+  logic        beat_header;
+  logic [1:0]  beat_lane;
+  logic [13:0] beat_index;
+  logic [15:0] beat_score;
+  logic        beat_commit;
+  logic [15:0] beat_event;
+  logic [63:0] beat_header_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       granted      <= 1'b0;
@@ -323,16 +338,28 @@ module core (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid  <= 1'b0;
+      beat_valid    <= '0;
+      beat_commit   <= 1'b0;
+      result_valid  <= '0;
       result_commit <= 1'b0;
     end else begin
-      result_valid  <= granted && lane_result_valid[granted_lane];
-      result_commit <= granted && lane_result_commit[granted_lane];
-      result_lane   <= granted_lane;
-      result_index  <= lane_result_index[granted_lane];
-      result_word   <= lane_result_word[granted_lane];
-      result_event  <= lane_result_event[granted_lane];
+      beat_valid    <= granted ? lane_result_valid[granted_lane] : 2'b00;
+      beat_commit   <= granted && lane_result_commit[granted_lane];
+      result_valid  <= beat_valid;
+      result_commit <= beat_commit;
     end
+    beat_header      <= lane_result_header[granted_lane];
+    beat_lane        <= granted_lane;
+    beat_index       <= lane_result_index[granted_lane];
+    beat_score       <= lane_result_score[granted_lane];
+    beat_event       <= lane_result_event[granted_lane];
+    beat_header_word <= lane_header_word[granted_lane];
+
+    result_lane          <= beat_lane;
+    result_index         <= beat_index;
+    result_event         <= beat_event;
+    result_word[63:0]    <= beat_header ? beat_header_word : {beat_score[7:0], track_word[0]};
+    result_word[127:64]  <= {beat_score[15:8], track_word[1]};
   end
 
   // ==========================================================================

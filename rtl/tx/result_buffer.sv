@@ -4,24 +4,24 @@
 
 module result_buffer (
   // Write side, core_clk
-  input  logic        core_clk,
-  input  logic        core_rst,
-  output logic        result_ready,
-  input  logic        result_valid,
-  input  logic [1:0]  result_lane,
-  input  logic [6:0]  result_index,
-  input  logic [63:0] result_word,
-  input  logic        result_commit,
-  input  logic [15:0] result_event,
+  input  logic         core_clk,
+  input  logic         core_rst,
+  output logic         result_ready,
+  input  logic [1:0]   result_valid,
+  input  logic [1:0]   result_lane,
+  input  logic [13:0]  result_index,
+  input  logic [127:0] result_word,
+  input  logic         result_commit,
+  input  logic [15:0]  result_event,
 
   // Read side, tx_clk
-  input  logic        tx_clk,
-  input  logic        tx_rst,
-  input  logic        read_enable,
-  input  logic [9:0]  read_address,
-  output logic [63:0] read_data,
-  output logic        commit_valid,
-  output logic [15:0] commit_event
+  input  logic         tx_clk,
+  input  logic         tx_rst,
+  input  logic         read_enable,
+  input  logic [9:0]   read_address,
+  output logic [63:0]  read_data,
+  output logic         commit_valid,
+  output logic [15:0]  commit_event
 );
 
   // ==========================================================================
@@ -49,20 +49,33 @@ module result_buffer (
   // ==========================================================================
   // Storage, eight buffers of 128 words
   // ==========================================================================
-  // The words of an event are written long before its commit crosses, and
-  // they are read only after the commit, so the two ports never meet on an
+  // Word lane 0 carries even word indices and lane 1 odd ones, so each lane
+  // writes its own bank. The words of an event are written before its commit
+  // crosses and read only after it, so the two ports never meet on an
   // address that is in flight.
-  logic [63:0] storage [1024];
+  logic [63:0] even_words [512];
+  logic [63:0] odd_words [512];
+  logic [63:0] even_data;
+  logic [63:0] odd_data;
+  logic        odd_selected;
 
   always_ff @(posedge core_clk) begin
-    if (result_valid && result_ready) begin
-      storage[{result_event[2], result_lane, result_index}] <= result_word;
-    end
+    if (result_valid[0] && result_ready) even_words[{result_event[2], result_lane, result_index[6:1]}] <= result_word[63:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (result_valid[1] && result_ready) odd_words[{result_event[2], result_lane, result_index[13:8]}] <= result_word[127:64];
   end
 
   always_ff @(posedge tx_clk) begin
-    if (read_enable) read_data <= storage[read_address];
+    if (read_enable) begin
+      even_data    <= even_words[read_address[9:1]];
+      odd_data     <= odd_words[read_address[9:1]];
+      odd_selected <= read_address[0];
+    end
   end
+
+  assign read_data = odd_selected ? odd_data : even_data;
 
   // ==========================================================================
   // Commits kept for a transmit restart

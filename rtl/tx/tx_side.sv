@@ -22,13 +22,13 @@ module tx_side #(
   // Result write port, core_clk
   input  logic        core_clk,
   input  logic        core_rst,
-  output logic        result_ready,
-  input  logic        result_valid,
-  input  logic [1:0]  result_lane,
-  input  logic [6:0]  result_index,
-  input  logic [63:0] result_word,
-  input  logic        result_commit,
-  input  logic [15:0] result_event,
+  output logic         result_ready,
+  input  logic [1:0]   result_valid,
+  input  logic [1:0]   result_lane,
+  input  logic [13:0]  result_index,
+  input  logic [127:0] result_word,
+  input  logic         result_commit,
+  input  logic [15:0]  result_event,
 
   // Pins
   output logic [7:0]  tx_lane,

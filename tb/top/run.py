@@ -18,12 +18,16 @@ BUILD  = ROOT / "build" / "tb"
 
 SYMBOLS_PER_EVENT = 80
 REFERENCE_WINDOW  = 20
+RELOCK_SYMBOLS    = 4000
 SOF               = 0x1FB
 IDLE_FIELD        = 0x1BC
 
 SETUP_KIND  = dict(offset=1, enable=2, threshold=3, weight=4, activate=5)
-ACTION_KIND = dict(activate=5, reset=16, reference=32)
+ACTION_KIND = dict(activate=5, write=6, reset=16, reference=32)
 DOMAINS     = dict(link=0, tx=1, core=2, host=3)
+WRITE_STATUS    = dict(ok=0, busy=1)
+ACTIVATE_STATUS = dict(ok=0, refused=1)
+MAX_WRITES      = 16
 
 # ============================================================================
 # Tests
@@ -40,12 +44,18 @@ TESTS = {
     "r3_link_reset":          dict(case="r3_link_reset"),
     "r4_core_reset":          dict(case="r4_core_reset"),
     "r5_one_bank":            dict(case="r5_one_bank"),
-    "r5_worst_skew":          dict(case="r5_worst_skew"),
+    "r5_worst_skew":          dict(case="r5_worst_skew", probes=True),
     "r8_reset_while_sending": dict(case="r8_reset_while_sending"),
     "r9_three_way":           dict(case="r9_three_way"),
     "reset_tx":               dict(case="reset_tx"),
     "reset_host":             dict(case="reset_host"),
     "link_faults":            dict(case="link_faults"),
+    "r11_offsets":            dict(case="r11_offsets"),
+    "r12_offsets16":          dict(case="r12_offsets16", probes=True),
+    "r12_worst_bank":         dict(case="r12_worst_bank", probes=True),
+    "r13_chained_merge":      dict(case="r13_chained_merge", probes=True),
+    "r14_activate_then_write":  dict(case="r14_activate_then_write"),
+    "r14_activate_during_write": dict(case="r14_activate_during_write"),
     "host_path":              dict(case="smoke", plusargs=["+host_path"], lead_in=3600),
 }
 
@@ -90,7 +100,7 @@ def case_lines(path):
 
 def read_config(path):
     config = dict(preamble=None, events=None, offsets={}, enable=None, threshold=None,
-                  weights={}, activations=[], ignore=set(), resets=[])
+                  weights={}, activations=[], writes=[], ignore=set(), resets=[])
     for number, text in case_lines(path):
         words = text.split()
         key, values = words[0], words[1:]
@@ -108,8 +118,16 @@ def read_config(path):
                 config["threshold"] = int(values[0])
             elif key == "weights" and len(values) == 2:
                 config["weights"][int(values[0])] = path.parent / values[1]
-            elif key == "activate" and len(values) == 2:
-                config["activations"].append((int(values[0]), int(values[1])))
+            elif key == "activate" and len(values) in (2, 3):
+                status = values[2] if len(values) == 3 else "ok"
+                if status not in ACTIVATE_STATUS:
+                    raise ValueError
+                config["activations"].append((int(values[0]), int(values[1]), status))
+            elif key == "write" and len(values) == 4 and values[3] in WRITE_STATUS:
+                if int(values[2]) < 1:
+                    raise ValueError
+                config["writes"].append((int(values[0]), path.parent / values[1], int(values[2]),
+                                         values[3]))
             elif key == "ignore" and len(values) == 1:
                 config["ignore"].add(int(values[0]))
             elif key == "reset" and len(values) == 2 and values[0] in DOMAINS:
@@ -211,41 +229,78 @@ def prepare(case_dir, work, reference=None, lead_in=0):
     for bank, path in sorted(config["weights"].items()):
         for entry, value in enumerate(read_bank(path)):
             setup.append((SETUP_KIND["weight"], bank << 10 | entry, value))
+    # An activation runs ahead of a block write timed for the same event. A
+    # refused activation is issued halfway through the block write of its
+    # bank, so it belongs to that write.
     actions = []
-    for bank, k in config["activations"]:
-        if k <= 0:
+    refused = []
+    for bank, k, status in config["activations"]:
+        if not 0 <= bank <= 1:
+            raise CaseError(f"{case_dir}: activation of bank {bank}")
+        if status == "refused":
+            refused.append((bank, k))
+        elif k <= 0:
             setup.append((SETUP_KIND["activate"], 0, bank))
         else:
-            actions.append((preamble + SYMBOLS_PER_EVENT * (k - 1) + SYMBOLS_PER_EVENT // 2,
-                            ACTION_KIND["activate"], bank))
+            actions.append((mid_period(preamble, k), 0, ACTION_KIND["activate"], k << 8 | bank))
+    if len(config["writes"]) > MAX_WRITES:
+        raise CaseError(f"{case_dir}: more than {MAX_WRITES} block writes")
+    images = []
+    for index, (bank, path, k, status) in enumerate(config["writes"]):
+        if not 0 <= bank <= 1:
+            raise CaseError(f"{case_dir}: block write to bank {bank}")
+        inside = (bank, k) in refused
+        if inside:
+            refused.remove((bank, k))
+        images += read_bank(path)
+        argument = k << 8 | index << 4 | int(inside) << 2 | WRITE_STATUS[status] << 1 | bank
+        actions.append((mid_period(preamble, k), 1, ACTION_KIND["write"], argument))
+    if refused:
+        bank, k = refused[0]
+        raise CaseError(f"{case_dir}: refused activation of bank {bank} for event {k} has no block "
+                        f"write of that bank for the same event")
     if config["enable"] is not None:
         setup.append((SETUP_KIND["enable"], 0, config["enable"]))
     for domain, symbol in config["resets"]:
-        actions.append((symbol, ACTION_KIND["reset"] + DOMAINS[domain], 0))
+        actions.append((symbol, 0, ACTION_KIND["reset"] + DOMAINS[domain], 0))
+    # Every source may take 100 us to relock after the reference returns.
     changes = []
     if reference:
         event, within, down = reference
         loss = preamble + SYMBOLS_PER_EVENT * event + within
         changes = [(loss, False), (loss + down, True)]
+        for k in range(events):
+            start = preamble + SYMBOLS_PER_EVENT * k
+            if loss + down <= start < loss + down + RELOCK_SYMBOLS and k not in config["ignore"]:
+                raise CaseError(f"{case_dir}: event {k} has its t0 within the relock time of 100 us "
+                                f"after the reference returns, but is compared")
     for symbol, on in changes:
-        actions.append((symbol, ACTION_KIND["reference"], int(on)))
+        actions.append((symbol, 0, ACTION_KIND["reference"], int(on)))
         in_flight = symbol - SYMBOLS_PER_EVENT * 7
         for k in range(events):
             start = preamble + SYMBOLS_PER_EVENT * k
             if in_flight <= start <= symbol and k not in config["ignore"]:
                 raise CaseError(f"{case_dir}: event {k} meets the reference change at symbol "
                                 f"{symbol} but is compared")
-    actions.sort(key=lambda action: action[0])
+    actions.sort(key=lambda action: action[:2])
 
     with open(work / "setup.mem", "w") as out:
         for kind, index, value in setup:
             out.write(f"{kind:02x}{index:06x}{value:08x}\n")
     with open(work / "actions.mem", "w") as out:
-        for symbol, kind, argument in actions:
+        for symbol, _, kind, argument in actions:
             out.write(f"{kind:02x}{argument:06x}{symbol:08x}\n")
+    with open(work / "writes.mem", "w") as out:
+        for value in images:
+            out.write(f"{value:02x}\n")
 
     return [f"+case={work}", f"+symbols={len(rows)}", f"+events={events}", f"+preamble={preamble}",
-            f"+words={first}", f"+setup={len(setup)}", f"+actions={len(actions)}"]
+            f"+words={first}", f"+setup={len(setup)}", f"+actions={len(actions)}",
+            f"+writes={len(config['writes'])}"]
+
+
+def mid_period(preamble, k):
+    return preamble + SYMBOLS_PER_EVENT * (k - 1) + SYMBOLS_PER_EVENT // 2
 
 
 # ============================================================================
@@ -266,7 +321,7 @@ def design_sources(design):
 
 
 def testbench_sources(loopback):
-    files = [TB / "tb_line_code_pkg.sv"]
+    files = [COMMON / "tb_line_code_pkg.sv"]
     if loopback:
         files.append(TB / "tb_loopback.sv")
     return files + [TB / "tb_top.sv"]
@@ -284,14 +339,19 @@ def run_command(command, log, timeout):
     return result.returncode
 
 
-def build(simulator, loopback, design=ROOT, coverage=False):
+# The probes into the core are built apart, so that a renamed core signal
+# fails the tests that read it and leaves the others running.
+def build(simulator, loopback, design=ROOT, coverage=False, probes=False):
     name = f"{simulator}_loopback" if loopback else simulator
+    if probes:
+        name = f"{simulator}_probes"
     if coverage:
         name = f"{simulator}_coverage"
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     sources = ([] if loopback else design_sources(design)) + testbench_sources(loopback)
     defines = ["TB_LOOPBACK"] if loopback else []
+    defines += ["TB_PROBES"] if probes or coverage else []
     log = folder / "build.log"
     started = time.time()
     if simulator == "verilator":
@@ -322,7 +382,7 @@ def build(simulator, loopback, design=ROOT, coverage=False):
 def run_line_code_check(simulator):
     folder = BUILD / f"{simulator}_line_code"
     folder.mkdir(parents=True, exist_ok=True)
-    sources = [TB / "tb_line_code_pkg.sv", TB / "tb_line_code_check.sv"]
+    sources = [COMMON / "tb_line_code_pkg.sv", COMMON / "tb_line_code_check.sv"]
     if simulator == "verilator":
         build_command = ["verilator", "--binary", "--timing", "--top-module", "tb_line_code_check",
                          "-Wno-fatal", "-Wno-lint", "-Mdir", folder / "obj", "-o", "check"] + sources
@@ -353,6 +413,11 @@ SUMMARY = re.compile(r"^tb_top: (\d+) passed, (\d+) failed$", re.M)
 
 
 def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=False):
+    if runner is None:
+        print(f"test {name}: FAILED, its build failed")
+        return 0, 1
+    if test.get("probes"):
+        extra = extra + ["+builder_probe"]
     folder = BUILD / simulator / name
     case_dir = cases / test["case"]
     started = time.time()
@@ -399,7 +464,8 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
         return (1, 0) if ok else (0, 1)
 
     notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
-             re.search(r"latency over|relock|busy status|slack|first access|resumes", line)]
+             re.search(r"latency over|relock|busy status|slack from|first access|resumes|"
+                       r"block write|refused|builder", line)]
     for line in notes:
         print(f"  {line}")
     for line in failures[:12]:
@@ -453,8 +519,16 @@ def main():
         return 2
 
     started = time.time()
-    runner = build(args.sim, args.self_check, args.design.resolve(), args.coverage)
-    if runner is None:
+    needs_probes = [n for n in names if table[n].get("probes")]
+    plain = [n for n in names if n not in needs_probes]
+    runner = probe_runner = None
+    if plain or args.coverage or args.self_check:
+        runner = build(args.sim, args.self_check, args.design.resolve(), args.coverage)
+    if needs_probes and not args.coverage and not args.self_check:
+        probe_runner = build(args.sim, False, args.design.resolve(), probes=True)
+    else:
+        probe_runner = runner
+    if runner is None and probe_runner is None:
         print(f"0 passed, {len(names)} failed")
         return 1
 
@@ -466,8 +540,9 @@ def main():
         total_passed, total_failed = run_line_code_check(args.sim)
     misses = []
     for name in names:
-        passed, failed = run_test(name, table[name], simulator, runner, args.timeout, args.plusarg,
-                                  args.cases.resolve(), args.coverage)
+        passed, failed = run_test(name, table[name], simulator,
+                                  probe_runner if name in needs_probes else runner, args.timeout,
+                                  args.plusarg, args.cases.resolve(), args.coverage)
         if name in known and failed:
             misses.append(name)
             total_passed += passed

@@ -31,6 +31,13 @@
 `define TB_CORE_RESET_REQUEST  dut.clocks.sequencer.core_reset_request
 `define TB_HOST_RESET_REQUEST  dut.clocks.sequencer.host_reset_request
 `endif
+`ifdef TB_LOOPBACK
+`define TB_LINK_CLK            dut.ref_clk
+`define TB_CORE_CLK            dut.host_clk
+`else
+`define TB_LINK_CLK            dut.link_clk
+`define TB_CORE_CLK            dut.core_clk
+`endif
 `define TB_LINK_RST            dut.link_rst
 `define TB_TX_RST              dut.tx_rst
 `define TB_CORE_RST            dut.core_rst
@@ -49,6 +56,37 @@
 `define TB_TX_CLK              dut.tx_clk
 `define TB_COMMIT_PULSE        dut.commit_pulse
 `define TB_COMMIT_NUMBER       dut.commit_number
+
+// ============================================================================
+// Record FIFO and weight FIFO at the core
+// ============================================================================
+`define TB_REC_VALID           dut.rec_valid
+`define TB_REC_READY           dut.rec_ready
+`define TB_REC_TYPE            dut.rec_type
+`define TB_REC_DATA            dut.rec_data
+`define TB_WEIGHT_VALID        dut.weight_valid
+`define TB_WEIGHT_BANK         dut.weight_bank
+`define TB_WEIGHT_ENTRY        dut.weight_entry
+`define TB_WEIGHT_DATA         dut.weight_data
+
+// ============================================================================
+// Probes into the lanes of the core, lane n
+// ============================================================================
+// A renamed signal must stop the build of the probe tests, so every path is
+// given here and nowhere else.
+`define TB_LANE_RECORD_VALID(n)  dut.lanes.lane_valid[n]
+`define TB_LANE_RECORD_READY(n)  dut.lanes.lane_ready[n]
+`define TB_LANE_RECORD_TYPE      dut.lanes.rec_type
+`define TB_LANE_RECORD_DATA      dut.lanes.rec_data
+`define TB_GRAPH_VALID(n)        dut.lanes.graph_valid[n]
+`define TB_GRAPH_READY(n)        dut.lanes.graph_ready[n]
+`define TB_GRAPH_EDGES(n)        dut.lanes.graph_edges[n]
+`define TB_GRAPH_LABELS(n)       dut.lanes.graph_labels[n]
+`define TB_EDGE_ENCODED(n)       dut.lanes.lane_gen[n].lane_engine.edge_write
+`define TB_SCORE_VALID(n)        dut.lanes.lane_gen[n].score_valid
+`define TB_SCORE_SLOT(n)         dut.lanes.lane_gen[n].score_slot
+`define TB_SCORE_LABEL(n)        dut.lanes.lane_gen[n].lane_arbitration.label_read_label
+`define TB_SCORE_DONE(n)         dut.lanes.lane_gen[n].done_valid
 
 // ============================================================================
 // Register map, byte addresses

@@ -18,6 +18,7 @@ module tb_top;
   localparam int     MAX_WORDS         = 1 << 18;
   localparam int     MAX_SETUP         = 4096;
   localparam int     MAX_ACTIONS       = 1024;
+  localparam int     MAX_WRITES        = 16;
   localparam int     HISTORY           = 4096;
   localparam int     MAX_SHOWN         = 60;
 
@@ -39,6 +40,7 @@ module tb_top;
   localparam int SETUP_WEIGHT        = 4;
   localparam int SETUP_ACTIVATE      = 5;
   localparam int ACTION_ACTIVATE     = 5;
+  localparam int ACTION_WRITE        = 6;
   localparam int ACTION_RESET        = 16;
   localparam int ACTION_REFERENCE    = 32;
 
@@ -75,6 +77,7 @@ module tb_top;
   logic [255:0] sof_table      [MAX_EVENTS];
   logic [63:0]  setup_list     [MAX_SETUP];
   logic [63:0]  action_list    [MAX_ACTIONS];
+  logic [7:0]   write_images   [MAX_WRITES * 1024];
 
   string  case_path;
   int     symbol_count;
@@ -83,6 +86,7 @@ module tb_top;
   int     word_count;
   int     setup_count;
   int     action_count;
+  int     write_count = 0;
   logic   case_loaded = 1'b0;
 
   int     phase_base_ps   = 400;
@@ -96,6 +100,7 @@ module tb_top;
   int     reset_hold_ps   = 200000;
   logic   busy_probe      = 1'b0;
   logic   host_path       = 1'b0;
+  logic   builder_probe   = 1'b0;
   logic   four_state;
 
   int     offset_cycles [8];
@@ -127,6 +132,7 @@ module tb_top;
     word_count   = parse_count("words");
     setup_count  = parse_count("setup");
     action_count = parse_count("actions");
+    write_count  = parse_count("writes");
     void'($value$plusargs("phase_base=%d", phase_base_ps));
     void'($value$plusargs("phase_step=%d", phase_step_ps));
     void'($value$plusargs("wander=%d", wander_ps));
@@ -138,9 +144,11 @@ module tb_top;
     void'($value$plusargs("reset_hold=%d", reset_hold_ps));
     busy_probe = $test$plusargs("busy_probe");
     host_path  = $test$plusargs("host_path");
+    builder_probe = $test$plusargs("builder_probe");
 
     if (symbol_count > MAX_SYMBOLS || event_count > MAX_EVENTS || word_count > MAX_WORDS ||
-        setup_count > MAX_SETUP || action_count > MAX_ACTIONS || event_count < 1) begin
+        setup_count > MAX_SETUP || action_count > MAX_ACTIONS || write_count > MAX_WRITES ||
+        event_count < 1) begin
       $display("tb_top: FATAL case exceeds the testbench limits");
       $fatal(1);
     end
@@ -151,6 +159,7 @@ module tb_top;
     if (word_count > 0)   $readmemh({case_path, "/expected.mem"}, expected_words, 0, word_count - 1);
     if (setup_count > 0)  $readmemh({case_path, "/setup.mem"}, setup_list, 0, setup_count - 1);
     if (action_count > 0) $readmemh({case_path, "/actions.mem"}, action_list, 0, action_count - 1);
+    if (write_count > 0)  $readmemh({case_path, "/writes.mem"}, write_images, 0, 1024 * write_count - 1);
 
     for (int s = 0; s < 8; s++) offset_cycles[s] = 0;
     for (int b = 0; b < 2; b++) for (int e = 0; e < 1024; e++) weight_image[b][e] = 8'd0;
@@ -328,17 +337,20 @@ module tb_top;
 
   // Requests are driven on the falling edge and the handshake is looked at
   // just after it, so the bus is stable around every rising edge.
+  int access_waits = 0;
+
   task automatic register_access(input logic write, input logic [19:0] address,
                                  input logic [31:0] data, output logic [1:0] status,
                                  output logic [31:0] read_data, output logic answered);
     longint limit;
     logic   accepted;
 
-    limit     = $time + ACCESS_TIMEOUT_PS;
-    answered  = 1'b0;
-    accepted  = 1'b0;
-    status    = 2'd3;
-    read_data = 32'd0;
+    limit        = $time + ACCESS_TIMEOUT_PS;
+    answered     = 1'b0;
+    accepted     = 1'b0;
+    status       = 2'd3;
+    read_data    = 32'd0;
+    access_waits = 0;
 
     @(negedge `TB_HOST_CLK);
     host_valid = 1'b1;
@@ -349,6 +361,7 @@ module tb_top;
     while (!accepted && $time < limit) begin
       #1;
       if (`TB_REG_READY === 1'b1) accepted = 1'b1;
+      else access_waits++;
       @(negedge `TB_HOST_CLK);
       if (accepted) host_valid = 1'b0;
     end
@@ -383,6 +396,12 @@ module tb_top;
   // Output faults are let pass before the first header and from a reference
   // loss or a transmit reset until the first whole event after it.
   logic   output_settled = 1'b1;
+
+  // The lanes may take a new symbol boundary after a transmit reset, so the
+  // sampler aligns afresh. Slots leaving the output pipeline at the end of the
+  // reset are let pass, and the first slot after them must be IDLE.
+  longint tx_restart_at = -1;
+  logic   tx_realign    = 1'b0;
 
   longint disruption_at [MAX_ACTIONS];
   longint restored_at   [MAX_ACTIONS];
@@ -479,26 +498,6 @@ module tb_top;
     note($sformatf("setup: %0d items written, %0d refusals repeated", setup_count, setup_retries));
   endtask
 
-  task automatic after_reset_access(input int domain);
-    logic [1:0]  status;
-    logic [31:0] data;
-    logic        answered;
-
-    // The value written is the one in place, so the outputs show any damage
-    // to the weights, not the write itself.
-    if (domain == DOMAIN_CORE) begin
-      register_write(weight_address(~active_bank, 12'h370), weight_image[~active_bank][12'h370],
-                     status, answered);
-      check(answered, "weight write in the first cycle after the core reset not answered");
-      if (answered) note($sformatf("first access after the core reset answered with status %0d", status));
-    end
-
-    register_access(1'b0, REG_THRESHOLD, 32'd0, status, data, answered);
-    check(answered && status == 2'd0 && data[7:0] == threshold_value,
-          $sformatf("threshold read after the %0s reset: answered %0d status %0d data %0d, expected %0d",
-                    domain_name(domain), answered, status, data[7:0], threshold_value));
-  endtask
-
   function automatic string domain_name(input int domain);
     case (domain)
       DOMAIN_LINK: return "link";
@@ -527,10 +526,153 @@ module tb_top;
     endcase
   endfunction
 
+  task automatic domain_edge(input int domain);
+    case (domain)
+      DOMAIN_LINK: @(posedge `TB_LINK_CLK);
+      DOMAIN_TX:   @(posedge `TB_TX_CLK);
+      DOMAIN_CORE: @(posedge `TB_CORE_CLK);
+      default:     @(posedge `TB_HOST_CLK);
+    endcase
+  endtask
+
+  // ==========================================================================
+  // First access after a domain reset
+  // ==========================================================================
+  // A domain's reset ends at the edge of its own clock at which its reset is
+  // first seen low, and the access is made in the cycle after that edge.
+  localparam int     RESET_ERROR_CYCLES = 4;
+  localparam longint WEIGHT_REACH_PS    = 500000;
+  localparam longint TX_PIPELINE_PS     = 100000;
+
+  logic   first_access_pending [4];
+  longint reset_end_at [4];
+
+  initial for (int d = 0; d < 4; d++) begin
+    first_access_pending[d] = 1'b0;
+    reset_end_at[d] = -1;
+  end
+
+  // a weight write that reaches the core
+  logic        weight_watch = 1'b0;
+  logic        weight_watch_bank;
+  logic [9:0]  weight_watch_entry;
+  logic [7:0]  weight_watch_data;
+  longint      weight_reached_at = -1;
+
+`ifndef TB_LOOPBACK
+  initial forever begin
+    @(posedge `TB_CORE_CLK);
+    if (weight_watch && `TB_CORE_RST === 1'b0 && `TB_WEIGHT_VALID === 1'b1 &&
+        `TB_WEIGHT_BANK === weight_watch_bank && `TB_WEIGHT_ENTRY === weight_watch_entry &&
+        `TB_WEIGHT_DATA === weight_watch_data) begin
+      weight_reached_at = $time;
+    end
+  end
+`endif
+
+  // the source lanes that carry candidate bytes at the pins at time `when`
+  function automatic logic [7:0] sources_sending(input longint when);
+    longint      symbol;
+    logic [35:0] fields;
+    logic [7:0]  sending;
+    sending = 8'd0;
+    for (int s = 0; s < 8; s++) begin
+      symbol = (when - ORIGIN_PS - phase_base_ps - s * phase_step_ps) / SYMBOL_PS;
+      if (symbol >= 0 && symbol < symbol_count) begin
+        fields = lane_symbols[symbol][36 * s +: 36];
+        for (int l = 0; l < 3; l++) begin
+          if (fields[12 * l + 10 -: 3] == 3'b000) sending[s] = 1'b1;
+        end
+      end
+    end
+    return sending;
+  endfunction
+
+  // The case event whose frame is cut by the end of a link reset
+  longint link_cut_event = -1;
+  logic   link_cut_seen  = 1'b0;
+
+  task automatic first_access(input int domain);
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic        answered;
+    logic [7:0]  sending;
+    logic        bank;
+    logic [9:0]  entry;
+    int          errors;
+    longint      limit;
+    longint      taken_at;
+
+    case (domain)
+      DOMAIN_HOST: begin
+        register_access(1'b0, REG_THRESHOLD, 32'd0, status, data, answered);
+        note($sformatf("first access after the host reset: THRESHOLD read taken after %0d cycles not ready, answered %0d status %0d data %0d",
+                       access_waits, answered, status, data[7:0]));
+        check(answered && access_waits == 0 && status == 2'd0 && data[7:0] == threshold_value,
+              $sformatf("THRESHOLD read in the first host_clk cycle after the host reset: %0d cycles not ready, answered %0d status %0d data %0d, expected taken at once, ok and %0d",
+                        access_waits, answered, status, data[7:0], threshold_value));
+      end
+
+      // The value written is the one in place, so the outputs show any
+      // damage to the weights, not the write itself.
+      DOMAIN_CORE: begin
+        bank  = ~active_bank;
+        entry = 10'h370;
+        weight_watch_bank  = bank;
+        weight_watch_entry = entry;
+        weight_watch_data  = weight_image[bank][entry];
+        weight_reached_at  = -1;
+        weight_watch       = 1'b1;
+        errors = 0;
+        answered = 1'b1;
+        status = 2'd2;
+        while (answered && status == 2'd2 && errors <= RESET_ERROR_CYCLES) begin
+          register_write(weight_address(bank, entry), {24'd0, weight_image[bank][entry]}, status, answered);
+          if (answered && status == 2'd2) errors++;
+        end
+        taken_at = $time;
+        note($sformatf("first access after the core reset: weight write to bank %0d answered %0d status %0d after %0d error answers, %0d ns after the reset end",
+                       bank, answered, status, errors, (taken_at - reset_end_at[DOMAIN_CORE]) / 1000));
+        check(answered && status == 2'd0 && errors <= RESET_ERROR_CYCLES,
+              $sformatf("weight write from the first core_clk cycle after the core reset: answered %0d status %0d after %0d error answers, expected ok within %0d host_clk cycles",
+                        answered, status, errors, RESET_ERROR_CYCLES));
+        if (answered && status == 2'd0) begin
+          limit = taken_at + WEIGHT_REACH_PS;
+          while (weight_reached_at < 0 && $time < limit) #(CYCLE_PS);
+          check(weight_reached_at >= 0,
+                $sformatf("weight write answered ok after the core reset: entry %03h of bank %0d not at the core within %0d ns",
+                          entry, bank, WEIGHT_REACH_PS / 1000));
+        end
+        weight_watch = 1'b0;
+      end
+
+      DOMAIN_TX: begin
+        limit = $time + EVENT_PS;
+        while (tx_restart_at >= 0 && $time < limit) #(CYCLE_PS);
+        check(tx_restart_at < 0, $sformatf("no whole output slot within %0d ns of the end of the tx reset",
+                                           EVENT_PS / 1000));
+      end
+
+      default: begin
+        sending = sources_sending($time);
+        link_cut_event = ($time - event_grid(0)) / EVENT_PS;
+        note($sformatf("first access after the link reset: candidate bytes at the pins of sources %08b, frame of case event %0d",
+                       sending, link_cut_event));
+        check(sending != 8'd0, "no candidate byte at the pins in the first link_clk cycle after the link reset");
+      end
+    endcase
+
+    register_access(1'b0, REG_THRESHOLD, 32'd0, status, data, answered);
+    check(answered && status == 2'd0 && data[7:0] == threshold_value,
+          $sformatf("threshold read after the %0s reset: answered %0d status %0d data %0d, expected %0d",
+                    domain_name(domain), answered, status, data[7:0], threshold_value));
+  endtask
+
   task automatic domain_reset(input int domain);
     longint limit;
 
     note($sformatf("%0s domain reset", domain_name(domain)));
+    first_access_pending[domain] = 1'b1;
     if (domain == DOMAIN_LINK) begin
       disruption_at[disruptions] = $time;
       link_reset_at[disruptions] = 1'b1;
@@ -541,17 +683,35 @@ module tb_top;
     force_reset(domain, 1'b0);
     if (domain == DOMAIN_LINK) restored_at[disruptions++] = $time;
 
+    // A stopped clock leaves the access pending, which the end of the run reports.
     limit = $time + ACCESS_TIMEOUT_PS;
-    while (domain_in_reset(domain) !== 1'b0 && $time < limit) #(CYCLE_PS);
+    while (domain_in_reset(domain) !== 1'b0 && $time < limit) begin
+      domain_edge(domain);
+      #1;
+    end
     if (domain_in_reset(domain) !== 1'b0) begin
       check(1'b0, $sformatf("%0s reset still asserted %0t ps after its release",
                             domain_name(domain), ACCESS_TIMEOUT_PS));
+      first_access_pending[domain] = 1'b0;
       return;
     end
-    after_reset_access(domain);
+    reset_end_at[domain] = $time - 1;
+    if (domain == DOMAIN_TX) begin
+      tx_realign    = 1'b1;
+      tx_restart_at = reset_end_at[domain];
+    end
+    first_access(domain);
+    first_access_pending[domain] = 1'b0;
   endtask
 
-  task automatic activate_bank(input logic bank);
+  // ==========================================================================
+  // Activations and block writes while the case runs
+  // ==========================================================================
+  // An activation applies from the first t0 at least 0.2 us after its response.
+  localparam longint ACTIVATION_LEAD_PS = 200000;
+  localparam longint BLOCK_LIMIT_PS     = 100000000;
+
+  task automatic activate_bank(input logic bank, input int k);
     logic [1:0] status;
     logic       answered;
     logic       old_bank;
@@ -561,6 +721,9 @@ module tb_top;
     register_write(REG_ACTIVATE, {31'd0, bank}, status, answered);
     check(answered && status == 2'd0,
           $sformatf("activation of bank %0d: answered %0d status %0d", bank, answered, status));
+    check($time + ACTIVATION_LEAD_PS <= event_grid(k),
+          $sformatf("activation of bank %0d for event %0d answered at %0d ns, t0 of the event at %0d ns",
+                    bank, k, $time / 1000, event_grid(k) / 1000));
     active_bank = bank;
 
     // A refused write must leave the old bank as it was, so the value is
@@ -573,6 +736,91 @@ module tb_top;
                       old_bank, answered, status));
       if (answered && status == 2'd1) note($sformatf("busy status seen on a write to bank %0d", old_bank));
     end
+  endtask
+
+  task automatic refused_activation(input logic bank, input int k);
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic        answered;
+
+    register_write(REG_ACTIVATE, {31'd0, bank}, status, answered);
+    note($sformatf("activation of bank %0d for event %0d during its block write: answered %0d status %0d",
+                   bank, k, answered, status));
+    check(answered && status == 2'd1,
+          $sformatf("activation of bank %0d for event %0d during its block write: answered %0d status %0d, expected refused with busy",
+                    bank, k, answered, status));
+    if (answered && status == 2'd0) active_bank = bank;
+
+    register_access(1'b0, REG_ACTIVATE, 32'd0, status, data, answered);
+    check(answered && status == 2'd0 && data[0] == active_bank,
+          $sformatf("ACTIVE_BANK read after the refused activation: answered %0d status %0d data %0d, expected %0d",
+                    answered, status, data[0], active_bank));
+  endtask
+
+  // The writes follow each other on every host_clk cycle that the bus takes
+  // one, as a host port block write does, and the answers are taken in order.
+  logic [1:0] block_status [1024];
+
+  task automatic block_write(input logic [23:0] argument);
+    logic        bank;
+    logic [1:0]  wanted;
+    logic        activate_inside;
+    int          image;
+    int          k;
+    int          sent;
+    int          answers;
+    int          wrong;
+    int          taken;
+    longint      started;
+    longint      limit;
+
+    bank            = argument[0];
+    wanted          = argument[1] ? 2'd1 : 2'd0;
+    activate_inside = argument[2];
+    image           = argument[7:4];
+    k               = argument[23:8];
+    started         = $time;
+    limit           = $time + BLOCK_LIMIT_PS;
+    sent            = 0;
+    answers         = 0;
+
+    while (answers < 1024 && $time < limit) begin
+      if (activate_inside && sent == 512 && answers == 512) begin
+        refused_activation(bank, k);
+        activate_inside = 1'b0;
+      end
+      @(negedge `TB_HOST_CLK);
+      host_valid = sent < 1024 && !(activate_inside && sent == 512);
+      host_write = 1'b1;
+      host_addr  = weight_address(bank, sent % 1024);
+      host_wdata = {24'd0, write_images[1024 * image + sent % 1024]};
+      #1;
+      if (`TB_REG_RESP_VALID === 1'b1) block_status[answers++] = `TB_REG_RESP_STATUS;
+      if (host_valid && `TB_REG_READY === 1'b1) sent++;
+    end
+    @(negedge `TB_HOST_CLK);
+    host_valid = 1'b0;
+
+    wrong = 0;
+    taken = 0;
+    for (int e = 0; e < answers; e++) begin
+      if (block_status[e] == 2'd0) begin
+        weight_image[bank][e] = write_images[1024 * image + e];
+        taken++;
+      end
+      if (block_status[e] != wanted) begin
+        wrong++;
+        if (wrong <= 3) begin
+          check(1'b0, $sformatf("block write of bank %0d for event %0d, entry %03h: status %0d, expected %0d",
+                                bank, k, e, block_status[e], wanted));
+        end
+      end
+    end
+    check(answers == 1024 && wrong == 0,
+          $sformatf("block write of bank %0d for event %0d: %0d of 1024 answered, %0d with a status other than %0d",
+                    bank, k, answers, wrong, wanted));
+    note($sformatf("block write of bank %0d for event %0d: %0d of 1024 writes taken, status %0s expected, %0d ns",
+                   bank, k, taken, wanted == 2'd1 ? "busy" : "ok", ($time - started) / 1000));
   endtask
 
   initial begin : configuration
@@ -603,7 +851,9 @@ module tb_top;
         kind = item[63:56];
         wait_until(symbol_time(item[31:0]));
         if (kind == ACTION_ACTIVATE) begin
-          activate_bank(item[32]);
+          activate_bank(item[32], item[55:40]);
+        end else if (kind == ACTION_WRITE) begin
+          block_write(item[55:32]);
         end else if (kind >= ACTION_RESET && kind < ACTION_RESET + 4) begin
           domain_reset(kind - ACTION_RESET);
         end else if (kind == ACTION_REFERENCE) begin
@@ -707,6 +957,11 @@ module tb_top;
     control  = 8'd0;
     data     = 64'd0;
 
+    if (tx_realign) begin
+      for (int l = 0; l < 8; l++) aligned[l] = 1'b0;
+      tx_realign = 1'b0;
+    end
+
     for (int l = 0; l < 8; l++) begin
       window[l] = {bits[l] === 1'b1, window[l][9:1]};
       since[l]++;
@@ -784,6 +1039,16 @@ module tb_top;
 
     idle = (valid == 8'hFF) && (control == 8'hFF) && (data == {8{8'hBC}});
     word = (valid == 8'hFF) && (control == 8'h00);
+
+    if (tx_restart_at >= 0 && when >= tx_restart_at + TX_PIPELINE_PS) begin
+      note($sformatf("first access after the tx reset: slot %0d ns after the reset end, valid %02h control %02h data %016h%0s",
+                     (when - tx_restart_at) / 1000, valid, control, data, misaligned ? ", lanes misaligned" : ""));
+      check(idle && !misaligned,
+            $sformatf("first output slot after the tx reset, %0d ns after its end: valid %02h control %02h data %016h%0s, expected IDLE",
+                      (when - tx_restart_at) / 1000, valid, control, data, misaligned ? ", lanes misaligned" : ""));
+      output_settled = 1'b1;
+      tx_restart_at  = -1;
+    end
 
     if (idle) begin
       idle_slots++;
@@ -999,6 +1264,13 @@ module tb_top;
                     k, event_words[0], promised, length - 1,
                     event_damaged ? ", one or more with a code error" : ""));
 
+    if (k == link_cut_event) begin
+      link_cut_seen = 1'b1;
+      check(event_words[0][59] === 1'b1 && length == 1,
+            $sformatf("event %0d, cut by the end of the link reset, sent with header %016h and %0d words, expected an incomplete header alone",
+                      k, event_words[0], length));
+    end
+
     if (event_ignored(k)) begin
       note($sformatf("event %0d not compared, header %016h, %0d words, latency %0d ps",
                      k, event_words[0], length, latency));
@@ -1007,6 +1279,9 @@ module tb_top;
 
     check(latency > LATENCY_PS - CYCLE_PS && latency < LATENCY_PS + CYCLE_PS,
           $sformatf("event %0d: latency %0d ps, expected 12000000 ps within one cycle", k, latency));
+    if (slack >= 0) note($sformatf("event %0d: slack %0d ns from the commit to the header", k, slack / 1000));
+    else note($sformatf("event %0d: no commit seen by the transmit side ahead of the header", k));
+    if (builder_probe) builder_report(k, event_words[0][15:0], slack);
     if (slack >= 0) begin
       slack_events++;
       if (slack < slack_min_ps) begin
@@ -1099,6 +1374,167 @@ module tb_top;
     end
   end
 
+  // ==========================================================================
+  // Builder timing and labels, from probes into the core lanes
+  // ==========================================================================
+`ifdef TB_PROBES
+  longint      probe_end     [4096];
+  longint      probe_graph   [4096];
+  longint      probe_encoded [4096];
+  longint      probe_score   [4096];
+  int          probe_edges   [4096];
+  int          probe_lane    [4096];
+  int          label_misses  [4096];
+  string       label_miss    [4096];
+
+  initial for (int i = 0; i < 4096; i++) begin
+    probe_end[i] = -1;
+    probe_graph[i] = -1;
+    probe_encoded[i] = -1;
+    probe_score[i] = -1;
+    label_misses[i] = 0;
+  end
+
+  // Every lane counts core_clk cycles itself, so no process reads a counter
+  // that another one changes on the same edge. The builder finishes the
+  // lane's next graph before the engine scores the one before it, so graphs
+  // wait in a queue for their scores or their score done, and the edges of an
+  // event are taken as encoded by the time the lane's next START comes.
+  for (genvar n = 0; n < 4; n++) begin : probe
+    initial begin
+      longint       cycle;
+      longint       last_encoded;
+      int           number;
+      int           scored;
+      int           waiting_number [4];
+      logic [383:0] waiting_labels [4];
+      int           head;
+      int           count;
+      logic         started;
+      logic         graph_shown;
+      logic         scoring;
+      logic [383:0] labels;
+      logic [5:0]   slot;
+      logic [5:0]   label;
+
+      cycle        = 0;
+      last_encoded = -1;
+      number       = 0;
+      scored       = 0;
+      head         = 0;
+      count        = 0;
+      started      = 1'b0;
+      graph_shown  = 1'b0;
+      scoring      = 1'b0;
+      labels       = '0;
+      wait (case_loaded);
+      forever begin
+        @(posedge `TB_CORE_CLK);
+        cycle++;
+        if (`TB_CORE_RST !== 1'b0) begin
+          count       = 0;
+          started     = 1'b0;
+          graph_shown = 1'b0;
+          scoring     = 1'b0;
+        end else begin
+          if (`TB_LANE_RECORD_VALID(n) === 1'b1 && `TB_LANE_RECORD_READY(n) === 1'b1) begin
+            if (`TB_LANE_RECORD_TYPE == 2'd0) begin
+              if (started && last_encoded > probe_end[number]) probe_encoded[number] = last_encoded;
+              started               = 1'b1;
+              number                = `TB_LANE_RECORD_DATA[15:0] % 4096;
+              probe_end[number]     = -1;
+              probe_graph[number]   = -1;
+              probe_encoded[number] = -1;
+              probe_score[number]   = -1;
+              label_misses[number]  = 0;
+              probe_lane[number]    = n;
+            end else if (`TB_LANE_RECORD_TYPE == 2'd2) begin
+              probe_end[number] = cycle;
+            end
+          end
+
+          if (`TB_EDGE_ENCODED(n) === 1'b1) last_encoded = cycle;
+
+          if (`TB_GRAPH_VALID(n) === 1'b1 && !graph_shown) begin
+            graph_shown         = 1'b1;
+            probe_graph[number] = cycle;
+            probe_edges[number] = `TB_GRAPH_EDGES(n);
+            if (count < 4) begin
+              waiting_number[(head + count) % 4] = number;
+              waiting_labels[(head + count) % 4] = `TB_GRAPH_LABELS(n);
+              count++;
+            end
+          end
+          if (`TB_GRAPH_VALID(n) === 1'b1 && `TB_GRAPH_READY(n) === 1'b1) graph_shown = 1'b0;
+
+          // The label the arbitration unit takes with each score must be the
+          // one of the finished graph.
+          if (`TB_SCORE_VALID(n) !== 2'b00) begin
+            if (!scoring && count > 0) begin
+              scoring             = 1'b1;
+              scored              = waiting_number[head];
+              labels              = waiting_labels[head];
+              head                = (head + 1) % 4;
+              count--;
+              probe_score[scored] = cycle;
+            end
+            for (int i = 0; i < 2; i++) begin
+              if (scoring && (`TB_SCORE_VALID(n) >> i & 1)) begin
+                slot  = `TB_SCORE_SLOT(n) >> (6 * i);
+                label = `TB_SCORE_LABEL(n) >> (6 * i);
+                if (label !== labels[6 * slot +: 6]) begin
+                  if (label_misses[scored] == 0) begin
+                    label_miss[scored] = $sformatf("slot %0d scored with label %0d %0d cycles after END, graph label %0d",
+                                                   slot, label, cycle - probe_end[scored], labels[6 * slot +: 6]);
+                  end
+                  label_misses[scored]++;
+                end
+              end
+            end
+          end
+          // A graph without nodes is done without a score.
+          if (`TB_SCORE_DONE(n) === 1'b1) begin
+            if (!scoring && count > 0) begin
+              head = (head + 1) % 4;
+              count--;
+            end
+            scoring = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic builder_report(input longint k, input logic [15:0] board, input longint slack);
+    int    i;
+    string encoded;
+    i = board % 4096;
+    check(probe_end[i] >= 0 && probe_graph[i] > probe_end[i] && probe_score[i] >= 0,
+          $sformatf("event %0d: builder probes saw END at %0d, graph done at %0d, first score at %0d",
+                    k, probe_end[i], probe_graph[i], probe_score[i]));
+    if (!(probe_end[i] >= 0 && probe_graph[i] > probe_end[i] && probe_score[i] >= 0)) return;
+
+    encoded = "none";
+    if (probe_encoded[i] > probe_end[i]) encoded = $sformatf("%0d cycles", probe_encoded[i] - probe_end[i]);
+    note($sformatf("builder event %0d (board %0d, lane %0d, %0d edges): slack %0d ns, END to graph done %0d cycles, END to last edge encoded %0s, END to first score %0d cycles",
+                   k, board, probe_lane[i], probe_edges[i], slack / 1000, probe_graph[i] - probe_end[i],
+                   encoded, probe_score[i] - probe_end[i]));
+    check(slack >= 0, $sformatf("event %0d: no commit seen by the transmit side ahead of the header", k));
+    check(probe_edges[i] == 0 || probe_encoded[i] > probe_end[i],
+          $sformatf("event %0d: %0d edges, but no edge encoded after END", k, probe_edges[i]));
+    check(probe_graph[i] < probe_score[i],
+          $sformatf("event %0d: first score at the arbitration unit %0d cycles after END, before graph done at %0d",
+                    k, probe_score[i] - probe_end[i], probe_graph[i] - probe_end[i]));
+    check(label_misses[i] == 0,
+          $sformatf("event %0d: %0d scores reached the arbitration unit with a label other than the final one, first %0s",
+                    k, label_misses[i], label_miss[i]));
+  endtask
+`else
+  task automatic builder_report(input longint k, input logic [15:0] board, input longint slack);
+    check(1'b0, "builder probes asked for, but this build has none");
+  endtask
+`endif
+
   `include "tb_host_path.svh"
 
   // ==========================================================================
@@ -1152,6 +1588,15 @@ module tb_top;
                                            d, (first_after - restored_at[d]) / 1000));
       check(first_after >= 0 && first_after - restored_at[d] <= RELOCK_LIMIT_PS,
             $sformatf("relock %0d: no event sent with t0 within 100 us of the restore", d));
+    end
+
+    for (int d = 0; d < 4; d++) begin
+      check(!first_access_pending[d],
+            $sformatf("access after the %0s reset not made by the end of the run", domain_name(d)));
+    end
+    if (link_cut_event >= 0) begin
+      check(link_cut_seen, $sformatf("event %0d, cut by the end of the link reset, not sent as an incomplete header",
+                                     link_cut_event));
     end
 
 `ifdef TB_LOOPBACK

@@ -17,6 +17,7 @@ BUILD = ROOT / "build" / "link" / "unit"
 RTL = [
     "rtl/rouen_pkg.sv",
     "rtl/common/async_fifo.sv",
+    "rtl/common/async_fifo_block.sv",
     "rtl/common/sync_bit.sv",
     "rtl/link/link_decoder.sv",
     "rtl/link/link_deskew.sv",
@@ -25,7 +26,7 @@ RTL = [
     "rtl/link/link_side.sv",
 ]
 MODELS = ["sim/ecp5/DELAYF.v", "sim/ecp5/IDDRX2F.v"]
-PACKAGE = "tb/unit/link/tb_link_code_pkg.sv"
+PACKAGE = "tb/common/tb_line_code_pkg.sv"
 
 # test name -> (testbench top, plusarg test name or None, time limit in seconds)
 TESTS = {

@@ -6,7 +6,7 @@
 
 module tb_link_decoder;
 
-  import tb_link_code_pkg::*;
+  import tb_line_code_pkg::*;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -45,12 +45,12 @@ module tb_link_decoder;
     for (int r = 0; r < 2; r++) begin
       for (int c = 0; c < 1024; c++) reference[r][c] = 10'd0;
       for (int v = 0; v < 256; v++) begin
-        encoded = encode(8'(v), 1'b0, r[0]);
-        reference[r][encoded[9:0]] = {2'b10, 8'(v)};
+        encoded = encode({1'b0, 8'(v)}, r[0]);
+        reference[r][written(encoded[9:0])] = {2'b10, 8'(v)};
       end
       for (int i = 0; i < 3; i++) begin
-        encoded = encode(CONTROLS[8*i +: 8], 1'b1, r[0]);
-        reference[r][encoded[9:0]] = {2'b11, CONTROLS[8*i +: 8]};
+        encoded = encode({1'b1, CONTROLS[8*i +: 8]}, r[0]);
+        reference[r][written(encoded[9:0])] = {2'b11, CONTROLS[8*i +: 8]};
       end
     end
   end

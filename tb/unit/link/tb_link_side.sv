@@ -7,7 +7,7 @@
 module tb_link_side;
 
   import rouen_pkg::*;
-  import tb_link_code_pkg::*;
+  import tb_line_code_pkg::*;
 
   localparam int  UI_PS        = 2500;
   localparam int  PERIODS      = 400;
@@ -228,8 +228,11 @@ module tb_link_side;
         wait (driven[s]);
         for (int m = 0; m < PERIODS * SYMBOLS; m++) begin
           symbol = symbol_at(s, l, m);
-          if (symbol[9]) group = INVALID_GROUP;
-          else {rd, group} = encode(symbol[7:0], symbol[8], rd);
+          if (symbol[9]) group = written(INVALID_GROUP);
+          else begin
+            {rd, group} = encode(symbol[8:0], rd);
+            group       = written(group);
+          end
           for (int b = 9; b >= 0; b--) begin
             at = bit_time(s, 64'(m) * 10 + 64'(9 - b)) + skew_ps[s][l] +
                  jitter_ps[s] * (real'(next_random() % 2001) / 1000.0 - 1.0);

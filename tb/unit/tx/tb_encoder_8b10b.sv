@@ -6,7 +6,7 @@
 
 module tb_encoder_8b10b;
 
-  import code_8b10b_reference::*;
+  import tb_line_code_pkg::*;
 
   logic [7:0] data;
   logic       control;
@@ -39,7 +39,7 @@ module tb_encoder_8b10b;
                        input bit positive, input logic [9:0] bits);
     apply(value, k, positive);
     checked++;
-    if (symbol !== to_symbol(bits)) begin
+    if (symbol !== written(bits)) begin
       errors++;
       $display("FAIL %s RD%s: got %b (j..a), expected %b (a..j)", name,
                positive ? "+" : "-", symbol, bits);
@@ -75,7 +75,7 @@ module tb_encoder_8b10b;
         if (k == 1 && !valid_control(8'(v))) continue;
         for (int p = 0; p < 2; p++) begin
           apply(8'(v), k[0], p[0]);
-          expected = encode(8'(v), k[0], p[0]);
+          expected = encode({k[0], 8'(v)}, p[0]);
           checked++;
           if ({disparity_out, symbol} !== expected) begin
             errors++;

@@ -6,7 +6,7 @@
 
 module tb_tx_side;
 
-  import code_8b10b_reference::*;
+  import tb_line_code_pkg::*;
 
   parameter int RECEIVE_LATENCY = 0;
 
@@ -64,10 +64,10 @@ module tb_tx_side;
   logic [15:0] event_number = '0;
   logic        timebase_valid = 1'b0;
   logic        result_ready;
-  logic        result_valid  = 1'b0;
+  logic [1:0]  result_valid  = 2'b00;
   logic [1:0]  result_lane   = '0;
-  logic [6:0]  result_index  = '0;
-  logic [63:0] result_word   = '0;
+  logic [13:0] result_index  = '0;
+  logic [127:0] result_word  = '0;
   logic        result_commit = 1'b0;
   logic [15:0] result_event  = '0;
   logic [7:0]  tx_lane;
@@ -213,15 +213,21 @@ module tb_tx_side;
   // ==========================================================================
   // Core-side writer
   // ==========================================================================
-  task automatic write_word(input int k, input int index, input logic [63:0] word);
-    result_valid <= 1'b1;
+  // Word index i travels on word lane i mod 2, and two consecutive words
+  // share a cycle
+  task automatic write_words(input int k, input int index, input int count,
+                             input logic [63:0] first, input logic [63:0] second);
+    result_valid <= '0;
+    for (int w = 0; w < count; w++) begin
+      result_valid[(index + w) % 2]             <= 1'b1;
+      result_index[7 * ((index + w) % 2) +: 7]  <= 7'(index + w);
+      result_word[64 * ((index + w) % 2) +: 64] <= w == 0 ? first : second;
+    end
     result_lane  <= 2'(k % 4);
-    result_index <= 7'(index);
-    result_word  <= word;
     result_event <= 16'(k);
     @(posedge core_clk);
     while (!result_ready) @(posedge core_clk);
-    result_valid <= 1'b0;
+    result_valid <= 2'b00;
   endtask
 
   initial begin
@@ -230,8 +236,11 @@ module tb_tx_side;
       if (write_start[k] < 0) continue;
       wait (link_cycle >= pulse_cycle[k] - pulse_age[k] + write_start[k]);
       @(posedge core_clk);
-      for (int j = 1; j <= tracks[k]; j++) write_word(k, j, track_word[k][j - 1]);
-      write_word(k, 0, header[k]);
+      for (int j = 1; j <= tracks[k]; j += 2) begin
+        if (j < tracks[k]) write_words(k, j, 2, track_word[k][j - 1], track_word[k][j]);
+        else               write_words(k, j, 1, track_word[k][j - 1], '0);
+      end
+      write_words(k, 0, 1, header[k], '0);
       if (commit_after[k] < 0) continue;
       wait (link_cycle >= commit_floor(k));
       repeat (commit_after[k]) @(posedge core_clk);
@@ -262,9 +271,9 @@ module tb_tx_side;
   initial begin
     logic [10:0] code;
     build_decoder();
-    code           = encode(8'hBC, 1'b1, 1'b0);
+    code           = encode(SYMBOL_IDLE, 1'b0);
     comma_negative = code[9:0];
-    code           = encode(8'hBC, 1'b1, 1'b1);
+    code           = encode(SYMBOL_IDLE, 1'b1);
     comma_positive = code[9:0];
     realigns       = 0;
     code_errors    = 0;

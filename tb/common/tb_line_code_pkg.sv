@@ -1,20 +1,25 @@
 // ============================================================================
-// tb_line_code_pkg.sv : 8b/10b coding for the top-level testbench
+// tb_line_code_pkg.sv : 8b/10b coder of the testbenches
 // ============================================================================
 
 package tb_line_code_pkg;
+
+  // A symbol is {control, byte}. A code has bit a, the first bit on the
+  // wire, in bit 0.
 
   // ==========================================================================
   // Idle comma and the invalid group
   // ==========================================================================
   localparam logic [8:0] SYMBOL_IDLE = 9'h1BC;   // K28.5
 
-  // A group that is no code in either disparity and has no comma at any
-  // shift, even joined to its neighbours, so a receiver keeps its alignment.
+  // A balanced group that is no code in either disparity and holds no comma,
+  // alone or joined to the code group after it. Behind a group that ends in
+  // 001 or 011 it completes a comma across the boundary, and no balanced
+  // group avoids that, so a receiver can realign there.
   localparam logic [9:0] INVALID_GROUP = 10'b0010001111;
 
   // ==========================================================================
-  // Sub-block tables, written with a (or f) as the leftmost digit
+  // Sub-block tables, negative disparity, written with a (or f) leftmost
   // ==========================================================================
   function automatic logic [5:0] table_6b(input logic [4:0] value);
     case (value)
@@ -53,7 +58,6 @@ package tb_line_code_pkg;
     endcase
   endfunction
 
-  // Entry for a negative disparity at the 4-bit point.
   function automatic logic [3:0] table_4b(input logic [2:0] value, input logic control,
                                           input logic alternate);
     if (control) begin
@@ -89,8 +93,7 @@ package tb_line_code_pkg;
   // ==========================================================================
   // Encoder
   // ==========================================================================
-  // Returns {disparity after, code} with bit a of the code in bit 0, the bit
-  // sent first. A disparity of 1 is positive.
+  // Returns {disparity after, code}. A disparity of 1 is positive.
   function automatic logic [10:0] encode(input logic [8:0] symbol, input logic disparity);
     logic [4:0] low;
     logic [2:0] high;
@@ -123,11 +126,47 @@ package tb_line_code_pkg;
     encode = {running, code};
   endfunction
 
+  // Code as the tables write it, bit a in bit 9, the order of the receive
+  // side's decoder
+  function automatic logic [9:0] written(input logic [9:0] code);
+    for (int i = 0; i < 10; i++) written[i] = code[9 - i];
+  endfunction
+
   // ==========================================================================
-  // Comma
+  // Control symbols and commas
   // ==========================================================================
+  function automatic logic valid_control(input logic [7:0] value);
+    valid_control = value[4:0] == 5'd28 ||
+                    (value[7:5] == 3'd7 && (value[4:0] == 5'd23 || value[4:0] == 5'd27 ||
+                                            value[4:0] == 5'd29 || value[4:0] == 5'd30));
+  endfunction
+
   function automatic logic is_comma(input logic [9:0] code);
     is_comma = (code[6:0] == 7'b1111100) || (code[6:0] == 7'b0000011);
+  endfunction
+
+  // ==========================================================================
+  // Decoder, a table filled from the encoder
+  // ==========================================================================
+  // Entries hold {found, control, byte}. build_decoder must run first.
+  logic [9:0] decode_table [1024];
+
+  function automatic void build_decoder();
+    logic [10:0] coded;
+    for (int i = 0; i < 1024; i++) decode_table[i] = 10'b0;
+    for (int c = 0; c < 2; c++) begin
+      for (int v = 0; v < 256; v++) begin
+        if (c == 1 && !valid_control(8'(v))) continue;
+        for (int d = 0; d < 2; d++) begin
+          coded = encode({c[0], 8'(v)}, d[0]);
+          decode_table[coded[9:0]] = {1'b1, c[0], 8'(v)};
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [9:0] decode(input logic [9:0] code);
+    decode = decode_table[code];
   endfunction
 
 endpackage
