@@ -296,28 +296,132 @@ address inside the bank is ``id[13:3]``. Each entry holds the owner slot
 of the stub, and an entry not written by the current event is empty.
 Lanes 0 and 2 share one table and lanes 1 and 3 the other.
 
+Each entry holds the owner slot and the 7-bit tag of the event that wrote
+it. The owner and the low three tag bits sit in one block of 2,048 by 9 per
+bank, and the high four tag bits in a block of 4,096 by 4 shared by two
+banks, so a table takes 12 EBRs. The tag steps at every event that the
+table serves, and its low part runs from 1 to 7. The sweep writes a low
+tag of 0, which no event uses, into every entry of the bank blocks, one
+entry per port and cycle while no event holds the table. One round takes
+1,024 free cycles. No event is granted the table once 55 have been granted
+within one round, so an entry is swept before its tag comes round again.
+
 5.2 Lookup Order and Budget
 ---------------------------
 
 Candidates are taken in slot order and their stubs in stub order (0 to
 5). Every stub ID other than ``14'h3FFF`` is a lookup, a repeat inside one
-candidate included. Each bank accepts at most 96 lookups per event. A lookup past the
-budget is dropped, which means that it neither reads nor writes the
-table, and the event's lookup-cut flag is set. Because the count runs in
-slot order and then stub order, the cut depends on the data alone.
-
-The builder stores candidates by slot as they arrive and starts its
-lookups when the END record arrives. Each bank has its own queue and serves
-one read-before-write lookup per cycle, and the results of each candidate
-are released in slot order, so the bank queues can never reorder edges.
-The entries written by an event are cleared behind its lookups with the
-same addresses and budget decisions. A full event with 128 edges finishes
-in at most 184 ``core_clk`` cycles after END and frees its table within
-267 cycles, before the partner lane's END 300 cycles later.
+candidate included. Each bank accepts at most 96 lookups per event. A
+lookup past the budget is dropped, which means that it neither reads nor
+writes the table, and the event's lookup-cut flag is set. Because the count
+runs in slot order and then stub order, the cut depends on the data alone.
 
 A lookup of stub ``id`` by candidate X reads the owner L and writes X as
 the new owner. When the entry was empty, or L equals X (a stub repeated
 inside one candidate), the lookup makes no edge.
+
+The builder stores each candidate by slot as it arrives and takes at most
+one candidate every 2 cycles, the rate at which the encoder takes nodes.
+Position row p (slots 8p to 8p + 7) is released once all eight of its
+slots have arrived and every lower row is released, or when END arrives.
+A row therefore never overtakes a lower one, and the lookups run in slot
+order whatever the arrival order, link skew or clock phase.
+
+One event holds the stub table from its START until its last lookup. The
+table reads the released candidates in slot order and issues two lookups a
+cycle, one on each port of the bank blocks, so a candidate with d distinct
+accepted stubs takes ``max(1, ⌈d/2⌉)`` cycles, at most 3. A repeated stub is
+not issued, because its second lookup always finds the candidate itself.
+The owners of a candidate form a row, and the rows that hold an edge are
+queued for the builder in slot order. Once the queued rows hold 128 edges
+or more, later rows are not queued, and when one of them has an edge the
+end marker carries the edge-overflow flag.
+
+The edges of a row leave at one a cycle. The label of the earlier end is
+read one stage ahead and corrected in the merge stage by the two merges
+that the read could not yet see. The rewrite of all 64 labels follows the
+merge by one cycle, so the labels are final in the cycle after the last
+edge is taken, whatever the number of merges. While a candidate is offered
+to the builder no edge leaves, so the encoder takes the nodes at its full
+rate.
+
+The time of an event is counted in ``core_clk`` cycles from the cycle in
+which END is taken (cycle 0). The pipeline gives the following delays.
+
+=====  ==================================================================
+Step   Delay
+=====  ==================================================================
+D1     A row is released in the cycle after its last candidate, or at 1
+D2     A released candidate enters the issue stage 3 cycles after it is
+       read, and the reader takes one candidate a cycle
+D3     A candidate stays ``max(1, ⌈d/2⌉)`` cycles in the issue stage, and
+       candidates follow back to back
+D4     The row of candidate X is offered 4 cycles after its last issue
+       cycle ``i(X)``, and its first edge leaves stage A one cycle later
+D5     An edge is taken 3 cycles after it leaves stage A, and after END
+       the encoder takes one edge a cycle
+D6     Graph done follows the last edge taken by 1 cycle
+=====  ==================================================================
+
+With K(X) the kept edges of X and of all later slots, and ``K ≤ 128`` all
+kept edges, the last edge is taken at
+
+``h ≤ 3 + max(K, max over X of (i(X) + 4 + K(X)))``
+
+because stage A sends one edge a cycle from cycle 1 on, and no later than
+the first edge of X plus the edges that follow it. Graph done comes at
+``h + 1``.
+
+**Every source at offset 16 symbols.** The eight sources deliver a row at
+once every 11.25 cycles, and the builder takes a row in 16, so the record
+queue is never empty from the first candidate to END. Candidate k of the
+event is taken at ``2k - 127`` and END at 0. Row r is complete at
+``16r - 113`` (the row wait), its first candidate is read at ``16r - 112``
+and enters the issue stage at ``16r - 109``. With 3 cycles per candidate
+the issue stage never waits after candidate 0, so
+``i(X) ≤ -109 + 3(X + 1) - 1 = 3X - 107``. With ``K(X) ≤ min(128, 6(64 - X))``
+the largest term is at X = 42:
+
+``h ≤ 3 + (3 × 42 - 107 + 4 + 128) = 154``, graph done ``≤ 155``.
+
+The last edge is therefore taken within 154 cycles and encoded within 155,
+inside the 180-cycle bound. The proven bound on graph done is 155, above
+the required 150, and the term passes 150 from X = 41 on. The requirement
+is proven only when every candidate has at most 4 distinct accepted stubs:
+a candidate then takes 2 cycles, the issue stage keeps pace with the rows
+(``i(X) ≤ 2X - 108``), the largest term is ``K = 128`` and graph done comes
+within ``3 + 128 + 1 = 132`` cycles. The core unit testbench measures 149
+with the edges behind 40 candidates of six stubs and 155 with the edges
+behind 42.
+
+**Every stub in one bank.** The budget accepts the first 96 stubs in slot
+and stub order, so the event finds fewer than 96 edges, and a candidate
+spends at most ``d/2`` cycles beyond one in the issue stage. With the
+arrival of the previous case, one cycle per candidate keeps pace with the
+rows (candidate X enters by ``2X - 109``), so with A(X) the accepted
+lookups of X and all earlier slots, ``i(X) ≤ 2X - 109 + A(X)/2``. The edges
+of X and later slots come from their own accepted lookups,
+``K(X) ≤ 96 - A(X) + 6``. Then ``i(X) + 4 + K(X) ≤ 2X - 3 ≤ 123``, the last
+edge is taken by ``3 + 123 = 126`` and graph done comes within 127 cycles.
+The core unit testbench measures 35.
+
+**Partner lane.** The partner's END comes 300 cycles (4 µs) earlier. When
+its rows were released as they arrived, its last issue cycle is at most
+``3 × 63 - 107 = 82`` cycles after its own END, before cycle -218, while
+the first row of this event is read at -112 at the earliest. The wait for
+the table therefore adds nothing to the cases above.
+
+**Late rows.** With seven sources at offset 0 and one at 16, the late
+source's candidates reach the builder behind the backlog of the others,
+so the last three rows are released within a few cycles of END and the
+issue stage still holds 3-cycle candidates of earlier rows. With the edges
+behind 40 candidates of six stubs, the testbench measures graph done at
+177 and the last edge at 176. The graph bound is missed, the edge bound
+is kept.
+
+**Rows released at END.** A row that is still incomplete at END (a source
+that sends fewer than eight candidates, or none) is looked up after END,
+at up to 3 cycles per candidate, and neither bound is proven for it.
 
 5.3 Edges
 ---------
@@ -488,15 +592,52 @@ needed.
 The arbitration unit keeps, for every label, the best score and its slot.
 Ties go to the lower slot. A candidate is kept when it is the best of its
 component and its score is at least the event's threshold. Kept
-candidates are sent in slot order.
+candidates are sent in slot order. The labels come from the lane's own
+record, and the scores may arrive in any order, one or two a cycle.
 
-The labels come from the lane's own record. The header is written 10
-cycles after the engine's last score and the kept track words follow at
-one word per cycle, so the commit comes 13 + n cycles after the last
-score, 77 cycles (1.03 µs) for 64 tracks. An event whose commit would come
-more than 880 ``core_clk`` cycles after its START is dropped without a
-write, so that a late commit can never land in the buffer of a newer
-event with the same lane.
+Each score is decided three cycles after it reaches the unit, against the
+best of its label so far. A winner marks its slot as kept when it is at or
+above the threshold and removes the mark of the best it replaced. The
+track count is updated with every decision, so the header is ready as soon
+as the last mark has landed. The engine's done pulse must not come before
+the event's last score.
+
+The kept list is copied to the result buffer at two words per cycle. Word
+index i travels on word lane i mod 2. The header takes the first beat, and
+each further beat carries the kept tracks of one slot pair (2k, 2k + 1),
+in slot order up to the last pair that holds a kept slot. The commit
+travels with the last beat. The copy timing in ``core_clk`` cycles is
+given in the following table, for an event whose last kept slot lies in
+pair k (k + 1 beats after the header, at most 32).
+
+=========================================  ======================  =========
+Step                                       Cycle                   64 tracks
+=========================================  ======================  =========
+Engine done pulse                          D                       D
+Kept list and count taken, port requested  D + 4                   D + 4
+Grant and commit check (the decision)      G, at least D + 6       D + 6
+Header at the core's result port           G + 2                   D + 8
+Commit at the core's result port           G + 3 + k               D + 40
+=========================================  ======================  =========
+
+The commit therefore comes at most 34 cycles after the decision, and 41
+cycles after the last score when the done pulse follows it by one cycle,
+against 77 cycles for a copy at one word per cycle. An event without kept
+tracks commits with its header, 2 cycles after the decision.
+
+An event is copied only when its commit is certain to leave the core
+within 880 ``core_clk`` cycles of its START. The check is made at the
+grant with the record age A of the cycle before it, and the event is
+copied when A + 36 <= 880, which covers a copy of all 32 pairs and keeps
+one cycle in hand. Otherwise it is dropped without a write, so that a late
+commit can never land in the buffer of a newer event with the same lane.
+The check is the same for every event, so an event with few tracks is
+dropped at the same age as a full one.
+
+A lane holds the result port from its grant to its commit, and the other
+lanes wait. While a lane waits, the next event of the lane can score into
+the other buffer of its tables and score stores. That event is taken for
+its own copy only after the waiting one has committed or been dropped.
 
 8 Weights
 =========
@@ -589,10 +730,11 @@ score              engine,      two lanes of valid, slot [5:0] and score [7:0]
                    arbitration
 score done         engine,      event info, node mask, labels
                    arbitration
-record read        arbitration, buffer, slot [5:0] in, track word [55:0] out
-                   builder      after one cycle
-result write       arbitration, word index [6:0], word [63:0], commit with event
-                   formatter    number
+result write       arbitration, two word lanes of valid, word index [6:0],
+                   core,        slot [5:0] and score [7:0], header flag and
+                   buffer       word [63:0], commit with event number. The
+                                core adds the track words and writes two
+                                words [127:0] a cycle to the result buffer
 =================  ===========  ================================================
 
 The event info bundle carries the event number, bank, threshold, the four
@@ -710,8 +852,8 @@ link     Receivers relock and the timebase is acquired again with the same
 core     Every lane drops its events. The record FIFO is flushed on both
          sides, and the collection stage writes records again from the next
          START after the core is up. Both stub tables are swept with the
-         record input closed. Events that miss their deadline are sent as
-         incomplete headers.
+         record input closed, which takes 1,024 ``core_clk`` cycles. Events
+         that miss their deadline are sent as incomplete headers.
 tx       The formatter and encoders restart and take the send time from the
          next ``t0``. An event whose copy was committed is sent whole if
          its deadline comes after that ``t0``, and an event whose deadline
@@ -774,8 +916,7 @@ State               Kept from, to                        Cleared by
 ==================  ===================================  ==================
 bank, threshold     ``t0``, result commit                latched in START
 source masks        window close, result commit          END record
-stub entries        lookup, end of the event's lookups   per-event clear,
-                                                         core reset sweep
+stub entries        lookup, next lookup of the entry     event tag, sweep
 candidate store     CAND record, graph done              event start
 labels, node mask   graph done, result commit            event start
 track words         CAND record, result commit           double buffer
@@ -854,6 +995,67 @@ The routed delay of every Gray-coded bus is limited to the shorter of its
 two clock periods less 1.5 ns, which covers clock-to-output and setup.
 A longer bit could be sampled after a later bit has already changed, which
 would show a pointer older than its start.
+
+The handoff from ``link_clk`` to ``tx_clk`` (C6) is a plain register
+transfer with no synchronizing margin of its own, so its routed delays are
+checked against a window derived from the phase that the clocking sets.
+After each lock ``link_clk`` rises 2.5 ns before the reference edge and
+``tx_clk`` 2.5 ns after it, both at the PLL outputs. A register loaded by
+``link_clk`` at time 0 is therefore captured by the ``tx_clk`` edge at the
+phase φ = 5.0 ns + S, where S is the routed skew between the two clock
+roots, and the edge one period T = 10 ns earlier must not see the new value.
+
+Each PLL holds its feedback input in phase with its own reference input,
+so its outputs lead the reference at its pin by the routed feedback delay.
+The skew S is then the difference, ``tx_clk`` less ``link_clk``, of the
+reference route into the PLL, less the feedback route, plus the route from
+the PLL output through ECLKSYNCB, the edge clock buffer and CLKDIVF to the
+global buffer. A data path that arrives at the capture register between
+A\ :sub:`min` and A\ :sub:`max` after the launch clock edge, clock-to-output
+and routing included, meets the window when
+
+  A\ :sub:`min` ≥ φ + C − T + U   (hold)
+
+  A\ :sub:`max` + t\ :sub:`su` ≤ φ + C − U   (setup)
+
+where C is the routed delay of the capture clock from its global buffer to
+the register, t\ :sub:`su` the setup time that the routed timing report
+gives, and U = 1.0 ns the uncertainty. U covers the static phase error and
+jitter of both PLLs, the cell delays of ECLKSYNCB and CLKDIVF, which the
+timing model leaves out, and the hold time of the capture register. It is
+an assumed figure, not one taken from a device datasheet. With S = 0 the
+window runs from −4.0 ns to 4.0 ns less the setup time, so every routed
+path meets the hold side and the setup side allows 4.0 ns.
+
+The routed clock paths are given below. The figures are those of
+nextpnr-ecp5 for speed grade 8, and the full design routes these clocks
+the same way.
+
+===============================  ============  ============
+Route                            ``link_clk``  ``tx_clk``
+===============================  ============  ============
+Reference pin to PLL input       0.25 ns       8.97 ns
+Feedback, CLKOS to CLKFB         0.70 ns       0.65 ns
+PLL output to global buffer      0.40 ns       0.40 ns
+Clock root after the reference   −0.05 ns      8.72 ns
+===============================  ============  ============
+
+PLL_TX takes the reference through the fabric, so S = 8.77 ns and
+φ = 13.77 ns. The ``tx_clk`` edge at 3.77 ns after the launch therefore
+captures the new value, one cycle earlier than the latency count of the
+transmit side assumes, and the header leaves one ``tx_clk`` cycle early. The transfer
+itself stays clear of metastability, because the data arrives between
+0.71 ns and 1.02 ns against a window around the 3.77 ns edge that closes
+at 2.77 ns. This is a known fault. The crossing check reports it on every
+routed run while the routed phase stays between 12.8 ns and 14.8 ns, and
+then checks the data against the edge that actually captures it. A phase
+outside that range, or any path outside its window, fails the run.
+
+The window assumes that the phase detector of each divided clock decides
+correctly. Its sample registers are clocked through the fabric and see
+their PLL's CLKOS 3.6 ns to 4.7 ns late, so they sample within 1 ns of the
+toggle's edge rather than the 2.5 ns the detector was laid out for. This
+margin is not checked by the flow.
 
 13 Physics Figures
 ==================
