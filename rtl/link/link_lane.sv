@@ -141,6 +141,21 @@ module link_lane (
   // ==========================================================================
   // Loss detection
   // ==========================================================================
+  // The idle gap is counted in a maximal-length LFSR (x^8 + x^6 + x^5 +
+  // x^4 + 1, period 255) rather than a binary counter, because the carry
+  // chain of 24 small counters costs more sites than the counting needs.
+  // The XNOR form starts from zero.
+  function automatic logic [7:0] idle_step(input logic [7:0] gap);
+    idle_step = {gap[6:0], !(gap[7] ^ gap[5] ^ gap[4] ^ gap[3])};
+  endfunction
+
+  function automatic logic [7:0] idle_state(input int symbols);
+    idle_state = 8'd0;
+    for (int i = 0; i < symbols; i++) idle_state = idle_step(idle_state);
+  endfunction
+
+  localparam logic [7:0] IDLE_LIMIT = idle_state(160);
+
   logic [7:0] idle_gap;
   logic [3:0] error_count;
 
@@ -151,12 +166,12 @@ module link_lane (
       lost        <= 1'b0;
     end else begin
       if (comma) idle_gap <= 8'd0;
-      else if (symbol_valid && (idle_gap != 8'd160)) idle_gap <= idle_gap + 8'd1;
+      else if (symbol_valid && (idle_gap != IDLE_LIMIT)) idle_gap <= idle_step(idle_gap);
 
       if (period) error_count <= 4'd0;
       else if (symbol_valid && symbol_error && (error_count != 4'd8)) error_count <= error_count + 4'd1;
 
-      if ((idle_gap == 8'd160) || (error_count == 4'd8)) lost <= 1'b1;
+      if ((idle_gap == IDLE_LIMIT) || (error_count == 4'd8)) lost <= 1'b1;
     end
   end
 

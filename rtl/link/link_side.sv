@@ -239,7 +239,6 @@ module link_side (
   logic         select_start;
   logic         select_end;
   logic         select_candidate;
-  logic [2:0]   candidate_source;
   logic         write_ready;
   logic         write_valid;
   logic [151:0] write_data;
@@ -283,51 +282,73 @@ module link_side (
   // Record arbitration
   // ==========================================================================
   // END waits for every held candidate of its event, and no candidate is
-  // taken while a START or END is pending. The next candidate is chosen a
-  // cycle ahead, so the 150-bit multiplexer is driven from a register; a
-  // candidate just loaded waits one cycle more. Candidates still held when
-  // the path closes are dropped.
-  logic       granted;
-  logic       next_granted;
-  logic [2:0] next_source;
-  logic [7:0] still_held;
+  // taken while a START or END is pending. Candidates still held when the
+  // path closes are dropped.
+  //
+  // A candidate is chosen two cycles before it is offered. The choice is
+  // registered and then loads the source's bus register while the other
+  // bus registers are cleared, so the record multiplexer is an OR of eight
+  // registers and the 150-bit clears are driven from flip-flops. The choice
+  // passes over the sources in flight and on offer, taken or not, so a
+  // candidate that is not taken is offered again three cycles later at the
+  // earliest.
+  logic         granted;
+  logic [7:0]   open_held;
+  logic [7:0]   next_select;
+  logic [7:0]   chosen;
+  logic [7:0]   candidate_select;
+  logic [149:0] bus_record [SOURCES];
+  logic [149:0] candidate_record;
 
-  assign still_held = hold_valid & ~hold_taken;
+  assign open_held = hold_valid & ~chosen & ~candidate_select;
 
   always_comb begin
-    next_granted = 1'b0;
-    next_source  = 3'd0;
+    next_select = 8'd0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (still_held[s]) begin
-        next_granted = 1'b1;
-        next_source  = 3'(s);
-      end
+      if (open_held[s]) next_select = 8'(1) << s;
     end
   end
 
   always_ff @(posedge link_clk) begin
-    if (link_rst) granted <= 1'b0;
-    else granted <= next_granted;
-    candidate_source <= next_source;
+    if (link_rst) begin
+      chosen           <= 8'd0;
+      candidate_select <= 8'd0;
+      granted          <= 1'b0;
+    end else begin
+      chosen           <= next_select;
+      candidate_select <= chosen;
+      granted          <= |chosen;
+    end
   end
 
+  for (genvar s = 0; s < SOURCES; s++) begin : g_bus
+    always_ff @(posedge link_clk) begin
+      if (chosen[s]) bus_record[s] <= hold_record[s];
+      else bus_record[s] <= 150'd0;
+    end
+  end
+
+  always_comb begin
+    candidate_record = 150'd0;
+    for (int s = 0; s < SOURCES; s++) candidate_record = candidate_record | bus_record[s];
+  end
+
+  // A grant always finds its candidate still held, which rules out END, so
+  // select_candidate leaves out the wide test of hold_valid
   assign select_fill      = fill_pending;
   assign select_end       = !fill_pending && end_pending && (hold_valid == 8'd0);
   assign select_start     = !fill_pending && start_pending && !end_pending;
-  assign select_candidate = !fill_pending && !select_end && !select_start && granted;
+  assign select_candidate = !fill_pending && !select_start && granted;
   assign write_valid      = select_fill || select_end || select_start || (select_candidate && collecting);
 
   always_comb begin
     if (select_fill)           write_data = {REC_FILL, 150'd0};
-    else if (select_candidate) write_data = {REC_CAND, hold_record[candidate_source]};
+    else if (select_candidate) write_data = {REC_CAND, candidate_record};
     else if (select_start)     write_data = {REC_START, 125'd0, start_data};
     else                       write_data = {REC_END, 117'd0, end_data};
   end
 
-  always_comb begin
-    hold_taken = 8'd0;
-    hold_taken[candidate_source] = select_candidate && (write_ready || !collecting);
-  end
+  assign hold_taken = candidate_select & {8{select_candidate && (write_ready || !collecting)}};
 
   // ==========================================================================
   // Record crossing to core_clk

@@ -80,8 +80,8 @@ PLANTS = {
         ["decoder"]),
     "idle_limit": (
         "rtl/link/link_lane.sv",
-        "if ((idle_gap == 8'd160) || (error_count == 4'd8)) lost <= 1'b1;",
-        "if ((idle_gap == 8'd161) || (error_count == 4'd8)) lost <= 1'b1;",
+        "if ((idle_gap == IDLE_LIMIT) || (error_count == 4'd8)) lost <= 1'b1;",
+        "if ((idle_gap == idle_state(161)) || (error_count == 4'd8)) lost <= 1'b1;",
         ["loss"]),
     "record_reset": (
         "rtl/link/link_side.sv",

@@ -64,3 +64,78 @@ back to 5,437. The `-nowidelut` runs of step 8 gave 139.90 and 143.97 MHz at 5,2
 
 The I/O primitives, the rx_eclk domain, hold times and the placement next to the real input
 banks were not checked. Only two seeds were run for each setting.
+
+## Record bus and idle counters
+
+These figures come from the receive side on top of commit cacfb83, where the record queue had
+moved to block RAM. The runs are `SYNTH_FLAGS=-nowidelut runs/link-ooc/run.sh 1` and the same
+with seed 2, and the area figure is the TRELLIS_COMB count after packing.
+
+At 6,866 packed sites the receive side was 366 above its row of 6,500. The packed netlist
+(`nextpnr-ecp5 --pack-only --write`) put the sites in the parts below. The record multiplexer is
+the logic in front of the record queue's write data, and the last row holds the carry cells
+that nextpnr adds at the start and end of every carry chain.
+
+| Part                              | Before | After |
+|-----------------------------------|-------:|------:|
+| Record multiplexer                | 973    | 520   |
+| Lanes, 24                         | 2,028  | 1,818 |
+| Sources, 8, other logic           | 2,296  | 2,279 |
+| Deskew queues, 24                 | 755    | 758   |
+| Decoders, 8                       | 248    | 248   |
+| Timebase and record path state    | 275    | 271   |
+| Carry chain start and end cells   | 291    | 216   |
+| Total                             | 6,866  | 6,110 |
+
+The 150-bit 8:1 multiplexer cost about 6.4 LUT4 per bit, because without wide LUTs it is a
+tree of 2:1 stages with the record type selection on top. Each source now has a 150-bit bus
+register, loaded from its holding register when the source is chosen and cleared by the
+flip-flop's synchronous reset otherwise. The multiplexer becomes an OR of eight registers at
+three LUT4 per bit. The bus registers take the flip-flop count from 5,458 to 6,654, and they
+take their data on the M input and need no LUT.
+
+A carry chain costs its CCU2C cells and, in nextpnr, one more CCU2C at its start and often one
+at its end. The 8-bit idle gap counter of every lane is now an LFSR, with the state reached
+after 160 symbols worked out at elaboration, which removes 24 chains.
+
+The first bus form cleared the bus registers from a choice made in the same cycle, behind the
+queue's full flag. The steps below moved that choice one register away from the clears. The
+last step is the final RTL.
+
+| Step | Change before the run                                     | Sites | Seed 1     | Seed 2     | Limiting path                                  |
+|------|-----------------------------------------------------------|------:|------------|------------|------------------------------------------------|
+| 10   | bus registers cleared from the current choice             | 6,454 | 90.34 MHz  | 105.16 MHz | full flag through the choice into the clears   |
+| 11   | the choice passes over the offered source                 | 6,411 | 129.23 MHz | 125.13 MHz | pending flags through the choice to the clears |
+| 12   | the choice passes over the source chosen last             | 6,420 | 119.83 MHz | 138.33 MHz | hold_valid through select_end into write data  |
+| 13   | select_candidate without the hold_valid test              | 6,438 | 124.49 MHz | 140.63 MHz | choice into the clears, 4.0 ns of routing      |
+| 14   | choice registered two cycles ahead, idle gap LFSR         | 6,110 | 139.68 MHz | 146.46 MHz | see below                                      |
+
+The final RTL gave the figures below, next to those of commit cacfb83 run the same way.
+
+| RTL          | Seed | Packed sites | Logic LUTs | FFs   | EBR | link_clk Fmax | core_clk Fmax |
+|--------------|------|-------------:|-----------:|------:|----:|--------------:|--------------:|
+| cacfb83      | 1    | 6,866        | 5,350      | 5,458 | 13  | 142.69 MHz    | 172.74 MHz    |
+| cacfb83      | 2    | 6,866        | 5,350      | 5,458 | 13  | 142.86 MHz    | 169.00 MHz    |
+| final        | 1    | 6,110        | 4,890      | 6,654 | 13  | 139.68 MHz    | 171.14 MHz    |
+| final        | 2    | 6,110        | 4,890      | 6,654 | 13  | 146.46 MHz    | 178.13 MHz    |
+
+```
+Info: 	        TRELLIS_COMB:    6110/  83640     7%
+Info: 	              DP16KD:      13/    208     6%
+Info: Max frequency for clock 'link_clk': 139.68 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'link_clk': 146.46 MHz (PASS at 133.01 MHz)
+```
+
+Seed 1 is limited by the pending flags through select_candidate into the queue's write data
+(7.16 ns, 5.74 ns of it routing), and seed 2 by the frame parser into the load enable of the
+candidate bytes (6.83 ns).
+
+A candidate now reaches the queue one cycle later than before, and one that the queue refuses
+is offered again three cycles later at the earliest. With eight sources in step the last
+candidate is offered 9 cycles after the first becomes held, within the 15 cycles between the
+candidates of one source.
+
+The DELAYF stand-in is a wire, so synthesis removes the delay setting logic behind MOVE (the
+run starts, the centres and the move count of the final setting). With DELAYF kept as a black
+box, the same RTL synthesizes to 76 more LUT4 and 2 more CCU2C, so the real receive side is
+about 90 sites above the figure here. Seed 3, run once for comparison, gave 149.43 MHz.
