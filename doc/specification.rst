@@ -552,39 +552,87 @@ below that figure. The main array cannot reach full use because each
 iteration's node phase waits for its edge phase, so it is built with 128
 multipliers and the encoder datapath with 32.
 
+The main array forms 128 products of a 4-bit signed weight and a 4-bit
+unsigned activation per cycle. Eleven MULT18X18D blocks take 22 of them.
+Each block multiplies one activation by ``256 × W_odd + W_even``, the
+weights of two neurons for the same tap, so the low 8 bits of the result
+are the even product and the next 8 bits the odd product less the sign of
+the even one. The other 106 products are built in LUTs. Their weights are
+held recoded as ``W = 2h + l`` with ``h`` in {-3, -1, 1, 3} and ``l`` in
+{-2, -1, 0, 1}, so every bit of a partial product is one LUT4 of two code
+bits and two bits of ``a`` or ``3a``. The encoder datapath uses the other
+28 MULT18X18D blocks. Its four products of the column that sees only x5
+and f0, which are multiples of 256, are built in LUTs.
+
 6.4 Engine Schedule
 -------------------
 
 The main array takes two edges or one node per cycle, and the output unit
-two nodes per cycle. For E kept edges and N present nodes, the main array
-runs for ``8 + 3 × (⌈E/2⌉ + 8 + N + 8) + ⌈N/2⌉ + 8`` cycles. That is 480
-cycles (6.40 µs) at 128 edges and 64 nodes, and 498 cycles (6.64 µs) at
-140 edges. The count runs from the first edge-store read to the done
-cycle, and the start decision comes 2 cycles earlier. The encoder datapath
-takes 2 cycles per node and 1 per edge, 256 cycles (3.41 µs) at 128 edges.
+two nodes per cycle. For E kept edges and N present nodes, with
+``P = max(⌈E/2⌉, 27)`` and ``M = max(N, 16)``, the main array runs for
+``8 + 3 × (P + 8 + M + 8) + ⌈N/2⌉ + 8`` cycles. That is 480 cycles
+(6.40 µs) at 128 edges and 64 nodes, 498 cycles (6.64 µs) at 140 edges
+and 193 cycles for an event without nodes. The count runs from the first
+edge-store read to the done cycle, and the start decision comes 2 cycles
+earlier, so the worst cases are 482 and 500 cycles from the start
+decision. The encoder datapath takes 2 cycles per node and 1 per edge,
+256 cycles (3.41 µs) at 128 edges.
+
+Both weight banks are held in one EBR, four entries to a 36-bit word in
+9-bit byte lanes, and the host writes single entries through its write
+port. The main array computes from working registers beside the products.
+While one phase runs, the read port copies the weights and biases of the
+next layer into shadow registers, and the working registers take the
+shadow copy as the first item of the next phase enters the array. The
+copies are listed below. A copy of K words is in the shadow registers
+K + 3 cycles after it starts. The node phase starts P + 10 cycles after
+the edge phase, the next edge phase M + 6 cycles after the node phase,
+and the decoder M + 8 cycles after the last node phase, which sets the
+floors of 27 on P and 16 on M. Shorter phases are stretched to them.
+
+=====================  ======  ===========================================
+Copy                   Words   Read while
+=====================  ======  ===========================================
+Edge layer t           18      node phase t - 1, or ahead of the event
+Node layer t           34      edge phase t
+Decoder, w and b       21      node phase 2
+Encoder, one bank      28      any cycle the main array copies leave free
+=====================  ======  ===========================================
+
+The first edge layer of an event is copied as soon as its bank is known,
+from its first node or edge transfer or its graph, and the shadow
+registers are free, which is when the array is idle or has taken the
+decoder layer of the event before. The event starts only when this copy
+is complete. The encoder keeps the weights of one bank. A transfer on the
+other bank, or on a bank written since it was loaded, holds the encoder
+input until its datapath is empty and the 28 words are in, which takes 31
+cycles.
+
+Each node keeps four partial sums, for the earlier and the later end of
+each of the two edge lanes. Each is 8 bits, exact up to 17 messages, and
+``m4`` follows from their 10-bit total. Every accumulator row and every
+presence bit of a later-end sum is zero at the start of an edge phase:
+the node read of the phase before writes zero behind itself, and a
+64-cycle sweep after reset clears them once. An event cannot start during
+the sweep.
 
 The memory plan of one engine is given below.
 
-=============================  ========================  ===============
-Store                          Organisation              Primitive
-=============================  ========================  ===============
-encoder node store, h0         4 copies of 128 × 64      8 EBR
-working node store, h1 to h3   8 words of 128 × 36       8 EBR
-encoder edge store, e0         2 lanes of 128 × 64       4 EBR
-working edge store             2 lanes of 64 × 64        4 EBR
-edge ends                      128 × 24                  1 EBR
-earlier-end accumulators       2 lanes of 64 × 88        6 EBR
-main-array weights             16 × 4 per tap            144 DPR16X4
-encoder weights                16 × 4 per multiplier     80 DPR16X4
-present-slot list              32 × 6, two read ports    16 DPR16X4
-=============================  ========================  ===============
-
-Each node keeps four partial sums, for the earlier and the later end of
-each of the two edge lanes. Each is 10 bits with a sticky bit at 1,024, and
-``m8`` is 255 when a sticky bit is set or the sum reaches 1,024, which
-gives the 14-bit rule of section 6.2 for any graph. The sums are cleared
-by presence bits at the start of each edge phase, so no memory sweep is
-needed.
+=============================  ==========================  ===============
+Store                          Organisation                Primitive
+=============================  ==========================  ===============
+encoder node store, h0         4 copies of 128 × 32        4 EBR
+working node store, h1 to h3   5 words of 128 × 32         5 EBR
+encoder edge store, e0         2 lanes of 128 × 32         2 EBR
+working edge store             2 lanes of 64 × 32          2 EBR
+edge ends                      128 × 24                    1 EBR
+earlier-end accumulators       2 lanes of 64 × 64          4 EBR
+weight banks                   512 × 36                    1 EBR
+later-end presence             2 lanes of 64 × 1           8 DPR16X4
+present-slot list              2 halves of 32 × 6          8 DPR16X4
+main-array weights             shadow and working          1,280 FF
+encoder and output weights     one bank                    760 FF
+=============================  ==========================  ===============
 
 7 Grouping and Output
 =====================

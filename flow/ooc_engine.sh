@@ -25,7 +25,7 @@ sources="
 # synthesis
 yosys -l "$build/yosys.log" -p "
   read_slang $(echo $sources) --top engine;
-  synth_ecp5 -top engine -json $build/engine.json;
+  synth_ecp5 -nowidelut -top engine -json $build/engine.json;
   tee -o $build/utilization.txt stat
 " > /dev/null
 

@@ -219,8 +219,15 @@ def run_network_batch(node_x, node_mask, edge_low, edge_high, edge_f, edge_mask,
 # ============================================================================
 # Engine schedule
 # ============================================================================
+# Shortest edge and node phases, set by the weight copy into the shadow registers
+EDGE_PHASE_FLOOR = 27
+NODE_PHASE_FLOOR = 16
+
+
 def engine_cycles(num_edges, num_nodes):
-    return 8 + 3 * ((num_edges + 1) // 2 + 8 + num_nodes + 8) + (num_nodes + 1) // 2 + 8
+    pairs = max((num_edges + 1) // 2, EDGE_PHASE_FLOOR)
+    nodes = max(num_nodes, NODE_PHASE_FLOOR)
+    return 8 + 3 * (pairs + 8 + nodes + 8) + (num_nodes + 1) // 2 + 8
 
 
 def encoder_cycles(num_edges, num_nodes):

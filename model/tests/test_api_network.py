@@ -145,5 +145,6 @@ def test_inputs():
 def test_engine_cycles():
     assert engine_cycles(128, 64) == 480
     assert engine_cycles(140, 64) == 498
-    assert engine_cycles(0, 0) == 8 + 3 * 16 + 8
-    assert engine_cycles(3, 3) == 8 + 3 * (2 + 8 + 3 + 8) + 2 + 8
+    assert engine_cycles(0, 0) == 8 + 3 * (27 + 8 + 16 + 8) + 8
+    assert engine_cycles(3, 3) == 8 + 3 * (27 + 8 + 16 + 8) + 2 + 8
+    assert engine_cycles(60, 20) == 8 + 3 * (30 + 8 + 20 + 8) + 10 + 8

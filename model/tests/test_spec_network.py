@@ -664,9 +664,11 @@ def test_random_sums_inside_ranges():
 @pytest.mark.parametrize("edges, nodes, cycles", [
     (128, 64, 480),
     (140, 64, 498),
-    (0,   0,  64),
-    (3,   5,  88),
-    (1,   1,  71),
+    (0,   0,  193),
+    (3,   5,  196),
+    (1,   1,  194),
+    (54,  16, 201),
+    (56,  17, 208),
 ])
 def test_engine_cycles(edges, nodes, cycles):
     assert network.engine_cycles(edges, nodes) == cycles

@@ -78,10 +78,14 @@ module engine
   logic [1:0]   encoder_busy;
   logic [1:0]   banks_0;
   logic [1:0]   banks_1;
+  logic         preloaded;
+  logic         preload_bank;
+  logic         clearing;
 
   assign graph_ready = !waiting_valid && !rst;
   assign take_graph  = graph_valid && graph_ready;
-  assign start       = waiting_valid && !active_valid && !encoder_busy[waiting_buffer];
+  assign start       = waiting_valid && !active_valid && !encoder_busy[waiting_buffer]
+                       && preloaded && preload_bank == waiting_info[16] && !clearing;
 
   always_ff @(posedge clk) begin
     if (take_graph) begin
@@ -138,24 +142,129 @@ module engine
   assign bank_in_use = banks_0 | banks_1;
 
   // ==========================================================================
+  // Weight store and copies
+  // ==========================================================================
+  logic         swap;
+  logic         copy;
+  logic [2:0]   copy_layer;
+  logic         decoding_weights;
+  logic         preloading;
+  logic         fill_named;
+  logic         fill_bank;
+  logic         next_known;
+  logic         next_bank;
+  logic         preload;
+  logic         array_request;
+  logic [2:0]   array_layer;
+  logic         array_bank;
+  logic         array_busy;
+  logic         array_done;
+  logic         encoder_request;
+  logic         encoder_bank;
+  logic         load_valid;
+  logic         load_encoder;
+  logic [2:0]   load_layer;
+  logic [5:0]   load_index;
+  logic [35:0]  load_data;
+
+  // The first edge layer of the next event is copied into the shadow
+  // registers once the current event no longer needs them, from the swap
+  // of its decoder layer on, and the event starts only when it is in.
+  assign next_known = waiting_valid || fill_named;
+  assign next_bank  = waiting_valid ? waiting_info[16] : fill_bank;
+  assign preload    = !preloading && !array_busy && (!active_valid || decoding_weights)
+                      && next_known && !(preloaded && preload_bank == next_bank);
+
+  always_ff @(posedge clk) begin
+    if (take_graph) fill_named <= 1'b0;
+    if (node_valid && node_ready) begin
+      fill_named <= 1'b1;
+      fill_bank  <= node_bank;
+    end
+    if (edge_valid && edge_ready) begin
+      fill_named <= 1'b1;
+      fill_bank  <= edge_bank;
+    end
+    if (swap && !copy) decoding_weights <= 1'b1;
+    if (start)         decoding_weights <= 1'b0;
+    if (preload) begin
+      preloading   <= 1'b1;
+      preloaded    <= 1'b0;
+      preload_bank <= next_bank;
+    end
+    if (preloading && array_done) begin
+      preloading <= 1'b0;
+      preloaded  <= 1'b1;
+    end
+    if (start) preloaded <= 1'b0;
+    // a write to the bank being copied drops the copy, which then starts again
+    if (weight_valid_q && weight_bank_q == preload_bank) begin
+      preloaded  <= 1'b0;
+      preloading <= 1'b0;
+    end
+    if (rst) begin
+      fill_named       <= 1'b0;
+      decoding_weights <= 1'b0;
+      preloading       <= 1'b0;
+      preloaded        <= 1'b0;
+    end
+  end
+
+  logic load_encoder_valid;
+  logic load_array_valid;
+  logic load_output_valid;
+
+  assign load_encoder_valid = load_valid && load_encoder;
+  assign load_array_valid   = load_valid && !load_encoder;
+  assign load_output_valid  = load_array_valid && load_layer == LAYER_DECODE;
+
+  assign array_request = preload || (swap && copy);
+  assign array_layer   = preload ? 3'd0 : copy_layer;
+  assign array_bank    = preload ? next_bank : active_info[16];
+
+  engine_weights u_weights (
+    .clk             (clk),
+    .rst             (rst),
+    .weight_valid    (weight_valid_q),
+    .weight_bank     (weight_bank_q),
+    .weight_entry    (weight_entry_q),
+    .weight_data     (weight_data_q),
+    .array_request   (array_request),
+    .array_layer     (array_layer),
+    .array_bank      (array_bank),
+    .array_busy      (array_busy),
+    .array_done      (array_done),
+    .encoder_request (encoder_request),
+    .encoder_bank    (encoder_bank),
+    .load_valid      (load_valid),
+    .load_encoder    (load_encoder),
+    .load_layer      (load_layer),
+    .load_index      (load_index),
+    .load_data       (load_data)
+  );
+
+  // ==========================================================================
   // Encoder
   // ==========================================================================
   logic         node_write;
   logic         node_write_buffer;
   logic [5:0]   node_write_slot;
-  logic [63:0]  node_write_state;
+  logic [31:0]  node_write_state;
   logic         edge_write;
   logic         edge_write_buffer;
   logic [6:0]   edge_write_number;
-  logic [63:0]  edge_write_state;
+  logic [31:0]  edge_write_state;
 
   engine_encoder u_encoder (
     .clk                (clk),
     .rst                (rst),
     .weight_valid       (weight_valid_q),
     .weight_bank        (weight_bank_q),
-    .weight_entry       (weight_entry_q),
-    .weight_data        (weight_data_q),
+    .load_request       (encoder_request),
+    .load_bank          (encoder_bank),
+    .load_valid         (load_encoder_valid),
+    .load_index         (load_index),
+    .load_data          (load_data),
     .accept             (!(waiting_valid && active_valid) && !rst),
     .buffer             (fill_buffer),
     .node_valid         (node_valid),
@@ -232,6 +341,9 @@ module engine
     .nodes           (waiting_nodes),
     .done            (done),
     .phase_clear     (phase_clear),
+    .swap            (swap),
+    .copy            (copy),
+    .copy_layer      (copy_layer),
     .edge_fetch      (edge_fetch),
     .edge_lanes      (edge_lanes),
     .edge_pair       (edge_pair),
@@ -246,9 +358,6 @@ module engine
     .decode_slot     (decode_slot)
   );
 
-  logic active_bank;
-  assign active_bank = active_info[16];
-
   // ==========================================================================
   // Edge front end
   // ==========================================================================
@@ -256,7 +365,7 @@ module engine
   // F+1: edge states enter the array, ends are held
   // F+3: node states of both ends are read
   // F+4: node states enter the array as end states
-  // F+5: earlier-end presence is looked up, F+6: accumulators are read
+  // F+5: earlier-end slots go to the crossbar, F+6: accumulators are read
   // F+8: updated edge states are written and summed
   logic [7:0]      edge_stage_valid;
   logic [7:0][1:0] edge_stage_lanes;
@@ -285,7 +394,6 @@ module engine
   // node read (R): accumulators, later-end sums and the state are read
   // R+1: pair sums, state held
   // R+2: state and rescaled sums enter the array
-  // R+5: state enters the array as residual
   // R+9: updated state is written
   // decoder read (D): two states are read, D+1: they enter the array,
   // D+8: the first decoder layer leaves the array
@@ -294,8 +402,7 @@ module engine
   logic             node_stage_first;
   logic [7:0][1:0]  decode_stage_valid;
   logic [7:0][11:0] decode_stage_slot;
-  logic [63:0]      node_state_1;
-  logic [2:0][63:0] node_state_stage;
+  logic [31:0]      node_state_1;
 
   always_ff @(posedge clk) begin
     node_stage_valid   <= {node_stage_valid[3:0], node_fetch};
@@ -303,7 +410,6 @@ module engine
     node_stage_first   <= node_iteration == 2'd0;
     decode_stage_valid <= {decode_stage_valid[6:0], decode_fetch};
     decode_stage_slot  <= {decode_stage_slot[6:0], decode_slot};
-    node_state_stage   <= {node_state_stage[1:0], node_state_1};
     if (rst) begin
       node_stage_valid   <= '0;
       decode_stage_valid <= '0;
@@ -314,7 +420,7 @@ module engine
   // Encoder node store, four copies, both buffers
   // ==========================================================================
   logic [3:0][6:0]  encoded_read_address;
-  logic [3:0][63:0] encoded_state;
+  logic [3:0][31:0] encoded_state;
 
   always_comb begin
     encoded_read_address[0] = {active_buffer, node_fetch ? node_fetch_slot : ends_stage[0][5:0]};
@@ -324,7 +430,7 @@ module engine
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_encoded
-    engine_memory #(.WIDTH(64), .ADDRESS(7)) u_store (
+    engine_memory #(.WIDTH(32), .ADDRESS(7)) u_store (
       .clk           (clk),
       .write         (node_write),
       .write_address ({node_write_buffer, node_write_slot}),
@@ -336,73 +442,61 @@ module engine
   end
 
   // ==========================================================================
-  // Working node store, eight words of 36 bits
+  // Working node store, five words of 32 bits
   // ==========================================================================
-  // Region 0 holds the state in every word pair, region 1 the two later-end
-  // sums. Words 3 and 7 keep the state halves that remain readable while
-  // words 0 to 2 and 4 to 6 return the sums.
-  //   word  region 0      region 1
-  //   0     h[35:0]       later sum A[35:0]
-  //   1     h[63:36]      later sum A[71:36]
-  //   2     h[35:0]       later sum A[87:72]
-  //   3     h[63:36]      unused
-  //   4     h[35:0]       later sum B[35:0]
-  //   5     h[63:36]      later sum B[71:36]
-  //   6     h[63:36]      later sum B[87:72]
-  //   7     h[35:0]       unused
+  // Region 0 holds the state in every word, region 1 the two later-end
+  // sums. Word 4 keeps the state readable while words 0 to 3 return the
+  // sums.
+  //   word  region 0  region 1
+  //   0     h         later sum A[31:0]
+  //   1     h         later sum A[63:32]
+  //   2     h         later sum B[31:0]
+  //   3     h         later sum B[63:32]
+  //   4     h         unused
   logic [1:0]       later_write;
   logic [11:0]      later_slot;
-  logic [175:0]     later_sum;
+  logic [127:0]     later_sum;
   logic [1:0]       later_present;
   logic             state_valid;
-  logic [63:0]      state;
-  logic [7:0][6:0]  work_read_address;
-  logic [7:0]       work_read_clear;
-  logic [7:0]       work_write;
-  logic [7:0][6:0]  work_write_address;
-  logic [7:0][35:0] work_write_data;
-  logic [7:0][35:0] work_read_data;
+  logic [31:0]      state;
+  logic [4:0][6:0]  work_read_address;
+  logic [4:0]       work_read_clear;
+  logic [4:0]       work_write;
+  logic [4:0][6:0]  work_write_address;
+  logic [4:0][31:0] work_write_data;
+  logic [4:0][31:0] work_read_data;
 
   always_comb begin
     logic [5:0] state_slot;
     state_slot = node_stage_slot[8];
 
     // reads
-    for (int w = 0; w < 8; w++) begin
-      work_read_address[w] = {1'b0, ends_stage[0][6*(w/2) +: 6]};
-      work_read_clear[w]   = 1'b0;
-    end
+    for (int w = 0; w < 4; w++) work_read_address[w] = {1'b0, ends_stage[0][6*w +: 6]};
+    work_read_address[4] = {1'b0, node_fetch_slot};
+    work_read_clear      = '0;
     if (node_fetch) begin
-      for (int w = 0; w < 8; w++) work_read_address[w] = {1'b1, node_fetch_slot};
-      work_read_address[3] = {1'b0, node_fetch_slot};
-      work_read_address[7] = {1'b0, node_fetch_slot};
-      work_read_clear      = {1'b0, {3{!later_present[1]}}, 1'b0, {3{!later_present[0]}}};
+      for (int w = 0; w < 4; w++) work_read_address[w] = {1'b1, node_fetch_slot};
+      work_read_clear = {1'b0, {2{!later_present[1]}}, {2{!later_present[0]}}};
     end
     if (decode_fetch[0]) begin
-      work_read_address[3] = {1'b0, decode_slot[5:0]};
-      work_read_address[7] = {1'b0, decode_slot[5:0]};
+      work_read_address[4] = {1'b0, decode_slot[5:0]};
       work_read_address[0] = {1'b0, decode_slot[11:6]};
-      work_read_address[1] = {1'b0, decode_slot[11:6]};
     end
 
     // writes
     if (state_valid) begin
       work_write         = '1;
-      work_write_address = {8{1'b0, state_slot}};
-      work_write_data    = {state[35:0], {8'b0, state[63:36]},
-                            {8'b0, state[63:36]}, state[35:0],
-                            {8'b0, state[63:36]}, state[35:0],
-                            {8'b0, state[63:36]}, state[35:0]};
+      work_write_address = {5{1'b0, state_slot}};
+      work_write_data    = {5{state}};
     end else begin
-      work_write         = {1'b0, {3{later_write[1]}}, 1'b0, {3{later_write[0]}}};
-      work_write_address = {{4{1'b1, later_slot[11:6]}}, {4{1'b1, later_slot[5:0]}}};
-      work_write_data    = {36'b0, {20'b0, later_sum[175:160]}, later_sum[159:124], later_sum[123:88],
-                            36'b0, {20'b0, later_sum[87:72]}, later_sum[71:36], later_sum[35:0]};
+      work_write         = {1'b0, {2{later_write[1]}}, {2{later_write[0]}}};
+      work_write_address = {7'b0, {2{1'b1, later_slot[11:6]}}, {2{1'b1, later_slot[5:0]}}};
+      work_write_data    = {32'b0, later_sum[127:96], later_sum[95:64], later_sum[63:32], later_sum[31:0]};
     end
   end
 
-  for (genvar w = 0; w < 8; w++) begin : g_work
-    engine_memory #(.WIDTH(36), .ADDRESS(7)) u_store (
+  for (genvar w = 0; w < 5; w++) begin : g_work
+    engine_memory #(.WIDTH(32), .ADDRESS(7)) u_store (
       .clk           (clk),
       .write         (work_write[w]),
       .write_address (work_write_address[w]),
@@ -416,13 +510,13 @@ module engine
   // ==========================================================================
   // Edge stores and ends
   // ==========================================================================
-  logic [1:0][63:0] encoded_edge;
-  logic [1:0][63:0] work_edge;
+  logic [1:0][31:0] encoded_edge;
+  logic [1:0][31:0] work_edge;
   logic [23:0]      ends_read;
-  logic [1:0][63:0] edge_message;
+  logic [1:0][31:0] edge_message;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_edge
-    engine_memory #(.WIDTH(64), .ADDRESS(7)) u_encoded (
+    engine_memory #(.WIDTH(32), .ADDRESS(7)) u_encoded (
       .clk           (clk),
       .write         (edge_write && edge_write_number[0] == lane[0]),
       .write_address ({edge_write_buffer, edge_write_number[6:1]}),
@@ -432,7 +526,7 @@ module engine
       .read_data     (encoded_edge[lane])
     );
 
-    engine_memory #(.WIDTH(64), .ADDRESS(6)) u_work (
+    engine_memory #(.WIDTH(32), .ADDRESS(6)) u_work (
       .clk           (clk),
       .write         (edge_stage_valid[7] && edge_stage_lanes[7][lane]),
       .write_address (edge_stage_pair[7]),
@@ -460,39 +554,24 @@ module engine
   // ==========================================================================
   // Array inputs
   // ==========================================================================
-  // layer tags travelling with the fetches
-  logic [1:0] edge_layer_1;
-  logic [1:0] node_layer_1;
-  logic [1:0] node_layer_2;
-
-  always_ff @(posedge clk) begin
-    edge_layer_1 <= edge_iteration;
-    node_layer_1 <= node_iteration;
-    node_layer_2 <= node_layer_1;
-  end
-
-  logic        array_valid;
-  logic        array_second;
-  logic [1:0]  array_mode;
-  logic [2:0]  array_layer;
-  logic [63:0] array_act_a;
-  logic [63:0] array_act_b;
-  logic [63:0] rescaled;
-  logic [3:0][63:0] end_state;
-  logic [63:0] aux_l_a;
+  logic             array_valid;
+  logic             array_second;
+  logic [1:0]       array_mode;
+  logic [31:0]      array_act_a;
+  logic [31:0]      array_act_b;
+  logic [31:0]      rescaled;
+  logic [3:0][31:0] end_state;
 
   always_comb begin
     array_valid  = edge_stage_valid[0];
     array_second = edge_stage_lanes[0][1];
     array_mode   = MODE_EDGE;
-    array_layer  = {1'b0, edge_layer_1};
     array_act_a  = edge_stage_first[0] ? encoded_edge[0] : work_edge[0];
     array_act_b  = edge_stage_first[0] ? encoded_edge[1] : work_edge[1];
     if (node_stage_valid[1]) begin
       array_valid  = 1'b1;
       array_second = 1'b1;
       array_mode   = MODE_NODE;
-      array_layer  = LAYER_NODE0 + {1'b0, node_layer_2};
       array_act_a  = node_state_1;
       array_act_b  = rescaled;
     end
@@ -500,55 +579,41 @@ module engine
       array_valid  = 1'b1;
       array_second = decode_stage_valid[0][1];
       array_mode   = MODE_DECODE;
-      array_layer  = LAYER_DECODE;
-      array_act_a  = {work_read_data[3][27:0], work_read_data[7]};
-      array_act_b  = {work_read_data[1][27:0], work_read_data[0]};
+      array_act_a  = work_read_data[4];
+      array_act_b  = work_read_data[0];
     end
   end
 
   // node state read for the update
   always_ff @(posedge clk) begin
-    node_state_1 <= node_stage_first ? encoded_state[0]
-                                        : {work_read_data[3][27:0], work_read_data[7]};
+    node_state_1 <= node_stage_first ? encoded_state[0] : work_read_data[4];
   end
 
   // end states of the edge pair
-  always_comb begin
-    if (edge_stage_first[3]) begin
-      end_state = encoded_state;
-    end else begin
-      end_state[0] = {work_read_data[1][27:0], work_read_data[0]};
-      end_state[1] = {work_read_data[3][27:0], work_read_data[2]};
-      end_state[2] = {work_read_data[5][27:0], work_read_data[4]};
-      end_state[3] = {work_read_data[6][27:0], work_read_data[7]};
-    end
-  end
-
-  assign aux_l_a = node_stage_valid[4] ? node_state_stage[2] : end_state[0];
+  assign end_state = edge_stage_first[3] ? encoded_state : work_read_data[3:0];
 
   // ==========================================================================
   // Main array
   // ==========================================================================
   logic        out_valid;
   logic [1:0]  out_mode;
-  logic [63:0] out_a;
-  logic [63:0] out_b;
+  logic [31:0] out_a;
+  logic [31:0] out_b;
 
   engine_array u_array (
     .clk           (clk),
     .rst           (rst),
-    .weight_valid  (weight_valid_q),
-    .weight_bank   (weight_bank_q),
-    .weight_entry  (weight_entry_q),
-    .weight_data   (weight_data_q),
+    .load_valid    (load_array_valid),
+    .load_layer    (load_layer),
+    .load_index    (load_index),
+    .load_data     (load_data),
+    .swap          (swap),
     .in_valid      (array_valid),
     .in_mode       (array_mode),
-    .in_layer      (array_layer),
-    .in_bank       (active_bank),
     .in_second     (array_second),
     .in_act_a      (array_act_a),
     .in_act_b      (array_act_b),
-    .aux_l_a       (aux_l_a),
+    .aux_l_a       (end_state[0]),
     .aux_x_a       (end_state[1]),
     .aux_l_b       (end_state[2]),
     .aux_x_b       (end_state[3]),
@@ -572,7 +637,7 @@ module engine
   logic [1:0] later_next;
   logic [1:0] early_valid;
 
-  // earlier ends are looked up a cycle before the accumulators are read
+  // earlier ends go to the crossbar a cycle before the accumulators are read
   assign early_valid = edge_stage_valid[4] ? edge_stage_lanes[4] : 2'b00;
 
   always_ff @(posedge clk) begin
@@ -588,6 +653,7 @@ module engine
     .clk            (clk),
     .rst            (rst),
     .phase_clear    (phase_clear),
+    .clearing       (clearing),
     .early_valid    (early_valid),
     .early_slot     ({ends_stage[2][17:12], ends_stage[2][5:0]}),
     .message_valid  (edge_stage_valid[7] ? edge_stage_lanes[7] : 2'b00),
@@ -602,8 +668,7 @@ module engine
     .node_read      (node_ahead),
     .node_slot      (node_ahead_slot),
     .later_present  (later_present),
-    .later_read     ({work_read_data[6][15:0], work_read_data[5], work_read_data[4],
-                      work_read_data[2][15:0], work_read_data[1], work_read_data[0]}),
+    .later_read     ({work_read_data[3], work_read_data[2], work_read_data[1], work_read_data[0]}),
     .rescaled       (rescaled)
   );
 
@@ -616,13 +681,11 @@ module engine
   engine_output u_output (
     .clk           (clk),
     .rst           (rst),
-    .weight_valid  (weight_valid_q),
-    .weight_bank   (weight_bank_q),
-    .weight_entry  (weight_entry_q),
-    .weight_data   (weight_data_q),
+    .load_valid    (load_output_valid),
+    .load_index    (load_index),
+    .load_data     (load_data),
     .in_valid      (decoded),
     .in_slot       (decode_stage_slot[7]),
-    .in_bank       (active_bank),
     .in_a          (out_a),
     .in_b          (out_b),
     .score_valid   (score_valid),

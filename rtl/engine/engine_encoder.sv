@@ -10,8 +10,12 @@ module engine_encoder
 
   input  logic         weight_valid,
   input  logic         weight_bank,
-  input  logic [9:0]   weight_entry,
-  input  logic [7:0]   weight_data,
+
+  output logic         load_request,
+  output logic         load_bank,
+  input  logic         load_valid,
+  input  logic [5:0]   load_index,
+  input  logic [35:0]  load_data,
 
   input  logic         accept,
   input  logic         buffer,
@@ -31,12 +35,12 @@ module engine_encoder
   output logic         node_write,
   output logic         node_write_buffer,
   output logic [5:0]   node_write_slot,
-  output logic [63:0]  node_write_state,
+  output logic [31:0]  node_write_state,
 
   output logic         edge_write,
   output logic         edge_write_buffer,
   output logic [6:0]   edge_write_number,
-  output logic [63:0]  edge_write_state,
+  output logic [31:0]  edge_write_state,
 
   output logic [1:0]   busy
 );
@@ -56,74 +60,14 @@ module engine_encoder
   localparam logic KIND_EDGE = 1'b1;
 
   // ==========================================================================
-  // Weight write decode
+  // Weights of one bank
   // ==========================================================================
-  logic        write_valid;
-  logic        write_bias;
-  logic [2:0]  write_address;
-  logic [7:0]  write_data;
-  logic [3:0]  write_row;
-  logic [7:0]  write_column;
-  logic [1:0]  write_half;
-
-  // The ranges are decoded from the bits above bit 3, so that no comparator
-  // carry chain is built. The edge weights start at 0x048, so the row of an
-  // entry is one less than its bits 4:3.
-  always_ff @(posedge clk) begin
-    logic [4:0] relative;
-    logic       hit;
-    logic       bias;
-    logic [1:0] layer;
-    logic [1:0] row;
-    logic [2:0] column;
-    logic       half;
-
-    relative = {weight_entry[4] ^ !weight_entry[3], !weight_entry[3], weight_entry[2:0]};
-    hit      = 1'b0;
-    bias     = 1'b0;
-    layer    = '0;
-    row      = '0;
-    column   = '0;
-    half     = 1'b0;
-
-    case (weight_entry[9:3])
-      7'(ENTRY_WN / 8),     7'(ENTRY_WN / 8 + 1), 7'(ENTRY_WN / 8 + 2), 7'(ENTRY_WN / 8 + 3),
-      7'(ENTRY_WN / 8 + 4), 7'(ENTRY_WN / 8 + 5), 7'(ENTRY_WN / 8 + 6), 7'(ENTRY_WN / 8 + 7): begin
-        hit      = 1'b1;
-        layer    = {1'b0, weight_entry[5]};
-        row      = weight_entry[4:3];
-        column   = weight_entry[2:0];
-      end
-      7'(ENTRY_BN / 8): begin
-        hit      = 1'b1;
-        bias     = 1'b1;
-        layer    = {1'b0, weight_entry[2]};
-        row      = weight_entry[1:0];
-      end
-      7'(ENTRY_WE / 8), 7'(ENTRY_WE / 8 + 1), 7'(ENTRY_WE / 8 + 2), 7'(ENTRY_WE / 8 + 3): begin
-        hit      = 1'b1;
-        layer    = 2'd2;
-        row      = relative[3:2];
-        column   = {relative[4], relative[1], relative[0] ^ ~relative[1]};
-      end
-      7'(ENTRY_BE / 8): begin
-        hit      = 1'b1;
-        bias     = 1'b1;
-        layer    = 2'd2;
-        row      = weight_entry[1:0];
-        half     = weight_entry[2];
-      end
-      default: ;
-    endcase
-
-    write_valid   <= weight_valid && hit && !rst;
-    write_bias    <= bias;
-    write_address <= {weight_bank, layer};
-    write_data    <= weight_data;
-    write_row     <= 4'd1 << row;
-    write_column  <= 8'd1 << column;
-    write_half    <= half ? 2'b10 : 2'b01;
-  end
+  // Words 0 to 15 hold Wn, 16 and 17 bn, 18 to 25 We and 26 and 27 be. The
+  // weights are written while the datapath is empty and its input held, so
+  // they need no shadow copy.
+  logic loaded;
+  logic loaded_bank;
+  logic loading;
 
   // ==========================================================================
   // Input arbitration
@@ -131,7 +75,6 @@ module engine_encoder
   logic        in_valid;
   logic        in_kind;
   logic        in_beat;
-  logic        in_bank;
   logic        in_buffer;
   logic [6:0]  in_id;
   logic [95:0] in_data;
@@ -140,9 +83,15 @@ module engine_encoder
   logic        take_node;
   logic        take_edge;
 
-  assign in_free    = !in_valid || in_kind == KIND_EDGE || in_beat;
-  assign node_ready = accept && in_free && (!edge_valid || !prefer_edge);
-  assign edge_ready = accept && in_free && (!node_valid || prefer_edge);
+  logic        node_bank_ok;
+  logic        edge_bank_ok;
+  logic        empty;
+
+  assign in_free      = !in_valid || in_kind == KIND_EDGE || in_beat;
+  assign node_bank_ok = loaded && node_bank == loaded_bank;
+  assign edge_bank_ok = loaded && edge_bank == loaded_bank;
+  assign node_ready   = accept && in_free && node_bank_ok && (!edge_valid || !prefer_edge);
+  assign edge_ready   = accept && in_free && edge_bank_ok && (!node_valid || prefer_edge);
   assign take_node  = node_valid && node_ready;
   assign take_edge  = edge_valid && edge_ready;
 
@@ -151,7 +100,6 @@ module engine_encoder
       in_valid <= take_node || take_edge;
       in_kind  <= take_edge ? KIND_EDGE : KIND_NODE;
       in_beat  <= 1'b0;
-      in_bank  <= take_edge ? edge_bank : node_bank;
       in_id    <= take_edge ? edge_number : {1'b0, node_slot};
       in_data  <= take_edge ? {2{edge_f[47:24], edge_f[11:0], edge_f[23:12]}} : node_x;
       in_buffer <= buffer;
@@ -172,7 +120,6 @@ module engine_encoder
   logic [STAGES-1:0]      stage_valid;
   logic [STAGES-1:0]      stage_kind;
   logic [STAGES-1:0]      stage_beat;
-  logic [3:0]             stage_bank;
   logic [STAGES-1:0]      stage_buffer;
   logic [STAGES-1:0][6:0] stage_id;
 
@@ -180,11 +127,36 @@ module engine_encoder
     stage_valid  <= {stage_valid[STAGES-2:0], in_valid};
     stage_kind   <= {stage_kind[STAGES-2:0], in_kind};
     stage_beat   <= {stage_beat[STAGES-2:0], in_beat};
-    stage_bank   <= {stage_bank[2:0], in_bank};
     stage_buffer <= {stage_buffer[STAGES-2:0], in_buffer};
     stage_id     <= {stage_id[STAGES-2:0], in_id};
     if (rst) stage_valid <= '0;
   end
+
+  assign empty = !in_valid && stage_valid == '0;
+
+  // A transfer on a bank other than the loaded one waits until the datapath
+  // is empty and the weights of its bank are in.
+  always_ff @(posedge clk) begin
+    if (!loading && empty && ((node_valid && !node_bank_ok) || (edge_valid && !edge_bank_ok))) begin
+      loading   <= 1'b1;
+      loaded    <= 1'b0;
+      load_bank <= node_valid ? node_bank : edge_bank;
+    end
+    if (loading && load_valid && load_index == 6'd27) begin
+      loading     <= 1'b0;
+      loaded      <= 1'b1;
+      loaded_bank <= load_bank;
+    end
+    // a write to the bank being loaded restarts the load
+    if (weight_valid && weight_bank == loaded_bank) loaded <= 1'b0;
+    if (weight_valid && weight_bank == load_bank) loading <= 1'b0;
+    if (rst) begin
+      loading <= 1'b0;
+      loaded  <= 1'b0;
+    end
+  end
+
+  assign load_request = loading;
 
   always_comb begin
     busy = '0;
@@ -196,10 +168,7 @@ module engine_encoder
   // ==========================================================================
   // Column inputs
   // ==========================================================================
-  logic [2:0]                in_address;
   logic [COLUMNS-1:0][11:0]  column_in;
-
-  assign in_address = {in_bank, in_kind == KIND_EDGE ? 2'd2 : {1'b0, in_beat}};
 
   // edge inputs are taken in already in column order, f1, f0, f2, f3 twice
   always_ff @(posedge clk) begin
@@ -207,10 +176,68 @@ module engine_encoder
   end
 
   // ==========================================================================
+  // Narrow column
+  // ==========================================================================
+  // The products of the narrow column are the multiple of w chosen by
+  // x[1:0] plus four times the one chosen by x[3:2], in ones' complement
+  // for x < 0. The four rows share carry chains: the column between two
+  // fields holds the sign of x in both operands and passes it up as the
+  // carry, and between the triples it holds the inverse of the valid bit.
+  wire  [ROWS*6-1:0]  narrow_selected;
+  wire  [ROWS*6-1:0]  narrow_weight;
+  logic [ROWS*8-1:0]  narrow_triple;
+  logic [ROWS*10-1:0] narrow_product;
+
+  always_ff @(posedge clk) begin
+    logic [35:0] left;
+    logic [35:0] right;
+    logic [35:0] sum;
+    for (int r = 0; r < ROWS; r++) begin
+      left[9*r +: 9]  = {!in_valid, 8'($signed(narrow_selected[6*r +: 6]))};
+      right[9*r +: 9] = {!in_valid, 8'($signed({narrow_selected[6*r +: 6], 1'b0}))};
+    end
+    sum = left + right;
+    for (int r = 0; r < ROWS; r++) narrow_triple[8*r +: 8] <= sum[9*r +: 8];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0]  x;
+    logic [43:0] left;
+    logic [43:0] right;
+    logic [43:0] sum;
+    x = column_in[NARROW][11:8];
+    for (int r = 0; r < ROWS; r++) begin
+      logic [5:0] w;
+      logic [7:0] w3;
+      logic [9:0] low;
+      logic [9:0] high;
+      w  = narrow_weight[6*r +: 6];
+      w3 = narrow_triple[8*r +: 8];
+      case (x[1:0])
+        2'd0:    low = '0;
+        2'd1:    low = 10'($signed(w));
+        2'd2:    low = 10'($signed({w, 1'b0}));
+        default: low = 10'($signed(w3));
+      endcase
+      case (x[3:2])
+        2'd0:    high = '0;
+        2'd1:    high = 10'($signed({w, 2'b0}));
+        2'd2:    high = ~10'($signed({w, 3'b0}));
+        default: high = ~10'($signed({w, 2'b0}));
+      endcase
+      left[11*r +: 11]  = {x[3], low};
+      right[11*r +: 11] = {x[3], high};
+    end
+    sum = left + right + 44'(x[3]);
+    for (int r = 0; r < ROWS; r++) narrow_product[10*r +: 10] <= sum[11*r +: 10];
+  end
+
+  // ==========================================================================
   // Rows
   // ==========================================================================
-  logic [ROWS-1:0][20:0] total_q;
-  logic [ROWS-1:0][19:0] upper_q;
+  logic [ROWS*21-1:0]    total_q;
+  logic [ROWS*40-1:0]    level2_all;
+  logic [ROWS*20-1:0]    upper_q;
   logic [ROWS-1:0][7:0] bias_low;
   logic [ROWS-1:0][7:0] bias_high;
 
@@ -218,28 +245,35 @@ module engine_encoder
     wire [COLUMNS*18-1:0] products;
 
     for (genvar j = 0; j < COLUMNS; j++) begin : g_column
-      logic [5:0]  store [8];
+      // the edge inputs of a group of four are f1, f0, f2, f3
+      localparam int EDGE_LANE = j % 4 == 0 ? 1 : j % 4 == 1 ? 0 : j % 4;
+
+      logic [5:0]  weight_node0;
+      logic [5:0]  weight_node1;
+      logic [5:0]  weight_edge;
+      logic [5:0]  selected;
       logic [5:0]  weight;
       logic [17:0] product;
 
       always_ff @(posedge clk) begin
-        if (write_valid && !write_bias && write_row[r] && write_column[j])
-          store[write_address] <= write_data[5:0];
+        if (load_valid && load_index == 6'(2*r + j / 4))
+          weight_node0 <= load_data[9*(j % 4) +: 6];
+        if (load_valid && load_index == 6'(8 + 2*r + j / 4))
+          weight_node1 <= load_data[9*(j % 4) +: 6];
+        if (load_valid && load_index == 6'(18 + 4*(j / 4) + r))
+          weight_edge <= load_data[9*EDGE_LANE +: 6];
       end
 
+      assign selected = in_kind == KIND_EDGE ? weight_edge : in_beat ? weight_node1 : weight_node0;
+
       always_ff @(posedge clk) begin
-        weight <= store[in_address];
+        weight <= selected;
       end
 
       if (j == NARROW) begin : g_narrow
-        logic [7:0] weight_triple;
-
-        always_ff @(posedge clk) begin
-          logic [5:0] w;
-          w = store[in_address];
-          weight_triple <= 8'($signed(w)) + 8'($signed({w, 1'b0}));
-          product       <= {product6x4(weight, column_in[j][11:8], weight_triple), 8'b0};
-        end
+        assign narrow_selected[6*r +: 6] = selected;
+        assign narrow_weight[6*r +: 6]   = weight;
+        assign product = {narrow_product[10*r +: 10], 8'b0};
       end else begin : g_wide
         always_ff @(posedge clk) begin
           product <= 18'($signed(weight) * $signed(column_in[j]));
@@ -249,17 +283,22 @@ module engine_encoder
       assign products[18*j +: 18] = product;
     end
 
-    // bias store, one per output of the row
-    logic [7:0] bias_store_0 [8];
-    logic [7:0] bias_store_1 [8];
+    // bias of each output of the row
+    logic [7:0] bias_node0;
+    logic [7:0] bias_node1;
+    logic [7:0] bias_edge0;
+    logic [7:0] bias_edge1;
 
     always_ff @(posedge clk) begin
-      if (write_valid && write_bias && write_row[r] && write_half[0])
-        bias_store_0[write_address] <= write_data;
-      if (write_valid && write_bias && write_row[r] && write_half[1])
-        bias_store_1[write_address] <= write_data;
-      bias_low[r]  <= bias_store_0[{stage_bank[3], stage_kind[3] == KIND_EDGE ? 2'd2 : {1'b0, stage_beat[3]}}];
-      bias_high[r] <= bias_store_1[{stage_bank[3], 2'd2}];
+      if (load_valid && load_index == 6'd16) bias_node0 <= load_data[9*r +: 8];
+      if (load_valid && load_index == 6'd17) bias_node1 <= load_data[9*r +: 8];
+      if (load_valid && load_index == 6'd26) bias_edge0 <= load_data[9*r +: 8];
+      if (load_valid && load_index == 6'd27) bias_edge1 <= load_data[9*r +: 8];
+    end
+
+    always_ff @(posedge clk) begin
+      bias_low[r]  <= stage_kind[3] == KIND_EDGE ? bias_edge0 : stage_beat[3] ? bias_node1 : bias_node0;
+      bias_high[r] <= bias_edge1;
     end
 
     // adder tree, one level per stage
@@ -288,36 +327,57 @@ module engine_encoder
       sum2   = left2 + right2;
       level2[0] <= sum2[19:0];
       level2[1] <= 20'(sum2 >> 21);
-      if (stage_kind[3] == KIND_NODE)
-        total_q[r] <= 21'($signed(level2[0])) + 21'($signed(level2[1]));
-      else
-        total_q[r] <= 21'($signed(level2[0]));
-      upper_q[r] <= level2[1];
     end
+
+    assign level2_all[40*r +: 40] = level2;
   end
 
   // ==========================================================================
-  // Shift, bias and clamp
+  // Node total, shift, bias and clamp
   // ==========================================================================
-  logic [63:0] value;
+  // The rows share carry chains, with the inverse of the valid bit between
+  // the fields.
+  logic [31:0] value;
 
   always_ff @(posedge clk) begin
+    logic [87:0] left;
+    logic [87:0] right;
+    logic [87:0] sum;
     for (int r = 0; r < ROWS; r++) begin
-      logic [26:0] left;
-      logic [26:0] right;
-      logic [26:0] sum;
-      if (stage_kind[4] == KIND_NODE)
-        left[12:0] = 13'($signed(total_q[r]) >>> 9);
-      else
-        left[12:0] = 13'($signed(total_q[r]) >>> 8);
-      right[12:0] = 13'($signed(bias_low[r]));
-      left[13]    = !stage_valid[4];
-      right[13]   = !stage_valid[4];
-      left[26:14]  = 13'($signed(upper_q[r]) >>> 8);
-      right[26:14] = 13'($signed(bias_high[r]));
+      left[22*r +: 22]  = {!stage_valid[3], 21'($signed(level2_all[40*r +: 20]))};
+      right[22*r +: 22] = {!stage_valid[3], stage_kind[3] == KIND_NODE
+                                             ? 21'($signed(level2_all[40*r + 20 +: 20])) : 21'b0};
+      upper_q[20*r +: 20] <= level2_all[40*r + 20 +: 20];
+    end
+    sum = left + right;
+    for (int r = 0; r < ROWS; r++) total_q[21*r +: 21] <= sum[22*r +: 21];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < ROWS / 2; p++) begin
+      logic [55:0] left;
+      logic [55:0] right;
+      logic [55:0] sum;
+      for (int i = 0; i < 2; i++) begin
+        int r;
+        r = 2*p + i;
+        if (stage_kind[4] == KIND_NODE)
+          left[28*i +: 13] = 13'($signed(total_q[21*r +: 21]) >>> 9);
+        else
+          left[28*i +: 13] = 13'($signed(total_q[21*r +: 21]) >>> 8);
+        right[28*i +: 13]      = 13'($signed(bias_low[r]));
+        left[28*i + 13]        = !stage_valid[4];
+        right[28*i + 13]       = !stage_valid[4];
+        left[28*i + 14 +: 13]  = 13'($signed(upper_q[20*r +: 20]) >>> 8);
+        right[28*i + 14 +: 13] = 13'($signed(bias_high[r]));
+        left[28*i + 27]        = !stage_valid[4];
+        right[28*i + 27]       = !stage_valid[4];
+      end
       sum = left + right;
-      value[8*r +: 8]      <= clamp13(sum[12:0]);
-      value[8*r + 32 +: 8] <= clamp13(13'(sum >> 14));
+      for (int i = 0; i < 2; i++) begin
+        value[4*(2*p + i) +: 4]      <= sat4(13'($signed(sum[28*i +: 13]) >>> 4));
+        value[4*(2*p + i) + 16 +: 4] <= sat4(13'($signed(sum[28*i + 14 +: 13]) >>> 4));
+      end
     end
   end
 
@@ -325,17 +385,17 @@ module engine_encoder
   // ==========================================================================
   // Store writes
   // ==========================================================================
-  logic [31:0] first_beat;
+  logic [15:0] first_beat;
 
   always_ff @(posedge clk) begin
     if (stage_valid[5] && stage_kind[5] == KIND_NODE && !stage_beat[5])
-      first_beat <= value[31:0];
+      first_beat <= value[15:0];
   end
 
   assign node_write        = stage_valid[5] && stage_kind[5] == KIND_NODE && stage_beat[5];
   assign node_write_buffer = stage_buffer[5];
   assign node_write_slot   = stage_id[5][5:0];
-  assign node_write_state  = {value[31:0], first_beat};
+  assign node_write_state  = {value[15:0], first_beat};
 
   assign edge_write        = stage_valid[5] && stage_kind[5] == KIND_EDGE;
   assign edge_write_buffer = stage_buffer[5];

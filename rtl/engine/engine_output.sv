@@ -8,16 +8,14 @@ module engine_output
   input  logic         clk,
   input  logic         rst,
 
-  input  logic         weight_valid,
-  input  logic         weight_bank,
-  input  logic [9:0]   weight_entry,
-  input  logic [7:0]   weight_data,
+  input  logic         load_valid,
+  input  logic [5:0]   load_index,
+  input  logic [35:0]  load_data,
 
   input  logic [1:0]   in_valid,
   input  logic [11:0]  in_slot,
-  input  logic         in_bank,
-  input  logic [63:0]  in_a,
-  input  logic [63:0]  in_b,
+  input  logic [31:0]  in_a,
+  input  logic [31:0]  in_b,
 
   output logic [1:0]   score_valid,
   output logic [11:0]  score_slot,
@@ -29,56 +27,34 @@ module engine_output
   // ==========================================================================
   // Weights
   // ==========================================================================
-  // The Booth partial products are formed in ones' complement. Their +1
-  // terms depend on the weights alone, so they are summed with 32 * b into
-  // one offset per bank and added once per score.
-  logic [95:0]          weight;
-  logic [1:0][7:0]      bias;
-  logic [1:0][13:0]     offset;
-  logic [1:0][8:0]      corrections;
-  logic [7:0][5:0]      active_weight;
-  logic [13:0]          active_offset;
-  logic                 write_weight;
-  logic                 write_bias;
-  logic [3:0]           write_index;
-  logic [7:0]           write_data;
+  // Words 18 and 19 of the decoder copy hold w, word 20 holds b. They are
+  // written during the last node phase, when this unit is idle.
+  logic [47:0] weight;
+  logic [63:0] weight3;
+  logic [7:0]  bias;
 
   always_ff @(posedge clk) begin
-    write_weight <= weight_valid && weight_entry[9:3] == 7'(ENTRY_W >> 3);
-    write_bias   <= weight_valid && weight_entry == 10'(ENTRY_B);
-    write_index  <= {weight_bank, weight_entry[2:0]};
-    write_data   <= weight_data;
-    if (rst) begin
-      write_weight <= 1'b0;
-      write_bias   <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++)
-      if (write_weight && write_index == 4'(i)) weight[6*i +: 6] <= write_data[5:0];
-    if (write_bias) bias[write_index[3]] <= write_data;
-  end
-
-  // offsets follow the weights two cycles later, long before any use
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      logic [3:0] digit0;
-      logic [3:0] digit1;
-      logic [3:0] digit2;
-      digit0 = '0;
-      digit1 = '0;
-      digit2 = '0;
-      for (int k = 0; k < 8; k++) begin
-        digit0 = digit0 + {3'b0, weight[48*b + 6*k + 1]};
-        digit1 = digit1 + {3'b0, weight[48*b + 6*k + 3]};
-        digit2 = digit2 + {3'b0, weight[48*b + 6*k + 5]};
+    if (load_valid) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (load_index == 6'd18) weight[6*lane +: 6]       <= load_data[9*lane +: 6];
+        if (load_index == 6'd19) weight[6*(4 + lane) +: 6] <= load_data[9*lane +: 6];
       end
-      corrections[b] <= {digit2, 4'b0} + {3'b0, digit1, 2'b0} + {5'b0, digit0};
-      offset[b]      <= 14'($signed({bias[b], 5'b0})) + {5'b0, corrections[b]};
+      if (load_index == 6'd20) bias <= load_data[7:0];
     end
-    active_weight <= in_bank ? weight[95:48] : weight[47:0];
-    active_offset <= offset[in_bank];
+  end
+
+  // 3 * w follows the weights, long before any use. The columns between
+  // the fields hold the load valid bit, zero once the weights are in.
+  always_ff @(posedge clk) begin
+    logic [71:0] left;
+    logic [71:0] right;
+    logic [71:0] sum;
+    for (int k = 0; k < 8; k++) begin
+      left[9*k +: 9]  = {load_valid, 8'($signed(weight[6*k +: 6]))};
+      right[9*k +: 9] = {load_valid, 8'($signed({weight[6*k +: 6], 1'b0}))};
+    end
+    sum = left + right;
+    for (int k = 0; k < 8; k++) weight3[8*k +: 8] <= sum[9*k +: 8];
   end
 
   // ==========================================================================
@@ -96,48 +72,35 @@ module engine_output
   // ==========================================================================
   // Two nodes
   // ==========================================================================
+  // A product w * d is the multiple of w chosen by d[1:0] plus four times
+  // the one chosen by d[3:2]. The sums of one stage share carry chains, and
+  // the column between two fields holds the inverse of the valid bit in both
+  // operands, which stops the carry and keeps synthesis from splitting the
+  // chain at a constant column.
   for (genvar n = 0; n < 2; n++) begin : g_node
-    logic [63:0]           d;
-    logic [7:0][12:0]      partial;
-    logic [7:0][14:0]      upper;
-    logic [7:0][14:0]      product;
-    logic [3:0][15:0]      level1;
-    logic [1:0][16:0]      level2;
-    logic [7:0]            score;
+    logic [31:0]      d;
+    logic [7:0][9:0]  product;
+    logic [3:0][10:0] level1;
+    logic [1:0][11:0] level2;
+    logic [12:0]      total;
+    logic [7:0]       score;
 
     assign d = (n == 0) ? in_a : in_b;
 
-    // partial products; the low bits below the shifted terms pass by, and
-    // four sums share a carry chain. The column between two fields holds
-    // the inverse of the valid bit in both operands, which stops the carry
-    // and keeps synthesis from splitting the chain at a constant column.
     always_ff @(posedge clk) begin
-      logic [47:0] left;
-      logic [47:0] right;
-      logic [47:0] sum;
-      logic [7:0]  below;
       for (int h = 0; h < 2; h++) begin
-        left  = '0;
-        right = '0;
+        logic [43:0] left;
+        logic [43:0] right;
+        logic [43:0] sum;
         for (int i = 0; i < 4; i++) begin
-          logic [3:0]  w;
-          logic [12:0] first;
-          w     = 4'(active_weight[4*h + i]);
-          first = 13'($signed(booth_partial({w[1:0], 1'b0}, d[8*(4*h + i) +: 8])));
-          left[12*i +: 12]  = {!in_valid[n], first[12:2]};
-          right[12*i +: 12] = {!in_valid[n],
-                               11'($signed(booth_partial(w[3:1], d[8*(4*h + i) +: 8])))};
-          below[2*i +: 2]   = first[1:0];
+          int k;
+          k = 4*h + i;
+          left[11*i +: 11]  = {!in_valid[n], 10'($signed(multiple6(d[4*k +: 2], weight[6*k +: 6], weight3[8*k +: 8])))};
+          right[11*i +: 11] = {!in_valid[n],
+                               10'($signed({multiple6(d[4*k + 2 +: 2], weight[6*k +: 6], weight3[8*k +: 8]), 2'b0}))};
         end
         sum = left + right;
-        for (int i = 0; i < 4; i++) partial[4*h + i] <= {sum[12*i +: 11], below[2*i +: 2]};
-      end
-      for (int k = 0; k < 8; k++) begin
-        if (k == 0)
-          upper[k] <= 15'($signed({booth_partial(3'(active_weight[k] >> 3), d[8*k +: 8]), 4'b0}))
-                    + 15'($signed(active_offset));
-        else
-          upper[k] <= 15'($signed({booth_partial(3'(active_weight[k] >> 3), d[8*k +: 8]), 4'b0}));
+        for (int i = 0; i < 4; i++) product[4*h + i] <= sum[11*i +: 10];
       end
     end
 
@@ -145,53 +108,31 @@ module engine_output
       logic [47:0] left;
       logic [47:0] right;
       logic [47:0] sum;
-      for (int h = 0; h < 2; h++) begin
-        left  = '0;
-        right = '0;
-        for (int i = 0; i < 4; i++) begin
-          if (h != 0 || i != 0) begin
-            left[12*i +: 12]  = {!stage_valid[0][n], 11'($signed(partial[4*h + i]) >>> 4)};
-            right[12*i +: 12] = {!stage_valid[0][n], 11'(upper[4*h + i] >> 4)};
-          end
-        end
-        sum = left + right;
-        for (int i = 0; i < 4; i++)
-          if (h != 0 || i != 0) product[4*h + i] <= {sum[12*i +: 11], 4'(partial[4*h + i])};
-      end
-      // the first product carries the offset in all its bits
-      product[0] <= 15'($signed(partial[0])) + upper[0];
-    end
-
-    always_ff @(posedge clk) begin
-      logic [66:0] left;
-      logic [66:0] right;
-      logic [66:0] sum;
-      left  = '0;
-      right = '0;
       for (int h = 0; h < 4; h++) begin
-        left[17*h +: 17]  = {!stage_valid[1][n], 16'($signed(product[2*h]))};
-        right[17*h +: 17] = {!stage_valid[1][n], 16'($signed(product[2*h + 1]))};
+        left[12*h +: 12]  = {!stage_valid[0][n], 11'($signed(product[2*h]))};
+        right[12*h +: 12] = {!stage_valid[0][n], 11'($signed(product[2*h + 1]))};
       end
       sum = left + right;
-      for (int h = 0; h < 4; h++) level1[h] <= sum[17*h +: 16];
+      for (int h = 0; h < 4; h++) level1[h] <= sum[12*h +: 11];
     end
 
     always_ff @(posedge clk) begin
-      logic [35:0] left;
-      logic [35:0] right;
-      logic [35:0] sum;
-      left  = {18'($signed(level1[2])), 18'($signed(level1[0]))};
-      right = {18'($signed(level1[3])), 18'($signed(level1[1]))};
-      left[17]  = !stage_valid[2][n];
-      right[17] = !stage_valid[2][n];
+      logic [25:0] left;
+      logic [25:0] right;
+      logic [25:0] sum;
+      left  = {!stage_valid[1][n], 12'($signed(level1[2])), !stage_valid[1][n], 12'($signed(level1[0]))};
+      right = {!stage_valid[1][n], 12'($signed(level1[3])), !stage_valid[1][n], 12'($signed(level1[1]))};
       sum   = left + right;
-      for (int h = 0; h < 2; h++) level2[h] <= sum[18*h +: 17];
+      level2[0] <= sum[11:0];
+      level2[1] <= sum[24:13];
     end
 
     always_ff @(posedge clk) begin
-      logic signed [17:0] total;
-      total = 18'($signed(level2[0])) + 18'($signed(level2[1]));
-      score <= clamp13(13'(total >>> 5));
+      total <= 13'($signed(level2[0])) + 13'($signed(level2[1]));
+    end
+
+    always_ff @(posedge clk) begin
+      score <= clamp13(13'($signed(total) >>> 1) + 13'($signed(bias)));
     end
 
     assign score_value[8*n +: 8] = score;

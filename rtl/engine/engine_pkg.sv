@@ -54,7 +54,7 @@ package engine_pkg;
   endfunction
 
   // Low digit times a, negative values in ones' complement
-  function automatic logic [11:0] row_low(input logic [1:0] low_code, input logic [7:0] a);
+  function automatic logic [7:0] row_low(input logic [1:0] low_code, input logic [3:0] a);
     case (low_code)
       2'd0:    row_low = '0;
       2'd1:    row_low = {4'b0, a};
@@ -64,45 +64,42 @@ package engine_pkg;
   endfunction
 
   // Twice the high digit times a, negative values in ones' complement, a3 = 3 * a
-  function automatic logic [11:0] row_high(input logic [1:0] high_code, input logic [7:0] a,
-                                           input logic [9:0] a3);
-    logic [9:0] magnitude;
+  function automatic logic [7:0] row_high(input logic [1:0] high_code, input logic [3:0] a,
+                                          input logic [5:0] a3);
+    logic [5:0] magnitude;
     magnitude = high_code[0] ? a3 : {2'b0, a};
-    row_high  = {1'b0, magnitude, 1'b0} ^ {12{high_code[1]}};
+    row_high  = {1'b0, magnitude, 1'b0} ^ {8{high_code[1]}};
   endfunction
 
-  // One radix-4 Booth partial product of an 8-bit unsigned value, in ones'
-  // complement: the +1 of a negative digit is left to the caller.
-  function automatic logic [9:0] booth_partial(input logic [2:0] triplet, input logic [7:0] d);
-    logic [8:0] magnitude;
-    case (triplet)
-      3'b001, 3'b010, 3'b101, 3'b110: magnitude = {1'b0, d};
-      3'b011, 3'b100:                 magnitude = {d, 1'b0};
-      default:                        magnitude = '0;
-    endcase
-    booth_partial = triplet[2] ? ~{1'b0, magnitude} : {1'b0, magnitude};
+  // 3 * a = a + 2a written out in gates, so that every bit is one LUT4 and
+  // neither a carry chain nor a ROM is built. A ROM would take the
+  // activation register in as its address register.
+  function automatic logic [5:0] triple4(input logic [3:0] a);
+    logic c1;
+    logic c2;
+    logic c3;
+    c1 = a[1] & a[0];
+    c2 = (a[2] & a[1]) | (a[2] & c1) | (a[1] & c1);
+    c3 = (a[3] & a[2]) | (a[3] & c2) | (a[2] & c2);
+    triple4 = {a[3] & c3, a[3] ^ c3, a[3] ^ a[2] ^ c2, a[2] ^ a[1] ^ c1, a[1] ^ a[0], a[0]};
   endfunction
 
-  // 6-bit signed weight times 4-bit signed value, w3 = 3 * w
-  function automatic logic [9:0] product6x4(input logic [5:0] w, input logic [3:0] x,
-                                            input logic [7:0] w3);
-    logic [9:0] low;
-    logic [9:0] high;
-    logic       negative;
-    case (x[1:0])
-      2'd0:    low = '0;
-      2'd1:    low = {{4{w[5]}}, w};
-      2'd2:    low = {{3{w[5]}}, w, 1'b0};
-      default: low = {{2{w3[7]}}, w3};
+  // A 6-bit signed weight times two bits of an activation, w3 = 3 * w
+  function automatic logic [7:0] multiple6(input logic [1:0] digit, input logic [5:0] w,
+                                           input logic [7:0] w3);
+    case (digit)
+      2'd0:    multiple6 = '0;
+      2'd1:    multiple6 = 8'($signed(w));
+      2'd2:    multiple6 = {w[5], w, 1'b0};
+      default: multiple6 = w3;
     endcase
-    case (x[3:2])
-      2'd0:    high = '0;
-      2'd1:    high = {{2{w[5]}}, w, 2'b0};
-      2'd2:    high = ~{{1{w[5]}}, w, 3'b0};
-      default: high = ~{{2{w[5]}}, w, 2'b0};
-    endcase
-    negative = x[3];
-    product6x4 = low + high + {9'b0, negative};
+  endfunction
+
+  // Limit a signed value to 0..15 after a shift
+  function automatic logic [3:0] sat4(input logic signed [12:0] v);
+    if (v[12])         sat4 = 4'd0;
+    else if (|v[11:4]) sat4 = 4'd15;
+    else               sat4 = v[3:0];
   endfunction
 
   // Limit a signed value to 0..255, on the bits so that no comparator

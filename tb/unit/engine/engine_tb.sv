@@ -13,7 +13,7 @@ module engine_tb;
   // ==========================================================================
   // Vectors
   // ==========================================================================
-  logic [1:0]   transfer_kind   [MAX_LINES];    // 0 node, 1 edge, 2 graph
+  logic [1:0]   transfer_kind   [MAX_LINES];    // 0 node, 1 edge, 2 graph, 3 bank rewrite
   logic         transfer_bank   [MAX_LINES];
   logic [6:0]   transfer_id     [MAX_LINES];
   logic [5:0]   transfer_low    [MAX_LINES];
@@ -25,6 +25,8 @@ module engine_tb;
   logic [383:0] transfer_labels [MAX_LINES];
   int           transfer_count;
   logic [7:0]  weight_image [2][1024];
+  logic [7:0]  rewrite_image [4][1024];
+  int          rewrite_count;
   logic [5:0]  expected_slot  [MAX_SCORES];
   logic [7:0]  expected_score [MAX_SCORES];
   int          expected_count;
@@ -62,6 +64,7 @@ module engine_tb;
       $finish;
     end
     transfer_count = 0;
+    rewrite_count  = 0;
     expected_count = 0;
     event_count    = 0;
     forever begin
@@ -75,6 +78,17 @@ module engine_tb;
       end else if (kind == "W") begin
         code = $fscanf(fd, "%d %h %h", bank, entry, value);
         weight_image[bank][entry] = 8'(value);
+      end else if (kind == "R") begin
+        // a later write of a whole bank, made once no event uses it
+        code = $fscanf(fd, "%d", bank);
+        transfer_kind[transfer_count] = 2'd3;
+        transfer_bank[transfer_count] = bank[0];
+        transfer_id[transfer_count]   = 7'(rewrite_count);
+        transfer_count++;
+        rewrite_count++;
+      end else if (kind == "X") begin
+        code = $fscanf(fd, "%h %h", entry, value);
+        rewrite_image[rewrite_count - 1][entry] = 8'(value);
       end else if (kind == "N") begin
         code = $fscanf(fd, "%d %h %h", bank, id, data);
         transfer_kind[transfer_count] = 2'd0;
@@ -228,6 +242,22 @@ module engine_tb;
         event_end = graph_of(previous + 1);
         next_node = next_of(previous + 1, 2'd0, event_end);
         next_edge = next_of(previous + 1, 2'd1, event_end);
+        for (int i = previous + 1; i < event_end; i++) begin
+          if (transfer_kind[i] == 2'd3) begin
+            node_valid  = 1'b0;
+            edge_valid  = 1'b0;
+            graph_valid = 1'b0;
+            while (bank_in_use[transfer_bank[i]]) @(negedge clk);
+            for (int entry = 0; entry < 1024; entry++) begin
+              weight_valid = 1'b1;
+              weight_bank  = transfer_bank[i];
+              weight_entry = 10'(entry);
+              weight_data  = rewrite_image[transfer_id[i]][entry];
+              @(negedge clk);
+            end
+            weight_valid = 1'b0;
+          end
+        end
       end
       if (event_end >= transfer_count) break;
       node_valid  = next_node < event_end && ((node_valid && !node_taken)
@@ -340,6 +370,10 @@ module engine_tb;
         $display("TRACE e0 %0d %016h", dut.edge_write_number, dut.edge_write_state);
       if (dut.state_valid)
         $display("TRACE h %0d %016h", dut.node_stage_slot[8], dut.state);
+      if (dut.decoded[0])
+        $display("TRACE d %0d %08h", dut.decode_stage_slot[7][5:0], dut.out_a);
+      if (dut.decoded[1])
+        $display("TRACE d %0d %08h", dut.decode_stage_slot[7][11:6], dut.out_b);
       for (int lane = 0; lane < 2; lane++)
         if (dut.edge_stage_valid[7] && dut.edge_stage_lanes[7][lane])
           $display("TRACE e %0d %016h", 2 * dut.edge_stage_pair[7] + lane, dut.edge_message[lane]);

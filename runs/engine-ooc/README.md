@@ -284,3 +284,175 @@ change of the plan rather than of the circuit, such as a main array of half
 the rate, which lengthens the engine schedule, or fewer engines.
 
 All 156 MULT18X18D of the device are in use, 39 per engine.
+
+## Four-Bit Activations
+
+### Design Point
+
+The engine was rebuilt for the 4-bit hidden activations of section 6.2 of
+the specification, with its port list unchanged. Every product of the main
+array is now a 4-bit signed weight times a 4-bit unsigned activation, and
+the weights and biases of both banks are held in one block RAM and copied
+into registers beside the products. The figures below come from the working
+tree on top of commit 51e7eee. The placement settings are those of the runs
+above, with `synth_ecp5 -nowidelut`.
+
+### Commands
+
+```
+flow/ooc_engine.sh build/engine3/ooc11 100 1
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+  --json build/engine3/ooc11/engine.json --freq 100 --seed 2 --placer static \
+  --report build/engine3/ooc11s2/report.json --log build/engine3/ooc11s2/nextpnr.log
+```
+
+### Results
+
+The resources and the routed timing of run ooc11 are given below.
+
+| Resource               | Used       | Device  | Budget  |
+|------------------------|------------|---------|---------|
+| TRELLIS_COMB           | 9,204      | 83,640  | 9,500   |
+| TRELLIS_FF             | 10,201     | 83,640  |         |
+| TRELLIS_RAMW           | 16         | 10,455  |         |
+| DP16KD (EBR)           | 19         | 208     | 19      |
+| MULT18X18D             | 39         | 156     | 39      |
+| Routed, seed 1         | 121.08 MHz |         | 100 MHz |
+| Routed, seed 2         | 121.95 MHz |         | 100 MHz |
+
+Report lines of run ooc11 with seed 1:
+
+```
+Info:         logic LUTs:   4134/83640     4%
+Info:         carry LUTs:   4592/83640     5%
+Info:           RAM LUTs:     64/10455     0%
+Info: 	              DP16KD:      19/    208     9%
+Info: 	          MULT18X18D:      39/    156    25%
+Info: 	          TRELLIS_FF:   10201/  83640    12%
+Info: 	        TRELLIS_COMB:    9204/  83640    11%
+Info: Max frequency for clock 'clk': 121.08 MHz (PASS at 100.00 MHz)
+```
+
+The COMB count holds 4,134 LUT4, 4,592 carry cells (2,296 CCU2C), 64 RAM
+cells of 16 distributed RAMs with their 32 write-port cells, and the feed-in
+and feed-out cells of 95 carry chains.
+
+### Changes
+
+**Arithmetic.** The weight recoding of the main array was kept. With 4-bit
+activations a partial-product row is 8 bits wide and takes one LUT4 a bit,
+and a tap costs 11 LUT4 and an 8-bit adder. The triple 3a is a function of
+four bits, so it is written out in gates. The eleven MULT18X18D of the main
+array each form one activation times 256 W_odd + W_even, and bit 7 of the
+result enters the tree of the odd neuron as a carry. The output unit forms
+w d as the multiple of w chosen by d[1:0] plus four times the one chosen by
+d[3:2], with 3w formed once per weight.
+
+**Weights in block RAM.** Both banks sit in one DP16KD, four entries to a
+word in 9-bit byte lanes, written by the host through the write port. The
+read port copies the next layer into shadow registers while a phase runs,
+and the working registers take the copy as the first item of the next phase
+enters the array. A node layer takes 34 words, so an edge phase lasts at
+least 27 cycles, and an edge layer or the decoder 18 or 21 words, so a node
+phase lasts at least 16. The encoder holds one bank and reloads it, with its
+input held, when a transfer names the other bank. This removed the 144
+distributed RAMs of the main array and the 80 of the encoder (1,344 COMB).
+
+**Sums and presence.** Partial sums are 8 bits without the sticky bit. The
+earlier-end rows were cleared through 64 presence bits per lane, and the
+later-end sums were masked by 64 more. Each set cost about 140 LUT4 a lane
+in its decoders and its 64-to-1 lookups. The node read now writes zero
+behind itself into the accumulator row, and into a 64 by 1 distributed RAM
+that holds the presence of the later-end sum, and a 64-cycle sweep after
+reset clears both once.
+
+**Present-slot list.** The list was built by taking the lowest set bit of a
+64-bit mask each cycle, a 64-bit subtraction, and the node count by a
+popcount tree. The mask is now scanned two slots a cycle, the list count is
+the node count, and the node and decoder reads share one read port.
+
+**Carry chains.** Synthesis splits a chain at a column that is constant in
+both operands. Zero-extension columns and the corrections of the even
+multiplier products, which are zero, did that in the ends sums, the node
+update, the crossbar pair sums and levels 1 to 3 of the tree. Those columns
+now return the carry out of their field or hold the inverse of the valid
+bit, and independent sums of one stage share chains across neurons. The
+engine went from 223 chains in run ooc1 to 95.
+
+**Timing.** The worst path of run ooc8 ran from the pair registers of the
+crossbar through one 80-bit chain of the m4 sums into the array input
+(9.48 ns), and is now on chains of two features. In run ooc9 the worst path
+ran from an edge store EBR (4.10 ns clock to output) through the array input
+multiplexer to the activation register, with 3a computed ahead of it: the
+table of 3a had become a ROM that took the activation register in as its
+address register.
+
+### Runs
+
+| Run    | Change                                                   | TRELLIS_COMB | Seed 1      |
+|--------|----------------------------------------------------------|--------------|-------------|
+| ooc1   | first 4-bit engine, weights in block RAM                 | 10,718       | 111.23 MHz  |
+| ooc2   | stage sums of the array on shared chains                 | 10,515       | 106.37 MHz  |
+| ooc3   | constant columns removed from the chains                 | 10,231       | 105.06 MHz  |
+| ooc4   | list scanned two slots a cycle, rows cleared on read     | 9,641        | 107.58 MHz  |
+| ooc5   | one list read port, encoder total and bias chains        | 9,595        | 108.33 MHz  |
+| ooc6   | encoder narrow column on shared chains                   | 9,589        | 102.05 MHz  |
+| ooc7   | products of a neuron on one chain, narrower terms        | 9,456        | 107.76 MHz  |
+| ooc8   | later-end presence in distributed RAM                    | 9,277        | 105.49 MHz  |
+| ooc9   | m4 sums on short chains                                  | 9,293        | 104.06 MHz  |
+| ooc10  | 3a in gates                                              | 9,200        | 109.67 MHz  |
+| ooc11  | a bank write restarts a copy from it                     | 9,204        | 121.08 MHz  |
+
+With seed 2, run ooc8 reaches 107.49 MHz, run ooc9 103.63 MHz, run ooc10
+113.84 MHz and run ooc11 121.95 MHz. The runs are in build/engine3/. The
+worst path of run ooc11 runs with both seeds from a working weight register
+through the borrow of the packed weight and a MULT18X18D to its result
+register in the fabric (8.26 ns and 8.20 ns). It is taken by the first item
+after a swap.
+
+### Before and After
+
+The figures before are those of run engine2/ooc10 above, for the 8-bit
+engine. The 8-bit source of commit 51e7eee, synthesized again with
+`-nowidelut` and packed, takes 15,138 TRELLIS_COMB.
+
+| Resource               | Before     | After      |
+|------------------------|------------|------------|
+| TRELLIS_COMB           | 15,270     | 9,204      |
+| TRELLIS_FF             | 12,501     | 10,201     |
+| TRELLIS_RAMW           | 240        | 16         |
+| DP16KD (EBR)           | 31         | 19         |
+| MULT18X18D             | 39         | 39         |
+| Routed, seed 1         | 117.54 MHz | 121.08 MHz |
+| Routed, seed 2         | 114.44 MHz | 121.95 MHz |
+| Carry chains           | 184        | 95         |
+
+Each unit was also synthesized alone and packed with `nextpnr-ecp5
+--pack-only`. The top level is the remainder of the engine run. The
+encoder datapath stays above the 1,300 sites planned for it. Its 32 weights
+change with every item between three layers, which costs two LUT4 a bit.
+
+| Unit            | Before | After | Plan  | Main cost                                  |
+|-----------------|--------|-------|-------|--------------------------------------------|
+| Main array      | 8,209  | 4,511 | 5,000 | 106 tap products, adder trees              |
+| Encoder         | 1,830  | 1,692 | 1,300 | weight selection, row adder trees          |
+| Output unit     | 1,662  | 942   | 1,000 | 16 products of 6 x 4 bits                  |
+| Crossbar        | 1,658  | 951   | 1,100 | accumulator updates, later-end runs, m4    |
+| Sequencer       | 826    | 446   |       | counters, present-slot list                |
+| Weight store    |        | 73    |       | copy addresses                             |
+| Top level       | 1,085  | 589   |       | store and array input multiplexers         |
+
+### Not Checked
+
+The unit testbench passes with Verilator for every run, and with Icarus for
+the source of run ooc11. It holds two full events of 64 nodes and 128 edges,
+events on both banks, a crowded event whose nodes have up to 15 edges, and
+a rewrite of bank 1 between two events on it. The encoder reloads its bank
+four times in the test, and its reads wait for the copies of the main array
+for about 100 cycles. A single flipped weight bit of the testbench's
+`+wrong_weight` option fails the test wherever the reference model's scores
+change, a schedule floor of 26 pairs in the expected cycle counts fails it
+on the done cycles, and an encoder that keeps its weights across the
+rewrite fails it on two scores. A host write during a copy from the same
+bank occurs in no test, and the engine was not placed with the rest of the
+design.
