@@ -337,13 +337,17 @@ queued for the builder in slot order. Once the queued rows hold 128 edges
 or more, later rows are not queued, and when one of them has an edge the
 end marker carries the edge-overflow flag.
 
-The edges of a row leave at one a cycle. The label of the earlier end is
-read one stage ahead and corrected in the merge stage by the two merges
-that the read could not yet see. The rewrite of all 64 labels follows the
-merge by one cycle, so the labels are final in the cycle after the last
-edge is taken, whatever the number of merges. While a candidate is offered
-to the builder no edge leaves, so the encoder takes the nodes at its full
-rate.
+The two lanes of a pair share one edge former, which holds the labels,
+the feature stores and the three edge stages. A lane takes the former with
+its first row or end marker and keeps it until its label record is copied,
+17 cycles after its graph is taken. Rows of the other lane wait in the row
+queue meanwhile. The edges of a row leave at one a cycle. The label of the
+earlier end is read one stage ahead and corrected in the merge stage by the
+two merges that the read could not yet see. The rewrite of all 64 labels
+follows the merge by one cycle, so the labels are final in the cycle after
+the last edge is taken, whatever the number of merges. While a candidate is
+offered to the lane that holds the former no edge leaves, so the encoder
+takes the nodes at its full rate.
 
 The time of an event is counted in ``core_clk`` cycles from the cycle in
 which END is taken (cycle 0). The pipeline gives the following delays.
@@ -409,7 +413,14 @@ The core unit testbench measures 35.
 its rows were released as they arrived, its last issue cycle is at most
 ``3 × 63 - 107 = 82`` cycles after its own END, before cycle -218, while
 the first row of this event is read at -112 at the earliest. The wait for
-the table therefore adds nothing to the cases above.
+the table therefore adds nothing to the cases above. The partner's graph
+is done by cycle ``-300 + 155 = -145``, and when its engine takes the graph
+in that cycle the former is free from cycle -127. The first row of this
+event is offered at -105 at the earliest (D2 and D4), so the cases above
+hold as long as the partner's graph is taken within 22 cycles of being
+done. With the partner's graph done at 177, as in the late-row case
+below, the former is free at -105, so that case adds no wait either when
+its graph is taken at once.
 
 **Late rows.** With seven sources at offset 0 and one at 16, the late
 source's candidates reach the builder behind the backlog of the others,

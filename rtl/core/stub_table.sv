@@ -1,5 +1,5 @@
 // ============================================================================
-// stub_table.sv : banked stub table with per-bank lookup queues
+// stub_table.sv : event-tagged stub table with slot-order lookups
 // ============================================================================
 
 module stub_table (
@@ -9,514 +9,632 @@ module stub_table (
 
   // Ownership by one of two builders
   input  logic [1:0]   lookup_request,
-  input  logic         client_done,
-  output logic         lookup_busy,
   output logic         lookup_client,
+  output logic         table_released,
 
-  // Node mask and stub store of the client
+  // Arrival state of the client
   input  logic [63:0]  present,
-  output logic         stub_read,
+  input  logic [7:0]   row_released,
   output logic [5:0]   stub_read_slot,
-  input  logic [83:0]  stub_data,
+  input  logic [106:0] stub_data,
 
-  // Lookup results in slot order
-  output logic         result_valid,
-  input  logic         result_ready,
-  output logic [5:0]   result_slot,
-  output logic [35:0]  result_owners,
-  output logic         lookup_finished,
-  output logic         lookup_cut,
-  output logic         table_released
+  // Owner rows and end markers, in slot order
+  output logic         row_valid,
+  output logic         row_client,
+  output logic         row_marker,
+  output logic         row_cut,
+  output logic         row_overflow,
+  output logic [5:0]   row_slot,
+  output logic [35:0]  row_owners,
+  output logic [5:0]   row_first,
+  output logic [17:0]  row_counts,
+  input  logic         row_pop
 );
 
-  localparam int BANKS        = 8;
-  localparam int STUBS        = 6;
-  localparam int BUDGET       = 96;
-  localparam int TABLE_DEPTH  = 2048;
-  localparam int WORK_WIDTH   = 1 + 6 + STUBS + 11 * STUBS;
-  localparam int SLOT_WIDTH   = 6 + 3 * STUBS + STUBS + BANKS;
+  localparam int BANKS      = 8;
+  localparam int STUBS      = 6;
+  localparam int BUDGET     = 96;
+  localparam int ROUND_CAP  = 55;
+  localparam int ROW_WIDTH  = 3 + 6 + 6 * STUBS + 4 * STUBS;
 
-  localparam logic [2:0] SWEEP  = 3'd0;
-  localparam logic [2:0] IDLE   = 3'd1;
-  localparam logic [2:0] LOOKUP = 3'd2;
-  localparam logic [2:0] CLEAR  = 3'd3;
+  localparam logic [1:0] SWEEP = 2'd0;
+  localparam logic [1:0] IDLE  = 2'd1;
+  localparam logic [1:0] BUSY  = 2'd2;
+  localparam logic [1:0] CLOSE = 2'd3;
 
-  logic [2:0]  state;
-  logic [10:0] sweep_address;
-  logic        pass_clear;
-  logic        last_client;
-  logic        finished_sent;
+  logic [1:0]          state;
+  logic [9:0]          sweep_pointer;
+  logic                sweep_write;
+  logic [2:0]          tag_low;
+  logic [3:0]          tag_high;
+  logic [5:0]          round_events;
+  logic                last_client;
+  logic                lookup_start;
+  logic                front_go;
+  logic                queue_space;
+  logic                cut;
+  logic                grant_choice;
 
   // ==========================================================================
-  // Issue: slot rows in slot order, budget per bank
+  // Walker: present slots of released rows, in slot order
   // ==========================================================================
-  // The row of a slot is read from the stub store, held once as read in E,
-  // decoded and budgeted in P, and waits in Q until every queue it feeds has
-  // space. Each queue item carries the six addresses of its slot.
-  logic                  issue_start;
-  logic                  lookup_start;
-  logic                  issue_active;
-  logic [5:0]            read_slot;
-  logic                  data_valid;
-  logic [5:0]            data_slot;
-  logic                  data_present;
-  logic                  data_to_e;
-  logic                  e_valid;
-  logic [5:0]            e_slot;
-  logic                  e_present;
-  logic [83:0]           e_stubs;
-  logic                  e_to_p;
+  logic [3:0] walk_row;
+  logic [7:0] walk_taken;
+  logic [7:0] walk_left;
+  logic [7:0] walk_pick;
+  logic       walk_ready;
+  logic       walk_read;
+  logic       walk_done;
 
-  logic                  p_valid;
-  logic [5:0]            p_slot;
-  logic [5:0]            p_stub_valid;
-  logic [17:0]           p_banks;
-  logic [65:0]           p_addresses;
-  logic [2:0]            p_bank [STUBS];
-  logic                  p_advance;
-
-  logic [7*BANKS-1:0]    remaining;
-  logic [2:0]            prefix [STUBS];
-  logic [6:0]            remaining_of [STUBS];
-  logic [5:0]            accept;
-  logic [6*BANKS-1:0]    bank_masks;
-  logic [7:0]            bank_need;
-  logic [2:0]            bank_total [BANKS];
-  logic                  cut;
-
-  logic [BANKS-1:0]      work_push;
-  logic [BANKS-1:0]      work_space;
-  logic [BANKS-1:0]      work_empty;
-  logic [WORK_WIDTH-1:0] work_data [BANKS];
-  logic [WORK_WIDTH-1:0] work_head [BANKS];
-
-  logic                  slot_push;
-  logic                  slot_pop;
-  logic                  slot_empty;
-  logic                  slot_space;
-  logic [SLOT_WIDTH-1:0] slot_data;
-  logic [SLOT_WIDTH-1:0] slot_head;
-
-  logic                  issue_done;
-  logic                  walkers_drained;
-
-  assign stub_read      = issue_active && (!data_valid || data_to_e);
-  assign stub_read_slot = read_slot;
-  assign data_to_e      = data_valid && (!e_valid || e_to_p);
-  assign e_to_p         = e_valid && (!p_valid || p_advance);
-
-  always_ff @(posedge clk) begin
-    if (rst || issue_start) begin
-      issue_active <= issue_start;
-      read_slot    <= '0;
-      data_valid   <= 1'b0;
-    end else begin
-      if (stub_read) begin
-        read_slot    <= read_slot + 1'b1;
-        issue_active <= read_slot != 6'd63;
-        data_valid   <= 1'b1;
-        data_slot    <= read_slot;
-        data_present <= present[read_slot];
-      end else if (data_to_e) begin
-        data_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || issue_start) begin
-      e_valid <= 1'b0;
-    end else if (data_to_e) begin
-      e_valid   <= 1'b1;
-      e_slot    <= data_slot;
-      e_present <= data_present;
-      e_stubs   <= stub_data;
-    end else if (e_to_p) begin
-      e_valid <= 1'b0;
-    end
-  end
-
-  // Row decode into the P stage
-  logic [5:0]  decode_valid;
-  logic [17:0] decode_banks;
-  logic [65:0] decode_addresses;
+  assign walk_done  = walk_row[3];
+  assign walk_left  = present[8*walk_row[2:0] +: 8] & ~walk_taken;
 
   always_comb begin
-    for (int j = 0; j < STUBS; j++) begin
-      decode_valid[j]              = e_present && e_stubs[14*j +: 14] != 14'h3FFF;
-      decode_banks[3*j +: 3]       = e_stubs[14*j +: 3] ^ e_stubs[14*j+3 +: 3] ^ e_stubs[14*j+6 +: 3] ^
-                                     e_stubs[14*j+9 +: 3] ^ {1'b0, e_stubs[14*j+12 +: 2]};
-      decode_addresses[11*j +: 11] = e_stubs[14*j+3 +: 11];
+    for (int i = 0; i < 8; i++) walk_pick[i] = walk_left[i] && (walk_left & ((8'd1 << i) - 8'd1)) == '0;
+  end
+
+  assign walk_ready = state == BUSY && !walk_done && row_released[walk_row[2:0]];
+  assign walk_read  = walk_ready && walk_left != '0 && front_go;
+
+  always_comb begin
+    stub_read_slot = {walk_row[2:0], 3'd0};
+    for (int i = 0; i < 8; i++) begin
+      if (walk_pick[i]) stub_read_slot[2:0] = 3'(i);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || issue_start) begin
-      p_valid <= 1'b0;
-    end else if (e_to_p) begin
-      p_valid      <= 1'b1;
-      p_slot       <= e_slot;
-      p_stub_valid <= decode_valid;
-      p_banks      <= decode_banks;
-      p_addresses  <= decode_addresses;
-    end else if (p_advance) begin
-      p_valid <= 1'b0;
+    if (rst || lookup_start) begin
+      walk_row   <= '0;
+      walk_taken <= '0;
+    end else if (walk_ready && walk_left == '0) begin
+      walk_row   <= walk_row + 1'b1;
+      walk_taken <= '0;
+    end else if (walk_read) begin
+      walk_taken <= walk_taken | walk_pick;
     end
   end
 
-  // Budget in slot order, then stub order
+  // ==========================================================================
+  // Front: stub row, decode, budget
+  // ==========================================================================
+  logic         e_valid;
+  logic [5:0]   e_slot;
+  logic [106:0] e_stubs;
+
+  logic         d_valid;
+  logic [5:0]   d_slot;
+  logic [5:0]   d_stub_valid;
+  logic [5:0]   d_repeat;
+  logic [2:0]   d_bank [STUBS];
+  logic [10:0]  d_address [STUBS];
+  logic [2:0]   d_prefix [STUBS];
+
+  always_ff @(posedge clk) begin
+    if (rst || lookup_start) begin
+      e_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else if (front_go) begin
+      e_valid <= walk_read;
+      d_valid <= e_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_go) begin
+      e_slot  <= stub_read_slot;
+      e_stubs <= stub_data;
+    end
+  end
+
+  // Earlier valid stubs of the same bank, as stored
+  logic [2:0]   prefix_next [STUBS];
+
   always_comb begin
-    for (int j = 0; j < STUBS; j++) begin
-      p_bank[j]       = p_banks[3*j +: 3];
-      remaining_of[j] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        remaining_of[j] = remaining_of[j] | ({7{p_bank[j] == b[2:0]}} & remaining[7*b +: 7]);
+    prefix_next[0] = '0;
+    prefix_next[1] = {2'd0, e_stubs[96]};
+    prefix_next[2] = {1'b0, e_stubs[98:97]};
+    prefix_next[3] = {1'b0, e_stubs[100:99]};
+    prefix_next[4] = e_stubs[103:101];
+    prefix_next[5] = e_stubs[106:104];
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_go) begin
+      d_slot       <= e_slot;
+      d_stub_valid <= e_stubs[89:84];
+      d_repeat     <= e_stubs[95:90];
+      for (int j = 0; j < STUBS; j++) begin
+        d_bank[j]    <= e_stubs[14*j+11 +: 3];
+        d_address[j] <= e_stubs[14*j +: 11];
+        d_prefix[j]  <= prefix_next[j];
       end
     end
-    for (int j = 0; j < STUBS; j++) begin
-      prefix[j] = '0;
-      for (int k = 0; k < STUBS; k++) begin
-        if (k < j && p_stub_valid[k] && p_bank[k] == p_bank[j]) prefix[j] = prefix[j] + 1'b1;
-      end
-      accept[j] = p_stub_valid[j] && (remaining_of[j][6:3] != '0 || remaining_of[j][2:0] > prefix[j]);
-    end
+  end
+
+  // Budget in slot order, then stub order. A candidate has at most five
+  // earlier stubs in a bank, so the accept test only needs the remaining
+  // count limited to 7, which is kept beside it.
+  logic [6:0] remaining [BANKS];
+  logic [2:0] headroom [BANKS];
+  logic [2:0] headroom_next [BANKS];
+  logic [5:0] accept;
+  logic [6:0] remaining_next [BANKS];
+  logic [7:0] difference [BANKS];
+  logic [2:0] bank_total [BANKS];
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_total[b] = '0;
       for (int j = 0; j < STUBS; j++) begin
-        bank_masks[6*b + j] = accept[j] && p_bank[j] == b[2:0];
-        if (p_stub_valid[j] && p_bank[j] == b[2:0]) bank_total[b] = bank_total[b] + 1'b1;
+        if (d_stub_valid[j] && d_bank[j] == b[2:0]) bank_total[b] = bank_total[b] + 1'b1;
       end
-      bank_need[b] = bank_masks[6*b +: 6] != '0;
     end
-  end
-
-  logic        q_valid;
-  logic [5:0]  q_slot;
-  logic [65:0] q_addresses;
-  logic [17:0] q_banks;
-  logic [5:0]  q_accept;
-  logic [47:0] q_bank_masks;
-  logic [7:0]  q_need;
-  logic        q_advance;
-  logic        q_blocked;
-
-  assign q_blocked = |(q_need & ~work_space) || (!pass_clear && q_accept != '0 && !slot_space);
-  assign q_advance = q_valid && !q_blocked;
-  assign p_advance = p_valid && (!q_valid || q_advance);
-
-  always_ff @(posedge clk) begin
-    if (rst || issue_start) begin
-      q_valid <= 1'b0;
-    end else if (p_advance) begin
-      q_valid      <= 1'b1;
-      q_slot       <= p_slot;
-      q_addresses  <= p_addresses;
-      q_banks      <= p_banks;
-      q_accept     <= accept;
-      q_bank_masks <= bank_masks;
-      q_need       <= bank_need;
-    end else if (q_advance) begin
-      q_valid <= 1'b0;
+    for (int j = 0; j < STUBS; j++) begin
+      accept[j] = d_stub_valid[j] && headroom[d_bank[j]] > d_prefix[j];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      difference[b]     = {1'b0, remaining[b]} - {5'd0, bank_total[b]};
+      remaining_next[b] = difference[b][6:0] & {7{!difference[b][7]}};
+      headroom_next[b]  = remaining_next[b][2:0] | {3{remaining_next[b][6:3] != '0}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || issue_start) begin
-      for (int b = 0; b < BANKS; b++) remaining[7*b +: 7] <= 7'(BUDGET);
-    end else if (p_advance) begin
+    if (rst || lookup_start) begin
       for (int b = 0; b < BANKS; b++) begin
-        if (remaining[7*b +: 7] > {4'd0, bank_total[b]}) remaining[7*b +: 7] <= remaining[7*b +: 7] - {4'd0, bank_total[b]};
-        else                                             remaining[7*b +: 7] <= '0;
+        remaining[b] <= 7'(BUDGET);
+        headroom[b]  <= 3'd7;
+      end
+      cut <= 1'b0;
+    end else if (front_go && d_valid) begin
+      for (int b = 0; b < BANKS; b++) begin
+        remaining[b] <= remaining_next[b];
+        headroom[b]  <= headroom_next[b];
+      end
+      if ((d_stub_valid & ~accept) != '0) cut <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Issue: two lookups a cycle, lanes 0 and 1 on ports A and B
+  // ==========================================================================
+  // A repeated stub is never issued, because its second lookup always finds
+  // the candidate itself. The two lookups of a cycle are therefore distinct
+  // entries and may share a bank.
+  logic        q_valid;
+  logic        q_first;
+  logic [5:0]  q_slot;
+  logic [5:0]  q_pending;
+  logic [2:0]  q_bank [STUBS];
+  logic [10:0] q_address [STUBS];
+  logic [5:0]  q_pick [2];
+  logic [5:0]  q_left;
+  logic        q_more;
+
+  // Lowest and second lowest pending stub, and whether a third is left
+  always_comb begin
+    logic [2:0] below;
+    logic [2:0] count;
+    count = '0;
+    for (int j = 0; j < STUBS; j++) begin
+      below = '0;
+      for (int k = 0; k < j; k++) below = below + 3'(q_pending[k]);
+      q_pick[0][j] = q_pending[j] && below == 3'd0;
+      q_pick[1][j] = q_pending[j] && below == 3'd1;
+      count = count + 3'(q_pending[j]);
+    end
+    q_left = q_pending & ~q_pick[0];
+    q_more = count > 3'd2;
+  end
+
+  assign front_go = (!q_valid || !q_more) && queue_space;
+
+  always_ff @(posedge clk) begin
+    if (rst || lookup_start) begin
+      q_valid <= 1'b0;
+    end else if (front_go) begin
+      q_valid   <= d_valid;
+      q_first   <= 1'b1;
+      q_slot    <= d_slot;
+      q_pending <= d_valid ? accept & ~d_repeat : '0;
+      for (int j = 0; j < STUBS; j++) begin
+        q_bank[j]    <= d_bank[j];
+        q_address[j] <= d_address[j];
+      end
+    end else begin
+      if (!q_more) q_valid <= 1'b0;
+      q_first   <= 1'b0;
+      q_pending <= q_left & ~q_pick[1];
+    end
+  end
+
+  // ==========================================================================
+  // Table banks
+  // ==========================================================================
+  // An entry is the owner slot with the low three tag bits in the bank's
+  // block, 2,048 by 9, and the high four tag bits in a block of 4,096 by 4
+  // shared by two banks. Lane 0 uses port A and lane 1 port B of both. The
+  // sweep writes only the low part, and a low tag of 0 is never current, so
+  // the high blocks need no sweep.
+  // A: lane requests, T: block outputs, V: entries of the two lanes, then the
+  // owner row. A port that is not read gives 0, so the lanes gather the block
+  // outputs with an OR, and nothing else follows the slow outputs.
+  logic              a_valid;
+  logic              a_first;
+  logic              a_last;
+  logic              a_sweep;
+  logic [5:0]        a_slot;
+  logic [1:0]        a_go;
+  logic [5:0]        a_stub [2];
+  logic [2:0]        a_bank [2];
+  logic [10:0]       a_address [2];
+
+  logic              t_valid;
+  logic              t_first;
+  logic              t_last;
+  logic [5:0]        t_slot;
+  logic [1:0]        t_go;
+  logic [5:0]        t_stub [2];
+  logic [8:0]        t_low [2][BANKS];
+  logic [3:0]        t_high [2][BANKS/2];
+  logic [12:0]       t_entry [2];
+
+  logic              v_valid;
+  logic              v_first;
+  logic              v_last;
+  logic [5:0]        v_slot;
+  logic [1:0]        v_go;
+  logic [5:0]        v_stub [2];
+  logic [12:0]       v_entry [2];
+
+  logic [2:0]        lane_bank [2];
+  logic [10:0]       lane_address [2];
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      lane_bank[n]    = '0;
+      lane_address[n] = '0;
+      for (int j = 0; j < STUBS; j++) begin
+        lane_bank[n]    = lane_bank[n]    | ({3{q_pick[n][j]}}  & q_bank[j]);
+        lane_address[n] = lane_address[n] | ({11{q_pick[n][j]}} & q_address[j]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || lookup_start) begin
-      cut <= 1'b0;
-    end else if (p_advance && !pass_clear && (p_stub_valid & ~accept) != '0) begin
-      cut <= 1'b1;
+      a_valid <= 1'b0;
+      t_valid <= 1'b0;
+      v_valid <= 1'b0;
+    end else begin
+      a_valid <= q_valid;
+      t_valid <= a_valid;
+      v_valid <= t_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_first <= q_first;
+    a_last  <= !q_more;
+    a_slot  <= q_slot;
+    a_sweep <= sweep_write;
+    for (int n = 0; n < 2; n++) begin
+      a_go[n]      <= q_valid && q_pick[n] != '0;
+      a_stub[n]    <= q_pick[n];
+      a_bank[n]    <= lane_bank[n];
+      a_address[n] <= sweep_write ? {1'(n), sweep_pointer} : lane_address[n];
+    end
+
+    t_first <= a_first;
+    t_last  <= a_last;
+    t_slot  <= a_slot;
+    t_go    <= a_go;
+
+    v_first <= t_first;
+    v_last  <= t_last;
+    v_slot  <= t_slot;
+    v_go    <= t_go;
+    for (int n = 0; n < 2; n++) begin
+      t_stub[n]  <= a_stub[n];
+      v_stub[n]  <= t_stub[n];
+      v_entry[n] <= t_entry[n];
     end
   end
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      work_push[b] = q_advance && q_need[b];
-      work_data[b] = {pass_clear, q_addresses, q_bank_masks[6*b +: 6], q_slot};
+    for (int n = 0; n < 2; n++) begin
+      t_entry[n] = '0;
+      for (int b = 0; b < BANKS; b++)     t_entry[n][8:0]  = t_entry[n][8:0] | t_low[n][b];
+      for (int k = 0; k < BANKS / 2; k++) t_entry[n][12:9] = t_entry[n][12:9] | t_high[n][k];
     end
-    slot_push = q_advance && !pass_clear && q_accept != '0;
-    slot_data = {q_need, q_accept, q_banks, q_slot};
   end
 
-  assign issue_done = !issue_active && !data_valid && !e_valid && !p_valid && !q_valid;
+  // Low blocks: owner and low tag, swept on both ports
+  logic [8:0] low_write;
+
+  assign low_write = a_sweep ? '0 : {tag_low, a_slot};
+
+  for (genvar b = 0; b < BANKS; b++) begin : low_gen
+    logic       enable_a;
+    logic       enable_b;
+    logic [8:0] read_a;
+    logic [8:0] read_b;
+
+    // Both ports read before they write. The two ports never meet on one
+    // address, so the collision behaviour between them is of no concern.
+    (* no_rw_check *) logic [8:0] entries [2048];
+
+    assign enable_a = a_sweep || (a_go[0] && a_bank[0] == b[2:0]);
+    assign enable_b = a_sweep || (a_go[1] && a_bank[1] == b[2:0]);
+
+    always_ff @(posedge clk) begin
+      if (enable_a) begin
+        read_a                <= entries[a_address[0]];
+        entries[a_address[0]] <= low_write;
+      end else begin
+        read_a <= '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (enable_b) begin
+        read_b                <= entries[a_address[1]];
+        entries[a_address[1]] <= low_write;
+      end else begin
+        read_b <= '0;
+      end
+    end
+
+    assign t_low[0][b] = read_a;
+    assign t_low[1][b] = read_b;
+  end
+
+  // High blocks: high tag, banks 2k and 2k + 1
+  for (genvar k = 0; k < BANKS / 2; k++) begin : high_gen
+    logic       enable_a;
+    logic       enable_b;
+    logic [3:0] read_a;
+    logic [3:0] read_b;
+
+    (* no_rw_check *) logic [3:0] entries [4096];
+
+    assign enable_a = a_go[0] && a_bank[0][2:1] == k[1:0];
+    assign enable_b = a_go[1] && a_bank[1][2:1] == k[1:0];
+
+    always_ff @(posedge clk) begin
+      if (enable_a) begin
+        read_a                               <= entries[{a_bank[0][0], a_address[0]}];
+        entries[{a_bank[0][0], a_address[0]}] <= tag_high;
+      end else begin
+        read_a <= '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (enable_b) begin
+        read_b                               <= entries[{a_bank[1][0], a_address[1]}];
+        entries[{a_bank[1][0], a_address[1]}] <= tag_high;
+      end else begin
+        read_b <= '0;
+      end
+    end
+
+    assign t_high[0][k] = read_a;
+    assign t_high[1][k] = read_b;
+  end
 
   // ==========================================================================
-  // Bank walkers and table banks
+  // Owner rows
   // ==========================================================================
-  logic [BANKS-1:0] result_pending;
-  logic [BANKS-1:0] result_push;
-  logic [BANKS-1:0] result_pop;
-  logic [BANKS-1:0] result_empty;
-  logic [35:0]      result_row [BANKS];
-  logic [35:0]      result_head [BANKS];
+  // An entry with another tag is empty, and a stub that found nothing keeps
+  // the candidate's own slot, which makes no edge.
+  logic [5:0]  owner [2];
+  logic [35:0] row;
+  logic [35:0] row_next;
+  logic        found;
+  logic        found_next;
 
-  for (genvar b = 0; b < BANKS; b++) begin : bank_gen
-    logic [5:0]  head_slot;
-    logic [5:0]  head_mask;
-    logic [65:0] head_address;
-    logic        head_clear;
-    logic        started;
-    logic [5:0]  remaining_mask;
-    logic [5:0]  current_mask;
-    logic [5:0]  next_mask;
-    logic [5:0]  stub_bit;
-    logic [10:0] stub_address;
-    logic        go;
-    logic        room;
-    logic        result_space;
-
-    logic        table_enable;
-    logic [10:0] table_address;
-    logic [6:0]  table_write_data;
-    logic [6:0]  table_read_data;
-    logic [6:0]  table_memory [TABLE_DEPTH];
-
-    logic [5:0]  pending_bit;
-    logic [5:0]  pending_slot;
-    logic        pending_first;
-    logic        pending_last;
-    logic [5:0]  owner;
-    logic [35:0] row;
-    logic [35:0] row_next;
-
-    lutram_fifo #(.WIDTH(WORK_WIDTH), .DEPTH_LOG2(4)) work_queue (
-      .clk       (clk),
-      .rst       (rst),
-      .push      (work_push[b]),
-      .push_data (work_data[b]),
-      .pop       (go && next_mask == '0),
-      .head      (work_head[b]),
-      .empty     (work_empty[b]),
-      .space     (work_space[b])
-    );
-
-    assign head_slot    = work_head[b][5:0];
-    assign head_mask    = work_head[b][11:6];
-    assign head_address = work_head[b][WORK_WIDTH-2:12];
-    assign head_clear   = work_head[b][WORK_WIDTH-1];
-
-    // Lowest stub left in the queue head
-    assign current_mask = started ? remaining_mask : head_mask;
-    assign stub_bit     = current_mask & (~current_mask + 1'b1);
-    assign next_mask    = current_mask & ~stub_bit;
-
-    always_comb begin
-      stub_address = '0;
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      owner[n] = v_entry[n][12:6] == {tag_high, tag_low} ? v_entry[n][5:0] : v_slot;
+    end
+    row_next   = v_first ? {STUBS{v_slot}} : row;
+    found_next = v_first ? 1'b0 : found;
+    for (int n = 0; n < 2; n++) begin
       for (int j = 0; j < STUBS; j++) begin
-        if (stub_bit[j]) begin
-          stub_address = head_address[11*j +: 11];
+        if (v_go[n] && v_stub[n][j]) row_next[6*j +: 6] = owner[n];
+      end
+      if (v_go[n] && owner[n] != v_slot) found_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_valid) begin
+      row   <= row_next;
+      found <= found_next;
+    end
+  end
+
+  // ==========================================================================
+  // Row queue, shared by both clients in grant order
+  // ==========================================================================
+  // Rows without an edge are not queued. Once a row has taken the client
+  // past 128 edges, no later row can keep an edge, so the rest are not
+  // queued either and the end marker carries the overflow. This keeps the
+  // queue from holding rows that the builder would drop one a cycle.
+  // Space is kept for every candidate between the walker and the queue and
+  // for the end marker. The builders read the cut and overflow bits only
+  // from a marker and the other fields only from a row, so neither kind
+  // clears the fields of the other.
+  logic                 w_valid;
+  logic [5:0]           w_slot;
+  logic [35:0]          w_row;
+  logic [5:0]           w_first;
+  logic [17:0]          w_counts;
+  logic [2:0]           w_edges;
+  logic [7:0]           found_edges;
+  logic                 over;
+  logic                 queue_push;
+  logic                 queue_write;
+  logic                 queue_empty;
+  logic                 marker_push;
+  logic [ROW_WIDTH-1:0] queue_data;
+  logic [ROW_WIDTH-1:0] queue_head;
+  logic                 pipeline_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst || lookup_start) w_valid <= 1'b0;
+    else                     w_valid <= v_valid && v_last && found_next;
+    w_slot <= v_slot;
+    w_row  <= row_next;
+  end
+
+  // Distinct owners of the row, each at the stub that found it first, with
+  // the number of stubs that found it
+  always_comb begin
+    w_edges = '0;
+    for (int j = 0; j < STUBS; j++) begin
+      w_first[j]        = w_row[6*j +: 6] != w_slot;
+      w_counts[3*j +: 3] = '0;
+      for (int k = 0; k < STUBS; k++) begin
+        if (w_row[6*k +: 6] == w_row[6*j +: 6]) begin
+          w_counts[3*j +: 3] = w_counts[3*j +: 3] + 1'b1;
+          if (k < j) w_first[j] = 1'b0;
         end
       end
+      w_edges = w_edges + 3'(w_first[j]);
     end
-
-    // A row in flight needs one free place besides the one it will fill
-    assign room = head_clear || result_space;
-    assign go   = state != SWEEP && !work_empty[b] && room;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        started <= 1'b0;
-      end else if (go) begin
-        started        <= next_mask != '0;
-        remaining_mask <= next_mask;
-      end
-    end
-
-    // One read-before-write port: the lookup reads the owner and writes the new one
-    always_comb begin
-      if (state == SWEEP) begin
-        table_enable     = 1'b1;
-        table_address    = sweep_address;
-        table_write_data = '0;
-      end else begin
-        table_enable     = go;
-        table_address    = stub_address;
-        table_write_data = head_clear ? 7'd0 : {1'b1, head_slot};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (table_enable) begin
-        table_read_data <= table_memory[table_address];
-        table_memory[table_address] <= table_write_data;
-      end
-    end
-
-    // Results gathered into one row per slot
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        result_pending[b] <= 1'b0;
-      end else begin
-        result_pending[b] <= go && !head_clear;
-        pending_bit       <= stub_bit;
-        pending_slot      <= head_slot;
-        pending_first     <= !started;
-        pending_last      <= next_mask == '0;
-      end
-    end
-
-    assign owner = table_read_data[6] ? table_read_data[5:0] : pending_slot;
-
-    always_comb begin
-      row_next = pending_first ? {STUBS{pending_slot}} : row;
-      for (int j = 0; j < STUBS; j++) begin
-        if (pending_bit[j]) row_next[6*j +: 6] = owner;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (result_pending[b]) row <= row_next;
-    end
-
-    assign result_push[b] = result_pending[b] && pending_last;
-    assign result_row[b]  = row_next;
-
-    lutram_fifo #(.WIDTH(36), .DEPTH_LOG2(4), .RESERVE(2)) result_queue (
-      .clk       (clk),
-      .rst       (rst),
-      .push      (result_push[b]),
-      .push_data (result_row[b]),
-      .pop       (result_pop[b]),
-      .head      (result_head[b]),
-      .empty     (result_empty[b]),
-      .space     (result_space)
-    );
   end
 
-  assign walkers_drained = &work_empty && result_pending == '0;
+  always_ff @(posedge clk) begin
+    if (rst || lookup_start) begin
+      found_edges <= '0;
+      over        <= 1'b0;
+    end else if (w_valid) begin
+      if (found_edges[7]) over <= 1'b1;
+      else                found_edges <= found_edges + {5'd0, w_edges};
+    end
+  end
 
-  // ==========================================================================
-  // Collector: rows of all banks of a slot, released in slot order
-  // ==========================================================================
-  logic [5:0]  collect_slot;
-  logic [2:0]  collect_bank [STUBS];
-  logic [5:0]  collect_accept;
-  logic [7:0]  collect_need;
-  logic        collect_available;
-  logic        collect_load;
-  logic [35:0] collect_owners;
+  assign pipeline_empty = !e_valid && !d_valid && !q_valid && !a_valid && !t_valid && !v_valid && !w_valid;
+  assign marker_push    = state == CLOSE;
+  assign queue_push     = marker_push || (w_valid && !found_edges[7]);
+  assign queue_data     = {marker_push, cut, over, w_slot, w_row, w_first, w_counts};
 
-  lutram_fifo #(.WIDTH(SLOT_WIDTH), .DEPTH_LOG2(6)) slot_queue (
+  // A row pushed into an empty queue is offered at once and only stored
+  // when it is not taken in the same cycle
+  assign queue_write = queue_push && !(queue_empty && row_pop);
+
+  lutram_fifo #(.WIDTH(ROW_WIDTH), .DEPTH_LOG2(6), .RESERVE(9)) row_queue (
     .clk       (clk),
     .rst       (rst),
-    .push      (slot_push),
-    .push_data (slot_data),
-    .pop       (slot_pop),
-    .head      (slot_head),
-    .empty     (slot_empty),
-    .space     (slot_space)
+    .push      (queue_write),
+    .push_data (queue_data),
+    .pop       (row_pop && !queue_empty),
+    .head      (queue_head),
+    .empty     (queue_empty),
+    .space     (queue_space)
   );
 
-  always_comb begin
-    collect_slot   = slot_head[5:0];
-    collect_accept = slot_head[6 + 3*STUBS +: STUBS];
-    collect_need   = slot_head[SLOT_WIDTH-1 -: BANKS];
-    for (int j = 0; j < STUBS; j++) collect_bank[j] = slot_head[6 + 3*j +: 3];
-    for (int j = 0; j < STUBS; j++) begin
-      collect_owners[6*j +: 6] = collect_accept[j] ? '0 : collect_slot;
-      for (int b = 0; b < BANKS; b++) begin
-        if (collect_accept[j] && collect_bank[j] == b[2:0]) begin
-          collect_owners[6*j +: 6] = collect_owners[6*j +: 6] | result_head[b][6*j +: 6];
-        end
-      end
-    end
-  end
+  logic [ROW_WIDTH-1:0] row_offered;
 
-  assign collect_available = !slot_empty && (collect_need & result_empty) == '0;
-  assign collect_load      = collect_available && (!result_valid || result_ready);
-  assign slot_pop          = collect_load;
-  assign result_pop        = collect_load ? collect_need : '0;
+  assign row_offered  = queue_empty ? queue_data : queue_head;
+  assign row_valid    = !queue_empty || queue_push;
+  assign row_marker   = row_offered[ROW_WIDTH-1];
+  assign row_cut      = row_offered[ROW_WIDTH-2];
+  assign row_overflow = row_offered[ROW_WIDTH-3];
+  assign row_slot     = row_offered[65:60];
+  assign row_owners   = row_offered[59:24];
+  assign row_first    = row_offered[23:18];
+  assign row_counts   = row_offered[17:0];
+
+  // Clients of the events in the queue, oldest first. The client of the head
+  // row is kept apart from the block RAM, because the pop depends on it and
+  // the block output is slow. A builder asks for the table only after its
+  // end marker has left, so at most two events are held.
+  logic [1:0] client_count;
+  logic       client_second;
+  logic       marker_pop;
+
+  assign marker_pop = row_pop && row_marker;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid <= 1'b0;
-    end else if (collect_load) begin
-      result_valid  <= 1'b1;
-      result_slot   <= collect_slot;
-      result_owners <= collect_owners;
-    end else if (result_ready) begin
-      result_valid <= 1'b0;
+      client_count <= '0;
+    end else if (lookup_start && marker_pop) begin
+      row_client    <= client_count == 2'd1 ? grant_choice : client_second;
+      client_second <= grant_choice;
+    end else if (lookup_start) begin
+      if (client_count == 2'd0) row_client <= grant_choice;
+      client_second <= grant_choice;
+      client_count  <= client_count + 1'b1;
+    end else if (marker_pop) begin
+      row_client   <= client_second;
+      client_count <= client_count - 1'b1;
     end
   end
 
   // ==========================================================================
-  // Sequence: sweep, lookup pass, clear pass, release
+  // Sequence: reset sweep, grant, lookups, end marker
   // ==========================================================================
-  logic grant_choice;
-
+  // The tag steps through 112 values with a low part of 1 to 7. No event is
+  // granted once 55 have been granted within one sweep round of 1,024
+  // cycles, so every entry is swept within two rounds, before its tag comes
+  // round again.
   assign grant_choice = lookup_request[0] && lookup_request[1] ? !last_client : lookup_request[1];
   // A request still high in the release cycle is the old one
-  assign lookup_start = state == IDLE && lookup_request != '0 && !table_released;
-  assign issue_start  = lookup_start || (state == LOOKUP && issue_done);
+  assign lookup_start = state == IDLE && lookup_request != '0 && !table_released &&
+                        round_events != 6'(ROUND_CAP);
+  assign sweep_write  = state == SWEEP || (state == IDLE && !lookup_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state           <= SWEEP;
-      sweep_address   <= '0;
-      pass_clear      <= 1'b0;
-      lookup_busy     <= 1'b0;
-      lookup_client   <= 1'b0;
-      last_client     <= 1'b1;
-      finished_sent   <= 1'b0;
-      lookup_finished <= 1'b0;
-      table_released  <= 1'b0;
+      state          <= SWEEP;
+      sweep_pointer  <= '0;
+      tag_low        <= 3'd1;
+      tag_high       <= '0;
+      round_events   <= '0;
+      lookup_client  <= 1'b0;
+      last_client    <= 1'b1;
+      table_released <= 1'b0;
     end else begin
-      lookup_finished <= 1'b0;
-      table_released  <= 1'b0;
+      table_released <= 1'b0;
+
+      if (sweep_write) begin
+        sweep_pointer <= sweep_pointer + 1'b1;
+        if (sweep_pointer == '1) begin
+          round_events <= '0;
+          if (state == SWEEP) state <= IDLE;
+        end
+      end
 
       case (state)
-        SWEEP: begin
-          sweep_address <= sweep_address + 1'b1;
-          if (sweep_address == 11'(TABLE_DEPTH - 1)) state <= IDLE;
-        end
-
         IDLE: begin
           if (lookup_start) begin
-            state         <= LOOKUP;
-            pass_clear    <= 1'b0;
-            lookup_busy   <= 1'b1;
+            state         <= BUSY;
             lookup_client <= grant_choice;
-            finished_sent <= 1'b0;
+            round_events  <= round_events + 1'b1;
           end
         end
 
-        // Clear items queue behind the lookups of their bank, so the clear pass
-        // can start while the walkers are still looking up
-        LOOKUP: begin
-          if (issue_done) begin
-            state      <= CLEAR;
-            pass_clear <= 1'b1;
-          end
+        BUSY: begin
+          if (walk_done && pipeline_empty && queue_space) state <= CLOSE;
         end
 
-        default: begin
-          if (!finished_sent && slot_empty && !result_valid) begin
-            finished_sent   <= 1'b1;
-            lookup_finished <= 1'b1;
-          end
-          if (finished_sent && issue_done && walkers_drained && client_done) begin
-            state          <= IDLE;
-            pass_clear     <= 1'b0;
-            lookup_busy    <= 1'b0;
-            last_client    <= lookup_client;
-            table_released <= 1'b1;
-          end
+        CLOSE: begin
+          state          <= IDLE;
+          last_client    <= lookup_client;
+          table_released <= 1'b1;
+          tag_low        <= tag_low == 3'd7 ? 3'd1 : tag_low + 1'b1;
+          if (tag_low == 3'd7) tag_high <= tag_high + 1'b1;
         end
+
+        default: ;
       endcase
     end
   end
 
-  assign sweeping   = state == SWEEP;
-  assign lookup_cut = cut;
+  assign sweeping = state == SWEEP;
 
 endmodule

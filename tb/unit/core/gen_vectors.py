@@ -24,7 +24,7 @@ GENERATOR = "tb/unit/core/gen_vectors.py"
 
 EVENT_SPACING = 150     # core_clk cycles between event starts (2 us at 75 MHz)
 WINDOW_CLOSE  = 128     # END record after its START (171 link_clk cycles)
-SWEEP_CYCLES  = 2048
+SWEEP_CYCLES  = 1024
 
 KIND_RECORD = 1
 KIND_RESET  = 2
@@ -95,12 +95,12 @@ def spread_arrival(rng, slots, first=2, last=WINDOW_CLOSE - 2):
     return list(zip(times, order))
 
 
-def link_arrival(slots, starts=SOURCE_STARTS):
+def link_arrival(slots, starts=SOURCE_STARTS, skew=0):
     """Slots at the cycle their last symbol arrives, source s starting starts[s] symbols late."""
     timed = []
     for slot in slots:
         source, position = slot % 8, slot // 8
-        symbol = starts[source] + 9 + 6 * position
+        symbol = starts[source] + skew + 9 + 6 * position
         timed.append((int(symbol * 2.5 * 0.75) + 1, slot))
     timed.sort()
     result, last = [], 0
@@ -259,6 +259,57 @@ def rotating(maker):
     """Each slot's six stubs in one bank, the bank stepping with the slot."""
     return {slot: maker.candidate([maker.fresh_stub(bank=slot % 8) for _ in range(6)])
             for slot in range(64)}
+
+
+def worst_bank(maker):
+    """Every stub of every candidate in bank 0, shared within the budget so that edges form."""
+    cands, pool = {}, []
+    for slot in range(64):
+        stubs = []
+        for k in range(6):
+            if pool and slot < 16 and k < 3:
+                stubs.append(maker.rng.choice(pool))
+            else:
+                stubs.append(maker.fresh_stub(bank=0))
+        pool.extend(stubs)
+        cands[slot] = maker.candidate(stubs)
+    return cands
+
+
+def one_block(maker):
+    """Six distinct stubs of one block per candidate, the block stepping with the slot."""
+    cands = {}
+    for slot in range(64):
+        bank, half = slot % 8, (slot // 8) % 2
+        stubs = []
+        while len(stubs) < 6:
+            stub = maker.fresh_stub(bank=bank)
+            if (stub >> 3) & 1 == half:
+                stubs.append(stub)
+            else:
+                maker.used.discard(stub)
+        cands[slot] = maker.candidate(stubs)
+    return cands
+
+
+def chained_merge(maker):
+    """Slots 0 to 31 share nothing, slot 32 + k shares one stub with slot k and one with k + 1."""
+    stubs = {slot: [maker.fresh_stub() for _ in range(6)] for slot in range(32)}
+    for k in range(32):
+        stubs[32 + k] = [stubs[k][0], stubs[k + 1][1]] + [maker.fresh_stub() for _ in range(4)]
+    return {slot: maker.candidate(row) for slot, row in stubs.items()}
+
+
+def late_edges(maker, one_bank=False, first=40):
+    """Slots below first without an edge, every later slot with six edges."""
+    cands, rows = {}, {}
+    for slot in range(first):
+        bank = slot % 8 if one_bank else None
+        rows[slot] = [maker.fresh_stub(bank=bank) for _ in range(6)]
+    for slot in range(first, 64):
+        owners = maker.rng.sample(range(first), 6)
+        rows[slot] = [rows[owner][maker.rng.randrange(6)] for owner in owners]
+    return {slot: maker.candidate(row) for slot, row in rows.items()}
 
 
 def realistic(seed):
@@ -441,7 +492,7 @@ def case_arbitration():
 
 
 def case_back_to_back():
-    """Events 0 and 4 of lane 0 back to back, opposite groupings on the same slots."""
+    """Events of lane 0 back to back, opposite groupings on the same slots."""
     case = Case("back_to_back", 14)
     maker = Maker(104)
     scores = {slot: maker.rng.randrange(256) for slot in range(64)}
@@ -449,7 +500,16 @@ def case_back_to_back():
     first = Event(number=300, cands=groups(maker, [[19, 20], [33], [34], [7]], scores), threshold=60)
     second = Event(number=304, cands=groups(maker, [[19], [20], [33, 34], [7]], scores), threshold=60)
     third = Event(number=308, cands=groups(maker, [[19, 20, 33, 34], [7]], scores), threshold=100)
-    events = [first, second, third]
+    # The last merge of one event joins 3 and 9, and the first edge of the
+    # next event on the lane has 9 as its earlier end
+    shared = [maker.fresh_stub() for _ in range(2)]
+    carry = {3: maker.candidate([shared[0]] + [maker.fresh_stub() for _ in range(5)]),
+             9: maker.candidate([shared[0]] + [maker.fresh_stub() for _ in range(5)])}
+    after = {9: maker.candidate([shared[1]] + [maker.fresh_stub() for _ in range(5)]),
+             20: maker.candidate([shared[1]] + [maker.fresh_stub() for _ in range(5)])}
+    fourth = Event(number=312, cands=carry, threshold=60)
+    fifth = Event(number=316, cands=after, threshold=60)
+    events = [first, second, third, fourth, fifth]
     for k, event in enumerate(events):
         event.start = SWEEP_CYCLES + 20 + k * (WINDOW_CLOSE + 1)
         case.add_event(event)
@@ -510,6 +570,92 @@ def case_late():
     return case
 
 
+def case_bounds():
+    """Full events with the link arrival order, timed against the builder bounds."""
+    case = Case("bounds", 18)
+    case.plusargs = ["+bound_check"]
+    maker = Maker(106)
+    late = [16] * 8
+    skewed = [0] * 7 + [16]
+    plans = [
+        (worst_bank(maker), late, 2),
+        (edge_target(maker, 128), late, 2),
+        (one_block(maker), late, 2),
+        (edge_target(maker, 128), skewed, 2),
+        (one_block(maker), skewed, 2),
+        (chained_merge(maker), late, 2),
+        (maker.with_edges([6] * 64, range(64)), list(SOURCE_STARTS), 0),
+        (late_edges(maker), late, 2),
+        (late_edges(maker, one_bank=True), late, 2),
+    ]
+    events = []
+    for k, (cands, starts, skew) in enumerate(plans):
+        event = Event(number=600 + k, cands=cands)
+        masks(case.rng, event)
+        event.start = SWEEP_CYCLES + 20 + k * EVENT_SPACING
+        arrival = link_arrival(sorted(cands), starts, skew)
+        event.end_offset = max(WINDOW_CLOSE, arrival[-1][0] + 2)
+        case.add_event(event, arrival=arrival)
+        events.append(event)
+    return case
+
+
+def case_bounds_adverse():
+    """Edges only behind 40 or 42 candidates of six stubs: beyond the proven bound."""
+    case = Case("bounds_adverse", 20)
+    case.plusargs = ["+bound_check"]
+    maker = Maker(109)
+    skewed = [0] * 7 + [16]
+    plans = [(late_edges(maker), skewed), (late_edges(maker, one_bank=True), skewed),
+             (late_edges(maker, first=42), [16] * 8)]
+    for k, (body, starts) in enumerate(plans):
+        event = Event(number=800 + k, cands=body)
+        masks(case.rng, event)
+        event.start = SWEEP_CYCLES + 20 + k * EVENT_SPACING
+        arrival = link_arrival(sorted(body), starts, 2)
+        event.end_offset = max(WINDOW_CLOSE, arrival[-1][0] + 2)
+        case.add_event(event, arrival=arrival)
+    return case
+
+
+def case_order():
+    """One event three times with the arrival order permuted: the edges must not change."""
+    case = Case("order", 19)
+    maker = Maker(107)
+    cands = chained_merge(maker)
+    cands.update(edge_target(Maker(108), 40, slots=range(0, 64, 3)))
+    orders = [link_arrival(sorted(cands)),
+              [(2 + k, slot) for k, slot in enumerate(sorted(cands, reverse=True))],
+              spread_arrival(case.rng, sorted(cands))]
+    for k, arrival in enumerate(orders):
+        event = Event(number=700 + 4 * k, cands=cands, start=SWEEP_CYCLES + 20 + 4 * k * EVENT_SPACING)
+        event.end_offset = max(WINDOW_CLOSE, arrival[-1][0] + 2)
+        case.add_event(event, arrival=arrival)
+    return case
+
+
+def case_shared():
+    """Both lanes of a pair close to each other, so that one waits for the other to finish its graph."""
+    case = Case("shared", 21)
+    maker = Maker(110)
+    heavy = [edge_target(maker, 128), label_chains(maker), edge_target(maker, 129), chained_merge(maker),
+             edge_target(maker, 100), edge_target(maker, 40), label_chains(maker), edge_target(maker, 128)]
+    start = SWEEP_CYCLES + 20
+    number = 900
+    for body in heavy:
+        # A short event on the lane in between brings the partner's START forward
+        for cands in (body, three_way(maker)):
+            event = Event(number=number, cands=cands)
+            masks(case.rng, event)
+            event.start = start
+            arrival = [(2 + 2 * k, slot) for k, slot in enumerate(sorted(cands))]
+            event.end_offset = arrival[-1][0] + 2
+            case.add_event(event, arrival=arrival)
+            start += event.end_offset + 2
+            number += 1
+    return case
+
+
 CASES = {
     "graph": case_graph,
     "lookup": case_lookup,
@@ -518,6 +664,10 @@ CASES = {
     "reset": case_reset,
     "stream": case_stream,
     "late": case_late,
+    "bounds": case_bounds,
+    "bounds_adverse": case_bounds_adverse,
+    "order": case_order,
+    "shared": case_shared,
 }
 
 

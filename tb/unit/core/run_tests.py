@@ -25,7 +25,7 @@ RTL = [
     "rtl/core/core.sv",
 ]
 TB = ["tb/unit/core/engine_stub.sv", "tb/unit/core/tb_core.sv"]
-CASES = ["graph", "lookup", "arbitration", "back_to_back", "reset", "stream", "late"]
+CASES = ["graph", "lookup", "arbitration", "back_to_back", "reset", "stream", "late", "bounds", "bounds_adverse", "order", "shared"]
 STALLS = [0, 3]
 TIMEOUT = 1800
 
@@ -57,7 +57,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("simulator", choices=["icarus", "verilator"])
     parser.add_argument("cases", nargs="*", default=CASES)
-    args = parser.parse_args()
+    parser.add_argument("--out", help="build folder, build/core by default")
+    args = parser.parse_intermixed_args()
+    if args.out:
+        global BUILD
+        BUILD = pathlib.Path(args.out).resolve()
 
     vectors = BUILD / "vectors"
     subprocess.run([sys.executable, str(HERE / "gen_vectors.py"), str(vectors)] + args.cases,
@@ -78,7 +82,7 @@ def main():
             if result.returncode != 0 or len(verdict) != 1 or not verdict[0].startswith("tb_core: PASS"):
                 failed.append(f"{case} stall {stall}")
                 print("\n".join(line for line in lines if "cycles after END" not in line
-                                and "table released" not in line)[-3000:])
+                                or "bound" in line)[-3000:])
             print(verdict[0] if verdict else f"tb_core: FAIL {case}: no verdict, see {log}")
 
     if failed:

@@ -9,8 +9,10 @@ module tb_core;
   localparam int STIMULUS_DEPTH = 8192;
   localparam int STREAM_DEPTH   = 8192;
   localparam int GRAPH_DEPTH    = 256;
-  localparam int SWEEP_CYCLES   = 2048;
+  localparam int SWEEP_LIMIT    = 1024;
   localparam int DRAIN_LIMIT    = 40000;
+  localparam int GRAPH_BOUND    = 150;
+  localparam int EDGE_BOUND     = 180;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -19,10 +21,10 @@ module tb_core;
   logic [1:0]   rec_type = '0;
   logic [149:0] rec_data = '0;
   logic [1:0]   bank_in_use;
-  logic         result_valid;
+  logic [1:0]   result_valid;
   logic [1:0]   result_lane;
-  logic [6:0]   result_index;
-  logic [63:0]  result_word;
+  logic [13:0]  result_index;
+  logic [127:0] result_word;
   logic         result_commit;
   logic [15:0]  result_event;
 
@@ -68,8 +70,12 @@ module tb_core;
     if (errors <= 20) $display("tb_core: cycle %0d: %s", cycle, message);
   endfunction
 
+  logic bound_check = 1'b0;
+
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) folder = "";
+    // The bounds assume an encoder that takes an edge every cycle
+    if ($test$plusargs("bound_check") && $test$plusargs("stall_every=0")) bound_check = 1'b1;
   end
 
   // ==========================================================================
@@ -90,6 +96,9 @@ module tb_core;
     integer       results_seen = 0;
     integer       end_cycle = 0;
     integer       nodes_seen = 0;
+    integer       last_edge = 0;
+    integer       graph_rise = 0;
+    logic         graph_seen = 1'b0;
     logic         complete;
 
     initial begin
@@ -168,6 +177,12 @@ module tb_core;
                          expected_edges[edge_at][53:48], expected_edges[edge_at][47:0]));
         end
         edge_at = edge_at + 1;
+        last_edge = cycle;
+      end
+
+      if (!rst && dut.graph_valid[n] && !graph_seen) begin
+        graph_seen = 1'b1;
+        graph_rise = cycle;
       end
 
       if (!rst && dut.graph_valid[n] && dut.graph_ready[n]) begin
@@ -187,31 +202,54 @@ module tb_core;
           if (expected_graphs[graph_at][383:0] !== dut.graph_labels[n])
             fail($sformatf("lane %0d graph labels differ for event %0d", n, dut.graph_info[n][15:0]));
         end
-        $display("tb_core: lane %0d event %5d: %2d nodes %3d edges, graph %3d cycles after END",
-                 n, dut.graph_info[n][15:0], nodes_seen, dut.graph_edges[n], cycle - end_cycle);
+        // Times from the END record to graph done and to the last edge taken
+        $display("tb_core: lane %0d event %5d: %2d nodes %3d edges, graph %3d and last edge %3d cycles after END",
+                 n, dut.graph_info[n][15:0], nodes_seen, dut.graph_edges[n], graph_rise - end_cycle,
+                 dut.graph_edges[n] == 0 ? 0 : last_edge - end_cycle);
+        if (bound_check && graph_rise - end_cycle > GRAPH_BOUND)
+          fail($sformatf("lane %0d event %0d: graph %0d cycles after END, bound %0d", n,
+                         dut.graph_info[n][15:0], graph_rise - end_cycle, GRAPH_BOUND));
+        if (bound_check && dut.graph_edges[n] != 0 && last_edge - end_cycle > EDGE_BOUND)
+          fail($sformatf("lane %0d event %0d: last edge %0d cycles after END, bound %0d", n,
+                         dut.graph_info[n][15:0], last_edge - end_cycle, EDGE_BOUND));
         graph_at = graph_at + 1;
         nodes_seen = 0;
+        graph_seen = 1'b0;
       end
 
-      if (!rst && (result_valid || result_commit) && result_lane == 2'(n)) begin
-        result_at = skip_results(result_at);
-        if (expected_results[result_at][127] !== 1'b1) begin
-          fail($sformatf("lane %0d unexpected result word %0d of event %0d", n, result_index, result_event));
-        end else begin
-          if (result_commit !== expected_results[result_at][88] ||
-              result_event !== expected_results[result_at][79:64] ||
-              (result_valid && (result_index !== expected_results[result_at][87:81] ||
-                                result_word !== expected_results[result_at][63:0])))
-            fail($sformatf("lane %0d result: commit %0d event %0d index %0d word %h, expected commit %0d event %0d index %0d word %h",
-                           n, result_commit, result_event, result_index, result_word,
-                           expected_results[result_at][88], expected_results[result_at][79:64],
-                           expected_results[result_at][87:81], expected_results[result_at][63:0]));
-          if (expected_results[result_at][122] !== 1'b1) results_seen = results_seen + 1;
+      // Up to two words a cycle, lower index first, then the commit
+      if (!rst && (result_valid != 2'b00 || result_commit) && result_lane == 2'(n)) begin
+        integer first;
+        first = result_valid == 2'b11 && result_index[13:7] < result_index[6:0] ? 1 : 0;
+        for (int k = 0; k < 2; k++) begin
+          integer l;
+          l = k == 0 ? first : 1 - first;
+          if (result_valid[l]) begin
+            if (result_index[7*l] !== 1'(l))
+              fail($sformatf("lane %0d word %0d on word lane %0d", n, result_index[7*l +: 7], l));
+            check_result(1'b0, result_index[7*l +: 7], result_word[64*l +: 64]);
+          end
         end
-        if (result_valid && result_commit) fail("write and commit in one cycle");
-        result_at = result_at + 1;
+        if (result_commit) check_result(1'b1, 7'd0, 64'd0);
       end
     end
+
+    task automatic check_result(input logic commit, input logic [6:0] index, input logic [63:0] word);
+      result_at = skip_results(result_at);
+      if (expected_results[result_at][127] !== 1'b1) begin
+        fail($sformatf("lane %0d unexpected result (commit %0d index %0d) of event %0d", n, commit, index, result_event));
+      end else begin
+        if (commit !== expected_results[result_at][88] ||
+            result_event !== expected_results[result_at][79:64] ||
+            (!commit && (index !== expected_results[result_at][87:81] || word !== expected_results[result_at][63:0])))
+          fail($sformatf("lane %0d result: commit %0d event %0d index %0d word %h, expected commit %0d event %0d index %0d word %h",
+                         n, commit, result_event, index, word,
+                         expected_results[result_at][88], expected_results[result_at][79:64],
+                         expected_results[result_at][87:81], expected_results[result_at][63:0]));
+        if (expected_results[result_at][122] !== 1'b1) results_seen = results_seen + 1;
+      end
+      result_at = result_at + 1;
+    endtask
 
     always @(final_check) begin
       node_at = skip_nodes(node_at);
@@ -232,10 +270,14 @@ module tb_core;
   // ==========================================================================
   // Reset and input checks
   // ==========================================================================
+  // The input stays closed while either table is swept, and the sweep ends
+  // within its limit
   always @(posedge clk) begin
     if (rst && rec_ready) fail("record input ready during reset");
-    if (!rst && rec_valid && rec_ready && cycle < reset_release + SWEEP_CYCLES)
+    if (!rst && rec_valid && rec_ready && dut.sweeping != '0)
       fail($sformatf("record taken %0d cycles after reset, during the table sweep", cycle - reset_release));
+    if (!rst && dut.sweeping != '0 && cycle == reset_release + SWEEP_LIMIT)
+      fail($sformatf("table sweep longer than %0d cycles", SWEEP_LIMIT));
   end
 
   // Every event holds its weight bank from its START to its commit, which

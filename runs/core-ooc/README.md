@@ -165,3 +165,323 @@ which the review's builder finding rules out. It also moves `reset_tx` case even
 transmit reset and leaves `r5_worst_skew` 9 cycles inside the commit limit. It is kept as a
 measured step for the capacity work, together with the cut of the full-chip path from
 `a_remaining` to `x_label`, which that work needs.
+
+## Arbitration at two words per cycle
+
+### Change
+
+The arbitration unit of the tree placed at 2,980 COMB sites and copied the kept list at one word
+per cycle, so a full event committed 77 cycles after its last score. The unit now keeps the four
+copies of the per-label best table in block RAM, one per writing and reading score lane, with
+both event buffers in each block. The kept state is held as two slot masks (won at or above the
+threshold, and beaten later), the count is updated with every decision, and the copy walks the
+slot pairs in order, two words a beat, up to the last pair with a kept slot. The core reads its
+track store twice a cycle from two copies and forms the words, and the result buffer has one bank
+per word lane.
+
+### Run
+
+Each figure comes from the unit in the tree, with the flow the requirement names:
+
+    yosys -p "read_slang rtl/rouen_pkg.sv rtl/core/arbitration.sv; \
+              synth_ecp5 -nowidelut -top arbitration -json arbitration.json; stat"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json arbitration.json \
+                 --freq 100 --seed 1 --placer static      # and --seed 2
+
+### Results
+
+The table compares the unit of the tree, the reduced version of the section Size reduction and
+the new unit. The first two were placed without `-nowidelut` and `--placer static`.
+
+| Version | LUT4 | CCU2C | DPR16X4 | FF | EBR | COMB | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| Tree, one word a cycle | 2,218 | 60 | 96 | 940 | 0 | 2,980 | 120.0 MHz | |
+| Reduced, one word a cycle | 1,479 | 63 | 96 | 769 | 0 | 2,251 | 116.1 MHz | |
+| Two words a cycle | 719 | 107 | 32 | 656 | 4 | 1,203 | 110.5 MHz | 106.3 MHz |
+
+The reports end as follows.
+
+    seed 1  Info: Max frequency for clock 'clk': 110.47 MHz (PASS at 100.00 MHz)
+    seed 2  Info: Max frequency for clock 'clk': 106.33 MHz (PASS at 100.00 MHz)
+            Info:         TRELLIS_COMB:    1203/  83640     1%
+            Info:               DP16KD:       4/    208     1%
+
+The worst path runs from a table block's output (4.26 ns clock to output) through the
+comparison with the new score and the winner decision to the write enable of a table block,
+9.40 ns on seed 2. A sweep step of the idle buffer passes through the same decision as a win, so
+the write enable is one LUT behind the compares.
+
+### Where the sites go
+
+The four score stores (score lane by slot parity, 64 entries of 8 bits for two event buffers)
+take about 310 sites, 77 each, of which about 48 are the eight DPR16X4 of a store. The mask of
+the lane that carried each kept slot and its selection add about 140. The rest divides between
+the two slot masks with their half decoders, the eleven 15-bit comparators of the decision and
+the copy.
+
+A first version skipped slot pairs without a kept slot. It placed at 1,396 sites, because the
+random pick needs four 32-to-1 multiplexers of mask bits, which take 31 LUT4 each without wide
+LUTs. The pair walk shifts the copied masks instead and placed at 1,203 sites. It costs latency
+on events with few tracks in high slots, and the commit check assumes all 32 pairs.
+
+### Core and result buffer
+
+The track store of the core is now two copies of 512 by 56 bits, one per word lane, which
+takes 4 EBRs instead of 2. Candidates are written only into a free record buffer, so a copy read
+never meets a write and its collision value is left undefined. A synthesis of the two copies
+alone gives 43 LUT4 for the address multiplexers, against 175 LUT4 and 124 FF when synthesis has
+to keep the old data on a collision. The result buffer keeps its 4 EBRs as two banks of 512
+words and gains 65 LUT4 (155 against 90) for the multiplexer of the two banks on the read side.
+
+### Tried and dropped
+
+| Change | Result |
+|---|---|
+| Block RAM read without a defined collision value | synthesis adds a bypass of 26 LUT4 and 41 FF per block |
+| Comparisons written as `a > b` | yosys forms the equality term as a LUT tree, and the path reaches 96 MHz |
+| Set masks written as indexed assignments | 153 LUT4 per 64-bit mask against 96 with explicit half decoders |
+| Pairs without a kept slot skipped | 1,396 sites, above the aim of 1,300 |
+| One event buffer in the score stores | about 170 sites less, but the next event of a lane can score while the previous one waits for the result port and overwrite scores not yet copied |
+
+### Top-level check
+
+The top-level tests were run on the tree with the new units and, for comparison, on the same tree
+with the arbitration unit, core, result buffer and transmit side of the last commit. The table
+gives the slack from the commit to the header in `r5_worst_skew`, whose events keep about ten
+tracks.
+
+| Event | One word a cycle | Two words a cycle, pair walk |
+|---|---|---|
+| 0 | 910 ns | 690 ns |
+| 1 | 750 ns | 540 ns |
+| 2 | 670 ns | 420 ns |
+| 3 | 620 ns | 410 ns |
+
+The pair walk spends a beat on every slot pair up to the last kept slot, so an event with a few
+tracks in high slots now commits up to 20 cycles later than before, while a full event commits
+36 cycles earlier. `smoke`, `r2_back_to_back`, `r9_three_way` and `r8_reset_while_sending` pass.
+`r5_worst_skew` fails on the error mask of event 3 and `reset_tx` on the output symbol boundary
+at the transmit reset, and both fail the same way with the units of the last commit.
+
+### Unchecked
+
+The unit was placed out of context only. The full-chip timing of the new result port and of the
+two-bank result buffer's read multiplexer on `tx_clk` was not run. The unit testbench keeps
+`result_ready` high, so the abort on a transmit reset during a copy is covered only by the
+top-level tests.
+
+## Builder pair with event tags and row release
+
+### Change
+
+The builder pair now looks up each event in slot order while it arrives. A candidate is stored by
+slot, at most one every 2 cycles, and position row p is released once its eight slots have
+arrived and every lower row is released, or at END. The stub table serves one event from its
+START to its last lookup and issues two lookups a cycle, one on each port of the bank blocks, so
+a candidate takes one to three cycles. Each entry carries a 7-bit event tag, and an entry with
+another tag is empty, so no event clears behind itself. The owner and the low three tag bits sit
+in one block of 2,048 by 9 per bank and the high four bits in a block of 4,096 by 4 per bank pair.
+Only the bank blocks are swept, to a low tag of 0, which takes 1,024 cycles on both ports after a
+reset and runs in the free cycles otherwise. The stub store holds each stub as bank and address
+with its valid, repeat and same-bank count, all formed on arrival, in 3 EBRs.
+
+The table counts the distinct owners of every row and queues only rows with an edge, up to the
+row that passes 128 edges. The builder sends one edge a cycle and labels on that stream. The
+label of the earlier end is read in stage B and corrected in stage C by the two merges the read
+could not see, and the 64 labels load the smaller label through their clock enables. Edges wait
+while a candidate is offered, so the encoder takes nodes at its full rate.
+
+### Run
+
+The figures come from the units in the tree:
+
+    yosys -p "read_slang --top builder_pair rtl/rouen_pkg.sv rtl/core/lutram_fifo.sv \
+              rtl/core/node_features.sv rtl/core/edge_features.sv rtl/core/stub_table.sv \
+              rtl/core/graph_builder.sv rtl/core/builder_pair.sv; \
+              synth_ecp5 -nowidelut -top builder_pair -json builder_pair.json; stat"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json builder_pair.json \
+                 --freq 100 --seed 1 --placer static      # and --seed 2
+
+The graph times come from the core unit testbench, `tb/unit/core/run_tests.py verilator`, which
+prints the cycles from END to graph done and to the last edge of every event.
+
+### Results
+
+The first row is the pair of the previous tree synthesized with `-nowidelut` and not placed.
+
+| Version | LUT4 | CCU2C | DPR16X4 | FF | EBR | COMB | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| Previous tree | 6,423 | 343 | 336 | 3,398 | 13 | | | |
+| Tagged, row release | 4,857 | 174 | 280 | 2,759 | 15 | 7,031 | 114.1 MHz | 108.9 MHz |
+
+The reports end as follows.
+
+    seed 1  Info: Max frequency for clock 'clk': 114.13 MHz (PASS at 100.00 MHz)
+    seed 2  Info: Max frequency for clock 'clk': 108.93 MHz (PASS at 100.00 MHz)
+            Info:         TRELLIS_COMB:    7031/  83640     8%
+            Info:               DP16KD:      15/    208     7%
+
+The worst path of seed 2 runs from the earlier end in stage B through the label group
+multiplexer to the registered label, 9.18 ns, and that of seed 1 from the walker's row through
+the present mask to the taken mask, 8.76 ns. The aim of 4,000 COMB sites per pair is missed by
+3,031. The EBRs stay within the 16 of a pair.
+
+The graph times of the testbench, in cycles after END, are given below for the engine stand-in
+without stalls.
+
+| Case | Graph done | Last edge |
+|---|---|---|
+| Every stub in one bank, all sources at offset 16 | 35 | 34 |
+| 128 edges, all sources at offset 16 | 132 | 131 |
+| Edges behind 40 candidates of six stubs, offset 16 | 149 | 148 |
+| Edges behind 42 candidates of six stubs, offset 16 | 155 | 154 |
+| Edges behind 40 candidates, seven sources at 0 and one at 16 | 177 | 176 |
+| Realistic events, link order | 42 to 109 | 41 to 107 |
+| 64 candidates in random order, all rows released at END | up to 201 | up to 199 |
+
+### Where the sites go
+
+Synthesized alone, the stub table takes 1,384 LUT4 and 72 DPR16X4, and each graph builder
+1,523 LUT4 and 104 DPR16X4. The rest of the pair, 426 LUT4, forms the stored stub fields on
+arrival. The 64 labels with their rewrite compare take 430 LUT4 when synthesized as a module of
+their own. The label read is a 16-to-1 group multiplexer of 24 bits and a 4-to-1 of 6, which
+without wide LUTs comes to 378 LUT4 by count. Replacing the edge inputs and node inputs by wires
+saves 222 LUT4 per builder. The two feature copies and the row queue are 64 deep, so each of
+their output bits needs a 4-to-1 multiplexer.
+
+### Tried and dropped
+
+| Change | Result |
+|---|---|
+| Both ports of a block written in a nested generate loop | yosys maps the table to flip-flops; the flat form with `no_rw_check` maps to DP16KD |
+| Sixteen blocks of 1,024 by 18 with 12-bit tags | 19 EBRs with the stub store, 8,129 COMB sites |
+| Label copy by shifting the label array | 2,065 LUT4 per builder against 1,694 with clock enables |
+| Label read in stage A | the read follows the owner priority select, 92.9 and 91.5 MHz |
+| Owner dedupe in the builders behind the queue bypass | 94.5 to 98.6 MHz |
+| Stub bank and same-bank count decoded after the stub store | 97.8 MHz on seed 1 |
+
+### Misses and unchecked
+
+The 150-cycle graph bound is missed by events whose edges all come behind more than 40
+candidates of six stubs, and by events with rows that are released late: 155 cycles with every
+source at offset 16 and 177 with one source at 16 and the others at 0. These events are kept in
+the testbench case `bounds_adverse`, which fails. A candidate of six distinct stubs takes 3
+cycles in the issue stage while rows arrive at 2 cycles a candidate, and only a per-bank lookup
+order that lets candidates overtake on other banks would close it. The area aim is missed by
+3,031 sites. The pair was placed out of context only, and the path from the record input through
+the stub fields into the stub store was not timed against the record queue of `link_side`.
+
+Of the top-level tests, `r4_core_reset` and `r8_reset_while_sending` were run with
+`tb/top/run.py`. `r8_reset_while_sending` passes. `r4_core_reset` fails on one field, the error
+mask of event 2 (`d0` against `00`), which comes before the reset and fails in the same way with
+the previous builder, while the events after the reset that failed with the previous builder
+now pass. The other top-level tests were not run.
+
+## Builder pair with a shared edge former and block RAM stores
+
+### Change
+
+Most of the 7,031 sites of the pair sat in LUT RAM and in the label logic
+of the two builders. Each DPR16X4 takes 6 COMB sites, so the 280 of them
+came to about 1,700 sites, and each builder kept its own 64 labels with
+their read multiplexer and rewrite compare.
+
+The feature copies (64 by 36) and the row queue (64 by 69) are now block
+RAM. The feature stores are addressed from stage A and their output is
+registered again in stage B, because the block output into the edge
+inputs gave 95 MHz. The row queue reads the next head every cycle and
+takes an entry written at that address from a bypass register. The client
+of the head row is kept in a two-entry register queue beside it, and the
+empty and space flags are chosen from values formed a cycle earlier, so
+the pop no longer follows the block output. An end marker no longer
+clears the row fields, because the builder reads them only from a row.
+
+The two builders of a pair now share one edge former: the three edge
+stages, the 64 labels, the merge state and one pair of feature copies for
+both lanes (128 by 36). A lane holds it from its first row or end marker
+until its label record is copied, and rows of the other lane wait in the
+row queue meanwhile. Each builder keeps its record input, nodes, event
+sequence, info and label record. Label s stores only the bits that s
+needs, because a label never exceeds its own slot. The record of the
+current event sits in one register, and each buffer keeps only its
+threshold and bank. The label record is stored as 24-bit groups, 12
+DPR16X4 per copy instead of 16. The budget test uses the remaining count
+limited to 7, kept beside the full count.
+
+### Run
+
+The figures come from the units in the tree, synthesized with `-nowidelut`
+(the `run.sh` of this folder synthesizes without it):
+
+    yosys -p "read_slang --top builder_pair rtl/rouen_pkg.sv rtl/core/lutram_fifo.sv \
+              rtl/core/node_features.sv rtl/core/edge_features.sv rtl/core/stub_table.sv \
+              rtl/core/graph_builder.sv rtl/core/builder_pair.sv; \
+              synth_ecp5 -nowidelut -top builder_pair -json builder_pair.json; stat"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json builder_pair.json \
+                 --pack-only                                  # COMB count of each step
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json builder_pair.json \
+                 --freq 100 --seed 1 --placer static         # and --seed 2
+
+The unit test is `tb/unit/core/run_tests.py verilator`.
+
+### Results
+
+The table gives every step in order. The unit test was run after every
+step, the marker and label record step together with the next one, and
+each run gave the same results and graph times as the previous section.
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | EBR | COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| Previous section | 4,857 | 174 | 280 | 2,759 | 15 | 7,031 | 114.1 MHz | 108.9 MHz |
+| Feature copies in block RAM | 4,405 | 174 | 136 | 2,615 | 19 | 5,715 | | |
+| Row queue in block RAM | 4,337 | 177 | 64 | 2,680 | 21 | 5,225 | 95.4 MHz | 92.7 MHz |
+| Head client and flags apart from the block | 4,349 | 177 | 64 | 2,683 | 21 | 5,237 | 94.7 MHz | 95.9 MHz |
+| Marker fields, label record in groups | 4,289 | 177 | 48 | 2,683 | 21 | 5,081 | | |
+| One info register | 4,102 | 177 | 48 | 2,599 | 21 | 4,894 | | |
+| Feature stores read from stage A | 4,118 | 177 | 48 | 2,743 | 21 | 4,910 | 103.5 MHz | 108.4 MHz |
+| Labels of their own width | 3,879 | 177 | 48 | 2,619 | 21 | 4,671 | 117.6 MHz | 113.2 MHz |
+| Budget headroom | 3,854 | 177 | 48 | 2,643 | 21 | 4,646 | 111.2 MHz | 108.7 MHz |
+| Shared edge former | 3,057 | 132 | 48 | 2,014 | 19 | 3,727 | 105.7 MHz | 110.9 MHz |
+
+The reports of the last row end as follows.
+
+    seed 1  Info: Max frequency for clock 'clk': 105.70 MHz (PASS at 100.00 MHz)
+    seed 2  Info: Max frequency for clock 'clk': 110.94 MHz (PASS at 100.00 MHz)
+            Info:         TRELLIS_COMB:    3727/  83640     4%
+            Info:               DP16KD:      19/    208     9%
+
+The worst path of seed 1 runs from the row queue block output through the
+row fields to `a_valid`, 9.46 ns with 4.26 ns clock to output, and that of
+seed 2 from `copy_done` through the label group select to `c_label`, 9.01
+ns. The pair is 273 sites under the aim of 4,000. It takes 4 EBRs more
+than before, 8 for the two pairs of the design.
+
+### Where the sites go
+
+Synthesized with the hierarchy kept, the stub table takes 1,147 LUT4 and
+the row queue 105. Each builder takes 239 LUT4 and 24 DPR16X4. The edge
+features take 60 LUT4 and 38 CCU2C. The 64 labels of reduced width take
+337 LUT4 for the rewrite and 274 for the read, measured as modules of
+their own.
+
+### Tried and dropped
+
+| Change | Result |
+|---|---|
+| Headroom formed with `remaining > 6` | 24 CCU2C added, 85 sites more than the bit form |
+| Label read through a registered one-hot select | 214 LUT4 and an 80 LUT4 decoder against 274 |
+
+### Misses and unchecked
+
+`bounds_adverse` fails as before with stall 0 (graph at 177, 177 and 155
+cycles). A lane now waits for the former while its partner's graph is
+not taken, so a slow engine on one lane can delay the graph of the other.
+The new unit test case `shared` places the heavy events of both lanes of a
+pair back to back, keeps rows waiting for the former for 46 cycles without
+stalls and 90 with them, and passes. With the ownership check removed it
+fails with 372 errors. The icarus run of the unit test fails on the result
+words of `graph` with 240,802 errors, and fails the same way with the units
+of the previous section. Of the top-level tests, `smoke`, `r2_back_to_back`
+and `r8_reset_while_sending` pass with `tb/top/run.py`, and the others were
+not run. The full-chip timing was not run, and the queue file keeps its
+name `lutram_fifo.sv` although it now holds block RAM.
