@@ -69,12 +69,16 @@ module encoder_8b10b (
     end
 
     six = (disparity_in && six_flips) ? ~six_negative : six_negative;
-
-    // an unbalanced sub-block always moves the disparity to its own sign
-    if ($countones(six) > 3) disparity_mid = 1'b1;
-    else if ($countones(six) < 3) disparity_mid = 1'b0;
-    else disparity_mid = disparity_in;
   end
+
+  // Every sub-block that has two forms is unbalanced except D.x.7's 111000,
+  // and an unbalanced one always turns the disparity over. Taking this from
+  // the data alone keeps the disparity out of a ones count, which set the
+  // tx_clk limit.
+  logic six_unbalanced;
+
+  assign six_unbalanced = six_flips && !(x == 5'd7 && !control);
+  assign disparity_mid  = disparity_in ^ six_unbalanced;
 
   // ==========================================================================
   // 3b/4b sub-block
@@ -103,11 +107,10 @@ module encoder_8b10b (
     endcase
 
     four = (disparity_mid && four_flips) ? ~four_negative : four_negative;
-
-    if ($countones(four) > 2) disparity_out = 1'b1;
-    else if ($countones(four) < 2) disparity_out = 1'b0;
-    else disparity_out = disparity_mid;
   end
+
+  // x.0, x.4 and x.7 are the unbalanced 3b/4b codes, x.3 has two balanced forms
+  assign disparity_out = disparity_mid ^ (y == 3'd0 || y == 3'd4 || y == 3'd7);
 
   // ==========================================================================
   // Wire order

@@ -125,7 +125,15 @@ module output_formatter #(
     return (value == 3'd4) ? 3'd0 : value + 1'b1;
   endfunction
 
-  assign age_grid     = 3'(t0_age % 6'd5);
+  // t0_age modulo 5 from a table, because a divider chain here set the
+  // tx_clk limit
+  function automatic logic [191:0] residue_table();
+    for (int value = 0; value < 64; value++) residue_table[3*value +: 3] = 3'(value % 5);
+  endfunction
+
+  localparam logic [191:0] AGE_RESIDUE = residue_table();
+
+  assign age_grid     = AGE_RESIDUE[3*t0_age +: 3];
   assign grid_sum     = {1'b0, now_grid} + {1'b0, GRID_OFFSET} + 4'd5 - {1'b0, age_grid};
   assign arm_grid     = (grid_sum >= 4'd10) ? 3'(grid_sum - 4'd10) :
                         (grid_sum >= 4'd5)  ? 3'(grid_sum - 4'd5)  : grid_sum[2:0];
