@@ -9,7 +9,7 @@ import numpy as np
 from .event import BankWrite, EventInput, RunSettings, SourceFrame
 from .formats import NO_STUB, make_track, pack_candidate
 from .graph import build_graph, stub_bank
-from .vectors import nominal_offset
+from .vectors import PREAMBLE, nominal_offset
 
 # ----------------------------------------------------------------------------
 # Detector and track finders
@@ -423,6 +423,7 @@ def generate_event(seed):
 PLANTED_SEED     = 3_000_000
 FULL_SKEW        = (0, 16, 16, 16, 16, 16, 16, 16)
 ALL_LATE         = (16,) * SOURCES
+ON_TIME          = (0,) * SOURCES   # nominal offsets from which every start is on time or late
 LATE_SOURCE      = 7
 LAST_FULL_START  = 18           # latest start that still delivers a full frame, lane skew included
 MAX_LANE_SKEW    = 2
@@ -638,6 +639,9 @@ def planted_offsets():
     Slots 0, 1 and 8 share a stub and the other stubs are chained across
     sources, so a lookup order that followed arrival would change the edges.
     The lane skews stay with their sources, because a link keeps its skew.
+    Every nominal offset is 0, so a source is only ever on time or late, and
+    one source starts at t0 in every event, which keeps the event's first
+    input word at t0.
     """
     base = chained_event(full_event(PLANTED_SEED + 80), (0, 1, 2), limit=100)
     slots = base.slots()
@@ -653,7 +657,7 @@ def planted_offsets():
     patterns = [
         list(SOURCE_STARTS),
         [0] * SOURCES,
-        [latest] * SOURCES,
+        [latest] * (SOURCES - 1) + [0],
         [latest - 2 * source for source in range(SOURCES - 1)] + [0],
         [latest, 3, 9, 0, 12, 1, 7, 15],
         [0, 7, 0, 0, 0, 0, 0, 0],
@@ -769,7 +773,7 @@ PLANTED = {
     "empty":                     (planted_empty, SOURCE_STARTS),
     "three_way":                 (planted_three_way, SOURCE_STARTS),
     "full_skew":                 (planted_full_skew, FULL_SKEW),
-    "r11_offsets":               (planted_offsets, SOURCE_STARTS),
+    "r11_offsets":               (planted_offsets, ON_TIME),
     "r12_offsets16":             (planted_offsets16, ALL_LATE),
     "r12_worst_bank":            (planted_worst_bank, SOURCE_STARTS),
     "r13_chained_merge":         (planted_chained_merge, SOURCE_STARTS),
@@ -781,6 +785,18 @@ BANK_ACTIONS = {
     "r14_activate_then_write":   activate_then_write,
     "r14_activate_during_write": activate_during_write,
 }
+
+
+# The top-level testbench loads up to two banks and the registers during the
+# preamble, which takes up to 55 us, so the cases it runs start 70 us in.
+TESTBENCH_PREAMBLE = 2800
+TESTBENCH_CASES = {"r11_offsets", "r12_offsets16", "r12_worst_bank", "r13_chained_merge",
+                   "r14_activate_then_write", "r14_activate_during_write"}
+
+
+def planted_preamble(name):
+    """Preamble of a planted case in symbols."""
+    return TESTBENCH_PREAMBLE if name in TESTBENCH_CASES else PREAMBLE
 
 
 def planted_inputs(name):

@@ -19,13 +19,6 @@ BANK = os.path.join(REPOSITORY, "model", "weights", "fitted_bank.hex")
 SPARES = [os.path.join(REPOSITORY, "model", "weights", f"fit_seed{seed}.hex") for seed in (2, 3)]
 
 
-# The top-level testbench loads up to two banks and the registers during the
-# preamble, which takes up to 55 us, so its cases start 70 us in.
-TESTBENCH_PREAMBLE = 2800
-TESTBENCH_CASES = {"r11_offsets", "r12_offsets16", "r12_worst_bank", "r13_chained_merge",
-                   "r14_activate_then_write", "r14_activate_during_write"}
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write the generated and planted test cases.")
     parser.add_argument("names", nargs="*", help="cases to write, all when none")
@@ -48,8 +41,8 @@ def main():
         events, _ = generator.planted_inputs(name)
         settings = generator.planted_settings(name, weights, threshold, spares)
         folder = os.path.join(args.folder, name)
-        preamble = TESTBENCH_PREAMBLE if name in TESTBENCH_CASES else vectors.PREAMBLE
-        outputs = vectors.write_case(folder, events, settings, preamble=preamble, generator=GENERATOR)
+        outputs = vectors.write_case(folder, events, settings, preamble=generator.planted_preamble(name),
+                                     generator=GENERATOR)
         tracks = sum(len(words) - 1 for words in outputs)
         size = os.path.getsize(os.path.join(folder, "lanes.txt"))
         print(f"{name:26s} {len(events):2d} events {tracks:4d} tracks  lanes.txt {size / 1e3:6.1f} kB")

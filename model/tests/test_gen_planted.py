@@ -185,7 +185,8 @@ def test_written_case_is_current(name, tmp_path):
     folder = os.path.join(CASES, name)
     assert os.path.isdir(folder), f"{folder} missing, run model/scripts/write_cases.py"
     events, _ = generator.planted_inputs(name)
-    vectors.write_case(str(tmp_path), events, fitted_settings(name), generator="model/scripts/write_cases.py")
+    vectors.write_case(str(tmp_path), events, fitted_settings(name), preamble=generator.planted_preamble(name),
+                       generator="model/scripts/write_cases.py")
     assert sorted(os.listdir(folder)) == sorted(os.listdir(tmp_path))
     for file in sorted(os.listdir(tmp_path)):
         assert filecmp.cmp(os.path.join(folder, file), os.path.join(tmp_path, file), shallow=False), file
