@@ -384,19 +384,22 @@ event is taken at ``2k - 127`` and END at 0. Row r is complete at
 and enters the issue stage at ``16r - 109``. With 3 cycles per candidate
 the issue stage never waits after candidate 0, so
 ``i(X) ≤ -109 + 3(X + 1) - 1 = 3X - 107``. With ``K(X) ≤ min(128, 6(64 - X))``
-the largest term is at X = 42:
+the largest term is at X = 43, where the 21 later candidates hold at most
+126 edges:
 
-``h ≤ 3 + (3 × 42 - 107 + 4 + 128) = 154``, graph done ``≤ 155``.
+``h ≤ 3 + (3 × 43 - 107 + 4 + 126) = 155``, graph done ``≤ 156``.
 
-The last edge is therefore taken within 154 cycles and encoded within 155,
-inside the 180-cycle bound. The proven bound on graph done is 155, above
+The last edge is therefore taken within 155 cycles and encoded within 156,
+inside the 180-cycle bound. The proven bound on graph done is 156, above
 the required 150, and the term passes 150 from X = 41 on. The requirement
 is proven only when every candidate has at most 4 distinct accepted stubs:
 a candidate then takes 2 cycles, the issue stage keeps pace with the rows
 (``i(X) ≤ 2X - 108``), the largest term is ``K = 128`` and graph done comes
 within ``3 + 128 + 1 = 132`` cycles. The core unit testbench measures 149
 with the edges behind 40 candidates of six stubs and 155 with the edges
-behind 42.
+behind 42. At the cap of 140 the largest term lies at X = 41,
+``3 × 41 - 107 + 4 + 138 = 158``, so the last edge is taken by 161 and
+graph done comes by 162.
 
 **Every stub in one bank.** The budget accepts the first 96 stubs in slot
 and stub order, so the event finds fewer than 96 edges, and a candidate
@@ -414,7 +417,7 @@ its rows were released as they arrived, its last issue cycle is at most
 ``3 × 63 - 107 = 82`` cycles after its own END, before cycle -218, while
 the first row of this event is read at -112 at the earliest. The wait for
 the table therefore adds nothing to the cases above. The partner's graph
-is done by cycle ``-300 + 155 = -145``, and when its engine takes the graph
+is done by cycle ``-300 + 156 = -144``, and when its engine takes the graph
 in that cycle the former is free from cycle -127. The first row of this
 event is offered at -105 at the earliest (D2 and D4), so the cases above
 hold as long as the partner's graph is taken within 22 cycles of being
@@ -1169,58 +1172,104 @@ rate of 1.0 is not a property of the generator.
 14 Latency Budget
 =================
 
-The budget below follows the worst event, a full frame from every source
-with source 0 at ``t0`` and the others 16 symbols later, 64 candidates and
-128 edges. Times are from ``t0`` at the input pins.
+The budget follows the worst legal event from ``t0`` at the input pins to
+the header at the output pins. Every frame is full, every source has the
+offset of 16 symbols that delays the graph most, and the edges sit behind
+43 candidates of six distinct stubs, which is the builder's worst case of
+section 5.2. The first two rows are pipeline depths, every later row is a
+bound that section 5.2, 6.4 or 7 proves, and the 140-edge column takes
+the same bounds with the larger cap. Times are from ``t0``.
 
-========================================  ===========  ===========
-Step                                      128 edges    140 edges
-========================================  ===========  ===========
-Window close seen by the collection       1.85 µs      1.85 µs
-stage, 14 + 171 cycles
-END record in the core, FIFO crossing     1.92 µs      1.92 µs
-Graph done, 184 cycles after END          4.37 µs      4.53 µs
-Encoder done, last edge 9 cycles later    4.49 µs      4.65 µs
-Main array, 482 and 500 cycles            10.92 µs     11.32 µs
-Commit of 64 tracks, 77 cycles            11.95 µs     12.35 µs
-Latest commit taken by the formatter       11.89 µs     11.89 µs
-========================================  ===========  ===========
+========================================  ==============  ===========  ===========
+Step                                      Bound           128 edges    140 edges
+========================================  ==============  ===========  ===========
+Window close seen by the collection       14 + 171        1.85 µs      1.85 µs
+stage                                     ``link_clk``
+END record in the core, after the         1 ``link_clk``  1.93 µs      1.93 µs
+record queue                              and 5 cycles
+Graph done                                156 and 162     4.01 µs      4.09 µs
+                                          after END
+Last edge encoded, the later of the       156 and 162     4.01 µs      4.09 µs
+first record plus 256 or 268 and the      after END
+last edge plus 1
+Main array, start decision to done        482 and 500     10.43 µs     10.75 µs
+Commit of 64 tracks after the last        41              10.98 µs     11.30 µs
+score
+Latest commit the core makes, 880         START + 880     11.81 µs     11.81 µs
+cycles after START
+Latest commit taken by the formatter      12 ``tx_clk``   11.88 µs     11.88 µs
+                                          before the
+                                          header
+Slack to the core's commit limit                          0.83 µs      0.51 µs
+========================================  ==============  ===========  ===========
 
-The latest commit is 11 cycles before the header leaves, 3 cycles of
-crossing and prefetch and 8 of formatter, encoder and ODDRX2F. The figures
-take the builder's longest measured time on adversarial lookup patterns
-and assume that the stages run back to back, so at 128 edges this order
-misses by 60 ns. The worst-skew event of the test set, with 64 candidates
-and 128 edges, leaves 630 ns between the commit and the header in the
-top-level testbench. Closing the budget for every legal event, and for the
-edge cap of 140, needs the kept list copied at two words per cycle (saving
-0.43 µs) and the builder's bound proven rather than measured. Both are
-listed as known issues.
+The builder's bounds at both caps are proven in section 5.2. The first
+record of an event with every source at offset 16 reaches the builder 127
+cycles before END, so the encoder's own work (256 or 268 cycles) ends
+before the last edge in both columns. The main array starts at graph done,
+because the first weight copy of the event runs ahead of it. START reaches
+the core about 5 cycles after ``t0``, which puts the core's commit limit
+at 11.81 µs, ahead of the formatter's 11.88 µs, so the core's limit is
+the one that binds.
+
+The bounds hold when the rows are released as their candidates arrive. A
+row that is still incomplete at END, because a present source sent fewer
+than eight candidates or none, is looked up after END, and section 5.2
+gives no bound for that case. The core unit testbench measures 177 cycles
+from END to graph done for it, 21 more than the bound, which would take
+0.28 µs from the slack at 128 edges.
+
+The top-level testbench reports, for every compared event, the slack from
+the commit seen on the transmit side to the header's send time. For the
+worst-skew, all-offsets-16 and worst-bank events it also reports the
+builder's cycles from END to graph done and from END to the last edge
+encoded, and for the chained-merge event it checks that every score
+reaches the arbitration unit with the label of the finished graph. The
+figures of the last run are given in the README with the commit that
+made them.
 
 15 Unit Budget
 ==============
 
-The table below sets the requirement's estimate of each unit against the
-figures placed out of context on grade 8, for all instances of the unit.
-The run of each figure is named in the last column.
+Every unit has a budget in packed sites, the TRELLIS_COMB count that
+nextpnr reports after packing, which includes carry cells and the slices
+taken by distributed RAM. The whole design must stay within 78% of the
+device's 83,640 LUT sites and 90% of its 208 EBRs, so that speed grade 7
+stays within reach. The table below sets the requirement's estimate and
+the budget of each unit, for all its instances, against the figure placed
+out of context on grade 8 with ``synth_ecp5 -nowidelut``, and names the run
+record of every figure.
 
-=============================  =============  ===========  ======  ======  ===========
-Unit                           Requirement    Placed LUT4  EBR     MULT18  Run
-                               LUT4 / EBR
-=============================  =============  ===========  ======  ======  ===========
-Link receivers, 8              5,600 / 8      6,684        8       0       link-ooc
-Graph builders, 4              6,000 / 16     13,076       26      0       core-ooc
-Engines with crossbars, 4      30,000 / 72    61,080       124     156     engine-ooc
-Arbitration, 4                 4,800 / 16     8,872        0       0       core-ooc
-=============================  =============  ===========  ======  ======  ===========
+===========================  =====  ==============  ========  ========  ====  ======  ==========
+Unit                         Count  Requirement     Budget,   Placed    EBR   MULT18  Run
+                                    LUT4 / EBR      sites     sites
+===========================  =====  ==============  ========  ========  ====  ======  ==========
+Link receivers               8      5,600 / 8       6,500     6,110     13    0       link-ooc
+Graph builders, stub tables  4      6,000 / 16      8,000     7,454     38    0       core-ooc
+Engines with crossbars       4      30,000 / 72     38,000    36,816    76    156     engine-ooc
+Arbitration and grouping     4      4,800 / 16      5,200     4,812     16    0       core-ooc
+Formatter and transmitters   1      1,800 / 4       2,000     TX_SITES  TX_EBR 0     tx-ooc
+Spy buffer                   1      1,500 / 16      1,000     969       13    0       host-ooc
+Host port and registers      1      2,500 / 4       3,300     3,151     2     0       host-ooc
+Clocking, monitors, track    1      1,200 / 0       1,200     CLK_SITES CLK_EBR 0    FULL_RUN
+store
+Total                               53,400 / 160    65,200    TOTAL     EBR   156
+===========================  =====  ==============  ========  ========  ====  ======  ==========
 
-The engine needs 128 products of 4 by 8 bits per cycle. Each engine uses
-39 MULT18X18D blocks, 28 in the encoder and 11 in the main array, where
-each block forms two products that share an activation, so all 156 blocks
-of the device are in use. The other 106 products are built in LUTs with
-the weights recoded into two digits, about 31 LUT4 each. With the adder
-trees, the bias and clamp arithmetic and the weight stores, an engine
-takes 15,270 LUT sites, and the main array alone is above the
-requirement's row. The weights stay in LUT RAM. An EBR weight store was
-rejected, because loading a layer between phases takes about 20 cycles
-where the schedule leaves 18. The departures are listed as known issues.
+Two builder pairs and four engines make up the builder and engine rows.
+An engine takes 9,204 sites and 19 EBRs, a builder pair 3,727 sites and 19
+EBRs, and an arbitration unit 1,203 sites and 4 EBRs. The engines use 76
+EBRs against the requirement's 72, and the builders 38 against 16, because
+weights, feature copies and queues moved from distributed RAM into block
+RAM to meet the site budget, which the device's EBR margin allows. The
+receive side holds its record queue in 5 EBRs for the same reason. The sum
+of the out-of-context figures is not the figure of the full design, whose
+packing shares slices between units, so the full run's total is given
+beside it in its run record.
+
+The engine forms 128 products of a 4-bit weight and a 4-bit activation
+per cycle. Each engine uses 39 MULT18X18D blocks, 28 in the encoder and 11
+in the main array, where each block forms two products that share an
+activation, so all 156 blocks of the device are in use. The other 106
+products are built in LUTs with the weights recoded into two digits, about
+20 LUT4 each with their adder.
