@@ -60,20 +60,22 @@ module engine_encoder
   localparam logic KIND_EDGE = 1'b1;
 
   // ==========================================================================
-  // Weights of one bank
+  // Weights of both banks
   // ==========================================================================
-  // Words 0 to 15 hold Wn, 16 and 17 bn, 18 to 25 We and 26 and 27 be. The
-  // weights are written while the datapath is empty and its input held, so
-  // they need no shadow copy.
-  logic loaded;
-  logic loaded_bank;
-  logic loading;
+  // Words 0 to 15 hold Wn, 16 and 17 bn, 18 to 25 We and 26 and 27 be. A
+  // bank is loaded after reset and after every host write to it, which the
+  // bank rules allow only while no event uses it, so a set is never loaded
+  // under an item that reads it and needs no shadow copy.
+  logic [1:0] loaded;
+  logic       loading;
+  logic [4:0] load_next;
 
   // ==========================================================================
   // Input arbitration
   // ==========================================================================
   logic        in_valid;
   logic        in_kind;
+  logic        in_bank;
   logic        in_beat;
   logic        in_buffer;
   logic [6:0]  in_id;
@@ -85,11 +87,10 @@ module engine_encoder
 
   logic        node_bank_ok;
   logic        edge_bank_ok;
-  logic        empty;
 
   assign in_free      = !in_valid || in_kind == KIND_EDGE || in_beat;
-  assign node_bank_ok = loaded && node_bank == loaded_bank;
-  assign edge_bank_ok = loaded && edge_bank == loaded_bank;
+  assign node_bank_ok = loaded[node_bank];
+  assign edge_bank_ok = loaded[edge_bank];
   assign node_ready   = accept && in_free && node_bank_ok && (!edge_valid || !prefer_edge);
   assign edge_ready   = accept && in_free && edge_bank_ok && (!node_valid || prefer_edge);
   assign take_node  = node_valid && node_ready;
@@ -99,6 +100,7 @@ module engine_encoder
     if (in_free) begin
       in_valid <= take_node || take_edge;
       in_kind  <= take_edge ? KIND_EDGE : KIND_NODE;
+      in_bank  <= take_edge ? edge_bank : node_bank;
       in_beat  <= 1'b0;
       in_id    <= take_edge ? edge_number : {1'b0, node_slot};
       in_data  <= take_edge ? {2{edge_f[47:24], edge_f[11:0], edge_f[23:12]}} : node_x;
@@ -119,6 +121,7 @@ module engine_encoder
   // ==========================================================================
   logic [STAGES-1:0]      stage_valid;
   logic [STAGES-1:0]      stage_kind;
+  logic [STAGES-1:0]      stage_bank;
   logic [STAGES-1:0]      stage_beat;
   logic [STAGES-1:0]      stage_buffer;
   logic [STAGES-1:0][6:0] stage_id;
@@ -126,33 +129,42 @@ module engine_encoder
   always_ff @(posedge clk) begin
     stage_valid  <= {stage_valid[STAGES-2:0], in_valid};
     stage_kind   <= {stage_kind[STAGES-2:0], in_kind};
+    stage_bank   <= {stage_bank[STAGES-2:0], in_bank};
     stage_beat   <= {stage_beat[STAGES-2:0], in_beat};
     stage_buffer <= {stage_buffer[STAGES-2:0], in_buffer};
     stage_id     <= {stage_id[STAGES-2:0], in_id};
     if (rst) stage_valid <= '0;
   end
 
-  assign empty = !in_valid && stage_valid == '0;
+  // Bank loads, a waiting transfer's bank first
+  logic wanted_bank;
 
-  // A transfer on a bank other than the loaded one waits until the datapath
-  // is empty and the weights of its bank are in.
+  always_comb begin
+    if (node_valid && !node_bank_ok)      wanted_bank = node_bank;
+    else if (edge_valid && !edge_bank_ok) wanted_bank = edge_bank;
+    else                                  wanted_bank = loaded[0];
+  end
+
+  // A restarted load can still receive up to two words of the one it
+  // replaced, so the load ends only on word 27 of an unbroken run from word 0.
   always_ff @(posedge clk) begin
-    if (!loading && empty && ((node_valid && !node_bank_ok) || (edge_valid && !edge_bank_ok))) begin
+    if (!loading && loaded != 2'b11) begin
       loading   <= 1'b1;
-      loaded    <= 1'b0;
-      load_bank <= node_valid ? node_bank : edge_bank;
+      load_bank <= wanted_bank;
+      load_next <= '0;
     end
-    if (loading && load_valid && load_index == 6'd27) begin
-      loading     <= 1'b0;
-      loaded      <= 1'b1;
-      loaded_bank <= load_bank;
+    if (loading && load_valid && load_index == 6'(load_next)) begin
+      load_next <= load_next + 5'd1;
+      if (load_next == 5'd27) begin
+        loading           <= 1'b0;
+        loaded[load_bank] <= 1'b1;
+      end
     end
-    // a write to the bank being loaded restarts the load
-    if (weight_valid && weight_bank == loaded_bank) loaded <= 1'b0;
+    if (weight_valid) loaded[weight_bank] <= 1'b0;
     if (weight_valid && weight_bank == load_bank) loading <= 1'b0;
     if (rst) begin
       loading <= 1'b0;
-      loaded  <= 1'b0;
+      loaded  <= '0;
     end
   end
 
@@ -248,23 +260,34 @@ module engine_encoder
       // the edge inputs of a group of four are f1, f0, f2, f3
       localparam int EDGE_LANE = j % 4 == 0 ? 1 : j % 4 == 1 ? 0 : j % 4;
 
-      logic [5:0]  weight_node0;
-      logic [5:0]  weight_node1;
-      logic [5:0]  weight_edge;
+      // weights by bank, kind and beat, in distributed RAM
+      logic [5:0]  weight_set [8];
+      logic        set_write;
+      logic [1:0]  set_item;
+      logic [5:0]  set_data;
       logic [5:0]  selected;
       logic [5:0]  weight;
       logic [17:0] product;
 
-      always_ff @(posedge clk) begin
-        if (load_valid && load_index == 6'(2*r + j / 4))
-          weight_node0 <= load_data[9*(j % 4) +: 6];
-        if (load_valid && load_index == 6'(8 + 2*r + j / 4))
-          weight_node1 <= load_data[9*(j % 4) +: 6];
-        if (load_valid && load_index == 6'(18 + 4*(j / 4) + r))
-          weight_edge <= load_data[9*EDGE_LANE +: 6];
+      always_comb begin
+        set_write = 1'b1;
+        set_item  = 2'd0;
+        set_data  = load_data[9*(j % 4) +: 6];
+        if (load_index == 6'(8 + 2*r + j / 4)) begin
+          set_item = 2'd1;
+        end else if (load_index == 6'(18 + 4*(j / 4) + r)) begin
+          set_item = 2'd2;
+          set_data = load_data[9*EDGE_LANE +: 6];
+        end else if (load_index != 6'(2*r + j / 4)) begin
+          set_write = 1'b0;
+        end
       end
 
-      assign selected = in_kind == KIND_EDGE ? weight_edge : in_beat ? weight_node1 : weight_node0;
+      always_ff @(posedge clk) begin
+        if (load_valid && set_write) weight_set[{load_bank, set_item}] <= set_data;
+      end
+
+      assign selected = weight_set[{in_bank, in_kind, in_beat}];
 
       always_ff @(posedge clk) begin
         weight <= selected;
@@ -284,21 +307,22 @@ module engine_encoder
     end
 
     // bias of each output of the row
-    logic [7:0] bias_node0;
-    logic [7:0] bias_node1;
-    logic [7:0] bias_edge0;
-    logic [7:0] bias_edge1;
+    logic [7:0] bias_node0 [2];
+    logic [7:0] bias_node1 [2];
+    logic [7:0] bias_edge0 [2];
+    logic [7:0] bias_edge1 [2];
 
     always_ff @(posedge clk) begin
-      if (load_valid && load_index == 6'd16) bias_node0 <= load_data[9*r +: 8];
-      if (load_valid && load_index == 6'd17) bias_node1 <= load_data[9*r +: 8];
-      if (load_valid && load_index == 6'd26) bias_edge0 <= load_data[9*r +: 8];
-      if (load_valid && load_index == 6'd27) bias_edge1 <= load_data[9*r +: 8];
+      if (load_valid && load_index == 6'd16) bias_node0[load_bank] <= load_data[9*r +: 8];
+      if (load_valid && load_index == 6'd17) bias_node1[load_bank] <= load_data[9*r +: 8];
+      if (load_valid && load_index == 6'd26) bias_edge0[load_bank] <= load_data[9*r +: 8];
+      if (load_valid && load_index == 6'd27) bias_edge1[load_bank] <= load_data[9*r +: 8];
     end
 
     always_ff @(posedge clk) begin
-      bias_low[r]  <= stage_kind[3] == KIND_EDGE ? bias_edge0 : stage_beat[3] ? bias_node1 : bias_node0;
-      bias_high[r] <= bias_edge1;
+      bias_low[r]  <= stage_kind[3] == KIND_EDGE ? bias_edge0[stage_bank[3]]
+                    : stage_beat[3] ? bias_node1[stage_bank[3]] : bias_node0[stage_bank[3]];
+      bias_high[r] <= bias_edge1[stage_bank[3]];
     end
 
     // adder tree, one level per stage
