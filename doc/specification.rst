@@ -617,10 +617,24 @@ The first edge layer of an event is copied as soon as its bank is known,
 from its first node or edge transfer or its graph, and the shadow
 registers are free, which is when the array is idle or has taken the
 decoder layer of the event before. The event starts only when this copy
-is complete. The encoder keeps the weights of one bank. A transfer on the
-other bank, or on a bank written since it was loaded, holds the encoder
-input until its datapath is empty and the 28 words are in, which takes 31
-cycles.
+is complete.
+
+The encoder holds the weights of both banks. Each column keeps its six
+weights (two node beats and one edge item per bank) in a distributed RAM
+addressed by bank, kind and beat, and each row keeps the biases of both
+banks. A bank is loaded through the read port in the cycles that the
+main array copies leave free, after a reset and after every host write to
+it. The 28 words are in 31 cycles after the load starts when no copy
+intervenes. A bank is written only while no event uses it, so a bank is
+never loaded under an item that reads it. A transfer on a bank that is
+still loading is held until the load ends. This can only happen to an event
+that follows a host write to its bank closely, because the main array
+copies can hold the read port for most of a phase.
+
+Note that the encoder must not hold transfers in normal operation. The
+builder takes a candidate only when its node register is free, so a held
+node stops the record stream of all four lanes. The record queue has room
+for about 10 cycles of stall beyond the backlog of eight sources in step.
 
 Each node keeps four partial sums, for the earlier and the later end of
 each of the two edge lanes. Each is 8 bits, exact up to 17 messages, and
@@ -645,7 +659,8 @@ weight banks                   512 × 36                    1 EBR
 later-end presence             2 lanes of 64 × 1           8 DPR16X4
 present-slot list              2 halves of 32 × 6          8 DPR16X4
 main-array weights             shadow and working          1,280 FF
-encoder and output weights     one bank                    760 FF
+encoder weights                both banks, by column       distributed RAM
+output weights                 one bank                    FF
 =============================  ==========================  ===============
 
 7 Grouping and Output
