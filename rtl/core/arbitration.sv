@@ -102,7 +102,9 @@ module arbitration (
 
     assign write_enable  = write_ok[t];
     assign write_address = d_valid[t] ? {score_buffer, d_label[6*t +: 6]} : sweep_address;
-    assign write_entry   = {d_above[t], d_valid[t], d_key[15*t +: 14]};
+    // a sweep writes a whole empty entry, so no undefined key is ever
+    // compared against a later score
+    assign write_entry   = d_valid[t] ? {d_above[t], 1'b1, d_key[15*t +: 14]} : 16'd0;
 
     for (genvar r = 0; r < 2; r++) begin : copy_gen
       (* ram_style = "block" *) logic [15:0] best [128];
