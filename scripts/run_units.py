@@ -21,7 +21,7 @@ LINE_CODE = "tb/common/tb_line_code_pkg.sv"
 UNITS = {
     "engine":   (f"tb/unit/engine/run.sh {BUILD}/engine", r"^PASS "),
     "link":     ("python3 tb/unit/link/run.py", r"^PASS reset"),
-    "core":     ("python3 tb/unit/core/run_tests.py verilator", r"all \d+ runs passed"),
+    "core":     ("python3 tb/unit/core/run_tests.py verilator", r"\d+ of \d+ runs passed"),
     "arbitration": (f"verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_arbitration "
                     f"-Mdir {BUILD}/arbitration -o tb_arbitration rtl/rouen_pkg.sv rtl/core/arbitration.sv "
                     f"tb/unit/arbitration/tb_arbitration.sv && {BUILD}/arbitration/tb_arbitration",

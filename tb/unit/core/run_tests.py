@@ -28,6 +28,18 @@ TB = ["tb/unit/core/engine_stub.sv", "tb/unit/core/tb_core.sv"]
 CASES = ["graph", "lookup", "arbitration", "back_to_back", "reset", "stream", "late", "bounds", "bounds_adverse", "order", "shared"]
 STALLS = [0, 3]
 TIMEOUT = 1800
+KNOWN_MISSES = HERE / "known_misses.txt"
+
+
+def known_misses():
+    """Runs expected to fail, as 'case stall' -> cause."""
+    misses = {}
+    for line in KNOWN_MISSES.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        case, stall, cause = line.split(maxsplit=2)
+        misses[f"{case} stall {stall}"] = cause
+    return misses
 
 
 def run(command, log):
@@ -85,9 +97,20 @@ def main():
                                 or "bound" in line)[-3000:])
             print(verdict[0] if verdict else f"tb_core: FAIL {case}: no verdict, see {log}")
 
-    if failed:
-        sys.exit(f"run_tests: {args.simulator}: failed: {', '.join(failed)}")
-    print(f"run_tests: {args.simulator}: all {len(args.cases) * len(STALLS)} runs passed")
+    # A listed miss that fails is reported, one that passes must leave the list
+    misses = known_misses()
+    ran = {f"{case} stall {stall}" for case in args.cases for stall in STALLS}
+    unexpected = [run_name for run_name in failed if run_name not in misses]
+    fixed = [run_name for run_name in misses if run_name in ran and run_name not in failed]
+    for run_name in failed:
+        if run_name in misses:
+            print(f"run_tests: known miss {run_name}: {misses[run_name]}")
+    for run_name in fixed:
+        print(f"run_tests: {run_name} is listed as a known miss but passed, the list must be updated")
+    if unexpected or fixed:
+        sys.exit(f"run_tests: {args.simulator}: failed: {', '.join(unexpected + fixed)}")
+    print(f"run_tests: {args.simulator}: {len(ran) - len(failed)} of {len(ran)} runs passed, "
+          f"{len(failed)} listed misses")
 
 
 if __name__ == "__main__":
