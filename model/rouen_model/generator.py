@@ -641,7 +641,8 @@ def planted_offsets():
     The lane skews stay with their sources, because a link keeps its skew.
     Every nominal offset is 0, so a source is only ever on time or late, and
     one source starts at t0 in every event, which keeps the event's first
-    input word at t0.
+    input word at t0. The first event is on time, because the preamble's
+    training frames take their positions from it.
     """
     base = chained_event(full_event(PLANTED_SEED + 80), (0, 1, 2), limit=100)
     slots = base.slots()
@@ -655,8 +656,8 @@ def planted_offsets():
     skews[2], skews[5] = (2, 0, 1), (0, 1, 2)
     latest = LAST_FULL_START - MAX_LANE_SKEW
     patterns = [
-        list(SOURCE_STARTS),
         [0] * SOURCES,
+        list(SOURCE_STARTS),
         [latest] * (SOURCES - 1) + [0],
         [latest - 2 * source for source in range(SOURCES - 1)] + [0],
         [latest, 3, 9, 0, 12, 1, 7, 15],
