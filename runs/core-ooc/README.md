@@ -485,3 +485,20 @@ of the previous section. Of the top-level tests, `smoke`, `r2_back_to_back`
 and `r8_reset_while_sending` pass with `tb/top/run.py`, and the others were
 not run. The full-chip timing was not run, and the queue file keeps its
 name `lutram_fifo.sv` although it now holds block RAM.
+
+## Arbitration with whole empty sweep entries
+
+The sweep of the best-per-label tables wrote entries whose key bits came from
+registers that hold no value between scores, which the four-state simulation
+showed as unknown comparisons and an unknown track count. The sweep now
+writes a whole empty entry. The unit was placed again with
+`build/arbitration/ooc.sh`, which runs the commands of the section above.
+
+| Version | Seed | TRELLIS_COMB | EBR | Fmax after routing |
+|---|---|---|---|---|
+| before the change | 1 / 2 | 1,203 | 4 | 110.5 / 106.3 MHz |
+| empty sweep entries | 1 / 2 | 1,232 | 4 | 103.28 / 110.14 MHz |
+
+The unit stays within its row of 1,300 sites. The arbitration unit test
+passes under Verilator and Icarus, and the core unit test passes its graph
+case under Icarus, which it failed before the change.
