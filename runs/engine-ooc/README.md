@@ -456,3 +456,33 @@ on the done cycles, and an encoder that keeps its weights across the
 rewrite fails it on two scores. A host write during a copy from the same
 bank occurs in no test, and the engine was not placed with the rest of the
 design.
+
+## Encoder with both banks
+
+In the full design the encoder reloaded its single bank whenever a lane's
+first node of a bank arrived, after every reset, bank switch and rewrite,
+and held `node_ready` low for about 30 cycles while it did. The builder
+takes a candidate only when its node register is free, so the record
+stream of all four lanes stopped, the record queue filled and the receive
+side flagged sources with errors (top-level tests `r1_bank_switch`,
+`r5_worst_skew`, `r12_offsets16`). The encoder now keeps the weights of
+both banks, each column's six weights in a small distributed RAM addressed
+by bank, kind and beat, and loads a bank after reset and after every host
+write to it, in read-port cycles that the main array's copies leave free.
+
+The engine of the tree at commit f5b2609 with this change was placed with
+`flow/ooc_engine.sh DIR 100 SEED` on two seeds.
+
+| Version | Seed | TRELLIS_COMB | EBR | MULT18X18D | Fmax after routing |
+|---|---|---|---|---|---|
+| one encoder bank | 1 / 2 | 9,204 | 19 | 39 | 121.08 / 121.95 MHz |
+| both banks in registers | 1 | 9,747 | 19 | 39 | 117.99 MHz |
+| both banks in distributed RAM | 1 / 2 | 9,438 | 19 | 39 | 117.04 / 121.98 MHz |
+
+```
+Info: 	        TRELLIS_COMB:    9438/  83640    11%
+Info: Max frequency for clock 'clk': 117.04 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 121.98 MHz (PASS at 100.00 MHz)
+```
+
+The engine stays within its row of 9,500 sites per engine.
