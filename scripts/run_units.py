@@ -36,6 +36,7 @@ UNITS = {
                  r"^PASS tb_encoder_8b10b"),
     "spy":      ("python3 tb/unit/spy/run.py", r"^run: passed"),
     "mdio":     ("python3 tb/unit/mdio/run.py", r"^PASS tb_mdio_master"),
+    "host":     ("python3 tb/unit/host/run.py", r"^PASS host "),
     "clocking": (f"iverilog -g2012 -o {BUILD}/clocking.vvp -s tb_clock_reset {COMMON} rtl/clocking/*.sv "
                  f"tb/unit/clocking/tb_clock_reset.sv sim/ecp5/*.v && vvp -n {BUILD}/clocking.vvp",
                  r"^PASS tb_clock_reset"),
