@@ -1191,32 +1191,45 @@ The budget follows the worst legal event from ``t0`` at the input pins to
 the header at the output pins. Every frame is full, every source has the
 offset of 16 symbols that delays the graph most, and the edges sit behind
 43 candidates of six distinct stubs, which is the builder's worst case of
-section 5.2. The first two rows are pipeline depths, every later row is a
-bound that section 5.2, 6.4 or 7 proves, and the 140-edge column takes
-the same bounds with the larger cap. Times are from ``t0``.
+section 5.2. The first row is a pipeline depth, the second is measured in
+the top-level testbench, every later row is a bound that section 5.2, 6.4
+or 7 proves, and the 140-edge column takes the same bounds with the larger
+cap. Times are from ``t0``.
 
 ========================================  ==============  ===========  ===========
 Step                                      Bound           128 edges    140 edges
 ========================================  ==============  ===========  ===========
 Window close seen by the collection       14 + 171        1.85 µs      1.85 µs
 stage                                     ``link_clk``
-END record in the core, after the         1 ``link_clk``  1.93 µs      1.93 µs
-record queue                              and 5 cycles
-Graph done                                156 and 162     4.01 µs      4.09 µs
+END record taken by the builder, behind   measured        2.51 µs      2.51 µs
+the queued candidates
+Graph done                                156 and 162     4.59 µs      4.67 µs
                                           after END
-Last edge encoded, the later of the       156 and 162     4.01 µs      4.09 µs
+Last edge encoded, the later of the       156 and 162     4.59 µs      4.67 µs
 first record plus 256 or 268 and the      after END
 last edge plus 1
-Main array, start decision to done        482 and 500     10.43 µs     10.75 µs
-Commit of 64 tracks after the last        41              10.98 µs     11.30 µs
+Main array, start decision to done        482 and 500     11.01 µs     11.34 µs
+Commit of 64 tracks after the last        41              11.56 µs     11.88 µs
 score
 Latest commit the core makes, 880         START + 880     11.81 µs     11.81 µs
 cycles after START
 Latest commit taken by the formatter      12 ``tx_clk``   11.88 µs     11.88 µs
                                           before the
                                           header
-Slack to the core's commit limit                          0.83 µs      0.51 µs
+Slack to the core's commit limit                          0.25 µs      -0.07 µs
 ========================================  ==============  ===========  ===========
+
+The END record waits in the record queue behind the candidates of the
+event, because the builder takes one candidate every 2 cycles while eight
+sources in step deliver eight every 15 ``link_clk`` cycles. The top-level
+testbench measures END taken 2,507 ns after ``t0`` for full frames with
+every source at offset 16 (``r12_offsets16``), 2,427 ns for the worst-skew
+event (``r5_worst_skew``) and 1,907 ns for an event of few candidates, and
+the budget takes the largest. At 128 edges the budget closes by 0.25 µs.
+At 140 edges the worst event misses the core's commit limit by 0.07 µs
+and would leave as an incomplete header. The backlog in the record queue
+costs about 0.58 µs, so an intake of one candidate per cycle would close
+the 140-edge column.
 
 The builder's bounds at both caps are proven in section 5.2. The first
 record of an event with every source at offset 16 reaches the builder 127

@@ -1379,6 +1379,7 @@ module tb_top;
   // ==========================================================================
 `ifdef TB_PROBES
   longint      probe_end     [4096];
+  longint      probe_end_ps  [4096];
   longint      probe_graph   [4096];
   longint      probe_encoded [4096];
   longint      probe_score   [4096];
@@ -1450,6 +1451,7 @@ module tb_top;
               probe_lane[number]    = n;
             end else if (`TB_LANE_RECORD_TYPE == 2'd2) begin
               probe_end[number] = cycle;
+              probe_end_ps[number] = $time;
             end
           end
 
@@ -1516,9 +1518,9 @@ module tb_top;
 
     encoded = "none";
     if (probe_encoded[i] > probe_end[i]) encoded = $sformatf("%0d cycles", probe_encoded[i] - probe_end[i]);
-    note($sformatf("builder event %0d (board %0d, lane %0d, %0d edges): slack %0d ns, END to graph done %0d cycles, END to last edge encoded %0s, END to first score %0d cycles",
-                   k, board, probe_lane[i], probe_edges[i], slack / 1000, probe_graph[i] - probe_end[i],
-                   encoded, probe_score[i] - probe_end[i]));
+    note($sformatf("builder event %0d (board %0d, lane %0d, %0d edges): slack %0d ns, END taken %0d ns after t0, END to graph done %0d cycles, END to last edge encoded %0s, END to first score %0d cycles",
+                   k, board, probe_lane[i], probe_edges[i], slack / 1000, (probe_end_ps[i] - event_grid(k)) / 1000,
+                   probe_graph[i] - probe_end[i], encoded, probe_score[i] - probe_end[i]));
     check(slack >= 0, $sformatf("event %0d: no commit seen by the transmit side ahead of the header", k));
     check(probe_edges[i] == 0 || probe_encoded[i] > probe_end[i],
           $sformatf("event %0d: %0d edges, but no edge encoded after END", k, probe_edges[i]));
