@@ -194,20 +194,25 @@ table below continues the row numbers.
        position row released at the builder's bound with 48 edges leaves
        0.21 µs of slack at 140 edges instead of the budgeted figure.
      - serious
-     - The graph is complete within 150 ``core_clk`` cycles after END and
-       the last released edge is encoded within 180, both proven in the
-       specification (section 5.2). The latency budget takes the later of
-       the encoder's work and the builder's last release (section 14).
+     - The graph is complete within a bound after END and the last
+       released edge is encoded within 180 cycles, both proven in the
+       specification (section 5.2). The proven graph bound is 156 cycles
+       against the 150 of the plan, and rows released at END have no
+       bound, both listed in the known issues. The latency budget takes
+       the later of the encoder's work and the builder's last release
+       (section 14).
      - top-level tests ``r12_offsets16`` and ``r12_worst_bank`` with the
-       bounds and the slack measured by the testbench
+       bounds and the slack measured by the testbench, core unit test
+       cases ``bounds`` and ``bounds_adverse``
    * - R13
      - Thirty-one chained merges, each rewriting the larger label across 64
        entries at two labels a cycle, take 992 cycles, longer than a turn.
      - serious
      - Labelling runs on the edge stream at one edge a cycle, pipelined
        with forwarding, and ends a fixed depth after the last edge.
-     - top-level test ``r13_chained_merge``, with the label finish time
-       checked against the event's first score
+     - top-level test ``r13_chained_merge``, with every score checked to
+       reach the arbitration unit with the label of the finished graph,
+       and the core unit case ``bounds``
    * - R14
      - An activation of bank 1 followed by a block write to it lets the
        write run into events that already use bank 1.
