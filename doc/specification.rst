@@ -1276,12 +1276,11 @@ Link receivers               8      5,600 / 8       6,500     6,110     13    0 
 Graph builders, stub tables  4      6,000 / 16      8,000     7,454     38    0       core-ooc
 Engines with crossbars       4      30,000 / 72     38,000    37,752    76    156     engine-ooc
 Arbitration and grouping     4      4,800 / 16      5,200     4,928     16    0       core-ooc
-Formatter and transmitters   1      1,800 / 4       2,000     TX_SITES  TX_EBR 0     tx-ooc
+Formatter and transmitters   1      1,800 / 4       2,000     1,773     4     0       tx-ooc
 Spy buffer                   1      1,500 / 16      1,000     969       13    0       host-ooc
 Host port and registers      1      2,500 / 4       3,300     3,151     2     0       host-ooc
-Clocking, monitors, track    1      1,200 / 0       1,200     CLK_SITES CLK_EBR 0    FULL_RUN
-store
-Total                               53,400 / 160    65,200    TOTAL     EBR   156
+Clocking and track store     1      1,200 / 0       1,200     1,020     4     0       full-4
+Total                               53,400 / 160    65,200    63,157    166   156
 ===========================  =====  ==============  ========  ========  ====  ======  ==========
 
 Two builder pairs and four engines make up the builder and engine rows.
@@ -1293,7 +1292,12 @@ RAM to meet the site budget, which the device's EBR margin allows. The
 receive side holds its record queue in 5 EBRs for the same reason. The sum
 of the out-of-context figures is not the figure of the full design, whose
 packing shares slices between units, so the full run's total is given
-beside it in its run record.
+beside it in its run record. Full run 7 packs the whole design into
+66,084 sites (79.0%) with 160 EBRs, about 2,900 sites more than the sum
+of the units, and so misses the budget of 78%. The clocking row has not
+been placed alone, because its PLLs and clock dividers need their pins,
+and its figure counts the synthesized cells of the clocking, the core's
+track store and result path, and the top level in the full design.
 
 The engine forms 128 products of a 4-bit weight and a 4-bit activation
 per cycle. Each engine uses 39 MULT18X18D blocks, 28 in the encoder and 11

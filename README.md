@@ -25,36 +25,42 @@ The repository is organised as follows.
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, pinout and review record |
-| `model/` | bit-exact Python model, event generator, weight fitting, fitted bank |
+| `model/` | bit-exact Python model, event generator, weight fitting, fitted banks |
 | `rtl/` | SystemVerilog design, `rtl/files.f` lists the files in order |
 | `sim/ecp5/` | simulation models of the ECP5 primitives in use, written from their documented behaviour |
 | `tb/` | unit testbenches and the top-level testbench |
 | `constraints/` | pin, standard and input clock constraints |
-| `flow/` | synthesis and place-and-route scripts |
+| `flow/` | synthesis and place-and-route scripts and their settings |
 | `tests/cases/` | test inputs written by the project, `tests/mutants.tsv` the planted faults |
 | `runs/` | records of the runs that decided something |
 | `scripts/` | lint, checks, report readers and runners |
 
 ## Test
 
-The test command is `make test`, which `.ci/run` calls after it has made
-a Python environment with numpy and pytest. The yosys, nextpnr-ecp5,
-ecppack, Verilator and Icarus Verilog of the machine image are used where
-they lie, and a missing tool fails the run. The steps are listed below.
+The test command is `make test`, which `.ci/run` calls with one job per
+core after it has made a Python environment with numpy and pytest. The
+yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog of the machine
+image are used where they lie, and a missing tool fails the run. Every
+target runs even after another has failed, and the run fails if any did.
+The steps are listed below.
 
 | Target | What it runs |
 |---|---|
 | `model-test` | model tests, the specification tests among them |
 | `lint` | Verilator `-Wall`, Icarus and yosys `read_slang` on the whole top level |
 | `constraints` | pin plan against the Trellis database, with its planted faults, and the input clocks |
-| `units` | unit testbenches of engine, receive side, core, transmit side, encoder, clocking and spy buffer |
+| `handoff` | the clocking and the `link_clk` to `tx_clk` handoff placed and routed alone, checked against the window of the fixed phase |
+| `units` | unit testbenches of engine, receive side, core, arbitration, transmit side, encoder, line code, clocking, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
 | `tb` | the top-level testbench on every case, with the listed misses of `tb/top/known_misses.txt` |
 | `tb-four-state` | a short Icarus run that fails on any unknown output value |
 | `synth-check` | synthesis of the whole top level and nextpnr packing |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
-Synthesis of the whole design takes about 28 minutes, so a CI run from a
-clean clone took 40 minutes (commit 5863493) against an aim of 20.
+A CI run from a clean clone of commit dd4f6cb took 16 minutes 19
+seconds with 15 jobs, while full-size runs shared the machine. The
+synthesis and packing of the whole design run beside the simulations, so
+the longest branch is the top-level testbench with its three Verilator
+builds and the planted faults that run it again.
 
 The full-size runs are outside CI. `make full SEED=n GRADE=8` synthesizes,
 places and routes, packs the bitstream and writes the clock, hold,
@@ -66,72 +72,115 @@ coverage` measures the line coverage of the top-level testbench.
 ## Status
 
 The figures below name their run record in `runs/` or the commit that
-gave them.
+gave them. Documents and figures are current at commit COMMIT_HERE.
 
 | Item | State | Run or commit |
 |---|---|---|
-| Specification, interface, pinout, review table | written | |
-| Bit-exact model, generator, fitted bank | model tests pass | |
-| Duplicate-removal rate | 1.0000 on 10,000 events | `runs/physics`, fa1b79d |
-| True-candidate-loss rate | 0.0194 at threshold 101 | `runs/physics`, fa1b79d |
-| Fake-rejection rate | 0.7959 | `runs/physics`, fa1b79d |
-| Full-width RTL of every unit | in the top level, under the testbench | |
-| Top-level testbench | 12 of 14 tests pass, 2 listed misses | 61ebb88 |
-| Line coverage of the RTL by the top-level testbench | 96.65% of 3,196 lines, branches 90.8% | 61ebb88 |
-| Planted faults | 3 live rows caught, 1 equivalent row listed | `tests/mutants.tsv` |
-| Edge-clock topology and LVDS pair types | accepted by nextpnr and ecppack | `runs/full-1` |
-| Engine out of context | 117.54 MHz against 75 MHz, 15,270 LUT sites | `runs/engine-ooc` |
-| Fit in the device | not met | `runs/full-2`, `runs/full-3` |
-| Timing of the full chip, every clock and hold | not met, the whole netlist could not be placed | `runs/full-1` |
+| Specification, interface, pinout, review table | written, revision round R11 to R15 included | |
+| Bit-exact model with 4-bit hidden activations, generator, fitted bank | 509 model tests pass | dd4f6cb |
+| Duplicate-removal rate, 4-bit, three fits | 0.9907 to 0.9915 on 10,000 events | `runs/physics`, 979c057 |
+| True-candidate-loss rate, 4-bit, three fits | 0.0158 to 0.0174 | `runs/physics`, 979c057 |
+| Fake-rejection rate, 4-bit, three fits | 0.6966 to 0.7194, against 0.7517 for the 8-bit network at its chosen threshold | `runs/physics`, 979c057 |
+| Top-level testbench | 19 of 20 tests pass, `reset_tx` a listed miss | dd4f6cb |
+| `r3_reference_loss` under Icarus | passes, relock awaited within the 100 µs allowed | 98f8c7e |
+| Four-state run (Icarus) | passes | dd4f6cb |
+| Unit testbenches | every unit passes, the core's `bounds_adverse` run with no stall a listed miss | dd4f6cb |
+| PHY management master | frames checked bit for bit against a PHY model, both turnarounds, a PHY that does not answer | dd4f6cb |
+| Spy buffer across a host reset, dropped records | kept and counted, unit test passes | dd4f6cb |
+| `link_clk` to `tx_clk` handoff | checked against the window of the fixed phase on every routed run and in CI; finds the phase fault of known issue 8 | dd4f6cb |
+| Latency | 1,199 `link_clk` cycles from the nominal `t0` on every compared event | dd4f6cb |
+| Slack from commit to header, worst-skew, all-offsets-16 and worst-bank events | at least 740, 660 and 2,910 ns | 0519bbc |
+| Planted faults | 4 live rows, each caught | `tests/mutants.tsv`, dd4f6cb |
+| Engine out of context | 9,438 sites, 19 EBR, 39 MULT18X18D, 117.04 and 121.98 MHz | `runs/engine-ooc` |
+| Builder pair out of context | 3,727 sites, 19 EBR, 105.7 and 110.9 MHz | `runs/core-ooc` |
+| Arbitration out of context | 1,232 sites, 4 EBR, 103.3 and 110.1 MHz | `runs/core-ooc` |
+| Receive side out of context | 6,110 sites, 13 EBR, 139.7 and 146.5 MHz | `runs/link-ooc` |
+| Transmit side out of context | 1,773 sites, 4 EBR, 140.8 and 139.4 MHz | `runs/tx-ooc` |
+| Host port and registers, spy buffer out of context | 3,151 and 969 sites | `runs/host-ooc` |
+| Whole design packed | 66,084 of 83,640 LUT sites (79.0%) against 78%, 160 EBR, 156 MULT18X18D | `runs/full-4`, run 7, 4940e9c |
+| Whole design placed and routed | placed, not routed: router2 stalls at about 28,000 overused wires | `runs/full-4`, run 7, 4940e9c |
+| Timing of every clock, hold included | not met, no routed figure | `runs/full-4` |
 | Grade 7 | not started | |
 
 ## Known Issues
 
-1. The design does not fit the LFE5U-85F. The third full run packs into
-   123.6% of the LUT sites (103,406 of 83,640). Each engine takes 15,270
-   sites out of context, because it forms 128 products of 4 by 8 bits per
-   cycle and 106 of them sit in LUTs once all 156 MULT18X18D blocks are
-   used. The builders and arbitration units take about twice their rows of
-   the requirement's table. The reductions tried are recorded in
-   `runs/engine-ooc` and `runs/core-ooc`. Fitting needs a change of the
-   network, such as 4-bit hidden activations, which the reference paper
-   supports (Online track reconstruction with graph neural networks on
-   FPGAs for the ATLAS experiment, section 4) and which needs its own
-   review.
-2. No full-chip timing figure exists for the whole netlist, because it could
-   not be placed. The first full run, whose network was removed by
-   synthesis, failed `core_clk` at 55.54 MHz on the builder's label path
-   and `tx_clk` at 91.49 MHz on the formatter's encoder input.
-3. Grade 7 has not been run.
-4. `r4_core_reset` and `r8_reset_while_sending` fail, because the core's
-   reset sweep of the stub tables takes 2,048 cycles (27.3 µs) where the
-   plan allows about 14 µs, so events up to 27 µs after the reset leave as
-   incomplete headers.
-5. The latency budget of the specification (section 14) closes on the
-   worst-skew event of the test set with 630 ns to spare, but not in the
-   back-to-back order with the builder's longest measured time, and not at
-   the edge cap of 140. The builder's time bound is measured, not proven.
-6. The PLL lock time of 10 µs used in the recovery budget is assumed, not
-   taken from a device figure. The DELAYF tap of 25 ps, the ODDRX2F latency
-   of one SCLK cycle and the PLL phase settings are also taken from the
-   primitives' documentation without a board check.
-7. The RGMII pin timing is a budget with assumed PHY and board figures, and
-   nextpnr does not check it. MDIO is never driven.
-8. The netlist smoke test and the four-seed release runs have not been
-   made.
-9. The `link_clk` to `tx_clk` handoff is checked by
-   `scripts/check_crossings.py` against one `tx_clk` period, not against
-   the fixed phase that the clocking sets.
-10. A CI run takes about 40 minutes against an aim of 20, most of it the
-    synthesis of the whole design.
-11. Under Icarus, `r3_reference_loss` shows source 4 relocking 75.7 µs
-    after the restore, inside the 100 µs budget but after the case starts
-    comparing. CI runs this test under Verilator only.
-12. The duplicate-removal rate of 1.0 follows from the generator, in which
-    every duplicate shares a stub with another candidate of its particle.
-    The fake-rejection rate moves between about 64% and 80% between fits.
-13. The host port and the register block take about 3,700 LUT sites
-    against a row of 2,500.
-14. A host reset clears the spy buffer's freeze and its view of both
-    rings, and records dropped between an END and the next START are not
-    counted.
+1. The whole design does not route on the LFE5U-85F yet. Full run 7
+   (commit 4940e9c, 79.0% of the LUT sites) placed, but router2 brought
+   the overused wires down to 28,134 and then lost ground, and router1
+   would take well over an hour on runs 4 and 5 (`runs/full-4`). The
+   placement is too dense to route as it stands.
+2. The whole design packs into 66,084 LUT sites, 79.0% of the device,
+   against the budget of 78% (full run 7, commit 4940e9c). Every unit is
+   within its own row out of context, but the full design packs about
+   3,000 sites above the sum of the unit figures, and the encoder that
+   holds both weight banks added about 940 sites over the four engines.
+3. No clock of the full chip has a routed timing figure, so no clock is
+   shown to meet its target, hold included. The placement estimates of
+   full run 7 give `core_clk` 44.5 MHz, `host_clk` 68.8 MHz and
+   `link_clk` 97.9 MHz against 75, 125 and 100 MHz. nextpnr reports
+   critical paths only after routing, so the limiting paths have not been
+   read. The units meet 100 MHz and more out of context.
+4. Grade 7, the four-seed release, the netlist smoke test and line
+   coverage of the new RTL have not been run.
+5. The builder's bound on graph done is proven at 156 cycles after END
+   (162 at 140 edges), not at the 150 cycles of the plan, for an event
+   with every source at offset 16 and six distinct stubs in every
+   candidate. When a present source sends fewer than eight candidates,
+   the rows wait for END and no bound is proven; the core unit test
+   measures 177 cycles, and its run `bounds_adverse` with no stall is a
+   listed miss (`tb/unit/core/known_misses.txt`). The last-edge bound of
+   180 cycles holds wherever the graph bound is proven.
+6. The latency budget closes by 0.25 µs at 128 edges but misses the core's
+   commit limit by 0.07 µs at 140 edges (specification section 14). The
+   END record waits about 0.58 µs behind the event's candidates in the
+   record queue, because the builder takes one candidate every 2 cycles.
+   The top-level testbench measures END taken 2,507 ns after `t0` on the
+   all-offsets-16 event (commit 0519bbc).
+7. `reset_tx` fails and is listed: after a transmit reset the lanes send
+   IDLE from 115 ns on, but take a new symbol boundary again at the next
+   `t0`, with two slots of code errors.
+8. The `link_clk` to `tx_clk` handoff is captured one `tx_clk` cycle
+   earlier than the transmit side counts, because PLL_TX takes the
+   reference through the fabric and `tx_clk` rises 3.8 ns after
+   `link_clk` instead of 5 ns, so the header would leave 10 ns early. The
+   crossing check names this as a known fault on every routed run and
+   still checks the data against the edge that captures it. The phase
+   detectors of the two dividers sample within 1 ns of the edge they
+   measure, which the flow does not check.
+9. The 4-bit network rejects 69.7% to 71.9% of fakes over three fits,
+   against 75.2% for the 8-bit network at a comparable loss, and its
+   scores are coarse, so the threshold moves in large steps. The
+   generator's missed-stub probabilities are chosen, not measured.
+10. The PLL lock time of 10 µs used in the recovery budget is assumed, not
+    taken from a device figure. The DELAYF tap of 25 ps, the ODDRX2F
+    latency and the PLL phase settings are taken from the primitives'
+    documentation. The RGMII pin timing is a budget with assumed PHY and
+    board figures that nextpnr does not check, and the MDIO tristate was
+    checked in a small placed design only.
+11. A bank counts as being written for 64 `host_clk` cycles after its last
+    weight write, a timer rather than the weight queue's level, which is
+    right only while `core_clk` drains the queue at full rate. The
+    register block's event counters lose a second event of one source
+    that comes within 32 `host_clk` cycles of the first.
+12. An engine whose bank is written shortly before an event uses it can
+    still hold the encoder while the bank loads, because the main array's
+    weight copies can take the read port for most of a phase. A host
+    write that meets a load is handled but not tested. The engine unit
+    test does not catch a flipped low bit of an edge bias.
+13. The two lanes of a builder pair share one edge former, so a slow
+    engine on one lane can delay its partner's graph. The bounds hold
+    while the partner's graph is taken within 22 cycles of being done.
+14. The kept-list copy walks every slot pair up to the last kept one, so a
+    sparse event with tracks in high slots commits later than a dense one
+    would need, and the core's commit check assumes all 32 pairs.
+15. The engines use 76 EBRs against the requirement's 72 and the builders
+    38 against 16, because stores moved from distributed RAM into block
+    RAM to meet the site budget. The design uses 160 of 208 EBRs (76.9%).
+16. yosys merges the eight lanes' copies of the transmit phase and idle
+    registers, so the lane input register cuts the slot byte's path but
+    not the phase's fan-out. The transmit side was placed out of context
+    with the default placer, because the static placer did not converge
+    on it.
+17. A CI run takes about 16 minutes with 15 jobs on a loaded machine; the
+    planted faults rerun the top-level testbench one after another.
+
