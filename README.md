@@ -56,11 +56,11 @@ The steps are listed below.
 | `synth-check` | synthesis of the whole top level and nextpnr packing |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
-A CI run from a clean clone of commit dd4f6cb took 16 minutes 19
-seconds with 15 jobs, while full-size runs shared the machine. The
-synthesis and packing of the whole design run beside the simulations, so
-the longest branch is the top-level testbench with its three Verilator
-builds and the planted faults that run it again.
+A CI run from a clean clone of commit 8e7e4e2 took 19 minutes 16
+seconds with 15 jobs, with one place-and-route run on the machine beside
+it. The synthesis and packing of the whole design run beside the
+simulations, so the longest branch is the top-level testbench with its
+three Verilator builds and the planted faults that run it again.
 
 The full-size runs are outside CI. `make full SEED=n GRADE=8` synthesizes,
 places and routes, packs the bitstream and writes the clock, hold,
@@ -72,25 +72,25 @@ coverage` measures the line coverage of the top-level testbench.
 ## Status
 
 The figures below name their run record in `runs/` or the commit that
-gave them. Documents and figures are current at commit COMMIT_HERE.
+gave them. Documents and figures are current at commit 8e7e4e2.
 
 | Item | State | Run or commit |
 |---|---|---|
 | Specification, interface, pinout, review table | written, revision round R11 to R15 included | |
-| Bit-exact model with 4-bit hidden activations, generator, fitted bank | 509 model tests pass | dd4f6cb |
+| Bit-exact model with 4-bit hidden activations, generator, fitted bank | 509 model tests pass | 8e7e4e2 |
 | Duplicate-removal rate, 4-bit, three fits | 0.9907 to 0.9915 on 10,000 events | `runs/physics`, 979c057 |
 | True-candidate-loss rate, 4-bit, three fits | 0.0158 to 0.0174 | `runs/physics`, 979c057 |
 | Fake-rejection rate, 4-bit, three fits | 0.6966 to 0.7194, against 0.7517 for the 8-bit network at its chosen threshold | `runs/physics`, 979c057 |
-| Top-level testbench | 19 of 20 tests pass, `reset_tx` a listed miss | dd4f6cb |
+| Top-level testbench | 19 of 20 tests pass, `reset_tx` a listed miss | 8e7e4e2 |
 | `r3_reference_loss` under Icarus | passes, relock awaited within the 100 µs allowed | 98f8c7e |
-| Four-state run (Icarus) | passes | dd4f6cb |
-| Unit testbenches | every unit passes, the core's `bounds_adverse` run with no stall a listed miss | dd4f6cb |
-| PHY management master | frames checked bit for bit against a PHY model, both turnarounds, a PHY that does not answer | dd4f6cb |
-| Spy buffer across a host reset, dropped records | kept and counted, unit test passes | dd4f6cb |
-| `link_clk` to `tx_clk` handoff | checked against the window of the fixed phase on every routed run and in CI; finds the phase fault of known issue 8 | dd4f6cb |
-| Latency | 1,199 `link_clk` cycles from the nominal `t0` on every compared event | dd4f6cb |
+| Four-state run (Icarus) | passes | 8e7e4e2 |
+| Unit testbenches | every unit passes, the core's `bounds_adverse` run with no stall a listed miss | 8e7e4e2 |
+| PHY management master | frames checked bit for bit against a PHY model, both turnarounds, a PHY that does not answer | 8e7e4e2 |
+| Spy buffer across a host reset, dropped records | kept and counted, unit test passes | 8e7e4e2 |
+| `link_clk` to `tx_clk` handoff | checked against the window of the fixed phase on every routed run and in CI; finds the phase fault of known issue 8 | 8e7e4e2 |
+| Latency | 1,199 `link_clk` cycles from the nominal `t0` on every compared event | 8e7e4e2 |
 | Slack from commit to header, worst-skew, all-offsets-16 and worst-bank events | at least 740, 660 and 2,910 ns | 0519bbc |
-| Planted faults | 4 live rows, each caught | `tests/mutants.tsv`, dd4f6cb |
+| Planted faults | 4 live rows, each caught | `tests/mutants.tsv`, 8e7e4e2 |
 | Engine out of context | 9,438 sites, 19 EBR, 39 MULT18X18D, 117.04 and 121.98 MHz | `runs/engine-ooc` |
 | Builder pair out of context | 3,727 sites, 19 EBR, 105.7 and 110.9 MHz | `runs/core-ooc` |
 | Arbitration out of context | 1,232 sites, 4 EBR, 103.3 and 110.1 MHz | `runs/core-ooc` |
@@ -181,6 +181,7 @@ gave them. Documents and figures are current at commit COMMIT_HERE.
     not the phase's fan-out. The transmit side was placed out of context
     with the default placer, because the static placer did not converge
     on it.
-17. A CI run takes about 16 minutes with 15 jobs on a loaded machine; the
-    planted faults rerun the top-level testbench one after another.
+17. A CI run takes about 19 minutes with 15 jobs, against the aim of 20,
+    and the planted faults rerun the top-level testbench one after
+    another, so it has little room left.
 
