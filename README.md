@@ -84,6 +84,7 @@ gave them. Documents and figures are current at commit 8e7e4e2.
 | Top-level testbench | 19 of 20 tests pass, `reset_tx` a listed miss | 8e7e4e2 |
 | `r3_reference_loss` under Icarus | passes, relock awaited within the 100 µs allowed | 98f8c7e |
 | Four-state run (Icarus) | passes | 8e7e4e2 |
+| Line coverage of the RTL by the top-level testbench | 94.87% of 3,470 lines, branches 90.1% | a654c47 |
 | Unit testbenches | every unit passes, the core's `bounds_adverse` run with no stall a listed miss | 8e7e4e2 |
 | PHY management master | frames checked bit for bit against a PHY model, both turnarounds, a PHY that does not answer | 8e7e4e2 |
 | Spy buffer across a host reset, dropped records | kept and counted, unit test passes | 8e7e4e2 |
@@ -120,8 +121,8 @@ gave them. Documents and figures are current at commit 8e7e4e2.
    `link_clk` 97.9 MHz against 75, 125 and 100 MHz. nextpnr reports
    critical paths only after routing, so the limiting paths have not been
    read. The units meet 100 MHz and more out of context.
-4. Grade 7, the four-seed release, the netlist smoke test and line
-   coverage of the new RTL have not been run.
+4. Grade 7, the four-seed release and the netlist smoke test have not
+   been run.
 5. The builder's bound on graph done is proven at 156 cycles after END
    (162 at 140 edges), not at the 150 cycles of the plan, for an event
    with every source at offset 16 and six distinct stubs in every
