@@ -197,7 +197,7 @@ table below continues the row numbers.
      - The graph is complete within a bound after END and the last
        released edge is encoded within 180 cycles, both proven in the
        specification (section 5.2). The proven graph bound is 156 cycles
-       against the 150 of the plan, and rows released at END have no
+       against the required 150, and rows released at END have no
        bound, both listed in the known issues. The latency budget takes
        the later of the encoder's work and the builder's last release
        (section 14).

@@ -124,7 +124,7 @@ gave them. Documents and figures are current at commit 8e7e4e2.
 4. Grade 7, the four-seed release and the netlist smoke test have not
    been run.
 5. The builder's bound on graph done is proven at 156 cycles after END
-   (162 at 140 edges), not at the 150 cycles of the plan, for an event
+   (162 at 140 edges), not at the required 150 cycles, for an event
    with every source at offset 16 and six distinct stubs in every
    candidate. When a present source sends fewer than eight candidates,
    the rows wait for END and no bound is proven; the core unit test
