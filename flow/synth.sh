@@ -18,14 +18,18 @@ if [ "$(cat "$build/synth.stamp" 2>/dev/null)" = "$stamp" ] && [ -f "$build/roue
 fi
 rm -f "$build/synth.stamp"
 
+# Wide multiplexers stay in LUT4s (-nowidelut): the PFUMX and L6MUX21 of
+# wide-LUT mapping tie pairs of LUTs to one slice, and with them the whole
+# design packed into 412 more TRELLIS_COMB sites (74.6% against 74.1%).
+#
 # Memories are mapped while the design still has its hierarchy, and only
 # then is it flattened. memory_libmap on the flat top level spends about a
 # second per memory, two thirds of the run for the 952 memories, while the
 # packed LUT count moves by 0.1%.
 yosys -l "$build/synth.log" -q -p "
   read_slang --top rouen_top --best-effort-hierarchy --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $sources
-  synth_ecp5 -top rouen_top -noflatten -run begin:map_ffram
+  synth_ecp5 -nowidelut -top rouen_top -noflatten -run begin:map_ffram
   flatten
-  synth_ecp5 -top rouen_top -run map_ffram: -json $build/rouen.json
+  synth_ecp5 -nowidelut -top rouen_top -run map_ffram: -json $build/rouen.json
   tee -q -o $build/synth_stat.txt stat"
 echo "$stamp" > "$build/synth.stamp"

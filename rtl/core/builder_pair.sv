@@ -54,6 +54,7 @@ module builder_pair (
   logic [63:0]  present [2];
   logic [7:0]   row_released [2];
   logic [5:0]   stub_read_slot;
+  logic         stub_read_enable;
   logic [106:0] stub_data;
   logic         row_valid;
   logic         row_client;
@@ -96,7 +97,9 @@ module builder_pair (
   logic [5:0]   stub_valid;
   logic [5:0]   stub_repeat;
   logic [2:0]   stub_prefix [6];
-  logic [106:0] stub_store [128];
+  // The stub row of a slot is read into the table's decode stage, so the
+  // store is block RAM with the read register as its output.
+  (* ram_style = "block", no_rw_check *) logic [106:0] stub_store [128];
 
   assign store_write = |candidate_write;
   assign store_row   = {candidate_write[1], rec_data[149:144]};
@@ -126,7 +129,9 @@ module builder_pair (
     if (store_write) stub_store[store_row] <= store_data;
   end
 
-  assign stub_data = stub_store[{lookup_client, stub_read_slot}];
+  always_ff @(posedge clk) begin
+    if (stub_read_enable) stub_data <= stub_store[{lookup_client, stub_read_slot}];
+  end
 
   // Features of both lanes, two copies so that the earlier and the later end
   // of an edge have a read port each. A slot is never read while it is
@@ -145,26 +150,27 @@ module builder_pair (
   // Stub table
   // ==========================================================================
   stub_table lookup_table (
-    .clk            (clk),
-    .rst            (rst),
-    .sweeping       (sweeping),
-    .lookup_request (lookup_request),
-    .lookup_client  (lookup_client),
-    .table_released (table_released),
-    .present        (present[lookup_client]),
-    .row_released   (row_released[lookup_client]),
-    .stub_read_slot (stub_read_slot),
-    .stub_data      (stub_data),
-    .row_valid      (row_valid),
-    .row_client     (row_client),
-    .row_marker     (row_marker),
-    .row_cut        (row_cut),
-    .row_overflow   (row_overflow),
-    .row_slot       (row_slot),
-    .row_owners     (row_owners),
-    .row_first      (row_first),
-    .row_counts     (row_counts),
-    .row_pop        (row_pop)
+    .clk              (clk),
+    .rst              (rst),
+    .sweeping         (sweeping),
+    .lookup_request   (lookup_request),
+    .lookup_client    (lookup_client),
+    .table_released   (table_released),
+    .present          (present[lookup_client]),
+    .row_released     (row_released[lookup_client]),
+    .stub_read_slot   (stub_read_slot),
+    .stub_read_enable (stub_read_enable),
+    .stub_data        (stub_data),
+    .row_valid        (row_valid),
+    .row_client       (row_client),
+    .row_marker       (row_marker),
+    .row_cut          (row_cut),
+    .row_overflow     (row_overflow),
+    .row_slot         (row_slot),
+    .row_owners       (row_owners),
+    .row_first        (row_first),
+    .row_counts       (row_counts),
+    .row_pop          (row_pop)
   );
 
   // ==========================================================================

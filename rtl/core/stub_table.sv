@@ -16,6 +16,7 @@ module stub_table (
   input  logic [63:0]  present,
   input  logic [7:0]   row_released,
   output logic [5:0]   stub_read_slot,
+  output logic         stub_read_enable,
   input  logic [106:0] stub_data,
 
   // Owner rows and end markers, in slot order
@@ -100,7 +101,11 @@ module stub_table (
   // ==========================================================================
   logic         e_valid;
   logic [5:0]   e_slot;
-  logic [106:0] e_stubs;
+  wire  [106:0] e_stubs;
+
+  // the stub row is registered in the store's block RAM on the same enable
+  assign stub_read_enable = front_go;
+  assign e_stubs          = stub_data;
 
   logic         d_valid;
   logic [5:0]   d_slot;
@@ -123,7 +128,6 @@ module stub_table (
   always_ff @(posedge clk) begin
     if (front_go) begin
       e_slot  <= stub_read_slot;
-      e_stubs <= stub_data;
     end
   end
 
