@@ -29,7 +29,7 @@ cat "$run/capacity.txt"
 CLOCK_PATHS_OUT="$run/clock_paths.json" \
 nextpnr-ecp5 $device --speed "$speed" \
   --json "$build/rouen.json" --lpf constraints/rouen.lpf \
-  $placer --seed "$seed" \
+  $placer $floorplan --seed "$seed" \
   --report "$run/report.json" --detailed-timing-report \
   --post-route scripts/clock_paths.py \
   --write "$run/routed.json" --textcfg "$run/rouen.config" \

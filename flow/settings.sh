@@ -7,3 +7,6 @@ device="--85k --package CABGA756"
 
 # place and route
 placer="--placer static"
+
+# region constraints, see flow/floorplan.py
+floorplan="--pre-place flow/floorplan.py"
