@@ -1292,9 +1292,15 @@ RAM to meet the site budget, which the device's EBR margin allows. The
 receive side holds its record queue in 5 EBRs for the same reason. The sum
 of the out-of-context figures is not the figure of the full design, whose
 packing shares slices between units, so the full run's total is given
-beside it in its run record. Full run 7 packs the whole design into
+beside it in its run record. Full run 7 packed the whole design into
 66,084 sites (79.0%) with 160 EBRs, about 2,900 sites more than the sum
-of the units, and so misses the budget of 78%. The clocking row has not
+of the units. The full flow maps memories before it flattens the design,
+and the stub store of each builder pair, whose read register then sat in
+the stub table, was left in 216 distributed-RAM cells per pair, where the
+unit runs had put it in block RAM. With the register beside the store and
+synthesis without wide LUTs, as in the unit runs, full run 9 packs the
+whole design into 61,987 sites (74.1%) with 166 EBRs, within the budget
+of 78% and 1,170 sites below the sum of the units. The clocking row has not
 been placed alone, because its PLLs and clock dividers need their pins,
 and its figure counts the synthesized cells of the clocking, the core's
 track store and result path, and the top level in the full design.

@@ -9,18 +9,29 @@
 # most of the width of the device and its weight and product nets crossed
 # it (full run 8). Each engine is instead held in a vertical stripe that
 # holds 13 multiplier columns, 39 sites over the three rows, widened by four
-# columns on each side for its logic. The other units are not constrained.
+# columns on each side for its logic. The stripes end at row 72, below the
+# last multiplier row and the third block-RAM row, which leaves the bottom
+# of the device to the other units; with stripes over the whole height the
+# same netlist and seed left router1 about 45% more arcs to route after 46
+# minutes. The other units are not constrained.
+#
+# Builder pair p serves lanes p and p + 2, so lanes 0 and 2 take the two
+# left stripes and lanes 1 and 3 the two right ones, and each pair can sit
+# between its two engines.
 import re
 
-# first and last X of the multiplier columns of each stripe, lane 0 on the left
+# first and last X of the multiplier columns of stripes 0 to 3, left to right
 STRIPES = [(4, 31), (32, 58), (59, 88), (91, 119)]
+# stripe of each lane
+LANE_STRIPE = [0, 2, 1, 3]
 MARGIN = 4
+BOTTOM = 72
 DEVICE_X = 126
-DEVICE_Y = 95
 
-for lane, (x0, x1) in enumerate(STRIPES):
+for lane in range(4):
+    x0, x1 = STRIPES[LANE_STRIPE[lane]]
     ctx.createRectangularRegion("engine%d" % lane, max(0, x0 - MARGIN), 0,
-                                min(DEVICE_X, x1 + MARGIN), DEVICE_Y)
+                                min(DEVICE_X, x1 + MARGIN), BOTTOM)
 
 engine = re.compile(r"^lanes\.lane_gen\[(\d)\]\.lane_engine\.")
 counts = [0, 0, 0, 0]
