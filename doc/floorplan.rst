@@ -1,0 +1,75 @@
+.. ============================================================================
+.. floorplan.rst : floorplan of the LFE5U-85F
+.. ============================================================================
+
+=====================
+Floorplan
+=====================
+
+1 Device Geometry
+=================
+
+The coordinates below are those of nextpnr-ecp5 for the LFE5U-85F: X runs
+from 0 on the left to 126 on the right, Y from 0 at the top to 95 at the
+bottom. The figures are read from the placements of the full runs.
+
+====================  ==========================================================
+Resource              Where
+====================  ==========================================================
+MULT18X18D, 156       three rows at Y 10, 34 and 58, 52 sites each, in 52
+                      columns from X 4 to X 119
+DP16KD, 208           four rows at Y 22, 46, 70 and 82, 52 sites each
+Receive pins          left side, X 0, Y 14 to 29 (sources 0 to 3) and Y 53 to
+                      71 (sources 4 to 7), see the pin and bank plan
+Transmit pins         right side, X 126, Y 53 to 77
+Host port and MDIO    top side, Y 0, X 71 to 89; oscillator at X 121
+Reference clock       left side, X 0, Y 11
+====================  ==========================================================
+
+2 Engine Stripes
+================
+
+Each engine uses 39 of the 156 multipliers. Placed without constraints, the
+multipliers of all four engines were mixed along the three rows, and one
+engine spread over most of the width of the device. Its nets from the
+weight registers to the multipliers then spanned up to 131 tiles, and the
+placement's wirelength was 804,000 (full run 8, seed 1).
+
+The floorplan holds each engine, with its crossbar, encoder, output unit
+and weight store, in a vertical stripe of the device. Stripe n holds the
+multiplier columns 13n to 13n + 12 in all three rows, which are exactly the
+39 sites that the engine needs, widened by four columns on each side for
+its logic and block RAM. The stripes end at row 72, below the last
+multiplier row and the third block-RAM row.
+
+Lanes 0 and 2 share one stub table and builder pair, and lanes 1 and 3
+the other (specification, section 5.1), so the lanes of a pair take
+neighbouring stripes: lanes 0 and 2 on the left, lanes 1 and 3 on the
+right.
+
+======  ======  ======================  ===================  ==============
+Lane    Stripe  Multiplier columns, X   Region, X            Region, Y
+======  ======  ======================  ===================  ==============
+0       0       4 to 31                 0 to 35              0 to 72
+2       1       32 to 58                28 to 62             0 to 72
+1       2       59 to 88                55 to 92             0 to 72
+3       3       91 to 119               87 to 123            0 to 72
+======  ======  ======================  ===================  ==============
+
+Neighbouring regions overlap by up to eight columns, where the placer may
+put cells of either engine; the multiplier columns themselves do not
+overlap, so each engine gets its own 39 sites. An engine fills about half
+of its region. The other units are not constrained and take the
+rest of the device, the rows below 72 and what the engines leave free in
+their stripes.
+
+The constraints are written by ``flow/floorplan.py``, which nextpnr runs
+before placement. It stops the run when it does not find 39 multipliers in
+each engine, so that a renamed hierarchy cannot leave the engines free
+without notice.
+
+3 Placement
+===========
+
+The placement picture of each full run is kept with its run record under
+``runs/``.
