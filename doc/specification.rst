@@ -350,7 +350,10 @@ offered to the lane that holds the former no edge leaves, so the encoder
 takes the nodes at its full rate.
 
 The time of an event is counted in ``core_clk`` cycles from the cycle in
-which END is taken (cycle 0). The pipeline gives the following delays.
+which the builder takes END (cycle 0). The builder takes END one or two
+cycles after the core's record input, through the record slice of section
+9.1; the core unit testbench counts from the record input, so its figures
+below include those cycles. The pipeline gives the following delays.
 
 =====  ==================================================================
 Step   Delay
@@ -395,9 +398,9 @@ the required 150, and the term passes 150 from X = 41 on. The requirement
 is proven only when every candidate has at most 4 distinct accepted stubs:
 a candidate then takes 2 cycles, the issue stage keeps pace with the rows
 (``i(X) ≤ 2X - 108``), the largest term is ``K = 128`` and graph done comes
-within ``3 + 128 + 1 = 132`` cycles. The core unit testbench measures 149
-with the edges behind 40 candidates of six stubs and 155 with the edges
-behind 42. At the cap of 140 the largest term lies at X = 41,
+within ``3 + 128 + 1 = 132`` cycles. The core unit testbench measures
+graph done at 151 cycles from the record input for the two events of its
+bounds case with 128 edges, one cycle above the required 150. At the cap of 140 the largest term lies at X = 41,
 ``3 × 41 - 107 + 4 + 138 = 158``, so the last edge is taken by 161 and
 graph done comes by 162.
 
@@ -430,8 +433,8 @@ source's candidates reach the builder behind the backlog of the others,
 so the last three rows are released within a few cycles of END and the
 issue stage still holds 3-cycle candidates of earlier rows. With the edges
 behind 40 candidates of six stubs, the testbench measures graph done at
-177 and the last edge at 176. The graph bound is missed, the edge bound
-is kept.
+179 and the last edge at 178, from the record input. The graph bound is
+missed, the edge bound is kept.
 
 **Rows released at END.** A row that is still incomplete at END (a source
 that sends fewer than eight candidates, or none) is looked up after END,
@@ -780,6 +783,14 @@ arrive in between in arrival order, not in slot order. The FIFO is 32
 records deep, because the core takes one candidate every 2 cycles and
 eight sources in step queue up to 22 records.
 
+The core takes the records through a register slice of two entries,
+which passes one record a cycle and whose ready comes from registers. A
+record reaches the dispatcher and the builders one cycle after the core's
+record input takes it, or two when the builder holds the stream. The slice
+takes no record while the core is in reset or either stub table is swept.
+An event's weight bank counts as in use from the cycle after the slice
+takes its START (section 8).
+
 After a reset of either side the collection stage writes one FILL record
 and writes events again only when the core has taken it, from a START at
 the event's own ``t0``. An event therefore reaches the core whole or not
@@ -944,6 +955,19 @@ host     The bus, the MAC and the PHY management master restart, and a
 =======  ==================================================================
 
 A host access to a domain in reset is answered with an error status.
+
+Inside the core and the receive side, every unit takes its own register
+copy of the domain reset: each builder pair, engine and arbitration unit,
+the core's record slice and dispatcher, and each of the eight link
+sources. A copy asserts with the domain reset, without waiting for a
+clock edge, and releases at the first edge after it, so these units leave
+reset one cycle after the domain reset ends. The copies keep the domain's
+one reset register out of every timing path of the units (run record of
+full runs 8 to 11). The stub table's sweep pointer rests at row 0 for the
+first reset cycle and at row 1 after it, so that the sweep after the
+release covers rows 1 to 1,023 and the sweep still ends 1,024 cycles after
+the core reset ends. A core reset lasts at least three cycles, the length
+of its synchronizer, which the sweep needs.
 
 A domain's reset ends at the rising edge of its own clock at which the
 synchronized reset is first low. The first access that each domain can meet

@@ -22,6 +22,9 @@ rm -f "$build/synth.stamp"
 # wide-LUT mapping tie pairs of LUTs to one slice, and with them the whole
 # design packed into 412 more TRELLIS_COMB sites (74.6% against 74.1%).
 #
+# The register of every reset_copy is kept: the copies share their input,
+# and merging them would give back the one reset register that they replace.
+#
 # Memories are mapped while the design still has its hierarchy, and only
 # then is it flattened. memory_libmap on the flat top level spends about a
 # second per memory, two thirds of the run for the 952 memories, while the
@@ -29,6 +32,7 @@ rm -f "$build/synth.stamp"
 yosys -l "$build/synth.log" -q -p "
   read_slang --top rouen_top --best-effort-hierarchy --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $sources
   synth_ecp5 -nowidelut -top rouen_top -noflatten -run begin:map_ffram
+  setattr -set keep 1 reset_copy*/c:*
   flatten
   synth_ecp5 -nowidelut -top rouen_top -run map_ffram: -json $build/rouen.json
   tee -q -o $build/synth_stat.txt stat"

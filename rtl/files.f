@@ -6,6 +6,7 @@ rtl/common/async_fifo_block.sv
 rtl/spy/spy_ring.sv
 rtl/spy/spy_buffer.sv
 rtl/clocking/reset_sync.sv
+rtl/common/reset_copy.sv
 rtl/clocking/divider_phase.sv
 rtl/clocking/divider_align.sv
 rtl/clocking/reference_watchdog.sv
@@ -31,6 +32,7 @@ rtl/core/stub_table.sv
 rtl/core/graph_builder.sv
 rtl/core/builder_pair.sv
 rtl/core/record_dispatch.sv
+rtl/core/record_slice.sv
 rtl/core/arbitration.sv
 rtl/core/core.sv
 rtl/tx/encoder_8b10b.sv

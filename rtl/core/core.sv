@@ -35,12 +35,66 @@ module core (
   logic        rst;
 
   assign clk = core_clk;
-  assign rst = core_rst;
+
+  // ==========================================================================
+  // Local resets
+  // ==========================================================================
+  // Each unit takes its own register copy of core_rst, placed by the unit,
+  // so no path of the core starts at the domain's one reset register. The
+  // units enter reset with core_rst and leave it one cycle after it.
+  logic [1:0]       pair_rst;
+  logic [LANES-1:0] engine_rst;
+  logic [LANES-1:0] arbitration_rst;
+
+  reset_copy front_reset (.clk (clk), .rst_in (core_rst), .rst (rst));
+
+  for (genvar p = 0; p < 2; p++) begin : pair_reset_gen
+    reset_copy copy (.clk (clk), .rst_in (core_rst), .rst (pair_rst[p]));
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : lane_reset_gen
+    reset_copy engine_copy      (.clk (clk), .rst_in (core_rst), .rst (engine_rst[n]));
+    reset_copy arbitration_copy (.clk (clk), .rst_in (core_rst), .rst (arbitration_rst[n]));
+  end
+
+  // ==========================================================================
+  // Record slice
+  // ==========================================================================
+  // The records reach the dispatcher, the builders and the track store
+  // through a register slice, one cycle after the receive side offers them.
+  logic [1:0]   sweeping;
+  logic         slice_valid;
+  logic         slice_ready;
+  logic [1:0]   slice_type;
+  logic [149:0] slice_data;
+  logic         slice_waiting;
+  logic [151:0] slice_next;
+  logic [1:0]   slice_bank_in_use;
+
+  record_slice #(.WIDTH (152)) front_slice (
+    .clk        (clk),
+    .rst        (rst),
+    .hold       (sweeping != '0),
+    .in_valid   (rec_valid),
+    .in_ready   (rec_ready),
+    .in_data    ({rec_type, rec_data}),
+    .out_valid  (slice_valid),
+    .out_ready  (slice_ready),
+    .out_data   ({slice_type, slice_data}),
+    .skid_valid (slice_waiting),
+    .skid_out   (slice_next)
+  );
+
+  // An event holds its weight bank from the moment the slice takes its START
+  always_comb begin
+    slice_bank_in_use = '0;
+    if (slice_valid && slice_type == rouen_pkg::REC_START) slice_bank_in_use[slice_data[16]] = 1'b1;
+    if (slice_waiting && slice_next[151:150] == rouen_pkg::REC_START) slice_bank_in_use[slice_next[16]] = 1'b1;
+  end
 
   // ==========================================================================
   // Dispatcher
   // ==========================================================================
-  logic [1:0]       sweeping;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] candidate_write;
@@ -50,10 +104,10 @@ module core (
     .clk        (clk),
     .rst        (rst),
     .hold       (sweeping != '0),
-    .rec_valid  (rec_valid),
-    .rec_ready  (rec_ready),
-    .rec_type   (rec_type),
-    .start_lane (rec_data[1:0]),
+    .rec_valid  (slice_valid),
+    .rec_ready  (slice_ready),
+    .rec_type   (slice_type),
+    .start_lane (slice_data[1:0]),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready)
   );
@@ -121,12 +175,12 @@ module core (
 
     builder_pair pair (
       .clk                   (clk),
-      .rst                   (rst),
+      .rst                   (pair_rst[p]),
       .sweeping              (sweeping[p]),
       .rec_valid             (pair_rec_valid),
       .rec_ready             (pair_rec_ready),
-      .rec_type              (rec_type),
-      .rec_data              (rec_data),
+      .rec_type              (slice_type),
+      .rec_data              (slice_data),
       .candidate_write       (pair_candidate_write),
       .fill_buffer           (pair_fill_buffer),
       .node_valid            (pair_node_valid),
@@ -206,17 +260,27 @@ module core (
 
   // Candidates are written only into a free record buffer, never into the
   // one being copied, so a read never meets a write and is left undefined.
+  // The write is registered first: the store is shared by the four lanes
+  // and sits away from the builders, and the copy reads a slot long after
+  // its candidate was written.
   for (genvar l = 0; l < 2; l++) begin : track_gen
     logic [55:0] track_store [512];
+    logic        write_enable;
     logic [8:0]  write_address;
+    logic [55:0] write_data;
     logic [8:0]  read_address;
 
-    assign write_address = {write_lane, fill_buffer[write_lane], rec_data[149:144]};
-    assign read_address  = {granted_lane, result_buffer[granted_lane], result_slot[granted_lane][6*l +: 6]};
+    assign read_address = {granted_lane, result_buffer[granted_lane], result_slot[granted_lane][6*l +: 6]};
 
     always_ff @(posedge clk) begin
-      if (candidate_write != '0) track_store[write_address] <= rec_data[139:84];
-      track_word[l] <= candidate_write != '0 && write_address == read_address ? 'x : track_store[read_address];
+      write_enable  <= !rst && candidate_write != '0;
+      write_address <= {write_lane, fill_buffer[write_lane], slice_data[149:144]};
+      write_data    <= slice_data[139:84];
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_enable) track_store[write_address] <= write_data;
+      track_word[l] <= write_enable && write_address == read_address ? 'x : track_store[read_address];
     end
   end
 
@@ -243,7 +307,7 @@ module core (
 
     engine lane_engine (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (engine_rst[n]),
       .node_valid   (node_valid[n]),
       .node_ready   (node_ready[n]),
       .node_bank    (node_bank[n]),
@@ -278,7 +342,7 @@ module core (
 
     arbitration lane_arbitration (
       .clk                   (clk),
-      .rst                   (rst),
+      .rst                   (arbitration_rst[n]),
       .score_valid           (score_valid),
       .score_slot            (score_slot),
       .score_value           (score_value),
@@ -366,7 +430,7 @@ module core (
   // Weight banks held by any event in the core
   // ==========================================================================
   always_comb begin
-    bank_in_use = '0;
+    bank_in_use = slice_bank_in_use;
     for (int n = 0; n < LANES; n++) begin
       bank_in_use = bank_in_use | engine_bank_in_use[n] | builder_bank_in_use[n];
     end

@@ -594,8 +594,12 @@ module stub_table (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      // The pointer rests at row 0 for one reset cycle, where row 0 is
+      // cleared, and then at row 1, so the sweep after the release starts
+      // at row 1 when the reset lasts three cycles or more; the builder
+      // pair's reset lasts at least four.
       state          <= SWEEP;
-      sweep_pointer  <= '0;
+      sweep_pointer  <= state == SWEEP && sweep_pointer <= 10'd1 ? 10'd1 : 10'd0;
       tag_low        <= 3'd1;
       tag_high       <= '0;
       round_events   <= '0;

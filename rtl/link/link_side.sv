@@ -66,9 +66,14 @@ module link_side (
   logic [7:0]   hold_taken;
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
+    // each source takes its own register copy of link_rst, see reset_copy
+    logic source_rst;
+
+    reset_copy source_reset (.clk (link_clk), .rst_in (link_rst), .rst (source_rst));
+
     link_source #(.SOURCE(s)) source (
       .clk                (link_clk),
-      .rst                (link_rst),
+      .rst                (source_rst),
       .io_rst             (rx_io_rst),
       .eclk               (rx_eclk[s / 4]),
       .pins               (rx_lane[3*s +: 3]),

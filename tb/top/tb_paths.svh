@@ -76,8 +76,8 @@
 // given here and nowhere else.
 `define TB_LANE_RECORD_VALID(n)  dut.lanes.lane_valid[n]
 `define TB_LANE_RECORD_READY(n)  dut.lanes.lane_ready[n]
-`define TB_LANE_RECORD_TYPE      dut.lanes.rec_type
-`define TB_LANE_RECORD_DATA      dut.lanes.rec_data
+`define TB_LANE_RECORD_TYPE      dut.lanes.slice_type
+`define TB_LANE_RECORD_DATA      dut.lanes.slice_data
 `define TB_GRAPH_VALID(n)        dut.lanes.graph_valid[n]
 `define TB_GRAPH_READY(n)        dut.lanes.graph_ready[n]
 `define TB_GRAPH_EDGES(n)        dut.lanes.graph_edges[n]

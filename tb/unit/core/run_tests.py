@@ -14,6 +14,7 @@ BUILD = ROOT / "build" / "core"
 
 RTL = [
     "rtl/rouen_pkg.sv",
+    "rtl/common/reset_copy.sv",
     "rtl/core/lutram_fifo.sv",
     "rtl/core/node_features.sv",
     "rtl/core/edge_features.sv",
@@ -22,6 +23,7 @@ RTL = [
     "rtl/core/builder_pair.sv",
     "rtl/core/arbitration.sv",
     "rtl/core/record_dispatch.sv",
+    "rtl/core/record_slice.sv",
     "rtl/core/core.sv",
 ]
 TB = ["tb/unit/core/engine_stub.sv", "tb/unit/core/tb_core.sv"]

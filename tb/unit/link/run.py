@@ -19,6 +19,7 @@ RTL = [
     "rtl/common/async_fifo.sv",
     "rtl/common/async_fifo_block.sv",
     "rtl/common/sync_bit.sv",
+    "rtl/common/reset_copy.sv",
     "rtl/link/link_decoder.sv",
     "rtl/link/link_deskew.sv",
     "rtl/link/link_lane.sv",
