@@ -1070,7 +1070,9 @@ No.   From                 To                   Method
 ====  ===================  ===================  ============================
 C1    ``link_clk``         ``core_clk``         record FIFO, Gray pointers
 C2    ``host_clk``         ``link_clk``         offsets, enable, threshold
-                                                levels, activation pulse
+                                                and activation held in a
+                                                register bundle under a
+                                                two-phase toggle handshake
 C3    ``host_clk``         ``core_clk``         weight FIFO, Gray pointers
 C4    ``core_clk``         ``host_clk``         bank-in-use levels
 C5    ``core_clk``         ``tx_clk``           result buffer, commit pulse
@@ -1095,7 +1097,16 @@ and the crossing check counts them apart.
 The routed delay of every Gray-coded bus is limited to the shorter of its
 two clock periods less 1.5 ns, which covers clock-to-output and setup.
 A longer bit could be sampled after a later bit has already changed, which
-would show a pointer older than its start.
+would show a pointer older than its start. The bundle of C2 is loaded in
+the ``host_clk`` cycle that flips the request toggle and held until the
+acknowledge returns, and ``link_clk`` takes it two edges after its
+synchronizer's first stage could first see the toggle, so its routed delay
+has the same bound. A lone level or toggle that no other bit is read
+with (the PLL lock levels, the divider-phase samples and the divided
+reference into ``osc_clk``) only arrives later when its route is long,
+by at most one sink cycle while its routed delay stays under the sink's
+period less 1.5 ns, which is its bound. The crossing check applies these
+bounds on every routed run.
 
 The handoff from ``link_clk`` to ``tx_clk`` (C6) is a plain register
 transfer with no synchronizing margin of its own, so its routed delays are
@@ -1147,10 +1158,14 @@ captures the new value, one cycle earlier than the latency count of the
 transmit side assumes, and the header leaves one ``tx_clk`` cycle early. The transfer
 itself stays clear of metastability, because the data arrives between
 0.71 ns and 1.02 ns against a window around the 3.77 ns edge that closes
-at 2.77 ns. This is a known fault. The crossing check reports it on every
-routed run while the routed phase stays between 12.8 ns and 14.8 ns, and
-then checks the data against the edge that actually captures it. A phase
-outside that range, or any path outside its window, fails the run.
+at 2.77 ns. This is a known fault. The fabric route moves with the
+placement: full run 10 gives S = 9.83 ns and φ = 14.83 ns, where the
+capturing edge lies 4.83 ns after the launch. The crossing check reports
+the fault on every routed run while the routed phase stays between 11.5 ns
+and 15.5 ns, where the capturing edge lies 1.5 ns to 5.5 ns after the
+launch, and then checks the data against the edge that actually captures
+it. A phase outside that range, or any path outside its window, fails the
+run.
 
 The window assumes that the phase detector of each divided clock decides
 correctly. Its sample registers are clocked through the fabric and see

@@ -120,6 +120,11 @@ def main():
     parser.add_argument("report_json")
     parser.add_argument("--synchronizer", default=r"(\.meta(_|\[|$)|_reset_sync\.chain|_phase\.at_(rise|fall))",
                         help="regular expression naming the first stage of every synchronizer")
+    parser.add_argument("--bundle", default=r"(^|\.)bundle_hold(\[|$)",
+                        help="regular expression naming the held data of a toggle handshake, bounded as a Gray bus")
+    parser.add_argument("--single-bit", default=r"(\.osc_inputs_sync|\.watchdog\.divided_sync)\.meta(_|\[|$)",
+                        help="regular expression naming synchronizers of lone levels and toggles, bounded by "
+                             "the sink's period")
     parser.add_argument("--async-reset", default=r"(_reset_request|_io_rst)$",
                         help="regular expression naming the nets that assert resets asynchronously")
     parser.add_argument("--fixed-phase", required=True,
@@ -146,6 +151,8 @@ def main():
         for source, sink, low, high, cause in read_rows(args.known_faults, 5):
             known[(source, sink)] = (float(low), float(high), cause)
     synchronizer = re.compile(args.synchronizer)
+    bundle = re.compile(args.bundle)
+    single_bit = re.compile(args.single_bit)
     async_reset = re.compile(args.async_reset)
     async_count = 0
 
@@ -169,7 +176,12 @@ def main():
             if (source, sink) in handoffs:
                 handoff_nets[(source, sink)].append((net, endpoint))
                 continue
-            if synchronizer.search(endpoint["cell"]):
+            if single_bit.search(endpoint["cell"]):
+                # a lone level or toggle: its delay only adds to the latency
+                bound = periods[sink] - SETUP_MARGIN_NS
+            elif synchronizer.search(endpoint["cell"]) or bundle.search(net["net"]):
+                # Gray-coded buses, and the held data of a toggle handshake,
+                # which is taken two sink edges after the toggle at the earliest
                 bound = min(periods[source], periods[sink]) - SETUP_MARGIN_NS
             else:
                 faults.append(f"{net['net']} -> {endpoint['cell']}: {source} to {sink} without a synchronizer")
