@@ -1240,17 +1240,17 @@ Step                                      Bound           128 edges    140 edges
 ========================================  ==============  ===========  ===========
 Window close seen by the collection       14 + 171        1.85 µs      1.85 µs
 stage                                     ``link_clk``
-END record taken by the builder, behind   measured        2.51 µs      2.51 µs
+END record taken by the builder, behind   measured        2.52 µs      2.52 µs
 the queued candidates
-Graph done                                156 and 162     4.59 µs      4.67 µs
+Graph done                                156 and 162     4.60 µs      4.68 µs
                                           after END
-Last edge encoded, the later of the       156 and 162     4.59 µs      4.67 µs
+Last edge encoded, the later of the       156 and 162     4.60 µs      4.68 µs
 first record plus 256 or 268 and the      after END
 last edge plus 1
-Main array, start decision to done        482 and 500     11.01 µs     11.34 µs
-Commit of 64 tracks after the last        41              11.56 µs     11.88 µs
+Main array, start decision to done        482 and 500     11.02 µs     11.35 µs
+Commit of 64 tracks after the last        41              11.57 µs     11.89 µs
 score
-Latest commit the core makes, 880         START + 880     11.81 µs     11.81 µs
+Latest commit the core makes, 880         START + 880     11.82 µs     11.82 µs
 cycles after START
 Latest commit taken by the formatter      12 ``tx_clk``   11.88 µs     11.88 µs
                                           before the
@@ -1261,10 +1261,12 @@ Slack to the core's commit limit                          0.25 µs      -0.07 µ
 The END record waits in the record queue behind the candidates of the
 event, because the builder takes one candidate every 2 cycles while eight
 sources in step deliver eight every 15 ``link_clk`` cycles. The top-level
-testbench measures END taken 2,507 ns after ``t0`` for full frames with
-every source at offset 16 (``r12_offsets16``), 2,427 ns for the worst-skew
-event (``r5_worst_skew``) and 1,907 ns for an event of few candidates, and
-the budget takes the largest. At 128 edges the budget closes by 0.25 µs.
+testbench measures END taken by the builder 2,520 ns after ``t0`` for full
+frames with every source at offset 16 (``r12_offsets16``), 2,441 ns for the
+worst-skew event (``r5_worst_skew``) and 1,921 ns for an event of few
+candidates, and the budget takes the largest. These figures include the
+record slice of section 9.1, which delays END and START alike by one
+cycle, so the slack is the same as without it. At 128 edges the budget closes by 0.25 µs.
 At 140 edges the worst event misses the core's commit limit by 0.07 µs
 and would leave as an incomplete header. The backlog in the record queue
 costs about 0.58 µs, so an intake of one candidate per cycle would close
@@ -1275,16 +1277,16 @@ record of an event with every source at offset 16 reaches the builder 127
 cycles before END, so the encoder's own work (256 or 268 cycles) ends
 before the last edge in both columns. The main array starts at graph done,
 because the first weight copy of the event runs ahead of it. START reaches
-the core about 5 cycles after ``t0``, which puts the core's commit limit
-at 11.81 µs, ahead of the formatter's 11.88 µs, so the core's limit is
-the one that binds.
+the builder about 6 cycles after ``t0``, which puts the core's commit
+limit at 11.82 µs, ahead of the formatter's 11.88 µs, so the core's limit
+is the one that binds.
 
 The bounds hold when the rows are released as their candidates arrive. A
 row that is still incomplete at END, because a present source sent fewer
 than eight candidates or none, is looked up after END, and section 5.2
-gives no bound for that case. The core unit testbench measures 177 cycles
-from END to graph done for it, 21 more than the bound, which would take
-0.28 µs from the slack at 128 edges.
+gives no bound for that case. The core unit testbench measures 179 cycles
+from END at the core's record input to graph done for it, 23 more than
+the bound, which would take 0.31 µs from the slack at 128 edges.
 
 The top-level testbench reports, for every compared event, the slack from
 the commit seen on the transmit side to the header's send time. For the
