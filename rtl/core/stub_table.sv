@@ -45,6 +45,9 @@ module stub_table (
 
   logic [1:0]          state;
   logic [9:0]          sweep_pointer;
+  /* verilator lint_off PROCASSINIT */
+  logic                reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic                sweep_write;
   logic [2:0]          tag_low;
   logic [3:0]          tag_high;
@@ -594,12 +597,13 @@ module stub_table (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      // The pointer rests at row 0 for one reset cycle, where row 0 is
-      // cleared, and then at row 1, so the sweep after the release starts
-      // at row 1 when the reset lasts three cycles or more; the builder
-      // pair's reset lasts at least four.
+      // The pointer rests at row 0 for the first reset cycle, where row 0
+      // is cleared, and at row 1 after it, so the sweep after the release
+      // starts at row 1 when the reset lasts three cycles or more; the
+      // builder pair's reset lasts at least four.
       state          <= SWEEP;
-      sweep_pointer  <= state == SWEEP && sweep_pointer <= 10'd1 ? 10'd1 : 10'd0;
+      sweep_pointer  <= {9'd0, reset_seen};
+      reset_seen     <= 1'b1;
       tag_low        <= 3'd1;
       tag_high       <= '0;
       round_events   <= '0;
@@ -607,6 +611,7 @@ module stub_table (
       last_client    <= 1'b1;
       table_released <= 1'b0;
     end else begin
+      reset_seen     <= 1'b0;
       table_released <= 1'b0;
 
       if (sweep_write) begin
