@@ -66,7 +66,13 @@ their stripes.
 The constraints are written by ``flow/floorplan.py``, which nextpnr runs
 before placement. It stops the run when it does not find 39 multipliers in
 each engine, so that a renamed hierarchy cannot leave the engines free
-without notice.
+without notice. Run on the netlist of one engine placed alone, whose cells
+carry no lane names, it stopped nextpnr with exit status 1.
+
+The host port, register block and spy buffer are not constrained. A
+region for them below the stripes left the static placer's legaliser
+unfinished, and the heap placer found no legal site for a distributed-RAM
+cell of the weight FIFO (run record of full runs 8 to 15).
 
 3 Placement
 ===========

@@ -963,7 +963,7 @@ sources. A copy asserts with the domain reset, without waiting for a
 clock edge, and releases at the first edge after it, so these units leave
 reset one cycle after the domain reset ends. The copies keep the domain's
 one reset register out of every timing path of the units (run record of
-full runs 8 to 11). The stub table's sweep pointer rests at row 0 for the
+full runs 8 to 15). The stub table's sweep pointer rests at row 0 for the
 first reset cycle and at row 1 after it, so that the sweep after the
 release covers rows 1 to 1,023 and the sweep still ends 1,024 cycles after
 the core reset ends. A core reset lasts at least three cycles, the length
