@@ -1341,7 +1341,9 @@ the stub table, was left in 216 distributed-RAM cells per pair, where the
 unit runs had put it in block RAM. With the register beside the store and
 synthesis without wide LUTs, as in the unit runs, full run 9 packs the
 whole design into 61,987 sites (74.1%) with 166 EBRs, within the budget
-of 78% and 1,170 sites below the sum of the units. The clocking row has not
+of 78% and 1,170 sites below the sum of the units. With the record slice
+and the reset copies of section 11.1, full run 15 packs it into 62,129
+sites (74.3%). The clocking row has not
 been placed alone, because its PLLs and clock dividers need their pins,
 and its figure counts the synthesized cells of the clocking, the core's
 track store and result path, and the top level in the full design.
