@@ -57,19 +57,20 @@ The steps are listed below.
 | `synth-check` | synthesis of the whole top level and nextpnr packing |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
-A CI run from a clean clone of commit 8e7e4e2 took 19 minutes 16
-seconds with 15 jobs, with one place-and-route run on the machine beside
-it. The synthesis and packing of the whole design run beside the
-simulations, so the longest branch is the top-level testbench with its
-three Verilator builds and the planted faults that run it again.
+A CI run from a clean clone of commit d6b4cfb took 12 minutes 7 seconds
+with 15 jobs and passed, with no place-and-route run beside it. The
+synthesis and packing of the whole design run beside the simulations, so
+the longest branch is the top-level testbench with its three Verilator
+builds and the planted faults that run it again.
 
 The full-size runs are outside CI. `make full SEED=n GRADE=8` synthesizes,
 places with the region constraints of `flow/floorplan.py` and routes,
 packs the bitstream and writes the clock, hold, utilization and crossing
 reports and a placement picture under `build/full/`, and stops with a
 capacity report when the packed design does not fit. Synthesis takes
-about 9 minutes, placement 7 and routing 25 to 50. `make release` runs seeds 1 to 4 side by side, and `make
-coverage` measures the line coverage of the top-level testbench.
+about 9 minutes, placement 7 and routing 25 to 50. `make release` runs
+seeds 1 to 4 side by side, and `make coverage` measures the line coverage
+of the top-level testbench.
 
 ## Status
 
@@ -87,7 +88,7 @@ the design and its tests.
 | Top-level testbench | 19 of 20 tests pass, `reset_tx` a listed miss | 25c01f0 |
 | `r3_reference_loss` under Icarus | passes, relock awaited within the 100 µs allowed | 98f8c7e |
 | Four-state run (Icarus) | passes | 25c01f0 |
-| Line coverage of the RTL by the top-level testbench | 94.87% of 3,470 lines, branches 90.1%, not measured again since | a654c47 |
+| Line coverage of the RTL by the top-level testbench | 94.92% of 3,505 lines, branches 90.1% | 25c01f0 |
 | Unit testbenches | every unit passes, the core's `bounds` and `bounds_adverse` runs with no stall listed misses | 25c01f0 |
 | PHY management master | frames checked bit for bit against a PHY model, both turnarounds, a PHY that does not answer | 8e7e4e2 |
 | Spy buffer across a host reset, dropped records | kept and counted, unit test passes | 8e7e4e2 |
@@ -110,25 +111,26 @@ the design and its tests.
 
 ## Known Issues
 
-1. `host_clk` does not meet 125 MHz: 88.20 MHz on seed 1 and 84.76 MHz on seed 2ISSUE. Its critical
-   paths lie in the register block, which connects to every clock domain
-   and spreads over about 65 columns, so half or more of each path is
-   routing: from the weight FIFO's room or the core's reset state through
-   the bus handshake to the PHY management request and the drain timer,
-   and from the bus address through the counter memory to the response
-   (`runs/full-5`). Three attempts were made. A region for the host port,
-   register block and spy buffer below the engine stripes (run 11) left the
-   static placer's legaliser unfinished on three seeds, and so did a region
-   for their LUTs alone. The heap placer with the same region found no
-   legal site for a distributed-RAM cell of the weight FIFO. A register
-   bus whose read value is taken a cycle after the request and whose ready
-   comes from a register (run 13, not taken into the tree) reached only
-   87.9 and 93.7 MHz, because the path moved to the host reset and the
-   spread of the block, and it lengthens every register access by a cycle,
-   so the testbench's configuration of two weight banks no longer fits the
-   70 µs preamble of its cases. The next steps are a placement that holds
-   the register block together and local copies of `host_rst` and of the
-   core's reset state.
+1. `host_clk` does not meet 125 MHz: run 15 reaches 88.2 MHz on seed 1 and
+   84.8 MHz on seed 2, and the best routed figure is 104.2 MHz (run 9,
+   seed 2). Its critical paths lie in the register block, which connects
+   to every clock domain and spreads over about 65 columns, so half or
+   more of each path is routing: from the weight FIFO's room or the core's
+   reset state through the bus handshake to the PHY management request and
+   the drain timer, and from the bus address through the counter memory to
+   the response (`runs/full-5`). Three attempts were made. A region for
+   the host port, register block and spy buffer below the engine stripes
+   (run 11) left the static placer's legaliser unfinished on three seeds,
+   and so did a region for their LUTs alone. The heap placer with the same
+   region found no legal site for a distributed-RAM cell of the weight
+   FIFO. A register bus whose read value is taken a cycle after the
+   request and whose ready comes from a register (run 13, not taken into
+   the tree) reached only 87.9 and 93.7 MHz, because the path moved to the
+   host reset and the spread of the block, and it lengthens every register
+   access by a cycle, so the testbench's configuration of two weight banks
+   no longer fits the 70 µs preamble of its cases. The next steps are a
+   placement that holds the register block together and local copies of
+   `host_rst` and of the core's reset state.
 2. `core_clk` meets 75 MHz in runs 12 and 15, but its margin
    depends on the placement: run 13, with the same core and a changed
    register block, reached 66.5 MHz on seed 1. The remaining long path
@@ -137,8 +139,7 @@ the design and its tests.
    engine's stripe and its builder pair. A register slice on the node bus
    would cut it.
 3. Grade 7, the four-seed release and the netlist smoke test have not
-   been run. Line coverage was last measured at commit a654c47, before the
-   record slice and the reset copies.
+   been run.
 4. The builder's bound on graph done is proven at 156 cycles after END
    (162 at 140 edges), not at the required 150 cycles, for an event
    with every source at offset 16 and six distinct stubs in every
@@ -208,6 +209,6 @@ the design and its tests.
 17. A full run takes 7 minutes to place and 25 to 50 minutes to route,
     and the frequency of `core_clk` moves by up to 15 MHz from one seed
     to the next.
-18. A CI run takes about CITIME minutes with 15 jobs, against the aim of
-    20, and the planted faults rerun the top-level testbench one after
-    another, so it has little room left.
+18. The planted faults rerun the top-level testbench one after another,
+    so they set the length of a CI run, 12 minutes with 15 jobs (commit
+    d6b4cfb), and that length grows with every planted row.
