@@ -45,6 +45,8 @@ python3 scripts/check_crossings.py "$run/report.json" --clock-paths "$run/clock_
   --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt \
   > "$run/crossings.txt" 2>&1 || status=${status:-1}
 cat "$run/crossings.txt"
+python3 scripts/unit_use.py "$run/routed.json" > "$run/units.txt" 2>&1 || status=${status:-1}
+cat "$run/units.txt"
 python3 scripts/placement_png.py "$run/routed.json" "$run/placement.png" > "$run/placement.txt" || true
 
 # packing
