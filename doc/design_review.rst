@@ -230,3 +230,20 @@ table below continues the row numbers.
      - The unit budget names the run of every figure and gives the full
        run's total beside the out-of-context sum (specification section 15).
      - unit budget table of the specification
+   * - R22
+     - Bank 1 is written while the lane runs events at the schedule floors,
+       and the host names it 0.51 µs after the last write. The encoder's
+       load of the bank waits up to 211 cycles for the main array's weight
+       copies and ends up to 243 cycles after the write reaches the engine,
+       while the first transfer of an event on bank 1 can come after 33
+       cycles. The transfer is held for up to 210 cycles, and the record
+       stream of all four lanes stops with it.
+     - serious
+     - The load bound is derived (specification section 6.4). Proposed fix,
+       not yet made: a bank counts as being written for 512 ``host_clk``
+       cycles (4.10 µs) after its last weight write, longer than the
+       weight queue's 0.5 µs and the load's 3.24 µs less the 0.43 µs from
+       the activation to the first transfer, so an activation cannot come
+       before the load ends.
+     - engine unit case ``collision``, which measures the 241-cycle load
+       bound; the activation time is not tested

@@ -627,17 +627,67 @@ weights (two node beats and one edge item per bank) in a distributed RAM
 addressed by bank, kind and beat, and each row keeps the biases of both
 banks. A bank is loaded through the read port in the cycles that the
 main array copies leave free, after a reset and after every host write to
-it. The 28 words are in 31 cycles after the load starts when no copy
-intervenes. A bank is written only while no event uses it, so a bank is
-never loaded under an item that reads it. A transfer on a bank that is
-still loading is held until the load ends. This can only happen to an event
-that follows a host write to its bank closely, because the main array
-copies can hold the read port for most of a phase.
+it. The load request rises two cycles after a write reaches the engine's
+weight register, and a later write to the same bank starts the load
+again, so the load that completes is the one after the last write. Words
+of a restarted load still in the read pipeline are written again by the
+new load, which ends only on the last of 28 words read in order from word
+0. Without copies the bank is marked loaded 30 cycles after the request
+rises. A bank is written only while no event uses it, so a bank is never
+loaded under an item that reads it. A transfer on a bank that is still
+loading is held until the load ends.
+
+The copies hold the read port longest while the array runs events at the
+floors back to back, each with at most 54 edges and 16 nodes, so that
+P = 27 and M = 16. Each such event then starts 204 cycles after the one
+before, as soon as its first edge layer is in, and the port is held as
+listed below, in cycles after the start decision.
+
+==========  ===================================  =====
+Cycles      Copy                                 Words
+==========  ===================================  =====
+4 to 37     node layer 0                         34
+41 to 58    edge layer 1                         18
+63 to 96    node layer 1                         34
+100 to 117  edge layer 2                         18
+122 to 155  node layer 2                         34
+159 to 179  decoder, w and b                     21
+184 to 201  edge layer 0 of the next event       18
+==========  ===================================  =====
+
+The copies take 177 of the 204 cycles. The 27 free cycles come in runs of
+two to four, and the longest run of copies is a node layer of 34 cycles.
+A load whose request rises as a node-layer copy starts has read 27 words
+when the same copy of the next event starts, and it reads its 28th word
+after that copy. Its bank is marked loaded at most 204 + 34 + 3 = 241
+cycles (3.21 µs) after the request rises, so the copies hold a load back
+by at most 211 cycles. Longer phases, longer decoder passes and gaps
+between events only add free cycles, so 241 cycles bounds every load. The
+array never waits for a load, and every load ends well within the
+600-cycle turn of a lane.
+
+A load holds a transfer only when an event on its bank sends one before
+the load ends. The bank rules of section 8 let the host name a bank 0.51
+µs after its last write was taken, and the write can reach the engine up
+to 0.5 µs after it was taken (Host Interface, section 5). An event that
+uses the bank has its ``t0`` at least 0.2 µs after the activation, and its
+first candidate is complete 9 symbols (0.23 µs) after ``t0`` at the
+earliest. Its first transfer can therefore come 0.44 µs (33 cycles) after
+the last write reaches the engine, or a little later with the pipeline
+from the collection stage to the engine. That covers a load without
+copies, whose bank is loaded 32 cycles after the write, but not the bound.
+The first event after a prompt activation can have its transfers held for
+up to 243 - 33 = 210 cycles, and even at one event per turn the lane's
+previous event can still be in its last iteration. A load that meets its
+last node-layer copy and the decoder copy of an event of 64 nodes and at
+most 54 edges takes 85 cycles.
 
 Note that the encoder must not hold transfers in normal operation. The
 builder takes a candidate only when its node register is free, so a held
 node stops the record stream of all four lanes. The record queue has room
 for about 10 cycles of stall beyond the backlog of eight sources in step.
+The bank rules above do not keep a load ahead of the first transfer, and
+the design review table lists this as R22.
 
 Each node keeps four partial sums, for the earlier and the later end of
 each of the two edge lanes. Each is 8 bits, exact up to 17 messages, and
