@@ -664,7 +664,9 @@ cycles (3.21 µs) after the request rises, so the copies hold a load back
 by at most 211 cycles. Longer phases, longer decoder passes and gaps
 between events only add free cycles, so 241 cycles bounds every load. The
 array never waits for a load, and every load ends well within the
-600-cycle turn of a lane.
+600-cycle turn of a lane. The engine unit testbench writes the bank at
+each of the 204 cycles of one such period and measures 241 cycles at the
+worst (case ``collision``, commit 3c41668).
 
 A load holds a transfer only when an event on its bank sends one before
 the load ends. The bank rules of section 8 let the host name a bank 0.51
@@ -680,7 +682,7 @@ The first event after a prompt activation can have its transfers held for
 up to 243 - 33 = 210 cycles, and even at one event per turn the lane's
 previous event can still be in its last iteration. A load that meets its
 last node-layer copy and the decoder copy of an event of 64 nodes and at
-most 54 edges takes 85 cycles.
+most 54 edges takes 85 cycles by the same count.
 
 Note that the encoder must not hold transfers in normal operation. The
 builder takes a candidate only when its node register is free, so a held
