@@ -669,9 +669,9 @@ each of the 204 cycles of one such period and measures 241 cycles at the
 worst (case ``collision``, commit 3c41668).
 
 A load holds a transfer only when an event on its bank sends one before
-the load ends. The bank rules of section 8 let the host name a bank 0.51
-µs after its last write was taken, and the write can reach the engine up
-to 0.5 µs after it was taken (Host Interface, section 5). An event that
+the load ends. The bank rules of section 8 let the host name a bank
+0.51 µs after its last write was taken, and the write can reach the engine
+up to 0.5 µs after it was taken (Host Interface, section 5). An event that
 uses the bank has its ``t0`` at least 0.2 µs after the activation, and its
 first candidate is complete 9 symbols (0.23 µs) after ``t0`` at the
 earliest. Its first transfer can therefore come 0.44 µs (33 cycles) after
