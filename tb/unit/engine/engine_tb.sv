@@ -207,6 +207,31 @@ module engine_tb;
 
   engine dut (.*);
 
+  // Block RAMs hold zero after configuration. The unused lane of an odd
+  // last edge pair reads entries that no event has written, and in a
+  // four-state simulator the packed adders would spread their unknown
+  // value to the used lane, so the stores start at zero as on the device.
+  initial begin
+    for (int i = 0; i < 128; i++) begin
+      dut.g_encoded[0].u_store.store[i] = '0;
+      dut.g_encoded[1].u_store.store[i] = '0;
+      dut.g_encoded[2].u_store.store[i] = '0;
+      dut.g_encoded[3].u_store.store[i] = '0;
+      dut.g_work[0].u_store.store[i]    = '0;
+      dut.g_work[1].u_store.store[i]    = '0;
+      dut.g_work[2].u_store.store[i]    = '0;
+      dut.g_work[3].u_store.store[i]    = '0;
+      dut.g_work[4].u_store.store[i]    = '0;
+      dut.g_edge[0].u_encoded.store[i]  = '0;
+      dut.g_edge[1].u_encoded.store[i]  = '0;
+      dut.u_ends.store[i]               = '0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      dut.g_edge[0].u_work.store[i] = '0;
+      dut.g_edge[1].u_work.store[i] = '0;
+    end
+  end
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
