@@ -682,42 +682,70 @@ track count is updated with every decision, so the header is ready as soon
 as the last mark has landed. The engine's done pulse must not come before
 the event's last score.
 
-The kept list is copied to the result buffer at two words per cycle. Word
-index i travels on word lane i mod 2. The header takes the first beat, and
-each further beat carries the kept tracks of one slot pair (2k, 2k + 1),
-in slot order up to the last pair that holds a kept slot. The commit
-travels with the last beat. The copy timing in ``core_clk`` cycles is
-given in the following table, for an event whose last kept slot lies in
-pair k (k + 1 beats after the header, at most 32).
+The result buffer on the transmit side holds eight event buffers, one for
+each value of the event number modulo 8. Event k leaves the pins from
+12.0 µs to at most 13.6 µs after its ``t0``, and the buffer is written again
+by event k + 8 from its first record, 16 µs after that ``t0``. An event
+buffer holds, for each of the 64 slots, the track word and two score
+entries, one for each score lane of the engine, and a commit record of
+three words: the header, the keep mask (bit s set when slot s is kept) and
+the score-lane mask (bit s set when slot s was scored on score lane 1).
+The core fills the buffer while the event is processed.
 
-=========================================  ======================  =========
-Step                                       Cycle                   64 tracks
-=========================================  ======================  =========
-Engine done pulse                          D                       D
-Kept list and count taken, port requested  D + 4                   D + 4
-Grant and commit check (the decision)      G, at least D + 6       D + 6
-Header at the core's result port           G + 2                   D + 8
-Commit at the core's result port           G + 3 + k               D + 40
-=========================================  ======================  =========
+* The track word of a candidate is written at its slot when the builder
+  takes its CAND record.
+* Each score is written at its slot in the entry of its score lane, in the
+  order in which the lanes' scores reach the shared port.
+* After the last mark has landed, the unit writes the commit record and
+  passes the commit to the transmit side.
 
-The commit therefore comes at most 34 cycles after the decision, and 41
-cycles after the last score when the done pulse follows it by one cycle,
-against 77 cycles for a copy at one word per cycle. An event without kept
-tracks commits with its header, 2 cycles after the decision.
+The formatter sends the kept slots in slot order. It reads the commit
+record in the three cycles after the header prefetch, and ahead of each
+track slot it reads the word of the lowest kept slot not yet sent, with
+the score entry that the score-lane mask names.
 
-An event is copied only when its commit is certain to leave the core
-within 880 ``core_clk`` cycles of its START. The check is made at the
-grant with the record age A of the cycle before it, and the event is
-copied when A + 36 <= 880, which covers a copy of all 32 pairs and keeps
-one cycle in hand. Otherwise it is dropped without a write, so that a late
-commit can never land in the buffer of a newer event with the same lane.
-The check is the same for every event, so an event with few tracks is
-dropped at the same age as a full one.
+Scores leave the arbitration unit two cycles after they reach it, two a
+cycle. The four lanes share one score port of two scores a cycle, and each
+lane's scores wait in a queue of 64 beats in the result path. The port
+serves the lanes in a rotating order that starts at the lane after the
+last one to commit, which is the lane of the oldest event in the core, so
+the scores of that event wait for no other lane. An engine gives the
+scores of an event in pairs, at most 32 beats, and a queue holds the beats
+of at most two events of its lane, because a lane's record buffer is only
+released to the next event but one after the commit or drop.
 
-A lane holds the result port from its grant to its commit, and the other
-lanes wait. While a lane waits, the next event of the lane can score into
-the other buffer of its tables and score stores. That event is taken for
-its own copy only after the waiting one has committed or been dropped.
+The commit of an event is requested when its kept mask is taken. The
+result path grants it once every score beat that reached the queue before
+the request has left it, and one lane at a time. The commit timing in
+``core_clk`` cycles is given in the following table.
+
+=================================================  ==========================
+Step                                               Cycle
+=================================================  ==========================
+Engine done pulse                                  D
+Kept mask and count taken, commit requested        D + 4
+Grant at the result path                           G, at least D + 7
+Decision at the arbitration unit                   G + 1
+Header at the core's result port                   G + 4
+Commit at the core's result port                   G + 6, at least D + 13
+Commit in the result buffer's input register       G + 7, at least D + 14
+=================================================  ==========================
+
+The commit therefore leaves the core 14 cycles after the last score when
+the done pulse follows it by one cycle and no other lane holds the port,
+for every number of kept tracks.
+
+An event is committed only when its commit is certain to reach the result
+buffer's input register within 880 ``core_clk`` cycles of its START. The
+check is made at the decision with the record age A of the grant cycle,
+and the event is committed when A + 8 <= 880, which keeps one cycle in
+hand. Otherwise it is dropped without a commit, so that a late commit can
+never reach the formatter after the header prefetch of its event. The
+scores of a dropped event stay in its buffer and are never read.
+
+A lane's next event is taken for its commit only after the waiting one has
+committed or been dropped. While a lane waits, the next event of the lane
+can score into the other buffer of its tables.
 
 8 Weights
 =========
@@ -818,12 +846,27 @@ score              engine,      two lanes of valid, slot [5:0] and score [7:0]
                    arbitration
 score done         engine,      event info, node mask, labels
                    arbitration
-result write       arbitration, two word lanes of valid, word index [6:0],
-                   core,        slot [5:0] and score [7:0], header flag and
-                   buffer       word [63:0], commit with event number. The
-                                core adds the track words and writes two
-                                words [127:0] a cycle to the result buffer
+score out          arbitration, two lanes of valid, slot [5:0] and score [7:0],
+                   result path  record buffer
+commit request     arbitration, request level, and grant pulse back
+                   result path
+commit word        arbitration, valid, word index [1:0], word [63:0], event
+                   result path  number [15:0], last, drop
+track write        core,        valid, event buffer [2:0], slot [5:0], track
+                   buffer       word [55:0]
+score write        result path, two lanes of valid, event buffer [2:0], slot
+                   buffer       [5:0] and score [7:0]
+commit write       result path, valid, event buffer [2:0], word index [1:0],
+                   buffer       word [63:0], commit with event number [15:0]
 =================  ===========  ================================================
+
+The six buses from the score out bus on carry no ready. Every signal
+of them is registered where it leaves its unit and again where it enters
+the next one. The score queue of section 7 takes every beat, the commit
+words follow a grant, and the buffer takes every write. The event buffer
+is the event number modulo 8. The core takes bit 2 of it from the START
+record of the lane, and the result path maps a score's record buffer to
+it with the value noted at the event's first CAND record.
 
 The event info bundle carries the event number, bank, threshold, the four
 source masks and the truncation, overflow and lookup-cut flags. It
@@ -1020,11 +1063,11 @@ source masks        window close, result commit          END record
 stub entries        lookup, next lookup of the entry     event tag, sweep
 candidate store     CAND record, graph done              event start
 labels, node mask   graph done, result commit            event start
-track words         CAND record, result commit           double buffer
+track words         CAND record, end of sending          event buffer
 node and edge       encoder, last score                  double buffer
 features
 accumulator         edge phase, node phase               node phase read
-result copy         commit, end of sending               overwrite
+scores, commit      score or commit, end of sending      event buffer
 ==================  ===================================  ==================
 
 12 Clocks and Crossings
@@ -1075,7 +1118,9 @@ C2    ``host_clk``         ``link_clk``         offsets, enable, threshold
                                                 two-phase toggle handshake
 C3    ``host_clk``         ``core_clk``         weight FIFO, Gray pointers
 C4    ``core_clk``         ``host_clk``         bank-in-use levels
-C5    ``core_clk``         ``tx_clk``           result buffer, commit pulse
+C5    ``core_clk``         ``tx_clk``           result buffer in dual-clock
+                                                block RAM, commit FIFO, Gray
+                                                pointers
 C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
                                                 ``t0`` pulse and event number
 C7    ``link_clk``         ``host_clk``         status levels and counters
@@ -1087,6 +1132,17 @@ C10   ``core_clk``,        ``host_clk``         spy rings in dual-clock EBR,
 C11   ``host_clk``         ``core_clk``,        spy freeze level
                            ``tx_clk``
 ====  ===================  ===================  ============================
+
+The result buffer of C5 is written on ``core_clk`` and read on
+``tx_clk``. The entries of an event are written before its commit enters
+the commit FIFO and are read only after the formatter has taken the
+commit, so the two ports never meet on an entry in flight. The scores of
+an event that was dropped can still be written while it is sent as an
+incomplete header, and the formatter reads none of its entries. The track
+words of event k + 8 are written at least 2.4 µs after event k has been
+sent. A commit that finds the commit FIFO full or held in reset is kept
+with the last commit of its buffer and sent with the repeats of section
+11.1, so the buffer never holds off the core.
 
 Every domain reset is asserted asynchronously, because a domain's clock
 stops while its PLL relocks, and released through a three-stage
