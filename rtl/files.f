@@ -34,6 +34,7 @@ rtl/core/builder_pair.sv
 rtl/core/record_dispatch.sv
 rtl/core/record_slice.sv
 rtl/core/arbitration.sv
+rtl/core/result_path.sv
 rtl/core/core.sv
 rtl/tx/encoder_8b10b.sv
 rtl/tx/result_buffer.sv

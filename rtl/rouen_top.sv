@@ -162,11 +162,18 @@ module rouen_top #(
   logic [9:0]  weight_entry;
   logic [7:0]  weight_data;
   logic [1:0]  bank_in_use;
-  logic        result_ready;
-  logic [1:0]  result_valid;
-  logic [1:0]  result_lane;
-  logic [13:0] result_index;
-  logic [127:0] result_word;
+  logic        track_valid;
+  logic [2:0]  track_buffer;
+  logic [5:0]  track_slot;
+  logic [55:0] track_word;
+  logic [1:0]  score_valid;
+  logic [2:0]  score_buffer;
+  logic [11:0] score_slot;
+  logic [15:0] score_value;
+  logic        record_valid;
+  logic [2:0]  record_buffer;
+  logic [1:0]  record_index;
+  logic [63:0] record_word;
   logic        result_commit;
   logic [15:0] result_event;
 
@@ -182,13 +189,20 @@ module rouen_top #(
     .weight_entry  (weight_entry),
     .weight_data   (weight_data),
     .bank_in_use   (bank_in_use),
-    .result_ready  (result_ready),
-    .result_valid  (result_valid),
-    .result_lane   (result_lane),
-    .result_index  (result_index),
-    .result_word   (result_word),
-    .result_commit (result_commit),
-    .result_event  (result_event)
+    .track_valid         (track_valid),
+    .track_buffer        (track_buffer),
+    .track_slot          (track_slot),
+    .track_word          (track_word),
+    .result_score_valid  (score_valid),
+    .result_score_buffer (score_buffer),
+    .result_score_slot   (score_slot),
+    .result_score_value  (score_value),
+    .commit_word_valid   (record_valid),
+    .commit_word_buffer  (record_buffer),
+    .commit_word_index   (record_index),
+    .commit_word         (record_word),
+    .commit              (result_commit),
+    .commit_event        (result_event)
   );
 
   // ==========================================================================
@@ -221,13 +235,20 @@ module rouen_top #(
     .tx_io_rst       (tx_io_rst),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
-    .result_ready    (result_ready),
-    .result_valid    (result_valid),
-    .result_lane     (result_lane),
-    .result_index    (result_index),
-    .result_word     (result_word),
-    .result_commit   (result_commit),
-    .result_event    (result_event),
+    .track_valid     (track_valid),
+    .track_buffer    (track_buffer),
+    .track_slot      (track_slot),
+    .track_word      (track_word),
+    .score_valid     (score_valid),
+    .score_buffer    (score_buffer),
+    .score_slot      (score_slot),
+    .score_value     (score_value),
+    .record_valid    (record_valid),
+    .record_buffer   (record_buffer),
+    .record_index    (record_index),
+    .record_word     (record_word),
+    .commit_in       (result_commit),
+    .commit_in_event (result_event),
     .tx_lane         (tx_lane),
     .sent_complete   (sent_complete),
     .sent_incomplete (sent_incomplete),

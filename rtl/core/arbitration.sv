@@ -22,27 +22,29 @@ module arbitration (
   output logic         record_release,
   output logic         record_release_buffer,
 
-  // Kept-list beats on two word lanes, held from the grant to the commit
-  output logic         result_request,
-  input  logic         result_grant,
-  input  logic         result_ready,
-  output logic [1:0]   result_valid,
-  output logic         result_header,
-  output logic [13:0]  result_index,
-  output logic [11:0]  result_slot,
-  output logic [15:0]  result_score,
-  output logic         result_buffer,
-  output logic         result_commit,
-  output logic [15:0]  result_event,
-  output logic [63:0]  header_word
+  // Scores toward the result buffer
+  output logic [1:0]   score_out_valid,
+  output logic [11:0]  score_out_slot,
+  output logic [15:0]  score_out_value,
+  output logic         score_out_buffer,
+
+  // Commit of the kept list: header, keep mask, score-lane mask
+  output logic         commit_request,
+  input  logic         commit_grant,
+  output logic         commit_valid,
+  output logic [1:0]   commit_index,
+  output logic [63:0]  commit_word,
+  output logic [15:0]  commit_event,
+  output logic         commit_last,
+  output logic         commit_drop
 );
 
-  // The commit leaves the core at most COPY_CYCLES + 32 cycles after the
-  // grant. The check uses the age of the cycle before the grant and keeps one
-  // cycle in hand, hence AGE_MARGIN.
-  localparam int COMMIT_LIMIT = 880;
-  localparam int COPY_CYCLES  = 2;
-  localparam int AGE_MARGIN   = 2;
+  // The commit reaches the result buffer's input register COMMIT_CYCLES after
+  // the grant cycle at the result path, whose age the check reads one cycle
+  // later. AGE_MARGIN keeps one cycle in hand.
+  localparam int COMMIT_LIMIT  = 880;
+  localparam int COMMIT_CYCLES = 7;
+  localparam int AGE_MARGIN    = 1;
 
   // ==========================================================================
   // S stage: scores with their labels
@@ -295,22 +297,13 @@ module arbitration (
   end
 
   // ==========================================================================
-  // Score stores by score lane and slot parity
+  // Scores out, one register after the S stage
   // ==========================================================================
-  logic [4:0]  copy_pair;
-  logic        send_buffer;
-  logic [31:0] stored_score;
-
-  for (genvar t = 0; t < 2; t++) begin : score_gen
-    for (genvar p = 0; p < 2; p++) begin : parity_gen
-      (* ram_style = "distributed" *) logic [7:0] scores [64];
-
-      always_ff @(posedge clk) begin
-        if (s_valid[t] && s_slot[6*t] == 1'(p)) scores[{score_buffer, s_slot[6*t+1 +: 5]}] <= s_score[8*t +: 8];
-      end
-
-      assign stored_score[8*(2*t + p) +: 8] = scores[{send_buffer, copy_pair}];
-    end
+  always_ff @(posedge clk) begin
+    score_out_valid  <= rst ? 2'b00 : s_valid;
+    score_out_slot   <= s_slot;
+    score_out_value  <= s_score;
+    score_out_buffer <= score_buffer;
   end
 
   // ==========================================================================
@@ -318,7 +311,7 @@ module arbitration (
   // ==========================================================================
   // The last marks land three cycles after the last score, which comes no
   // later than the done pulse.
-  typedef enum logic [1:0] {IDLE, PREPARE, WAITING, SENDING} send_state_t;
+  typedef enum logic [1:0] {IDLE, WAITING, SENDING} send_state_t;
 
   send_state_t send_state;
   logic [3:0]  done_delayed;
@@ -345,101 +338,71 @@ module arbitration (
   end
 
   // ==========================================================================
-  // Kept-list copy
+  // Commit
   // ==========================================================================
-  // The header takes the first beat and each further beat one slot pair in
-  // slot order, up to the last pair with a kept slot. Word index i goes on
-  // word lane i mod 2, so a full event takes 33 beats. The check before the
-  // grant assumes all 32 pairs.
+  // After the grant the header, the keep mask and the score-lane mask leave
+  // on three cycles, or one drop word when the commit could come too late.
   logic [63:0] send_kept;
-  logic [63:0] send_by_1;
+  logic [63:0] send_lanes;
   logic [6:0]  send_count;
   logic [59:0] send_info;
-  logic [6:0]  next_index;
+  logic        send_buffer;
   logic [9:0]  send_age;
   logic        in_time;
-  logic        go;
-  logic        drop;
-  logic        active;
-  logic        advance;
-  logic        finish;
-  logic        abort;
-
-  logic [1:0]  beat_valid;
-  logic        beat_header;
-  logic [13:0] beat_index;
-  logic [11:0] beat_slot;
-  logic [15:0] beat_score;
-  logic        beat_commit;
-
-  // Next beat from the current pair
-  logic [1:0]  kept_bits;
-  logic [1:0]  lane_bits;
-  logic [7:0]  even_score;
-  logic [7:0]  odd_score;
-  logic [5:0]  first_slot;
-  logic [7:0]  first_score;
-  logic [1:0]  next_valid;
-  logic [11:0] next_slot;
-  logic [15:0] next_score;
-
-  always_comb begin
-    kept_bits   = send_kept[1:0];
-    lane_bits   = send_by_1[1:0];
-    even_score  = lane_bits[0] ? stored_score[23:16] : stored_score[7:0];
-    odd_score   = lane_bits[1] ? stored_score[31:24] : stored_score[15:8];
-    first_slot  = {copy_pair, !kept_bits[0]};
-    first_score = kept_bits[0] ? even_score : odd_score;
-    if (kept_bits == 2'b11) begin
-      next_valid = 2'b11;
-      next_slot  = next_index[0] ? {copy_pair, 1'b0, copy_pair, 1'b1} : {copy_pair, 1'b1, copy_pair, 1'b0};
-      next_score = next_index[0] ? {even_score, odd_score} : {odd_score, even_score};
-    end else begin
-      next_valid = kept_bits == 2'b00 ? 2'b00 : next_index[0] ? 2'b10 : 2'b01;
-      next_slot  = {first_slot, first_slot};
-      next_score = {first_score, first_score};
-    end
-  end
+  logic        granted;
+  logic [1:0]  word_index;
+  logic [1:0]  release_soon;
 
   assign send_age = send_buffer ? record_age[19:10] : record_age[9:0];
-
-  assign go      = send_state == WAITING && result_grant && result_ready && in_time;
-  assign drop    = send_state == WAITING && result_grant && !(result_ready && in_time);
-  assign active  = go || (send_state == SENDING && result_ready);
-  assign finish  = active && beat_commit;
-  assign abort   = send_state == SENDING && !result_ready;
-  assign advance = active && !beat_commit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       send_state     <= IDLE;
-      result_request <= 1'b0;
+      granted        <= 1'b0;
+      commit_request <= 1'b0;
+      commit_valid   <= 1'b0;
+      commit_last    <= 1'b0;
+      commit_drop    <= 1'b0;
+      release_soon   <= '0;
       record_release <= 1'b0;
     end else begin
-      record_release <= finish || abort || drop;
+      granted        <= commit_grant;
+      commit_valid   <= 1'b0;
+      commit_last    <= 1'b0;
+      commit_drop    <= 1'b0;
+
+      // The record buffer, and with it the bank, is released as the commit
+      // leaves the core
+      release_soon   <= {release_soon[0], 1'b0};
+      record_release <= release_soon[1];
 
       case (send_state)
         IDLE: begin
           if (capture) begin
-            send_state     <= PREPARE;
-            result_request <= 1'b1;
+            send_state     <= WAITING;
+            commit_request <= 1'b1;
           end
         end
-        PREPARE: begin
-          send_state <= WAITING;
-        end
         WAITING: begin
-          if (go && !finish) begin
-            send_state <= SENDING;
-          end else if (finish || drop) begin
-            send_state     <= IDLE;
-            result_request <= 1'b0;
+          if (granted) begin
+            commit_request <= 1'b0;
+            commit_valid   <= 1'b1;
+            if (in_time) begin
+              send_state <= SENDING;
+            end else begin
+              send_state     <= IDLE;
+              commit_last    <= 1'b1;
+              commit_drop    <= 1'b1;
+              release_soon[0] <= 1'b1;
+            end
           end
         end
         default: begin
-          if (finish || abort) begin
+          commit_valid <= 1'b1;
+          if (word_index == 2'd1) begin
             send_state     <= IDLE;
-            result_request <= 1'b0;
+            commit_last    <= 1'b1;
+            release_soon[0] <= 1'b1;
           end
         end
       endcase
@@ -448,42 +411,26 @@ module arbitration (
 
   always_ff @(posedge clk) begin
     record_release_buffer <= send_buffer;
-    in_time <= send_age <= 10'(COMMIT_LIMIT - 32 - COPY_CYCLES - AGE_MARGIN);
+    in_time <= send_age <= 10'(COMMIT_LIMIT - COMMIT_CYCLES - AGE_MARGIN);
 
     if (capture) begin
       send_kept   <= won_above & ~beaten;
-      send_by_1   <= by_1;
-      copy_pair   <= '0;
+      send_lanes  <= by_1;
       send_count  <= kept_count;
       send_info   <= done_info_held;
       send_buffer <= score_buffer;
-      next_index  <= 7'd1;
-      beat_valid  <= 2'b01;
-      beat_header <= 1'b1;
-      beat_index  <= '0;
-      beat_commit <= kept_count == 7'd0;
-    end else if (advance) begin
-      beat_valid  <= next_valid;
-      beat_header <= 1'b0;
-      beat_index  <= {next_index[6:1], 1'b1, next_index[6:1] + 6'(next_index[0]), 1'b0};
-      beat_slot   <= next_slot;
-      beat_score  <= next_score;
-      beat_commit <= send_kept[63:2] == '0;
-      next_index  <= next_index + 7'(kept_bits[0]) + 7'(kept_bits[1]);
-      send_kept   <= send_kept >> 2;
-      send_by_1   <= send_by_1 >> 2;
-      copy_pair   <= copy_pair + 1'b1;
+    end
+
+    commit_event <= send_info[15:0];
+    if (send_state == WAITING) begin
+      word_index  <= 2'd0;
+      commit_index <= 2'd0;
+      commit_word  <= rouen_pkg::header_word(send_info, send_count, 1'b0);
+    end else begin
+      word_index   <= word_index + 1'b1;
+      commit_index <= word_index + 1'b1;
+      commit_word  <= word_index == 2'd0 ? send_kept : send_lanes;
     end
   end
-
-  assign result_valid  = active ? beat_valid : 2'b00;
-  assign result_commit = finish;
-  assign result_header = beat_header;
-  assign result_index  = beat_index;
-  assign result_slot   = beat_slot;
-  assign result_score  = beat_score;
-  assign result_buffer = send_buffer;
-  assign result_event  = send_info[15:0];
-  assign header_word   = rouen_pkg::header_word(send_info, send_count, 1'b0);
 
 endmodule

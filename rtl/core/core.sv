@@ -19,14 +19,21 @@ module core (
   input  logic [7:0]   weight_data,
   output logic [1:0]   bank_in_use,
 
-  // Result buffer write port, two word lanes
-  input  logic         result_ready,
-  output logic [1:0]   result_valid,
-  output logic [1:0]   result_lane,
-  output logic [13:0]  result_index,
-  output logic [127:0] result_word,
-  output logic         result_commit,
-  output logic [15:0]  result_event
+  // Result buffer writes, by event buffer and slot
+  output logic         track_valid,
+  output logic [2:0]   track_buffer,
+  output logic [5:0]   track_slot,
+  output logic [55:0]  track_word,
+  output logic [1:0]   result_score_valid,
+  output logic [2:0]   result_score_buffer,
+  output logic [11:0]  result_score_slot,
+  output logic [15:0]  result_score_value,
+  output logic         commit_word_valid,
+  output logic [2:0]   commit_word_buffer,
+  output logic [1:0]   commit_word_index,
+  output logic [63:0]  commit_word,
+  output logic         commit,
+  output logic [15:0]  commit_event
 );
 
   localparam int LANES = 4;
@@ -239,17 +246,14 @@ module core (
   end
 
   // ==========================================================================
-  // Track store of all lanes, rows by lane, event buffer and slot
+  // Track words to the result buffer
   // ==========================================================================
-  // One candidate enters per cycle and only the lane holding the result port
-  // reads, two slots a cycle, so one copy per word lane serves the four lanes.
+  // The event buffer is the event number modulo 8, and the lane gives its
+  // low bits. Bit 2 is taken from the lane's START and noted by record
+  // buffer at each CAND, where the result path finds it for the scores.
   logic [1:0]       write_lane;
-  logic [LANES-1:0] result_request;
-  logic [LANES-1:0] result_buffer;
-  logic [11:0]      result_slot [LANES];
-  logic             granted;
-  logic [1:0]       granted_lane;
-  logic [1:0][55:0] track_word;
+  logic [LANES-1:0] lane_event_bit;
+  logic [1:0]       record_event_bit [LANES];
 
   always_comb begin
     write_lane = '0;
@@ -258,43 +262,36 @@ module core (
     end
   end
 
-  // Candidates are written only into a free record buffer, never into the
-  // one being copied, so a read never meets a write and is left undefined.
-  // The write is registered first: the store is shared by the four lanes
-  // and sits away from the builders, and the copy reads a slot long after
-  // its candidate was written.
-  for (genvar l = 0; l < 2; l++) begin : track_gen
-    logic [55:0] track_store [512];
-    logic        write_enable;
-    logic [8:0]  write_address;
-    logic [55:0] write_data;
-    logic [8:0]  read_address;
-
-    assign read_address = {granted_lane, result_buffer[granted_lane], result_slot[granted_lane][6*l +: 6]};
-
-    always_ff @(posedge clk) begin
-      write_enable  <= !rst && candidate_write != '0;
-      write_address <= {write_lane, fill_buffer[write_lane], slice_data[149:144]};
-      write_data    <= slice_data[139:84];
+  always_ff @(posedge clk) begin
+    if (slice_valid && slice_ready && slice_type == rouen_pkg::REC_START) lane_event_bit[slice_data[1:0]] <= slice_data[2];
+    for (int n = 0; n < LANES; n++) begin
+      if (candidate_write[n]) record_event_bit[n][fill_buffer[n]] <= lane_event_bit[n];
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (write_enable) track_store[write_address] <= write_data;
-      track_word[l] <= write_enable && write_address == read_address ? 'x : track_store[read_address];
-    end
+  always_ff @(posedge clk) begin
+    track_valid  <= !rst && candidate_write != '0;
+    track_buffer <= {lane_event_bit[write_lane], write_lane};
+    track_slot   <= slice_data[149:144];
+    track_word   <= slice_data[139:84];
   end
 
   // ==========================================================================
   // Engines and arbitration units
   // ==========================================================================
   logic [1:0]       engine_bank_in_use [LANES];
-  logic [1:0]       lane_result_valid [LANES];
-  logic [LANES-1:0] lane_result_header;
-  logic [13:0]      lane_result_index [LANES];
-  logic [15:0]      lane_result_score [LANES];
-  logic [LANES-1:0] lane_result_commit;
-  logic [15:0]      lane_result_event [LANES];
-  logic [63:0]      lane_header_word [LANES];
+  logic [LANES-1:0][1:0]  lane_score_valid;
+  logic [LANES-1:0][11:0] lane_score_slot;
+  logic [LANES-1:0][15:0] lane_score_value;
+  logic [LANES-1:0]       lane_score_buffer;
+  logic [LANES-1:0]       lane_commit_request;
+  logic [LANES-1:0]       lane_commit_grant;
+  logic [LANES-1:0]       lane_commit_valid;
+  logic [LANES-1:0][1:0]  lane_commit_index;
+  logic [LANES-1:0][63:0] lane_commit_word;
+  logic [LANES-1:0][15:0] lane_commit_event;
+  logic [LANES-1:0]       lane_commit_last;
+  logic [LANES-1:0]       lane_commit_drop;
 
   for (genvar n = 0; n < LANES; n++) begin : lane_gen
     logic [1:0]   score_valid;
@@ -355,76 +352,60 @@ module core (
       .label_read_label      (label_read_label[n]),
       .record_release        (record_release[n]),
       .record_release_buffer (record_release_buffer[n]),
-      .result_request        (result_request[n]),
-      .result_grant          (granted && granted_lane == 2'(n)),
-      .result_ready          (result_ready),
-      .result_valid          (lane_result_valid[n]),
-      .result_header         (lane_result_header[n]),
-      .result_index          (lane_result_index[n]),
-      .result_slot           (result_slot[n]),
-      .result_score          (lane_result_score[n]),
-      .result_buffer         (result_buffer[n]),
-      .result_commit         (lane_result_commit[n]),
-      .result_event          (lane_result_event[n]),
-      .header_word           (lane_header_word[n])
+      .score_out_valid       (lane_score_valid[n]),
+      .score_out_slot        (lane_score_slot[n]),
+      .score_out_value       (lane_score_value[n]),
+      .score_out_buffer      (lane_score_buffer[n]),
+      .commit_request        (lane_commit_request[n]),
+      .commit_grant          (lane_commit_grant[n]),
+      .commit_valid          (lane_commit_valid[n]),
+      .commit_index          (lane_commit_index[n]),
+      .commit_word           (lane_commit_word[n]),
+      .commit_event          (lane_commit_event[n]),
+      .commit_last           (lane_commit_last[n]),
+      .commit_drop           (lane_commit_drop[n])
     );
   end
 
   // ==========================================================================
-  // Result port, one lane from its header to its commit
+  // Result path, scores and commits of the four lanes
   // ==========================================================================
-  // The beat of the granted lane reads its track words in the first stage,
-  // and the words are formed in the second.
-  logic [1:0]  beat_valid;
-  logic        beat_header;
-  logic [1:0]  beat_lane;
-  logic [13:0] beat_index;
-  logic [15:0] beat_score;
-  logic        beat_commit;
-  logic [15:0] beat_event;
-  logic [63:0] beat_header_word;
+  logic                   result_rst;
+  logic [LANES-1:0][1:0]  event_bit_by_record;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      granted      <= 1'b0;
-      granted_lane <= '0;
-    end else if (!granted) begin
-      for (int n = LANES - 1; n >= 0; n--) begin
-        if (result_request[n]) begin
-          granted      <= 1'b1;
-          granted_lane <= 2'(n);
-        end
-      end
-    end else if (!result_request[granted_lane]) begin
-      granted <= 1'b0;
-    end
+  reset_copy result_reset (.clk (clk), .rst_in (core_rst), .rst (result_rst));
+
+  for (genvar n = 0; n < LANES; n++) begin : event_bit_gen
+    assign event_bit_by_record[n] = record_event_bit[n];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_valid    <= '0;
-      beat_commit   <= 1'b0;
-      result_valid  <= '0;
-      result_commit <= 1'b0;
-    end else begin
-      beat_valid    <= granted ? lane_result_valid[granted_lane] : 2'b00;
-      beat_commit   <= granted && lane_result_commit[granted_lane];
-      result_valid  <= beat_valid;
-      result_commit <= beat_commit;
-    end
-    beat_header      <= lane_result_header[granted_lane];
-    beat_lane        <= granted_lane;
-    beat_index       <= lane_result_index[granted_lane];
-    beat_score       <= lane_result_score[granted_lane];
-    beat_event       <= lane_result_event[granted_lane];
-    beat_header_word <= lane_header_word[granted_lane];
-
-    result_lane          <= beat_lane;
-    result_index         <= beat_index;
-    result_event         <= beat_event;
-    result_word[63:0]    <= beat_header ? beat_header_word : {beat_score[7:0], track_word[0]};
-    result_word[127:64]  <= {beat_score[15:8], track_word[1]};
-  end
+  result_path results (
+    .clk              (clk),
+    .rst              (result_rst),
+    .lane_score_valid (lane_score_valid),
+    .lane_score_slot  (lane_score_slot),
+    .lane_score_value (lane_score_value),
+    .lane_score_buffer(lane_score_buffer),
+    .lane_event_bit   (event_bit_by_record),
+    .commit_request   (lane_commit_request),
+    .commit_grant     (lane_commit_grant),
+    .lane_commit_valid(lane_commit_valid),
+    .lane_commit_index(lane_commit_index),
+    .lane_commit_word (lane_commit_word),
+    .lane_commit_event(lane_commit_event),
+    .lane_commit_last (lane_commit_last),
+    .lane_commit_drop (lane_commit_drop),
+    .score_valid      (result_score_valid),
+    .score_buffer     (result_score_buffer),
+    .score_slot       (result_score_slot),
+    .score_value      (result_score_value),
+    .commit_valid     (commit_word_valid),
+    .commit_buffer    (commit_word_buffer),
+    .commit_index     (commit_word_index),
+    .commit_word      (commit_word),
+    .commit           (commit),
+    .commit_event     (commit_event)
+  );
 
   // ==========================================================================
   // Weight banks held by any event in the core

@@ -18,10 +18,14 @@ module output_formatter #(
   input  logic        commit_valid,
   input  logic [15:0] commit_event,
 
-  // Result buffer read port, data one cycle after the address
-  output logic        read_enable,
-  output logic [9:0]  read_address,     // {event[2:0], word index}
-  input  logic [63:0] read_data,
+  // Result buffer read ports, data one cycle after the address
+  output logic        track_read_enable,
+  output logic [8:0]  track_read_address,   // {event[2:0], slot}
+  output logic        track_read_lane,
+  input  logic [63:0] track_read_data,
+  output logic        record_read_enable,
+  output logic [4:0]  record_read_address,  // {event[2:0], word}
+  input  logic [63:0] record_read_data,
 
   // Slot stream to the lanes
   output logic [2:0]  phase,            // gearbox phase of the current cycle, 0 to 4
@@ -85,6 +89,8 @@ module output_formatter #(
   logic [6:0]  track_count;
   logic [63:0] header;
   logic        header_fetch;
+  logic        mask_fetch;
+  logic        lanes_fetch;
   logic        header_complete;
   logic [15:0] header_event;
 
@@ -209,6 +215,8 @@ module output_formatter #(
       track_count     <= '0;
       header          <= '0;
       header_fetch    <= 1'b0;
+      mask_fetch      <= 1'b0;
+      lanes_fetch     <= 1'b0;
       header_complete <= 1'b0;
       header_event    <= '0;
       phase           <= '0;
@@ -233,6 +241,8 @@ module output_formatter #(
       head_committed  <= committed[due_buffer] && (committed_event[due_buffer] == due_event);
       phase           <= next_phase(regrid ? target_phase : phase);
       header_fetch    <= 1'b0;
+      mask_fetch      <= header_fetch;
+      lanes_fetch     <= mask_fetch;
       sent_complete   <= 1'b0;
       sent_incomplete <= 1'b0;
       dropped         <= 1'b0;
@@ -250,7 +260,7 @@ module output_formatter #(
             slot_word <= header;
             slot_idle <= 1'b0;
           end else if (slot <= track_count) begin
-            slot_word <= read_data;
+            slot_word <= track_read_data;
             slot_idle <= 1'b0;
           end
           slot <= slot + 1'b1;
@@ -284,8 +294,8 @@ module output_formatter #(
 
       if (header_fetch) begin
         if (header_complete) begin
-          header          <= read_data;
-          track_count     <= (read_data[22:16] > 7'(MAX_TRACKS)) ? 7'(MAX_TRACKS) : read_data[22:16];
+          header          <= record_read_data;
+          track_count     <= (record_read_data[22:16] > 7'(MAX_TRACKS)) ? 7'(MAX_TRACKS) : record_read_data[22:16];
           sent_complete   <= 1'b1;
         end else begin
           header          <= {4'hA, 1'b1, 43'd0, header_event};
@@ -336,20 +346,58 @@ module output_formatter #(
   end
 
   // ==========================================================================
-  // Buffer read port
+  // Kept slots
+  // ==========================================================================
+  // The keep mask arrives in the second cycle after the prefetch and the
+  // score-lane mask in the third. Each track read takes the lowest kept slot
+  // not yet sent and isolates the next one with a decrement, whose one-hot
+  // result is encoded in the following cycle. Reads are at least two cycles
+  // apart, so the slot is ready in time.
+  logic [63:0] pending;
+  logic [63:0] target;
+  logic [63:0] lane_mask;
+  logic [5:0]  kept_slot;
+  logic        kept_lane;
+  logic        track_read;
+
+  function automatic logic [5:0] encode(input logic [63:0] onehot);
+    for (int b = 0; b < 6; b++) begin
+      encode[b] = 1'b0;
+      for (int s = 0; s < 64; s++) if (s[b]) encode[b] = encode[b] | onehot[s];
+    end
+  endfunction
+
+  assign track_read = sending && (phase == 3'd2 || phase == 3'd4) && slot != 7'd0 && slot <= track_count;
+
+  always_ff @(posedge clk) begin
+    logic [63:0] source;
+    logic [63:0] below;
+
+    source = mask_fetch ? (header_complete ? record_read_data : 64'd0) : pending;
+    below  = source - 1'b1;
+    if (mask_fetch || track_read) begin
+      target  <= source & ~below;
+      pending <= source & below;
+    end
+    if (lanes_fetch) lane_mask <= record_read_data;
+    kept_slot <= encode(target);
+    kept_lane <= |(target & (lanes_fetch ? record_read_data : lane_mask));
+  end
+
+  // ==========================================================================
+  // Buffer read ports
   // ==========================================================================
   // Tracks are read in the cycle before their decision, at phases 2 and 4.
-  // The prefetch falls at phase 0 of the aligned grid, so the two never meet.
+  assign track_read_enable  = track_read;
+  assign track_read_address = {send_buffer, kept_slot};
+  assign track_read_lane    = kept_lane;
+
   always_comb begin
-    read_enable  = 1'b0;
-    read_address = {send_buffer, slot};
-    if (start) begin
-      read_enable  = 1'b1;
-      read_address = {due_buffer, 7'd0};
-    end else if (sending && (phase == 3'd2 || phase == 3'd4) &&
-                 slot != 7'd0 && slot <= track_count) begin
-      read_enable = 1'b1;
-    end
+    record_read_enable  = start || header_fetch || mask_fetch;
+    record_read_address = {send_buffer, 2'd0};
+    if (start)             record_read_address = {due_buffer, 2'd0};
+    else if (header_fetch) record_read_address = {send_buffer, 2'd1};
+    else if (mask_fetch)   record_read_address = {send_buffer, 2'd2};
   end
 
 endmodule

@@ -6,20 +6,31 @@ module result_buffer (
   // Write side, core_clk
   input  logic         core_clk,
   input  logic         core_rst,
-  output logic         result_ready,
-  input  logic [1:0]   result_valid,
-  input  logic [1:0]   result_lane,
-  input  logic [13:0]  result_index,
-  input  logic [127:0] result_word,
-  input  logic         result_commit,
-  input  logic [15:0]  result_event,
+  input  logic         track_valid,
+  input  logic [2:0]   track_buffer,
+  input  logic [5:0]   track_slot,
+  input  logic [55:0]  track_word,
+  input  logic [1:0]   score_valid,
+  input  logic [2:0]   score_buffer,
+  input  logic [11:0]  score_slot,
+  input  logic [15:0]  score_value,
+  input  logic         record_valid,
+  input  logic [2:0]   record_buffer,
+  input  logic [1:0]   record_index,
+  input  logic [63:0]  record_word,
+  input  logic         commit_in,
+  input  logic [15:0]  commit_in_event,
 
   // Read side, tx_clk
   input  logic         tx_clk,
   input  logic         tx_rst,
-  input  logic         read_enable,
-  input  logic [9:0]   read_address,
-  output logic [63:0]  read_data,
+  input  logic         track_read_enable,
+  input  logic [8:0]   track_read_address,   // {buffer, slot}
+  input  logic         track_read_lane,      // score lane of the slot
+  output logic [63:0]  track_read_data,
+  input  logic         record_read_enable,
+  input  logic [4:0]   record_read_address,  // {buffer, word}
+  output logic [63:0]  record_read_data,
   output logic         commit_valid,
   output logic [15:0]  commit_event
 );
@@ -47,35 +58,87 @@ module result_buffer (
   );
 
   // ==========================================================================
-  // Storage, eight buffers of 128 words
+  // Input registers
   // ==========================================================================
-  // Word lane 0 carries even word indices and lane 1 odd ones, so each lane
-  // writes its own bank. The words of an event are written before its commit
-  // crosses and read only after it, so the two ports never meet on an
-  // address that is in flight.
-  logic [63:0] even_words [512];
-  logic [63:0] odd_words [512];
-  logic [63:0] even_data;
-  logic [63:0] odd_data;
-  logic        odd_selected;
+  logic        write_track;
+  logic [8:0]  write_track_address;
+  logic [55:0] write_track_word;
+  logic [1:0]  write_score;
+  logic [17:0] write_score_address;
+  logic [15:0] write_score_value;
+  logic        write_record;
+  logic [4:0]  write_record_address;
+  logic [63:0] write_record_word;
+  logic        result_commit;
+  logic [15:0] result_event;
 
   always_ff @(posedge core_clk) begin
-    if (result_valid[0] && result_ready) even_words[{result_event[2], result_lane, result_index[6:1]}] <= result_word[63:0];
+    if (core_rst) begin
+      write_track   <= 1'b0;
+      write_score   <= 2'b00;
+      write_record  <= 1'b0;
+      result_commit <= 1'b0;
+    end else begin
+      write_track   <= track_valid;
+      write_score   <= score_valid;
+      write_record  <= record_valid;
+      result_commit <= commit_in;
+    end
+    write_track_address  <= {track_buffer, track_slot};
+    write_track_word     <= track_word;
+    write_score_address  <= {score_buffer, score_slot[11:6], score_buffer, score_slot[5:0]};
+    write_score_value    <= score_value;
+    write_record_address <= {record_buffer, record_index};
+    write_record_word    <= record_word;
+    result_event         <= commit_in_event;
+  end
+
+  // ==========================================================================
+  // Storage, eight event buffers by event number modulo 8
+  // ==========================================================================
+  // Track words and the entries of each score lane by slot, and the commit
+  // record of header, keep mask and score-lane mask. The entries of an event
+  // are written before its commit crosses and read only after it, so the two
+  // ports never meet on an address in flight.
+  (* ram_style = "block" *) logic [55:0] track_words [512];
+  (* ram_style = "block" *) logic [7:0]  scores_0 [512];
+  (* ram_style = "block" *) logic [7:0]  scores_1 [512];
+  (* ram_style = "block" *) logic [63:0] records [32];
+  logic [55:0] track_data;
+  logic [7:0]  score_0_data;
+  logic [7:0]  score_1_data;
+  logic        lane_selected;
+
+  always_ff @(posedge core_clk) begin
+    if (write_track) track_words[write_track_address] <= write_track_word;
   end
 
   always_ff @(posedge core_clk) begin
-    if (result_valid[1] && result_ready) odd_words[{result_event[2], result_lane, result_index[13:8]}] <= result_word[127:64];
+    if (write_score[0]) scores_0[write_score_address[8:0]] <= write_score_value[7:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_score[1]) scores_1[write_score_address[17:9]] <= write_score_value[15:8];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_record) records[write_record_address] <= write_record_word;
   end
 
   always_ff @(posedge tx_clk) begin
-    if (read_enable) begin
-      even_data    <= even_words[read_address[9:1]];
-      odd_data     <= odd_words[read_address[9:1]];
-      odd_selected <= read_address[0];
+    if (track_read_enable) begin
+      track_data    <= track_words[track_read_address];
+      score_0_data  <= scores_0[track_read_address];
+      score_1_data  <= scores_1[track_read_address];
+      lane_selected <= track_read_lane;
     end
   end
 
-  assign read_data = odd_selected ? odd_data : even_data;
+  always_ff @(posedge tx_clk) begin
+    if (record_read_enable) record_read_data <= records[record_read_address];
+  end
+
+  assign track_read_data = {lane_selected ? score_1_data : score_0_data, track_data};
 
   // ==========================================================================
   // Commits kept for a transmit restart
@@ -83,8 +146,9 @@ module result_buffer (
   // The last commit of every buffer is kept here, where a transmit reset does
   // not reach it, and is sent again once the transmit side is back. The
   // formatter keeps those whose events it schedules after the restart.
-  // Repeats leave at most one every 4 cycles and never beside a new commit,
-  // so the commit queue cannot fill and hold off the core.
+  // Repeats leave at most one every 4 cycles and never beside a new commit.
+  // A commit that finds the queue full or held goes out as a repeat, so the
+  // buffer never holds off the core.
   logic        commit_taken;
   logic [2:0]  commit_buffer;
   logic [15:0] kept_event [8];
@@ -98,8 +162,8 @@ module result_buffer (
   logic        commit_write_valid;
   logic [15:0] commit_write_event;
 
-  assign commit_taken  = result_commit && result_ready;
-  assign commit_buffer = {result_event[2], result_lane};
+  assign commit_taken  = result_commit;
+  assign commit_buffer = result_event[2:0];
 
   always_comb begin
     repeat_buffer = 3'd0;
@@ -134,6 +198,7 @@ module result_buffer (
           repeat_gap                 <= 2'd3;
         end
       end
+      if (!tx_in_reset && commit_taken && !commit_write_ready) repeat_left[commit_buffer] <= 1'b1;
     end
   end
 
@@ -158,7 +223,5 @@ module result_buffer (
     .read_ready  (1'b1),
     .read_data   (commit_event)
   );
-
-  assign result_ready = commit_write_ready;
 
 endmodule

@@ -19,16 +19,23 @@ module tx_side #(
   input  logic        tx_rst,
   input  logic        tx_io_rst,
 
-  // Result write port, core_clk
+  // Result buffer writes, core_clk
   input  logic        core_clk,
   input  logic        core_rst,
-  output logic         result_ready,
-  input  logic [1:0]   result_valid,
-  input  logic [1:0]   result_lane,
-  input  logic [13:0]  result_index,
-  input  logic [127:0] result_word,
-  input  logic         result_commit,
-  input  logic [15:0]  result_event,
+  input  logic        track_valid,
+  input  logic [2:0]  track_buffer,
+  input  logic [5:0]  track_slot,
+  input  logic [55:0] track_word,
+  input  logic [1:0]  score_valid,
+  input  logic [2:0]  score_buffer,
+  input  logic [11:0] score_slot,
+  input  logic [15:0] score_value,
+  input  logic        record_valid,
+  input  logic [2:0]  record_buffer,
+  input  logic [1:0]  record_index,
+  input  logic [63:0] record_word,
+  input  logic        commit_in,
+  input  logic [15:0] commit_in_event,
 
   // Pins
   output logic [7:0]  tx_lane,
@@ -101,29 +108,44 @@ module tx_side #(
   // ==========================================================================
   // Result buffer
   // ==========================================================================
-  logic        read_enable;
-  logic [9:0]  read_address;
-  logic [63:0] read_data;
+  logic        track_read_enable;
+  logic [8:0]  track_read_address;
+  logic        track_read_lane;
+  logic [63:0] track_read_data;
+  logic        record_read_enable;
+  logic [4:0]  record_read_address;
+  logic [63:0] record_read_data;
   logic        commit_valid;
   logic [15:0] commit_event;
 
   result_buffer buffer (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .result_ready  (result_ready),
-    .result_valid  (result_valid),
-    .result_lane   (result_lane),
-    .result_index  (result_index),
-    .result_word   (result_word),
-    .result_commit (result_commit),
-    .result_event  (result_event),
-    .tx_clk        (tx_clk),
-    .tx_rst        (tx_rst),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (read_data),
-    .commit_valid  (commit_valid),
-    .commit_event  (commit_event)
+    .core_clk            (core_clk),
+    .core_rst            (core_rst),
+    .track_valid         (track_valid),
+    .track_buffer        (track_buffer),
+    .track_slot          (track_slot),
+    .track_word          (track_word),
+    .score_valid         (score_valid),
+    .score_buffer        (score_buffer),
+    .score_slot          (score_slot),
+    .score_value         (score_value),
+    .record_valid        (record_valid),
+    .record_buffer       (record_buffer),
+    .record_index        (record_index),
+    .record_word         (record_word),
+    .commit_in           (commit_in),
+    .commit_in_event     (commit_in_event),
+    .tx_clk              (tx_clk),
+    .tx_rst              (tx_rst),
+    .track_read_enable   (track_read_enable),
+    .track_read_address  (track_read_address),
+    .track_read_lane     (track_read_lane),
+    .track_read_data     (track_read_data),
+    .record_read_enable  (record_read_enable),
+    .record_read_address (record_read_address),
+    .record_read_data    (record_read_data),
+    .commit_valid        (commit_valid),
+    .commit_event        (commit_event)
   );
 
   assign commit_pulse  = commit_valid;
@@ -144,9 +166,13 @@ module tx_side #(
     .timebase_valid  (valid_tx),
     .commit_valid    (commit_valid),
     .commit_event    (commit_event),
-    .read_enable     (read_enable),
-    .read_address    (read_address),
-    .read_data       (read_data),
+    .track_read_enable   (track_read_enable),
+    .track_read_address  (track_read_address),
+    .track_read_lane     (track_read_lane),
+    .track_read_data     (track_read_data),
+    .record_read_enable  (record_read_enable),
+    .record_read_address (record_read_address),
+    .record_read_data    (record_read_data),
     .phase           (slot_phase),
     .slot_word       (slot_word),
     .slot_idle       (slot_idle),

@@ -22,6 +22,7 @@ RTL = [
     "rtl/core/graph_builder.sv",
     "rtl/core/builder_pair.sv",
     "rtl/core/arbitration.sv",
+    "rtl/core/result_path.sv",
     "rtl/core/record_dispatch.sv",
     "rtl/core/record_slice.sv",
     "rtl/core/core.sv",

@@ -21,10 +21,18 @@ module tb_core;
   logic [1:0]   rec_type = '0;
   logic [149:0] rec_data = '0;
   logic [1:0]   bank_in_use;
-  logic [1:0]   result_valid;
-  logic [1:0]   result_lane;
-  logic [13:0]  result_index;
-  logic [127:0] result_word;
+  logic         track_valid;
+  logic [2:0]   track_buffer;
+  logic [5:0]   track_slot;
+  logic [55:0]  track_word;
+  logic [1:0]   score_valid;
+  logic [2:0]   score_buffer;
+  logic [11:0]  score_slot;
+  logic [15:0]  score_value;
+  logic         record_valid;
+  logic [2:0]   record_buffer;
+  logic [1:0]   record_index;
+  logic [63:0]  record_word;
   logic         result_commit;
   logic [15:0]  result_event;
 
@@ -42,14 +50,62 @@ module tb_core;
     .weight_entry  (10'd0),
     .weight_data   (8'd0),
     .bank_in_use   (bank_in_use),
-    .result_ready  (1'b1),
-    .result_valid  (result_valid),
-    .result_lane   (result_lane),
-    .result_index  (result_index),
-    .result_word   (result_word),
-    .result_commit (result_commit),
-    .result_event  (result_event)
+    .track_valid         (track_valid),
+    .track_buffer        (track_buffer),
+    .track_slot          (track_slot),
+    .track_word          (track_word),
+    .result_score_valid  (score_valid),
+    .result_score_buffer (score_buffer),
+    .result_score_slot   (score_slot),
+    .result_score_value  (score_value),
+    .commit_word_valid   (record_valid),
+    .commit_word_buffer  (record_buffer),
+    .commit_word_index   (record_index),
+    .commit_word         (record_word),
+    .commit              (result_commit),
+    .commit_event        (result_event)
   );
+
+  // ==========================================================================
+  // Result buffer
+  // ==========================================================================
+  // The writes are kept as the transmit side's buffer keeps them, and each
+  // commit is read back as the formatter reads it: the header, then the
+  // kept slots in slot order with the score of the lane the mask names.
+  logic [55:0] buffer_track [8][64];
+  logic [7:0]  buffer_score [8][2][64];
+  logic [63:0] buffer_record [8][4];
+
+  always @(posedge clk) begin
+    if (track_valid) buffer_track[track_buffer][track_slot] <= track_word;
+    for (int l = 0; l < 2; l++)
+      if (score_valid[l]) buffer_score[score_buffer][l][score_slot[6*l +: 6]] <= score_value[8*l +: 8];
+    if (record_valid) buffer_record[record_buffer][record_index] <= record_word;
+  end
+
+  logic        commit_seen = 1'b0;
+  logic [15:0] commit_seen_event;
+
+  always @(posedge clk) begin
+    commit_seen       <= !rst && result_commit;
+    commit_seen_event <= result_event;
+  end
+
+  function automatic logic [63:0] kept_word(input logic [2:0] buffer, input integer index);
+    integer found;
+    logic [63:0] keep;
+    logic [63:0] lanes;
+    keep  = buffer_record[buffer][1];
+    lanes = buffer_record[buffer][2];
+    found = 0;
+    for (int s = 0; s < 64; s++) begin
+      if (keep[s]) begin
+        found = found + 1;
+        if (found == index) return {buffer_score[buffer][lanes[s]][s], buffer_track[buffer][s]};
+      end
+    end
+    return 'x;
+  endfunction
 
   // ==========================================================================
   // Vectors
@@ -98,6 +154,7 @@ module tb_core;
     integer       nodes_seen = 0;
     integer       last_edge = 0;
     integer       graph_rise = 0;
+    integer       last_score = 0;
     logic         graph_seen = 1'b0;
     logic         complete;
 
@@ -217,33 +274,33 @@ module tb_core;
         graph_seen = 1'b0;
       end
 
-      // Up to two words a cycle, lower index first, then the commit
-      if (!rst && (result_valid != 2'b00 || result_commit) && result_lane == 2'(n)) begin
-        integer first;
-        first = result_valid == 2'b11 && result_index[13:7] < result_index[6:0] ? 1 : 0;
-        for (int k = 0; k < 2; k++) begin
-          integer l;
-          l = k == 0 ? first : 1 - first;
-          if (result_valid[l]) begin
-            if (result_index[7*l] !== 1'(l))
-              fail($sformatf("lane %0d word %0d on word lane %0d", n, result_index[7*l +: 7], l));
-            check_result(1'b0, result_index[7*l +: 7], result_word[64*l +: 64]);
-          end
+      if (!rst && dut.lane_gen[n].score_valid != 2'b00) last_score = cycle;
+
+      // The header and the kept tracks as the formatter would send them, read
+      // one cycle after the commit, whose last word is written with it
+      if (!rst && commit_seen && commit_seen_event[1:0] == 2'(n)) begin
+        logic [63:0] header;
+        header = buffer_record[commit_seen_event[2:0]][0];
+        $display("tb_core: lane %0d event %5d: commit %0d cycles after the last score, %0d tracks",
+                 n, commit_seen_event, cycle - 1 - last_score, header[22:16]);
+        check_result(1'b0, 7'd0, header);
+        for (int i = 1; i <= 64; i++) begin
+          if (i <= integer'(header[22:16])) check_result(1'b0, 7'(i), kept_word(commit_seen_event[2:0], i));
         end
-        if (result_commit) check_result(1'b1, 7'd0, 64'd0);
+        check_result(1'b1, 7'd0, 64'd0);
       end
     end
 
     task automatic check_result(input logic commit, input logic [6:0] index, input logic [63:0] word);
       result_at = skip_results(result_at);
       if (expected_results[result_at][127] !== 1'b1) begin
-        fail($sformatf("lane %0d unexpected result (commit %0d index %0d) of event %0d", n, commit, index, result_event));
+        fail($sformatf("lane %0d unexpected result (commit %0d index %0d) of event %0d", n, commit, index, commit_seen_event));
       end else begin
         if (commit !== expected_results[result_at][88] ||
-            result_event !== expected_results[result_at][79:64] ||
+            commit_seen_event !== expected_results[result_at][79:64] ||
             (!commit && (index !== expected_results[result_at][87:81] || word !== expected_results[result_at][63:0])))
           fail($sformatf("lane %0d result: commit %0d event %0d index %0d word %h, expected commit %0d event %0d index %0d word %h",
-                         n, commit, result_event, index, word,
+                         n, commit, commit_seen_event, index, word,
                          expected_results[result_at][88], expected_results[result_at][79:64],
                          expected_results[result_at][87:81], expected_results[result_at][63:0]));
         if (expected_results[result_at][122] !== 1'b1) results_seen = results_seen + 1;
