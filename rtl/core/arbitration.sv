@@ -352,6 +352,7 @@ module arbitration (
   logic        granted;
   logic [1:0]  word_index;
   logic [1:0]  release_soon;
+  logic        release_held;
 
   assign send_age = send_buffer ? record_age[19:10] : record_age[9:0];
 
@@ -410,7 +411,8 @@ module arbitration (
   end
 
   always_ff @(posedge clk) begin
-    record_release_buffer <= send_buffer;
+    if (send_state != IDLE) release_held <= send_buffer;
+    record_release_buffer <= release_held;
     in_time <= send_age <= 10'(COMMIT_LIMIT - COMMIT_CYCLES - AGE_MARGIN);
 
     if (capture) begin

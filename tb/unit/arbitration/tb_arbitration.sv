@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_arbitration.sv : grouping, kept-list copy and commit rule
+// tb_arbitration.sv : grouping, scores out, commit and commit rule
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -7,8 +7,10 @@
 module tb_arbitration;
 
   localparam int EVENTS       = 600;
-  localparam int COMMIT_LIMIT = 880;
-  localparam int COPY_LIMIT   = 32;     // grant to commit at this port, two more in the core
+  localparam int COMMIT_LIMIT  = 880;
+  localparam int COMMIT_CYCLES = 4;     // grant cycle to the last word at this port
+  localparam int CORE_CYCLES   = 3;     // this port to the result buffer's input register
+  localparam int EDGE_AGE      = COMMIT_LIMIT - 8;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -27,17 +29,18 @@ module tb_arbitration;
   logic [11:0] label_read_label;
   logic        record_release;
   logic        record_release_buffer;
-  logic        result_request;
-  logic        result_grant = 1'b0;
-  logic [1:0]  result_valid;
-  logic        result_header;
-  logic [13:0] result_index;
-  logic [11:0] result_slot;
-  logic [15:0] result_score;
-  logic        result_buffer;
-  logic        result_commit;
-  logic [15:0] result_event;
-  logic [63:0] header_word;
+  logic [1:0]  score_out_valid;
+  logic [11:0] score_out_slot;
+  logic [15:0] score_out_value;
+  logic        score_out_buffer;
+  logic        commit_request;
+  logic        commit_grant = 1'b0;
+  logic        commit_valid;
+  logic [1:0]  commit_index;
+  logic [63:0] commit_word;
+  logic [15:0] commit_event;
+  logic        commit_last;
+  logic        commit_drop;
 
   arbitration dut (
     .clk                   (clk),
@@ -54,18 +57,18 @@ module tb_arbitration;
     .label_read_label      (label_read_label),
     .record_release        (record_release),
     .record_release_buffer (record_release_buffer),
-    .result_request        (result_request),
-    .result_grant          (result_grant),
-    .result_ready          (1'b1),
-    .result_valid          (result_valid),
-    .result_header         (result_header),
-    .result_index          (result_index),
-    .result_slot           (result_slot),
-    .result_score          (result_score),
-    .result_buffer         (result_buffer),
-    .result_commit         (result_commit),
-    .result_event          (result_event),
-    .header_word           (header_word)
+    .score_out_valid       (score_out_valid),
+    .score_out_slot        (score_out_slot),
+    .score_out_value       (score_out_value),
+    .score_out_buffer      (score_out_buffer),
+    .commit_request        (commit_request),
+    .commit_grant          (commit_grant),
+    .commit_valid          (commit_valid),
+    .commit_index          (commit_index),
+    .commit_word           (commit_word),
+    .commit_event          (commit_event),
+    .commit_last           (commit_last),
+    .commit_drop           (commit_drop)
   );
 
   // ==========================================================================
@@ -194,10 +197,10 @@ module tb_arbitration;
     // exactly at the edge of the check
     age_start[e]  = 0;
     grant_edge[e] = -1;
-    if ($urandom_range(0, 7) == 0) age_start[e] = $urandom_range(780, 880);
+    if ($urandom_range(0, 7) == 0) age_start[e] = $urandom_range(820, 880);
     if ($urandom_range(0, 7) == 0) begin
       age_start[e]  = $urandom_range(700, 780);
-      grant_edge[e] = COMMIT_LIMIT - 36 + $urandom_range(0, 1);
+      grant_edge[e] = EDGE_AGE - 1 + $urandom_range(0, 1);
     end
   endtask
 
@@ -275,103 +278,83 @@ module tb_arbitration;
   end
 
   // ==========================================================================
-  // Result port
+  // Result path
   // ==========================================================================
-  // The grant comes after a random wait, sometimes long enough for the next
-  // event's scores to arrive first. The expected outcome of the commit rule
-  // is taken in the grant cycle from the age one cycle earlier.
-  integer current = 0;
-  integer grant_cycle;
-  integer grant_wait;
-  logic   expect_send;
-  logic   seen [65];
-  integer previous_age;
-  integer sent = 0;
-  integer dropped = 0;
-  integer tracks_sent = 0;
-  integer longest_copy = 0;
-  integer previous_age_at_grant;
-  integer edge_sent = 0;
-  integer edge_dropped = 0;
-
-  always @(posedge clk) previous_age <= ages[current % 2];
+  // Scores are kept by record buffer and score lane as the result buffer
+  // keeps them. The grant comes after a random wait, sometimes long enough
+  // for the next event's scores to arrive first, and the expected outcome of
+  // the commit rule is taken from the age in the grant cycle.
+  logic [7:0]  stored [2][2][64];
+  logic [63:0] words [3];
+  logic [2:0]  words_seen;
+  integer      current = 0;
+  integer      grant_cycle;
+  integer      grant_wait;
+  logic        expect_send;
+  integer      age_at_grant;
+  integer      sent = 0;
+  integer      dropped = 0;
+  integer      tracks_sent = 0;
+  integer      edge_sent = 0;
+  integer      edge_dropped = 0;
 
   always @(posedge clk) begin
-    if (!rst && result_request && requested[current] < 0) begin
+    for (int l = 0; l < 2; l++)
+      if (!rst && score_out_valid[l]) stored[score_out_buffer][l][score_out_slot[6*l +: 6]] <= score_out_value[8*l +: 8];
+  end
+
+  always @(posedge clk) begin
+    if (!rst && commit_request && requested[current] < 0) begin
       requested[current] = cycle;
       grant_wait = $urandom_range(0, 3) == 0 ? $urandom_range(20, 120) : $urandom_range(0, 3);
-      for (int i = 0; i < 65; i++) seen[i] = 1'b0;
+      words_seen = '0;
     end
 
-    if (!rst && result_grant && !result_request) result_grant <= 1'b0;
+    if (commit_grant) commit_grant <= 1'b0;
 
-    if (!rst && result_request && !result_grant && requested[current] >= 0) begin
+    // One grant per request, as the result path gives it
+    if (!rst && commit_request && !commit_grant && requested[current] >= 0 && grant_cycle < requested[current]) begin
       if (grant_edge[current] >= 0) begin
-        if (ages[current % 2] >= grant_edge[current]) result_grant <= 1'b1;
+        if (ages[current % 2] >= grant_edge[current]) commit_grant <= 1'b1;
       end else if (grant_wait == 0) begin
-        result_grant <= 1'b1;
+        commit_grant <= 1'b1;
       end else begin
         grant_wait = grant_wait - 1;
       end
     end
 
     // Grant cycle
-    if (!rst && result_grant && result_request && grant_cycle < requested[current]) begin
-      grant_cycle = cycle;
-      previous_age_at_grant = previous_age;
-      expect_send = previous_age + 36 <= COMMIT_LIMIT;
+    if (!rst && commit_grant) begin
+      grant_cycle  = cycle;
+      age_at_grant = ages[current % 2];
+      expect_send  = age_at_grant + 8 <= COMMIT_LIMIT;
     end
 
-    if (!rst && result_valid != 2'b00) begin
-      if (!expect_send) fail($sformatf("event %0d written after a failed commit check", current));
-      if (result_event !== 16'(current)) fail($sformatf("event number %0d, expected %0d", result_event, current));
-      if (result_buffer !== 1'(current % 2)) fail($sformatf("event %0d reads buffer %0d", current, result_buffer));
-      for (int l = 0; l < 2; l++) begin
-        if (result_valid[l]) begin
-          integer index;
-          index = result_index[7*l +: 7];
-          if (index % 2 != l) fail($sformatf("event %0d index %0d on word lane %0d", current, index, l));
-          if (index > kept_count[current]) begin
-            fail($sformatf("event %0d index %0d beyond %0d tracks", current, index, kept_count[current]));
-          end else begin
-            if (seen[index]) fail($sformatf("event %0d index %0d written twice", current, index));
-            seen[index] = 1'b1;
-          end
-          if (index == 0) begin
-            if (!result_header || l != 0) fail($sformatf("event %0d header not flagged", current));
-            if (header_word !== rouen_pkg::header_word(info_of[current], 7'(kept_count[current]), 1'b0))
-              fail($sformatf("event %0d header %h, expected count %0d", current, header_word, kept_count[current]));
-          end else if (index <= kept_count[current]) begin
-            if (l == 0 && result_header) fail($sformatf("event %0d track %0d flagged as header", current, index));
-            if (result_slot[6*l +: 6] !== kept_slot[current][index - 1] ||
-                result_score[8*l +: 8] !== score_of[current][kept_slot[current][index - 1]])
-              fail($sformatf("event %0d (%s) track %0d: slot %0d score %0d, expected slot %0d score %0d",
-                             current, kind_of[current], index, result_slot[6*l +: 6], result_score[8*l +: 8],
-                             kept_slot[current][index - 1], score_of[current][kept_slot[current][index - 1]]));
-          end
-        end
+    if (!rst && commit_valid) begin
+      if (grant_cycle < 0) fail($sformatf("event %0d word before its grant", current));
+      if (commit_event !== 16'(current)) fail($sformatf("event number %0d, expected %0d", commit_event, current));
+      if (commit_drop) begin
+        if (expect_send) fail($sformatf("event %0d dropped at age %0d in the grant cycle", current, age_at_grant));
+        if (!commit_last) fail($sformatf("event %0d drop not flagged last", current));
+        if (words_seen != '0) fail($sformatf("event %0d dropped after its words", current));
+        if (cycle - grant_cycle != 2) fail($sformatf("event %0d dropped %0d cycles after the grant", current, cycle - grant_cycle));
+        dropped = dropped + 1;
+      end else begin
+        if (!expect_send) fail($sformatf("event %0d written after a failed commit check", current));
+        if (commit_index > 2'd2 || words_seen[commit_index]) fail($sformatf("event %0d word %0d again", current, commit_index));
+        if (cycle - grant_cycle != 2 + integer'(commit_index))
+          fail($sformatf("event %0d word %0d %0d cycles after the grant", current, commit_index, cycle - grant_cycle));
+        words[commit_index] = commit_word;
+        words_seen[commit_index] = 1'b1;
+        if (commit_last != (commit_index == 2'd2)) fail($sformatf("event %0d last flag on word %0d", current, commit_index));
+        if (commit_last) check_commit();
       end
-    end
-
-    if (!rst && result_commit) begin
-      for (int i = 0; i <= kept_count[current]; i++) begin
-        if (!seen[i]) fail($sformatf("event %0d committed without word %0d", current, i));
-      end
-      if (cycle - grant_cycle > COPY_LIMIT)
-        fail($sformatf("event %0d: %0d tracks committed %0d cycles after the grant", current,
-                       kept_count[current], cycle - grant_cycle));
-      if (cycle - grant_cycle > longest_copy) longest_copy = cycle - grant_cycle;
-      if (ages[current % 2] + 2 > COMMIT_LIMIT)
-        fail($sformatf("event %0d leaves the core %0d cycles after its START", current, ages[current % 2] + 2));
-      sent = sent + 1;
-      tracks_sent = tracks_sent + kept_count[current];
     end
 
     if (!rst && record_release) begin
       if (record_release_buffer !== 1'(current % 2)) fail($sformatf("event %0d released buffer %0d", current, record_release_buffer));
-      if (expect_send && !seen[0]) fail($sformatf("event %0d released without a copy", current));
-      if (!expect_send) dropped = dropped + 1;
-      if (grant_edge[current] >= 0 && previous_age_at_grant == grant_edge[current]) begin
+      if (expect_send && words_seen != 3'b111) fail($sformatf("event %0d released without its commit", current));
+      if (grant_edge[current] >= 0 && (age_at_grant == EDGE_AGE || age_at_grant == EDGE_AGE + 1)) begin
         if (expect_send) edge_sent = edge_sent + 1;
         else             edge_dropped = edge_dropped + 1;
       end
@@ -380,6 +363,37 @@ module tb_arbitration;
       grant_cycle = -1;
     end
   end
+
+  // The header, then the kept slots from the mask in slot order, with the
+  // score of the lane the second mask names
+  task automatic check_commit();
+    integer found;
+    if (words[0] !== rouen_pkg::header_word(info_of[current], 7'(kept_count[current]), 1'b0))
+      fail($sformatf("event %0d header %h, expected count %0d", current, words[0], kept_count[current]));
+    if (cycle - grant_cycle != COMMIT_CYCLES)
+      fail($sformatf("event %0d committed %0d cycles after the grant", current, cycle - grant_cycle));
+    if (ages[current % 2] + CORE_CYCLES > COMMIT_LIMIT)
+      fail($sformatf("event %0d reaches the result buffer %0d cycles after its START", current,
+                     ages[current % 2] + CORE_CYCLES));
+    found = 0;
+    for (int s = 0; s < 64; s++) begin
+      if (words[1][s]) begin
+        if (found >= kept_count[current]) begin
+          fail($sformatf("event %0d (%s) slot %0d kept beyond %0d tracks", current, kind_of[current], s, kept_count[current]));
+        end else if (6'(s) !== kept_slot[current][found] ||
+                     stored[current % 2][words[2][s]][s] !== score_of[current][s]) begin
+          fail($sformatf("event %0d (%s) track %0d: slot %0d score %0d, expected slot %0d score %0d",
+                         current, kind_of[current], found + 1, s, stored[current % 2][words[2][s]][s],
+                         kept_slot[current][found], score_of[current][kept_slot[current][found]]));
+        end
+        found = found + 1;
+      end
+    end
+    if (found != kept_count[current])
+      fail($sformatf("event %0d (%s) %0d slots kept, expected %0d", current, kind_of[current], found, kept_count[current]));
+    sent = sent + 1;
+    tracks_sent = tracks_sent + kept_count[current];
+  endtask
 
   initial begin
     grant_cycle = -1;
@@ -391,11 +405,10 @@ module tb_arbitration;
       end
     join_any
     repeat (10) @(posedge clk);
-    $display("tb_arbitration: %0d events, %0d sent with %0d tracks, %0d dropped, longest copy %0d cycles",
-             current, sent, tracks_sent, dropped, longest_copy);
+    $display("tb_arbitration: %0d events, %0d sent with %0d tracks, %0d dropped",
+             current, sent, tracks_sent, dropped);
     $display("tb_arbitration: at the edge of the commit check %0d sent, %0d dropped", edge_sent, edge_dropped);
-    if (errors == 0 && current == EVENTS && dropped > 0 && edge_sent > 0 && edge_dropped > 0 &&
-        longest_copy == COPY_LIMIT)
+    if (errors == 0 && current == EVENTS && sent > 0 && dropped > 0 && edge_sent > 0 && edge_dropped > 0)
       $display("PASS tb_arbitration");
     else
       $display("FAIL tb_arbitration: %0d errors", errors);

@@ -63,11 +63,18 @@ module tb_tx_side;
   logic [5:0]  t0_age    = '0;
   logic [15:0] event_number = '0;
   logic        timebase_valid = 1'b0;
-  logic        result_ready;
-  logic [1:0]  result_valid  = 2'b00;
-  logic [1:0]  result_lane   = '0;
-  logic [13:0] result_index  = '0;
-  logic [127:0] result_word  = '0;
+  logic        track_valid   = 1'b0;
+  logic [2:0]  track_buffer  = '0;
+  logic [5:0]  track_slot    = '0;
+  logic [55:0] track_data    = '0;
+  logic [1:0]  score_valid   = 2'b00;
+  logic [2:0]  score_buffer  = '0;
+  logic [11:0] score_slot    = '0;
+  logic [15:0] score_value   = '0;
+  logic        record_valid  = 1'b0;
+  logic [2:0]  record_buffer = '0;
+  logic [1:0]  record_index  = '0;
+  logic [63:0] record_word   = '0;
   logic        result_commit = 1'b0;
   logic [15:0] result_event  = '0;
   logic [7:0]  tx_lane;
@@ -92,13 +99,20 @@ module tb_tx_side;
     .tx_io_rst       (tx_io_rst),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
-    .result_ready    (result_ready),
-    .result_valid    (result_valid),
-    .result_lane     (result_lane),
-    .result_index    (result_index),
-    .result_word     (result_word),
-    .result_commit   (result_commit),
-    .result_event    (result_event),
+    .track_valid     (track_valid),
+    .track_buffer    (track_buffer),
+    .track_slot      (track_slot),
+    .track_word      (track_data),
+    .score_valid     (score_valid),
+    .score_buffer    (score_buffer),
+    .score_slot      (score_slot),
+    .score_value     (score_value),
+    .record_valid    (record_valid),
+    .record_buffer   (record_buffer),
+    .record_index    (record_index),
+    .record_word     (record_word),
+    .commit_in       (result_commit),
+    .commit_in_event (result_event),
     .tx_lane         (tx_lane),
     .sent_complete   (sent_complete),
     .sent_incomplete (sent_incomplete),
@@ -119,6 +133,10 @@ module tb_tx_side;
   int          tracks       [EVENTS];
   logic [63:0] header       [EVENTS];
   logic [63:0] track_word   [EVENTS][64];
+  logic [63:0] keep_mask    [EVENTS];
+  logic [63:0] lane_mask    [EVENTS];
+  logic [55:0] slot_track   [EVENTS][64];
+  logic [7:0]  slot_score   [EVENTS][2][64];
   real         true_t0      [EVENTS];
   bit          expect_sent  [EVENTS];
   bit          expect_full  [EVENTS];
@@ -160,7 +178,27 @@ module tb_tx_side;
       if (k == 20) begin expect_sent[k] = 1'b0; expect_full[k] = 1'b0; end
 
       header[k] = rouen_pkg::header_word(random_info(k), 7'(tracks[k]), 1'b0);
-      for (int j = 0; j < 64; j++) track_word[k][j] = {$urandom, $urandom};
+
+      // kept slots at random, each scored on a random lane; track j is the
+      // j-th kept slot in slot order
+      keep_mask[k] = '0;
+      while ($countones(keep_mask[k]) < tracks[k]) keep_mask[k][$urandom_range(0, 63)] = 1'b1;
+      lane_mask[k] = {$urandom, $urandom};
+      for (int s = 0; s < 64; s++) begin
+        slot_track[k][s]    = 56'({$urandom, $urandom});
+        slot_score[k][0][s] = 8'($urandom);
+        slot_score[k][1][s] = 8'($urandom);
+      end
+      begin
+        int j;
+        j = 0;
+        for (int s = 0; s < 64; s++) begin
+          if (keep_mask[k][s]) begin
+            track_word[k][j] = {slot_score[k][lane_mask[k][s]][s], slot_track[k][s]};
+            j++;
+          end
+        end
+      end
     end
   end
 
@@ -213,22 +251,49 @@ module tb_tx_side;
   // ==========================================================================
   // Core-side writer
   // ==========================================================================
-  // Word index i travels on word lane i mod 2, and two consecutive words
-  // share a cycle
-  task automatic write_words(input int k, input int index, input int count,
-                             input logic [63:0] first, input logic [63:0] second);
-    result_valid <= '0;
-    for (int w = 0; w < count; w++) begin
-      result_valid[(index + w) % 2]             <= 1'b1;
-      result_index[7 * ((index + w) % 2) +: 7]  <= 7'(index + w);
-      result_word[64 * ((index + w) % 2) +: 64] <= w == 0 ? first : second;
-    end
-    result_lane  <= 2'(k % 4);
-    result_event <= 16'(k);
+  // Track words by slot in random order, scores two a cycle in the entries
+  // of both lanes, then the header, keep mask and score-lane mask and the
+  // commit, as the core's result path writes them
+  task automatic write_record(input int k, input int index, input logic [63:0] word);
+    record_valid  <= 1'b1;
+    record_buffer <= 3'(k);
+    record_index  <= 2'(index);
+    record_word   <= word;
     @(posedge core_clk);
-    while (!result_ready) @(posedge core_clk);
-    result_valid <= 2'b00;
+    record_valid  <= 1'b0;
   endtask
+
+  initial begin
+    int order [64];
+    @(negedge core_rst);
+    for (int k = 0; k < EVENTS; k++) begin
+      if (write_start[k] < 0) continue;
+      wait (link_cycle >= pulse_cycle[k] - pulse_age[k] + 100);
+      @(posedge core_clk);
+      for (int s = 0; s < 64; s++) order[s] = s;
+      for (int s = 63; s > 0; s--) begin
+        int swap;
+        int other;
+        other        = $urandom_range(0, s);
+        swap         = order[s];
+        order[s]     = order[other];
+        order[other] = swap;
+      end
+      for (int s = 0; s < 64; s++) begin
+        track_valid  <= 1'b1;
+        track_buffer <= 3'(k);
+        track_slot   <= 6'(order[s]);
+        track_data   <= slot_track[k][order[s]];
+        score_valid  <= 2'b11;
+        score_buffer <= 3'(k);
+        score_slot   <= {6'(order[63 - s]), 6'(order[s])};
+        score_value  <= {slot_score[k][1][order[63 - s]], slot_score[k][0][order[s]]};
+        @(posedge core_clk);
+      end
+      track_valid <= 1'b0;
+      score_valid <= 2'b00;
+    end
+  end
 
   initial begin
     @(negedge core_rst);
@@ -236,18 +301,15 @@ module tb_tx_side;
       if (write_start[k] < 0) continue;
       wait (link_cycle >= pulse_cycle[k] - pulse_age[k] + write_start[k]);
       @(posedge core_clk);
-      for (int j = 1; j <= tracks[k]; j += 2) begin
-        if (j < tracks[k]) write_words(k, j, 2, track_word[k][j - 1], track_word[k][j]);
-        else               write_words(k, j, 1, track_word[k][j - 1], '0);
-      end
-      write_words(k, 0, 1, header[k], '0);
+      write_record(k, 0, header[k]);
+      write_record(k, 1, keep_mask[k]);
+      write_record(k, 2, lane_mask[k]);
       if (commit_after[k] < 0) continue;
       wait (link_cycle >= commit_floor(k));
       repeat (commit_after[k]) @(posedge core_clk);
       result_commit <= 1'b1;
       result_event  <= 16'(k);
       @(posedge core_clk);
-      while (!result_ready) @(posedge core_clk);
       result_commit <= 1'b0;
     end
   end
