@@ -21,8 +21,7 @@ module output_formatter #(
   // Result buffer read ports, data one cycle after the address
   output logic        track_read_enable,
   output logic [8:0]  track_read_address,   // {event[2:0], slot}
-  output logic        track_read_lane,
-  input  logic [63:0] track_read_data,
+  input  logic [71:0] track_read_data,      // scores of lanes 1 and 0, track word
   output logic        record_read_enable,
   output logic [4:0]  record_read_address,  // {event[2:0], word}
   input  logic [63:0] record_read_data,
@@ -91,6 +90,12 @@ module output_formatter #(
   logic        header_fetch;
   logic        mask_fetch;
   logic        lanes_fetch;
+  logic [63:0] pending;
+  logic [63:0] below;
+  logic [63:0] lane_mask;
+  logic [5:0]  kept_slot;
+  logic        read_lane;
+  logic        track_read;
   logic        header_complete;
   logic [15:0] header_event;
 
@@ -240,9 +245,9 @@ module output_formatter #(
                          (16'(now - head_deadline) < 16'h8000);
       head_committed  <= committed[due_buffer] && (committed_event[due_buffer] == due_event);
       phase           <= next_phase(regrid ? target_phase : phase);
-      header_fetch    <= 1'b0;
-      mask_fetch      <= header_fetch;
-      lanes_fetch     <= mask_fetch;
+      mask_fetch      <= 1'b0;
+      header_fetch    <= mask_fetch;
+      lanes_fetch     <= header_fetch;
       sent_complete   <= 1'b0;
       sent_incomplete <= 1'b0;
       dropped         <= 1'b0;
@@ -260,7 +265,7 @@ module output_formatter #(
             slot_word <= header;
             slot_idle <= 1'b0;
           end else if (slot <= track_count) begin
-            slot_word <= track_read_data;
+            slot_word <= {read_lane ? track_read_data[71:64] : track_read_data[63:56], track_read_data[55:0]};
             slot_idle <= 1'b0;
           end
           slot <= slot + 1'b1;
@@ -268,7 +273,8 @@ module output_formatter #(
         end
       end
 
-      // header prefetch, three cycles ahead of the header decision
+      // keep mask and header prefetch, three and two cycles ahead of the
+      // header decision
       if (schedule_late) begin
         schedule_read     <= schedule_read + 1'b1;
         armed[due_buffer] <= 1'b0;
@@ -283,7 +289,7 @@ module output_formatter #(
           sending         <= 1'b1;
           slot            <= '0;
           send_buffer     <= due_buffer;
-          header_fetch    <= 1'b1;
+          mask_fetch      <= 1'b1;
           header_complete <= head_committed;
           header_event    <= due_event;
           phase           <= 3'd1;
@@ -348,18 +354,13 @@ module output_formatter #(
   // ==========================================================================
   // Kept slots
   // ==========================================================================
-  // The keep mask arrives in the second cycle after the prefetch and the
-  // score-lane mask in the third. Each track read takes the lowest kept slot
-  // not yet sent and isolates the next one with a decrement, whose one-hot
-  // result is encoded in the following cycle. Reads are at least two cycles
-  // apart, so the slot is ready in time.
-  logic [63:0] pending;
-  logic [63:0] target;
-  logic [63:0] lane_mask;
-  logic [5:0]  kept_slot;
-  logic        kept_lane;
-  logic        track_read;
-
+  // The keep mask arrives in the cycle after the prefetch, the header in the
+  // next and the score-lane mask in the third. The lowest kept slot not yet
+  // sent is isolated with a decrement and encoded into a register, and a
+  // read clears it. An incomplete header has no track reads, so its mask is
+  // never used. Reads are at least two cycles apart, so the next slot is
+  // ready in time. The block RAM drives its data late in the cycle, so every
+  // word read from it goes straight into a register.
   function automatic logic [5:0] encode(input logic [63:0] onehot);
     for (int b = 0; b < 6; b++) begin
       encode[b] = 1'b0;
@@ -368,20 +369,14 @@ module output_formatter #(
   endfunction
 
   assign track_read = sending && (phase == 3'd2 || phase == 3'd4) && slot != 7'd0 && slot <= track_count;
+  assign below      = pending - 1'b1;
 
   always_ff @(posedge clk) begin
-    logic [63:0] source;
-    logic [63:0] below;
-
-    source = mask_fetch ? (header_complete ? record_read_data : 64'd0) : pending;
-    below  = source - 1'b1;
-    if (mask_fetch || track_read) begin
-      target  <= source & ~below;
-      pending <= source & below;
-    end
+    if (mask_fetch)      pending <= record_read_data;
+    else if (track_read) pending <= pending & below;
     if (lanes_fetch) lane_mask <= record_read_data;
-    kept_slot <= encode(target);
-    kept_lane <= |(target & (lanes_fetch ? record_read_data : lane_mask));
+    kept_slot <= encode(pending & ~below);
+    if (track_read) read_lane <= lane_mask[kept_slot];
   end
 
   // ==========================================================================
@@ -390,14 +385,12 @@ module output_formatter #(
   // Tracks are read in the cycle before their decision, at phases 2 and 4.
   assign track_read_enable  = track_read;
   assign track_read_address = {send_buffer, kept_slot};
-  assign track_read_lane    = kept_lane;
 
   always_comb begin
-    record_read_enable  = start || header_fetch || mask_fetch;
-    record_read_address = {send_buffer, 2'd0};
-    if (start)             record_read_address = {due_buffer, 2'd0};
-    else if (header_fetch) record_read_address = {send_buffer, 2'd1};
-    else if (mask_fetch)   record_read_address = {send_buffer, 2'd2};
+    record_read_enable  = start || mask_fetch || header_fetch;
+    record_read_address = {send_buffer, 2'd2};
+    if (start)           record_read_address = {due_buffer, 2'd1};
+    else if (mask_fetch) record_read_address = {send_buffer, 2'd0};
   end
 
 endmodule

@@ -26,8 +26,7 @@ module result_buffer (
   input  logic         tx_rst,
   input  logic         track_read_enable,
   input  logic [8:0]   track_read_address,   // {buffer, slot}
-  input  logic         track_read_lane,      // score lane of the slot
-  output logic [63:0]  track_read_data,
+  output logic [71:0]  track_read_data,      // scores of lanes 1 and 0, track word
   input  logic         record_read_enable,
   input  logic [4:0]   record_read_address,  // {buffer, word}
   output logic [63:0]  record_read_data,
@@ -107,7 +106,6 @@ module result_buffer (
   logic [55:0] track_data;
   logic [7:0]  score_0_data;
   logic [7:0]  score_1_data;
-  logic        lane_selected;
 
   always_ff @(posedge core_clk) begin
     if (write_track) track_words[write_track_address] <= write_track_word;
@@ -130,7 +128,6 @@ module result_buffer (
       track_data    <= track_words[track_read_address];
       score_0_data  <= scores_0[track_read_address];
       score_1_data  <= scores_1[track_read_address];
-      lane_selected <= track_read_lane;
     end
   end
 
@@ -138,7 +135,7 @@ module result_buffer (
     if (record_read_enable) record_read_data <= records[record_read_address];
   end
 
-  assign track_read_data = {lane_selected ? score_1_data : score_0_data, track_data};
+  assign track_read_data = {score_1_data, score_0_data, track_data};
 
   // ==========================================================================
   // Commits kept for a transmit restart

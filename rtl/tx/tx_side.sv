@@ -110,8 +110,7 @@ module tx_side #(
   // ==========================================================================
   logic        track_read_enable;
   logic [8:0]  track_read_address;
-  logic        track_read_lane;
-  logic [63:0] track_read_data;
+  logic [71:0] track_read_data;
   logic        record_read_enable;
   logic [4:0]  record_read_address;
   logic [63:0] record_read_data;
@@ -139,7 +138,6 @@ module tx_side #(
     .tx_rst              (tx_rst),
     .track_read_enable   (track_read_enable),
     .track_read_address  (track_read_address),
-    .track_read_lane     (track_read_lane),
     .track_read_data     (track_read_data),
     .record_read_enable  (record_read_enable),
     .record_read_address (record_read_address),
@@ -168,7 +166,6 @@ module tx_side #(
     .commit_event    (commit_event),
     .track_read_enable   (track_read_enable),
     .track_read_address  (track_read_address),
-    .track_read_lane     (track_read_lane),
     .track_read_data     (track_read_data),
     .record_read_enable  (record_read_enable),
     .record_read_address (record_read_address),
