@@ -2,14 +2,15 @@
 # ============================================================================
 # run.sh : out-of-context synthesis and placement of the core units
 # ============================================================================
-# Usage: runs/core-ooc/run.sh [builder_pair|arbitration ...]   (default both)
+# Usage: runs/core-ooc/run.sh [builder_pair|arbitration|result_path ...]   (default the first two)
 # Products go to build/core/ooc/<unit>/, or to $OUT/<unit>/ when OUT is set.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 RTL="rtl/rouen_pkg.sv rtl/core/lutram_fifo.sv rtl/core/node_features.sv rtl/core/edge_features.sv \
-     rtl/core/stub_table.sv rtl/core/graph_builder.sv rtl/core/builder_pair.sv rtl/core/arbitration.sv"
+     rtl/core/stub_table.sv rtl/core/graph_builder.sv rtl/core/builder_pair.sv rtl/core/arbitration.sv \
+     rtl/core/result_path.sv"
 UNITS="${*:-builder_pair arbitration}"
 OUT="${OUT:-build/core/ooc}"
 

@@ -502,3 +502,30 @@ writes a whole empty entry. The unit was placed again with
 The unit stays within its row of 1,300 sites. The arbitration unit test
 passes under Verilator and Icarus, and the core unit test passes its graph
 case under Icarus, which it failed before the change.
+
+## Arbitration without the kept-list copy, and the result path
+
+The arbitration unit no longer stores scores or copies the kept list. Its
+scores leave through a register two cycles after they arrive, and after
+the last mark it sends three commit words (header, keep mask, score-lane
+mask) when the result path grants it. The new `result_path` holds the
+four lanes' score queues in distributed RAM and the commit port
+(specification section 7). Both were run with
+`OUT=build/core-ooc-new runs/core-ooc/run.sh arbitration result_path`, and
+the arbitration unit of the tree before the change with the same script.
+
+| Unit | Version | LUT4 | CCU2C | DPR16X4 | FF | EBR | COMB | Fmax after routing |
+|---|---|---|---|---|---|---|---|---|
+| Arbitration | with the copy | 788 | 107 | 32 | 656 | 4 | 1,272 | 100.09 MHz |
+| Arbitration | commit words only | 660 | 96 | 0 | 691 | 4 | 918 | 110.89 MHz |
+| Result path | four lanes | 874 | 48 | 128 | 706 | 0 | 1,788 | 147.82 MHz |
+
+Four arbitration units lose 1,416 sites and the result path adds 1,788,
+so the core grows by 372 sites before the track store's logic is taken
+out, and it frees the track store's 4 EBRs. About 500 of the result path's
+sites are pass-through LUTs of its input registers, which the rule of
+registering every signal where it enters a unit requires. The score
+queues take 128 DPR16X4, 64 beats by 31 bits for each lane.
+
+The full design was not placed with the change, so the packing of the
+core as a whole and the crossing check of a routed run are not known.

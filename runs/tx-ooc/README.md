@@ -54,3 +54,40 @@ yosys merges the eight lanes' copies of the phase and idle registers into
 one, because they hold the same value, so the lane input register cuts
 the slot byte's path but not the fan-out of the phase. This was not
 changed, because the unit meets its target.
+
+## Kept list by slot
+
+The result buffer now holds, by event number modulo 8, the track words
+and both score lanes' entries of every slot and the commit record of
+header, keep mask and score-lane mask, and the formatter finds the kept
+slots from the mask (specification section 7). The runs were made with
+`OUT=build/tx-ooc-new3 runs/tx-ooc/run.sh 1` and two earlier versions.
+
+The first version fed the block RAM's read data into logic, the keep
+mask into the decrement that isolates the lowest kept slot and the
+score-lane mask into the lane choice. An EBR without its output register
+drives its data 4.26 ns after the clock, so `tx_clk` reached only
+95.87 MHz. The keep mask is now read first and every word goes straight
+into a register, and the lane choice is made from the registered mask at
+the track read.
+
+| Version | Seed | TRELLIS_COMB | EBR | `tx_clk` | `core_clk` |
+|---|---|---|---|---|---|
+| tree before the change | 1 | 1,773 | 4 | 140.83 MHz | 197.51 MHz |
+| masks into logic | 1 | 2,169 | 6 | 95.87 MHz | 195.85 MHz |
+| registered masks | 1 | 2,030 | 6 | 135.74 MHz | 185.70 MHz |
+| registered masks, one load of the keep mask | 1 | 1,989 | 6 | 138.10 MHz | 169.38 MHz |
+
+```
+Info: 	              DP16KD:       6/    208     2%
+Info: 	        TRELLIS_COMB:    1989/  83640     2%
+Info: Max frequency for clock 'core_clk': 169.38 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock   'tx_clk': 138.10 MHz (PASS at 133.01 MHz)
+```
+
+The 6 EBRs are 2 for the track words, one for each score lane and 2 for
+the commit records. The row has 2,000 sites and 4 EBRs, and the core's
+track store frees 4 EBRs, so the unit is within its sites and takes 2 of
+the freed EBRs. The worst `tx_clk` path of the last run is the schedule
+write of the formatter, which the change did not touch. Only seed 1 was
+run.
