@@ -699,10 +699,11 @@ The core fills the buffer while the event is processed.
 * After the last mark has landed, the unit writes the commit record and
   passes the commit to the transmit side.
 
-The formatter sends the kept slots in slot order. It reads the commit
-record in the three cycles after the header prefetch, and ahead of each
-track slot it reads the word of the lowest kept slot not yet sent, with
-the score entry that the score-lane mask names.
+The formatter sends the kept slots in slot order. It reads the keep mask
+at the header prefetch and the header and the score-lane mask in the two
+cycles after it. Ahead of each track slot it reads the word of the lowest
+kept slot not yet sent, with the score entry that the score-lane mask
+names.
 
 Scores leave the arbitration unit two cycles after they reach it, two a
 cycle. The four lanes share one score port of two scores a cycle, and each
@@ -866,7 +867,7 @@ the next one. The score queue of section 7 takes every beat, the commit
 words follow a grant, and the buffer takes every write. The event buffer
 is the event number modulo 8. The core takes bit 2 of it from the START
 record of the lane, and the result path maps a score's record buffer to
-it with the value noted at the event's first CAND record.
+it with the value noted at each CAND record of the event.
 
 The event info bundle carries the event number, bank, threshold, the four
 source masks and the truncation, overflow and lookup-cut flags. It
