@@ -341,7 +341,7 @@ module arbitration (
   // Commit
   // ==========================================================================
   // After the grant the header, the keep mask and the score-lane mask leave
-  // on three cycles, or one drop word when the commit could come too late.
+  // in three cycles, or one drop word when the commit could come too late.
   logic [63:0] send_kept;
   logic [63:0] send_lanes;
   logic [6:0]  send_count;
@@ -391,9 +391,9 @@ module arbitration (
             if (in_time) begin
               send_state <= SENDING;
             end else begin
-              send_state     <= IDLE;
-              commit_last    <= 1'b1;
-              commit_drop    <= 1'b1;
+              send_state      <= IDLE;
+              commit_last     <= 1'b1;
+              commit_drop     <= 1'b1;
               release_soon[0] <= 1'b1;
             end
           end
@@ -401,8 +401,8 @@ module arbitration (
         default: begin
           commit_valid <= 1'b1;
           if (word_index == 2'd1) begin
-            send_state     <= IDLE;
-            commit_last    <= 1'b1;
+            send_state      <= IDLE;
+            commit_last     <= 1'b1;
             release_soon[0] <= 1'b1;
           end
         end
@@ -425,7 +425,7 @@ module arbitration (
 
     commit_event <= send_info[15:0];
     if (send_state == WAITING) begin
-      word_index  <= 2'd0;
+      word_index   <= 2'd0;
       commit_index <= 2'd0;
       commit_word  <= rouen_pkg::header_word(send_info, send_count, 1'b0);
     end else begin

@@ -67,7 +67,7 @@ module core (
   // ==========================================================================
   // Record slice
   // ==========================================================================
-  // The records reach the dispatcher, the builders and the track store
+  // The records reach the dispatcher, the builders and the track word port
   // through a register slice, one cycle after the receive side offers them.
   logic [1:0]   sweeping;
   logic         slice_valid;
@@ -251,9 +251,9 @@ module core (
   // The event buffer is the event number modulo 8, and the lane gives its
   // low bits. Bit 2 is taken from the lane's START and noted by record
   // buffer at each CAND, where the result path finds it for the scores.
-  logic [1:0]       write_lane;
-  logic [LANES-1:0] lane_event_bit;
-  logic [1:0]       record_event_bit [LANES];
+  logic [1:0]            write_lane;
+  logic [LANES-1:0]      lane_event_bit;
+  logic [LANES-1:0][1:0] record_event_bit;
 
   always_comb begin
     write_lane = '0;
@@ -279,7 +279,7 @@ module core (
   // ==========================================================================
   // Engines and arbitration units
   // ==========================================================================
-  logic [1:0]       engine_bank_in_use [LANES];
+  logic [1:0]             engine_bank_in_use [LANES];
   logic [LANES-1:0][1:0]  lane_score_valid;
   logic [LANES-1:0][11:0] lane_score_slot;
   logic [LANES-1:0][15:0] lane_score_value;
@@ -370,41 +370,36 @@ module core (
   // ==========================================================================
   // Result path, scores and commits of the four lanes
   // ==========================================================================
-  logic                   result_rst;
-  logic [LANES-1:0][1:0]  event_bit_by_record;
+  logic result_rst;
 
   reset_copy result_reset (.clk (clk), .rst_in (core_rst), .rst (result_rst));
 
-  for (genvar n = 0; n < LANES; n++) begin : event_bit_gen
-    assign event_bit_by_record[n] = record_event_bit[n];
-  end
-
   result_path results (
-    .clk              (clk),
-    .rst              (result_rst),
-    .lane_score_valid (lane_score_valid),
-    .lane_score_slot  (lane_score_slot),
-    .lane_score_value (lane_score_value),
-    .lane_score_buffer(lane_score_buffer),
-    .lane_event_bit   (event_bit_by_record),
-    .commit_request   (lane_commit_request),
-    .commit_grant     (lane_commit_grant),
-    .lane_commit_valid(lane_commit_valid),
-    .lane_commit_index(lane_commit_index),
-    .lane_commit_word (lane_commit_word),
-    .lane_commit_event(lane_commit_event),
-    .lane_commit_last (lane_commit_last),
-    .lane_commit_drop (lane_commit_drop),
-    .score_valid      (result_score_valid),
-    .score_buffer     (result_score_buffer),
-    .score_slot       (result_score_slot),
-    .score_value      (result_score_value),
-    .commit_valid     (commit_word_valid),
-    .commit_buffer    (commit_word_buffer),
-    .commit_index     (commit_word_index),
-    .commit_word      (commit_word),
-    .commit           (commit),
-    .commit_event     (commit_event)
+    .clk               (clk),
+    .rst               (result_rst),
+    .lane_score_valid  (lane_score_valid),
+    .lane_score_slot   (lane_score_slot),
+    .lane_score_value  (lane_score_value),
+    .lane_score_buffer (lane_score_buffer),
+    .lane_event_bit    (record_event_bit),
+    .commit_request    (lane_commit_request),
+    .commit_grant      (lane_commit_grant),
+    .lane_commit_valid (lane_commit_valid),
+    .lane_commit_index (lane_commit_index),
+    .lane_commit_word  (lane_commit_word),
+    .lane_commit_event (lane_commit_event),
+    .lane_commit_last  (lane_commit_last),
+    .lane_commit_drop  (lane_commit_drop),
+    .score_valid       (result_score_valid),
+    .score_buffer      (result_score_buffer),
+    .score_slot        (result_score_slot),
+    .score_value       (result_score_value),
+    .commit_valid      (commit_word_valid),
+    .commit_buffer     (commit_word_buffer),
+    .commit_index      (commit_word_index),
+    .commit_word       (commit_word),
+    .commit            (commit),
+    .commit_event      (commit_event)
   );
 
   // ==========================================================================

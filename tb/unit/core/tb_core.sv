@@ -368,6 +368,19 @@ module tb_core;
     bank_in_use_before = bank_in_use;
   end
 
+  // Score queues of the result path never take a beat when full
+  integer queue_most = 0;
+
+  always @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      integer filled;
+      filled = 7'(dut.results.write_pointer[n] - dut.results.read_pointer[n]);
+      if (filled > queue_most) queue_most = filled;
+      if (!rst && filled >= 64 && dut.results.in_score_valid[n] != 2'b00)
+        fail($sformatf("lane %0d score queue full with %0d beats", n, filled));
+    end
+  end
+
   // Lookup timing of each event, measured from its END record
   for (genvar p = 0; p < 2; p++) begin : pair_timing
     always @(posedge clk) begin
@@ -458,6 +471,7 @@ module tb_core;
     -> final_check;
     @(posedge clk);
     if (!$value$plusargs("stall_every=%d", stall_every)) stall_every = 0;
+    $display("tb_core: at most %0d beats in a score queue", queue_most);
     if (errors == 0) $display("tb_core: PASS %s (%0d cycles, engine stall every %0d)", folder, cycle, stall_every);
     else             $display("tb_core: FAIL %s: %0d errors", folder, errors);
     $finish;
