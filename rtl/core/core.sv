@@ -264,8 +264,12 @@ module core (
 
   always_ff @(posedge clk) begin
     if (slice_valid && slice_ready && slice_type == rouen_pkg::REC_START) lane_event_bit[slice_data[1:0]] <= slice_data[2];
-    for (int n = 0; n < LANES; n++) begin
-      if (candidate_write[n]) record_event_bit[n][fill_buffer[n]] <= lane_event_bit[n];
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : event_bit_gen
+    always_ff @(posedge clk) begin
+      if (candidate_write[n] && !fill_buffer[n]) record_event_bit[n][0] <= lane_event_bit[n];
+      if (candidate_write[n] && fill_buffer[n])  record_event_bit[n][1] <= lane_event_bit[n];
     end
   end
 
