@@ -527,5 +527,15 @@ sites are pass-through LUTs of its input registers, which the rule of
 registering every signal where it enters a unit requires. The score
 queues take 128 DPR16X4, 64 beats by 31 bits for each lane.
 
-The full design was not placed with the change, so the packing of the
-core as a whole and the crossing check of a routed run are not known.
+The whole design was synthesized with `flow/synth.sh` and packed with
+`nextpnr-ecp5 --pack-only`, on the tree of commit 2f96a16 and on that of
+1b4809d before the change. It was not placed, so the crossing check of a
+routed run and the timing of the full design are not known.
+
+| Tree | TRELLIS_COMB | TRELLIS_RAMW | EBR |
+|---|---|---|---|
+| 1b4809d | 62,129 (74.3%) | 759 | 166 |
+| 2f96a16, kept list by slot | 62,557 (74.8%) | 759 | 164 |
+
+The design grows by 428 sites and frees 2 EBRs, and it stays within the
+78% of the device that the unit budget allows.
