@@ -522,10 +522,12 @@ the arbitration unit of the tree before the change with the same script.
 
 Four arbitration units lose 1,416 sites and the result path adds 1,788,
 so the core grows by 372 sites before the track store's logic is taken
-out, and it frees the track store's 4 EBRs. About 500 of the result path's
-sites are pass-through LUTs of its input registers, which the rule of
-registering every signal where it enters a unit requires. The score
-queues take 128 DPR16X4, 64 beats by 31 bits for each lane.
+out, and it frees the track store's 4 EBRs. The score queues take 128
+DPR16X4, 64 beats by 31 bits for each lane, and the input registers of
+the result path hold 468 bits. How the result path's sites divide between
+the queues, the input registers and the port multiplexers was not
+measured. Four arbitration units and the result path together take 5,460
+sites, 260 more than the arbitration row of the unit budget.
 
 The whole design was synthesized with `flow/synth.sh` and packed with
 `nextpnr-ecp5 --pack-only`, on the tree of commit 2f96a16 and on that of
