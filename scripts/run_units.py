@@ -26,6 +26,10 @@ UNITS = {
                     f"-Mdir {BUILD}/arbitration -o tb_arbitration rtl/rouen_pkg.sv rtl/core/arbitration.sv "
                     f"tb/unit/arbitration/tb_arbitration.sv && {BUILD}/arbitration/tb_arbitration",
                     r"^PASS tb_arbitration"),
+    "result_path": (f"verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_result_path "
+                    f"-Mdir {BUILD}/result_path -o tb_result_path rtl/core/result_path.sv "
+                    f"tb/unit/result_path/tb_result_path.sv && {BUILD}/result_path/tb_result_path",
+                    r"^PASS tb_result_path"),
     "tx_side":  (f"iverilog -g2012 -o {BUILD}/tx.vvp -s tb_tx_side {COMMON} {LINE_CODE} rtl/tx/*.sv "
                  f"tb/unit/tx/tb_tx_side.sv sim/ecp5/*.v && vvp -n {BUILD}/tx.vvp", r"^PASS tb_tx_side"),
     "line_code": (f"iverilog -g2012 -o {BUILD}/line_code.vvp -s tb_line_code_check {LINE_CODE} "
