@@ -709,8 +709,10 @@ Scores leave the arbitration unit two cycles after they reach it, two a
 cycle. The four lanes share one score port of two scores a cycle, and each
 lane's scores wait in a queue of 64 beats in the result path. The port
 serves the lanes in a rotating order that starts at the lane after the
-last one to commit, which is the lane of the oldest event in the core, so
-the scores of that event wait for no other lane. An engine gives the
+last one to commit or drop. While the events commit in turn, that is the
+lane of the oldest event in the core, so the scores of that event wait
+for no other lane. After a reset or a skipped event the order can put a
+younger event first until each lane has committed once. An engine gives the
 scores of an event in pairs, at most 32 beats, and a queue holds the beats
 of at most two events of its lane, because a lane's record buffer is only
 released to the next event but one after the commit or drop.
@@ -732,9 +734,13 @@ Commit at the core's result port                   G + 6, at least D + 13
 Commit in the result buffer's input register       G + 7, at least D + 14
 =================================================  ==========================
 
-The commit therefore leaves the core 14 cycles after the last score when
-the done pulse follows it by one cycle and no other lane holds the port,
-for every number of kept tracks.
+The commit therefore leaves the core 14 cycles after the last score for
+every number of kept tracks, when the done pulse follows the last score
+by one cycle, the lane's scores have left its queue, no other lane holds
+the commit port and the sweep of the unit's tables after its previous
+event has ended. The core unit testbench measures 14 cycles for 172 of
+its 176 commits. The others waited for the sweep or for the previous
+event of their lane.
 
 An event is committed only when its commit is certain to reach the result
 buffer's input register within 880 ``core_clk`` cycles of its START. The
