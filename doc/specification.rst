@@ -738,9 +738,11 @@ The commit therefore leaves the core 14 cycles after the last score for
 every number of kept tracks, when the done pulse follows the last score
 by one cycle, the lane's scores have left its queue, no other lane holds
 the commit port and the sweep of the unit's tables after its previous
-event has ended. The core unit testbench measures 14 cycles for 172 of
-its 176 commits. The others waited for the sweep or for the previous
-event of their lane.
+event has ended. In the core unit runs of commit b377b50, 172 of the
+176 commits come 14 cycles after the last score. Two are the same event
+of the graph case at both engine stall settings, which waited 21 and 32
+cycles for the scores and commit of an older event that finished after
+it, and two belong to an event without candidates, which has no score.
 
 An event is committed only when its commit is certain to reach the result
 buffer's input register within 880 ``core_clk`` cycles of its START. The
