@@ -1,5 +1,5 @@
 // ============================================================================
-// arbitration.sv : best candidate per component and kept-list copy
+// arbitration.sv : best candidate per component and kept-list commit
 // ============================================================================
 
 module arbitration (

@@ -209,7 +209,7 @@ module tb_arbitration;
   // ==========================================================================
   // Scores of an event arrive in random order, one or two a cycle with
   // random gaps. The next event starts once the previous one has been taken
-  // for sending, which may be before its copy has begun.
+  // for its commit, which may be before it has been granted.
   integer requested [EVENTS];
   integer released  [EVENTS];
 
