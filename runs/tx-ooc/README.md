@@ -91,3 +91,12 @@ track store frees 4 EBRs, so the unit is within its sites and takes 2 of
 the freed EBRs. The worst `tx_clk` path of the last run is the schedule
 write of the formatter, which the change did not touch. Only seed 1 was
 run.
+
+Both netlists were placed again with `--detailed-timing-report` and the
+reports read by `scripts/check_crossings.py` with a stand-in handoff file,
+because the run has no clocking. Before and after the change the routed
+`core_clk` to `tx_clk` crossings are the same 4 Gray pointer bits into
+their synchronizers (0.96 ns and 0.92 ns against the 6.02 ns bound), and
+so are the 4 bits back, so the block RAM writes add no routed crossing.
+The script's other 25 faults are the `link_clk` to `tx_clk` handoff,
+which it cannot check without the routed clock paths of a full run.
