@@ -18,10 +18,13 @@ module output_formatter #(
   input  logic        commit_valid,
   input  logic [15:0] commit_event,
 
-  // Result buffer read port, data one cycle after the address
-  output logic        read_enable,
-  output logic [9:0]  read_address,     // {event[2:0], word index}
-  input  logic [63:0] read_data,
+  // Result buffer read ports, data one cycle after the address
+  output logic        track_read_enable,
+  output logic [8:0]  track_read_address,   // {event[2:0], slot}
+  input  logic [71:0] track_read_data,      // scores of lanes 1 and 0, track word
+  output logic        record_read_enable,
+  output logic [4:0]  record_read_address,  // {event[2:0], word}
+  input  logic [63:0] record_read_data,
 
   // Slot stream to the lanes
   output logic [2:0]  phase,            // gearbox phase of the current cycle, 0 to 4
@@ -85,6 +88,14 @@ module output_formatter #(
   logic [6:0]  track_count;
   logic [63:0] header;
   logic        header_fetch;
+  logic        mask_fetch;
+  logic        lanes_fetch;
+  logic [63:0] pending;
+  logic [63:0] below;
+  logic [63:0] lane_mask;
+  logic [5:0]  kept_slot;
+  logic        read_lane;
+  logic        track_read;
   logic        header_complete;
   logic [15:0] header_event;
 
@@ -209,6 +220,8 @@ module output_formatter #(
       track_count     <= '0;
       header          <= '0;
       header_fetch    <= 1'b0;
+      mask_fetch      <= 1'b0;
+      lanes_fetch     <= 1'b0;
       header_complete <= 1'b0;
       header_event    <= '0;
       phase           <= '0;
@@ -232,7 +245,9 @@ module output_formatter #(
                          (16'(now - head_deadline) < 16'h8000);
       head_committed  <= committed[due_buffer] && (committed_event[due_buffer] == due_event);
       phase           <= next_phase(regrid ? target_phase : phase);
-      header_fetch    <= 1'b0;
+      mask_fetch      <= 1'b0;
+      header_fetch    <= mask_fetch;
+      lanes_fetch     <= header_fetch;
       sent_complete   <= 1'b0;
       sent_incomplete <= 1'b0;
       dropped         <= 1'b0;
@@ -250,7 +265,7 @@ module output_formatter #(
             slot_word <= header;
             slot_idle <= 1'b0;
           end else if (slot <= track_count) begin
-            slot_word <= read_data;
+            slot_word <= {read_lane ? track_read_data[71:64] : track_read_data[63:56], track_read_data[55:0]};
             slot_idle <= 1'b0;
           end
           slot <= slot + 1'b1;
@@ -258,7 +273,8 @@ module output_formatter #(
         end
       end
 
-      // header prefetch, three cycles ahead of the header decision
+      // keep mask and header prefetch, three and two cycles ahead of the
+      // header decision
       if (schedule_late) begin
         schedule_read     <= schedule_read + 1'b1;
         armed[due_buffer] <= 1'b0;
@@ -273,7 +289,7 @@ module output_formatter #(
           sending         <= 1'b1;
           slot            <= '0;
           send_buffer     <= due_buffer;
-          header_fetch    <= 1'b1;
+          mask_fetch      <= 1'b1;
           header_complete <= head_committed;
           header_event    <= due_event;
           phase           <= 3'd1;
@@ -284,8 +300,8 @@ module output_formatter #(
 
       if (header_fetch) begin
         if (header_complete) begin
-          header          <= read_data;
-          track_count     <= (read_data[22:16] > 7'(MAX_TRACKS)) ? 7'(MAX_TRACKS) : read_data[22:16];
+          header          <= record_read_data;
+          track_count     <= (record_read_data[22:16] > 7'(MAX_TRACKS)) ? 7'(MAX_TRACKS) : record_read_data[22:16];
           sent_complete   <= 1'b1;
         end else begin
           header          <= {4'hA, 1'b1, 43'd0, header_event};
@@ -336,20 +352,45 @@ module output_formatter #(
   end
 
   // ==========================================================================
-  // Buffer read port
+  // Kept slots
+  // ==========================================================================
+  // The keep mask arrives in the cycle after the prefetch, the header in the
+  // next and the score-lane mask in the third. The lowest kept slot not yet
+  // sent is isolated with a decrement and encoded into a register, and a
+  // read clears it. An incomplete header has no track reads, so its mask is
+  // never used. Reads are at least two cycles apart, so the next slot is
+  // ready in time. The block RAM drives its data late in the cycle, so every
+  // word read from it goes straight into a register.
+  function automatic logic [5:0] encode(input logic [63:0] onehot);
+    for (int b = 0; b < 6; b++) begin
+      encode[b] = 1'b0;
+      for (int s = 0; s < 64; s++) if (s[b]) encode[b] = encode[b] | onehot[s];
+    end
+  endfunction
+
+  assign track_read = sending && (phase == 3'd2 || phase == 3'd4) && slot != 7'd0 && slot <= track_count;
+  assign below      = pending - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (mask_fetch)      pending <= record_read_data;
+    else if (track_read) pending <= pending & below;
+    if (lanes_fetch) lane_mask <= record_read_data;
+    kept_slot <= encode(pending & ~below);
+    if (track_read) read_lane <= lane_mask[kept_slot];
+  end
+
+  // ==========================================================================
+  // Buffer read ports
   // ==========================================================================
   // Tracks are read in the cycle before their decision, at phases 2 and 4.
-  // The prefetch falls at phase 0 of the aligned grid, so the two never meet.
+  assign track_read_enable  = track_read;
+  assign track_read_address = {send_buffer, kept_slot};
+
   always_comb begin
-    read_enable  = 1'b0;
-    read_address = {send_buffer, slot};
-    if (start) begin
-      read_enable  = 1'b1;
-      read_address = {due_buffer, 7'd0};
-    end else if (sending && (phase == 3'd2 || phase == 3'd4) &&
-                 slot != 7'd0 && slot <= track_count) begin
-      read_enable = 1'b1;
-    end
+    record_read_enable  = start || mask_fetch || header_fetch;
+    record_read_address = {send_buffer, 2'd2};
+    if (start)           record_read_address = {due_buffer, 2'd1};
+    else if (mask_fetch) record_read_address = {send_buffer, 2'd0};
   end
 
 endmodule

@@ -502,3 +502,42 @@ writes a whole empty entry. The unit was placed again with
 The unit stays within its row of 1,300 sites. The arbitration unit test
 passes under Verilator and Icarus, and the core unit test passes its graph
 case under Icarus, which it failed before the change.
+
+## Arbitration without the kept-list copy, and the result path
+
+The arbitration unit no longer stores scores or copies the kept list. Its
+scores leave through a register two cycles after they arrive, and after
+the last mark it sends three commit words (header, keep mask, score-lane
+mask) when the result path grants it. The new `result_path` holds the
+four lanes' score queues in distributed RAM and the commit port
+(specification section 7). Both were run with
+`OUT=build/core-ooc-new runs/core-ooc/run.sh arbitration result_path`, and
+the arbitration unit of the tree before the change with the same script.
+
+| Unit | Version | LUT4 | CCU2C | DPR16X4 | FF | EBR | COMB | Fmax after routing |
+|---|---|---|---|---|---|---|---|---|
+| Arbitration | with the copy | 788 | 107 | 32 | 656 | 4 | 1,272 | 100.09 MHz |
+| Arbitration | commit words only | 660 | 96 | 0 | 691 | 4 | 918 | 110.89 MHz |
+| Result path | four lanes | 874 | 48 | 128 | 706 | 0 | 1,788 | 147.82 MHz |
+
+Four arbitration units lose 1,416 sites and the result path adds 1,788,
+so the core grows by 372 sites before the track store's logic is taken
+out, and it frees the track store's 4 EBRs. The score queues take 128
+DPR16X4, 64 beats by 31 bits for each lane, and the input registers of
+the result path hold 468 bits. How the result path's sites divide between
+the queues, the input registers and the port multiplexers was not
+measured. Four arbitration units and the result path together take 5,460
+sites, 260 more than the arbitration row of the unit budget.
+
+The whole design was synthesized with `flow/synth.sh` and packed with
+`nextpnr-ecp5 --pack-only`, on the tree of commit 2f96a16 and on that of
+1b4809d before the change. It was not placed, so the crossing check of a
+routed run and the timing of the full design are not known.
+
+| Tree | TRELLIS_COMB | TRELLIS_RAMW | EBR |
+|---|---|---|---|
+| 1b4809d | 62,129 (74.3%) | 759 | 166 |
+| 2f96a16, kept list by slot | 62,557 (74.8%) | 759 | 164 |
+
+The design grows by 428 sites and frees 2 EBRs, and it stays within the
+78% of the device that the unit budget allows.
