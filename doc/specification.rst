@@ -784,12 +784,13 @@ records deep, because the core takes one candidate every 2 cycles and
 eight sources in step queue up to 22 records.
 
 The core takes the records through a register slice of two entries,
-which passes one record a cycle and whose ready comes from registers. A
-record reaches the dispatcher and the builders one cycle after the core's
-record input takes it, or two when the builder holds the stream. The slice
-takes no record while the core is in reset or either stub table is swept.
-An event's weight bank counts as in use from the cycle after the slice
-takes its START (section 8).
+which passes one record a cycle and whose ready is a register. A record
+reaches the dispatcher one cycle after the core's record input takes it,
+and the builder four cycles after it, through the record link of section
+9.3. The slice takes no record while the core is in reset or either stub
+table is swept. An event's weight bank counts as in use from the cycle
+after the slice takes its START (section 8), and the host sees the level
+three cycles later (section 9.3).
 
 After a reset of either side the collection stage writes one FILL record
 and writes events again only when the core has taken it, from a START at
@@ -829,6 +830,81 @@ The event info bundle carries the event number, bank, threshold, the four
 source masks and the truncation, overflow and lookup-cut flags. It
 travels with the event from START to the result buffer, so no unit holds
 a single copy that the next event of the lane could overwrite.
+
+9.3 Region Boundaries
+---------------------
+
+The engines, the builder pairs, the arbitration units, the dispatcher, the
+spy buffer's write side and the host's weight port each sit in their own
+region of the device, and the nets between regions are long. Every signal
+that leaves a region leaves from a register of the sending unit and is
+taken into a register of the receiving unit, so that no path of logic
+joins two regions and each crossing has a whole ``core_clk`` cycle for its
+routing. A ready never crosses a region within the cycle that it is used
+in.
+
+A bus with flow control crosses as a credit link. The sender's output
+register holds the transfer for one cycle, and the receiver takes it into
+its entry register and then into a queue of 16 entries in distributed
+RAM. The sender starts with 16 credits, spends one on each transfer and
+gets one back, as a registered pulse taken into a register on its side,
+for each entry that the receiver's user takes from the queue. The queue
+can therefore never overflow, and the link passes one transfer a cycle,
+because a credit returns five cycles after it was spent. The graph bus
+carries 516 bits once per event, so its data are not copied. The builder
+holds them from its graph valid until the engine's taken pulse has come
+back, the valid crosses through a register on each side, and the engine
+takes the graph only when its node and edge queues are empty, so that
+every node and edge of the event is in before the graph.
+
+The table below gives, for every bus, the cycles that the boundary adds
+to the path as it was without registers between the regions.
+
+==========================  =================  =============================================
+Bus                         Crossing           Cycles added
+==========================  =================  =============================================
+Records                     dispatcher to      3 from the slice to the builder; the
+                            builder pair       credit returns in 2
+Node                        builder pair to    3 from the builder's node register to the
+                            engine             encoder; the credit returns in 2
+Edge                        builder pair to    3, as the node bus
+                            engine
+Graph valid and taken       builder pair to    2 to the engine's take, 4 from the take to
+                            engine and back    the builder's label record copy
+Score and score done        engine to          4 from the engine's output to the S stage
+                            arbitration        of the arbitration unit
+Label read                  arbitration to     3 from the request to the label, which the
+                            builder pair and   4 cycles of the score bus cover
+                            back
+Event record release        arbitration to     1 to the builder's buffer release
+                            builder pair
+Threshold and age           builder pair to    1; the arbitration unit adds the cycle
+                            arbitration        back to the age
+Stub table sweep            builder pair to    2, at reset only
+                            dispatcher
+Weight writes               host to engines    2 to the engine's weight register
+Bank in use                 units to host      3 before the host's synchronizer
+Records taken, for the spy  dispatcher to spy  1 to the input ring's write
+==========================  =================  =============================================
+
+The bank-in-use level of each unit covers the records and transfers that
+it holds, including those in its link registers and queues, so the levels
+of two neighbouring units overlap while an event moves from one to the
+next and the core's level has no gap. The core combines the units' levels
+in registers of its own and sends the host one registered level.
+
+The weight-port register of every engine is kept apart in synthesis,
+because the four copies see the same input and would otherwise be merged
+into one register that feeds all four regions.
+
+The check ``scripts/check_regions.py`` reads the synthesized netlist of the
+whole design and fails on any path of logic (LUT, carry, wide multiplexer,
+distributed-RAM read port or multiplier without registers) from a register
+of one region to a register of another. The regions are given by
+hierarchical name in the script. The track store and the result port are a
+region of the check whose crossings with the builder pairs and the
+arbitration units are listed as waived, because the kept-list path
+replaces them.
 
 10 Test Vectors
 ===============
