@@ -69,6 +69,18 @@ each engine, so that a renamed hierarchy cannot leave the engines free
 without notice. Run on the netlist of one engine placed alone, whose cells
 carry no lane names, it stopped nextpnr with exit status 1.
 
+Every bus between regions is registered on both sides (specification,
+section 9.3). The registers and the link queue that take the node, edge,
+graph and weight buses into an engine sit in the engine's own hierarchy,
+``lanes.lane_gen[n].lane_engine``, so the floorplan holds them in the
+engine's stripe, and the registers that send them sit in the builder pair
+and the register block outside it. Synthesis names a register after one
+of the nets that its output drives, so a register that drives a port
+directly can take the name of the unit it feeds. The sending registers
+are therefore registers of their own inside the sender, and
+``scripts/check_regions.py`` reports any register that lands in the
+wrong region as a path between regions.
+
 The host port, register block and spy buffer are not constrained. A
 region for them below the stripes left the static placer's legaliser
 unfinished, and the heap placer found no legal site for a distributed-RAM

@@ -846,7 +846,8 @@ in.
 A bus with flow control crosses as a credit link. The sender's output
 register holds the transfer for one cycle, and the receiver takes it into
 its entry register and then into a queue of 16 entries in distributed
-RAM. The sender starts with 16 credits, spends one on each transfer and
+RAM. The node and edge buses of a lane share one link and one queue, and
+the builder pair sends a node ahead of an edge. The sender starts with 16 credits, spends one on each transfer and
 gets one back, as a registered pulse taken into a register on its side,
 for each entry that the receiver's user takes from the queue. The queue
 can therefore never overflow, and the link passes one transfer a cycle,
@@ -854,8 +855,8 @@ because a credit returns five cycles after it was spent. The graph bus
 carries 516 bits once per event, so its data are not copied. The builder
 holds them from its graph valid until the engine's taken pulse has come
 back, the valid crosses through a register on each side, and the engine
-takes the graph only when its node and edge queues are empty, so that
-every node and edge of the event is in before the graph.
+takes the graph only when its link is empty, so that every node and edge
+of the event is in before the graph.
 
 The table below gives, for every bus, the cycles that the boundary adds
 to the path as it was without registers between the regions.
@@ -865,10 +866,8 @@ Bus                         Crossing           Cycles added
 ==========================  =================  =============================================
 Records                     dispatcher to      3 from the slice to the builder; the
                             builder pair       credit returns in 2
-Node                        builder pair to    3 from the builder's node register to the
-                            engine             encoder; the credit returns in 2
-Edge                        builder pair to    3, as the node bus
-                            engine
+Node and edge               builder pair to    3 from the builder's node or edge register
+                            engine             to the encoder; the credit returns in 2
 Graph valid and taken       builder pair to    2 to the engine's take, 4 from the take to
                             engine and back    the builder's label record copy
 Score and score done        engine to          4 from the engine's output to the S stage
@@ -1419,7 +1418,11 @@ synthesis without wide LUTs, as in the unit runs, full run 9 packs the
 whole design into 61,987 sites (74.1%) with 166 EBRs, within the budget
 of 78% and 1,170 sites below the sum of the units. With the record slice
 and the reset copies of section 11.1, full run 15 packs it into 62,129
-sites (74.3%). The clocking row has not
+sites (74.3%). The registers and link queues of the region boundaries of
+section 9.3 add 2,282 sites: the whole design packs into 64,411 sites
+(77.0%) with 166 EBRs and 939 distributed-RAM blocks (``nextpnr-ecp5
+--pack-only`` on the synthesized netlist, not placed), within the 78%.
+The clocking row has not
 been placed alone, because its PLLs and clock dividers need their pins,
 and its figure counts the synthesized cells of the clocking, the core's
 track store and result path, and the top level in the full design.

@@ -24,6 +24,9 @@ rm -f "$build/synth.stamp"
 #
 # The register of every reset_copy is kept: the copies share their input,
 # and merging them would give back the one reset register that they replace.
+# The entry registers of the region boundaries are kept for the same reason:
+# each region takes a signal into its own register, also where another
+# region registers the same signal.
 #
 # Memories are mapped while the design still has its hierarchy, and only
 # then is it flattened. memory_libmap on the flat top level spends about a
@@ -33,6 +36,8 @@ yosys -l "$build/synth.log" -q -p "
   read_slang --top rouen_top --best-effort-hierarchy --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $sources
   synth_ecp5 -nowidelut -top rouen_top -noflatten -run begin:map_ffram
   setattr -set keep 1 reset_copy*/c:*
+  setattr -set keep 1 engine_boundary*/w:weight_*_in %ci1:+[Q]
+  setattr -set keep 1 *_boundary*/w:*_seen %ci1:+[Q]
   flatten
   synth_ecp5 -nowidelut -top rouen_top -run map_ffram: -json $build/rouen.json
   tee -q -o $build/synth_stat.txt stat"

@@ -7,6 +7,9 @@ rtl/spy/spy_ring.sv
 rtl/spy/spy_buffer.sv
 rtl/clocking/reset_sync.sv
 rtl/common/reset_copy.sv
+rtl/common/skid_slice.sv
+rtl/common/boundary_send.sv
+rtl/common/boundary_receive.sv
 rtl/clocking/divider_phase.sv
 rtl/clocking/divider_align.sv
 rtl/clocking/reference_watchdog.sv
@@ -25,6 +28,7 @@ rtl/engine/engine_output.sv
 rtl/engine/engine_encoder.sv
 rtl/engine/engine_sequencer.sv
 rtl/engine/engine.sv
+rtl/engine/engine_boundary.sv
 rtl/core/lutram_fifo.sv
 rtl/core/node_features.sv
 rtl/core/edge_features.sv
@@ -32,7 +36,9 @@ rtl/core/stub_table.sv
 rtl/core/graph_builder.sv
 rtl/core/builder_pair.sv
 rtl/core/record_dispatch.sv
-rtl/core/record_slice.sv
+rtl/core/dispatch_boundary.sv
+rtl/core/pair_boundary.sv
+rtl/core/arbitration_boundary.sv
 rtl/core/arbitration.sv
 rtl/core/core.sv
 rtl/tx/encoder_8b10b.sv

@@ -60,9 +60,11 @@ module core (
   // ==========================================================================
   // Record slice
   // ==========================================================================
-  // The records reach the dispatcher, the builders and the track store
-  // through a register slice, one cycle after the receive side offers them.
+  // The records reach the dispatcher through a register slice, one cycle
+  // after the receive side offers them. Its ready is a register, which the
+  // domain reset clears at once, as it sets the reset copies.
   logic [1:0]   sweeping;
+  logic         hold;
   logic         slice_valid;
   logic         slice_ready;
   logic [1:0]   slice_type;
@@ -71,10 +73,11 @@ module core (
   logic [151:0] slice_next;
   logic [1:0]   slice_bank_in_use;
 
-  record_slice #(.WIDTH (152)) front_slice (
+  skid_slice #(.WIDTH (152)) front_slice (
     .clk        (clk),
     .rst        (rst),
-    .hold       (sweeping != '0),
+    .clear      (core_rst),
+    .stop       (hold),
     .in_valid   (rec_valid),
     .in_ready   (rec_ready),
     .in_data    ({rec_type, rec_data}),
@@ -95,15 +98,19 @@ module core (
   // ==========================================================================
   // Dispatcher
   // ==========================================================================
-  logic [LANES-1:0] lane_valid;
-  logic [LANES-1:0] lane_ready;
-  logic [LANES-1:0] candidate_write;
-  logic [LANES-1:0] fill_buffer;
+  logic [LANES-1:0]  lane_valid;
+  logic [LANES-1:0]  lane_ready;
+  logic [LANES-1:0]  candidate_write;
+  logic [LANES-1:0]  fill_buffer;
+  logic [1:0]        record_valid;
+  logic [1:0][152:0] record_data;
+  logic [1:0]        record_credit;
+  logic [1:0]        dispatch_bank_level;
 
   record_dispatch dispatcher (
     .clk        (clk),
     .rst        (rst),
-    .hold       (sweeping != '0),
+    .hold       (hold),
     .rec_valid  (slice_valid),
     .rec_ready  (slice_ready),
     .rec_type   (slice_type),
@@ -112,23 +119,30 @@ module core (
     .lane_ready (lane_ready)
   );
 
+  dispatch_boundary dispatch_link (
+    .clk               (clk),
+    .rst               (rst),
+    .sweeping          (sweeping),
+    .hold              (hold),
+    .lane_valid        (lane_valid),
+    .lane_ready        (lane_ready),
+    .rec_type          (slice_type),
+    .rec_data          (slice_data),
+    .link_valid        (record_valid),
+    .link_data         (record_data),
+    .link_credit       (record_credit),
+    .slice_bank_in_use (slice_bank_in_use),
+    .bank_level        (dispatch_bank_level)
+  );
+
   // ==========================================================================
   // Builder pairs: lanes 0 and 2 share a stub table, lanes 1 and 3 the other
   // ==========================================================================
-  logic [LANES-1:0]   node_valid;
-  logic [LANES-1:0]   node_ready;
-  logic [LANES-1:0]   node_bank;
-  logic [5:0]         node_slot [LANES];
-  logic [95:0]        node_x [LANES];
-  logic [LANES-1:0]   edge_valid;
-  logic [LANES-1:0]   edge_ready;
-  logic [LANES-1:0]   edge_bank;
-  logic [6:0]         edge_number [LANES];
-  logic [5:0]         edge_l [LANES];
-  logic [5:0]         edge_x [LANES];
-  logic [47:0]        edge_f [LANES];
-  logic [LANES-1:0]   graph_valid;
-  logic [LANES-1:0]   graph_ready;
+  logic [LANES-1:0]   item_valid;
+  logic [103:0]       item_data [LANES];
+  logic [LANES-1:0]   item_credit;
+  logic [LANES-1:0]   graph_offer;
+  logic [LANES-1:0]   graph_taken;
   logic [59:0]        graph_info [LANES];
   logic [7:0]         graph_edges [LANES];
   logic [63:0]        graph_nodes [LANES];
@@ -141,62 +155,39 @@ module core (
   logic [LANES-1:0]   score_buffer;
   logic [11:0]        label_read_slot [LANES];
   logic [11:0]        label_read_label [LANES];
-  logic [1:0]         builder_bank_in_use [LANES];
+  logic [149:0]       candidate_data [2];
+  logic [1:0]         pair_bank_level [2];
 
   for (genvar p = 0; p < 2; p++) begin : pair_gen
     // Builder b of pair p serves lane p + 2b
-    logic [1:0]   pair_rec_valid;
-    logic [1:0]   pair_rec_ready;
-    logic [1:0]   pair_candidate_write;
-    logic [1:0]   pair_fill_buffer;
-    logic [1:0]   pair_node_valid;
-    logic [1:0]   pair_node_bank;
-    logic [11:0]  pair_node_slot;
-    logic [191:0] pair_node_x;
-    logic [1:0]   pair_edge_valid;
-    logic [1:0]   pair_edge_bank;
-    logic [13:0]  pair_edge_number;
-    logic [11:0]  pair_edge_l;
-    logic [11:0]  pair_edge_x;
-    logic [95:0]  pair_edge_f;
-    logic [1:0]   pair_graph_valid;
-    logic [119:0] pair_graph_info;
-    logic [15:0]  pair_graph_edges;
-    logic [127:0] pair_graph_nodes;
-    logic [767:0] pair_graph_labels;
-    logic [31:0]  pair_record_threshold;
-    logic [39:0]  pair_record_age;
-    logic [23:0]  pair_label_read_label;
-    logic [3:0]   pair_bank_in_use;
+    logic [1:0]         pair_candidate_write;
+    logic [1:0]         pair_fill_buffer;
+    logic [1:0]         pair_item_valid;
+    logic [1:0][103:0]  pair_item_data;
+    logic [1:0]         pair_graph_offer;
+    logic [119:0]       pair_graph_info;
+    logic [15:0]        pair_graph_edges;
+    logic [127:0]       pair_graph_nodes;
+    logic [767:0]       pair_graph_labels;
+    logic [31:0]        pair_record_threshold;
+    logic [39:0]        pair_record_age;
+    logic [23:0]        pair_label_read_label;
 
-    assign pair_rec_valid = {lane_valid[p + 2], lane_valid[p]};
-    assign lane_ready[p]     = pair_rec_ready[0];
-    assign lane_ready[p + 2] = pair_rec_ready[1];
-
-    builder_pair pair (
+    pair_boundary pair (
       .clk                   (clk),
       .rst                   (pair_rst[p]),
       .sweeping              (sweeping[p]),
-      .rec_valid             (pair_rec_valid),
-      .rec_ready             (pair_rec_ready),
-      .rec_type              (slice_type),
-      .rec_data              (slice_data),
+      .record_valid          (record_valid[p]),
+      .record_data           (record_data[p]),
+      .record_credit         (record_credit[p]),
       .candidate_write       (pair_candidate_write),
       .fill_buffer           (pair_fill_buffer),
-      .node_valid            (pair_node_valid),
-      .node_ready            ({node_ready[p + 2], node_ready[p]}),
-      .node_bank             (pair_node_bank),
-      .node_slot             (pair_node_slot),
-      .node_x                (pair_node_x),
-      .edge_valid            (pair_edge_valid),
-      .edge_ready            ({edge_ready[p + 2], edge_ready[p]}),
-      .edge_bank             (pair_edge_bank),
-      .edge_number           (pair_edge_number),
-      .edge_l                (pair_edge_l),
-      .edge_x                (pair_edge_x),
-      .edge_f                (pair_edge_f),
-      .graph_valid           (pair_graph_valid),
-      .graph_ready           ({graph_ready[p + 2], graph_ready[p]}),
+      .candidate_data        (candidate_data[p]),
+      .item_valid            (pair_item_valid),
+      .item_data             (pair_item_data),
+      .item_credit           ({item_credit[p + 2], item_credit[p]}),
+      .graph_offer           (pair_graph_offer),
+      .graph_taken           ({graph_taken[p + 2], graph_taken[p]}),
       .graph_info            (pair_graph_info),
       .graph_edges           (pair_graph_edges),
       .graph_nodes           (pair_graph_nodes),
@@ -208,42 +199,32 @@ module core (
       .label_read_buffer     ({score_buffer[p + 2], score_buffer[p]}),
       .label_read_slot       ({label_read_slot[p + 2], label_read_slot[p]}),
       .label_read_label      (pair_label_read_label),
-      .bank_in_use           (pair_bank_in_use)
+      .bank_level            (pair_bank_level[p])
     );
 
     for (genvar b = 0; b < 2; b++) begin : lane_gen
       localparam int LANE = p + 2 * b;
 
-      assign candidate_write[LANE]     = pair_candidate_write[b];
-      assign fill_buffer[LANE]         = pair_fill_buffer[b];
-      assign node_valid[LANE]          = pair_node_valid[b];
-      assign node_bank[LANE]           = pair_node_bank[b];
-      assign node_slot[LANE]           = pair_node_slot[6*b +: 6];
-      assign node_x[LANE]              = pair_node_x[96*b +: 96];
-      assign edge_valid[LANE]          = pair_edge_valid[b];
-      assign edge_bank[LANE]           = pair_edge_bank[b];
-      assign edge_number[LANE]         = pair_edge_number[7*b +: 7];
-      assign edge_l[LANE]              = pair_edge_l[6*b +: 6];
-      assign edge_x[LANE]              = pair_edge_x[6*b +: 6];
-      assign edge_f[LANE]              = pair_edge_f[48*b +: 48];
-      assign graph_valid[LANE]         = pair_graph_valid[b];
-      assign graph_info[LANE]          = pair_graph_info[60*b +: 60];
-      assign graph_edges[LANE]         = pair_graph_edges[8*b +: 8];
-      assign graph_nodes[LANE]         = pair_graph_nodes[64*b +: 64];
-      assign graph_labels[LANE]        = pair_graph_labels[384*b +: 384];
-      assign record_threshold[LANE]    = pair_record_threshold[16*b +: 16];
-      assign record_age[LANE]          = pair_record_age[20*b +: 20];
-      assign label_read_label[LANE]    = pair_label_read_label[12*b +: 12];
-      assign builder_bank_in_use[LANE] = pair_bank_in_use[2*b +: 2];
+      assign candidate_write[LANE]  = pair_candidate_write[b];
+      assign fill_buffer[LANE]      = pair_fill_buffer[b];
+      assign item_valid[LANE]       = pair_item_valid[b];
+      assign item_data[LANE]        = pair_item_data[b];
+      assign graph_offer[LANE]      = pair_graph_offer[b];
+      assign graph_info[LANE]       = pair_graph_info[60*b +: 60];
+      assign graph_edges[LANE]      = pair_graph_edges[8*b +: 8];
+      assign graph_nodes[LANE]      = pair_graph_nodes[64*b +: 64];
+      assign graph_labels[LANE]     = pair_graph_labels[384*b +: 384];
+      assign record_threshold[LANE] = pair_record_threshold[16*b +: 16];
+      assign record_age[LANE]       = pair_record_age[20*b +: 20];
+      assign label_read_label[LANE] = pair_label_read_label[12*b +: 12];
     end
   end
 
   // ==========================================================================
   // Track store of all lanes, rows by lane, event buffer and slot
   // ==========================================================================
-  // One candidate enters per cycle and only the lane holding the result port
-  // reads, two slots a cycle, so one copy per word lane serves the four lanes.
-  logic [1:0]       write_lane;
+  // Only the lane holding the result port reads, two slots a cycle, so one
+  // copy per word lane serves the four lanes.
   logic [LANES-1:0] result_request;
   logic [LANES-1:0] result_buffer;
   logic [11:0]      result_slot [LANES];
@@ -251,11 +232,42 @@ module core (
   logic [1:0]       granted_lane;
   logic [1:0][55:0] track_word;
 
-  always_comb begin
-    write_lane = '0;
-    for (int n = 0; n < LANES; n++) begin
-      if (candidate_write[n]) write_lane = 2'(n);
+  // Each pair takes its candidates from its own record queue, so both pairs
+  // can write in one cycle. A lane takes at most one candidate every 2
+  // cycles and only one lane of a pair takes candidates at a time, so the
+  // write of pair 1 that meets one of pair 0 waits one cycle and never
+  // meets another.
+  logic [1:0]  track_pair_write;
+  logic [8:0]  track_pair_address [2];
+  logic [55:0] track_pair_data [2];
+  logic        track_waiting;
+  logic [8:0]  track_waiting_address;
+  logic [55:0] track_waiting_data;
+  logic        track_write;
+  logic [8:0]  track_address;
+  logic [55:0] track_data;
+
+  for (genvar p = 0; p < 2; p++) begin : candidate_gen
+    logic [1:0] lane;
+
+    assign lane            = candidate_write[p + 2] ? 2'(p + 2) : 2'(p);
+    assign track_pair_write[p]   = candidate_write[p] || candidate_write[p + 2];
+    assign track_pair_address[p] = {lane, fill_buffer[lane], candidate_data[p][149:144]};
+    assign track_pair_data[p]    = candidate_data[p][139:84];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_write   <= 1'b0;
+      track_waiting <= 1'b0;
+    end else begin
+      track_write   <= track_waiting || track_pair_write != 2'b00;
+      track_waiting <= !track_waiting && track_pair_write == 2'b11;
     end
+    track_address   <= track_waiting ? track_waiting_address : track_pair_write[0] ? track_pair_address[0] : track_pair_address[1];
+    track_data      <= track_waiting ? track_waiting_data : track_pair_write[0] ? track_pair_data[0] : track_pair_data[1];
+    track_waiting_address <= track_pair_address[1];
+    track_waiting_data    <= track_pair_data[1];
   end
 
   // Candidates are written only into a free record buffer, never into the
@@ -273,9 +285,9 @@ module core (
     assign read_address = {granted_lane, result_buffer[granted_lane], result_slot[granted_lane][6*l +: 6]};
 
     always_ff @(posedge clk) begin
-      write_enable  <= !rst && candidate_write != '0;
-      write_address <= {write_lane, fill_buffer[write_lane], slice_data[149:144]};
-      write_data    <= slice_data[139:84];
+      write_enable  <= !rst && track_write;
+      write_address <= track_address;
+      write_data    <= track_data;
     end
 
     always_ff @(posedge clk) begin
@@ -302,26 +314,15 @@ module core (
     logic [15:0]  score_value;
     logic         done_valid;
     logic [59:0]  done_info;
-    logic [63:0]  done_nodes;
-    logic [383:0] done_labels;
 
-    engine lane_engine (
+    engine_boundary lane_engine (
       .clk          (clk),
       .rst          (engine_rst[n]),
-      .node_valid   (node_valid[n]),
-      .node_ready   (node_ready[n]),
-      .node_bank    (node_bank[n]),
-      .node_slot    (node_slot[n]),
-      .node_x       (node_x[n]),
-      .edge_valid   (edge_valid[n]),
-      .edge_ready   (edge_ready[n]),
-      .edge_bank    (edge_bank[n]),
-      .edge_number  (edge_number[n]),
-      .edge_l       (edge_l[n]),
-      .edge_x       (edge_x[n]),
-      .edge_f       (edge_f[n]),
-      .graph_valid  (graph_valid[n]),
-      .graph_ready  (graph_ready[n]),
+      .item_valid   (item_valid[n]),
+      .item_data    (item_data[n]),
+      .item_credit  (item_credit[n]),
+      .graph_offer  (graph_offer[n]),
+      .graph_taken  (graph_taken[n]),
       .graph_info   (graph_info[n]),
       .graph_edges  (graph_edges[n]),
       .graph_nodes  (graph_nodes[n]),
@@ -330,17 +331,15 @@ module core (
       .weight_bank  (weight_bank),
       .weight_entry (weight_entry),
       .weight_data  (weight_data),
-      .bank_in_use  (engine_bank_in_use[n]),
+      .bank_level   (engine_bank_in_use[n]),
       .score_valid  (score_valid),
       .score_slot   (score_slot),
       .score_value  (score_value),
       .done_valid   (done_valid),
-      .done_info    (done_info),
-      .done_nodes   (done_nodes),
-      .done_labels  (done_labels)
+      .done_info    (done_info)
     );
 
-    arbitration lane_arbitration (
+    arbitration_boundary lane_arbitration (
       .clk                   (clk),
       .rst                   (arbitration_rst[n]),
       .score_valid           (score_valid),
@@ -429,11 +428,26 @@ module core (
   // ==========================================================================
   // Weight banks held by any event in the core
   // ==========================================================================
-  always_comb begin
-    bank_in_use = slice_bank_in_use;
-    for (int n = 0; n < LANES; n++) begin
-      bank_in_use = bank_in_use | engine_bank_in_use[n] | builder_bank_in_use[n];
+  // Every unit sends its level from a register, which is taken here into a
+  // register of its own before the levels are combined and registered once
+  // more for the host.
+  logic [13:0] bank_from_units;
+  logic [1:0]  bank_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_from_units <= '0;
+      bank_held       <= '0;
+    end else begin
+      bank_from_units <= {engine_bank_in_use[3], engine_bank_in_use[2], engine_bank_in_use[1],
+                          engine_bank_in_use[0], pair_bank_level[1], pair_bank_level[0],
+                          dispatch_bank_level};
+      bank_held       <= bank_from_units[13:12] | bank_from_units[11:10] | bank_from_units[9:8] |
+                         bank_from_units[7:6] | bank_from_units[5:4] | bank_from_units[3:2] |
+                         bank_from_units[1:0];
     end
   end
+
+  assign bank_in_use = bank_held;
 
 endmodule

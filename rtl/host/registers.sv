@@ -256,10 +256,11 @@ module registers (
   // ==========================================================================
   // Weight FIFO, host_clk to core_clk
   // ==========================================================================
-  logic host_at_core;
-  logic weight_push;
-  logic weight_ready;
-  logic weight_pop;
+  logic        host_at_core;
+  logic        weight_push;
+  logic        weight_ready;
+  logic        weight_pop;
+  logic [18:0] weight_word;
 
   sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) host_reset_at_core (
     .clk (core_clk),
@@ -281,10 +282,15 @@ module registers (
     .read_rst    (core_rst || host_at_core),
     .read_valid  (weight_pop),
     .read_ready  (1'b1),
-    .read_data   ({weight_bank, weight_entry, weight_data})
+    .read_data   (weight_word)
   );
 
-  assign weight_valid = weight_pop;
+  // The writes leave for the engines' regions from a register
+  always_ff @(posedge core_clk) begin
+    if (core_rst) weight_valid <= 1'b0;
+    else          weight_valid <= weight_pop;
+    {weight_bank, weight_entry, weight_data} <= weight_word;
+  end
 
   // An activation is refused while words of its bank may still be on their
   // way to the engines. The weight FIFO is drained at one word per core_clk

@@ -76,7 +76,12 @@ module spy_buffer (
   // Input ring, core_clk
   // ==========================================================================
   // Records are taken where the core accepts them, so the ring never holds
-  // the record queue back.
+  // the record queue back. The core's ready comes from another region, so
+  // the handshake and the record are registered before they are decoded.
+  logic         record_valid;
+  logic         record_ready;
+  logic [1:0]   record_type;
+  logic [149:0] record_data;
   logic         record_taken;
   logic         record_start;
   logic         record_end;
@@ -89,9 +94,21 @@ module spy_buffer (
   logic [151:0] input_data;
   logic [31:0]  input_dropped;
 
-  assign record_taken = rec_valid && rec_ready;
-  assign record_start = (rec_type == REC_START);
-  assign record_end   = record_taken && (rec_type == REC_END);
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      record_valid <= 1'b0;
+      record_ready <= 1'b0;
+    end else begin
+      record_valid <= rec_valid;
+      record_ready <= rec_ready;
+    end
+    record_type <= rec_type;
+    record_data <= rec_data;
+  end
+
+  assign record_taken = record_valid && record_ready;
+  assign record_start = (record_type == REC_START);
+  assign record_end   = record_taken && (record_type == REC_END);
 
   spy_ring #(
     .WIDTH           (152)
@@ -100,8 +117,8 @@ module spy_buffer (
     .write_rst       (core_rst),
     .entry_valid     (record_taken),
     .entry_first     (record_start),
-    .entry_number    (rec_data[15:0]),
-    .entry_data      ({rec_type, rec_data}),
+    .entry_number    (record_data[15:0]),
+    .entry_data      ({record_type, record_data}),
     .close_valid     (record_end),
     .host_clk        (host_clk),
     .host_rst        (host_rst),

@@ -74,19 +74,19 @@
 // ============================================================================
 // A renamed signal must stop the build of the probe tests, so every path is
 // given here and nowhere else.
-`define TB_LANE_RECORD_VALID(n)  dut.lanes.lane_valid[n]
-`define TB_LANE_RECORD_READY(n)  dut.lanes.lane_ready[n]
-`define TB_LANE_RECORD_TYPE      dut.lanes.slice_type
-`define TB_LANE_RECORD_DATA      dut.lanes.slice_data
-`define TB_GRAPH_VALID(n)        dut.lanes.graph_valid[n]
-`define TB_GRAPH_READY(n)        dut.lanes.graph_ready[n]
+`define TB_LANE_RECORD_VALID(n)  dut.lanes.pair_gen[(n) % 2].pair.rec_valid[(n) / 2]
+`define TB_LANE_RECORD_READY(n)  dut.lanes.pair_gen[(n) % 2].pair.rec_ready[(n) / 2]
+`define TB_LANE_RECORD_TYPE(n)   dut.lanes.pair_gen[(n) % 2].pair.head[151:150]
+`define TB_LANE_RECORD_DATA(n)   dut.lanes.pair_gen[(n) % 2].pair.head
+`define TB_GRAPH_VALID(n)        dut.lanes.pair_gen[(n) % 2].pair.unit_graph_valid[(n) / 2]
+`define TB_GRAPH_READY(n)        dut.lanes.pair_gen[(n) % 2].pair.taken_seen[(n) / 2]
 `define TB_GRAPH_EDGES(n)        dut.lanes.graph_edges[n]
 `define TB_GRAPH_LABELS(n)       dut.lanes.graph_labels[n]
-`define TB_EDGE_ENCODED(n)       dut.lanes.lane_gen[n].lane_engine.edge_write
-`define TB_SCORE_VALID(n)        dut.lanes.lane_gen[n].score_valid
-`define TB_SCORE_SLOT(n)         dut.lanes.lane_gen[n].score_slot
-`define TB_SCORE_LABEL(n)        dut.lanes.lane_gen[n].lane_arbitration.label_read_label
-`define TB_SCORE_DONE(n)         dut.lanes.lane_gen[n].done_valid
+`define TB_EDGE_ENCODED(n)       dut.lanes.lane_gen[n].lane_engine.unit.edge_write
+`define TB_SCORE_VALID(n)        dut.lanes.lane_gen[n].lane_arbitration.unit.score_valid
+`define TB_SCORE_SLOT(n)         dut.lanes.lane_gen[n].lane_arbitration.unit.score_slot
+`define TB_SCORE_LABEL(n)        dut.lanes.lane_gen[n].lane_arbitration.unit.label_read_label
+`define TB_SCORE_DONE(n)         dut.lanes.lane_gen[n].lane_arbitration.unit.done_valid
 
 // ============================================================================
 // Register map, byte addresses

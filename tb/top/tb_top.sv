@@ -1439,17 +1439,17 @@ module tb_top;
           scoring     = 1'b0;
         end else begin
           if (`TB_LANE_RECORD_VALID(n) === 1'b1 && `TB_LANE_RECORD_READY(n) === 1'b1) begin
-            if (`TB_LANE_RECORD_TYPE == 2'd0) begin
+            if (`TB_LANE_RECORD_TYPE(n) == 2'd0) begin
               if (started && last_encoded > probe_end[number]) probe_encoded[number] = last_encoded;
               started               = 1'b1;
-              number                = `TB_LANE_RECORD_DATA[15:0] % 4096;
+              number                = `TB_LANE_RECORD_DATA(n)[15:0] % 4096;
               probe_end[number]     = -1;
               probe_graph[number]   = -1;
               probe_encoded[number] = -1;
               probe_score[number]   = -1;
               label_misses[number]  = 0;
               probe_lane[number]    = n;
-            end else if (`TB_LANE_RECORD_TYPE == 2'd2) begin
+            end else if (`TB_LANE_RECORD_TYPE(n) == 2'd2) begin
               probe_end[number] = cycle;
               probe_end_ps[number] = $time;
             end

@@ -13,8 +13,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/graph_builder.sv" -match "*rec_data
 
 // labels reach the arbitration from the lane record before the first score,
 // so the copies the engine returns at the end of the event are not read
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/core.sv" -match "*done_nodes*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/core.sv" -match "*done_labels*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/engine/engine_boundary.sv"
 
 // behavioural engine stand-in of the unit test
 lint_off -file "*tb/unit/core/engine_stub.sv"

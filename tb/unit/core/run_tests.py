@@ -15,6 +15,9 @@ BUILD = ROOT / "build" / "core"
 RTL = [
     "rtl/rouen_pkg.sv",
     "rtl/common/reset_copy.sv",
+    "rtl/common/skid_slice.sv",
+    "rtl/common/boundary_send.sv",
+    "rtl/common/boundary_receive.sv",
     "rtl/core/lutram_fifo.sv",
     "rtl/core/node_features.sv",
     "rtl/core/edge_features.sv",
@@ -23,7 +26,10 @@ RTL = [
     "rtl/core/builder_pair.sv",
     "rtl/core/arbitration.sv",
     "rtl/core/record_dispatch.sv",
-    "rtl/core/record_slice.sv",
+    "rtl/core/dispatch_boundary.sv",
+    "rtl/core/pair_boundary.sv",
+    "rtl/core/arbitration_boundary.sv",
+    "rtl/engine/engine_boundary.sv",
     "rtl/core/core.sv",
 ]
 TB = ["tb/unit/core/engine_stub.sv", "tb/unit/core/tb_core.sv"]

@@ -151,28 +151,28 @@ module tb_core;
 
     always @(posedge clk) begin
       if (rst) nodes_seen = 0;
-      if (!rst && dut.node_valid[n] && dut.node_ready[n]) begin
+      if (!rst && dut.lane_gen[n].lane_engine.unit.node_valid && dut.lane_gen[n].lane_engine.unit.node_ready) begin
         node_at = skip_nodes(node_at);
         if (expected_nodes[node_at][127] !== 1'b1) begin
-          fail($sformatf("lane %0d unexpected node %0d", n, dut.node_slot[n]));
-        end else if (expected_nodes[node_at][101:0] !== {dut.node_slot[n], dut.node_x[n]}) begin
+          fail($sformatf("lane %0d unexpected node %0d", n, dut.lane_gen[n].lane_engine.unit.node_slot));
+        end else if (expected_nodes[node_at][101:0] !== {dut.lane_gen[n].lane_engine.unit.node_slot, dut.lane_gen[n].lane_engine.unit.node_x}) begin
           fail($sformatf("lane %0d node %0d: slot %0d x %h, expected slot %0d x %h", n, node_at,
-                         dut.node_slot[n], dut.node_x[n], expected_nodes[node_at][101:96],
+                         dut.lane_gen[n].lane_engine.unit.node_slot, dut.lane_gen[n].lane_engine.unit.node_x, expected_nodes[node_at][101:96],
                          expected_nodes[node_at][95:0]));
         end
         node_at = node_at + 1;
         nodes_seen = nodes_seen + 1;
       end
 
-      if (!rst && dut.edge_valid[n] && dut.edge_ready[n]) begin
+      if (!rst && dut.lane_gen[n].lane_engine.unit.edge_valid && dut.lane_gen[n].lane_engine.unit.edge_ready) begin
         edge_at = skip_edges(edge_at);
         if (expected_edges[edge_at][127] !== 1'b1) begin
-          fail($sformatf("lane %0d unexpected edge %0d (%0d, %0d)", n, dut.edge_number[n],
-                         dut.edge_l[n], dut.edge_x[n]));
+          fail($sformatf("lane %0d unexpected edge %0d (%0d, %0d)", n, dut.lane_gen[n].lane_engine.unit.edge_number,
+                         dut.lane_gen[n].lane_engine.unit.edge_l, dut.lane_gen[n].lane_engine.unit.edge_x));
         end else if (expected_edges[edge_at][66:0] !==
-                     {dut.edge_number[n], dut.edge_l[n], dut.edge_x[n], dut.edge_f[n]}) begin
+                     {dut.lane_gen[n].lane_engine.unit.edge_number, dut.lane_gen[n].lane_engine.unit.edge_l, dut.lane_gen[n].lane_engine.unit.edge_x, dut.lane_gen[n].lane_engine.unit.edge_f}) begin
           fail($sformatf("lane %0d edge %0d: (%0d, %0d) f %h, expected %0d (%0d, %0d) f %h", n,
-                         dut.edge_number[n], dut.edge_l[n], dut.edge_x[n], dut.edge_f[n],
+                         dut.lane_gen[n].lane_engine.unit.edge_number, dut.lane_gen[n].lane_engine.unit.edge_l, dut.lane_gen[n].lane_engine.unit.edge_x, dut.lane_gen[n].lane_engine.unit.edge_f,
                          expected_edges[edge_at][66:60], expected_edges[edge_at][59:54],
                          expected_edges[edge_at][53:48], expected_edges[edge_at][47:0]));
         end
@@ -180,38 +180,38 @@ module tb_core;
         last_edge = cycle;
       end
 
-      if (!rst && dut.graph_valid[n] && !graph_seen) begin
+      if (!rst && dut.pair_gen[n % 2].pair.unit_graph_valid[n / 2] && !graph_seen) begin
         graph_seen = 1'b1;
         graph_rise = cycle;
       end
 
-      if (!rst && dut.graph_valid[n] && dut.graph_ready[n]) begin
+      if (!rst && dut.lane_gen[n].lane_engine.unit.graph_valid && dut.lane_gen[n].lane_engine.unit.graph_ready) begin
         graph_at = skip_graphs(graph_at);
         if (expected_graphs[graph_at][527] !== 1'b1) begin
-          fail($sformatf("lane %0d unexpected graph of event %0d", n, dut.graph_info[n][15:0]));
+          fail($sformatf("lane %0d unexpected graph of event %0d", n, dut.lane_gen[n].lane_engine.unit.graph_info[15:0]));
         end else begin
-          if (expected_graphs[graph_at][515:456] !== dut.graph_info[n])
-            fail($sformatf("lane %0d graph info %h, expected %h", n, dut.graph_info[n],
+          if (expected_graphs[graph_at][515:456] !== dut.lane_gen[n].lane_engine.unit.graph_info)
+            fail($sformatf("lane %0d graph info %h, expected %h", n, dut.lane_gen[n].lane_engine.unit.graph_info,
                            expected_graphs[graph_at][515:456]));
-          if (expected_graphs[graph_at][455:448] !== dut.graph_edges[n])
-            fail($sformatf("lane %0d graph edges %0d, expected %0d", n, dut.graph_edges[n],
+          if (expected_graphs[graph_at][455:448] !== dut.lane_gen[n].lane_engine.unit.graph_edges)
+            fail($sformatf("lane %0d graph edges %0d, expected %0d", n, dut.lane_gen[n].lane_engine.unit.graph_edges,
                            expected_graphs[graph_at][455:448]));
-          if (expected_graphs[graph_at][447:384] !== dut.graph_nodes[n])
-            fail($sformatf("lane %0d graph nodes %h, expected %h", n, dut.graph_nodes[n],
+          if (expected_graphs[graph_at][447:384] !== dut.lane_gen[n].lane_engine.unit.graph_nodes)
+            fail($sformatf("lane %0d graph nodes %h, expected %h", n, dut.lane_gen[n].lane_engine.unit.graph_nodes,
                            expected_graphs[graph_at][447:384]));
-          if (expected_graphs[graph_at][383:0] !== dut.graph_labels[n])
-            fail($sformatf("lane %0d graph labels differ for event %0d", n, dut.graph_info[n][15:0]));
+          if (expected_graphs[graph_at][383:0] !== dut.lane_gen[n].lane_engine.unit.graph_labels)
+            fail($sformatf("lane %0d graph labels differ for event %0d", n, dut.lane_gen[n].lane_engine.unit.graph_info[15:0]));
         end
         // Times from the END record to graph done and to the last edge taken
         $display("tb_core: lane %0d event %5d: %2d nodes %3d edges, graph %3d and last edge %3d cycles after END",
-                 n, dut.graph_info[n][15:0], nodes_seen, dut.graph_edges[n], graph_rise - end_cycle,
-                 dut.graph_edges[n] == 0 ? 0 : last_edge - end_cycle);
+                 n, dut.lane_gen[n].lane_engine.unit.graph_info[15:0], nodes_seen, dut.lane_gen[n].lane_engine.unit.graph_edges, graph_rise - end_cycle,
+                 dut.lane_gen[n].lane_engine.unit.graph_edges == 0 ? 0 : last_edge - end_cycle);
         if (bound_check && graph_rise - end_cycle > GRAPH_BOUND)
           fail($sformatf("lane %0d event %0d: graph %0d cycles after END, bound %0d", n,
-                         dut.graph_info[n][15:0], graph_rise - end_cycle, GRAPH_BOUND));
-        if (bound_check && dut.graph_edges[n] != 0 && last_edge - end_cycle > EDGE_BOUND)
+                         dut.lane_gen[n].lane_engine.unit.graph_info[15:0], graph_rise - end_cycle, GRAPH_BOUND));
+        if (bound_check && dut.lane_gen[n].lane_engine.unit.graph_edges != 0 && last_edge - end_cycle > EDGE_BOUND)
           fail($sformatf("lane %0d event %0d: last edge %0d cycles after END, bound %0d", n,
-                         dut.graph_info[n][15:0], last_edge - end_cycle, EDGE_BOUND));
+                         dut.lane_gen[n].lane_engine.unit.graph_info[15:0], last_edge - end_cycle, EDGE_BOUND));
         graph_at = graph_at + 1;
         nodes_seen = 0;
         graph_seen = 1'b0;
@@ -272,16 +272,24 @@ module tb_core;
   // ==========================================================================
   // The input stays closed while either table is swept, and the sweep ends
   // within its limit
+  logic [1:0] table_sweeping;
+
+  assign table_sweeping = {dut.pair_gen[1].pair.unit_sweeping, dut.pair_gen[0].pair.unit_sweeping};
+
   always @(posedge clk) begin
     if (rst && rec_ready) fail("record input ready during reset");
-    if (!rst && rec_valid && rec_ready && dut.sweeping != '0)
+    if (!rst && rec_valid && rec_ready && table_sweeping != '0)
       fail($sformatf("record taken %0d cycles after reset, during the table sweep", cycle - reset_release));
-    if (!rst && dut.sweeping != '0 && cycle == reset_release + SWEEP_LIMIT)
+    if (!rst && table_sweeping != '0 && cycle == reset_release + SWEEP_LIMIT)
       fail($sformatf("table sweep longer than %0d cycles", SWEEP_LIMIT));
   end
 
   // Every event holds its weight bank from its START to its commit, which
-  // leaves the core one cycle after the event's buffer is freed
+  // leaves the core one cycle after the event's buffer is freed. The level
+  // reaches the core's output through the registers of the region
+  // boundaries, BANK_LEVEL_DELAY cycles after the START is taken.
+  localparam int BANK_LEVEL_DELAY = 3;
+
   logic [1:0]   bank_in_use_before = '0;
   logic [255:0] bank_held = '0;
   logic [255:0] bank_of = '0;
@@ -295,7 +303,8 @@ module tb_core;
       bank_held = '0;
     end else begin
       for (int i = 0; i < 256; i++) begin
-        if (bank_check && bank_held[i] && !bank_in_use[bank_of[i]] && !bank_in_use_before[bank_of[i]])
+        if (bank_check && bank_held[i] && cycle - start_cycle[i] > BANK_LEVEL_DELAY &&
+            !bank_in_use[bank_of[i]] && !bank_in_use_before[bank_of[i]])
           fail($sformatf("bank %0d of event %0d not shown in use", bank_of[i], i));
       end
       if (rec_valid && rec_ready && rec_type == 2'd0) begin
@@ -314,10 +323,10 @@ module tb_core;
   // Lookup timing of each event, measured from its END record
   for (genvar p = 0; p < 2; p++) begin : pair_timing
     always @(posedge clk) begin
-      if (!rst && dut.pair_gen[p].pair.lookup_table.table_released) begin
+      if (!rst && dut.pair_gen[p].pair.unit.lookup_table.table_released) begin
         $display("tb_core: lane %0d table released %3d cycles after END",
-                 p + 2 * dut.pair_gen[p].pair.lookup_table.lookup_client,
-                 dut.pair_gen[p].pair.lookup_table.lookup_client ? cycle - lane_check[p + 2].end_cycle
+                 p + 2 * dut.pair_gen[p].pair.unit.lookup_table.lookup_client,
+                 dut.pair_gen[p].pair.unit.lookup_table.lookup_client ? cycle - lane_check[p + 2].end_cycle
                                                                  : cycle - lane_check[p].end_cycle);
       end
     end

@@ -1,17 +1,15 @@
 // ============================================================================
-// record_slice.sv : register slice of the event-record stream
+// skid_slice.sv : two-entry register slice with a registered ready
 // ============================================================================
-// Two registers, so that the stream keeps one record a cycle while the
-// ready towards the receive side comes from a register. The slice cuts the
-// path from the receive side's record queue through the dispatcher into
-// the builders, and adds one core_clk cycle to every record.
 
-module record_slice #(
-  parameter int WIDTH = 152
+module skid_slice #(
+  parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic             hold,
+  // clear drops the ready at once, stop from the next cycle
+  input  logic             clear,
+  input  logic             stop,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -28,19 +26,19 @@ module record_slice #(
 
   logic             main_full;
   logic             skid_full;
+  logic             skid_next;
   logic [WIDTH-1:0] main_data;
   logic [WIDTH-1:0] skid_data;
   logic             push;
   logic             pop;
 
-  // nothing is taken while the core is held in reset or holds its input
-  assign in_ready   = !rst && !hold && !skid_full;
   assign skid_valid = skid_full;
   assign skid_out   = skid_data;
-  assign out_valid = main_full;
-  assign out_data  = main_data;
-  assign push      = in_valid && in_ready;
-  assign pop       = main_full && out_ready;
+  assign out_valid  = main_full;
+  assign out_data   = main_data;
+  assign push       = in_valid && in_ready;
+  assign pop        = main_full && out_ready;
+  assign skid_next  = pop ? 1'b0 : skid_full || (push && main_full);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,16 +46,21 @@ module record_slice #(
       skid_full <= 1'b0;
     end else begin
       if (pop) begin
-        if (skid_full) begin
-          skid_full <= 1'b0;
-        end else if (!push) begin
-          main_full <= 1'b0;
-        end
+        if (!skid_full && !push) main_full <= 1'b0;
       end else if (push) begin
-        if (main_full) skid_full <= 1'b1;
-        else           main_full <= 1'b1;
+        main_full <= 1'b1;
       end
+      skid_full <= skid_next;
     end
+  end
+
+  // The ready is formed from the next state, so it leaves from a register.
+  // The clear is asynchronous, as the domain's reset copies are, so the
+  // input closes in the first cycle of a reset.
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear)    in_ready <= 1'b0;
+    else if (rst) in_ready <= !stop;
+    else          in_ready <= !stop && !skid_next;
   end
 
   always_ff @(posedge clk) begin
