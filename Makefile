@@ -40,6 +40,7 @@ tb-four-state:
 
 synth-check:
 	flow/synth.sh build/synth
+	$(PYTHON) scripts/check_regions.py build/synth/rouen.json
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json build/synth/rouen.json \
 	  --lpf constraints/rouen.lpf --pack-only --log build/synth/pack.log > /dev/null
 
