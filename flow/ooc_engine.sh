@@ -3,6 +3,7 @@
 # ooc_engine.sh : out-of-context synthesis and place and route of one engine
 # ============================================================================
 # usage: flow/ooc_engine.sh [build folder] [target MHz] [seed]
+# The engine is placed with the registers and link queues of its region.
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,6 +13,7 @@ seed=${3:-1}
 mkdir -p "$build"
 
 sources="
+  $root/rtl/common/boundary_receive.sv
   $root/rtl/engine/engine_pkg.sv
   $root/rtl/engine/engine_memory.sv
   $root/rtl/engine/engine_array.sv
@@ -20,12 +22,13 @@ sources="
   $root/rtl/engine/engine_encoder.sv
   $root/rtl/engine/engine_sequencer.sv
   $root/rtl/engine/engine.sv
+  $root/rtl/engine/engine_boundary.sv
 "
 
 # synthesis
 yosys -l "$build/yosys.log" -p "
-  read_slang $(echo $sources) --top engine;
-  synth_ecp5 -nowidelut -top engine -json $build/engine.json;
+  read_slang $(echo $sources) --top engine_boundary;
+  synth_ecp5 -nowidelut -top engine_boundary -json $build/engine.json;
   tee -o $build/utilization.txt stat
 " > /dev/null
 
