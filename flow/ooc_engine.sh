@@ -2,14 +2,14 @@
 # ============================================================================
 # ooc_engine.sh : out-of-context synthesis and place and route of one engine
 # ============================================================================
-# usage: flow/ooc_engine.sh [build folder] [target MHz] [seed]
+# usage: flow/ooc_engine.sh [build folder] [target MHz] [seeds, "1 2" by default]
 # The engine is placed with the registers and link queues of its region.
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-$root/build/engine/ooc}
 freq=${2:-100}
-seed=${3:-1}
+seeds=${3:-1 2}
 mkdir -p "$build"
 
 sources="
@@ -32,10 +32,18 @@ yosys -l "$build/yosys.log" -p "
   tee -o $build/utilization.txt stat
 " > /dev/null
 
-# place and route, core_clk constrained at the target frequency
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-  --json "$build/engine.json" --freq "$freq" --seed "$seed" \
-  --placer static --report "$build/report.json" \
-  --log "$build/nextpnr.log" > /dev/null 2>&1
+# place and route, core_clk constrained at the target frequency, the seeds
+# side by side
+for seed in $seeds; do
+  mkdir -p "$build/seed$seed"
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    --json "$build/engine.json" --freq "$freq" --seed "$seed" \
+    --placer static --report "$build/seed$seed/report.json" \
+    --log "$build/seed$seed/nextpnr.log" > /dev/null 2>&1 &
+done
+wait
 
-grep -E "Max frequency|Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW" "$build/nextpnr.log" | head -20
+for seed in $seeds; do
+  echo "== seed $seed"
+  grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW" "$build/seed$seed/nextpnr.log" | tail -8
+done
