@@ -786,7 +786,7 @@ eight sources in step queue up to 22 records.
 The core takes the records through a register slice of two entries,
 which passes one record a cycle and whose ready is a register. A record
 reaches the dispatcher one cycle after the core's record input takes it,
-and the builder four cycles after it, through the record link of section
+and the builder five cycles after it, through the record link of section
 9.3. The slice takes no record while the core is in reset or either stub
 table is swept. An event's weight bank counts as in use from the cycle
 after the slice takes its START (section 8), and the host sees the level
@@ -847,7 +847,9 @@ A bus with flow control crosses as a credit link. The sender's output
 register holds the transfer for one cycle, and the receiver takes it into
 its entry register and then into a queue of 16 entries in distributed
 RAM. The node and edge buses of a lane share one link and one queue, and
-the builder pair sends a node ahead of an edge. The sender starts with 16 credits, spends one on each transfer and
+the builder pair sends a node ahead of an edge. The record queue gives
+its head from a register, because the builders form the stub row of a
+candidate from it in the cycle that they take it. The sender starts with 16 credits, spends one on each transfer and
 gets one back, as a registered pulse taken into a register on its side,
 for each entry that the receiver's user takes from the queue. The queue
 can therefore never overflow, and the link passes one transfer a cycle,
@@ -864,8 +866,9 @@ to the path as it was without registers between the regions.
 ==========================  =================  =============================================
 Bus                         Crossing           Cycles added
 ==========================  =================  =============================================
-Records                     dispatcher to      3 from the slice to the builder; the
-                            builder pair       credit returns in 2
+Records                     dispatcher to      4 from the slice to the builder, one of
+                            builder pair       them for the queue's head register; the
+                                               credit returns in 2
 Node and edge               builder pair to    3 from the builder's node or edge register
                             engine             to the encoder; the credit returns in 2
 Graph valid and taken       builder pair to    2 to the engine's take, 4 from the take to
@@ -1419,7 +1422,7 @@ whole design into 61,987 sites (74.1%) with 166 EBRs, within the budget
 of 78% and 1,170 sites below the sum of the units. With the record slice
 and the reset copies of section 11.1, full run 15 packs it into 62,129
 sites (74.3%). The registers and link queues of the region boundaries of
-section 9.3 add 2,282 sites: the whole design packs into 64,411 sites
+section 9.3 add 2,283 sites: the whole design packs into 64,412 sites
 (77.0%) with 166 EBRs and 939 distributed-RAM blocks (``nextpnr-ecp5
 --pack-only`` on the synthesized netlist, not placed), within the 78%.
 The clocking row has not

@@ -3,7 +3,9 @@
 // ============================================================================
 
 module boundary_receive #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  // the queue's head is given from a register, one cycle later
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -29,6 +31,9 @@ module boundary_receive #(
   logic [DEPTH_LOG2-1:0] write_pointer;
   logic [DEPTH_LOG2-1:0] read_pointer;
   logic [DEPTH_LOG2:0]   count;
+  logic                  queue_valid;
+  logic                  queue_pop;
+  logic [WIDTH-1:0]      queue_head;
   logic                  pop;
 
   (* ram_style = "distributed" *) logic [WIDTH-1:0] queue [1 << DEPTH_LOG2];
@@ -48,9 +53,9 @@ module boundary_receive #(
     if (taken) queue[write_pointer] <= taken_data;
   end
 
-  assign out_valid = count != '0;
-  assign out_data  = queue[read_pointer];
-  assign pop       = out_valid && out_ready;
+  assign queue_valid = count != '0;
+  assign queue_head  = queue[read_pointer];
+  assign pop         = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -59,11 +64,33 @@ module boundary_receive #(
       count         <= '0;
       link_credit   <= 1'b0;
     end else begin
-      if (taken) write_pointer <= write_pointer + 1'b1;
-      if (pop)   read_pointer  <= read_pointer + 1'b1;
-      count       <= count + (DEPTH_LOG2 + 1)'(taken) - (DEPTH_LOG2 + 1)'(pop);
+      if (taken)     write_pointer <= write_pointer + 1'b1;
+      if (queue_pop) read_pointer  <= read_pointer + 1'b1;
+      count       <= count + (DEPTH_LOG2 + 1)'(taken) - (DEPTH_LOG2 + 1)'(queue_pop);
       link_credit <= pop;
     end
+  end
+
+  // Head
+  if (HEAD_REGISTER) begin : head_gen
+    logic             head_full;
+    logic [WIDTH-1:0] head_data;
+
+    assign queue_pop = queue_valid && (!head_full || pop);
+
+    always_ff @(posedge clk) begin
+      if (rst)            head_full <= 1'b0;
+      else if (queue_pop) head_full <= 1'b1;
+      else if (pop)       head_full <= 1'b0;
+      if (queue_pop) head_data <= queue_head;
+    end
+
+    assign out_valid = head_full;
+    assign out_data  = head_data;
+  end else begin : direct_gen
+    assign queue_pop = pop;
+    assign out_valid = queue_valid;
+    assign out_data  = queue_head;
   end
 
 endmodule

@@ -56,7 +56,9 @@ module pair_boundary (
   logic [1:0]   rec_ready;
   logic         unit_sweeping;
 
-  boundary_receive #(.WIDTH (153)) record_link (
+  // The record's head is registered, because the stub row formed from it
+  // reaches the stub store's write port in the same cycle
+  boundary_receive #(.WIDTH (153), .HEAD_REGISTER (1'b1)) record_link (
     .clk         (clk),
     .rst         (rst),
     .link_valid  (record_valid),

@@ -486,3 +486,42 @@ Info: Max frequency for clock 'clk': 121.98 MHz (PASS at 100.00 MHz)
 ```
 
 The engine stays within its row of 9,500 sites per engine.
+
+## Region boundaries
+
+The engine now sits in `engine_boundary` with the registers of its region
+(specification, section 9.3): the entry register and 16-entry distributed-RAM
+queue of the node and edge link, the registered graph handshake with its
+edge count and bank, the weight-port registers and the bank-in-use level.
+`flow/ooc_engine.sh` places that module, so the figure below is the engine
+as the full design holds it. The run is from commit 9682d3e:
+
+    flow/ooc_engine.sh build/engine/ooc_9682d3e 100 "1 2"
+
+The script synthesizes once and places and routes the two seeds side by
+side.
+
+| Version | Seed | TRELLIS_COMB | RAMW | FF | EBR | MULT18X18D | Fmax after routing |
+|---|---|---|---|---|---|---|---|
+| engine alone, f5b2609 (section above) | 1 / 2 | 9,438 | | | 19 | 39 | 117.04 / 121.98 MHz |
+| with its boundary registers, 9682d3e | 1 | 9,585 | 114 | 9,088 | 19 | 39 | 114.82 MHz |
+| with its boundary registers, 9682d3e | 2 | 9,585 | 114 | 9,088 | 19 | 39 | 113.44 MHz |
+
+```
+Info: 	        TRELLIS_COMB:    9585/  83640    11%
+Info: Max frequency for clock 'clk': 114.82 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 113.44 MHz (PASS at 100.00 MHz)
+```
+
+The link adds 26 DPR16X4 for its 104-bit queue and 147 sites in all. The
+worst paths stay inside the main array: seed 1 from an activation register
+through a product adder chain (8.71 ns), seed 2 from a node sum into the
+data input of a working store (8.81 ns). No path of the boundary is among
+them.
+
+The engine misses its row of 9,500 sites by 85. The queue cannot be made
+narrower than a node (flag, bank, slot and 96 bits of inputs) without
+dropping the constant bits of the node inputs at the builder and putting
+them back in the engine, which saves 6 DPR16X4 at most and ties the link
+to the node feature layout, so it was not done. The row of section 15 was
+not changed.
