@@ -1392,19 +1392,22 @@ Unit                         Count  Requirement     Budget,   Placed    EBR   MU
                                     LUT4 / EBR      sites     sites
 ===========================  =====  ==============  ========  ========  ====  ======  ==========
 Link receivers               8      5,600 / 8       6,500     6,110     13    0       link-ooc
-Graph builders, stub tables  4      6,000 / 16      8,000     7,454     38    0       core-ooc
-Engines with crossbars       4      30,000 / 72     38,000    37,752    76    156     engine-ooc
-Arbitration and grouping     4      4,800 / 16      5,200     4,928     16    0       core-ooc
+Graph builders, stub tables  4      6,000 / 16      8,000     8,142     38    0       core-ooc
+Engines with crossbars       4      30,000 / 72     38,000    38,340    76    156     engine-ooc
+Arbitration and grouping     4      4,800 / 16      5,200     5,044     16    0       core-ooc
 Formatter and transmitters   1      1,800 / 4       2,000     1,773     4     0       tx-ooc
 Spy buffer                   1      1,500 / 16      1,000     969       13    0       host-ooc
 Host port and registers      1      2,500 / 4       3,300     3,151     2     0       host-ooc
 Clocking and track store     1      1,200 / 0       1,200     1,020     4     0       full-4
-Total                               53,400 / 160    65,200    63,157    166   156
+Total                               53,400 / 160    65,200    64,549    166   156
 ===========================  =====  ==============  ========  ========  ====  ======  ==========
 
 Two builder pairs and four engines make up the builder and engine rows.
-An engine takes 9,438 sites and 19 EBRs, a builder pair 3,727 sites and 19
-EBRs, and an arbitration unit 1,232 sites and 4 EBRs. The engines use 76
+An engine takes 9,585 sites and 19 EBRs, a builder pair 4,071 sites and 19
+EBRs, and an arbitration unit 1,261 sites and 4 EBRs, each with the
+registers and link queues of its region boundaries (section 9.3), which
+add 147, 344 and 29 sites to them. The engine row therefore exceeds its
+budget by 340 sites and the builder row by 142. The engines use 76
 EBRs against the requirement's 72, and the builders 38 against 16, because
 weights, feature copies and queues moved from distributed RAM into block
 RAM to meet the site budget, which the device's EBR margin allows. The

@@ -502,3 +502,73 @@ writes a whole empty entry. The unit was placed again with
 The unit stays within its row of 1,300 sites. The arbitration unit test
 passes under Verilator and Icarus, and the core unit test passes its graph
 case under Icarus, which it failed before the change.
+
+## Builder pair and arbitration with their region boundaries
+
+### Change
+
+Each unit now sits in a module that holds the registers of its region
+(specification, section 9.3). `pair_boundary` adds the record link from the
+dispatcher (entry register and a 16-entry queue of 153 bits in distributed
+RAM, with its head in a register), the sending registers and credit counters
+of the two node and edge links, the graph offer and taken registers, the
+registers of the label read, the record release and the sweep level, and the
+bank level with a count of the STARTs in its queue. `arbitration_boundary`
+takes the scores, done, threshold, age and label into registers of its own,
+delays the scores and done by three cycles so that each score meets its
+label, and adds back the cycle of the age.
+
+`run.sh` now places these modules, synthesizes with `-nowidelut` and places
+and routes the seeds of `SEEDS` side by side with the static placer:
+
+    OUT=build/core/ooc_5959b6f runs/core-ooc/run.sh pair_boundary
+    OUT=build/core/ooc_9682d3e runs/core-ooc/run.sh arbitration_boundary
+
+Each ran from an export of the named commit. The arbitration side did not
+change between 9682d3e and 5959b6f.
+
+### Results
+
+| Unit | Commit | LUT4 | CCU2C | DPR16X4 | FF | EBR | COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| Builder pair, shared former (above) | | 3,057 | 132 | 48 | 2,014 | 19 | 3,727 | 105.7 MHz | 110.9 MHz |
+| Builder pair with its boundary, record head from the queue | 9682d3e | 3,116 | 147 | 87 | 2,241 | 19 | 4,070 | 104.90 MHz | 95.91 MHz |
+| Builder pair with its boundary, record head registered | 5959b6f | 3,117 | 147 | 87 | 2,391 | 19 | 4,071 | 110.25 MHz | 112.80 MHz |
+| Arbitration, empty sweep entries (above) | | | | | | 4 | 1,232 | 103.28 MHz | 110.14 MHz |
+| Arbitration with its boundary | 9682d3e | 749 | 117 | 32 | 932 | 4 | 1,261 | 111.02 MHz | 110.77 MHz |
+
+```
+pair_boundary 5959b6f   Info: 	        TRELLIS_COMB:    4071/  83640     4%
+                        Info: Max frequency for clock 'clk': 110.25 MHz (PASS at 100.00 MHz)
+                        Info: Max frequency for clock 'clk': 112.80 MHz (PASS at 100.00 MHz)
+arbitration_boundary    Info: 	        TRELLIS_COMB:    1261/  83640     1%
+                        Info: Max frequency for clock 'clk': 111.02 MHz (PASS at 100.00 MHz)
+                        Info: Max frequency for clock 'clk': 110.77 MHz (PASS at 100.00 MHz)
+```
+
+With the record head read straight from the distributed RAM, seed 2 of the
+pair reached only 95.91 MHz: its worst path ran from the queue's read
+pointer through the RAM read and the stub row's repeat and prefix compare
+into the data input of the stub store (10.43 ns, 7.92 ns of it routing).
+The head register takes the RAM read off that path at the cost of 150
+registers and one cycle per record. The worst paths of 5959b6f lie in the
+edge former's label merge, from `former_owner` to `c_label` (9.07 ns) and
+from `c_label` to `x_label` (8.86 ns). Those of the arbitration unit run
+from the block output of a best table through the comparison (9.01 and
+9.03 ns), as before.
+
+### Where the sites go
+
+The record queue takes 39 DPR16X4 and the node and edge multiplexer in
+front of the two item links 136 LUT4, so that the engines need one queue
+each instead of two. The credit counters, the STARTs in the queue and the
+bank level take most of the rest. The arbitration side adds the saturating
+increment of the two ages and the entry registers.
+
+### Misses and unchecked
+
+The builder pair misses its row of 4,000 sites by 71, and the builder row
+of section 15 by 142. The arbitration unit stays within its 1,300. The
+unit test of the arbitration unit tests `arbitration` alone, so the
+boundary's delay line and label registers are tested only by the core unit
+test and the top-level testbench, which both pass.
