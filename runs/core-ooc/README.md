@@ -559,11 +559,14 @@ from the block output of a best table through the comparison (9.01 and
 
 ### Where the sites go
 
-The record queue takes 39 DPR16X4 and the node and edge multiplexer in
-front of the two item links 136 LUT4, so that the engines need one queue
-each instead of two. The credit counters, the STARTs in the queue and the
-bank level take most of the rest. The arbitration side adds the saturating
-increment of the two ages and the entry registers.
+Against the pair of the shared former, the boundary adds 39 DPR16X4, all
+of them the record queue, 60 LUT4 and 15 CCU2C, which hold the node and
+edge multiplexer in front of the two item links, the credit counters, the
+count of STARTs in the queue and the bank level. At 6 sites a DPR16X4 the
+queue is about 234 of the 344 sites. The node and edge buses of a lane
+share one link, so that each engine needs one queue instead of two. The
+arbitration side adds 29 sites, mostly the saturating increment of the two
+ages.
 
 ### Misses and unchecked
 
