@@ -871,7 +871,7 @@ Records                     dispatcher to      4 from the slice to the builder, 
                                                credit returns in 2
 Node and edge               builder pair to    3 from the builder's node or edge register
                             engine             to the encoder; the credit returns in 2
-Graph valid and taken       builder pair to    2 to the engine's take, 4 from the take to
+Graph valid and taken       builder pair to    2 to the engine's take, 4 to the start of
                             engine and back    the builder's label record copy
 Score and score done        engine to          4 from the engine's output to the S stage
                             arbitration        of the arbitration unit
