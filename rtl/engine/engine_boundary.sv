@@ -66,7 +66,7 @@ module engine_boundary (
   // ==========================================================================
   // The graph is taken once per offer, and only when every node and edge
   // of its event has left the link. The edge count and bank enter the
-  // engine's logic at the take, so they are registered here; the rest of
+  // engine's logic at the take, so they are registered here. The rest of
   // the bundle goes straight into the engine's waiting registers.
   logic       offer_seen;
   logic       armed;
