@@ -873,12 +873,13 @@ records deep, because the core takes one candidate every 2 cycles and
 eight sources in step queue up to 22 records.
 
 The core takes the records through a register slice of two entries,
-which passes one record a cycle and whose ready comes from registers. A
-record reaches the dispatcher and the builders one cycle after the core's
-record input takes it, or two when the builder holds the stream. The slice
-takes no record while the core is in reset or either stub table is swept.
-An event's weight bank counts as in use from the cycle after the slice
-takes its START (section 8).
+which passes one record a cycle and whose ready is a register. A record
+reaches the dispatcher one cycle after the core's record input takes it,
+and the builder five cycles after it, through the record link of section
+9.3. The slice takes no record while the core is in reset or either stub
+table is swept. An event's weight bank counts as in use from the cycle
+after the slice takes its START (section 8), and the host sees the level
+three cycles later (section 9.3).
 
 After a reset of either side the collection stage writes one FILL record
 and writes events again only when the core has taken it, from a START at
@@ -933,6 +934,83 @@ The event info bundle carries the event number, bank, threshold, the four
 source masks and the truncation, overflow and lookup-cut flags. It
 travels with the event from START to the result buffer, so no unit holds
 a single copy that the next event of the lane could overwrite.
+
+9.3 Region Boundaries
+---------------------
+
+The engines, the builder pairs, the arbitration units, the dispatcher, the
+spy buffer's write side and the host's weight port each sit in their own
+region of the device, and the nets between regions are long. Every signal
+that leaves a region leaves from a register of the sending unit and is
+taken into a register of the receiving unit, so that no path of logic
+joins two regions and each crossing has a whole ``core_clk`` cycle for its
+routing. A ready never crosses a region within the cycle that it is used
+in.
+
+A bus with flow control crosses as a credit link. The sender's output
+register holds the transfer for one cycle, and the receiver takes it into
+its entry register and then into a queue of 16 entries in distributed
+RAM. The node and edge buses of a lane share one link and one queue, and
+the builder pair sends a node ahead of an edge. The record queue gives
+its head from a register, because the builders form the stub row of a
+candidate from it in the cycle that they take it. The sender starts with 16 credits, spends one on each transfer and
+gets one back, as a registered pulse taken into a register on its side,
+for each entry that the receiver's user takes from the queue. The queue
+can therefore never overflow, and the link passes one transfer a cycle,
+because a credit returns five cycles after it was spent. The graph bus
+carries 516 bits once per event, so its data are not copied. The builder
+holds them from its graph valid until the engine's taken pulse has come
+back, the valid crosses through a register on each side, and the engine
+takes the graph only when its link is empty, so that every node and edge
+of the event is in before the graph.
+
+The table below gives, for every bus, the cycles that the boundary adds
+to the path as it was without registers between the regions.
+
+==========================  =================  =============================================
+Bus                         Crossing           Cycles added
+==========================  =================  =============================================
+Records                     dispatcher to      4 from the slice to the builder, one of
+                            builder pair       them for the queue's head register; the
+                                               credit returns in 2
+Node and edge               builder pair to    3 from the builder's node or edge register
+                            engine             to the encoder; the credit returns in 2
+Graph valid and taken       builder pair to    2 to the engine's take, 4 to the start of
+                            engine and back    the builder's label record copy
+Score and score done        engine to          4 from the engine's output to the S stage
+                            arbitration        of the arbitration unit
+Label read                  arbitration to     3 from the request to the label, which the
+                            builder pair and   4 cycles of the score bus cover
+                            back
+Event record release        arbitration to     1 to the builder's buffer release
+                            builder pair
+Threshold and age           builder pair to    1; the arbitration unit adds the cycle
+                            arbitration        back to the age
+Stub table sweep            builder pair to    2, at reset only
+                            dispatcher
+Weight writes               host to engines    2 to the engine's weight register
+Bank in use                 units to host      3 before the host's synchronizer
+Records taken, for the spy  dispatcher to spy  1 to the input ring's write
+==========================  =================  =============================================
+
+The bank-in-use level of each unit covers the records and transfers that
+it holds, including those in its link registers and queues, so the levels
+of two neighbouring units overlap while an event moves from one to the
+next and the core's level has no gap. The core combines the units' levels
+in registers of its own and sends the host one registered level.
+
+The weight-port register of every engine is kept apart in synthesis,
+because the four copies see the same input and would otherwise be merged
+into one register that feeds all four regions.
+
+The check ``scripts/check_regions.py`` reads the synthesized netlist of the
+whole design and fails on any path of logic (LUT, carry, wide multiplexer,
+distributed-RAM read port or multiplier without registers) from a register
+of one region to a register of another. The regions are given by
+hierarchical name in the script. The track store and the result port are a
+region of the check whose crossings with the builder pairs and the
+arbitration units are listed as waived, because the kept-list path
+replaces them.
 
 10 Test Vectors
 ===============
@@ -1431,19 +1509,22 @@ Unit                         Count  Requirement     Budget,   Placed    EBR   MU
                                     LUT4 / EBR      sites     sites
 ===========================  =====  ==============  ========  ========  ====  ======  ==========
 Link receivers               8      5,600 / 8       6,500     6,110     13    0       link-ooc
-Graph builders, stub tables  4      6,000 / 16      8,000     7,454     38    0       core-ooc
-Engines with crossbars       4      30,000 / 72     38,000    37,752    76    156     engine-ooc
-Arbitration and grouping     4      4,800 / 16      5,200     4,928     16    0       core-ooc
+Graph builders, stub tables  4      6,000 / 16      8,000     8,142     38    0       core-ooc
+Engines with crossbars       4      30,000 / 72     38,000    38,340    76    156     engine-ooc
+Arbitration and grouping     4      4,800 / 16      5,200     5,044     16    0       core-ooc
 Formatter and transmitters   1      1,800 / 4       2,000     1,773     4     0       tx-ooc
 Spy buffer                   1      1,500 / 16      1,000     969       13    0       host-ooc
 Host port and registers      1      2,500 / 4       3,300     3,151     2     0       host-ooc
 Clocking and track store     1      1,200 / 0       1,200     1,020     4     0       full-4
-Total                               53,400 / 160    65,200    63,157    166   156
+Total                               53,400 / 160    65,200    64,549    166   156
 ===========================  =====  ==============  ========  ========  ====  ======  ==========
 
 Two builder pairs and four engines make up the builder and engine rows.
-An engine takes 9,438 sites and 19 EBRs, a builder pair 3,727 sites and 19
-EBRs, and an arbitration unit 1,232 sites and 4 EBRs. The engines use 76
+An engine takes 9,585 sites and 19 EBRs, a builder pair 4,071 sites and 19
+EBRs, and an arbitration unit 1,261 sites and 4 EBRs, each with the
+registers and link queues of its region boundaries (section 9.3), which
+add 147, 344 and 29 sites to them. The engine row therefore exceeds its
+budget by 340 sites and the builder row by 142. The engines use 76
 EBRs against the requirement's 72, and the builders 38 against 16, because
 weights, feature copies and queues moved from distributed RAM into block
 RAM to meet the site budget, which the device's EBR margin allows. The
@@ -1460,7 +1541,11 @@ synthesis without wide LUTs, as in the unit runs, full run 9 packs the
 whole design into 61,987 sites (74.1%) with 166 EBRs, within the budget
 of 78% and 1,170 sites below the sum of the units. With the record slice
 and the reset copies of section 11.1, full run 15 packs it into 62,129
-sites (74.3%). The clocking row has not
+sites (74.3%). The registers and link queues of the region boundaries of
+section 9.3 add 2,283 sites: the whole design packs into 64,412 sites
+(77.0%) with 166 EBRs and 939 distributed-RAM blocks (``nextpnr-ecp5
+--pack-only`` on the synthesized netlist, not placed), within the 78%.
+The clocking row has not
 been placed alone, because its PLLs and clock dividers need their pins,
 and its figure counts the synthesized cells of the clocking, the core's
 track store and result path, and the top level in the full design.

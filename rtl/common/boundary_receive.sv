@@ -1,0 +1,96 @@
+// ============================================================================
+// boundary_receive.sv : receiving half of a credit link between regions
+// ============================================================================
+
+module boundary_receive #(
+  parameter int WIDTH = 8,
+  // the queue's head is given from a register, one cycle later
+  parameter bit HEAD_REGISTER = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // Region side
+  input  logic             link_valid,
+  input  logic [WIDTH-1:0] link_data,
+  output logic             link_credit,
+
+  // Unit side
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             entry_valid,
+  output logic [WIDTH-1:0] entry_data
+);
+
+  // The queue holds the sender's 16 credits, so it never overflows
+  localparam int DEPTH_LOG2 = 4;
+
+  logic                  taken;
+  logic [WIDTH-1:0]      taken_data;
+  logic [DEPTH_LOG2-1:0] write_pointer;
+  logic [DEPTH_LOG2-1:0] read_pointer;
+  logic [DEPTH_LOG2:0]   count;
+  logic                  queue_valid;
+  logic                  queue_pop;
+  logic [WIDTH-1:0]      queue_head;
+  logic                  pop;
+
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] queue [1 << DEPTH_LOG2];
+
+  // Entry register
+  always_ff @(posedge clk) begin
+    if (rst) taken <= 1'b0;
+    else     taken <= link_valid;
+    taken_data <= link_data;
+  end
+
+  assign entry_valid = taken;
+  assign entry_data  = taken_data;
+
+  // Queue
+  always_ff @(posedge clk) begin
+    if (taken) queue[write_pointer] <= taken_data;
+  end
+
+  assign queue_valid = count != '0;
+  assign queue_head  = queue[read_pointer];
+  assign pop         = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      link_credit   <= 1'b0;
+    end else begin
+      if (taken)     write_pointer <= write_pointer + 1'b1;
+      if (queue_pop) read_pointer  <= read_pointer + 1'b1;
+      count       <= count + (DEPTH_LOG2 + 1)'(taken) - (DEPTH_LOG2 + 1)'(queue_pop);
+      link_credit <= pop;
+    end
+  end
+
+  // Head
+  if (HEAD_REGISTER) begin : head_gen
+    logic             head_full;
+    logic [WIDTH-1:0] head_data;
+
+    assign queue_pop = queue_valid && (!head_full || pop);
+
+    always_ff @(posedge clk) begin
+      if (rst)            head_full <= 1'b0;
+      else if (queue_pop) head_full <= 1'b1;
+      else if (pop)       head_full <= 1'b0;
+      if (queue_pop) head_data <= queue_head;
+    end
+
+    assign out_valid = head_full;
+    assign out_data  = head_data;
+  end else begin : direct_gen
+    assign queue_pop = pop;
+    assign out_valid = queue_valid;
+    assign out_data  = queue_head;
+  end
+
+endmodule
