@@ -9,7 +9,7 @@ GRADE       ?= 8
 SEEDS       ?= 1 2 3 4
 
 .PHONY: test model-test lint constraints units tb tb-four-state synth-check handoff mutants \
-        full release coverage cases weights physics
+        full release coverage cases weights physics rates
 
 # ============================================================================
 # Continuous integration
@@ -62,6 +62,11 @@ coverage:
 release:
 	flow/synth.sh build/full
 	for seed in $(SEEDS); do flow/full.sh $$seed $(GRADE) build/full & done; wait
+
+RATE_EVENTS ?= 1000
+
+rates:
+	$(PYTHON) tb/top/run_rates.py --events $(RATE_EVENTS)
 
 # ============================================================================
 # Model products

@@ -919,6 +919,45 @@ word in 16 hex digits. Every event from 0 to N-1 is listed with its
 header, and no IDLE slot is listed. The event number field of a header
 holds K, which the testbench offsets as described in section 10.2.
 
+10.5 Rate Runs
+--------------
+
+The rates are shown on 1,000 consecutive events (2 ms, 250 events per
+lane) at the worst fill of each link. The input fill is that of the
+largest legal frame, 52 of 80 symbols (65.0%, section 2.2). A frame that
+announces more than 8 candidates is longer but is cut and flagged, so it
+does not count. The output fill is that of an event that keeps 64 tracks,
+65 of 80 slots (81.25%, section 3). An event keeps 64 tracks only when
+its 64 candidates share no stub and the threshold is 0, because every
+edge joins two candidates into one component.
+
+The rate generator writes the cases below from the model. Their lane files
+are about 8 MB each, so they are written at run time into the build
+folder and not kept under ``tests/cases/``.
+
+================  ======  ======================================================
+Case              Events  Traffic
+================  ======  ======================================================
+``rates_output``  1,000   full frames at the starts of the standard cases (0 to
+                          16 symbols), no shared stub, threshold 0
+``rates_input``   1,000   full frames with every source at 16 symbols, three
+                          events of four built up to the edge cap of 128
+``rates_host``    8       as ``rates_output``, with an image in each bank and a
+                          last event of one candidate per source
+================  ======  ======================================================
+
+The first two cases are run with the register setup of section 10.2 and
+the builder probes of section 14. The third is run with the setup over
+the host port, which loads the active bank before the case and the other
+bank after it, and the time of each load is taken from its first request
+to its last response. Its last event is light, so that the freeze of
+the spy read-back that follows it lands before the next header. A rate run passes when every listed word is
+compared and equal, every event is seen once with a complete header, the
+latency is 1,200 cycles from ``t0`` for every event, and the output lanes
+show no code error or realignment. The generator refuses to write a case
+whose frames are not all full, or, for the output-fill cases, an event
+with fewer than 64 tracks.
+
 11 Resets and Per-Event State
 =============================
 

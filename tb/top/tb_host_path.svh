@@ -285,7 +285,9 @@
   task automatic load_bank(input logic bank);
     int          first;
     logic [31:0] address;
+    longint      started;
 
+    started = $time;
     for (int entry = 0; entry < 1024; entry += BLOCK_WORDS) begin
       if (entry % (BLOCK_WORDS * BLOCKS_PER_REQUEST) == 0) begin
         host_request();
@@ -300,6 +302,8 @@
       end
     end
     drain();
+    note($sformatf("bank %0d loaded over the host port: 1024 words in %0d ns, %0d ps per word",
+                   bank, ($time - started) / 1000, ($time - started) / 1024));
   endtask
 
   task automatic host_setup();

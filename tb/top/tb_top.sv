@@ -1024,6 +1024,12 @@ module tb_top;
   longint      cycles_max = 0;
   int          latency_events = 0;
 
+  // output totals of the compared events
+  int          words_compared = 0;
+  int          words_wrong = 0;
+  int          words_missing = 0;
+  int          incomplete_headers = 0;
+
   initial for (int k = 0; k < MAX_EVENTS; k++) event_seen[k] = 1'b0;
 
   logic        header_seen = 1'b0;
@@ -1239,6 +1245,7 @@ module tb_top;
     end
     event_seen[k]  = 1'b1;
     events_seen++;
+    if (event_words[0][59]) incomplete_headers++;
 
     latency = event_start - reference_time(k);
     cycles  = (event_start - event_grid(k)) / CYCLE_PS;
@@ -1298,7 +1305,9 @@ module tb_top;
     first = event_table[k][31:0];
     count = event_table[k][43:32];
     for (int i = 0; i < count; i++) begin
+      words_compared++;
       if (i >= length) begin
+        words_missing++;
         check(1'b0, $sformatf("event %0d slot %0d: missing, expected %016h", k, i, expected_words[first + i]));
       end else if (i == 0) begin
         want = expected_words[first];
@@ -1317,10 +1326,12 @@ module tb_top;
           end
         end
         want[15:0] = want[15:0] + numbering_shift[segment(k)];
+        if (event_words[0] !== want) words_wrong++;
         check(event_words[0] === want,
               $sformatf("event %0d header: got %016h expected %016h, fields got/expected:%s",
                         k, event_words[0], want, header_difference(event_words[0], want)));
       end else begin
+        if (event_words[i] !== expected_words[first + i]) words_wrong++;
         check(event_words[i] === expected_words[first + i],
               $sformatf("event %0d slot %0d: got %016h expected %016h (differing bits %016h)",
                         k, i, event_words[i], expected_words[first + i],
@@ -1560,6 +1571,8 @@ module tb_top;
     for (int k = 0; k < event_count; k++) begin
       if (!event_ignored(k) && !event_seen[k]) begin
         missing++;
+        words_compared += event_table[k][43:32];
+        words_missing  += event_table[k][43:32];
         for (int i = 0; i < event_table[k][43:32]; i++) begin
           check(1'b0, $sformatf("event %0d slot %0d: not seen, expected %016h",
                                 k, i, expected_words[event_table[k][31:0] + i]));
@@ -1611,6 +1624,8 @@ module tb_top;
       check(!unknown_seen, $sformatf("unknown value on an output at %0t ps", unknown_at));
     end
 
+    note($sformatf("output words: %0d compared, %0d wrong, %0d missing, %0d compared events not seen, %0d incomplete headers",
+                   words_compared, words_wrong, words_missing, missing, incomplete_headers));
     note($sformatf("%0d events seen, %0d before case event 0, %0d idle slots, %0d realignments, %0d code errors, %0d tolerated",
                    events_seen, training_events, idle_slots, realignments, code_errors, tolerated_errors));
     $display("tb_top: %0d passed, %0d failed", checks_passed, checks_failed);
