@@ -942,21 +942,34 @@ Case              Events  Traffic
                           16 symbols), no shared stub, threshold 0
 ``rates_input``   1,000   full frames with every source at 16 symbols, three
                           events of four built up to the edge cap of 128
+``rates_port``    1,000   as ``rates_input``, every other event at the cap and
+                          the next one at 30 to 76 edges, slot 63 isolated in
+                          every event, threshold 0
 ``rates_host``    8       as ``rates_output``, with an image in each bank and a
                           last event of one candidate per source
 ================  ======  ======================================================
 
-The first two cases are run with the register setup of section 10.2 and
-the builder probes of section 14. The third is run with the setup over
-the host port, which loads the active bank before the case and the other
-bank after it, and the time of each load is taken from its first request
-to its last response. Its last event is light, so that the freeze of
-the spy read-back that follows it lands before the next header. A rate run passes when every listed word is
-compared and equal, every event is seen once with a complete header, the
-latency is 1,200 cycles from ``t0`` for every event, and the output lanes
-show no code error or realignment. The generator refuses to write a case
-whose frames are not all full, or, for the output-fill cases, an event
-with fewer than 64 tracks.
+A lane that finishes its scores earlier than the lane before it takes the
+result port first and holds it for its whole copy (section 7), which the
+budget of section 14 does not count. ``rates_port`` sweeps the younger
+event's score done across the older event's request, with a copy of all
+32 slot pairs on both sides, to find that wait at its worst.
+
+The first three cases are run with the register setup of section 10.2 and
+the builder probes of section 14, which also report the least margin of
+the copy check (``A + 36 <= 880``) over all grants. ``rates_host`` is run
+with the setup over the host port, which loads the active bank before the
+case and the other bank after it. The time of each load is taken from its
+first request to its last response. The last event of the case is light,
+so that the freeze of the spy read-back after it lands before the next
+header.
+
+A rate run passes when every listed word is compared and equal, every
+event is seen once with a complete header, the latency is 1,200 cycles
+from ``t0`` for every event, no event is dropped by the copy check, and
+the output lanes show no code error and no realignment after the first
+header. The generator refuses to write a case whose frames are not all
+full, or an output-fill case with an event of fewer than 64 tracks.
 
 11 Resets and Per-Event State
 =============================

@@ -75,6 +75,23 @@ def rates_input(events):
     return inputs, case_settings(inputs, {0: Weights.random(0)}), None, events
 
 
+def rates_port(events):
+    # Every other event sits at the edge cap, and the one after it sweeps its
+    # edge count, so that its score done walks across the older event's
+    # request for the result port. Slot 63 of every event is isolated and
+    # kept, so that every copy runs over all 32 slot pairs.
+    builder = CaseBuilder(44)
+    inputs = []
+    for k in range(events):
+        target = 128 if k % 2 == 0 else 30 + 2 * (k // 2 % 24)
+        event = builder.dense_event(LATEST_STARTS, [CANDS_PER_SOURCE] * SOURCES, target=target)
+        event.sources[SOURCES - 1].candidates[CANDS_PER_SOURCE - 1] = builder.candidate()
+        inputs.append(event)
+    settings = case_settings(inputs, {0: Weights.random(0)})
+    settings.threshold = 0
+    return inputs, settings, None, events
+
+
 def rates_host(events):
     # A short output-fill case with a second image, for the load of both
     # banks over the host port. The last event is light, because the spy
@@ -90,6 +107,7 @@ def rates_host(events):
 CASE_WRITERS = {
     "rates_output": (rates_output, EVENTS),
     "rates_input":  (rates_input, EVENTS),
+    "rates_port":   (rates_port, EVENTS),
     "rates_host":   (rates_host, 8),
 }
 
@@ -122,7 +140,9 @@ def main():
         tracks = [len(words) - 1 for words in outputs[:full]]
         thin = sum(1 for count in tracks if tracks_per_event is not None and count != tracks_per_event)
         if short or thin:
-            print(f"{name}: {short} frames not full, {thin} events without {tracks_per_event} tracks")
+            print(f"{name}: {short} frames not full, {thin} events with fewer tracks than "
+                  f"{tracks_per_event or 'required'}")
+            (args.folder / name / "expected.txt").unlink()
             return 1
         fill_in = max(lengths) / EVENT_SYMBOLS
         fill_out = (max(tracks) + 1) / EVENT_SYMBOLS

@@ -24,6 +24,7 @@ EVENTS    = 1000
 RUNS = {
     "output_fill": dict(case="rates_output", plusargs=["+builder_probe"]),
     "input_fill":  dict(case="rates_input", plusargs=["+builder_probe"]),
+    "port_wait":   dict(case="rates_port", plusargs=["+builder_probe"]),
     "host_load":   dict(case="rates_host", plusargs=["+host_path"], lead_in=3600, banks=2),
 }
 
@@ -36,6 +37,7 @@ SLACK     = re.compile(r"slack from commit to header over (\d+) events: at least
 SEEN      = re.compile(r"(\d+) events seen, .* (\d+) realignments, (\d+) code errors, (\d+) tolerated")
 BUILDER   = re.compile(r"builder event (\d+) .*: slack (-?\d+) ns, END taken (-?\d+) ns after t0, "
                        r"END to graph done (-?\d+) cycles")
+GRANTS    = re.compile(r"copy check over (\d+) grants: least margin (-?\d+) core_clk cycles, (\d+) dropped")
 HOST_LOAD = re.compile(r"bank (\d) loaded over the host port: 1024 words in (\d+) ns, (\d+) ps per word")
 
 
@@ -133,6 +135,16 @@ def run_one(name, spec, runner, cases, timeout, host_word_ns):
         elif builder:
             figures["end_taken"] = max(row[2] for row in builder)
             figures["graph_done"] = max(row[3] for row in builder)
+        grants = GRANTS.findall(text)
+        if not grants:
+            problems.append("no copy check figures")
+        else:
+            count, margin, dropped = (int(value) for value in grants[-1])
+            figures.update(grants=count, margin=margin, dropped=dropped)
+            if count < events:
+                problems.append(f"{count} grants of the result port seen for {events} events")
+            if dropped:
+                problems.append(f"{dropped} events dropped by the copy check")
 
     loads = {int(bank): (int(ns), int(ps)) for bank, ns, ps in HOST_LOAD.findall(text)}
     if spec.get("banks"):
@@ -164,6 +176,9 @@ def report(figures):
     if "end_taken" in figures:
         lines.append(f"  END taken at most {figures['end_taken']} ns after t0, graph done at most "
                      f"{figures['graph_done']} cycles after END")
+    if "grants" in figures:
+        lines.append(f"  copy check: {figures['grants']} grants, least margin {figures['margin']} core_clk "
+                     f"cycles, {figures['dropped']} dropped")
     if "host_ns" in figures:
         lines.append(f"  host port load of each bank at most {figures['host_ns']} ns, "
                      f"{figures['host_word_ps'] / 1000:.1f} ns per word")
@@ -202,7 +217,9 @@ def main():
     wanted = sorted({RUNS[name]["case"] for name in names})
     if not args.keep_cases:
         command = [sys.executable, str(GENERATOR), "--folder", str(cases), "--events", str(args.events)]
-        if subprocess.run(command + wanted, cwd=ROOT).returncode != 0:
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            codes = list(pool.map(lambda case: subprocess.run(command + [case], cwd=ROOT).returncode, wanted))
+        if any(codes):
             print("case generation failed")
             print(f"0 passed, {len(names)} failed")
             return 1

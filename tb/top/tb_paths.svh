@@ -87,6 +87,9 @@
 `define TB_SCORE_SLOT(n)         dut.lanes.lane_gen[n].score_slot
 `define TB_SCORE_LABEL(n)        dut.lanes.lane_gen[n].lane_arbitration.label_read_label
 `define TB_SCORE_DONE(n)         dut.lanes.lane_gen[n].done_valid
+`define TB_SEND_GRANT(n)         dut.lanes.lane_gen[n].lane_arbitration.go
+`define TB_SEND_DROP(n)          dut.lanes.lane_gen[n].lane_arbitration.drop
+`define TB_SEND_AGE(n)           dut.lanes.lane_gen[n].lane_arbitration.send_age
 
 // ============================================================================
 // Register map, byte addresses

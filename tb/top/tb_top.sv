@@ -1394,9 +1394,17 @@ module tb_top;
   longint      probe_graph   [4096];
   longint      probe_encoded [4096];
   longint      probe_score   [4096];
+  longint      probe_done    [4096];
   int          probe_edges   [4096];
   int          probe_lane    [4096];
   int          label_misses  [4096];
+
+  // The copy check at the grant is A + 36 <= 880 on the age of the cycle
+  // before, so the margin is counted in core_clk cycles from that age.
+  localparam int COPY_AGE_LIMIT = 880 - 36;
+  int          send_grants     = 0;
+  int          send_drops      = 0;
+  int          age_margin_min  = 1 << 30;
   string       label_miss    [4096];
 
   initial for (int i = 0; i < 4096; i++) begin
@@ -1404,6 +1412,7 @@ module tb_top;
     probe_graph[i] = -1;
     probe_encoded[i] = -1;
     probe_score[i] = -1;
+    probe_done[i] = -1;
     label_misses[i] = 0;
   end
 
@@ -1428,8 +1437,10 @@ module tb_top;
       logic [383:0] labels;
       logic [5:0]   slot;
       logic [5:0]   label;
+      int           previous_age;
 
       cycle        = 0;
+      previous_age = 0;
       last_encoded = -1;
       number       = 0;
       scored       = 0;
@@ -1458,6 +1469,7 @@ module tb_top;
               probe_graph[number]   = -1;
               probe_encoded[number] = -1;
               probe_score[number]   = -1;
+              probe_done[number]    = -1;
               label_misses[number]  = 0;
               probe_lane[number]    = n;
             end else if (`TB_LANE_RECORD_TYPE == 2'd2) begin
@@ -1507,12 +1519,20 @@ module tb_top;
           end
           // A graph without nodes is done without a score.
           if (`TB_SCORE_DONE(n) === 1'b1) begin
+            if (scoring) probe_done[scored] = cycle;
             if (!scoring && count > 0) begin
               head = (head + 1) % 4;
               count--;
             end
             scoring = 1'b0;
           end
+
+          if (`TB_SEND_GRANT(n) === 1'b1 || `TB_SEND_DROP(n) === 1'b1) begin
+            send_grants++;
+            if (`TB_SEND_DROP(n) === 1'b1) send_drops++;
+            if (COPY_AGE_LIMIT - previous_age < age_margin_min) age_margin_min = COPY_AGE_LIMIT - previous_age;
+          end
+          previous_age = `TB_SEND_AGE(n);
         end
       end
     end
@@ -1529,9 +1549,10 @@ module tb_top;
 
     encoded = "none";
     if (probe_encoded[i] > probe_end[i]) encoded = $sformatf("%0d cycles", probe_encoded[i] - probe_end[i]);
-    note($sformatf("builder event %0d (board %0d, lane %0d, %0d edges): slack %0d ns, END taken %0d ns after t0, END to graph done %0d cycles, END to last edge encoded %0s, END to first score %0d cycles",
+    note($sformatf("builder event %0d (board %0d, lane %0d, %0d edges): slack %0d ns, END taken %0d ns after t0, END to graph done %0d cycles, END to last edge encoded %0s, END to first score %0d cycles, END to score done %0d cycles",
                    k, board, probe_lane[i], probe_edges[i], slack / 1000, (probe_end_ps[i] - event_grid(k)) / 1000,
-                   probe_graph[i] - probe_end[i], encoded, probe_score[i] - probe_end[i]));
+                   probe_graph[i] - probe_end[i], encoded, probe_score[i] - probe_end[i],
+                   probe_done[i] - probe_end[i]));
     check(slack >= 0, $sformatf("event %0d: no commit seen by the transmit side ahead of the header", k));
     check(probe_edges[i] == 0 || probe_encoded[i] > probe_end[i],
           $sformatf("event %0d: %0d edges, but no edge encoded after END", k, probe_edges[i]));
@@ -1624,6 +1645,12 @@ module tb_top;
       check(!unknown_seen, $sformatf("unknown value on an output at %0t ps", unknown_at));
     end
 
+`ifdef TB_PROBES
+    if (builder_probe) begin
+      note($sformatf("copy check over %0d grants: least margin %0d core_clk cycles, %0d dropped",
+                     send_grants, age_margin_min, send_drops));
+    end
+`endif
     note($sformatf("output words: %0d compared, %0d wrong, %0d missing, %0d compared events not seen, %0d incomplete headers",
                    words_compared, words_wrong, words_missing, missing, incomplete_headers));
     note($sformatf("%0d events seen, %0d before case event 0, %0d idle slots, %0d realignments, %0d code errors, %0d tolerated",
