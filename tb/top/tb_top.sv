@@ -1398,6 +1398,7 @@ module tb_top;
   int          probe_edges   [4096];
   int          probe_lane    [4096];
   int          label_misses  [4096];
+  string       label_miss    [4096];
 
   // The copy check at the grant is A + 36 <= 880 on the age of the cycle
   // before, so the margin is counted in core_clk cycles from that age.
@@ -1405,7 +1406,6 @@ module tb_top;
   int          send_grants     = 0;
   int          send_drops      = 0;
   int          age_margin_min  = 1 << 30;
-  string       label_miss    [4096];
 
   initial for (int i = 0; i < 4096; i++) begin
     probe_end[i] = -1;
