@@ -63,10 +63,11 @@ release:
 	flow/synth.sh build/full
 	for seed in $(SEEDS); do flow/full.sh $$seed $(GRADE) build/full & done; wait
 
-RATE_EVENTS ?= 1000
+RATE_EVENTS  ?= 1000
+RATE_OPTIONS ?=
 
 rates:
-	$(PYTHON) tb/top/run_rates.py --events $(RATE_EVENTS)
+	$(PYTHON) tb/top/run_rates.py --events $(RATE_EVENTS) $(RATE_OPTIONS)
 
 # ============================================================================
 # Model products

@@ -922,8 +922,8 @@ holds K, which the testbench offsets as described in section 10.2.
 10.5 Rate Runs
 --------------
 
-The rates are shown on 1,000 consecutive events (2 ms, 250 events per
-lane) at the worst fill of each link. The input fill is that of the
+The rates are shown by ``make rates`` on 1,000 consecutive events (2 ms,
+250 events per lane) at the worst fill of each link. The input fill is that of the
 largest legal frame, 52 of 80 symbols (65.0%, section 2.2). A frame that
 announces more than 8 candidates is longer but is cut and flagged, so it
 does not count. The output fill is that of an event that keeps 64 tracks,

@@ -69,7 +69,10 @@ The testbench sends a request as soon as the board can hold it (one
 running, one waiting), so the measured time is set by the board. It is 8%
 above the figure in the interface document and 2.9 times the line rate.
 `run_rates.py --host-word-ns N` fails the run when a bank loads slower than
-N ns per word. With N = 100 it failed on this design, as it should.
+N ns per word. With N = 100 it failed on this design, as it should. The
+load alone is run with `make rates RATE_OPTIONS="host_load --host-word-ns N"`,
+which writes only its own case and takes about 2.5 minutes from a clean
+build folder and seconds once the testbench is built.
 
 The wall time of `make rates` was 320 s on the shared machine: 123 s to
 write the cases (the largest, `rates_port`, takes 122 s), 135 s to build,
