@@ -89,9 +89,13 @@ not count. `rates_port` sweeps the younger event's edge count to find the
 worst case, with slot 63 kept in both events so that both copies run over
 all 32 slot pairs. There the slack falls to 180 ns (328 of 500 events at
 128 edges waited, 180 to 320 ns) and the copy check has 22 `core_clk`
-cycles left at its grant. No event was dropped, but the wait of one full
-copy (about 34 cycles) is not in the budget, and an arbitration that
-granted the older event first would remove it.
+cycles left at its grant. Only the next lane can get in first, because an
+event two lanes younger takes END about 300 cycles later and no event of
+these runs finished its scores sooner than 440 cycles after END. The wait
+is therefore at most one full copy (about 34 cycles), and the 22 cycles
+left are the margin at this traffic. No event was dropped, but the wait
+is not in the budget, and an arbitration that granted the older event
+first would remove it.
 
 ## Check of the checks
 
