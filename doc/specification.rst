@@ -923,10 +923,10 @@ holds K, which the testbench offsets as described in section 10.2.
 --------------
 
 The rates are shown by ``make rates`` on 1,000 consecutive events (2 ms,
-250 events per lane) at the worst fill of each link. The input fill is that of the
-largest legal frame, 52 of 80 symbols (65.0%, section 2.2). A frame that
-announces more than 8 candidates is longer but is cut and flagged, so it
-does not count. The output fill is that of an event that keeps 64 tracks,
+250 events per lane) at the worst fill of each link. The input fill is
+that of the largest legal frame, 52 of 80 symbols (65.0%, section 2.2). A
+frame that announces more than 8 candidates is longer but is cut and
+flagged, so it does not count. The output fill is that of an event that keeps 64 tracks,
 65 of 80 slots (81.25%, section 3). An event keeps 64 tracks only when
 its 64 candidates share no stub and the threshold is 0, because every
 edge joins two candidates into one component.
@@ -943,8 +943,8 @@ Case              Events  Traffic
 ``rates_input``   1,000   full frames with every source at 16 symbols, three
                           events of four built up to the edge cap of 128
 ``rates_port``    1,000   as ``rates_input``, every other event at the cap and
-                          the next one at 30 to 76 edges, slot 63 isolated in
-                          every event, threshold 0
+                          the next one built to 30 to 76 edges, slot 63
+                          isolated in every event, threshold 0
 ``rates_host``    8       as ``rates_output``, with an image in each bank and a
                           last event of one candidate per source
 ================  ======  ======================================================
