@@ -87,6 +87,9 @@
 `define TB_SCORE_SLOT(n)         dut.lanes.lane_gen[n].lane_arbitration.unit.score_slot
 `define TB_SCORE_LABEL(n)        dut.lanes.lane_gen[n].lane_arbitration.unit.label_read_label
 `define TB_SCORE_DONE(n)         dut.lanes.lane_gen[n].lane_arbitration.unit.done_valid
+`define TB_SEND_GRANT(n)         (dut.lanes.lane_gen[n].lane_arbitration.unit.granted && dut.lanes.lane_gen[n].lane_arbitration.unit.commit_request)
+`define TB_SEND_DROP(n)          (`TB_SEND_GRANT(n) && !dut.lanes.lane_gen[n].lane_arbitration.unit.in_time)
+`define TB_SEND_AGE(n)           dut.lanes.lane_gen[n].lane_arbitration.unit.send_age
 
 // ============================================================================
 // Register map, byte addresses
