@@ -228,15 +228,22 @@ pipeline, which is the same for every source. All window times below are
 counted at the collection stage input from the cycle in which it sees
 ``t0``, so the receive pipeline cancels.
 
-A frame belongs to event k when its SOF is seen less than 171 cycles
-after ``t0``. A frame whose SOF is seen later belongs to no event. It is
-discarded and counted in the source's window-error counter.
+A frame of source s belongs to event k when its SOF is seen at most
+``o[s] + 11`` cycles after ``t0``, the source's start-of-frame deadline. A
+frame whose SOF is seen later belongs to no event. It is discarded and
+counted in the source's window-error counter, and the source is absent for
+the event with its late bit set. The deadline allows the legal lane skew of
+2 symbols (5 cycles) and a margin of 2.4 symbols (6 cycles) for the
+receive gearbox phase, the bit phase of the deskew and the phase wander of
+a source against the reference. A frame that starts on time is seen by
+``o[s] + 7.5`` cycles plus up to 1 cycle of gearbox phase, and the latest
+legal deadline, 51 cycles, lies well before the window close.
 
 The collection window closes 171 cycles (68.4 symbols) after ``t0`` is
 seen. A candidate is accepted when its last data symbol on all three
 lanes has been decoded by then. A source whose frame started in the
 window but still owed announced candidates (at most 8) at the close, or
-an aligned and enabled source whose frame did not start in the window,
+an aligned and enabled source whose frame did not start by its deadline,
 has its late bit set, and so has a frame whose H1 is decoded after the
 close. A frame that ends early before the close sets the error bit and not
 the late bit. Faults seen after the close do not set the error bit,
@@ -245,14 +252,21 @@ because the END record is written at the close.
 The model works in whole symbols measured at the pins. Lane l of a source
 that starts d symbols after ``t0`` ends candidate p at symbol
 ``d + skew[l] + 9 + 6p``, and the candidate is accepted when this value
-is at most 69 on all three lanes. Its frame is present when ``d`` plus the
-largest lane skew is at most 68. At value 69 the candidate is decoded 1 cycle before the close,
-and at 70 it is decoded 1.5 cycles after it, which leaves margin on both
-sides for the receive gearbox phase.
+is at most 69 on all three lanes. At value 69 the candidate is decoded 1
+cycle before the close, and at 70 it is decoded 1.5 cycles after it, which
+leaves margin on both sides for the receive gearbox phase. The frame is
+present when ``d`` plus the largest lane skew is at most
+``⌊(2 o[s] + 22) / 5⌋`` symbols, which is 4 symbols past the nominal
+offset for every offset register that holds a whole symbol rounded down
+(``⌊5k / 2⌋`` for k symbols). The last start that is taken is seen about
+1 cycle before the deadline and the first that is refused 1.5 cycles
+after it.
 
 With a full frame the latest start that still delivers all 8 candidates
 is 18 symbols. The offsets allow 16 and the lane skew 2, so every legal
-configuration delivers every candidate.
+configuration delivers every candidate. A source at offset 16 whose frame
+starts in its margin, 19 or 20 symbols, loses its last candidate or two at
+the close.
 
 4.3 Slots
 ---------
@@ -322,8 +336,10 @@ inside one candidate), the lookup makes no edge.
 
 The builder stores each candidate by slot as it arrives and takes at most
 one candidate every 2 cycles, the rate at which the encoder takes nodes.
-Position row p (slots 8p to 8p + 7) is released once all eight of its
-slots have arrived and every lower row is released, or when END arrives.
+Position row p (slots 8p to 8p + 7) is released once each of its eight
+slots has arrived or is marked by a MARK record (section 9.1) and every
+lower row is released, or when END arrives. The builder takes a MARK in
+any cycle and ORs it into its arrival state.
 A row therefore never overtakes a lower one, and the lookups run in slot
 order whatever the arrival order, link skew or clock phase.
 
@@ -775,11 +791,29 @@ Type   Name    Data
 0      START   [15:0] event number, [16] bank, [24:17] threshold, latched at ``t0``
 1      CAND    [143:0] candidate, [149:144] slot
 2      END     [7:0] present, [15:8] late, [23:16] lost, [31:24] error, [32] truncation
-3      FILL    none, written once after a reset of either side
+3      FILL    [149] 0, no other content, written once after a reset of either side
+3      MARK    [149] 1, [63:0] slots of the event that will not arrive
 =====  ======  ===========================================================
 
 START is written at ``t0`` and END at the window close. CAND records
-arrive in between in arrival order, not in slot order. The FIFO is 32
+arrive in between in arrival order, not in slot order.
+
+A MARK carries the cumulative mask of the event's slots that no CAND
+record will fill, bit ``8p + s`` for position p of source s. A slot is
+marked when its source is disabled or not joined at ``t0``, when the
+source's deadline passes without a start of frame, when the source is
+declared lost, when its frame is dropped or ends, for every position at or
+above the announced count (H1, at most 8), and for a candidate dropped for
+a code error or because its holding register was full. A candidate that
+has been taken into its holding register is never marked. The collection
+stage compares the mask with the last one written and writes a MARK when
+it has grown, so changes that come while a record is pending go out in
+one record. MARK records take the record queue only when no candidate is
+granted, only after the event's START and never after its END. The
+dispatcher sends a MARK to the lane of the current event, and the spy
+buffer keeps it like every record of an event. An event has at most 64
+CAND and MARK records together, because each MARK adds a slot that no
+CAND fills. The FIFO is 32
 records deep, because the core takes one candidate every 2 cycles and
 eight sources in step queue up to 22 records.
 

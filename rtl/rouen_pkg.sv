@@ -43,6 +43,9 @@ package rouen_pkg;
   localparam logic [1:0] REC_START = 2'd0;
   localparam logic [1:0] REC_CAND  = 2'd1;
   localparam logic [1:0] REC_END   = 2'd2;
+  localparam logic [1:0] REC_FILL  = 2'd3;   // data[149] clear
+  localparam logic [1:0] REC_MARK  = 2'd3;   // data[149] set
+  localparam int REC_MARK_FLAG     = 149;
 
   // ==========================================================================
   // Event info bundle

@@ -20,6 +20,7 @@ ARRIVAL_LAG        = 1      # a symbol has arrived one symbol after it starts
 MAX_SKEW           = 2
 CODE_ERRORS_LOST   = 8      # code errors per lane and period that declare a source lost
 FRAME_HEADER       = 3      # SOF, H0, H1
+DEADLINE_CYCLES    = 11     # SOF deadline after the nominal offset, link_clk cycles
 
 
 def delivered(start, index):
@@ -29,6 +30,11 @@ def delivered(start, index):
 
 def in_window(time):
     return time <= WINDOW_SYMBOLS
+
+
+def start_deadline(offset):
+    """Latest frame start in symbols, lane skew included, for an offset register in cycles."""
+    return (2 * (offset + DEADLINE_CYCLES)) // 5
 
 
 # ============================================================================
@@ -125,14 +131,14 @@ class Collected:
         return {slot: event_input.truth.get(origin, -1) for slot, origin in self.origin.items()}
 
 
-def collect_source(frame):
+def collect_source(frame, offset=0):
     """Accepted positions and the flags of one aligned, enabled source frame.
 
     Returns (positions, present, late, error, truncation).
     """
     frame.check()
     start = frame.start
-    if not in_window(delivered(start, 0)):
+    if start > start_deadline(offset) or not in_window(delivered(start, 0)):
         return [], False, True, False, False
 
     sent = len(frame.candidates)
@@ -197,7 +203,7 @@ def collect(event_input, settings):
         if frame is None:
             collected.late |= bit
             continue
-        positions, present, late, error, truncation = collect_source(frame)
+        positions, present, late, error, truncation = collect_source(frame, settings.offsets[s])
         collected.present |= bit if present else 0
         collected.late |= bit if late else 0
         collected.error |= bit if error else 0

@@ -423,7 +423,7 @@ def generate_event(seed):
 PLANTED_SEED     = 3_000_000
 FULL_SKEW        = (0, 16, 16, 16, 16, 16, 16, 16)
 ALL_LATE         = (16,) * SOURCES
-ON_TIME          = (0,) * SOURCES   # nominal offsets from which every start is on time or late
+FALLING          = (0, 16, 14, 12, 10, 8, 6, 4)  # nominal starts against slot order
 LATE_SOURCE      = 7
 LAST_FULL_START  = 18           # latest start that still delivers a full frame, lane skew included
 MAX_LANE_SKEW    = 2
@@ -639,10 +639,11 @@ def planted_offsets():
     Slots 0, 1 and 8 share a stub and the other stubs are chained across
     sources, so a lookup order that followed arrival would change the edges.
     The lane skews stay with their sources, because a link keeps its skew.
-    Every nominal offset is 0, so a source is only ever on time or late, and
-    one source starts at t0 in every event, which keeps the event's first
-    input word at t0. The first event is on time, because the preamble's
-    training frames take their positions from it.
+    The nominal starts fall from source 1 to source 7, so the sources arrive
+    against slot order, and every start lies between the nominal one and the
+    deadline 4 symbols later, lane skew included. Each event has a source on
+    its nominal start, so the event's first input word stays at t0, and in
+    the first event source 0 alone starts at t0 and takes the timebase.
     """
     base = chained_event(full_event(PLANTED_SEED + 80), (0, 1, 2), limit=100)
     slots = base.slots()
@@ -654,15 +655,13 @@ def planted_offsets():
 
     skews = [(0, 0, 0)] * SOURCES
     skews[2], skews[5] = (2, 0, 1), (0, 1, 2)
-    latest = LAST_FULL_START - MAX_LANE_SKEW
     patterns = [
-        [0] * SOURCES,
-        list(SOURCE_STARTS),
-        [latest] * (SOURCES - 1) + [0],
-        [latest - 2 * source for source in range(SOURCES - 1)] + [0],
-        [latest, 3, 9, 0, 12, 1, 7, 15],
-        [0, 7, 0, 0, 0, 0, 0, 0],
-        [7, 0, 7, 7, 7, 7, 7, 7],
+        list(FALLING),
+        [0, 18, 14, 14, 10, 10, 6, 6],
+        [2, 16, 16, 12, 12, 8, 8, 4],
+        [0, 17, 15, 13, 11, 9, 7, 5],
+        [1, 16, 14, 13, 12, 8, 7, 6],
+        [0, 18, 16, 14, 12, 10, 8, 6],
     ]
     events = []
     for starts in patterns:
@@ -774,7 +773,7 @@ PLANTED = {
     "empty":                     (planted_empty, SOURCE_STARTS),
     "three_way":                 (planted_three_way, SOURCE_STARTS),
     "full_skew":                 (planted_full_skew, FULL_SKEW),
-    "r11_offsets":               (planted_offsets, ON_TIME),
+    "r11_offsets":               (planted_offsets, FALLING),
     "r12_offsets16":             (planted_offsets16, ALL_LATE),
     "r12_worst_bank":            (planted_worst_bank, SOURCE_STARTS),
     "r13_chained_merge":         (planted_chained_merge, SOURCE_STARTS),

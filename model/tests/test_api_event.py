@@ -25,7 +25,7 @@ def flags(collected):
             collected.truncation, sorted(collected.cands))
 
 
-SETTINGS = RunSettings(enable=0x01)
+SETTINGS = RunSettings(enable=0x01, offsets=[40] * 8)
 
 
 @pytest.mark.parametrize("offset, skew, accepted, late", [
@@ -34,17 +34,20 @@ SETTINGS = RunSettings(enable=0x01)
     (19, (0, 0, 0), 7, True),
     (16, (0, 0, 2), 8, False),
     (17, (2, 0, 0), 7, True),
-    (31, (0, 0, 0), 5, True),
+    (20, (0, 0, 0), 7, True),
 ])
 def test_window(offset, skew, accepted, late):
     collected = collect(one_source(SourceFrame(offset, cands(8), lane_skew=skew)), SETTINGS)
     assert flags(collected) == (1, int(late), 0, 0, False, [8 * p for p in range(accepted)])
 
 
-def test_start_of_frame_at_the_close():
-    assert flags(collect(one_source(SourceFrame(68, cands(2))), SETTINGS)) == (1, 1, 0, 0, False, [])
-    assert flags(collect(one_source(SourceFrame(69, cands(2))), SETTINGS)) == (0, 1, 0, 0, False, [])
-    assert flags(collect(one_source(SourceFrame(60, [])), SETTINGS)) == (1, 0, 0, 0, False, [])
+def test_start_of_frame_deadline():
+    assert flags(collect(one_source(SourceFrame(20, cands(2))), SETTINGS)) == (1, 0, 0, 0, False, [0, 8])
+    assert flags(collect(one_source(SourceFrame(21, cands(2))), SETTINGS)) == (0, 1, 0, 0, False, [])
+    assert flags(collect(one_source(SourceFrame(68, cands(2))), SETTINGS)) == (0, 1, 0, 0, False, [])
+    on_time = RunSettings(enable=0x01)
+    assert flags(collect(one_source(SourceFrame(4, [])), on_time)) == (1, 0, 0, 0, False, [])
+    assert flags(collect(one_source(SourceFrame(5, [])), on_time)) == (0, 1, 0, 0, False, [])
 
 
 def test_source_status():
@@ -59,7 +62,7 @@ def test_source_status():
 
 def test_slots():
     event = EventInput(sources=[SourceFrame(s, cands(s + 1, 100 * s)) for s in range(8)])
-    collected = collect(event, RunSettings())
+    collected = collect(event, RunSettings(offsets=[40] * 8))
     assert sorted(collected.cands) == sorted(8 * p + s for s in range(8) for p in range(s + 1))
     assert collected.cands[8 * 2 + 5] == event.sources[5].candidates[2]
 

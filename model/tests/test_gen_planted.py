@@ -107,7 +107,7 @@ def test_offsets():
     starts = [[frame.start for frame in event.sources] for event in events]
     assert len({tuple(row) for row in starts}) == len(events)
     assert all(max(row) <= 18 and min(row) >= 0 for row in starts)
-    assert any(row == sorted(row, reverse=True) and row[0] > row[-1] for row in starts)
+    assert any(row[1:] == sorted(row[1:], reverse=True) and row[1] > row[-1] for row in starts)
     outputs = run(events, settings)
     assert all(len(item.cands) == 64 for item in map(lambda e: collect(e, settings), events))
     stripped = [[words[0] & ~0xFFFF] + words[1:] for words in outputs]

@@ -39,8 +39,13 @@ def collect_rows(rows, enable=0xFF):
     return event.collect(parsed[0], settings(enable))
 
 
-def settings(enable=0xFF):
-    return event.RunSettings(enable=enable, banks={0: Weights()})
+# Every source at the largest nominal offset, 16 symbols, so that frames can
+# start up to 20 symbols after t0 and meet the window close
+LATEST_OFFSET = 40
+
+
+def settings(enable=0xFF, offset=LATEST_OFFSET):
+    return event.RunSettings(enable=enable, banks={0: Weights()}, offsets=[offset] * 8)
 
 
 def expected_slots(source, positions):
@@ -145,38 +150,48 @@ def test_latest_lane_decides(offset, skew, kept):
     assert result.late == (0 if kept == 8 else 0x02)
 
 
-@pytest.mark.parametrize("offset, kept", [(41, 4), (42, 4), (43, 3)])
+@pytest.mark.parametrize("offset, kept", [(20, 4), (41, 0), (43, 0)])
 def test_short_frame_late_start(offset, kept):
-    # Candidate 3 of a four-candidate frame ends at offset + 27
+    # A start after the deadline of 20 symbols leaves the source absent
     result = collect({0: frame(0, 4, offset=offset)}, enable=0x01)
     assert sorted(result.cands) == [0, 8, 16, 24][:kept]
     assert result.late == (0 if kept == 4 else 0x01)
-    assert result.present == 0x01
+    assert result.present == (0x01 if kept else 0)
 
 
-@pytest.mark.parametrize("offset, kept", [(60, 1), (61, 0)])
-def test_single_candidate_late_start(offset, kept):
-    result = collect({0: frame(0, 1, offset=offset)}, enable=0x01)
-    assert len(result.cands) == kept
-    assert result.present == 0x01
-    assert result.late == (0 if kept else 0x01)
-
-
-@pytest.mark.parametrize("offset, present", [(67, 0x01), (68, 0x01), (69, 0)])
-def test_frame_presence_at_window_edge(offset, present):
-    result = collect({0: frame(0, 1, offset=offset)}, enable=0x01)
-    assert result.cands == {}
+@pytest.mark.parametrize("offset, skew, present", [
+    (20, (0, 0, 0), 0x01),
+    (18, (0, 2, 0), 0x01),
+    (21, (0, 0, 0), 0),
+    (19, (2, 0, 0), 0),
+    (60, (0, 0, 0), 0),
+    (68, (0, 0, 0), 0),
+])
+def test_start_deadline(offset, skew, present):
+    result = collect({0: frame(0, 1, offset=offset, lane_skew=skew)}, enable=0x01)
+    assert len(result.cands) == (1 if present else 0)
     assert result.present == present
-    assert result.late == 0x01
+    assert result.late == (0 if present else 0x01)
 
 
-def test_empty_frame_at_window_edge():
-    # H1 ends at 66 + 3 = 69, so the count of zero is known by the close
-    result = collect({0: event.SourceFrame(offset=66, candidates=[])}, enable=0x01)
+@pytest.mark.parametrize("nominal, start, present", [
+    (0, 4, 0x01), (0, 5, 0), (7, 7, 0x01), (7, 8, 0), (12, 9, 0x01), (12, 10, 0),
+])
+def test_deadline_follows_the_offset(nominal, start, present):
+    result = event.collect(event.EventInput(sources=[frame(0, 2, offset=start)] + [None] * 7),
+                           settings(0x01, nominal))
+    assert result.present == present
+    assert result.late == (0 if present else 0x01)
+    assert len(result.cands) == (2 if present else 0)
+
+
+def test_empty_frame_at_deadline():
+    # H1 of an empty frame is known long before the close
+    result = collect({0: event.SourceFrame(offset=20, candidates=[])}, enable=0x01)
     assert result.present == 0x01
     assert result.late == 0
 
-    result = collect({0: event.SourceFrame(offset=69, candidates=[])}, enable=0x01)
+    result = collect({0: event.SourceFrame(offset=21, candidates=[])}, enable=0x01)
     assert result.present == 0
     assert result.late == 0x01
 

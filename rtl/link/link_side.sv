@@ -61,6 +61,8 @@ module link_side (
   logic [7:0]   lost;
   logic [7:0]   error;
   logic [7:0]   truncation;
+  logic [7:0]   deadline_open;
+  logic [7:0]   missing [SOURCES];
   logic [7:0]   hold_valid;
   logic [149:0] hold_record [SOURCES];
   logic [7:0]   hold_taken;
@@ -83,6 +85,7 @@ module link_side (
       .acquire            (acquire),
       .sof_open           (sof_open),
       .sof_early          (sof_early),
+      .deadline_open      (deadline_open[s]),
       .window_open        (window_open),
       .close              (close),
       .record_block       (record_block),
@@ -94,6 +97,7 @@ module link_side (
       .lost               (lost[s]),
       .error              (error[s]),
       .truncation         (truncation[s]),
+      .missing            (missing[s]),
       .aligned            (source_aligned[s]),
       .lost_next          (source_lost[s]),
       .window_error_pulse (window_error[s]),
@@ -200,6 +204,20 @@ module link_side (
     else if (t0_now) next_number <= t0_number + 16'd1;
   end
 
+  // Start-of-frame deadline of each source, o[s] + 11 cycles after t0
+  localparam int DEADLINE_CYCLES = 11;
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_deadline
+    logic [7:0] deadline;
+
+    assign deadline = {2'b00, nominal_offset[6*s +: 6]} + 8'(DEADLINE_CYCLES);
+
+    always_ff @(posedge link_clk) begin
+      if (link_rst) deadline_open[s] <= 1'b1;
+      else deadline_open[s] <= (phase_next <= deadline);
+    end
+  end
+
   assign period      = at_zero;
   assign t0_now      = (valid && at_zero) || acquire;
   assign sof_open    = (valid && in_window) || acquire;
@@ -230,8 +248,6 @@ module link_side (
   // if its START can go at its t0 behind the END of the event before, so
   // every event reaches the core whole or not at all. A skipped event is
   // sent as an incomplete header.
-  localparam logic [1:0] REC_FILL = 2'd3;
-
   logic         record_rst;
   logic         core_open;
   logic         path_open;
@@ -244,6 +260,7 @@ module link_side (
   logic         select_start;
   logic         select_end;
   logic         select_candidate;
+  logic         select_mark;
   logic         write_ready;
   logic         write_valid;
   logic [151:0] write_data;
@@ -282,6 +299,30 @@ module link_side (
   end
 
   assign record_block = start_pending || end_pending;
+
+  // ==========================================================================
+  // Slots that will not arrive
+  // ==========================================================================
+  // The sources' masks are gathered by slot into one register, and a MARK
+  // is due while it holds a slot that the last MARK did not. Changes that
+  // come while a MARK waits go out with it.
+  logic [63:0] mark_mask;
+  logic [63:0] mark_sent;
+  logic        mark_due;
+
+  always_ff @(posedge link_clk) begin
+    if (record_rst || t0_now) begin
+      mark_mask <= 64'd0;
+      mark_sent <= 64'd0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int p = 0; p < 8; p++) mark_mask[8*p + s] <= missing[s][p];
+      end
+      if (select_mark && write_ready) mark_sent <= mark_mask;
+    end
+  end
+
+  assign mark_due = (mark_mask & ~mark_sent) != 64'd0;
 
   // ==========================================================================
   // Record arbitration
@@ -344,10 +385,14 @@ module link_side (
   assign select_end       = !fill_pending && end_pending && (hold_valid == 8'd0);
   assign select_start     = !fill_pending && start_pending && !end_pending;
   assign select_candidate = !fill_pending && !select_start && granted;
-  assign write_valid      = select_fill || select_end || select_start || (select_candidate && collecting);
+  assign select_mark      = !fill_pending && !start_pending && !end_pending && !granted &&
+                            !t0_now && collecting && window_open && mark_due;
+  assign write_valid      = select_fill || select_end || select_start || select_mark ||
+                            (select_candidate && collecting);
 
   always_comb begin
     if (select_fill)           write_data = {REC_FILL, 150'd0};
+    else if (select_mark)      write_data = {REC_MARK, 1'b1, 85'd0, mark_mask};
     else if (select_candidate) write_data = {REC_CAND, candidate_record};
     else if (select_start)     write_data = {REC_START, 125'd0, start_data};
     else                       write_data = {REC_END, 117'd0, end_data};
@@ -433,7 +478,7 @@ module link_side (
 
   always_ff @(posedge core_clk) begin
     if (read_rst) core_open <= 1'b0;
-    else if (rec_valid && rec_ready && rec_type == REC_FILL) core_open <= 1'b1;
+    else if (rec_valid && rec_ready && rec_type == REC_FILL && !rec_data[REC_MARK_FLAG]) core_open <= 1'b1;
   end
 
 endmodule

@@ -19,6 +19,7 @@ module link_source #(
   input  logic         acquire,
   input  logic         sof_open,
   input  logic         sof_early,
+  input  logic         deadline_open,
   input  logic         window_open,
   input  logic         close,
   input  logic         record_block,
@@ -34,6 +35,7 @@ module link_source #(
   output logic         lost,
   output logic         error,
   output logic         truncation,
+  output logic [7:0]   missing,
 
   // Status
   output logic         aligned,
@@ -289,6 +291,9 @@ module link_source #(
   logic       frame_error_event;
   logic       truncation_event;
   logic       good_frame_event;
+  logic       header_event;
+  logic [7:0] header_missing;
+  logic       candidate_drop_event;
   logic       deskew_fault;
   logic [2:0] candidate_position;
   logic       owes;
@@ -299,6 +304,8 @@ module link_source #(
     frame_error_event <= 1'b0;
     truncation_event  <= 1'b0;
     good_frame_event  <= 1'b0;
+    header_event      <= 1'b0;
+    candidate_drop_event <= 1'b0;
     deskew_fault      <= 1'b0;
 
     if (rst || !monitor) begin
@@ -340,6 +347,8 @@ module link_source #(
             end else begin
               count            <= popped_symbol[0][7:0];
               truncation_event <= (popped_symbol[0][7:0] > 8'd8);
+              header_event     <= 1'b1;
+              header_missing   <= (popped_symbol[0][7:0] > 8'd8) ? 8'h00 : 8'hFF << popped_symbol[0][3:0];
               position         <= 8'd0;
               byte_index       <= 3'd0;
               candidate_bad    <= 1'b0;
@@ -354,8 +363,12 @@ module link_source #(
               parse             <= P_IDLE;
             end else if (byte_index == 3'd5) begin
               if (position < 8'd8) begin
-                if (candidate_bad || any_error) frame_error_event <= 1'b1;
-                else candidate_event <= 1'b1;
+                if (candidate_bad || any_error) begin
+                  frame_error_event    <= 1'b1;
+                  candidate_drop_event <= 1'b1;
+                end else begin
+                  candidate_event <= 1'b1;
+                end
               end
               candidate_position <= position[2:0];
               position           <= position + 8'd1;
@@ -554,7 +567,7 @@ module link_source #(
   // for it in early_pending.
   always_ff @(posedge clk) sof_last <= sof_event;
 
-  assign sof_accept = member && ((sof_event && sof_open && (t0 || !frame_taken)) ||
+  assign sof_accept = member && ((sof_event && sof_open && (deadline_open || acquire) && (t0 || !frame_taken)) ||
                                  (acquire && sof_last) || (t0 && early_pending));
 
   // Candidates of an event that is not written to the core are not taken,
@@ -618,6 +631,34 @@ module link_source #(
       end
     end
   end
+
+  // ==========================================================================
+  // Positions that will not arrive
+  // ==========================================================================
+  // The mask only grows within an event. A position taken into the holding
+  // register is never reported, because its record is still to come.
+  logic [7:0] given_up;
+  logic [7:0] loaded;
+  logic       load;
+  logic       gone_all;
+
+  assign load     = candidate_accept && !hold_valid;
+  assign gone_all = !joined || (!frame_taken && !deadline_open) ||
+                    (frame_taken && !frame_current) || (frame_current && (parse == P_IDLE || parse == P_DROP));
+
+  always_ff @(posedge clk) begin
+    if (rst || t0) begin
+      given_up <= 8'd0;
+      loaded   <= 8'd0;
+    end else begin
+      if (gone_all) given_up <= 8'hFF;
+      else if (header_event && frame_current) given_up <= given_up | header_missing;
+      if ((candidate_event && !load) || candidate_drop_event) given_up[candidate_position] <= 1'b1;
+      if (load) loaded[candidate_position] <= 1'b1;
+    end
+  end
+
+  assign missing = given_up & ~loaded;
 
   // ==========================================================================
   // Code error count

@@ -214,6 +214,28 @@ def link_faults():
     return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
 
 
+def r16_silent_source():
+    # Source 3 stays aligned but sends only commas in events 2 to 5, so it is
+    # absent from its deadline on and its slots do not hold the rows.
+    builder = CaseBuilder(34)
+    events = ordinary(builder, 8, [8] * SOURCES)
+    for event in events[2:6]:
+        event.sources[3] = None
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+def r16_late_start():
+    # Source 5 has the nominal start of 10 symbols and the deadline of 14.
+    # Its frame starts on the deadline in event 2, one symbol past it in
+    # events 3 and 6 and 20 symbols past it in event 4, where it is a window
+    # error and the source is absent.
+    builder = CaseBuilder(35)
+    events = ordinary(builder, 8, [8] * SOURCES)
+    for k, start in {2: 14, 3: 15, 4: 30, 6: 15}.items():
+        events[k].sources[5].offset = start
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
 CASE_WRITERS = {
     "smoke":                  smoke,
     "r1_bank_switch":         r1_bank_switch,
@@ -228,6 +250,8 @@ CASE_WRITERS = {
     "reset_tx":               reset_tx,
     "reset_host":             reset_host,
     "link_faults":            link_faults,
+    "r16_silent_source":      r16_silent_source,
+    "r16_late_start":         r16_late_start,
 }
 
 

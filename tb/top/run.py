@@ -56,6 +56,8 @@ TESTS = {
     "r13_chained_merge":      dict(case="r13_chained_merge", probes=True),
     "r14_activate_then_write":  dict(case="r14_activate_then_write"),
     "r14_activate_during_write": dict(case="r14_activate_during_write"),
+    "r16_silent_source":      dict(case="r16_silent_source"),
+    "r16_late_start":         dict(case="r16_late_start"),
     "host_path":              dict(case="smoke", plusargs=["+host_path"], lead_in=3600),
 }
 

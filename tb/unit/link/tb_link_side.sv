@@ -248,6 +248,8 @@ module tb_link_side;
   // Record monitor
   // ==========================================================================
   logic [63:0] got_mask      [EVENTS];
+  logic [63:0] marked_mask   [EVENTS];
+  int          marks_seen    = 0;
   logic [7:0]  enable_at_t0  [EVENTS];
   int          current_event = -1;
   logic        event_open    = 1'b0;
@@ -285,7 +287,8 @@ module tb_link_side;
         if (cut_owed) fail($sformatf("START %0d before the END of the event cut by the link reset", event_index));
         current_event = event_index;
         event_open    = 1'b1;
-        got_mask[event_index % EVENTS] = 64'd0;
+        got_mask[event_index % EVENTS]    = 64'd0;
+        marked_mask[event_index % EVENTS] = 64'd0;
       end
 
       REC_CAND: begin
@@ -302,6 +305,8 @@ module tb_link_side;
         end
         if (got_mask[current_event % EVENTS][slot])
           fail($sformatf("slot %0d twice in event %0d", slot, current_event));
+        if (marked_mask[current_event % EVENTS][slot])
+          fail($sformatf("slot %0d of event %0d arrived after it was marked", slot, current_event));
         got_mask[current_event % EVENTS][slot] = 1'b1;
       end
 
@@ -315,13 +320,29 @@ module tb_link_side;
         end else if (current_event < 0) begin
           fail("END before START");
         end else begin
-          check_event(current_event, data[32:0], got_mask[current_event % EVENTS]);
+          check_event(current_event, data[32:0], got_mask[current_event % EVENTS],
+                      marked_mask[current_event % EVENTS]);
         end
         event_open = 1'b0;
       end
 
-      // FILL records tell the link side that the record input is open
-      2'd3: ;
+      // FILL records tell the link side that the record input is open. A MARK
+      // only grows and never names a slot that a CAND filled.
+      2'd3: begin
+        if (data[149]) begin
+          marks_seen++;
+          if (!event_open || current_event < 0) fail("MARK outside an event");
+          else begin
+            if ((data[63:0] & marked_mask[current_event % EVENTS]) != marked_mask[current_event % EVENTS])
+              fail($sformatf("MARK of event %0d shrinks", current_event));
+            if (data[63:0] == marked_mask[current_event % EVENTS])
+              fail($sformatf("MARK of event %0d adds no slot", current_event));
+            if ((data[63:0] & got_mask[current_event % EVENTS]) != 64'd0)
+              fail($sformatf("MARK of event %0d names an arrived slot", current_event));
+            marked_mask[current_event % EVENTS] = data[63:0];
+          end
+        end
+      end
 
       default: fail("unknown record type");
     endcase
@@ -330,7 +351,8 @@ module tb_link_side;
   // Expected outcome of one source in one event, in whole symbols from t0 at
   // the pins: the frame is present when d is at most 68 and candidate p is
   // kept when d + 9 + 6p is at most 69, d taken on the latest lane
-  task automatic check_event(input int event_index, input logic [32:0] masks, input logic [63:0] slots);
+  task automatic check_event(input int event_index, input logic [32:0] masks, input logic [63:0] slots,
+                             input logic [63:0] marks);
     logic [7:0] present;
     logic [7:0] late;
     logic [7:0] lost;
@@ -360,9 +382,11 @@ module tb_link_side;
       int         limit;
       int         sent;
       int         announced;
+      int         deadline;
 
       if (!enable_at_t0[event_index % EVENTS][s]) begin
         for (int p = 0; p < 8; p++) if (slots[8 * p + s]) fail($sformatf("event %0d: disabled source %0d sent", event_index, s));
+        for (int p = 0; p < 8; p++) if (!marks[8 * p + s]) fail($sformatf("event %0d: disabled source %0d not marked", event_index, s));
         if (present[s] || late[s] || lost[s] || error[s])
           fail($sformatf("event %0d: disabled source %0d flagged", event_index, s));
         continue;
@@ -382,7 +406,8 @@ module tb_link_side;
       announced = frame_count[s][k];
       limit     = (announced > 8) ? 8 : announced;
       hidden    = error_symbol[s][k] == 0;
-      in_window = frame_on[s][k] && !hidden && d >= 0 && d + 1 <= 69;
+      deadline  = (2 * int'(nominal_offset[6*s +: 6]) + 22) / 5;
+      in_window = frame_on[s][k] && !hidden && d >= 0 && d + 1 <= 69 && d <= deadline;
       coded     = error_symbol[s][k] >= 1 && error_symbol[s][k] < frame_length(s, k) &&
                   d + error_symbol[s][k] + 1 <= 69;
       h1_known  = d + 3 <= 69;
@@ -405,6 +430,15 @@ module tb_link_side;
               !(coded && error_symbol[s][k] >= 3 + 6 * p && error_symbol[s][k] < 9 + 6 * p))
             expected_slots[p] = 1'b1;
         end
+      end
+
+      // Slots that never come are marked well ahead of the close
+      if (!in_window && (!frame_on[s][k] || d > deadline + 1)) begin
+        for (int p = 0; p < 8; p++)
+          if (!marks[8 * p + s]) fail($sformatf("event %0d source %0d: absent, slot of %0d not marked", event_index, s, p));
+      end else if (in_window && !h1_mismatch[s][k] && error_symbol[s][k] != 2 && d + 3 + 1 <= 60) begin
+        for (int p = limit; p < 8; p++)
+          if (!marks[8 * p + s]) fail($sformatf("event %0d source %0d: position %0d past H1 not marked", event_index, s, p));
       end
 
       if (present[s] !== in_window)
@@ -542,6 +576,7 @@ module tb_link_side;
     else if (test_name == "loss") run_loss();
     else if (test_name == "reset") run_reset();
     else fail({"unknown test ", test_name});
+    if (marks_seen == 0) fail("no MARK record seen");
 
     if (failures == 0) $display("PASS %s", test_name);
     else $display("FAIL %s with %0d errors", test_name, failures);
@@ -679,6 +714,8 @@ module tb_link_side;
     frame_start[1][120] = REFERENCE + 70;
     frame_count[1][120] = 0;
     frame_sent[1][120]  = 0;
+    frame_start[1][110] = REFERENCE + 21;
+    frame_start[1][111] = REFERENCE + 24;
     setup_source(0, 51);
     setup_source(1, 67);
     setup_source(2, 51);
@@ -693,7 +730,7 @@ module tb_link_side;
     since = $realtime;
     wait_joined(8'b0000_0111, since, "second source");
     while (int'(event_number) + period_offset < 124 || !offset_known) wait_periods(1);
-    if (window_error_count[1] != 1) fail($sformatf("%0d window errors", window_error_count[1]));
+    if (window_error_count[1] != 3) fail($sformatf("%0d window errors", window_error_count[1]));
     if (window_error_count[2] != 0) fail("early SOF taken as a window error");
     if (early_cycles == 0) fail("no SOF seen before t0");
     if (checked[2] < 40) fail("too few events checked for the early source");
