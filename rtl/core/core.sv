@@ -107,6 +107,7 @@ module core (
     .rec_valid  (slice_valid),
     .rec_ready  (slice_ready),
     .rec_type   (slice_type),
+    .rec_mark   (slice_data[rouen_pkg::REC_MARK_FLAG]),
     .start_lane (slice_data[1:0]),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready)

@@ -80,6 +80,8 @@ module graph_builder (
   logic         take_start;
   logic         take_candidate;
   logic         take_end;
+  logic         take_mark;
+  logic [63:0]  marked;
   logic         node_free;
 
   // ==========================================================================
@@ -90,7 +92,7 @@ module graph_builder (
   always_comb begin
     case (state)
       IDLE:    rec_ready = rec_type != rouen_pkg::REC_START || !buffer_busy[fill_buffer];
-      ARRIVE:  rec_ready = rec_type == rouen_pkg::REC_END ||
+      ARRIVE:  rec_ready = rec_type == rouen_pkg::REC_END || rec_type == rouen_pkg::REC_MARK ||
                            (rec_type == rouen_pkg::REC_CAND && node_free && !took_candidate);
       default: rec_ready = 1'b0;
     endcase
@@ -100,6 +102,7 @@ module graph_builder (
   assign take_start     = take && state == IDLE && rec_type == rouen_pkg::REC_START;
   assign take_candidate = take && state == ARRIVE && rec_type == rouen_pkg::REC_CAND;
   assign take_end       = take && state == ARRIVE && rec_type == rouen_pkg::REC_END;
+  assign take_mark      = take && state == ARRIVE && rec_type == rouen_pkg::REC_MARK;
 
   assign candidate_write = take_candidate;
 
@@ -112,14 +115,18 @@ module graph_builder (
   // ==========================================================================
   // Row release
   // ==========================================================================
-  // Position row p is released once all its eight slots have arrived and
-  // every earlier row is released, or at END. A later row never overtakes
-  // an earlier one, so the lookups run in slot order whatever the arrival.
-  logic [7:0] row_full;
+  // Position row p is released once each of its eight slots has arrived or
+  // is marked as not coming, and every earlier row is released, or at END.
+  // A later row never overtakes an earlier one, so the lookups run in slot
+  // order whatever the arrival.
+  logic [63:0] settled;
+  logic [7:0]  row_full;
+
+  assign settled = present | marked;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      row_full[r]     = &present[8*r +: 8];
+      row_full[r]     = &settled[8*r +: 8];
       row_released[r] = end_seen || (row_full | (8'hFF << (r + 1))) == 8'hFF;
     end
   end
@@ -163,9 +170,11 @@ module graph_builder (
   always_ff @(posedge clk) begin
     if (event_clear) begin
       present  <= '0;
+      marked   <= '0;
       end_seen <= 1'b0;
     end else begin
       if (take_candidate) present[rec_data[149:144]] <= 1'b1;
+      if (take_mark)      marked <= marked | rec_data[63:0];
       if (take_end)       end_seen <= 1'b1;
     end
   end

@@ -10,6 +10,7 @@ module record_dispatch (
   input  logic         rec_valid,
   output logic         rec_ready,
   input  logic [1:0]   rec_type,
+  input  logic         rec_mark,
   input  logic [1:0]   start_lane,
 
   output logic [3:0]   lane_valid,
@@ -23,7 +24,8 @@ module record_dispatch (
 
   // Records before the first START after a reset belong to an event that was cut
   assign target  = rec_type == rouen_pkg::REC_START ? start_lane : current_lane;
-  assign discard = rec_type == 2'd3 || (rec_type != rouen_pkg::REC_START && !lane_known);
+  assign discard = (rec_type == rouen_pkg::REC_FILL && !rec_mark) ||
+                   (rec_type != rouen_pkg::REC_START && !lane_known);
 
   assign rec_ready  = !rst && !hold && (discard || lane_ready[target]);
   assign lane_valid = rec_valid && !rst && !hold && !discard ? 4'b0001 << target : 4'b0000;

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -11,6 +12,9 @@ from dataclasses import dataclass, field
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from builder_bound import event_bound                                         # noqa: E402
 
 from rouen_model.event import select                                          # noqa: E402
 from rouen_model.formats import (NO_STUB, candidate_stubs, candidate_track,   # noqa: E402
@@ -29,7 +33,11 @@ SWEEP_CYCLES  = 1024
 KIND_RECORD = 1
 KIND_RESET  = 2
 
-START, CAND, END = 0, 1, 2
+START, CAND, END, MARK = 0, 1, 2, 3
+MARK_FLAG = 1 << 149
+MARK_LAG  = 9           # core_clk cycles from the cause of a MARK to the core input
+SLICE_LAG = 2           # a record reaches the builder at most 2 cycles after the core input
+FORMER_COPY = 18        # the former is free 18 cycles after the graph is taken
 
 
 # ============================================================================
@@ -49,6 +57,7 @@ class Event:
     start: int = 0
     arrival: list = field(default_factory=list)     # (offset, slot) in arrival order
     end_offset: int = WINDOW_CLOSE
+    marks: list = field(default_factory=list)       # (offset, slot mask), cumulative
     epoch: int = 0
     optional: bool = False
 
@@ -335,8 +344,9 @@ class Case:
         self.name = name
         self.rng = random.Random(seed)
         self.stimulus = []
-        self.streams = {(kind, lane): [] for kind in ("nodes", "edges", "graphs", "results")
+        self.streams = {(kind, lane): [] for kind in ("nodes", "edges", "graphs", "results", "bounds")
                         for lane in range(4)}
+        self.former_free = {0: -1e9, 1: -1e9}
         self.summary = []
         self.plusargs = []
         self.results = True
@@ -349,10 +359,38 @@ class Case:
         self.record(t0, START, event.number & 0xFFFF | event.bank << 16 | event.threshold << 17)
         for offset, slot in arrival:
             self.record(t0 + offset, CAND, event.cands[slot] | slot << 144)
+        for offset, mask in event.marks:
+            self.record(t0 + offset, MARK, MARK_FLAG | mask)
         self.record(t0 + event.end_offset, END,
                     event.present | event.late << 8 | event.lost << 16 | event.error << 24
                     | event.truncation << 32)
         self.expect(event)
+        self.expect_bounds(event)
+
+    def expect_bounds(self, event):
+        """Graph done and last edge from START and from END, by the bound of the specification."""
+        cands = event.cands
+        graph = build_graph(cands)
+        queued = [(offset, [slot], False) for offset, slot in event.arrival]
+        queued += [(offset, [slot for slot in range(64) if mask >> slot & 1], True) for offset, mask in event.marks]
+        queued.sort(key=lambda item: item[0])
+        records = [(event.start + offset + SLICE_LAG, slots, is_mark) for offset, slots, is_mark in queued]
+        costs = {}
+        for slot, cand in cands.items():
+            distinct = len({stub for stub in candidate_stubs(cand) if stub != NO_STUB})
+            costs[slot] = max(1, (distinct + 1) // 2)
+        later = {slot: sum(1 for _, high, _ in graph.edges if high >= slot) for slot in cands}
+        end = event.start + event.end_offset + SLICE_LAG
+        pair = event.lane % 2
+        graph_done, last_edge = event_bound(records, end, costs, later, self.former_free[pair])
+        self.former_free[pair] = graph_done + FORMER_COPY
+        start, end = event.start, event.start + event.end_offset
+        values = [math.ceil(graph_done - start), math.ceil(last_edge - start),
+                  math.ceil(graph_done - end), math.ceil(last_edge - end)]
+        payload = 0
+        for value in values:
+            payload = payload << 12 | max(0, min(value, 4095))
+        self.entry("bounds", event.lane, event, payload)
 
     def record(self, time, kind, data):
         self.stimulus.append((time, KIND_RECORD, kind, data))
@@ -406,7 +444,7 @@ class Case:
             word = 1 << 179 | time << 155 | kind << 152 | rec_type << 150 | data
             lines.append(f"{word:045x}")
         write_lines(folder / "stimulus.hex", lines)
-        widths = {"nodes": 128, "edges": 128, "graphs": 528, "results": 128}
+        widths = {"nodes": 128, "edges": 128, "graphs": 528, "results": 128, "bounds": 64}
         for (stream, lane), entries in self.streams.items():
             width = widths[stream]
             lines = []
@@ -618,6 +656,64 @@ def case_bounds_adverse():
     return case
 
 
+def frame_marks(starts, sent, announced, absent=(), offsets=None):
+    """MARK records of the collection stage for frames cut short or missing.
+
+    A source in absent is marked at its deadline, a short announcement when
+    H1 is decoded and a frame that ends short at its early EOF. The masks
+    are cumulative, as the collection stage writes them.
+    """
+    causes = []
+    for s, start in enumerate(starts):
+        if s in absent:
+            offset = offsets[s] if offsets else int(start * 2.5)
+            causes.append((int((offset + 11) * 0.75) + 1, [8 * p + s for p in range(8)]))
+            continue
+        if announced[s] < 8:
+            causes.append((int((start + 3) * 2.5 * 0.75) + 1, [8 * p + s for p in range(announced[s], 8)]))
+        if sent[s] < min(announced[s], 8):
+            eof = start + 3 + 6 * sent[s] + 1
+            causes.append((int(eof * 2.5 * 0.75) + 1, [8 * p + s for p in range(sent[s], min(announced[s], 8))]))
+    marks, mask = [], 0
+    for time, slots in sorted(causes):
+        for slot in slots:
+            mask |= 1 << slot
+        marks.append((time + MARK_LAG, mask))
+    return marks
+
+
+def case_bounds_marks():
+    """Short announcements, an absent source and frames that end short, timed against the bounds."""
+    case = Case("bounds_marks", 22)
+    case.plusargs = ["+bound_check"]
+    maker = Maker(111)
+    late = [18] * 8
+    skewed = [2] * 7 + [18]
+    plans = [
+        # sources 3 and 6 announce 2 and none
+        (late, [8, 8, 8, 2, 8, 8, 0, 8], [8, 8, 8, 2, 8, 8, 0, 8], ()),
+        # source 7 aligned and silent, absent from its deadline
+        (late, [8] * 8, [8] * 8, (7,)),
+        # source 5 announces 8 and ends after 4
+        (late, [8, 8, 8, 8, 8, 4, 8, 8], [8] * 8, ()),
+        # the late source of the skewed pattern announces 3
+        (skewed, [8] * 7 + [3], [8] * 7 + [3], ()),
+        # absent source 0, short frames and a short announcement together
+        (skewed, [8, 8, 5, 8, 8, 8, 8, 6], [8, 8, 8, 8, 8, 8, 8, 6], (0,)),
+    ]
+    for k, (starts, sent, announced, absent) in enumerate(plans):
+        slots = [8 * p + s for s in range(8) if s not in absent for p in range(min(sent[s], announced[s], 8))]
+        cands = edge_target(maker, 128, slots=sorted(slots))
+        event = Event(number=1000 + k, cands=cands)
+        masks(case.rng, event)
+        event.start = SWEEP_CYCLES + 20 + k * EVENT_SPACING
+        arrival = link_arrival(sorted(cands), [start - 2 for start in starts], 2)
+        event.marks = frame_marks(starts, sent, announced, absent, offsets=[int(16 * 2.5)] * 8)
+        event.end_offset = max(WINDOW_CLOSE, arrival[-1][0] + 2, event.marks[-1][0] + 1)
+        case.add_event(event, arrival=arrival)
+    return case
+
+
 def case_order():
     """One event three times with the arrival order permuted: the edges must not change."""
     case = Case("order", 19)
@@ -666,6 +762,7 @@ CASES = {
     "late": case_late,
     "bounds": case_bounds,
     "bounds_adverse": case_bounds_adverse,
+    "bounds_marks": case_bounds_marks,
     "order": case_order,
     "shared": case_shared,
 }

@@ -27,7 +27,8 @@ RTL = [
     "rtl/core/core.sv",
 ]
 TB = ["tb/unit/core/engine_stub.sv", "tb/unit/core/tb_core.sv"]
-CASES = ["graph", "lookup", "arbitration", "back_to_back", "reset", "stream", "late", "bounds", "bounds_adverse", "order", "shared"]
+CASES = ["graph", "lookup", "arbitration", "back_to_back", "reset", "stream", "late", "bounds", "bounds_adverse", "bounds_marks", "order",
+         "shared"]
 STALLS = [0, 3]
 TIMEOUT = 1800
 KNOWN_MISSES = HERE / "known_misses.txt"
@@ -95,7 +96,7 @@ def main():
             verdict = [line for line in lines if line.startswith(("tb_core: PASS", "tb_core: FAIL"))]
             if result.returncode != 0 or len(verdict) != 1 or not verdict[0].startswith("tb_core: PASS"):
                 failed.append(f"{case} stall {stall}")
-                print("\n".join(line for line in lines if "cycles after END" not in line
+                print("\n".join(line for line in lines if "cycles after START" not in line
                                 or "bound" in line)[-3000:])
             print(verdict[0] if verdict else f"tb_core: FAIL {case}: no verdict, see {log}")
 

@@ -11,8 +11,12 @@ module tb_core;
   localparam int GRAPH_DEPTH    = 256;
   localparam int SWEEP_LIMIT    = 1024;
   localparam int DRAIN_LIMIT    = 40000;
-  localparam int GRAPH_BOUND    = 150;
-  localparam int EDGE_BOUND     = 180;
+  // Builder bounds of the specification, from the record input, which is
+  // one or two cycles ahead of the builder
+  localparam int GRAPH_BOUND_START = 360;
+  localparam int EDGE_BOUND_START  = 359;
+  localparam int GRAPH_BOUND_END   = 209;
+  localparam int EDGE_BOUND_END    = 208;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -88,6 +92,7 @@ module tb_core;
     logic [127:0] expected_edges [STREAM_DEPTH];
     logic [527:0] expected_graphs [GRAPH_DEPTH];
     logic [127:0] expected_results [STREAM_DEPTH];
+    logic [63:0]  expected_bounds [GRAPH_DEPTH];
     integer       node_at = 0;
     integer       edge_at = 0;
     integer       graph_at = 0;
@@ -95,6 +100,7 @@ module tb_core;
     integer       results_needed = 0;
     integer       results_seen = 0;
     integer       end_cycle = 0;
+    integer       start_cycle = 0;
     integer       nodes_seen = 0;
     integer       last_edge = 0;
     integer       graph_rise = 0;
@@ -108,6 +114,7 @@ module tb_core;
       $readmemh($sformatf("%s/edges_%0d.hex", lane_folder, n), expected_edges);
       $readmemh($sformatf("%s/graphs_%0d.hex", lane_folder, n), expected_graphs);
       $readmemh($sformatf("%s/results_%0d.hex", lane_folder, n), expected_results);
+      $readmemh($sformatf("%s/bounds_%0d.hex", lane_folder, n), expected_bounds);
       for (int i = 0; i < STREAM_DEPTH; i++) begin
         if (expected_results[i][127] === 1'b1 && expected_results[i][122] !== 1'b1)
           results_needed = results_needed + 1;
@@ -202,16 +209,40 @@ module tb_core;
           if (expected_graphs[graph_at][383:0] !== dut.graph_labels[n])
             fail($sformatf("lane %0d graph labels differ for event %0d", n, dut.graph_info[n][15:0]));
         end
-        // Times from the END record to graph done and to the last edge taken
-        $display("tb_core: lane %0d event %5d: %2d nodes %3d edges, graph %3d and last edge %3d cycles after END",
-                 n, dut.graph_info[n][15:0], nodes_seen, dut.graph_edges[n], graph_rise - end_cycle,
+        // Times from the START and END records to graph done and to the last edge taken
+        $display("tb_core: lane %0d event %5d: %2d nodes %3d edges, graph %3d and last edge %3d cycles after START, %3d and %3d after END",
+                 n, dut.graph_info[n][15:0], nodes_seen, dut.graph_edges[n], graph_rise - start_cycle,
+                 dut.graph_edges[n] == 0 ? 0 : last_edge - start_cycle, graph_rise - end_cycle,
                  dut.graph_edges[n] == 0 ? 0 : last_edge - end_cycle);
-        if (bound_check && graph_rise - end_cycle > GRAPH_BOUND)
-          fail($sformatf("lane %0d event %0d: graph %0d cycles after END, bound %0d", n,
-                         dut.graph_info[n][15:0], graph_rise - end_cycle, GRAPH_BOUND));
-        if (bound_check && dut.graph_edges[n] != 0 && last_edge - end_cycle > EDGE_BOUND)
-          fail($sformatf("lane %0d event %0d: last edge %0d cycles after END, bound %0d", n,
-                         dut.graph_info[n][15:0], last_edge - end_cycle, EDGE_BOUND));
+        if (bound_check) begin
+          if (graph_rise - start_cycle > GRAPH_BOUND_START)
+            fail($sformatf("lane %0d event %0d: graph %0d cycles after START, bound %0d", n,
+                           dut.graph_info[n][15:0], graph_rise - start_cycle, GRAPH_BOUND_START));
+          if (dut.graph_edges[n] != 0 && last_edge - start_cycle > EDGE_BOUND_START)
+            fail($sformatf("lane %0d event %0d: last edge %0d cycles after START, bound %0d", n,
+                           dut.graph_info[n][15:0], last_edge - start_cycle, EDGE_BOUND_START));
+          if (graph_rise - end_cycle > GRAPH_BOUND_END)
+            fail($sformatf("lane %0d event %0d: graph %0d cycles after END, bound %0d", n,
+                           dut.graph_info[n][15:0], graph_rise - end_cycle, GRAPH_BOUND_END));
+          if (dut.graph_edges[n] != 0 && last_edge - end_cycle > EDGE_BOUND_END)
+            fail($sformatf("lane %0d event %0d: last edge %0d cycles after END, bound %0d", n,
+                           dut.graph_info[n][15:0], last_edge - end_cycle, EDGE_BOUND_END));
+
+          // The bound of this event from its own record times
+          if (expected_bounds[graph_at][63] !== 1'b1)
+            fail($sformatf("lane %0d event %0d: no bound of its own", n, dut.graph_info[n][15:0]));
+          else if (graph_rise - start_cycle > integer'(expected_bounds[graph_at][47:36]) ||
+                   graph_rise - end_cycle > integer'(expected_bounds[graph_at][23:12]))
+            fail($sformatf("lane %0d event %0d: graph %0d after START and %0d after END, own bounds %0d and %0d",
+                           n, dut.graph_info[n][15:0], graph_rise - start_cycle, graph_rise - end_cycle,
+                           expected_bounds[graph_at][47:36], expected_bounds[graph_at][23:12]));
+          else if (dut.graph_edges[n] != 0 &&
+                   (last_edge - start_cycle > integer'(expected_bounds[graph_at][35:24]) ||
+                    last_edge - end_cycle > integer'(expected_bounds[graph_at][11:0])))
+            fail($sformatf("lane %0d event %0d: last edge %0d after START and %0d after END, own bounds %0d and %0d",
+                           n, dut.graph_info[n][15:0], last_edge - start_cycle, last_edge - end_cycle,
+                           expected_bounds[graph_at][35:24], expected_bounds[graph_at][11:0]));
+        end
         graph_at = graph_at + 1;
         nodes_seen = 0;
         graph_seen = 1'b0;
@@ -372,7 +403,15 @@ module tb_core;
             $finish;
           end
         end
-        if (rec_type == 2'd0) current_lane = integer'(rec_data[1:0]);
+        if (rec_type == 2'd0) begin
+          current_lane = integer'(rec_data[1:0]);
+          case (current_lane)
+            0: lane_check[0].start_cycle = cycle;
+            1: lane_check[1].start_cycle = cycle;
+            2: lane_check[2].start_cycle = cycle;
+            default: lane_check[3].start_cycle = cycle;
+          endcase
+        end
         if (rec_type == 2'd2) begin
           case (current_lane)
             0: lane_check[0].end_cycle = cycle;
