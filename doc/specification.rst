@@ -366,19 +366,21 @@ offered to the lane that holds the former no edge leaves, so the encoder
 takes the nodes at its full rate.
 
 The time of an event is counted in ``core_clk`` cycles from the cycle in
-which the builder takes END (cycle 0). The builder takes END one or two
-cycles after the core's record input, through the record slice of section
-9.1; the core unit testbench counts from the record input, so its figures
-below include those cycles. The pipeline gives the following delays.
+which the builder takes its START (cycle 0). The builder takes a record
+one or two cycles after the core's record input, through the record
+slice of section 9.1. The core unit testbench counts from the record
+input, so its figures include those cycles. The pipeline gives the
+following delays.
 
 =====  ==================================================================
 Step   Delay
 =====  ==================================================================
-D1     A row is released in the cycle after its last candidate, or at 1
+D1     A row is released in the cycle after its last CAND or MARK is
+       taken, or in the cycle after END
 D2     A released candidate enters the issue stage 3 cycles after it is
        read, and the reader takes one candidate a cycle
-D3     A candidate stays ``max(1, ⌈d/2⌉)`` cycles in the issue stage, and
-       candidates follow back to back
+D3     A candidate stays ``c(X) = max(1, ⌈d/2⌉) ≤ 3`` cycles in the issue
+       stage, and candidates follow back to back
 D4     The row of candidate X is offered 4 cycles after its last issue
        cycle ``i(X)``, and its first edge leaves stage A one cycle later
 D5     An edge is taken 3 cycles after it leaves stage A, and after END
@@ -386,75 +388,106 @@ D5     An edge is taken 3 cycles after it leaves stage A, and after END
 D6     Graph done follows the last edge taken by 1 cycle
 =====  ==================================================================
 
-With K(X) the kept edges of X and of all later slots, and ``K ≤ 128`` all
-kept edges, the last edge is taken at
+**Arrival.** Candidate p of a source whose frame starts d symbols after
+``t0`` (lane skew included) ends at symbol ``V = d + 9 + 6p``, and its
+CAND reaches the builder by ``a = 1.875 V + 3``. The START and the CAND
+share the path from the record queue on. The collection stage writes a
+CAND 3 ``link_clk`` cycles after its last symbol is decoded and the START
+1 cycle after ``t0``, which gives ``1.875 V + 0.4``, and the remainder
+covers the synchronizer phase. A legal source starts at most 18 symbols
+after ``t0``, and the deadline admits 20.
 
-``h ≤ 3 + max(K, max over X of (i(X) + 4 + K(X)))``
+A MARK reaches the builder no later than the CAND that it stands for
+would have. H1 is decoded 6 symbols (11.25 cycles) before candidate 0
+ends, the deadline of an absent source (``0.75 (o[s] + 11)`` cycles) lies
+before the end of its candidate 0 at the nominal start, and an early EOF
+comes 5 symbols (9.4 cycles) before the candidate it replaces would end,
+while a MARK takes at most 8 cycles from its cause to the builder. The
+exception is a candidate dropped for a code error or a full holding
+register, whose MARK can come up to 2 cycles after the CAND would have,
+because it waits for the candidates granted in the same cycles.
 
-because stage A sends one edge a cycle from cycle 1 on, and no later than
-the first edge of X plus the edges that follow it. Graph done comes at
-``h + 1``.
+**Bound.** The builder takes a CAND at most every 2 cycles and a MARK in
+the next cycle, so with the records in queue order the k-th is taken at
+``T(k) ≤ max over j ≤ k of (a(j) + 2 (k - j))``. END is taken after the
+last record and not before the close, ``T_END ≥ 131``. Row r is complete at
+``R(r)``, the latest take of a CAND or MARK of rows 0 to r, or ``T_END``
+if that is earlier. By D1 to D3 candidate X enters the issue stage at
+``e(X) = max(R(row X) + 4, e(X') + c(X'))`` with X' the present slot
+before it, and ``i(X) = e(X) + c(X) - 1``. With ``K(X)`` the kept edges of
+X and all later slots, K all kept edges and F the cycle from which the
+partner lane leaves the edge former free, the last edge is taken at
 
-**Every source at offset 16 symbols.** The eight sources deliver a row at
-once every 11.25 cycles, and the builder takes a row in 16, so the record
-queue is never empty from the first candidate to END. Candidate k of the
-event is taken at ``2k - 127`` and END at 0. Row r is complete at
-``16r - 113`` (the row wait), its first candidate is read at ``16r - 112``
-and enters the issue stage at ``16r - 109``. With 3 cycles per candidate
-the issue stage never waits after candidate 0, so
-``i(X) ≤ -109 + 3(X + 1) - 1 = 3X - 107``. With ``K(X) ≤ min(128, 6(64 - X))``
-the largest term is at X = 43, where the 21 later candidates hold at most
-126 edges:
+``h ≤ 3 + max(max(T_END, F) + K, max over X of (i(X) + 4 + K(X)))``
 
-``h ≤ 3 + (3 × 43 - 107 + 4 + 126) = 155``, graph done ``≤ 156``.
+because stage A sends one edge a cycle from ``max(T_END, F)`` on, and no
+later than the first edge of X plus the edges that follow it. Edges that
+leave before END only make h smaller. Graph done comes at ``h + 1``.
 
-The last edge is therefore taken within 155 cycles and encoded within 156,
-inside the 180-cycle bound. The proven bound on graph done is 156, above
-the required 150, and the term passes 150 from X = 41 on. The requirement
-is proven only when every candidate has at most 4 distinct accepted stubs:
-a candidate then takes 2 cycles, the issue stage keeps pace with the rows
-(``i(X) ≤ 2X - 108``), the largest term is ``K = 128`` and graph done comes
-within ``3 + 128 + 1 = 132`` cycles. The core unit testbench measures
-graph done at 151 cycles from the record input for the two events of its
-bounds case with 128 edges, one cycle above the required 150. At the cap of 140 the largest term lies at X = 41,
-``3 × 41 - 107 + 4 + 138 = 158``, so the last edge is taken by 161 and
-graph done comes by 162.
+Every term grows with the arrival times and the number of candidates. A
+source that announces fewer than eight or none, a frame that ends short,
+an absent source and a dropped candidate each replace a CAND by a MARK
+that comes no later (2 cycles later for a dropped candidate) and take a
+candidate out of the issue stage, and an event whose stubs fall in one
+bank has ``K ≤ 96`` and ``c(X) ≤ 3``. The worst case is therefore an event
+of full frames with six distinct stubs per candidate, evaluated over its
+frame starts, with 2 cycles added for dropped candidates. The script
+``scripts/builder_bound.py`` evaluates the bound for every multiset of
+eight starts, ties in arrival going to the higher row, and fails when the
+result exceeds the limits of section 14 (378 and 360 cycles). It is run
+by hand and is not part of the CI targets. Its run at commit 43193f0 gave
+the figures below, in cycles from the builder taking START.
 
-**Every stub in one bank.** The budget accepts the first 96 stubs in slot
-and stub order, so the event finds fewer than 96 edges, and a candidate
-spends at most ``d/2`` cycles beyond one in the issue stage. With the
-arrival of the previous case, one cycle per candidate keeps pace with the
-rows (candidate X enters by ``2X - 109``), so with A(X) the accepted
-lookups of X and all earlier slots, ``i(X) ≤ 2X - 109 + A(X)/2``. The edges
-of X and later slots come from their own accepted lookups,
-``K(X) ≤ 96 - A(X) + 6``. Then ``i(X) + 4 + K(X) ≤ 2X - 3 ≤ 123``, the last
-edge is taken by ``3 + 123 = 126`` and graph done comes within 127 cycles.
-The core unit testbench measures 35.
+====================  ==============  ==============  ==========================
+Starts (symbols)      128 edges       140 edges       Worst pattern
+====================  ==============  ==============  ==========================
+0 to 18, legal        345 (last 344)  351 (last 350)  seven at 0, one at 18
+0 to 20, deadline     349 (last 348)  355 (last 354)  seven at 2, one at 20
+With dropped CANDs    351             357             as above, plus 2
+After END, any start  198             204             seven at 0, one at 18
+====================  ==============  ==============  ==========================
 
-**Partner lane.** The partner's END comes 300 cycles (4 µs) earlier. When
-its rows were released as they arrived, its last issue cycle is at most
-``3 × 63 - 107 = 82`` cycles after its own END, before cycle -218, while
-the first row of this event is read at -112 at the earliest. The wait for
-the table therefore adds nothing to the cases above. The partner's graph
-is done by cycle ``-300 + 156 = -144``, and when its engine takes the graph
-in that cycle the former is free from cycle -127. The first row of this
-event is offered at -105 at the earliest (D2 and D4), so the cases above
-hold as long as the partner's graph is taken within 22 cycles of being
-done. With the partner's graph done at 177, as in the late-row case
-below, the former is free at -105, so that case adds no wait either when
-its graph is taken at once.
+Graph done therefore comes within 351 cycles of START at 128 edges and
+within 357 cycles at 140 edges for every legal event, fault and frame
+length, and the issue stage stays at two lookups a cycle. From END the
+bound is 198 and 204 cycles. It is larger than from START because a late
+source moves END forward while the candidates of the early sources wait
+in the issue stage.
 
-**Late rows.** With seven sources at offset 0 and one at 16, the late
-source's candidates reach the builder behind the backlog of the others,
-so the last three rows are released within a few cycles of END and the
-issue stage still holds 3-cycle candidates of earlier rows. With the edges
-behind 40 candidates of six stubs, the testbench measures graph done at
-179 and the last edge at 178, from the record input. The graph bound is
-missed, the edge bound is kept.
+**Every source at offset 16 symbols.** For the reader the bound can be
+followed in closed form. With every start at 18 the first CAND comes at
+``a0 = 1.875 × 27 + 3 = 53.6``, the sources deliver a row every 11.25
+cycles and the builder takes one in 16, so ``T(k) = a0 + 2k``, row r is
+complete at ``a0 + 14 + 16r`` and the issue stage never waits after
+candidate 0, which gives ``i(X) ≤ a0 + 20 + 3X``. With
+``K(X) ≤ min(K, 6 (64 - X))`` the largest term is at X = 43, where the 21
+later candidates hold at most 126 edges, so
+``h ≤ 3 + a0 + 24 + 129 + 126 = 335.6`` and graph done comes by 337. The
+END term is ``3 + T_END + 128 = 312.6``. At 140 edges the largest term lies at
+X = 41 and graph done comes by 343.
 
-**Rows released at END.** A row that is still incomplete at END (a source
-that sends fewer than eight candidates, or none) is looked up after END,
-at up to 3 cycles per candidate, and neither bound is proven for it.
+**Partner lane.** The partner's START comes 300 cycles earlier, and by the
+bound above its graph is done by cycle ``-300 + 351 = 51``. Its engine
+takes the graph in that cycle. An engine serves every fourth event, 600
+cycles apart, and runs an event for at most 502 cycles from its start
+decision (section 6.4), so the engine's previous event has left the
+waiting stage long before. The former is then free 18 cycles later, ``F ≤ 69``, which is before the earliest END at 131. The row queue
+holds 64 rows, so rows that wait for the former never stop the issue
+stage, and the partner at its own worst case adds nothing to the bound.
+The argument holds as long as the graph bound stays below
+``300 + 131 - 18 = 413`` cycles, so one former per pair suffices and no
+lane needs a former of its own.
+
+**Measurements.** The core unit testbench checks every event of its bounds
+cases against the bound computed from that event's own record times, and
+against the figures above. At commit 43193f0, from the record input, it
+measures graph done
+at 334 cycles after START at the most (case ``bounds_adverse``, every
+start at 18 and edges only behind the first 42 candidates), 326 for seven
+sources at 0 and one at 18, and 179 cycles after END. The events with a
+short announcement, an absent source and short frames (case
+``bounds_marks``) are done 251 to 294 cycles after START and at most 134
+after END.
 
 5.3 Edges
 ---------
