@@ -61,7 +61,7 @@ Address   Name                    Access  Reset        Content
 0x00044   EVENTS_INCOMPLETE       R       0            incomplete headers sent
 0x00048   EVENTS_DROPPED          R       0            events not sent, see section 5
 0x0004C   REFERENCE_LOSSES        R       0            reference declared lost by the watchdog
-0x00050   WINDOW_ERRORS0 to 7     R       0            SOF after the window close, source s,
+0x00050   WINDOW_ERRORS0 to 7     R       0            SOF after the source's deadline, source s,
  to                                                    at 0x00050 + 4s
 0x0006C
 0x00070   FRAME_ERRORS0 to 7      R       0            events with the error bit, source s,

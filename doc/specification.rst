@@ -235,9 +235,9 @@ counted in the source's window-error counter, and the source is absent for
 the event with its late bit set. The deadline allows the legal lane skew of
 2 symbols (5 cycles) and a margin of 2.4 symbols (6 cycles) for the
 receive gearbox phase, the bit phase of the deskew and the phase wander of
-a source against the reference. A frame that starts on time is seen by
-``o[s] + 7.5`` cycles plus up to 1 cycle of gearbox phase, and the latest
-legal deadline, 51 cycles, lies well before the window close.
+a source against the reference. A legal frame, lane skew included, is seen
+by ``o[s] + 5`` cycles plus up to 1 cycle of gearbox phase, and the latest
+deadline, 51 cycles, lies well before the window close.
 
 The collection window closes 171 cycles (68.4 symbols) after ``t0`` is
 seen. A candidate is accepted when its last data symbol on all three
@@ -265,8 +265,8 @@ after it.
 With a full frame the latest start that still delivers all 8 candidates
 is 18 symbols. The offsets allow 16 and the lane skew 2, so every legal
 configuration delivers every candidate. A source at offset 16 whose frame
-starts in its margin, 19 or 20 symbols, loses its last candidate or two at
-the close.
+starts in its margin, 19 or 20 symbols, loses its last candidate at the
+close.
 
 4.3 Slots
 ---------
