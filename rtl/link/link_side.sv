@@ -204,17 +204,20 @@ module link_side (
     else if (t0_now) next_number <= t0_number + 16'd1;
   end
 
-  // Start-of-frame deadline of each source, o[s] + 11 cycles after t0
+  // Start-of-frame deadline of each source, o[s] + 11 cycles after t0. The
+  // phase less 11 is formed once, so that each source only compares it with
+  // its 6-bit offset.
   localparam int DEADLINE_CYCLES = 11;
 
+  logic [8:0] deadline_phase;
+
+  assign deadline_phase = {1'b0, phase_next} - 9'(DEADLINE_CYCLES);
+
   for (genvar s = 0; s < SOURCES; s++) begin : g_deadline
-    logic [7:0] deadline;
-
-    assign deadline = {2'b00, nominal_offset[6*s +: 6]} + 8'(DEADLINE_CYCLES);
-
     always_ff @(posedge link_clk) begin
       if (link_rst) deadline_open[s] <= 1'b1;
-      else deadline_open[s] <= (phase_next <= deadline);
+      else deadline_open[s] <= deadline_phase[8] ||
+                               (deadline_phase[7:6] == 2'b00 && deadline_phase[5:0] <= nominal_offset[6*s +: 6]);
     end
   end
 
