@@ -111,10 +111,10 @@ def search(edges, highest):
 
 def main():
     parser = argparse.ArgumentParser(description="Builder bounds over every start pattern.")
-    parser.add_argument("--latest", type=int, default=20, help="latest start, symbols")
+    parser.add_argument("--latest", type=int, default=18, help="latest start, symbols, lane skew included")
     parser.add_argument("--limit-128", type=float, default=378.0)
     parser.add_argument("--limit-140", type=float, default=360.0)
-    parser.add_argument("--drop-delay", type=float, default=2.0,
+    parser.add_argument("--drop-delay", type=float, default=6.0,
                         help="lag of the MARK of a dropped candidate behind the CAND it replaces")
     args = parser.parse_args()
 
