@@ -404,8 +404,9 @@ before the end of its candidate 0 at the nominal start, and an early EOF
 comes 5 symbols (9.4 cycles) before the candidate it replaces would end,
 while a MARK takes at most 8 cycles from its cause to the builder. The
 exception is a candidate dropped for a code error or a full holding
-register, whose MARK can come up to 2 cycles after the CAND would have,
-because it waits for the candidates granted in the same cycles.
+register. Its MARK waits until the up to seven candidates of its step
+have been granted, so it can come up to 6 cycles after the CAND would
+have.
 
 **Bound.** The builder takes a CAND at most every 2 cycles and a MARK in
 the next cycle, so with the records in queue order the k-th is taken at
@@ -427,32 +428,38 @@ leave before END only make h smaller. Graph done comes at ``h + 1``.
 Every term grows with the arrival times and the number of candidates. A
 source that announces fewer than eight or none, a frame that ends short,
 an absent source and a dropped candidate each replace a CAND by a MARK
-that comes no later (2 cycles later for a dropped candidate) and take a
+that comes no later (6 cycles later for a dropped candidate) and take a
 candidate out of the issue stage, and an event whose stubs fall in one
 bank has ``K ≤ 96`` and ``c(X) ≤ 3``. The worst case is therefore an event
 of full frames with six distinct stubs per candidate, evaluated over its
-frame starts, with 2 cycles added for dropped candidates. The script
+frame starts, with 6 cycles added for dropped candidates. The script
 ``scripts/builder_bound.py`` evaluates the bound for every multiset of
 eight starts, ties in arrival going to the higher row, and fails when the
 result exceeds the limits of section 14 (378 and 360 cycles). It is run
-by hand and is not part of the CI targets. Its run at commit 43193f0 gave
-the figures below, in cycles from the builder taking START.
+by hand and is not part of the CI targets. Its runs at commit 21cfcf1,
+over the legal starts and over the starts the deadline admits, gave the
+figures below, in cycles from the builder taking START.
 
-====================  ==============  ==============  ==========================
-Starts (symbols)      128 edges       140 edges       Worst pattern
-====================  ==============  ==============  ==========================
-0 to 18, legal        345 (last 344)  351 (last 350)  seven at 0, one at 18
-0 to 20, deadline     349 (last 348)  355 (last 354)  seven at 2, one at 20
-With dropped CANDs    351             357             as above, plus 2
-After END, any start  198             204             seven at 0, one at 18
-====================  ==============  ==============  ==========================
+=======================  ==============  ==============  ========================
+Starts (symbols)         128 edges       140 edges       Worst pattern
+=======================  ==============  ==============  ========================
+0 to 18, legal           345 (last 344)  351 (last 350)  seven at 0, one at 18
+0 to 18, dropped CANDs   351             357             as above, plus 6
+0 to 20, deadline        349 (last 348)  355 (last 354)  seven at 2, one at 20
+0 to 20, dropped CANDs   355             361             as above, plus 6
+After END, 0 to 20       198             204             seven at 0, one at 18
+=======================  ==============  ==============  ========================
 
 Graph done therefore comes within 351 cycles of START at 128 edges and
 within 357 cycles at 140 edges for every legal event, fault and frame
-length, and the issue stage stays at two lookups a cycle. From END the
-bound is 198 and 204 cycles. It is larger than from START because a late
-source moves END forward while the candidates of the early sources wait
-in the issue stage.
+length, and the issue stage stays at two lookups a cycle. A frame that
+starts in the deadline margin, 19 or 20 symbols after ``t0``, is outside
+the legal configuration and adds up to 4 cycles. With a dropped candidate
+in the same event and 140 edges, graph done can then come 361 cycles
+after START, 1 cycle past the 360 cycles of the budget. From END the bound is
+198 and 204 cycles, and 6 more with dropped candidates. It is larger than
+from START because a late source moves END forward while the candidates
+of the early sources wait in the issue stage.
 
 **Every source at offset 16 symbols.** For the reader the bound can be
 followed in closed form. With every start at 18 the first CAND comes at
@@ -467,11 +474,11 @@ END term is ``3 + T_END + 128 = 312.6``. At 140 edges the largest term lies at
 X = 41 and graph done comes by 343.
 
 **Partner lane.** The partner's START comes 300 cycles earlier, and by the
-bound above its graph is done by cycle ``-300 + 351 = 51``. Its engine
+bound above its graph is done by cycle ``-300 + 361 = 61``. Its engine
 takes the graph in that cycle. An engine serves every fourth event, 600
 cycles apart, and runs an event for at most 502 cycles from its start
 decision (section 6.4), so the engine's previous event has left the
-waiting stage long before. The former is then free 18 cycles later, ``F ≤ 69``, which is before the earliest END at 131. The row queue
+waiting stage long before. The former is then free 18 cycles later, ``F ≤ 79``, which is before the earliest END at 131. The row queue
 holds 64 rows, so rows that wait for the former never stop the issue
 stage, and the partner at its own worst case adds nothing to the bound.
 The argument holds as long as the graph bound stays below

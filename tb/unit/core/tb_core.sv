@@ -13,10 +13,10 @@ module tb_core;
   localparam int DRAIN_LIMIT    = 40000;
   // Builder bounds of the specification, from the record input, which is
   // one or two cycles ahead of the builder
-  localparam int GRAPH_BOUND_START = 353;
-  localparam int EDGE_BOUND_START  = 352;
-  localparam int GRAPH_BOUND_END   = 202;
-  localparam int EDGE_BOUND_END    = 201;
+  localparam int GRAPH_BOUND_START = 357;
+  localparam int EDGE_BOUND_START  = 356;
+  localparam int GRAPH_BOUND_END   = 206;
+  localparam int EDGE_BOUND_END    = 205;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
