@@ -836,7 +836,9 @@ Type   Name    Data
 =====  ======  ===========================================================
 
 START is written at ``t0`` and END at the window close. CAND records
-arrive in between in arrival order, not in slot order.
+arrive in between in arrival order, not in slot order. The FIFO is 32
+records deep, because the core takes one candidate every 2 cycles and
+eight sources in step queue up to 22 records.
 
 A MARK carries the cumulative mask of the event's slots that no CAND
 record will fill, bit ``8p + s`` for position p of source s. A slot is
@@ -853,9 +855,7 @@ granted, only after the event's START and never after its END. The
 dispatcher sends a MARK to the lane of the current event, and the spy
 buffer keeps it like every record of an event. An event has at most 64
 CAND and MARK records together, because each MARK adds a slot that no
-CAND fills. The FIFO is 32
-records deep, because the core takes one candidate every 2 cycles and
-eight sources in step queue up to 22 records.
+CAND fills.
 
 The core takes the records through a register slice of two entries,
 which passes one record a cycle and whose ready comes from registers. A
