@@ -228,15 +228,22 @@ pipeline, which is the same for every source. All window times below are
 counted at the collection stage input from the cycle in which it sees
 ``t0``, so the receive pipeline cancels.
 
-A frame belongs to event k when its SOF is seen less than 171 cycles
-after ``t0``. A frame whose SOF is seen later belongs to no event. It is
-discarded and counted in the source's window-error counter.
+A frame of source s belongs to event k when its SOF is seen at most
+``o[s] + 11`` cycles after ``t0``, the source's start-of-frame deadline. A
+frame whose SOF is seen later belongs to no event. It is discarded and
+counted in the source's window-error counter, and the source is absent for
+the event with its late bit set. The deadline allows the legal lane skew of
+2 symbols (5 cycles) and a margin of 2.4 symbols (6 cycles) for the
+receive gearbox phase, the bit phase of the deskew and the phase wander of
+a source against the reference. A legal frame, lane skew included, is seen
+by ``o[s] + 5`` cycles plus up to 1 cycle of gearbox phase, and the latest
+deadline, 51 cycles, lies well before the window close.
 
 The collection window closes 171 cycles (68.4 symbols) after ``t0`` is
 seen. A candidate is accepted when its last data symbol on all three
 lanes has been decoded by then. A source whose frame started in the
 window but still owed announced candidates (at most 8) at the close, or
-an aligned and enabled source whose frame did not start in the window,
+an aligned and enabled source whose frame did not start by its deadline,
 has its late bit set, and so has a frame whose H1 is decoded after the
 close. A frame that ends early before the close sets the error bit and not
 the late bit. Faults seen after the close do not set the error bit,
@@ -245,14 +252,21 @@ because the END record is written at the close.
 The model works in whole symbols measured at the pins. Lane l of a source
 that starts d symbols after ``t0`` ends candidate p at symbol
 ``d + skew[l] + 9 + 6p``, and the candidate is accepted when this value
-is at most 69 on all three lanes. Its frame is present when ``d`` plus the
-largest lane skew is at most 68. At value 69 the candidate is decoded 1 cycle before the close,
-and at 70 it is decoded 1.5 cycles after it, which leaves margin on both
-sides for the receive gearbox phase.
+is at most 69 on all three lanes. At value 69 the candidate is decoded 1
+cycle before the close, and at 70 it is decoded 1.5 cycles after it, which
+leaves margin on both sides for the receive gearbox phase. The frame is
+present when ``d`` plus the largest lane skew is at most
+``⌊(2 o[s] + 22) / 5⌋`` symbols, which is 4 symbols past the nominal
+offset for every offset register that holds a whole symbol rounded down
+(``⌊5k / 2⌋`` for k symbols). The last start that is taken is seen about
+1 cycle before the deadline and the first that is refused 1.5 cycles
+after it.
 
 With a full frame the latest start that still delivers all 8 candidates
 is 18 symbols. The offsets allow 16 and the lane skew 2, so every legal
-configuration delivers every candidate.
+configuration delivers every candidate. A source at offset 16 whose frame
+starts in its margin, 19 or 20 symbols, loses its last candidate at the
+close.
 
 4.3 Slots
 ---------
@@ -322,8 +336,10 @@ inside one candidate), the lookup makes no edge.
 
 The builder stores each candidate by slot as it arrives and takes at most
 one candidate every 2 cycles, the rate at which the encoder takes nodes.
-Position row p (slots 8p to 8p + 7) is released once all eight of its
-slots have arrived and every lower row is released, or when END arrives.
+Position row p (slots 8p to 8p + 7) is released once each of its eight
+slots has arrived or is marked by a MARK record (section 9.1) and every
+lower row is released, or when END arrives. The builder takes a MARK in
+any cycle and ORs it into its arrival state.
 A row therefore never overtakes a lower one, and the lookups run in slot
 order whatever the arrival order, link skew or clock phase.
 
@@ -350,19 +366,21 @@ offered to the lane that holds the former no edge leaves, so the encoder
 takes the nodes at its full rate.
 
 The time of an event is counted in ``core_clk`` cycles from the cycle in
-which the builder takes END (cycle 0). The builder takes END one or two
-cycles after the core's record input, through the record slice of section
-9.1; the core unit testbench counts from the record input, so its figures
-below include those cycles. The pipeline gives the following delays.
+which the builder takes its START (cycle 0). The builder takes a record
+one or two cycles after the core's record input, through the record
+slice of section 9.1. The core unit testbench counts from the record
+input, so its figures include those cycles. The pipeline gives the
+following delays.
 
 =====  ==================================================================
 Step   Delay
 =====  ==================================================================
-D1     A row is released in the cycle after its last candidate, or at 1
+D1     A row is released in the cycle after its last CAND or MARK is
+       taken, or in the cycle after END
 D2     A released candidate enters the issue stage 3 cycles after it is
        read, and the reader takes one candidate a cycle
-D3     A candidate stays ``max(1, ⌈d/2⌉)`` cycles in the issue stage, and
-       candidates follow back to back
+D3     A candidate stays ``c(X) = max(1, ⌈d/2⌉) ≤ 3`` cycles in the issue
+       stage, and candidates follow back to back
 D4     The row of candidate X is offered 4 cycles after its last issue
        cycle ``i(X)``, and its first edge leaves stage A one cycle later
 D5     An edge is taken 3 cycles after it leaves stage A, and after END
@@ -370,75 +388,113 @@ D5     An edge is taken 3 cycles after it leaves stage A, and after END
 D6     Graph done follows the last edge taken by 1 cycle
 =====  ==================================================================
 
-With K(X) the kept edges of X and of all later slots, and ``K ≤ 128`` all
-kept edges, the last edge is taken at
+**Arrival.** Candidate p of a source whose frame starts d symbols after
+``t0`` (lane skew included) ends at symbol ``V = d + 9 + 6p``, and its
+CAND reaches the builder by ``a = 1.875 V + 3``. The START and the CAND
+share the path from the record queue on. The collection stage writes a
+CAND 3 ``link_clk`` cycles after its last symbol is decoded and the START
+1 cycle after ``t0``, which gives ``1.875 V + 0.4``, and the remainder
+covers the synchronizer phase. A legal source starts at most 18 symbols
+after ``t0``, and the deadline admits 20.
 
-``h ≤ 3 + max(K, max over X of (i(X) + 4 + K(X)))``
+A MARK reaches the builder no later than the CAND that it stands for
+would have. H1 is decoded 6 symbols (11.25 cycles) before candidate 0
+ends, the deadline of an absent source (``0.75 (o[s] + 11)`` cycles) lies
+before the end of its candidate 0 at the nominal start, and an early EOF
+comes 5 symbols (9.4 cycles) before the candidate it replaces would end,
+while a MARK takes at most 8 cycles from its cause to the builder. The
+exception is a candidate dropped for a code error or a full holding
+register. Its MARK waits until the up to seven candidates of its step
+have been granted, so it can come up to 6 cycles after the CAND would
+have.
 
-because stage A sends one edge a cycle from cycle 1 on, and no later than
-the first edge of X plus the edges that follow it. Graph done comes at
-``h + 1``.
+**Bound.** The builder takes a CAND at most every 2 cycles and a MARK in
+the next cycle, so with the records in queue order the k-th is taken at
+``T(k) ≤ max over j ≤ k of (a(j) + 2 (k - j))``. END is taken after the
+last record and not before the close, ``T_END ≥ 131``. Row r is complete at
+``R(r)``, the latest take of a CAND or MARK of rows 0 to r, or ``T_END``
+if that is earlier. By D1 to D3 candidate X enters the issue stage at
+``e(X) = max(R(row X) + 4, e(X') + c(X'))`` with X' the present slot
+before it, and ``i(X) = e(X) + c(X) - 1``. With ``K(X)`` the kept edges of
+X and all later slots, K all kept edges and F the cycle from which the
+partner lane leaves the edge former free, the last edge is taken at
 
-**Every source at offset 16 symbols.** The eight sources deliver a row at
-once every 11.25 cycles, and the builder takes a row in 16, so the record
-queue is never empty from the first candidate to END. Candidate k of the
-event is taken at ``2k - 127`` and END at 0. Row r is complete at
-``16r - 113`` (the row wait), its first candidate is read at ``16r - 112``
-and enters the issue stage at ``16r - 109``. With 3 cycles per candidate
-the issue stage never waits after candidate 0, so
-``i(X) ≤ -109 + 3(X + 1) - 1 = 3X - 107``. With ``K(X) ≤ min(128, 6(64 - X))``
-the largest term is at X = 43, where the 21 later candidates hold at most
-126 edges:
+``h ≤ 3 + max(max(T_END, F) + K, max over X of (i(X) + 4 + K(X)))``
 
-``h ≤ 3 + (3 × 43 - 107 + 4 + 126) = 155``, graph done ``≤ 156``.
+because stage A sends one edge a cycle from ``max(T_END, F)`` on, and no
+later than the first edge of X plus the edges that follow it. Edges that
+leave before END only make h smaller. Graph done comes at ``h + 1``.
 
-The last edge is therefore taken within 155 cycles and encoded within 156,
-inside the 180-cycle bound. The proven bound on graph done is 156, above
-the required 150, and the term passes 150 from X = 41 on. The requirement
-is proven only when every candidate has at most 4 distinct accepted stubs:
-a candidate then takes 2 cycles, the issue stage keeps pace with the rows
-(``i(X) ≤ 2X - 108``), the largest term is ``K = 128`` and graph done comes
-within ``3 + 128 + 1 = 132`` cycles. The core unit testbench measures
-graph done at 151 cycles from the record input for the two events of its
-bounds case with 128 edges, one cycle above the required 150. At the cap of 140 the largest term lies at X = 41,
-``3 × 41 - 107 + 4 + 138 = 158``, so the last edge is taken by 161 and
-graph done comes by 162.
+Every term grows with the arrival times and the number of candidates. A
+source that announces fewer than eight or none, a frame that ends short,
+an absent source and a dropped candidate each replace a CAND by a MARK
+that comes no later (6 cycles later for a dropped candidate) and take a
+candidate out of the issue stage, and an event whose stubs fall in one
+bank has ``K ≤ 96`` and ``c(X) ≤ 3``. The worst case is therefore an event
+of full frames with six distinct stubs per candidate, evaluated over its
+frame starts, with 6 cycles added for dropped candidates. The script
+``scripts/builder_bound.py`` evaluates the bound for every multiset of
+eight starts, ties in arrival going to the higher row, and fails when the
+result exceeds the limits of section 14 (378 and 360 cycles). It is run
+by hand and is not part of the CI targets. Its runs at commit 21cfcf1,
+over the legal starts and over the starts the deadline admits, gave the
+figures below, in cycles from the builder taking START.
 
-**Every stub in one bank.** The budget accepts the first 96 stubs in slot
-and stub order, so the event finds fewer than 96 edges, and a candidate
-spends at most ``d/2`` cycles beyond one in the issue stage. With the
-arrival of the previous case, one cycle per candidate keeps pace with the
-rows (candidate X enters by ``2X - 109``), so with A(X) the accepted
-lookups of X and all earlier slots, ``i(X) ≤ 2X - 109 + A(X)/2``. The edges
-of X and later slots come from their own accepted lookups,
-``K(X) ≤ 96 - A(X) + 6``. Then ``i(X) + 4 + K(X) ≤ 2X - 3 ≤ 123``, the last
-edge is taken by ``3 + 123 = 126`` and graph done comes within 127 cycles.
-The core unit testbench measures 35.
+=======================  ==============  ==============  ========================
+Starts (symbols)         128 edges       140 edges       Worst pattern
+=======================  ==============  ==============  ========================
+0 to 18, legal           345 (last 344)  351 (last 350)  seven at 0, one at 18
+0 to 18, dropped CANDs   351             357             as above, plus 6
+0 to 20, deadline        349 (last 348)  355 (last 354)  seven at 2, one at 20
+0 to 20, dropped CANDs   355             361             as above, plus 6
+After END, 0 to 20       198             204             seven at 0, one at 18
+=======================  ==============  ==============  ========================
 
-**Partner lane.** The partner's END comes 300 cycles (4 µs) earlier. When
-its rows were released as they arrived, its last issue cycle is at most
-``3 × 63 - 107 = 82`` cycles after its own END, before cycle -218, while
-the first row of this event is read at -112 at the earliest. The wait for
-the table therefore adds nothing to the cases above. The partner's graph
-is done by cycle ``-300 + 156 = -144``, and when its engine takes the graph
-in that cycle the former is free from cycle -127. The first row of this
-event is offered at -105 at the earliest (D2 and D4), so the cases above
-hold as long as the partner's graph is taken within 22 cycles of being
-done. With the partner's graph done at 177, as in the late-row case
-below, the former is free at -105, so that case adds no wait either when
-its graph is taken at once.
+Graph done therefore comes within 351 cycles of START at 128 edges and
+within 357 cycles at 140 edges for every legal event, fault and frame
+length, and the issue stage stays at two lookups a cycle. A frame that
+starts in the deadline margin, 19 or 20 symbols after ``t0``, is outside
+the legal configuration and adds up to 4 cycles. With a dropped candidate
+in the same event and 140 edges, graph done can then come 361 cycles
+after START, 1 cycle past the 360 cycles of the budget. From END the bound is
+198 and 204 cycles, and 6 more with dropped candidates. It is larger than
+from START because a late source moves END forward while the candidates
+of the early sources wait in the issue stage.
 
-**Late rows.** With seven sources at offset 0 and one at 16, the late
-source's candidates reach the builder behind the backlog of the others,
-so the last three rows are released within a few cycles of END and the
-issue stage still holds 3-cycle candidates of earlier rows. With the edges
-behind 40 candidates of six stubs, the testbench measures graph done at
-179 and the last edge at 178, from the record input. The graph bound is
-missed, the edge bound is kept.
+**Every source at offset 16 symbols.** For the reader the bound can be
+followed in closed form. With every start at 18 the first CAND comes at
+``a0 = 1.875 × 27 + 3 = 53.6``, the sources deliver a row every 11.25
+cycles and the builder takes one in 16, so ``T(k) = a0 + 2k``, row r is
+complete at ``a0 + 14 + 16r`` and the issue stage never waits after
+candidate 0, which gives ``i(X) ≤ a0 + 20 + 3X``. With
+``K(X) ≤ min(K, 6 (64 - X))`` the largest term is at X = 43, where the 21
+later candidates hold at most 126 edges, so
+``h ≤ 3 + a0 + 24 + 129 + 126 = 335.6`` and graph done comes by 337. The
+END term is ``3 + T_END + 128 = 312.6``. At 140 edges the largest term lies at
+X = 41 and graph done comes by 343.
 
-**Rows released at END.** A row that is still incomplete at END (a source
-that sends fewer than eight candidates, or none) is looked up after END,
-at up to 3 cycles per candidate, and neither bound is proven for it.
+**Partner lane.** The partner's START comes 300 cycles earlier, and by the
+bound above its graph is done by cycle ``-300 + 361 = 61``. Its engine
+takes the graph in that cycle. An engine serves every fourth event, 600
+cycles apart, and runs an event for at most 502 cycles from its start
+decision (section 6.4), so the engine's previous event has left the
+waiting stage long before. The former is then free 18 cycles later, ``F ≤ 79``, which is before the earliest END at 131. The row queue
+holds 64 rows, so rows that wait for the former never stop the issue
+stage, and the partner at its own worst case adds nothing to the bound.
+The argument holds as long as the graph bound stays below
+``300 + 131 - 18 = 413`` cycles, so one former per pair suffices and no
+lane needs a former of its own.
+
+**Measurements.** The core unit testbench checks every event of its bounds
+cases against the bound computed from that event's own record times, and
+against the figures above. At commit 43193f0, from the record input, it
+measures graph done
+at 334 cycles after START at the most (case ``bounds_adverse``, every
+start at 18 and edges only behind the first 42 candidates), 326 for seven
+sources at 0 and one at 18, and 179 cycles after END. The events with a
+short announcement, an absent source and short frames (case
+``bounds_marks``) are done 251 to 294 cycles after START and at most 134
+after END.
 
 5.3 Edges
 ---------
@@ -864,13 +920,31 @@ Type   Name    Data
 0      START   [15:0] event number, [16] bank, [24:17] threshold, latched at ``t0``
 1      CAND    [143:0] candidate, [149:144] slot
 2      END     [7:0] present, [15:8] late, [23:16] lost, [31:24] error, [32] truncation
-3      FILL    none, written once after a reset of either side
+3      FILL    [149] 0, no other content, written once after a reset of either side
+3      MARK    [149] 1, [63:0] slots of the event that will not arrive
 =====  ======  ===========================================================
 
 START is written at ``t0`` and END at the window close. CAND records
 arrive in between in arrival order, not in slot order. The FIFO is 32
 records deep, because the core takes one candidate every 2 cycles and
 eight sources in step queue up to 22 records.
+
+A MARK carries the cumulative mask of the event's slots that no CAND
+record will fill, bit ``8p + s`` for position p of source s. A slot is
+marked when its source is disabled or not joined at ``t0``, when the
+source's deadline passes without a start of frame, when the source is
+declared lost, when its frame is dropped or ends, for every position at or
+above the announced count (H1, at most 8), and for a candidate dropped for
+a code error or because its holding register was full. A candidate that
+has been taken into its holding register is never marked. The collection
+stage compares the mask with the last one written and writes a MARK when
+it has grown, so changes that come while a record is pending go out in
+one record. MARK records take the record queue only when no candidate is
+granted, only after the event's START and never after its END. The
+dispatcher sends a MARK to the lane of the current event, and the spy
+buffer keeps it like every record of an event. An event has at most 64
+CAND and MARK records together, because each MARK adds a slot that no
+CAND fills.
 
 The core takes the records through a register slice of two entries,
 which passes one record a cycle and whose ready is a register. A record
