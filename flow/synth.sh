@@ -26,7 +26,8 @@ rm -f "$build/synth.stamp"
 # and merging them would give back the one reset register that they replace.
 # The entry registers of the region boundaries are kept for the same reason:
 # each region takes a signal into its own register, also where another
-# region registers the same signal.
+# region registers the same signal. The arbitration unit's output registers
+# are kept too, as the builder pair registers the same buffer bit.
 #
 # Memories are mapped while the design still has its hierarchy, and only
 # then is it flattened. memory_libmap on the flat top level spends about a
@@ -38,6 +39,8 @@ yosys -l "$build/synth.log" -q -p "
   setattr -set keep 1 reset_copy*/c:*
   setattr -set keep 1 engine_boundary*/w:weight_*_in %ci1:+[Q]
   setattr -set keep 1 *_boundary*/w:*_seen %ci1:+[Q]
+  setattr -set keep 1 arbitration/w:score_out_* %ci1:+[Q]
+  setattr -set keep 1 arbitration/w:commit_* %ci1:+[Q]
   flatten
   synth_ecp5 -nowidelut -top rouen_top -run map_ffram: -json $build/rouen.json
   tee -q -o $build/synth_stat.txt stat"

@@ -32,7 +32,21 @@ REGIONS = [
 ]
 # The reset copies are the domain's reset tree, which reaches every region
 # by design, so they belong to none.
-NO_REGION = re.compile(r"lanes\.(lane_reset_gen|pair_reset_gen\[\d\]\.copy|front_reset)")
+NO_REGION = re.compile(r"lanes\.(lane_reset_gen|pair_reset_gen\[\d\]\.copy|front_reset|result_reset)")
+
+# A register takes its name from the net it drives, which can be the port of
+# the next unit. Its source line tells where it was written: a register of
+# one of these files belongs to the region below whatever its name, and one
+# of a region's own boundary file named after another region of a different
+# kind was merged with a register there, which the check fails.
+SOURCE_REGION = {"rtl/core/result_path.sv": "result path"}
+SOURCE_KIND = {
+    "rtl/core/pair_boundary.sv":        "builder pair",
+    "rtl/core/arbitration_boundary.sv": "arbitration",
+    "rtl/engine/engine_boundary.sv":    "engine",
+    "rtl/core/dispatch_boundary.sv":    "dispatcher",
+    "rtl/core/result_path.sv":          "result path",
+}
 OPTIONAL = {"core"}
 
 # Crossings that the check reports but does not fail, with their reason
@@ -63,6 +77,32 @@ def region_of(name, patterns):
         if pattern.match(name):
             return region
     return None
+
+
+def source_files(cell):
+    return {part.split(":")[0] for part in cell.get("attributes", {}).get("src", "").split("|")}
+
+
+def placed_region(name, cell, patterns):
+    """Region of a cell, from its source file where that decides it."""
+    files = source_files(cell)
+    for file, region in SOURCE_REGION.items():
+        if file in files:
+            return region
+    return region_of(name, patterns)
+
+
+def merged_registers(cells, patterns):
+    """Registers of a boundary file that carry the name of another kind of region."""
+    merged = []
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        region = placed_region(name, cell, patterns)
+        kinds = {SOURCE_KIND[file] for file in source_files(cell) if file in SOURCE_KIND}
+        if region is not None and kinds and not any(region.startswith(kind) for kind in kinds):
+            merged.append(f"{name} ({', '.join(sorted(source_files(cell) & set(SOURCE_KIND)))})")
+    return merged
 
 
 def bits(connection):
@@ -148,7 +188,7 @@ def crossings(cells, patterns, starts, ends, through):
     by_region = collections.defaultdict(list)
     for net, launchers in starts.items():
         for launcher in launchers:
-            region = region_of(launcher, patterns)
+            region = placed_region(launcher, cells[launcher], patterns)
             if region is not None:
                 by_region[region].append((net, launcher))
 
@@ -167,7 +207,7 @@ def crossings(cells, patterns, starts, ends, through):
         while frontier:
             net = frontier.pop()
             for cell, pin in ends.get(net, []):
-                sink = region_of(cell, patterns)
+                sink = placed_region(cell, cells[cell], patterns)
                 if sink is None or sink == source:
                     continue
                 counts[(source, sink)] += 1
@@ -215,6 +255,7 @@ def main():
         sys.exit(f"check_regions: no cell matches the regions {empty}, the hierarchy names have changed")
 
     found, counts = crossings(cells, patterns, starts, ends, through)
+    merged = merged_registers(cells, patterns)
     print(f"check_regions: {args.netlist}")
     print(f"  {sum(kinds.values())} cells, {len(REGIONS)} regions, {sum(members.values())} cells in regions")
 
@@ -229,8 +270,10 @@ def main():
         if not reason:
             failed += 1
 
-    if failed:
-        print(f"check_regions: {failed} region pairs joined by logic")
+    for name in merged:
+        print(f"FAIL: register merged across regions: {name}")
+    if failed or merged:
+        print(f"check_regions: {failed} region pairs joined by logic, {len(merged)} registers merged across regions")
         return 1
     print("check_regions: no region pair joined by logic outside the waivers")
     return 0

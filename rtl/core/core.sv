@@ -107,8 +107,6 @@ module core (
   // ==========================================================================
   logic [LANES-1:0]  lane_valid;
   logic [LANES-1:0]  lane_ready;
-  logic [LANES-1:0]  candidate_write;
-  logic [LANES-1:0]  fill_buffer;
   logic [1:0]        record_valid;
   logic [1:0][152:0] record_data;
   logic [1:0]        record_credit;
@@ -163,13 +161,15 @@ module core (
   logic [LANES-1:0]   score_buffer;
   logic [11:0]        label_read_slot [LANES];
   logic [11:0]        label_read_label [LANES];
-  logic [149:0]       candidate_data [2];
+  logic [1:0][1:0]    pair_track_write;
+  logic [1:0][1:0]    pair_track_fill;
+  logic [1:0][1:0]    pair_track_event;
+  logic [1:0][5:0]    pair_track_slot;
+  logic [1:0][55:0]   pair_track_word;
   logic [1:0]         pair_bank_level [2];
 
   for (genvar p = 0; p < 2; p++) begin : pair_gen
     // Builder b of pair p serves lane p + 2b
-    logic [1:0]         pair_candidate_write;
-    logic [1:0]         pair_fill_buffer;
     logic [1:0]         pair_item_valid;
     logic [1:0][103:0]  pair_item_data;
     logic [1:0]         pair_graph_offer;
@@ -188,9 +188,11 @@ module core (
       .record_valid          (record_valid[p]),
       .record_data           (record_data[p]),
       .record_credit         (record_credit[p]),
-      .candidate_write       (pair_candidate_write),
-      .fill_buffer           (pair_fill_buffer),
-      .candidate_data        (candidate_data[p]),
+      .track_write           (pair_track_write[p]),
+      .track_fill            (pair_track_fill[p]),
+      .track_event           (pair_track_event[p]),
+      .track_slot            (pair_track_slot[p]),
+      .track_word            (pair_track_word[p]),
       .item_valid            (pair_item_valid),
       .item_data             (pair_item_data),
       .item_credit           ({item_credit[p + 2], item_credit[p]}),
@@ -213,8 +215,6 @@ module core (
     for (genvar b = 0; b < 2; b++) begin : lane_gen
       localparam int LANE = p + 2 * b;
 
-      assign candidate_write[LANE]  = pair_candidate_write[b];
-      assign fill_buffer[LANE]      = pair_fill_buffer[b];
       assign item_valid[LANE]       = pair_item_valid[b];
       assign item_data[LANE]        = pair_item_data[b];
       assign graph_offer[LANE]      = pair_graph_offer[b];
@@ -226,63 +226,6 @@ module core (
       assign record_age[LANE]       = pair_record_age[20*b +: 20];
       assign label_read_label[LANE] = pair_label_read_label[12*b +: 12];
     end
-  end
-
-  // ==========================================================================
-  // Track words to the result buffer
-  // ==========================================================================
-  // The event buffer is the event number modulo 8, and the lane gives its
-  // low bits. Bit 2 is taken from the lane's START and noted by record
-  // buffer at each CAND, where the result path finds it for the scores.
-  logic [LANES-1:0]      lane_event_bit;
-  logic [LANES-1:0][1:0] record_event_bit;
-
-  always_ff @(posedge clk) begin
-    if (slice_valid && slice_ready && slice_type == rouen_pkg::REC_START) lane_event_bit[slice_data[1:0]] <= slice_data[2];
-  end
-
-  for (genvar n = 0; n < LANES; n++) begin : event_bit_gen
-    always_ff @(posedge clk) begin
-      if (candidate_write[n] && !fill_buffer[n]) record_event_bit[n][0] <= lane_event_bit[n];
-      if (candidate_write[n] && fill_buffer[n])  record_event_bit[n][1] <= lane_event_bit[n];
-    end
-  end
-
-  // Each pair takes its candidates from its own record queue, so both pairs
-  // can write in one cycle. A lane takes at most one candidate every 2
-  // cycles and only one lane of a pair takes candidates at a time, so the
-  // write of pair 1 that meets one of pair 0 waits one cycle and never
-  // meets another.
-  logic [1:0]  track_pair_write;
-  logic [8:0]  track_pair_tag [2];
-  logic [55:0] track_pair_data [2];
-  logic        track_waiting;
-  logic [8:0]  track_waiting_tag;
-  logic [55:0] track_waiting_data;
-
-  for (genvar p = 0; p < 2; p++) begin : candidate_gen
-    logic [1:0] lane;
-
-    assign lane                = candidate_write[p + 2] ? 2'(p + 2) : 2'(p);
-    assign track_pair_write[p] = candidate_write[p] || candidate_write[p + 2];
-    assign track_pair_tag[p]   = {lane_event_bit[lane], lane, candidate_data[p][149:144]};
-    assign track_pair_data[p]  = candidate_data[p][139:84];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      track_valid   <= 1'b0;
-      track_waiting <= 1'b0;
-    end else begin
-      track_valid   <= track_waiting || track_pair_write != 2'b00;
-      track_waiting <= !track_waiting && track_pair_write == 2'b11;
-    end
-    {track_buffer, track_slot} <= track_waiting ? track_waiting_tag :
-                                  track_pair_write[0] ? track_pair_tag[0] : track_pair_tag[1];
-    track_word                 <= track_waiting ? track_waiting_data :
-                                  track_pair_write[0] ? track_pair_data[0] : track_pair_data[1];
-    track_waiting_tag          <= track_pair_tag[1];
-    track_waiting_data         <= track_pair_data[1];
   end
 
   // ==========================================================================
@@ -377,7 +320,15 @@ module core (
     .lane_score_slot   (lane_score_slot),
     .lane_score_value  (lane_score_value),
     .lane_score_buffer (lane_score_buffer),
-    .lane_event_bit    (record_event_bit),
+    .pair_track_write  (pair_track_write),
+    .pair_track_fill   (pair_track_fill),
+    .pair_track_event  (pair_track_event),
+    .pair_track_slot   (pair_track_slot),
+    .pair_track_word   (pair_track_word),
+    .track_valid       (track_valid),
+    .track_buffer      (track_buffer),
+    .track_slot        (track_slot),
+    .track_word        (track_word),
     .commit_request    (lane_commit_request),
     .commit_grant      (lane_commit_grant),
     .lane_commit_valid (lane_commit_valid),

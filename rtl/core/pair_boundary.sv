@@ -12,10 +12,13 @@ module pair_boundary (
   input  logic [152:0]        record_data,
   output logic                record_credit,
 
-  // Candidate writes into the track store, with the record taken
-  output logic [1:0]          candidate_write,
-  output logic [1:0]          fill_buffer,
-  output logic [149:0]        candidate_data,
+  // Track words of the candidates taken, builder 0 in the low bits, with
+  // the record buffer and bit 2 of the event number of each builder
+  output logic [1:0]          track_write,
+  output logic [1:0]          track_fill,
+  output logic [1:0]          track_event,
+  output logic [5:0]          track_slot,
+  output logic [55:0]         track_word,
 
   // Node and edge links to the engines, builder 0 in the low bits. A
   // transfer is a node {0, bank, slot, x} or an edge with 1 on top and
@@ -71,9 +74,8 @@ module pair_boundary (
     .entry_data  (entry)
   );
 
-  assign rec_valid      = head_valid ? {head[152], !head[152]} : 2'b00;
-  assign head_ready     = (rec_valid & rec_ready) != 2'b00;
-  assign candidate_data = head[149:0];
+  assign rec_valid  = head_valid ? {head[152], !head[152]} : 2'b00;
+  assign head_ready = (rec_valid & rec_ready) != 2'b00;
 
   always_ff @(posedge clk) begin
     if (rst) sweeping <= 1'b1;
@@ -103,6 +105,8 @@ module pair_boundary (
   logic [23:0]  read_slot_seen;
   logic [23:0]  read_label;
   logic [3:0]   unit_bank_in_use;
+  logic [1:0]   candidate_write;
+  logic [1:0]   fill_buffer;
 
   builder_pair unit (
     .clk                   (clk),
@@ -141,6 +145,25 @@ module pair_boundary (
     .label_read_label      (read_label),
     .bank_in_use           (unit_bank_in_use)
   );
+
+  // ==========================================================================
+  // Track words, registered as they leave
+  // ==========================================================================
+  // The event buffer of a word is the event number modulo 8. The lane
+  // gives its low bits, and bit 2 is taken from the START of the builder.
+  logic [1:0] event_bit;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rec_valid[b] && rec_ready[b] && head[151:150] == rouen_pkg::REC_START) event_bit[b] <= head[2];
+    end
+    if (rst) track_write <= '0;
+    else     track_write <= candidate_write;
+    track_fill  <= fill_buffer;
+    track_event <= event_bit;
+    track_slot  <= head[149:144];
+    track_word  <= head[139:84];
+  end
 
   // ==========================================================================
   // Node, edge and graph links of each lane

@@ -11,7 +11,6 @@ module result_path (
   input  logic [3:0][11:0]     lane_score_slot,
   input  logic [3:0][15:0]     lane_score_value,
   input  logic [3:0]           lane_score_buffer,
-  input  logic [3:0][1:0]      lane_event_bit,
   input  logic [3:0]           commit_request,
   output logic [3:0]           commit_grant,
   input  logic [3:0]           lane_commit_valid,
@@ -21,7 +20,18 @@ module result_path (
   input  logic [3:0]           lane_commit_last,
   input  logic [3:0]           lane_commit_drop,
 
+  // Track words of the builder pairs, builder b of pair p in bit p + 2b
+  input  logic [1:0][1:0]      pair_track_write,
+  input  logic [1:0][1:0]      pair_track_fill,
+  input  logic [1:0][1:0]      pair_track_event,
+  input  logic [1:0][5:0]      pair_track_slot,
+  input  logic [1:0][55:0]     pair_track_word,
+
   // Result buffer
+  output logic                 track_valid,
+  output logic [2:0]           track_buffer,
+  output logic [5:0]           track_slot,
+  output logic [55:0]          track_word,
   output logic [1:0]           score_valid,
   output logic [2:0]           score_buffer,
   output logic [11:0]          score_slot,
@@ -69,6 +79,63 @@ module result_path (
     in_commit_event <= lane_commit_event;
     in_commit_last  <= lane_commit_last;
     in_commit_drop  <= lane_commit_drop;
+  end
+
+  // ==========================================================================
+  // Track words
+  // ==========================================================================
+  // A lane takes at most one candidate every 2 cycles and only one lane of
+  // a pair takes candidates at a time, so a write of pair 1 that meets one
+  // of pair 0 waits one cycle and never meets another. Each lane notes the
+  // event bit of its record buffers, where the scores find it.
+  logic [1:0][1:0]       in_track_write;
+  logic [1:0][1:0]       in_track_fill;
+  logic [1:0][1:0]       in_track_event;
+  logic [1:0][5:0]       in_track_slot;
+  logic [1:0][55:0]      in_track_word;
+  logic [1:0]            pair_write;
+  logic [1:0][8:0]       pair_tag;
+  logic                  track_waiting;
+  logic [8:0]            waiting_tag;
+  logic [55:0]           waiting_word;
+  logic [LANES-1:0][1:0] lane_event_bit;
+
+  always_ff @(posedge clk) begin
+    if (rst) in_track_write <= '0;
+    else     in_track_write <= pair_track_write;
+    in_track_fill  <= pair_track_fill;
+    in_track_event <= pair_track_event;
+    in_track_slot  <= pair_track_slot;
+    in_track_word  <= pair_track_word;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : pair_gen
+    logic b;
+
+    assign b           = in_track_write[p][1];
+    assign pair_write[p] = in_track_write[p] != 2'b00;
+    assign pair_tag[p]   = {in_track_event[p][b], b, 1'(p), in_track_slot[p]};
+
+    for (genvar k = 0; k < 2; k++) begin : lane_gen
+      always_ff @(posedge clk) begin
+        if (in_track_write[p][k]) lane_event_bit[p + 2 * k][in_track_fill[p][k]] <= in_track_event[p][k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_valid   <= 1'b0;
+      track_waiting <= 1'b0;
+    end else begin
+      track_valid   <= track_waiting || pair_write != 2'b00;
+      track_waiting <= !track_waiting && pair_write == 2'b11;
+    end
+    {track_buffer, track_slot} <= track_waiting ? waiting_tag : pair_write[0] ? pair_tag[0] : pair_tag[1];
+    track_word                 <= track_waiting ? waiting_word :
+                                  pair_write[0] ? in_track_word[0] : in_track_word[1];
+    waiting_tag                <= pair_tag[1];
+    waiting_word               <= in_track_word[1];
   end
 
   // ==========================================================================

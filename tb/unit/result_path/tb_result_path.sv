@@ -18,7 +18,15 @@ module tb_result_path;
   logic [3:0][11:0] lane_score_slot  = '0;
   logic [3:0][15:0] lane_score_value = '0;
   logic [3:0]       lane_score_buffer = '0;
-  logic [3:0][1:0]  lane_event_bit = '0;
+  logic [1:0][1:0]  pair_track_write = '0;
+  logic [1:0][1:0]  pair_track_fill  = '0;
+  logic [1:0][1:0]  pair_track_event = '0;
+  logic [1:0][5:0]  pair_track_slot  = '0;
+  logic [1:0][55:0] pair_track_word  = '0;
+  logic             track_valid;
+  logic [2:0]       track_buffer;
+  logic [5:0]       track_slot;
+  logic [55:0]      track_word;
   logic [3:0]       commit_request = '0;
   logic [3:0]       commit_grant;
   logic [3:0]       lane_commit_valid = '0;
@@ -88,7 +96,12 @@ module tb_result_path;
         // the record buffer is free once the event two before has committed
         wait (committed[n] + dropped[n] >= k - 1);
         repeat (k < 4 ? 1 : $urandom_range(1, 200)) @(posedge clk);
-        lane_event_bit[n][record] <= 1'(number >> 2);
+        // the event bit of the record buffer comes with the event's first track word
+        pair_track_write[n % 2][n / 2] <= 1'b1;
+        pair_track_fill[n % 2][n / 2]  <= 1'(record);
+        pair_track_event[n % 2][n / 2] <= 1'(number >> 2);
+        @(posedge clk);
+        pair_track_write[n % 2][n / 2] <= 1'b0;
         for (int b = 0; b < beats; b++) begin
           logic [1:0] valid;
           valid = (b == beats - 1 && $urandom_range(0, 1)) ? 2'b01 : 2'b11;
