@@ -853,10 +853,11 @@ cycles for the scores and commit of an older event that finished after
 it, and two belong to an event without candidates, which has no score.
 
 An event is committed only when its commit is certain to reach the result
-buffer's input register within 880 ``core_clk`` cycles of its START. The
-check is made at the decision with the record age A of the grant cycle,
-and the event is committed when A + 8 <= 880, which keeps one cycle in
-hand. Otherwise it is dropped without a commit, so that a late commit can
+buffer's input register within 876 ``core_clk`` cycles of the builder
+taking its START, which is about 886 cycles (11.81 µs) after ``t0``
+(section 14). The check is made at the decision with the record age A of
+the grant cycle, and the event is committed when A + 8 <= 876, which
+keeps one cycle in hand. Otherwise it is dropped without a commit, so that a late commit can
 never reach the formatter after the header prefetch of its event. The
 scores of a dropped event stay in its buffer and are never read.
 
@@ -1213,7 +1214,7 @@ event's score done across the older event's request, with a copy of all
 
 The first three cases are run with the register setup of section 10.2 and
 the builder probes of section 14, which also report the least margin of
-the copy check (``A + 36 <= 880``) over all grants. ``rates_host`` is run
+the commit check (``A + 8 <= 876``) over all grants. ``rates_host`` is run
 with the setup over the host port, which loads the active bank before the
 case and the other bank after it. The time of each load is taken from its
 first request to its last response. The last event of the case is light,
@@ -1548,66 +1549,62 @@ rate of 1.0 is not a property of the generator.
 =================
 
 The budget follows the worst legal event from ``t0`` at the input pins to
-the header at the output pins. Every frame is full, every source has the
-offset of 16 symbols that delays the graph most, and the edges sit behind
-43 candidates of six distinct stubs, which is the builder's worst case of
-section 5.2. The first row is a pipeline depth, the second is measured in
-the top-level testbench, every later row is a bound that section 5.2, 6.4
-or 7 proves, and the 140-edge column takes the same bounds with the larger
-cap. Times are from ``t0``.
+the header at the output pins. Every frame is full, the sources start at
+the pattern that delays the graph most, and the edges sit behind
+candidates of six distinct stubs, which is the builder's worst case of
+section 5.2 (seven sources at 0 and one at 18 symbols, 345 cycles at 128
+edges and 351 at 140). The first row is a pipeline depth, the second is
+measured in the top-level testbench, and every later row is a bound that
+section 5.2, 6.4, 7 or 9.3 proves. The 140-edge column takes the same
+bounds with the larger cap and is shown by arithmetic only. Times are
+from ``t0``, and a ``core_clk`` cycle is 13.33 ns.
 
 ========================================  ==============  ===========  ===========
 Step                                      Bound           128 edges    140 edges
 ========================================  ==============  ===========  ===========
 Window close seen by the collection       14 + 171        1.85 µs      1.85 µs
 stage                                     ``link_clk``
-END record taken by the builder, behind   measured        2.52 µs      2.52 µs
-the queued candidates
-Graph done                                156 and 162     4.60 µs      4.68 µs
-                                          after END
-Last edge encoded, the later of the       156 and 162     4.60 µs      4.68 µs
-first record plus 256 or 268 and the      after END
-last edge plus 1
-Main array, start decision to done        482 and 500     11.02 µs     11.35 µs
-Commit of 64 tracks after the last        41              11.57 µs     11.89 µs
-score
-Latest commit the core makes, 880         START + 880     11.82 µs     11.82 µs
-cycles after START
+START taken by the builder                about 10        0.13 µs      0.13 µs
+Graph done at the builder                 START + 345     4.73 µs      4.81 µs
+                                          and 351
+Graph taken by the engine                 2               4.76 µs      4.84 µs
+Main array, start decision to done        482 and 500     11.19 µs     11.51 µs
+Commit at the result buffer's input       19              11.44 µs     11.76 µs
+register after the last score
+Latest commit the core makes              START + 876     11.81 µs     11.81 µs
 Latest commit taken by the formatter      12 ``tx_clk``   11.88 µs     11.88 µs
                                           before the
                                           header
-Slack to the core's commit limit                          0.25 µs      -0.07 µs
+Slack to the core's commit limit                          0.37 µs      0.05 µs
 ========================================  ==============  ===========  ===========
 
-The END record waits in the record queue behind the candidates of the
-event, because the builder takes one candidate every 2 cycles while eight
-sources in step deliver eight every 15 ``link_clk`` cycles. The top-level
-testbench measures END taken by the builder 2,520 ns after ``t0`` for full
-frames with every source at offset 16 (``r12_offsets16``), 2,441 ns for the
-worst-skew event (``r5_worst_skew``) and 1,921 ns for an event of few
-candidates, and the budget takes the largest. These figures include the
-record slice of section 9.1, which delays END and START alike by one
-cycle, so the slack is the same as without it. At 128 edges the budget closes by 0.25 µs.
-At 140 edges the worst event misses the core's commit limit by 0.07 µs
-and would leave as an incomplete header. The backlog in the record queue
-costs about 0.58 µs, so an intake of one candidate per cycle would close
-the 140-edge column.
+START passes the record slice, the dispatcher's link and the record queue
+of its builder pair (sections 9.1 and 9.3), and the candidates follow the
+same path, so the bounds of section 5.2, counted from START at the
+builder, hold in ``t0`` terms once START's own delay is added. The
+encoder takes the nodes as they arrive and finishes its own work (256 or
+268 cycles from the first record) before graph done in both columns. The
+engine takes the graph two cycles after graph done, through the
+registered handshake of section 9.3, and only once its node and edge link
+is empty, which the last edge reaches within the same two cycles. The
+main array starts at that take, because the first weight copy of the
+event runs ahead of it.
 
-The builder's bounds at both caps are proven in section 5.2. The first
-record of an event with every source at offset 16 reaches the builder 127
-cycles before END, so the encoder's own work (256 or 268 cycles) ends
-before the last edge in both columns. The main array starts at graph done,
-because the first weight copy of the event runs ahead of it. START reaches
-the builder about 6 cycles after ``t0``, which puts the core's commit
-limit at 11.82 µs, ahead of the formatter's 11.88 µs, so the core's limit
-is the one that binds.
+The commit row counts 4 cycles for the scores to enter the arbitration
+unit and meet their labels (section 9.3), the 14 cycles of section 7 from
+the last score to the commit leaving the core, and the result buffer's
+input register. The core's limit is 876 cycles after START at the
+builder. The builder takes START about 10 cycles after ``t0``, 4 cycles
+later than without the region boundaries, so the limit was lowered from
+880 by those 4 cycles and still lies at 11.81 µs. A commit made at the
+limit crosses into ``tx_clk`` before the formatter's 11.88 µs, so the
+core's limit is the one that binds.
 
-The bounds hold when the rows are released as their candidates arrive. A
-row that is still incomplete at END, because a present source sent fewer
-than eight candidates or none, is looked up after END, and section 5.2
-gives no bound for that case. The core unit testbench measures 179 cycles
-from END at the core's record input to graph done for it, 23 more than
-the bound, which would take 0.31 µs from the slack at 128 edges.
+Both columns close for every legal event. An event in which a candidate
+is dropped for a code error can release its row up to 6 cycles later
+(section 5.2), which leaves 22 cycles of slack at 128 edges and misses
+the 140-edge column by 2 cycles (0.03 µs), so at that cap such an event
+could leave as an incomplete header.
 
 The top-level testbench reports, for every compared event, the slack from
 the commit seen on the transmit side to the header's send time. For the

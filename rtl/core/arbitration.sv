@@ -42,7 +42,7 @@ module arbitration (
   // The commit reaches the result buffer's input register COMMIT_CYCLES after
   // the grant cycle at the result path, whose age the check reads one cycle
   // later. AGE_MARGIN keeps one cycle in hand.
-  localparam int COMMIT_LIMIT  = 880;
+  localparam int COMMIT_LIMIT  = 876;
   localparam int COMMIT_CYCLES = 7;
   localparam int AGE_MARGIN    = 1;
 

@@ -1400,9 +1400,9 @@ module tb_top;
   int          label_misses  [4096];
   string       label_miss    [4096];
 
-  // The commit check at the grant is A + 8 <= 880 on the age of the cycle
+  // The commit check at the grant is A + 8 <= 876 on the age of the cycle
   // before, so the margin is counted in core_clk cycles from that age.
-  localparam int COPY_AGE_LIMIT = 880 - 8;
+  localparam int COPY_AGE_LIMIT = 876 - 8;
   int          send_grants     = 0;
   int          send_drops      = 0;
   int          age_margin_min  = 1 << 30;

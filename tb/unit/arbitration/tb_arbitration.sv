@@ -7,7 +7,7 @@
 module tb_arbitration;
 
   localparam int EVENTS       = 600;
-  localparam int COMMIT_LIMIT  = 880;
+  localparam int COMMIT_LIMIT  = 876;
   localparam int COMMIT_CYCLES = 4;     // grant cycle to the last word at this port
   localparam int CORE_CYCLES   = 3;     // this port to the result buffer's input register
   localparam int EDGE_AGE      = COMMIT_LIMIT - 8;

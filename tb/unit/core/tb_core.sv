@@ -401,7 +401,8 @@ module tb_core;
         bank_of[rec_data[7:0]]     = rec_data[16];
         start_cycle[rec_data[7:0]] = cycle;
       end
-      if (result_commit && cycle - start_cycle[result_event[7:0]] > 880)
+      // 876 cycles from START at the builder, up to 6 cycles behind the input
+      if (result_commit && cycle - start_cycle[result_event[7:0]] > 882)
         fail($sformatf("event %0d committed %0d cycles after its START", result_event,
                        cycle - start_cycle[result_event[7:0]]));
       if (result_commit) bank_held[result_event[7:0]] = 1'b0;
