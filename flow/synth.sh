@@ -39,8 +39,8 @@ yosys -l "$build/synth.log" -q -p "
   setattr -set keep 1 reset_copy*/c:*
   setattr -set keep 1 engine_boundary*/w:weight_*_in %ci1:+[Q]
   setattr -set keep 1 *_boundary*/w:*_seen %ci1:+[Q]
-  setattr -set keep 1 arbitration/w:score_out_* %ci1:+[Q]
-  setattr -set keep 1 arbitration/w:commit_* %ci1:+[Q]
+  setattr -set keep 1 arbitration*/w:score_out_* %ci1:+[Q]
+  setattr -set keep 1 arbitration*/w:commit_* %ci1:+[Q]
   flatten
   synth_ecp5 -nowidelut -top rouen_top -run map_ffram: -json $build/rouen.json
   tee -q -o $build/synth_stat.txt stat"
