@@ -383,10 +383,15 @@ D3     A candidate stays ``c(X) = max(1, ⌈d/2⌉) ≤ 3`` cycles in the issue
        stage, and candidates follow back to back
 D4     The row of candidate X is offered 4 cycles after its last issue
        cycle ``i(X)``, and its first edge leaves stage A one cycle later
-D5     An edge is taken 3 cycles after it leaves stage A, and after END
-       the encoder takes one edge a cycle
+D5     An edge is taken into the pair's link register 3 cycles after it
+       leaves stage A, and after END the link takes one edge a cycle
 D6     Graph done follows the last edge taken by 1 cycle
 =====  ==================================================================
+
+The link of section 9.3 brings each node and edge to the encoder 4 cycles
+after the pair's link register takes it, so the last edge reaches the
+encoder 4 cycles after the last edge of the bounds below, and the engine
+takes the graph at most 4 cycles after graph done.
 
 **Arrival.** Candidate p of a source whose frame starts d symbols after
 ``t0`` (lane skew included) ends at symbol ``V = d + 9 + 6p``, and its
@@ -1024,11 +1029,14 @@ in.
 
 A bus with flow control crosses as a credit link. The sender's output
 register holds the transfer for one cycle, and the receiver takes it into
-its entry register and then into a queue of 16 entries in distributed
-RAM. The node and edge buses of a lane share one link and one queue, and
-the builder pair sends a node ahead of an edge. The record queue gives
-its head from a register, because the builders form the stub row of a
-candidate from it in the cycle that they take it. The sender starts with 16 credits, spends one on each transfer and
+its entry register and then into a queue of 16 entries. The node and edge
+buses of a lane share one link and one queue, and the builder pair sends
+a node ahead of an edge. Both queues give their head from a register. The
+record queue is distributed RAM with its head in a register, because the
+builders form the stub row of a candidate from the head in the cycle that
+they take it. The node and edge queue is a block RAM (three EBRs of 36
+bits each per engine), whose read register is the head, which saves the
+624 distributed-RAM sites that the four queues took. The sender starts with 16 credits, spends one on each transfer and
 gets one back, as a registered pulse taken into a register on its side,
 for each entry that the receiver's user takes from the queue. The queue
 can therefore never overflow, and the link passes one transfer a cycle,
@@ -1048,10 +1056,13 @@ Bus                         Crossing           Cycles added
 Records                     dispatcher to      4 from the slice to the builder, one of
                             builder pair       them for the queue's head register; the
                                                credit returns in 2
-Node and edge               builder pair to    3 from the builder's node or edge register
-                            engine             to the encoder; the credit returns in 2
-Graph valid and taken       builder pair to    2 to the engine's take, 4 to the start of
-                            engine and back    the builder's label record copy
+Node and edge               builder pair to    4 from the builder's node or edge register
+                            engine             to the encoder, one of them for the queue's
+                                               head; the credit returns in 2
+Graph valid and taken       builder pair to    2 to the engine's take, which also waits for
+                            engine and back    the link to empty, at most 4 cycles after
+                                               graph done; 4 to the start of the
+                                               builder's label record copy
 Score and score done        engine to          4 from the engine's output to the S stage
                             arbitration        of the arbitration unit
 Label read                  arbitration to     3 from the request to the label, which the
@@ -1066,6 +1077,8 @@ Stub table sweep            builder pair to    2, at reset only
 Weight writes               host to engines    2 to the engine's weight register
 Bank in use                 units to host      3 before the host's synchronizer
 Records taken, for the spy  dispatcher to spy  1 to the input ring's write
+Track words                 builder pair to    2 to the result path's output register
+                            result path
 ==========================  =================  =============================================
 
 The bank-in-use level of each unit covers the records and transfers that
@@ -1082,10 +1095,11 @@ The check ``scripts/check_regions.py`` reads the synthesized netlist of the
 whole design and fails on any path of logic (LUT, carry, wide multiplexer,
 distributed-RAM read port or multiplier without registers) from a register
 of one region to a register of another. The regions are given by
-hierarchical name in the script. The track store and the result port are a
-region of the check whose crossings with the builder pairs and the
-arbitration units are listed as waived, because the kept-list path
-replaces them.
+hierarchical name in the script, and a register whose name is taken from
+the port of the next unit is placed by its source file. The check also
+fails on a register of one region's boundary file that synthesis merged
+with a register of another region, which it was seen to catch for the
+arbitration unit's buffer bit before those registers were kept.
 
 10 Test Vectors
 ===============
@@ -1567,15 +1581,15 @@ stage                                     ``link_clk``
 START taken by the builder                about 10        0.13 µs      0.13 µs
 Graph done at the builder                 START + 345     4.73 µs      4.81 µs
                                           and 351
-Graph taken by the engine                 2               4.76 µs      4.84 µs
-Main array, start decision to done        482 and 500     11.19 µs     11.51 µs
-Commit at the result buffer's input       19              11.44 µs     11.76 µs
+Graph taken by the engine                 4               4.79 µs      4.87 µs
+Main array, start decision to done        482 and 500     11.21 µs     11.53 µs
+Commit at the result buffer's input       19              11.47 µs     11.79 µs
 register after the last score
 Latest commit the core makes              START + 876     11.81 µs     11.81 µs
 Latest commit taken by the formatter      12 ``tx_clk``   11.88 µs     11.88 µs
                                           before the
                                           header
-Slack to the core's commit limit                          0.37 µs      0.05 µs
+Slack to the core's commit limit                          0.35 µs      0.03 µs
 ========================================  ==============  ===========  ===========
 
 START passes the record slice, the dispatcher's link and the record queue
@@ -1584,9 +1598,9 @@ same path, so the bounds of section 5.2, counted from START at the
 builder, hold in ``t0`` terms once START's own delay is added. The
 encoder takes the nodes as they arrive and finishes its own work (256 or
 268 cycles from the first record) before graph done in both columns. The
-engine takes the graph two cycles after graph done, through the
-registered handshake of section 9.3, and only once its node and edge link
-is empty, which the last edge reaches within the same two cycles. The
+engine takes the graph through the registered handshake of section 9.3
+and only once its node and edge link is empty, at most 4 cycles after
+graph done (the core unit runs without engine stalls measure 2 to 4). The
 main array starts at that take, because the first weight copy of the
 event runs ahead of it.
 
@@ -1600,11 +1614,12 @@ later than without the region boundaries, so the limit was lowered from
 limit crosses into ``tx_clk`` before the formatter's 11.88 µs, so the
 core's limit is the one that binds.
 
-Both columns close for every legal event. An event in which a candidate
-is dropped for a code error can release its row up to 6 cycles later
-(section 5.2), which leaves 22 cycles of slack at 128 edges and misses
-the 140-edge column by 2 cycles (0.03 µs), so at that cap such an event
-could leave as an incomplete header.
+Both columns close for every legal event, the 140-edge column by 2
+cycles. An event in which a candidate is dropped for a code error can
+release its row up to 6 cycles later (section 5.2), which leaves 20
+cycles of slack at 128 edges and misses the 140-edge column by 4 cycles
+(0.05 µs), so at that cap such an event could leave as an incomplete
+header.
 
 The top-level testbench reports, for every compared event, the slack from
 the commit seen on the transmit side to the header's send time. For the

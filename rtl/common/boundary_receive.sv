@@ -5,7 +5,9 @@
 module boundary_receive #(
   parameter int WIDTH = 8,
   // the queue's head is given from a register, one cycle later
-  parameter bit HEAD_REGISTER = 1'b0
+  parameter bit HEAD_REGISTER = 1'b0,
+  // the queue is a block RAM, whose read register is the head register
+  parameter bit BLOCK_RAM = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -20,7 +22,8 @@ module boundary_receive #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
   output logic             entry_valid,
-  output logic [WIDTH-1:0] entry_data
+  output logic [WIDTH-1:0] entry_data,
+  output logic             held
 );
 
   // The queue holds the sender's 16 credits, so it never overflows
@@ -36,8 +39,6 @@ module boundary_receive #(
   logic [WIDTH-1:0]      queue_head;
   logic                  pop;
 
-  (* ram_style = "distributed" *) logic [WIDTH-1:0] queue [1 << DEPTH_LOG2];
-
   // Entry register
   always_ff @(posedge clk) begin
     if (rst) taken <= 1'b0;
@@ -49,13 +50,27 @@ module boundary_receive #(
   assign entry_data  = taken_data;
 
   // Queue
-  always_ff @(posedge clk) begin
-    if (taken) queue[write_pointer] <= taken_data;
+  if (BLOCK_RAM) begin : block_gen
+    (* ram_style = "block" *) logic [WIDTH-1:0] queue [1 << DEPTH_LOG2];
+
+    always_ff @(posedge clk) begin
+      if (taken) queue[write_pointer] <= taken_data;
+    end
+
+    assign queue_head = queue[read_pointer];
+  end else begin : distributed_gen
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] queue [1 << DEPTH_LOG2];
+
+    always_ff @(posedge clk) begin
+      if (taken) queue[write_pointer] <= taken_data;
+    end
+
+    assign queue_head = queue[read_pointer];
   end
 
   assign queue_valid = count != '0;
-  assign queue_head  = queue[read_pointer];
   assign pop         = out_valid && out_ready;
+  assign held        = taken || queue_valid || out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -71,7 +71,8 @@ module pair_boundary (
     .out_ready   (head_ready),
     .out_data    (head),
     .entry_valid (entry_valid),
-    .entry_data  (entry)
+    .entry_data  (entry),
+    .held        ()
   );
 
   assign rec_valid  = head_valid ? {head[152], !head[152]} : 2'b00;

@@ -150,8 +150,10 @@ module result_path (
   logic [LANES-1:0][6:0]  read_pointer;
   logic [LANES-1:0]       take;
 
+  // Each queue is a block RAM read every cycle at its read pointer, so the
+  // head of a queue is seen one cycle after the pointer moves.
   for (genvar n = 0; n < LANES; n++) begin : queue_gen
-    (* ram_style = "distributed" *) logic [30:0] beats [64];
+    (* ram_style = "block" *) logic [30:0] beats [64];
 
     always_ff @(posedge clk) begin
       if (in_score_valid[n] != 2'b00)
@@ -168,7 +170,10 @@ module result_path (
       end
     end
 
-    assign head[n]   = beats[read_pointer[n][5:0]];
+    always_ff @(posedge clk) begin
+      head[n] <= beats[read_pointer[n][5:0]];
+    end
+
     assign filled[n] = write_pointer[n] != read_pointer[n];
   end
 
@@ -192,16 +197,24 @@ module result_path (
     take = picked ? 4'b0001 << picked_lane : 4'b0000;
   end
 
+  logic       picked_held;
+  logic [1:0] picked_lane_held;
+
+  always_ff @(posedge clk) begin
+    picked_held      <= !rst && picked;
+    picked_lane_held <= picked_lane;
+  end
+
   always_ff @(posedge clk) begin
     logic [30:0] beat;
     logic [1:0]  event_bits;
 
-    beat       = head[picked_lane];
-    event_bits = lane_event_bit[picked_lane];
-    score_valid  <= rst || !picked ? 2'b00 : beat[1:0];
+    beat       = head[picked_lane_held];
+    event_bits = lane_event_bit[picked_lane_held];
+    score_valid  <= rst || !picked_held ? 2'b00 : beat[1:0];
     score_slot   <= beat[13:2];
     score_value  <= beat[29:14];
-    score_buffer <= {event_bits[beat[30]], picked_lane};
+    score_buffer <= {event_bits[beat[30]], picked_lane_held};
   end
 
   // ==========================================================================

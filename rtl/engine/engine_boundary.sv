@@ -43,10 +43,11 @@ module engine_boundary (
   logic         head_ready;
   logic [103:0] head;
   logic         entry;
+  logic         held;
   logic         node_ready;
   logic         edge_ready;
 
-  boundary_receive #(.WIDTH (104)) item_link (
+  boundary_receive #(.WIDTH (104), .HEAD_REGISTER (1'b1), .BLOCK_RAM (1'b1)) item_link (
     .clk         (clk),
     .rst         (rst),
     .link_valid  (item_valid),
@@ -56,7 +57,8 @@ module engine_boundary (
     .out_ready   (head_ready),
     .out_data    (head),
     .entry_valid (entry),
-    .entry_data  ()
+    .entry_data  (),
+    .held        (held)
   );
 
   assign head_ready = head[103] ? edge_ready : node_ready;
@@ -76,7 +78,7 @@ module engine_boundary (
   logic [7:0] edges_seen;
   logic       bank_seen;
 
-  assign links_empty      = !head_valid && !entry;
+  assign links_empty      = !held;
   assign unit_graph_valid = offer_seen && armed && links_empty;
 
   always_ff @(posedge clk) begin

@@ -13,11 +13,11 @@ module tb_core;
   localparam int DRAIN_LIMIT    = 40000;
   // Builder bounds of the specification at 128 edges, from the record
   // input, which is up to 6 cycles ahead of the builder. The last edge is
-  // counted where the engine takes it, 3 cycles behind the pair.
+  // counted where the engine takes it, 4 cycles behind the pair.
   localparam int GRAPH_BOUND_START = 357;
-  localparam int EDGE_BOUND_START  = 359;
+  localparam int EDGE_BOUND_START  = 360;
   localparam int GRAPH_BOUND_END   = 206;
-  localparam int EDGE_BOUND_END    = 208;
+  localparam int EDGE_BOUND_END    = 209;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -268,10 +268,10 @@ module tb_core;
             fail($sformatf("lane %0d graph labels differ for event %0d", n, dut.lane_gen[n].lane_engine.unit.graph_info[15:0]));
         end
         // Times from the START and END records to graph done and to the last edge taken
-        $display("tb_core: lane %0d event %5d: %2d nodes %3d edges, graph %3d and last edge %3d cycles after START, %3d and %3d after END",
+        $display("tb_core: lane %0d event %5d: %2d nodes %3d edges, graph %3d and last edge %3d cycles after START, %3d and %3d after END, taken %0d after graph done",
                  n, dut.lane_gen[n].lane_engine.unit.graph_info[15:0], nodes_seen, dut.lane_gen[n].lane_engine.unit.graph_edges, graph_rise - start_cycle,
                  dut.lane_gen[n].lane_engine.unit.graph_edges == 0 ? 0 : last_edge - start_cycle, graph_rise - end_cycle,
-                 dut.lane_gen[n].lane_engine.unit.graph_edges == 0 ? 0 : last_edge - end_cycle);
+                 dut.lane_gen[n].lane_engine.unit.graph_edges == 0 ? 0 : last_edge - end_cycle, cycle - graph_rise);
         if (bound_check) begin
           if (graph_rise - start_cycle > GRAPH_BOUND_START)
             fail($sformatf("lane %0d event %0d: graph %0d cycles after START, bound %0d", n,
