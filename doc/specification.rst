@@ -210,13 +210,15 @@ after power-up. No timebase is taken within 1,400 cycles of a link reset,
 so that every event of the old timebase has left or been dropped first.
 
 ``t0`` is quantized to the ``link_clk`` cycle in which the collection stage
-sees it. The receive pipeline from the pins to that stage is 14 cycles for
-every lane (9 registers after the IDDRX2F, the gearbox and the deskew, with
-a spread of 13.7 to 14.5 cycles over the bit phase). The header of event k
-leaves the output pins 1,200 cycles after ``t0``, so the latency from the
-first input word is 12.00 µs within one ``link_clk`` cycle. It is the same
-for every event, and it stays the same across a relock while the sources'
-phases stay clear of the capture boundary of the cycle.
+sees it. The receive pipeline from the pins to the end of that cycle is 14
+cycles for every lane (9 registers after the IDDRX2F, the gearbox and the
+deskew, with a spread of 13.7 to 14.5 cycles over the bit phase). The
+header of event k leaves the output pins 1,200 cycles after ``t0`` plus the
+capture phase of the transmit handoff, 2.5 ns to 7.5 ns (section 12.2), so
+the latency from the first input word is 12.00 µs within one ``link_clk``
+cycle. It is the same for every event, and it stays the same across a
+relock while the sources' phases stay clear of the capture boundary of the
+cycle.
 
 4.2 Collection Window
 ---------------------
@@ -946,7 +948,8 @@ tx       The formatter and encoders restart and take the send time from the
          next ``t0``. An event whose copy was committed is sent whole if
          its deadline comes after that ``t0``, and an event whose deadline
          comes before it is not sent. The core side keeps the last commit
-         of each buffer and repeats it after the restart.
+         of each buffer and repeats it after the restart. The symbol grid
+         is taken from the timebase during the reset.
 host     The bus, the MAC and the PHY management master restart, and a
          management frame in progress is cut. Configuration registers
          (offsets, enable, threshold, active bank, link poll) and the
@@ -1004,7 +1007,14 @@ host     a register read or write             taken at that edge, because
 
 The symbol boundary of the output lanes may change once at a transmit
 reset, so the correlator's receiver must align again on the first IDLE
-slot after it. A second change before the next header is a fault.
+slot after it. A second change before the next header is a fault. To keep
+to one change, the timebase hands the transmit side its symbol grid, the
+number of cycles since the true ``t0`` modulo 5, in every cycle together
+with the ``t0`` pulse (section 12.2). This part of the handoff has no
+reset, so the formatter sets its slot phase from the grid while it is
+still in reset, and the first header after the restart finds the boundary
+already in place. After a new timebase of the link domain the grid moves
+as before, once, when no event is being sent.
 
 11.2 Per-Event State
 --------------------
@@ -1035,20 +1045,24 @@ result copy         commit, end of sending               overwrite
 
 The clocks are listed below.
 
-=================  =========  ============================================
-Clock              Frequency  Source
-=================  =========  ============================================
-``ref_clk``        100 MHz    LVDS pair on the upper-left PLL input
-``rx_eclk``        200 MHz    PLL_LINK, ECLKSYNCB in banks 6 and 7
-``link_clk``       100 MHz    CLKDIVF of ``rx_eclk``
-``tx_eclk``        200 MHz    PLL_TX, ECLKSYNCB in bank 3
-``tx_clk``         100 MHz    CLKDIVF of ``tx_eclk``
-``core_clk``       75 MHz     PLL_LOCAL from the oscillator
-``host_clk``       125 MHz    PLL_LOCAL, drives RGMII TXC in phase
-``rgmii_rx_clk``   125 MHz    PHY receive clock
-``osc_clk``        25 MHz     local oscillator
-``mdc``            1.953 MHz  ``host_clk`` divided by 64, PHY management
-=================  =========  ============================================
+===================  =========  ============================================
+Clock                Frequency  Source
+===================  =========  ============================================
+``ref_clk``          100 MHz    LVDS pair on the upper-left PLL input
+``rx_eclk``          200 MHz    PLL_LINK, ECLKSYNCB in banks 6 and 7
+``link_clk``         100 MHz    CLKDIVF of ``rx_eclk``
+``link_sample_clk``  100 MHz    PLL_LINK CLKOS2 on a global buffer, divider
+                                phase detector only
+``tx_eclk``          200 MHz    PLL_TX, ECLKSYNCB in bank 3
+``tx_clk``           100 MHz    CLKDIVF of ``tx_eclk``
+``tx_sample_clk``    100 MHz    PLL_TX CLKOS2 on a global buffer, divider
+                                phase detector only
+``core_clk``         75 MHz     PLL_LOCAL from the oscillator
+``host_clk``         125 MHz    PLL_LOCAL, drives RGMII TXC in phase
+``rgmii_rx_clk``     125 MHz    PHY receive clock
+``osc_clk``          25 MHz     local oscillator
+``mdc``              1.953 MHz  ``host_clk`` divided by 64, PHY management
+===================  =========  ============================================
 
 After every lock, each CLKDIVF output is compared with the reference and
 its divider is restarted until it has the one intended phase. Only then
@@ -1077,7 +1091,8 @@ C3    ``host_clk``         ``core_clk``         weight FIFO, Gray pointers
 C4    ``core_clk``         ``host_clk``         bank-in-use levels
 C5    ``core_clk``         ``tx_clk``           result buffer, commit pulse
 C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
-                                                ``t0`` pulse and event number
+                                                ``t0`` pulse, event number
+                                                and symbol grid
 C7    ``link_clk``         ``host_clk``         status levels and counters
 C8    ``osc_clk``          every domain         reset synchronizers
 C9    ``rgmii_rx_clk``     ``host_clk``         receive byte FIFO, Gray
@@ -1112,10 +1127,17 @@ The handoff from ``link_clk`` to ``tx_clk`` (C6) is a plain register
 transfer with no synchronizing margin of its own, so its routed delays are
 checked against a window derived from the phase that the clocking sets.
 After each lock ``link_clk`` rises 2.5 ns before the reference edge and
-``tx_clk`` 2.5 ns after it, both at the PLL outputs. A register loaded by
-``link_clk`` at time 0 is therefore captured by the ``tx_clk`` edge at the
-phase φ = 5.0 ns + S, where S is the routed skew between the two clock
-roots, and the edge one period T = 10 ns earlier must not see the new value.
+``tx_clk`` 2.5 ns after it, both at the PLL outputs. The routed skew S
+between the two clock roots adds to this, and a register loaded by
+``link_clk`` at time 0 is captured by the first ``tx_clk`` edge after it,
+at the capture phase
+
+  e = (5.0 ns + S) mod T
+
+with T = 10 ns. The edge one period earlier must not see the new value.
+The transmit side counts the send time from the capture edge, so the
+header leaves the pins e after the ``link_clk`` edge that section 4.1
+counts to.
 
 Each PLL holds its feedback input in phase with its own reference input,
 so its outputs lead the reference at its pin by the routed feedback delay.
@@ -1126,22 +1148,32 @@ global buffer. A data path that arrives at the capture register between
 A\ :sub:`min` and A\ :sub:`max` after the launch clock edge, clock-to-output
 and routing included, meets the window when
 
-  A\ :sub:`min` ≥ φ + C − T + U   (hold)
+  A\ :sub:`min` ≥ e + C − T + U   (hold)
 
-  A\ :sub:`max` + t\ :sub:`su` ≤ φ + C − U   (setup)
+  A\ :sub:`max` + t\ :sub:`su` ≤ e + C − U   (setup)
 
 where C is the routed delay of the capture clock from its global buffer to
 the register, t\ :sub:`su` the setup time that the routed timing report
 gives, and U = 1.0 ns the uncertainty. U covers the static phase error and
 jitter of both PLLs, the cell delays of ECLKSYNCB and CLKDIVF, which the
 timing model leaves out, and the hold time of the capture register. It is
-an assumed figure, not one taken from a device datasheet. With S = 0 the
-window runs from −4.0 ns to 4.0 ns less the setup time, so every routed
-path meets the hold side and the setup side allows 4.0 ns.
+an assumed figure, not one taken from a device datasheet.
+
+The capture phase must lie between 2.5 ns and 7.5 ns, so that the capture
+edge stays U + 1.5 ns from the launch edge and from the next ``link_clk``
+edge. The 1.5 ns is the budget of the register-to-register data path,
+whose routed arrival including setup is at most 1.13 ns in the runs below.
+The top-level testbench delays the reference into the model of PLL_TX by
+7.5 ns and 12.5 ns, which puts the capture phase at both ends of the range
+(tests ``tx_phase_early`` and ``tx_phase_late``), and measures the header
+11,999.5 ns to 12,004.7 ns after the first input word, against 12,002.0 ns
+to 12,002.2 ns with the nominal phase. The crossing check fails every
+routed run whose capture phase leaves the range, and checks every path of
+the handoff against the edge that captures it.
 
 The routed clock paths are given below. The figures are those of
-nextpnr-ecp5 for speed grade 8, and the full design routes these clocks
-the same way.
+nextpnr-ecp5 for speed grade 8 with the clocking placed alone
+(``make handoff``), and the full design routes these clocks the same way.
 
 ===============================  ============  ============
 Route                            ``link_clk``  ``tx_clk``
@@ -1152,26 +1184,53 @@ PLL output to global buffer      0.40 ns       0.40 ns
 Clock root after the reference   −0.05 ns      8.72 ns
 ===============================  ============  ============
 
-PLL_TX takes the reference through the fabric, so S = 8.77 ns and
-φ = 13.77 ns. The ``tx_clk`` edge at 3.77 ns after the launch therefore
-captures the new value, one cycle earlier than the latency count of the
-transmit side assumes, and the header leaves one ``tx_clk`` cycle early. The transfer
-itself stays clear of metastability, because the data arrives between
-0.71 ns and 1.02 ns against a window around the 3.77 ns edge that closes
-at 2.77 ns. This is a known fault. The fabric route moves with the
-placement: full run 10 gives S = 9.83 ns and φ = 14.83 ns, where the
-capturing edge lies 4.83 ns after the launch. The crossing check reports
-the fault on every routed run while the routed phase stays between 11.5 ns
-and 15.5 ns, where the capturing edge lies 1.5 ns to 5.5 ns after the
-launch, and then checks the data against the edge that actually captures
-it. A phase outside that range, or any path outside its window, fails the
-run.
+PLL_TX takes the reference through the fabric, so S is large and moves
+with the placement. The capture phase of each routed run is given below.
+
+==============================  =======  =======  =============  ============
+Run                             S        e        Data arrival   Setup bound
+==============================  =======  =======  =============  ============
+``make handoff``                8.77 ns  3.77 ns  0.70–1.13 ns   2.77 ns
+Full run 10, seed 1             9.83 ns  4.83 ns
+Full run 15, seed 1             9.73 ns  4.73 ns  0.71–1.13 ns   3.73 ns
+Full run 15, seed 2             9.33 ns  4.33 ns  0.70–1.13 ns   3.33 ns
+==============================  =======  =======  =============  ============
+
+Every run lies at least 1.27 ns inside the range. Setting ``tx_clk``
+against ``link_clk`` with PLL_TX's dynamic phase adjustment after each
+lock was not taken. It would add a phase-step sequence to every lock, with
+the divider aligned before the step and the static phase restored before
+each realignment, and it would move ``tx_eclk`` against the phase
+detector's samples, while the fixed relation above is met by every routed
+run so far with its margin.
 
 The window assumes that the phase detector of each divided clock decides
-correctly. Its sample registers are clocked through the fabric and see
-their PLL's CLKOS 3.6 ns to 4.7 ns late, so they sample within 1 ns of the
-toggle's edge rather than the 2.5 ns the detector was laid out for. This
-margin is not checked by the flow.
+correctly. The detector toggles a register on the divided clock and
+samples it on both edges of a sample clock from the same PLL. The divided
+clock rises on an edge clock edge, at one of two instants 5 ns apart, and
+the detector tells them apart, so each sample must lie at least 2.5 ns − U
+= 1.5 ns from both instants at which the toggle can change. The sample
+clock is CLKOS2 on a global buffer, set 0.75 VCO cycles (1.25 ns) after
+the feedback output CLKOS, while the edge clock is 2.5 ns after it. Once
+the toggle's clock-to-output and route are added, the samples lie near
+the middle of the 5 ns between two possible toggle edges. The crossing
+check computes the margin of every sample on every routed run from the
+clock roots, the sample clock's routed arrival and the toggle's routed
+delay.
+
+The margins are given below. Full run 15 predates the sample clock on
+CLKOS2 and clocked the detectors from CLKOS through the fabric, 0.6 ns to
+9.1 ns late, and its ``link_clk`` detector fails the check on both seeds.
+The full design has not been routed with CLKOS2.
+
+============================  ===================  ===================
+Run                           ``link_clk``         ``tx_clk``
+============================  ===================  ===================
+``make handoff``, CLKOS2      2.34 ns, 2.40 ns     2.34 ns, 2.37 ns
+``make handoff``, CLKOS       0.73 ns, 0.83 ns     0.05 ns, 0.26 ns
+Full run 15, seed 1, CLKOS    0.38 ns, 0.23 ns     1.95 ns, 1.61 ns
+Full run 15, seed 2, CLKOS    1.99 ns, 0.53 ns     1.62 ns, 2.18 ns
+============================  ===================  ===================
 
 13 Physics Figures
 ==================
