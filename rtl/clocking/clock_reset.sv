@@ -59,14 +59,21 @@ module clock_reset (
   // the reference and the oscillator. PLL_TX takes the lower-right PLL, next
   // to bank 3, and gets the reference through the fabric.
   // VCO 600 MHz. CLKOS (100 MHz) is the feedback, so it is aligned to the
-  // reference. CLKOP (200 MHz) is set 1.5 VCO cycles (2.5 ns) off it, which
-  // puts every edge clock edge half-way between two CLKOS edges and gives
-  // divider_phase 2.5 ns on either side of its samples.
+  // reference. CLKOP (200 MHz) is set 1.5 VCO cycles (2.5 ns) off it, so
+  // every edge clock edge lies half-way between two CLKOS edges.
+  // CLKOS2 (100 MHz) clocks divider_phase through a global buffer. It is set
+  // 0.75 VCO cycles (1.25 ns) after CLKOS, which centres the samples between
+  // the toggle's possible edges once the toggle's own clock-to-output and
+  // route (about 1 ns) are added.
   logic reference_pll_rst;
   logic link_pll_eclk;
+  logic link_feedback_clk;
+  logic link_pll_sample;
   logic link_sample_clk;
   logic link_pll_lock;
   logic tx_pll_eclk;
+  logic tx_feedback_clk;
+  logic tx_pll_sample;
   logic tx_sample_clk;
   logic tx_pll_lock;
 
@@ -76,16 +83,20 @@ module clock_reset (
     .CLKFB_DIV     (1),
     .CLKOP_DIV     (3),
     .CLKOS_DIV     (6),
+    .CLKOS2_DIV    (6),
     .CLKOP_ENABLE  ("ENABLED"),
     .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS2_ENABLE ("ENABLED"),
     .CLKOP_CPHASE  (3),
     .CLKOP_FPHASE  (4),
     .CLKOS_CPHASE  (5),
     .CLKOS_FPHASE  (0),
+    .CLKOS2_CPHASE (5),
+    .CLKOS2_FPHASE (6),
     .FEEDBK_PATH   ("CLKOS")
   ) pll_link (
     .CLKI          (ref_clk),
-    .CLKFB         (link_sample_clk),
+    .CLKFB         (link_feedback_clk),
     .PHASESEL1     (1'b0),
     .PHASESEL0     (1'b0),
     .PHASEDIR      (1'b0),
@@ -99,8 +110,8 @@ module clock_reset (
     .ENCLKOS2      (1'b0),
     .ENCLKOS3      (1'b0),
     .CLKOP         (link_pll_eclk),
-    .CLKOS         (link_sample_clk),
-    .CLKOS2        (),
+    .CLKOS         (link_feedback_clk),
+    .CLKOS2        (link_pll_sample),
     .CLKOS3        (),
     .LOCK          (link_pll_lock),
     .INTLOCK       (),
@@ -113,16 +124,20 @@ module clock_reset (
     .CLKFB_DIV     (1),
     .CLKOP_DIV     (3),
     .CLKOS_DIV     (6),
+    .CLKOS2_DIV    (6),
     .CLKOP_ENABLE  ("ENABLED"),
     .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS2_ENABLE ("ENABLED"),
     .CLKOP_CPHASE  (3),
     .CLKOP_FPHASE  (4),
     .CLKOS_CPHASE  (5),
     .CLKOS_FPHASE  (0),
+    .CLKOS2_CPHASE (5),
+    .CLKOS2_FPHASE (6),
     .FEEDBK_PATH   ("CLKOS")
   ) pll_tx (
     .CLKI          (ref_clk),
-    .CLKFB         (tx_sample_clk),
+    .CLKFB         (tx_feedback_clk),
     .PHASESEL1     (1'b0),
     .PHASESEL0     (1'b0),
     .PHASEDIR      (1'b0),
@@ -136,8 +151,8 @@ module clock_reset (
     .ENCLKOS2      (1'b0),
     .ENCLKOS3      (1'b0),
     .CLKOP         (tx_pll_eclk),
-    .CLKOS         (tx_sample_clk),
-    .CLKOS2        (),
+    .CLKOS         (tx_feedback_clk),
+    .CLKOS2        (tx_pll_sample),
     .CLKOS3        (),
     .LOCK          (tx_pll_lock),
     .INTLOCK       (),
@@ -246,6 +261,18 @@ module clock_reset (
   // after it, so a link_clk launch reaches a tx_clk flop 5 ns later.
   logic link_second_half_sample;
   logic tx_second_half_sample;
+
+  DCCA link_sample_buffer (
+    .CLKI (link_pll_sample),
+    .CE   (1'b1),
+    .CLKO (link_sample_clk)
+  );
+
+  DCCA tx_sample_buffer (
+    .CLKI (tx_pll_sample),
+    .CE   (1'b1),
+    .CLKO (tx_sample_clk)
+  );
 
   divider_phase link_phase (
     .divided_clk (link_clk),

@@ -13,6 +13,7 @@ module output_formatter #(
   input  logic [5:0]  t0_age,           // cycles the t0 pulse comes after the true t0
   input  logic [15:0] event_number,
   input  logic        timebase_valid,
+  input  logic [2:0]  grid,             // cycles since the true t0, modulo 5
 
   // Commits from the result buffer
   input  logic        commit_valid,
@@ -133,6 +134,15 @@ module output_formatter #(
 
   localparam logic [191:0] AGE_RESIDUE = residue_table();
 
+  // In reset the phase follows the grid, so the header of the first event
+  // after a restart finds the lanes' symbol boundary already in place.
+  logic [3:0] reset_sum;
+  logic [2:0] reset_phase;
+
+  assign reset_sum   = {1'b0, grid} + 4'd6 - {1'b0, GRID_OFFSET};
+  assign reset_phase = (reset_sum >= 4'd10) ? 3'(reset_sum - 4'd10) :
+                       (reset_sum >= 4'd5)  ? 3'(reset_sum - 4'd5)  : reset_sum[2:0];
+
   assign age_grid     = AGE_RESIDUE[3*t0_age +: 3];
   assign grid_sum     = {1'b0, now_grid} + {1'b0, GRID_OFFSET} + 4'd5 - {1'b0, age_grid};
   assign arm_grid     = (grid_sum >= 4'd10) ? 3'(grid_sum - 4'd10) :
@@ -211,7 +221,7 @@ module output_formatter #(
       header_fetch    <= 1'b0;
       header_complete <= 1'b0;
       header_event    <= '0;
-      phase           <= '0;
+      phase           <= reset_phase;
       slot_word       <= '0;
       slot_idle       <= 1'b1;
       sent_complete   <= 1'b0;

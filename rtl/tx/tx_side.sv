@@ -52,22 +52,25 @@ module tx_side #(
   // The header of an event leaves PREFETCH_DELAY + 11.5 cycles after its t0
   // pulse, less the pulse's t0_age:
   //   link launch register                 1
-  //   handoff to tx_clk                    1.5, tx_clk runs 5 ns behind link_clk
+  //   handoff to tx_clk                    1.5, at a capture phase of 5 ns
   //   prefetch to header decision          3
   //   decision, lane register, encoder,
   //   gearbox, ODDRX2F                     6
-  // so the first bit reaches the pins 5 ns after link_clk cycle 1200 less
-  // RECEIVE_LATENCY, counted from the true t0.
+  // RECEIVE_LATENCY runs from the pins to the end of the t0 pulse's cycle,
+  // so the count from the start of that cycle gains one cycle. The first bit
+  // then reaches the pins 1,200 cycles after the event's first input word
+  // plus the handoff's capture phase (2.5 to 7.5 ns), within the spread of
+  // the receive path.
   localparam int HANDOFF_CYCLES  = 2;
   localparam int PIPELINE_CYCLES = 3 + 6;
-  localparam int PREFETCH_DELAY  = rouen_pkg::LATENCY_CYCLES - RECEIVE_LATENCY -
+  localparam int PREFETCH_DELAY  = rouen_pkg::LATENCY_CYCLES - (RECEIVE_LATENCY - 1) -
                                    HANDOFF_CYCLES - PIPELINE_CYCLES;
 
   // ==========================================================================
   // t0 handoff, link_clk to tx_clk
   // ==========================================================================
-  // tx_clk is aligned by the clock sequencer to rise 5 ns after link_clk, so
-  // this crossing has a fixed latency and half a cycle of margin both ways.
+  // The capture edge is the first tx_clk edge after the launch, 2.5 to 7.5 ns
+  // later, which the crossing check holds on every routed run.
   logic        t0_launch;
   logic [5:0]  age_launch;
   logic [15:0] number_launch;
@@ -96,6 +99,39 @@ module tx_side #(
     .rst (tx_rst),
     .d   ({t0_launch, age_launch, valid_launch, number_launch}),
     .q   ({t0_tx, age_tx, valid_tx, number_tx})
+  );
+
+  // Symbol grid, cycles since the true t0 modulo 5. Its handoff has no reset,
+  // so the formatter takes the grid while it is still in reset and the lanes
+  // keep one symbol boundary from the end of a transmit reset.
+  logic [2:0] grid_count;
+  logic [2:0] grid_now;
+  logic [2:0] grid_launch;
+  logic [2:0] grid_tx;
+
+  function automatic logic [191:0] residue_table();
+    for (int value = 0; value < 64; value++) residue_table[3*value +: 3] = 3'(value % 5);
+  endfunction
+
+  localparam logic [191:0] AGE_RESIDUE = residue_table();
+
+  assign grid_now = t0 ? AGE_RESIDUE[3*t0_age +: 3] : grid_count;
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst) begin
+      grid_count  <= '0;
+      grid_launch <= '0;
+    end else begin
+      grid_count  <= (grid_now == 3'd4) ? 3'd0 : grid_now + 3'd1;
+      grid_launch <= grid_now;
+    end
+  end
+
+  sync_bit #(.WIDTH(3)) grid_handoff (
+    .clk (tx_clk),
+    .rst (1'b0),
+    .d   (grid_launch),
+    .q   (grid_tx)
   );
 
   // ==========================================================================
@@ -142,6 +178,7 @@ module tx_side #(
     .t0_age          (age_tx),
     .event_number    (number_tx),
     .timebase_valid  (valid_tx),
+    .grid            (grid_tx),
     .commit_valid    (commit_valid),
     .commit_event    (commit_event),
     .read_enable     (read_enable),

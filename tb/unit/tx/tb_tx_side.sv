@@ -8,12 +8,14 @@ module tb_tx_side;
 
   import tb_line_code_pkg::*;
 
-  parameter int RECEIVE_LATENCY = 0;
+  parameter int RECEIVE_LATENCY = 1;
 
   localparam int  EVENTS      = 34;
   localparam real LINK_PERIOD = 10000.0;
-  // first header bit on the pins, after the true t0 (tx_clk runs 5 ns late)
-  localparam real SEND_DELAY  = (rouen_pkg::LATENCY_CYCLES - RECEIVE_LATENCY) * LINK_PERIOD + 5000.0;
+  // First header bit on the pins, after the true t0 (tx_clk runs 5 ns late).
+  // The receive latency ends with the t0 pulse's cycle, so the true t0 lies
+  // RECEIVE_LATENCY - 1 cycles before the start of that cycle.
+  localparam real SEND_DELAY  = rouen_pkg::LATENCY_CYCLES * LINK_PERIOD + 5000.0;
 
   // ==========================================================================
   // Clocks: link_clk rises at 10n + 5 ns, tx_clk and tx_eclk at 10n ns
@@ -177,7 +179,7 @@ module tb_tx_side;
         t0             <= 1'b1;
         t0_age         <= 6'(pulse_age[k]);
         event_number   <= 16'(k);
-        true_t0[k]     = $realtime - pulse_age[k] * LINK_PERIOD;
+        true_t0[k]     = $realtime - (pulse_age[k] + RECEIVE_LATENCY - 1) * LINK_PERIOD;
       end
     end
     if (link_cycle == pulse_cycle[19] + 100) timebase_valid <= 1'b0;
