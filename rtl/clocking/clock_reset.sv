@@ -61,19 +61,17 @@ module clock_reset (
   // VCO 600 MHz. CLKOS (100 MHz) is the feedback, so it is aligned to the
   // reference. CLKOP (200 MHz) is set 1.5 VCO cycles (2.5 ns) off it, so
   // every edge clock edge lies half-way between two CLKOS edges.
-  // CLKOS2 (100 MHz) clocks divider_phase through a global buffer. It is set
-  // 0.75 VCO cycles (1.25 ns) after CLKOS, which centres the samples between
-  // the toggle's possible edges once the toggle's own clock-to-output and
-  // route (about 1 ns) are added.
+  // CLKOS2 (100 MHz) clocks divider_phase on a global buffer. It is set 0.75
+  // VCO cycles (1.25 ns) after CLKOS, which centres the samples between the
+  // toggle's possible edges once the toggle's clock-to-output and route
+  // (about 1 ns) are added.
   logic reference_pll_rst;
   logic link_pll_eclk;
   logic link_feedback_clk;
-  logic link_pll_sample;
   logic link_sample_clk;
   logic link_pll_lock;
   logic tx_pll_eclk;
   logic tx_feedback_clk;
-  logic tx_pll_sample;
   logic tx_sample_clk;
   logic tx_pll_lock;
 
@@ -111,7 +109,7 @@ module clock_reset (
     .ENCLKOS3      (1'b0),
     .CLKOP         (link_pll_eclk),
     .CLKOS         (link_feedback_clk),
-    .CLKOS2        (link_pll_sample),
+    .CLKOS2        (link_sample_clk),
     .CLKOS3        (),
     .LOCK          (link_pll_lock),
     .INTLOCK       (),
@@ -152,7 +150,7 @@ module clock_reset (
     .ENCLKOS3      (1'b0),
     .CLKOP         (tx_pll_eclk),
     .CLKOS         (tx_feedback_clk),
-    .CLKOS2        (tx_pll_sample),
+    .CLKOS2        (tx_sample_clk),
     .CLKOS3        (),
     .LOCK          (tx_pll_lock),
     .INTLOCK       (),
@@ -261,18 +259,6 @@ module clock_reset (
   // after it, so a link_clk launch reaches a tx_clk flop 5 ns later.
   logic link_second_half_sample;
   logic tx_second_half_sample;
-
-  DCCA link_sample_buffer (
-    .CLKI (link_pll_sample),
-    .CE   (1'b1),
-    .CLKO (link_sample_clk)
-  );
-
-  DCCA tx_sample_buffer (
-    .CLKI (tx_pll_sample),
-    .CE   (1'b1),
-    .CLKO (tx_sample_clk)
-  );
 
   divider_phase link_phase (
     .divided_clk (link_clk),

@@ -71,6 +71,10 @@ module EHXPLLL (
   // VCO cycles from a common origin. CLKFB is not used. Dynamic phase
   // stepping, standby and the clock enables are not modelled.
   //
+  // input_delay_ps delays CLKI inside the model, as the route of the
+  // reference to a PLL that takes it through the fabric does. A testbench
+  // sets it by hierarchical reference.
+  //
   // The lock time is an assumed figure (10 us), not a datasheet value. It can
   // be changed with the LOCK_TIME_US parameter or for every instance with
   // +pll_lock_us=<value>.
@@ -89,6 +93,7 @@ module EHXPLLL (
   reg     enabled [0:3];
   real    lock_time_ps;
   real    lock_time_arg;
+  real    input_delay_ps = 0.0;
 
   function real vco_phase(input integer cphase, input integer fphase);
     vco_phase = cphase + fphase / 8.0;
@@ -225,7 +230,7 @@ module EHXPLLL (
   task schedule_period;
     begin
       for (i = 0; i < 4; i = i + 1) anchor_phase[i] = anchor_phase[i] + ratio[i];
-      anchor_time   = $realtime;
+      anchor_time   = $realtime + input_delay_ps;
       anchor_period = period;
       running       = 1'b1;
     end
