@@ -43,7 +43,7 @@ python3 scripts/pnr_summary.py "$run/report.json" "$run/nextpnr.log" \
 cat "$run/summary.txt"
 python3 scripts/check_crossings.py "$run/report.json" --clock-paths "$run/clock_paths.json" \
   --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt \
-  > "$run/crossings.txt" 2>&1 || status=${status:-1}
+  --phase-detectors flow/phase_detectors.txt > "$run/crossings.txt" 2>&1 || status=${status:-1}
 cat "$run/crossings.txt"
 python3 scripts/placement_png.py "$run/routed.json" "$run/placement.png" > "$run/placement.txt" || true
 

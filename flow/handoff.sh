@@ -83,4 +83,5 @@ nextpnr-ecp5 $device --speed 8 \
   --log "$build/nextpnr.log" > /dev/null 2>&1 || { grep -E "ERROR|Error" "$build/nextpnr.log"; exit 1; }
 
 python3 scripts/check_crossings.py "$build/report.json" --clock-paths "$build/clock_paths.json" \
-  --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt
+  --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt \
+  --phase-detectors flow/phase_detectors.txt

@@ -65,17 +65,17 @@ def check_handoff(handoff, nets, report, clock_paths, known, faults, notes):
         roots[clock] = clock_paths[clock]
     routed_phase = phase + roots[sink]["offset"] - roots[source]["offset"]
 
-    # A listed fault moves the capture to the edge the routed phase gives.
-    edge = routed_phase
+    # The first capture edge after the launch takes the data. It must lie in
+    # the design range, or in the range of a listed fault.
+    edge = routed_phase - period * math.floor(routed_phase / period)
+    low, high = handoff["low"], handoff["high"]
     if listed is not None:
         low, high, cause = listed
-        if low <= routed_phase <= high:
-            edge = routed_phase - period * math.floor(routed_phase / period)
-            notes.append(f"known fault {source} to {sink}: routed phase {routed_phase:.2f} ns, "
-                         f"captured at {edge:.2f} ns, {cause}")
-        else:
-            faults.append(f"{source} to {sink}: routed phase {routed_phase:.2f} ns is outside the "
-                          f"listed {low:.2f} to {high:.2f} ns")
+        notes.append(f"known fault {source} to {sink}: routed phase {routed_phase:.2f} ns, "
+                     f"captured at {edge:.2f} ns, {cause}")
+    if not low <= edge <= high:
+        faults.append(f"{source} to {sink}: routed phase {routed_phase:.2f} ns puts the capture edge "
+                      f"at {edge:.2f} ns, outside {low:.2f} to {high:.2f} ns")
 
     summary = dict(paths=0, earliest=math.inf, latest=-math.inf, hold=-math.inf, setup=math.inf)
     for net, endpoint in nets:
@@ -113,6 +113,63 @@ def check_handoff(handoff, nets, report, clock_paths, known, faults, notes):
 
 
 # ============================================================================
+# Divider phase detectors
+# ============================================================================
+def check_detector(detector, report, clock_paths, periods, faults):
+    """Distance of each sample of the toggle from the nearest edge the toggle can take."""
+    instance, divided, sample = detector["instance"], detector["divided"], detector["sample"]
+    eclk_period, uncertainty = detector["eclk_period"], detector["uncertainty"]
+    bound = eclk_period / 2 - uncertainty
+    for clock in (divided, sample):
+        if clock not in clock_paths:
+            faults.append(f"{instance}: no routed clock path of {clock}")
+            return []
+    toggle = [net for net in report["detailed_net_timings"]
+              if net["driver"].startswith(f"{instance}.toggle") and net.get("port") == "Q"]
+    if len(toggle) != 1:
+        faults.append(f"{instance}: {len(toggle)} toggle nets in the report, expected 1")
+        return []
+    net = toggle[0]
+    launch_arrivals = clock_paths[divided]["arrivals"]
+    sample_arrivals = clock_paths[sample]["arrivals"]
+    if net["driver"] not in launch_arrivals:
+        faults.append(f"{net['driver']}: not clocked by {divided}")
+        return []
+    if sample not in periods:
+        faults.append(f"{instance}: {sample} has no constraint")
+        return []
+    sample_period = periods[sample]
+
+    # Toggle edges and sample instants in ns after the reference edge at its pin.
+    # The divided clock rises on an edge clock edge, detector["phase"] after the
+    # sample clock at the PLL outputs, or a whole edge clock period later.
+    toggle_root = clock_paths[divided]["offset"] + detector["phase"] + launch_arrivals[net["driver"]]
+    rows = []
+    for endpoint in net.get("endpoints", []):
+        cell = endpoint["cell"]
+        if not re.match(rf"{re.escape(instance)}\.at_(rise|fall)", cell):
+            continue
+        match = EDGE.match(endpoint.get("event") or "")
+        if not match or plain(match.group(2)) != sample or cell not in sample_arrivals:
+            faults.append(f"{cell}: sample register not clocked by {sample}")
+            continue
+        instant = clock_paths[sample]["offset"] + sample_arrivals[cell]
+        if match.group(1) == "negedge":
+            instant += sample_period / 2
+        earliest = toggle_root + min(endpoint["delay"]) - instant
+        earliest -= eclk_period * math.floor(earliest / eclk_period)
+        latest = earliest + max(endpoint["delay"]) - min(endpoint["delay"])
+        margin = min(earliest, eclk_period - latest)
+        rows.append((cell, earliest, margin, bound))
+        if margin < bound:
+            faults.append(f"{cell}: samples {margin:.2f} ns from an edge of the toggle, "
+                          f"under the {bound:.2f} ns bound")
+    if len(rows) != 2:
+        faults.append(f"{instance}: {len(rows)} samples of the toggle found, expected 2")
+    return rows
+
+
+# ============================================================================
 # Main
 # ============================================================================
 def main():
@@ -133,6 +190,9 @@ def main():
                         help="routed clock paths written by scripts/clock_paths.py")
     parser.add_argument("--known-faults",
                         help="file of handoffs whose routed phase is a known fault: from, to, low, high, cause")
+    parser.add_argument("--phase-detectors", required=True,
+                        help="file of divider phase detectors: instance, divided clock, sample clock, "
+                             "edge clock period, edge clock phase and uncertainty in ns")
     args = parser.parse_args()
 
     report = json.load(open(args.report_json))
@@ -141,9 +201,10 @@ def main():
     clock_paths = {plain(clock): path for clock, path in json.load(open(args.clock_paths)).items()}
     periods = {plain(clock): 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
     handoffs = {}
-    for source, sink, period, phase, uncertainty in read_rows(args.fixed_phase, 5):
-        handoffs[(source, sink)] = dict(zip(["from", "to", "period", "phase", "uncertainty"],
-                                            [source, sink, float(period), float(phase), float(uncertainty)]))
+    for source, sink, period, phase, low, high, uncertainty in read_rows(args.fixed_phase, 7):
+        handoffs[(source, sink)] = dict(zip(["from", "to", "period", "phase", "low", "high", "uncertainty"],
+                                            [source, sink] + [float(value) for value in
+                                                              (period, phase, low, high, uncertainty)]))
     if not handoffs:
         sys.exit(f"check_crossings: {args.fixed_phase} lists no handoff")
     known = {}
@@ -209,6 +270,18 @@ def main():
                   f"{summary['latest']:8.2f} {summary['setup']:9.2f}")
     for (source, sink) in known:
         faults.append(f"{source} to {sink}: listed as a known fault but not a fixed-phase handoff")
+
+    # Divider phase detectors
+    detectors = [dict(zip(["instance", "divided", "sample"], row[:3]),
+                      eclk_period=float(row[3]), phase=float(row[4]), uncertainty=float(row[5]))
+                 for row in read_rows(args.phase_detectors, 6)]
+    if not detectors:
+        sys.exit(f"check_crossings: {args.phase_detectors} lists no phase detector")
+    print()
+    print(f"{'sample register':48s} {'toggle ns':>10s} {'margin ns':>10s} {'bound ns':>9s}")
+    for detector in detectors:
+        for cell, earliest, margin, bound in check_detector(detector, report, clock_paths, periods, faults):
+            print(f"{cell:48s} {earliest:10.2f} {margin:10.2f} {bound:9.2f}")
     for note in notes:
         print(note)
     if faults:
