@@ -57,6 +57,10 @@ TESTS = {
     "r14_activate_then_write":  dict(case="r14_activate_then_write"),
     "r14_activate_during_write": dict(case="r14_activate_during_write"),
     "host_path":              dict(case="smoke", plusargs=["+host_path"], lead_in=3600),
+    "tx_phase_early":         dict(case="r3_reference_loss", reference=(8, 20, 160),
+                                   plusargs=["+tx_skew=7500"]),
+    "tx_phase_late":          dict(case="r3_reference_loss", reference=(8, 20, 160),
+                                   plusargs=["+tx_skew=12500"]),
 }
 
 # Checks of the testbench itself, on a stand-in that echoes the expected words.

@@ -54,6 +54,9 @@
 // Result commit as the transmit side sees it
 // ============================================================================
 `define TB_TX_CLK              dut.tx_clk
+`ifndef TB_LOOPBACK
+`define TB_TX_PLL              dut.clocks.pll_tx
+`endif
 `define TB_COMMIT_PULSE        dut.commit_pulse
 `define TB_COMMIT_NUMBER       dut.commit_number
 

@@ -98,6 +98,7 @@ module tb_top;
   int     osc_period_ps   = 39999;
   int     rgmii_period_ps = 8000;
   int     reset_hold_ps   = 200000;
+  int     tx_skew_ps      = 0;
   logic   busy_probe      = 1'b0;
   logic   host_path       = 1'b0;
   logic   builder_probe   = 1'b0;
@@ -142,6 +143,7 @@ module tb_top;
     void'($value$plusargs("osc_period=%d", osc_period_ps));
     void'($value$plusargs("rgmii_period=%d", rgmii_period_ps));
     void'($value$plusargs("reset_hold=%d", reset_hold_ps));
+    void'($value$plusargs("tx_skew=%d", tx_skew_ps));
     busy_probe = $test$plusargs("busy_probe");
     host_path  = $test$plusargs("host_path");
     builder_probe = $test$plusargs("builder_probe");
@@ -168,6 +170,13 @@ module tb_top;
              case_path, symbol_count, event_count, preamble, four_state ? "four-state" : "two-state");
     $display("tb_top: source phase %0d + %0d*s ps, wander %0d ps at %0d ppm, jitter %0d ps, seed %0d",
              phase_base_ps, phase_step_ps, wander_ps, drift_ppm, jitter_ps, seed);
+
+    // Reference route into PLL_TX, so that tx_clk takes a routed phase
+    // against link_clk instead of the nominal 5 ns.
+`ifndef TB_LOOPBACK
+    `TB_TX_PLL.input_delay_ps = tx_skew_ps;
+    if (tx_skew_ps != 0) $display("tb_top: reference reaches PLL_TX %0d ps late", tx_skew_ps);
+`endif
     case_loaded = 1'b1;
   end
 
