@@ -1162,18 +1162,19 @@ an assumed figure, not one taken from a device datasheet.
 The capture phase must lie between 2.5 ns and 7.5 ns, so that the capture
 edge stays U + 1.5 ns from the launch edge and from the next ``link_clk``
 edge. The 1.5 ns is the budget of the register-to-register data path,
-whose routed arrival including setup is at most 1.13 ns in the runs below.
+whose routed arrival including setup is at most 1.15 ns in the runs below.
 The top-level testbench delays the reference into the model of PLL_TX by
 7.5 ns and 12.5 ns, which puts the capture phase at both ends of the range
 (tests ``tx_phase_early`` and ``tx_phase_late``), and measures the header
 11,999.5 ns to 12,004.7 ns after the first input word, against 12,002.0 ns
-to 12,002.2 ns with the nominal phase. The crossing check fails every
-routed run whose capture phase leaves the range, and checks every path of
-the handoff against the edge that captures it.
+to 12,002.2 ns with the nominal phase (commit e6b88df). The crossing check
+fails every routed run whose capture phase leaves the range, and checks
+every path of the handoff against the edge that captures it.
 
 The routed clock paths are given below. The figures are those of
 nextpnr-ecp5 for speed grade 8 with the clocking placed alone
-(``make handoff``), and the full design routes these clocks the same way.
+(``make handoff``, commit 32b184a), and the full design routes these clocks
+the same way.
 
 ===============================  ============  ============
 Route                            ``link_clk``  ``tx_clk``
@@ -1190,8 +1191,8 @@ with the placement. The capture phase of each routed run is given below.
 ==============================  =======  =======  =============  ============
 Run                             S        e        Data arrival   Setup bound
 ==============================  =======  =======  =============  ============
-``make handoff``                8.77 ns  3.77 ns  0.70–1.13 ns   2.77 ns
-Full run 10, seed 1             9.83 ns  4.83 ns
+``make handoff``, 32b184a       8.77 ns  3.77 ns  0.70–0.94 ns   2.77 ns
+Full run 10, seed 1             9.83 ns  4.83 ns  0.70–1.15 ns   3.83 ns
 Full run 15, seed 1             9.73 ns  4.73 ns  0.71–1.13 ns   3.73 ns
 Full run 15, seed 2             9.33 ns  4.33 ns  0.70–1.13 ns   3.33 ns
 ==============================  =======  =======  =============  ============
@@ -1218,18 +1219,19 @@ check computes the margin of every sample on every routed run from the
 clock roots, the sample clock's routed arrival and the toggle's routed
 delay.
 
-The margins are given below. Full run 15 predates the sample clock on
-CLKOS2 and clocked the detectors from CLKOS through the fabric, 0.6 ns to
-9.1 ns late, and its ``link_clk`` detector fails the check on both seeds.
+The margins are given below, two samples for each detector, all read by
+the check of commit 32b184a. Full run 15 and ``make handoff`` at commit
+1b4809d predate the sample clock on CLKOS2 and clocked the detectors from
+CLKOS through the fabric, 0.6 ns to 9.1 ns late, and they fail the check.
 The full design has not been routed with CLKOS2.
 
 ============================  ===================  ===================
 Run                           ``link_clk``         ``tx_clk``
 ============================  ===================  ===================
-``make handoff``, CLKOS2      2.34 ns, 2.40 ns     2.34 ns, 2.37 ns
-``make handoff``, CLKOS       0.73 ns, 0.83 ns     0.05 ns, 0.26 ns
-Full run 15, seed 1, CLKOS    0.38 ns, 0.23 ns     1.95 ns, 1.61 ns
-Full run 15, seed 2, CLKOS    1.99 ns, 0.53 ns     1.62 ns, 2.18 ns
+``make handoff``, 32b184a     2.42 ns, 2.20 ns     2.35 ns, 2.40 ns
+``make handoff``, 1b4809d     0.73 ns, 0.83 ns     0.05 ns, 0.26 ns
+Full run 15, seed 1           0.38 ns, 0.23 ns     1.95 ns, 1.61 ns
+Full run 15, seed 2           1.99 ns, 0.53 ns     1.62 ns, 2.18 ns
 ============================  ===================  ===================
 
 13 Physics Figures
