@@ -1166,8 +1166,8 @@ whose routed arrival including setup is at most 1.15 ns in the runs below.
 The top-level testbench delays the reference into the model of PLL_TX by
 7.5 ns and 12.5 ns, which puts the capture phase at both ends of the range
 (tests ``tx_phase_early`` and ``tx_phase_late``), and measures the header
-11,999.5 ns to 12,004.7 ns after the first input word, against 12,002.0 ns
-to 12,002.2 ns with the nominal phase (commit e6b88df). The crossing check
+11,999.5 ns to 12,004.7 ns after the first input word, against 12,001.9 ns
+to 12,002.3 ns with the nominal phase in the other tests (commit e6b88df). The crossing check
 fails every routed run whose capture phase leaves the range, and checks
 every path of the handoff against the edge that captures it.
 
