@@ -1216,8 +1216,9 @@ the feedback output CLKOS, while the edge clock is 2.5 ns after it. Once
 the toggle's clock-to-output and route are added, the samples lie near
 the middle of the 5 ns between two possible toggle edges. The crossing
 check computes the margin of every sample on every routed run from the
-clock roots, the sample clock's routed arrival and the toggle's routed
-delay.
+clock roots, the static phases of the two PLL outputs as the routed
+netlist sets them, the sample clock's routed arrival and the toggle's
+routed delay. A report without the phase settings fails the check.
 
 The margins are given below, two samples for each detector, all read by
 the check of commit 32b184a. Full run 15 and ``make handoff`` at commit
