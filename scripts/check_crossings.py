@@ -139,11 +139,19 @@ def check_detector(detector, report, clock_paths, periods, faults):
         faults.append(f"{instance}: {sample} has no constraint")
         return []
     sample_period = periods[sample]
+    launch_path, sample_path = clock_paths[divided], clock_paths[sample]
+    if launch_path.get("pll") is None or launch_path.get("pll") != sample_path.get("pll") or \
+            launch_path.get("vco_phase") is None or sample_path.get("vco_phase") is None:
+        faults.append(f"{instance}: {divided} and {sample} do not come from one PLL with known phases")
+        return []
 
     # Toggle edges and sample instants in ns after the reference edge at its pin.
-    # The divided clock rises on an edge clock edge, detector["phase"] after the
-    # sample clock at the PLL outputs, or a whole edge clock period later.
-    toggle_root = clock_paths[divided]["offset"] + detector["phase"] + launch_arrivals[net["driver"]]
+    # The divided clock rises on an edge clock edge, whose static phase after the
+    # sample clock follows from the two PLL outputs' settings, or a whole edge
+    # clock period later.
+    vco_period = sample_period / sample_path["divider"]
+    phase = (launch_path["vco_phase"] - sample_path["vco_phase"]) * vco_period
+    toggle_root = launch_path["offset"] + phase + launch_arrivals[net["driver"]]
     rows = []
     for endpoint in net.get("endpoints", []):
         cell = endpoint["cell"]
@@ -192,7 +200,7 @@ def main():
                         help="file of handoffs whose routed phase is a known fault: from, to, low, high, cause")
     parser.add_argument("--phase-detectors", required=True,
                         help="file of divider phase detectors: instance, divided clock, sample clock, "
-                             "edge clock period, edge clock phase and uncertainty in ns")
+                             "edge clock period and uncertainty in ns")
     args = parser.parse_args()
 
     report = json.load(open(args.report_json))
@@ -273,8 +281,8 @@ def main():
 
     # Divider phase detectors
     detectors = [dict(zip(["instance", "divided", "sample"], row[:3]),
-                      eclk_period=float(row[3]), phase=float(row[4]), uncertainty=float(row[5]))
-                 for row in read_rows(args.phase_detectors, 6)]
+                      eclk_period=float(row[3]), uncertainty=float(row[4]))
+                 for row in read_rows(args.phase_detectors, 5)]
     if not detectors:
         sys.exit(f"check_crossings: {args.phase_detectors} lists no phase detector")
     print()

@@ -17,6 +17,12 @@ REGISTER_CLOCKS = {"TRELLIS_FF": {"CLK"}, "IOLOGIC": {"CLK"}, "DP16KD": {"CLKA",
                    "TRELLIS_COMB": {"WCK"}}
 
 
+def parameter(cell, name):
+    """Integer parameter of a cell, which the netlist may give as a bit string."""
+    value = str(cell.params[name])
+    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
+
+
 def delay_ns(net, user):
     return ctx.getNetinfoRouteDelay(net, user) / 1000.0
 
@@ -47,8 +53,14 @@ def reference_edge(net_name, seen):
         into = delay_ns(reference, user_of(reference, driver.name, "CLKI"))
         back = delay_ns(feedback, user_of(feedback, driver.name, "CLKFB"))
         steps = upstream["steps"] + [(f"{driver.name}.CLKI", into), (f"{driver.name}.CLKFB", -back)]
+        # Static phase of the output in VCO cycles, zero when CPHASE is DIV - 1
+        output = net.driver.port
+        divider = parameter(driver, f"{output}_DIV")
+        vco_phase = (parameter(driver, f"{output}_CPHASE") - (divider - 1) +
+                     parameter(driver, f"{output}_FPHASE") / 8.0)
         return {"source": upstream["source"], "offset": upstream["offset"] + into - back,
-                "steps": steps, "pll": driver.name, "output": net.driver.port}
+                "steps": steps, "pll": driver.name, "output": output, "divider": divider,
+                "vco_phase": vco_phase}
     if driver.type in CLOCK_CELLS and driver.name not in seen:
         seen.add(driver.name)
         clock_in, _ = CLOCK_CELLS[driver.type]
@@ -82,6 +94,8 @@ for name, net in ctx.nets:
         "source":   path["source"],
         "pll":      path.get("pll"),
         "output":   path.get("output"),
+        "divider":  path.get("divider"),
+        "vco_phase": path.get("vco_phase"),
         "offset":   path["offset"],
         "steps":    path["steps"],
         "arrivals": arrivals,
