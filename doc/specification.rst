@@ -1162,7 +1162,7 @@ an assumed figure, not one taken from a device datasheet.
 The capture phase must lie between 2.5 ns and 7.5 ns, so that the capture
 edge stays U + 1.5 ns from the launch edge and from the next ``link_clk``
 edge. The 1.5 ns is the budget of the register-to-register data path,
-whose routed arrival including setup is at most 1.15 ns in the runs below.
+whose routed arrival including setup is at most 1.17 ns in the runs below.
 The top-level testbench delays the reference into the model of PLL_TX by
 7.5 ns and 12.5 ns, which puts the capture phase at both ends of the range
 (tests ``tx_phase_early`` and ``tx_phase_late``), and measures the header
@@ -1195,6 +1195,7 @@ Run                             S        e        Data arrival   Setup bound
 Full run 10, seed 1             9.83 ns  4.83 ns  0.70–1.15 ns   3.83 ns
 Full run 15, seed 1             9.73 ns  4.73 ns  0.71–1.13 ns   3.73 ns
 Full run 15, seed 2             9.33 ns  4.33 ns  0.70–1.13 ns   3.33 ns
+Full run 16, seed 1             9.48 ns  4.48 ns  0.72–1.17 ns   3.48 ns
 ==============================  =======  =======  =============  ============
 
 Every run lies at least 1.27 ns inside the range. Setting ``tx_clk``
@@ -1220,11 +1221,13 @@ clock roots, the static phases of the two PLL outputs as the routed
 netlist sets them, the sample clock's routed arrival and the toggle's
 routed delay. A report without the phase settings fails the check.
 
-The margins are given below, two samples for each detector, all read by
-the check of commit 32b184a. Full run 15 and ``make handoff`` at commit
-1b4809d predate the sample clock on CLKOS2 and clocked the detectors from
-CLKOS through the fabric, 0.6 ns to 9.1 ns late, and they fail the check.
-The full design has not been routed with CLKOS2.
+The margins are given below, two samples for each detector. Full run 15
+and ``make handoff`` at commit 1b4809d predate the sample clock on CLKOS2
+and clocked the detectors from CLKOS through the fabric, 0.6 ns to 9.1 ns
+late, and they fail the check. Their margins, and those of ``make
+handoff`` at commit 32b184a, were read by the check of that commit, which
+took the static phase from the flow file. Full run 16 was read by the
+check of commit 22c4693.
 
 ============================  ===================  ===================
 Run                           ``link_clk``         ``tx_clk``
@@ -1233,6 +1236,7 @@ Run                           ``link_clk``         ``tx_clk``
 ``make handoff``, 1b4809d     0.73 ns, 0.83 ns     0.05 ns, 0.26 ns
 Full run 15, seed 1           0.38 ns, 0.23 ns     1.95 ns, 1.61 ns
 Full run 15, seed 2           1.99 ns, 0.53 ns     1.62 ns, 2.18 ns
+Full run 16, seed 1           2.36 ns, 2.36 ns     2.22 ns, 1.76 ns
 ============================  ===================  ===================
 
 13 Physics Figures
