@@ -59,6 +59,10 @@ TESTS = {
     "r16_silent_source":      dict(case="r16_silent_source"),
     "r16_late_start":         dict(case="r16_late_start"),
     "host_path":              dict(case="smoke", plusargs=["+host_path"], lead_in=3600),
+    "tx_phase_early":         dict(case="r3_reference_loss", reference=(8, 20, 160),
+                                   plusargs=["+tx_skew=7500"]),
+    "tx_phase_late":          dict(case="r3_reference_loss", reference=(8, 20, 160),
+                                   plusargs=["+tx_skew=12500"]),
 }
 
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
