@@ -388,57 +388,14 @@ in about 100 µs. The first frame may be sent 1 µs after the host domain
 leaves reset, and an activation is answered with error until the link
 domain is out of reset.
 
-7 RGMII Timing Budget
-=====================
+7 RGMII Timing
+==============
 
-The receive side expects the PHY to delay RXC inside itself, so clock and
-data arrive centred at the FPGA pins. Each data input passes the
-``SCLK_CENTERED`` delay of its DELAYF, which matches the injection delay of
-the primary clock pin, into an IDDRX1F on ``rgmii_rxc``. The transmit side
-drives TXC from an ODDRX1F in phase with the data, and the PHY delays TXC by
-its internal delay before sampling. A 90° copy of TXC must not be used,
-because the PHY's delay would then move its sampling point onto the next
-edge. One unit interval is 4.0 ns. Figures marked assumed are board or PHY
-settings that the data sheets of the chosen parts must confirm.
-
-The receive budget at the FPGA pins is listed below.
-
-=============================================  =========  =========  ========
-Item                                           Setup ns   Hold ns    Source
-=============================================  =========  =========  ========
-PHY output, delay on (RGMII v2.0 TsetupT,      1.2        1.2        assumed
-TholdT)
-board skew, clock against data                 -0.2       -0.2       assumed
-window at the FPGA pins                        1.0        1.0
-FPGA requirement, GDDRX1 centred input with    0.6        0.6        assumed
-``SCLK_CENTERED`` delay
-margin                                         0.4        0.4
-=============================================  =========  =========  ========
-
-The transmit budget at the PHY is listed below. Data leave within the
-output skew of the TXC edge and stay for one unit interval, and the PHY
-samples at that edge plus its internal delay.
-
-=============================================  =========  =========  ========
-Item                                           Setup ns   Hold ns    Source
-=============================================  =========  =========  ========
-sampling point after the TXC edge, PHY delay   1.5        2.0        assumed
-1.5 to 2.0 ns (setup at 1.5, hold at 2.0)
-less output skew, TXC against data, ODDRX1F    -0.2       -0.2       assumed
-in one bank
-less board skew, clock against data            -0.2       -0.2       assumed
-window at the PHY, setup as delay less skew,   1.1        1.6
-hold as 4.0 ns less delay less skew
-PHY requirement (RGMII v2.0 TsetupR, TholdR)   1.0        1.0        assumed
-margin                                         0.1        0.6
-=============================================  =========  =========  ========
-
-The transmit setup margin is small at the shortest PHY delay, so a PHY
-whose delay can be set is best set towards 2.0 ns. nextpnr-ecp5 takes no
-input setup or clock-to-output constraint and ignores such lines in the
-LPF, so these paths are not checked by the flow. They rest on the fixed
-I/O register placement (IDDRX1F and ODDRX1F sit in the pin's I/O logic)
-and on the figures above, and the constraint file names them in a comment.
+RGMII runs on ``host_clk`` at 125 MHz in both directions. The PHY delays
+both clocks inside itself, so RXC arrives centred on the data and TXC leaves
+in phase with it. The timing budgets of both directions, with their assumed
+PHY and board figures, are in section 3 of the I/O timing document
+(``doc/io_timing.rst``).
 
 8 Spy Buffer
 ============

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+# ============================================================================
+# delay_scan.py : worst sampling error of the receive delay scan
+# ============================================================================
+
+import argparse
+import sys
+
+UNIT_INTERVAL_PS = 2500
+TAP_PS           = 25
+STEP_TAPS        = 16
+STEPS            = 8
+
+
+# The rule of link_source: the first longest run of good steps wins, and
+# the delay is set to 16 * start + 8 * (length - 1) taps.
+def chosen_taps(good):
+    best_start = best_length = run_start = run_length = 0
+    for step, ok in enumerate(good):
+        if ok:
+            if run_length == 0:
+                run_start = step
+            run_length += 1
+            if run_length > best_length:
+                best_start, best_length = run_start, run_length
+        else:
+            run_length = 0
+    if best_length == 0:
+        return None
+    return STEP_TAPS * best_start + STEP_TAPS // 2 * (best_length - 1)
+
+
+def offset(time, centre):
+    return (time - centre + UNIT_INTERVAL_PS / 2) % UNIT_INTERVAL_PS - UNIT_INTERVAL_PS / 2
+
+
+def worst_error(window_ps, resolution_ps):
+    worst = 0.0
+    positions = int(UNIT_INTERVAL_PS / resolution_ps)
+    for index in range(positions):
+        centre = index * resolution_ps
+        good = [abs(offset(step * STEP_TAPS * TAP_PS, centre)) <= window_ps / 2 for step in range(STEPS)]
+        taps = chosen_taps(good)
+        if taps is None:
+            return None
+        worst = max(worst, abs(offset(taps * TAP_PS, centre)))
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sweep the eye position over one unit interval.")
+    parser.add_argument("window", type=float, nargs="+", help="good window width in ps")
+    parser.add_argument("--resolution", type=float, default=0.1, help="sweep step in ps")
+    arguments = parser.parse_args()
+
+    status = 0
+    for window in arguments.window:
+        error = worst_error(window, arguments.resolution)
+        if error is None:
+            print(f"window {window:.0f} ps: some eye position has no good step")
+            status = 1
+            continue
+        print(f"window {window:.0f} ps: worst error {error:.1f} ps, "
+              f"{window / 2 - error:.1f} ps left on the nearer side")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
