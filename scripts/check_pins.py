@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 DEFAULT_LPF = ROOT / "constraints" / "rouen.lpf"
 DEFAULT_TOP = ROOT / "rtl" / "rouen_top.sv"
 DEFAULT_DB = Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"))
+DEFAULT_DOCUMENT = ROOT / "doc" / "pinout.rst"
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA756"
 
@@ -56,12 +57,25 @@ def read_database(root):
     if PACKAGE not in data["packages"]:
         raise KeyError(f"package {PACKAGE} missing in {path}")
     metadata = {(m["row"], m["col"], m["pio"]): m for m in data["pio_metadata"]}
+    sites = data["packages"][PACKAGE].values()
+    last_row = max(site["row"] for site in sites)
+    last_col = max(site["col"] for site in sites)
     pins = {}
     for name, site in data["packages"][PACKAGE].items():
         key = (site["row"], site["col"], site["pio"])
         info = metadata.get(key, {})
+        if site["row"] == 0:
+            side = "top"
+        elif site["row"] == last_row:
+            side = "bottom"
+        elif site["col"] == 0:
+            side = "left"
+        elif site["col"] == last_col:
+            side = "right"
+        else:
+            side = None
         pins[name] = {
-            "row": site["row"], "col": site["col"], "pio": site["pio"],
+            "row": site["row"], "col": site["col"], "pio": site["pio"], "side": side,
             "bank": info.get("bank"), "function": info.get("function", ""),
         }
     return pins
@@ -181,10 +195,7 @@ def check_differential(port, site, pin, attributes, direction, pins, used, repor
     if pin["pio"] not in ("A", "C"):
         report.error(f"{port}: LVDS on {site} (pio {pin['pio']}), the true pin must be pio A or C")
         return
-    complement_pio = {"A": "B", "C": "D"}[pin["pio"]]
-    complement = next((name for name, other in pins.items()
-                       if (other["row"], other["col"], other["pio"]) ==
-                          (pin["row"], pin["col"], complement_pio)), None)
+    complement = complement_pin(pin, pins)
     if complement is None:
         report.error(f"{port}: {site} has no bonded complement pin")
     elif complement in used:
@@ -200,6 +211,146 @@ def check_differential(port, site, pin, attributes, direction, pins, used, repor
             report.error(f"{port}: receiver without DIFFRESISTOR=100")
         if pin["bank"] not in TERMINATION_BANKS:
             report.error(f"{port}: no on-chip termination in bank {pin['bank']}")
+
+
+def complement_pin(pin, pins):
+    pio = {"A": "B", "C": "D"}.get(pin["pio"])
+    return next((name for name, other in pins.items()
+                 if (other["row"], other["col"], other["pio"]) == (pin["row"], pin["col"], pio)), None)
+
+
+# ============================================================================
+# Pin and bank plan document
+# ============================================================================
+PORT_COLUMNS = ["Port", "Direction", "Pin", "Complement", "Bank", "Standard", "Settings", "Function"]
+BANK_COLUMNS = ["Bank", "Side", "VCCIO", "Edge clock", "Use"]
+DIRECTIONS   = {"input": "in", "output": "out", "inout": "inout"}
+EMPTY        = "\\-"
+
+
+# Simple reStructuredText tables: a rule of '=' runs gives the columns, the
+# header ends at the second rule, and a row with an empty first cell
+# continues the row above.
+def read_tables(text):
+    lines = text.splitlines()
+    rule = re.compile(r"^=+( +=+)*\s*$")
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not rule.match(lines[index]):
+            index += 1
+            continue
+        spans = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[index])]
+        rules = [index]
+        rows = []
+        index += 1
+        while index < len(lines) and len(rules) < 3:
+            line = lines[index]
+            if rule.match(line):
+                rules.append(index)
+            elif line.strip():
+                cells = []
+                for column, (start, end) in enumerate(spans):
+                    stop = len(line) if column == len(spans) - 1 else spans[column + 1][0]
+                    cells.append(line[start:stop].strip())
+                if rows and not cells[0] and len(rules) == 2:
+                    rows[-1][1][:] = [(a + " " + b).strip() for a, b in zip(rows[-1][1], cells)]
+                else:
+                    rows.append((index + 1, cells))
+            else:
+                break
+            index += 1
+        if len(rules) == 3 and rows:
+            header = rows[0][1]
+            tables.append((rules[0] + 1, header, rows[1:]))
+        index += 1
+    return tables
+
+
+def check_document(text, lines, pins, ports, report):
+    locations, buffers, _ = read_lpf(lines, Report())
+    tables = read_tables(text)
+    port_tables = [t for t in tables if t[1] and t[1][0] == "Port"]
+    bank_tables = [t for t in tables if t[1] and t[1][0] == "Bank"]
+    if not port_tables:
+        report.error("document: no port table")
+    if len(bank_tables) != 1:
+        report.error(f"document: {len(bank_tables)} bank tables, expected one")
+
+    listed = {}
+    for start, header, rows in port_tables:
+        if header != PORT_COLUMNS:
+            report.error(f"document line {start}: port table columns {header}, expected {PORT_COLUMNS}")
+            continue
+        for number, cells in rows:
+            row = dict(zip(header, cells))
+            port = row["Port"]
+            if port in listed:
+                report.error(f"document line {number}: {port} listed twice")
+            listed[port] = number
+            if port not in ports:
+                report.error(f"document line {number}: {port} is not a port of rouen_top")
+                continue
+            site = locations.get(port)
+            pin = pins.get(site) if site else None
+            attributes = dict(buffers.get(port, {}))
+            standard = attributes.pop("IO_TYPE", None)
+            expected = {
+                "Direction":  DIRECTIONS[ports[port]],
+                "Pin":        site,
+                "Complement": (complement_pin(pin, pins) if pin and standard == "LVDS" else EMPTY),
+                "Bank":       str(pin["bank"]) if pin else None,
+                "Standard":   standard,
+                "Settings":   " ".join(f"{k}={v}" for k, v in attributes.items()) or EMPTY,
+                "Function":   (pin["function"] or EMPTY) if pin else None,
+            }
+            for column, value in expected.items():
+                if row[column] != value:
+                    report.error(f"document line {number}: {port} {column.lower()} '{row[column]}', "
+                                 f"constraints and database give '{value}'")
+    for port in ports:
+        if port not in listed:
+            report.error(f"document: {port} is not in a port table")
+
+    used = {}
+    for port, site in locations.items():
+        if site in pins and port in buffers:
+            used.setdefault(pins[site]["bank"], []).append((port, buffers[port].get("IO_TYPE")))
+    sides = {}
+    for pin in pins.values():
+        sides.setdefault(pin["bank"], set()).add(pin["side"])
+    seen = set()
+    for start, header, rows in bank_tables:
+        if header != BANK_COLUMNS:
+            report.error(f"document line {start}: bank table columns {header}, expected {BANK_COLUMNS}")
+            continue
+        for number, cells in rows:
+            row = dict(zip(header, cells))
+            if not row["Bank"].isdigit():
+                report.error(f"document line {number}: cannot read bank '{row['Bank']}'")
+                continue
+            bank = int(row["Bank"])
+            seen.add(bank)
+            if sides.get(bank) != {row["Side"]}:
+                report.error(f"document line {number}: bank {bank} side '{row['Side']}', its pins lie "
+                             f"{sorted(str(s) for s in sides.get(bank, {'nowhere'}))}")
+            if row["VCCIO"] == EMPTY:
+                for port, _ in used.get(bank, []):
+                    report.error(f"document line {number}: bank {bank} marked unused holds {port}")
+                continue
+            match = re.fullmatch(r"(\d+(?:\.\d+)?) V", row["VCCIO"])
+            if match is None:
+                report.error(f"document line {number}: cannot read VCCIO '{row['VCCIO']}'")
+                continue
+            if not used.get(bank):
+                report.error(f"document line {number}: bank {bank} has a supply but no port")
+            for port, standard in used.get(bank, []):
+                if VCCIO.get(standard) != float(match.group(1)):
+                    report.error(f"document line {number}: bank {bank} at {row['VCCIO']}, "
+                                 f"{port} is {standard}")
+    for bank in sorted(used, key=str):
+        if bank_tables and bank not in seen:
+            report.error(f"document: bank {bank} holds ports and is not in the bank table")
 
 
 # ============================================================================
@@ -224,9 +375,28 @@ FAULTS = [
 ]
 
 
-def run(lines, pins, ports):
+DOCUMENT_FAULTS = [
+    ("document pin differs",        "tx_lane[3]  out        R32 ", "tx_lane[3]  out        R31 "),
+    ("document complement differs", "R29   T28 ",                  "R29   T29 "),
+    ("document bank differs",       "B22   \\-          1 ",        "B22   \\-          0 "),
+    ("document standard differs",   "B29   \\-          1     LVCMOS25",
+                                    "B29   \\-          1     LVCMOS33"),
+    ("document settings differ",    "PULLMODE=UP  ",               "PULLMODE=DOWN"),
+    ("document direction differs",  "rgmii_txc     out",           "rgmii_txc     in "),
+    ("document function differs",   "\\-             PCLKT1_0",     "\\-             PCLKT0_0"),
+    ("document port missing",       "phy_reset_n   out",           "phy_reset     out"),
+    ("document bank supply wrong",  "3     right   2.5 V",         "3     right   3.3 V"),
+    ("document bank side wrong",    "6     left    2.5 V",         "6     right   2.5 V"),
+    ("document unused bank in use", "0     top     \\-",            "1     top     \\-"),
+]
+
+
+def run(lines, pins, ports, document=None):
     report = Report()
-    check(lines, pins, ports, report)
+    if document is None:
+        check(lines, pins, ports, report)
+    else:
+        check_document(document, lines, pins, ports, report)
     return report.errors
 
 
@@ -235,6 +405,7 @@ def main():
     parser.add_argument("--lpf", type=Path, default=DEFAULT_LPF)
     parser.add_argument("--top", type=Path, default=DEFAULT_TOP)
     parser.add_argument("--database", type=Path, default=DEFAULT_DB)
+    parser.add_argument("--document", type=Path, default=DEFAULT_DOCUMENT)
     parser.add_argument("--self-test", action="store_true",
                         help="also check that every planted fault is caught")
     arguments = parser.parse_args()
@@ -243,6 +414,7 @@ def main():
         pins = read_database(arguments.database)
         ports = read_ports(arguments.top)
         lines = arguments.lpf.read_text().splitlines(keepends=True)
+        document = arguments.document.read_text()
     except (OSError, ValueError, KeyError) as failure:
         print(f"check_pins: {failure}", file=sys.stderr)
         return 2
@@ -250,8 +422,12 @@ def main():
     errors = run(lines, pins, ports)
     for text in errors:
         print(f"check_pins: {text}")
-    status = 1 if errors else 0
     print(f"check_pins: {arguments.lpf.name}: {len(ports)} ports, {len(errors)} errors")
+    document_errors = run(lines, pins, ports, document)
+    for text in document_errors:
+        print(f"check_pins: {text}")
+    print(f"check_pins: {arguments.document.name}: {len(document_errors)} errors")
+    status = 1 if errors or document_errors else 0
 
     if arguments.self_test:
         for name, old, new in FAULTS:
@@ -262,6 +438,16 @@ def main():
                 status = 1
                 continue
             found = run(faulty, pins, ports)
+            verdict = "caught" if found else "MISSED"
+            print(f"check_pins: self-test '{name}': {verdict} ({found[0] if found else 'no error'})")
+            if not found:
+                status = 1
+        for name, old, new in DOCUMENT_FAULTS:
+            if document.count(old) != 1:
+                print(f"check_pins: self-test '{name}': '{old}' found {document.count(old)} times")
+                status = 1
+                continue
+            found = run(lines, pins, ports, document.replace(old, new))
             verdict = "caught" if found else "MISSED"
             print(f"check_pins: self-test '{name}': {verdict} ({found[0] if found else 'no error'})")
             if not found:
