@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -320,6 +321,24 @@ def design_sources(design):
     return packages + [f for f in files if f not in packages]
 
 
+# A netlist runs on the cell models of the installed yosys, and on the
+# project's models of the primitives that yosys leaves as black boxes.
+NETLIST_MODELS = ["EHXPLLL", "DELAYF", "IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F", "ECLKSYNCB",
+                  "CLKDIVF"]
+
+
+def netlist_sources(netlist):
+    found = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
+    library = Path(found.stdout.strip()) / "ecp5"
+    if found.returncode != 0 or not (library / "cells_sim.v").is_file():
+        raise FileNotFoundError(f"no yosys cell library at {library}")
+    if not netlist.is_file():
+        raise FileNotFoundError(f"no netlist at {netlist}")
+    files = [ROOT / "tb" / "netlist" / "rouen_top.sv", netlist, library / "cells_sim.v",
+             library.parent / "simcells.v", ROOT / "tb" / "netlist" / "MULT18X18D.v"]
+    return files + [ROOT / "sim" / "ecp5" / f"{name}.v" for name in NETLIST_MODELS], library
+
+
 def testbench_sources(loopback):
     files = [COMMON / "tb_line_code_pkg.sv"]
     if loopback:
@@ -341,25 +360,44 @@ def run_command(command, log, timeout):
 
 # The probes into the core are built apart, so that a renamed core signal
 # fails the tests that read it and leaves the others running.
-def build(simulator, loopback, design=ROOT, coverage=False, probes=False):
+def build(simulator, loopback, design=ROOT, coverage=False, probes=False, netlist=None):
     name = f"{simulator}_loopback" if loopback else simulator
     if probes:
         name = f"{simulator}_probes"
     if coverage:
         name = f"{simulator}_coverage"
+    if netlist:
+        name = f"{simulator}_netlist"
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     sources = ([] if loopback else design_sources(design)) + testbench_sources(loopback)
     defines = ["TB_LOOPBACK"] if loopback else []
     defines += ["TB_PROBES"] if probes or coverage else []
+    includes = []
+    if netlist:
+        try:
+            design_files, library = netlist_sources(netlist)
+        except FileNotFoundError as failure:
+            print(f"build {name}: FAILED, {failure}")
+            return None
+        sources = design_files + testbench_sources(False)
+        includes = [library]
+        # cells_sim.v includes the cell files of common_sim.vh a second time
+        defines += ["NO_INCLUDES"]
     log = folder / "build.log"
     started = time.time()
+    # The netlist model is about 120 MB of C++, which builds in reasonable
+    # time only without optimization and on more jobs.
+    jobs, optimize = "2", "OPT_FAST=-O2 OPT_SLOW=-O1"
+    if netlist:
+        jobs, optimize = os.environ.get("NETLIST_JOBS", "3"), "OPT_FAST=-O0 OPT_SLOW=-O0"
     if simulator == "verilator":
         binary = folder / "obj" / "tb_top"
         command = ["verilator", "--binary", "--timing", "-O2", "--top-module", "tb_top",
                    "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   f"-I{TB}", f"-I{COMMON}", "-Mdir", folder / "obj", "-j", "2", "-o", "tb_top",
-                   "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1"]
+                   f"-I{TB}", f"-I{COMMON}", "-Mdir", folder / "obj", "-j", jobs, "-o", "tb_top",
+                   *[f"-I{path}" for path in includes],
+                   "-MAKEFLAGS", optimize]
         command += ["--coverage-line"] if coverage else []
         command += sorted((design / "sim" / "ecp5").glob("*.vlt"))
         command += [f"+define+{d}" for d in defines] + sources
@@ -367,6 +405,7 @@ def build(simulator, loopback, design=ROOT, coverage=False, probes=False):
     else:
         binary = folder / "tb_top.vvp"
         command = ["iverilog", "-g2012", "-s", "tb_top", f"-I{TB}", f"-I{COMMON}", "-o", binary]
+        command += [f"-I{path}" for path in includes]
         command += [f"-D{d}" for d in defines] + sources
         run = ["vvp", "-n", binary]
     code = run_command(command, log, 3600)
@@ -496,10 +535,16 @@ def main():
     parser.add_argument("--coverage", action="store_true",
                         help="separate Verilator build with line coverage, coverage.dat for each test")
     parser.add_argument("--build", type=Path, default=BUILD, help="folder for builds and runs")
+    parser.add_argument("--netlist", type=Path,
+                        help="Verilog netlist of tb/netlist/write_netlist.sh in place of the RTL")
     args = parser.parse_args()
     if args.coverage and (args.sim != "verilator" or args.self_check):
         print("--coverage needs the Verilator build of the design")
         return 2
+    if args.netlist and (args.coverage or args.self_check):
+        print("--netlist runs the design's tests only, without coverage")
+        return 2
+    netlist = args.netlist.resolve() if args.netlist else None
     BUILD = args.build.absolute()
     known = {}
     if args.known_misses:
@@ -522,8 +567,12 @@ def main():
     needs_probes = [n for n in names if table[n].get("probes")]
     plain = [n for n in names if n not in needs_probes]
     runner = probe_runner = None
+    if needs_probes and netlist:
+        print(f"tests that probe the core cannot run on a netlist: {' '.join(needs_probes)}")
+        return 2
     if plain or args.coverage or args.self_check:
-        runner = build(args.sim, args.self_check, args.design.resolve(), args.coverage)
+        runner = build(args.sim, args.self_check, args.design.resolve(), args.coverage,
+                       netlist=netlist)
     if needs_probes and not args.coverage and not args.self_check:
         probe_runner = build(args.sim, False, args.design.resolve(), probes=True)
     else:
