@@ -7,16 +7,18 @@ MODEL_PATH  := PYTHONPATH=model
 SEED        ?= 1
 GRADE       ?= 8
 SEEDS       ?= 1 2 3 4
+NETLIST_TIMEOUT ?= 1200
 
-.PHONY: test model-test lint constraints units tb tb-four-state synth-check handoff mutants \
-        full release coverage cases weights physics
+.PHONY: test model-test lint constraints units tb tb-four-state synth synth-check netlist-smoke \
+        handoff mutants full release coverage cases weights physics
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # The targets are independent, so make -j runs them side by side. Synthesis
-# is listed first because it takes longest and must start at once.
-test: synth-check model-test lint constraints units tb tb-four-state handoff mutants
+# is listed first because it takes longest and must start at once, and the
+# netlist smoke test follows it.
+test: synth-check netlist-smoke model-test lint constraints units tb tb-four-state handoff mutants
 
 model-test:
 	$(MODEL_PATH) $(PYTHON) -m pytest -q model/tests
@@ -38,10 +40,19 @@ tb:
 tb-four-state:
 	$(PYTHON) tb/top/run.py --sim icarus --short
 
-synth-check:
+synth:
 	flow/synth.sh build/synth
+
+synth-check: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json build/synth/rouen.json \
 	  --lpf constraints/rouen.lpf --pack-only --log build/synth/pack.log > /dev/null
+
+# The smoke case configured over the RGMII pins, because synthesis folds the
+# register bus that the other tests drive directly into the host bridge.
+netlist-smoke: synth
+	tb/netlist/write_netlist.sh build/synth build/netlist/rouen_netlist.v
+	$(PYTHON) tb/top/run.py --netlist build/netlist/rouen_netlist.v --build build/netlist/tb \
+	  --timeout $(NETLIST_TIMEOUT) --known-misses tb/netlist/known_misses.txt host_path
 
 handoff:
 	flow/handoff.sh build/handoff

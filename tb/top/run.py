@@ -322,7 +322,8 @@ def design_sources(design):
 
 
 # A netlist runs on the cell models of the installed yosys, and on the
-# project's models of the primitives that yosys leaves as black boxes.
+# project's models of the primitives that yosys leaves as black boxes. The
+# block RAM and the multiplier have no model in either, so tb/netlist has them.
 NETLIST_MODELS = ["EHXPLLL", "DELAYF", "IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F", "ECLKSYNCB",
                   "CLKDIVF"]
 
@@ -330,12 +331,15 @@ NETLIST_MODELS = ["EHXPLLL", "DELAYF", "IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F
 def netlist_sources(netlist):
     found = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
     library = Path(found.stdout.strip()) / "ecp5"
-    if found.returncode != 0 or not (library / "cells_sim.v").is_file():
-        raise FileNotFoundError(f"no yosys cell library at {library}")
+    # cells_sim.v only adds a black box of the block RAM to these two
+    cells = [library / "common_sim.vh", library / "ccu2c_sim.vh", library.parent / "simcells.v"]
+    missing = [str(path) for path in cells if not path.is_file()]
+    if found.returncode != 0 or missing:
+        raise FileNotFoundError(f"no yosys cell library at {' '.join(missing) or library}")
     if not netlist.is_file():
         raise FileNotFoundError(f"no netlist at {netlist}")
-    files = [ROOT / "tb" / "netlist" / "rouen_top.sv", netlist, library / "cells_sim.v",
-             library.parent / "simcells.v", ROOT / "tb" / "netlist" / "MULT18X18D.v"]
+    files = [ROOT / "tb" / "netlist" / "rouen_top.sv", netlist] + cells + [
+             ROOT / "tb" / "netlist" / "DP16KD.v", ROOT / "tb" / "netlist" / "MULT18X18D.v"]
     return files + [ROOT / "sim" / "ecp5" / f"{name}.v" for name in NETLIST_MODELS], library
 
 
@@ -382,7 +386,6 @@ def build(simulator, loopback, design=ROOT, coverage=False, probes=False, netlis
             return None
         sources = design_files + testbench_sources(False)
         includes = [library]
-        # cells_sim.v includes the cell files of common_sim.vh a second time
         defines += ["NO_INCLUDES"]
     log = folder / "build.log"
     started = time.time()
@@ -398,6 +401,7 @@ def build(simulator, loopback, design=ROOT, coverage=False, probes=False, netlis
                    f"-I{TB}", f"-I{COMMON}", "-Mdir", folder / "obj", "-j", jobs, "-o", "tb_top",
                    *[f"-I{path}" for path in includes],
                    "-MAKEFLAGS", optimize]
+        command += ["-Werror-MODDUP"] if netlist else []
         command += ["--coverage-line"] if coverage else []
         command += sorted((design / "sim" / "ecp5").glob("*.vlt"))
         command += [f"+define+{d}" for d in defines] + sources
@@ -592,11 +596,13 @@ def main():
         passed, failed = run_test(name, table[name], simulator,
                                   probe_runner if name in needs_probes else runner, args.timeout,
                                   args.plusarg, args.cases.resolve(), args.coverage)
-        if name in known and failed:
+        # A listed test must still run to its summary, so a failed build, a
+        # crash or a timeout is never taken as the known miss.
+        if name in known and failed and passed > 0:
             misses.append(name)
             total_passed += passed
             continue
-        if name in known:
+        if name in known and not failed:
             print(f"test {name}: listed as a known miss but passed, the list must be updated")
             failed = 1
         total_passed += passed
