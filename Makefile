@@ -2,11 +2,11 @@
 # Makefile : build, test and implementation targets
 # ============================================================================
 
-PYTHON      ?= python3
-MODEL_PATH  := PYTHONPATH=model
-SEED        ?= 1
-GRADE       ?= 8
-SEEDS       ?= 1 2 3 4
+PYTHON          ?= python3
+MODEL_PATH      := PYTHONPATH=model
+SEED            ?= 1
+GRADE           ?= 8
+SEEDS           ?= 1 2 3 4
 NETLIST_TIMEOUT ?= 1200
 
 .PHONY: test model-test lint constraints units tb tb-four-state synth synth-check netlist-smoke \
