@@ -54,6 +54,14 @@ placed run of the corrected design exists.
 The planted fault (INIT of the LUT4 that feeds bit 6 of the slot word, inverted) was
 caught in every track word, and `make netlist-smoke` stopped with an error.
 
+## Time
+
+`make netlist-smoke` from a clean build folder at commit 7ad1946 took 11 min 54 s with 3
+compile jobs and ended with the listed miss (exit 0). Synthesis took 3 min 1 s, the
+netlist 6 s, the Verilator build 6 min 51 s and the run 114 s for 301 µs of simulated
+time. In CI the target starts when synthesis ends, so it adds about 9 minutes after it
+on the longest branch. A CI run of `.ci/run` with the new target was not made.
+
 ## Open
 
 The RTL change belongs to the link decoder and the host protocol, and the test stays a
