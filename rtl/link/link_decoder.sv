@@ -135,10 +135,19 @@ module link_decoder (
                    control, data};
   endfunction
 
+  // The table is formed as a constant first: yosys read_slang evaluates a
+  // function called from an initial block wrongly, and the netlist then
+  // held a table with 914 of its 1,024 entries wrong.
+  function automatic logic [1023:0][12:0] build_table();
+    for (int c = 0; c < 1024; c++) build_table[c] = table_entry(10'(c));
+  endfunction
+
+  localparam logic [1023:0][12:0] TABLE = build_table();
+
   logic [12:0] code_table [1024];
 
   initial begin
-    for (int c = 0; c < 1024; c++) code_table[c] = table_entry(10'(c));
+    for (int c = 0; c < 1024; c++) code_table[c] = TABLE[c];
   end
 
   // ==========================================================================
