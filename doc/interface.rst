@@ -9,15 +9,17 @@ Host Interface
 1 Register Bus
 ==============
 
-The register block serves one bus in ``host_clk``. Addresses are byte
-addresses of 32-bit words. A request is taken on a rising edge at which
+The register block serves one bus in ``reg_clk`` (62.5 MHz). Addresses are
+byte addresses of 32-bit words. A request is taken on a rising edge at which
 ``reg_valid`` and ``reg_ready`` are both high, and its response comes on the
 next rising edge with ``reg_resp_valid`` high for one cycle. Requests may
 follow each other on every cycle, and responses come in request order.
-``reg_ready`` is low while the host domain is in reset and while the weight
-FIFO is full, so a burst of weight writes is held on the bus rather than
-refused. Sustained weight writes run at one per ``core_clk`` cycle
-(13.3 ns).
+``reg_ready`` is low while the register domain is in reset and while the
+weight FIFO is full, so a burst of weight writes is held on the bus rather
+than refused. The weight FIFO is emptied at one word per ``core_clk`` cycle,
+faster than the bus fills it, so sustained weight writes run at one per
+``reg_clk`` cycle (16 ns). The host port drives this bus from the request
+FIFO of section 6.8.
 
 The bus signals are listed below.
 
@@ -155,10 +157,10 @@ ACTIVE_BANK                          while no timebase runs
 weight write to a bank that an       busy while any of the last 7 events took
 event took                           it at its t0, and while an event in the
                                      core holds it
-weight write after an ACTIVE_BANK    busy for both banks during 64 host_clk
+weight write after an ACTIVE_BANK    busy for both banks during 32 reg_clk
 write                                cycles (0.51 µs), so the new bank reaches
                                      the link domain before writes resume
-weight write while or after the      busy for both banks until 64 host_clk
+weight write while or after the      busy for both banks until 32 reg_clk
 link domain is in reset              cycles after the link domain leaves reset
 weight write to a bank after an      busy from the response to that write
 ACTIVE_BANK write named it           for as long as one of the three rows
@@ -180,10 +182,10 @@ weight write just after the end of   error while the register block still sees
 a core reset                         the core domain in reset, at most four
                                      writes in a row, nothing changes
 register request in the first        taken at that edge and answered as usual
-host_clk cycle after a host reset
+reg_clk cycle after a host reset
 ===================================  ===========================================
 
-A bank has a write in progress for 64 ``host_clk`` cycles (0.51 µs) after a
+A bank has a write in progress for 32 ``reg_clk`` cycles (0.51 µs) after a
 weight write to it is taken. This covers a running block write, whose words
 follow each other by far less, and the words still in the weight FIFO,
 which reach the engines within 0.5 µs (section 4). An activation placed in
@@ -325,7 +327,11 @@ Status  Name          Meaning
 The commands run in order, one bus access per word. A command stops at the
 first word that is not answered ok, and the commands after it do not run,
 so a weight write that meets a busy bank never lets a later activation in
-the same request through. A response that reports busy or error can be
+the same request through. The framer queues the accesses of a command
+without waiting for their answers (section 6.8), so the stop is made on
+the register side, which answers every access after the failing one with
+status 3 and does not run it. A command's status is that of its first word
+not answered ok. A response that reports busy or error can be
 answered again by repeating the whole request, because every command in
 the map only sets a value or reads one. A repeated CONTROL write with bit 8
 set clears the counters again.
@@ -368,25 +374,87 @@ are read-only (a write answers error), and are cleared by a host reset and
 by CONTROL bit 8 like every other counter. HOST_FRAMES counts every frame
 with a good FCS, including those that are ignored. HOST_REQUESTS counts a
 request when its response is sent, and a request reads the count before
-its own. HOST_FRAMES_SENT counts responses and ARP replies.
+its own. HOST_FRAMES_SENT counts responses and ARP replies. The counts live
+in ``host_clk``. A read of them passes the register bus like any other, and
+the register block answers it ok with 0 (error for a write or for 0x000D4
+to 0x000DC), so that it stops and is skipped like other accesses. The
+framer puts the count in place of the 0 as the answer comes back.
 
 6.7 Resets and Management
 -------------------------
 
-A host-domain reset restarts the MAC, the receive path and the protocol
-engine and clears the port counters, while the configuration registers and
-the weights are kept (specification, section 11.1). A frame in progress is
+A host reset restarts both halves of the port, the MAC, the receive path
+and the framer in ``host_clk`` and the register side in ``reg_clk``, and
+clears the port counters, while the configuration registers and the weights
+are kept (specification, section 11.1). A frame in progress is
 lost, and a request that was waiting is dropped without a count. The PHY
 reset output ``phy_reset_n`` is held low while the host domain is in reset
 and for 10 ms after, which covers the reset pulse that gigabit PHYs ask
 for. The PHY keeps the settings of its strapping pins unless the host
 changes them through the management registers of section 9.
 
-A weight write over the port takes about 12 ``host_clk`` cycles (97 ns)
-per word in block writes of 64 words, so a bank of 1,024 entries is loaded
-in about 100 µs. The first frame may be sent 1 µs after the host domain
-leaves reset, and an activation is answered with error until the link
-domain is out of reset.
+The first frame may be sent 1 µs after the host domain leaves reset, and
+an activation is answered with error until the link domain is out of
+reset. The weight load rate is derived in section 6.9.
+
+6.8 Request and Response FIFOs
+------------------------------
+
+The framer in ``host_clk`` and the register bus in ``reg_clk`` are joined by
+a request FIFO and a response FIFO of 16 entries each, with Gray-coded
+pointers (specification, crossing C12). Their entries are listed below.
+
+==========  =====  ==========================================================
+FIFO        Bits   Fields
+==========  =====  ==========================================================
+request     59     first access of a request, refused, write, address 20,
+                   write data 32, tag 4
+response    38     tag 4, status 2, read data 32
+==========  =====  ==========================================================
+
+The framer reads the data words of a write from the receive buffer at one
+byte per ``host_clk`` cycle and pushes an access every four cycles, and it
+pushes the accesses of a read one per cycle. It keeps at most 16 accesses
+outstanding, so neither FIFO can overflow. The register side pops one
+access per ``reg_clk`` cycle onto the bus. A refused access (address bits
+31:20 not zero) is answered error there without a bus access, so that it
+stops the request like any other error. The tag marks a port counter read
+and a CONTROL write with bit 8 set, which clears the port counters when it
+is answered ok. The framer writes each answer into the response as it pops
+it, at four ``host_clk`` cycles per read word. At the end of each command
+it waits until every answer of the command is in and then writes the
+command's 8-byte header.
+
+6.9 Weight Load Rate
+--------------------
+
+A bank of 1,024 entries is loaded in block writes of 64 words, three to a
+request, so a request carries 192 words in a payload of 796 bytes. On the
+line such a request takes 8 bytes of preamble, 42 bytes of headers, the
+payload, 4 bytes of FCS and 12 idle bytes, 862 bytes or 6.90 µs at 8 ns a
+byte, which limits the load to 27.8 M words/s.
+
+The framer handles one request while the next is received into the other
+buffer half. The ``host_clk`` cycles of one request are listed below.
+
+======================================  ========  ===========================
+Step                                    Cycles    Note
+======================================  ========  ===========================
+addresses and version, copied           about 47  bytes 6 to 44 of the frame
+command scan                            15        5 per command
+command header                          33        11 per command
+write data                              768       4 per word, 192 words
+last answers of a command               45        about 15 per command, one
+                                                  C12 round trip
+command headers of the response         24        8 per command
+checksums and lengths                   16
+total                                   948       7.58 µs
+======================================  ========  ===========================
+
+The framer therefore sets the rate at 192 words in 7.58 µs, 25.3 M words/s,
+and a bank is loaded in about 40 µs when the host keeps a request waiting
+in the board. The register side takes the words at up to 62.5 M/s and the
+core at 75 M/s, so neither limits the load.
 
 7 RGMII Timing Budget
 =====================
@@ -560,7 +628,7 @@ busy     the ring is not frozen
 ok       the word as it was written, from a frozen ring
 =======  ===================================================================
 
-A ring word read keeps ``reg_ready`` low for three ``host_clk`` cycles while
+A ring word read keeps ``reg_ready`` low for three ``reg_clk`` cycles while
 the word is fetched, and a read that is refused is taken at once. The other
 spy registers can be read at any time and always show one consistent state.
 While a ring runs, the slot at its write slot can be refilled at any moment,
@@ -571,12 +639,12 @@ of a slot beyond its COUNT hold older data.
 ================
 
 The PHY is managed over MDC and MDIO with clause 22 frames. MDC is
-``host_clk`` divided by 64 (1.953 MHz) and idles low between frames. Every
+``reg_clk`` divided by 32 (1.953 MHz) and idles low between frames. Every
 frame has a preamble of 32 ones, the start bits 01, the operation (10 read,
 01 write), the 5-bit PHY address, the 5-bit register address, two
 turnaround bits and 16 data bits, each field sent most significant bit
 first. The master changes MDIO on the falling edge of MDC and samples it
-at the rising edge. The sample is taken two ``host_clk`` cycles (16 ns)
+at the rising edge. The sample is taken two ``reg_clk`` cycles (32 ns)
 before the rising edge, so the PHY may change MDIO from the edge on. For a write the master sends the turnaround as 1 then
 0. For a read the master releases MDIO for both turnaround bits and the
 data, and the PHY drives the second turnaround bit low and then the data.
@@ -617,7 +685,7 @@ Bit    Name            Meaning
 =====  ==============  ========================================================
 
 While the poll is enabled, register 1 of the PHY named in MDIO_POLL is read
-every 2\ :sup:`20` ``host_clk`` cycles (8.4 ms). A poll that is due while a
+every 2\ :sup:`19` ``reg_clk`` cycles (8.4 ms). A poll that is due while a
 command frame runs starts after that frame. A poll frame changes only
 LINK_UP and POLL_VALID, and a poll whose second turnaround bit is high
 clears LINK_UP.

@@ -885,7 +885,7 @@ K-1, so that the bank a window-edge write reaches is never in question.
 A block write for event K starts after any accepted activation for the
 same event, so a write to the bank just activated is refused with the busy
 status, and the bank keeps the image loaded in the preamble. The testbench
-presents one weight write on every ``host_clk`` cycle that ``reg_ready``
+presents one weight write on every ``reg_clk`` cycle that ``reg_ready``
 allows, as the host port does for a block write, and checks the status of
 each of the 1,024 answers. A refused activation is paired with the block
 write of its bank for the same event and is issued after the first 512
@@ -947,8 +947,14 @@ tx       The formatter and encoders restart and take the send time from the
          its deadline comes after that ``t0``, and an event whose deadline
          comes before it is not sent. The core side keeps the last commit
          of each buffer and repeats it after the restart.
-host     The bus, the MAC and the PHY management master restart, and a
-         management frame in progress is cut. Configuration registers
+host     Both halves of the host port restart together. In ``host_clk``
+         the MAC, the receive path, the request framer and the write
+         side of the request FIFO and read side of the response FIFO are
+         cleared, and a frame in progress is lost. In ``reg_clk`` the
+         other sides of the two FIFOs, the bus, the register block's
+         status and timers, the event counters and the PHY management
+         master are cleared, and a management frame in progress is cut.
+         Requests still queued get no response. Configuration registers
          (offsets, enable, threshold, active bank, link poll) and the
          weights are kept. The spy buffer keeps FREEZE and both rings,
          so a frozen capture can be read after the reset.
@@ -995,11 +1001,14 @@ tx       the output slot formed in the        IDLE on every lane. Every slot is
                                               leave the pins within 0.1 µs of
                                               the end of the reset are not
                                               defined
-host     a register read or write             taken at that edge, because
-                                              ``reg_ready`` is high from the
-                                              first cycle, and answered as
-                                              usual with the configuration
-                                              kept
+host     a register read or write on the      taken at that ``reg_clk`` edge,
+         ``reg_clk`` bus                      because ``reg_ready`` is high
+                                              from the first cycle, and
+                                              answered as usual with the
+                                              configuration kept. A request
+                                              frame that arrives while either
+                                              FIFO side is still held waits
+                                              in the receive buffer
 =======  ===================================  ==================================
 
 The symbol boundary of the output lanes may change once at a transmit
@@ -1027,34 +1036,93 @@ accumulator         edge phase, node phase               node phase read
 result copy         commit, end of sending               overwrite
 ==================  ===================================  ==================
 
-12 Clocks and Crossings
+12 Clock and Reset Plan
 =======================
 
 12.1 Clocks
 -----------
 
-The clocks are listed below.
+Three PLLs make the clocks. PLL_LINK and PLL_TX take the 100 MHz crate
+reference, so the link and transmit domains are mesochronous to the
+sources and the correlator. PLL_LOCAL takes the 25 MHz local oscillator
+and clocks the core and both host domains, so a lost reference leaves the
+weights and the host port untouched. The clocks are listed below.
 
-=================  =========  ============================================
+=================  =========  ==============================================
 Clock              Frequency  Source
-=================  =========  ============================================
+=================  =========  ==============================================
 ``ref_clk``        100 MHz    LVDS pair on the upper-left PLL input
-``rx_eclk``        200 MHz    PLL_LINK, ECLKSYNCB in banks 6 and 7
+``rx_eclk``        200 MHz    PLL_LINK CLKOP, ECLKSYNCB in banks 6 and 7
 ``link_clk``       100 MHz    CLKDIVF of ``rx_eclk``
-``tx_eclk``        200 MHz    PLL_TX, ECLKSYNCB in bank 3
+``tx_eclk``        200 MHz    PLL_TX CLKOP, ECLKSYNCB in bank 3
 ``tx_clk``         100 MHz    CLKDIVF of ``tx_eclk``
-``core_clk``       75 MHz     PLL_LOCAL from the oscillator
-``host_clk``       125 MHz    PLL_LOCAL, drives RGMII TXC in phase
+``core_clk``       75 MHz     PLL_LOCAL CLKOP
+``host_clk``       125 MHz    PLL_LOCAL CLKOS, drives RGMII TXC in phase
+``reg_clk``        62.5 MHz   PLL_LOCAL CLKOS2
 ``rgmii_rx_clk``   125 MHz    PHY receive clock
 ``osc_clk``        25 MHz     local oscillator
-``mdc``            1.953 MHz  ``host_clk`` divided by 64, PHY management
-=================  =========  ============================================
+``mdc``            1.953 MHz  ``reg_clk`` divided by 32, PHY management
+=================  =========  ==============================================
 
-After every lock, each CLKDIVF output is compared with the reference and
-its divider is restarted until it has the one intended phase. Only then
-is the handoff from ``link_clk`` to ``tx_clk``, which assumes that phase,
-released. The core runs from the local oscillator, so a lost reference
-leaves the weights and the host port untouched.
+The PLL settings are listed below. Phases are counted in VCO cycles as
+CPHASE plus FPHASE / 8, and each PLL aligns its feedback output to its
+input.
+
+==========  ==============  ===========  =====  ========  ==================
+PLL         Site            Input        VCO    Feedback  Outputs
+==========  ==============  ===========  =====  ========  ==================
+PLL_LINK    EHXPLL_UL,      ``ref_clk``  600    CLKOS     CLKOP /3 200 MHz,
+            X1/Y4                        MHz              phase 3.5; CLKOS
+                                                          /6 100 MHz, phase
+                                                          5
+PLL_TX      EHXPLL_LR,      ``ref_clk``  600    CLKOS     as PLL_LINK
+            X124/Y94        through the  MHz
+                            fabric
+PLL_LOCAL   EHXPLL_UR,      ``osc_clk``  750    CLKOP     CLKOP /10 75 MHz,
+            X125/Y4                      MHz              phase 9; CLKOS /6
+                                                          125 MHz, phase 5;
+                                                          CLKOS2 /12 62.5
+                                                          MHz, phase 11
+==========  ==============  ===========  =====  ========  ==================
+
+PLL_LINK and PLL_TX have CLKI_DIV 1 and CLKFB_DIV 1, PLL_LOCAL has
+CLKI_DIV 1 and CLKFB_DIV 3. After every lock, each CLKDIVF output is
+compared with the reference and its divider is restarted until it has the
+one intended phase. Only then is the handoff from ``link_clk`` to
+``tx_clk``, which assumes that phase, released.
+
+The clock domains are listed below.
+
+==========  ================  ============  ================================
+Domain      Clock             Reset         Logic
+==========  ================  ============  ================================
+link        ``link_clk``      ``link_rst``  receivers, timebase, collection
+                                            stage, write side of the record
+                                            FIFO
+core        ``core_clk``      ``core_rst``  builders, engines, arbitration,
+                                            read side of the weight FIFO,
+                                            spy write side of the input ring
+tx          ``tx_clk``        ``tx_rst``    formatter, encoders, spy write
+                                            side of the output ring
+host        ``host_clk``      ``host_rst``  RGMII transmit, MAC with its
+                                            CRC, ARP, UDP, request and
+                                            response framer, read side of
+                                            the receive byte FIFO
+register    ``reg_clk``       ``reg_rst``   register bus and block,
+                                            configuration mirror, PHY
+                                            management master, spy read
+                                            side, weight FIFO write side,
+                                            counters' read side
+receive     ``rgmii_rx_clk``  ``rx_rst``    RGMII input and the write side
+                                            of the receive byte FIFO
+clocking    ``osc_clk``       ``osc_rst``   power-on reset, watchdog,
+                                            divider alignment, sequencer
+==========  ================  ============  ================================
+
+The requirement fixes 125 MHz only for the RGMII interface, so only the
+byte-serial logic of the port runs on ``host_clk``. The register block
+connects to every domain and spreads over the device, so it runs on
+``reg_clk`` at half that rate, joined to the framer by crossing C12.
 
 The PLL lock time assumed for recovery is 10 µs. This figure is assumed,
 not taken from a device datasheet, and the recovery budget of 100 µs is
@@ -1063,30 +1131,44 @@ checked in simulation with that value.
 12.2 Crossings
 --------------
 
-Unrelated clocks meet only through the crossings below.
+Unrelated clocks meet only through the crossings below. ``host_clk``,
+``reg_clk`` and ``core_clk`` come from one PLL, but nextpnr does not time
+paths between clocks, so they are treated as unrelated.
 
 ====  ===================  ===================  ============================
 No.   From                 To                   Method
 ====  ===================  ===================  ============================
 C1    ``link_clk``         ``core_clk``         record FIFO, Gray pointers
-C2    ``host_clk``         ``link_clk``         offsets, enable, threshold
+C2    ``reg_clk``          ``link_clk``         offsets, enable, threshold
                                                 and activation held in a
                                                 register bundle under a
                                                 two-phase toggle handshake
-C3    ``host_clk``         ``core_clk``         weight FIFO, Gray pointers
-C4    ``core_clk``         ``host_clk``         bank-in-use levels
+C3    ``reg_clk``          ``core_clk``         weight FIFO, Gray pointers
+C4    ``core_clk``         ``reg_clk``          bank-in-use levels, domain
+                                                reset state
 C5    ``core_clk``         ``tx_clk``           result buffer, commit pulse
 C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
                                                 ``t0`` pulse and event number
-C7    ``link_clk``         ``host_clk``         status levels and counters
+C7    ``link_clk``,        ``reg_clk``          status levels, lock levels,
+      ``tx_clk``,                               Gray-coded code error counts
+      ``osc_clk``                               and event toggles
 C8    ``osc_clk``          every domain         reset synchronizers
 C9    ``rgmii_rx_clk``     ``host_clk``         receive byte FIFO, Gray
                                                 pointers
-C10   ``core_clk``,        ``host_clk``         spy rings in dual-clock EBR,
+C10   ``core_clk``,        ``reg_clk``          spy rings in dual-clock EBR,
       ``tx_clk``                                event FIFO, Gray pointers
-C11   ``host_clk``         ``core_clk``,        spy freeze level
+C11   ``reg_clk``          ``core_clk``,        spy freeze level
                            ``tx_clk``
+C12   ``host_clk``,        ``reg_clk``,         request FIFO and response
+      ``reg_clk``          ``host_clk``         FIFO, Gray pointers, 16
+                                                entries each
 ====  ===================  ===================  ============================
+
+The framer in ``host_clk`` keeps at most 16 accesses outstanding, counted
+from the push of a request to the pop of its response, so neither FIFO of
+C12 can overflow and the register side never waits for room in the
+response FIFO. Each side of either FIFO is held in reset until the other
+side's reset, seen through a synchronizer, has ended.
 
 Every domain reset is asserted asynchronously, because a domain's clock
 stops while its PLL relocks, and released through a three-stage
@@ -1172,6 +1254,37 @@ correctly. Its sample registers are clocked through the fabric and see
 their PLL's CLKOS 3.6 ns to 4.7 ns late, so they sample within 1 ns of the
 toggle's edge rather than the 2.5 ns the detector was laid out for. This
 margin is not checked by the flow.
+
+12.3 Reset Release Order
+------------------------
+
+The sequencer in ``osc_clk`` drives one reset request per domain from a
+register, and each domain releases its reset through a three-stage
+synchronizer of its own (C8). The order after power-up and after every
+relock is listed below.
+
+=====  ==================================================================
+Step   Event
+=====  ==================================================================
+1      ``osc_rst`` is held for 16 ``osc_clk`` cycles after configuration,
+       and the power-up request, which only a power-up asserts, is
+       released with it
+2      PLL_LOCAL leaves reset after 16 cycles. When it reports lock the
+       core request is released, and the host request one ``osc_clk``
+       cycle later, which releases ``host_rst`` and ``reg_rst`` each
+       through its own synchronizer
+3      PLL_LINK and PLL_TX leave reset once the watchdog sees the
+       reference in range. When both report lock, both dividers are
+       aligned to their phases
+4      the link request is released one ``osc_clk`` cycle ahead of the
+       transmit request
+=====  ==================================================================
+
+A lost lock or reference returns its chain to step 2 or 3, and a hold bit
+of CONTROL keeps its domain's request asserted alone. The two host resets
+share one request, so the two halves of the host port are always reset
+together, and the C12 FIFOs stay closed until both halves have seen each
+other leave reset.
 
 13 Physics Figures
 ==================
