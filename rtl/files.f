@@ -48,6 +48,7 @@ rtl/host/mac_tx.sv
 rtl/host/packet_filter.sv
 rtl/host/port_counters.sv
 rtl/host/host_protocol.sv
+rtl/host/register_port.sv
 rtl/host/mdio_master.sv
 rtl/host/registers.sv
 rtl/host/host_bridge.sv

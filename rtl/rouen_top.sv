@@ -35,6 +35,7 @@ module rouen_top #(
   logic       tx_io_rst;
   logic       core_clk;
   logic       host_clk;
+  logic       reg_clk;
   logic       osc_rst;
   logic       power_reset_request;
   logic       link_reset_request;
@@ -45,6 +46,7 @@ module rouen_top #(
   logic       tx_rst;
   logic       core_rst;
   logic       host_rst;
+  logic       reg_rst;
   logic [2:0] hold_reset;
   logic [6:0] clock_status;
   logic       reference_lost;
@@ -61,6 +63,7 @@ module rouen_top #(
     .tx_io_rst           (tx_io_rst),
     .core_clk            (core_clk),
     .host_clk            (host_clk),
+    .reg_clk             (reg_clk),
     .osc_rst             (osc_rst),
     .power_reset_request (power_reset_request),
     .link_reset_request  (link_reset_request),
@@ -99,10 +102,17 @@ module rouen_top #(
     .rst           (core_rst)
   );
 
+  // one request for both halves of the host port
   reset_sync host_reset_sync (
     .clk           (host_clk),
     .reset_request (host_reset_request),
     .rst           (host_rst)
+  );
+
+  reset_sync reg_reset_sync (
+    .clk           (reg_clk),
+    .reset_request (host_reset_request),
+    .rst           (reg_rst)
   );
 
   // ==========================================================================
@@ -256,6 +266,8 @@ module rouen_top #(
   host_bridge bridge (
     .host_clk        (host_clk),
     .host_rst        (host_rst),
+    .reg_clk         (reg_clk),
+    .reg_rst         (reg_rst),
     .rgmii_rxc       (rgmii_rxc),
     .rgmii_rxd       (rgmii_rxd),
     .rgmii_rx_ctl    (rgmii_rx_ctl),
@@ -274,7 +286,7 @@ module rouen_top #(
   );
 
   // ==========================================================================
-  // Register bus split, spy window at 0x20000 to 0x3FFFF
+  // Register bus split, spy window at 0x20000 to 0x3FFFF, reg_clk
   // ==========================================================================
   logic        spy_select;
   logic        control_ready;
@@ -293,8 +305,8 @@ module rouen_top #(
   assign reg_resp_status = spy_resp_valid ? spy_resp_status : control_resp_status;
 
   spy_buffer spy (
-    .host_clk        (host_clk),
-    .host_rst        (host_rst),
+    .reg_clk         (reg_clk),
+    .reg_rst         (reg_rst),
     .reg_valid       (reg_valid && spy_select),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -318,8 +330,8 @@ module rouen_top #(
   );
 
   registers control (
-    .host_clk        (host_clk),
-    .host_rst        (host_rst),
+    .reg_clk         (reg_clk),
+    .reg_rst         (reg_rst),
     .reg_valid       (reg_valid && !spy_select),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

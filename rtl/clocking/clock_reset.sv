@@ -5,7 +5,7 @@
 module clock_reset (
   input  logic       ref_clk,
   input  logic       osc_clk,
-  input  logic [2:0] hold_reset,        // host_clk levels: link, tx, core
+  input  logic [2:0] hold_reset,        // reg_clk levels: link, tx, core
 
   output logic [1:0] rx_eclk,           // [0] bank 7, [1] bank 6
   output logic       link_clk,
@@ -15,6 +15,7 @@ module clock_reset (
   output logic       tx_io_rst,         // ODDRX2F RST, follows the divider reset
   output logic       core_clk,
   output logic       host_clk,
+  output logic       reg_clk,
 
   // Domain reset requests, osc_clk, to one reset_sync per domain
   output logic       osc_rst,
@@ -148,7 +149,8 @@ module clock_reset (
   // ==========================================================================
   // PLL_LOCAL
   // ==========================================================================
-  // VCO 750 MHz from the 25 MHz oscillator, CLKOP 75 MHz feedback, CLKOS 125 MHz.
+  // VCO 750 MHz from the 25 MHz oscillator, CLKOP 75 MHz feedback, CLKOS
+  // 125 MHz, CLKOS2 62.5 MHz
   logic local_pll_rst;
   logic local_pll_lock;
 
@@ -157,12 +159,16 @@ module clock_reset (
     .CLKFB_DIV     (3),
     .CLKOP_DIV     (10),
     .CLKOS_DIV     (6),
+    .CLKOS2_DIV    (12),
     .CLKOP_ENABLE  ("ENABLED"),
     .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS2_ENABLE ("ENABLED"),
     .CLKOP_CPHASE  (9),
     .CLKOP_FPHASE  (0),
     .CLKOS_CPHASE  (5),
     .CLKOS_FPHASE  (0),
+    .CLKOS2_CPHASE (11),
+    .CLKOS2_FPHASE (0),
     .FEEDBK_PATH   ("CLKOP")
   ) pll_local (
     .CLKI          (osc_clk),
@@ -181,7 +187,7 @@ module clock_reset (
     .ENCLKOS3      (1'b0),
     .CLKOP         (core_clk),
     .CLKOS         (host_clk),
-    .CLKOS2        (),
+    .CLKOS2        (reg_clk),
     .CLKOS3        (),
     .LOCK          (local_pll_lock),
     .INTLOCK       (),

@@ -10,6 +10,8 @@ module host_bridge #(
 ) (
   input  logic        host_clk,
   input  logic        host_rst,
+  input  logic        reg_clk,
+  input  logic        reg_rst,
 
   // RGMII pins and PHY reset
   input  logic        rgmii_rxc,
@@ -20,7 +22,7 @@ module host_bridge #(
   output logic        rgmii_tx_ctl,
   output logic        phy_reset_n,
 
-  // Register bus
+  // Register bus, reg_clk
   output logic        reg_valid,
   output logic        reg_write,
   output logic [19:0] reg_addr,
@@ -114,6 +116,12 @@ module host_bridge #(
   // ==========================================================================
   // Protocol engine
   // ==========================================================================
+  logic        request_push;
+  logic        request_room;
+  logic [58:0] request_entry;
+  logic        response_valid;
+  logic        response_pop;
+  logic [37:0] response_entry;
   logic        send;
   logic [10:0] send_start;
   logic [10:0] send_length;
@@ -143,6 +151,85 @@ module host_bridge #(
     .frame_received  (frame_received),
     .frame_rejected  (frame_rejected),
     .request_dropped (request_dropped),
+    .request_push    (request_push),
+    .request_room    (request_room),
+    .request_entry   (request_entry),
+    .response_valid  (response_valid),
+    .response_pop    (response_pop),
+    .response_entry  (response_entry)
+  );
+
+  // ==========================================================================
+  // Request and response FIFOs, host_clk and reg_clk
+  // ==========================================================================
+  // Either side stays in reset until the other side's reset has ended, so
+  // the pointers of both sides always start together.
+  logic register_down;
+  logic host_down;
+  logic request_valid_at_register;
+  logic request_pop;
+  logic [58:0] request_at_register;
+  logic response_push;
+  logic [37:0] response_at_register;
+
+  sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) register_reset_at_host (
+    .clk (host_clk),
+    .rst (host_rst),
+    .d   (reg_rst),
+    .q   (register_down)
+  );
+
+  sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) host_reset_at_register (
+    .clk (reg_clk),
+    .rst (reg_rst),
+    .d   (host_rst),
+    .q   (host_down)
+  );
+
+  async_fifo #(
+    .WIDTH       (59),
+    .DEPTH_LOG2  (4)
+  ) request_fifo (
+    .write_clk   (host_clk),
+    .write_rst   (host_rst || register_down),
+    .write_valid (request_push),
+    .write_ready (request_room),
+    .write_data  (request_entry),
+    .read_clk    (reg_clk),
+    .read_rst    (reg_rst || host_down),
+    .read_valid  (request_valid_at_register),
+    .read_ready  (request_pop),
+    .read_data   (request_at_register)
+  );
+
+  // The framer keeps no more accesses outstanding than the response FIFO
+  // holds, so its write side never waits for room.
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(
+    .WIDTH       (38),
+    .DEPTH_LOG2  (4)
+  ) response_fifo (
+    .write_clk   (reg_clk),
+    .write_rst   (reg_rst || host_down),
+    .write_valid (response_push),
+    .write_ready (),
+    .write_data  (response_at_register),
+    .read_clk    (host_clk),
+    .read_rst    (host_rst || register_down),
+    .read_valid  (response_valid),
+    .read_ready  (response_pop),
+    .read_data   (response_entry)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  register_port bus_master (
+    .reg_clk         (reg_clk),
+    .reg_rst         (reg_rst),
+    .request_valid   (request_valid_at_register),
+    .request_pop     (request_pop),
+    .request_entry   (request_at_register),
+    .response_push   (response_push),
+    .response_entry  (response_at_register),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

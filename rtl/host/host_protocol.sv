@@ -31,15 +31,13 @@ module host_protocol #(
   input  logic        frame_rejected,
   input  logic        request_dropped,
 
-  // Register bus
-  output logic        reg_valid,
-  output logic        reg_write,
-  output logic [19:0] reg_addr,
-  output logic [31:0] reg_wdata,
-  input  logic        reg_ready,
-  input  logic        reg_resp_valid,
-  input  logic [31:0] reg_resp_data,
-  input  logic [1:0]  reg_resp_status
+  // Request and response FIFOs to the register bus
+  output logic        request_push,
+  input  logic        request_room,
+  output logic [58:0] request_entry,
+  input  logic        response_valid,
+  output logic        response_pop,
+  input  logic [37:0] response_entry
 );
 
   import host_pkg::*;
@@ -50,7 +48,7 @@ module host_protocol #(
   localparam logic [10:0] ARP_BASE     = 11'h600;
   localparam logic [19:0] CONTROL      = 20'h00004;
   localparam logic [14:0] PORT_WINDOW  = 15'h0006;      // 0x000C0 to 0x000DF
-  localparam int          COUNTERS     = 5;
+  localparam int          OUTSTANDING  = 16;     // entries of each FIFO
 
   // fixed parts of the checksums: board address and port, protocol, version
   // byte of the response, IPv4 version, flags and time to live
@@ -119,13 +117,8 @@ module host_protocol #(
     SCAN,
     DROP,
     COMMAND,
-    FETCH,
-    ACCESS,
-    BUS_REQUEST,
-    BUS_RESPONSE,
-    RESULT,
-    EMIT,
-    NEXT,
+    STREAM,
+    DRAIN,
     COMMAND_TAIL,
     FINISH,
     SEND
@@ -219,15 +212,10 @@ module host_protocol #(
   logic        writing;
   logic        block;
   logic [6:0]  word_count;
-  logic [6:0]  word_index;
   logic [6:0]  done;
-  logic [19:0] word_address;
   logic        address_ok;
   logic [1:0]  command_status;
-  logic [1:0]  result_status;
-  logic        stopped;
-  logic [31:0] write_data;
-  logic [31:0] result_data;
+  logic        failed;
   logic [10:0] wr;
   logic [10:0] response_base;
   logic [7:0]  tail_value;
@@ -254,24 +242,92 @@ module host_protocol #(
   assign tail_value = tail_byte(step[2:0], head[63:56], head[31:0], word_count, command_status, done);
 
   // ==========================================================================
-  // Port registers
+  // Access stream
   // ==========================================================================
-  logic        clear_counters;
-  logic        port_register;
-  logic [2:0]  port_index;
-  logic [31:0] port_value;
-  logic        counted_request;
-  logic        counted_drop;
+  // Reads are pushed one per cycle. The data of a write is read from the
+  // receive buffer a byte per cycle and pushed with its fourth byte, two
+  // cycles after that byte's address. A word takes its place among the
+  // outstanding accesses when its first byte is addressed, so the push
+  // never finds either FIFO full.
+  logic        streaming;
+  logic [6:0]  issued;
+  logic [4:0]  outstanding;
+  logic        reserve;
+  logic        room;
+  logic [1:0]  fetch_left;
+  logic        fetch;
+  logic [1:0]  byte_due;
+  logic [1:0]  byte_count;
+  logic [23:0] write_bytes;
+  logic        first_access;
+  logic [19:0] push_address;
+  logic [3:0]  push_tag;
+  logic [31:0] push_data;
+  logic        answer_taken;
 
-  assign port_register = (word_address[19:5] == PORT_WINDOW);
-  assign port_index    = word_address[4:2];
+  assign room    = outstanding < 5'(OUTSTANDING);
+  assign reserve = streaming && issued != word_count && room && (!writing || fetch_left == 2'd0);
+  assign fetch   = writing && (reserve || fetch_left != 2'd0);
+
+  assign push_data    = writing ? {write_bytes, read_data} : 32'd0;
+  assign request_push = writing ? (byte_due[1] && byte_count == 2'd3) : reserve;
+
+  // port counter reads and CONTROL writes that clear counters are marked
+  always_comb begin
+    push_tag = 4'd0;
+    if (!writing && push_address[19:5] == PORT_WINDOW) push_tag = {1'b1, push_address[4:2]};
+    if (writing && push_address == CONTROL && push_data[8]) push_tag = 4'b0001;
+  end
+
+  assign request_entry = {first_access, !address_ok, writing, push_address, push_data, push_tag};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      byte_due    <= '0;
+      byte_count  <= '0;
+      outstanding <= '0;
+    end else begin
+      byte_due <= {byte_due[0], fetch};
+      if (byte_due[1]) begin
+        byte_count  <= byte_count + 1'b1;
+        write_bytes <= {write_bytes[15:0], read_data};
+      end
+      outstanding <= outstanding + 5'(reserve) - 5'(answer_taken);
+    end
+  end
+
+  // ==========================================================================
+  // Answers
+  // ==========================================================================
+  // Each answer is taken into a register first, and a read answer is then
+  // written as four bytes. A port counter read is answered 0 by the register
+  // block, and the count is put in here.
+  logic        answer_valid;
+  logic [3:0]  answer_tag;
+  logic [1:0]  answer_status;
+  logic [31:0] answer_data;
+  logic        answer_free;
+  logic [2:0]  emit_left;
+  logic [31:0] emit_data;
+  logic        clear_counters;
+  logic [31:0] port_value;
+
+  assign answer_free  = !answer_valid || writing || emit_left <= 3'd1;
+  assign response_pop = response_valid && answer_free;
+  assign answer_taken = response_pop;
+
+  // ==========================================================================
+  // Port counters
+  // ==========================================================================
+  logic counted_request;
+  logic counted_drop;
 
   port_counters counters (
     .clk         (clk),
     .rst         (rst),
     .clear       (clear_counters),
     .event_pulse ({counted_drop, request_dropped, send, counted_request, frame_rejected, frame_received}),
-    .read_index  (port_index),
+    .read_index  (answer_tag[2:0]),
     .read_value  (port_value)
   );
 
@@ -365,7 +421,10 @@ module host_protocol #(
       request_done    <= 1'b0;
       buffer_write    <= 1'b0;
       send            <= 1'b0;
-      reg_valid       <= 1'b0;
+      streaming       <= 1'b0;
+      fetch_left      <= '0;
+      answer_valid    <= 1'b0;
+      emit_left       <= '0;
       clear_counters  <= 1'b0;
       counted_request <= 1'b0;
       counted_drop    <= 1'b0;
@@ -382,16 +441,65 @@ module host_protocol #(
       rd_previous     <= rd_delayed;
       step            <= step + 1'b1;
 
+      // access stream
+      if (reserve) begin
+        issued <= issued + 1'b1;
+        if (writing) fetch_left <= 2'd3;
+      end else if (fetch_left != 2'd0) begin
+        fetch_left <= fetch_left - 1'b1;
+      end
+      if (fetch) rd <= rd + 1'b1;
+      if (request_push) begin
+        first_access <= 1'b0;
+        push_address <= push_address + 20'd4;
+      end
+
+      // answer bytes, a new answer below loads emit_data over the shift
+      if (emit_left != 3'd0) begin
+        buffer_write   <= 1'b1;
+        buffer_address <= wr;
+        buffer_data    <= emit_data[31:24];
+        emit_data      <= {emit_data[23:0], 8'h00};
+        wr             <= wr + 1'b1;
+      end
+
+      // answers, in request order
+      if (response_pop) begin
+        answer_valid <= 1'b1;
+        {answer_tag, answer_status, answer_data} <= response_entry;
+      end else if (answer_free) begin
+        answer_valid <= 1'b0;
+      end
+
+      if (answer_valid && answer_free) begin
+        if (answer_status == STATUS_OK) begin
+          done <= done + 1'b1;
+          if (writing && answer_tag[0]) clear_counters <= 1'b1;
+        end else if (!failed) begin
+          failed         <= 1'b1;
+          command_status <= answer_status;
+        end
+        if (!writing) begin
+          emit_left <= 3'd4;
+          if (answer_status != STATUS_OK) emit_data <= 32'd0;
+          else if (answer_tag[3]) emit_data <= port_value;
+          else emit_data <= answer_data;
+        end
+      end else if (emit_left != 3'd0) begin
+        emit_left <= emit_left - 1'b1;
+      end
+
       case (state)
-        // the release of the last half reaches request_valid a cycle late
+        // the release of the last half reaches request_valid a cycle late,
+        // and no request starts while the request FIFO is held in reset
         IDLE: begin
           arp           <= request_arp;
           payload_end   <= PAYLOAD + {1'b0, request_length};
           cursor        <= FIRST;
           response_end  <= FIRST;
           response_base <= FIRST;
-          stopped       <= 1'b0;
-          if (request_valid && !request_done) state <= WAIT_TX;
+          first_access  <= 1'b1;
+          if (request_valid && !request_done && request_room) state <= WAIT_TX;
         end
 
         WAIT_TX: begin
@@ -469,91 +577,33 @@ module host_protocol #(
           if (step == 6'd10) begin
             step           <= '0;
             word_count     <= block ? head[54:48] : 7'd1;
-            word_index     <= '0;
+            issued         <= '0;
             done           <= '0;
-            word_address   <= head[19:0];
+            failed         <= 1'b0;
+            push_address   <= head[19:0];
             address_ok     <= (head[31:20] == 12'd0);
-            command_status <= stopped ? STATUS_SKIPPED : STATUS_OK;
+            command_status <= STATUS_OK;
             wr             <= response_base + 11'd8;
-            if (writing) state <= FETCH;
-            else state <= ACCESS;
+            streaming      <= 1'b1;
+            state          <= STREAM;
           end
         end
 
-        FETCH: begin
-          if (step < 6'd4) rd <= rd + 1'b1;
-          if (step >= 6'd2) write_data <= {write_data[23:0], read_data};
-          if (step == 6'd5) state <= ACCESS;
-        end
-
-        ACCESS: begin
+        STREAM: begin
           step <= '0;
-          if (stopped) begin
-            result_status <= STATUS_SKIPPED;
-            state         <= RESULT;
-          end else if (!address_ok) begin
-            result_status <= STATUS_ERROR;
-            state         <= RESULT;
-          end else if (port_register) begin
-            result_status <= (writing || port_index >= 3'(COUNTERS) || word_address[1:0] != 2'd0)
-                             ? STATUS_ERROR : STATUS_OK;
-            result_data   <= port_value;
-            state         <= RESULT;
-          end else begin
-            reg_valid <= 1'b1;
-            reg_write <= writing;
-            reg_addr  <= word_address;
-            reg_wdata <= write_data;
-            state     <= BUS_REQUEST;
+          if (issued == word_count && !reserve) begin
+            streaming <= 1'b0;
+            state     <= DRAIN;
           end
         end
 
-        BUS_REQUEST: begin
-          if (reg_ready) begin
-            reg_valid <= 1'b0;
-            state     <= BUS_RESPONSE;
-          end
-        end
-
-        BUS_RESPONSE: begin
+        // every answer of the command is in and written
+        DRAIN: begin
           step <= '0;
-          if (reg_resp_valid) begin
-            result_status <= reg_resp_status;
-            result_data   <= reg_resp_data;
-            state         <= RESULT;
+          if (outstanding == 5'd0 && !answer_valid && emit_left == 3'd0 && fetch_left == 2'd0 &&
+              byte_due == 2'd0) begin
+            state <= COMMAND_TAIL;
           end
-        end
-
-        RESULT: begin
-          step <= '0;
-          if (result_status == STATUS_OK) begin
-            done <= done + 1'b1;
-            if (writing && word_address == CONTROL && write_data[8]) clear_counters <= 1'b1;
-          end else begin
-            result_data <= '0;
-            stopped     <= 1'b1;
-            if (!stopped) command_status <= result_status;
-          end
-          if (writing) state <= NEXT;
-          else state <= EMIT;
-        end
-
-        EMIT: begin
-          buffer_write   <= 1'b1;
-          buffer_address <= wr;
-          buffer_data    <= result_data[31:24];
-          result_data    <= {result_data[23:0], 8'h00};
-          wr             <= wr + 1'b1;
-          if (step == 6'd3) state <= NEXT;
-        end
-
-        NEXT: begin
-          step         <= '0;
-          word_index   <= word_index + 1'b1;
-          word_address <= word_address + 20'd4;
-          if (word_index == word_count - 1'b1) state <= COMMAND_TAIL;
-          else if (writing) state <= FETCH;
-          else state <= ACCESS;
         end
 
         COMMAND_TAIL: begin

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module mdio_master #(
-  parameter int POLL_CYCLES = 1 << 20
+  parameter int PERIOD      = 32,         // clk cycles per MDC period
+  parameter int POLL_CYCLES = 1 << 19
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -24,13 +25,17 @@ module mdio_master #(
 );
 
   localparam int POLL_WIDTH = $clog2(POLL_CYCLES);
+  localparam int TICK_WIDTH = $clog2(PERIOD);
+
+  localparam logic [TICK_WIDTH-1:0] LAST_TICK = TICK_WIDTH'(PERIOD - 1);
+  localparam logic [TICK_WIDTH-1:0] RISE_TICK = TICK_WIDTH'(PERIOD / 2 - 1);
 
   // ==========================================================================
   // MDC period and poll timer
   // ==========================================================================
   // Both count all the time. A frame starts on a period boundary, so MDC is
   // low for the first half period of every frame.
-  logic [5:0]            tick;
+  logic [TICK_WIDTH-1:0] tick;
   logic [POLL_WIDTH-1:0] poll_count;
   logic                  poll_due;
 
@@ -47,7 +52,7 @@ module mdio_master #(
 
       if (!poll_enable) poll_due <= 1'b0;
       else if (poll_count == '0) poll_due <= 1'b1;
-      else if (!busy && !command_valid && tick == 6'd63) poll_due <= 1'b0;
+      else if (!busy && !command_valid && tick == LAST_TICK) poll_due <= 1'b0;
     end
   end
 
@@ -74,12 +79,12 @@ module mdio_master #(
       read_frame <= command[26];
       request    <= {2'b01, command[26] ? 2'b10 : 2'b01, command[25:16],
                      command[26] ? 18'h3FFFF : {2'b10, command[15:0]}};
-    end else if (!busy && poll_due && tick == 6'd63) begin
+    end else if (!busy && poll_due && tick == LAST_TICK) begin
       pending    <= 1'b1;
       poll_frame <= 1'b1;
       read_frame <= 1'b1;
       request    <= {4'b0110, poll_address, 5'd1, 18'h3FFFF};
-    end else if (tick == 6'd63) begin
+    end else if (tick == LAST_TICK) begin
       pending <= 1'b0;
     end
   end
@@ -111,7 +116,7 @@ module mdio_master #(
       mdio_out <= 1'b1;
       mdio_oe  <= 1'b0;
     end else if (!running) begin
-      if (pending && tick == 6'd63) begin
+      if (pending && tick == LAST_TICK) begin
         running   <= 1'b1;
         bit_index <= '0;
         shift     <= request;
@@ -122,12 +127,12 @@ module mdio_master #(
       // The synchronizer output taken here is the pin two cycles before MDC
       // rises, so a PHY that changes MDIO right after the edge is still seen
       // with the old bit.
-      if (tick == 6'd31) begin
+      if (tick == RISE_TICK) begin
         mdc     <= 1'b1;
         sampled <= {sampled[15:0], mdio_seen};
       end
 
-      if (tick == 6'd63) begin
+      if (tick == LAST_TICK) begin
         mdc       <= 1'b0;
         bit_index <= bit_index + 1'b1;
         if (last_bit) begin
@@ -150,7 +155,7 @@ module mdio_master #(
   // all-ones word.
   logic frame_done;
 
-  assign frame_done = running && last_bit && tick == 6'd63 && read_frame;
+  assign frame_done = running && last_bit && tick == LAST_TICK && read_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -3,8 +3,8 @@
 // ============================================================================
 
 module registers (
-  input  logic        host_clk,
-  input  logic        host_rst,
+  input  logic        reg_clk,
+  input  logic        reg_rst,
 
   // Register bus
   input  logic        reg_valid,
@@ -54,9 +54,9 @@ module registers (
   input  logic        osc_rst,
   input  logic [6:0]  clock_status,
   input  logic        reference_lost,
-  output logic [2:0]  hold_reset,       // host_clk levels: link, tx, core
+  output logic [2:0]  hold_reset,       // reg_clk levels: link, tx, core
 
-  // PHY management, host_clk
+  // PHY management, reg_clk
   output logic        mdc,
   output logic        mdio_out,
   output logic        mdio_oe,
@@ -70,11 +70,11 @@ module registers (
   localparam logic [31:0] IDENTITY    = 32'h524F_0001;
   localparam int          MAX_OFFSET  = rouen_pkg::MAX_OFFSET;
   localparam int          BANK_HOLD   = 7;      // t0s a bank stays busy after its last use
-  localparam int          SETTLE      = 64;     // host_clk cycles, see bank busy
-  localparam int          DRAIN       = 64;     // host_clk cycles, weight FIFO to the engines
+  localparam int          SETTLE      = 32;     // reg_clk cycles, see bank busy
+  localparam int          DRAIN       = 32;     // reg_clk cycles, weight FIFO to the engines
 
   // ==========================================================================
-  // Configuration, host_clk
+  // Configuration, reg_clk
   // ==========================================================================
   // Kept across a host reset, so only the power-up values apply.
   /* verilator lint_off PROCASSINIT */
@@ -90,21 +90,21 @@ module registers (
   assign hold_reset = hold_value;
 
   // ==========================================================================
-  // Domain reset state, seen in host_clk
+  // Domain reset state, seen in reg_clk
   // ==========================================================================
   logic link_down;
   logic tx_down;
   logic core_down;
 
   sync_bit #(.WIDTH(3), .RESET_VALUE(3'b111)) reset_state_sync (
-    .clk (host_clk),
-    .rst (host_rst),
+    .clk (reg_clk),
+    .rst (reg_rst),
     .d   ({link_rst, tx_rst, core_rst}),
     .q   ({link_down, tx_down, core_down})
   );
 
   // ==========================================================================
-  // Configuration mirror, host_clk to link_clk
+  // Configuration mirror, reg_clk to link_clk
   // ==========================================================================
   // Two-phase handshake running all the time. The bundle is loaded only when
   // the last transfer has been acknowledged and is held until the next
@@ -122,14 +122,14 @@ module registers (
   assign bundle_host = {offset_value, enable_value, threshold_value, bank_command};
 
   sync_bit acknowledge_sync (
-    .clk (host_clk),
-    .rst (host_rst || link_down),
+    .clk (reg_clk),
+    .rst (reg_rst || link_down),
     .d   (acknowledge_toggle),
     .q   (acknowledge_at_host)
   );
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst || link_down) begin
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst || link_down) begin
       request_toggle <= 1'b0;
     end else if (request_toggle == acknowledge_at_host) begin
       bundle_hold    <= bundle_host;
@@ -183,7 +183,7 @@ module registers (
   assign link_busy = {bank_hold[1] != 3'd0, bank_hold[0] != 3'd0};
 
   // ==========================================================================
-  // Status levels into host_clk
+  // Status levels into reg_clk
   // ==========================================================================
   logic [1:0]  link_busy_host;
   logic [1:0]  in_use_host;
@@ -193,18 +193,18 @@ module registers (
   logic [6:0]  clock_host;
 
   sync_bit #(.WIDTH(20)) link_status_sync (
-    .clk (host_clk),
-    .rst (host_rst),
+    .clk (reg_clk),
+    .rst (reg_rst),
     .d   ({link_busy, timebase_valid, applied_bank, source_lost, source_aligned}),
     .q   ({link_busy_host, timebase_host, applied_host, source_host})
   );
 
-  // one Gray step at most between two host_clk edges, so each count crosses whole
+  // one Gray step at most between two reg_clk edges, so each count crosses whole
   logic [63:0] code_gray_host;
 
   sync_bit #(.WIDTH(64)) code_error_sync (
-    .clk (host_clk),
-    .rst (host_rst),
+    .clk (reg_clk),
+    .rst (reg_rst),
     .d   (code_errors),
     .q   (code_gray_host)
   );
@@ -217,15 +217,15 @@ module registers (
   endfunction
 
   sync_bit #(.WIDTH(2)) in_use_sync (
-    .clk (host_clk),
-    .rst (host_rst),
+    .clk (reg_clk),
+    .rst (reg_rst),
     .d   (bank_in_use),
     .q   (in_use_host)
   );
 
   sync_bit #(.WIDTH(7)) clock_status_sync (
-    .clk (host_clk),
-    .rst (host_rst),
+    .clk (reg_clk),
+    .rst (reg_rst),
     .d   (clock_status),
     .q   (clock_host)
   );
@@ -241,8 +241,8 @@ module registers (
   logic [1:0] bank_busy;
   logic       activation;
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst || link_down || activation) settle <= 7'(SETTLE);
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst || link_down || activation) settle <= 7'(SETTLE);
     else if (settle != 7'd0) settle <= settle - 1'b1;
   end
 
@@ -254,31 +254,31 @@ module registers (
   end
 
   // ==========================================================================
-  // Weight FIFO, host_clk to core_clk
+  // Weight FIFO, reg_clk to core_clk
   // ==========================================================================
-  logic host_at_core;
+  logic register_at_core;
   logic weight_push;
   logic weight_ready;
   logic weight_pop;
 
-  sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) host_reset_at_core (
+  sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) register_reset_at_core (
     .clk (core_clk),
     .rst (core_rst),
-    .d   (host_rst),
-    .q   (host_at_core)
+    .d   (reg_rst),
+    .q   (register_at_core)
   );
 
   async_fifo #(
     .WIDTH       (19),
     .DEPTH_LOG2  (4)
   ) weight_fifo (
-    .write_clk   (host_clk),
-    .write_rst   (host_rst || core_down),
+    .write_clk   (reg_clk),
+    .write_rst   (reg_rst || core_down),
     .write_valid (weight_push),
     .write_ready (weight_ready),
     .write_data  ({reg_addr[12], reg_addr[11:2], reg_wdata[7:0]}),
     .read_clk    (core_clk),
-    .read_rst    (core_rst || host_at_core),
+    .read_rst    (core_rst || register_at_core),
     .read_valid  (weight_pop),
     .read_ready  (1'b1),
     .read_data   ({weight_bank, weight_entry, weight_data})
@@ -292,9 +292,9 @@ module registers (
   logic [6:0] drain [2];
   logic [1:0] bank_writing;
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (host_rst) drain[b] <= '0;
+      if (reg_rst) drain[b] <= '0;
       else if (weight_push && reg_addr[12] == b[0]) drain[b] <= 7'(DRAIN);
       else if (drain[b] != 7'd0) drain[b] <= drain[b] - 1'b1;
     end
@@ -313,33 +313,33 @@ module registers (
 
   sync_pulse sent_sync (
     .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (sent_complete),
-    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[0]));
+    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[0]));
 
   sync_pulse incomplete_sync (
     .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (sent_incomplete),
-    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[1]));
+    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[1]));
 
   sync_pulse dropped_sync (
     .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (tx_dropped),
-    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[2]));
+    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[2]));
 
   sync_pulse reference_sync (
     .src_clk (osc_clk), .src_rst (osc_rst), .src_pulse (reference_lost),
-    .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[3]));
+    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[3]));
 
   for (genvar s = 0; s < 8; s++) begin : source_counts
     sync_pulse window_sync (
       .src_clk (link_clk), .src_rst (link_rst), .src_pulse (window_error[s]),
-      .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[4 + s]));
+      .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[4 + s]));
 
     sync_pulse frame_sync (
       .src_clk (link_clk), .src_rst (link_rst), .src_pulse (frame_error[s]),
-      .dst_clk (host_clk), .dst_rst (host_rst), .dst_pulse (count_pulse[12 + s]));
+      .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[12 + s]));
   end
 
   // The counts live in distributed RAM and one incrementer visits the
   // entries in turn, so an event waits at most 32 cycles in pending. Events
-  // of one source come at least 200 cycles apart. A clear sweeps every entry
+  // of one source come at least 125 cycles apart. A clear sweeps every entry
   // with the same address, and reads answer 0 until the sweep is over.
   logic [COUNTERS-1:0] pending;
   logic [4:0]          visit;
@@ -352,8 +352,8 @@ module registers (
   assign visit_pending = pending_entry[visit];
   assign visit_count   = counter[visit];
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst || clear_counters) begin
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst || clear_counters) begin
       pending  <= '0;
       visit    <= '0;
       sweeping <= 1'b1;
@@ -367,7 +367,7 @@ module registers (
     end
   end
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (sweeping) counter[visit] <= '0;
     else if (visit_pending) counter[visit] <= visit_count + 1'b1;
   end
@@ -385,8 +385,8 @@ module registers (
   logic        mdio_poll_valid;
 
   mdio_master phy_management (
-    .clk             (host_clk),
-    .rst             (host_rst),
+    .clk             (reg_clk),
+    .rst             (reg_rst),
     .command_valid   (mdio_write),
     .command         (reg_wdata[26:0]),
     .command_refused (mdio_refused),
@@ -403,8 +403,8 @@ module registers (
     .mdio_in         (mdio_in)
   );
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst) mdio_command <= '0;
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) mdio_command <= '0;
     else if (mdio_write && !mdio_refused) mdio_command <= reg_wdata[26:0];
   end
 
@@ -418,7 +418,7 @@ module registers (
   logic [31:0] data;
 
   // a full weight FIFO holds the bus rather than refusing the write
-  assign reg_ready     = !host_rst && (weight_ready || core_down);
+  assign reg_ready     = !reg_rst && (weight_ready || core_down);
   assign accept        = reg_valid && reg_ready;
   assign weight_window = (reg_addr[19:16] == 4'h1) && (reg_addr[15:13] == 3'd0);
   assign word          = reg_addr[11:2];
@@ -489,6 +489,9 @@ module registers (
           end else if (word >= 10'h024 && word < 10'h02C) begin
             data = {24'd0, gray_to_binary(code_gray_host[8 * 3'(word - 10'h024) +: 8])};
             if (reg_write || link_down) status = STATUS_ERROR;
+          end else if (word >= 10'h030 && word < 10'h035) begin
+            // port counters, whose value the framer puts in
+            if (reg_write) status = STATUS_ERROR;
           end else if (word == 10'h038) begin
             data = {5'd0, mdio_command};
             if (reg_write && mdio_busy) status = STATUS_BUSY;
@@ -509,7 +512,7 @@ module registers (
   // ==========================================================================
   // Register writes and response
   // ==========================================================================
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (accept && reg_write && status == STATUS_OK && !weight_window) begin
       case (word)
         10'h001: hold_value      <= reg_wdata[2:0];
@@ -524,8 +527,8 @@ module registers (
     end
   end
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst) begin
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
       reg_resp_valid  <= 1'b0;
       reg_resp_data   <= '0;
       reg_resp_status <= STATUS_OK;

@@ -4,8 +4,8 @@
 
 module spy_buffer (
   // Register bus, 0x20000 to 0x3FFFF
-  input  logic         host_clk,
-  input  logic         host_rst,
+  input  logic         reg_clk,
+  input  logic         reg_rst,
   input  logic         reg_valid,
   input  logic         reg_write,
   input  logic [19:0]  reg_addr,
@@ -103,8 +103,8 @@ module spy_buffer (
     .entry_number    (rec_data[15:0]),
     .entry_data      ({rec_type, rec_data}),
     .close_valid     (record_end),
-    .host_clk        (host_clk),
-    .host_rst        (host_rst),
+    .reg_clk        (reg_clk),
+    .reg_rst        (reg_rst),
     .freeze          (freeze),
     .frozen          (input_frozen),
     .writer_down     (input_down),
@@ -152,8 +152,8 @@ module spy_buffer (
     .entry_number    (slot_word[15:0]),
     .entry_data      (slot_word),
     .close_valid     (slot_taken && slot_idle && word_run),
-    .host_clk        (host_clk),
-    .host_rst        (host_rst),
+    .reg_clk        (reg_clk),
+    .reg_rst        (reg_rst),
     .freeze          (freeze),
     .frozen          (output_frozen),
     .writer_down     (output_down),
@@ -201,8 +201,8 @@ module spy_buffer (
                         (select_word == 3'd2) ? input_data[95:64]  :
                         (select_word == 3'd3) ? input_data[127:96] : {8'd0, input_data[151:128]};
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst) begin
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
       fetch_valid   <= 1'b0;
       hold_valid    <= 1'b0;
       fetched_valid <= 1'b0;
@@ -221,7 +221,7 @@ module spy_buffer (
   assign ring_ready = fetched_valid && (fetched_address == reg_addr[16:2]);
 
   // a ring read that will be refused is taken at once
-  assign reg_ready = !host_rst && (!ring_read || !ring_frozen || !ring_slot_valid || ring_ready);
+  assign reg_ready = !reg_rst && (!ring_read || !ring_frozen || !ring_slot_valid || ring_ready);
 
   // ==========================================================================
   // Registers and response
@@ -292,12 +292,12 @@ module spy_buffer (
     end
   end
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (accept && freeze_write) freeze <= reg_wdata[0];
   end
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst) begin
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
       reg_resp_valid  <= 1'b0;
       reg_resp_data   <= 32'd0;
       reg_resp_status <= STATUS_OK;

@@ -15,9 +15,9 @@ module spy_ring #(
   input  logic [WIDTH-1:0] entry_data,
   input  logic             close_valid,     // the open event ends with this cycle
 
-  // Host side, host_clk
-  input  logic             host_clk,
-  input  logic             host_rst,
+  // Host side, reg_clk
+  input  logic             reg_clk,
+  input  logic             reg_rst,
   input  logic             freeze,
   output logic             frozen,
   output logic             writer_down,
@@ -27,7 +27,7 @@ module spy_ring #(
   input  logic [2:0]       descriptor_slot,
   output logic [25:0]      descriptor,      // overflow, complete, count [23:16], number [15:0]
   input  logic [9:0]       read_address,    // slot [9:7], entry [6:0]
-  output logic [WIDTH-1:0] read_data,       // two host_clk cycles after the address
+  output logic [WIDTH-1:0] read_data,       // two reg_clk cycles after the address
   input  logic             clear_dropped,
   output logic [31:0]      dropped
 );
@@ -76,7 +76,7 @@ module spy_ring #(
   sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) host_reset_sync (
     .clk (write_clk),
     .rst (write_rst),
-    .d   (host_rst),
+    .d   (reg_rst),
     .q   (host_down)
   );
 
@@ -128,7 +128,7 @@ module spy_ring #(
   end
 
   // no event opens while the host is down, so at most one notice is made
-  // while host_clk may be stopped and the queue cannot overflow
+  // while reg_clk may be stopped and the queue cannot overflow
   assign open_new  = taken_first && !stopped_next && !host_down;
   assign slot_next = close_now ? slot + 3'd1 : slot;
   assign notice    = notice_ready && (close_now || acknowledged_next != acknowledged ||
@@ -177,7 +177,7 @@ module spy_ring #(
   end
 
   // ==========================================================================
-  // Ring storage, written in write_clk and read in host_clk
+  // Ring storage, written in write_clk and read in reg_clk
   // ==========================================================================
   // Host reads are answered only while the ring is frozen, when no write is
   // made, so the two ports never meet on one address.
@@ -193,16 +193,16 @@ module spy_ring #(
   end
 
   // the block RAM output is registered in the fabric before any selection,
-  // because its clock-to-output leaves too little of the host_clk period
+  // because its clock-to-output leaves too little of the reg_clk period
   logic [WIDTH-1:0] read_word;
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     read_word <= storage[read_address];
     read_data <= read_word;
   end
 
   // ==========================================================================
-  // Notice queue, write_clk to host_clk
+  // Notice queue, write_clk to reg_clk
   // ==========================================================================
   // Both ends restart while the writer is in reset. A host reset leaves the
   // queue and the host view alone, so a frozen capture survives it.
@@ -210,7 +210,7 @@ module spy_ring #(
   logic [31:0] notice_read;
 
   sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) writer_reset_sync (
-    .clk (host_clk),
+    .clk (reg_clk),
     .rst (1'b0),
     .d   (write_rst),
     .q   (writer_down)
@@ -225,7 +225,7 @@ module spy_ring #(
     .write_valid (notice),
     .write_ready (notice_ready),
     .write_data  (notice_data),
-    .read_clk    (host_clk),
+    .read_clk    (reg_clk),
     .read_rst    (writer_down),
     .read_valid  (notice_valid),
     .read_ready  (1'b1),
@@ -233,7 +233,7 @@ module spy_ring #(
   );
 
   // ==========================================================================
-  // Host view, host_clk
+  // Host view, reg_clk
   // ==========================================================================
   logic        view_acknowledged;
   logic        view_stopped;
@@ -242,7 +242,7 @@ module spy_ring #(
 
   assign closed_slot = notice_read[28:26] - 3'd1;
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (writer_down) begin
       view_acknowledged <= 1'b0;
       view_stopped      <= 1'b0;
@@ -260,7 +260,7 @@ module spy_ring #(
     end
   end
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (notice_valid && notice_read[29]) view_descriptor[closed_slot] <= notice_read[25:0];
   end
 
@@ -272,7 +272,7 @@ module spy_ring #(
   // The level sent to the writer changes only after the writer has
   // acknowledged the previous level, so a stop notice in flight can never be
   // taken for the answer to a later freeze.
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (freeze_sent == view_acknowledged) freeze_sent <= freeze;
   end
 
@@ -300,7 +300,7 @@ module spy_ring #(
   end
 
   sync_bit #(.WIDTH(4)) drop_sync (
-    .clk (host_clk),
+    .clk (reg_clk),
     .rst (1'b0),
     .d   (drop_gray),
     .q   (drop_seen)
@@ -309,9 +309,9 @@ module spy_ring #(
   assign drop_seen_binary = {drop_seen[3], drop_seen[3] ^ drop_seen[2],
                              ^drop_seen[3:1], ^drop_seen[3:0]};
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge reg_clk) begin
     drop_last <= drop_seen_binary;
-    if (host_rst || clear_dropped) dropped <= '0;
+    if (reg_rst || clear_dropped) dropped <= '0;
     else dropped <= dropped + 32'(4'(drop_seen_binary - drop_last));
   end
 

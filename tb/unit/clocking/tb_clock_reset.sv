@@ -49,6 +49,7 @@ module tb_clock_reset;
   logic       tx_io_rst;
   logic       core_clk;
   logic       host_clk;
+  logic       reg_clk;
   logic       osc_rst;
   logic       link_reset_request;
   logic       tx_reset_request;
@@ -60,6 +61,7 @@ module tb_clock_reset;
   logic       tx_rst;
   logic       core_rst;
   logic       host_rst;
+  logic       reg_rst;
 
   clock_reset dut (
     .ref_clk            (ref_clk),
@@ -73,6 +75,7 @@ module tb_clock_reset;
     .tx_io_rst          (tx_io_rst),
     .core_clk           (core_clk),
     .host_clk           (host_clk),
+    .reg_clk            (reg_clk),
     .osc_rst            (osc_rst),
     .link_reset_request (link_reset_request),
     .tx_reset_request   (tx_reset_request),
@@ -86,6 +89,7 @@ module tb_clock_reset;
   reset_sync tx_sync   (.clk (tx_clk),   .reset_request (tx_reset_request),   .rst (tx_rst));
   reset_sync core_sync (.clk (core_clk), .reset_request (core_reset_request), .rst (core_rst));
   reset_sync host_sync (.clk (host_clk), .reset_request (host_reset_request), .rst (host_rst));
+  reset_sync reg_sync  (.clk (reg_clk),  .reset_request (host_reset_request), .rst (reg_rst));
 
   // ==========================================================================
   // Checks
@@ -127,6 +131,36 @@ module tb_clock_reset;
     $display("FAIL host released before core");
   end
 
+  always @(negedge reg_rst) if (core_rst) begin
+    errors++;
+    $display("FAIL register domain released before core");
+  end
+
+  // reg_clk at 62.5 MHz, rising with every other host_clk edge, within the
+  // picosecond rounding of the PLL model
+  real host_last = -1.0;
+  real reg_last  = -1.0;
+  real host_gap;
+  int  reg_edges = 0;
+
+  always @(posedge host_clk) host_last = $realtime;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst && reg_last >= 0.0) begin
+      reg_edges++;
+      if ($realtime - reg_last < 15998.0 || $realtime - reg_last > 16002.0) begin
+        errors++;
+        $display("FAIL reg_clk period %0.3f ns, expected 16", ($realtime - reg_last) / 1000.0);
+      end
+      host_gap = $realtime - host_last;
+      if (host_gap > 3.0 && host_gap < 7997.0) begin
+        errors++;
+        $display("FAIL reg_clk rises %0.3f ns after host_clk", host_gap / 1000.0);
+      end
+    end
+    reg_last = $realtime;
+  end
+
   always @(negedge link_rst) begin
     link_starts++;
     retries += dut.link_align.attempts + dut.tx_align.attempts;
@@ -145,7 +179,7 @@ module tb_clock_reset;
   real worst_relock = 0.0;
 
   initial begin
-    wait (!tx_rst && !host_rst);
+    wait (!tx_rst && !host_rst && !reg_rst);
     $display("%0.3f us: all domains out of reset", $realtime / 1.0e6);
     if (core_rst || link_rst) begin
       errors++;
@@ -180,7 +214,7 @@ module tb_clock_reset;
       end else if (detect > worst_detect) begin
         worst_detect = detect;
       end
-      if (core_rst || host_rst) begin
+      if (core_rst || host_rst || reg_rst) begin
         errors++;
         $display("FAIL core or host reset by a reference loss");
       end
@@ -217,6 +251,10 @@ module tb_clock_reset;
     if (losses != RELOCKS) begin
       errors++;
       $display("FAIL %0d reference losses counted, expected %0d", losses, RELOCKS);
+    end
+    if (reg_edges < 1000) begin
+      errors++;
+      $display("FAIL %0d reg_clk edges checked", reg_edges);
     end
     if (link_starts != RELOCKS + 1) begin
       errors++;

@@ -28,6 +28,7 @@ RTL = [
     "rtl/host/packet_filter.sv",
     "rtl/host/port_counters.sv",
     "rtl/host/host_protocol.sv",
+    "rtl/host/register_port.sv",
     "rtl/host/host_bridge.sv",
     "rtl/host/mdio_master.sv",
     "rtl/host/registers.sv",
@@ -50,9 +51,13 @@ PLANTS = {
         "(position == 11'd39) ? {word[14:0], word[15]} : word",
         "word"),
     "no_stop_after_failure": (
-        "rtl/host/host_protocol.sv",
-        "            result_data <= '0;\n            stopped     <= 1'b1;",
-        "            result_data <= '0;"),
+        "rtl/host/register_port.sv",
+        "assign stop_now = !first && (stopped || failed);",
+        "assign stop_now = 1'b0;"),
+    "stop_one_access_late": (
+        "rtl/host/register_port.sv",
+        "assign stop_now = !first && (stopped || failed);",
+        "assign stop_now = !first && stopped;"),
     "ip_length_term": (
         "rtl/host/host_protocol.sv",
         "        ip_finish_term  <= total_length;",
@@ -63,8 +68,8 @@ PLANTS = {
         "padding <= (count + 1'b1 > data_length);"),
     "clear_bit": (
         "rtl/host/host_protocol.sv",
-        "word_address == CONTROL && write_data[8]",
-        "word_address == CONTROL && write_data[9]"),
+        "push_address == CONTROL && push_data[8]",
+        "push_address == CONTROL && push_data[9]"),
     "activation_during_write": (
         "rtl/host/registers.sv",
         "          else if (reg_write && bank_writing[reg_wdata[0]]) status = STATUS_BUSY;\n",

@@ -46,12 +46,14 @@ module tb_host;
   // Clocks and resets
   // ==========================================================================
   logic host_clk = 1'b0;
+  logic reg_clk  = 1'b0;
   logic link_clk = 1'b0;
   logic tx_clk   = 1'b0;
   logic core_clk = 1'b0;
   logic osc_clk  = 1'b0;
   logic phy_clk  = 1'b0;
   logic host_rst = 1'b1;
+  logic reg_rst  = 1'b1;
   logic link_rst = 1'b1;
   logic tx_rst   = 1'b1;
   logic core_rst = 1'b1;
@@ -60,6 +62,7 @@ module tb_host;
   int   phy_low_ps  = 4000;
 
   initial forever #4000 host_clk = ~host_clk;
+  initial begin #1000; forever #8000 reg_clk = ~reg_clk; end
   initial forever #5000 link_clk = ~link_clk;
   initial begin #1300; forever #5000 tx_clk = ~tx_clk; end
   initial forever #6667 core_clk = ~core_clk;
@@ -109,6 +112,8 @@ module tb_host;
   ) dut (
     .host_clk        (host_clk),
     .host_rst        (host_rst),
+    .reg_clk         (reg_clk),
+    .reg_rst         (reg_rst),
     .rgmii_rxc       (rgmii_rxc),
     .rgmii_rxd       (rgmii_rxd),
     .rgmii_rx_ctl    (rgmii_rx_ctl),
@@ -143,8 +148,8 @@ module tb_host;
   logic        reference_lost  = 1'b0;
 
   registers control (
-    .host_clk        (host_clk),
-    .host_rst        (host_rst),
+    .reg_clk         (reg_clk),
+    .reg_rst         (reg_rst),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -293,6 +298,7 @@ module tb_host;
     core_rst = 1'b0;
     #50_000;
     @(posedge host_clk) host_rst <= 1'b0;
+    @(posedge reg_clk) reg_rst <= 1'b0;
 
     // PHY released after its reset time, and the bank settle time over
     wait (phy_reset_n === 1'b1);
@@ -626,7 +632,8 @@ module tb_host;
     // Event counters of the register block, then cleared through CONTROL
     // ------------------------------------------------------------------------
     // Event n pulses every source whose expected count is above n, so that
-    // many entries are pending at once. Pulses of one source are 0.4 us apart.
+    // many entries are pending at once. Pulses of one source are 0.6 us apart,
+    // longer than the 32 reg_clk cycles in which the incrementer visits every entry.
     for (int n = 0; n < 8; n++) begin
       fork
         @(posedge tx_clk) begin
@@ -645,7 +652,7 @@ module tb_host;
           @(posedge link_clk) {window_error, frame_error} <= '0;
         end
       join
-      #400_000;
+      #600_000;
     end
 
     request_begin(16'hD000);
@@ -686,8 +693,10 @@ module tb_host;
       begin
         repeat (30) @(posedge phy_clk);
         @(posedge host_clk) host_rst <= 1'b1;
+        reg_rst = 1'b1;
         repeat (4) @(posedge host_clk);
         host_rst <= 1'b0;
+        @(posedge reg_clk) reg_rst <= 1'b0;
       end
     join
     expect_frame("frame cut by a host reset", seen, 1'b0);

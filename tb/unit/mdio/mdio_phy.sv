@@ -22,7 +22,7 @@ endpackage
 module mdio_phy
   import mdio_phy_pkg::*;
 #(
-  parameter int HOST_PERIOD_PS = 8000
+  parameter int CLOCK_PERIOD_PS = 16000
 ) (
   input  logic        mdc,
   input  logic        master_oe,
@@ -31,7 +31,7 @@ module mdio_phy
   output wire         mdio
 );
 
-  localparam int MDC_PERIOD_PS = 64 * HOST_PERIOD_PS;
+  localparam int MDC_PERIOD_PS = 32 * CLOCK_PERIOD_PS;
 
   // ==========================================================================
   // Line
@@ -84,8 +84,8 @@ module mdio_phy
     last_fall = $time;
   end
 
-  // The master may register MDIO a few host cycles after its own MDC edge,
-  // so a change is accepted up to four host cycles after the falling edge.
+  // The master may register MDIO a few clock cycles after its own MDC edge,
+  // so a change is accepted up to four clock cycles after the falling edge.
   logic driven;
   assign driven = master_oe ? master_out : 1'bz;
 
@@ -93,7 +93,7 @@ module mdio_phy
     last_change = $time;
     if (mdc)
       fail("master changed MDIO while MDC is high");
-    else if (index >= 0 && $time - last_fall > 4 * HOST_PERIOD_PS)
+    else if (index >= 0 && $time - last_fall > 4 * CLOCK_PERIOD_PS)
       fail("master changed MDIO away from the MDC falling edge");
   end
 
@@ -115,7 +115,7 @@ module mdio_phy
     if (last_rise >= 0 && $time - last_rise < 400_000)
       fail($sformatf("MDC period %0d ps, above 2.5 MHz", $time - last_rise));
     if (in_frame && $time - last_rise != MDC_PERIOD_PS)
-      fail($sformatf("MDC period %0d ps inside a frame, not host_clk / 64", $time - last_rise));
+      fail($sformatf("MDC period %0d ps inside a frame, not reg_clk / 32", $time - last_rise));
     if ($time - last_change < 10_000)
       fail("MDIO changed less than 10 ns before MDC rose");
     if (!busy)

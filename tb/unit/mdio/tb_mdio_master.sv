@@ -6,9 +6,9 @@
 
 module tb_mdio_master;
 
-  localparam int     HOST_PERIOD_PS = 8000;
+  localparam int     CLOCK_PERIOD_PS = 16000;
   localparam int     POLL_CYCLES    = 16384;
-  localparam int     FRAME_CYCLES   = 64 * 64;
+  localparam int     FRAME_CYCLES   = 64 * 32;
   localparam longint TIME_LIMIT_PS  = 64'd40_000_000_000;
 
   localparam logic [4:0] PHY_ZERO   = 5'd0;
@@ -24,7 +24,7 @@ module tb_mdio_master;
   logic clk = 1'b0;
   logic rst = 1'b1;
 
-  initial forever #(HOST_PERIOD_PS / 2) clk = ~clk;
+  initial forever #(CLOCK_PERIOD_PS / 2) clk = ~clk;
 
   logic        command_valid = 1'b0;
   logic [26:0] command = '0;
@@ -60,7 +60,7 @@ module tb_mdio_master;
     .mdio_in         (mdio)
   );
 
-  mdio_phy #(.HOST_PERIOD_PS(HOST_PERIOD_PS)) phy (
+  mdio_phy #(.CLOCK_PERIOD_PS(CLOCK_PERIOD_PS)) phy (
     .mdc        (mdc),
     .master_oe  (mdio_oe),
     .master_out (mdio_out),
@@ -210,7 +210,7 @@ module tb_mdio_master;
     fall = $time;
     if (busy && !(phy.in_frame && poll_enable))
       fail($sformatf("%s: BUSY still set %0d ps after the last MDC rise", name, fall - frame.last_rise));
-    else if (!busy && (fall < frame.last_rise + 31 * HOST_PERIOD_PS || fall > frame.last_rise + 66 * HOST_PERIOD_PS))
+    else if (!busy && (fall < frame.last_rise + 15 * CLOCK_PERIOD_PS || fall > frame.last_rise + 34 * CLOCK_PERIOD_PS))
       fail($sformatf("%s: BUSY fell %0d ps after the last MDC rise", name, fall - frame.last_rise));
     if (read_data !== expected_data || no_answer !== expected_absent)
       fail($sformatf("%s: read data %h NO_ANSWER %b, expected %h %b", name, read_data, no_answer,
@@ -342,7 +342,7 @@ module tb_mdio_master;
     if (link_up || !poll_valid)
       fail($sformatf("after a poll with bit 2 clear LINK_UP %b POLL_VALID %b", link_up, poll_valid));
 
-    period = (start[1] - start[0]) / HOST_PERIOD_PS;
+    period = (start[1] - start[0]) / CLOCK_PERIOD_PS;
     if (period < POLL_CYCLES - 128 || period > POLL_CYCLES + 128)
       fail($sformatf("poll period %0d cycles, expected %0d", period, POLL_CYCLES));
 
@@ -367,7 +367,7 @@ module tb_mdio_master;
     wait_frames(frames_before + 1, POLL_CYCLES + 2 * FRAME_CYCLES);
     start.push_back(first_frame_start());
     expect_frame(1'b1, PHY_POLLED, 5'd1, 16'h0004, "poll before a host frame");
-    while (cycle < start[2] / HOST_PERIOD_PS + POLL_CYCLES - 1000)
+    while (cycle < start[2] / CLOCK_PERIOD_PS + POLL_CYCLES - 1000)
       @(posedge clk);
     phy.registers[PHY_POLLED][1] = 16'h0000;
     frames_before = phy.frame_count;

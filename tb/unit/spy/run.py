@@ -49,19 +49,19 @@ PLANTS = {
     "host_reset_view": (
         "rtl/spy/spy_ring.sv",
         "    if (writer_down) begin\n      view_acknowledged <= 1'b0;",
-        "    if (host_rst || writer_down) begin\n      view_acknowledged <= 1'b0;"),
+        "    if (reg_rst || writer_down) begin\n      view_acknowledged <= 1'b0;"),
     "host_reset_freeze": (
         "rtl/spy/spy_buffer.sv",
         "    if (accept && freeze_write) freeze <= reg_wdata[0];",
-        "    if (host_rst) freeze <= 1'b0;\n    else if (accept && freeze_write) freeze <= reg_wdata[0];"),
+        "    if (reg_rst) freeze <= 1'b0;\n    else if (accept && freeze_write) freeze <= reg_wdata[0];"),
     "overflow_drops_only": (
         "rtl/spy/spy_ring.sv",
         "    if (taken_valid && !storage_write) begin",
         "    if (drop_more) begin"),
     "drop_not_cleared": (
         "rtl/spy/spy_ring.sv",
-        "if (host_rst || clear_dropped) dropped <= '0;",
-        "if (host_rst) dropped <= '0;"),
+        "if (reg_rst || clear_dropped) dropped <= '0;",
+        "if (reg_rst) dropped <= '0;"),
     "handshake": (
         "rtl/spy/spy_ring.sv",
         "    if (freeze_sent == view_acknowledged) freeze_sent <= freeze;",

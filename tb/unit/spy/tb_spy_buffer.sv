@@ -8,7 +8,7 @@ module tb_spy_buffer;
 
   localparam real CORE_PERIOD = 13334.0;
   localparam real TX_PERIOD   = 10000.0;
-  localparam real HOST_PERIOD = 8000.0;
+  localparam real REG_PERIOD  = 16000.0;
 
   localparam int          HISTORY = 512;     // events sent per ring, at most
   localparam int          RECORDS = 136;     // records sent per event, at most
@@ -34,7 +34,7 @@ module tb_spy_buffer;
   // ==========================================================================
   logic core_clk = 1'b0;
   logic tx_clk   = 1'b0;
-  logic host_clk = 1'b0;
+  logic reg_clk = 1'b0;
 
   initial begin
     #1234;
@@ -46,12 +46,12 @@ module tb_spy_buffer;
     forever #(TX_PERIOD / 2) tx_clk = ~tx_clk;
   end
 
-  initial forever #(HOST_PERIOD / 2) host_clk = ~host_clk;
+  initial forever #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 
   // ==========================================================================
   // Device under test
   // ==========================================================================
-  logic         host_rst  = 1'b1;
+  logic         reg_rst  = 1'b1;
   logic         core_rst  = 1'b1;
   logic         tx_rst    = 1'b1;
   logic         reg_valid = 1'b0;
@@ -72,8 +72,8 @@ module tb_spy_buffer;
   logic         clear_counters = 1'b0;
 
   spy_buffer dut (
-    .host_clk        (host_clk),
-    .host_rst        (host_rst),
+    .reg_clk        (reg_clk),
+    .reg_rst        (reg_rst),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -270,7 +270,7 @@ module tb_spy_buffer;
     received = 0;
     pending  = 1'b0;
     while (received < count) begin
-      @(negedge host_clk);
+      @(negedge reg_clk);
       if (pending) begin
         if (reg_resp_valid !== 1'b1) fail("no response after an accepted request");
         burst_data[received]   = reg_resp_data;
@@ -294,10 +294,10 @@ module tb_spy_buffer;
       pending = reg_valid && reg_ready;
       if (pending) begin
         sent++;
-        accepted_at = $realtime - 1 + HOST_PERIOD / 2;
+        accepted_at = $realtime - 1 + REG_PERIOD / 2;
       end
     end
-    @(negedge host_clk);
+    @(negedge reg_clk);
     if (reg_resp_valid !== 1'b0) fail("response without a request");
   endtask
 
@@ -354,13 +354,13 @@ module tb_spy_buffer;
         fail($sformatf("rings %b not frozen after %0d us", mask, limit_us));
         return;
       end
-      repeat (20) @(negedge host_clk);
+      repeat (20) @(negedge reg_clk);
       expect_read(STATUS, OK, data);
     end
   endtask
 
   task automatic drain();
-    while (record_queue.size() != 0 || slot_queue.size() != 0) @(negedge host_clk);
+    while (record_queue.size() != 0 || slot_queue.size() != 0) @(negedge reg_clk);
     repeat (4) @(negedge core_clk);
     repeat (4) @(negedge tx_clk);
   endtask
@@ -536,11 +536,11 @@ module tb_spy_buffer;
       $dumpvars(0, tb_spy_buffer);
     end
 
-    repeat (10) @(negedge host_clk);
-    host_rst = 1'b0;
+    repeat (10) @(negedge reg_clk);
+    reg_rst = 1'b0;
     @(negedge core_clk) core_rst = 1'b0;
     @(negedge tx_clk) tx_rst = 1'b0;
-    repeat (10) @(negedge host_clk);
+    repeat (10) @(negedge reg_clk);
 
     // ------------------------------------------------------------------------
     // Empty rings and refused requests
@@ -576,14 +576,14 @@ module tb_spy_buffer;
     end
 
     wait (input_started > 1 && output_started > 1);
-    repeat (20) @(negedge host_clk);
+    repeat (20) @(negedge reg_clk);
     expect_read(INPUT_RING, BUSY, data);
     expect_read(OUTPUT_RING, BUSY, data);
     expect_read(STATUS, OK, data);
     if (data[1:0] != 2'b00) fail("rings frozen before any freeze");
 
     wait (input_started > 12 && output_started > 12);
-    repeat ($urandom % 100) @(negedge host_clk);
+    repeat ($urandom % 100) @(negedge reg_clk);
     set_freeze(1'b1);
     frozen_at = accepted_at;
     wait_frozen(2'b11, 20);
@@ -591,9 +591,9 @@ module tb_spy_buffer;
 
     newest_events(input_newest, output_newest);
     check_stop("input", input_newest, input_started, input_start[input_newest],
-               input_start[input_newest + 1], frozen_at, HOST_PERIOD + 4 * CORE_PERIOD);
+               input_start[input_newest + 1], frozen_at, REG_PERIOD + 4 * CORE_PERIOD);
     check_stop("output", output_newest, output_started, output_start[output_newest],
-               output_start[output_newest + 1], frozen_at, HOST_PERIOD + 4 * TX_PERIOD);
+               output_start[output_newest + 1], frozen_at, REG_PERIOD + 4 * TX_PERIOD);
     check_input_ring(input_newest, 8, 8);
     check_output_ring(output_newest, 8, 8);
     drain();
@@ -620,7 +620,7 @@ module tb_spy_buffer;
       output_before = output_started;
       set_freeze(1'b0);
       wait (input_started > input_before + 10 && output_started > output_before + 10);
-      repeat ($urandom % 200) @(negedge host_clk);
+      repeat ($urandom % 200) @(negedge reg_clk);
       toggled = (round % 3 == 2);
       if (toggled) begin
         set_freeze(1'b1);
@@ -632,9 +632,9 @@ module tb_spy_buffer;
       newest_events(input_newest, output_newest);
       if (!toggled) begin
         check_stop("input", input_newest, input_started, input_start[input_newest],
-                   input_start[input_newest + 1], frozen_at, HOST_PERIOD + 4 * CORE_PERIOD);
+                   input_start[input_newest + 1], frozen_at, REG_PERIOD + 4 * CORE_PERIOD);
         check_stop("output", output_newest, output_started, output_start[output_newest],
-                   output_start[output_newest + 1], frozen_at, HOST_PERIOD + 4 * TX_PERIOD);
+                   output_start[output_newest + 1], frozen_at, REG_PERIOD + 4 * TX_PERIOD);
       end
       consecutive = toggled ? 1 : 8;
       check_input_ring(input_newest, consecutive, 8);
@@ -662,7 +662,7 @@ module tb_spy_buffer;
     // ------------------------------------------------------------------------
     $display("long, cut and short events");
     set_freeze(1'b0);
-    repeat (20) @(negedge host_clk);
+    repeat (20) @(negedge reg_clk);
     input_before  = input_events;
     output_before = output_events;
     queue_input_event(130, 0);
@@ -694,13 +694,13 @@ module tb_spy_buffer;
     // ------------------------------------------------------------------------
     $display("freeze on an event without an end");
     set_freeze(1'b0);
-    repeat (20) @(negedge host_clk);
+    repeat (20) @(negedge reg_clk);
     queue_input_event(3, 1);
     queue_output_event(2, 1);
     drain();
     set_freeze(1'b1);
     wait_frozen(2'b10, 5);
-    repeat (1000) @(negedge host_clk);
+    repeat (1000) @(negedge reg_clk);
     expect_read(STATUS, OK, data);
     if (data[0]) fail("input ring froze before the open event timed out");
     expect_read(INPUT_RING, BUSY, data);
@@ -727,7 +727,7 @@ module tb_spy_buffer;
     check_output_ring(output_events - 1, 8, 8);
 
     set_freeze(1'b0);
-    repeat (20) @(negedge host_clk);
+    repeat (20) @(negedge reg_clk);
     for (int k = 0; k < 3; k++) queue_input_event($urandom % 64, 0);
     drain();
     set_freeze(1'b1);
@@ -747,7 +747,7 @@ module tb_spy_buffer;
     if (!data[3] || data[31:24] != 8'd0) fail($sformatf("STATUS %08h in transmit reset", data));
     expect_read(OUTPUT_RING, ERROR, data);
     @(negedge tx_clk) tx_rst = 1'b0;
-    repeat (10) @(negedge host_clk);
+    repeat (10) @(negedge reg_clk);
     for (int k = 0; k < 10; k++) queue_output_event($urandom % 64, 1 + $urandom % 4);
     drain();
     set_freeze(1'b1);
@@ -761,10 +761,10 @@ module tb_spy_buffer;
     $display("host reset while frozen");
     expect_read(STATUS, OK, status_before);
     for (int k = 0; k < 16; k++) expect_read(INPUT_EVENT + 20'(4 * k), OK, descriptors[k]);
-    @(negedge host_clk) host_rst = 1'b1;
-    repeat (10) @(negedge host_clk);
-    host_rst = 1'b0;
-    repeat (10) @(negedge host_clk);
+    @(negedge reg_clk) reg_rst = 1'b1;
+    repeat (10) @(negedge reg_clk);
+    reg_rst = 1'b0;
+    repeat (10) @(negedge reg_clk);
     expect_read(CONTROL, OK, data);
     if (data !== 32'd1) fail("freeze lost in a host reset");
     expect_read(STATUS, OK, data);
@@ -783,10 +783,10 @@ module tb_spy_buffer;
       queue_output_event($urandom % 64, 1);
     end
     drain();
-    @(negedge host_clk) host_rst = 1'b1;
-    repeat (10) @(negedge host_clk);
-    host_rst = 1'b0;
-    repeat (10) @(negedge host_clk);
+    @(negedge reg_clk) reg_rst = 1'b1;
+    repeat (10) @(negedge reg_clk);
+    reg_rst = 1'b0;
+    repeat (10) @(negedge reg_clk);
     set_freeze(1'b1);
     wait_frozen(2'b11, 5);
     check_input_ring(input_events - 1, 5, 5);
@@ -798,9 +798,9 @@ module tb_spy_buffer;
     // The counts are cleared, then every record sent to a frozen ring, the
     // records past 128 and the records between an END and a START must count.
     $display("dropped counts");
-    @(negedge host_clk) clear_counters = 1'b1;
-    @(negedge host_clk) clear_counters = 1'b0;
-    repeat (4) @(negedge host_clk);
+    @(negedge reg_clk) clear_counters = 1'b1;
+    @(negedge reg_clk) clear_counters = 1'b0;
+    repeat (4) @(negedge reg_clk);
     expect_read(INPUT_DROPPED, OK, data);
     if (data !== 32'd0) fail($sformatf("input dropped count %0d after a clear", data));
     expect_read(OUTPUT_DROPPED, OK, data);
@@ -817,27 +817,27 @@ module tb_spy_buffer;
       output_dropped += candidates + 1;
     end
     drain();
-    repeat (10) @(negedge host_clk);
+    repeat (10) @(negedge reg_clk);
     expect_read(INPUT_DROPPED, OK, data);
     if (data !== 32'(input_dropped)) fail($sformatf("input dropped count %0d while frozen, expected %0d", data, input_dropped));
     expect_read(OUTPUT_DROPPED, OK, data);
     if (data !== 32'(output_dropped)) fail($sformatf("output dropped count %0d while frozen, expected %0d", data, output_dropped));
 
     set_freeze(1'b0);
-    repeat (20) @(negedge host_clk);
+    repeat (20) @(negedge reg_clk);
     queue_input_event(140, 2);
     input_dropped += 140 + 2 - 128 + 2;
     queue_input_event($urandom % 64, 2);
     input_dropped += 2;
     drain();
-    repeat (10) @(negedge host_clk);
+    repeat (10) @(negedge reg_clk);
     expect_read(INPUT_DROPPED, OK, data);
     if (data !== 32'(input_dropped)) fail($sformatf("input dropped count %0d while running, expected %0d", data, input_dropped));
     expect_read(OUTPUT_DROPPED, OK, data);
     if (data !== 32'(output_dropped)) fail($sformatf("output dropped count %0d while running, expected %0d", data, output_dropped));
 
-    @(negedge host_clk) clear_counters = 1'b1;
-    @(negedge host_clk) clear_counters = 1'b0;
+    @(negedge reg_clk) clear_counters = 1'b1;
+    @(negedge reg_clk) clear_counters = 1'b0;
     expect_read(INPUT_DROPPED, OK, data);
     if (data !== 32'd0) fail($sformatf("input dropped count %0d after a clear", data));
     expect_read(OUTPUT_DROPPED, OK, data);
@@ -845,13 +845,13 @@ module tb_spy_buffer;
 
     queue_input_event($urandom % 64, 2);
     drain();
-    repeat (10) @(negedge host_clk);
+    repeat (10) @(negedge reg_clk);
     expect_read(INPUT_DROPPED, OK, data);
     if (data !== 32'd2) fail($sformatf("input dropped count %0d, expected 2", data));
-    @(negedge host_clk) host_rst = 1'b1;
-    repeat (10) @(negedge host_clk);
-    host_rst = 1'b0;
-    repeat (10) @(negedge host_clk);
+    @(negedge reg_clk) reg_rst = 1'b1;
+    repeat (10) @(negedge reg_clk);
+    reg_rst = 1'b0;
+    repeat (10) @(negedge reg_clk);
     expect_read(INPUT_DROPPED, OK, data);
     if (data !== 32'd0) fail($sformatf("input dropped count %0d after a host reset", data));
 
