@@ -1152,7 +1152,12 @@ C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
 C7    ``link_clk``,        ``reg_clk``          status levels, lock levels,
       ``tx_clk``,                               Gray-coded code error counts
       ``osc_clk``                               and event toggles
-C8    ``osc_clk``          every domain         reset synchronizers
+C8    ``osc_clk``,         every domain,        reset synchronizers, and the
+      ``ref_clk``,         ``osc_clk``,         watchdog, lock, divider
+      sample clocks,       sample clocks        phase and hold levels of the
+      ``reg_clk``,                              sequencer
+      ``link_clk``,
+      ``tx_clk``
 C9    ``rgmii_rx_clk``     ``host_clk``         receive byte FIFO, Gray
                                                 pointers
 C10   ``core_clk``,        ``reg_clk``          spy rings in dual-clock EBR,

@@ -43,6 +43,7 @@ python3 scripts/pnr_summary.py "$run/report.json" "$run/nextpnr.log" \
 cat "$run/summary.txt"
 python3 scripts/check_crossings.py "$run/report.json" --clock-paths "$run/clock_paths.json" \
   --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt \
+  --crossings flow/crossings.txt --need C12 \
   > "$run/crossings.txt" 2>&1 || status=${status:-1}
 cat "$run/crossings.txt"
 python3 scripts/placement_png.py "$run/routed.json" "$run/placement.png" > "$run/placement.txt" || true

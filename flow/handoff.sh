@@ -33,7 +33,7 @@ module handoff_top (
     .ref_clk (ref_clk), .osc_clk (osc_clk), .hold_reset (3'b000),
     .rx_eclk (rx_eclk), .link_clk (link_clk), .link_io_rst (link_io_rst),
     .tx_eclk (tx_eclk), .tx_clk (tx_clk), .tx_io_rst (tx_io_rst),
-    .core_clk (), .host_clk (), .osc_rst (), .power_reset_request (),
+    .core_clk (), .host_clk (), .reg_clk (), .osc_rst (), .power_reset_request (),
     .link_reset_request (link_reset_request), .tx_reset_request (tx_reset_request),
     .core_reset_request (), .host_reset_request (), .clock_status (), .reference_lost ()
   );
@@ -83,4 +83,4 @@ nextpnr-ecp5 $device --speed 8 \
   --log "$build/nextpnr.log" > /dev/null 2>&1 || { grep -E "ERROR|Error" "$build/nextpnr.log"; exit 1; }
 
 python3 scripts/check_crossings.py "$build/report.json" --clock-paths "$build/clock_paths.json" \
-  --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt
+  --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt --crossings flow/crossings.txt

@@ -23,6 +23,14 @@ def plain(clock):
     return clock[len("$glbnet$"):] if clock.startswith("$glbnet$") else clock
 
 
+def domain(clock):
+    """Clock name as the crossing table gives it."""
+    name = plain(clock)
+    if name.endswith("$TRELLIS_IO_IN"):
+        name = name[:-len("$TRELLIS_IO_IN")]
+    return name.split(".")[-1]
+
+
 def read_rows(path, width):
     rows = []
     for number, line in enumerate(open(path), 1):
@@ -133,12 +141,28 @@ def main():
                         help="routed clock paths written by scripts/clock_paths.py")
     parser.add_argument("--known-faults",
                         help="file of handoffs whose routed phase is a known fault: from, to, low, high, cause")
+    parser.add_argument("--crossings", required=True,
+                        help="file of the crossings of the specification: number, from and to clock")
+    parser.add_argument("--need", action="append", default=[],
+                        help="number of a crossing that the routed design must hold, checked on every path")
     args = parser.parse_args()
 
     report = json.load(open(args.report_json))
     if "detailed_net_timings" not in report:
         sys.exit("check_crossings: report lacks detailed_net_timings (run nextpnr with --detailed-timing-report)")
-    clock_paths = {plain(clock): path for clock, path in json.load(open(args.clock_paths)).items()}
+    clock_paths = json.load(open(args.clock_paths))
+    if "$crossings" not in clock_paths:
+        sys.exit(f"check_crossings: {args.clock_paths} lacks the register nets between clocks")
+    netlist_crossings = clock_paths.pop("$crossings")
+    clock_paths = {plain(clock): path for clock, path in clock_paths.items()}
+    table = {}
+    for number, source, sink in read_rows(args.crossings, 3):
+        table[(source, sink)] = [number, number in args.need, 0]
+    if not table:
+        sys.exit(f"check_crossings: {args.crossings} lists no crossing")
+    unknown = set(args.need) - {number for number, _, _ in table.values()}
+    if unknown:
+        sys.exit(f"check_crossings: needed crossings {sorted(unknown)} are not in {args.crossings}")
     periods = {plain(clock): 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
     handoffs = {}
     for source, sink, period, phase, uncertainty in read_rows(args.fixed_phase, 5):
@@ -156,19 +180,47 @@ def main():
     async_reset = re.compile(args.async_reset)
     async_count = 0
 
-    # Clock crossings
+    # Clock crossings, from the timing report and from the routed netlist
     crossings, faults, notes = {}, [], []
     handoff_nets = {pair: [] for pair in handoffs}
+    seen = set()
+
+    def bound_of(source, sink, net_name, cell):
+        if single_bit.search(cell):
+            # a lone level or toggle: its delay only adds to the latency
+            return periods[sink] - SETUP_MARGIN_NS
+        if synchronizer.search(cell) or bundle.search(net_name):
+            # Gray-coded buses, and the held data of a toggle handshake,
+            # which is taken two sink edges after the toggle at the earliest
+            return min(periods[source], periods[sink]) - SETUP_MARGIN_NS
+        return None
+
+    def account(source, sink, net_name, cell, delay):
+        pair = (domain(source), domain(sink))
+        if pair in table:
+            table[pair][2] += 1
+        else:
+            faults.append(f"{net_name} -> {cell}: {pair[0]} to {pair[1]} is no crossing of the table")
+        bound = bound_of(source, sink, net_name, cell)
+        if bound is None:
+            faults.append(f"{net_name} -> {cell}: {source} to {sink} without a synchronizer")
+            return
+        worst = crossings.setdefault((source, sink), [0, 0.0, bound])
+        worst[0] += 1
+        worst[1] = max(worst[1], delay)
+        if delay > bound:
+            faults.append(f"{net_name} -> {cell}: {delay:.2f} ns over the {bound:.2f} ns bound")
+
     for net in report["detailed_net_timings"]:
         source = clock_of(net.get("event"))
         for endpoint in net.get("endpoints", []):
             sink = clock_of(endpoint.get("event"))
-            if source is None or sink is None or source == sink:
+            if source is None or sink is None or domain(source) == domain(sink):
                 continue
             if source not in periods or sink not in periods:
                 faults.append(f"{net['net']}: clock {source} or {sink} has no constraint")
                 continue
-            delay = max(endpoint["delay"])
+            seen.add((net["net"], endpoint["cell"]))
             if endpoint.get("port") == "LSR" and async_reset.search(net["net"]):
                 # assertion only, the release passes through a reset_sync chain
                 async_count += 1
@@ -176,26 +228,37 @@ def main():
             if (source, sink) in handoffs:
                 handoff_nets[(source, sink)].append((net, endpoint))
                 continue
-            if single_bit.search(endpoint["cell"]):
-                # a lone level or toggle: its delay only adds to the latency
-                bound = periods[sink] - SETUP_MARGIN_NS
-            elif synchronizer.search(endpoint["cell"]) or bundle.search(net["net"]):
-                # Gray-coded buses, and the held data of a toggle handshake,
-                # which is taken two sink edges after the toggle at the earliest
-                bound = min(periods[source], periods[sink]) - SETUP_MARGIN_NS
-            else:
-                faults.append(f"{net['net']} -> {endpoint['cell']}: {source} to {sink} without a synchronizer")
-                continue
-            worst = crossings.setdefault((source, sink), [0, 0.0, bound])
-            worst[0] += 1
-            worst[1] = max(worst[1], delay)
-            if delay > bound:
-                faults.append(f"{net['net']} -> {endpoint['cell']}: {delay:.2f} ns over the {bound:.2f} ns bound")
+            account(source, sink, net["net"], endpoint["cell"], max(endpoint["delay"]))
+
+    # The routed netlist gives the routing delay alone, which is what the
+    # bounds limit. Handoffs are checked from the report, which gives the
+    # arrival with clock-to-output.
+    for crossing in netlist_crossings:
+        source, sink = plain(crossing["source"]), plain(crossing["sink"])
+        if domain(source) == domain(sink) or (crossing["net"], crossing["cell"]) in seen:
+            continue
+        if (source, sink) in handoffs:
+            continue
+        if source not in periods or sink not in periods:
+            faults.append(f"{crossing['net']}: clock {source} or {sink} has no constraint")
+            continue
+        if crossing["port"] == "LSR" and async_reset.search(crossing["net"]):
+            async_count += 1
+            continue
+        account(source, sink, crossing["net"], crossing["cell"], crossing["delay"])
 
     print(f"{'from':24s} {'to':24s} {'paths':>6s} {'worst ns':>9s} {'bound ns':>9s}")
     for (source, sink), (count, delay, bound) in sorted(crossings.items()):
         print(f"{source:24s} {sink:24s} {count:6d} {delay:9.2f} {bound:9.2f}")
     print(f"asynchronous reset assertions: {async_count}")
+
+    # Crossings of the specification
+    print()
+    print(f"{'crossing':8s} {'from':24s} {'to':24s} {'paths':>6s}")
+    for (source, sink), (number, needed, count) in sorted(table.items(), key=lambda item: (len(item[1][0]), item[1][0])):
+        print(f"{number:8s} {source:24s} {sink:24s} {count:6d}")
+        if needed and count == 0:
+            faults.append(f"{number} {source} to {sink}: no path found, so the crossing is not checked")
 
     # Fixed-phase handoffs
     print()

@@ -87,5 +87,31 @@ for name, net in ctx.nets:
         "arrivals": arrivals,
     }
 
+# ============================================================================
+# Register-to-register nets between two clocks
+# ============================================================================
+# The timing report of nextpnr leaves out most nets between clocks, so every
+# net from a register output to a register of another clock is listed here
+# with its routed delay. A synchronizer's first stage is always fed this way.
+register_clock = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and "CLK" in cell.ports and cell.ports["CLK"].net is not None:
+        register_clock[str(name)] = str(cell.ports["CLK"].net.name)
+
+crossings = []
+for name, net in ctx.nets:
+    driver = net.driver.cell
+    if driver is None or str(driver.name) not in register_clock or str(net.driver.port) != "Q":
+        continue
+    source = register_clock[str(driver.name)]
+    for user in list(net.users):
+        sink = register_clock.get(str(user.cell.name))
+        if sink is None or sink == source:
+            continue
+        crossings.append({"net": str(name), "driver": str(driver.name), "source": source,
+                          "cell": str(user.cell.name), "port": str(user.port), "sink": sink,
+                          "delay": delay_ns(net, user)})
+clocks["$crossings"] = crossings
+
 with open(os.environ["CLOCK_PATHS_OUT"], "w") as handle:
     json.dump(clocks, handle, indent=1, sort_keys=True)

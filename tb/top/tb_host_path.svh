@@ -285,7 +285,10 @@
   task automatic load_bank(input logic bank);
     int          first;
     logic [31:0] address;
+    longint      started;
+    real         rate;
 
+    started = $time;
     for (int entry = 0; entry < 1024; entry += BLOCK_WORDS) begin
       if (entry % (BLOCK_WORDS * BLOCKS_PER_REQUEST) == 0) begin
         host_request();
@@ -300,6 +303,11 @@
       end
     end
     drain();
+
+    // from the first request sent to the last response taken, repeats included
+    rate = 1024.0e6 / real'($time - started);
+    note($sformatf("weight load of bank %0d over the host port: 1,024 words in %0.2f us, %0.2f M words/s, %0d repeated after busy",
+                   bank, real'($time - started) / 1.0e6, rate, host_retries));
   endtask
 
   task automatic host_setup();
@@ -359,7 +367,7 @@
     threshold_value = threshold_expected;
 
     // An activation is refused while the link domain is in reset, and weights
-    // until 64 host_clk cycles after it and after an activation.
+    // until 32 reg_clk cycles after it and after an activation.
     wait_status(32'h0000_0100, "link domain out of reset");
     if (active_bank == wanted_bank) begin
       host_request();

@@ -3,9 +3,15 @@
 // ============================================================================
 
 // ============================================================================
-// Register bus of the host bridge
+// Register bus of the host bridge, reg_clk
 // ============================================================================
-`define TB_HOST_CLK          dut.host_clk
+`ifdef TB_LOOPBACK
+`define TB_REG_CLK           dut.host_clk
+`define TB_REG_RST           dut.host_rst
+`else
+`define TB_REG_CLK           dut.reg_clk
+`define TB_REG_RST           dut.reg_rst
+`endif
 `define TB_REG_VALID         dut.reg_valid
 `define TB_REG_WRITE         dut.reg_write
 `define TB_REG_ADDR          dut.reg_addr

@@ -352,7 +352,7 @@ module tb_top;
     read_data    = 32'd0;
     access_waits = 0;
 
-    @(negedge `TB_HOST_CLK);
+    @(negedge `TB_REG_CLK);
     host_valid = 1'b1;
     host_write = write;
     host_addr  = address;
@@ -362,7 +362,7 @@ module tb_top;
       #1;
       if (`TB_REG_READY === 1'b1) accepted = 1'b1;
       else access_waits++;
-      @(negedge `TB_HOST_CLK);
+      @(negedge `TB_REG_CLK);
       if (accepted) host_valid = 1'b0;
     end
     host_valid = 1'b0;
@@ -374,7 +374,7 @@ module tb_top;
         status    = `TB_REG_RESP_STATUS;
         read_data = `TB_REG_RESP_DATA;
       end else begin
-        @(negedge `TB_HOST_CLK);
+        @(negedge `TB_REG_CLK);
       end
     end
   endtask
@@ -439,6 +439,43 @@ module tb_top;
     end
   endtask
 
+  // Weight writes of the setup are streamed, one on every reg_clk cycle that
+  // the bus takes, and the answers are taken in order. A write not answered
+  // ok is repeated alone.
+  localparam longint BURST_LIMIT_PS = 100000000;
+
+  logic [19:0] burst_address [$];
+  logic [31:0] burst_data [$];
+  logic [1:0]  burst_status [$];
+
+  task automatic setup_burst();
+    int     sent;
+    longint limit;
+
+    limit = $time + BURST_LIMIT_PS;
+    sent  = 0;
+    burst_status.delete();
+    while (burst_status.size() < burst_address.size() && $time < limit) begin
+      @(negedge `TB_REG_CLK);
+      host_valid = sent < burst_address.size();
+      host_write = 1'b1;
+      host_addr  = host_valid ? burst_address[sent] : 20'd0;
+      host_wdata = host_valid ? burst_data[sent] : 32'd0;
+      #1;
+      if (`TB_REG_RESP_VALID === 1'b1) burst_status.push_back(`TB_REG_RESP_STATUS);
+      if (host_valid && `TB_REG_READY === 1'b1) sent++;
+    end
+    @(negedge `TB_REG_CLK);
+    host_valid = 1'b0;
+    foreach (burst_address[i]) begin
+      if (i >= burst_status.size() || burst_status[i] != 2'd0) begin
+        setup_write(burst_address[i], burst_data[i]);
+      end
+    end
+    burst_address.delete();
+    burst_data.delete();
+  endtask
+
   // The active bank is refused to writes, so a bank that is to be loaded is
   // made inactive first and the intended bank is activated at the end.
   task automatic run_setup();
@@ -461,6 +498,7 @@ module tb_top;
       kind  = item[63:56];
       index = item[55:32];
       value = item[31:0];
+      if (kind != SETUP_WEIGHT) setup_burst();
       case (kind)
         SETUP_OFFSET: begin
           offset_cycles[index] = value;
@@ -472,11 +510,13 @@ module tb_top;
         end
         SETUP_WEIGHT: begin
           if (active_bank == index[10]) begin
+            setup_burst();
             setup_write(REG_ACTIVATE, {31'd0, ~index[10]});
             active_bank = ~index[10];
           end
           weight_image[index[10]][index[9:0]] = value[7:0];
-          setup_write(weight_address(index[10], index[9:0]), value);
+          burst_address.push_back(weight_address(index[10], index[9:0]));
+          burst_data.push_back(value);
         end
         SETUP_ACTIVATE: wanted_bank = value[0];
         SETUP_ENABLE: begin
@@ -489,6 +529,7 @@ module tb_top;
         default: check(1'b0, $sformatf("setup item %0d has unknown kind %0d", i, kind));
       endcase
     end
+    setup_burst();
     if (active_bank != wanted_bank) begin
       setup_write(REG_ACTIVATE, {31'd0, wanted_bank});
       active_bank = wanted_bank;
@@ -522,7 +563,7 @@ module tb_top;
       DOMAIN_LINK: return `TB_LINK_RST;
       DOMAIN_TX:   return `TB_TX_RST;
       DOMAIN_CORE: return `TB_CORE_RST;
-      default:     return `TB_HOST_RST;
+      default:     return `TB_REG_RST;
     endcase
   endfunction
 
@@ -531,7 +572,7 @@ module tb_top;
       DOMAIN_LINK: @(posedge `TB_LINK_CLK);
       DOMAIN_TX:   @(posedge `TB_TX_CLK);
       DOMAIN_CORE: @(posedge `TB_CORE_CLK);
-      default:     @(posedge `TB_HOST_CLK);
+      default:     @(posedge `TB_REG_CLK);
     endcase
   endtask
 
@@ -609,7 +650,7 @@ module tb_top;
         note($sformatf("first access after the host reset: THRESHOLD read taken after %0d cycles not ready, answered %0d status %0d data %0d",
                        access_waits, answered, status, data[7:0]));
         check(answered && access_waits == 0 && status == 2'd0 && data[7:0] == threshold_value,
-              $sformatf("THRESHOLD read in the first host_clk cycle after the host reset: %0d cycles not ready, answered %0d status %0d data %0d, expected taken at once, ok and %0d",
+              $sformatf("THRESHOLD read in the first reg_clk cycle after the host reset: %0d cycles not ready, answered %0d status %0d data %0d, expected taken at once, ok and %0d",
                         access_waits, answered, status, data[7:0], threshold_value));
       end
 
@@ -634,7 +675,7 @@ module tb_top;
         note($sformatf("first access after the core reset: weight write to bank %0d answered %0d status %0d after %0d error answers, %0d ns after the reset end",
                        bank, answered, status, errors, (taken_at - reset_end_at[DOMAIN_CORE]) / 1000));
         check(answered && status == 2'd0 && errors <= RESET_ERROR_CYCLES,
-              $sformatf("weight write from the first core_clk cycle after the core reset: answered %0d status %0d after %0d error answers, expected ok within %0d host_clk cycles",
+              $sformatf("weight write from the first core_clk cycle after the core reset: answered %0d status %0d after %0d error answers, expected ok within %0d reg_clk cycles",
                         answered, status, errors, RESET_ERROR_CYCLES));
         if (answered && status == 2'd0) begin
           limit = taken_at + WEIGHT_REACH_PS;
@@ -757,7 +798,7 @@ module tb_top;
                     answered, status, data[0], active_bank));
   endtask
 
-  // The writes follow each other on every host_clk cycle that the bus takes
+  // The writes follow each other on every reg_clk cycle that the bus takes
   // one, as a host port block write does, and the answers are taken in order.
   logic [1:0] block_status [1024];
 
@@ -789,7 +830,7 @@ module tb_top;
         refused_activation(bank, k);
         activate_inside = 1'b0;
       end
-      @(negedge `TB_HOST_CLK);
+      @(negedge `TB_REG_CLK);
       host_valid = sent < 1024 && !(activate_inside && sent == 512);
       host_write = 1'b1;
       host_addr  = weight_address(bank, sent % 1024);
@@ -798,7 +839,7 @@ module tb_top;
       if (`TB_REG_RESP_VALID === 1'b1) block_status[answers++] = `TB_REG_RESP_STATUS;
       if (host_valid && `TB_REG_READY === 1'b1) sent++;
     end
-    @(negedge `TB_HOST_CLK);
+    @(negedge `TB_REG_CLK);
     host_valid = 1'b0;
 
     wrong = 0;
@@ -833,8 +874,8 @@ module tb_top;
     // Power-up: the host domain must come out of reset by itself.
     limit = symbol_time(preamble);
     while (`TB_HOST_RST !== 1'b1 && $time < limit) #(CYCLE_PS);
-    while (`TB_HOST_RST !== 1'b0 && $time < limit) #(CYCLE_PS);
-    if (`TB_HOST_RST !== 1'b0) begin
+    while ((`TB_HOST_RST !== 1'b0 || `TB_REG_RST !== 1'b0) && $time < limit) #(CYCLE_PS);
+    if (`TB_HOST_RST !== 1'b0 || `TB_REG_RST !== 1'b0) begin
       check(1'b0, "host domain still in reset at the end of the preamble");
     end else begin
       note("host domain out of reset");
@@ -1354,7 +1395,7 @@ module tb_top;
   initial begin
     wait (case_loaded);
     while (!(`TB_LINK_RST === 1'b0 && `TB_TX_RST === 1'b0 && `TB_CORE_RST === 1'b0 &&
-             `TB_HOST_RST === 1'b0) && $time < event_grid(0)) #(CYCLE_PS);
+             `TB_HOST_RST === 1'b0 && `TB_REG_RST === 1'b0) && $time < event_grid(0)) #(CYCLE_PS);
     x_watch = 1'b1;
     note("outputs watched for unknown values");
   end
