@@ -35,7 +35,7 @@ BOTTOM = 72
 DEVICE_X = 126
 
 # host region, and the first row of the stripes below it
-HOST = (63, 1, 95, 9)
+HOST = (63, 1, 111, 9)
 BELOW_HOST = 10
 HOST_LANES = (1, 3)
 HOST_CELL = re.compile(r"^bridge\.(?!bus_master\.)")
