@@ -11,7 +11,8 @@ Floorplan
 
 The coordinates below are those of nextpnr-ecp5 for the LFE5U-85F: X runs
 from 0 on the left to 126 on the right, Y from 0 at the top to 95 at the
-bottom. The figures are read from the placements of the full runs.
+bottom. The figures are read from the placements of the full runs, and
+the pin positions from the Trellis database of the device.
 
 ====================  ==========================================================
 Resource              Where
@@ -22,7 +23,7 @@ DP16KD, 208           four rows at Y 22, 46, 70 and 82, 52 sites each
 Receive pins          left side, X 0, Y 14 to 29 (sources 0 to 3) and Y 53 to
                       71 (sources 4 to 7), see the pin and bank plan
 Transmit pins         right side, X 126, Y 53 to 77
-Host port and MDIO    top side, Y 0, X 71 to 89; oscillator at X 121
+Host port and MDIO    top side, Y 0, X 71 to 89 (bank 1); oscillator at X 121
 Reference clock       left side, X 0, Y 11
 ====================  ==========================================================
 
@@ -52,13 +53,15 @@ Lane    Stripe  Multiplier columns, X   Region, X            Region, Y
 ======  ======  ======================  ===================  ==============
 0       0       4 to 31                 0 to 35              0 to 72
 2       1       32 to 58                28 to 62             0 to 72
-1       2       59 to 88                55 to 92             0 to 72
-3       3       91 to 119               87 to 123            0 to 72
+1       2       59 to 88                55 to 92             10 to 72
+3       3       91 to 119               87 to 123            10 to 72
 ======  ======  ======================  ===================  ==============
 
 Neighbouring regions overlap by up to eight columns, where the placer may
 put cells of either engine; the multiplier columns themselves do not
-overlap, so each engine gets its own 39 sites. An engine fills about half
+overlap, so each engine gets its own 39 sites. The stripes of lanes 1 and
+3 start at the first multiplier row, below the host region, which leaves
+each of them its 39 multipliers. An engine fills about half
 of its region. The other units are not constrained and take the
 rest of the device, the rows below 72 and what the engines leave free in
 their stripes.
@@ -69,12 +72,48 @@ each engine, so that a renamed hierarchy cannot leave the engines free
 without notice. Run on the netlist of one engine placed alone, whose cells
 carry no lane names, it stopped nextpnr with exit status 1.
 
-The host port, register block and spy buffer are not constrained. A
-region for them below the stripes left the static placer's legaliser
-unfinished, and the heap placer found no legal site for a distributed-RAM
-cell of the weight FIFO (run record of full runs 8 to 15).
+3 Host Region
+=============
 
-3 Placement
+The host port's ``host_clk`` logic is byte-serial and sits under its pins:
+the RGMII receive and transmit pins and the management pins lie at Y 0,
+X 71 to 89. Its region takes the rows above the first multiplier row, Y 1
+to 9, from X 63 to X 111. Row 1 holds no logic tile, so the region has
+392 logic tiles, with 3,136 LUT and flip-flop sites and 392 sites for the
+write port of a distributed RAM. The region holds the LUTs, flip-flops and
+distributed RAM of every cell under ``bridge`` but its register-bus master,
+which runs on ``reg_clk``. Its two block RAMs are not constrained, because
+the first block-RAM row lies at Y 22, and its I/O registers sit in the
+pins' own I/O logic.
+
+The netlist of commit 66cc95c puts the figures below into the region.
+
+==================  ======  ======  ======
+Resource            Cells   Sites   Share
+==================  ======  ======  ======
+LUT (TRELLIS_COMB)  2,230   3,136   71%
+flip-flop           1,062   3,136   34%
+distributed RAM     43      392     11%
+==================  ======  ======  ======
+
+The region starts at X 63, because the stripe of lane 2 reaches X 62, and
+it reaches past the pins to X 111, because the 2,112 LUT sites of X 63 to
+95 are fewer than the logic needs. The register block, the spy buffer's
+read side and the rest of the ``reg_clk`` logic are not constrained. A
+region for the whole host port, register block and spy buffer below the
+stripes had left the static placer's legaliser unfinished, and the heap
+placer had found no legal site for a distributed-RAM cell of the weight
+FIFO (run record of full runs 8 to 15).
+
+``flow/floorplan.py`` stops the run when a tile belongs to both the host
+region and a stripe, before any region is made. With the region moved to
+start at X 62 it stopped nextpnr with exit status 1 and the message
+``tiles given to the host region and a stripe: lane 2, 9 tiles from (62,
+1)``. It also stops the run when it finds no ``host_clk`` logic or when the
+logic needs more sites of one kind than the region has, which it did with
+the region ending at X 95.
+
+4 Placement
 ===========
 
 The placement picture of each full run is kept with its run record under

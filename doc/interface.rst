@@ -435,11 +435,15 @@ payload, 4 bytes of FCS and 12 idle bytes, 862 bytes or 6.90 µs at 8 ns a
 byte, which limits the load to 27.8 M words/s.
 
 The framer handles one request while the next is received into the other
-buffer half. The ``host_clk`` cycles of one request are listed below.
+buffer half, and it starts a request only when the response to the one
+before has left the MAC. The ``host_clk`` cycles of one request are listed
+below.
 
 ======================================  ========  ===========================
 Step                                    Cycles    Note
 ======================================  ========  ===========================
+previous response on the line           94        70-byte frame with FCS,
+                                                  preamble and idle bytes
 addresses and version, copied           about 47  bytes 6 to 44 of the frame
 command scan                            15        5 per command
 command header                          33        11 per command
@@ -448,13 +452,21 @@ last answers of a command               45        about 15 per command, one
                                                   C12 round trip
 command headers of the response         24        8 per command
 checksums and lengths                   16
-total                                   948       7.58 µs
+total                                   1,042     8.34 µs
 ======================================  ========  ===========================
 
-The framer therefore sets the rate at 192 words in 7.58 µs, 25.3 M words/s,
-and a bank is loaded in about 40 µs when the host keeps a request waiting
-in the board. The register side takes the words at up to 62.5 M/s and the
-core at 75 M/s, so neither limits the load.
+The framer therefore sets the rate at 192 words in 8.34 µs, 23.0 M words/s,
+below the line's 27.8 M words/s. The register side takes the words at up to
+62.5 M/s and the core at 75 M/s, so neither limits the load. A bank takes
+five such requests and one of 64 words, after the 6.90 µs in which the
+first request is received, about 52 µs in all when the host keeps a
+request waiting in the board.
+
+The top-level testbench measures the load in its test ``host_path``, from
+the first request sent to the last response taken, and sends a request
+only while at most one other is open. It loads each bank in 51.9 µs,
+19.7 M words/s (commit eb6d96f), against about 100 µs when the framer
+waited for every answer.
 
 7 RGMII Timing Budget
 =====================
