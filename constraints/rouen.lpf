@@ -114,7 +114,7 @@ FREQUENCY PORT "rgmii_rxc" 125 MHZ;
 #   CLOCK_TO_OUT rgmii_txd[3:0], rgmii_tx_ctl  within 0.2 ns of CLKOUT rgmii_txc
 
 # ============================================================================
-# RGMII transmit and management, host_clk, bank 1
+# RGMII transmit, host_clk, and PHY management, reg_clk, bank 1
 # ============================================================================
 LOCATE COMP "rgmii_txc"     SITE "F19";
 LOCATE COMP "rgmii_tx_ctl"  SITE "A20";

@@ -44,7 +44,11 @@ A request with status busy or error changes nothing and may be repeated.
 The registers are listed below. Configuration registers keep their values
 across a reset of any domain alone, including the host domain. Only the
 power-up reset sets them to the reset values given here. Counters are 32
-bits, wrap around and are cleared by a host reset and by CONTROL bit 8.
+bits and wrap around. The event counters, 0x00040 to 0x0008C, are reset
+only at power-up and cleared by CONTROL bit 8 (section 2.1). CODE_ERRORS
+belong to the link domain and are cleared by a link reset. The port
+counters and the spy buffer's dropped counts are cleared by a host reset and
+by CONTROL bit 8.
 
 ========  ======================  ======  ===========  ==========================================
 Address   Name                    Access  Reset        Content
@@ -90,6 +94,27 @@ Address   Name                    Access  Reset        Content
 
 Every other address answers error.
 
+2.1 Event Counters
+------------------
+
+Each event counter counts in the clock domain of its source, as a 4-bit
+Gray-coded count that only the power-up sets to zero. The register block
+takes each count through a synchronizer and adds its steps since the last
+visit to a 32-bit total in ``reg_clk``, visiting one counter per cycle and
+each every 32 cycles (0.51 µs). Events of one source may therefore follow
+each other on every cycle of the source's clock, and up to 15 of them
+between two visits are all counted. A count is at most 0.6 µs behind its
+events. A domain reset, a relock after a reference loss and a host reset
+change neither the source counts nor the totals, so the counts that explain
+a relock can be read after it.
+
+CONTROL bit 8 stores every total as its baseline, one counter per cycle
+over the next 32 cycles, and a read answers the total less the baseline.
+Reads answer 0 while the baselines are stored. Nothing is cleared across a
+crossing, so a clear in the middle of traffic loses no event and invents
+none. An event that has reached the synchronizer but not yet its total
+when the clear passes its counter counts after the clear.
+
 3 Fields
 ========
 
@@ -102,7 +127,7 @@ Bit    Name                Meaning
 0      HOLD_LINK           hold the link domain in reset
 1      HOLD_TX             hold the transmit domain in reset
 2      HOLD_CORE           hold the core domain in reset
-8      CLEAR_COUNTERS      write 1 to clear every counter, reads 0
+8      CLEAR_COUNTERS      write 1 to clear every counter (section 2.1), reads 0
 =====  ==================  ====================================================
 
 The STATUS bits are listed below.
@@ -185,12 +210,18 @@ register request in the first        taken at that edge and answered as usual
 reg_clk cycle after a host reset
 ===================================  ===========================================
 
-A bank has a write in progress for 32 ``reg_clk`` cycles (0.51 µs) after a
-weight write to it is taken. This covers a running block write, whose words
-follow each other by far less, and the words still in the weight FIFO,
-which reach the engines within 0.5 µs (section 4). An activation placed in
-the same request right after the last word of a load must therefore name
-the other bank, and otherwise is answered busy and repeated.
+A bank has a write in progress from the moment a weight write to it is
+taken until the weight FIFO holds no word of that bank and the engines have
+taken its last word. The register block counts the words pushed into the
+weight FIFO in ``reg_clk`` and the words taken from it in ``core_clk``, and
+takes the second count through a Gray-coded synchronizer (crossing C3), so
+it sees the last word taken at most three ``reg_clk`` cycles late. A bank
+whose words wait because the core drains the FIFO slowly is therefore still
+in progress, however long the wait. A running block write refills the FIFO
+faster than it drains, so the bank stays in progress across its words. An
+activation placed in the same request right after the last word of a load
+must therefore name the other bank, and otherwise is answered busy and
+repeated.
 
 The offsets, the enable mask and the threshold reach the link domain within
 0.2 µs of the response, and again after every link-domain reset. The weights
@@ -371,7 +402,7 @@ same way. A host that gets no response repeats the request.
 
 The port counters are listed in section 2. They are 32 bits, wrap around,
 are read-only (a write answers error), and are cleared by a host reset and
-by CONTROL bit 8 like every other counter. HOST_FRAMES counts every frame
+by CONTROL bit 8 like the spy buffer's dropped counts. HOST_FRAMES counts every frame
 with a good FCS, including those that are ignored. HOST_REQUESTS counts a
 request when its response is sent, and a request reads the count before
 its own. HOST_FRAMES_SENT counts responses and ARP replies. The counts live
@@ -587,7 +618,7 @@ END and the next START), the records past 128 in one event, and the
 records taken while the ring is stopped or frozen. SPY_OUTPUT_DROPPED
 counts the output words that are not kept in the same way. A count is at
 most 0.1 µs behind its ring. Both counts are cleared by a host reset and by
-CONTROL bit 8 like every other counter, so the records dropped while the
+CONTROL bit 8 like the port counters, so the records dropped while the
 host domain is in reset are not counted.
 
 The SPY_STATUS bits are listed below.

@@ -952,15 +952,18 @@ host     Both halves of the host port restart together. In ``host_clk``
          side of the request FIFO and read side of the response FIFO are
          cleared, and a frame in progress is lost. In ``reg_clk`` the
          other sides of the two FIFOs, the bus, the register block's
-         status and timers, the event counters and the PHY management
-         master are cleared, and a management frame in progress is cut.
-         Requests still queued get no response. Configuration registers
-         (offsets, enable, threshold, active bank, link poll) and the
-         weights are kept. The spy buffer keeps FREEZE and both rings,
+         status and timers and the PHY management master are cleared,
+         and a management frame in progress is cut. Requests still
+         queued get no response. Configuration registers (offsets,
+         enable, threshold, active bank, link poll), the event counters
+         and their baselines, and the weights are kept. The spy buffer keeps FREEZE and both rings,
          so a frozen capture can be read after the reset.
 =======  ==================================================================
 
-A host access to a domain in reset is answered with an error status.
+A host access to a domain in reset is answered with an error status. The
+event counters count in their sources' domains and are reset only at
+power-up, so no domain reset, relock or host reset changes them (interface,
+section 2.1).
 
 Inside the core and the receive side, every unit takes its own register
 copy of the domain reset: each builder pair, engine and arbitration unit,
@@ -1150,8 +1153,8 @@ C5    ``core_clk``         ``tx_clk``           result buffer, commit pulse
 C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
                                                 ``t0`` pulse and event number
 C7    ``link_clk``,        ``reg_clk``          status levels, lock levels,
-      ``tx_clk``,                               Gray-coded code error counts
-      ``osc_clk``                               and event toggles
+      ``tx_clk``,                               Gray-coded event and code
+      ``osc_clk``                               error counts
 C8    ``osc_clk``,         every domain,        reset synchronizers, and the
       ``ref_clk``,         ``osc_clk``,         watchdog, lock, divider
       sample clocks,       sample clocks        phase and hold levels of the
