@@ -217,11 +217,12 @@ weight FIFO in ``reg_clk`` and the words taken from it in ``core_clk``, and
 takes the second count through a Gray-coded synchronizer (crossing C3), so
 it sees the last word taken at most three ``reg_clk`` cycles late. A bank
 whose words wait because the core drains the FIFO slowly is therefore still
-in progress, however long the wait. A running block write refills the FIFO
-faster than it drains, so the bank stays in progress across its words. An
-activation placed in the same request right after the last word of a load
-must therefore name the other bank, and otherwise is answered busy and
-repeated.
+in progress, however long the wait. At the full drain rate of one word per
+``core_clk`` cycle the FIFO holds at most a few words of a running block
+write, and they are taken within 0.1 µs of the last push. An activation
+placed in the same request right after the last word of a load is then
+taken, because the framer reaches it only after the answers of the whole
+command. An activation that is answered busy is repeated.
 
 The offsets, the enable mask and the threshold reach the link domain within
 0.2 µs of the response, and again after every link-domain reset. The weights

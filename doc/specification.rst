@@ -754,9 +754,10 @@ bank number and the threshold at its ``t0``, and every part of the engine
 selects weights by the bank tag of the event it is working on. A bank is
 busy from the response to the activation that names it until no event in
 flight uses it, and a host write to a busy bank is refused with a busy
-status. An activation that names a bank with a write in progress, up to
-0.51 µs after the last weight write to it was taken, is refused with a
-busy status and the active bank is not changed (Host Interface, section 5).
+status. An activation that names a bank with a write in progress, from
+the first weight write to it until the weight FIFO holds none of its words
+and the engines have taken the last one, is refused with a busy status and
+the active bank is not changed (Host Interface, section 5).
 
 9 Internal Interfaces
 =====================
@@ -1188,7 +1189,7 @@ The routed delay of every Gray-coded bus is limited to the shorter of its
 two clock periods less 1.5 ns, which covers clock-to-output and setup.
 A longer bit could be sampled after a later bit has already changed, which
 would show a pointer older than its start. The bundle of C2 is loaded in
-the ``host_clk`` cycle that flips the request toggle and held until the
+the ``reg_clk`` cycle that flips the request toggle and held until the
 acknowledge returns, and ``link_clk`` takes it two edges after its
 synchronizer's first stage could first see the toggle, so its routed delay
 has the same bound. A lone level or toggle that no other bit is read

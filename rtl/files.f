@@ -49,6 +49,7 @@ rtl/host/packet_filter.sv
 rtl/host/port_counters.sv
 rtl/host/host_protocol.sv
 rtl/host/register_port.sv
+rtl/host/event_count.sv
 rtl/host/mdio_master.sv
 rtl/host/registers.sv
 rtl/host/host_bridge.sv

@@ -115,6 +115,15 @@ module rouen_top #(
     .rst           (reg_rst)
   );
 
+  // the event counters keep their totals across every reset but the power-up
+  logic reg_power_rst;
+
+  reset_sync reg_power_reset_sync (
+    .clk           (reg_clk),
+    .reset_request (power_reset_request),
+    .rst           (reg_power_rst)
+  );
+
   // ==========================================================================
   // Receive side
   // ==========================================================================
@@ -332,6 +341,7 @@ module rouen_top #(
   registers control (
     .reg_clk         (reg_clk),
     .reg_rst         (reg_rst),
+    .reg_power_rst   (reg_power_rst),
     .reg_valid       (reg_valid && !spy_select),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

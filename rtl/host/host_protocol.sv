@@ -273,11 +273,8 @@ module host_protocol #(
   assign request_push = writing ? (byte_due[1] && byte_count == 2'd3) : reserve;
 
   // port counter reads and CONTROL writes that clear counters are marked
-  always_comb begin
-    push_tag = 4'd0;
-    if (!writing && push_address[19:5] == PORT_WINDOW) push_tag = {1'b1, push_address[4:2]};
-    if (writing && push_address == CONTROL && push_data[8]) push_tag = 4'b0001;
-  end
+  assign push_tag = (!writing && push_address[19:5] == PORT_WINDOW) ? {1'b1, push_address[4:2]} :
+                    (writing && push_address == CONTROL && push_data[8]) ? 4'b0001 : 4'd0;
 
   assign request_entry = {first_access, !address_ok, writing, push_address, push_data, push_tag};
 

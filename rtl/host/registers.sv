@@ -5,6 +5,7 @@
 module registers (
   input  logic        reg_clk,
   input  logic        reg_rst,
+  input  logic        reg_power_rst,    // power-up only, for the event counters
 
   // Register bus
   input  logic        reg_valid,
@@ -71,7 +72,6 @@ module registers (
   localparam int          MAX_OFFSET  = rouen_pkg::MAX_OFFSET;
   localparam int          BANK_HOLD   = 7;      // t0s a bank stays busy after its last use
   localparam int          SETTLE      = 32;     // reg_clk cycles, see bank busy
-  localparam int          DRAIN       = 32;     // reg_clk cycles, weight FIFO to the engines
 
   // ==========================================================================
   // Configuration, reg_clk
@@ -286,90 +286,143 @@ module registers (
 
   assign weight_valid = weight_pop;
 
-  // An activation is refused while words of its bank may still be on their
-  // way to the engines. The weight FIFO is drained at one word per core_clk
-  // cycle, so its 16 words are gone well within DRAIN cycles of the last push.
-  logic [6:0] drain [2];
+  // ==========================================================================
+  // Bank writes in progress
+  // ==========================================================================
+  // A bank is written from its first word pushed until the core has taken
+  // its last word. The words taken are counted in core_clk and seen here
+  // through a Gray-coded synchronizer, so the count here is never ahead of
+  // the core. At most 16 words wait, so a difference of 1 to 16 between the
+  // bank's last push and the words taken means that word is still queued.
+  logic [4:0] taken_binary;
+  logic [4:0] taken_gray;
+  logic [4:0] taken_seen;
+  logic [4:0] taken;
+  logic [4:0] pushed;
+  logic [4:0] last_push [2];
+  logic [4:0] queued [2];
   logic [1:0] bank_writing;
 
-  always_ff @(posedge reg_clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (reg_rst) drain[b] <= '0;
-      else if (weight_push && reg_addr[12] == b[0]) drain[b] <= 7'(DRAIN);
-      else if (drain[b] != 7'd0) drain[b] <= drain[b] - 1'b1;
+  always_ff @(posedge core_clk) begin
+    if (core_rst || register_at_core) begin
+      taken_binary <= '0;
+      taken_gray   <= '0;
+    end else if (weight_pop) begin
+      taken_binary <= taken_binary + 1'b1;
+      taken_gray   <= (taken_binary + 1'b1) ^ ((taken_binary + 1'b1) >> 1);
     end
   end
 
-  assign bank_writing = {drain[1] != 7'd0, drain[0] != 7'd0};
+  sync_bit #(.WIDTH(5)) taken_sync (
+    .clk (reg_clk),
+    .rst (reg_rst || core_down),
+    .d   (taken_gray),
+    .q   (taken_seen)
+  );
 
-  // ==========================================================================
-  // Counters
-  // ==========================================================================
-  localparam int COUNTERS = 20;
-
-  logic [COUNTERS-1:0] count_pulse;
-  logic [31:0]         counter [32];
-  logic                clear_counters;
-
-  sync_pulse sent_sync (
-    .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (sent_complete),
-    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[0]));
-
-  sync_pulse incomplete_sync (
-    .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (sent_incomplete),
-    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[1]));
-
-  sync_pulse dropped_sync (
-    .src_clk (tx_clk), .src_rst (tx_rst), .src_pulse (tx_dropped),
-    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[2]));
-
-  sync_pulse reference_sync (
-    .src_clk (osc_clk), .src_rst (osc_rst), .src_pulse (reference_lost),
-    .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[3]));
-
-  for (genvar s = 0; s < 8; s++) begin : source_counts
-    sync_pulse window_sync (
-      .src_clk (link_clk), .src_rst (link_rst), .src_pulse (window_error[s]),
-      .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[4 + s]));
-
-    sync_pulse frame_sync (
-      .src_clk (link_clk), .src_rst (link_rst), .src_pulse (frame_error[s]),
-      .dst_clk (reg_clk), .dst_rst (reg_rst), .dst_pulse (count_pulse[12 + s]));
-  end
-
-  // The counts live in distributed RAM and one incrementer visits the
-  // entries in turn, so an event waits at most 32 cycles in pending. Events
-  // of one source come at least 125 cycles apart. A clear sweeps every entry
-  // with the same address, and reads answer 0 until the sweep is over.
-  logic [COUNTERS-1:0] pending;
-  logic [4:0]          visit;
-  logic                sweeping;
-  logic [31:0]         pending_entry;
-  logic                visit_pending;
-  logic [31:0]         visit_count;
-
-  assign pending_entry = 32'(pending);
-  assign visit_pending = pending_entry[visit];
-  assign visit_count   = counter[visit];
+  assign taken = {taken_seen[4], ^taken_seen[4:3], ^taken_seen[4:2], ^taken_seen[4:1], ^taken_seen[4:0]};
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst || clear_counters) begin
-      pending  <= '0;
-      visit    <= '0;
-      sweeping <= 1'b1;
+    if (reg_rst || core_down) begin
+      pushed       <= '0;
+      bank_writing <= '0;
     end else begin
-      visit <= visit + 1'b1;
-      if (visit == 5'd31) sweeping <= 1'b0;
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (count_pulse[i]) pending[i] <= 1'b1;
-        else if (!sweeping && visit == 5'(i)) pending[i] <= 1'b0;
+      if (weight_push) pushed <= pushed + 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        if (weight_push && reg_addr[12] == b[0]) begin
+          last_push[b]    <= pushed + 1'b1;
+          bank_writing[b] <= 1'b1;
+        end else if (queued[b] == 5'd0 || queued[b] > 5'd16) begin
+          bank_writing[b] <= 1'b0;
+        end
       end
     end
   end
 
+  always_comb for (int b = 0; b < 2; b++) queued[b] = last_push[b] - taken;
+
+  // ==========================================================================
+  // Event counters
+  // ==========================================================================
+  // Each source counts its events in its own domain, in a 4-bit Gray count
+  // that only the power-up sets. One visit per cycle adds the steps of a
+  // count since its last visit to its total, so every count is visited each
+  // 32 cycles and up to 15 events between visits are all counted. A clear
+  // stores each total as its baseline at its next visit, and reads subtract
+  // the baseline, so nothing is cleared across a crossing.
+  localparam int COUNTERS = 20;
+
+  logic [4*COUNTERS-1:0] count_gray;
+  logic [4*COUNTERS-1:0] count_seen;
+  logic                  clear_counters;
+
+  event_count sent_count (
+    .clk (tx_clk), .rst (1'b0), .event_pulse (sent_complete), .gray (count_gray[3:0]));
+
+  event_count incomplete_count (
+    .clk (tx_clk), .rst (1'b0), .event_pulse (sent_incomplete), .gray (count_gray[7:4]));
+
+  event_count dropped_count (
+    .clk (tx_clk), .rst (1'b0), .event_pulse (tx_dropped), .gray (count_gray[11:8]));
+
+  event_count reference_count (
+    .clk (osc_clk), .rst (osc_rst), .event_pulse (reference_lost), .gray (count_gray[15:12]));
+
+  for (genvar s = 0; s < 8; s++) begin : source_counts
+    event_count window_count (
+      .clk (link_clk), .rst (1'b0), .event_pulse (window_error[s]), .gray (count_gray[16 + 4 * s +: 4]));
+
+    event_count frame_count (
+      .clk (link_clk), .rst (1'b0), .event_pulse (frame_error[s]), .gray (count_gray[48 + 4 * s +: 4]));
+  end
+
+  sync_bit #(.WIDTH(4 * COUNTERS)) count_sync (
+    .clk (reg_clk),
+    .rst (reg_power_rst),
+    .d   (count_gray),
+    .q   (count_seen)
+  );
+
+  // Totals and baselines live in distributed RAM. The power-up sweeps both
+  // to zero, and reads answer 0 while a sweep or a clear runs.
+  logic [31:0] total [32];
+  logic [31:0] baseline [32];
+  logic [3:0]  last [COUNTERS];
+  logic [4:0]  visit;
+  logic        zeroing;
+  logic [5:0]  storing;
+  logic [31:0] visit_total;
+  logic [3:0]  visit_gray;
+  logic [3:0]  visit_binary;
+  logic [3:0]  visit_last;
+  logic [31:0] visit_next;
+  logic        visit_used;
+
+  assign visit_used   = visit < 5'(COUNTERS);
+  assign visit_gray   = visit_used ? count_seen[4 * visit +: 4] : 4'd0;
+  assign visit_binary = {visit_gray[3], ^visit_gray[3:2], ^visit_gray[3:1], ^visit_gray[3:0]};
+  assign visit_last   = visit_used ? last[visit] : 4'd0;
+  assign visit_total  = total[visit];
+  assign visit_next   = zeroing ? 32'd0 : visit_total + 32'(4'(visit_binary - visit_last));
+
   always_ff @(posedge reg_clk) begin
-    if (sweeping) counter[visit] <= '0;
-    else if (visit_pending) counter[visit] <= visit_count + 1'b1;
+    if (reg_power_rst) begin
+      visit   <= '0;
+      zeroing <= 1'b1;
+      storing <= '0;
+      for (int i = 0; i < COUNTERS; i++) last[i] <= '0;
+    end else begin
+      visit <= visit + 1'b1;
+      if (visit == 5'd31) zeroing <= 1'b0;
+      if (clear_counters) storing <= 6'd32;
+      else if (storing != 6'd0) storing <= storing - 1'b1;
+      if (visit_used) last[visit] <= visit_binary;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    total[visit] <= visit_next;
+    if (zeroing || storing != 6'd0) baseline[visit] <= visit_next;
   end
 
   // ==========================================================================
@@ -422,6 +475,13 @@ module registers (
   assign accept        = reg_valid && reg_ready;
   assign weight_window = (reg_addr[19:16] == 4'h1) && (reg_addr[15:13] == 3'd0);
   assign word          = reg_addr[11:2];
+
+  // event counter reads, the total less its baseline
+  logic [4:0]  read_entry;
+  logic [31:0] read_count;
+
+  assign read_entry = 5'(word - 10'h010);
+  assign read_count = (zeroing || storing != 6'd0) ? 32'd0 : total[read_entry] - baseline[read_entry];
 
   // Six times the offset index as shift and add, so that synthesis takes no
   // MULT18X18D away from the engines
@@ -484,7 +544,7 @@ module registers (
 
         default: begin
           if (word >= 10'h010 && word < 10'(16 + COUNTERS)) begin
-            data = sweeping ? 32'd0 : counter[5'(word - 10'h010)];
+            data = read_count;
             if (reg_write) status = STATUS_ERROR;
           end else if (word >= 10'h024 && word < 10'h02C) begin
             data = {24'd0, gray_to_binary(code_gray_host[8 * 3'(word - 10'h024) +: 8])};

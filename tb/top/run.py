@@ -57,6 +57,8 @@ TESTS = {
     "r14_activate_then_write":  dict(case="r14_activate_then_write"),
     "r14_activate_during_write": dict(case="r14_activate_during_write"),
     "host_path":              dict(case="smoke", plusargs=["+host_path"], lead_in=3600),
+    "counters_relock":        dict(case="r3_reference_loss", reference=(8, 20, 160),
+                                   plusargs=["+counters_probe"]),
 }
 
 # Checks of the testbench itself, on a stand-in that echoes the expected words.

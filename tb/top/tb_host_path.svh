@@ -558,3 +558,73 @@
                    frames_sent + frames_spoiled, responses_taken + replies_taken, host_retries));
     host_done = 1'b1;
   endtask
+
+  // ==========================================================================
+  // Event counters across a reference loss
+  // ==========================================================================
+  // With +counters_probe the headers and reference losses are read from the
+  // event counters half a period before the first reference loss and again
+  // after the last event, both between two headers. A relock must not clear
+  // the counts that explain it, so the second reading must hold the first
+  // one, the headers seen in between and the loss.
+  localparam logic [19:0] REG_EVENTS_SENT       = 20'h00040;
+  localparam logic [19:0] REG_EVENTS_INCOMPLETE = 20'h00044;
+  localparam logic [19:0] REG_REFERENCE_LOSSES  = 20'h0004C;
+
+  task automatic read_event_counts(output logic [31:0] headers, output logic [31:0] losses);
+    logic [1:0]  status;
+    logic [31:0] sent;
+    logic [31:0] incomplete;
+    logic        answered [3];
+
+    register_access(1'b0, REG_EVENTS_SENT, 32'd0, status, sent, answered[0]);
+    register_access(1'b0, REG_EVENTS_INCOMPLETE, 32'd0, status, incomplete, answered[1]);
+    register_access(1'b0, REG_REFERENCE_LOSSES, 32'd0, status, losses, answered[2]);
+    check(answered[0] && answered[1] && answered[2], "event counters: a read was not answered");
+    headers = sent + incomplete;
+  endtask
+
+  initial begin : event_counters
+    logic [63:0] item;
+    longint      loss_at;
+    longint      read_at;
+    int          losses;
+    int          seen_before;
+    int          seen_after;
+    logic [31:0] headers [2];
+    logic [31:0] counted_losses [2];
+
+    wait (case_loaded);
+    if ($test$plusargs("counters_probe")) begin
+      loss_at = -1;
+      losses  = 0;
+      for (int i = 0; i < action_count; i++) begin
+        item = action_list[i];
+        if (item[63:56] == ACTION_REFERENCE && !item[32]) begin
+          if (loss_at < 0) loss_at = symbol_time(item[31:0]);
+          losses++;
+        end
+      end
+      check(loss_at >= 0, "event counters: the case has no reference loss");
+
+      if (loss_at >= 0) begin
+        read_at = event_grid((loss_at - event_grid(0)) / EVENT_PS) - EVENT_PS / 2;
+        wait_until(read_at);
+        seen_before = events_seen;
+        read_event_counts(headers[0], counted_losses[0]);
+
+        wait_until(event_grid(event_count - 1) + LATENCY_PS + EVENT_PS / 2);
+        seen_after = events_seen;
+        read_event_counts(headers[1], counted_losses[1]);
+
+        note($sformatf("event counters: %0d headers and %0d losses before the loss, %0d and %0d after the relock, %0d headers seen in between",
+                       headers[0], counted_losses[0], headers[1], counted_losses[1], seen_after - seen_before));
+        check(counted_losses[1] - counted_losses[0] == 32'(losses),
+              $sformatf("event counters: %0d reference losses counted across the case, %0d made",
+                        counted_losses[1] - counted_losses[0], losses));
+        check(headers[1] >= headers[0] && headers[1] - headers[0] == 32'(seen_after - seen_before),
+              $sformatf("event counters: %0d headers counted before the loss and %0d after the relock, %0d seen in between",
+                        headers[0], headers[1], seen_after - seen_before));
+      end
+    end
+  end

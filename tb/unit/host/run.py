@@ -29,6 +29,7 @@ RTL = [
     "rtl/host/port_counters.sv",
     "rtl/host/host_protocol.sv",
     "rtl/host/register_port.sv",
+    "rtl/host/event_count.sv",
     "rtl/host/host_bridge.sv",
     "rtl/host/mdio_master.sv",
     "rtl/host/registers.sv",
@@ -52,10 +53,12 @@ PLANTS = {
         "word"),
     "no_stop_after_failure": (
         "rtl/host/register_port.sv",
+    "rtl/host/event_count.sv",
         "assign stop_now = !first && (stopped || failed);",
         "assign stop_now = 1'b0;"),
     "stop_one_access_late": (
         "rtl/host/register_port.sv",
+    "rtl/host/event_count.sv",
         "assign stop_now = !first && (stopped || failed);",
         "assign stop_now = !first && stopped;"),
     "ip_length_term": (
@@ -80,8 +83,24 @@ PLANTS = {
         "            mdio_write"),
     "counter_entry_skipped": (
         "rtl/host/registers.sv",
-        "else if (visit_pending) counter[visit] <= visit_count + 1'b1;",
-        "else if (visit_pending && visit != 5'd3) counter[visit] <= visit_count + 1'b1;"),
+        "assign visit_next   = zeroing ? 32'd0 : visit_total",
+        "assign visit_next   = zeroing ? 32'd0 : (visit == 5'd3) ? visit_total : visit_total"),
+    "one_event_per_visit": (
+        "rtl/host/registers.sv",
+        "visit_total + 32'(4'(visit_binary - visit_last));",
+        "visit_total + 32'(visit_binary != visit_last);"),
+    "reads_without_baseline": (
+        "rtl/host/registers.sv",
+        ": total[read_entry] - baseline[read_entry];",
+        ": total[read_entry];"),
+    "counts_reset_by_host": (
+        "rtl/host/registers.sv",
+        "    if (reg_power_rst) begin\n      visit   <= '0;",
+        "    if (reg_power_rst || reg_rst) begin\n      visit   <= '0;"),
+    "write_over_at_push": (
+        "rtl/host/registers.sv",
+        "end else if (queued[b] == 5'd0 || queued[b] > 5'd16) begin",
+        "end else begin"),
     "nibble_order": (
         "rtl/host/rgmii_tx.sv",
         "      .D0   (tx_data[i]),\n      .D1   (tx_data[i + 4]),",

@@ -33,6 +33,7 @@ module tb_host;
   localparam logic [31:0] REG_SENT        = 32'h000CC;
   localparam logic [31:0] REG_DROPPED     = 32'h000D0;
   localparam logic [31:0] REG_EVENTS_SENT  = 32'h00040;
+  localparam logic [31:0] REG_WINDOW_ERRORS = 32'h00050;
   localparam logic [31:0] REG_MDIO_COMMAND = 32'h000E0;
   localparam logic [31:0] REG_MDIO_STATUS  = 32'h000E4;
   localparam logic [31:0] REG_MDIO_POLL    = 32'h000E8;
@@ -54,6 +55,7 @@ module tb_host;
   logic phy_clk  = 1'b0;
   logic host_rst = 1'b1;
   logic reg_rst  = 1'b1;
+  logic reg_power_rst = 1'b1;
   logic link_rst = 1'b1;
   logic tx_rst   = 1'b1;
   logic core_rst = 1'b1;
@@ -65,7 +67,10 @@ module tb_host;
   initial begin #1000; forever #8000 reg_clk = ~reg_clk; end
   initial forever #5000 link_clk = ~link_clk;
   initial begin #1300; forever #5000 tx_clk = ~tx_clk; end
-  initial forever #6667 core_clk = ~core_clk;
+  // a slow core drains the weight FIFO slowly
+  int core_half_ps = 6667;
+
+  initial forever #(core_half_ps) core_clk = ~core_clk;
   initial forever #20000 osc_clk = ~osc_clk;
 
   // the PHY's own clock runs a little off host_clk, +125 ppm unless told
@@ -150,6 +155,7 @@ module tb_host;
   registers control (
     .reg_clk         (reg_clk),
     .reg_rst         (reg_rst),
+    .reg_power_rst   (reg_power_rst),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -270,6 +276,61 @@ module tb_host;
     $display("tb_host: %0t ps: %s answered, %0d bytes", $time, name, frame.size());
   endtask
 
+  // Sends payload[] and takes the first command's status and first word from
+  // the answer, whose other bytes are not checked.
+  logic [7:0] answer_status;
+
+  task automatic transact_open(input string name, output logic [31:0] word);
+    longint limit;
+    int     seen;
+    int     start;
+    seen = frame_start.size();
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000,
+              1, 16'h0000);
+    finish_frame(32'd0);
+    phy_send(-1);
+    limit = $time + RESPONSE_LIMIT;
+    while (frame_start.size() == seen && $time < limit) @(posedge host_clk);
+    answer_status = 8'hFF;
+    word = 32'hFFFF_FFFF;
+    if (frame_start.size() == seen) begin
+      fail($sformatf("%s: no response", name));
+      return;
+    end
+    #1_000_000;
+    start = frame_start[seen];
+    answer_status = captured[start + 48];
+    if (frame_bytes[seen] >= 58) word = {captured[start + 54], captured[start + 55], captured[start + 56],
+                                         captured[start + 57]};
+    $display("tb_host: %0t ps: %s answered, status %0d", $time, name, answer_status);
+  endtask
+
+  // window errors of source 2, one each microsecond, twenty in all
+  logic traffic_on  = 1'b0;
+  int   pulses_sent = 0;
+
+  initial begin
+    wait (traffic_on);
+    for (int n = 0; n < 20; n++) begin
+      @(posedge link_clk) window_error[2] <= 1'b1;
+      @(posedge link_clk) window_error[2] <= 1'b0;
+      pulses_sent++;
+      #990_000;
+    end
+    traffic_on = 1'b0;
+  end
+
+  // the number of pulses sent when the register bus takes a counter clear
+  int   clear_seen_pulses = -1;
+  logic watch_clear       = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (watch_clear && clear_seen_pulses < 0 && reg_valid && reg_ready && reg_write &&
+        reg_addr == 20'h00004 && reg_wdata[8]) begin
+      clear_seen_pulses = pulses_sent;
+    end
+  end
+
   // read of one register, value checked by the caller's expectation
   task automatic check_register(input string name, input logic [31:0] address, input logic [31:0] value);
     request_begin(16'h0100);
@@ -289,6 +350,10 @@ module tb_host;
   int   dropped         = 0;
   int   seen;
   logic [31:0] value;
+  int   weights_before;
+  int   activation_tries;
+  logic [7:0] activation_status;
+  int   taken_before_answer;
 
   initial begin
     #100_000;
@@ -298,7 +363,10 @@ module tb_host;
     core_rst = 1'b0;
     #50_000;
     @(posedge host_clk) host_rst <= 1'b0;
-    @(posedge reg_clk) reg_rst <= 1'b0;
+    @(posedge reg_clk) begin
+      reg_rst       <= 1'b0;
+      reg_power_rst <= 1'b0;
+    end
 
     // PHY released after its reset time, and the bank settle time over
     wait (phy_reset_n === 1'b1);
@@ -415,8 +483,9 @@ module tb_host;
     transact("address above the bus", 1'b1);
     frames_received++; requests++; sent++;
 
-    // an activation of a bank whose words are still on their way is refused
-    // and leaves ACTIVE_BANK as it was
+    // At the full drain rate the core has taken the four words before the
+    // framer reaches the activation that follows them (see the slow drain
+    // below for a refusal).
     #1_000_000;
     request_begin(16'hA008);
     request_command(BLOCK_WRITE, 8'd4, REG_WEIGHTS + 32'h100);
@@ -425,20 +494,21 @@ module tb_host;
     request_word(32'd0);
     request_command(READ, 8'd1, REG_ACTIVE_BANK);
     answer_command(BLOCK_WRITE, 8'd4, 8'd0, 8'd4, REG_WEIGHTS + 32'h100);
-    answer_command(WRITE, 8'd1, 8'd1, 8'd0, REG_ACTIVE_BANK);
-    answer_command(READ, 8'd1, 8'd3, 8'd0, REG_ACTIVE_BANK);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
     answer_word(32'd0);
-    transact("activation during a write", 1'b1);
+    transact("activation after a short write", 1'b1);
     frames_received++; requests++; sent++;
 
+    #1_000_000;
     request_begin(16'hA009);
     request_command(READ, 8'd1, REG_ACTIVE_BANK);
     request_command(WRITE, 8'd1, REG_ACTIVE_BANK);
     request_word(32'd1);
     answer_command(READ, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
-    answer_word(32'd1);
+    answer_word(32'd0);
     answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
-    transact("activation after the write", 1'b1);
+    transact("activation of the other bank", 1'b1);
     frames_received++; requests++; sent++;
 
     // ------------------------------------------------------------------------
@@ -631,9 +701,9 @@ module tb_host;
     // ------------------------------------------------------------------------
     // Event counters of the register block, then cleared through CONTROL
     // ------------------------------------------------------------------------
-    // Event n pulses every source whose expected count is above n, so that
-    // many entries are pending at once. Pulses of one source are 0.6 us apart,
-    // longer than the 32 reg_clk cycles in which the incrementer visits every entry.
+    // Event n pulses every source whose expected count is above n. Pulses of
+    // one source are 30 ns apart, well within the 32 reg_clk cycles between
+    // two visits of its count, and every one must count.
     for (int n = 0; n < 8; n++) begin
       fork
         @(posedge tx_clk) begin
@@ -652,8 +722,9 @@ module tb_host;
           @(posedge link_clk) {window_error, frame_error} <= '0;
         end
       join
-      #600_000;
+      #30_000;
     end
+    #1_000_000;
 
     request_begin(16'hD000);
     request_command(BLOCK_READ, 8'd20, REG_EVENTS_SENT);
@@ -679,6 +750,100 @@ module tb_host;
     answer_word(32'd0);
     transact("event counters cleared", 1'b1);
     frames_received++; requests++; sent++;
+
+    // ------------------------------------------------------------------------
+    // A clear in the middle of traffic loses and invents no event
+    // ------------------------------------------------------------------------
+    // Source 2 has a window error every 1 us. The clear is seen where the
+    // register bus takes it, and an event then in the synchronizer may count
+    // on either side of it.
+    watch_clear = 1'b1;
+    traffic_on  = 1'b1;
+    #7_300_000;
+    request_begin(16'hD004);
+    request_command(WRITE, 8'd1, REG_CONTROL);
+    request_word(32'h0000_0100);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_CONTROL);
+    transact("clear in mid-traffic", 1'b1);
+    frames_received++; requests++; sent++;
+    wait (!traffic_on);
+    watch_clear = 1'b0;
+    #2_000_000;
+    request_begin(16'hD005);
+    request_command(READ, 8'd1, REG_WINDOW_ERRORS + 32'h8);
+    expected_payload.delete();
+    transact_open("window errors after the clear", value);
+    frames_received++; requests++; sent++;
+    if (clear_seen_pulses < 0) fail("clear in mid-traffic: the clear was not seen on the register bus");
+    else if (value != 32'(20 - clear_seen_pulses) && value != 32'(21 - clear_seen_pulses))
+      fail($sformatf("clear in mid-traffic: %0d window errors counted after the clear, %0d of 20 sent after it",
+                     value, 20 - clear_seen_pulses));
+    else $display("tb_host: %0t ps: %0d window errors counted after the clear, %0d sent after it",
+                  $time, value, 20 - clear_seen_pulses);
+
+    // ------------------------------------------------------------------------
+    // Activation during a write held back by a slow drain
+    // ------------------------------------------------------------------------
+    // The core takes a word every 1 us, so the eight words stay queued long
+    // after their answers. An activation of their bank is refused until the
+    // core has taken the last one.
+    core_half_ps = 500_000;
+    weights_before = weight_count;
+    request_begin(16'hD006);
+    request_command(BLOCK_WRITE, 8'd8, REG_WEIGHTS + 32'h200);
+    for (int e = 0; e < 8; e++) request_word(32'(e + 9));
+    answer_command(BLOCK_WRITE, 8'd8, 8'd0, 8'd8, REG_WEIGHTS + 32'h200);
+    transact("weights behind a slow drain", 1'b1);
+    frames_received++; requests++; sent++;
+
+    #3_000_000;
+    request_begin(16'hD007);
+    request_command(WRITE, 8'd1, REG_ACTIVE_BANK);
+    request_word(32'd0);
+    request_command(READ, 8'd1, REG_ACTIVE_BANK);
+    answer_command(WRITE, 8'd1, 8'd1, 8'd0, REG_ACTIVE_BANK);
+    answer_command(READ, 8'd1, 8'd3, 8'd0, REG_ACTIVE_BANK);
+    answer_word(32'd0);
+    transact("activation while the drain is slow", 1'b1);
+    frames_received++; requests++; sent++;
+    if (weight_count - weights_before >= 8)
+      fail("activation while the drain is slow: every word was already taken, the case shows nothing");
+
+    // the answer may come before the last word is taken, never after
+    activation_tries = 0;
+    activation_status = 8'd1;
+    while (activation_status == 8'd1 && activation_tries < 40) begin
+      request_begin(16'hD008);
+      request_command(WRITE, 8'd1, REG_ACTIVE_BANK);
+      request_word(32'd0);
+      expected_payload.delete();
+      taken_before_answer = weight_count - weights_before;
+      transact_open("activation after the drain", value);
+      activation_status = answer_status;
+      activation_tries++;
+      frames_received++; requests++; sent++;
+      if (activation_status == 8'd0 && taken_before_answer < 8)
+        fail($sformatf("activation after the drain: taken with %0d of 8 words at the core", taken_before_answer));
+      if (activation_status == 8'd1) #1_000_000;
+    end
+    if (activation_status != 8'd0)
+      fail($sformatf("activation after the drain: status %0d after %0d tries", activation_status, activation_tries));
+    else $display("tb_host: %0t ps: activation taken after %0d refusals, all 8 words at the core", $time,
+                  activation_tries - 1);
+    core_half_ps = 6667;
+
+    // back to bank 1 and the counters kept by the host reset below
+    request_begin(16'hD009);
+    request_command(WRITE, 8'd1, REG_ACTIVE_BANK);
+    request_word(32'd1);
+    answer_command(WRITE, 8'd1, 8'd0, 8'd1, REG_ACTIVE_BANK);
+    transact("bank 1 again", 1'b1);
+    frames_received++; requests++; sent++;
+    #1_000_000;
+    repeat (3) begin
+      @(posedge tx_clk) sent_complete <= 1'b1;
+      @(posedge tx_clk) sent_complete <= 1'b0;
+    end
 
     // ------------------------------------------------------------------------
     // Host reset in mid-frame keeps the configuration
@@ -715,6 +880,12 @@ module tb_host;
     answer_command(READ, 8'd1, 8'd0, 8'd1, REG_FRAMES);
     answer_word(32'd1);
     transact("after a host reset", 1'b1);
+
+    request_begin(16'hE003);
+    request_command(READ, 8'd1, REG_EVENTS_SENT);
+    answer_command(READ, 8'd1, 8'd0, 8'd1, REG_EVENTS_SENT);
+    answer_word(32'd3);
+    transact("event counts kept by a host reset", 1'b1);
 
     // ------------------------------------------------------------------------
     // End
