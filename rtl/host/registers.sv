@@ -325,6 +325,8 @@ module registers (
   always_ff @(posedge reg_clk) begin
     if (reg_rst || core_down) begin
       pushed       <= '0;
+      last_push[0] <= '0;
+      last_push[1] <= '0;
       bank_writing <= '0;
     end else begin
       if (weight_push) pushed <= pushed + 1'b1;

@@ -53,12 +53,10 @@ PLANTS = {
         "word"),
     "no_stop_after_failure": (
         "rtl/host/register_port.sv",
-    "rtl/host/event_count.sv",
         "assign stop_now = !first && (stopped || failed);",
         "assign stop_now = 1'b0;"),
     "stop_one_access_late": (
         "rtl/host/register_port.sv",
-    "rtl/host/event_count.sv",
         "assign stop_now = !first && (stopped || failed);",
         "assign stop_now = !first && stopped;"),
     "ip_length_term": (
