@@ -253,6 +253,30 @@ module tb_spy_buffer;
   // ==========================================================================
   // Register bus
   // ==========================================================================
+  // Freeze handshake
+  // ==========================================================================
+  // The level sent to a writer may change only once the writer has answered
+  // the last one. A change before that could let a stop notice still in
+  // flight pass for the answer to the new level, which the reads rarely see.
+  logic input_sent_last;
+  logic output_sent_last;
+  logic input_waiting;
+  logic output_waiting;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst === 1'b0) begin
+      if (input_waiting && dut.input_ring.freeze_sent !== input_sent_last)
+        fail("input ring: freeze level changed before the writer answered the last one");
+      if (output_waiting && dut.output_ring.freeze_sent !== output_sent_last)
+        fail("output ring: freeze level changed before the writer answered the last one");
+    end
+    input_sent_last  = dut.input_ring.freeze_sent;
+    output_sent_last = dut.output_ring.freeze_sent;
+    input_waiting    = dut.input_ring.freeze_sent !== dut.input_ring.view_acknowledged;
+    output_waiting   = dut.output_ring.freeze_sent !== dut.output_ring.view_acknowledged;
+  end
+
+  // ==========================================================================
   // Requests go out back to back. Every response must come in the cycle
   // after its acceptance and in no other cycle.
   logic [19:0] burst_address [1024];
@@ -623,10 +647,20 @@ module tb_spy_buffer;
       repeat ($urandom % 200) @(negedge reg_clk);
       toggled = (round % 3 == 2);
       if (toggled) begin
+        // set, clear and set on three consecutive reg_clk cycles, faster
+        // than the writers can answer
+        for (int i = 0; i < 3; i++) begin
+          burst_address[i] = CONTROL;
+          burst_write[i]   = 1'b1;
+          burst_wdata[i]   = {31'd0, i != 1};
+        end
+        bus_burst(3);
+        for (int i = 0; i < 3; i++) begin
+          if (burst_status[i] !== OK) fail($sformatf("FREEZE write %0d of a burst answered %0d", i, burst_status[i]));
+        end
+      end else begin
         set_freeze(1'b1);
-        set_freeze(1'b0);
       end
-      set_freeze(1'b1);
       frozen_at = accepted_at;
       wait_frozen(2'b11, 20);
       newest_events(input_newest, output_newest);
