@@ -39,7 +39,8 @@ module mac_tx (
   state_t      state;
   logic [10:0] count;
   logic [10:0] data_length;
-  logic [10:0] frame_length;
+  logic [10:0] data_last;
+  logic [10:0] frame_last;
   logic        padding;
   logic [31:0] crc;
   logic [7:0]  data_byte;
@@ -63,10 +64,12 @@ module mac_tx (
           tx_data      <= 8'h00;
           count        <= '0;
           read_address <= send_start - 11'd6;
+          // last byte indices, taken here so the data phase compares only
           if (send) begin
-            state        <= PREAMBLE;
-            data_length  <= send_length;
-            frame_length <= (send_length < 11'(MIN_FRAME)) ? 11'(MIN_FRAME) : send_length;
+            state       <= PREAMBLE;
+            data_length <= send_length;
+            data_last   <= send_length - 1'b1;
+            frame_last  <= ((send_length < 11'(MIN_FRAME)) ? 11'(MIN_FRAME) : send_length) - 1'b1;
           end
         end
 
@@ -84,8 +87,8 @@ module mac_tx (
         DATA: begin
           tx_data <= data_byte;
           crc     <= crc_byte(crc, data_byte);
-          padding <= (count + 1'b1 >= data_length);
-          if (count == frame_length - 1'b1) begin
+          padding <= padding || (count == data_last);
+          if (count == frame_last) begin
             state <= FCS;
             count <= '0;
           end

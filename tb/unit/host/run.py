@@ -65,8 +65,8 @@ PLANTS = {
         "        ip_finish_term  <= udp_length;"),
     "short_padding": (
         "rtl/host/mac_tx.sv",
-        "padding <= (count + 1'b1 >= data_length);",
-        "padding <= (count + 1'b1 > data_length);"),
+        "padding <= padding || (count == data_last);",
+        "padding <= padding || (count == data_last + 1'b1);"),
     "clear_bit": (
         "rtl/host/host_protocol.sv",
         "push_address == CONTROL && push_data[8]",
