@@ -96,6 +96,12 @@ flip-flop           1,062   3,136   34%
 distributed RAM     43      392     11%
 ==================  ======  ======  ======
 
+The static placer legalised the whole design with this region in the full
+run of commit 66cc95c, and the wirelength after refinement was 651,390
+against 627,890 in run 15 on the same seed (run record of the host port on
+two clocks). ``host_clk`` then reached 122.4 MHz, with its critical path
+inside the transmit MAC.
+
 The region starts at X 63, because the stripe of lane 2 reaches X 62, and
 it reaches past the pins to X 111, because the 2,112 LUT sites of X 63 to
 95 are fewer than the logic needs. The register block, the spy buffer's
