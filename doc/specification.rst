@@ -907,9 +907,10 @@ bank number and the threshold at its ``t0``, and every part of the engine
 selects weights by the bank tag of the event it is working on. A bank is
 busy from the response to the activation that names it until no event in
 flight uses it, and a host write to a busy bank is refused with a busy
-status. An activation that names a bank with a write in progress, up to
-0.51 µs after the last weight write to it was taken, is refused with a
-busy status and the active bank is not changed (Host Interface, section 5).
+status. An activation that names a bank with a write in progress, from
+the first weight write to it until the weight FIFO holds none of its words
+and the engines have taken the last one, is refused with a busy status and
+the active bank is not changed (Host Interface, section 5).
 
 9 Internal Interfaces
 =====================
@@ -1158,7 +1159,7 @@ K-1, so that the bank a window-edge write reaches is never in question.
 A block write for event K starts after any accepted activation for the
 same event, so a write to the bank just activated is refused with the busy
 status, and the bank keeps the image loaded in the preamble. The testbench
-presents one weight write on every ``host_clk`` cycle that ``reg_ready``
+presents one weight write on every ``reg_clk`` cycle that ``reg_ready``
 allows, as the host port does for a block write, and checks the status of
 each of the 1,024 answers. A refused activation is paired with the block
 write of its bank for the same event and is issued after the first 512
@@ -1273,14 +1274,23 @@ tx       The formatter and encoders restart and take the send time from the
          comes before it is not sent. The core side keeps the last commit
          of each buffer and repeats it after the restart. The symbol grid
          is taken from the timebase during the reset.
-host     The bus, the MAC and the PHY management master restart, and a
-         management frame in progress is cut. Configuration registers
-         (offsets, enable, threshold, active bank, link poll) and the
-         weights are kept. The spy buffer keeps FREEZE and both rings,
+host     Both halves of the host port restart together. In ``host_clk``
+         the MAC, the receive path, the request framer and the write
+         side of the request FIFO and read side of the response FIFO are
+         cleared, and a frame in progress is lost. In ``reg_clk`` the
+         other sides of the two FIFOs, the bus, the register block's
+         status and timers and the PHY management master are cleared,
+         and a management frame in progress is cut. Requests still
+         queued get no response. Configuration registers (offsets,
+         enable, threshold, active bank, link poll), the event counters
+         and their baselines, and the weights are kept. The spy buffer keeps FREEZE and both rings,
          so a frozen capture can be read after the reset.
 =======  ==================================================================
 
-A host access to a domain in reset is answered with an error status.
+A host access to a domain in reset is answered with an error status. The
+event counters count in their sources' domains and are reset only at
+power-up, so no domain reset, relock or host reset changes them (interface,
+section 2.1).
 
 Inside the core and the receive side, every unit takes its own register
 copy of the domain reset: each builder pair, engine and arbitration unit,
@@ -1321,11 +1331,14 @@ tx       the output slot formed in the        IDLE on every lane. Every slot is
                                               leave the pins within 0.1 µs of
                                               the end of the reset are not
                                               defined
-host     a register read or write             taken at that edge, because
-                                              ``reg_ready`` is high from the
-                                              first cycle, and answered as
-                                              usual with the configuration
-                                              kept
+host     a register read or write on the      taken at that ``reg_clk`` edge,
+         ``reg_clk`` bus                      because ``reg_ready`` is high
+                                              from the first cycle, and
+                                              answered as usual with the
+                                              configuration kept. A request
+                                              frame that arrives while either
+                                              FIFO side is still held waits
+                                              in the receive buffer
 =======  ===================================  ==================================
 
 The symbol boundary of the output lanes may change once at a transmit
@@ -1360,38 +1373,99 @@ accumulator         edge phase, node phase               node phase read
 scores, commit      score or commit, end of sending      event buffer
 ==================  ===================================  ==================
 
-12 Clocks and Crossings
+12 Clock and Reset Plan
 =======================
 
 12.1 Clocks
 -----------
 
-The clocks are listed below.
+Three PLLs make the clocks. PLL_LINK and PLL_TX take the 100 MHz crate
+reference, so the link and transmit domains are mesochronous to the
+sources and the correlator. PLL_LOCAL takes the 25 MHz local oscillator
+and clocks the core and both host domains, so a lost reference leaves the
+weights and the host port untouched. The clocks are listed below.
 
 ===================  =========  ============================================
 Clock                Frequency  Source
 ===================  =========  ============================================
 ``ref_clk``          100 MHz    LVDS pair on the upper-left PLL input
-``rx_eclk``          200 MHz    PLL_LINK, ECLKSYNCB in banks 6 and 7
+``rx_eclk``          200 MHz    PLL_LINK CLKOP, ECLKSYNCB in banks 6 and 7
 ``link_clk``         100 MHz    CLKDIVF of ``rx_eclk``
+PLL_LINK feedback    100 MHz    PLL_LINK CLKOS, feedback only
 ``link_sample_clk``  100 MHz    PLL_LINK CLKOS2 on a global buffer, divider
                                 phase detector only
-``tx_eclk``          200 MHz    PLL_TX, ECLKSYNCB in bank 3
+``tx_eclk``          200 MHz    PLL_TX CLKOP, ECLKSYNCB in bank 3
 ``tx_clk``           100 MHz    CLKDIVF of ``tx_eclk``
+PLL_TX feedback      100 MHz    PLL_TX CLKOS, feedback only
 ``tx_sample_clk``    100 MHz    PLL_TX CLKOS2 on a global buffer, divider
                                 phase detector only
-``core_clk``         75 MHz     PLL_LOCAL from the oscillator
-``host_clk``         125 MHz    PLL_LOCAL, drives RGMII TXC in phase
+``core_clk``         75 MHz     PLL_LOCAL CLKOP
+``host_clk``         125 MHz    PLL_LOCAL CLKOS, drives RGMII TXC in phase
+``reg_clk``          62.5 MHz   PLL_LOCAL CLKOS2
 ``rgmii_rx_clk``     125 MHz    PHY receive clock
 ``osc_clk``          25 MHz     local oscillator
-``mdc``              1.953 MHz  ``host_clk`` divided by 64, PHY management
+``mdc``              1.953 MHz  ``reg_clk`` divided by 32, PHY management
 ===================  =========  ============================================
 
-After every lock, each CLKDIVF output is compared with the reference and
-its divider is restarted until it has the one intended phase. Only then
-is the handoff from ``link_clk`` to ``tx_clk``, which assumes that phase,
-released. The core runs from the local oscillator, so a lost reference
-leaves the weights and the host port untouched.
+The PLL settings are listed below. Phases are counted in VCO cycles as
+CPHASE plus FPHASE / 8, and each PLL aligns its feedback output to its
+input.
+
+==========  ==============  ===========  =====  ========  ==================
+PLL         Site            Input        VCO    Feedback  Outputs
+==========  ==============  ===========  =====  ========  ==================
+PLL_LINK    EHXPLL_UL,      ``ref_clk``  600    CLKOS     CLKOP /3 200 MHz,
+            X1/Y4                        MHz              phase 3.5; CLKOS
+                                                          /6 100 MHz, phase
+                                                          5
+PLL_TX      EHXPLL_LR,      ``ref_clk``  600    CLKOS     as PLL_LINK
+            X124/Y94        through the  MHz
+                            fabric
+PLL_LOCAL   EHXPLL_UR,      ``osc_clk``  750    CLKOP     CLKOP /10 75 MHz,
+            X125/Y4                      MHz              phase 9; CLKOS /6
+                                                          125 MHz, phase 5;
+                                                          CLKOS2 /12 62.5
+                                                          MHz, phase 11
+==========  ==============  ===========  =====  ========  ==================
+
+PLL_LINK and PLL_TX have CLKI_DIV 1 and CLKFB_DIV 1, PLL_LOCAL has
+CLKI_DIV 1 and CLKFB_DIV 3. After every lock, each CLKDIVF output is
+compared with the reference and its divider is restarted until it has the
+one intended phase. Only then is the handoff from ``link_clk`` to
+``tx_clk``, which assumes that phase, released.
+
+The clock domains are listed below.
+
+==========  ================  ============  ================================
+Domain      Clock             Reset         Logic
+==========  ================  ============  ================================
+link        ``link_clk``      ``link_rst``  receivers, timebase, collection
+                                            stage, write side of the record
+                                            FIFO
+core        ``core_clk``      ``core_rst``  builders, engines, arbitration,
+                                            read side of the weight FIFO,
+                                            spy write side of the input ring
+tx          ``tx_clk``        ``tx_rst``    formatter, encoders, spy write
+                                            side of the output ring
+host        ``host_clk``      ``host_rst``  RGMII transmit, MAC with its
+                                            CRC, ARP, UDP, request and
+                                            response framer, read side of
+                                            the receive byte FIFO
+register    ``reg_clk``       ``reg_rst``   register bus and block,
+                                            configuration mirror, PHY
+                                            management master, spy read
+                                            side, weight FIFO write side,
+                                            counters' read side
+receive     ``rgmii_rx_clk``  ``rx_rst``    RGMII input and the write side
+                                            of the receive byte FIFO
+clocking    ``osc_clk``       ``osc_rst``   power-on reset, watchdog,
+                                            divider alignment, sequencer
+==========  ================  ============  ================================
+
+The requirement fixes 125 MHz only for the RGMII interface, so only the
+byte-serial logic of the port runs on ``host_clk``. The register block
+connects to every domain and spreads over the device, so it runs on
+``reg_clk`` at half that rate, joined to the framer by crossing C12.
 
 The PLL lock time assumed for recovery is 10 µs. This figure is assumed,
 not taken from a device datasheet, and the recovery budget of 100 µs is
@@ -1400,32 +1474,45 @@ checked in simulation with that value.
 12.2 Crossings
 --------------
 
-Unrelated clocks meet only through the crossings below.
+Unrelated clocks meet only through the crossings below. ``host_clk``,
+``reg_clk`` and ``core_clk`` come from one PLL, but nextpnr does not time
+paths between clocks, so they are treated as unrelated.
 
 ====  ===================  ===================  ============================
 No.   From                 To                   Method
 ====  ===================  ===================  ============================
 C1    ``link_clk``         ``core_clk``         record FIFO, Gray pointers
-C2    ``host_clk``         ``link_clk``         offsets, enable, threshold
+C2    ``reg_clk``          ``link_clk``         offsets, enable, threshold
                                                 and activation held in a
                                                 register bundle under a
                                                 two-phase toggle handshake
-C3    ``host_clk``         ``core_clk``         weight FIFO, Gray pointers
-C4    ``core_clk``         ``host_clk``         bank-in-use levels
+C3    ``reg_clk``          ``core_clk``         weight FIFO, Gray pointers
+C4    ``core_clk``         ``reg_clk``          bank-in-use levels, domain
+                                                reset state
 C5    ``core_clk``         ``tx_clk``           result buffer in dual-clock
                                                 block RAM, commit FIFO, Gray
                                                 pointers
 C6    ``link_clk``         ``tx_clk``           fixed-phase handoff of the
                                                 ``t0`` pulse, event number
                                                 and symbol grid
-C7    ``link_clk``         ``host_clk``         status levels and counters
-C8    ``osc_clk``          every domain         reset synchronizers
+C7    ``link_clk``,        ``reg_clk``          status levels, lock levels,
+      ``tx_clk``,                               Gray-coded event and code
+      ``osc_clk``                               error counts
+C8    ``osc_clk``,         every domain,        reset synchronizers, and the
+      ``ref_clk``,         ``osc_clk``,         watchdog, lock, divider
+      sample clocks,       sample clocks        phase and hold levels of the
+      ``reg_clk``,                              sequencer
+      ``link_clk``,
+      ``tx_clk``
 C9    ``rgmii_rx_clk``     ``host_clk``         receive byte FIFO, Gray
                                                 pointers
-C10   ``core_clk``,        ``host_clk``         spy rings in dual-clock EBR,
+C10   ``core_clk``,        ``reg_clk``          spy rings in dual-clock EBR,
       ``tx_clk``                                event FIFO, Gray pointers
-C11   ``host_clk``         ``core_clk``,        spy freeze level
+C11   ``reg_clk``          ``core_clk``,        spy freeze level
                            ``tx_clk``
+C12   ``host_clk``,        ``reg_clk``,         request FIFO and response
+      ``reg_clk``          ``host_clk``         FIFO, Gray pointers, 16
+                                                entries each
 ====  ===================  ===================  ============================
 
 The result buffer of C5 is written on ``core_clk`` and read on
@@ -1439,6 +1526,12 @@ sent. A commit that finds the commit FIFO full or held in reset is kept
 with the last commit of its buffer and sent with the repeats of section
 11.1, so the buffer never holds off the core.
 
+The framer in ``host_clk`` keeps at most 16 accesses outstanding, counted
+from the push of a request to the pop of its response, so neither FIFO of
+C12 can overflow and the register side never waits for room in the
+response FIFO. Each side of either FIFO is held in reset until the other
+side's reset, seen through a synchronizer, has ended.
+
 Every domain reset is asserted asynchronously, because a domain's clock
 stops while its PLL relocks, and released through a three-stage
 synchronizer in the domain. Paths from a reset request into the set and
@@ -1449,7 +1542,7 @@ The routed delay of every Gray-coded bus is limited to the shorter of its
 two clock periods less 1.5 ns, which covers clock-to-output and setup.
 A longer bit could be sampled after a later bit has already changed, which
 would show a pointer older than its start. The bundle of C2 is loaded in
-the ``host_clk`` cycle that flips the request toggle and held until the
+the ``reg_clk`` cycle that flips the request toggle and held until the
 acknowledge returns, and ``link_clk`` takes it two edges after its
 synchronizer's first stage could first see the toggle, so its routed delay
 has the same bound. A lone level or toggle that no other bit is read
@@ -1574,6 +1667,37 @@ Full run 15, seed 1           0.38 ns, 0.23 ns     1.95 ns, 1.61 ns
 Full run 15, seed 2           1.99 ns, 0.53 ns     1.62 ns, 2.18 ns
 Full run 16, seed 1           2.36 ns, 2.36 ns     2.22 ns, 1.76 ns
 ============================  ===================  ===================
+
+12.3 Reset Release Order
+------------------------
+
+The sequencer in ``osc_clk`` drives one reset request per domain from a
+register, and each domain releases its reset through a three-stage
+synchronizer of its own (C8). The order after power-up and after every
+relock is listed below.
+
+=====  ==================================================================
+Step   Event
+=====  ==================================================================
+1      ``osc_rst`` is held for 16 ``osc_clk`` cycles after configuration,
+       and the power-up request, which only a power-up asserts, is
+       released with it
+2      PLL_LOCAL leaves reset after 16 cycles. When it reports lock the
+       core request is released, and the host request one ``osc_clk``
+       cycle later, which releases ``host_rst`` and ``reg_rst`` each
+       through its own synchronizer
+3      PLL_LINK and PLL_TX leave reset once the watchdog sees the
+       reference in range. When both report lock, both dividers are
+       aligned to their phases
+4      the link request is released one ``osc_clk`` cycle ahead of the
+       transmit request
+=====  ==================================================================
+
+A lost lock or reference returns its chain to step 2 or 3, and a hold bit
+of CONTROL keeps its domain's request asserted alone. The two host resets
+share one request, so the two halves of the host port are always reset
+together, and the C12 FIFOs stay closed until both halves have seen each
+other leave reset.
 
 13 Physics Figures
 ==================

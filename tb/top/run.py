@@ -64,6 +64,8 @@ TESTS = {
                                    plusargs=["+tx_skew=7500"]),
     "tx_phase_late":          dict(case="r3_reference_loss", reference=(8, 20, 160),
                                    plusargs=["+tx_skew=12500"]),
+    "counters_relock":        dict(case="r3_reference_loss", reference=(8, 20, 160),
+                                   plusargs=["+counters_probe"]),
 }
 
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
