@@ -230,6 +230,96 @@ table below continues the row numbers.
      - The unit budget names the run of every figure and gives the full
        run's total beside the out-of-context sum (specification section 15).
      - unit budget table of the specification
+
+
+3 Closure Round
+===============
+
+After the first routed runs the plan was revised for timing closure, and
+the revision was reviewed by working cases through it against the
+requirements. The table below keeps its findings in the same form, with a
+finding of the engine cases that came up while the revision was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Sources 0 to 6 at offset 0 and source 7 at 16 leave the last three
+       rows complete only near END, and the issue stage still holds 72
+       cycles of lookups (179 cycles from END to graph done measured). A
+       source that stays aligned but sends only commas holds every row
+       until END, and the graph is done about 245 cycles after END, past
+       the budget.
+     - serious
+     - Each source has a start-of-frame deadline at its offset plus 11
+       ``link_clk`` cycles, after which it is absent with its late bit
+       set. Slots that will not arrive (absent source, short announcement,
+       short frame, dropped candidate) are sent as MARK records, and a
+       row is released when each slot has arrived or is marked. The
+       builder's bounds are proven from START over every start pattern
+       (specification sections 4.2, 5.2 and 9.1), and the issue stage
+       stays at two lookups a cycle.
+     - core unit runs ``bounds``, ``bounds_adverse`` and ``bounds_marks``
+       with no stall, each event against its own bound; top-level tests
+       ``r16_silent_source`` and ``r16_late_start``; the bound script
+       ``scripts/builder_bound.py``, run by hand
+   * - R17
+     - The host pins sit above the stripes of lanes 1 and 3, so no free
+       area lies beside bank 1 for the host region.
+     - serious
+     - The ``host_clk`` logic takes a region above the first multiplier
+       row under the bank 1 pins, the register side moves to ``reg_clk``
+       (specification section 12), and the floorplan script fails on a
+       tile given to both the host region and a stripe.
+     - full run 20 (``host_clk`` and ``reg_clk`` on four seeds, run
+       record of full runs 16 to 20); the floorplan script stopping a
+       run on an overlapping region (floorplan document)
+   * - R18
+     - At 140 edges the commit comes 41 cycles after the last score and
+       misses the core's limit, and the region registers add more.
+     - serious
+     - Track words and scores are written by slot into the result buffer
+       as they come, and only the keep mask and header are committed, 14
+       cycles after the last score (specification sections 7 and 9.2).
+       Both columns of the latency budget are kept (section 14).
+     - latency budget of section 14 at both caps; the testbench's slack
+       report on the worst-skew, all-offsets-16 and worst-bank events;
+       the core unit test's commit timing
+   * - R19
+     - The divided clock has two phases 5 ns apart, so a phase detector's
+       decision point cannot lie 2.5 ns from both with the routed sample
+       delays.
+     - minor
+     - The decision point lies at least 1.5 ns (2.5 ns less U) from both
+       edges, computed from the routed delays of every run
+       (specification section 12.2).
+     - crossing check of every routed run and of ``make handoff``, seen to
+       fail on the reports of full run 15 and on a ``CLKOS2`` phase of 0
+   * - R20
+     - A relock resets source-domain counters that explain it, and a clear
+       of a Gray-coded count can be read with a wrong value.
+     - minor
+     - Counters count in their sources' domains, are reset only at
+       power-up, and a clear stores a baseline in ``reg_clk`` that reads
+       subtract (interface document, counters).
+     - top-level test ``counters_relock``; host unit cases of events of
+       one source 30 ns apart and of a clear in mid-traffic
+   * - R21
+     - With one access outstanding a weight word takes about 160 ns over
+       the host port, far below the line rate.
+     - minor
+     - The framer streams requests into the request FIFO without waiting
+       for each response, and the register block takes one per ``reg_clk``
+       cycle (interface document, host protocol).
+     - weight load of both banks over the host port in the top-level
+       testbench and the ``host_load`` rate run (run record of the rate
+       runs)
    * - R22
      - Bank 1 is written while the lane runs events at the schedule floors,
        and the host names it 0.51 µs after the last write. The encoder's
@@ -239,11 +329,11 @@ table below continues the row numbers.
        cycles. The transfer is held for up to 210 cycles, and the record
        stream of all four lanes stops with it.
      - serious
-     - The load bound is derived (specification section 6.4). Proposed fix,
-       not yet made: a bank counts as being written for 512 ``host_clk``
-       cycles (4.10 µs) after its last weight write, longer than the
-       weight queue's 0.5 µs and the load's 3.24 µs less the 0.43 µs from
-       the activation to the first transfer, so an activation cannot come
-       before the load ends.
+     - The load bound is derived (specification section 6.4). A bank now
+       counts as being written until the core has taken its last word,
+       which does not cover the encoder's load. Proposed fix, not yet
+       made: each engine sends a registered level of the banks that its
+       encoder has not loaded, and the register block counts the bank as
+       written until that level, seen in ``reg_clk``, has fallen.
      - engine unit case ``collision``, which measures the 241-cycle load
        bound; the activation time is not tested
