@@ -390,10 +390,10 @@ D5     An edge is taken into the pair's link register 3 cycles after it
 D6     Graph done follows the last edge taken by 1 cycle
 =====  ==================================================================
 
-The link of section 9.3 brings each node and edge to the encoder 4 cycles
+The link of section 9.3 brings each node and edge to the encoder 5 cycles
 after the pair's link register takes it, so the last edge reaches the
-encoder 4 cycles after the last edge of the bounds below, and the engine
-takes the graph at most 4 cycles after graph done.
+encoder 5 cycles after the last edge of the bounds below, and the engine
+takes the graph at most 5 cycles after graph done.
 
 **Arrival.** Candidate p of a source whose frame starts d symbols after
 ``t0`` (lane skew included) ends at symbol ``V = d + 9 + 6p``, and its
@@ -1038,8 +1038,10 @@ a node ahead of an edge. Both queues give their head from a register. The
 record queue is distributed RAM with its head in a register, because the
 builders form the stub row of a candidate from the head in the cycle that
 they take it. The node and edge queue is a block RAM (three EBRs of 36
-bits each per engine), whose read register is the head, which saves the
-624 distributed-RAM sites that the four queues took. The sender starts with 16 credits, spends one on each transfer and
+bits each per engine), which saves the 624 distributed-RAM sites that the
+four queues took. It is read into the RAM's own register and from there
+into the head register, so that the RAM's slow clock-to-output reaches no
+logic of the engine. The sender starts with 16 credits, spends one on each transfer and
 gets one back, as a registered pulse taken into a register on its side,
 for each entry that the receiver's user takes from the queue. The queue
 can therefore never overflow, and the link passes one transfer a cycle,
@@ -1059,11 +1061,12 @@ Bus                         Crossing           Cycles added
 Records                     dispatcher to      4 from the slice to the builder, one of
                             builder pair       them for the queue's head register; the
                                                credit returns in 2
-Node and edge               builder pair to    4 from the builder's node or edge register
-                            engine             to the encoder, one of them for the queue's
-                                               head; the credit returns in 2
+Node and edge               builder pair to    5 from the builder's node or edge register
+                            engine             to the encoder, two of them for the RAM's
+                                               register and the head; the credit returns
+                                               in 2
 Graph valid and taken       builder pair to    2 to the engine's take, which also waits for
-                            engine and back    the link to empty, at most 4 cycles after
+                            engine and back    the link to empty, at most 5 cycles after
                                                graph done; 4 to the start of the
                                                builder's label record copy
 Score and score done        engine to          4 from the engine's output to the S stage
@@ -1771,15 +1774,15 @@ stage                                     ``link_clk``
 START taken by the builder                about 10        0.13 µs      0.13 µs
 Graph done at the builder                 START + 345     4.73 µs      4.81 µs
                                           and 351
-Graph taken by the engine                 4               4.79 µs      4.87 µs
-Main array, start decision to done        482 and 500     11.21 µs     11.53 µs
-Commit at the result buffer's input       19              11.47 µs     11.79 µs
+Graph taken by the engine                 5               4.80 µs      4.88 µs
+Main array, start decision to done        482 and 500     11.23 µs     11.55 µs
+Commit at the result buffer's input       19              11.48 µs     11.80 µs
 register after the last score
 Latest commit the core makes              START + 876     11.81 µs     11.81 µs
 Latest commit taken by the formatter      12 ``tx_clk``   11.88 µs     11.88 µs
                                           before the
                                           header
-Slack to the core's commit limit                          0.35 µs      0.03 µs
+Slack to the core's commit limit                          0.33 µs      0.01 µs
 ========================================  ==============  ===========  ===========
 
 START passes the record slice, the dispatcher's link and the record queue
@@ -1789,8 +1792,8 @@ builder, hold in ``t0`` terms once START's own delay is added. The
 encoder takes the nodes as they arrive and finishes its own work (256 or
 268 cycles from the first record) before graph done in both columns. The
 engine takes the graph through the registered handshake of section 9.3
-and only once its node and edge link is empty, at most 4 cycles after
-graph done (the core unit runs without engine stalls measure 2 to 4). The
+and only once its node and edge link is empty, at most 5 cycles after
+graph done (the core unit runs without engine stalls measure 2 to 5). The
 main array starts at that take, because the first weight copy of the
 event runs ahead of it.
 
@@ -1804,11 +1807,11 @@ later than without the region boundaries, so the limit was lowered from
 limit crosses into ``tx_clk`` before the formatter's 11.88 µs, so the
 core's limit is the one that binds.
 
-Both columns close for every legal event, the 140-edge column by 2
-cycles. An event in which a candidate is dropped for a code error can
-release its row up to 6 cycles later (section 5.2), which leaves 20
-cycles of slack at 128 edges and misses the 140-edge column by 4 cycles
-(0.05 µs), so at that cap such an event could leave as an incomplete
+Both columns close for every legal event, the 140-edge column by 1
+cycle. An event in which a candidate is dropped for a code error can
+release its row up to 6 cycles later (section 5.2), which leaves 19
+cycles of slack at 128 edges and misses the 140-edge column by 5 cycles
+(0.07 µs), so at that cap such an event could leave as an incomplete
 header.
 
 The top-level testbench reports, for every compared event, the slack from

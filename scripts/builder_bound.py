@@ -16,7 +16,7 @@ CLOSE_END     = 131.0      # earliest END at the builder
 INTAKE        = 2          # cycles per candidate
 ISSUE         = 3          # cycles per candidate with six distinct stubs
 ROWS          = 8
-LINK          = 4          # an edge reaches the engine 4 cycles after it leaves the pair
+LINK          = 5          # an edge reaches the engine 5 cycles after it leaves the pair
 
 
 def bound(starts, edges, former_free=0.0):

@@ -6,7 +6,8 @@ module boundary_receive #(
   parameter int WIDTH = 8,
   // the queue's head is given from a register, one cycle later
   parameter bit HEAD_REGISTER = 1'b0,
-  // the queue is a block RAM, whose read register is the head register
+  // the queue is a block RAM, read into the RAM's own register and from
+  // there into the head register, two cycles later
   parameter bit BLOCK_RAM = 1'b0
 ) (
   input  logic             clk,
@@ -70,7 +71,6 @@ module boundary_receive #(
 
   assign queue_valid = count != '0;
   assign pop         = out_valid && out_ready;
-  assign held        = taken || queue_valid || out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,7 +87,36 @@ module boundary_receive #(
   end
 
   // Head
-  if (HEAD_REGISTER) begin : head_gen
+  if (BLOCK_RAM) begin : staged_gen
+    // The RAM's slow clock-to-output reaches only the head register, and
+    // the unit's logic sees the head register alone.
+    logic             read_full;
+    logic [WIDTH-1:0] read_data;
+    logic             head_full;
+    logic [WIDTH-1:0] head_data;
+    logic             advance;
+
+    assign advance   = read_full && (!head_full || pop);
+    assign queue_pop = queue_valid && (!read_full || advance);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_full <= 1'b0;
+        head_full <= 1'b0;
+      end else begin
+        if (queue_pop)    read_full <= 1'b1;
+        else if (advance) read_full <= 1'b0;
+        if (advance)      head_full <= 1'b1;
+        else if (pop)     head_full <= 1'b0;
+      end
+      if (queue_pop) read_data <= queue_head;
+      if (advance)   head_data <= read_data;
+    end
+
+    assign out_valid = head_full;
+    assign out_data  = head_data;
+    assign held      = taken || queue_valid || read_full || head_full;
+  end else if (HEAD_REGISTER) begin : head_gen
     logic             head_full;
     logic [WIDTH-1:0] head_data;
 
@@ -102,10 +131,12 @@ module boundary_receive #(
 
     assign out_valid = head_full;
     assign out_data  = head_data;
+    assign held      = taken || queue_valid || head_full;
   end else begin : direct_gen
     assign queue_pop = pop;
     assign out_valid = queue_valid;
     assign out_data  = queue_head;
+    assign held      = taken || queue_valid;
   end
 
 endmodule

@@ -47,7 +47,7 @@ module engine_boundary (
   logic         node_ready;
   logic         edge_ready;
 
-  boundary_receive #(.WIDTH (104), .HEAD_REGISTER (1'b1), .BLOCK_RAM (1'b1)) item_link (
+  boundary_receive #(.WIDTH (104), .BLOCK_RAM (1'b1)) item_link (
     .clk         (clk),
     .rst         (rst),
     .link_valid  (item_valid),

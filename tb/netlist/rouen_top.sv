@@ -24,6 +24,7 @@ module rouen_top (
   // Nets the testbench reads
   // ==========================================================================
   wire         host_clk;
+  wire         reg_clk;
   wire         link_clk;
   wire         core_clk;
   wire         tx_clk;
@@ -31,6 +32,7 @@ module rouen_top (
   wire         tx_rst;
   wire         core_rst;
   wire         host_rst;
+  wire         reg_rst;
   wire [6:0]   clock_status;
   wire [7:0]   source_aligned;
   wire         timebase_valid;
@@ -84,6 +86,7 @@ module rouen_top (
     .sequencer_core_reset_request_i (request_seen[2]),
     .sequencer_host_reset_request_i (request_seen[3]),
     .host_clk                       (host_clk),
+    .reg_clk                        (reg_clk),
     .link_clk                       (link_clk),
     .core_clk                       (core_clk),
     .tx_clk                         (tx_clk),
@@ -91,6 +94,7 @@ module rouen_top (
     .tx_rst                         (tx_rst),
     .core_rst                       (core_rst),
     .host_rst                       (host_rst),
+    .reg_rst                        (reg_rst),
     .clock_status                   (clock_status),
     .source_aligned                 (source_aligned),
     .timebase_valid                 (timebase_valid),

@@ -21,7 +21,7 @@ mkdir -p "$(dirname "$netlist")"
 # Every other net and cell then loses its hierarchical name and every alias
 # is dropped, which shrinks the netlist from 65 to 24 MB and the C++ that
 # Verilator writes from it by nearly half. Dead cells are kept.
-watched="host_clk link_clk core_clk tx_clk link_rst tx_rst core_rst host_rst
+watched="host_clk reg_clk link_clk core_clk tx_clk link_rst tx_rst core_rst host_rst reg_rst
          clock_status source_aligned timebase_valid commit_pulse commit_number
          rec_type rec_data weight_valid weight_bank weight_entry weight_data"
 expose=""

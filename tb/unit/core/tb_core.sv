@@ -13,11 +13,11 @@ module tb_core;
   localparam int DRAIN_LIMIT    = 40000;
   // Builder bounds of the specification at 128 edges, from the record
   // input, which is up to 6 cycles ahead of the builder. The last edge is
-  // counted where the engine takes it, 4 cycles behind the pair.
+  // counted where the engine takes it, 5 cycles behind the pair.
   localparam int GRAPH_BOUND_START = 357;
-  localparam int EDGE_BOUND_START  = 360;
+  localparam int EDGE_BOUND_START  = 361;
   localparam int GRAPH_BOUND_END   = 206;
-  localparam int EDGE_BOUND_END    = 209;
+  localparam int EDGE_BOUND_END    = 210;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
