@@ -1045,7 +1045,9 @@ logic of the engine. The sender starts with 16 credits, spends one on each trans
 gets one back, as a registered pulse taken into a register on its side,
 for each entry that the receiver's user takes from the queue. The queue
 can therefore never overflow, and the link passes one transfer a cycle,
-because a credit returns five cycles after it was spent. The graph bus
+because a credit can be spent again six cycles after it was spent. The
+sender's ready is a register set from the count of the next cycle, so
+the sending unit's handshake never waits on the count. The graph bus
 carries 516 bits once per event, so its data are not copied. The builder
 holds them from its graph valid until the engine's taken pulse has come
 back, the valid crosses through a register on each side, and the engine
