@@ -75,9 +75,25 @@ handshake and the dispatcher into the record slice, across the device
 and 3 now start at row 10, and the units outside the stripes moved, but one
 run does not show whether the floorplan or the seed moved this path.
 
+## Wider host region
+
+A second run took commit dae5203 through the same flow and seed with the
+host region widened to X 123 (working tree, not committed), to see whether
+a sparser region helps. Its placement estimated `host_clk` at 133.6 MHz
+against 113.9 MHz for the committed region, but the wirelength after
+refinement was 662,612 against 651,390, and router1 still had 63,587 arcs
+to route after 52 minutes, where the committed region had routed in 46. The
+run was stopped there, and the region stays at X 111.
+
+| Region | Wirelength | Arcs left after 28 min | Arcs left after 52 min |
+|---|---|---|---|
+| X 63 to 111 (commit 66cc95c) | 651,390 | 51,763 | routed after 46 min |
+| X 63 to 123 (commit dae5203) | 662,612 | about 108,000 | 63,587 |
+
 ## Not checked
 
 One seed only was routed. The commits after 66cc95c (the event counters,
-the bank write state and the transmit MAC change) were not placed and
-routed by this run, grade 7 was not run, and no routed run meets every
-clock.
+the bank write state and the transmit MAC change) were not routed, the
+second run was stopped before it routed, grade 7 was not run, and no routed
+run meets every clock. The placement estimates above are nextpnr's figures
+before routing.
