@@ -1147,7 +1147,10 @@ C2    ``reg_clk``          ``link_clk``         offsets, enable, threshold
                                                 and activation held in a
                                                 register bundle under a
                                                 two-phase toggle handshake
-C3    ``reg_clk``          ``core_clk``         weight FIFO, Gray pointers
+C3    ``reg_clk``          ``core_clk``         weight FIFO, Gray pointers,
+                                                and the Gray-coded count of
+                                                words taken, back into
+                                                ``reg_clk``
 C4    ``core_clk``         ``reg_clk``          bank-in-use levels, domain
                                                 reset state
 C5    ``core_clk``         ``tx_clk``           result buffer, commit pulse
