@@ -613,3 +613,31 @@ of section 15 by 142. The arbitration unit stays within its 1,300. The
 unit test of the arbitration unit tests `arbitration` alone, so the
 boundary's delay line and label registers are tested only by the core unit
 test and the top-level testbench, which both pass.
+
+## Final units: kept list, MARK records, registered credits
+
+The builder pair, arbitration unit and result path were placed again after
+the kept-list path, the MARK records and the source deadline had been
+merged with the region boundaries. The first run of the builder pair
+(commit 74e9178) reached 99.09 MHz on seed 1: its worst path ran from the
+credit count of an item link through the link's ready into the edge
+former's stall and the row queue's write address (10.09 ns, 7.51 ns of it
+routing). The sender's ready is now a register set from the next cycle's
+count (commit 436def8), and a returned credit is spent one cycle later.
+
+    OUT=/var/cache/rouen-gnn/ooc_final/core runs/core-ooc/run.sh pair_boundary arbitration_boundary result_path   # export of 74e9178
+    OUT=/var/cache/rouen-gnn/ooc2/core runs/core-ooc/run.sh pair_boundary                                        # export of 436def8
+
+| Unit | Commit | COMB | EBR | Seed 1 | Seed 2 | Row |
+|---|---|---|---|---|---|---|
+| Builder pair with its boundary, ready from the count | 74e9178 | 4,211 | 19 | 99.09 MHz | 110.40 MHz | 4,000 |
+| Builder pair with its boundary, registered ready | 436def8 | 4,214 | 19 | 106.79 MHz | 107.93 MHz | 4,000 |
+| Arbitration unit with its boundary | 74e9178 | 938 | 4 | 106.80 MHz | 107.40 MHz | 1,300 |
+| Result path | 74e9178 | 884 | 4 | 123.47 MHz | 124.69 MHz | with arbitration |
+
+Every unit meets 100 MHz on both seeds. Four arbitration units and the
+result path take 4,636 sites, within the arbitration row of 5,200. The
+builder pair misses its half of the builder row by 214 sites, mostly the
+record queue of the region boundary and the MARK handling, so the builder
+row of section 15 is 428 sites over. The arbitration unit and the result
+path did not change between 74e9178 and 436def8.

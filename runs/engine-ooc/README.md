@@ -525,3 +525,33 @@ dropping the constant bits of the node inputs at the builder and putting
 them back in the engine, which saves 6 DPR16X4 at most and ties the link
 to the node feature layout, so it was not done. The row of section 15 was
 not changed.
+
+## Node and edge queue in block RAM
+
+The whole design packed above the device budget of 78%, so the node and
+edge queue of each engine moved from distributed RAM into block RAM
+(specification, section 9.3). With the block RAM's read register as the
+head, the RAM's clock-to-output of 4.26 ns ran straight into the encoder's
+take decision and back into the queue's count, and the engine reached only
+85.30 and 87.02 MHz (commit 74e9178, worst path from `item_link`'s RAM
+output through `prefer_edge` and `take_edge` to `item_link.count`, 11.49 ns
+on seed 2). The queue is now read into the RAM's register and then into a
+head register in the fabric, one more cycle on the link, and the RAM output
+reaches only that register.
+
+    flow/ooc_engine.sh /var/cache/rouen-gnn/ooc2/engine 100 "1 2"   # export of 436def8
+
+| Version | Seed | TRELLIS_COMB | RAMW | EBR | MULT18X18D | Fmax after routing |
+|---|---|---|---|---|---|---|
+| RAM register as head, 74e9178 | 1 / 2 | | | 22 | 39 | 85.30 / 87.02 MHz |
+| RAM register and head register, 436def8 | 1 / 2 | 9,540 | 88 | 22 | 39 | 107.45 / 109.64 MHz |
+
+```
+Info: 	        TRELLIS_COMB:    9540/  83640    11%
+Info: Max frequency for clock 'clk': 107.45 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 109.64 MHz (PASS at 100.00 MHz)
+```
+
+The engine meets 100 MHz on both seeds with a third to spare over the
+core's 75 MHz. It misses its row of 9,500 sites by 40, so the engine row
+of section 15 is 160 sites over.
