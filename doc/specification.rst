@@ -1837,54 +1837,58 @@ taken by distributed RAM. The whole design must stay within 78% of the
 device's 83,640 LUT sites and 90% of its 208 EBRs, so that speed grade 7
 stays within reach. The table below sets the requirement's estimate and
 the budget of each unit, for all its instances, against the figure placed
-out of context on grade 8 with ``synth_ecp5 -nowidelut``, and names the run
-record of every figure.
+out of context on grade 8 with ``synth_ecp5 -nowidelut`` and the unit's
+share of the whole design packed for full run 20 (commit 436def8), which
+``scripts/unit_use.py`` counts by hierarchy. The arbitration row holds
+the result path, and the last row the clocking and the core's and top
+level's own logic.
 
-===========================  =====  ==============  ========  ========  ====  ======  ==========
-Unit                         Count  Requirement     Budget,   Placed    EBR   MULT18  Run
-                                    LUT4 / EBR      sites     sites
-===========================  =====  ==============  ========  ========  ====  ======  ==========
-Link receivers               8      5,600 / 8       6,500     6,110     13    0       link-ooc
-Graph builders, stub tables  4      6,000 / 16      8,000     8,142     38    0       core-ooc
-Engines with crossbars       4      30,000 / 72     38,000    38,340    76    156     engine-ooc
-Arbitration and grouping     4      4,800 / 16      5,200     5,044     16    0       core-ooc
-Formatter and transmitters   1      1,800 / 4       2,000     1,773     4     0       tx-ooc
-Spy buffer                   1      1,500 / 16      1,000     969       13    0       host-ooc
-Host port and registers      1      2,500 / 4       3,300     3,151     2     0       host-ooc
-Clocking and track store     1      1,200 / 0       1,200     1,020     4     0       full-4
-Total                               53,400 / 160    65,200    64,549    166   156
-===========================  =====  ==============  ========  ========  ====  ======  ==========
+===========================  =====  ==============  ========  ==========  ========  ====  ======
+Unit                         Count  Requirement     Budget,   Placed      Full      EBR   MULT18
+                                    LUT4 / EBR      sites     sites       design
+===========================  =====  ==============  ========  ==========  ========  ====  ======
+Link receivers               8      5,600 / 8       6,500     6,110       8,192     13    0
+Graph builders, stub tables  4      6,000 / 16      8,000     8,428       8,393     38    0
+Engines with crossbars       4      30,000 / 72     38,000    38,160      38,120    88    156
+Arbitration and grouping     4      4,800 / 16      5,200     4,636       4,632     20    0
+Formatter and transmitters   1      1,800 / 4       2,000     1,989       2,031     6     0
+Spy buffer                   1      1,500 / 16      1,000     969         947       13    0
+Host port and registers      1      2,500 / 4       3,300     3,151       4,017     2     0
+Clocking and top level       1      1,200 / 0       1,200                 457       0     0
+Total                               53,400 / 160    65,200                66,789    180   156
+===========================  =====  ==============  ========  ==========  ========  ====  ======
 
-Two builder pairs and four engines make up the builder and engine rows.
-An engine takes 9,585 sites and 19 EBRs, a builder pair 4,071 sites and 19
-EBRs, and an arbitration unit 1,261 sites and 4 EBRs, each with the
-registers and link queues of its region boundaries (section 9.3), which
-add 147, 344 and 29 sites to them. The engine row therefore exceeds its
-budget by 340 sites and the builder row by 142. The engines use 76
-EBRs against the requirement's 72, and the builders 38 against 16, because
-weights, feature copies and queues moved from distributed RAM into block
-RAM to meet the site budget, which the device's EBR margin allows. The
-receive side holds its record queue in 5 EBRs for the same reason. The sum
-of the out-of-context figures is not the figure of the full design, whose
-packing shares slices between units, so the full run's total is given
-beside it in its run record. Full run 7 packed the whole design into
-66,084 sites (79.0%) with 160 EBRs, about 2,900 sites more than the sum
-of the units. The full flow maps memories before it flattens the design,
-and the stub store of each builder pair, whose read register then sat in
-the stub table, was left in 216 distributed-RAM cells per pair, where the
-unit runs had put it in block RAM. With the register beside the store and
-synthesis without wide LUTs, as in the unit runs, full run 9 packs the
-whole design into 61,987 sites (74.1%) with 166 EBRs, within the budget
-of 78% and 1,170 sites below the sum of the units. With the record slice
-and the reset copies of section 11.1, full run 15 packs it into 62,129
-sites (74.3%). The registers and link queues of the region boundaries of
-section 9.3 add 2,283 sites: the whole design packs into 64,412 sites
-(77.0%) with 166 EBRs and 939 distributed-RAM blocks (``nextpnr-ecp5
---pack-only`` on the synthesized netlist, not placed), within the 78%.
-The clocking row has not
-been placed alone, because its PLLs and clock dividers need their pins,
-and its figure counts the synthesized cells of the clocking, the core's
-track store and result path, and the top level in the full design.
+The placed figures come from the run records of the units. An engine
+takes 9,540 sites and 22 EBRs and a builder pair 4,214 sites and 19 EBRs,
+each with the registers and link queues of its region boundaries
+(section 9.3, commit 436def8), an arbitration unit 938 sites and 4 EBRs
+and the result path 884 sites and 4 EBRs (commit 74e9178), and the
+formatter with its result buffer 1,989 sites and 6 EBRs. The receive side
+(6,110) and the host port (3,151) were placed before the MARK records,
+the corrected code table and the register clock, and their full-design
+figures are the current ones.
+
+The whole design packs into 66,789 sites (79.9%), 1,550 sites over the
+budget of 78%, with 180 EBRs (86.5%) within the 90%. Six rows exceed
+their budget. The receive side grew by 2,082 sites over full run 15:
+about 1,240 are decoder logic that earlier netlists had lost, because
+synthesis evaluated the code table wrongly and folded the logic behind
+it, and about 700 are the deadline and the MARK records of section 4.2.
+The builder row carries the record queues of the region boundaries and
+the MARK handling, the engine row its link registers, and the host row
+the request and response FIFOs of the register clock and the event
+counters' totals and baselines (section 12). The node and edge queues of
+the engines and the score queues of the result path were moved into block
+RAM, which freed 1,392 distributed-RAM sites for 16 EBRs. The engines use
+88 EBRs against the requirement's 72 and the builders 38 against 16,
+because weights, feature copies and queues sit in block RAM to meet the
+site budget.
+
+The full flow maps memories before it flattens the design, so a memory
+whose read register sits in another module can be mapped differently
+from its unit run, as the stub store of each builder pair was until full
+run 9. Every full run therefore writes the full design's use of each
+unit beside its budget (``units.txt`` in the run folder).
 
 The engine forms 128 products of a 4-bit weight and a 4-bit activation
 per cycle. Each engine uses 39 MULT18X18D blocks, 28 in the encoder and 11

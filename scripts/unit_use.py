@@ -27,13 +27,13 @@ ROOT = Path(__file__).resolve().parents[1]
 # the rows of the unit budget.
 UNITS = [
     ("Engines with crossbars",      r"lanes\.lane_gen\[\d\]\.lane_engine\."),
-    ("Arbitration and grouping",    r"lanes\.lane_gen\[\d\]\.lane_arbitration\."),
+    ("Arbitration and grouping",    r"lanes\.(lane_gen\[\d\]\.lane_arbitration|results)\."),
     ("Graph builders, stub tables", r"lanes\.pair_gen\[\d\]\.pair\."),
     ("Link receivers",              r"receive\."),
     ("Formatter and transmitters",  r"transmit\."),
     ("Spy buffer",                  r"spy\."),
     ("Host port and registers",     r"(bridge|control|mdio|registers|host)\b"),
-    ("Clocking and track store",    r""),
+    ("Clocking and top level",      r""),
 ]
 PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
 
@@ -108,7 +108,7 @@ def main():
         kind = cell["type"]
         if kind not in ("TRELLIS_COMB", "DP16KD", "MULT18X18D"):
             continue
-        unit = owner[name] or "Clocking and track store"
+        unit = owner[name] or "Clocking and top level"
         if kind == "TRELLIS_COMB":
             counts[unit]["sites"] += 1
             if cell["parameters"].get("MODE") in ("DPRAM", "RAMW_BLOCK"):

@@ -394,7 +394,7 @@ def build(simulator, loopback, design=ROOT, coverage=False, probes=False, netlis
             return None
         sources = design_files + testbench_sources(False)
         includes = [library]
-        defines += ["NO_INCLUDES"]
+        defines += ["NO_INCLUDES", "TB_NETLIST"]
     log = folder / "build.log"
     started = time.time()
     # The netlist model is about 120 MB of C++, which builds in reasonable

@@ -172,10 +172,13 @@ module tb_top;
              phase_base_ps, phase_step_ps, wander_ps, drift_ppm, jitter_ps, seed);
 
     // Reference route into PLL_TX, so that tx_clk takes a routed phase
-    // against link_clk instead of the nominal 5 ns.
+    // against link_clk instead of the nominal 5 ns. The netlist's PLL has
+    // no name to reach it by and runs at the nominal phase.
 `ifndef TB_LOOPBACK
+`ifndef TB_NETLIST
     `TB_TX_PLL.input_delay_ps = tx_skew_ps;
     if (tx_skew_ps != 0) $display("tb_top: reference reaches PLL_TX %0d ps late", tx_skew_ps);
+`endif
 `endif
     case_loaded = 1'b1;
   end
