@@ -108,8 +108,8 @@ IOBUF  PORT "rgmii_rxd[2]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "rgmii_rxd[3]"  IO_TYPE=LVCMOS25;
 FREQUENCY PORT "rgmii_rxc" 125 MHZ;
 # The PHY delays RXC, so clock and data arrive centred. nextpnr takes no
-# input setup or clock-to-output constraint, so the budget of the interface
-# document is kept here as a note only:
+# input setup or clock-to-output constraint, so the RGMII budget of the I/O
+# timing document is kept here as a note only:
 #   INPUT_SETUP  rgmii_rxd[3:0], rgmii_rx_ctl  1.0 ns  HOLD 1.0 ns  CLKPORT rgmii_rxc
 #   CLOCK_TO_OUT rgmii_txd[3:0], rgmii_tx_ctl  within 0.2 ns of CLKOUT rgmii_txc
 
