@@ -70,3 +70,25 @@ reach its summary, so a failed build, crash or timeout fails the target. The bui
 uses `-O0` because the model is about 120 MB of C++, so the run is slower than it
 could be. Probe tests cannot run on the netlist, and the register bus cannot be
 forced, so only `host_path` is run.
+
+## The tables as constants
+
+Both tables are now formed as constants before the initial block copies
+them (commit 56bd935 for the link decoder, d73c8e9 for the host
+template), and the netlist run brings out `reg_clk` and `reg_rst` of the
+register clock and leaves PLL_TX's reference at its nominal phase, which
+the netlist gives no name to reach (commit 47f784d). `make netlist-smoke`
+on the netlist synthesized for full run 20 (RTL of commit 436def8) passes:
+
+| Run | Checks | Latency | Least slack | Build | Run |
+|---|---|---|---|---|---|
+| netlist, commit 47f784d | 232 passed, 0 failed | 1,200 cycles on 6 events | 4,860 ns | 453 s | 118 s |
+
+```
+tb_top: 246825000 ps: latency over 6 events: 12002028 to 12002187 ps from the reference, 1200 to 1200 cycles from the nominal t0
+test host_path: passed, 232 passed, 0 failed, 118 s
+```
+
+The test leaves `tb/netlist/known_misses.txt`. It counts 232 checks
+rather than 260, because the testbench of this commit sets the design up
+over the register clock in fewer accesses.
