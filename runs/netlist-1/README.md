@@ -90,5 +90,5 @@ test host_path: passed, 232 passed, 0 failed, 118 s
 ```
 
 The test leaves `tb/netlist/known_misses.txt`. It counts 232 checks
-rather than 260, because the testbench of this commit sets the design up
-over the register clock in fewer accesses.
+where the scratch run above counted 260, with the host port and
+testbench changed in between; the difference was not traced.
