@@ -117,3 +117,37 @@ that bank is not used by any event, so only the status of each write shows
 that it was taken. The runs were not repeated under Icarus or on the
 synthesized netlist, and the 140-edge cap was not run. Faults, resets and
 reference loss are left to the regular testbench.
+
+## Final design
+
+The rate runs were made again on commit e7f11a4 (design of 436def8), with
+the kept list by slot, the region boundaries, the source deadline, the
+host port on its register clock and the transmit send count of the
+routed capture edge, from an export of the commit with `make rates`.
+
+| Run | Events | Words compared | Wrong, missing, not seen, incomplete | Latency | Least slack, commit to header | Least commit-check margin |
+|---|---:|---:|---|---|---:|---:|
+| `output_fill` | 1,000 | 65,000 | 0, 0, 0, 0 | 1,200 cycles every event | 3,080 ns | 229 cycles |
+| `input_fill` | 1,000 | 10,823 | 0, 0, 0, 0 | 1,200 cycles every event | 820 ns | 59 cycles |
+| `port_wait` | 1,000 | 40,638 | 0, 0, 0, 0 | 1,200 cycles every event | 730 ns | 53 cycles |
+| `host_load` | 8 | 461 | 0, 0, 0, 0 | 1,200 cycles every event | 3,090 ns | - |
+
+```
+run port_wait: passed, wall time 72 s
+  1000 events, 40638 of 40638 words compared, 0 wrong, 0 missing, 0 events not seen, 0 incomplete headers, 0 code errors, 8 lane realignments with start-up
+  latency 12002020 to 12002250 ps from the reference, 1200 cycles from the nominal t0 on 1000 events, slack at least 730 ns
+  copy check: 1014 grants, least margin 53 core_clk cycles, 0 dropped
+run host_load: passed, wall time 8 s
+  host port load of each bank at most 51922 ns, 50.7 ns per word
+```
+
+The header now leaves 1,200 cycles after the nominal `t0`, one more than
+above, because the transmit side counts from the start of the cycle of
+the `t0` pulse (specification section 12.2). The commit of the kept list
+leaves the core 14 cycles after the last score, so the least slack of the
+port-wait run rose from 180 to 730 ns, and the core's commit check (now
+A + 8 <= 876) kept at least 53 cycles in hand. A bank loads over the host
+port in 51.9 µs, 50.7 ns per word, against 107.3 µs before the register
+clock, because the framer streams its requests; the line allows 36.3 ns
+per word. The second bank was loaded after the traffic ended and no event
+uses it, as above.
