@@ -369,9 +369,10 @@ takes the nodes at its full rate.
 
 The time of an event is counted in ``core_clk`` cycles from the cycle in
 which the builder takes its START (cycle 0). The builder takes a record
-one or two cycles after the core's record input, through the record
-slice of section 9.1. The core unit testbench counts from the record
-input, so its figures include those cycles. The pipeline gives the
+five or six cycles after the core's record input, through the record
+slice of section 9.1 and the record link of section 9.3. The core unit
+testbench counts from the record input, so its figures include those
+cycles. The pipeline gives the
 following delays.
 
 =====  ==================================================================
@@ -493,15 +494,15 @@ The argument holds as long as the graph bound stays below
 lane needs a former of its own.
 
 **Measurements.** The core unit testbench checks every event of its bounds
-cases against the bound computed from that event's own record times, and
-against the figures above. At commit 43193f0, from the record input, it
-measures graph done
-at 334 cycles after START at the most (case ``bounds_adverse``, every
-start at 18 and edges only behind the first 42 candidates), 326 for seven
-sources at 0 and one at 18, and 179 cycles after END. The events with a
-short announcement, an absent source and short frames (case
-``bounds_marks``) are done 251 to 294 cycles after START and at most 134
-after END.
+cases against the bound computed from that event's own record times, with
+the 6 cycles from the record input to the builder and the 5 of the edge
+link, and against the figures above. At commit 436def8, from the record
+input, it measures graph done at most 338 cycles after START and 199
+after END (case ``bounds_adverse``), 311 and 163 for the cases of
+``bounds``, and 275 to 307 after START and at most 163 after END for the
+events with a short announcement, an absent source and short frames
+(case ``bounds_marks``). The last edge reaches the encoder at most 342
+cycles after START.
 
 5.3 Edges
 ---------
