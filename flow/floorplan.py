@@ -43,8 +43,8 @@ HOST_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 # The stripes below the host region reach as many rows further down as
 # they give up at the top, so that every engine keeps the same area. With
-# the rows taken away, the engine of lane 1 held 35% more of the router's
-# overused wires than any other (full run 20, router2 congestion by net).
+# the rows taken away, the engine of lane 1 held half as many again of the
+# router's overused wires as any other (full run 20, router2 congestion by net).
 stripes = {}
 for lane in range(4):
     x0, x1 = STRIPES[LANE_STRIPE[lane]]
