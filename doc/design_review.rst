@@ -277,9 +277,11 @@ finding of the engine cases that came up while the revision was built.
        row under the bank 1 pins, the register side moves to ``reg_clk``
        (specification section 12), and the floorplan script fails on a
        tile given to both the host region and a stripe.
-     - full run 20 (``host_clk`` and ``reg_clk`` on four seeds, run
-       record of full runs 16 to 20); the floorplan script stopping a
-       run on an overlapping region (floorplan document)
+     - the floorplan script stopping a run on an overlapping region
+       (floorplan document); the run of commit 66cc95c (``host_clk``
+       122.41 MHz, ``reg_clk`` 67.57 MHz, seed 1). A routed run of the
+       final design with ``host_clk`` met is still missing (run record
+       of full runs 16 to 21)
    * - R18
      - At 140 edges the commit comes 41 cycles after the last score and
        misses the core's limit, and the region registers add more.

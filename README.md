@@ -14,10 +14,12 @@ sends the kept tracks on 8 LVDS lanes exactly 12 µs after the event's
 first input word. A bit-exact Python model in `model/` is the reference.
 
 The function, the formats and every rule that verification needs are in
-`doc/specification.rst`. The ports, registers and host protocol are in
-`doc/interface.rst`, the pins and banks in `doc/pinout.rst`, the
-floorplan in `doc/floorplan.rst`, and the review findings with the tests
-that cover them in `doc/design_review.rst`.
+`doc/specification.rst`, whose section 12 is the clock and reset plan.
+The ports, registers and host protocol are in `doc/interface.rst`, the
+pin and bank plan in `doc/pinout.rst`, the timing budgets of the external
+interfaces in `doc/io_timing.rst`, the floorplan with its engine stripes
+and host region in `doc/floorplan.rst`, and the review findings with the
+tests that cover them in `doc/design_review.rst`.
 
 ## Layout
 
@@ -25,11 +27,11 @@ The repository is organised as follows.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, pinout, floorplan and review record |
+| `doc/` | specification, interface, pin and bank plan, I/O timing, floorplan and review record |
 | `model/` | bit-exact Python model, event generator, weight fitting, fitted banks |
 | `rtl/` | SystemVerilog design, `rtl/files.f` lists the files in order |
 | `sim/ecp5/` | simulation models of the ECP5 primitives in use, written from their documented behaviour |
-| `tb/` | unit testbenches and the top-level testbench |
+| `tb/` | unit testbenches, the top-level testbench and its netlist wrapper |
 | `constraints/` | pin, standard and input clock constraints |
 | `flow/` | synthesis and place-and-route scripts and their settings |
 | `tests/cases/` | test inputs written by the project, `tests/mutants.tsv` the planted faults |
@@ -51,10 +53,11 @@ The steps are listed below.
 | `lint` | Verilator `-Wall`, Icarus and yosys `read_slang` on the whole top level |
 | `constraints` | pin plan against the Trellis database, with its planted faults, and the input clocks |
 | `handoff` | the clocking and the `link_clk` to `tx_clk` handoff placed and routed alone, checked against the window of the fixed phase |
-| `units` | unit testbenches of engine, receive side, core, arbitration, transmit side, encoder, line code, clocking, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
+| `units` | unit testbenches of engine, receive side, core, arbitration, result path, transmit side, encoder, line code, clocking, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
 | `tb` | the top-level testbench on every case, with the listed misses of `tb/top/known_misses.txt` |
 | `tb-four-state` | a short Icarus run that fails on any unknown output value |
-| `synth-check` | synthesis of the whole top level and nextpnr packing |
+| `synth-check` | synthesis of the whole top level, the check that no logic path joins two core regions, and nextpnr packing |
+| `netlist-smoke` | the smoke case over the RGMII pins on the synthesized netlist with the simulation library of the installed yosys, with the listed misses of `tb/netlist/known_misses.txt` |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
 A CI run from a clean clone of commit d6b4cfb took 12 minutes 7 seconds
@@ -65,150 +68,142 @@ builds and the planted faults that run it again.
 
 The full-size runs are outside CI. `make full SEED=n GRADE=8` synthesizes,
 places with the region constraints of `flow/floorplan.py` and routes,
-packs the bitstream and writes the clock, hold, utilization and crossing
-reports and a placement picture under `build/full/`, and stops with a
-capacity report when the packed design does not fit. Synthesis takes
-about 9 minutes, placement 7 and routing 25 to 50. `make release` runs
-seeds 1 to 4 side by side, and `make coverage` measures the line coverage
-of the top-level testbench.
+packs the bitstream and writes the clock, hold, utilization, per-unit and
+crossing reports and a placement picture under `build/full/`, and stops
+with a capacity report when the packed design does not fit. `make release`
+runs seeds 1 to 4 side by side, `make coverage` measures the line
+coverage of the top-level testbench, and `make rates` runs 1,000
+consecutive events at the worst input and output fill and a weight load
+over the host port (about 6 minutes).
 
 ## Status
 
 The figures below name their run record in `runs/` or the commit that
-gave them. Documents and figures are current at commit 25c01f0, the last change to
-the design and its tests.
+gave them. The design and its tests are those of commit 436def8. The
+later commits change documents, run records, the netlist run's wrapper
+and, in 6228e44, the floorplan's stripes of lanes 1 and 3.
 
 | Item | State | Run or commit |
 |---|---|---|
-| Specification, interface, pinout, floorplan, review table | written, revision round R11 to R15 included | |
-| Bit-exact model with 4-bit hidden activations, generator, fitted bank | 509 model tests pass | 25c01f0 |
+| Specification, interface, pin and bank plan, I/O timing, floorplan, review table | written, closure round R16 to R22 included | |
+| Bit-exact model with 4-bit hidden activations, source deadline, generator, fitted bank | 516 model tests pass | 47f784d |
 | Duplicate-removal rate, 4-bit, three fits | 0.9907 to 0.9915 on 10,000 events | `runs/physics`, 979c057 |
 | True-candidate-loss rate, 4-bit, three fits | 0.0158 to 0.0174 | `runs/physics`, 979c057 |
 | Fake-rejection rate, 4-bit, three fits | 0.6966 to 0.7194, against 0.7517 for the 8-bit network at its chosen threshold | `runs/physics`, 979c057 |
-| Top-level testbench | 19 of 20 tests pass, `reset_tx` a listed miss | 25c01f0 |
-| `r3_reference_loss` under Icarus | passes, relock awaited within the 100 µs allowed | 98f8c7e |
-| Four-state run (Icarus) | passes | 25c01f0 |
-| Line coverage of the RTL by the top-level testbench | 94.92% of 3,505 lines, branches 90.1% | 25c01f0 |
-| Unit testbenches | every unit passes, the core's `bounds` and `bounds_adverse` runs with no stall listed misses | 25c01f0 |
-| PHY management master | frames checked bit for bit against a PHY model, both turnarounds, a PHY that does not answer | 8e7e4e2 |
-| Spy buffer across a host reset, dropped records | kept and counted, unit test passes | 8e7e4e2 |
-| Latency | 1,199 `link_clk` cycles from the nominal `t0` on every compared event | 25c01f0 |
-| Slack from commit to header, worst-skew, all-offsets-16 and worst-bank events | at least 730, 650 and 2,900 ns | 2c31aa7 |
-| Planted faults | 4 live rows, each caught | `tests/mutants.tsv`, 25c01f0 |
-| Engine out of context | 9,438 sites, 19 EBR, 39 MULT18X18D, 117.04 and 121.98 MHz | `runs/engine-ooc` |
-| Builder pair out of context | 3,727 sites, 19 EBR, 105.7 and 110.9 MHz | `runs/core-ooc` |
-| Arbitration out of context | 1,232 sites, 4 EBR, 103.3 and 110.1 MHz | `runs/core-ooc` |
-| Receive side out of context | 6,110 sites, 13 EBR, 139.7 and 146.5 MHz | `runs/link-ooc` |
-| Transmit side out of context | 1,773 sites, 4 EBR, 140.8 and 139.4 MHz | `runs/tx-ooc` |
-| Host port and registers, spy buffer out of context | 3,151 and 969 sites | `runs/host-ooc` |
-| Whole design packed | 62,129 of 83,640 LUT sites (74.3%) within 78%, 166 of 208 EBR (79.8%) within 90%, 156 MULT18X18D | `runs/full-5`, run 15, 25c01f0 |
-| Whole design placed and routed, grade 8 | routes with the floorplan of `doc/floorplan.rst` in 25 and 31 minutes on two seeds, no hold violation | `runs/full-5`, run 15, 25c01f0 |
-| `core_clk`, 75 MHz | met, 83.63 MHz on seed 1 and 77.86 MHz on seed 2 | `runs/full-5`, run 15, 25c01f0 |
-| `link_clk` and `tx_clk`, 100 MHz | met, 117.54 and 127.99 MHz on seed 1, 123.44 and 119.36 MHz on seed 2 | `runs/full-5`, run 15, 25c01f0 |
-| `host_clk`, 125 MHz | not met, 88.20 MHz on seed 1 and 84.76 MHz on seed 2 | `runs/full-5`, run 15, 25c01f0 |
-| Crossing check on the routed design | passes, the `link_clk` to `tx_clk` handoff as a listed known fault | `runs/full-5`, run 15, 25c01f0 |
-| Grade 7, four-seed release, netlist smoke test | not run | |
+| Top-level testbench | 25 of 25 tests pass, 4,385 checks, no listed miss | 436def8 |
+| Latency | 1,200 `link_clk` cycles from the nominal `t0` on every compared event, 12,001.97 to 12,002.25 ns from the reference; 11,999.5 to 12,004.7 ns with `tx_clk` at both ends of the capture range | 436def8, e6b88df |
+| Slack from commit to header, worst-skew, all-offsets-16 and worst-bank events | at least 910, 830 and 3,080 ns | 436def8 |
+| Latency budget, specification section 14 | closes by 0.33 µs at 128 edges and by 0.01 µs (1 cycle) at 140 edges for every legal event | 436def8 |
+| Builder bounds from START, specification section 5.2 | graph done within 345 and 351 cycles at 128 and 140 edges, every start pattern, announcement and frame length | 436def8 |
+| Four-state run (Icarus) | passes | 74e9178 |
+| Netlist smoke test | passes on the synthesized netlist, 232 checks, latency 1,200 cycles | `runs/netlist-1`, 47f784d |
+| Line coverage of the RTL by the top-level testbench | 92.81% of 3,868 lines, branches 90.7% of 2,242 (`make coverage`) | 7ba6b6e |
+| Unit testbenches | all 12 units pass; the core's `bounds`, `bounds_adverse` and `bounds_marks` runs pass with no stall | 436def8 |
+| Region boundaries | no logic path joins two core regions in the synthesized netlist (`scripts/check_regions.py`) | 436def8 |
+| Full-length rates, 1,000 events at 65% input and 81.25% output fill | every word compared and equal, latency 1,200 cycles on every event, nothing dropped, least slack 730 ns | `runs/rates`, e7f11a4 |
+| Weight load of both banks over the host port | 51.9 µs per bank, 50.7 ns per word | `runs/rates`, e7f11a4 |
+| Planted faults | 4 live rows, each caught | `tests/mutants.tsv`, CI run |
+| Engine out of context | 9,540 sites, 22 EBR, 39 MULT18X18D, 107.45 and 109.64 MHz | `runs/engine-ooc`, 436def8 |
+| Builder pair out of context | 4,214 sites, 19 EBR, 106.79 and 107.93 MHz | `runs/core-ooc`, 436def8 |
+| Arbitration unit and result path out of context | 938 and 884 sites, 4 EBR each, 106.80 and 107.40 MHz, 123.47 and 124.69 MHz | `runs/core-ooc`, 74e9178 |
+| Whole design packed | 66,789 of 83,640 LUT sites (79.9%), over the budget of 78%; 180 of 208 EBR (86.5%) within 90%; 156 MULT18X18D | `runs/full-6`, run 20, 436def8 |
+| Whole design placed and routed, grade 8 | not routed: runs 20 and 21 of the final design, four seeds each, did not finish router1 within the session; the overused wires are spread over the device with their peak in the stripe of lane 1 | `runs/full-6` |
+| `core_clk`, 75 MHz | met by the design with the region boundaries, 85.70 and 84.10 MHz on two seeds (run 18, 5959b6f); not known for the final design | `runs/full-6` |
+| `host_clk`, 125 MHz, and `reg_clk`, 62.5 MHz | 122.41 and 67.57 MHz on seed 1 of the host port split (66cc95c); not known for the final design | `runs/host-split` |
+| `link_clk` and `tx_clk`, 100 MHz | met in runs 16 to 18, 106.43 to 131.34 MHz | `runs/full-6` |
+| Crossing check and phase-detector margins on a routed design | pass on run 16 (22c4693) with an empty known-fault list: capture phase 4.48 ns inside 2.5 to 7.5 ns, detector margins 1.76 to 2.36 ns | `runs/full-6` |
+| Four-seed release | not made | |
+| Grade 7 probe | one run of the final netlist on seed 1, not routed within the session | `runs/full-6` |
 
 ## Known Issues
 
-1. `host_clk` does not meet 125 MHz: run 15 reaches 88.2 MHz on seed 1 and
-   84.8 MHz on seed 2, and the best routed figure is 104.2 MHz (run 9,
-   seed 2). Its critical paths lie in the register block, which connects
-   to every clock domain and spreads over about 65 columns, so half or
-   more of each path is routing: from the weight FIFO's room or the core's
-   reset state through the bus handshake to the PHY management request and
-   the drain timer, and from the bus address through the counter memory to
-   the response (`runs/full-5`). Three attempts were made. A region for
-   the host port, register block and spy buffer below the engine stripes
-   (run 11) left the static placer's legaliser unfinished on three seeds,
-   and so did a region for their LUTs alone. The heap placer with the same
-   region found no legal site for a distributed-RAM cell of the weight
-   FIFO. A register bus whose read value is taken a cycle after the
-   request and whose ready comes from a register (run 13, not taken into
-   the tree) reached only 87.9 and 93.7 MHz, because the path moved to the
-   host reset and the spread of the block, and it lengthens every register
-   access by a cycle, so the testbench's configuration of two weight banks
-   no longer fits the 70 µs preamble of its cases. The next steps are a
-   placement that holds the register block together and local copies of
-   `host_rst` and of the core's reset state.
-2. `core_clk` meets 75 MHz in runs 12 and 15, but its margin
-   depends on the placement: run 13, with the same core and a changed
-   register block, reached 66.5 MHz on seed 1. The remaining long path
-   runs from the engine's node ready through the builder's record
-   handshake and the dispatcher back into the builder, between the
-   engine's stripe and its builder pair. A register slice on the node bus
-   would cut it.
-3. Grade 7, the four-seed release and the netlist smoke test have not
-   been run.
-4. The builder's bound on graph done is proven at 156 cycles after END
-   (162 at 140 edges), not at the required 150 cycles, for an event
-   with every source at offset 16 and six distinct stubs in every
-   candidate. The record slice adds one or two cycles between the core's
-   record input and the builder, and the core unit test, which counts from
-   the record input, measures 151 cycles on its `bounds` case; that run
-   with no stall is a listed miss. When a present source sends fewer than
-   eight candidates, the rows wait for END and no bound is proven; the
-   core unit test measures 179 cycles, and its run `bounds_adverse` with
-   no stall is a listed miss (`tb/unit/core/known_misses.txt`). The
-   last-edge bound of 180 cycles holds wherever the graph bound is proven.
-5. The latency budget closes by 0.25 µs at 128 edges but misses the core's
-   commit limit by 0.07 µs at 140 edges (specification section 14). The
-   END record waits about 0.58 µs behind the event's candidates in the
-   record queue, because the builder takes one candidate every 2 cycles.
-   The top-level testbench measures END taken 2,520 ns after `t0` on the
-   all-offsets-16 event (commit 2c31aa7).
-6. `reset_tx` fails and is listed: after a transmit reset the lanes send
-   IDLE from 115 ns on, but take a new symbol boundary again at the next
-   `t0`, with two slots of code errors.
-7. The `link_clk` to `tx_clk` handoff is captured one `tx_clk` cycle
-   earlier than the transmit side counts, because PLL_TX takes the
-   reference through the fabric and `tx_clk` rises 3.7 to 4.9 ns after
-   `link_clk` instead of 5 ns, so the header would leave 10 ns early. The
-   crossing check names this as a known fault on every routed run and
-   still checks the data against the edge that captures it. The phase
-   detectors of the two dividers sample within 1 ns of the edge they
-   measure, which the flow does not check.
+1. The final design does not route within the session. Runs 20 and 21
+   (commits 436def8 and 6228e44, four seeds each) still had more than
+   100,000 arcs to route after over an hour of router1, router2 diverged
+   after five iterations, and the grade 7 probe was in the same state, so
+   the clocks, hold, crossings and phase-detector margins of the final
+   design are not known and release 1.0 is not recorded. The overused
+   wires are spread over the whole device, 63% of them on engine nets,
+   with their peak in the stripe of lane 1 (`runs/full-6`). The cause is
+   density: 79.9% of the LUT sites and 72.4% of the flip-flops against
+   74.3% and 62.7% in run 15, where router1 finished in 25 to 31
+   minutes. Giving the stripes of lanes 1 and 3 back the rows that the
+   host region takes (run 21) did not speed routing. The fix that follows
+   is to bring the design back within the budget of 78% (issue 2). Before
+   the merge, the region boundaries alone met `core_clk` on two seeds
+   (85.70 and 84.10 MHz, run 18), and the host port split met `reg_clk`
+   and reached 122.41 MHz for `host_clk` on seed 1, its critical path in
+   the transmit MAC, which commit f292c2b shortens but no routed run
+   has checked.
+2. The whole design packs into 66,789 LUT sites (79.9%), 1,550 over the
+   specification's budget of 78%, and six unit rows exceed their budget
+   (specification section 15). The receive side takes 8,192 sites against
+   6,500: about 1,240 of them are decoder logic that every netlist before
+   commit 56bd935 had lost, because yosys `read_slang` evaluated the code
+   table that an initial block fills from a function wrongly, and about
+   700 are the source deadline and the MARK records. The host port takes
+   4,017 against 3,300 after its split into two clocks, the builder pairs
+   8,393 against 8,000 and the engines 38,120 against 38,000 with the
+   queues and registers of the region boundaries. The placed wirelength
+   rose from about 628,000 (run 15) to 857,000 to 898,000 (run 20). All
+   packed and routed figures of `runs/full-5` and earlier come from
+   netlists with the wrong code table and host template.
+3. The 140-edge column of the latency budget closes by one `core_clk`
+   cycle, and only by arithmetic. An event in which a candidate is dropped
+   for a code error can release its row 6 cycles later and would miss the
+   140-edge column by 5 cycles (0.07 µs), leaving as an incomplete header.
+   At 128 edges such an event keeps 19 cycles of slack.
+4. A bank counts as being written until the core has taken its last word,
+   but an engine's encoder can still be loading the bank: the load waits
+   up to 211 cycles for the main array's weight copies (specification
+   section 6.4). An activation accepted just after the last word can hold
+   the first event on the bank for up to about 210 cycles and stop the
+   record stream of all lanes (review row R22). The fix, a level of the
+   banks not yet loaded from each engine into the bank write state, is not
+   made, and the activation time is not tested.
+5. The grade 7 probe, one run of the final netlist on seed 1, did not
+   finish routing (issue 1), and release 1.0 has not been recorded.
+6. The shared edge former serves both lanes of a pair as long as graph
+   done stays below 413 cycles after START, and the proof of section 5.2
+   relies on it. `scripts/builder_bound.py`, which evaluates the bound over
+   every start pattern, is run by hand and is not part of `make test`. The
+   top-level probes report the builder's cycles from END only.
+7. The receive-eye budget leaves 50 ps per side, and all its terms except
+   the I/O register's aperture are assumed (`doc/io_timing.rst`). The PLL
+   lock time of 10 µs, the DELAYF tap of 25 ps, the ODDRX2F latency and
+   the RGMII and PHY figures are assumed or taken from the primitives'
+   documentation, and nextpnr checks none of the pin timing.
 8. The 4-bit network rejects 69.7% to 71.9% of fakes over three fits,
    against 75.2% for the 8-bit network at a comparable loss, and its
    scores are coarse, so the threshold moves in large steps. The
    generator's missed-stub probabilities are chosen, not measured.
-9. The PLL lock time of 10 µs used in the recovery budget is assumed, not
-   taken from a device figure. The DELAYF tap of 25 ps, the ODDRX2F
-   latency and the PLL phase settings are taken from the primitives'
-   documentation. The RGMII pin timing is a budget with assumed PHY and
-   board figures that nextpnr does not check, and the MDIO tristate was
-   checked in a small placed design only.
-10. A bank counts as being written for 64 `host_clk` cycles after its last
-    weight write, a timer rather than the weight queue's level, which is
-    right only while `core_clk` drains the queue at full rate. The
-    register block's event counters lose a second event of one source
-    that comes within 32 `host_clk` cycles of the first.
-11. An engine whose bank is written shortly before an event uses it can
-    still hold the encoder while the bank loads, because the main array's
-    weight copies can take the read port for most of a phase. A host
-    write that meets a load is handled but not tested. The engine unit
-    test does not catch a flipped low bit of an edge bias.
-12. The two lanes of a builder pair share one edge former, so a slow
-    engine on one lane can delay its partner's graph. The bounds hold
-    while the partner's graph is taken within 22 cycles of being done.
-13. The kept-list copy walks every slot pair up to the last kept one, so a
-    sparse event with tracks in high slots commits later than a dense one
-    would need, and the core's commit check assumes all 32 pairs.
-14. The engines use 76 EBRs against the requirement's 72 and the builders
-    38 against 16, because stores moved from distributed RAM into block
-    RAM to meet the site budget. The design uses 166 of 208 EBRs (79.8%).
-15. The full flow maps memories before it flattens the design, so a
-    memory whose read register sits in another module stays in
-    distributed RAM, as the stub store did until commit 089a6e2. No check
-    compares the memories of the full flow with those of the unit runs.
-16. yosys merges the eight lanes' copies of the transmit phase and idle
+9. Counters: CODE_ERRORS is still cleared by a link reset, the port
+   counters and the spy buffer's dropped counts by a host reset, and more
+   than 15 events of one source within 0.51 µs would be miscounted. The
+   framer waits for the previous response to leave (about 0.75 µs) before
+   it starts the next request, so the weight load measures 50.7 ns per
+   word against 36.3 ns that the line allows.
+10. The result path's score queue of 64 beats per lane relies on the
+    engine giving its scores in pairs. After a core reset or a skipped
+    event the lane order can serve a younger event first until every lane
+    has committed once.
+11. The boundary wrappers of the engine and the arbitration unit are
+    tested by the core unit and top-level testbenches only; their unit
+    testbenches test the bare units.
+12. The phase detectors' sample clocks reach global buffers only through
+    nextpnr's promotion of clocks with five or more loads; the crossing
+    check fails any run where the margin is lost. No planted fault covers
+    the detector check, because the two PLLs' lines are identical and the
+    fault script needs a unique line.
+13. The netlist smoke test runs `host_path` only, because synthesis folds
+    the register bus into the host bridge and the probes have no names in
+    the netlist; its Verilator build takes about 7 minutes at `-O0`.
+14. The spy input ring keeps MARK records, at most 66 entries per event.
+    The model's deadline takes the offsets in whole symbols rounded down,
+    which leaves as little as half a cycle of margin at the boundary for
+    other offset values.
+15. yosys merges the eight lanes' copies of the transmit phase and idle
     registers, so the lane input register cuts the slot byte's path but
-    not the phase's fan-out. The transmit side was placed out of context
-    with the default placer, because the static placer did not converge
-    on it.
-17. A full run takes 7 minutes to place and 25 to 50 minutes to route,
-    and the frequency of `core_clk` moves by up to 15 MHz from one seed
-    to the next.
-18. The planted faults rerun the top-level testbench one after another,
-    so they set the length of a CI run, 12 minutes with 15 jobs (commit
-    d6b4cfb), and that length grows with every planted row.
+    not the phase's fan-out.
+16. The frequency of `core_clk` moves by up to 15 MHz from one seed to
+    the next (runs 8 to 20).

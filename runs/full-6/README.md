@@ -1,8 +1,8 @@
 <!-- ======================================================================
-     README.md : full runs 16 to 20, grade 8, closure revision
+     README.md : full runs 16 to 21, grade 8, closure revision
      ====================================================================== -->
 
-# Full Runs 16 to 20, Grade 8
+# Full Runs 16 to 21, Grade 8
 
 ## What was run
 
@@ -10,7 +10,7 @@ These runs took the whole design through `flow/full.sh SEED 8` on speed
 grade 8 with the committed LPF and floorplan, from an export of the named
 commit, with the static placer and router1, and no allow-fail option. A
 netlist whose synthesis stamp matched was reused. Runs 19 and 20 were
-started on four seeds side by side.
+started on four seeds side by side, and so was run 21.
 
 | Run | Commit | Design | Seeds | Packed COMB | Wirelength |
 |---|---|---|---|---|---|
@@ -18,7 +18,8 @@ started on four seeds side by side.
 | 17 | de8f659 | design of run 15 (25c01f0), the two seeds it lacked | 3, 4 | 62,129 (74.3%) | 622,335 (seed 3) |
 | 18 | 5959b6f | region boundaries alone | 1, 2 | 64,412 (77.0%) | 669,967 and 644,932 |
 | 19 | d73c8e9 | every change of the revision merged, node queue read from the block RAM's register | 1 to 4 | 66,755 (79.8%) | 853,000 to 890,000 |
-| 20 | 436def8 | final design: node queue with a head register, registered credit ready | 1 to 4 | 66,789 (79.9%) | RUN20_WIRE |
+| 20 | 436def8 | final design: node queue with a head register, registered credit ready | 1 to 4 | 66,789 (79.9%) | 857,000 to 898,000 |
+| 21 | 6228e44 | design of run 20, stripes of lanes 1 and 3 ten rows longer | 1 to 4 | 66,789 (79.9%) | 854,000 to 886,000 |
 
 The commit of the host port split, 66cc95c, was placed and routed on
 seed 1 as well (65 minutes, `host_clk` 122.41 MHz, `reg_clk` 67.57 MHz,
@@ -38,7 +39,7 @@ and `tx_clk`. No run reported a hold violation.
 | 17 | 4 | 75.55 | 82.32 | | 123.11 | 120.51 | |
 | 18 | 1 | 85.70 | 90.89 | | 119.62 | 124.50 | 49 min |
 | 18 | 2 | 84.10 | 89.21 | | 106.43 | 124.30 | 37 min |
-RUN20_TABLE
+| 19, 20, 21 | 1 to 4 | not routed | | | | | |
 
 **Run 16.** The crossing check passes with no fault. The handoff has 27
 paths, the 24 of runs 8 to 15 and the three bits of the symbol grid, and
@@ -96,8 +97,55 @@ rose to 853,000 to 890,000, about 40% above run 15, and router1 still had
 because run 20 holds the same design with the engine's node queue
 changed, and its seeds were needed for run 20.
 
-RUN20_TEXT
+**Runs 20 and 21.** The final design packs into 66,789 LUT sites
+(79.9%) and 60,535 flip-flops (72.4%), against 62,129 and 52,462 in run
+15, and its placed wirelength is about 40% higher. Router1 took the
+overused wires of run 20 down slowly: after 73 minutes of routing seed 1
+still had 112,809 arcs to route and seeds 2 to 4 had 142,028 to
+152,149, so none
+of the four seeds finished within the session, and the flow's clock,
+crossing and per-unit reports of the routed design do not exist for
+it. Router2, tried on seeds 1 and 2 of the same netlist, fell to about
+62,000 overused wires in five iterations and then rose again, and was
+stopped.
+
+A router2 run of seed 3 wrote its congestion by coordinate and by net
+(`--router2-heatmap`). After its third iteration 63% of the overused
+wire uses lay on nets of the engines, 10% of the builder pairs, 8% of
+the receive side and 6% of the arbitration units, and the engine of lane
+1 held half as many again as any other engine (35,479 against 20,304 to
+23,712). The picture `congestion.png` (`scripts/congestion_png.py`,
+black for none, white for the most) shows the overuse spread over the
+whole device, with its peak in the stripe of lane 1 between rows 24 and
+48. The stripes of lanes 1 and 3 had lost their top ten rows to the host
+region, so run 21 gave them ten more rows at the bottom. Its routing
+went no faster in the first minutes (seed 1: 229,227 arcs left after 5
+minutes, against 217,039 in run 20), and after 6 minutes it had
+226,558 left.
+
+The congestion is a matter of density rather than of one region. The
+design is 1,550 LUT sites over the budget of 78% that the specification
+sets so that the device stays routable, and 8,000 flip-flops above run
+15, about 3,650 of them the registers of the region boundaries (run 18)
+and about 860 the corrected decoder logic (`runs/netlist-1`). Bringing the design
+back within its budget is the fix that follows from these runs.
+
+A grade 7 run of run 20's netlist (seed 1) was started as the probe of
+the grade 7 image and was in the same state: 135,776 arcs left after 39
+minutes of routing.
+
+Run 18's placement is shown in `placement-run18.png` (one colour per
+unit); runs 19 to 21 wrote no placement picture, because the flow draws
+it from the routed netlist.
+
 
 ## Not checked
 
-RUN20_NOTCHECKED
+No run of the final design routed, so `core_clk`, `host_clk`, `reg_clk`,
+`link_clk` and `tx_clk`, hold, the crossing check and the phase-detector
+margins of the routed final design are not known, and the bitstream was
+not packed. The per-unit use of run 20 was taken from the packed netlist
+(`nextpnr-ecp5 --pack-only`, `scripts/unit_use.py`); specification
+section 15 gives it. The runs of commits before 56bd935 placed netlists
+with a wrong decoder table and host template (`runs/netlist-1`), so their
+areas and paths are those of that netlist.
