@@ -40,12 +40,12 @@ The floorplan holds each engine, with its crossbar, encoder, output unit
 and weight store, in a vertical stripe of the device. Stripe n holds the
 multiplier columns 13n to 13n + 12 in all three rows, which are exactly the
 39 sites that the engine needs, widened by four columns on each side for
-its logic and block RAM. The stripes of lanes 0 and 2 end at row 72,
-below the last multiplier row and the third block-RAM row. Those of lanes
-1 and 3 start at row 10, below the host region, and end at row 82, so
-that every stripe has 73 rows. With the stripes of lanes 1 and 3 ending
-at row 72, the engine of lane 1 held half as many again of the router's
-overused wires as any other engine (full run 20).
+its logic and block RAM. The stripes end at row 72, below the last
+multiplier row and the third block-RAM row. In full run 20 the engine of
+lane 1 held half as many again of the router's overused wires as any
+other engine. Full run 21 gave the stripes of lanes 1 and 3 the ten rows
+below row 72 that the host region takes from their top, and routed more
+slowly than run 20, so the stripes end at row 72 again.
 
 Lanes 0 and 2 share one stub table and builder pair, and lanes 1 and 3
 the other (specification, section 5.1), so the lanes of a pair take
@@ -57,8 +57,8 @@ Lane    Stripe  Multiplier columns, X   Region, X            Region, Y
 ======  ======  ======================  ===================  ==============
 0       0       4 to 31                 0 to 35              0 to 72
 2       1       32 to 58                28 to 62             0 to 72
-1       2       59 to 88                55 to 92             10 to 82
-3       3       91 to 119               87 to 123            10 to 82
+1       2       59 to 88                55 to 92             10 to 72
+3       3       91 to 119               87 to 123            10 to 72
 ======  ======  ======================  ===================  ==============
 
 Neighbouring regions overlap by up to eight columns, where the placer may

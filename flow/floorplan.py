@@ -41,15 +41,11 @@ HOST_LANES = (1, 3)
 HOST_CELL = re.compile(r"^bridge\.(?!bus_master\.)")
 HOST_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
-# The stripes below the host region reach as many rows further down as
-# they give up at the top, so that every engine keeps the same area. With
-# the rows taken away, the engine of lane 1 held half as many again of the
-# router's overused wires as any other (full run 20, router2 congestion by net).
 stripes = {}
 for lane in range(4):
     x0, x1 = STRIPES[LANE_STRIPE[lane]]
     top = BELOW_HOST if lane in HOST_LANES else 0
-    stripes[lane] = (max(0, x0 - MARGIN), top, min(DEVICE_X, x1 + MARGIN), BOTTOM + top)
+    stripes[lane] = (max(0, x0 - MARGIN), top, min(DEVICE_X, x1 + MARGIN), BOTTOM)
 
 
 def tiles(box):

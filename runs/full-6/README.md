@@ -119,9 +119,10 @@ black for none, white for the most) shows the overuse spread over the
 whole device, with its peak in the stripe of lane 1 between rows 24 and
 48. The stripes of lanes 1 and 3 had lost their top ten rows to the host
 region, so run 21 gave them ten more rows at the bottom. Its routing
-went no faster in the first minutes (seed 1: 229,227 arcs left after 5
-minutes, against 217,039 in run 20), and after 6 minutes it had
-226,558 left.
+went slower than run 20's: after about 21 minutes of routing its seeds
+had 165,220 to 192,775 arcs left, where run 20's had 152,054 to 182,086
+after the same time. The stripes therefore end at row 72 again (commit
+RESTORE_COMMIT), and the change has no further run.
 
 The congestion is a matter of density rather than of one region. The
 design is 1,550 LUT sites over the budget of 78% that the specification
