@@ -122,7 +122,7 @@ region, so run 21 gave them ten more rows at the bottom. Its routing
 went slower than run 20's: after about 21 minutes of routing its seeds
 had 165,220 to 192,775 arcs left, where run 20's had 152,054 to 182,086
 after the same time. The stripes therefore end at row 72 again (commit
-RESTORE_COMMIT), and the change has no further run.
+69a479d), and the change has no further run.
 
 The congestion is a matter of density rather than of one region. The
 design is 1,550 LUT sites over the budget of 78% that the specification
