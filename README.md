@@ -60,9 +60,10 @@ The steps are listed below.
 | `netlist-smoke` | the smoke case over the RGMII pins on the synthesized netlist with the simulation library of the installed yosys, with the listed misses of `tb/netlist/known_misses.txt` |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
-A CI run from a clean clone of commit 57ef7b6 with an empty home folder
-took 12 minutes 54 seconds with 15 jobs and passed, with nine
-place-and-route runs beside it on the same machine. The planted faults,
+A CI run from a clean clone of commit a1e1e06 with an empty home folder
+took 12 minutes 42 seconds with 15 jobs and passed, with nine
+place-and-route runs beside it on the same machine (57ef7b6: 12 minutes
+54 seconds). The planted faults,
 which run the top-level testbench again, ended last, just after the
 whole-design synthesis and the netlist smoke test that follows it, whose
 Verilator build took 7 minutes.
@@ -119,10 +120,10 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
 
 ## Known Issues
 
-1. The final design does not route within the session. Runs 20 and 21
-   (commits 436def8 and 6228e44, four seeds each) still had more than
-   100,000 arcs to route after over an hour of router1, router2 diverged
-   after five iterations, and the grade 7 probe was in the same state, so
+1. The final design does not route within the session. Run 20 (commit
+   436def8, four seeds) still had 98,943 to 144,273 arcs to route
+   after 104 minutes of router1, router2 diverged after five
+   iterations, and the grade 7 probe was in the same state, so
    the clocks, hold, crossings and phase-detector margins of the final
    design are not known and release 1.0 is not recorded. The overused
    wires are spread over the whole device, 63% of them on engine nets,
@@ -130,14 +131,13 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
    density: 79.9% of the LUT sites and 72.4% of the flip-flops against
    74.3% and 62.7% in run 15, where router1 finished in 25 to 31
    minutes. Giving the stripes of lanes 1 and 3 back the rows that the
-   host region takes (run 21) made routing slower and was taken back. The
-   fix that follows
-   is to bring the design back within the budget of 78% (issue 2). Before
-   the merge, the region boundaries alone met `core_clk` on two seeds
-   (85.70 and 84.10 MHz, run 18), and the host port split met `reg_clk`
-   and reached 122.41 MHz for `host_clk` on seed 1, its critical path in
-   the transmit MAC, which commit f292c2b shortens but no routed run
-   has checked.
+   host region takes (run 21) made routing slower and was taken back.
+   The fix that follows is to bring the design back within the budget of
+   78% (issue 2). Before the merge, the region boundaries alone met
+   `core_clk` on two seeds (85.70 and 84.10 MHz, run 18), and the host
+   port split met `reg_clk` and reached 122.41 MHz for `host_clk` on seed
+   1, its critical path in the transmit MAC, which commit f292c2b shortens
+   but no routed run has checked.
 2. The whole design packs into 66,789 LUT sites (79.9%), 1,550 over the
    specification's budget of 78%, and six unit rows exceed their budget
    (specification section 15). The receive side takes 8,192 sites against
@@ -209,4 +209,4 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
     registers, so the lane input register cuts the slot byte's path but
     not the phase's fan-out.
 16. The frequency of `core_clk` moves by up to 15 MHz from one seed to
-    the next (runs 8 to 20).
+    the next (runs 8 to 18).

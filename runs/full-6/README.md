@@ -100,9 +100,9 @@ changed, and its seeds were needed for run 20.
 **Runs 20 and 21.** The final design packs into 66,789 LUT sites
 (79.9%) and 60,535 flip-flops (72.4%), against 62,129 and 52,462 in run
 15, and its placed wirelength is about 40% higher. Router1 took the
-overused wires of run 20 down slowly: after 73 minutes of routing seed 1
-still had 112,809 arcs to route and seeds 2 to 4 had 142,028 to
-152,149, so none
+overused wires of run 20 down slowly: after 104 minutes of routing seed 1
+still had 98,943 arcs to route and seeds 2 to 4 had 132,925 to
+144,273 at the time of this record, so none
 of the four seeds finished within the session, and the flow's clock,
 crossing and per-unit reports of the routed design do not exist for
 it. Router2, tried on seeds 1 and 2 of the same netlist, fell to about
@@ -121,7 +121,8 @@ whole device, with its peak in the stripe of lane 1 between rows 24 and
 region, so run 21 gave them ten more rows at the bottom. Its routing
 went slower than run 20's: after about 21 minutes of routing its seeds
 had 165,220 to 192,775 arcs left, where run 20's had 152,054 to 182,086
-after the same time. The stripes therefore end at row 72 again (commit
+after the same time, and 148,959 to 172,112 after 35 minutes. The
+stripes therefore end at row 72 again (commit
 69a479d), and the change has no further run.
 
 The congestion is a matter of density rather than of one region. The
@@ -132,7 +133,7 @@ and about 860 the corrected decoder logic (`runs/netlist-1`). Bringing the desig
 back within its budget is the fix that follows from these runs.
 
 A grade 7 run of run 20's netlist (seed 1) was started as the probe of
-the grade 7 image and was in the same state: 135,776 arcs left after 39
+the grade 7 image and was in the same state: 115,178 arcs left after 70
 minutes of routing.
 
 Run 18's placement is shown in `placement-run18.png` (one colour per
