@@ -133,7 +133,7 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
    minutes. Giving the stripes of lanes 1 and 3 back the rows that the
    host region takes (run 21) made routing slower and was taken back.
    The fix that follows is to bring the design back within the budget of
-   78% (issue 2). Before the merge, the region boundaries alone met
+   78% (known issue 2). Before the merge, the region boundaries alone met
    `core_clk` on two seeds (85.70 and 84.10 MHz, run 18), and the host
    port split met `reg_clk` and reached 122.41 MHz for `host_clk` on seed
    1, its critical path in the transmit MAC, which commit f292c2b shortens
@@ -165,7 +165,7 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
    banks not yet loaded from each engine into the bank write state, is not
    made, and the activation time is not tested.
 5. The grade 7 probe, one run of the final netlist on seed 1, did not
-   finish routing (issue 1), and release 1.0 has not been recorded.
+   finish routing (known issue 1), and release 1.0 has not been recorded.
 6. The shared edge former serves both lanes of a pair as long as graph
    done stays below 413 cycles after START, and the proof of section 5.2
    relies on it. `scripts/builder_bound.py`, which evaluates the bound over

@@ -68,8 +68,8 @@ distributed RAM to the bus address, the register decode and the status,
 into the clock enable of an offset register (14.80 ns, 12.60 ns routing),
 because the register block still spreads over the device.
 
-**`core_clk`.** `core_clk` fell to 56.6 MHz. The path is the one of known
-issue 2, from lane 0's engine node ready through the builder's record
+**`core_clk`.** `core_clk` fell to 56.6 MHz. The path is the one that the
+region boundaries remove, from lane 0's engine node ready through the builder's record
 handshake and the dispatcher into the record slice, across the device
 (17.67 ns, 15.66 ns routing, from X 24 to X 90). The stripes of lanes 1
 and 3 now start at row 10, and the units outside the stripes moved, but one
