@@ -48,7 +48,8 @@ bits and wrap around. The event counters, 0x00040 to 0x0008C, are reset
 only at power-up and cleared by CONTROL bit 8 (section 2.1). CODE_ERRORS
 belong to the link domain and are cleared by a link reset. The port
 counters and the spy buffer's dropped counts are cleared by a host reset and
-by CONTROL bit 8.
+by CONTROL bit 8. Bits outside a register's fields are ignored on write
+and read as 0.
 
 ========  ======================  ======  ===========  ==========================================
 Address   Name                    Access  Reset        Content
@@ -65,8 +66,13 @@ Address   Name                    Access  Reset        Content
 0x0003C
 0x00040   EVENTS_SENT             R       0            headers sent with a complete copy
 0x00044   EVENTS_INCOMPLETE       R       0            incomplete headers sent
-0x00048   EVENTS_DROPPED          R       0            events not sent, see section 5
-0x0004C   REFERENCE_LOSSES        R       0            reference declared lost by the watchdog
+0x00048   EVENTS_DROPPED          R       0            events not sent because their output
+                                                       windows would overlap after a new
+                                                       timebase (section 5), not those lost to
+                                                       a domain reset or a reference loss
+0x0004C   REFERENCE_LOSSES        R       0            reference declared lost by the watchdog,
+                                                       not counted for a reference that is
+                                                       absent from power-up
 0x00050   WINDOW_ERRORS0 to 7     R       0            SOF after the source's deadline, source s,
  to                                                    at 0x00050 + 4s
 0x0006C
@@ -119,7 +125,14 @@ when the clear passes its counter counts after the clear.
 ========
 
 The CONTROL bits are listed below. A hold bit keeps its domain in reset for
-as long as it is set, which resets that domain alone.
+as long as it is set, which resets that domain alone. The domain is in
+reset within 0.12 µs of the response to the CONTROL write that sets the
+bit, and its reset ends within 0.18 µs of the response to the write that
+clears it. The bit takes three ``osc_clk`` cycles (0.12 µs) through a
+two-stage synchronizer and the clock sequencer's register, and the reset
+request then asserts the domain's reset at once. The release also passes
+the domain's three-stage reset synchronizer, at most four cycles of its
+clock (0.054 µs in ``core_clk``).
 
 =====  ==================  ====================================================
 Bit    Name                Meaning
@@ -199,7 +212,8 @@ ACTIVE_BANK write                    the bank applies to every event whose t0
                                      comes at least 0.2 µs after the response
 SOURCE_STATUS or CODE_ERRORS read    error
 while the link domain is in reset
-OFFSET write above 40                error, the offset is not changed
+OFFSET write whose [5:0] field is    error, the offset is not changed
+above 40
 write to a read-only register        error
 two events whose output windows      the later one is not sent and counts in
 would overlap after a new timebase   EVENTS_DROPPED
@@ -425,9 +439,11 @@ and for 10 ms after, which covers the reset pulse that gigabit PHYs ask
 for. The PHY keeps the settings of its strapping pins unless the host
 changes them through the management registers of section 9.
 
-The first frame may be sent 1 µs after the host domain leaves reset, and
-an activation is answered with error until the link domain is out of
-reset. The weight load rate is derived in section 6.9.
+The board's logic takes a frame 1 µs after the host domain leaves reset.
+A frame reaches it through the PHY only once ``phy_reset_n`` has been high
+for the PHY's start-up time, so about 10 ms after the host domain leaves
+reset. An activation is answered with error until the link domain is out
+of reset. The weight load rate is derived in section 6.9.
 
 6.8 Request and Response FIFOs
 ------------------------------
@@ -553,8 +569,9 @@ Each ring has eight slots of 128 entries, and each event takes the next
 slot in turn. The input ring keeps a record when the core takes it from the
 record queue, so it never holds the queue back. A START record opens an
 event, an END record closes it, and records outside an event are not kept.
-An entry is the 2-bit type above the 150 data bits, so word 4 holds the
-type in bits 23:22 and data bits 149:128 in bits 21:0. The output ring
+An entry of the input ring is a record in the format of the specification,
+section 9.1. It is stored as the 2-bit type above the 150 data bits, so
+word 4 holds the type in bits 23:22 and data bits 149:128 in bits 21:0. The output ring
 keeps a word when the lanes take it. The header opens an event and the
 first idle slot after it closes the event. Entries past 128 in one event
 are dropped and set the overflow bit.
@@ -573,7 +590,9 @@ host port has been restarted.
 Every record that the core takes and the input ring does not keep counts
 in SPY_INPUT_DROPPED. These are the records outside an event (between an
 END and the next START), the records past 128 in one event, and the
-records taken while the ring is stopped or frozen. SPY_OUTPUT_DROPPED
+records taken while the ring is stopped or frozen. The FILL record that
+the core takes after power-up and after each reset of the link or core
+domain lies outside any event and counts. SPY_OUTPUT_DROPPED
 counts the output words that are not kept in the same way. A count is at
 most 0.1 µs behind its ring. Both counts are cleared by a host reset and by
 CONTROL bit 8 like the port counters, so the records dropped while the

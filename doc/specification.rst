@@ -54,7 +54,8 @@ Each lane runs at 400 Mb/s with 8b/10b coding, which is 40 M symbols/s and
 4 bits, so one symbol takes 2.5 cycles. The lanes are mesochronous to the
 100 MHz crate reference. Symbols are sent with the usual running disparity,
 and a code error is a 10-bit group that is not a valid code for the
-current disparity.
+current disparity. Bit a of each 10-bit group is sent first, as in IEEE
+802.3, clause 36.
 
 The control symbols in use are listed below. Any other K symbol is a code
 error.
@@ -71,7 +72,9 @@ EOF    K29.7      end of frame
 ---------
 
 A source sends one frame per event on its three lanes at once. The lanes
-of one source may be skewed by up to 2 symbols at the pins. The frame on
+of one source may be skewed by up to 2 symbols at the pins. The skew of a
+source is constant while the source is aligned. A source whose skew
+changes is declared lost and relocks. The frame on
 every lane is the SOF symbol, two header symbols, 6 data symbols per
 candidate and the EOF symbol.
 
@@ -170,6 +173,9 @@ Bits    Width  Field
 59      1      incomplete, the result missed the deadline and no track follows
 63:60   4      marker ``4'hA``
 ======  =====  ===========================================================
+
+An incomplete header carries its event number, the incomplete bit and the
+marker, and every other field is 0.
 
 A track word holds the candidate's track word T in bits 55:0 and its
 8-bit score in bits 63:56.
@@ -291,7 +297,10 @@ longest good run. A deskew overflow, or lanes that disagree on a control
 symbol, also declare the source lost. A second start of frame from one
 source in one window is a window error. The lost mask of a header is the
 state of the sources at the event's ``t0``, and a lost source sets no
-present bit. A disabled source sets no bit in any mask. Candidates of a
+present bit. A disabled source is held. It is never aligned, takes no
+timebase and sets no mask bit. A source that is enabled relocks as above
+before it joins. A source joins within 100 µs of power-up, of being
+enabled or of its loss. Candidates of a
 source that is declared lost in mid-frame are dropped from the symbol that
 declares it. The events around a loss and a relock depend on the
 receiver's timing, which the model does not follow, so test cases leave
@@ -1257,8 +1266,11 @@ full, or an output-fill case with an event of fewer than 64 tracks.
 11.1 Domain Resets
 ------------------
 
-Each clock domain has its own reset, synchronized to its clock. The
-power-up reset clears everything. A reset of one domain alone has the
+Each clock domain has its own reset, synchronized to its clock.
+Configuration sets every flip-flop to its reset value, or to 0 where it has
+none, and the design relies on this before the first clock edge of each
+domain (event counts, the spy buffer's dropped counts, the response
+templates, the engine schedule). The power-up reset clears everything. A reset of one domain alone has the
 effect given below, and no port accepts a transfer while the logic behind
 it is in reset.
 
@@ -1277,9 +1289,11 @@ core     Every lane drops its events. The record FIFO is flushed on both
 tx       The formatter and encoders restart and take the send time from the
          next ``t0``. An event whose copy was committed is sent whole if
          its deadline comes after that ``t0``, and an event whose deadline
-         comes before it is not sent. The core side keeps the last commit
-         of each buffer and repeats it after the restart. The symbol grid
-         is taken from the timebase during the reset.
+         comes before it is not sent. An event that is being sent when
+         the reset starts is cut there and counts in EVENTS_SENT. The core
+         side keeps the last commit of each buffer and repeats it after
+         the restart. The symbol grid is taken from the timebase during
+         the reset.
 host     Both halves of the host port restart together. In ``host_clk``
          the MAC, the receive path, the request framer and the write
          side of the request FIFO and read side of the response FIFO are
