@@ -42,32 +42,40 @@ module tx_lane (
   // ==========================================================================
   // The slot decided at phase 3 becomes symbol A at phase 4, the slot
   // decided at phase 0 becomes symbol B at phase 1, both counted in the
-  // lane's delayed phase.
+  // lane's delayed phase. Each symbol keeps the disparity after it, and A
+  // is encoded from that of B and B from that of A, the symbol before it on
+  // the line. A jump of the slot phase cuts one symbol and sends the other
+  // again in full, so a single running disparity would follow the cut one.
   logic [9:0] code;
-  logic       disparity;
+  logic       disparity_in;
   logic       disparity_next;
   logic [9:0] symbol_a;
   logic [9:0] symbol_b;
+  logic       disparity_a;
+  logic       disparity_b;
+
+  assign disparity_in = (lane_phase == 3'd4) ? disparity_b : disparity_a;
 
   encoder_8b10b encoder (
     .data          (lane_idle ? K28_5 : lane_byte),
     .control       (lane_idle),
-    .disparity_in  (disparity),
+    .disparity_in  (disparity_in),
     .symbol        (code),
     .disparity_out (disparity_next)
   );
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
-      disparity <= 1'b0;
-      symbol_a  <= '0;
-      symbol_b  <= '0;
+      symbol_a    <= '0;
+      symbol_b    <= '0;
+      disparity_a <= 1'b0;
+      disparity_b <= 1'b0;
     end else if (lane_phase == 3'd4) begin
-      disparity <= disparity_next;
-      symbol_a  <= code;
+      symbol_a    <= code;
+      disparity_a <= disparity_next;
     end else if (lane_phase == 3'd1) begin
-      disparity <= disparity_next;
-      symbol_b  <= code;
+      symbol_b    <= code;
+      disparity_b <= disparity_next;
     end
   end
 

@@ -332,6 +332,83 @@ module tb_tx_side;
   logic [7:0]  slot_control;
   bit          slot_bad;
 
+  // ==========================================================================
+  // Running disparity
+  // ==========================================================================
+  // Checked on the eight lanes, and on the jump lane below as lane 8. A slot
+  // phase jump or a transmit reset stops the check, and the first comma on a
+  // new boundary starts it again. After a reset the boundary can stay, so
+  // there the first comma on it does the same. The boundary must not move
+  // while the check runs.
+  localparam int JUMP_LANE = 8;
+
+  logic running          [9];
+  bit   running_checked  [9];
+  bit   running_restart  [9];
+  int   groups_checked   [9];
+  int   disparity_errors [9];
+
+  task automatic check_running(input int lane, input logic [9:0] group, input bit on_boundary,
+                               input bit moved);
+    logic [9:0]  found;
+    logic [10:0] coded;
+    bit          comma;
+    comma = (group == comma_negative || group == comma_positive);
+    if (moved && running_checked[lane]) begin
+      errors++;
+      $display("FAIL lane %0d: boundary moved without a slot phase jump at %0t", lane, $time);
+    end
+    if (comma && (moved || (on_boundary && !running_checked[lane] && running_restart[lane]))) begin
+      running[lane]         = (group == comma_negative);
+      running_checked[lane] = 1'b1;
+      running_restart[lane] = 1'b0;
+    end else if (on_boundary && running_checked[lane]) begin
+      found = decode(group);
+      coded = encode(found[8:0], running[lane]);
+      if (!found[9] || coded[9:0] != group) begin
+        errors++;
+        disparity_errors[lane]++;
+        $display("FAIL lane %0d: group %b not valid for running disparity %0d at %0t", lane, group,
+                 running[lane], $time);
+        running_checked[lane] = 1'b0;
+      end else begin
+        running[lane] = coded[10];
+        groups_checked[lane]++;
+      end
+    end
+  endtask
+
+  function automatic logic [2:0] following(input logic [2:0] value);
+    return (value == 3'd4) ? 3'd0 : value + 3'd1;
+  endfunction
+
+  task automatic stop_running(input int first, input int last, input bit restart);
+    for (int l = first; l <= last; l++) begin
+      running_checked[l] = 1'b0;
+      if (restart) running_restart[l] = 1'b1;
+    end
+  endtask
+
+  // slot phase jumps of the device, seen one cycle late
+  logic [2:0] phase_before = '0;
+  bit         tx_held      = 1'b1;
+  int         device_moves = 0;
+
+  always @(posedge tx_clk) begin
+    if (tx_rst) begin
+      stop_running(0, 7, 1'b0);
+      tx_held = 1'b1;
+    end else begin
+      if (tx_held) stop_running(0, 7, 1'b1);
+      else if (dut.slot_phase != following(phase_before)) begin
+        stop_running(0, 7, 1'b0);
+        device_moves++;
+      end
+      tx_held = 1'b0;
+    end
+    phase_before = dut.slot_phase;
+  end
+
   initial begin
     logic [10:0] code;
     build_decoder();
@@ -347,6 +424,12 @@ module tb_tx_side;
       aligned[l]  = 1'b0;
       boundary[l] = 0;
     end
+    for (int l = 0; l < 9; l++) begin
+      running_checked[l]  = 1'b0;
+      running_restart[l]  = 1'b0;
+      groups_checked[l]   = 0;
+      disparity_errors[l] = 0;
+    end
     #1250;
     forever begin
       receive_bit();
@@ -356,14 +439,18 @@ module tb_tx_side;
 
   task automatic receive_bit();
     for (int l = 0; l < 8; l++) begin
+      bit moved;
+      moved     = 1'b0;
       window[l] = {tx_lane[l], window[l][9:1]};
       if (window[l] == comma_negative || window[l] == comma_positive) begin
         if (!aligned[l] || boundary[l] != bit_index % 10) begin
           if (l == 0) realigns++;
           aligned[l]  = 1'b1;
           boundary[l] = bit_index % 10;
+          moved       = 1'b1;
         end
       end
+      check_running(l, window[l], aligned[l] && boundary[l] == bit_index % 10, moved);
     end
     if (aligned[0] && boundary[0] == bit_index % 10) begin
       slot_bad = 1'b0;
@@ -458,6 +545,133 @@ module tb_tx_side;
   endtask
 
   // ==========================================================================
+  // Slot phase jumps on a lane of its own
+  // ==========================================================================
+  // A second lane is driven like the formatter drives it. Between segments
+  // of idles and data its phase jumps from each phase p to every phase other
+  // than p + 1, and then it is reset alone and released at each phase. From
+  // the first comma at the new boundary on, every group must be a valid code
+  // for the running disparity.
+  localparam int SEGMENT_CYCLES = 80;
+  localparam int MOVES          = 20;
+  localparam int RESTARTS       = 5;
+  localparam int MIN_CHECKED    = 20;
+
+  logic       jump_rst    = 1'b1;
+  logic       jump_io_rst = 1'b1;
+  logic [2:0] jump_phase  = '0;
+  logic [7:0] jump_byte   = '0;
+  logic       jump_idle   = 1'b1;
+  logic       jump_pin;
+
+  tx_lane jump_lane (
+    .tx_clk    (tx_clk),
+    .tx_eclk   (tx_eclk),
+    .tx_rst    (jump_rst),
+    .tx_io_rst (jump_io_rst),
+    .phase     (jump_phase),
+    .slot_byte (jump_byte),
+    .slot_idle (jump_idle),
+    .pin       (jump_pin)
+  );
+
+  logic [2:0] drive_phase   = '0;
+  int         moves_done    = 0;
+  int         restarts_done = 0;
+  bit         jump_done     = 1'b0;
+  int         checked_before = 0;
+
+  // the slot byte is taken with phases 4 and 1, as from the formatter
+  task automatic jump_step(input logic [2:0] next, input bit data);
+    @(posedge tx_clk);
+    drive_phase = next;
+    jump_phase <= next;
+    if (next == 3'd4 || next == 3'd1) begin
+      jump_idle <= !data;
+      jump_byte <= data ? 8'($urandom) : 8'h00;
+    end
+  endtask
+
+  task automatic jump_segment();
+    for (int cycle = 0; cycle < SEGMENT_CYCLES; cycle++) begin
+      jump_step(following(drive_phase), cycle >= 20 && cycle < 60);
+    end
+  endtask
+
+  // at each move or restart, before the line changes
+  task automatic jump_segment_end(input string what);
+    int checked;
+    checked = groups_checked[JUMP_LANE] - checked_before;
+    if (checked < MIN_CHECKED) begin
+      errors++;
+      $display("FAIL jump lane: %0d groups checked before %s", checked, what);
+    end
+    stop_running(JUMP_LANE, JUMP_LANE, 1'b0);
+    checked_before = groups_checked[JUMP_LANE];
+  endtask
+
+  initial begin
+    #200000;
+    @(negedge tx_clk) jump_io_rst = 1'b0;
+    @(negedge tx_clk) jump_rst = 1'b0;
+    jump_segment();
+
+    // moves
+    for (int from = 0; from < 5; from++) begin
+      for (int to = 0; to < 5; to++) begin
+        if (3'(to) == following(3'(from))) continue;
+        while (drive_phase != 3'(from)) jump_step(following(drive_phase), 1'b0);
+        jump_segment_end($sformatf("move %0d to %0d", from, to));
+        jump_step(3'(to), 1'b0);
+        moves_done++;
+        jump_segment();
+      end
+    end
+
+    // restarts
+    for (int release_phase = 0; release_phase < 5; release_phase++) begin
+      jump_segment_end($sformatf("restart at phase %0d", release_phase));
+      @(negedge tx_clk) jump_rst = 1'b1;
+      repeat (10) jump_step(following(drive_phase), 1'b0);
+      while (following(drive_phase) != 3'(release_phase)) jump_step(following(drive_phase), 1'b0);
+      @(negedge tx_clk) jump_rst = 1'b0;
+      stop_running(JUMP_LANE, JUMP_LANE, 1'b1);
+      restarts_done++;
+      jump_segment();
+    end
+
+    jump_segment_end("the end");
+    jump_done = 1'b1;
+  end
+
+  // receiver, sampling like the one above
+  logic [9:0] jump_window   = '0;
+  int         jump_boundary = -1;
+  int         jump_bit      = 0;
+  int         jump_realigns = 0;
+
+  task automatic receive_jump_bit();
+    bit moved;
+    jump_window = {jump_pin, jump_window[9:1]};
+    moved       = (jump_window == comma_negative || jump_window == comma_positive) &&
+                  jump_boundary != jump_bit % 10;
+    if (moved) begin
+      jump_boundary = jump_bit % 10;
+      jump_realigns++;
+    end
+    check_running(JUMP_LANE, jump_window, jump_boundary == jump_bit % 10, moved);
+    jump_bit++;
+  endtask
+
+  initial begin
+    #1250;
+    forever begin
+      receive_jump_bit();
+      #2500;
+    end
+  end
+
+  // ==========================================================================
   // Outcome
   // ==========================================================================
   int drops = 0;
@@ -475,12 +689,31 @@ module tb_tx_side;
                  seen_full[k], expect_sent[k], expect_full[k]);
       end
     end
+    if (!jump_done || moves_done != MOVES || restarts_done != RESTARTS) begin
+      errors++;
+      $display("FAIL jump lane: %0d moves and %0d restarts done", moves_done, restarts_done);
+    end
     if (drops != 1) begin
       errors++;
       $display("FAIL %0d events dropped, expected 1", drops);
     end
     $display("tb_tx_side: send delay %0.1f ns, %0d realignments, %0d idle code errors, %0d drops",
              SEND_DELAY / 1000.0, realigns, code_errors, drops);
+    begin
+      int checked;
+      int wrong;
+      checked = 0;
+      wrong   = 0;
+      for (int l = 0; l < 8; l++) begin
+        checked += groups_checked[l];
+        wrong   += disparity_errors[l];
+      end
+      $display("tb_tx_side: %0d slot phase moves, %0d groups checked for disparity, %0d disparity errors",
+               device_moves, checked, wrong);
+    end
+    $display("tb_tx_side: jump lane, %0d moves, %0d restarts, %0d realignments, %0d groups checked, %0d disparity errors",
+             moves_done, restarts_done, jump_realigns, groups_checked[JUMP_LANE],
+             disparity_errors[JUMP_LANE]);
     if (errors == 0) $display("PASS tb_tx_side: %0d of %0d events sent on time", sent, EVENTS);
     else $display("FAIL tb_tx_side: %0d errors", errors);
     $finish;
