@@ -52,6 +52,8 @@ module packet_filter #(
   logic        arp_fields;
   logic        ip_ours;
   logic        ip_plain;
+  logic [6:0]  port_last;
+  logic        port_ours;
   logic [15:0] ip_total;
   logic [15:0] udp_length;
   logic [11:0] udp_end;
@@ -97,6 +99,8 @@ module packet_filter #(
       arp_fields    <= 1'b1;
       ip_ours       <= 1'b1;
       ip_plain      <= 1'b1;
+      port_last     <= 7'd37;
+      port_ours     <= 1'b0;
       udp_unchecked <= 1'b0;
       udp_end       <= '1;
       frame_last    <= '1;
@@ -131,6 +135,7 @@ module packet_filter #(
           6'd14: begin
             arp_fields <= arp_fields && (byte_data == arp_byte(index));
             ip_plain   <= ip_plain && (byte_data == 8'h45);
+            port_last  <= {5'({1'b0, byte_data[3:0]} + 5'd4), 2'b01};
           end
 
           6'd15, 6'd17, 6'd18, 6'd19, 6'd21: begin
@@ -155,9 +160,6 @@ module packet_filter #(
           6'd30, 6'd31, 6'd32, 6'd33:
             ip_ours <= ip_ours && (byte_data == ip_byte(BOARD_IP, index - 6'd30));
 
-          6'd36: ip_ours <= ip_ours && (byte_data == BOARD_PORT[15:8]);
-          6'd37: ip_ours <= ip_ours && (byte_data == BOARD_PORT[7:0]);
-
           6'd38: begin
             udp_length[15:8] <= byte_data;
             arp_fields <= arp_fields && (byte_data == ip_byte(BOARD_IP, 6'd0));
@@ -178,6 +180,9 @@ module packet_filter #(
           default: ;
         endcase
       end
+
+      // UDP destination port, after the IPv4 options if there are any
+      if (position == {4'd0, port_last}) port_ours <= (word == BOARD_PORT);
 
       // length checks once both length fields are in
       if (position == 11'd40) begin
@@ -234,7 +239,7 @@ module packet_filter #(
     end
     ended_good  <= frame_good;
     arp_request <= type_arp && (to_board || to_all) && arp_fields && !overflow && long_arp;
-    udp_ours    <= type_ip && to_board && ip_ours;
+    udp_ours    <= type_ip && to_board && ip_ours && port_ours;
     udp_sound   <= ip_plain && sum_is_ones(ip_sum) && (udp_unchecked || sum_is_ones(udp_sum)) &&
                    udp_fits && long_udp && !overflow;
   end

@@ -51,6 +51,10 @@ PLANTS = {
         "rtl/host/packet_filter.sv",
         "(position == 11'd39) ? {word[14:0], word[15]} : word",
         "word"),
+    "port_at_fixed_offset": (
+        "rtl/host/packet_filter.sv",
+        "port_last  <= {5'({1'b0, byte_data[3:0]} + 5'd4), 2'b01};",
+        "port_last  <= 7'd37;"),
     "no_stop_after_failure": (
         "rtl/host/register_port.sv",
         "assign stop_now = !first && (stopped || failed);",

@@ -247,6 +247,32 @@ module tb_host;
     expect_frame(name, seen, answered);
   endtask
 
+  // One IPv4 option word (NOP, NOP, NOP, end of list) put into the frame of
+  // build_udp, with IHL 6 and both lengths and the IPv4 checksum made good.
+  // The UDP checksum does not cover the IPv4 header and stays.
+  task automatic add_ip_option();
+    logic [7:0]  tail [$];
+    logic [15:0] total;
+    logic [15:0] sum;
+    while (frame.size() > 34) tail.push_front(frame.pop_back());
+    frame.push_back(8'h01);
+    frame.push_back(8'h01);
+    frame.push_back(8'h01);
+    frame.push_back(8'h00);
+    foreach (tail[i]) frame.push_back(tail[i]);
+    total     = {frame[16], frame[17]} + 16'd4;
+    frame[14] = 8'h46;
+    frame[16] = total[15:8];
+    frame[17] = total[7:0];
+    frame[24] = 8'h00;
+    frame[25] = 8'h00;
+    sum = 16'h0000;
+    for (int i = 14; i < 38; i += 2) sum = ones_add(sum, frame_word(i));
+    sum       = ~sum;
+    frame[24] = sum[15:8];
+    frame[25] = sum[7:0];
+  endtask
+
   // compares frame[] with the next frame sent after frame number seen
   task automatic expect_frame(input string name, input int seen, input logic answered);
     longint limit;
@@ -579,6 +605,30 @@ module tb_host;
     phy_send(-1);
     expect_frame("other port", seen, 1'b0);
     frames_received++;
+
+    request_begin(16'hB007);
+    request_command(WRITE, 8'd1, REG_THRESHOLD);
+    request_word(32'h0000_0033);
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, 16'h1234, 16'h0000, 1, 16'h0000);
+    add_ip_option();
+    finish_frame(32'd0);
+    phy_send(-1);
+    expect_frame("IPv4 options", seen, 1'b0);
+    frames_received++; dropped++;
+    if (threshold !== 8'h5A) fail($sformatf("threshold at the link side is %02h after IPv4 options", threshold));
+
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h5248, 16'h1234, 16'h0000, 1, 16'h0000);
+    add_ip_option();
+    finish_frame(32'd0);
+    phy_send(-1);
+    expect_frame("IPv4 options, other port", seen, 1'b0);
+    frames_received++;
+
+    request_begin(16'hB008);
+    request_command(READ, 8'd1, REG_DROPPED);
+    transact_open("HOST_DROPPED after IPv4 options", value);
+    frames_received++; requests++; sent++;
+    if (value !== 32'(dropped)) fail($sformatf("HOST_DROPPED is %0d, expected %0d", value, dropped));
 
     request_begin(16'hB002);
     request_command(8'h05, 8'd1, REG_ID);
