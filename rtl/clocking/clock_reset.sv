@@ -392,7 +392,14 @@ module clock_reset (
     .host_reset_request (host_reset_request)
   );
 
-  assign clock_status = {link_failed || tx_failed, tx_aligned, link_aligned,
-                         local_locked, tx_locked, link_locked, reference_ok};
+  // ==========================================================================
+  // Status levels
+  // ==========================================================================
+  // Registered here, as reg_clk reads them through a synchronizer and the
+  // state decodes of divider_align can glitch while a state changes.
+  always_ff @(posedge osc_clk) begin
+    clock_status <= {link_failed || tx_failed, tx_aligned, link_aligned,
+                     local_locked, tx_locked, link_locked, reference_ok};
+  end
 
 endmodule

@@ -166,25 +166,38 @@ module registers (
   logic [2:0] bank_hold [2];
   logic [1:0] link_busy;
 
+  // The busy level is a register of its own, set with the count, because
+  // the count's comparator can dip to 0 between two steps and reg_clk reads
+  // the level through a synchronizer.
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
       applied_bank <= 1'b0;
       bank_hold[0] <= '0;
       bank_hold[1] <= '0;
+      link_busy    <= '0;
     end else if (t0) begin
       applied_bank <= active_bank;
       for (int b = 0; b < 2; b++) begin
-        if (active_bank == b[0]) bank_hold[b] <= 3'(BANK_HOLD);
-        else if (bank_hold[b] != 3'd0) bank_hold[b] <= bank_hold[b] - 1'b1;
+        if (active_bank == b[0]) begin
+          bank_hold[b] <= 3'(BANK_HOLD);
+          link_busy[b] <= 1'b1;
+        end else if (bank_hold[b] != 3'd0) begin
+          bank_hold[b] <= bank_hold[b] - 1'b1;
+          link_busy[b] <= bank_hold[b] != 3'd1;
+        end
       end
     end
   end
 
-  assign link_busy = {bank_hold[1] != 3'd0, bank_hold[0] != 3'd0};
-
   // ==========================================================================
   // Status levels into reg_clk
   // ==========================================================================
+  // The source states come from decodes of the link sources' state
+  // registers, which can glitch, so they are registered in link_clk first.
+  logic [15:0] source_status;
+
+  always_ff @(posedge link_clk) source_status <= {source_lost, source_aligned};
+
   logic [1:0]  link_busy_host;
   logic [1:0]  in_use_host;
   logic        timebase_host;
@@ -195,7 +208,7 @@ module registers (
   sync_bit #(.WIDTH(20)) link_status_sync (
     .clk (reg_clk),
     .rst (reg_rst),
-    .d   ({link_busy, timebase_valid, applied_bank, source_lost, source_aligned}),
+    .d   ({link_busy, timebase_valid, applied_bank, source_status}),
     .q   ({link_busy_host, timebase_host, applied_host, source_host})
   );
 
