@@ -45,6 +45,8 @@ synth:
 
 synth-check: synth
 	$(PYTHON) scripts/check_regions.py build/synth/rouen.json
+	$(PYTHON) scripts/check_netlist_crossings.py build/synth/rouen.json --crossings flow/crossings.txt \
+	  --fixed-phase flow/fixed_phase.txt
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json build/synth/rouen.json \
 	  --lpf constraints/rouen.lpf --pack-only --log build/synth/pack.log > /dev/null
 

@@ -15,9 +15,15 @@ cd "$root"
 
 flow/synth.sh "$build"
 
-# capacity, because the static placer never gives up on a design that does not fit
 run=$build/grade${speed}_seed${seed}
 mkdir -p "$run"
+
+# crossings of the netlist, checked again after routing
+python3 scripts/check_netlist_crossings.py "$build/rouen.json" --crossings flow/crossings.txt \
+  --fixed-phase flow/fixed_phase.txt > "$run/netlist_crossings.txt" 2>&1 || status=1
+cat "$run/netlist_crossings.txt"
+
+# capacity, because the static placer never gives up on a design that does not fit
 nextpnr-ecp5 $device --speed "$speed" \
   --json "$build/rouen.json" --lpf constraints/rouen.lpf --pack-only \
   --log "$run/pack.log" > /dev/null 2>&1

@@ -45,6 +45,62 @@ def read_rows(path, width):
 
 
 # ============================================================================
+# Paths between clocks
+# ============================================================================
+PATTERNS = {
+    "synchronizer": (r"(\.meta(_|\[|$)|_reset_sync\.chain|_phase\.at_(rise|fall))",
+                     "regular expression naming the first stage of every synchronizer"),
+    "bundle":       (r"(^|\.)bundle_hold(\[|$)",
+                     "regular expression naming the held data of a toggle handshake, bounded as a Gray bus"),
+    "single_bit":   (r"(\.osc_inputs_sync|\.watchdog\.divided_sync)\.meta(_|\[|$)",
+                     "regular expression naming synchronizers of lone levels and toggles, bounded by "
+                     "the sink's period"),
+    "async_reset":  (r"(_reset_request|_io_rst)$",
+                     "regular expression naming the nets that assert resets asynchronously"),
+    "storage":      (r"(^|\.)storage\.\d+\.\d+(\$|$)",
+                     "regular expression naming the distributed RAM of every dual-clock FIFO, read in the "
+                     "other clock once its write pointer has crossed"),
+}
+RESET_PORTS = {"LSR", "RST"}
+
+
+def add_pattern_options(parser):
+    for name, (default, text) in PATTERNS.items():
+        parser.add_argument("--" + name.replace("_", "-"), default=default, help=text)
+
+
+def compile_patterns(args):
+    return {name: re.compile(getattr(args, name)) for name in PATTERNS}
+
+
+def path_class(patterns, path, launch_names):
+    """Class of a path between two clocks, or None and the reason it is refused.
+
+    The classes are an asynchronous reset assertion, a lone level into its own
+    synchronizer ("level"), a Gray bus or handshake bundle ("bus") and a FIFO
+    read from distributed RAM ("storage"). Every other path is refused, and
+    so is any path that passes through logic other than a FIFO read.
+    """
+    through, kind = path.get("through", []), path.get("kind", "register")
+    cell, port = path["cell"], path["port"]
+    if kind == "storage":
+        if not patterns["storage"].search(path["driver"]):
+            return None, f"reads {path['driver']}, a distributed RAM that is no FIFO storage"
+        return "storage", None
+    if through:
+        shown = ", ".join(through[:3]) + (", ..." if len(through) > 3 else "")
+        return None, (f"passes through {len(through)} logic cells ({shown}) after its last register, "
+                      f"so a glitch or a skew between bits can be sampled")
+    if port in RESET_PORTS and any(patterns["async_reset"].search(name) for name in launch_names):
+        return "assertion", None
+    if patterns["single_bit"].search(cell):
+        return "level", None
+    if patterns["synchronizer"].search(cell) or any(patterns["bundle"].search(name) for name in launch_names):
+        return "bus", None
+    return None, "has no synchronizer"
+
+
+# ============================================================================
 # Fixed-phase handoffs
 # ============================================================================
 def setup_time(report, source, sink):
@@ -191,15 +247,7 @@ def check_detector(detector, report, clock_paths, periods, faults):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_json")
-    parser.add_argument("--synchronizer", default=r"(\.meta(_|\[|$)|_reset_sync\.chain|_phase\.at_(rise|fall))",
-                        help="regular expression naming the first stage of every synchronizer")
-    parser.add_argument("--bundle", default=r"(^|\.)bundle_hold(\[|$)",
-                        help="regular expression naming the held data of a toggle handshake, bounded as a Gray bus")
-    parser.add_argument("--single-bit", default=r"(\.osc_inputs_sync|\.watchdog\.divided_sync)\.meta(_|\[|$)",
-                        help="regular expression naming synchronizers of lone levels and toggles, bounded by "
-                             "the sink's period")
-    parser.add_argument("--async-reset", default=r"(_reset_request|_io_rst)$",
-                        help="regular expression naming the nets that assert resets asynchronously")
+    add_pattern_options(parser)
     parser.add_argument("--fixed-phase", required=True,
                         help="file of fixed-phase handoffs: from, to, period, phase and uncertainty in ns")
     parser.add_argument("--clock-paths", required=True,
@@ -219,9 +267,10 @@ def main():
     if "detailed_net_timings" not in report:
         sys.exit("check_crossings: report lacks detailed_net_timings (run nextpnr with --detailed-timing-report)")
     clock_paths = json.load(open(args.clock_paths))
-    if "$crossings" not in clock_paths:
-        sys.exit(f"check_crossings: {args.clock_paths} lacks the register nets between clocks")
+    if "$crossings" not in clock_paths or "$unclassified" not in clock_paths:
+        sys.exit(f"check_crossings: {args.clock_paths} lacks the register paths between clocks")
     netlist_crossings = clock_paths.pop("$crossings")
+    unclassified = clock_paths.pop("$unclassified")
     clock_paths = {plain(clock): path for clock, path in clock_paths.items()}
     table = {}
     for number, source, sink in read_rows(args.crossings, 3):
@@ -243,78 +292,95 @@ def main():
     if args.known_faults:
         for source, sink, low, high, cause in read_rows(args.known_faults, 5):
             known[(source, sink)] = (float(low), float(high), cause)
-    synchronizer = re.compile(args.synchronizer)
-    bundle = re.compile(args.bundle)
-    single_bit = re.compile(args.single_bit)
-    async_reset = re.compile(args.async_reset)
+    patterns = compile_patterns(args)
     async_count = 0
 
     # Clock crossings, from the timing report and from the routed netlist
     crossings, faults, notes = {}, [], []
     handoff_nets = {pair: [] for pair in handoffs}
     seen = set()
+    for cell in unclassified:
+        faults.append(f"{cell['cell']}: {cell['type']} unknown to the path search, so its paths are not checked")
 
-    def bound_of(source, sink, net_name, cell):
-        if single_bit.search(cell):
-            # a lone level or toggle: its delay only adds to the latency
-            return periods[sink] - SETUP_MARGIN_NS
-        if synchronizer.search(cell) or bundle.search(net_name):
-            # Gray-coded buses, and the held data of a toggle handshake,
-            # which is taken two sink edges after the toggle at the earliest
-            return min(periods[source], periods[sink]) - SETUP_MARGIN_NS
-        return None
-
-    def account(source, sink, net_name, cell, delay):
+    def account(source, sink, path, delay):
+        net_name, cell = path["net"], path["cell"]
         pair = (domain(source), domain(sink))
         if pair in table:
             table[pair][2] += 1
         else:
             faults.append(f"{net_name} -> {cell}: {pair[0]} to {pair[1]} is no crossing of the table")
-        bound = bound_of(source, sink, net_name, cell)
-        if bound is None:
-            faults.append(f"{net_name} -> {cell}: {source} to {sink} without a synchronizer")
+        kind, reason = path_class(patterns, path, [path.get("launch_net", net_name)])
+        if kind is None:
+            faults.append(f"{path['driver']} -> {cell}: {source} to {sink} {reason}")
             return
+        if kind == "level":
+            # a lone level or toggle: its delay only adds to the latency
+            bound = periods[sink] - SETUP_MARGIN_NS
+        else:
+            # Gray-coded buses, the held data of a toggle handshake and FIFO
+            # words, taken two sink edges after their pointer or toggle at the
+            # earliest
+            bound = min(periods[source], periods[sink]) - SETUP_MARGIN_NS
         worst = crossings.setdefault((source, sink), [0, 0.0, bound])
         worst[0] += 1
         worst[1] = max(worst[1], delay)
         if delay > bound:
             faults.append(f"{net_name} -> {cell}: {delay:.2f} ns over the {bound:.2f} ns bound")
 
+    # The routed netlist lists every path from a register to a register of
+    # another clock. The report gives the arrival with clock-to-output for the
+    # direct nets among them, and is used for those, while a path through
+    # logic is taken from the netlist and refused unless it reads a FIFO.
+    direct = {(path["net"], path["cell"]): path for path in netlist_crossings if not path.get("through")}
+    listed = {(path["net"], path["cell"]) for path in netlist_crossings}
     for net in report["detailed_net_timings"]:
         source = clock_of(net.get("event"))
         for endpoint in net.get("endpoints", []):
             sink = clock_of(endpoint.get("event"))
             if source is None or sink is None or domain(source) == domain(sink):
                 continue
+            key = (net["net"], endpoint["cell"])
+            if key not in listed:
+                faults.append(f"{net['net']} -> {endpoint['cell']}: {source} to {sink} in the report, "
+                              f"but not among the register paths of {args.clock_paths}")
+                continue
+            if key not in direct:
+                continue
             if source not in periods or sink not in periods:
                 faults.append(f"{net['net']}: clock {source} or {sink} has no constraint")
                 continue
-            seen.add((net["net"], endpoint["cell"]))
-            if endpoint.get("port") == "LSR" and async_reset.search(net["net"]):
+            seen.add(key)
+            path = dict(direct[key], port=endpoint.get("port"))
+            if path_class(patterns, path, [net["net"]])[0] == "assertion":
                 # assertion only, the release passes through a reset_sync chain
                 async_count += 1
                 continue
             if (source, sink) in handoffs:
                 handoff_nets[(source, sink)].append((net, endpoint))
                 continue
-            account(source, sink, net["net"], endpoint["cell"], max(endpoint["delay"]))
+            account(source, sink, path, max(endpoint["delay"]))
 
     # The routed netlist gives the routing delay alone, which is what the
     # bounds limit. Handoffs are checked from the report, which gives the
     # arrival with clock-to-output.
     for crossing in netlist_crossings:
         source, sink = plain(crossing["source"]), plain(crossing["sink"])
-        if domain(source) == domain(sink) or (crossing["net"], crossing["cell"]) in seen:
+        key = (crossing["net"], crossing["cell"])
+        if domain(source) == domain(sink) or key in seen:
             continue
         if (source, sink) in handoffs:
+            if crossing.get("through"):
+                faults.append(f"{crossing['driver']} -> {crossing['cell']}: handoff passes through logic")
+            else:
+                faults.append(f"{crossing['net']} -> {crossing['cell']}: handoff path missing from the report")
             continue
         if source not in periods or sink not in periods:
             faults.append(f"{crossing['net']}: clock {source} or {sink} has no constraint")
             continue
-        if crossing["port"] == "LSR" and async_reset.search(crossing["net"]):
+        if path_class(patterns, crossing, [crossing.get("launch_net", crossing["net"])])[0] == "assertion":
             async_count += 1
             continue
-        account(source, sink, crossing["net"], crossing["cell"], crossing["delay"])
+        account(source, sink, crossing, crossing["delay"])
 
     print(f"{'from':24s} {'to':24s} {'paths':>6s} {'worst ns':>9s} {'bound ns':>9s}")
     for (source, sink), (count, delay, bound) in sorted(crossings.items()):
