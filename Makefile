@@ -59,6 +59,7 @@ netlist-smoke: synth
 
 handoff:
 	flow/handoff.sh build/handoff
+	flow/planted_crossing.sh build/planted_crossing
 
 mutants:
 	$(PYTHON) scripts/mutants.py check

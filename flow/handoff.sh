@@ -2,12 +2,13 @@
 # ============================================================================
 # handoff.sh : clocking and transmit handoff, routed alone
 # ============================================================================
-# usage: flow/handoff.sh [build folder] [seed]
+# usage: flow/handoff.sh [build folder] [seed] [define]
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-$root/build/handoff}
 seed=${2:-1}
+define=${3:+-D $3}
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 cd "$root"
@@ -15,7 +16,9 @@ cd "$root"
 
 # The clocking, its pins and the handoff registers are those of rouen_top,
 # with a counter standing in for the timebase, so the phase of link_clk and
-# tx_clk comes out as in a full run.
+# tx_clk comes out as in a full run. The clock status crosses into reg_clk
+# as in the register block. PLANTED_CROSSING adds a level decoded in osc_clk
+# ahead of its synchronizer, which both crossing checks must refuse.
 cat > "$build/handoff_top.sv" <<'EOF'
 module handoff_top (
   input  logic        ref_clk,
@@ -28,14 +31,17 @@ module handoff_top (
   logic        link_reset_request, tx_reset_request, link_rst, tx_rst;
   logic [23:0] count, launch, captured;
   logic [3:0]  word [3];
+  logic        reg_clk;
+  logic [6:0]  clock_status, clock_host;
+  logic        planted_level, status_out;
 
   clock_reset clocks (
     .ref_clk (ref_clk), .osc_clk (osc_clk), .hold_reset (3'b000),
     .rx_eclk (rx_eclk), .link_clk (link_clk), .link_io_rst (link_io_rst),
     .tx_eclk (tx_eclk), .tx_clk (tx_clk), .tx_io_rst (tx_io_rst),
-    .core_clk (), .host_clk (), .reg_clk (), .osc_rst (), .power_reset_request (),
+    .core_clk (), .host_clk (), .reg_clk (reg_clk), .osc_rst (), .power_reset_request (),
     .link_reset_request (link_reset_request), .tx_reset_request (tx_reset_request),
-    .core_reset_request (), .host_reset_request (), .clock_status (), .reference_lost ()
+    .core_reset_request (), .host_reset_request (), .clock_status (clock_status), .reference_lost ()
   );
 
   reset_sync link_reset_sync (.clk (link_clk), .reset_request (link_reset_request), .rst (link_rst));
@@ -61,7 +67,23 @@ module handoff_top (
     .Q (tx_lane[0])
   );
 
-  assign tx_lane[7:1] = '0;
+  // status into reg_clk
+  sync_bit #(.WIDTH(7)) clock_status_sync (.clk (reg_clk), .rst (1'b0), .d (clock_status), .q (clock_host));
+
+`ifdef PLANTED_CROSSING
+  logic [1:0] planted_count;
+
+  always_ff @(posedge osc_clk) planted_count <= planted_count + 1'b1;
+
+  sync_bit planted_sync (.clk (reg_clk), .rst (1'b0), .d (planted_count == 2'd3), .q (planted_level));
+`else
+  assign planted_level = 1'b0;
+`endif
+
+  always_ff @(posedge reg_clk) status_out <= ^clock_host ^ planted_level;
+
+  assign tx_lane[1]   = status_out;
+  assign tx_lane[7:2] = '0;
 endmodule
 EOF
 
@@ -70,8 +92,12 @@ sources="rtl/common/sync_bit.sv rtl/clocking/reset_sync.sv rtl/clocking/divider_
   rtl/clocking/divider_align.sv rtl/clocking/reference_watchdog.sv rtl/clocking/clock_sequencer.sv
   rtl/clocking/clock_reset.sv $build/handoff_top.sv"
 yosys -l "$build/synth.log" -q -p "
-  read_slang --top handoff_top --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $(echo $sources)
+  read_slang --top handoff_top $define --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $(echo $sources)
   synth_ecp5 -top handoff_top -json $build/handoff.json"
+
+# crossings of the netlist, checked again after routing
+python3 scripts/check_netlist_crossings.py "$build/handoff.json" --top handoff_top \
+  --crossings flow/crossings.txt --fixed-phase flow/fixed_phase.txt || status=1
 
 # place and route with the pins of the full design
 CLOCK_PATHS_OUT="$build/clock_paths.json" \
@@ -84,4 +110,5 @@ nextpnr-ecp5 $device --speed 8 \
 
 python3 scripts/check_crossings.py "$build/report.json" --clock-paths "$build/clock_paths.json" \
   --fixed-phase flow/fixed_phase.txt --known-faults flow/known_faults.txt \
-  --phase-detectors flow/phase_detectors.txt --crossings flow/crossings.txt
+  --phase-detectors flow/phase_detectors.txt --crossings flow/crossings.txt || status=1
+exit ${status:-0}

@@ -52,11 +52,11 @@ The steps are listed below.
 | `model-test` | model tests, the specification tests among them |
 | `lint` | Verilator `-Wall`, Icarus and yosys `read_slang` on the whole top level |
 | `constraints` | pin plan against the Trellis database, with its planted faults, and the input clocks |
-| `handoff` | the clocking and the `link_clk` to `tx_clk` handoff placed and routed alone, checked against the window of the fixed phase |
+| `handoff` | the clocking, the `link_clk` to `tx_clk` handoff and the clock status into `reg_clk` placed and routed alone, checked against the window of the fixed phase and the crossing rules, and the same design with a planted `osc_clk` level decoded ahead of its synchronizer, which both crossing checks must refuse |
 | `units` | unit testbenches of engine, receive side, core, arbitration, result path, transmit side, encoder, line code, clocking, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
 | `tb` | the top-level testbench on every case, with the listed misses of `tb/top/known_misses.txt` |
 | `tb-four-state` | a short Icarus run that fails on any unknown output value |
-| `synth-check` | synthesis of the whole top level, the check that no logic path joins two core regions, and nextpnr packing |
+| `synth-check` | synthesis of the whole top level, the check that no logic path joins two core regions, the crossing check of every path between clocks, and nextpnr packing |
 | `netlist-smoke` | the smoke case over the RGMII pins on the synthesized netlist with the simulation library of the installed yosys, with the listed misses of `tb/netlist/known_misses.txt` |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
