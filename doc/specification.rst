@@ -1558,8 +1558,59 @@ has the same bound. A lone level or toggle that no other bit is read
 with (the PLL lock levels, the divider-phase samples and the divided
 reference into ``osc_clk``) only arrives later when its route is long,
 by at most one sink cycle while its routed delay stays under the sink's
-period less 1.5 ns, which is its bound. The crossing check applies these
-bounds on every routed run.
+period less 1.5 ns, which is its bound.
+
+Every crossing leaves a register of its own clock and reaches the first
+stage of its synchronizer, or the capture register of a bundle or of the
+C6 handoff, with no logic between. Logic ahead of a synchronizer can
+glitch, or show the skew between its inputs, at the instant the sink
+samples it, so a level decoded from a state or a count (the bank-busy
+levels and source states of the link side, the clock status) is
+registered in its own domain before it crosses. The one exception is the
+word of a dual-clock FIFO in distributed RAM, which is read through the
+RAM's read port and its read multiplexer. The word is written on the edge
+that moves the write pointer, and it is taken two sink periods later at
+the earliest, once the pointer has passed its synchronizer. Its routed
+delay has the bound of a Gray bus, and the second period covers the
+delays of the RAM and the multiplexer.
+
+The crossing check finds every path from a flip-flop, block RAM port,
+distributed RAM or I/O register of one clock to one of another clock,
+through LUTs, carry chains, multipliers and RAM read ports included. A
+path must join a clock pair of the table above and belong to one of the
+classes below, or the check fails on it, naming the launching register,
+the capture register and the cells passed. A cell type that the path
+search does not know also fails the check. Each port of a block RAM
+belongs to its own clock, so the dual-clock block RAMs of C1, C5 and C10
+add no path. The classes are listed below.
+
+=====================  ==============================  ====================
+Class                  Path                            Routed bound
+=====================  ==============================  ====================
+Reset assertion        reset request into a set or     none
+                       reset pin, no logic
+Lone level or toggle   into ``osc_inputs_sync`` or     sink period less
+                       the watchdog's synchronizer,    1.5 ns
+                       no logic
+Gray bus or bundle     into a synchronizer's first     shorter period less
+                       stage, or from a bundle         1.5 ns
+                       register, no logic
+FIFO word              from the distributed RAM of a   shorter period less
+                       dual-clock FIFO                 1.5 ns
+Fixed-phase handoff    C6, no logic                    window below
+=====================  ==============================  ====================
+
+The check runs on the synthesized netlist in continuous integration
+(``make synth-check``), where it checks the classes, and on every routed
+run, where it also applies the bounds. The routed delay of a path is the
+routing delay summed over the nets of its slowest branch, without the
+delays of the cells passed. The timing report of nextpnr gives the
+arrival of the direct paths, clock-to-output included, and a path
+between clocks in the report that the path search has not found fails
+the check. ``make handoff`` runs both checks on the clocking with the
+clock status crossing into ``reg_clk``, and then on the same design with
+one ``osc_clk`` level decoded ahead of its synchronizer, where it passes
+only if each check fails on that path and on no other.
 
 The handoff from ``link_clk`` to ``tx_clk`` (C6) is a plain register
 transfer with no synchronizing margin of its own, so its routed delays are
