@@ -97,7 +97,7 @@ def path_class(patterns, path, launch_names):
         return "level", None
     if patterns["synchronizer"].search(cell) or any(patterns["bundle"].search(name) for name in launch_names):
         return "bus", None
-    return None, "has no synchronizer"
+    return None, "without a synchronizer"
 
 
 # ============================================================================
@@ -311,7 +311,8 @@ def main():
             faults.append(f"{net_name} -> {cell}: {pair[0]} to {pair[1]} is no crossing of the table")
         kind, reason = path_class(patterns, path, [path.get("launch_net", net_name)])
         if kind is None:
-            faults.append(f"{path['driver']} -> {cell}: {source} to {sink} {reason}")
+            start = path["driver"] if path.get("through") or path.get("kind") == "storage" else net_name
+            faults.append(f"{start} -> {cell}: {source} to {sink} {reason}")
             return
         if kind == "level":
             # a lone level or toggle: its delay only adds to the latency
