@@ -45,6 +45,8 @@ synth:
 
 synth-check: synth
 	$(PYTHON) scripts/check_regions.py build/synth/rouen.json
+	$(PYTHON) scripts/check_netlist_crossings.py build/synth/rouen.json --crossings flow/crossings.txt \
+	  --fixed-phase flow/fixed_phase.txt
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json build/synth/rouen.json \
 	  --lpf constraints/rouen.lpf --pack-only --log build/synth/pack.log > /dev/null
 
@@ -57,6 +59,7 @@ netlist-smoke: synth
 
 handoff:
 	flow/handoff.sh build/handoff
+	flow/planted_crossing.sh build/planted_crossing
 
 mutants:
 	$(PYTHON) scripts/mutants.py check
