@@ -10,7 +10,7 @@ SEEDS           ?= 1 2 3 4
 NETLIST_TIMEOUT ?= 1200
 
 .PHONY: test model-test lint constraints units tb tb-four-state synth synth-check netlist-smoke \
-        handoff mutants full release coverage cases weights physics rates
+        handoff crossing-faults mutants full release coverage cases weights physics rates
 
 # ============================================================================
 # Continuous integration
@@ -57,6 +57,9 @@ netlist-smoke: synth
 
 handoff:
 	flow/handoff.sh build/handoff
+
+crossing-faults:
+	$(PYTHON) scripts/crossing_faults.py
 
 mutants:
 	$(PYTHON) scripts/mutants.py check
