@@ -18,7 +18,7 @@ NETLIST_TIMEOUT ?= 1200
 # The targets are independent, so make -j runs them side by side. Synthesis
 # is listed first because it takes longest and must start at once, and the
 # netlist smoke test follows it.
-test: synth-check netlist-smoke model-test lint constraints units tb tb-four-state handoff mutants
+test: synth-check netlist-smoke model-test lint constraints units tb tb-four-state handoff crossing-faults mutants
 
 model-test:
 	$(MODEL_PATH) $(PYTHON) -m pytest -q model/tests

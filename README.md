@@ -56,6 +56,7 @@ The steps are listed below.
 | `units` | unit testbenches of engine, receive side, core, arbitration, result path, transmit side, encoder, line code, clocking, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
 | `tb` | the top-level testbench on every case, with the listed misses of `tb/top/known_misses.txt` |
 | `tb-four-state` | a short Icarus run that fails on any unknown output value |
+| `crossing-faults` | three small two-clock designs placed and routed, a status level registered before its synchronizer and a level and a Gray bus decoded ahead of theirs, which the crossing check must pass and refuse |
 | `synth-check` | synthesis of the whole top level, the check that no logic path joins two core regions, the crossing check of every path between clocks, and nextpnr packing |
 | `netlist-smoke` | the smoke case over the RGMII pins on the synthesized netlist with the simulation library of the installed yosys, with the listed misses of `tb/netlist/known_misses.txt` |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
