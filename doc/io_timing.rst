@@ -30,6 +30,12 @@ middle of the longest good run (specification section 4.4). The scan covers
 taps 0 to 112, which spans one unit interval while a tap is at least
 22.3 ps. The tap is taken as 25 ps (assumed), so a step is 400 ps.
 
+A lane keeps its word boundary from one step to the next and hunts for the
+comma again only after a bad step. A move that carries the sample across a
+bit edge slips the lane by one bit, so the next window sees no IDLE and
+that step is bad. A good run therefore never spans a bit edge, however
+clean the eye is.
+
 The eye budget of one lane is listed below. One unit interval at 400 Mb/s
 is 2,500 ps.
 
@@ -54,11 +60,11 @@ aperture of the I/O register at 200 MHz, which is not listed separately.
 The scan measures the window in whole steps, so the chosen delay lies off
 the middle of the window. It is off by at most half a step (200 ps) while
 the good run lies inside the scan range. When the window straddles the end
-of the range, the run is cut short and the error grows. A sweep of the eye
-position over one unit interval in 0.1 ps steps with the rule of the link
-receiver (``scripts/delay_scan.py 860``) gives a worst error of 230 ps for
-an 860 ps window. The margin on the nearer side of the window is listed
-below.
+of the range, or a bit edge cuts a wide window short, the error grows. A
+sweep of the eye position over one unit interval in 0.1 ps steps with the
+rule of the link receiver (``scripts/delay_scan.py 860``) gives a worst
+error of 230 ps for an 860 ps window. The margin on the nearer side of the
+window is listed below.
 
 ===================================================  ========  ==================
 Item                                                 ps        Source
@@ -68,6 +74,13 @@ worst placement error of the scan                    −230      ``delay_scan.py
 phase wander of a source after its scan              −150      assumed
 margin                                               50
 ===================================================  ========  ==================
+
+A cleaner source never leaves less. Swept over every window from 860 ps to
+a whole unit interval in 10 ps steps, at 1 ps resolution
+(``scripts/delay_scan.py --every 10 --resolution 1 860 2500``), the margin
+on the nearer side never falls below 200 ps, and it is at least 600 ps for
+every window of 1,900 ps or more. A jitter-free lane in simulation has a
+window of a whole unit interval.
 
 The margin is thin, and every term but the aperture is assumed, so the
 source jitter and the backplane must be measured before the figures can be

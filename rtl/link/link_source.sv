@@ -83,7 +83,7 @@ module link_source #(
   logic [2:0] step;
   logic       delay_load;
   logic [2:0] delay_move;
-  logic       hunt;
+  logic [2:0] hunt;
   logic       monitor;
 
   // ==========================================================================
@@ -107,7 +107,7 @@ module link_source #(
       .pin            (pins[l]),
       .delay_load     (delay_load),
       .delay_move     (delay_move[l]),
-      .hunt           (hunt),
+      .hunt           (hunt[l]),
       .monitor        (monitor),
       .period         (period),
       .code_valid     (code_valid[l]),
@@ -136,7 +136,9 @@ module link_source #(
   // Delay scan bookkeeping
   // ==========================================================================
   // Each lane keeps the longest run of good steps. The centre of the run is
-  // 16 * start + 8 * (length - 1) taps.
+  // 16 * start + 8 * (length - 1) taps. A lane hunts for the comma again
+  // only after a bad step, so a move across a bit edge leaves the next
+  // step misframed and bad, and no good run spans an edge.
   logic [2:0] window_bad;
   logic [2:0] window_idle;
   logic [2:0] run_start  [3];
@@ -420,7 +422,7 @@ module link_source #(
   always_ff @(posedge clk) begin
     delay_load <= 1'b0;
     delay_move <= 3'b000;
-    hunt       <= 1'b0;
+    hunt       <= 3'b000;
 
     if (rst || !enable) begin
       state <= S_OFF;
@@ -434,7 +436,7 @@ module link_source #(
 
         S_LOAD: begin
           delay_load <= 1'b1;
-          hunt       <= 1'b1;
+          hunt       <= 3'b111;
           step       <= 3'd0;
           timer      <= 10'd0;
           state      <= S_HUNT;
@@ -480,7 +482,7 @@ module link_source #(
         S_MOVE: begin
           delay_move <= {3{timer[0]}};
           if (timer == 10'(STEP_CYCLES - 1)) begin
-            hunt  <= 1'b1;
+            for (int l = 0; l < 3; l++) hunt[l] <= (run_length[l] == 4'd0);
             step  <= step + 3'd1;
             timer <= 10'd0;
             state <= S_HUNT;
@@ -501,7 +503,7 @@ module link_source #(
         S_SET_MOVE: begin
           for (int l = 0; l < 3; l++) delay_move[l] <= timer[0] && (timer[7:1] < centre[l]);
           if (timer == 10'(SET_CYCLES - 1)) begin
-            hunt  <= 1'b1;
+            hunt  <= 3'b111;
             timer <= 10'd0;
             state <= S_FINAL;
           end

@@ -31,12 +31,13 @@ PACKAGE = "tb/common/tb_line_code_pkg.sv"
 
 # test name -> (testbench top, plusarg test name or None, time limit in seconds)
 TESTS = {
-    "decoder": ("tb_link_decoder", None, 300),
-    "basic":   ("tb_link_side", "basic", 1800),
-    "errors":  ("tb_link_side", "errors", 1800),
-    "window":  ("tb_link_side", "window", 1800),
-    "loss":    ("tb_link_side", "loss", 1800),
-    "reset":   ("tb_link_side", "reset", 1800),
+    "decoder":    ("tb_link_decoder", None, 300),
+    "basic":      ("tb_link_side", "basic", 1800),
+    "errors":     ("tb_link_side", "errors", 1800),
+    "window":     ("tb_link_side", "window", 1800),
+    "loss":       ("tb_link_side", "loss", 1800),
+    "reset":      ("tb_link_side", "reset", 1800),
+    "scan":       ("tb_link_side", "scan", 1800),
 }
 
 # ============================================================================
@@ -89,6 +90,11 @@ PLANTS = {
         "assign read_rst   = core_rst || link_rst_seen;",
         "assign read_rst   = core_rst;",
         ["reset"]),
+    "hunt_every_step": (
+        "rtl/link/link_source.sv",
+        "for (int l = 0; l < 3; l++) hunt[l] <= (run_length[l] == 4'd0);",
+        "hunt <= 3'b111;",
+        ["scan"]),
 }
 
 

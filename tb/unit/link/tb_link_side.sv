@@ -500,6 +500,14 @@ module tb_link_side;
 
   always @(posedge link_clk) if (dut.g_source[2].source.early_pending) early_cycles++;
 
+  // Delay tap of every lane
+  int lane_taps [24];
+
+  for (genvar i = 0; i < 24; i++) begin : g_taps
+    always @(dut.g_source[i / 3].source.g_lane[i % 3].lane.input_delay.taps)
+      lane_taps[i] = dut.g_source[i / 3].source.g_lane[i % 3].lane.input_delay.taps;
+  end
+
   function automatic int gray_to_binary(input logic [7:0] gray);
     logic [7:0] value;
     value[7] = gray[7];
@@ -575,6 +583,7 @@ module tb_link_side;
     else if (test_name == "window") run_window();
     else if (test_name == "loss") run_loss();
     else if (test_name == "reset") run_reset();
+    else if (test_name == "scan") run_scan();
     else fail({"unknown test ", test_name});
     if (marks_seen == 0) fail("no MARK record seen");
 
@@ -842,6 +851,82 @@ module tb_link_side;
     checked_earlier = checked_total;
     wait_periods(8);
     if (checked_total - checked_earlier < 12) fail("records did not resume after the link reset");
+  endtask
+
+  // Delay scan of jitter-free lanes at 72 phases over one unit interval, in
+  // three rounds of 24 lanes. The samples are taken on rx_eclk edges at
+  // multiples of 2,500 ps, and every lane's bit edges must lie at least
+  // 150 ps from them at the chosen tap. Then the phase of every source
+  // wanders 150 ps each way without a code error or a loss.
+  task automatic run_scan();
+    real since;
+    int  counts [8];
+    int  transition;
+    int  nearest;
+    int  lane;
+    program_default();
+    for (int s = 0; s < 8; s++) begin
+      skew_symbols[s] = 1;
+      driven[s]       = 1'b1;
+    end
+    release_resets();
+
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        phase_ps[s] = 0.0;
+        for (int l = 0; l < 3; l++)
+          skew_ps[s][l] = real'((s + l) % 2) * 25000.0 + real'((round + 3 * (3 * s + l)) * UI_PS / 72);
+      end
+      wait_periods(1);
+      source_enable = 8'hFF;
+      since = $realtime;
+      wait_joined(8'hFF, since, $sformatf("round %0d", round));
+
+      nearest = UI_PS;
+      for (int s = 0; s < 8; s++) begin
+        for (int l = 0; l < 3; l++) begin
+          lane = 3 * s + l;
+          transition = (int'(skew_ps[s][l]) + 25 * lane_taps[lane]) % UI_PS;
+          if (transition < 150 || transition > UI_PS - 150)
+            fail($sformatf("lane %0d at %0d ps: tap %0d puts the bit edge %0d ps from a sample",
+                           lane, int'(skew_ps[s][l]) % UI_PS, lane_taps[lane],
+                           (transition < UI_PS / 2) ? transition : UI_PS - transition));
+          if (transition < nearest) nearest = transition;
+          if (UI_PS - transition < nearest) nearest = UI_PS - transition;
+        end
+      end
+      $display("%0t ps round %0d: nearest bit edge %0d ps from a sample", $time, round, nearest);
+
+      for (int s = 0; s < 8; s++) counts[s] = gray_to_binary(code_errors[8*s +: 8]);
+      wander_to(150.0);
+      wander_to(-150.0);
+      wander_to(0.0);
+      for (int s = 0; s < 8; s++) begin
+        if (gray_to_binary(code_errors[8*s +: 8]) != counts[s])
+          fail($sformatf("round %0d: %0d code errors on source %0d under wander", round,
+                         (gray_to_binary(code_errors[8*s +: 8]) - counts[s]) & 8'hFF, s));
+      end
+      source_enable = 8'h00;
+    end
+  endtask
+
+  // Moves every source's phase to the target in 10 ps steps 100 ns apart,
+  // and holds it for 4 us, failing on any source that leaves
+  task automatic wander_to(input real target);
+    logic [7:0] left;
+    left = 8'h00;
+    while (phase_ps[0] != target) begin
+      for (int s = 0; s < 8; s++) phase_ps[s] += (target > phase_ps[0]) ? 10.0 : -10.0;
+      repeat (10) begin
+        @(posedge link_clk);
+        left |= source_lost;
+      end
+    end
+    repeat (400) begin
+      @(posedge link_clk);
+      left |= source_lost;
+    end
+    if (left != 8'h00) fail($sformatf("sources %02h lost on the way to %0.0f ps of wander", left, target));
   endtask
 
 endmodule
