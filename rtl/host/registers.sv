@@ -199,7 +199,7 @@ module registers (
     .q   ({link_busy_host, timebase_host, applied_host, source_host})
   );
 
-  // one Gray step at most between two reg_clk edges, so each count crosses whole
+  // one Gray step at most per link_clk cycle, so each count crosses whole
   logic [63:0] code_gray_host;
 
   sync_bit #(.WIDTH(64)) code_error_sync (

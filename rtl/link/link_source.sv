@@ -665,21 +665,32 @@ module link_source #(
   // ==========================================================================
   // Code error count
   // ==========================================================================
-  // Symbols with a code error on any lane, at most one a cycle, counted
-  // from the deskew on. The count wraps and leaves in Gray code, so the
-  // register block can sample it with a plain synchronizer.
+  // Groups with a code error, up to one a lane in a cycle, counted from the
+  // deskew on. The count wraps and leaves in Gray code, and it steps at most
+  // once a cycle from a pending count, so the register block can sample it
+  // with a plain synchronizer. A lane is lost after 8 code errors in a
+  // period, which keeps a burst across a period boundary below 12 pending.
+  logic [1:0] code_error_new;
+  logic [3:0] code_error_pending;
   logic [7:0] code_error_count;
   logic [7:0] code_error_next;
 
+  assign code_error_new  = 2'(monitor && symbol_valid[0] && symbol_error[0]) +
+                           2'(monitor && symbol_valid[1] && symbol_error[1]) +
+                           2'(monitor && symbol_valid[2] && symbol_error[2]);
   assign code_error_next = code_error_count + 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      code_error_count <= 8'd0;
-      code_error_gray  <= 8'd0;
-    end else if (monitor && (|(symbol_valid & symbol_error))) begin
-      code_error_count <= code_error_next;
-      code_error_gray  <= code_error_next ^ (code_error_next >> 1);
+      code_error_pending <= 4'd0;
+      code_error_count   <= 8'd0;
+      code_error_gray    <= 8'd0;
+    end else begin
+      code_error_pending <= code_error_pending + 4'(code_error_new) - 4'(code_error_pending != 4'd0);
+      if (code_error_pending != 4'd0) begin
+        code_error_count <= code_error_next;
+        code_error_gray  <= code_error_next ^ (code_error_next >> 1);
+      end
     end
   end
 

@@ -38,6 +38,7 @@ TESTS = {
     "loss":       ("tb_link_side", "loss", 1800),
     "reset":      ("tb_link_side", "reset", 1800),
     "scan":       ("tb_link_side", "scan", 1800),
+    "code_count": ("tb_link_side", "code_count", 1800),
 }
 
 # ============================================================================
@@ -95,6 +96,11 @@ PLANTS = {
         "for (int l = 0; l < 3; l++) hunt[l] <= (run_length[l] == 4'd0);",
         "hunt <= 3'b111;",
         ["scan"]),
+    "code_error_per_cycle": (
+        "rtl/link/link_source.sv",
+        "code_error_pending <= code_error_pending + 4'(code_error_new)",
+        "code_error_pending <= code_error_pending + 4'(code_error_new != 2'd0)",
+        ["code_count"]),
 }
 
 

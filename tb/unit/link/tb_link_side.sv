@@ -133,6 +133,7 @@ module tb_link_side;
   int           error_symbol  [8][PERIODS];
   int           burst         [8][PERIODS];
   int           idle_error    [8][PERIODS];
+  logic [2:0]   idle_error_lanes [8][PERIODS];
   logic         jam           [8][PERIODS];
 
   real          phase_ps      [8];
@@ -172,6 +173,7 @@ module tb_link_side;
         error_symbol[s][k] = -1;
         burst[s][k]        = 0;
         idle_error[s][k]   = -1;
+        idle_error_lanes[s][k] = 3'b010;
         jam[s][k]          = 1'b0;
       end
     end
@@ -206,7 +208,7 @@ module tb_link_side;
       return eof_missing[source][k] ? {2'b01, 8'hBC} : {2'b01, 8'hFD};
     end
     if (lane == 0 && i >= SYMBOLS - burst[source][k]) return {2'b10, 8'h00};
-    if (lane == 1 && i == idle_error[source][k]) return {2'b10, 8'h00};
+    if (idle_error_lanes[source][k][lane] && i == idle_error[source][k]) return {2'b10, 8'h00};
     return {2'b01, 8'hBC};
   endfunction
 
@@ -500,6 +502,19 @@ module tb_link_side;
 
   always @(posedge link_clk) if (dut.g_source[2].source.early_pending) early_cycles++;
 
+  // A code error count moves by one Gray step at most in a cycle
+  logic [63:0] code_errors_last = 64'd0;
+
+  always @(posedge link_clk) begin
+    int changed;
+    for (int s = 0; s < 8; s++) begin
+      changed = 0;
+      for (int b = 0; b < 8; b++) changed += int'(code_errors[8*s + b] != code_errors_last[8*s + b]);
+      if (changed > 1) fail($sformatf("code error count of source %0d changes %0d bits at once", s, changed));
+    end
+    code_errors_last <= code_errors;
+  end
+
   // Delay tap of every lane
   int lane_taps [24];
 
@@ -584,6 +599,7 @@ module tb_link_side;
     else if (test_name == "loss") run_loss();
     else if (test_name == "reset") run_reset();
     else if (test_name == "scan") run_scan();
+    else if (test_name == "code_count") run_code_count();
     else fail({"unknown test ", test_name});
     if (marks_seen == 0) fail("no MARK record seen");
 
@@ -927,6 +943,48 @@ module tb_link_side;
       left |= source_lost;
     end
     if (left != 8'h00) fail($sformatf("sources %02h lost on the way to %0.0f ps of wander", left, target));
+  endtask
+
+  // All three lanes of a source send an invalid group at the same idle
+  // symbol, once in each of six periods. Source 3 has its lanes at one bit
+  // phase, so the groups fall into one cycle, and source 5 has them apart.
+  task automatic run_code_count();
+    real since;
+    int  k;
+    int  counts [8];
+    int  grown;
+    program_default();
+    setup_source(0, 101);
+    setup_source(5, 113);
+    for (int l = 0; l < 3; l++) skew_ps[3][l] = 50000.0 + 1234.0;
+    skew_symbols[3] = 2;
+    driven[3]       = 1'b1;
+    source_enable = 8'b0010_1001;
+    release_resets();
+    since = $realtime;
+    wait_joined(8'b0010_1001, since, "lock");
+    while (!offset_known) wait_periods(1);
+    wait_periods(2);
+    lost_events[3] = 0;
+    lost_events[5] = 0;
+
+    for (int s = 0; s < 8; s++) counts[s] = gray_to_binary(code_errors[8*s +: 8]);
+    k = int'(event_number) + period_offset + 3;
+    for (int n = 0; n < 6; n++) begin
+      for (int s = 3; s <= 5; s += 2) begin
+        idle_error[s][k + n]       = 70;
+        idle_error_lanes[s][k + n] = 3'b111;
+      end
+    end
+    while (int'(event_number) + period_offset < k + 8) wait_periods(1);
+
+    for (int s = 0; s < 8; s++) begin
+      grown = (gray_to_binary(code_errors[8*s +: 8]) - counts[s]) & 8'hFF;
+      $display("source %0d: code error count grew by %0d", s, grown);
+      if (grown != ((s == 3 || s == 5) ? 18 : 0)) fail($sformatf("source %0d code error count grew by %0d", s, grown));
+    end
+    if (lost_events[3] != 0 || lost_events[5] != 0) fail("a source with code errors was reported lost");
+    if (checked[3] < 10 || checked[5] < 10) fail("too few events checked");
   endtask
 
 endmodule
