@@ -894,6 +894,7 @@ module tb_link_side;
           skew_ps[s][l] = real'((s + l) % 2) * 25000.0 + real'((round + 3 * (3 * s + l)) * UI_PS / 72);
       end
       wait_periods(1);
+      @(negedge link_clk);
       source_enable = 8'hFF;
       since = $realtime;
       wait_joined(8'hFF, since, $sformatf("round %0d", round));
@@ -907,6 +908,9 @@ module tb_link_side;
             fail($sformatf("lane %0d at %0d ps: tap %0d puts the bit edge %0d ps from a sample",
                            lane, int'(skew_ps[s][l]) % UI_PS, lane_taps[lane],
                            (transition < UI_PS / 2) ? transition : UI_PS - transition));
+          if ($test$plusargs("verbose"))
+            $display("lane %0d at %0d ps: tap %0d, bit edge %0d ps after a sample", lane,
+                     int'(skew_ps[s][l]) % UI_PS, lane_taps[lane], transition);
           if (transition < nearest) nearest = transition;
           if (UI_PS - transition < nearest) nearest = UI_PS - transition;
         end
@@ -922,6 +926,11 @@ module tb_link_side;
           fail($sformatf("round %0d: %0d code errors on source %0d under wander", round,
                          (gray_to_binary(code_errors[8*s +: 8]) - counts[s]) & 8'hFF, s));
       end
+
+      // off just ahead of a t0, after the event's window has closed
+      do @(posedge link_clk); while (!t0);
+      repeat (195) @(posedge link_clk);
+      @(negedge link_clk);
       source_enable = 8'h00;
     end
   endtask
