@@ -83,7 +83,7 @@ module link_source #(
   logic [2:0] step;
   logic       delay_load;
   logic [2:0] delay_move;
-  logic       hunt;
+  logic [2:0] hunt;
   logic       monitor;
 
   // ==========================================================================
@@ -107,7 +107,7 @@ module link_source #(
       .pin            (pins[l]),
       .delay_load     (delay_load),
       .delay_move     (delay_move[l]),
-      .hunt           (hunt),
+      .hunt           (hunt[l]),
       .monitor        (monitor),
       .period         (period),
       .code_valid     (code_valid[l]),
@@ -136,7 +136,9 @@ module link_source #(
   // Delay scan bookkeeping
   // ==========================================================================
   // Each lane keeps the longest run of good steps. The centre of the run is
-  // 16 * start + 8 * (length - 1) taps.
+  // 16 * start + 8 * (length - 1) taps. A lane hunts for the comma again
+  // only after a bad step, so a move across a bit edge leaves the next
+  // step misframed and bad, and no good run spans an edge.
   logic [2:0] window_bad;
   logic [2:0] window_idle;
   logic [2:0] run_start  [3];
@@ -420,7 +422,7 @@ module link_source #(
   always_ff @(posedge clk) begin
     delay_load <= 1'b0;
     delay_move <= 3'b000;
-    hunt       <= 1'b0;
+    hunt       <= 3'b000;
 
     if (rst || !enable) begin
       state <= S_OFF;
@@ -434,7 +436,7 @@ module link_source #(
 
         S_LOAD: begin
           delay_load <= 1'b1;
-          hunt       <= 1'b1;
+          hunt       <= 3'b111;
           step       <= 3'd0;
           timer      <= 10'd0;
           state      <= S_HUNT;
@@ -480,7 +482,7 @@ module link_source #(
         S_MOVE: begin
           delay_move <= {3{timer[0]}};
           if (timer == 10'(STEP_CYCLES - 1)) begin
-            hunt  <= 1'b1;
+            for (int l = 0; l < 3; l++) hunt[l] <= (run_length[l] == 4'd0);
             step  <= step + 3'd1;
             timer <= 10'd0;
             state <= S_HUNT;
@@ -501,7 +503,7 @@ module link_source #(
         S_SET_MOVE: begin
           for (int l = 0; l < 3; l++) delay_move[l] <= timer[0] && (timer[7:1] < centre[l]);
           if (timer == 10'(SET_CYCLES - 1)) begin
-            hunt  <= 1'b1;
+            hunt  <= 3'b111;
             timer <= 10'd0;
             state <= S_FINAL;
           end
@@ -663,21 +665,32 @@ module link_source #(
   // ==========================================================================
   // Code error count
   // ==========================================================================
-  // Symbols with a code error on any lane, at most one a cycle, counted
-  // from the deskew on. The count wraps and leaves in Gray code, so the
-  // register block can sample it with a plain synchronizer.
+  // Groups with a code error, up to one a lane in a cycle, counted from the
+  // deskew on. The count wraps and leaves in Gray code, and it steps at most
+  // once a cycle from a pending count, so the register block can sample it
+  // with a plain synchronizer. A lane is lost after 8 code errors in a
+  // period, which keeps a burst across a period boundary below 12 pending.
+  logic [1:0] code_error_new;
+  logic [3:0] code_error_pending;
   logic [7:0] code_error_count;
   logic [7:0] code_error_next;
 
+  assign code_error_new  = 2'(monitor && symbol_valid[0] && symbol_error[0]) +
+                           2'(monitor && symbol_valid[1] && symbol_error[1]) +
+                           2'(monitor && symbol_valid[2] && symbol_error[2]);
   assign code_error_next = code_error_count + 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      code_error_count <= 8'd0;
-      code_error_gray  <= 8'd0;
-    end else if (monitor && (|(symbol_valid & symbol_error))) begin
-      code_error_count <= code_error_next;
-      code_error_gray  <= code_error_next ^ (code_error_next >> 1);
+      code_error_pending <= 4'd0;
+      code_error_count   <= 8'd0;
+      code_error_gray    <= 8'd0;
+    end else begin
+      code_error_pending <= code_error_pending + 4'(code_error_new) - 4'(code_error_pending != 4'd0);
+      if (code_error_pending != 4'd0) begin
+        code_error_count <= code_error_next;
+        code_error_gray  <= code_error_next ^ (code_error_next >> 1);
+      end
     end
   end
 

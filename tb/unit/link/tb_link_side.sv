@@ -133,6 +133,7 @@ module tb_link_side;
   int           error_symbol  [8][PERIODS];
   int           burst         [8][PERIODS];
   int           idle_error    [8][PERIODS];
+  logic [2:0]   idle_error_lanes [8][PERIODS];
   logic         jam           [8][PERIODS];
 
   real          phase_ps      [8];
@@ -172,6 +173,7 @@ module tb_link_side;
         error_symbol[s][k] = -1;
         burst[s][k]        = 0;
         idle_error[s][k]   = -1;
+        idle_error_lanes[s][k] = 3'b010;
         jam[s][k]          = 1'b0;
       end
     end
@@ -206,7 +208,7 @@ module tb_link_side;
       return eof_missing[source][k] ? {2'b01, 8'hBC} : {2'b01, 8'hFD};
     end
     if (lane == 0 && i >= SYMBOLS - burst[source][k]) return {2'b10, 8'h00};
-    if (lane == 1 && i == idle_error[source][k]) return {2'b10, 8'h00};
+    if (idle_error_lanes[source][k][lane] && i == idle_error[source][k]) return {2'b10, 8'h00};
     return {2'b01, 8'hBC};
   endfunction
 
@@ -500,6 +502,27 @@ module tb_link_side;
 
   always @(posedge link_clk) if (dut.g_source[2].source.early_pending) early_cycles++;
 
+  // A code error count moves by one Gray step at most in a cycle
+  logic [63:0] code_errors_last = 64'd0;
+
+  always @(posedge link_clk) begin
+    int changed;
+    for (int s = 0; s < 8; s++) begin
+      changed = 0;
+      for (int b = 0; b < 8; b++) changed += int'(code_errors[8*s + b] != code_errors_last[8*s + b]);
+      if (changed > 1) fail($sformatf("code error count of source %0d changes %0d bits at once", s, changed));
+    end
+    code_errors_last <= code_errors;
+  end
+
+  // Delay tap of every lane
+  int lane_taps [24];
+
+  for (genvar i = 0; i < 24; i++) begin : g_taps
+    always @(dut.g_source[i / 3].source.g_lane[i % 3].lane.input_delay.taps)
+      lane_taps[i] = dut.g_source[i / 3].source.g_lane[i % 3].lane.input_delay.taps;
+  end
+
   function automatic int gray_to_binary(input logic [7:0] gray);
     logic [7:0] value;
     value[7] = gray[7];
@@ -575,6 +598,8 @@ module tb_link_side;
     else if (test_name == "window") run_window();
     else if (test_name == "loss") run_loss();
     else if (test_name == "reset") run_reset();
+    else if (test_name == "scan") run_scan();
+    else if (test_name == "code_count") run_code_count();
     else fail({"unknown test ", test_name});
     if (marks_seen == 0) fail("no MARK record seen");
 
@@ -842,6 +867,133 @@ module tb_link_side;
     checked_earlier = checked_total;
     wait_periods(8);
     if (checked_total - checked_earlier < 12) fail("records did not resume after the link reset");
+  endtask
+
+  // Delay scan of jitter-free lanes at 72 phases over one unit interval, in
+  // three rounds of 24 lanes. The samples are taken on rx_eclk edges at
+  // multiples of 2,500 ps, and every lane's bit edges must lie at least
+  // 150 ps from them at the chosen tap. Then the phase of every source
+  // wanders 150 ps each way without a code error or a loss.
+  task automatic run_scan();
+    real since;
+    int  counts [8];
+    int  transition;
+    int  nearest;
+    int  lane;
+    program_default();
+    for (int s = 0; s < 8; s++) begin
+      skew_symbols[s] = 1;
+      driven[s]       = 1'b1;
+    end
+    release_resets();
+
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        phase_ps[s] = 0.0;
+        for (int l = 0; l < 3; l++)
+          skew_ps[s][l] = real'((s + l) % 2) * 25000.0 + real'((round + 3 * (3 * s + l)) * UI_PS / 72);
+      end
+      wait_periods(1);
+      @(negedge link_clk);
+      source_enable = 8'hFF;
+      since = $realtime;
+      wait_joined(8'hFF, since, $sformatf("round %0d", round));
+
+      nearest = UI_PS;
+      for (int s = 0; s < 8; s++) begin
+        for (int l = 0; l < 3; l++) begin
+          lane = 3 * s + l;
+          transition = (int'(skew_ps[s][l]) + 25 * lane_taps[lane]) % UI_PS;
+          if (transition < 150 || transition > UI_PS - 150)
+            fail($sformatf("lane %0d at %0d ps: tap %0d puts the bit edge %0d ps from a sample",
+                           lane, int'(skew_ps[s][l]) % UI_PS, lane_taps[lane],
+                           (transition < UI_PS / 2) ? transition : UI_PS - transition));
+          if ($test$plusargs("verbose"))
+            $display("lane %0d at %0d ps: tap %0d, bit edge %0d ps after a sample", lane,
+                     int'(skew_ps[s][l]) % UI_PS, lane_taps[lane], transition);
+          if (transition < nearest) nearest = transition;
+          if (UI_PS - transition < nearest) nearest = UI_PS - transition;
+        end
+      end
+      $display("%0t ps round %0d: nearest bit edge %0d ps from a sample", $time, round, nearest);
+
+      for (int s = 0; s < 8; s++) counts[s] = gray_to_binary(code_errors[8*s +: 8]);
+      wander_to(150.0);
+      wander_to(-150.0);
+      wander_to(0.0);
+      for (int s = 0; s < 8; s++) begin
+        if (gray_to_binary(code_errors[8*s +: 8]) != counts[s])
+          fail($sformatf("round %0d: %0d code errors on source %0d under wander", round,
+                         (gray_to_binary(code_errors[8*s +: 8]) - counts[s]) & 8'hFF, s));
+      end
+
+      // off just ahead of a t0, after the event's window has closed
+      do @(posedge link_clk); while (!t0);
+      repeat (195) @(posedge link_clk);
+      @(negedge link_clk);
+      source_enable = 8'h00;
+    end
+  endtask
+
+  // Moves every source's phase to the target in 10 ps steps 100 ns apart,
+  // and holds it for 4 us, failing on any source that leaves
+  task automatic wander_to(input real target);
+    logic [7:0] left;
+    left = 8'h00;
+    while (phase_ps[0] != target) begin
+      for (int s = 0; s < 8; s++) phase_ps[s] += (target > phase_ps[0]) ? 10.0 : -10.0;
+      repeat (10) begin
+        @(posedge link_clk);
+        left |= source_lost;
+      end
+    end
+    repeat (400) begin
+      @(posedge link_clk);
+      left |= source_lost;
+    end
+    if (left != 8'h00) fail($sformatf("sources %02h lost on the way to %0.0f ps of wander", left, target));
+  endtask
+
+  // All three lanes of a source send an invalid group at the same idle
+  // symbol, once in each of six periods. Source 3 has its lanes at one bit
+  // phase, so the groups fall into one cycle, and source 5 has them apart.
+  task automatic run_code_count();
+    real since;
+    int  k;
+    int  counts [8];
+    int  grown;
+    program_default();
+    setup_source(0, 101);
+    setup_source(5, 113);
+    for (int l = 0; l < 3; l++) skew_ps[3][l] = 50000.0 + 1234.0;
+    skew_symbols[3] = 2;
+    driven[3]       = 1'b1;
+    source_enable = 8'b0010_1001;
+    release_resets();
+    since = $realtime;
+    wait_joined(8'b0010_1001, since, "lock");
+    while (!offset_known) wait_periods(1);
+    wait_periods(2);
+    lost_events[3] = 0;
+    lost_events[5] = 0;
+
+    for (int s = 0; s < 8; s++) counts[s] = gray_to_binary(code_errors[8*s +: 8]);
+    k = int'(event_number) + period_offset + 3;
+    for (int n = 0; n < 6; n++) begin
+      for (int s = 3; s <= 5; s += 2) begin
+        idle_error[s][k + n]       = 70;
+        idle_error_lanes[s][k + n] = 3'b111;
+      end
+    end
+    while (int'(event_number) + period_offset < k + 8) wait_periods(1);
+
+    for (int s = 0; s < 8; s++) begin
+      grown = (gray_to_binary(code_errors[8*s +: 8]) - counts[s]) & 8'hFF;
+      $display("source %0d: code error count grew by %0d", s, grown);
+      if (grown != ((s == 3 || s == 5) ? 18 : 0)) fail($sformatf("source %0d code error count grew by %0d", s, grown));
+    end
+    if (lost_events[3] != 0 || lost_events[5] != 0) fail("a source with code errors was reported lost");
+    if (checked[3] < 10 || checked[5] < 10) fail("too few events checked");
   endtask
 
 endmodule
