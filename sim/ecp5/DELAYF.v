@@ -39,7 +39,16 @@ module DELAYF (
     end
   end
 
-  always @(A) Z <= #(taps * STEP_PS) A;
+  // Transport delay with every edge of A in flight, because a delay longer
+  // than a bit would otherwise lose edges in some simulators
+  task automatic transport(input reg value, input real delay);
+    #(delay) Z = value;
+  endtask
+
+  always begin
+    @(A);
+    fork transport(A, taps * STEP_PS); join_none
+  end
 
   assign CFLAG = (!DIRECTION && taps == 127) || (DIRECTION && taps == 0);
 
