@@ -236,6 +236,26 @@ def r16_late_start():
     return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
 
 
+def delay_scan():
+    # Ordinary events only, for the lanes' phase moves after the delay scan.
+    builder = CaseBuilder(36)
+    events = ordinary(builder, 10)
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+def relock_scan(loss_event=2, recovery_events=51, compared=8):
+    # Eight code errors on lane 0 of source 2 declare it lost while its lanes
+    # stay clean, so it relocks through a delay scan of its own. Comparison
+    # starts again with the first t0 after the 100 us that a source is given
+    # to relock.
+    builder = CaseBuilder(38)
+    first_compared = loss_event + recovery_events + 1
+    events = ordinary(builder, first_compared + compared, [6] * SOURCES)
+    events[loss_event].sources[2].code_errors = [(0, index) for index in range(3, 11)]
+    settings = case_settings(events, {0: Weights.random(0)})
+    return events, settings, PREAMBLE, ignore_lines(loss_event, first_compared - 1)
+
+
 CASE_WRITERS = {
     "smoke":                  smoke,
     "r1_bank_switch":         r1_bank_switch,
@@ -252,6 +272,8 @@ CASE_WRITERS = {
     "link_faults":            link_faults,
     "r16_silent_source":      r16_silent_source,
     "r16_late_start":         r16_late_start,
+    "delay_scan":             delay_scan,
+    "relock_scan":            relock_scan,
 }
 
 

@@ -68,6 +68,27 @@ TESTS = {
                                    plusargs=["+counters_probe"]),
 }
 
+# Delay scan margin. The lanes run without jitter or wander, and once every
+# source has joined, their phase moves 150 ps later and then 150 ps earlier
+# than at the scan. Every lane sits 1,251 ps after the bit grid in the first
+# test. Sweep run j puts source s at 3 + 52 j + 312 s ps, so the six runs
+# cover the unit interval in steps of 52 ps. In the relock test, code errors
+# declare source 2 lost in event 2, and the phase moves once the 100 us that
+# it is given to relock have passed. A lane's phase and the delay that
+# the scan sets add up to as much as 5.3 ns, which can add a cycle to the
+# latency from the pins, so these tests allow two.
+CLEAN_LANES = ["+jitter=0", "+wander=0", "+drift=0", "+phase_move=150", "+latency_cycles=2"]
+
+TESTS["delay_scan_1251"] = dict(case="delay_scan",
+                                plusargs=CLEAN_LANES + ["+phase_base=1251", "+phase_step=0"])
+for sweep in range(6):
+    TESTS[f"delay_scan_sweep_{sweep}"] = dict(
+        case="delay_scan",
+        plusargs=CLEAN_LANES + [f"+phase_base={3 + 52 * sweep}", "+phase_step=312"])
+TESTS["delay_scan_relock"] = dict(case="relock_scan",
+                                  plusargs=CLEAN_LANES + ["+phase_base=1251", "+phase_step=0",
+                                                          "+status_from=54"])
+
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {
     "tb_loopback":        dict(case="smoke"),
@@ -516,7 +537,7 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
 
     notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
              re.search(r"latency over|relock|busy status|slack from|first access|resumes|"
-                       r"block write|refused|builder", line)]
+                       r"block write|refused|builder|link status", line)]
     for line in notes:
         print(f"  {line}")
     for line in failures[:12]:

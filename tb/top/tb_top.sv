@@ -99,6 +99,8 @@ module tb_top;
   int     rgmii_period_ps = 8000;
   int     reset_hold_ps   = 200000;
   int     tx_skew_ps      = 0;
+  int     latency_cycles  = 1;
+  string  latency_within  = "one cycle";
   logic   busy_probe      = 1'b0;
   logic   host_path       = 1'b0;
   logic   builder_probe   = 1'b0;
@@ -144,6 +146,7 @@ module tb_top;
     void'($value$plusargs("rgmii_period=%d", rgmii_period_ps));
     void'($value$plusargs("reset_hold=%d", reset_hold_ps));
     void'($value$plusargs("tx_skew=%d", tx_skew_ps));
+    if ($value$plusargs("latency_cycles=%d", latency_cycles)) latency_within = $sformatf("%0d cycles", latency_cycles);
     busy_probe = $test$plusargs("busy_probe");
     host_path  = $test$plusargs("host_path");
     builder_probe = $test$plusargs("builder_probe");
@@ -270,6 +273,9 @@ module tb_top;
 
   initial rx_lane = 24'd0;
 
+  // A move of every lane's phase, made by the link status checks
+  int phase_shift_ps = 0;
+
   for (genvar s = 0; s < 8; s++) begin : source
     initial begin
       logic [35:0] fields;
@@ -309,12 +315,12 @@ module tb_top;
           end
         end
 
-        symbol_start[s][n % HISTORY] = base + n * SYMBOL_PS + $rtoi(wander);
+        symbol_start[s][n % HISTORY] = base + n * SYMBOL_PS + $rtoi(wander) + phase_shift_ps;
 
         for (int b = 0; b < 10; b++) begin
           // Jitter from a per-source congruential generator, so both
           // simulators send the same edges for the same seed.
-          when  = base + n * SYMBOL_PS + b * BIT_PS + $rtoi(wander);
+          when  = base + n * SYMBOL_PS + b * BIT_PS + $rtoi(wander) + phase_shift_ps;
           state = state * 1103515245 + 12345;
           if (jitter_ps > 0) when += $signed({1'b0, state[30:16]}) % (2 * jitter_ps + 1) - jitter_ps;
           if (when > $time) #(when - $time);
@@ -1337,8 +1343,8 @@ module tb_top;
       return;
     end
 
-    check(latency > LATENCY_PS - CYCLE_PS && latency < LATENCY_PS + CYCLE_PS,
-          $sformatf("event %0d: latency %0d ps, expected 12000000 ps within one cycle", k, latency));
+    check(latency > LATENCY_PS - latency_cycles * CYCLE_PS && latency < LATENCY_PS + latency_cycles * CYCLE_PS,
+          $sformatf("event %0d: latency %0d ps, expected 12000000 ps within %0s", k, latency, latency_within));
     if (slack >= 0) note($sformatf("event %0d: slack %0d ns from the commit to the header", k, slack / 1000));
     else note($sformatf("event %0d: no commit seen by the transmit side ahead of the header", k));
     if (builder_probe) builder_report(k, event_words[0][15:0], slack);
@@ -1623,6 +1629,7 @@ module tb_top;
 `endif
 
   `include "tb_host_path.svh"
+  `include "tb_link_status.svh"
 
   // ==========================================================================
   // End of run
