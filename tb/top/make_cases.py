@@ -13,7 +13,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from rouen_model.event import EVENT_SYMBOLS, SOURCES                      # noqa: E402
 from rouen_model.formats import NO_STUB                                   # noqa: E402
 from rouen_model.graph import stub_bank                                   # noqa: E402
-from rouen_model.vectors import CaseBuilder, case_settings, write_case    # noqa: E402
+from rouen_model.vectors import (ERROR_FLAG, IDLE, CaseBuilder, case_settings,  # noqa: E402
+                                 write_case)
 from rouen_model.weights import Weights                                   # noqa: E402
 
 GENERATOR = "tb/top/make_cases.py"
@@ -256,6 +257,36 @@ def relock_scan(loss_event=2, recovery_events=51, compared=8):
     return events, settings, PREAMBLE, ignore_lines(loss_event, first_compared - 1)
 
 
+def idle_code_errors():
+    builder = CaseBuilder(37)
+    events = ordinary(builder, 8, [8] * SOURCES)
+    return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
+
+
+# ============================================================================
+# Invalid groups on idle symbols
+# ============================================================================
+# The model plants code errors inside frames only, so these are added to the
+# written lanes, as the symbol and the lane columns. All three lanes of
+# source 3 send one at symbol 72 of events 1 to 6, where every lane is idle.
+IDLE_ERRORS = {
+    "idle_code_errors": [(symbol_of(PREAMBLE, k, 72), column)
+                         for k in range(1, 7) for column in range(9, 12)],
+}
+
+
+def plant_idle_errors(path, planted):
+    lines = path.read_text().splitlines()
+    rows = [index for index, line in enumerate(lines) if not line.startswith("#")]
+    for symbol, column in planted:
+        fields = lines[rows[symbol]].split()
+        if int(fields[column], 16) != IDLE:
+            raise ValueError(f"{path}: symbol {symbol} of lane {column} is {fields[column]}, not IDLE")
+        fields[column] = f"{IDLE | ERROR_FLAG:03x}"
+        lines[rows[symbol]] = " ".join(fields)
+    path.write_text("\n".join(lines) + "\n")
+
+
 CASE_WRITERS = {
     "smoke":                  smoke,
     "r1_bank_switch":         r1_bank_switch,
@@ -274,6 +305,7 @@ CASE_WRITERS = {
     "r16_late_start":         r16_late_start,
     "delay_scan":             delay_scan,
     "relock_scan":            relock_scan,
+    "idle_code_errors":       idle_code_errors,
 }
 
 
@@ -292,6 +324,8 @@ def main():
         events, settings, preamble, extra = CASE_WRITERS[name]()
         outputs = write_case(str(folder), events, settings, preamble, extra_config_lines=extra,
                              generator=GENERATOR)
+        if name in IDLE_ERRORS:
+            plant_idle_errors(folder / "lanes.txt", IDLE_ERRORS[name])
         tracks = sum(len(words) - 1 for words in outputs)
         print(f"{name:24s} {len(events):3d} events {tracks:4d} tracks  threshold {settings.threshold}")
     return 0

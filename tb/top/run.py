@@ -89,6 +89,9 @@ TESTS["delay_scan_relock"] = dict(case="relock_scan",
                                   plusargs=CLEAN_LANES + ["+phase_base=1251", "+phase_step=0",
                                                           "+status_from=54"])
 
+# CODE_ERRORS3 must count the invalid groups of all three lanes.
+TESTS["idle_code_errors"] = dict(case="idle_code_errors", plusargs=["+link_counters"])
+
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {
     "tb_loopback":        dict(case="smoke"),
