@@ -77,7 +77,7 @@ TESTS = {
 # it is given to relock have passed. A lane's phase and the delay that
 # the scan sets add up to as much as 5.3 ns, which can add a cycle to the
 # latency from the pins, so these tests allow two.
-CLEAN_LANES = ["+jitter=0", "+wander=0", "+drift=0", "+phase_move=150", "+latency_cycles=2"]
+CLEAN_LANES = ["+jitter=0", "+wander=0", "+drift=0", "+phase_move=150", "+latency_tolerance=2"]
 
 TESTS["delay_scan_1251"] = dict(case="delay_scan",
                                 plusargs=CLEAN_LANES + ["+phase_base=1251", "+phase_step=0"])
