@@ -181,22 +181,28 @@ A track word holds the candidate's track word T in bits 55:0 and its
 ------------
 
 The event timebase is a 200-cycle counter in ``link_clk``. Its zero is
-``t0``. The event number is a 16-bit counter that steps at every ``t0``.
+``t0``, the nominal arrival of the event's first input word at the pins.
+The event number is a 16-bit counter that steps at every ``t0``.
 
 Every source s has a nominal offset ``o[s]`` in ``link_clk`` cycles, 0 to
 40 (0 to 16 symbols), held in a host register that keeps its value across
 reference loss and link resets. The reset value is 0. The offsets must be
 written before the sources are enabled, and the earliest source must have
-offset 0, so that ``t0`` is the nominal arrival of the event's first
-input word.
+offset 0. A source whose frames start k symbols after ``t0`` is given
+``o[s] = ⌊5k / 2⌋``. Its nominal start is then ``o[s]`` cycles after
+``t0``, or ``o[s] + 0.5`` cycles when ``o[s]`` mod 5 is 2 (an odd number
+of symbols). Any other register value is taken as a start of exactly
+``o[s]`` cycles.
 
-The timebase is acquired at the first start of frame from any aligned
-source s, and ``t0`` is then that start of frame less ``o[s]``. The event
-of that first frame is event 0. Every later acquisition, after a lost
-reference or a link-domain reset, uses the same rule with whichever source
-aligns first, so ``t0`` never depends on which sources are present. A
-source that comes up late is measured against the same offsets and is
-never discarded for good.
+The start of a frame is the arrival of its SOF at the pins on the
+source's earliest lane, so lane skew does not move it. The timebase is
+acquired from the first frame that the collection stage sees from any
+aligned source s, and ``t0`` is then the start of that frame less the
+nominal start of s. The event of that first frame is event 0. Every later
+acquisition, after a lost reference or a link-domain reset, uses the same
+rule with whichever source aligns first, so ``t0`` never depends on which
+sources are present. A source that comes up late is measured against the
+same offsets and is never discarded for good.
 
 Only a source that has finished its relock, including one good frame, can
 acquire the timebase or join it. When two sources show a start of frame in
@@ -210,25 +216,28 @@ after power-up. No timebase is taken within 1,400 cycles of a link reset,
 so that every event of the old timebase has left or been dropped first.
 
 ``t0`` is quantized to the ``link_clk`` cycle in which the collection stage
-sees it. The receive pipeline from the pins to the end of that cycle is 14
-cycles for every lane (9 registers after the IDDRX2F, the gearbox and the
-deskew, with a spread of 13.7 to 14.5 cycles over the bit phase). The
-header of event k leaves the output pins 1,200 cycles after ``t0`` plus the
-capture phase of the transmit handoff, 2.5 ns to 7.5 ns (section 12.2), so
-the latency from the first input word is 12.00 µs within one ``link_clk``
+sees the start of frame of a source at offset 0 without lane skew. The
+acquiring frame is placed to the bit by its earliest lane, so every
+source, lane skew and offset register gives the same ``t0`` cycle. The
+receive pipeline from the pins to the end of that cycle is 14 cycles for
+every lane (9 registers after the IDDRX2F, the gearbox and the deskew,
+with a spread of 13.7 to 14.5 cycles over the bit phase). The header of
+event k leaves the output pins 1,200 cycles after ``t0`` plus the capture
+phase of the transmit handoff, 2.5 ns to 7.5 ns (section 12.2), so the
+latency from the first input word is 12.00 µs within one ``link_clk``
 cycle. It is the same for every event, and it stays the same across a
-relock while the sources' phases stay clear of the capture boundary of the
-cycle.
+relock, whichever source acquires, while the sources' phases stay clear of
+the capture boundary of the cycle.
 
 4.2 Collection Window
 ---------------------
 
-``t0`` is the instant at which the first bit of the reference start of
-frame reaches the pins. The collection stage sees a start of frame when
-the SOF symbol has been decoded, one symbol later plus the fixed receive
-pipeline, which is the same for every source. All window times below are
-counted at the collection stage input from the cycle in which it sees
-``t0``, so the receive pipeline cancels.
+``t0`` is the instant given in section 4.1. The collection stage sees a
+start of frame when the SOF symbol has been decoded on the source's latest
+lane, one symbol later plus the fixed receive pipeline, which is the same
+for every source. All window times below are counted at the collection
+stage input from the cycle in which it sees ``t0``, so the receive
+pipeline cancels.
 
 A frame of source s belongs to event k when its SOF is seen at most
 ``o[s] + 11`` cycles after ``t0``, the source's start-of-frame deadline. A

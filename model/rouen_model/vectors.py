@@ -122,17 +122,22 @@ def lane_stream(events, preamble=PREAMBLE, tail=TAIL):
 # Case folder
 # ============================================================================
 def check_acquisition(events, settings):
-    """The first frame of event 0 must give the model's t0 through its offset register."""
+    """The first frame of event 0 must give the model's t0 through its offset register.
+
+    The deskewed start decides which source acquires, and its earliest lane
+    gives t0.
+    """
     if not events:
         return
-    starts = {s: frame.start for s, frame in enumerate(events[0].sources)
+    frames = {s: frame for s, frame in enumerate(events[0].sources)
               if frame is not None and settings.enable >> s & 1 and not events[0].lost >> s & 1}
-    if not starts:
+    if not frames:
         raise ValueError("event 0 has no frame from an aligned, enabled source to take t0 from")
-    first = min(starts.values())
-    for s, start in starts.items():
-        if start == first and abs(settings.offsets[s] - 2.5 * start) > 1:
-            raise ValueError(f"source {s} starts event 0 at symbol {start} but its offset is "
+    first = min(frame.start for frame in frames.values())
+    for s, frame in frames.items():
+        earliest = frame.offset + min(frame.lane_skew)
+        if frame.start == first and abs(settings.offsets[s] - 2.5 * earliest) > 1:
+            raise ValueError(f"source {s} starts event 0 at symbol {earliest} but its offset is "
                              f"{settings.offsets[s]} cycles")
 
 
@@ -425,8 +430,10 @@ class CaseBuilder:
 
 def case_settings(events, weights, enable=0xFF, activations=None):
     settings = RunSettings(enable=enable, banks=weights, activations=activations or {})
+    # The register counts from the earliest lane of the source's first frame
     for s in range(SOURCES):
-        starts = [event.sources[s].start for event in events if event.sources[s] is not None]
+        frames = [event.sources[s] for event in events if event.sources[s] is not None]
+        starts = [frame.offset + min(frame.lane_skew) for frame in frames]
         settings.offsets[s] = min(nominal_offset(starts[0]), 40) if starts else 0
     settings.threshold = 0
     best = []

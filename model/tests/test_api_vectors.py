@@ -49,7 +49,7 @@ def test_round_trip(tmp_path, name):
 
 def test_lane_placement(tmp_path):
     event = EventInput(sources=[SourceFrame(3, cands(1), lane_skew=(0, 2, 1))] + [None] * 7, lost=0x80)
-    write_case(tmp_path, [event, event], RunSettings(offsets=[12] + [0] * 7, banks={0: Weights()}),
+    write_case(tmp_path, [event, event], RunSettings(offsets=[7] + [0] * 7, banks={0: Weights()}),
                preamble=100)
     rows = read_lanes(tmp_path / "lanes.txt")
     assert len(rows) == 100 + 2 * EVENT_SYMBOLS + 640
@@ -67,6 +67,10 @@ def test_writer_refusals(tmp_path):
         write_case(tmp_path, [long_frame, next_frame], settings)
     with pytest.raises(ValueError, match="offset"):
         write_case(tmp_path, [EventInput(sources=[SourceFrame(4, cands(1))] + [None] * 7)], settings)
+    skewed = EventInput(sources=[SourceFrame(0, cands(1), lane_skew=(2, 0, 1))] + [None] * 7)
+    with pytest.raises(ValueError, match="offset"):
+        write_case(tmp_path, [skewed], RunSettings(offsets=[5] + [0] * 7, banks={0: Weights()}))
+    write_case(tmp_path, [skewed], settings)
     with pytest.raises(ValueError, match="t0"):
         write_case(tmp_path, [EventInput()], settings)
 

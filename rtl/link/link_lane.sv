@@ -23,6 +23,7 @@ module link_lane (
   input  logic [7:0] symbol_data,
   input  logic       symbol_control,
   input  logic       symbol_error,
+  output logic       first_half,
   output logic       aligned,
   output logic       lost
 );
@@ -103,6 +104,12 @@ module link_lane (
       endcase
     end
   end
+
+  // Every symbol leaves the decoder 4 cycles after its group was framed.
+  // fill has then grown from r, the bits of the word after the group, to
+  // r + 6, so fill[3] marks a group that ended in the first half of its word.
+  // A slip would break this, but slips come only before alignment.
+  assign first_half = fill[3];
 
   logic comma;
 

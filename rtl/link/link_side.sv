@@ -56,6 +56,8 @@ module link_side (
 
   logic [7:0]   ready;
   logic [7:0]   sof;
+  logic [7:0]   offset_half;
+  logic [3:0]   sof_lag [SOURCES];
   logic [7:0]   present;
   logic [7:0]   late;
   logic [7:0]   lost;
@@ -80,6 +82,7 @@ module link_side (
       .eclk               (rx_eclk[s / 4]),
       .pins               (rx_lane[3*s +: 3]),
       .enable             (source_enable[s]),
+      .offset_half        (offset_half[s]),
       .period             (period),
       .t0                 (t0_now),
       .acquire            (acquire),
@@ -92,6 +95,7 @@ module link_side (
       .record_open        (collecting),
       .ready              (ready[s]),
       .sof                (sof[s]),
+      .sof_lag            (sof_lag[s]),
       .present            (present[s]),
       .late               (late[s]),
       .lost               (lost[s]),
@@ -112,10 +116,11 @@ module link_side (
   // ==========================================================================
   // Timebase
   // ==========================================================================
-  // t0 is counted at the collection input, where a SOF of offset o[s] finds
-  // the counter at o[s]. A SOF seen up to two cycles before t0 is held for
-  // the coming event, because the gearbox phase can show a source of offset
-  // 0 one cycle ahead of the reference.
+  // t0 is counted at the collection input, where the SOF of a source at
+  // offset o[s] without lane skew finds the counter at o[s]. A SOF seen up
+  // to two cycles before t0 is held for the coming event, because the
+  // gearbox phase can show a source of offset 0 one cycle ahead of the
+  // reference.
   localparam logic [7:0] CLOSE_PHASE = 8'(WINDOW_CLOSE);
   localparam int HOLD_OFF_CYCLES = 1400;
 
@@ -126,7 +131,8 @@ module link_side (
   logic [15:0] t0_number;
   logic        first_sof;
   logic [5:0]  first_offset;
-  logic [5:0]  acquire_offset;
+  logic [3:0]  first_lag;
+  logic [5:0]  acquire_phase;
   logic [10:0] hold_off;
   logic        held_off;
 
@@ -145,20 +151,34 @@ module link_side (
   always_comb begin
     first_sof    = 1'b0;
     first_offset = 6'd0;
+    first_lag    = 4'd0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (sof[s] && ready[s]) begin
         first_sof    = !valid && !acquire && !held_off;
         first_offset = nominal_offset[6*s +: 6];
+        first_lag    = sof_lag[s];
       end
     end
   end
 
-  // The timebase is taken one cycle after the first SOF, when the counter
-  // stands at o[s] + 1
+  // Offset registers that hold an odd number of symbols, rounded down by
+  // half a cycle
+  function automatic logic [63:0] half_table();
+    for (int value = 0; value < 64; value++) half_table[value] = (value % 5 == 2);
+  endfunction
+
+  localparam logic [63:0] HALF_CYCLE = half_table();
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_half
+    assign offset_half[s] = HALF_CYCLE[nominal_offset[6*s +: 6]];
+  end
+
+  // The timebase is taken one cycle after the first SOF. In the cycle of
+  // that SOF the counter stood at o[s] plus the source's lag.
   always_ff @(posedge link_clk) begin
     if (link_rst) acquire <= 1'b0;
     else acquire <= first_sof;
-    acquire_offset <= first_offset;
+    acquire_phase <= first_offset + 6'(first_lag);
   end
 
   // The window decodes are registered from the next phase, so that no
@@ -170,7 +190,7 @@ module link_side (
   logic        at_close;
 
   always_comb begin
-    if (acquire) phase_next = {2'b00, acquire_offset} + 8'd2;
+    if (acquire) phase_next = {2'b00, acquire_phase} + 8'd2;
     else if (phase == 8'(EVENT_CYCLES - 1)) phase_next = 8'd0;
     else phase_next = phase + 8'd1;
   end
@@ -236,7 +256,7 @@ module link_side (
       timebase_valid <= 1'b0;
     end else begin
       t0             <= t0_now;
-      t0_age         <= acquire ? acquire_offset + 6'd1 : 6'd0;
+      t0_age         <= acquire ? acquire_phase + 6'd1 : 6'd0;
       timebase_valid <= valid || acquire;
       if (t0_now) event_number <= t0_number;
     end

@@ -12,6 +12,7 @@ module link_source #(
   input  logic [2:0]   pins,
 
   input  logic         enable,
+  input  logic         offset_half,
   input  logic         period,
 
   // Timebase
@@ -28,6 +29,7 @@ module link_source #(
   // Frame events at the collection input
   output logic         ready,
   output logic         sof,
+  output logic [3:0]   sof_lag,
 
   // Event flags
   output logic         present,
@@ -95,6 +97,7 @@ module link_source #(
   logic [23:0] symbol_data;
   logic [2:0]  symbol_control;
   logic [2:0]  symbol_error;
+  logic [2:0]  lane_first_half;
   logic [2:0]  lane_aligned;
   logic [2:0]  lane_lost;
 
@@ -116,6 +119,7 @@ module link_source #(
       .symbol_data    (symbol_data[8*l +: 8]),
       .symbol_control (symbol_control[l]),
       .symbol_error   (symbol_error[l]),
+      .first_half     (lane_first_half[l]),
       .aligned        (lane_aligned[l]),
       .lost           (lane_lost[l])
     );
@@ -405,6 +409,45 @@ module link_source #(
 
   // Announced candidates up to 8 still due
   assign owes = (parse == P_HEAD0) || (parse == P_HEAD1) || ((parse == P_DATA) && (position < 8'd8));
+
+  // ==========================================================================
+  // Start-of-frame lag
+  // ==========================================================================
+  // sof_event waits in the deskew queues for the latest lane. In its cycle
+  // sof_lag holds the cycles by which the first lane decoded the SOF ahead
+  // of the latest one. One is added when the offset register dropped half a
+  // cycle and the first SOF group ended in the first half of its word,
+  // because the same group half a cycle earlier would have ended in the
+  // cycle before. The count starts at -2, so that the 3 cycles of queue and
+  // parser behind the latest lane drop out.
+  localparam logic [3:0] LAG_START = 4'hE;
+  localparam logic [3:0] LAG_LIMIT = 4'd10;
+
+  logic [2:0] lane_sof_decoded;
+  logic       half_late;
+  logic       lag_running;
+
+  // Of the control symbols that the decoder gives, only K27.7 has bit 1
+  // set. A SOF with a disparity error starts a count that runs out.
+  for (genvar l = 0; l < 3; l++) begin : g_sof_decoded
+    assign lane_sof_decoded[l] = symbol_valid[l] && symbol_control[l] && symbol_data[8*l + 1];
+  end
+
+  assign half_late = offset_half && |(lane_sof_decoded & lane_first_half);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lag_running <= 1'b0;
+    end else if (!lag_running) begin
+      if (|lane_sof_decoded) begin
+        lag_running <= 1'b1;
+        sof_lag     <= LAG_START + 4'(half_late);
+      end
+    end else begin
+      sof_lag <= sof_lag + 4'd1;
+      if (sof_event || (sof_lag == LAG_LIMIT)) lag_running <= 1'b0;
+    end
+  end
 
   // ==========================================================================
   // Link state

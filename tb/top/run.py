@@ -214,8 +214,8 @@ def prepare(case_dir, work, reference=None, lead_in=0):
                 words.write(f"{word:016x}\n")
             first += len(expected[k])
 
-    # The reference SOF of a source is that of its latest lane, the one the
-    # deskew waits for and the offset register counts from.
+    # The reference SOF of a source is that of its earliest lane, the one the
+    # offset register counts from.
     with open(work / "sof.mem", "w") as out:
         for k in range(events):
             start = preamble + SYMBOLS_PER_EVENT * k
@@ -227,7 +227,7 @@ def prepare(case_dir, work, reference=None, lead_in=0):
                     times = [n for n in range(start, min(start + REFERENCE_WINDOW, len(rows)))
                              if rows[n][column] & 0x7FF == SOF]
                     lanes.append(times[0] if times else None)
-                found.append(max(lanes) if None not in lanes else 0xFFFFFFFF)
+                found.append(min(lanes) if None not in lanes else 0xFFFFFFFF)
             out.write("".join(f"{symbol:08x}" for symbol in reversed(found)) + "\n")
 
     setup = []

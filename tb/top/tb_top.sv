@@ -1170,6 +1170,8 @@ module tb_top;
       symbol = sof_table[k][32 * s +: 32];
       if (symbol != 32'hFFFFFFFF) begin
         candidate = symbol_start[s][symbol % HISTORY] - offset_cycles[s] * CYCLE_PS;
+        // an odd number of symbols is held rounded down by half a cycle
+        if (offset_cycles[s] % 5 == 2) candidate -= CYCLE_PS / 2;
         if (best < 0 || candidate < best) best = candidate;
       end
     end

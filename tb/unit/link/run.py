@@ -37,6 +37,8 @@ TESTS = {
     "window":  ("tb_link_side", "window", 1800),
     "loss":    ("tb_link_side", "loss", 1800),
     "reset":   ("tb_link_side", "reset", 1800),
+    "acquire_skew": ("tb_link_side", "acquire_skew", 1800),
+    "acquire_half": ("tb_link_side", "acquire_half", 1800),
 }
 
 # ============================================================================
@@ -84,6 +86,21 @@ PLANTS = {
         "if ((idle_gap == IDLE_LIMIT) || (error_count == 4'd8)) lost <= 1'b1;",
         "if ((idle_gap == idle_state(161)) || (error_count == 4'd8)) lost <= 1'b1;",
         ["loss"]),
+    "lag_ignored": (
+        "rtl/link/link_side.sv",
+        "acquire_phase <= first_offset + 6'(first_lag);",
+        "acquire_phase <= first_offset;",
+        ["acquire_skew", "acquire_half"]),
+    "half_cycle_ignored": (
+        "rtl/link/link_source.sv",
+        "sof_lag     <= LAG_START + 4'(half_late);",
+        "sof_lag     <= LAG_START;",
+        ["acquire_half"]),
+    "first_half_bit": (
+        "rtl/link/link_lane.sv",
+        "assign first_half = fill[3];",
+        "assign first_half = fill[2];",
+        ["acquire_half"]),
     "record_reset": (
         "rtl/link/link_side.sv",
         "assign read_rst   = core_rst || link_rst_seen;",

@@ -10,11 +10,17 @@ module tb_link_side;
   import tb_line_code_pkg::*;
 
   localparam int  UI_PS        = 2500;
-  localparam int  PERIODS      = 400;
+  localparam int  PERIODS      = 480;
   localparam int  EVENTS       = 1024;
   localparam int  SYMBOLS      = 80;
   localparam int  REFERENCE    = 4;
   localparam real RELOCK_LIMIT = 100.0e6;
+
+  // The receive latency of an acquisition, from the nominal t0 at the pins
+  // to the t0 pulse, is 13.7 to 14.5 cycles over the bit phase, widened here
+  // for the wander and jitter of the testbench
+  localparam real LATENCY_MIN  = 13.6;
+  localparam real LATENCY_MAX  = 14.6;
 
   // ==========================================================================
   // Clocks and resets
@@ -244,6 +250,47 @@ module tb_link_side;
     end
   end
 
+  function automatic real earliest_skew(input int s);
+    real earliest;
+    earliest = skew_ps[s][0];
+    for (int l = 1; l < 3; l++) if (skew_ps[s][l] < earliest) earliest = skew_ps[s][l];
+    return earliest;
+  endfunction
+
+  // First bit of the SOF of source 0 on its earliest lane, in the period
+  // that holds `when`. Source 0 has offset 0 in every test, so this is the
+  // nominal t0 at the pins.
+  function automatic real nominal_t0(input real when);
+    int k;
+    k = int'($floor(when / 2.0e6));
+    return bit_time(0, 64'(k * SYMBOLS + frame_start[0][k]) * 10) + earliest_skew(0);
+  endfunction
+
+  // ==========================================================================
+  // Gearbox half flag
+  // ==========================================================================
+  // A symbol's first_half must show that its group left 2 or more bits of
+  // the word, as the gearbox framed it 4 cycles before the decoder gave it
+  int half_checks = 0;
+
+  for (genvar s = 0; s < 8; s++) begin : g_half
+    for (genvar l = 0; l < 3; l++) begin : g_lane
+      logic [3:0] framed = 4'd0;
+      logic [3:0] early  = 4'd0;
+
+      always @(posedge link_clk) begin
+        framed <= {framed[2:0], dut.g_source[s].source.g_lane[l].lane.code_valid};
+        early  <= {early[2:0], dut.g_source[s].source.g_lane[l].lane.fill >= 4'd2};
+        if (dut.g_source[s].source.monitor && dut.g_source[s].source.g_lane[l].lane.symbol_valid) begin
+          half_checks++;
+          if (!framed[3] || early[3] !== dut.g_source[s].source.g_lane[l].lane.first_half)
+            fail($sformatf("source %0d lane %0d: first_half %0b, group framed %0b with half %0b", s, l,
+                           dut.g_source[s].source.g_lane[l].lane.first_half, framed[3], early[3]));
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Record monitor
   // ==========================================================================
@@ -350,7 +397,8 @@ module tb_link_side;
 
   // Expected outcome of one source in one event, in whole symbols from t0 at
   // the pins: the frame is present when d is at most 68 and candidate p is
-  // kept when d + 9 + 6p is at most 69, d taken on the latest lane
+  // kept when d + 9 + 6p is at most 69, d taken on the latest lane. t0 is
+  // the start of source 0, which has offset 0 and a lane without skew.
   task automatic check_event(input int event_index, input logic [32:0] masks, input logic [63:0] slots,
                              input logic [63:0] marks);
     logic [7:0] present;
@@ -401,7 +449,7 @@ module tb_link_side;
 
       // Collection rules of the reference model, in pin symbols from t0, where
       // frame symbol i has arrived at d + i + 1 and the window ends at 69
-      d         = frame_start[s][k] + skew_symbols[s] - frame_start[0][k] - skew_symbols[0];
+      d         = frame_start[s][k] + skew_symbols[s] - frame_start[0][k];
       sent      = frame_sent[s][k];
       announced = frame_count[s][k];
       limit     = (announced > 8) ? 8 : announced;
@@ -464,8 +512,8 @@ module tb_link_side;
   // Timebase monitor
   // ==========================================================================
   real    last_t0_time = -1.0;
-  int     last_age     = 0;
   real    acquire_time = -1.0;
+  real    acquire_latency = 0.0;
   int     acquisitions = 0;
   int     last_number  = -1;
   int     resume_number = 0;
@@ -474,11 +522,12 @@ module tb_link_side;
     if (!link_rst && t0) begin
       if (t0_age != 6'd0) begin
         acquisitions++;
-        last_age = int'(t0_age);
         acquire_time = $realtime - real'(t0_age) * 10000.0;
+        acquire_latency = (acquire_time - nominal_t0(acquire_time)) / 10000.0;
         if (int'(event_number) != resume_number)
           fail($sformatf("acquisition with event number %0d, expected %0d", event_number, resume_number));
-        $display("%0t ps timebase acquired, t0 age %0d, event %0d", $time, t0_age, event_number);
+        $display("%0t ps timebase acquired, t0 age %0d, event %0d, receive latency %0.2f cycles",
+                 $time, t0_age, event_number, acquire_latency);
         last_t0_time = acquire_time;
       end else begin
         if (last_t0_time >= 0.0 && ($realtime - last_t0_time) != 2.0e6)
@@ -575,8 +624,11 @@ module tb_link_side;
     else if (test_name == "window") run_window();
     else if (test_name == "loss") run_loss();
     else if (test_name == "reset") run_reset();
+    else if (test_name == "acquire_skew") run_acquire_skew();
+    else if (test_name == "acquire_half") run_acquire_half();
     else fail({"unknown test ", test_name});
     if (marks_seen == 0) fail("no MARK record seen");
+    if (half_checks == 0) fail("first_half never checked");
 
     if (failures == 0) $display("PASS %s", test_name);
     else $display("FAIL %s with %0d errors", test_name, failures);
@@ -607,23 +659,11 @@ module tb_link_side;
     report_latency();
   endtask
 
-  // Receive latency, from the first bit of the reference source's
-  // SOF on its latest lane to the t0 pulse
+  // Receive latency, from the nominal t0 at the pins to the t0 pulse
   task automatic report_latency();
-    int   k;
-    real  sof_time;
-    real  latency;
-    real  latest;
-    if (!offset_known) return;
     @(posedge link_clk);
     while (!(t0 && t0_age == 6'd0)) @(posedge link_clk);
-    k = int'(event_number) + period_offset;
-    latest = skew_ps[0][0];
-    if (skew_ps[0][1] > latest) latest = skew_ps[0][1];
-    if (skew_ps[0][2] > latest) latest = skew_ps[0][2];
-    sof_time = bit_time(0, 64'(k * SYMBOLS + frame_start[0][k]) * 10) + latest;
-    latency  = ($realtime - sof_time) / 10000.0;
-    $display("receive latency %0.2f link_clk cycles", latency);
+    $display("receive latency %0.2f link_clk cycles", ($realtime - nominal_t0($realtime)) / 10000.0);
   endtask
 
   // Candidate, header, length and coding faults after both sources have
@@ -696,8 +736,9 @@ module tb_link_side;
     if (checked[0] < 20 || checked[1] < 20) fail("too few events checked");
   endtask
 
-  // Window close at start offsets 18 and 19 symbols, a SOF after the close,
-  // and a source of offset 0 whose SOF is seen one cycle before t0
+  // Window close with the latest lane 18 and 19 symbols after t0, a SOF
+  // after the close, and a source of offset 0 without lane skew whose SOF is
+  // seen one cycle before t0
   task automatic run_window();
     real since;
     program_default();
@@ -705,21 +746,23 @@ module tb_link_side;
       frame_count[1][k] = 8;
       frame_sent[1][k]  = 8;
       case (k % 4)
-        0: frame_start[1][k] = REFERENCE + 18;
-        1: frame_start[1][k] = REFERENCE + 19;
-        2: frame_start[1][k] = REFERENCE + 17;
+        0: frame_start[1][k] = REFERENCE + 16;
+        1: frame_start[1][k] = REFERENCE + 17;
+        2: frame_start[1][k] = REFERENCE + 15;
         default: frame_start[1][k] = REFERENCE;
       endcase
     end
     frame_start[1][120] = REFERENCE + 70;
     frame_count[1][120] = 0;
     frame_sent[1][120]  = 0;
-    frame_start[1][110] = REFERENCE + 21;
-    frame_start[1][111] = REFERENCE + 24;
+    frame_start[1][110] = REFERENCE + 19;
+    frame_start[1][111] = REFERENCE + 22;
     setup_source(0, 51);
     setup_source(1, 67);
     setup_source(2, 51);
-    phase_ps[2] = phase_ps[0] - 7500.0;
+    phase_ps[2]     = phase_ps[0] - 7500.0;
+    skew_symbols[2] = 0;
+    for (int l = 0; l < 3; l++) skew_ps[2][l] = earliest_skew(0);
     nominal_offset[6*1 +: 6] = 6'd40;
     source_enable = 8'b0000_0001;
     release_resets();
@@ -835,13 +878,125 @@ module tb_link_side;
     wait_joined(8'b0010_0000, since, "relock after link reset");
     while (acquisitions < 2 && $realtime - since < RELOCK_LIMIT) @(posedge link_clk);
     if (acquisitions != 2) fail($sformatf("%0d acquisitions", acquisitions));
-    if (last_age != 16) fail($sformatf("t0 age %0d at the acquisition by offset 15", last_age));
+    // nominal_t0 follows source 0, whose phase and lane skew differ from
+    // those of source 5 by up to 0.4 cycles
+    if (acquire_latency < LATENCY_MIN - 0.4 || acquire_latency > LATENCY_MAX + 0.4)
+      fail($sformatf("receive latency %0.2f cycles at the acquisition by offset 15", acquire_latency));
     source_enable = 8'b0010_0001;
     since = $realtime;
     wait_joined(8'b0010_0001, since, "offset 0 source after the new acquisition");
     checked_earlier = checked_total;
     wait_periods(8);
     if (checked_total - checked_earlier < 12) fail("records did not resume after the link reset");
+  endtask
+
+  // ==========================================================================
+  // Acquisition by either of two sources
+  // ==========================================================================
+  // Both sources move by one bit after each pair of rounds, so that the
+  // first SOF group ends at each of the 4 bits of a word. The bit edges come
+  // 200 ps before a sampling edge, which puts the eye centre at a delay of
+  // about 1.45 ns, in the middle of the scan range. With the centre near
+  // either end of the range the scan can take the neighbouring eye from one
+  // relock to the next, and t0 then moves by a cycle wherever it sits at a
+  // cycle boundary.
+  localparam real BASE_PHASE = 2300.0;
+
+  task automatic setup_lanes(input int s, input real skew0, input real skew1, input real skew2,
+                             input int symbols);
+    phase_ps[s]     = BASE_PHASE;
+    skew_ps[s][0]   = skew0;
+    skew_ps[s][1]   = skew1;
+    skew_ps[s][2]   = skew2;
+    skew_symbols[s] = symbols;
+    wander_ps[s]    = 150.0;
+    jitter_ps[s]    = 250.0;
+    driven[s]       = 1'b1;
+  endtask
+
+  // Source `first` takes the timebase alone after a link reset, then
+  // `second` joins and must be present with its candidates. Returns the
+  // time of t0 within the event period.
+  task automatic acquire_round(input int first, input int second, input real phase, output real grid);
+    real since;
+    int  acquired;
+    int  checked_earlier;
+    @(negedge link_clk);
+    link_rst      = 1'b1;
+    source_enable = 8'(1) << first;
+    phase_ps[0]   = phase;
+    phase_ps[1]   = phase;
+    repeat (50) @(negedge link_clk);
+    offset_known  = 1'b0;
+    cut_owed      = event_open;
+    event_open    = 1'b0;
+    current_event = -1;
+    last_t0_time  = -1.0;
+    if (last_number >= 0) resume_number = (last_number + 1) & 16'hFFFF;
+    last_number   = -1;
+    acquired      = acquisitions;
+    power_rst     = 1'b0;
+    core_rst      = 1'b0;
+    link_rst      = 1'b0;
+
+    since = $realtime;
+    while (acquisitions == acquired && $realtime - since < RELOCK_LIMIT) @(posedge link_clk);
+    if (acquisitions == acquired) begin
+      fail($sformatf("source %0d took no timebase", first));
+      grid = -1.0;
+      return;
+    end
+    grid = acquire_time - 2.0e6 * $floor(acquire_time / 2.0e6);
+    if (acquire_latency < LATENCY_MIN || acquire_latency > LATENCY_MAX)
+      fail($sformatf("acquisition by source %0d: receive latency %0.2f cycles", first, acquire_latency));
+
+    source_enable = 8'(1) << first | 8'(1) << second;
+    since = $realtime;
+    wait_joined(source_enable, since, $sformatf("source %0d after source %0d", second, first));
+    checked_earlier = checked[second];
+    wait_periods(4);
+    if (checked[second] - checked_earlier < 3)
+      fail($sformatf("source %0d: %0d events checked", second, checked[second] - checked_earlier));
+    for (int s = 0; s < 2; s++) begin
+      if (window_error_count[s] != 0) fail($sformatf("source %0d: %0d window errors", s, window_error_count[s]));
+      window_error_count[s] = 0;
+    end
+  endtask
+
+  // Each source takes the timebase in turn at four bit phases, and t0 must
+  // not move when the other one takes it
+  task automatic acquire_turns();
+    real grid_first;
+    real grid_second;
+    for (int step = 0; step < 4; step++) begin
+      acquire_round(0, 1, BASE_PHASE + 2500.0 * step, grid_first);
+      acquire_round(1, 0, BASE_PHASE + 2500.0 * step, grid_second);
+      $display("bit phase %0d: t0 at %0.0f ps and %0.0f ps in the period", step, grid_first, grid_second);
+      if (grid_first != grid_second)
+        fail($sformatf("bit phase %0d: t0 moves by %0.0f ps with the acquiring source", step,
+                       grid_second - grid_first));
+    end
+  endtask
+
+  // Source 0 has 2 symbols of skew on lane 2. Source 1 has none at the same
+  // offset, but its lane 2 comes one bit late, so that at one bit phase its
+  // lanes decode the SOF in two cycles.
+  task automatic run_acquire_skew();
+    program_default();
+    setup_lanes(0, 0.0, 0.0, 50000.0, 2);
+    setup_lanes(1, 0.0, 0.0, 2500.0, 0);
+    acquire_turns();
+  endtask
+
+  // Source 1 starts 3 symbols (7.5 cycles) after t0, held in its offset
+  // register as 7 cycles
+  task automatic run_acquire_half();
+    extra_start[1] = 3;
+    program_default();
+    setup_lanes(0, 0.0, 0.0, 0.0, 0);
+    setup_lanes(1, 0.0, 0.0, 0.0, 0);
+    nominal_offset[6*1 +: 6] = 6'd7;
+    acquire_turns();
   endtask
 
 endmodule
