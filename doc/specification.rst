@@ -1180,6 +1180,14 @@ A case with a reference loss compares no event whose ``t0`` comes within
 100 µs after the reference returns, because every source may take that long
 to relock. The testbench refuses to run a case that does.
 
+A test can make a source join a running timebase. The source holds its
+lanes still up to the ``t0`` of its join event and starts a frame in that
+period, and the testbench reads STATUS 8 symbols before that ``t0`` and
+requires TIMEBASE_VALID to be set. A test can also require every compared
+header to leave a given number of ``link_clk`` cycles after the nominal
+``t0``, which is 1,200 cycles when a skew-free source at offset 0 takes the
+timebase.
+
 10.3 Lane Symbols
 -----------------
 

@@ -22,9 +22,11 @@ REFERENCE_WINDOW  = 20
 RELOCK_SYMBOLS    = 4000
 SOF               = 0x1FB
 IDLE_FIELD        = 0x1BC
+HOLD_FIELD        = 0x400
+JOIN_LEAD         = 8
 
 SETUP_KIND  = dict(offset=1, enable=2, threshold=3, weight=4, activate=5)
-ACTION_KIND = dict(activate=5, write=6, reset=16, reference=32)
+ACTION_KIND = dict(activate=5, write=6, reset=16, reference=32, join=48)
 DOMAINS     = dict(link=0, tx=1, core=2, host=3)
 WRITE_STATUS    = dict(ok=0, busy=1)
 ACTIVATE_STATUS = dict(ok=0, refused=1)
@@ -189,7 +191,7 @@ def read_bank(path):
 # ============================================================================
 # Memory images for the testbench
 # ============================================================================
-def prepare(case_dir, work, reference=None, lead_in=0):
+def prepare(case_dir, work, reference=None, lead_in=0, joins=()):
     config   = read_config(case_dir / "config.txt")
     rows     = read_lanes(case_dir / "lanes.txt")
     expected = read_expected(case_dir / "expected.txt", config["events"])
@@ -291,6 +293,20 @@ def prepare(case_dir, work, reference=None, lead_in=0):
             if in_flight <= start <= symbol and k not in config["ignore"]:
                 raise CaseError(f"{case_dir}: event {k} meets the reference change at symbol "
                                 f"{symbol} but is compared")
+
+    # A joining source holds its lanes up to the t0 of its join event and
+    # starts a frame in that period. TIMEBASE_VALID is read 8 symbols ahead.
+    for source, k in joins:
+        start = preamble + SYMBOLS_PER_EVENT * k
+        if not (0 <= source < 8 and 0 < k < events):
+            raise CaseError(f"{case_dir}: join of source {source} at event {k}")
+        held = all(rows[start - 1][3 * source + lane] & HOLD_FIELD for lane in range(3))
+        sends = any(rows[n][3 * source] & 0x7FF == SOF
+                    for n in range(start, min(start + REFERENCE_WINDOW, len(rows))))
+        if not (held and sends):
+            raise CaseError(f"{case_dir}: source {source} does not hold its lanes up to event {k} "
+                            f"and send from it")
+        actions.append((start - JOIN_LEAD, 0, ACTION_KIND["join"], k << 8 | source))
     actions.sort(key=lambda action: action[:2])
 
     with open(work / "setup.mem", "w") as out:
@@ -473,7 +489,8 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
     case_dir = cases / test["case"]
     started = time.time()
     try:
-        plusargs = prepare(case_dir, folder, test.get("reference"), test.get("lead_in", 0))
+        plusargs = prepare(case_dir, folder, test.get("reference"), test.get("lead_in", 0),
+                           test.get("joins", ()))
     except CaseError as error:
         print(f"test {name}: FAILED, case cannot run: {error}")
         return 0, 1
@@ -516,7 +533,7 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
 
     notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
              re.search(r"latency over|relock|busy status|slack from|first access|resumes|"
-                       r"block write|refused|builder", line)]
+                       r"block write|refused|builder|joins at", line)]
     for line in notes:
         print(f"  {line}")
     for line in failures[:12]:

@@ -43,6 +43,7 @@ module tb_top;
   localparam int ACTION_WRITE        = 6;
   localparam int ACTION_RESET        = 16;
   localparam int ACTION_REFERENCE    = 32;
+  localparam int ACTION_JOIN         = 48;
 
   localparam int DOMAIN_LINK         = 0;
   localparam int DOMAIN_TX           = 1;
@@ -909,6 +910,8 @@ module tb_top;
           block_write(item[55:32]);
         end else if (kind >= ACTION_RESET && kind < ACTION_RESET + 4) begin
           domain_reset(kind - ACTION_RESET);
+        end else if (kind == ACTION_JOIN) begin
+          join_check(item[39:32], item[55:40]);
         end else if (kind == ACTION_REFERENCE) begin
           // Gate only while the reference is low.
           wait_until(($time / CYCLE_PS + 1) * CYCLE_PS + CYCLE_PS / 4);
@@ -1625,6 +1628,40 @@ module tb_top;
   `include "tb_host_path.svh"
 
   // ==========================================================================
+  // Sources that join a running timebase
+  // ==========================================================================
+  // A source that joins holds its lanes until its join event, so the
+  // timebase must already have been taken from the other sources when it
+  // starts to send.
+  localparam logic [19:0] STATUS_ADDRESS     = 20'h00008;
+  localparam int          TIMEBASE_VALID_BIT = 11;
+
+  task automatic join_check(input int source, input int k);
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic        answered;
+
+    register_access(1'b0, STATUS_ADDRESS, 32'd0, status, data, answered);
+    note($sformatf("source %0d joins at case event %0d: STATUS reads %08h", source, k, data));
+    check(answered && status == 2'd0 && data[TIMEBASE_VALID_BIT] === 1'b1,
+          $sformatf("source %0d starts to send at case event %0d: STATUS read answered %0d status %0d data %08h, expected TIMEBASE_VALID (bit %0d) set by the sources before it",
+                    source, k, answered, status, data, TIMEBASE_VALID_BIT));
+  endtask
+
+  // With +latency_cycles=N every compared event must leave N cycles after
+  // its nominal t0, whichever source took the timebase.
+  int     latency_cycles = -1;
+
+  initial void'($value$plusargs("latency_cycles=%d", latency_cycles));
+
+  task automatic check_latency_cycles();
+    if (latency_cycles < 0) return;
+    check(latency_events > 0 && cycles_min == latency_cycles && cycles_max == latency_cycles,
+          $sformatf("latency over %0d compared events: %0d to %0d cycles from the nominal t0, expected %0d, as with a skew-free source at offset 0 taking the timebase",
+                    latency_events, cycles_min, cycles_max, latency_cycles));
+  endtask
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
   initial begin : finish
@@ -1662,6 +1699,7 @@ module tb_top;
       check(cycles_min == cycles_max,
             $sformatf("latency in cycles varies from %0d to %0d", cycles_min, cycles_max));
     end
+    check_latency_cycles();
 
     if (slack_events > 0) begin
       note($sformatf("slack from commit to header over %0d events: at least %0d ns (event %0d)",
