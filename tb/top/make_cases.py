@@ -236,6 +236,80 @@ def r16_late_start():
     return events, case_settings(events, {0: Weights.random(0)}), PREAMBLE, []
 
 
+# ============================================================================
+# Timebase taken by one source of two
+# ============================================================================
+# Sources 0 and 1 alone are enabled and send, 8 candidates each. A source
+# that must not take the timebase holds its lanes still until the other one
+# has taken it, and run.py reads TIMEBASE_VALID before its lanes move again.
+# Every source may take 100 us to relock, so a source that has to take the
+# timebase alone after a relock is given that long, and a source that starts
+# to send is given that long before its events are compared.
+PAIR_ENABLE    = 0x03
+JOIN_EVENT     = 1
+RELOCK_PERIODS = 50
+
+
+def pair_events(builder, count, starts):
+    idle = [None] * (SOURCES - 2)
+    return [builder.event(starts + idle, [8, 8] + [0] * len(idle)) for _ in range(count)]
+
+
+def hold(events, source, first, count):
+    for event in events[first:first + count]:
+        event.lost |= 1 << source
+
+
+def t0_lane_skew(compared=6):
+    # Source 0 sends lane 2 two symbols late and takes the timebase alone.
+    # Source 1 is at the same offset without skew. Both offset registers
+    # are 0, because lanes 0 and 1 of source 0 arrive at t0.
+    builder = CaseBuilder(36)
+    first_compared = JOIN_EVENT + RELOCK_PERIODS
+    events = pair_events(builder, first_compared + compared, [0, 0])
+    for event in events:
+        event.sources[0].lane_skew = (0, 0, 2)
+    hold(events, 1, 0, JOIN_EVENT)
+    settings = case_settings(events, {0: Weights.random(0)}, enable=PAIR_ENABLE)
+    settings.offsets[0] = 0
+    return events, settings, PREAMBLE, ignore_lines(0, first_compared - 1)
+
+
+def odd_offset_events(seed, relock_event, compared):
+    # Source 1 starts 3 symbols after t0, 7.5 cycles, which its offset
+    # register holds as 7. Source 0 takes the timebase at power-up while
+    # source 1 holds its lanes, and source 1 takes it at the relock while
+    # source 0 holds its lanes.
+    builder = CaseBuilder(seed)
+    first_compared = relock_event + 2 * RELOCK_PERIODS
+    events = pair_events(builder, first_compared + compared, [0, 3])
+    hold(events, 1, 0, JOIN_EVENT)
+    hold(events, 0, relock_event, RELOCK_PERIODS)
+    settings = case_settings(events, {0: Weights.random(0)}, enable=PAIR_ENABLE)
+    return events, settings, first_compared
+
+
+def t0_odd_offset_link_reset(compared=6):
+    last_before = JOIN_EVENT + RELOCK_PERIODS + compared - 1
+    reset_event = last_before + IN_FLIGHT
+    events, settings, first_compared = odd_offset_events(38, reset_event + 1, compared)
+    extra = [f"reset link {symbol_of(PREAMBLE, reset_event, 20)}"]
+    extra += ignore_lines(0, JOIN_EVENT + RELOCK_PERIODS - 1)
+    extra += ignore_lines(last_before + 1, first_compared - 1)
+    return events, settings, PREAMBLE, extra
+
+
+def t0_odd_offset_reference_loss(compared=6, down_events=2):
+    # The reference goes at symbol 20 of the loss event for 2 periods, as
+    # run.py's entry for the case has it.
+    last_before = JOIN_EVENT + RELOCK_PERIODS + compared - 1
+    loss_event = last_before + IN_FLIGHT + 1
+    events, settings, first_compared = odd_offset_events(39, loss_event + down_events, compared)
+    extra = ignore_lines(0, JOIN_EVENT + RELOCK_PERIODS - 1)
+    extra += ignore_lines(last_before + 1, first_compared - 1)
+    return events, settings, PREAMBLE, extra
+
+
 CASE_WRITERS = {
     "smoke":                  smoke,
     "r1_bank_switch":         r1_bank_switch,
@@ -252,7 +326,14 @@ CASE_WRITERS = {
     "link_faults":            link_faults,
     "r16_silent_source":      r16_silent_source,
     "r16_late_start":         r16_late_start,
+    "t0_lane_skew":           t0_lane_skew,
+    "t0_odd_offset_link_reset": t0_odd_offset_link_reset,
+    "t0_odd_offset_reference_loss": t0_odd_offset_reference_loss,
 }
+
+# Cases whose acquiring source has lane skew, with an offset register that
+# counts from its lanes without skew, which the writer's t0 check refuses.
+SKEWED_ACQUIRERS = {"t0_lane_skew"}
 
 
 def main():
@@ -269,7 +350,7 @@ def main():
             continue
         events, settings, preamble, extra = CASE_WRITERS[name]()
         outputs = write_case(str(folder), events, settings, preamble, extra_config_lines=extra,
-                             generator=GENERATOR)
+                             generator=GENERATOR, check_t0=name not in SKEWED_ACQUIRERS)
         tracks = sum(len(words) - 1 for words in outputs)
         print(f"{name:24s} {len(events):3d} events {tracks:4d} tracks  threshold {settings.threshold}")
     return 0

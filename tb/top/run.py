@@ -70,6 +70,23 @@ TESTS = {
                                    plusargs=["+counters_probe"]),
 }
 
+# Timebase taken by a source with lane skew, or by one at an odd-symbol
+# offset after a relock. A join is a source and the case event from which
+# it sends, which must find TIMEBASE_VALID set. The headers must leave as
+# many cycles after the nominal t0 as in every test where a skew-free source
+# at offset 0 takes the timebase.
+SKEW_FREE_CYCLES = "+latency_cycles=1200"
+
+TESTS.update({
+    "t0_lane_skew":                 dict(case="t0_lane_skew", joins=[(1, 1)],
+                                         plusargs=[SKEW_FREE_CYCLES]),
+    "t0_odd_offset_link_reset":     dict(case="t0_odd_offset_link_reset", joins=[(1, 1), (0, 113)],
+                                         plusargs=[SKEW_FREE_CYCLES]),
+    "t0_odd_offset_reference_loss": dict(case="t0_odd_offset_reference_loss",
+                                         reference=(63, 20, 160), joins=[(1, 1), (0, 115)],
+                                         plusargs=[SKEW_FREE_CYCLES]),
+})
+
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {
     "tb_loopback":        dict(case="smoke"),
@@ -86,6 +103,13 @@ SELF_TESTS = {
                                           r"code error"],
                                must_fail_four_state=[r"unknown value on an output"]),
 }
+
+# The stand-in's STATUS reads 0, and its headers leave 1,200 cycles after t0.
+SELF_TESTS["tb_loopback_join"] = dict(case="t0_lane_skew", joins=[(1, 1)],
+                                      plusargs=["+latency_cycles=1201"],
+                                      must_fail=[r"source 1 starts to send at case event 1: .* expected "
+                                                 r"TIMEBASE_VALID",
+                                                 r"1200 to 1200 cycles from the nominal t0, expected 1201"])
 
 SHORT_TESTS = ["smoke"]
 
