@@ -22,9 +22,11 @@ REFERENCE_WINDOW  = 20
 RELOCK_SYMBOLS    = 4000
 SOF               = 0x1FB
 IDLE_FIELD        = 0x1BC
+HOLD_FIELD        = 0x400
+JOIN_LEAD         = 8
 
 SETUP_KIND  = dict(offset=1, enable=2, threshold=3, weight=4, activate=5)
-ACTION_KIND = dict(activate=5, write=6, reset=16, reference=32)
+ACTION_KIND = dict(activate=5, write=6, reset=16, reference=32, join=48)
 DOMAINS     = dict(link=0, tx=1, core=2, host=3)
 WRITE_STATUS    = dict(ok=0, busy=1)
 ACTIVATE_STATUS = dict(ok=0, refused=1)
@@ -92,6 +94,23 @@ TESTS["delay_scan_relock"] = dict(case="relock_scan",
 # CODE_ERRORS3 must count the invalid groups of all three lanes.
 TESTS["idle_code_errors"] = dict(case="idle_code_errors", plusargs=["+link_counters"])
 
+# Timebase taken by a source with lane skew, or by one at an odd-symbol
+# offset after a relock. A join is a source and the case event from which
+# it sends, which must find TIMEBASE_VALID set. The headers must leave as
+# many cycles after the nominal t0 as in every test where a skew-free source
+# at offset 0 takes the timebase.
+SKEW_FREE_CYCLES = "+latency_cycles=1200"
+
+TESTS.update({
+    "t0_lane_skew":                 dict(case="t0_lane_skew", joins=[(1, 1)],
+                                         plusargs=[SKEW_FREE_CYCLES]),
+    "t0_odd_offset_link_reset":     dict(case="t0_odd_offset_link_reset", joins=[(1, 1), (0, 113)],
+                                         plusargs=[SKEW_FREE_CYCLES]),
+    "t0_odd_offset_reference_loss": dict(case="t0_odd_offset_reference_loss",
+                                         reference=(63, 20, 160), joins=[(1, 1), (0, 115)],
+                                         plusargs=[SKEW_FREE_CYCLES]),
+})
+
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {
     "tb_loopback":        dict(case="smoke"),
@@ -108,6 +127,13 @@ SELF_TESTS = {
                                           r"code error"],
                                must_fail_four_state=[r"unknown value on an output"]),
 }
+
+# The stand-in's STATUS reads 0, and its headers leave 1,200 cycles after t0.
+SELF_TESTS["tb_loopback_join"] = dict(case="t0_lane_skew", joins=[(1, 1)],
+                                      plusargs=["+latency_cycles=1201"],
+                                      must_fail=[r"source 1 starts to send at case event 1: .* expected "
+                                                 r"TIMEBASE_VALID",
+                                                 r"1200 to 1200 cycles from the nominal t0, expected 1201"])
 
 SHORT_TESTS = ["smoke"]
 
@@ -213,7 +239,7 @@ def read_bank(path):
 # ============================================================================
 # Memory images for the testbench
 # ============================================================================
-def prepare(case_dir, work, reference=None, lead_in=0):
+def prepare(case_dir, work, reference=None, lead_in=0, joins=()):
     config   = read_config(case_dir / "config.txt")
     rows     = read_lanes(case_dir / "lanes.txt")
     expected = read_expected(case_dir / "expected.txt", config["events"])
@@ -315,6 +341,20 @@ def prepare(case_dir, work, reference=None, lead_in=0):
             if in_flight <= start <= symbol and k not in config["ignore"]:
                 raise CaseError(f"{case_dir}: event {k} meets the reference change at symbol "
                                 f"{symbol} but is compared")
+
+    # A joining source holds its lanes up to the t0 of its join event and
+    # starts a frame in that period. TIMEBASE_VALID is read 8 symbols ahead.
+    for source, k in joins:
+        start = preamble + SYMBOLS_PER_EVENT * k
+        if not (0 <= source < 8 and 0 < k < events):
+            raise CaseError(f"{case_dir}: join of source {source} at event {k}")
+        held = all(rows[start - 1][3 * source + lane] & HOLD_FIELD for lane in range(3))
+        sends = any(rows[n][3 * source] & 0x7FF == SOF
+                    for n in range(start, min(start + REFERENCE_WINDOW, len(rows))))
+        if not (held and sends):
+            raise CaseError(f"{case_dir}: source {source} does not hold its lanes up to event {k} "
+                            f"and send from it")
+        actions.append((start - JOIN_LEAD, 0, ACTION_KIND["join"], k << 8 | source))
     actions.sort(key=lambda action: action[:2])
 
     with open(work / "setup.mem", "w") as out:
@@ -497,7 +537,8 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
     case_dir = cases / test["case"]
     started = time.time()
     try:
-        plusargs = prepare(case_dir, folder, test.get("reference"), test.get("lead_in", 0))
+        plusargs = prepare(case_dir, folder, test.get("reference"), test.get("lead_in", 0),
+                           test.get("joins", ()))
     except CaseError as error:
         print(f"test {name}: FAILED, case cannot run: {error}")
         return 0, 1
@@ -540,7 +581,7 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
 
     notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
              re.search(r"latency over|relock|busy status|slack from|first access|resumes|"
-                       r"block write|refused|builder|link status", line)]
+                       r"block write|refused|builder|link status|joins at", line)]
     for line in notes:
         print(f"  {line}")
     for line in failures[:12]:
