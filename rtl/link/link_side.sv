@@ -58,6 +58,7 @@ module link_side (
   logic [7:0]   sof;
   logic [7:0]   offset_half;
   logic [3:0]   sof_lag [SOURCES];
+  logic [7:0]   sof_advance;
   logic [7:0]   present;
   logic [7:0]   late;
   logic [7:0]   lost;
@@ -96,6 +97,7 @@ module link_side (
       .ready              (ready[s]),
       .sof                (sof[s]),
       .sof_lag            (sof_lag[s]),
+      .sof_advance        (sof_advance[s]),
       .present            (present[s]),
       .late               (late[s]),
       .lost               (lost[s]),
@@ -132,7 +134,10 @@ module link_side (
   logic        first_sof;
   logic [5:0]  first_offset;
   logic [3:0]  first_lag;
+  logic        first_advance;
   logic [5:0]  acquire_phase;
+  logic        acquire_advance;
+  logic        send_advance;
   logic [10:0] hold_off;
   logic        held_off;
 
@@ -149,14 +154,16 @@ module link_side (
   end
 
   always_comb begin
-    first_sof    = 1'b0;
-    first_offset = 6'd0;
-    first_lag    = 4'd0;
+    first_sof     = 1'b0;
+    first_offset  = 6'd0;
+    first_lag     = 4'd0;
+    first_advance = 1'b0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (sof[s] && ready[s]) begin
-        first_sof    = !valid && !acquire && !held_off;
-        first_offset = nominal_offset[6*s +: 6];
-        first_lag    = sof_lag[s];
+        first_sof     = !valid && !acquire && !held_off;
+        first_offset  = nominal_offset[6*s +: 6];
+        first_lag     = sof_lag[s];
+        first_advance = sof_advance[s];
       end
     end
   end
@@ -178,7 +185,8 @@ module link_side (
   always_ff @(posedge link_clk) begin
     if (link_rst) acquire <= 1'b0;
     else acquire <= first_sof;
-    acquire_phase <= first_offset + 6'(first_lag);
+    acquire_phase   <= first_offset + 6'(first_lag);
+    acquire_advance <= first_advance;
   end
 
   // The window decodes are registered from the next phase, so that no
@@ -252,11 +260,13 @@ module link_side (
     if (link_rst) begin
       t0             <= 1'b0;
       t0_age         <= 6'd0;
+      send_advance   <= 1'b0;
       event_number   <= 16'd0;
       timebase_valid <= 1'b0;
     end else begin
       t0             <= t0_now;
-      t0_age         <= acquire ? acquire_phase + 6'd1 : 6'd0;
+      if (acquire) send_advance <= acquire_advance;
+      t0_age         <= acquire ? acquire_phase + 6'd1 + 6'(acquire_advance) : 6'(send_advance);
       timebase_valid <= valid || acquire;
       if (t0_now) event_number <= t0_number;
     end

@@ -30,6 +30,7 @@ module link_source #(
   output logic         ready,
   output logic         sof,
   output logic [3:0]   sof_lag,
+  output logic         sof_advance,
 
   // Event flags
   output logic         present,
@@ -422,10 +423,16 @@ module link_source #(
   // because the same group half a cycle earlier would have ended in the
   // cycle before. The count starts at -2, so that the 3 cycles of queue and
   // parser behind the latest lane drop out.
+  //
+  // t0 stands for a whole cycle of pin arrivals, and the header is sent a
+  // cycle earlier when the nominal start lies in the earlier half of it,
+  // so the latency from the pins spans one cycle centred on 12 us instead
+  // of reaching a cycle past it. sof_advance marks such a start.
   localparam logic [3:0] LAG_START = 4'hE;
   localparam logic [3:0] LAG_LIMIT = 4'd10;
 
   logic [2:0] lane_sof_decoded;
+  logic       first_early;
   logic       half_late;
   logic       lag_running;
 
@@ -435,7 +442,8 @@ module link_source #(
     assign lane_sof_decoded[l] = symbol_valid[l] && symbol_control[l] && symbol_data[8*l + 1];
   end
 
-  assign half_late = offset_half && |(lane_sof_decoded & lane_first_half);
+  assign first_early = |(lane_sof_decoded & lane_first_half);
+  assign half_late   = offset_half && first_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -444,6 +452,7 @@ module link_source #(
       if (|lane_sof_decoded) begin
         lag_running <= 1'b1;
         sof_lag     <= LAG_START + 4'(half_late);
+        sof_advance <= offset_half ^ first_early;
       end
     end else begin
       sof_lag <= sof_lag + 4'd1;

@@ -76,10 +76,8 @@ TESTS = {
 # test. Sweep run j puts source s at 3 + 52 j + 312 s ps, so the six runs
 # cover the unit interval in steps of 52 ps. In the relock test, code errors
 # declare source 2 lost in event 2, and the phase moves once the 100 us that
-# it is given to relock have passed. A lane's phase and the delay that
-# the scan sets add up to as much as 5.3 ns, which can add a cycle to the
-# latency from the pins, so these tests allow two.
-CLEAN_LANES = ["+jitter=0", "+wander=0", "+drift=0", "+phase_move=150", "+latency_tolerance=2"]
+# it is given to relock have passed.
+CLEAN_LANES = ["+jitter=0", "+wander=0", "+drift=0", "+phase_move=150"]
 
 TESTS["delay_scan_1251"] = dict(case="delay_scan",
                                 plusargs=CLEAN_LANES + ["+phase_base=1251", "+phase_step=0"])
@@ -110,6 +108,22 @@ TESTS.update({
                                          reference=(63, 20, 160), joins=[(1, 1), (0, 115)],
                                          plusargs=[SKEW_FREE_CYCLES]),
 })
+
+# Latency from the pins over one cycle of input phase. Every source sits at
+# one phase without jitter or wander, 625 ps to 9,375 ps after the bit grid
+# in steps of 1,250 ps. The last three put the transmit capture phase at
+# the ends of its range next to the phases where the latency is longest and
+# shortest.
+STILL_LANES = ["+jitter=0", "+wander=0", "+drift=0", "+phase_step=0"]
+
+for phase in range(625, 10000, 1250):
+    TESTS[f"latency_phase_{phase}"] = dict(case="smoke", plusargs=STILL_LANES + [f"+phase_base={phase}"])
+TESTS["latency_phase_6125_early"] = dict(case="smoke",
+                                         plusargs=STILL_LANES + ["+phase_base=6125", "+tx_skew=7500"])
+TESTS["latency_phase_1375_late"] = dict(case="smoke",
+                                        plusargs=STILL_LANES + ["+phase_base=1375", "+tx_skew=12500"])
+TESTS["latency_phase_6375_late"] = dict(case="smoke",
+                                        plusargs=STILL_LANES + ["+phase_base=6375", "+tx_skew=12500"])
 
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {

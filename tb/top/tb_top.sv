@@ -100,8 +100,6 @@ module tb_top;
   int     rgmii_period_ps = 8000;
   int     reset_hold_ps   = 200000;
   int     tx_skew_ps      = 0;
-  int     latency_tolerance  = 1;
-  string  latency_within  = "one cycle";
   logic   busy_probe      = 1'b0;
   logic   host_path       = 1'b0;
   logic   builder_probe   = 1'b0;
@@ -147,7 +145,6 @@ module tb_top;
     void'($value$plusargs("rgmii_period=%d", rgmii_period_ps));
     void'($value$plusargs("reset_hold=%d", reset_hold_ps));
     void'($value$plusargs("tx_skew=%d", tx_skew_ps));
-    if ($value$plusargs("latency_tolerance=%d", latency_tolerance)) latency_within = $sformatf("%0d cycles", latency_tolerance);
     busy_probe = $test$plusargs("busy_probe");
     host_path  = $test$plusargs("host_path");
     builder_probe = $test$plusargs("builder_probe");
@@ -1348,8 +1345,8 @@ module tb_top;
       return;
     end
 
-    check(latency > LATENCY_PS - latency_tolerance * CYCLE_PS && latency < LATENCY_PS + latency_tolerance * CYCLE_PS,
-          $sformatf("event %0d: latency %0d ps, expected 12000000 ps within %0s", k, latency, latency_within));
+    check(latency > LATENCY_PS - CYCLE_PS && latency < LATENCY_PS + CYCLE_PS,
+          $sformatf("event %0d: latency %0d ps, expected 12000000 ps within one cycle", k, latency));
     if (slack >= 0) note($sformatf("event %0d: slack %0d ns from the commit to the header", k, slack / 1000));
     else note($sformatf("event %0d: no commit seen by the transmit side ahead of the header", k));
     if (builder_probe) builder_report(k, event_words[0][15:0], slack);

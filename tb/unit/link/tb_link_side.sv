@@ -520,11 +520,19 @@ module tb_link_side;
   int     last_number  = -1;
   int     resume_number = 0;
 
+  // t0_age also carries the cycle by which the header is sent early, which
+  // is taken off here to time the collection's t0
+  logic valid_before = 1'b0;
+  int   collection_age;
+
+  always @(posedge link_clk) valid_before <= timebase_valid;
+
   always @(posedge link_clk) begin
     if (!link_rst && t0) begin
-      if (t0_age != 6'd0) begin
+      collection_age = int'(t0_age) - int'(dut.send_advance);
+      if (!valid_before) begin
         acquisitions++;
-        acquire_time = $realtime - real'(t0_age) * 10000.0;
+        acquire_time = $realtime - real'(collection_age) * 10000.0;
         acquire_latency = (acquire_time - nominal_t0(acquire_time)) / 10000.0;
         if (int'(event_number) != resume_number)
           fail($sformatf("acquisition with event number %0d, expected %0d", event_number, resume_number));
@@ -532,6 +540,7 @@ module tb_link_side;
                  $time, t0_age, event_number, acquire_latency);
         last_t0_time = acquire_time;
       end else begin
+        if (collection_age != 0) fail($sformatf("t0 age %0d at a t0 of the running timebase", t0_age));
         if (last_t0_time >= 0.0 && ($realtime - last_t0_time) != 2.0e6)
           fail($sformatf("t0 spacing %0.0f ps", $realtime - last_t0_time));
         if (last_number >= 0 && int'(event_number) != ((last_number + 1) & 16'hFFFF))
@@ -687,7 +696,7 @@ module tb_link_side;
   // Receive latency, from the nominal t0 at the pins to the t0 pulse
   task automatic report_latency();
     @(posedge link_clk);
-    while (!(t0 && t0_age == 6'd0)) @(posedge link_clk);
+    while (!(t0 && valid_before)) @(posedge link_clk);
     $display("receive latency %0.2f link_clk cycles", ($realtime - nominal_t0($realtime)) / 10000.0);
   endtask
 
