@@ -68,6 +68,16 @@ TESTS = {
                                    plusargs=["+counters_probe"]),
 }
 
+# Running disparity across the first grid move, with the input lanes at
+# phases spread over a symbol, each one at which the case passes its other
+# checks, and across the grid move after a relock.
+GRID_MOVE_PHASES = [500, 4000, 7000, 9500, 13000, 15000, 18000, 20500, 24000]
+
+for number, phase in enumerate(GRID_MOVE_PHASES, 1):
+    TESTS[f"grid_move_{phase}"] = dict(case="smoke", plusargs=[f"+phase_base={phase}", f"+seed={number}"])
+TESTS["grid_move_relock"] = dict(case="r3_reference_loss", reference=(8, 20, 160),
+                                 plusargs=["+phase_base=23000"])
+
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {
     "tb_loopback":        dict(case="smoke"),
@@ -84,6 +94,12 @@ SELF_TESTS = {
                                           r"code error"],
                                must_fail_four_state=[r"unknown value on an output"]),
 }
+
+# A symbol coded for the wrong disparity during the preamble, where the
+# slot checks let output faults pass.
+SELF_TESTS["tb_loopback_disparity"] = dict(
+    case="smoke", plusargs=["+loopback_disparity=1000"],
+    must_fail=[r"output lane 5: group [0-9a-f]{3} \(K28\.5 of RD[-+]\) is not valid for the running disparity"])
 
 SHORT_TESTS = ["smoke"]
 
@@ -516,7 +532,7 @@ def run_test(name, test, simulator, runner, timeout, extra, cases, coverage=Fals
 
     notes = [line for line in text.splitlines() if line.startswith("tb_top:") and
              re.search(r"latency over|relock|busy status|slack from|first access|resumes|"
-                       r"block write|refused|builder", line)]
+                       r"block write|refused|builder|running disparity", line)]
     for line in notes:
         print(f"  {line}")
     for line in failures[:12]:

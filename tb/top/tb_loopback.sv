@@ -217,6 +217,7 @@ module tb_loopback (
   int     short_event   = -1;
   int     code_event    = -1;
   longint unknown_at    = -1;
+  longint flip_symbol   = -1;
 
   initial begin
     void'($value$plusargs("loopback_corrupt=%d", corrupt_event));
@@ -225,6 +226,7 @@ module tb_loopback (
     void'($value$plusargs("loopback_short=%d", short_event));
     void'($value$plusargs("loopback_code=%d", code_event));
     void'($value$plusargs("loopback_unknown=%d", unknown_at));
+    void'($value$plusargs("loopback_disparity=%d", flip_symbol));
   end
 
   initial begin
@@ -262,6 +264,8 @@ module tb_loopback (
           end
         end
       end
+      // a symbol of lane 5 coded for the wrong running disparity
+      if (m == flip_symbol) disparity[5] = ~disparity[5];
       for (int l = 0; l < 8; l++) begin
         coded = encode(idle ? SYMBOL_IDLE : {1'b0, word[8 * l +: 8]}, disparity[l]);
         disparity[l] = coded[10];

@@ -994,6 +994,7 @@ module tb_top;
       while (next <= $time + BIT_PS / 2) next += BIT_PS;
       #(next - $time);
       take_bits(tx_lane, $time - BIT_PS / 2);
+      check_line_disparity(tx_lane);
     end
   end
 
@@ -1056,6 +1057,132 @@ module tb_top;
         take_slot(valid, control, data, bit_start - 9 * BIT_PS, 1'b0);
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Output lanes: running disparity
+  // ==========================================================================
+  // From the first comma at a symbol boundary on, every 10-bit group must be
+  // valid for the running disparity, while the output settles too. A group
+  // that fails just ahead of a comma at a new boundary is the symbol that the
+  // boundary move cut, so its verdict waits for the next group. The lanes are
+  // let go while the reference is missing and up to 0.1 us after the end of
+  // a transmit reset, and take the boundary and the disparity afresh from
+  // the next comma.
+  logic [9:0]  line_window   [8];
+  int          line_since    [8];
+  logic        line_aligned  [8];
+  logic        line_known    [8];
+  logic        line_rd       [8];
+  logic [39:0] line_history  [8];
+  int          line_groups   [8];
+  longint      line_comma_at [8];
+  logic        line_pending  [8];
+  string       line_failure  [8];
+  longint      line_released_at = 0;
+  int          line_checked     = 0;
+  int          line_errors      = 0;
+  int          line_moves       = 0;
+  int          line_cuts        = 0;
+
+  initial for (int l = 0; l < 8; l++) begin
+    line_window[l]   = 10'd0;
+    line_since[l]    = 0;
+    line_aligned[l]  = 1'b0;
+    line_known[l]    = 1'b0;
+    line_rd[l]       = 1'b0;
+    line_history[l]  = 40'd0;
+    line_groups[l]   = 0;
+    line_comma_at[l] = -1;
+    line_pending[l]  = 1'b0;
+  end
+
+  // a group as written in the code tables, with the disparity it is a code for
+  function automatic string group_name(input logic [9:0] group);
+    logic [11:0] entry;
+    string       name;
+    name = "";
+    for (int rd = 0; rd < 2; rd++) begin
+      entry = decode_table[{rd[0], group}];
+      if (entry[11]) begin
+        if (name != "") name = {name, " or "};
+        name = {name, $sformatf("%0s%0d.%0d of RD%0s", entry[8] ? "K" : "D", entry[4:0], entry[7:5],
+                                rd ? "+" : "-")};
+      end
+    end
+    if (name == "") name = "no code";
+    return name;
+  endfunction
+
+  task automatic line_report(input int l);
+    line_errors++;
+    check(1'b0, line_failure[l]);
+    line_pending[l] = 1'b0;
+  endtask
+
+  task automatic check_line_disparity(input logic [7:0] bits);
+    logic [11:0] entry;
+    logic [11:0] other;
+
+    if (`TB_TX_RST !== 1'b0 || !reference_on) line_released_at = $time + TX_PIPELINE_PS;
+
+    for (int l = 0; l < 8; l++) begin
+      line_window[l] = {bits[l] === 1'b1, line_window[l][9:1]};
+      line_since[l]++;
+
+      if ($time < line_released_at) begin
+        line_aligned[l] = 1'b0;
+        line_pending[l] = 1'b0;
+      end else begin
+        if (is_comma(line_window[l]) && (!line_aligned[l] || line_since[l] != 10)) begin
+          if (line_aligned[l]) line_moves++;
+          if (line_pending[l]) line_cuts++;
+          line_pending[l]  = 1'b0;
+          line_aligned[l]  = 1'b1;
+          line_known[l]    = 1'b0;
+          line_groups[l]   = 0;
+          line_comma_at[l] = $time;
+          line_since[l]    = 10;
+        end
+
+        if (line_aligned[l] && line_since[l] == 10) begin
+          line_since[l] = 0;
+          if (line_pending[l]) line_report(l);
+          entry = decode_table[{line_rd[l], line_window[l]}];
+          other = decode_table[{~line_rd[l], line_window[l]}];
+          if (!line_known[l] && !entry[11]) entry = other;
+          line_checked++;
+          if (entry[11]) begin
+            line_rd[l] = entry[10];
+          end else begin
+            line_pending[l] = 1'b1;
+            line_failure[l] = $sformatf("output lane %0d: group %03h (%0s) is not valid for the running disparity RD%0s, group %0d after the comma that set the symbol boundary %0d ns earlier, groups before it %03h %03h %03h %03h",
+                                        l, line_window[l], group_name(line_window[l]), line_rd[l] ? "+" : "-",
+                                        line_groups[l], ($time - line_comma_at[l]) / 1000,
+                                        line_history[l][39:30], line_history[l][29:20],
+                                        line_history[l][19:10], line_history[l][9:0]);
+            line_rd[l] = other[11] ? other[10] :
+                         ones(line_window[l], 10) > 5 ? 1'b1 :
+                         ones(line_window[l], 10) < 5 ? 1'b0 : line_rd[l];
+          end
+          line_known[l]   = 1'b1;
+          line_history[l] = {line_history[l][29:0], line_window[l]};
+          line_groups[l]++;
+        end
+      end
+    end
+  endtask
+
+  task automatic line_disparity_summary();
+    logic taken;
+    taken = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      if (line_pending[l]) line_report(l);
+      if (!line_aligned[l]) taken = 1'b0;
+    end
+    note($sformatf("running disparity: %0d groups checked, %0d not valid, %0d boundary moves, %0d groups cut by a move",
+                   line_checked, line_errors, line_moves, line_cuts));
+    check(taken, "running disparity: an output lane has no symbol boundary at the end of the run");
   endtask
 
   // ==========================================================================
@@ -1704,6 +1831,7 @@ module tb_top;
                      send_grants, age_margin_min, send_drops));
     end
 `endif
+    line_disparity_summary();
     note($sformatf("output words: %0d compared, %0d wrong, %0d missing, %0d compared events not seen, %0d incomplete headers",
                    words_compared, words_wrong, words_missing, missing, incomplete_headers));
     note($sformatf("%0d events seen, %0d before case event 0, %0d idle slots, %0d realignments, %0d code errors, %0d tolerated",
