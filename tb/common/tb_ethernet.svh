@@ -93,6 +93,32 @@
     end
   endtask
 
+  // IPv4 options placed behind the header that build_udp wrote, with the
+  // header length, total length and header checksum made good again
+  logic [7:0] option_tail [$];
+
+  task automatic add_ip_options(input logic [31:0] options);
+    logic [15:0] total;
+    logic [15:0] sum;
+
+    option_tail.delete();
+    while (frame.size() > 34) option_tail.push_front(frame.pop_back());
+    put32(options);
+    foreach (option_tail[i]) frame.push_back(option_tail[i]);
+
+    total     = {frame[16], frame[17]} + 16'd4;
+    frame[14] = 8'h46;
+    frame[16] = total[15:8];
+    frame[17] = total[7:0];
+    frame[24] = 8'h00;
+    frame[25] = 8'h00;
+    sum = 16'h0000;
+    for (int i = 14; i < 38; i += 2) sum = ones_add(sum, frame_word(i));
+    sum = ~sum;
+    frame[24] = sum[15:8];
+    frame[25] = sum[7:0];
+  endtask
+
   task automatic build_arp(input logic [47:0] destination_mac, input logic [47:0] source_mac,
                            input logic [15:0] operation, input logic [47:0] sender_mac,
                            input logic [31:0] sender_ip, input logic [47:0] target_mac,

@@ -78,6 +78,9 @@ for number, phase in enumerate(GRID_MOVE_PHASES, 1):
 TESTS["grid_move_relock"] = dict(case="r3_reference_loss", reference=(8, 20, 160),
                                  plusargs=["+phase_base=23000"])
 
+# IPv4 options in a register request
+TESTS["host_ip_options"] = dict(case="smoke", plusargs=["+host_path", "+host_options"], lead_in=3600)
+
 # Checks of the testbench itself, on a stand-in that echoes the expected words.
 SELF_TESTS = {
     "tb_loopback":        dict(case="smoke"),

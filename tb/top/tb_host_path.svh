@@ -45,6 +45,7 @@
   int          responses_taken = 0;
   int          replies_taken   = 0;
   int          host_retries    = 0;
+  int          frames_dropped  = 0;
 
   // A planted fault shows that the checks bite: +host_plant=identity expects
   // a wrong identity, +host_plant=fcs spoils the first request's FCS and
@@ -529,9 +530,86 @@
     answer_word(32'(frames_spoiled));
     answer_word(32'(responses_taken));
     answer_word(32'(responses_taken + replies_taken));
-    answer_word(32'd0);
+    answer_word(32'(frames_dropped));
     send_request("port counters");
     drain();
+  endtask
+
+  // ==========================================================================
+  // Register request with IPv4 options
+  // ==========================================================================
+  // With +host_options a THRESHOLD write goes out with an IPv4 header of six
+  // words (options 01 01 01 00, both checksums good). The board must drop it
+  // without a response, count it in HOST_FRAMES and HOST_DROPPED, and keep
+  // THRESHOLD.
+  localparam logic [31:0] IP_OPTIONS   = 32'h0101_0100;
+  localparam longint      DROP_WAIT_PS = 20000000;
+
+  logic host_options = 1'b0;
+
+  initial host_options = $test$plusargs("host_options");
+
+  // HOST_FRAMES to HOST_DROPPED and THRESHOLD
+  task automatic read_drop_state(input string name, output logic [4:0][31:0] counts,
+                                 output logic [31:0] threshold);
+    host_request();
+    request_command(BLOCK_READ, 8'd5, REG_HOST_FRAMES);
+    expect_command(BLOCK_READ, 8'd5, REG_HOST_FRAMES);
+    repeat (5) expect_open_word();
+    request_command(READ, 8'd1, REG_THRESHOLD);
+    expect_command(READ, 8'd1, REG_THRESHOLD);
+    expect_open_word();
+    send_request(name);
+    drain();
+    for (int i = 0; i < 5; i++) counts[i] = answer_word_at(12 + 4 * i);
+    threshold = answer_word_at(40);
+  endtask
+
+  task automatic options_request();
+    logic [4:0][31:0] counts_before;
+    logic [4:0][31:0] counts_after;
+    logic [31:0]      threshold;
+    logic [7:0]       written;
+    longint           sent_at;
+    int               answers;
+
+    read_drop_state("port counters before the IPv4 options request", counts_before, threshold);
+
+    written = threshold_value ^ 8'h5A;
+    request_begin(next_tag);
+    request_command(WRITE, 8'd1, REG_THRESHOLD);
+    request_word({24'd0, written});
+    build_udp(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, BOARD_PORT, next_tag, 16'h0000,
+              1, 16'h0000);
+    next_tag++;
+    add_ip_options(IP_OPTIONS);
+    finish_frame(32'd0);
+    phy_send(-1);
+    sent_at = $time;
+    frames_sent++;
+    frames_dropped++;
+
+    // A response that comes all the same is taken, so the later ones still
+    // line up with their requests.
+    wait_until(sent_at + DROP_WAIT_PS);
+    answers = frame_start.size() - responses_taken - replies_taken;
+    responses_taken += answers;
+    check(answers == 0,
+          $sformatf("IPv4 options request (IHL 6) writing THRESHOLD: %0d responses within %0d us, expected none, the request dropped",
+                    answers, DROP_WAIT_PS / 1000000));
+
+    read_drop_state("port counters after the IPv4 options request", counts_after, threshold);
+    note($sformatf("IPv4 options request: HOST_FRAMES %0d to %0d, HOST_DROPPED %0d to %0d, THRESHOLD %0d",
+                   counts_before[0], counts_after[0], counts_before[4], counts_after[4], threshold));
+    check(threshold == {24'd0, threshold_value},
+          $sformatf("IPv4 options request (IHL 6) writing %0d to THRESHOLD: THRESHOLD reads %0d after it, expected %0d unchanged",
+                    written, threshold, threshold_value));
+    check(counts_after[4] - counts_before[4] == 32'd1,
+          $sformatf("IPv4 options request (IHL 6) to BOARD_PORT: HOST_DROPPED grew by %0d, expected 1",
+                    counts_after[4] - counts_before[4]));
+    check(counts_after[0] - counts_before[0] == 32'd2,
+          $sformatf("IPv4 options request (IHL 6) to BOARD_PORT: HOST_FRAMES grew by %0d over it and the counter read after it, expected 2",
+                    counts_after[0] - counts_before[0]));
   endtask
 
   task automatic host_during_case();
@@ -554,6 +632,7 @@
     load_bank(~wanted_bank);
     note("standby bank loaded over the host port");
 
+    if (host_options) options_request();
     read_port_counters();
     check(preamble_errors == 0, $sformatf("host port: %0d preamble or TX_ER errors", preamble_errors));
     note($sformatf("host port: %0d frames sent, %0d responses, %0d repeated after busy",
