@@ -1066,9 +1066,11 @@ module tb_top;
   // valid for the running disparity, while the output settles too. A group
   // that fails just ahead of a comma at a new boundary is the symbol that the
   // boundary move cut, so its verdict waits for the next group. The lanes are
-  // let go while the reference is missing and up to 0.1 us after the end of
-  // a transmit reset, and take the boundary and the disparity afresh from
-  // the next comma.
+  // let go while the reference is missing or the tx_clk divider is without
+  // its phase (STATUS bit TX_ALIGNED), and up to 0.1 us after the end of a
+  // transmit reset, and take the boundary and the disparity afresh from the
+  // next comma. The netlist leaves the transmit reset before the divider is
+  // aligned, and its lanes stop for a while during the alignment.
   logic [9:0]  line_window   [8];
   int          line_since    [8];
   logic        line_aligned  [8];
@@ -1124,7 +1126,9 @@ module tb_top;
     logic [11:0] entry;
     logic [11:0] other;
 
-    if (`TB_TX_RST !== 1'b0 || !reference_on) line_released_at = $time + TX_PIPELINE_PS;
+    if (`TB_TX_RST !== 1'b0 || !reference_on || `TB_CLOCK_STATUS[5] !== 1'b1) begin
+      line_released_at = $time + TX_PIPELINE_PS;
+    end
 
     for (int l = 0; l < 8; l++) begin
       line_window[l] = {bits[l] === 1'b1, line_window[l][9:1]};
