@@ -41,11 +41,13 @@ UNITS = {
     "spy":      ("python3 tb/unit/spy/run.py", r"^run: passed"),
     "mdio":     ("python3 tb/unit/mdio/run.py", r"^PASS tb_mdio_master"),
     "host":     ("python3 tb/unit/host/run.py", r"^PASS host "),
-    "delayf":   (f"verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_delayf "
-                 f"-Mdir {BUILD}/delayf -o tb_delayf tb/unit/models/tb_delayf.sv sim/ecp5/DELAYF.v && "
-                 f"{BUILD}/delayf/tb_delayf && iverilog -g2012 -o {BUILD}/delayf.vvp -s tb_delayf "
-                 f"tb/unit/models/tb_delayf.sv sim/ecp5/DELAYF.v && vvp -n {BUILD}/delayf.vvp",
-                 r"^PASS tb_delayf(?:.|\n)*^PASS tb_delayf"),
+    "models":   (" && ".join(
+                     f"verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_{name} "
+                     f"-Mdir {BUILD}/models/{name} -o tb_{name} tb/unit/models/tb_{name}.sv sim/ecp5/{model}.v && "
+                     f"{BUILD}/models/{name}/tb_{name} && iverilog -g2012 -o {BUILD}/models/{name}.vvp "
+                     f"-s tb_{name} tb/unit/models/tb_{name}.sv sim/ecp5/{model}.v && vvp -n {BUILD}/models/{name}.vvp"
+                     for name, model in (("delayf", "DELAYF"), ("oddrx2f", "ODDRX2F"))),
+                 r"^PASS tb_delayf(?:.|\n)*^PASS tb_delayf(?:.|\n)*^PASS tb_oddrx2f(?:.|\n)*^PASS tb_oddrx2f"),
     "clocking": (f"iverilog -g2012 -o {BUILD}/clocking.vvp -s tb_clock_reset {COMMON} rtl/clocking/*.sv "
                  f"tb/unit/clocking/tb_clock_reset.sv sim/ecp5/*.v && vvp -n {BUILD}/clocking.vvp",
                  r"^PASS tb_clock_reset"),

@@ -35,6 +35,12 @@ module ODDRX2F (
     quarter   = 0.0;
   end
 
+  // Each later bit leaves from a process of its own, because several
+  // delayed assignments pending on Q can be merged by some simulators
+  task automatic bit_out(input reg value, input real delay);
+    #(delay) Q = value;
+  endtask
+
   always @(posedge SCLK) begin
     if (last_edge >= 0.0) quarter = ($realtime - last_edge) / 4.0;
     last_edge = $realtime;
@@ -47,9 +53,11 @@ module ODDRX2F (
       captured = {D3, D2, D1, D0};
       if (quarter > 0.0) begin
         Q <= leaving[0];
-        Q <= #(quarter)       leaving[1];
-        Q <= #(2.0 * quarter) leaving[2];
-        Q <= #(3.0 * quarter) leaving[3];
+        fork
+          bit_out(leaving[1], quarter);
+          bit_out(leaving[2], 2.0 * quarter);
+          bit_out(leaving[3], 3.0 * quarter);
+        join_none
       end
     end
   end

@@ -1069,9 +1069,11 @@ module tb_top;
   // Output lanes: running disparity
   // ==========================================================================
   // From the first comma at a symbol boundary on, every 10-bit group must be
-  // valid for the running disparity, while the output settles too. A group
-  // that fails just ahead of a comma at a new boundary is the symbol that the
-  // boundary move cut, so its verdict waits for the next group. The lanes are
+  // valid for the running disparity, while the output settles too. Up to two
+  // groups that fail just ahead of a comma at a new boundary are the symbols
+  // that the boundary move cut, so their verdict waits for the next group
+  // that passes or for a third that fails. A move by 6 bits, when the slot
+  // phase holds for a cycle, leaves two such groups. The lanes are
   // let go while the reference is missing or the tx_clk divider is without
   // its phase (STATUS bit TX_ALIGNED), and up to 0.1 us after the end of a
   // transmit reset, and take the boundary and the disparity afresh from the
@@ -1085,7 +1087,7 @@ module tb_top;
   logic [39:0] line_history  [8];
   int          line_groups   [8];
   longint      line_comma_at [8];
-  logic        line_pending  [8];
+  int          line_pending  [8];
   string       line_failure  [8];
   longint      line_released_at = 0;
   int          line_checked     = 0;
@@ -1102,7 +1104,7 @@ module tb_top;
     line_history[l]  = 40'd0;
     line_groups[l]   = 0;
     line_comma_at[l] = -1;
-    line_pending[l]  = 1'b0;
+    line_pending[l]  = 0;
   end
 
   // a group as written in the code tables, with the disparity it is a code for
@@ -1125,7 +1127,7 @@ module tb_top;
   task automatic line_report(input int l);
     line_errors++;
     check(1'b0, line_failure[l]);
-    line_pending[l] = 1'b0;
+    line_pending[l] = 0;
   endtask
 
   task automatic check_line_disparity(input logic [7:0] bits);
@@ -1142,12 +1144,12 @@ module tb_top;
 
       if ($time < line_released_at) begin
         line_aligned[l] = 1'b0;
-        line_pending[l] = 1'b0;
+        line_pending[l] = 0;
       end else begin
         if (is_comma(line_window[l]) && (!line_aligned[l] || line_since[l] != 10)) begin
           if (line_aligned[l]) line_moves++;
-          if (line_pending[l]) line_cuts++;
-          line_pending[l]  = 1'b0;
+          line_cuts += line_pending[l];
+          line_pending[l]  = 0;
           line_aligned[l]  = 1'b1;
           line_known[l]    = 1'b0;
           line_groups[l]   = 0;
@@ -1157,16 +1159,18 @@ module tb_top;
 
         if (line_aligned[l] && line_since[l] == 10) begin
           line_since[l] = 0;
-          if (line_pending[l]) line_report(l);
           entry = decode_table[{line_rd[l], line_window[l]}];
           other = decode_table[{~line_rd[l], line_window[l]}];
           if (!line_known[l] && !entry[11]) entry = other;
           line_checked++;
           if (entry[11]) begin
+            if (line_pending[l] != 0) line_report(l);
             line_rd[l] = entry[10];
+          end else if (line_pending[l] == 2) begin
+            line_report(l);
           end else begin
-            line_pending[l] = 1'b1;
-            line_failure[l] = $sformatf("output lane %0d: group %03h (%0s) is not valid for the running disparity RD%0s, group %0d after the comma that set the symbol boundary %0d ns earlier, groups before it %03h %03h %03h %03h",
+            line_pending[l]++;
+            if (line_pending[l] == 1) line_failure[l] = $sformatf("output lane %0d: group %03h (%0s) is not valid for the running disparity RD%0s, group %0d after the comma that set the symbol boundary %0d ns earlier, groups before it %03h %03h %03h %03h",
                                         l, line_window[l], group_name(line_window[l]), line_rd[l] ? "+" : "-",
                                         line_groups[l], ($time - line_comma_at[l]) / 1000,
                                         line_history[l][39:30], line_history[l][29:20],
@@ -1187,7 +1191,7 @@ module tb_top;
     logic taken;
     taken = 1'b1;
     for (int l = 0; l < 8; l++) begin
-      if (line_pending[l]) line_report(l);
+      if (line_pending[l] != 0) line_report(l);
       if (!line_aligned[l]) taken = 1'b0;
     end
     note($sformatf("running disparity: %0d groups checked, %0d not valid, %0d boundary moves, %0d groups cut by a move",

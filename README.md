@@ -53,7 +53,7 @@ The steps are listed below.
 | `lint` | Verilator `-Wall`, Icarus and yosys `read_slang` on the whole top level |
 | `constraints` | pin plan against the Trellis database, with its planted faults, and the input clocks |
 | `handoff` | the clocking, the `link_clk` to `tx_clk` handoff and the clock status into `reg_clk` placed and routed alone, checked against the window of the fixed phase and the crossing rules, and the same design with a planted `osc_clk` level decoded ahead of its synchronizer, which both crossing checks must refuse |
-| `units` | unit testbenches of engine, receive side, core, arbitration, result path, transmit side, encoder, line code, clocking, the input delay model, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
+| `units` | unit testbenches of engine, receive side, core, arbitration, result path, transmit side, encoder, line code, clocking, the input delay and output serializer models, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
 | `tb` | the top-level testbench on every case, with the listed misses of `tb/top/known_misses.txt` |
 | `tb-four-state` | a short Icarus run that fails on any unknown output value |
 | `crossing-faults` | three small two-clock designs placed and routed, a status level registered before its synchronizer and a level and a Gray bus decoded ahead of theirs, which the crossing check must pass and refuse |
