@@ -339,3 +339,99 @@ finding of the engine cases that came up while the revision was built.
        written until that level, seen in ``reg_clk``, has fallen.
      - engine unit case ``collision``, which measures the 241-cycle load
        bound; the activation time is not tested
+
+4 Port Probes
+=============
+
+After the closure round the design was probed at its ports and registers
+with cases that the earlier tests did not hold, and the crossing check was
+read against the netlist. The table below keeps those findings in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - A source with lane 2 two symbols late takes the timebase alone, and
+       a skew-free source at the same offset then joins. ``t0`` comes 5
+       cycles late, the second source is a window error and late in every
+       header, and the latency is 12,051.7 ns. A source at 3 symbols
+       (register 7) that takes the timebase after a relock moves the
+       latency by one cycle.
+     - serious
+     - The timebase is taken from the SOF of the acquiring source's
+       earliest lane, placed to the bit, less the nominal start, which
+       has half a cycle more for an offset register rounded down from an
+       odd number of symbols (specification section 4.1).
+     - top-level tests ``t0_lane_skew``, ``t0_odd_offset_link_reset`` and
+       ``t0_odd_offset_reference_loss``; link unit tests ``acquire_skew``
+       and ``acquire_half`` with three planted faults
+   * - R24
+     - Every source sits 1.5 to 2.3 ns after the bit grid. The delay scan
+       moves the sampling point past a word boundary, ``t0`` is counted
+       from the next cycle, and the latency is 12,010.2 to 12,011.2 ns,
+       more with the transmit capture phase late.
+     - serious
+     - The header is sent from one cycle before ``t0`` when the acquiring
+       frame's nominal start lies in the earlier half of the ``t0``
+       cycle, so the latency spans one cycle around 12 µs
+       (specification section 4.1).
+     - top-level tests ``latency_phase_625`` to ``latency_phase_9375``
+       and three at the ends of the capture range
+   * - R25
+     - Jitter-free lanes 1,251 ps after the bit grid. The delay scan
+       hunts for the comma again after every step, so a step across a bit
+       edge counts as good, the good run spans the edge, and the tap set
+       lies within 50 ps of it. A 50 ps move of the lanes loses every
+       source.
+     - serious
+     - A lane hunts again only after a bad step, so a move across an edge
+       leaves the next window misframed and bad (specification section
+       4.4, I/O timing document section 1.1).
+     - top-level tests ``delay_scan_1251``, ``delay_scan_sweep_0`` to
+       ``_5`` and ``delay_scan_relock``; link unit test ``scan``; the
+       input delay model's unit test, which found that the model lost
+       edges under Verilator at delays above one bit
+   * - R26
+     - The output grid moves at the first timebase. The symbol cut by the
+       move has already advanced the lane's running disparity, so two
+       K28.5 of RD- follow each other.
+     - minor
+     - Each transmit lane keeps the disparity after each of its two
+       symbols, and each symbol is encoded from that of the symbol before
+       it on the line.
+     - top-level tests ``grid_move_*`` and the running-disparity check of
+       every output lane in every test; transmit unit test
+   * - R27
+     - All three lanes of a source send an invalid group in the same idle
+       symbol. CODE_ERRORS counts one.
+     - minor
+     - Every errored group counts, through a pending count that steps the
+       Gray-coded total once a cycle.
+     - top-level test ``idle_code_errors``; link unit test ``code_count``
+   * - R28
+     - A register request with IHL 6 is not counted in HOST_DROPPED,
+       because the UDP port is read at fixed offsets.
+     - minor
+     - The port is read behind the IPv4 options, so the request is
+       recognised and dropped (interface document, section 6.2).
+     - top-level test ``host_ip_options``; host unit case and planted
+       fault
+   * - R29
+     - The crossing check bounds only nets from a register's output, so a
+       level decoded by logic ahead of a synchronizer passes. Four status
+       groups crossed into ``reg_clk`` that way.
+     - serious
+     - The levels are registered in their own domains, and both crossing
+       checks follow every path between clocks through logic and fail on
+       any but a FIFO word read (specification section 12.2).
+     - ``make crossing-faults`` and the planted path of ``make handoff``;
+       the netlist crossing check in ``make synth-check``; the routed
+       check is run on the handoff design only, because the whole design
+       does not route

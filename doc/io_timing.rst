@@ -102,7 +102,7 @@ Item                                                 symbols   Source
 lane skew at the pins                                2.00      specification 2.2
 difference of the delay settings, 0 to 112 taps      0.11      2.8 ns
 (2.8 ns)
-gearbox phase, 13.7 to 14.5 ``link_clk`` cycles      0.32      specification 4.1
+gearbox phase, up to 0.8 ``link_clk`` cycles         0.32      4 bits a cycle
 total                                                2.43
 ===================================================  ========  ==================
 

@@ -225,15 +225,21 @@ so that every event of the old timebase has left or been dropped first.
 sees the start of frame of a source at offset 0 without lane skew. The
 acquiring frame is placed to the bit by its earliest lane, so every
 source, lane skew and offset register gives the same ``t0`` cycle. The
-receive pipeline from the pins to the end of that cycle is 14 cycles for
-every lane (9 registers after the IDDRX2F, the gearbox and the deskew,
-with a spread of 13.7 to 14.5 cycles over the bit phase). The header of
-event k leaves the output pins 1,200 cycles after ``t0`` plus the capture
-phase of the transmit handoff, 2.5 ns to 7.5 ns (section 12.2), so the
-latency from the first input word is 12.00 µs within one ``link_clk``
-cycle. It is the same for every event, and it stays the same across a
+receive pipeline from the pins to the end of that cycle is 14 cycles (9
+registers after the IDDRX2F, the gearbox and the deskew) plus the input
+delay that the scan sets, up to 3.2 ns, so one ``t0`` cycle holds a whole
+cycle of pin phases. The acquisition also notes whether the nominal start
+lies in the earlier half of that cycle, which is when the first SOF group
+of the earliest lane ended in the first half of its word, or in the
+second half for an offset register with half a cycle. The transmit side
+then counts from one cycle before ``t0``, and the header of event k leaves
+the output pins 1,200 cycles after that point plus the capture phase of
+the transmit handoff, 2.5 ns to 7.5 ns (section 12.2). The latency from
+the first input word therefore spans one cycle around 12.00 µs over the
+input phase and stays within one ``link_clk`` cycle of it over the capture
+range. It is the same for every event, and it stays the same across a
 relock, whichever source acquires, while the sources' phases stay clear of
-the capture boundary of the cycle.
+the point where ``t0`` steps by a cycle.
 
 4.2 Collection Window
 ---------------------
