@@ -17,33 +17,28 @@ module ODDRX2F (
 
   parameter GSR = "ENABLED";
 
-  // D0 to D3 are taken on a rising SCLK edge and leave on Q at the next rising
-  // SCLK edge, D0 first, one bit per half ECLK period. The one-cycle latency
-  // is an assumed figure. The bit times are placed from the measured SCLK
-  // period, so the model needs two SCLK edges before Q starts.
+  // D0 to D3 are taken on a rising SCLK edge and leave on Q from the next
+  // rising SCLK edge, D0 first and each later bit on the next ECLK edge, so
+  // the bit times follow ECLK. The one-cycle latency is an assumed figure.
+  // Each cycle's later bits leave from a process of their own, because
+  // delayed assignments pending on Q can be merged by some simulators.
 
   reg [3:0] captured;
   reg [3:0] leaving;
-  real      last_edge;
-  real      quarter;
 
   initial begin
-    Q         = 1'b0;
-    captured  = 4'b0;
-    leaving   = 4'b0;
-    last_edge = -1.0;
-    quarter   = 0.0;
+    Q        = 1'b0;
+    captured = 4'b0;
+    leaving  = 4'b0;
   end
 
-  // Each later bit leaves from a process of its own, because several
-  // delayed assignments pending on Q can be merged by some simulators
-  task automatic bit_out(input reg value, input real delay);
-    #(delay) Q = value;
+  task automatic send_rest(input reg [3:0] bits);
+    @(ECLK) Q = bits[1];
+    @(ECLK) Q = bits[2];
+    @(ECLK) Q = bits[3];
   endtask
 
   always @(posedge SCLK) begin
-    if (last_edge >= 0.0) quarter = ($realtime - last_edge) / 4.0;
-    last_edge = $realtime;
     if (RST) begin
       captured = 4'b0;
       leaving  = 4'b0;
@@ -51,14 +46,10 @@ module ODDRX2F (
     end else begin
       leaving  = captured;
       captured = {D3, D2, D1, D0};
-      if (quarter > 0.0) begin
-        Q <= leaving[0];
-        fork
-          bit_out(leaving[1], quarter);
-          bit_out(leaving[2], 2.0 * quarter);
-          bit_out(leaving[3], 3.0 * quarter);
-        join_none
-      end
+      Q        <= leaving[0];
+      fork
+        send_rest(leaving);
+      join_none
     end
   end
 

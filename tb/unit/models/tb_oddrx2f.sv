@@ -20,8 +20,9 @@ module tb_oddrx2f;
     .D0 (nibble[0]), .D1 (nibble[1]), .D2 (nibble[2]), .D3 (nibble[3]), .Q (line)
   );
 
-  always #(CYCLE_PS / 2) sclk = !sclk;
+  // SCLK is ECLK divided by two in the same delta, as CLKDIVF gives it
   always #(CYCLE_PS / 4) eclk = !eclk;
+  always @(posedge eclk) sclk = !sclk;
 
   // Random nibbles, each sent in the cycle after the edge that takes it,
   // sampled in the middle of each bit
