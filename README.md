@@ -110,12 +110,13 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
 | Engine out of context | 9,540 sites, 22 EBR, 39 MULT18X18D, 107.45 and 109.64 MHz | `runs/engine-ooc`, 436def8 |
 | Builder pair out of context | 4,214 sites, 19 EBR, 106.79 and 107.93 MHz | `runs/core-ooc`, 436def8 |
 | Arbitration unit and result path out of context | 938 and 884 sites, 4 EBR each, 106.80 and 107.40 MHz, 123.47 and 124.69 MHz | `runs/core-ooc`, 74e9178 |
-| Whole design packed | 66,789 of 83,640 LUT sites (79.9%), over the budget of 78%; 180 of 208 EBR (86.5%) within 90%; 156 MULT18X18D | `runs/full-6`, run 20, 436def8 |
+| Whole design packed | 67,186 of 83,640 LUT sites (80.3%), over the budget of 78%; 60,673 flip-flops (72.5%); 180 of 208 EBR (86.5%) within 90%; 156 MULT18X18D | `make synth-check`, 0c86b02 (run 20 of 436def8: 66,789) |
 | Whole design placed and routed, grade 8 | not routed: runs 20 and 21 of the final design, four seeds each, did not finish router1 within the session; the overused wires are spread over the device with their peak in the stripe of lane 1 | `runs/full-6` |
 | `core_clk`, 75 MHz | met by the design with the region boundaries, 85.70 and 84.10 MHz on two seeds (run 18, 5959b6f); not known for the final design | `runs/full-6` |
 | `host_clk`, 125 MHz, and `reg_clk`, 62.5 MHz | 122.41 and 67.57 MHz on seed 1 of the host port split (66cc95c); not known for the final design | `runs/host-split` |
 | `link_clk` and `tx_clk`, 100 MHz | met in runs 16 to 18, 106.43 to 131.34 MHz | `runs/full-6` |
-| Crossing check and phase-detector margins on a routed design | pass on run 16 (22c4693) with an empty known-fault list: capture phase 4.48 ns inside 2.5 to 7.5 ns, detector margins 1.76 to 2.36 ns | `runs/full-6` |
+| Crossing check and phase-detector margins on a routed design | pass on run 16 (22c4693) with an empty known-fault list: capture phase 4.48 ns inside 2.5 to 7.5 ns, detector margins 1.76 to 2.36 ns; that check did not follow paths through logic | `runs/full-6` |
+| Crossing checks through logic | the netlist check of the whole design passes (`make synth-check`); the routed check passes on the handoff design and on the register block with the clocking, and refuses every planted path through logic | `runs/crossings`, 0c86b02 |
 | Four-seed release | not made | |
 | Grade 7 probe | one run of the final netlist on seed 1, not routed within the session | `runs/full-6` |
 
@@ -139,9 +140,11 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
    port split met `reg_clk` and reached 122.41 MHz for `host_clk` on seed
    1, its critical path in the transmit MAC, which commit f292c2b shortens
    but no routed run has checked.
-2. The whole design packs into 66,789 LUT sites (79.9%), 1,550 over the
-   specification's budget of 78%, and six unit rows exceed their budget
-   (specification section 15). The receive side takes 8,192 sites against
+2. The whole design packs into 67,186 LUT sites (80.3%), 1,947 over the
+   specification's budget of 78% (`make synth-check` of commit 0c86b02;
+   66,789 at run 20), and six unit rows exceed their budget (specification
+   section 15, figures of run 20). The timebase acquisition, the delay
+   scan and the code error count added about 400 sites since run 20. The receive side takes 8,192 sites against
    6,500: about 1,240 of them are decoder logic that every netlist before
    commit 56bd935 had lost, because yosys `read_slang` evaluated the code
    table that an initial block fills from a function wrongly, and about
@@ -211,3 +214,39 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
     not the phase's fan-out.
 16. The frequency of `core_clk` moves by up to 15 MHz from one seed to
     the next (runs 8 to 18).
+17. The cycle that `t0` takes depends on the input phase to within about
+    one bit, so a source whose phase sits near the point where `t0` steps
+    by a cycle can move the latency by 10 ns across a relock. Over one
+    cycle of input phase the testbench measures 11,996.9 to 12,005.6 ns at
+    the nominal capture phase. Where that point lies on the board depends
+    on the real input delays, which the simulation models only assume.
+18. The acquiring source's lag count relies on the decoder's fixed latency
+    of 4 cycles and on no slip after alignment. A stray or corrupted SOF on
+    one lane within about 13 cycles before the acquiring SOF gives a wrong
+    lag, and `t0` stays wrong until the next relock.
+19. The delay scan's margins are simulated on clean eyes only. Narrower
+    eyes are covered by `scripts/delay_scan.py` alone, and a rescan after
+    a source is disabled and enabled again is not tested at the top level.
+    The bound of the pending code-error count (11 of 15) comes from a
+    cycle model, not from a simulated worst burst.
+20. The crossing checks recognise the synchronizer classes by instance
+    name, and the FIFO-word class accepts a read of any distributed RAM
+    named `storage` without checking its pointer synchronizer. Routed
+    bounds leave out cell delays, and the clock-control pins (ECLKSYNCB
+    STOP, CLKDIVF RST, PLL RST) are not searched. The routed check has run
+    on the handoff design, the register block (`runs/crossings`) and the
+    planted designs, not on the whole design (known issue 1).
+21. The netlist leaves the transmit and link resets about 2.8 µs earlier
+    than the RTL, before the dividers are aligned, because its PLL model
+    runs at the nominal phase. The running-disparity check of the output
+    lanes holds until TX_ALIGNED.
+22. The running-disparity check lets up to two failing groups pass ahead
+    of a comma at a new boundary and does not count boundary moves. The
+    transmit-reset case of the disparity mend was not seen to fail before
+    it, and `host_ip_options` waits 20 µs for the response that must not
+    come.
+23. Verilator runs before commit 41ce329 used a DELAYF model that lost
+    edges at delays above one bit, so the delay scan saw its last step
+    bad, and runs before commit 0c86b02 used an ODDRX2F model that could
+    move an output bit by 2.5 ns. Earlier figures of the delay scan and of
+    the output line come from those models.
