@@ -1293,9 +1293,9 @@ Each clock domain has its own reset, synchronized to its clock.
 Configuration sets every flip-flop to its reset value, or to 0 where it has
 none, and the design relies on this before the first clock edge of each
 domain (event counts, the spy buffer's dropped counts, the response
-templates, the engine schedule). The power-up reset clears everything. A reset of one domain alone has the
-effect given below, and no port accepts a transfer while the logic behind
-it is in reset.
+templates, the engine schedule). The power-up reset clears everything. A
+reset of one domain alone has the effect given below, and no port accepts
+a transfer while the logic behind it is in reset.
 
 =======  ==================================================================
 Domain   Effect of its reset alone

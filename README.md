@@ -82,10 +82,9 @@ over the host port (about 6 minutes).
 ## Status
 
 The figures below name their run record in `runs/` or the commit that
-gave them. The design and its tests are those of commit 436def8. The
-later commits change documents, run records and the netlist run's
-wrapper, and one floorplan change (6228e44) was tried and taken back
-(69a479d).
+gave them. The design and its tests are those of commit 0c86b02, and the
+later commits change documents and run records only. The routed figures
+come from earlier commits, named in each row.
 
 | Item | State | Run or commit |
 |---|---|---|
@@ -94,15 +93,15 @@ wrapper, and one floorplan change (6228e44) was tried and taken back
 | Duplicate-removal rate, 4-bit, three fits | 0.9907 to 0.9915 on 10,000 events | `runs/physics`, 979c057 |
 | True-candidate-loss rate, 4-bit, three fits | 0.0158 to 0.0174 | `runs/physics`, 979c057 |
 | Fake-rejection rate, 4-bit, three fits | 0.6966 to 0.7194, against 0.7517 for the 8-bit network at its chosen threshold | `runs/physics`, 979c057 |
-| Top-level testbench | 25 of 25 tests pass, 4,385 checks, no listed miss | 436def8 |
-| Latency | 1,200 `link_clk` cycles from the nominal `t0` on every compared event, 12,001.97 to 12,002.25 ns from the reference; 11,999.5 to 12,004.7 ns with `tx_clk` at both ends of the capture range | 436def8, e6b88df |
+| Top-level testbench | 59 of 59 tests pass, 9,156 checks, no listed miss | 0c86b02 |
+| Latency | within one cycle of 12 µs on every compared event of every test, 11,993.9 to 12,008.6 ns from the reference; 11,996.9 to 12,005.6 ns over one cycle of input phase at the nominal capture phase | `runs/port-probes`, 0c86b02 |
 | Slack from commit to header, worst-skew, all-offsets-16 and worst-bank events | at least 910, 830 and 3,080 ns | 436def8 |
 | Latency budget, specification section 14 | closes by 0.33 µs at 128 edges and by 0.01 µs (1 cycle) at 140 edges for every legal event | 436def8 |
 | Builder bounds from START, specification section 5.2 | graph done within 345 and 351 cycles at 128 and 140 edges, every start pattern, announcement and frame length | 436def8 |
 | Four-state run (Icarus) | passes | CI run of 57ef7b6 |
 | Netlist smoke test | passes on the synthesized netlist, 232 checks, latency 1,200 cycles | `runs/netlist-1`, CI run of 57ef7b6 |
-| Line coverage of the RTL by the top-level testbench | 92.81% of 3,868 lines, branches 90.7% of 2,242 (`make coverage`) | 7ba6b6e |
-| Unit testbenches | all 12 units pass; the core's `bounds`, `bounds_adverse` and `bounds_marks` runs pass with no stall | CI run of 57ef7b6 |
+| Line coverage of the RTL by the top-level testbench | 93.14% of 3,904 lines, branches 91.4% of 2,296 (`make coverage`) | 0c86b02 |
+| Unit testbenches | all 13 units pass; the core's `bounds`, `bounds_adverse` and `bounds_marks` runs pass with no stall | 0c86b02 |
 | Region boundaries | no logic path joins two core regions in the synthesized netlist (`scripts/check_regions.py`) | CI run of 57ef7b6 |
 | Full-length rates, 1,000 events at 65% input and 81.25% output fill | every word compared and equal, latency 1,200 cycles on every event, nothing dropped, least slack 730 ns | `runs/rates`, e7f11a4 |
 | Weight load of both banks over the host port | 51.9 µs per bank, 50.7 ns per word | `runs/rates`, e7f11a4 |
