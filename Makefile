@@ -9,7 +9,7 @@ GRADE           ?= 8
 SEEDS           ?= 1 2 3 4
 NETLIST_TIMEOUT ?= 1200
 
-.PHONY: test model-test lint constraints units tb tb-four-state synth synth-check netlist-smoke \
+.PHONY: test model-test lint docs constraints units tb tb-four-state synth synth-check netlist-smoke \
         handoff crossing-faults mutants full release coverage cases weights physics rates
 
 # ============================================================================
@@ -18,13 +18,17 @@ NETLIST_TIMEOUT ?= 1200
 # The targets are independent, so make -j runs them side by side. Synthesis
 # is listed first because it takes longest and must start at once, and the
 # netlist smoke test follows it.
-test: synth-check netlist-smoke model-test lint constraints units tb tb-four-state handoff crossing-faults mutants
+test: synth-check netlist-smoke model-test lint docs constraints units tb tb-four-state handoff crossing-faults mutants
 
 model-test:
 	$(MODEL_PATH) $(PYTHON) -m pytest -q model/tests
 
 lint:
 	$(PYTHON) scripts/lint.py
+
+docs:
+	$(PYTHON) scripts/check_docs.py --self-test
+	$(PYTHON) scripts/check_docs.py
 
 constraints:
 	$(PYTHON) scripts/check_pins.py

@@ -130,16 +130,16 @@ The stub ID ``14'h3FFF`` means no stub. It is never looked up or entered.
 
 The 56-bit track word T holds the track parameters and flags.
 
-========  =====  ==========  ========================================
-T bits    Width  Name        Coding
-========  =====  ==========  ========================================
-11:0      12     ``invpt``   q/pT, two's complement
-23:12     12     ``phi0``    azimuth, unsigned, 4,096 counts per turn
-35:24     12     ``tanl``    tan λ, two's complement
-47:36     12     ``z0``      z0, two's complement
-51:48     4      ``chi2``    χ² bin, unsigned
-55:52     4      ``quality`` track-finder flags, unsigned
-========  =====  ==========  ========================================
+========  =====  ===========  ========================================
+T bits    Width  Name         Coding
+========  =====  ===========  ========================================
+11:0      12     ``invpt``    q/pT, two's complement
+23:12     12     ``phi0``     azimuth, unsigned, 4,096 counts per turn
+35:24     12     ``tanl``     tan λ, two's complement
+47:36     12     ``z0``       z0, two's complement
+51:48     4      ``chi2``     χ² bin, unsigned
+55:52     4      ``quality``  track-finder flags, unsigned
+========  =====  ===========  ========================================
 
 3 Output Link
 =============
@@ -1003,32 +1003,32 @@ Inside a lane the units are joined by the buses below. All run on
 ``core_clk`` with valid and ready handshakes, and vectors pack element 0
 in the low bits.
 
-=================  ===========  ================================================
-Bus                From, to     Content
-=================  ===========  ================================================
-node               builder,     slot [5:0], inputs x0 to x7 [95:0]
+=================  =============  ================================================
+Bus                From, to       Content
+=================  =============  ================================================
+node               builder,       slot [5:0], inputs x0 to x7 [95:0]
                    engine
-edge               builder,     number [6:0], earlier end L [5:0], later end X
-                   engine       [5:0], inputs f0 to f3 [47:0]
-graph done         builder,     event info, edge count [7:0], node mask [63:0],
-                   engine       labels [383:0]
-score              engine,      two lanes of valid, slot [5:0] and score [7:0]
+edge               builder,       number [6:0], earlier end L [5:0], later end X
+                   engine         [5:0], inputs f0 to f3 [47:0]
+graph done         builder,       event info, edge count [7:0], node mask [63:0],
+                   engine         labels [383:0]
+score              engine,        two lanes of valid, slot [5:0] and score [7:0]
                    arbitration
-score done         engine,      event info, node mask, labels
+score done         engine,        event info, node mask, labels
                    arbitration
-score out          arbitration, two lanes of valid, slot [5:0] and score [7:0],
-                   result path  record buffer
-commit request     arbitration, request level, and grant pulse back
+score out          arbitration,   two lanes of valid, slot [5:0] and score [7:0],
+                   result path    record buffer
+commit request     arbitration,   request level, and grant pulse back
                    result path
-commit word        arbitration, valid, word index [1:0], word [63:0], event
-                   result path  number [15:0], last, drop
-track write        core,        valid, event buffer [2:0], slot [5:0], track
-                   buffer       word [55:0]
-score write        result path, two lanes of valid, event buffer [2:0], slot
-                   buffer       [5:0] and score [7:0]
-commit write       result path, valid, event buffer [2:0], word index [1:0],
-                   buffer       word [63:0], commit with event number [15:0]
-=================  ===========  ================================================
+commit word        arbitration,   valid, word index [1:0], word [63:0], event
+                   result path    number [15:0], last, drop
+track write        core,          valid, event buffer [2:0], slot [5:0], track
+                   buffer         word [55:0]
+score write        result path,   two lanes of valid, event buffer [2:0], slot
+                   buffer         [5:0] and score [7:0]
+commit write       result path,   valid, event buffer [2:0], word index [1:0],
+                   buffer         word [63:0], commit with event number [15:0]
+=================  =============  ================================================
 
 The six buses from the score out bus on carry no ready. Every signal
 of them is registered where it leaves its unit and again where it enters

@@ -41,9 +41,10 @@ The repository is organised as follows.
 ## Test
 
 The test command is `make test`, which `.ci/run` calls with one job per
-core after it has made a Python environment with numpy and pytest. The
-yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog of the machine
-image are used where they lie, and a missing tool fails the run. Every
+core after it has made a Python environment with numpy, pytest and
+docutils. The yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog
+of the machine image are used where they lie, and a missing tool fails
+the run. Every
 target runs even after another has failed, and the run fails if any did.
 The steps are listed below.
 
@@ -51,6 +52,7 @@ The steps are listed below.
 |---|---|
 | `model-test` | model tests, the specification tests among them |
 | `lint` | Verilator `-Wall`, Icarus and yosys `read_slang` on the whole top level |
+| `docs` | every document parsed as reStructuredText, failing on any warning, with a planted broken table |
 | `constraints` | pin plan against the Trellis database, with its planted faults, and the input clocks |
 | `handoff` | the clocking, the `link_clk` to `tx_clk` handoff and the clock status into `reg_clk` placed and routed alone, checked against the window of the fixed phase and the crossing rules, and the same design with a planted `osc_clk` level decoded ahead of its synchronizer, which both crossing checks must refuse |
 | `units` | unit testbenches of engine, receive side, core, arbitration, result path, transmit side, encoder, line code, clocking, the input delay and output serializer models, spy buffer, host port and PHY management, with the listed misses of `tb/unit/core/known_misses.txt` |
