@@ -43,9 +43,9 @@ UNITS = {
     "host":     ("python3 tb/unit/host/run.py", r"^PASS host "),
     "models":   (" && ".join(
                      f"verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_{name} "
-                     f"-Mdir {BUILD}/models/{name} -o tb_{name} tb/unit/models/tb_{name}.sv sim/ecp5/{model}.v && "
-                     f"{BUILD}/models/{name}/tb_{name} && iverilog -g2012 -o {BUILD}/models/{name}.vvp "
-                     f"-s tb_{name} tb/unit/models/tb_{name}.sv sim/ecp5/{model}.v && vvp -n {BUILD}/models/{name}.vvp"
+                     f"-Mdir {BUILD}/models_{name} -o tb_{name} tb/unit/models/tb_{name}.sv sim/ecp5/{model}.v && "
+                     f"{BUILD}/models_{name}/tb_{name} && iverilog -g2012 -o {BUILD}/models_{name}.vvp "
+                     f"-s tb_{name} tb/unit/models/tb_{name}.sv sim/ecp5/{model}.v && vvp -n {BUILD}/models_{name}.vvp"
                      for name, model in (("delayf", "DELAYF"), ("oddrx2f", "ODDRX2F"))),
                  r"^PASS tb_delayf(?:.|\n)*^PASS tb_delayf(?:.|\n)*^PASS tb_oddrx2f(?:.|\n)*^PASS tb_oddrx2f"),
     "clocking": (f"iverilog -g2012 -o {BUILD}/clocking.vvp -s tb_clock_reset {COMMON} rtl/clocking/*.sv "
