@@ -63,13 +63,11 @@ The steps are listed below.
 | `netlist-smoke` | the smoke case over the RGMII pins on the synthesized netlist with the simulation library of the installed yosys, with the listed misses of `tb/netlist/known_misses.txt` |
 | `mutants` | each live row of `tests/mutants.tsv` planted in a copy, which must fail its check |
 
-A CI run from a clean clone of commit a1e1e06 with an empty home folder
-took 12 minutes 42 seconds with 15 jobs and passed, with nine
-place-and-route runs beside it on the same machine (57ef7b6: 12 minutes
-54 seconds). The planted faults,
-which run the top-level testbench again, ended last, just after the
+A CI run from a clean clone of commit 562e606 with an empty home folder
+took 16 minutes 23 seconds with 15 jobs and passed. The planted faults,
+which run the top-level testbench again, ended last, after the
 whole-design synthesis and the netlist smoke test that follows it, whose
-Verilator build took 7 minutes.
+Verilator build took about 7 minutes.
 
 The full-size runs are outside CI. `make full SEED=n GRADE=8` synthesizes,
 places with the region constraints of `flow/floorplan.py` and routes,
@@ -84,14 +82,14 @@ over the host port (about 6 minutes).
 ## Status
 
 The figures below name their run record in `runs/` or the commit that
-gave them. The design and its tests are those of commit 0c86b02, and the
-later commits change documents and run records only. The routed figures
+gave them. The design is that of commit 0c86b02 and its tests those of
+562e606, and the later commits change the README only. The routed figures
 come from earlier commits, named in each row.
 
 | Item | State | Run or commit |
 |---|---|---|
 | Specification, interface, pin and bank plan, I/O timing, floorplan, review table | written, closure round R16 to R22 included | |
-| Bit-exact model with 4-bit hidden activations, source deadline, generator, fitted bank | 516 model tests pass | CI run of 57ef7b6 |
+| Bit-exact model with 4-bit hidden activations, source deadline, generator, fitted bank | 516 model tests pass | CI run of 562e606 |
 | Duplicate-removal rate, 4-bit, three fits | 0.9907 to 0.9915 on 10,000 events | `runs/physics`, 979c057 |
 | True-candidate-loss rate, 4-bit, three fits | 0.0158 to 0.0174 | `runs/physics`, 979c057 |
 | Fake-rejection rate, 4-bit, three fits | 0.6966 to 0.7194, against 0.7517 for the 8-bit network at its chosen threshold | `runs/physics`, 979c057 |
@@ -100,14 +98,14 @@ come from earlier commits, named in each row.
 | Slack from commit to header, worst-skew, all-offsets-16 and worst-bank events | at least 910, 830 and 3,080 ns | 436def8 |
 | Latency budget, specification section 14 | closes by 0.33 µs at 128 edges and by 0.01 µs (1 cycle) at 140 edges for every legal event | 436def8 |
 | Builder bounds from START, specification section 5.2 | graph done within 345 and 351 cycles at 128 and 140 edges, every start pattern, announcement and frame length | 436def8 |
-| Four-state run (Icarus) | passes | CI run of 57ef7b6 |
-| Netlist smoke test | passes on the synthesized netlist, 232 checks, latency 1,200 cycles | `runs/netlist-1`, CI run of 57ef7b6 |
+| Four-state run (Icarus) | passes, 75 checks | CI run of 562e606 |
+| Netlist smoke test | passes on the synthesized netlist, 224 checks, latency 1,200 cycles | `runs/netlist-1`, CI run of 562e606 |
 | Line coverage of the RTL by the top-level testbench | 93.14% of 3,904 lines, branches 91.4% of 2,296 (`make coverage`) | 0c86b02 |
 | Unit testbenches | all 13 units pass; the core's `bounds`, `bounds_adverse` and `bounds_marks` runs pass with no stall | 0c86b02 |
-| Region boundaries | no logic path joins two core regions in the synthesized netlist (`scripts/check_regions.py`) | CI run of 57ef7b6 |
+| Region boundaries | no logic path joins two core regions in the synthesized netlist (`scripts/check_regions.py`) | CI run of 562e606 |
 | Full-length rates, 1,000 events at 65% input and 81.25% output fill | every word compared and equal, latency 1,200 cycles on every event, nothing dropped, least slack 730 ns | `runs/rates`, e7f11a4 |
 | Weight load of both banks over the host port | 51.9 µs per bank, 50.7 ns per word | `runs/rates`, e7f11a4 |
-| Planted faults | 4 live rows, each caught | `tests/mutants.tsv`, CI run of 57ef7b6 |
+| Planted faults | 4 live rows, each caught; the crossing plants of `make handoff` and `make crossing-faults` and the broken table of `make docs` caught | `tests/mutants.tsv`, CI run of 562e606 |
 | Engine out of context | 9,540 sites, 22 EBR, 39 MULT18X18D, 107.45 and 109.64 MHz | `runs/engine-ooc`, 436def8 |
 | Builder pair out of context | 4,214 sites, 19 EBR, 106.79 and 107.93 MHz | `runs/core-ooc`, 436def8 |
 | Arbitration unit and result path out of context | 938 and 884 sites, 4 EBR each, 106.80 and 107.40 MHz, 123.47 and 124.69 MHz | `runs/core-ooc`, 74e9178 |
